@@ -1,0 +1,696 @@
+..
+   ==========================================================================
+   specification.rst
+   Coded PHY analyzer specification
+   ==========================================================================
+
+====================================================
+LE Coded PHY Transmitter Analyzer: Block Specification
+====================================================
+
+1 Design
+========
+
+The analyzer measures the transmissions of two devices under test at once.
+Each of its two ports takes complex baseband samples from the capture front
+end, finds the LE Coded PHY preamble, stores the symbol frequencies of the
+packet, decodes it at S=8 or S=2, checks its CRC and measures the transmitter
+against the ideal symbol sequence. A shared sequencer runs the candidate loop
+of both ports and writes each packet's PDU and measurement record into a
+two-port buffer per port. The host bridge reads those buffers on the host
+clock, and configuration arrives over the chip's register ring.
+
+The top module is ``coded_analyzer``. It is implemented flat as one level of
+the same name. The sizing parameter ``TRACEBACK_DEPTH`` is the survivor length
+of the Viterbi decoder in trellis steps. It is an even number from 24 to 48,
+set once from the cell count of the first synthesis.
+
+The units of one port are listed in the following table with their rates and
+planned sizes. Instance names are those that the flow scripts query.
+
+========================  =========================  ==============================================  =====================  ==========
+Unit                      Instance                   Function                                        Rate                   Cells
+========================  =========================  ==============================================  =====================  ==========
+Front end                 ``u_port*/u_front_end``    input registers, discriminator, moving sum,     1 sample per cycle     2,500
+                                                     sample power
+Preamble correlator       ``u_port*/u_correlator``   ten-repeat correlation, phase choice,           1 sample per cycle     4,500
+                                                     candidates, timing tracking, burst control
+Trace store               ``u_port*/u_trace``        symbol packing, six bank wrappers, registered   2 words read per cycle 2,500
+                                                     bank outputs, bank mux
+Decoder                   ``u_port*/u_decoder``      demapper, radix-4 branch metrics, 8-state       2 bits per cycle       5,500
+                                                     add-compare-select, register-exchange
+                                                     survivors, access address, CRC-24 check
+Re-encoder                ``u_port*/u_reencoder``    convolutional encoder, pattern mapper, offset,  8 symbols per cycle    2,000
+                                                     deviation and drift sums
+========================  =========================  ==============================================  =====================  ==========
+
+The shared units are the sequencer (``u_sequencer``, with the arithmetic unit
+that both ports share, about 1,000 cells), the two record buffer wrappers
+(``u_record0``, ``u_record1``), the host bridge (``u_host``, about 300 cells)
+and the ring node with the configuration and counter registers (``u_ring``,
+about 1,500 cells). The first synthesis counts each unit against this table,
+and the counts stand in the run record of that synthesis.
+
+A packet moves through a port as follows. The front end registers each sample
+at the pin and forms the discriminator output, the eight-sample moving sum and
+the sample power. The correlator matches the signs of the moving sum against
+ten repeats of the preamble pattern and declares sync when the match count
+first reaches the configured threshold. It then chooses the symbol phase,
+opens the burst, and passes one symbol frequency per symbol to the trace
+store, tracking the symbol timing as the packet goes on. The decoder starts on
+the best of up to four candidate start positions while the packet is still
+arriving. When a candidate fails, the sequencer starts the next one. When the
+CRC passes, the re-encoder rebuilds the ideal symbols, and the sequencer forms
+the frequency offset, deviation and drift, writes the record and hands the
+slot to the host.
+
+2 Clocks, resets and modes
+==========================
+
+The block has three clocks, which are mutually asynchronous. Every crossing
+between them goes through a synchronizer wrapper.
+
+========  ============  ===========  ===============  ====================================================
+Clock     Port          Frequency    Period (SDC)     Domain
+========  ============  ===========  ===============  ====================================================
+Core      ``core_clk``  117.5 MHz    8.51 ns          both ports, sequencer, record buffer port A
+Host      ``host_clk``  100 MHz      10.0 ns          host bridge, record buffer port B
+Ring      ``ring_clk``  25 MHz       40.0 ns          ring node, configuration transfer, counter copies
+========  ============  ===========  ===============  ====================================================
+
+Each clock has its own active-low reset port, asserted asynchronously and
+released through a two-stage reset synchronizer in its domain. Each domain's
+synchronized reset is also passed through a reset synchronizer to the domains
+that it exchanges handshakes with, so that a handshake is cleared from both
+sides. The effect of each reset alone and the minimum reset length are given
+in the interface specification, section 5.
+
+The block has two timing modes.
+
+========  ==============  ===========  ====================================================
+Mode      ``test_mode``   ``scan_en``  Clocks
+========  ==============  ===========  ====================================================
+func      0               0            as above
+shift     1               free         all three at 50 ns (20 MHz); shift and capture timed
+========  ==============  ===========  ====================================================
+
+Every flip-flop is on a scan chain. Chains do not mix clock domains: eight core
+chains, one host chain and one ring chain (``scan_in[9:0]``,
+``scan_out[9:0]``). The scan ports are declared in the RTL with the outputs
+tied low, and scan insertion connects them. In test mode the reset
+synchronizers are bypassed so that the reset ports act directly. Clock gates
+are the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
+``scan_en`` on the test enable. The gated groups of each port are the
+correlator's history, the trace reader, the decoder, the re-encoder and the
+sequencer's context of that port.
+
+3 Memories
+==========
+
+The block contains 14 SRAM macros from the kit, each behind a wrapper that ties
+the BIST ports inactive, ties ``A_DLY`` and ``B_DLY`` high as the datasheet
+requires, and sets every bit-mask bit.
+
+=============================  =====================================  =====  =================================
+Use                            Macro                                  Count  Instances
+=============================  =====================================  =====  =================================
+Trace store, six banks a port  ``RM_IHPSG13_1P_512x64_c2_bm_bist``    12     ``u_port*/u_trace/u_bank[0-5]``
+                               (784.5 x 191.3 um)
+Record buffer, one a port      ``RM_IHPSG13_2P_256x32_c2_bm_bist``    2      ``u_record0``, ``u_record1``
+                               (702.8 x 137.0 um)
+=============================  =====================================  =====  =================================
+
+A trace word w (symbol index divided by 8, 0 to 3,071) lies in bank w mod 6
+at row w div 6. Symbol 8w + j is held in bits 8j+7 to 8j of word w. The store
+holds 24,576 symbols, and a maximum-length S=8 packet needs 16,960 from the
+access address onwards, so a fourth candidate (24 symbols later) also fits.
+At S=8 the decoder reads two consecutive words per cycle, which always lie in
+two different banks. The reader has priority over the writer. A packed word
+waits at most two cycles for its bank, because a reader that reads moves on by
+two banks every cycle and a waiting reader issues no read, while the writer
+produces at most one word every eight samples. The count of written words
+advances on the bank write, not on packing, and it is what a reader waits on.
+
+The slow-corner Liberty gives a clock-to-output time of 6.42 to 6.59 ns for
+the 512x64 macro and 5.25 to 5.39 ns for the read port of the 256x32 macro.
+Every macro output is therefore captured by a register placed at its pin, with
+no logic in between. The bank mux and the demapper follow in later pipeline
+stages, each with a full cycle.
+
+Each record buffer holds two slots of 128 words. Words 0 to 15 of a slot are
+the measurement record (section 9), and word 15 is a spare that reads zero.
+Words 16 to 80 hold the PDU, up to 257 bytes, four bytes a word with the first
+byte in bits 7 to 0. The core uses port A, and the host reads through port B
+only slots that the core has handed over, so the two ports never meet on one
+word.
+
+4 Front end
+===========
+
+Samples of one port are numbered n = 0, 1, 2, ... in the order in which they
+arrive with ``pN_sample_valid`` high, counting from the end of the core reset.
+I[n] and Q[n] are 12-bit two's complement values. Samples before n = 0 count
+as zero.
+
+======================  ==========================================================  =========
+Quantity                Definition                                                  Width
+======================  ==========================================================  =========
+discriminator d[n]      I[n-1] Q[n] - Q[n-1] I[n]                                    25 bits
+moving sum m[n]         d[n] + d[n-1] + ... + d[n-7]                                 28 bits
+symbol frequency s[n]   m[n] shifted right arithmetically by sh, saturated to        8 bits
+                        -128 to 127
+sign b[n]               1 when m[n] >= 0, else 0                                    1 bit
+sample power p[n]       I[n]^2 + Q[n]^2                                             24 bits
+======================  ==========================================================  =========
+
+The shift sh is 8 plus the value of the port's ``FREQ_SHIFT`` register (0 to
+15). The front end produces these values for each sample in the fifth cycle
+after the sample is captured at the pin, and they advance one sample per
+cycle at most.
+
+5 Preamble correlator and capture
+=================================
+
+5.1 Correlation
+---------------
+
+The preamble of the LE Coded PHY is ten repeats of the symbol pattern
+0, 0, 1, 1, 1, 1, 0, 0. At eight samples per symbol one repeat spans 64
+samples, and pattern bit PAT[i] of sample position i (0 to 63) is the pattern
+symbol i div 8. The correlator keeps the signs of the last 640 samples. For
+each residue r of the sample index modulo 64 it keeps the count C[r] (0 to 10)
+of ones among the ten stored signs with that residue. After sample n is taken
+in, the match count is
+
+   M[n] = sum over i = 0..63 of ( C[(n + 1 + i) mod 64] if PAT[i] = 1, else 10 - C[(n + 1 + i) mod 64] )
+
+M ranges from 0 to 640 and reaches 640 when the last 640 signs are exactly ten
+repeats of the pattern ending at sample n. A cleared history holds 640 zero
+signs, for which M is 320.
+
+5.2 Sync, phase and candidates
+------------------------------
+
+Each port's capture control is in one of four states: armed, capturing,
+dropping and waiting.
+
+========== ==========================================================================================
+State      Behaviour
+========== ==========================================================================================
+armed      The history takes in every sample. The first sample n0 with M[n0] >= ``SYNC_THRESHOLD``
+           is a sync. The sync is accepted when the port is enabled and its previous packet has
+           been handed to the host (the port is idle). An accepted sync pulses ``status_sync``,
+           opens a burst and moves to capturing. A sync while the port is not idle is an overrun:
+           the overrun count goes up by one, ``status_sync`` stays low, and a dropped burst opens.
+capturing  The burst is stored. The state moves to waiting when the burst closes.
+dropping   Nothing is stored. The state moves to waiting when the dropped burst closes.
+waiting    The history is cleared (640 zero signs, every count zero). The state moves to armed
+           in the next cycle.
+========== ==========================================================================================
+
+A disabled port stays armed with its history cleared and accepts no sync. The
+history takes in every sample in every state, but only the armed state looks
+for a sync, because a payload of all ones codes to exactly the preamble
+pattern and must not restart the capture. The history is cleared when any
+burst closes, so that a preamble inside a dropped packet cannot be found once
+the port is armed again.
+
+The symbol phase is chosen from samples n0 to n0 + 7. Let Mpk be the largest
+M among them, and let first and last be the lowest and highest sample index
+in that range whose M equals Mpk. The phase sample is n* = (first + last) div
+2. Sample n* is taken as the last sample of the final preamble symbol. Where
+the burst closes within that range, only the samples up to the close count.
+
+Candidate q (q = 0 to 3) assumes that the access address starts with the
+symbol that ends at sample n* + 64 q + 8, which is trace symbol 8 q (trace
+word q). Its metric is M[n* + 64 q], and its frequency offset sum is
+
+   O[q] = s[n* + 64 q] + s[n* + 64 q - 8] + ... + s[n* + 64 q - 56]
+
+which is eight times the mean symbol frequency of the last pattern repeat
+before the assumed access address. A candidate exists when its sample
+n* + 64 q is in the burst. The candidates are ranked by metric, highest first,
+and equal metrics by q, lowest first. The sequencer tries them in that order.
+A burst with no candidate gives a record with outcome 5 (short) and no
+candidate tried.
+
+The mean power of the burst is
+
+   P = ( p[n* + 1] + p[n* + 2] + ... + p[n* + 256] ) div 256
+
+with only the samples of the burst counted where it closes earlier.
+
+5.3 Symbol timing and the trace
+-------------------------------
+
+Trace symbol k is the symbol frequency s[t(k)] at sample t(k). The first is
+t(0) = n* + 8. After each symbol the timing error e(k) is the sign (-1, 0 or
++1) of |m[t(k) + 1]| - |m[t(k) - 1]|, and the accumulator A, zero at the start
+of the burst, takes e(k) in:
+
+=================  ====================  =====================
+After adding e(k)  Next sample t(k+1)    Accumulator
+=================  ====================  =====================
+A >= 32            t(k) + 9              set to 0
+A <= -32           t(k) + 7              set to 0
+otherwise          t(k) + 8              kept
+=================  ====================  =====================
+
+This follows a symbol clock error of 50 ppm, which moves the ideal sampling
+point by one sample every 2,500 symbols, while a correct phase leaves the
+accumulator near zero. Symbol k is stored when sample t(k) is in the burst.
+
+A burst closes at the first of these events, and the record states which.
+
+==========  ======  ======================================================================================
+Close       Code    Event
+==========  ======  ======================================================================================
+last        0       the sample with ``pN_sample_last`` high; it is the burst's last sample
+full        1       the 24,576th symbol is stored; that symbol's sample is the last
+idle        2       ``IDLE_CYCLES`` core cycles pass without a valid sample (0 disables this); the last
+                    valid sample is the burst's last
+==========  ======  ======================================================================================
+
+A dropped burst closes on its last flag or on the idle rule. When a burst
+closes, the symbols stored so far are K, the partial last word is written with
+zero symbols above K, and K is passed to the decoder and the sequencer.
+
+6 Decoder
+=========
+
+6.1 Framing
+-----------
+
+A candidate at trace symbol c = 8 q is decoded in two FEC blocks, both
+convolutionally coded at rate 1/2 from state 0 and terminated by three zero
+bits.
+
+==========  ==============================  ============  ===================================
+Block       Bits in order                   Coding        Trace symbols
+==========  ==============================  ============  ===================================
+FEC block 1 access address (32), CI (2),    S=8           c to c + 295
+            TERM1 (3)
+FEC block 2 PDU header (16), payload        S=8 or S=2    c + 296 to c + 295 + N2
+            (8 L), CRC (24), TERM2 (3)
+==========  ==============================  ============  ===================================
+
+Every field is sent least significant bit first, except the CRC, which is sent
+from bit 23 down to bit 0. The length L is the second header byte. CI = 0 (first
+bit 0, second bit 0) selects S=8 and CI = 1 (first bit 1) selects S=2 for
+FEC block 2, and the other values fail the candidate. Block 2 holds
+B2 = 8 L + 43 bits and N2 = 2 B2 symbols at S=2 or 8 B2 at S=8.
+
+The encoder state holds the last three input bits, with the newest in bit 2.
+For input u in state (x2, x1, x0) the coded bits are a0 = u ^ x2 ^ x1 ^ x0 and
+a1 = u ^ x1 ^ x0, sent a0 first, and the next state is (u, x2, x1). At S=8 the
+pattern mapper sends coded bit 1 as the symbols 1, 1, 0, 0 and coded bit 0 as
+0, 0, 1, 1. At S=2 each coded bit is sent as one symbol of its own value.
+Symbol value 1 is a positive frequency.
+
+The PDU and the CRC are whitened before coding when ``CTRL.WHITEN`` is set.
+The whitening register w[0..6] starts with w[0] = 1 and w[1..6] = the channel
+index, most significant bit in w[1]. For each bit, the output is the bit xor
+w[6], and the register then moves to w[0] = w[6], w[1] = w[0], w[2] = w[1],
+w[3] = w[2], w[4] = w[3] ^ w[6], w[5] = w[4], w[6] = w[5].
+
+The CRC register c[23:0] starts at ``CRC_INIT``. For each PDU bit x in the
+order sent, f = x ^ c[23], c moves left by one, and when f is 1 it is
+exclusive-ored with 0x00065B. The CRC passes when the 24 received CRC bits
+equal the final c, bit 23 first.
+
+6.2 Demapper
+------------
+
+The demapper forms a soft value v for each coded bit from the trace symbols f
+of the candidate.
+
+==========  =============================================================  ================
+Coding      v for coded bit j of the block                                 Range
+==========  =============================================================  ================
+S=8         f[4j] + f[4j+1] - f[4j+2] - f[4j+3]                            -512 to 508
+S=2         8 f[j] - O[q]                                                  -2,040 to 2,040
+==========  =============================================================  ================
+
+Here f[i] is the i-th trace symbol of the block. The pattern of S=8 has no
+mean, so the offset drops out there. The scaled value is t = (v x
+``DEMAP_SCALE``) shifted right arithmetically by 6. The costs of the two
+hypotheses are cost(0) = min(31, max(0, t)) and cost(1) = min(31, max(0, -t)),
+so each lies from 0 to 31. A block of odd length B gets one more information
+bit whose two coded bits have cost 0 for both hypotheses (an erasure), so that
+it fills whole bit pairs.
+
+6.3 Radix-4 add-compare-select
+------------------------------
+
+The decoder resolves two information bits per cycle. For a step from state
+p = (p2, p1, p0) with the bits u1 then u2, the branch metric is the sum of the
+costs of the four coded bits a0, a1 (after u1) and a0', a1' (after u2) in the
+order sent, and the new state is s = (u2, u1, p2). Each state s therefore has
+four predecessors p = (s0, j1, j0), numbered j = 2 j1 + j0 from 0 to 3.
+
+Path metrics are 10-bit unsigned and wrap. At the start of each block state 0
+holds 0 and every other state holds 96. A metric a is less than b when
+(a - b) mod 1024 >= 512, and equal when a = b. Each state takes the least of
+its four sums pm[p] + BM mod 1024. When two or more sums are equal and least,
+the base design takes the highest-numbered predecessor among them.
+
+The survivor of each state is the list of information bits along its path.
+The new survivor of s is the survivor of the chosen predecessor followed by
+u1 and u2. With D = ``TRACEBACK_DEPTH``, once more than D/2 bit pairs of a
+block have been processed, each further pair releases the oldest two bits of
+the survivor of state 0. After the last pair of a block, the remaining bits
+of state 0's survivor are released oldest first. The erasure bit of an odd
+block is dropped.
+
+6.4 Candidate outcome
+---------------------
+
+The outcomes are checked in the order of the following table, and the first
+that applies ends the candidate.
+
+=====  ==========  ============================================================================
+Code   Outcome     Condition
+=====  ==========  ============================================================================
+5      short       c + 296 > K: the burst closed before the end of FEC block 1
+1      address     the decoded access address differs from ``ACCESS_ADDRESS``
+2      coding      CI is 2 or 3
+3      truncated   c + 296 + N2 > K: TERM2 ends beyond the burst's last stored symbol
+4      crc         the CRC fails
+0      pass        the CRC passes
+=====  ==========  ============================================================================
+
+K is the number of stored symbols once the burst has closed. While the burst
+is open the reader waits for the words that it needs, and the conditions that
+use K are judged as soon as the burst closes, so no candidate decodes past the
+last stored symbol and none waits after the close.
+
+7 Re-encoder
+============
+
+After a pass, the re-encoder takes the PDU back from the record buffer,
+computes its CRC, whitens, codes and maps it as in section 6.1, and forms the
+ideal symbols i[k] = +1 or -1 for k = 0 to N2 - 1 of FEC block 2. Against the
+trace symbols f[k] of that block it forms these sums.
+
+========  ================================================  ============================
+Sum       Definition                                        Range
+========  ================================================  ============================
+F         sum of f[k]                                       |F| < 2^22
+D         sum of f[k] i[k]                                  |D| < 2^22
+NUM       sum of (2k - N2 + 1) f[k]                         |NUM| < 2^35
+DEN       sum of (2k - N2 + 1)^2 = N2 (N2^2 - 1) / 3       DEN < 2^41
+========  ================================================  ============================
+
+8 Measurement arithmetic
+========================
+
+The sequencer forms the measurements with the shared arithmetic unit. A
+division trunc(a / b) rounds toward zero, gives 0 when b is 0, and its result
+saturates to the 32-bit range where it is reported. With sh from section 4:
+
+===========  ===========================================================  ===================================
+Result       Definition                                                   Meaning
+===========  ===========================================================  ===================================
+offset       trunc( F 2^(sh+12) / (N2 P) )                                2^15 sin of the mean phase step
+deviation    trunc( D 2^(sh+12) / (N2 P) )                                2^15 sin of the deviation phase step
+drift        trunc( trunc( NUM 2^27 / DEN ) 2^(sh+2) / P )                2^31 x slope of sin(phase step)
+                                                                          per symbol
+===========  ===========================================================  ===================================
+
+The discriminator gives A^2 sin(phase step) for a signal of amplitude A, and
+P measures A^2, so the three results do not depend on the signal level. A
+phase step of 2 pi x 250 kHz / 8 MHz gives sin = 0.195, an offset or
+deviation of 6,390.
+
+9 Measurement record
+====================
+
+The record of each packet is written to words 0 to 15 of its slot. Fields
+that a failed packet does not reach read zero.
+
+====  ========  ==========================================================================
+Word  Bits      Content
+====  ========  ==========================================================================
+0     2:0       outcome code of the reported candidate (section 6.4)
+0     3         coding of FEC block 2: 1 for S=2
+0     5:4       close code of the burst (section 5.3)
+0     7:6       q of the reported candidate
+0     10:8      candidates that exist (0 to 4)
+0     13:11     candidates tried
+0     23:16     length L (when the header was decoded)
+1     31:0      decoded access address of the reported candidate
+2     15:0      records handed over on this port since the core reset, this one included
+2     31:16     overruns on this port since the core reset
+3     15:0      K, the stored symbols
+3     25:16     metric M of the reported candidate
+4     15:0      outcome codes by rank, 4 bits each, rank 0 in bits 3:0 (untried: 0xF)
+4     23:16     q by rank, 2 bits each, rank 0 in bits 17:16
+5     23:0      mean power P
+6     31:0      O[q] of the reported candidate, sign-extended
+7     31:0      F, sign-extended
+8     31:0      D, sign-extended
+9     31:0      offset
+10    31:0      deviation
+11    31:0      drift
+12    15:0      N2
+13    23:0      received CRC
+14    31:0      n0, the index of the sync sample, modulo 2^32
+15    31:0      spare, reads zero
+====  ========  ==========================================================================
+
+The record is written once the packet's burst has closed, so that K and the
+close code are known. The reported candidate is the one that passed, or else
+the last one tried.
+Words 7 to 12 are written only for a pass and read zero otherwise. The PDU
+words 16 onwards are defined only for a pass.
+
+10 Timing budgets
+=================
+
+10.1 Add-compare-select
+-----------------------
+
+The 8-state radix-4 add-compare-select is a recurrence and stays in one cycle.
+The demapper saturates each coded bit's cost to 0 to 31, so two competing sums
+differ by at most 10 x 31 = 310, which is below the 512 that a 10-bit wrapped
+difference can resolve, and no rescaling step is needed. Each new metric is
+the least of four sums, chosen by six pairwise comparisons of wrapped
+differences and a 4:1 select. This estimates at 3.5 ns at the slow corner,
+against about 7.2 ns left after uncertainty, derate, clock-to-output, setup
+and the scan mux. The branch metrics are computed and registered one cycle
+ahead, so that their fanout to the 32 adders is a registered net.
+
+10.2 Macro reads
+----------------
+
+After 5% derate, setup and uncertainty, the 512x64 read leaves about 1.2 ns
+for the wire to its output register and the clock skew between them. The
+trace banks may be clocked up to 0.5 ns early as a reserve, since their
+address and write paths have more than 4 ns of slack.
+
+10.3 Sync strobe
+----------------
+
+``status_sync`` leaves the block 11 core cycles after the sample that
+completes the preamble: the edge that captures sample n0 at the pin is
+followed by exactly 11 edges until the first edge at which a register outside
+samples the strobe high. The limit is 12.
+
+==============================================  ======
+Stage                                           Cycles
+==============================================  ======
+Input register at the pin                       1
+Discriminator (two multiply stages, difference) 3
+Moving sum                                      1
+Correlator (counts, match sum, threshold)       3
+Transport to the west edge                      2
+Output register                                 1
+Spare                                           1
+==============================================  ======
+
+10.4 Analysis time
+------------------
+
+An S=8 packet with four candidates must be analyzed within 1,000 cycles plus
+24 per payload byte after its last sample. The bound applies to a burst that
+ends with its packet. For a payload of L bytes, a candidate decodes at most
+8 L + 80 information bits at two per cycle, because no candidate decodes past
+the stored burst. A candidate misaligned by one to three information bits can
+pass the access address check only when the address repeats with that
+period. The budget below therefore takes the worst case, in which the first
+three candidates pass the access address check and fail at the CRC.
+
+==============================================  ===========
+Step                                            Cycles
+==============================================  ===========
+End of the first candidate after the last       60
+sample
+Candidates two to four, 4 L + 70 each           12 L + 210
+Re-encoding FEC block 2 at 8 symbols a cycle    8 L + 43
+Arithmetic (four divisions, two ports queued)   300
+Record writes                                   30
+Total                                           20 L + 643
+==============================================  ===========
+
+The figure ``analysis_overhead_cycles`` is the cycle count from the last
+sample to the record's hand-over, less 24 per payload byte. The budget leaves
+a margin of 357 cycles at L = 0 and more for longer packets.
+
+10.5 Ports
+----------
+
+The sample inputs arrive 3.4 ns after the clock, which leaves about 4.8 ns to
+a register that must sit at the pin. Status outputs must leave 4.2 ns before
+the next edge, so they come from registers within a few hundred micrometres of
+the west edge. Host and ring ports are registered at their edges too.
+Registers on port paths must lie within the sign-off skew window of the mean
+clock arrival, so the tree is balanced across the notch edges, the south edge
+and the west edge.
+
+11 Floorplan
+============
+
+The outline is a 1.6:1 rectangle of width W and height H with its northeast
+corner notched out, 0.35 W wide and 0.40 H tall, so the core holds 0.86 W H.
+It is fixed at RTL freeze so that the standard cells and macros of the first
+full layout fill 54% of the notched core. The first estimate is W = 3,200 um
+and H = 2,000 um, and the notch spans x > 2,080 um and y > 1,200 um. In the
+block's own floorplan the notch is covered by a hard placement blockage and a
+routing obstruction on every layer, and the sample pins lie on its two edges.
+The hand-off LEF describes the notched footprint as a rectilinear outline on
+the OVERLAP layer and leaves the notch free on every layer.
+
+All macros keep their pins facing the logic that they serve, in orientation R0
+(pins south) or MX (pins north). None is rotated by 90 degrees, because their
+supply pins are vertical Metal4 stripes that the horizontal Metal5 straps must
+cross. The macros obstruct Metal1 to Metal4, and Metal5 carries the straps, so
+no signal crosses a macro row vertically. The regions of the estimated outline
+are given in the following table. The floorplan script computes the same
+arrangement from the actual outline and the macro sizes.
+
+======  ==================================  ================================================================
+Region  Place (um, estimated outline)       Contents
+======  ==================================  ================================================================
+N1      y 1,790 to 1,980, x 20 to 1,630     port 0 banks 0 and 1, R0
+C0      y 1,400 to 1,790, x 0 to 1,630      port 0 decoder, bank mux, demapper, re-encoder
+N2      y 1,210 to 1,400, x 20 to 1,630     port 0 banks 2 and 3, MX
+F0      x 1,630 to 2,080, y 1,200 to 2,000  port 0 front end and correlator, corridor for port 0's far banks
+S1      y 1,000 to 1,190, x 20 to 1,630     port 0 banks 4 and 5, R0
+F1      y 980 to 1,200, x 1,630 to 3,200    port 1 front end, correlator and trace writer
+P1C     y 790 to 980, x 1,550 to 3,180      port 1 banks 4 and 5, MX
+P1B     y 520 to 710, x 1,550 to 3,180      port 1 banks 2 and 3, R0
+C1      y 210 to 520, x 1,550 to 3,200      port 1 decoder, bank mux, demapper, re-encoder
+P1A     y 20 to 210, x 1,550 to 3,180       port 1 banks 0 and 1, MX
+W       x 0 to 1,550, y 220 to 1,000        sequencer, ring node, status registers, host bridge
+R       y 80 to 220, x 20 to 1,470          record buffers, R0
+H       y 0 to 80, x 0 to 1,470             host address and data registers
+======  ==================================  ================================================================
+
+Three vertical channels carry the nets between these regions: between the
+two columns of port 1's banks, between the record buffers and port 1's banks
+(with the core clock trunk), and from below S1 east to x = 1,640 um and north
+through F0 to C0 (the read data of port 0's banks 4 and 5, about 3 mm with a
+full cycle and repeaters).
+
+The power grid uses Metal1 follower rails, horizontal Metal5 straps and
+vertical TopMetal1 straps, which are the block's supply pins. The Metal5
+straps cross every macro and connect to its Metal4 supply stripes. No
+TopMetal2 shape is drawn. Static drop is judged with the supply entering only
+where the chip's TopMetal2 rails cross the TopMetal1 straps, on a 200 um
+pitch, and must stay within 3% on each rail.
+
+The core clock enters on the south edge at about x = 1,510 um, and its trunk
+runs north to the centroid of the notched core. Leaves are clustered eight at
+most, since every cell of the kit has a fanout limit of 8.
+
+12 Unit interfaces
+==================
+
+The units of a port and the sequencer are joined by the signals below. Every
+output is a register unless the table says otherwise, and a strobe is high
+for exactly one cycle.
+
+12.1 Front end to correlator
+----------------------------
+
+``fe_valid``, ``fe_last``, ``fe_m``, ``fe_sym`` and ``fe_power`` carry m[n],
+s[n] and p[n] of section 4 and the last flag of sample n. They are updated by
+the fourth edge after the edge E that captures the sample at the pin, so that
+they hold the sample's values in the cycle after edge E + 4. ``fe_valid`` is
+high for one cycle a sample.
+
+12.2 Correlator to trace store and sequencer
+--------------------------------------------
+
+``sync_accepted`` is the strobe of an accepted sync, updated by edge E + 7 for
+the sample n0 captured at edge E. The top adds two transport registers and
+the output register, so that ``status_sync`` is seen at edge E + 11.
+``overrun`` is the strobe of a sync that was not accepted.
+
+``cap_open`` is a strobe that precedes the first ``cap_sym_valid`` of a
+burst. Each ``cap_sym_valid`` strobe carries the next trace symbol in
+``cap_sym``. ``cap_close`` is the strobe that closes the burst, after its last
+symbol, with ``cap_close_code``. ``trace_full`` from the trace store is high
+from the edge that writes the 24,576th symbol until the next ``cap_open``, and
+the correlator closes the burst with code 1 on it. Symbols of one burst come
+at most once every seven cycles, because samples come at most once a cycle.
+
+``cand_valid`` is a strobe that comes once a burst opens, after the last
+candidate's metric and offset and the mean power are known, or after the
+close when that comes first. With it, ``cand_count`` gives the number of
+candidates, ``cand_rank_q`` the q of each rank (rank 0 in bits 1:0),
+``cand_metric`` and ``cand_offset`` the metric and O of each q (q = 0 in the
+lowest bits), ``burst_power`` P and ``sync_index`` n0. These hold until the
+next ``cand_valid``.
+
+12.3 Trace store
+----------------
+
+``burst_closed`` is low from ``cap_open`` until the edge after the close has
+written the last word, and ``stored_symbols`` (K) and ``close_code`` are valid
+while it is high.
+
+A reader starts a stream with the strobe ``rd_start``, giving the first word
+``rd_word`` and the number of words ``rd_count``. The stream comes in beats of
+two words: ``rd_data[63:0]`` holds word w and ``rd_data[127:64]`` word w + 1.
+A beat is passed at each edge at which ``rd_valid`` and ``rd_ready`` are both
+high. The last beat of an odd count carries zero in its upper word. While the
+burst is open a beat is read only when both of its words have been written;
+once it has closed, words at and beyond K div 8 (rounded up) read as zero.
+``rd_start`` or ``rd_cancel`` ends any stream in progress, and no beat of the
+old stream follows them. The decoder and the re-encoder never read at the
+same time, and the port joins their requests with an or.
+
+12.4 Decoder
+------------
+
+The strobe ``start`` with ``q`` and ``offset`` (O[q]) starts a candidate. The
+decoder streams FEC block 1 from word q and FEC block 2 from word q + 37, and
+ends with the strobe ``done``, with ``outcome``, ``coding_s2``, ``length``,
+``decoded_address`` and ``crc_received`` held until the next ``start``. During
+FEC block 2 each decoded PDU byte (after dewhitening) comes as a strobe
+``pdu_valid`` with ``pdu_byte``, from byte 0 in order. A byte never comes
+within three cycles of the previous one.
+
+12.5 Re-encoder
+---------------
+
+The strobe ``start`` with ``q``, ``coding_s2`` and ``length`` starts the
+re-encoding of a passed candidate. The re-encoder reads PDU word i (record
+word 16 + i) with the strobe ``pdu_read`` and ``pdu_index``, and the
+sequencer answers each read with one strobe ``pdu_valid`` with ``pdu_data``,
+in order. The re-encoder streams FEC block 2 from word q + 37 and ends with
+the strobe ``done``, with the sums of section 7 and ``symbols`` (N2) held
+until the next ``start``.
+
+12.6 Sequencer
+--------------
+
+``port_busy`` rises at the edge after ``sync_accepted`` and falls at the edge
+that raises ``record_done``, and ``port_idle`` is its inverse. The top delays
+``port_busy``, ``record_done`` and ``record_crc_ok`` by one transport register
+and the output register, so that ``status_busy`` rises with ``status_sync``
+and falls with ``status_done``. ``handover_toggle`` changes at the edge after
+the last record word is written, with ``handover_slot`` already stable, and
+``record_done`` rises at the same edge. The host bridge answers with
+``release_toggle`` and ``release_slot`` in the same way.
