@@ -356,11 +356,11 @@ the base design takes the highest-numbered predecessor among them.
 
 The survivor of each state is the list of information bits along its path.
 The new survivor of s is the survivor of the chosen predecessor followed by
-u1 and u2. With D = ``TRACEBACK_DEPTH``, once more than D/2 bit pairs of a
-block have been processed, each further pair releases the oldest two bits of
-the survivor of state 0. After the last pair of a block, the remaining bits
-of state 0's survivor are released oldest first. The erasure bit of an odd
-block is dropped.
+u1 and u2. With D = ``TRACEBACK_DEPTH``, a survivor holds at most D bits:
+when the new survivor of state 0 after the update of a pair holds more than D
+bits, its two oldest bits are released and removed from every survivor. After
+the last pair of a block, the remaining bits of state 0's new survivor are
+released oldest first. The erasure bit of an odd block is dropped.
 
 6.4 Candidate outcome
 ---------------------

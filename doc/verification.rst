@@ -1,0 +1,125 @@
+..
+   ==========================================================================
+   verification.rst
+   Verification plan, reference model and case files
+   ==========================================================================
+
+=========================================
+Coded PHY Analyzer: Verification Plan
+=========================================
+
+1 Approach
+==========
+
+The reference model (``model/``) is written in Python from the block
+specification. It is bit-exact at the level of transactions: for a stream of
+samples, resets and register writes it gives every accepted sync with its
+sample, every record with all its words and PDU bytes, and the sample that
+ended each burst. It does not model cycles inside the block.
+
+A packet generator in the model makes the I/Q samples of LE Coded PHY packets
+with the impairments that the cases need: frequency offset, drift, deviation
+error, amplitude, symbol clock error, noise, truncation and extra samples. The
+case script writes each case as a stimulus file and an expected-results file,
+from the case definitions in ``tests/cases/``. The case files are generated,
+not committed, and ``make cases`` rebuilds them in ``build/cases/``.
+
+The top-level testbench (``tb/coded_analyzer_tb.sv``) is written from the
+specification. It drives the stimulus at the real clock periods, plays the
+host and the register ring, and checks on every cycle:
+
+* ``status_sync`` is high exactly at the expected cycles and at no other,
+* ``status_busy``, ``status_done`` and ``status_crc_ok`` keep the rules of the
+  interface datasheet, section 3, and each done strobe belongs to the next
+  expected record of its port,
+* every record word and PDU byte read by the host equals the model's,
+* ``host_rd_valid`` follows each taken request two cycles later and never
+  otherwise, and ``host_rd_ready`` and ``host_rd_slot`` follow the hand-overs
+  and releases,
+* the ring forwards every byte two cycles later, and register reads return
+  the written or counted values.
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+
+2 Case files
+============
+
+2.1 Stimulus
+------------
+
+``build/cases/NAME.stim`` is a text file of one event a line, in order of
+cycle. Cycle numbers count core clock edges. Edge 0 is the tenth core edge
+after the bench first releases ``core_rst_n``. Numbers are decimal unless
+marked hexadecimal.
+
+==========================================  ===============================================================
+Line                                        Meaning
+==========================================  ===============================================================
+``# text``                                  comment
+``s C P I Q L``                             a sample on port P, captured at core edge C; I and Q signed
+                                            decimal; L is the last flag (0 or 1)
+``w C ADDR DATA``                           a ring write frame whose first byte is sent at the first ring
+                                            edge after core edge C; ADDR and DATA hexadecimal
+``r C ADDR``                                a ring read frame, sent likewise; the bench checks the answer
+                                            against its own copy of the registers and counts
+``reset D C1 C2``                           domain D (core, host or ring) is held in reset from just after
+                                            core edge C1 to just after core edge C2
+``hold P C``                                the bench host takes no record of port P before core edge C
+``end C``                                   the run ends at core edge C after its last check
+==========================================  ===============================================================
+
+Both ports may have a sample at one edge. A port is idle at edges with no
+sample line.
+
+2.2 Expected results
+--------------------
+
+``build/cases/NAME.expect`` is a text file of one item a line.
+
+==========================================  ===============================================================
+Line                                        Meaning
+==========================================  ===============================================================
+``sync P C``                                port P accepts a sync whose sample n0 was captured at core edge
+                                            C, so ``status_sync[P]`` is seen high at edge C + 11
+``record P C W0 ... W15 N B0 ... BN-1``     the next record of port P: C is the core edge of the burst's
+                                            last sample, W0 to W15 the record words (hexadecimal), N the
+                                            PDU byte count (0 for a failed packet) and B the PDU bytes
+                                            (hexadecimal)
+``lost P K``                                the bench is to drop K records of port P that a reset of the
+                                            host discards
+==========================================  ===============================================================
+
+Records of one port come in the order listed. The bench reads each handed-over
+record and compares it, and a run passes only when every listed record has
+been read.
+
+3 Runs
+======
+
+The bench has at most twelve runs, chosen by ``+test=NAME``.
+
+==============  ====================================================================================
+Run             Content
+==============  ====================================================================================
+workload        sustained traffic on both ports at S=8 and S=2, one sample a cycle and 8 Msample/s,
+                packets that try all four candidates, both ports at the arithmetic unit together;
+                prints ``FIGURE analysis_overhead_cycles`` and ``FIGURE sync_latency_cycles``;
+                gives the activity for power
+retries         candidate retries, access address and coding failures, CRC failures, the S=8 L = 0
+                case whose failing candidates decode a length of 255
+bursts          truncated and overlong bursts, a burst cut without its last flag and closed by the
+                idle rule, a full store, an all-ones payload, back-to-back bursts
+overrun         overruns while a packet is in analysis, a dropped packet with an all-ones payload
+                whose slot frees mid-packet
+host            host back-pressure with both slots full, polling after each release, releases with
+                no full slot
+ring            register writes and reads, frames to other nodes, writes to a busy port
+timing          packets at +50 and -50 ppm symbol clock error and with drift; the same packet at
+                several amplitudes
+resets          each reset alone in mid-traffic, all three together at the minimum length, an access
+                in the first cycle after each reset ends
+==============  ====================================================================================
+
+The analysis figure counts only records whose burst closed on its last flag,
+because a burst closed by the idle rule ends ``IDLE_CYCLES`` after its last
+sample.
