@@ -127,8 +127,9 @@ access address onwards, so a fourth candidate (24 symbols later) also fits.
 At S=8 the decoder reads two consecutive words per cycle, which always lie in
 two different banks. The reader has priority over the writer. A packed word
 waits at most two cycles for its bank, because a reader that reads moves on by
-two banks every cycle and a waiting reader issues no read, while the writer
-produces at most one word every eight samples. The count of written words
+two banks every cycle, a waiting reader issues no read, and no read is issued
+in the cycle of a new stream's start or cancel, while the writer produces at
+most one word every eight symbols. The count of written words
 advances on the bank write, not on packing, and it is what a reader waits on.
 
 The slow-corner Liberty gives a clock-to-output time of 6.42 to 6.59 ns for
@@ -631,7 +632,7 @@ the output register, so that ``status_sync`` is seen at edge E + 11.
 burst. Each ``cap_sym_valid`` strobe carries the next trace symbol in
 ``cap_sym``. ``cap_close`` is the strobe that closes the burst, after its last
 symbol, with ``cap_close_code``. ``trace_full`` from the trace store is high
-from the edge that writes the 24,576th symbol until the next ``cap_open``, and
+from the edge that takes the 24,576th symbol until the next ``cap_open``, and
 the correlator closes the burst with code 1 on it. Symbols of one burst come
 at most once every seven cycles, because samples come at most once a cycle.
 
@@ -646,9 +647,13 @@ next ``cand_valid``.
 12.3 Trace store
 ----------------
 
-``burst_closed`` is low from ``cap_open`` until the edge after the close has
-written the last word, and ``stored_symbols`` (K) and ``close_code`` are valid
-while it is high.
+``burst_closed`` is low from ``cap_open`` until the edge that writes the last
+word of the closed burst to its bank (the close edge itself when no word is
+pending), and ``stored_symbols`` (K) and ``close_code`` are valid while it is
+high. No stream is active when ``cap_open`` comes, because a sync is accepted
+only on an idle port. ``rd_valid`` of a stream's first beat rises at the fifth
+edge after the edge that takes ``rd_start``, and at most five beats are in
+flight.
 
 A reader starts a stream with the strobe ``rd_start``, giving the first word
 ``rd_word`` and the number of words ``rd_count``. The stream comes in beats of

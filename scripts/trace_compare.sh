@@ -8,7 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 reference=$(grep -v '^#' tb/trace/reference_commit | head -1)
-work=build/trace
+work=build/trace_compare
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models=(
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
