@@ -1,0 +1,134 @@
+# ==========================================================================
+# retries.py
+# Candidate retries and every failing outcome
+# ==========================================================================
+
+from model import coding
+from model import decoder
+from model.packet import Burst, Impairments, PacketSpec
+from model.stimulus import FIRST_WRITE, Run, random_payload
+
+NOISE = 40
+
+# Finding 1: access address 0 and three coded zero bits ahead of it put
+# the true start at candidate 3 behind three candidates that also decode
+# address 0. Channel 20 whitens header bits 8 to 15 as 1, 0, 1, 0, ... so
+# that the misaligned length bytes read 253, 1 and 255.
+FINDING1_CHANNEL   = 20
+FINDING1_THRESHOLD = 625
+
+
+def finding1_header():
+    sequence = coding.whitening_sequence(FINDING1_CHANNEL, 16)
+    for header in range(256):
+        air = coding.block2_bits(bytes([header, 0]), 0x555555, True, FINDING1_CHANNEL)
+        lengths = []
+        for shift in (3, 2, 1):
+            bits = [0] * shift + air
+            lengths.append(coding.bits_to_int([bits[8 + i] ^ sequence[8 + i] for i in range(8)]))
+        if lengths == [253, 1, 255]:
+            return header
+    raise RuntimeError("no header byte gives the finding 1 lengths")
+
+
+def tried_outcomes(result, port, index):
+    packet = result.packets[port][index]
+    return [(attempt.q, attempt.outcome) for attempt in packet.tried]
+
+
+def build():
+    run = Run("retries", "candidate retries, address, coding and CRC failures, the S=8 L=0 case of finding 1")
+    run.configure(FIRST_WRITE, 0, channel=FINDING1_CHANNEL, access_address=0, sync_threshold=FINDING1_THRESHOLD)
+
+    # ----------------------------------------------------------------------
+    # Port 0: S=8
+    # ----------------------------------------------------------------------
+
+    header = finding1_header()
+    spec = PacketSpec(payload=b"", header=header, access_address=0, channel=FINDING1_CHANNEL, delay_bits=3)
+    burst = Burst(spec, Impairments(noise=NOISE, frequency_offset=12e3), seed=101, leading=400, trailing=40)
+    run.burst(0, run.accept_start(0, burst), burst, label="finding 1: S=8 L=0, candidates 0 to 2 read lengths 253, 1, 255")
+
+    def finding1(result):
+        packet = result.packets[0][0]
+        lengths = [attempt.length for attempt in packet.tried]
+        outcomes = [attempt.outcome for attempt in packet.tried]
+        passed = ([candidate["q"] for candidate in packet.ranking] == [0, 1, 2, 3]
+                  and outcomes == [decoder.OUTCOME_TRUNCATED] * 3 + [decoder.OUTCOME_PASS]
+                  and lengths[:3] == [253, 1, 255]
+                  and all(attempt.access_address == 0 and not attempt.coding_s2 for attempt in packet.tried))
+        return passed, "ranking %s outcomes %s lengths %s" % (
+            [(candidate["q"], candidate["metric"]) for candidate in packet.ranking], outcomes, lengths)
+    run.check("finding 1: three misaligned candidates pass the address, fail at the header, the fourth passes",
+              finding1)
+
+    # back to the standard address and whitening
+    cycle = run.idle_cycle(0, length_bound=0)
+    run.configure(cycle, 0, access_address=0x8E89BED6, sync_threshold=560)
+    start = cycle + run.settle(3)
+
+    cases = [
+        ("wrong access address on the air", PacketSpec(random_payload(1, 12), access_address=0x12345678)),
+        ("coding indicator 2", PacketSpec(random_payload(2, 10), coding_indicator=2)),
+        ("coding indicator 3", PacketSpec(random_payload(3, 10), coding_indicator=3)),
+        ("CRC bit 0 flipped", PacketSpec(random_payload(4, 20), crc_flip=0x000001)),
+        ("one zero bit ahead of the address", PacketSpec(random_payload(5, 16), delay_bits=1)),
+        ("clean S=8 pass", PacketSpec(random_payload(6, 30))),
+    ]
+    for index, (label, spec) in enumerate(cases):
+        burst = Burst(spec, Impairments(noise=NOISE, frequency_offset=-8e3 * index), seed=110 + index,
+                      leading=300, trailing=30)
+        if index > 0:
+            start = run.accept_start(0, burst)
+        run.burst(0, start, burst, label=label)
+
+    def failures(result):
+        expected = [decoder.OUTCOME_ADDRESS, decoder.OUTCOME_CODING, decoder.OUTCOME_CODING,
+                    decoder.OUTCOME_CRC, decoder.OUTCOME_PASS, decoder.OUTCOME_PASS]
+        found = []
+        passed = True
+        for packet, outcome in zip(result.packets[0][1:], expected):
+            outcomes = [attempt.outcome for attempt in packet.tried]
+            found.append(outcomes)
+            passed = passed and outcome in outcomes
+            if outcome != decoder.OUTCOME_PASS:
+                passed = passed and len(outcomes) == 4
+        return passed, "outcomes by rank %s" % found
+    run.check("port 0: each failure is met by the true start, and failing packets try all four", failures)
+
+    # ----------------------------------------------------------------------
+    # Port 1: S=2, with the true start ranked fourth
+    # ----------------------------------------------------------------------
+
+    run.configure(FIRST_WRITE, 1, sync_threshold=FINDING1_THRESHOLD)
+    start = 1500
+    cases = [
+        ("S=2, three zero bits ahead of the address, true start fourth",
+         PacketSpec(random_payload(20, 24), coding_s2=True, delay_bits=3)),
+        ("S=2, CRC bit 23 flipped, true start fourth",
+         PacketSpec(random_payload(21, 8), coding_s2=True, delay_bits=3, crc_flip=0x800000)),
+        ("S=2, wrong access address",
+         PacketSpec(random_payload(22, 8), coding_s2=True, access_address=0x8E89BED7, delay_bits=3)),
+        ("coding indicator 3, true start fourth",
+         PacketSpec(random_payload(23, 8), coding_indicator=3, delay_bits=3)),
+    ]
+    for index, (label, spec) in enumerate(cases):
+        burst = Burst(spec, Impairments(noise=NOISE, frequency_offset=20e3), seed=120 + index,
+                      leading=300, trailing=30)
+        if index > 0:
+            start = run.accept_start(1, burst)
+        run.burst(1, start, burst, label=label)
+
+    def fourth(result):
+        details = []
+        passed = True
+        for index, expected in enumerate((decoder.OUTCOME_PASS, decoder.OUTCOME_CRC, decoder.OUTCOME_ADDRESS,
+                                          decoder.OUTCOME_CODING)):
+            packet = result.packets[1][index]
+            ranking = [candidate["q"] for candidate in packet.ranking]
+            outcomes = [attempt.outcome for attempt in packet.tried]
+            details.append("%s %s" % (ranking, outcomes))
+            passed = passed and ranking[3] == 3 and len(outcomes) == 4 and outcomes[-1] == expected
+        return passed, "; ".join(details)
+    run.check("port 1: the true start is ranked fourth and all four candidates are tried", fourth)
+    return run
