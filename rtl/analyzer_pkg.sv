@@ -20,16 +20,17 @@ package analyzer_pkg;
 
   localparam int CONFIG_BITS = $bits(port_config_t);
 
-  localparam port_config_t CONFIG_RESET = '{
-    enable:         1'b0,
-    whiten:         1'b1,
-    channel:        6'd37,
-    access_address: 32'h8E89BED6,
-    crc_init:       24'h555555,
-    sync_threshold: 10'd560,
-    freq_shift:     4'd8,
-    demap_scale:    8'd16,
-    idle_cycles:    16'd4096
+  // field order as in port_config_t
+  localparam port_config_t CONFIG_RESET = {
+    1'b0,
+    1'b1,
+    6'd37,
+    32'h8E89BED6,
+    24'h555555,
+    10'd560,
+    4'd8,
+    8'd16,
+    16'd4096
   };
 
   // candidate outcome codes
@@ -47,7 +48,7 @@ package analyzer_pkg;
 
   localparam int TRACE_WORDS   = 3072;
   localparam int TRACE_SYMBOLS = 24576;
-  localparam int RING_NODE     = 7'h31;
+  localparam logic [6:0] RING_NODE = 7'h31;
   localparam logic [31:0] RING_ID = 32'hC0DE0001;
 
 endpackage
