@@ -14,9 +14,9 @@ module trace_harness;
   logic core_clk = 1'b0;
   logic host_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic host_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic host_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
 
   always #4.255 core_clk = ~core_clk;
   initial begin
@@ -102,6 +102,7 @@ module trace_harness;
   integer stim;
   integer out;
   integer cycle = -10;
+  logic   released = 1'b0;
   integer end_cycle = 0;
 
   // pending event of the stimulus file
@@ -176,27 +177,33 @@ module trace_harness;
     stim = $fopen(stim_name, "r");
     out = $fopen(out_name, "w");
     if (stim == 0 || out == 0) $fatal(1, "cannot open files");
-    #100;
+
+    // falling resets, so that gated registers see an asynchronous reset
+    #1;
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #200;
     core_rst_n = 1'b1;
     host_rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    released = 1'b1;
     read_event();
   end
 
   // drive one core cycle of events after each edge
   always @(posedge core_clk) begin
-    cycle <= cycle + 1;
+    if (released) cycle <= cycle + 1;
     #1;
     p0_sample_valid = 1'b0;
     p1_sample_valid = 1'b0;
     p0_sample_last = 1'b0;
     p1_sample_last = 1'b0;
-    if (core_reset_from >= 0 && cycle >= core_reset_from && cycle < core_reset_to) core_rst_n = 1'b0;
-    else core_rst_n = 1'b1;
-    if (host_reset_from >= 0 && cycle >= host_reset_from && cycle < host_reset_to) host_rst_n = 1'b0;
-    else host_rst_n = 1'b1;
-    if (ring_reset_from >= 0 && cycle >= ring_reset_from && cycle < ring_reset_to) ring_rst_n = 1'b0;
-    else ring_rst_n = 1'b1;
+    if (cycle >= 0) begin
+      core_rst_n = !(core_reset_from >= 0 && cycle >= core_reset_from && cycle < core_reset_to);
+      host_rst_n = !(host_reset_from >= 0 && cycle >= host_reset_from && cycle < host_reset_to);
+      ring_rst_n = !(ring_reset_from >= 0 && cycle >= ring_reset_from && cycle < ring_reset_to);
+    end
     while (have_event && when <= cycle + 1) begin
       if (kind == "s") begin
         if (port == 0) begin
