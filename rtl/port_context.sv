@@ -188,7 +188,9 @@ module port_context
 
         DECODE: begin
           if (dec_done) begin
-            outcomes[4*rank +: 4] <= {1'b0, dec_outcome};
+            for (int r = 0; r < 4; r++) begin
+              if (rank == 2'(r)) outcomes[4*r +: 4] <= {1'b0, dec_outcome};
+            end
             tried                 <= {1'b0, rank} + 3'd1;
             if (dec_outcome == OUTCOME_PASS) begin
               passed       <= 1'b1;
@@ -280,7 +282,9 @@ module port_context
       if (pdu_word_full) begin
         pdu_pack <= '0;
       end else begin
-        pdu_pack[8*pdu_count[1:0] +: 8] <= pdu_byte;
+        for (int b = 0; b < 3; b++) begin
+          if (pdu_count[1:0] == 2'(b)) pdu_pack[8*b +: 8] <= pdu_byte;
+        end
       end
     end
   end
