@@ -363,6 +363,15 @@ bits, its two oldest bits are released and removed from every survivor. After
 the last pair of a block, the remaining bits of state 0's new survivor are
 released oldest first. The erasure bit of an odd block is dropped.
 
+The length L of FEC block 2 is the length byte as released from the
+survivors. The decode of block 2 continues, on the following trace symbols
+where needed, until those 16 header bits are released. When 4 L + 22 is not
+above the pair that releases them (L = 0 at a depth of 32), the block ends at
+pair 4 L + 22: the header is taken as released, and the remaining bits are
+state 0's flush at that pair, with the erasure as the second bit of its last
+pair. A candidate can therefore read a few pairs past K before it knows L,
+which changes no outcome.
+
 6.4 Candidate outcome
 ---------------------
 
@@ -461,7 +470,10 @@ Word  Bits      Content
 
 The record is written once the packet's burst has closed, so that K and the
 close code are known. The reported candidate is the one that passed, or else
-the last one tried.
+the last one tried. The decoded access address is zero for a short
+candidate, the coding bit is set only when the address matched and CI is 0 or
+1, the length only for the outcomes truncated, crc and pass, and the received
+CRC only for crc and pass.
 Words 7 to 12 are written only for a pass and read zero otherwise. The PDU
 words 16 onwards are defined only for a pass.
 
