@@ -124,7 +124,8 @@ Byte   Content
 =====  ==============================================================
 
 This node's address is 0x31. Every byte is forwarded on ``ring_out_valid``
-and ``ring_out_data`` two ring cycles after it arrives. A frame to another
+and ``ring_out_data``: a byte taken at edge E is driven after edge E + 2 and
+until edge E + 3. After a ring reset the first byte taken starts a frame. A frame to another
 node, and a write frame to this node, are forwarded unchanged. A write to this
 node takes effect at the edge that takes byte 5. In a read frame to this node,
 bytes 2 to 5 are replaced by the register's value at the edge that takes

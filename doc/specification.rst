@@ -219,11 +219,13 @@ the port is armed again.
 The symbol phase is chosen from samples n0 to n0 + 7. Let Mpk be the largest
 M among them, and let first and last be the lowest and highest sample index
 in that range whose M equals Mpk. The phase sample is n* = (first + last) div
-2. Sample n* is taken as the last sample of the final preamble symbol. Where
+2. The sign of the moving sum lags the symbols by half a symbol, so the
+correlation peaks about four samples after a symbol ends, and sample n* - 4
+is taken as the last sample of the final preamble symbol. Where
 the burst closes within that range, only the samples up to the close count.
 
 Candidate q (q = 0 to 3) assumes that the access address starts with the
-symbol that ends at sample n* + 64 q + 8, which is trace symbol 8 q (trace
+symbol that ends at sample n* + 64 q + 4, which is trace symbol 8 q (trace
 word q). Its metric is M[n* + 64 q], and its frequency offset sum is
 
    O[q] = s[n* + 64 q] + s[n* + 64 q - 8] + ... + s[n* + 64 q - 56]
@@ -245,7 +247,7 @@ with only the samples of the burst counted where it closes earlier.
 -------------------------------
 
 Trace symbol k is the symbol frequency s[t(k)] at sample t(k). The first is
-t(0) = n* + 8. After each symbol the timing error e(k) is the sign (-1, 0 or
+t(0) = n* + 4. After each symbol the timing error e(k) is the sign (-1, 0 or
 +1) of |m[t(k) + 1]| - |m[t(k) - 1]|, and the accumulator A, zero at the start
 of the burst, takes e(k) in:
 

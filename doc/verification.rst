@@ -58,13 +58,14 @@ Line                                        Meaning
 ``# text``                                  comment
 ``s C P I Q L``                             a sample on port P, captured at core edge C; I and Q signed
                                             decimal; L is the last flag (0 or 1)
-``w C ADDR DATA``                           a ring write frame whose first byte is sent at the first ring
-                                            edge after core edge C; ADDR and DATA hexadecimal
-``r C ADDR``                                a ring read frame, sent likewise; the bench checks the answer
+``w C ADDR DATA``                           a ring write frame whose first byte is driven after the first
+                                            ring edge after core edge C; ADDR and DATA hexadecimal
+``r C ADDR``                                a ring read frame, driven likewise; the bench checks the answer
                                             against its own copy of the registers and counts
 ``reset D C1 C2``                           domain D (core, host or ring) is held in reset from just after
                                             core edge C1 to just after core edge C2
-``hold P C``                                the bench host takes no record of port P before core edge C
+``hold P C1 C2``                             the bench host takes no record of port P from core edge C1 to
+                                            core edge C2
 ``end C``                                   the run ends at core edge C after its last check
 ==========================================  ===============================================================
 
@@ -122,4 +123,5 @@ resets          each reset alone in mid-traffic, all three together at the minim
 
 The analysis figure counts only records whose burst closed on its last flag,
 because a burst closed by the idle rule ends ``IDLE_CYCLES`` after its last
-sample.
+sample, and leaves out records that waited for a free slot, since the host
+set their time.
