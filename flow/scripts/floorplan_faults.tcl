@@ -1,0 +1,42 @@
+# ==========================================================================
+# floorplan_faults.tcl
+# Placed databases with one floorplan fault each
+# ==========================================================================
+
+# Writes two copies of the placed database that the floorplan check must
+# reject: one with a trace bank turned by 90 degrees, one with a port 0
+# sample pin moved to the south edge.
+
+set faults $::env(FAULTS_DIR)
+file mkdir $faults
+
+read_db [file join $::env(RESULTS_DIR) 3_place.odb]
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Turned macro
+# --------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  if {[string match *u_port0*bank* [$inst getName]]} {
+    set turned      $inst
+    set orientation [$inst getOrient]
+    break
+  }
+}
+set status [$turned getPlacementStatus]
+$turned setPlacementStatus PLACED
+$turned setOrient R90
+$turned setPlacementStatus $status
+write_db [file join $faults rotated_macro.odb]
+
+$turned setPlacementStatus PLACED
+$turned setOrient $orientation
+$turned setPlacementStatus $status
+
+# --------------------------------------------------------------------------
+# Moved pin
+# --------------------------------------------------------------------------
+
+place_pin -pin_name {p0_sample_i[0]} -layer Metal2 -location {1000.32 0.5} -pin_size {0.2 1.0}
+write_db [file join $faults moved_pin.odb]

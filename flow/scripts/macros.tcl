@@ -1,0 +1,63 @@
+# ==========================================================================
+# macros.tcl
+# Macro placement by region, and the vertical channels
+# ==========================================================================
+
+# Every macro keeps its pins toward the logic that it serves: R0 has the
+# pins south, MX north. None is turned by 90 degrees, because its supply
+# stripes are vertical Metal4 that the horizontal Metal5 straps must cross.
+
+source $::env(FLOW_SCRIPTS)/regions.tcl
+
+# --------------------------------------------------------------------------
+# Places by port and bank
+# --------------------------------------------------------------------------
+
+# Port 0 lies north of the notch line: banks 0 and 1 at the top face its
+# decoder (C0) below them, banks 2 and 3 face it from underneath, and banks
+# 4 and 5 sit back to back with them, facing their own output registers to
+# the south. Port 1 lies south: banks 0 and 1 at the bottom and banks 2 and
+# 3 face its decoder (C1) between them, banks 4 and 5 face its front end
+# (F1) above.
+set bank_places [dict create \
+  0,0 [list $port0_x0 $n1_y  R0] 0,1 [list $port0_x1 $n1_y  R0] \
+  0,2 [list $port0_x0 $n2_y  MX] 0,3 [list $port0_x1 $n2_y  MX] \
+  0,4 [list $port0_x0 $s1_y  R0] 0,5 [list $port0_x1 $s1_y  R0] \
+  1,0 [list $port1_x0 $p1a_y MX] 1,1 [list $port1_x1 $p1a_y MX] \
+  1,2 [list $port1_x0 $p1b_y R0] 1,3 [list $port1_x1 $p1b_y R0] \
+  1,4 [list $port1_x0 $p1c_y MX] 1,5 [list $port1_x1 $p1c_y MX]]
+
+# record buffers above the host registers, pins south toward them
+set record_places [dict create \
+  0 [list $record_x0 $record_y R0] \
+  1 [list $record_x1 $record_y R0]]
+
+set placed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {u_port(\d).*bank\D*(\d)} $name -> port bank]} {
+    lassign [dict get $bank_places $port,$bank] x y orientation
+  } elseif {[regexp {u_record(\d)} $name -> port]} {
+    lassign [dict get $record_places $port] x y orientation
+  } else {
+    utl::error FLW 103 "Macro $name has no place in the floorplan."
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  incr placed
+}
+
+utl::info FLW 104 "Placed $placed macros."
+
+# --------------------------------------------------------------------------
+# Channels
+# --------------------------------------------------------------------------
+
+# Soft blockages keep global placement out of the three channels, so that
+# their tracks stay free for the nets that cross the macro rows. Repair and
+# clock buffers may still be legalized into them.
+foreach channel [list $channel1 $channel2 $channel3] {
+  create_blockage -region $channel -soft
+}

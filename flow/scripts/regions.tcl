@@ -1,0 +1,91 @@
+# ==========================================================================
+# regions.tcl
+# Floorplan regions computed from outline and macro sizes
+# ==========================================================================
+
+# Sourced by the floorplan, macro and pin scripts. All values in micrometres.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Outline and notch
+# --------------------------------------------------------------------------
+
+set die         [$block getDieArea]
+set die_width   [expr {[$die dx] / double($dbu)}]
+set die_height  [expr {[$die dy] / double($dbu)}]
+set notch_x     [expr {$die_width  * (1.0 - $::env(NOTCH_WIDTH_RATIO))}]
+set notch_y     [expr {$die_height * (1.0 - $::env(NOTCH_HEIGHT_RATIO))}]
+
+# --------------------------------------------------------------------------
+# Macro sizes
+# --------------------------------------------------------------------------
+
+set bank_master   [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set record_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+set bank_width    [expr {[$bank_master getWidth]    / double($dbu)}]
+set bank_height   [expr {[$bank_master getHeight]   / double($dbu)}]
+set record_width  [expr {[$record_master getWidth]  / double($dbu)}]
+set record_height [expr {[$record_master getHeight] / double($dbu)}]
+
+# --------------------------------------------------------------------------
+# Margins and channels
+# --------------------------------------------------------------------------
+
+# macro to die edge, and between two banks of port 0 in one row
+set edge_margin 20.0
+set pair_gap    40.0
+
+# half the gap between the back-to-back rows S1 and N2
+set notch_gap   10.0
+
+# logic bands of the south half: port 1's front end (F1) above its banks,
+# its decoder (C1) between bank rows P1A and P1B, and the host registers (H)
+# under the record buffers
+set front_height   220.0
+set decoder_height 310.0
+set host_height    80.0
+
+# vertical channels: 1 between port 1's bank columns, 2 between the record
+# buffers and port 1's banks (core clock trunk), 3 the corridor from port 0's
+# far banks north past S1 and N2 to C0
+lassign $::env(CHANNEL_WIDTHS) channel1_width channel2_width channel3_width
+
+# --------------------------------------------------------------------------
+# North half: port 0
+# --------------------------------------------------------------------------
+
+set port0_x0   $edge_margin
+set port0_x1   [expr {$port0_x0 + $bank_width + $pair_gap}]
+set port0_east [expr {$port0_x1 + $bank_width}]
+
+set n1_y [expr {$die_height - $edge_margin - $bank_height}]
+set n2_y [expr {$notch_y + $notch_gap}]
+set s1_y [expr {$notch_y - $notch_gap - $bank_height}]
+
+# --------------------------------------------------------------------------
+# South half: port 1, record buffers, host registers
+# --------------------------------------------------------------------------
+
+set port1_x1 [expr {$die_width - $edge_margin - $bank_width}]
+set port1_x0 [expr {$port1_x1 - $channel1_width - $bank_width}]
+
+set p1a_y [expr {$edge_margin}]
+set p1b_y [expr {$p1a_y + $bank_height + $decoder_height}]
+set p1c_y [expr {$notch_y - $front_height - $bank_height}]
+
+set record_y  $host_height
+set record_x0 $edge_margin
+set record_x1 [expr {$port1_x0 - $channel2_width - $record_width}]
+
+# --------------------------------------------------------------------------
+# Channels as boxes {x1 y1 x2 y2}
+# --------------------------------------------------------------------------
+
+set channel1 [list [expr {$port1_x0 + $bank_width}] $p1a_y \
+                   $port1_x1 [expr {$p1c_y + $bank_height}]]
+set channel2 [list [expr {$record_x1 + $record_width}] 0.0 \
+                   $port1_x0 [expr {$p1c_y + $bank_height}]]
+set channel3 [list $port0_east $s1_y \
+                   [expr {$port0_east + $channel3_width}] [expr {$n2_y + $bank_height}]]
