@@ -5,8 +5,12 @@
 
 SIGNOFF_CONFIG := signoff/coded_analyzer.toml
 PYTHON         := python3
+CI_FLOW        := build/ci_flow
+CI_RESULTS     := $(CI_FLOW)/results/ihp-sg13g2/coded_analyzer/base
 
-.PHONY: cases model-test bench trace-compare ci signoff
+include flow/flow.mk
+
+.PHONY: cases model-test bench mutants trace-compare early ci ci-flow signoff
 
 # --------------------------------------------------------------------------
 # Verification
@@ -19,7 +23,10 @@ model-test:
 	$(PYTHON) tests/test_model.py
 
 bench: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants: cases
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants
 
 trace-compare: cases
 	scripts/trace_compare.sh
@@ -28,4 +35,16 @@ trace-compare: cases
 # Continuous integration
 # --------------------------------------------------------------------------
 
+# the flow through global placement in its own folder, then the early
+# sign-off and the floorplan check on that database
+ci-flow:
+	$(MAKE) FLOW_WORK=$(CI_FLOW) check_floorplan_global
+	cp $(CI_RESULTS)/3_3_place_gp.odb build/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/placed.odb --out build/signoff/early
+
 ci: model-test bench
+	$(MAKE) mutants > build/mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) ci-flow; flow=$$?; \
+	wait $$mutants; status=$$?; \
+	cat build/mutants.log; \
+	test $$flow -eq 0 && test $$status -eq 0

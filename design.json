@@ -30,6 +30,7 @@
     "rtl/pdu_buffer.sv",
     "rtl/phase_select.sv",
     "rtl/pipelined_multiplier.sv",
+    "rtl/pipelined_square.sv",
     "rtl/port_context.sv",
     "rtl/preamble_history.sv",
     "rtl/record_buffer.sv",
@@ -106,7 +107,8 @@
       "+test=host",
       "+test=ring",
       "+test=timing",
-      "+test=resets"
+      "+test=resets",
+      "+test=noise"
     ]
   },
   "spec": "doc/specification.rst",

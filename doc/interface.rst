@@ -59,7 +59,10 @@ A sample is taken at a rising edge of ``core_clk`` at which
 ``pN_sample_valid`` is high. Samples may come in every cycle. A sample with
 ``pN_sample_last`` high closes the burst that is open on that port (section 5
 of the block specification). ``pN_sample_last`` without ``pN_sample_valid``
-has no effect.
+has no effect. A burst should carry at least three samples after the last
+symbol of its packet, because the symbol timing can settle one sample after
+the end of a symbol, and a symbol whose sample is not in the burst is not
+stored.
 
 3 Status interface
 ==================

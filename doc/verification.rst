@@ -64,7 +64,7 @@ Line                                        Meaning
                                             against its own copy of the registers and counts
 ``reset D C1 C2``                           domain D (core, host or ring) is held in reset from just after
                                             core edge C1 to just after core edge C2
-``hold P C1 C2``                             the bench host takes no record of port P from core edge C1 to
+``hold P C1 C2``                           the bench host takes no record of port P from core edge C1 to
                                             core edge C2
 ``end C``                                   the run ends at core edge C after its last check
 ==========================================  ===============================================================
@@ -97,7 +97,7 @@ been read.
 3 Runs
 ======
 
-The bench has at most twelve runs, chosen by ``+test=NAME``.
+The bench has at most twelve runs, nine of them used, chosen by ``+test=NAME``.
 
 ==============  ====================================================================================
 Run             Content
@@ -119,6 +119,9 @@ timing          packets at +50 and -50 ppm symbol clock error and with drift; th
                 several amplitudes
 resets          each reset alone in mid-traffic, all three together at the minimum length, an access
                 in the first cycle after each reset ends
+noise           noisy S=8 and S=2 packets with interference after the preamble: long S=2 passes with
+                corrected errors, failures near the limit, lengths 0 to 2 on six whitening channels,
+                address failures in bursts cut after FEC block 1, a burst cut inside FEC block 1
 ==============  ====================================================================================
 
 The analysis figure counts only records whose burst closed on its last flag,

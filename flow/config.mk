@@ -19,9 +19,12 @@ export NUM_CORES = 4
 # --------------------------------------------------------------------------
 
 # Die width and height in micrometres, and the northeast notch as fractions
-# of them. Everything else in the floorplan is computed from these.
-export FLOORPLAN_WIDTH    = 3200
-export FLOORPLAN_HEIGHT   = 2000
+# of them. Everything else in the floorplan is computed from these. The first
+# placement filled 63.6% of the 3,200 x 2,000 um estimate with 3.44 mm2 of
+# cells and macros; 54% of the notched core (0.86 W H at W = 1.6 H) needs
+# H = 2,153 um, rounded up to 2,160 um.
+export FLOORPLAN_WIDTH    = 3456
+export FLOORPLAN_HEIGHT   = 2160
 export NOTCH_WIDTH_RATIO  = 0.35
 export NOTCH_HEIGHT_RATIO = 0.40
 export CORE_SPACING       = 10

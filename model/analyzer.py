@@ -18,6 +18,7 @@ FRAME_CYCLES    = 7 * RING_PERIOD
 TRACE_SYMBOLS   = 24576
 POWER_SAMPLES   = 256
 CANDIDATES      = 4
+FIRST_SYMBOL    = 4
 
 # margins of the certainty rules, in core cycles
 CLEAR_ZONE      = 32
@@ -417,7 +418,7 @@ class PortModel:
         packet.phase = phase
 
         # symbol timing and the trace
-        times = symbol_times(self.front.magnitude, phase + 8, close)
+        times = symbol_times(self.front.magnitude, phase + FIRST_SYMBOL, close)
         trace = [self.symbol_at(moment) for moment in times]
         if len(trace) == TRACE_SYMBOLS:
             close = times[-1]
@@ -466,9 +467,6 @@ class PortModel:
             result.metric = candidate["metric"]
             result.offset = candidate["offset"]
             tried.append(result)
-            if result.length_ambiguous:
-                self.fail("candidate q=%d of the packet synced at %d ends before its length is released"
-                          % (result.q, packet.sync_cycle))
             if result.outcome == decoder.OUTCOME_PASS:
                 break
         packet.tried = tried

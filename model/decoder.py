@@ -196,7 +196,6 @@ class CandidateResult:
         self.ties_state0 = 0
         self.largest_difference = 0
         self.information_bits = 0
-        self.length_ambiguous = False
 
     def absorb(self, trellis):
         self.ties_state0 += trellis.ties_state0
@@ -264,13 +263,11 @@ def decode_candidate(trace, stored, q, offset, config, depth):
         trellis.flush()
         bits = trellis.released[:bit_count]
     else:
-        # The block ends before its length byte leaves the survivors, which
-        # the specification does not resolve. The exact block is decoded and
-        # compared with the open decode; any difference marks the candidate.
-        bits, trellis = decode_block(source, block_start, bit_count, coding_s2, offset, scale, depth)
-        open_trellis.flush()
-        if bits != open_trellis.released[:bit_count]:
-            result.length_ambiguous = True
+        # The block ends before its length byte leaves the survivors. The
+        # header stays as released, and the rest is state 0's flush at the
+        # block's last pair, whose second bit is the erasure.
+        closed, trellis = decode_block(source, block_start, bit_count, coding_s2, offset, scale, depth)
+        bits = open_trellis.released[:16] + closed[16:]
     result.absorb(trellis)
     result.information_bits += 2 * pairs
 

@@ -59,7 +59,7 @@ class PacketSpec:
 
 class Impairments:
     def __init__(self, amplitude=DEFAULT_AMPLITUDE, frequency_offset=0.0, drift=0.0, deviation=1.0,
-                 clock_ppm=0.0, noise=0.0, phase=0.0, timing=0.0):
+                 clock_ppm=0.0, noise=0.0, phase=0.0, timing=0.0, interference=0.0, interference_start=0):
         self.amplitude = amplitude
         self.frequency_offset = frequency_offset
         self.drift = drift
@@ -68,6 +68,8 @@ class Impairments:
         self.noise = noise
         self.phase = phase
         self.timing = timing
+        self.interference = interference
+        self.interference_start = interference_start
 
 
 def frequency_track(symbols, impairments):
@@ -100,6 +102,12 @@ def modulate(symbols, impairments, generator):
     if impairments.noise > 0:
         in_phase = in_phase + generator.normal(0.0, impairments.noise, len(phase))
         quadrature = quadrature + generator.normal(0.0, impairments.noise, len(phase))
+
+    # interference from a given symbol on, which leaves the preamble to sync on
+    first = min(len(phase), int(impairments.interference_start * SAMPLE_RATE / SYMBOL_RATE))
+    if impairments.interference > 0 and first < len(phase):
+        in_phase[first:] += generator.normal(0.0, impairments.interference, len(phase) - first)
+        quadrature[first:] += generator.normal(0.0, impairments.interference, len(phase) - first)
     return quantize(in_phase), quantize(quadrature)
 
 

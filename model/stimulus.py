@@ -11,6 +11,12 @@ from model.analyzer import ANALYSIS_FIXED, ANALYSIS_BYTE, MARGIN
 FULL_RATE    = "full"
 CAPTURE_RATE = "8M"
 
+# Samples that a burst carries after its packet's last one. The symbol
+# timing alternates between the last sample of a symbol and the one after
+# it, and trails a 50 ppm symbol clock by up to one more sample, so a burst
+# that closes on its packet's last sample often loses the last symbol.
+TAIL_SAMPLES = 3
+
 # The first ring frame is sent well after the ring leaves reset, whose first
 # two edges take no byte.
 FIRST_WRITE = 50

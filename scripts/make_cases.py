@@ -22,10 +22,10 @@ from model.analyzer import Analyzer, AmbiguousCase         # noqa: E402
 CASE_FOLDER   = os.path.join(ROOT, "tests", "cases")
 OUTPUT_FOLDER = os.path.join(ROOT, "build", "cases")
 MODEL_FOLDER  = os.path.join(ROOT, "build", "model")
-RUN_ORDER     = ["workload", "retries", "bursts", "overrun", "host", "ring", "timing", "resets"]
+RUN_ORDER     = ["workload", "retries", "bursts", "overrun", "host", "ring", "timing", "resets", "noise"]
 END_MARGIN    = 300
 RUN_LIMIT     = 300000
-TOTAL_LIMIT   = 1500000
+TOTAL_LIMIT   = 1700000
 
 
 def load_case(name):
@@ -80,8 +80,7 @@ def stimulus_lines(run, stimulus, result, end):
     for domain, first, last in stimulus.resets:
         events.append((first, 1, "reset %s %d %d" % (domain, first, last)))
     for port, activate, until in stimulus.holds:
-        events.append((activate, 1, "# host hold of port %d set at cycle %d" % (port, activate)))
-        events.append((activate, 1, "hold %d %d" % (port, until)))
+        events.append((activate, 1, "hold %d %d %d" % (port, activate, until)))
     events.sort(key=lambda event: (event[0], event[1]))
 
     lines = ["# run %s: %s" % (run.name, run.title)]
@@ -133,9 +132,7 @@ def check_files(stimulus_text, expect_text):
             continue
         if end_seen:
             raise AmbiguousCase("a line follows the end line: %s" % line)
-        cycle = int(fields[2] if kind == "reset" else fields[1])
-        if kind == "hold":
-            continue
+        cycle = int(fields[2] if kind in ("reset", "hold") else fields[1])
         if cycle < last_cycle or cycle < 0:
             raise AmbiguousCase("stimulus out of cycle order: %s" % line)
         last_cycle = cycle
@@ -153,6 +150,9 @@ def check_files(stimulus_text, expect_text):
         elif kind == "reset":
             if fields[1] not in ("core", "host", "ring") or int(fields[3]) <= cycle:
                 raise AmbiguousCase("bad reset line: %s" % line)
+        elif kind == "hold":
+            if len(fields) != 4 or fields[1] not in ("0", "1") or int(fields[3]) <= cycle:
+                raise AmbiguousCase("bad hold line: %s" % line)
         elif kind == "end":
             end_seen = True
         else:

@@ -313,8 +313,18 @@ module coded_analyzer_tb;
   int          host_word                     = 0;
   int          host_words                    = 0;
   int          host_last_taken               = 0;
-  int          host_release_edge             = 0;
   int          next_port                     = 0;
+  bit          gather_all                    = 1'b1;
+  int          batch_port   [4];
+  int          batch_record [4];
+  int          batch_slot   [4];
+  int          batch_count                   = 0;
+  int          batch_position                = 0;
+  int          releases_left   [2]           = '{0, 0};
+  bit          release_sampled [2]           = '{1'b0, 1'b0};
+  int          batches                       = 0;
+  int          back_to_back_releases         = 0;
+  int          paired_releases               = 0;
   int          idle_release_wait             = 0;
   bit          next_enable                   = 1'b0;
   logic [8:0]  next_address                  = '0;
@@ -394,6 +404,8 @@ module coded_analyzer_tb;
     finished = 1'b1;
     $display("summary: %0d syncs, %0d records handed over, %0d read, %0d lost, %0d host reads, %0d host probes, %0d idle releases, %0d slot choices checked",
              syncs_seen, records_handed, records_read, lost_count[0] + lost_count[1], host_requests, host_probes, idle_releases, slot_checks);
+    $display("summary: %0d reads of several records before their releases, %0d releases right after one of the same port, %0d releases of both ports at one edge",
+             batches, back_to_back_releases, paired_releases);
     $display("summary: %0d ring bytes forwarded, %0d register reads checked, %0d own frames, %0d frames cut by reset, %0d ring probes, %0d sample probes",
              ring_bytes, ring_reads_checked, own_frames, frames_cut, ring_probes, sample_probes);
     if (overhead_waited > 0) begin
@@ -415,16 +427,6 @@ module coded_analyzer_tb;
     errors = errors + 1;
   endtask
 
-  task automatic start_holds(input int edge_number, inout int waiting_holds);
-    if (waiting_holds == 0) return;
-    for (int port = 0; port < 2; port++) begin
-      foreach (hold_from[port][index]) begin
-        if (hold_from[port][index] < 0) hold_from[port][index] = edge_number;
-      end
-    end
-    waiting_holds = 0;
-  endtask
-
   task automatic load_stimulus(input string path);
     int          file;
     int          code;
@@ -439,14 +441,10 @@ module coded_analyzer_tb;
     int          to_edge;
     logic [31:0] address;
     logic [31:0] data;
-    int          waiting_holds;
     sample_t     sample;
     frame_t      frame;
     reset_t      reset;
 
-    // A hold line carries no start edge. It is in force from the next line that
-    // has one, since the lines stand in order of cycle.
-    waiting_holds = 0;
     file = $fopen(path, "r");
     if (file == 0) begin
       case_error(path, "cannot be opened");
@@ -468,7 +466,6 @@ module coded_analyzer_tb;
         sample.q           = value_q[11:0];
         sample.last        = last[0];
         samples.push_back(sample);
-        start_holds(edge_number, waiting_holds);
       end else if (kind == "w") begin
         code = $fscanf(file, "%d %h %h", edge_number, address, data);
         if (code != 3) case_error(path, $sformatf("bad write line at edge %0d", edge_number));
@@ -477,7 +474,6 @@ module coded_analyzer_tb;
         frame.address     = address[7:0];
         frame.data        = data;
         frames.push_back(frame);
-        start_holds(edge_number, waiting_holds);
       end else if (kind == "r") begin
         code = $fscanf(file, "%d %h", edge_number, address);
         if (code != 2) case_error(path, $sformatf("bad read line at edge %0d", edge_number));
@@ -486,7 +482,6 @@ module coded_analyzer_tb;
         frame.address     = address[7:0];
         frame.data        = '0;
         frames.push_back(frame);
-        start_holds(edge_number, waiting_holds);
       end else if (kind == "reset") begin
         code = $fscanf(file, "%s %d %d", domain, edge_number, to_edge);
         reset.from_edge = edge_number;
@@ -500,19 +495,16 @@ module coded_analyzer_tb;
           case_error(path, $sformatf("%s reset from edge %0d to %0d is shorter than %0.0f ns", domain, edge_number, to_edge, RESET_MINIMUM));
         end
         resets.push_back(reset);
-        start_holds(edge_number, waiting_holds);
       end else if (kind == "hold") begin
-        code = $fscanf(file, "%d %d", port, to_edge);
-        if (code != 2 || port < 0 || port > 1) begin
+        code = $fscanf(file, "%d %d %d", port, edge_number, to_edge);
+        if (code != 3 || port < 0 || port > 1 || to_edge <= edge_number) begin
           case_error(path, "bad hold line");
         end else begin
-          hold_from[port].push_back(-1);
+          hold_from[port].push_back(edge_number);
           hold_to[port].push_back(to_edge);
-          waiting_holds = waiting_holds + 1;
         end
       end else if (kind == "end") begin
         code = $fscanf(file, "%d", end_edge);
-        start_holds(end_edge, waiting_holds);
       end else begin
         case_error(path, {"unknown line ", kind});
         code = $fgets(text, file);
@@ -989,9 +981,12 @@ module coded_analyzer_tb;
       epoch_list[port].delete();
       slot_change_time[port] = $realtime;
     end
-    host_state   = HOST_IDLE;
-    next_enable  = 1'b0;
-    next_release = '0;
+    host_state      = HOST_IDLE;
+    next_enable     = 1'b0;
+    next_release    = '0;
+    batch_count     = 0;
+    releases_left   = '{0, 0};
+    release_sampled = '{1'b0, 1'b0};
     foreach (requests[slot]) begin
       if (requests[slot].active) requests[slot].dont_care = 1'b1;
     end
@@ -1152,17 +1147,72 @@ module coded_analyzer_tb;
     else host_requests = host_requests + 1;
   endtask
 
-  task automatic start_record(input int port);
-    host_port   = port;
-    next_port   = 1 - port;
-    host_record = host_list[port][0];
-    host_slot   = int'(host_rd_slot[port]);
-    host_words  = RECORD_WORDS + (record_bytes[host_record] + 3) / 4;
-    if (record_slot[host_record] < 0) learn_slot(port, host_record, host_slot);
+  // When it knows of more than one full slot, the host reads on every other
+  // turn all of them, on both ports, before it releases any. Releases of one
+  // port then come on successive edges and those of both ports at one edge.
+  function automatic bit takes_record(input int port);
+    return host_rd_ready[port] && !held(port) && host_list[port].size() > 0;
+  endfunction
+
+  function automatic bit newer_known(input int port);
+    return host_list[port].size() == 2 && record_due[host_list[port][1]] < $realtime;
+  endfunction
+
+  task automatic add_to_batch(input int port, input int index, input int slot);
+    batch_port[batch_count]   = port;
+    batch_record[batch_count] = index;
+    batch_slot[batch_count]   = slot;
+    batch_count = batch_count + 1;
+  endtask
+
+  task automatic gather_records();
+    int port;
+    int known;
+    bit all;
+
+    known = 0;
+    for (port = 0; port < 2; port++) begin
+      if (takes_record(port)) known = known + 1 + int'(newer_known(port));
+    end
+    all = known > 1 && gather_all;
+    if (known > 1) gather_all = !gather_all;
+
+    batch_count = 0;
+    for (int offset = 0; offset < 2; offset++) begin
+      port = (next_port + offset) % 2;
+      if (!takes_record(port)) continue;
+      add_to_batch(port, host_list[port][0], int'(host_rd_slot[port]));
+      if (!all) break;
+      if (newer_known(port)) add_to_batch(port, host_list[port][1], 1 - int'(host_rd_slot[port]));
+    end
+    if (batch_count == 0) return;
+    next_port = 1 - batch_port[0];
+    if (batch_count > 1) batches = batches + 1;
+  endtask
+
+  task automatic start_record(input int position);
+    batch_position = position;
+    host_port      = batch_port[position];
+    host_record    = batch_record[position];
+    host_slot      = batch_slot[position];
+    host_words     = RECORD_WORDS + (record_bytes[host_record] + 3) / 4;
+    if (record_slot[host_record] < 0) learn_slot(host_port, host_record, host_slot);
     issue_request(1'b0, host_port, host_slot, 0);
     host_last_taken = host_edge + 1;
     host_word  = 1;
     host_state = HOST_READ;
+  endtask
+
+  // one release pulse a port, taken at the next edge
+  task automatic drive_releases();
+    for (int port = 0; port < 2; port++) begin
+      if (releases_left[port] > 0) begin
+        next_release[port]    = 1'b1;
+        releases_left[port]   = releases_left[port] - 1;
+        release_sampled[port] = 1'b1;
+      end
+    end
+    if (next_release == 2'b11) paired_releases = paired_releases + 1;
   endtask
 
   task automatic step_host();
@@ -1187,29 +1237,36 @@ module coded_analyzer_tb;
       end
 
       HOST_DRAIN: begin
-        if (host_edge >= host_last_taken + HOST_LATENCY) begin
-          next_release[host_port] = 1'b1;
-          host_release_edge = host_edge + 1;
+        if (batch_position + 1 < batch_count) begin
+          start_record(batch_position + 1);
+        end else if (host_edge >= host_last_taken + HOST_LATENCY) begin
+          for (int index = 0; index < batch_count; index++) begin
+            releases_left[batch_port[index]] = releases_left[batch_port[index]] + 1;
+          end
+          drive_releases();
           host_state = HOST_RELEASE;
         end
       end
 
-      // the poll for the next record comes in the cycle after the release
+      // the poll for the next record comes in the cycle after the last release
       HOST_RELEASE: begin
-        if (host_edge == host_release_edge) begin
-          host_apply_release(host_port);
-          host_state = HOST_IDLE;
+        for (port = 0; port < 2; port++) begin
+          if (release_sampled[port]) begin
+            host_apply_release(port);
+            release_sampled[port] = 1'b0;
+            if (releases_left[port] > 0) back_to_back_releases = back_to_back_releases + 1;
+          end
         end
+        if (releases_left[0] == 0 && releases_left[1] == 0) host_state = HOST_IDLE;
+        else drive_releases();
       end
 
       default: begin
         if (!counting || host_edges_after_host_release < 3 || host_edges_after_core_release < 3) return;
-        for (int offset = 0; offset < 2; offset++) begin
-          port = (next_port + offset) % 2;
-          if (host_rd_ready[port] && !held(port) && host_list[port].size() > 0) begin
-            start_record(port);
-            return;
-          end
+        gather_records();
+        if (batch_count > 0) begin
+          start_record(0);
+          return;
         end
 
         // now and then a release with no full slot, which must be ignored

@@ -189,7 +189,37 @@ def decoder_recovers_blocks_with_errors():
             expect(result.outcome == decoder.OUTCOME_PASS, "outcome %d for S=%d L=%d"
                    % (result.outcome, 2 if coding_s2 else 8, length))
             expect(result.pdu == pdu, "PDU differs")
-            expect(not result.length_ambiguous, "length release ambiguity on a clean block")
+
+
+@test
+def empty_block_ends_before_its_header_is_released():
+    # At a depth of 32 the header of an L = 0 block leaves the survivors at
+    # pair 24, two pairs past the block. The CRC field comes from state 0's
+    # flush at pair 22 instead. With this seed's noise the open decode up to
+    # pair 24 reads three CRC bits wrong, and the flush at pair 22 reads none.
+    config = registers.default_config()
+    pdu = bytes([0x5A, 0])
+    generator = np.random.default_rng(88)
+    block1 = clean_trace(coding.block1_bits(config.access_address, 0), False)
+    block2 = clean_trace(coding.block2_bits(pdu, config.crc_init, True, config.channel), False)
+    expect(len(block2) == 8 * 43, "an L = 0 block holds 43 bits")
+    noisy = [int(np.clip(value + generator.normal(0, 70), -128, 127)) for value in block2]
+    tail = [int(value) for value in generator.integers(-128, 128, 64)]
+    trace = block1 + noisy + tail
+
+    source = decoder.SymbolSource(trace, len(trace))
+    trellis = decoder.Trellis(32)
+    for pair in range(24):
+        trellis.step(decoder.pair_costs(source, 296, pair, False, 0, config.demap_scale, False))
+    trellis.flush()
+    sent = coding.block2_bits(pdu, config.crc_init, True, config.channel)
+    wrong = [i for i in range(16, 40) if trellis.released[i] != sent[i]]
+    expect(len(wrong) == 3, "the open decode reads CRC bits %s wrong" % wrong)
+
+    result = decoder.decode_candidate(trace, len(trace), 0, 0, config, 32)
+    crc = coding.crc24(coding.bytes_to_bits(pdu), config.crc_init)
+    expect(result.outcome == decoder.OUTCOME_PASS and result.pdu == pdu, "outcome %d" % result.outcome)
+    expect(result.crc_received == crc, "received CRC %06x, sent %06x" % (result.crc_received, crc))
 
 
 @test
@@ -260,6 +290,18 @@ def tone_gives_expected_symbol_frequency():
 
 
 @test
+def interference_spares_the_preamble():
+    spec = PacketSpec(random_payload(13, 4))
+    quiet = Burst(spec, Impairments(noise=30), seed=13, leading=100)
+    loud = Burst(spec, Impairments(noise=30, interference=300, interference_start=80), seed=13, leading=100)
+    first = quiet.preamble_end
+    expect(np.array_equal(quiet.sample_i[:first], loud.sample_i[:first])
+           and np.array_equal(quiet.sample_q[:first], loud.sample_q[:first]), "the preamble changed")
+    spread = np.std(loud.sample_i[first:] - quiet.sample_i[first:])
+    expect(270 < spread < 330, "interference of deviation %.0f" % spread)
+
+
+@test
 def arithmetic_rules():
     expect(divide(-7, 2) == -3 and divide(7, -2) == -3 and divide(-7, -2) == 3, "truncation toward zero")
     expect(divide(5, 0) == 0, "zero divisor")
@@ -318,15 +360,15 @@ def sync_at_the_preamble_end_with_a_high_threshold():
 
 
 @test
-def trace_starts_one_symbol_after_the_phase_sample():
+def trace_starts_half_a_symbol_after_the_phase_sample():
     # The accumulator cannot reach 32 within the first 31 symbols, so they lie 8 samples apart.
     result, burst = single(PacketSpec(random_payload(12, 6)), Impairments(noise=30))
     packet = result.packets[0][0]
     front = FrontEnd(burst.sample_i, burst.sample_q)
     first = packet.n0 - (packet.sync_cycle - 1000)
     phase = packet.phase - first
-    expected = [int(np.clip(front.moving_sum[phase + 8 + 8 * k] >> 16, -128, 127)) for k in range(31)]
-    expect(packet.trace[:31] == expected, "trace does not start at n* + 8")
+    expected = [int(np.clip(front.moving_sum[phase + 4 + 8 * k] >> 16, -128, 127)) for k in range(31)]
+    expect(packet.trace[:31] == expected, "trace does not start at n* + 4")
     power = int(front.power[phase + 1:phase + 257].sum()) // 256
     expect(packet.power == power and packet.words[5] == power, "mean power %d, direct %d" % (packet.power, power))
     for candidate in packet.candidates:

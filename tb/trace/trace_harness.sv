@@ -114,7 +114,7 @@ module trace_harness;
   integer value_last;
   integer address;
   integer data;
-  integer until;
+  integer to_edge;
   logic   have_event = 1'b0;
   logic   file_done = 1'b0;
 
@@ -129,7 +129,8 @@ module trace_harness;
   integer ring_reset_to = -1;
   integer core_reset_from = -1;
   integer core_reset_to = -1;
-  integer hold_until [2] = '{0, 0};
+  integer hold_from [2][$];
+  integer hold_to [2][$];
 
   task automatic read_event();
     integer count;
@@ -149,11 +150,10 @@ module trace_harness;
           count = $sscanf(line, "%s %d %h", kind, when, address);
         end else if (kind == "reset") begin
           string domain;
-          count = $sscanf(line, "%s %s %d %d", kind, domain, when, until);
+          count = $sscanf(line, "%s %s %d %d", kind, domain, when, to_edge);
           kind = {"reset_", domain};
         end else if (kind == "hold") begin
-          count = $sscanf(line, "%s %d %d", kind, port, until);
-          when = 0;
+          count = $sscanf(line, "%s %d %d %d", kind, port, when, to_edge);
         end else if (kind == "end") begin
           count = $sscanf(line, "%s %d", kind, when);
         end
@@ -223,15 +223,16 @@ module trace_harness;
         queue_frame(1'b0, address, 0);
       end else if (kind == "reset_core") begin
         core_reset_from = when;
-        core_reset_to = until;
+        core_reset_to = to_edge;
       end else if (kind == "reset_host") begin
         host_reset_from = when;
-        host_reset_to = until;
+        host_reset_to = to_edge;
       end else if (kind == "reset_ring") begin
         ring_reset_from = when;
-        ring_reset_to = until;
+        ring_reset_to = to_edge;
       end else if (kind == "hold") begin
-        hold_until[port] = until;
+        hold_from[port].push_back(when);
+        hold_to[port].push_back(to_edge);
       end else if (kind == "end") begin
         end_cycle = when;
       end
@@ -259,10 +260,18 @@ module trace_harness;
     end
   end
 
-  // the host reads each record of 128 words in turn, then releases it
+  // the host reads each record of 128 words in turn, then releases it, and
+  // takes no record of a port from the first to the last edge of a hold
   integer host_port = 0;
   integer host_word = -1;
   integer host_wait = 0;
+
+  function automatic logic held(input integer held_port);
+    foreach (hold_from[held_port][index]) begin
+      if (cycle >= hold_from[held_port][index] && cycle < hold_to[held_port][index]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   always @(posedge host_clk) begin
     #1;
@@ -272,7 +281,7 @@ module trace_harness;
       host_wait = host_wait - 1;
     end else if (host_word < 0) begin
       host_port = 1 - host_port;
-      if (host_rd_ready[host_port] && cycle >= hold_until[host_port]) host_word = 0;
+      if (host_rd_ready[host_port] && !held(host_port)) host_word = 0;
     end else if (host_word < 128) begin
       host_rd_en = 1'b1;
       host_rd_addr = {host_port[0], host_rd_slot[host_port], host_word[6:0]};

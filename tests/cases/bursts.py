@@ -6,7 +6,7 @@
 from model import decoder
 from model.analyzer import Analyzer, CLOSE_FULL, CLOSE_IDLE, TRACE_SYMBOLS
 from model.packet import Burst, Impairments, PacketSpec
-from model.stimulus import FIRST_WRITE, Run, random_payload
+from model.stimulus import FIRST_WRITE, TAIL_SAMPLES, Run, random_payload
 
 NOISE          = 40
 RANK_THRESHOLD = 625
@@ -22,7 +22,7 @@ def search_fourth(coding_s2, length):
         spec = PacketSpec(random_payload(seed, length), coding_s2=coding_s2, delay_bits=3)
         impairments = Impairments(noise=60, frequency_offset=frequency_offset, deviation=deviation,
                                   clock_ppm=(seed % 9) - 4)
-        burst = Burst(spec, impairments, seed=seed, leading=300, trailing=12)
+        burst = Burst(spec, impairments, seed=seed, leading=300, trailing=TAIL_SAMPLES)
         trial = Run("search", "")
         trial.configure(FIRST_WRITE, 0, sync_threshold=RANK_THRESHOLD)
         trial.burst(0, 1000, burst)
@@ -53,7 +53,8 @@ def build():
                   trailing=trailing, last_flag=False)
     run.burst(0, 1000, burst, label="S=8 L=255 with trailing noise until the store is full, no last flag")
 
-    burst = Burst(PacketSpec(random_payload(11, 20)), Impairments(noise=NOISE), seed=11, leading=300, trailing=20)
+    burst = Burst(PacketSpec(random_payload(11, 20)), Impairments(noise=NOISE), seed=11, leading=300,
+                  trailing=TAIL_SAMPLES)
     run.burst(0, run.accept_start(0, burst, length_bound=255), burst, label="S=8 L=20 after the full store")
 
     def full(result):
@@ -91,7 +92,7 @@ def build():
               label="finding 7: S=8 L=30 cut in the payload without its last flag")
 
     burst = Burst(PacketSpec(random_payload(24, 12), coding_s2=True), Impairments(noise=NOISE), seed=24,
-                  leading=300, trailing=20)
+                  leading=300, trailing=TAIL_SAMPLES)
     run.burst(1, run.accept_start(1, burst, length_bound=255), burst,
               label="finding 7: normal S=2 L=12 after the idle gap")
 
@@ -111,7 +112,7 @@ def build():
     cycle = run.idle_cycle(1)
     run.configure(cycle, 1, whiten=0)
     spec = PacketSpec(b"\xff" * ONES_LENGTH, whiten=False)
-    burst = Burst(spec, Impairments(noise=NOISE, frequency_offset=-10e3), seed=25, leading=300, trailing=20)
+    burst = Burst(spec, Impairments(noise=NOISE, frequency_offset=-10e3), seed=25, leading=300, trailing=TAIL_SAMPLES)
     run.burst(1, cycle + run.settle(1), burst, label="finding 2: S=8 all-ones 37-byte payload, whitening off")
     ones_index = 5
 
@@ -133,7 +134,7 @@ def build():
     hold_start = start + 2000
     for index in range(2):
         burst = Burst(PacketSpec(random_payload(30 + index, 4), coding_s2=True), Impairments(noise=NOISE),
-                      seed=30 + index, leading=200, trailing=10)
+                      seed=30 + index, leading=200, trailing=TAIL_SAMPLES)
         if index:
             start = run.accept_start(1, burst)
         run.burst(1, start, burst, label="held record %d" % (index + 1))
@@ -143,7 +144,7 @@ def build():
     first = run.burst(1, run.accept_start(1, fourth), fourth,
                       label="finding 2: S=8 L=40 with the true start ranked fourth (seed %d)" % seed)
     follower = Burst(PacketSpec(random_payload(40, 60)), Impairments(noise=NOISE, frequency_offset=5e3), seed=40,
-                     leading=160, trailing=20)
+                     leading=160, trailing=TAIL_SAMPLES)
     second = run.burst(1, first.last_cycle + 1, follower, label="finding 2: S=8 L=60 right behind, one sample a cycle")
     run.hold(1, hold_start, second.preamble_cycle + 400)
 
@@ -164,6 +165,42 @@ def build():
     cycle = run.idle_cycle(1, length_bound=255) + 3000
     run.configure(cycle, 1)
     burst = Burst(PacketSpec(random_payload(41, 8), coding_s2=True), Impairments(noise=NOISE), seed=41,
-                  leading=200, trailing=10)
+                  leading=200, trailing=TAIL_SAMPLES)
     run.burst(1, cycle + run.settle(1), burst, label="S=2 L=8 after the held records are read")
+
+    # ----------------------------------------------------------------------
+    # Both ports: bursts that close on their packet's last sample
+    # ----------------------------------------------------------------------
+
+    closing = []
+    for index, (port, coding_s2, length) in enumerate(((1, False, 6), (1, True, 16), (0, True, 3), (1, True, 3))):
+        spec = PacketSpec(random_payload(45 + index, length), coding_s2=coding_s2)
+        burst = Burst(spec, Impairments(noise=NOISE, frequency_offset=4e3 * index, timing=0.1 + 0.25 * index),
+                      seed=45 + index, leading=200)
+        closing.append(run.burst(port, run.accept_start(port, burst), burst,
+                                 label="S=%d L=%d, the burst closes on the packet's last sample"
+                                 % (2 if coding_s2 else 8, length)))
+
+    def last_sample(result):
+        details = []
+        lost = 0
+        passed = True
+        for placement in closing:
+            packet = [packet for packet in result.packets[placement.port]
+                      if placement.first_cycle <= packet.sync_cycle <= placement.last_cycle][0]
+            attempt = [attempt for attempt in packet.tried if attempt.header_decoded][0]
+            missing = 8 * attempt.q + 296 + attempt.symbols - packet.stored
+            details.append("%s, %d symbols missing" % (OUTCOME_NAMES[packet.reported.outcome], max(missing, 0)))
+            if attempt.outcome == decoder.OUTCOME_TRUNCATED:
+                lost += 1
+                passed = passed and missing == 1
+            else:
+                passed = passed and attempt.outcome == decoder.OUTCOME_PASS
+        return passed and lost > 0, "; ".join(details)
+    run.check("a burst that closes on its packet's last sample passes or lacks only the last symbol, "
+              "and at least one lacks it", last_sample)
     return run
+
+
+OUTCOME_NAMES = {decoder.OUTCOME_PASS: "pass", decoder.OUTCOME_TRUNCATED: "truncated",
+                 decoder.OUTCOME_ADDRESS: "address", decoder.OUTCOME_CRC: "crc"}

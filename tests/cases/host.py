@@ -4,7 +4,7 @@
 # ==========================================================================
 
 from model.packet import Burst, Impairments, PacketSpec
-from model.stimulus import FIRST_WRITE, Run, random_payload
+from model.stimulus import FIRST_WRITE, TAIL_SAMPLES, Run, random_payload
 
 NOISE = 40
 
@@ -12,7 +12,7 @@ NOISE = 40
 def short_burst(seed, length, coding_s2=True):
     return Burst(PacketSpec(random_payload(seed, length), header=seed & 0xFF, coding_s2=coding_s2),
                  Impairments(noise=NOISE, frequency_offset=(seed % 7 - 3) * 5e3), seed=seed, leading=150,
-                 trailing=10)
+                 trailing=TAIL_SAMPLES)
 
 
 def build():
@@ -35,7 +35,7 @@ def build():
         ends.append(run.last_on(port).last_cycle)
     release = max(ends) + 3000
     run.hold(0, 500, release)
-    run.hold(1, 500, release + 200)
+    run.hold(1, 500, release)
 
     # ----------------------------------------------------------------------
     # Records as fast as the port accepts, read as they come

@@ -5,14 +5,14 @@
 
 from model import registers
 from model.packet import Burst, Impairments, PacketSpec
-from model.stimulus import FIRST_WRITE, Run, random_payload
+from model.stimulus import FIRST_WRITE, TAIL_SAMPLES, Run, random_payload
 
 NOISE        = 40
 RESET_CYCLES = 19                       # 161.7 ns, the shortest length above 160 ns
 PORT1        = registers.PORT_STRIDE
 
 
-def packet(seed, length, coding_s2=True, trailing=12, truncate=None):
+def packet(seed, length, coding_s2=True, trailing=TAIL_SAMPLES, truncate=None):
     return Burst(PacketSpec(random_payload(seed, length), header=seed & 0xFF, coding_s2=coding_s2),
                  Impairments(noise=NOISE, frequency_offset=(seed % 5 - 2) * 6e3), seed=seed, leading=200,
                  trailing=trailing, truncate=truncate)

@@ -6,7 +6,7 @@
 from model import coding
 from model import decoder
 from model.packet import Burst, Impairments, PacketSpec
-from model.stimulus import FIRST_WRITE, Run, random_payload
+from model.stimulus import FIRST_WRITE, TAIL_SAMPLES, Run, random_payload
 
 NOISE = 40
 
@@ -46,7 +46,8 @@ def build():
 
     header = finding1_header()
     spec = PacketSpec(payload=b"", header=header, access_address=0, channel=FINDING1_CHANNEL, delay_bits=3)
-    burst = Burst(spec, Impairments(noise=NOISE, frequency_offset=12e3), seed=101, leading=400, trailing=40)
+    burst = Burst(spec, Impairments(noise=NOISE, frequency_offset=12e3), seed=101, leading=400,
+                  trailing=TAIL_SAMPLES)
     run.burst(0, run.accept_start(0, burst), burst, label="finding 1: S=8 L=0, candidates 0 to 2 read lengths 253, 1, 255")
 
     def finding1(result):
@@ -77,7 +78,7 @@ def build():
     ]
     for index, (label, spec) in enumerate(cases):
         burst = Burst(spec, Impairments(noise=NOISE, frequency_offset=-8e3 * index), seed=110 + index,
-                      leading=300, trailing=30)
+                      leading=300, trailing=TAIL_SAMPLES)
         if index > 0:
             start = run.accept_start(0, burst)
         run.burst(0, start, burst, label=label)
@@ -114,7 +115,7 @@ def build():
     ]
     for index, (label, spec) in enumerate(cases):
         burst = Burst(spec, Impairments(noise=NOISE, frequency_offset=20e3), seed=120 + index,
-                      leading=300, trailing=30)
+                      leading=300, trailing=TAIL_SAMPLES)
         if index > 0:
             start = run.accept_start(1, burst)
         run.burst(1, start, burst, label=label)

@@ -6,7 +6,7 @@
 from model import decoder
 from model import registers
 from model.packet import Burst, Impairments, PacketSpec
-from model.stimulus import FIRST_WRITE, Run, random_payload
+from model.stimulus import FIRST_WRITE, TAIL_SAMPLES, Run, random_payload
 
 NOISE       = 40
 NEW_ADDRESS = 0x12345678
@@ -20,7 +20,7 @@ def packet(seed, length, coding_s2=False, **fields):
     amplitude = fields.pop("amplitude", 1600)
     return Burst(PacketSpec(random_payload(seed, length), coding_s2=coding_s2, **fields),
                  Impairments(noise=NOISE, amplitude=amplitude, frequency_offset=6e3), seed=seed,
-                 leading=200, trailing=12)
+                 leading=200, trailing=TAIL_SAMPLES)
 
 
 def read_all(run, cycle, base):
@@ -122,7 +122,7 @@ def build():
     start = cycle + run.settle(3)
     for index in range(2):
         spec = PacketSpec(random_payload(95 + index, 16), coding_s2=index == 1)
-        burst = Burst(spec, Impairments(amplitude=2000, noise=4), seed=95 + index, leading=200, trailing=12)
+        burst = Burst(spec, Impairments(amplitude=2000, noise=4), seed=95 + index, leading=200, trailing=TAIL_SAMPLES)
         if index:
             start = run.accept_start(1, burst)
         run.burst(1, start, burst, label="finding 4: full-scale symbols, FREQ_SHIFT 7, DEMAP_SCALE 64")

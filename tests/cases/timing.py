@@ -6,7 +6,7 @@
 from model import decoder
 from model.analyzer import Analyzer
 from model.packet import DEFAULT_AMPLITUDE, Burst, Impairments, PacketSpec
-from model.stimulus import FIRST_WRITE, Run
+from model.stimulus import FIRST_WRITE, TAIL_SAMPLES, Run
 
 NOISE            = 40
 FREQUENCY_OFFSET = 25e3
@@ -18,7 +18,7 @@ def longest(clock_ppm, amplitude, seed):
     spec = PacketSpec(b"\xff" * 255, whiten=False)
     impairments = Impairments(amplitude=amplitude, frequency_offset=FREQUENCY_OFFSET, drift=DRIFT,
                               clock_ppm=clock_ppm, noise=NOISE, phase=0.3 * seed)
-    return Burst(spec, impairments, seed=seed, leading=150, trailing=20)
+    return Burst(spec, impairments, seed=seed, leading=150, trailing=TAIL_SAMPLES)
 
 
 def model_result(burst):

@@ -7,7 +7,7 @@ import numpy as np
 
 from model import decoder
 from model.packet import Burst, Impairments, PacketSpec
-from model.stimulus import CAPTURE_RATE, FIRST_WRITE, FULL_RATE, Run, random_payload
+from model.stimulus import CAPTURE_RATE, FIRST_WRITE, FULL_RATE, TAIL_SAMPLES, Run, random_payload
 
 THRESHOLD    = 625
 FULL_LENGTHS = (0, 37)
@@ -31,9 +31,9 @@ def random_burst(generator, seed, coding_s2=None, length=None, delay_bits=None):
                               phase=float(generator.uniform(0, 6.28)),
                               timing=float(generator.uniform(0, 1)))
     leading = int(generator.integers(100, 400))
-    trailing = int(generator.integers(8, 60))
     filler = "silence" if generator.random() < 0.3 else "noise"
-    return Burst(spec, impairments, seed=seed, leading=leading, trailing=trailing, filler_kind=filler)
+    return Burst(spec, impairments, seed=seed, leading=leading, trailing=TAIL_SAMPLES,
+                 filler_kind=filler)
 
 
 def label(burst, rate):
