@@ -162,7 +162,8 @@ The register at 0x20 is read-only and holds the identifier 0xC0DE0001.
 --------------------------
 
 The core keeps its own copy of each port's configuration. The copy is renewed
-only while the port is idle, that is, armed and with no packet in analysis.
+only while the port has no packet in analysis. A dropped burst, which stores
+nothing, uses whatever copy is current.
 An idle port holds the value of a write within 12 ring cycles after the edge
 that takes byte 5. A write to a busy port takes effect when the port is next
 idle, and the packet in progress keeps the configuration with which it

@@ -205,8 +205,8 @@ armed      The history takes in every sample. The first sample n0 with M[n0] >= 
            the overrun count goes up by one, ``status_sync`` stays low, and a dropped burst opens.
 capturing  The burst is stored. The state moves to waiting when the burst closes.
 dropping   Nothing is stored. The state moves to waiting when the dropped burst closes.
-waiting    The history is cleared (640 zero signs, every count zero). The state moves to armed
-           in the next cycle.
+waiting    The history is cleared (640 zero signs, every count zero) at the edge of the close,
+           so the sample after the burst's last one is already judged in the armed state.
 ========== ==========================================================================================
 
 A disabled port stays armed with its history cleared and accepts no sync. The
@@ -234,8 +234,8 @@ which is eight times the mean symbol frequency of the last pattern repeat
 before the assumed access address. A candidate exists when its sample
 n* + 64 q is in the burst. The candidates are ranked by metric, highest first,
 and equal metrics by q, lowest first. The sequencer tries them in that order.
-A burst with no candidate gives a record with outcome 5 (short) and no
-candidate tried.
+Candidate 0 always exists, because n* lies in the burst. Ranks without a
+candidate list the missing q values in increasing order.
 
 The mean power of the burst is
 
@@ -274,7 +274,8 @@ idle        2       ``IDLE_CYCLES`` core cycles pass without a valid sample (0 d
                     valid sample is the burst's last
 ==========  ======  ======================================================================================
 
-A dropped burst closes on its last flag or on the idle rule. When a burst
+When the full store and the last flag fall on one sample, the close code is
+0. A dropped burst closes on its last flag or on the idle rule. When a burst
 closes, the symbols stored so far are K, the partial last word is written with
 zero symbols above K, and K is passed to the decoder and the sequencer.
 
@@ -706,7 +707,10 @@ until the next ``start``.
 --------------
 
 ``port_busy`` rises at the edge after ``sync_accepted`` and falls at the edge
-that raises ``record_done``, and ``port_idle`` is its inverse. The top delays
+that raises ``record_done``, and ``port_idle`` is its inverse. The
+correlator treats the port as busy from the edge of its own accepted sync, so
+that a burst that closes on its sync sample cannot let the next sample open
+another. The top delays
 ``port_busy``, ``record_done`` and ``record_crc_ok`` by one transport register
 and the output register, so that ``status_busy`` rises with ``status_sync``
 and falls with ``status_done``. ``handover_toggle`` changes at the edge after

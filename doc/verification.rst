@@ -64,7 +64,7 @@ Line                                        Meaning
                                             against its own copy of the registers and counts
 ``reset D C1 C2``                           domain D (core, host or ring) is held in reset from just after
                                             core edge C1 to just after core edge C2
-``hold P C1 C2``                           the bench host takes no record of port P from core edge C1 to
+``hold P C1 C2``                            the bench host takes no record of port P from core edge C1 to
                                             core edge C2
 ``end C``                                   the run ends at core edge C after its last check
 ==========================================  ===============================================================
