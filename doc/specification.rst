@@ -22,34 +22,39 @@ clock, and configuration arrives over the chip's register ring.
 
 The top module is ``coded_analyzer``. It is implemented flat as one level of
 the same name. The sizing parameter ``TRACEBACK_DEPTH`` is the survivor length
-of the Viterbi decoder in trellis steps. It is an even number from 24 to 48,
-set once from the cell count of the first synthesis.
+of the Viterbi decoder in trellis steps, an even number from 24 to 48. The
+first synthesis counted about 71,000 cells, and the depth moves that by only
+about 370 cells a decoder from 24 to 32, so it is set to 24, the value nearest
+the planned 33,000.
 
 The units of one port are listed in the following table with their rates and
-planned sizes. Instance names are those that the flow scripts query.
+their sizes at the first synthesis (cells without buffers, depth 32).
+Instance names are those that the flow scripts query.
 
 ========================  =========================  ==============================================  =====================  ==========
 Unit                      Instance                   Function                                        Rate                   Cells
 ========================  =========================  ==============================================  =====================  ==========
-Front end                 ``u_port*/u_front_end``    input registers, discriminator, moving sum,     1 sample per cycle     2,500
+Front end                 ``u_port*/u_front_end``    input registers, discriminator, moving sum,     1 sample per cycle     3,890
                                                      sample power
-Preamble correlator       ``u_port*/u_correlator``   ten-repeat correlation, phase choice,           1 sample per cycle     4,500
+Preamble correlator       ``u_port*/u_correlator``   ten-repeat correlation, phase choice,           1 sample per cycle     5,770
                                                      candidates, timing tracking, burst control
-Trace store               ``u_port*/u_trace``        symbol packing, six bank wrappers, registered   2 words read per cycle 2,500
+Trace store               ``u_port*/u_trace``        symbol packing, six bank wrappers, registered   2 words read per cycle 4,000
                                                      bank outputs, bank mux
-Decoder                   ``u_port*/u_decoder``      demapper, radix-4 branch metrics, 8-state       2 bits per cycle       5,500
+Decoder                   ``u_port*/u_decoder``      demapper, radix-4 branch metrics, 8-state       2 bits per cycle       12,600
                                                      add-compare-select, register-exchange
                                                      survivors, access address, CRC-24 check
-Re-encoder                ``u_port*/u_reencoder``    convolutional encoder, pattern mapper, offset,  8 symbols per cycle    2,000
+Re-encoder                ``u_port*/u_reencoder``    convolutional encoder, pattern mapper, offset,  8 symbols per cycle    4,160
                                                      deviation and drift sums
 ========================  =========================  ==============================================  =====================  ==========
 
 The shared units are the sequencer (``u_sequencer``, with the arithmetic unit
-that both ports share, about 1,000 cells), the two record buffer wrappers
-(``u_record0``, ``u_record1``), the host bridge (``u_host``, about 300 cells)
-and the ring node with the configuration and counter registers (``u_ring``,
-about 1,500 cells). The first synthesis counts each unit against this table,
-and the counts stand in the run record of that synthesis.
+that both ports share, 6,290 cells), the two record buffer wrappers
+(``u_record0``, ``u_record1``), the host bridge (``u_host``, 210 cells), the
+ring node with the configuration and counter registers (``u_ring``, 2,410
+cells) and the core's configuration copy (``u_config``, 990 cells). The plan
+gave 36,800 cells in all. The decoder's demapper multipliers and
+add-compare-select array, the shared radix-4 divider and the re-encoder's
+eight-symbol sums account for most of the difference.
 
 A packet moves through a port as follows. The front end registers each sample
 at the pin and forms the discriminator output, the eight-sample moving sum and
@@ -491,9 +496,10 @@ The demapper saturates each coded bit's cost to 0 to 31, so two competing sums
 differ by at most 10 x 31 = 310, which is below the 512 that a 10-bit wrapped
 difference can resolve, and no rescaling step is needed. Each new metric is
 the least of four sums, chosen by six pairwise comparisons of wrapped
-differences and a 4:1 select. This estimates at 3.5 ns at the slow corner,
-against about 7.2 ns left after uncertainty, derate, clock-to-output, setup
-and the scan mux. The branch metrics are computed and registered one cycle
+differences and a 4:1 select. The first placement gave 7.82 ns for this
+loop at the slow corner with scan flops, against about 7.9 ns left after
+uncertainty, derate and setup, so it is the first path to watch after the
+clock tree. The branch metrics are computed and registered one cycle
 ahead, so that their fanout to the 32 adders is a registered net.
 
 10.2 Macro reads
@@ -501,8 +507,9 @@ ahead, so that their fanout to the 32 adders is a registered net.
 
 After 5% derate, setup and uncertainty, the 512x64 read leaves about 1.2 ns
 for the wire to its output register and the clock skew between them. The
-trace banks may be clocked up to 0.5 ns early as a reserve, since their
-address and write paths have more than 4 ns of slack.
+banks are not clocked early, because their address inputs already need
+about 0.77 ns of hold at the slow corner, and hold buffers are planned on
+the bank inputs instead.
 
 10.3 Sync strobe
 ----------------

@@ -609,7 +609,7 @@ class Result:
 
 
 class Analyzer:
-    def __init__(self, depth=32):
+    def __init__(self, depth=24):
         self.depth = depth
 
     def ring_values_at(self, port, cycle):

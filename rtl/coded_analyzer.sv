@@ -6,7 +6,7 @@
 module coded_analyzer
   import analyzer_pkg::*;
 #(
-  parameter int TRACEBACK_DEPTH = 32
+  parameter int TRACEBACK_DEPTH = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

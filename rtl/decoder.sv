@@ -6,7 +6,7 @@
 module decoder
   import analyzer_pkg::*;
 #(
-  parameter int TRACEBACK_DEPTH = 32
+  parameter int TRACEBACK_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

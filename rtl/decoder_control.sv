@@ -6,7 +6,7 @@
 module decoder_control
   import analyzer_pkg::*;
 #(
-  parameter int TRACEBACK_DEPTH = 32,
+  parameter int TRACEBACK_DEPTH = 24,
   parameter int EARLY_ENDS      = 1
 ) (
   input  logic                       clk,

@@ -4,7 +4,7 @@
 // ==========================================================================
 
 module survivor_exchange #(
-  parameter int TRACEBACK_DEPTH = 32
+  parameter int TRACEBACK_DEPTH = 24
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
