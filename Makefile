@@ -10,7 +10,7 @@ CI_RESULTS     := $(CI_FLOW)/results/ihp-sg13g2/coded_analyzer/base
 
 include flow/flow.mk
 
-.PHONY: cases model-test bench mutants trace-compare early ci ci-flow signoff
+.PHONY: cases model-test bench mutants trace-compare trace-compare-fault ci ci-flow
 
 # --------------------------------------------------------------------------
 # Verification
@@ -36,9 +36,11 @@ trace-compare: cases
 # --------------------------------------------------------------------------
 
 # the flow through global placement in its own folder, then the early
-# sign-off and the floorplan check on that database
+# sign-off and the floorplan check on that database. Placement without its
+# timing-driven mode keeps the run near ten minutes; timing is judged on the
+# full placement of make place.
 ci-flow:
-	$(MAKE) FLOW_WORK=$(CI_FLOW) check_floorplan_global
+	$(MAKE) FLOW_WORK=$(CI_FLOW) GPL_TIMING_DRIVEN=0 check_floorplan_global
 	cp $(CI_RESULTS)/3_3_place_gp.odb build/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/placed.odb --out build/signoff/early
 
@@ -48,3 +50,7 @@ ci: model-test bench
 	wait $$mutants; status=$$?; \
 	cat build/mutants.log; \
 	test $$flow -eq 0 && test $$status -eq 0
+
+# the comparison itself must fail on a changed output
+trace-compare-fault: cases
+	scripts/trace_compare_fault.sh

@@ -420,7 +420,8 @@ class PortModel:
         # symbol timing and the trace
         times = symbol_times(self.front.magnitude, phase + FIRST_SYMBOL, close)
         trace = [self.symbol_at(moment) for moment in times]
-        if len(trace) == TRACE_SYMBOLS:
+        # a full store on the flagged sample keeps the code of the last flag
+        if len(trace) == TRACE_SYMBOLS and not (code == CLOSE_LAST and times[-1] == close):
             close = times[-1]
             code = CLOSE_FULL
             close_time = int(self.segment_cycles[close])

@@ -18,6 +18,7 @@ module capture_control
   input  logic        sample_last,
   input  logic        match_reached,
   input  logic        symbol_full,
+  input  logic        symbol_flush,
   input  logic        power_done,
   input  logic        power_complete,
 
@@ -165,14 +166,16 @@ module capture_control
   // Strobes to the trace store and the sequencer
   // ------------------------------------------------------------------------
 
-  // A full store is closed toward the trace store only once it reports the
-  // last word written. The close of the other codes follows one cycle after
-  // the decision, so that it never meets cap_open of the same sample.
+  // The close waits until the symbol timing has taken the burst's last
+  // samples from its delay line, so it follows the last symbol and never
+  // meets cap_open. A full store is closed only once the trace store
+  // reports the last symbol taken.
   logic       close_pending;
   logic [1:0] close_pending_code;
   logic       close_issue;
 
   assign close_issue = close_pending
+                    && !symbol_flush
                     && (close_pending_code != CLOSE_FULL || trace_full);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -145,6 +145,7 @@ module correlator (
   logic        burst_active;
   logic        burst_close;
   logic        symbol_full;
+  logic        symbol_flush;
   logic        power_done;
   logic        power_complete;
   logic        report;
@@ -161,6 +162,7 @@ module correlator (
     .sample_last     (sample_last),
     .match_reached   (match_reached),
     .symbol_full     (symbol_full),
+    .symbol_flush    (symbol_flush),
     .power_done      (power_done),
     .power_complete  (power_complete),
     .burst_accept    (burst_accept),
@@ -216,6 +218,7 @@ module correlator (
     .phase_found      (phase_found),
     .phase_lag        (phase_lag),
     .symbol_full      (symbol_full),
+    .flushing         (symbol_flush),
     .cap_sym_valid    (cap_sym_valid),
     .cap_sym          (cap_sym)
   );

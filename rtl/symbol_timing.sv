@@ -16,6 +16,7 @@ module symbol_timing
   input  logic        [2:0] phase_lag,
 
   output logic              symbol_full,
+  output logic              flushing,
   output logic              cap_sym_valid,
   output logic        [7:0] cap_sym
 );
@@ -24,16 +25,91 @@ module symbol_timing
   localparam logic [14:0] BEFORE_LAST = 15'(TRACE_SYMBOLS - 2);
 
   // ------------------------------------------------------------------------
-  // Previous magnitude
+  // Timing error of each sample
   // ------------------------------------------------------------------------
 
-  logic [27:0] previous_magnitude;
+  // sign of |m[n]| - |m[n-2]|, judged on the sample after a symbol sample
+  logic       [27:0] previous_magnitude;
+  logic       [27:0] older_magnitude;
+  logic signed [1:0] sample_error;
+
+  always_comb begin
+    if (sample_magnitude > older_magnitude) begin
+      sample_error = 2'sd1;
+    end else if (sample_magnitude < older_magnitude) begin
+      sample_error = -2'sd1;
+    end else begin
+      sample_error = 2'sd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_magnitude <= '0;
+      older_magnitude    <= '0;
     end else if (sample_valid) begin
       previous_magnitude <= sample_magnitude;
+      older_magnitude    <= previous_magnitude;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Four-sample delay line
+  // ------------------------------------------------------------------------
+
+  // The tracker runs four samples behind the decision stage, because the
+  // first symbol sample n* + 4 can come before the phase decision. Stage 3
+  // holds the oldest sample.
+  logic [3:0][7:0] symbol_stage;
+  logic [3:0][1:0] error_stage;
+  logic      [1:0] read_position;
+
+  logic signed [7:0] delayed_symbol;
+  logic signed [1:0] delayed_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_stage <= '0;
+      error_stage  <= '0;
+    end else if (sample_valid) begin
+      symbol_stage <= {symbol_stage[2:0], sample_symbol};
+      error_stage  <= {error_stage[2:0], sample_error};
+    end
+  end
+
+  assign delayed_symbol = symbol_stage[read_position];
+  assign delayed_error  = error_stage[read_position];
+
+  // ------------------------------------------------------------------------
+  // Flush at the close
+  // ------------------------------------------------------------------------
+
+  // A close leaves the burst's last four samples in the line. They are taken
+  // one a cycle, so that symbols stay seven cycles apart. The line keeps
+  // shifting with new samples meanwhile, so the read position follows them.
+  logic       tracking;
+  logic       flush_start;
+  logic [1:0] flush_count;
+  logic [1:0] flush_position;
+  logic       flush_end;
+
+  assign flush_start   = burst_close && (tracking || phase_found) && !flushing;
+  assign flush_end     = flushing && flush_count == 2'd0;
+  assign read_position = flushing ? flush_position : 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushing       <= 1'b0;
+      flush_count    <= '0;
+      flush_position <= '0;
+    end else if (flush_start) begin
+      flushing       <= 1'b1;
+      flush_count    <= 2'd3;
+      flush_position <= 2'd3;
+    end else if (flushing) begin
+      flushing       <= !flush_end;
+      flush_count    <= flush_count - 2'd1;
+      flush_position <= sample_valid ? flush_position : flush_position - 2'd1;
     end
   end
 
@@ -41,12 +117,11 @@ module symbol_timing
   // Tracker
   // ------------------------------------------------------------------------
 
-  // remaining counts the samples up to and including the next symbol
-  // sample. The sample after each symbol sample judges the timing error.
-  logic              active;
-  logic        [3:0] remaining;
+  // remaining counts the delayed samples up to and including the next
+  // symbol sample. The sample after each symbol sample judges the timing
+  // error.
   logic              judging;
-  logic       [27:0] early_magnitude;
+  logic        [3:0] remaining;
   logic signed [5:0] accumulator;
   logic       [14:0] symbol_count;
   logic              final_symbol;
@@ -54,37 +129,33 @@ module symbol_timing
   logic              tracked_sample;
   logic              symbol_now;
   logic signed [6:0] accumulator_sum;
-  logic signed [1:0] timing_error;
 
-  assign tracked_sample = active && sample_valid;
-  assign symbol_now     = tracked_sample && !judging && remaining == 4'd1;
-  assign symbol_full    = symbol_now && final_symbol;
+  assign tracked_sample  = tracking && (flushing || sample_valid);
+  assign symbol_now      = tracked_sample && !judging && remaining == 4'd1;
+  assign accumulator_sum = 7'(accumulator) + 7'(delayed_error);
 
-  always_comb begin
-    if (sample_magnitude > early_magnitude) begin
-      timing_error = 2'sd1;
-    end else if (sample_magnitude < early_magnitude) begin
-      timing_error = -2'sd1;
-    end else begin
-      timing_error = 2'sd0;
-    end
-  end
+  // The last symbol lies four samples ahead of the tracker, so its sample
+  // is the one under decision when five remain. The full close is decided
+  // there, on the same sample as a last flag.
+  assign symbol_full = tracking
+                    && !flushing
+                    && sample_valid
+                    && !judging
+                    && remaining == 4'd5
+                    && final_symbol;
 
-  assign accumulator_sum = 7'(accumulator) + 7'(timing_error);
-
-  // Tracking starts after the phase window, so a decision and a tracked
-  // sample never meet. A close ends tracking after its own sample.
+  // The delayed sample in the cycle of phase_found lies before n* + 4 and
+  // is not counted, so 8 - phase_lag more samples reach n* + 4.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active          <= 1'b0;
-      remaining       <= '0;
-      judging         <= 1'b0;
-      early_magnitude <= '0;
-      accumulator     <= '0;
-      symbol_count    <= '0;
-      final_symbol    <= 1'b0;
+      tracking     <= 1'b0;
+      remaining    <= '0;
+      judging      <= 1'b0;
+      accumulator  <= '0;
+      symbol_count <= '0;
+      final_symbol <= 1'b0;
     end else begin
-      active <= (phase_found || active) && !burst_close;
+      tracking <= (phase_found || tracking) && !flush_end;
       if (phase_found) begin
         remaining    <= 4'd8 - {1'b0, phase_lag};
         judging      <= 1'b0;
@@ -112,9 +183,6 @@ module symbol_timing
           remaining <= remaining - 4'd1;
         end
       end
-      if (symbol_now) begin
-        early_magnitude <= previous_magnitude;
-      end
     end
   end
 
@@ -129,7 +197,7 @@ module symbol_timing
     end else begin
       cap_sym_valid <= symbol_now;
       if (symbol_now) begin
-        cap_sym <= sample_symbol;
+        cap_sym <= delayed_symbol;
       end
     end
   end

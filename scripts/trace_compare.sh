@@ -8,7 +8,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 reference=$(grep -v '^#' tb/trace/reference_commit | head -1)
-work=build/trace_compare
+current=${TRACE_CURRENT:-rtl}
+work=${TRACE_WORK:-build/trace_compare}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models=(
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
@@ -34,7 +35,7 @@ build() {
 }
 
 build reference "$work/reference/rtl" &
-build current rtl &
+build current "$current" &
 wait
 
 status=0
