@@ -48,7 +48,7 @@ for stim in build/cases/*.stim; do
     echo "same     $case ($lines lines)"
   else
     echo "DIFFERS  $case: first difference below"
-    diff "$work/$case.reference.trace" "$work/$case.current.trace" | head -4
+    diff "$work/$case.reference.trace" "$work/$case.current.trace" | head -4 || true
     status=1
   fi
 done
