@@ -4,9 +4,9 @@
    Ports, registers and protocols of the analyzer
    ==========================================================================
 
-=====================================
+=======================================
 Coded PHY Analyzer: Interface Datasheet
-=====================================
+=======================================
 
 1 Ports
 =======

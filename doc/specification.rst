@@ -4,9 +4,9 @@
    Coded PHY analyzer specification
    ==========================================================================
 
-====================================================
+======================================================
 LE Coded PHY Transmitter Analyzer: Block Specification
-====================================================
+======================================================
 
 1 Design
 ========
@@ -38,7 +38,7 @@ Front end                 ``u_port*/u_front_end``    input registers, discrimina
                                                      sample power
 Preamble correlator       ``u_port*/u_correlator``   ten-repeat correlation, phase choice,           1 sample per cycle     5,770
                                                      candidates, timing tracking, burst control
-Trace store               ``u_port*/u_trace``        symbol packing, six bank wrappers, registered   2 words read per cycle 4,000
+Trace store               ``u_port*/u_trace``        symbol packing, six bank wrappers, registered   2 words per cycle      4,000
                                                      bank outputs, bank mux
 Decoder                   ``u_port*/u_decoder``      demapper, radix-4 branch metrics, 8-state       2 bits per cycle       12,600
                                                      add-compare-select, register-exchange
@@ -294,14 +294,14 @@ A candidate at trace symbol c = 8 q is decoded in two FEC blocks, both
 convolutionally coded at rate 1/2 from state 0 and terminated by three zero
 bits.
 
-==========  ==============================  ============  ===================================
-Block       Bits in order                   Coding        Trace symbols
-==========  ==============================  ============  ===================================
-FEC block 1 access address (32), CI (2),    S=8           c to c + 295
-            TERM1 (3)
-FEC block 2 PDU header (16), payload        S=8 or S=2    c + 296 to c + 295 + N2
-            (8 L), CRC (24), TERM2 (3)
-==========  ==============================  ============  ===================================
+============  ==============================  ============  ===================================
+Block         Bits in order                   Coding        Trace symbols
+============  ==============================  ============  ===================================
+FEC block 1   access address (32), CI (2),    S=8           c to c + 295
+              TERM1 (3)
+FEC block 2   PDU header (16), payload        S=8 or S=2    c + 296 to c + 295 + N2
+              (8 L), CRC (24), TERM2 (3)
+============  ==============================  ============  ===================================
 
 Every field is sent least significant bit first, except the CRC, which is sent
 from bit 23 down to bit 0. The length L is the second header byte. CI = 0 (first
@@ -416,7 +416,7 @@ Sum       Definition                                        Range
 F         sum of f[k]                                       |F| < 2^22
 D         sum of f[k] i[k]                                  |D| < 2^22
 NUM       sum of (2k - N2 + 1) f[k]                         |NUM| < 2^35
-DEN       sum of (2k - N2 + 1)^2 = N2 (N2^2 - 1) / 3       DEN < 2^41
+DEN       sum of (2k - N2 + 1)^2, or N2 (N2^2 - 1) / 3       DEN < 2^41
 ========  ================================================  ============================
 
 8 Measurement arithmetic

@@ -4,9 +4,9 @@
    Verification plan, reference model and case files
    ==========================================================================
 
-=========================================
+=====================================
 Coded PHY Analyzer: Verification Plan
-=========================================
+=====================================
 
 1 Approach
 ==========

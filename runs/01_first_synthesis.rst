@@ -4,9 +4,9 @@
    First synthesis of the whole design, cells by unit
    ==========================================================================
 
-========================
+======================
 Run 1: First Synthesis
-========================
+======================
 
 The whole RTL was synthesized for the first time with the flow's slang
 frontend, ``ABC_AREA = 1`` and the traceback depth at 32. A second pass with

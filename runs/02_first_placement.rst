@@ -4,9 +4,9 @@
    First placement of the whole design at the real clock
    ==========================================================================
 
-===========================
+======================
 Run 2: First Placement
-===========================
+======================
 
 The RTL of 06:58 (depth 32, trace timing from n* + 8) was synthesized and
 placed on the first estimated outline, 3,200 x 2,000 um with the northeast
@@ -47,12 +47,14 @@ Utilization over the notched core was 63.6% (3.44 mm2 of cells and macros),
 which the floorplan check flags against 54 +- 4%. The outline moves to
 3,456 x 2,160 um, which gives 53.6% at this size.
 
-=====================  ==========  ==========
-Figure                 Run 2       Target
-=====================  ==========  ==========
-slow setup WNS         -0.034 ns   -0.43 ns or better
-utilization            63.6%       54%
-scan chains            10 (8 core, 1 host, 1 ring)  10
-=====================  ==========  ==========
+The following table compares the run with its targets.
+
+=====================  ============================  ==================
+Figure                 Run 2                         Target
+=====================  ============================  ==================
+slow setup WNS         -0.034 ns                     -0.43 ns or better
+utilization            63.6%                         54%
+scan chains            8 core, 1 host, 1 ring        10
+=====================  ============================  ==================
 
 Not checked in this run: clock tree, routing, hold repair, drop, antennas.

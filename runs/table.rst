@@ -4,9 +4,9 @@
    Table of the decisive flow runs
    ==========================================================================
 
-==================
+======================
 Flow Runs of the Block
-==================
+======================
 
 Each row is one run of the flow on the whole design. Slacks are at the slow
 corner for setup and the worst corner for hold, with scan flops, clock gates,
