@@ -523,7 +523,7 @@ samples the strobe high. The limit is 12.
 Stage                                           Cycles
 ==============================================  ======
 Input register at the pin                       1
-Discriminator (two multiply stages, difference) 3
+Discriminator (two multiplies, difference)      3
 Moving sum                                      1
 Correlator (counts, match sum, threshold)       3
 Transport to the west edge                      2
