@@ -253,7 +253,7 @@ with only the samples of the burst counted where it closes earlier.
 
 Trace symbol k is the symbol frequency s[t(k)] at sample t(k). The first is
 t(0) = n* + 4. After each symbol the timing error e(k) is the sign (-1, 0 or
-+1) of |m[t(k) + 1]| - |m[t(k) - 1]|, and the accumulator A, zero at the start
++1) of ``|m[t(k) + 1]| - |m[t(k) - 1]|``, and the accumulator A, zero at the start
 of the burst, takes e(k) in:
 
 =================  ====================  =====================
@@ -413,9 +413,9 @@ trace symbols f[k] of that block it forms these sums.
 ========  ================================================  ============================
 Sum       Definition                                        Range
 ========  ================================================  ============================
-F         sum of f[k]                                       |F| < 2^22
-D         sum of f[k] i[k]                                  |D| < 2^22
-NUM       sum of (2k - N2 + 1) f[k]                         |NUM| < 2^35
+F         sum of f[k]                                       ``|F| < 2^22``
+D         sum of f[k] i[k]                                  ``|D| < 2^22``
+NUM       sum of (2k - N2 + 1) f[k]                         ``|NUM| < 2^35``
 DEN       sum of (2k - N2 + 1)^2, or N2 (N2^2 - 1) / 3       DEN < 2^41
 ========  ================================================  ============================
 
