@@ -16,7 +16,7 @@ models=(
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  tb/trace/sg13g2_slgcp_1.sv
+  tb/unit/sg13g2_slgcp_1.sv
 )
 
 rm -rf "$work"
