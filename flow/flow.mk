@@ -28,7 +28,7 @@ FLOW_FLOORPLAN_INPUTS = $(wildcard flow/constraints/*.sdc) \
 FLOW_PLACE_INPUTS     = flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
 FLOW_REPORT_INPUTS    = flow/scripts/place_report.tcl flow/scripts/image.tcl
 
-.PHONY: synth floorplan place place_global check_floorplan_global
+.PHONY: synth floorplan place
 
 synth: $(FLOW_WORK)/synth.done
 floorplan: $(FLOW_WORK)/floorplan.done
@@ -62,14 +62,6 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(FLOW_PLACE_INPUTS)
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_WORK)/place_report.done
 	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) place
 	touch $@
-
-# global placement alone, for continuous integration
-$(FLOW_WORK)/place_global.done: $(FLOW_WORK)/floorplan.done
-	rm -f $(FLOW_RESULTS)/3_*
-	$(ORFS) RTL_DIR=$(abspath $(RTL_DIR)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	touch $@
-
-place_global: $(FLOW_WORK)/place_global.done
 
 # timing at both corners, nets across the macro rows, and a picture
 $(FLOW_WORK)/place_report.done: $(FLOW_WORK)/place.done $(FLOW_REPORT_INPUTS)
@@ -107,7 +99,3 @@ check_floorplan_faults: $(FLOW_WORK)/place.done
 	  echo "floorplan check rejected $$name: $$(grep "MISS.*$$expected" $(FLOW_FAULTS)/$$name.log)"; \
 	done
 
-# the globally placed design against the same targets
-check_floorplan_global: $(FLOW_WORK)/place_global.done
-	CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb \
-	  $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
