@@ -18,7 +18,8 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
 1     working tree at 05:50  synthesis           \-        \-          \-         \-        \-     3.81 with ABC
                                                                                                    buffers
 2     working tree at 06:58  detailed placement  -0.034    -0.034      -0.464     \-        \-     3.44 (63.6%)
+3     73d08d7                detailed placement  +0.040    0           -0.651     \-        \-     3.42 (54.2%)
 ====  =====================  ==================  ========  ==========  =========  ========  =====  ===============
 
-Run 1 is recorded in ``01_first_synthesis.rst`` and run 2 in
-``02_first_placement.rst``.
+Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
+``02_first_placement.rst`` and run 3 in ``03_placement_final_rtl.rst``.

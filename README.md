@@ -22,23 +22,23 @@ measured so far and the run that measured it.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | placed setup WNS -0.034 ns, TNS -0.034 ns | run 2, `runs/02_first_placement.rst` |
-| Host and ring clocks | 10.0 ns, 40.0 ns | met after placement | run 2 |
-| Hold, fast and slow corners | 0 ns | -0.464 ns placed, repaired after the clock tree | run 2 |
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | placed setup WNS +0.040 ns, TNS 0 | run 3, `runs/03_placement_final_rtl.rst` |
+| Host and ring clocks | 10.0 ns, 40.0 ns | met after placement | run 3 |
+| Hold, fast and slow corners | 0 ns | -0.651 ns placed, to be repaired after the clock tree | run 3 |
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | `signoff run --only bench`, every run |
 | Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 259 cycles over 24 per byte at most | bench, workload and retries runs |
 | Bench runs | all pass | 9 of 9 pass | `make bench` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `make mutants` |
-| Cells | about 33,000 planned; lock 66,000 | 70,911 at depth 32, without buffers | run 1, `runs/01_first_synthesis.rst` |
-| Utilization over the notched core | 54% | 54.4% after global placement (3,456 x 2,160 um) | CI flow |
+| Cells | about 33,000 planned; lock 66,000 | 69,911 at depth 24, without buffers | run 3 (run 1: 70,911 at depth 32) |
+| Utilization over the notched core | 54% | 54.2% placed (3,456 x 2,160 um) | run 3 |
 | Outline | 1.6:1, notch 35% x 40% | 3,456 x 2,160 um, notch x > 2,246 um, y > 1,296 um | `flow/config.mk` |
 | Static drop per rail | 3% | not measured yet | |
 | Modes | func and shift | constraints in `flow/constraints/`; early sign-off passes | CI flow |
 | Output trace against the cycle reference | identical | identical on all nine cases | `make trace-compare` |
 
-Figures are from the commits that follow the cycle reference
-(`tb/trace/reference_commit`); run 2 used the RTL of 06:58 before the trace
-timing change and is repeated on the final RTL as run 3.
+Bench, mutant and trace figures are from the commits that follow the cycle
+reference (`tb/trace/reference_commit`, 73d08d7), and run 3 placed that
+commit's RTL.
 
 ## Layout of the repository
 
@@ -93,6 +93,6 @@ off.
   is allowed).
 - Bursts need at least three samples after a packet's last symbol
   (interface datasheet, section 2).
-- The first placement's worst path is the re-encoder's read data into its
-  sums (-0.034 ns), and the add-compare-select loop uses 7.82 ns of the
-  7.9 ns available; both are the first to watch after the clock tree.
+- The placed design meets setup with only 0.04 ns to spare (the
+  correlator's offset sums, the re-encoder's sums and the add-compare-select
+  loop); these are the first paths to watch after the clock tree.
