@@ -54,3 +54,17 @@ ci: model-test bench
 # the comparison itself must fail on a changed output
 trace-compare-fault: cases
 	scripts/trace_compare_fault.sh
+
+# --------------------------------------------------------------------------
+# Project checks
+# --------------------------------------------------------------------------
+
+.PHONY: four-state four-state-fault
+
+# no control output unknown after reset, in a four-state simulation
+four-state:
+	scripts/four_state.sh
+
+# the four-state check must reject an unreset flop
+four-state-fault:
+	scripts/four_state_fault.sh
