@@ -44,7 +44,7 @@ ci-flow:
 	cp $(CI_RESULTS)/3_place.odb build/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/placed.odb --out build/signoff/early
 
-ci: model-test bench
+ci: model-test four-state bench
 	$(MAKE) mutants > build/mutants.log 2>&1 & mutants=$$!; \
 	$(MAKE) ci-flow; flow=$$?; \
 	wait $$mutants; status=$$?; \
