@@ -136,27 +136,20 @@ module capture_tb;
     .sync_index     (sync_index)
   );
 
-  // trace store: writes the 24,576th symbol two edges after it arrives
+  // trace store: full from the edge that takes the 24,576th symbol
   int unsigned stored_symbols;
-  logic        full_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stored_symbols <= 0;
-      full_write     <= 1'b0;
       trace_full     <= 1'b0;
-    end else begin
-      full_write <= cap_sym_valid && stored_symbols == TRACE_SYMBOLS - 1;
-      if (cap_open) begin
-        stored_symbols <= 0;
-        trace_full     <= 1'b0;
-      end else begin
-        if (cap_sym_valid) begin
-          stored_symbols <= stored_symbols + 1;
-        end
-        if (full_write) begin
-          trace_full <= 1'b1;
-        end
+    end else if (cap_open) begin
+      stored_symbols <= 0;
+      trace_full     <= 1'b0;
+    end else if (cap_sym_valid) begin
+      stored_symbols <= stored_symbols + 1;
+      if (stored_symbols == TRACE_SYMBOLS - 1) begin
+        trace_full <= 1'b1;
       end
     end
   end
@@ -186,8 +179,7 @@ module capture_tb;
   bit [3:0]    cur_shift;
 
   // The port is busy from the edge after an accepted sync until a while
-  // after the burst's candidates are reported, or while the host holds
-  // both slots.
+  // after the burst's cap_close, or while the host holds both slots.
   bit          host_hold;
   bit          sequencer_busy;
   int          sequencer_release;
@@ -252,6 +244,9 @@ module capture_tb;
   bit          judging;
   int          accumulator;
   int          symbol_count;
+  int          tracker_sample;
+  int          pending_sample;
+  int          pending_symbol;
   longint      power_total;
   bit          candidate_exists [4];
   int          candidate_metric   [4];
@@ -272,6 +267,9 @@ module capture_tb;
   int          cov_peek;
   int          cov_equal;
   int          cov_busy_edge;
+  int          cov_flush;
+  int          cov_first_caught_up;
+  int          cov_window_symbol;
   int          generator_misses;
 
   function automatic bit pattern_bit(int position);
@@ -315,12 +313,13 @@ module capture_tb;
 
   function automatic void model_reset();
     history_clear();
-    model_state   = ARMED;
-    idle_count    = 0;
-    window_active = 1'b0;
-    phase_sample  = -1;
-    reported      = 1'b1;
-    epoch_base    = next_id;
+    model_state    = ARMED;
+    idle_count     = 0;
+    window_active  = 1'b0;
+    phase_sample   = -1;
+    pending_sample = -1;
+    reported       = 1'b1;
+    epoch_base     = next_id;
   endfunction
 
   // front end values of a new sample
@@ -398,10 +397,13 @@ module capture_tb;
     candidate_offset[0] = total;
     power_total         = 0;
     for (int j = phase_sample + 1; j <= n0 + window_position; j++) power_total += taken_p[j];
-    next_symbol_sample = phase_sample + 8;
+    next_symbol_sample = phase_sample + 4;
     judging            = 1'b0;
     accumulator        = 0;
     symbol_count       = 0;
+    tracker_sample     = phase_sample;
+    pending_sample     = -1;
+    if (next_symbol_sample <= n0 + window_position) cov_first_caught_up++;
   endfunction
 
   function automatic void start_burst(int id);
@@ -416,38 +418,9 @@ module capture_tb;
     end
   endfunction
 
-  // returns 1 when this sample stores the 24,576th symbol
-  function automatic bit capture_sample(int x, int id);
-    int distance;
-    burst_last_sample = id;
-    if (window_active) begin
-      window_position = id - n0;
-      if (window_position == 0) begin
-        window_peak  = taken_match[id];
-        window_first = 0;
-        window_last  = 0;
-      end else if (taken_match[id] > window_peak) begin
-        window_peak  = taken_match[id];
-        window_first = window_position;
-        window_last  = window_position;
-      end else if (taken_match[id] == window_peak) begin
-        window_last = window_position;
-      end
-      if (window_position == 7) decide_phase(x);
-      return 1'b0;
-    end
-    if (phase_sample < 0) return 1'b0;
-    distance = id - phase_sample;
-    if (distance <= 256) power_total += taken_p[id];
-    if (distance == 64 || distance == 128 || distance == 192) begin
-      int total;
-      total = 0;
-      for (int k = 0; k < 8; k++) total += symbol_of(id - 8 * k);
-      candidate_exists[distance / 64] = 1'b1;
-      candidate_metric[distance / 64]   = taken_match[id];
-      candidate_offset[distance / 64]   = total;
-    end
-    if (distance == 256 && !reported) report_burst(x);
+  // symbol timing on one sample of the burst; returns 1 when it is the
+  // sample of the 24,576th symbol
+  function automatic bit track_symbol(int id);
     if (judging && id == symbol_sample + 1) begin
       longint later;
       longint earlier;
@@ -468,30 +441,93 @@ module capture_tb;
         next_symbol_sample = symbol_sample + 8;
       end
     end else if (id == next_symbol_sample) begin
-      expect_symbol_valid[x] = 1'b1;
-      expect_symbol[x]       = taken_s[id];
-      symbol_sample          = id;
-      judging                = 1'b1;
+      pending_sample = id;
+      pending_symbol = taken_s[id];
+      symbol_sample  = id;
+      judging        = 1'b1;
       symbol_count++;
-      cov_symbols++;
-      if (symbol_count == TRACE_SYMBOLS) return 1'b1;
+      return symbol_count == TRACE_SYMBOLS;
     end
     return 1'b0;
   endfunction
 
+  // The first symbol sample n* + 4 can precede the phase decision, so the
+  // tracker catches up on the samples that it has not yet taken.
+  function automatic bit track_up_to(int id);
+    bit full;
+    full = 1'b0;
+    while (tracker_sample < id) begin
+      tracker_sample++;
+      full |= track_symbol(tracker_sample);
+    end
+    return full;
+  endfunction
+
+  function automatic void expect_pending_symbol(int x);
+    expect_symbol_valid[x] = 1'b1;
+    expect_symbol[x]       = pending_symbol;
+    pending_sample         = -1;
+    cov_symbols++;
+  endfunction
+
+  // returns 1 when this sample stores the 24,576th symbol
+  function automatic bit capture_sample(int x, int id);
+    int distance;
+    bit full;
+    burst_last_sample = id;
+    if (window_active) begin
+      window_position = id - n0;
+      if (window_position == 0) begin
+        window_peak  = taken_match[id];
+        window_first = 0;
+        window_last  = 0;
+      end else if (taken_match[id] > window_peak) begin
+        window_peak  = taken_match[id];
+        window_first = window_position;
+        window_last  = window_position;
+      end else if (taken_match[id] == window_peak) begin
+        window_last = window_position;
+      end
+      if (window_position == 7) decide_phase(x);
+    end else if (phase_sample >= 0) begin
+      distance = id - phase_sample;
+      if (distance <= 256) power_total += taken_p[id];
+      if (distance == 64 || distance == 128 || distance == 192) begin
+        int total;
+        total = 0;
+        for (int k = 0; k < 8; k++) total += symbol_of(id - 8 * k);
+        candidate_exists[distance / 64] = 1'b1;
+        candidate_metric[distance / 64]   = taken_match[id];
+        candidate_offset[distance / 64]   = total;
+      end
+      if (distance == 256 && !reported) report_burst(x);
+    end
+    if (phase_sample < 0) return 1'b0;
+
+    // a symbol comes with the decision on the fourth sample after its own
+    full = track_up_to(id);
+    if (pending_sample >= 0 && id == pending_sample + 4) expect_pending_symbol(x);
+    return full;
+  endfunction
+
+  // The tracker takes the burst's last four samples in the four cycles
+  // after the close, and cap_close follows in the next cycle. A full close
+  // waits one cycle more, for the store to take the last symbol.
   function automatic void close_burst(int x, int code);
     if (model_state == CAPTURING) begin
       if (window_active) begin
         decide_phase(x);
+        void'(track_up_to(burst_last_sample));
         cov_window_close++;
+        if (pending_sample >= 0) cov_window_symbol++;
       end
       if (!reported) report_burst(x);
-      if (code == CLOSE_FULL) begin
-        expect_close[x + 3] = code;
-      end else begin
-        expect_close[x + 1] = code;
+      if (pending_sample >= 0) begin
+        expect_pending_symbol(x + 4 - (burst_last_sample - pending_sample));
+        cov_flush++;
       end
-      close_edge = x;
+      close_edge               = x + (code == CLOSE_FULL ? 6 : 5);
+      expect_close[close_edge] = code;
       cov_close[code]++;
     end
     model_state = ARMED;
@@ -551,13 +587,17 @@ module capture_tb;
     int  id;
     bit  clear;
     if (dead_edge(x)) begin
-      expect_fe[x]           = -1;
-      expect_match[x]        = -1;
-      expect_sync[x]         = 1'b0;
-      expect_overrun[x]      = 1'b0;
-      expect_symbol_valid[x] = 1'b0;
-      expect_close[x]        = -1;
-      expect_record[x]       = -1;
+      expect_fe[x]      = -1;
+      expect_match[x]   = -1;
+      expect_sync[x]    = 1'b0;
+      expect_overrun[x] = 1'b0;
+
+      // a reset also drops the strobes still in flight
+      for (int later = x; later <= x + 7; later++) begin
+        expect_symbol_valid[later] = 1'b0;
+        expect_close[later]        = -1;
+        expect_record[later]       = -1;
+      end
       model_reset();
       return;
     end
@@ -635,8 +675,6 @@ module capture_tb;
     expect_match[x]        = -1;
     expect_sync[x]         = 1'b0;
     expect_overrun[x]      = 1'b0;
-    expect_symbol_valid[x] = 1'b0;
-    expect_symbol[x]       = 0;
     edges++;
     if (x >= 1) begin
       close_edge = -1;
@@ -645,7 +683,7 @@ module capture_tb;
         sequencer_busy    = 1'b1;
         sequencer_release = -1;
       end
-      if (close_edge >= 0) sequencer_release = close_edge + 3 + random_range(0, 60);
+      if (close_edge >= 0) sequencer_release = close_edge + 2 + random_range(0, 60);
       if (sequencer_busy && sequencer_release >= 0 && edges >= sequencer_release) sequencer_busy = 1'b0;
       if (dead_edge(x - 1)) sequencer_busy = 1'b0;
     end
@@ -1012,9 +1050,11 @@ module capture_tb;
     edge_index = 0;
     running    = 1'b0;
     for (int x = 0; x < CYCLES; x++) begin
-      expect_close[x]  = -1;
-      expect_record[x] = -1;
-      expect_fe[x]     = -1;
+      expect_symbol_valid[x] = 1'b0;
+      expect_symbol[x]       = 0;
+      expect_close[x]        = -1;
+      expect_record[x]       = -1;
+      expect_fe[x]           = -1;
     end
     generate_stimulus();
     $display("stimulus: %0d edges, %0d samples, %0d candidate records", edges, next_id, records);
@@ -1033,17 +1073,23 @@ module capture_tb;
              cov_busy_edge);
     $display("coverage: symbols %0d, timing late/early/equal %0d/%0d/%0d, saturated %0d, resets %0d",
              cov_symbols, cov_late, cov_early, cov_equal, cov_sat, cov_resets);
+    $display("coverage: first symbol before the phase %0d, symbols after the close %0d, in a window close %0d",
+             cov_first_caught_up, cov_flush, cov_window_symbol);
     if (cov_sync < 50 || cov_overrun < 10 || cov_close[0] == 0 || cov_close[1] == 0
         || cov_close[2] == 0 || cov_count[1] == 0 || cov_count[2] == 0 || cov_count[3] == 0
         || cov_count[4] == 0 || cov_window_close == 0 || cov_late == 0 || cov_early == 0
         || cov_sat == 0 || cov_resets < 2 || cov_peek == 0 || cov_equal == 0
-        || cov_busy_edge == 0) begin
+        || cov_busy_edge == 0 || cov_first_caught_up == 0 || cov_flush == 0
+        || cov_window_symbol == 0) begin
       fail("coverage goal missed", edges);
     end
     if (generator_misses != 0) fail($sformatf("%0d bursts without their planned last flag", generator_misses), edges);
     $display("%0d edges checked, %0d errors", checks, errors);
-    if (errors == 0) $display("1 passed, 0 failed");
-    else $display("0 passed, 1 failed");
+    if (errors != 0) begin
+      $display("0 passed, 1 failed");
+      $fatal(1, "capture bench failed with %0d errors", errors);
+    end
+    $display("1 passed, 0 failed");
     $finish;
   end
 
