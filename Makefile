@@ -35,13 +35,13 @@ trace-compare: cases
 # Continuous integration
 # --------------------------------------------------------------------------
 
-# the flow through placement in its own folder, then the early sign-off and
-# the floorplan check on the legal placement. Global placement without its
-# timing-driven mode keeps the run near twenty minutes; timing is judged on
-# the placement of make place.
+# the flow through global placement and legalization in its own folder,
+# then the early sign-off and the floorplan check on that database. Global
+# placement without its timing-driven mode and without repair keeps the run
+# near twenty minutes; timing is judged on the placement of make place.
 ci-flow:
-	$(MAKE) FLOW_WORK=$(CI_FLOW) GPL_TIMING_DRIVEN=0 check_floorplan
-	cp $(CI_RESULTS)/3_place.odb build/placed.odb
+	$(MAKE) FLOW_WORK=$(CI_FLOW) GPL_TIMING_DRIVEN=0 check_floorplan_legal
+	cp $(CI_RESULTS)/3_legal.odb build/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/placed.odb --out build/signoff/early
 
 ci: model-test four-state bench

@@ -28,7 +28,7 @@ FLOW_FLOORPLAN_INPUTS = $(wildcard flow/constraints/*.sdc) \
 FLOW_PLACE_INPUTS     = flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
 FLOW_REPORT_INPUTS    = flow/scripts/place_report.tcl flow/scripts/image.tcl
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place place_legal check_floorplan_legal
 
 synth: $(FLOW_WORK)/synth.done
 floorplan: $(FLOW_WORK)/floorplan.done
@@ -62,6 +62,17 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(FLOW_PLACE_INPUTS)
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_WORK)/place_report.done
 	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) place
 	touch $@
+
+# global placement and legalization alone, without repair, for continuous
+# integration
+$(FLOW_WORK)/place_legal.done: $(FLOW_WORK)/floorplan.done flow/scripts/legalize.tcl
+	rm -f $(FLOW_RESULTS)/3_*
+	$(ORFS) RTL_DIR=$(abspath $(RTL_DIR)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	LEGALIZE_IN=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb LEGALIZE_OUT=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/legalize.tcl run
+	touch $@
+
+place_legal: $(FLOW_WORK)/place_legal.done
 
 # timing at both corners, nets across the macro rows, and a picture
 $(FLOW_WORK)/place_report.done: $(FLOW_WORK)/place.done $(FLOW_REPORT_INPUTS)
@@ -99,3 +110,8 @@ check_floorplan_faults: $(FLOW_WORK)/place.done
 	  echo "floorplan check rejected $$name: $$(grep "MISS.*$$expected" $(FLOW_FAULTS)/$$name.log)"; \
 	done
 
+
+# the legalized database of place_legal against the same targets
+check_floorplan_legal: $(FLOW_WORK)/place_legal.done
+	CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
