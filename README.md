@@ -66,11 +66,14 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, bench, mutants, flow through global placement, early sign-off and floorplan check |
+| `make ci` | the test command: model self-check, four-state check, bench, mutants, and the flow through global placement and legalization with the early sign-off and the floorplan check |
 | `make cases` | writes the bench's stimulus and expected results to `build/cases/` |
-| `make bench` | `signoff run` of the lock, design and bench checks |
+| `make bench`, `make mutants` | `signoff run` of the lock, design and bench checks, and of the mutants |
 | `make trace-compare` | output traces of the cycle reference against the current RTL |
-| `make synth floorplan place` | the flow stages, restarting from the one whose inputs changed |
+| `make synth floorplan place` | the flow stages with timing repair, restarting from the one whose inputs changed |
+| `make check_floorplan` | the placed design against the floorplan and scan targets |
+| `make four-state` | no control output unknown after reset, in Icarus |
+| `make trace-compare-fault`, `make check_floorplan_faults`, `make four-state-fault` | each project check shown rejecting a planted fault |
 
 `build/` is best a link to a folder outside the checkout, such as
 `/var/cache/coded_analyzer/build`.
