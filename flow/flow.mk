@@ -1,11 +1,12 @@
 # ==========================================================================
 # flow.mk
-# Physical flow targets through global placement
+# Physical flow stages from synthesis to GDS
 # ==========================================================================
 
-# The stages run OpenROAD-flow-scripts with flow/config.mk. Each stage keeps
-# a stamp, so that a change reruns the stage that it touches and the later
-# ones, and nothing before.
+# The stages run OpenROAD-flow-scripts with flow/config.mk. Each stage has
+# a key, the hash of its inputs' content and of the previous stage's key,
+# and leaves a stamp named after it. A stage runs again when its key
+# changes, not when a checkout renews the files' dates.
 
 FLOW_WORK    ?= build/flow
 FLOW_CONFIG   = $(CURDIR)/flow/config.mk
@@ -18,28 +19,69 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RTL ?= rtl
 
-FLOW_SYNTH_INPUTS     = $(wildcard $(FLOW_RTL)/*.sv) flow/config.mk
-FLOW_FLOORPLAN_INPUTS = $(wildcard flow/constraints/*.sdc) \
-                        flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
-                        flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
-                        flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
-                        flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
-                        flow/scripts/regions.tcl
-FLOW_PLACE_INPUTS     = flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
-FLOW_REPORT_INPUTS    = flow/scripts/place_report.tcl flow/scripts/image.tcl
+# Threads of the stages after placement. The result depends on the count,
+# so it is part of their keys.
+LAYOUT_CORES = 8
 
-.PHONY: synth floorplan place place_legal check_floorplan_legal
+# --------------------------------------------------------------------------
+# Stage inputs and keys
+# --------------------------------------------------------------------------
 
-synth: $(FLOW_WORK)/synth.done
-floorplan: $(FLOW_WORK)/floorplan.done
-place: $(FLOW_WORK)/place_report.done
+SYNTH_INPUTS     = $(sort $(wildcard $(FLOW_RTL)/*.sv)) flow/config.mk \
+                   flow/stages/synth.mk flow/scripts/unit_cells.tcl
+FLOORPLAN_INPUTS = flow/stages/floorplan.mk $(sort $(wildcard flow/constraints/*.sdc)) \
+                   flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
+                   flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
+                   flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
+                   flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
+                   flow/scripts/regions.tcl
+PLACE_INPUTS     = flow/stages/place.mk flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
+CTS_INPUTS       = flow/stages/cts.mk flow/scripts/spares.tcl flow/scripts/post_cts.tcl
+GRT_INPUTS       = flow/stages/route.mk
+ROUTE_INPUTS     = flow/stages/finish.mk
+FINAL_INPUTS     =
+
+stage_key = $(shell { echo $(1); cat $(2) /dev/null; } | sha1sum | cut -c1-12)
+
+SYNTH_KEY     := $(call stage_key,,$(SYNTH_INPUTS))
+FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
+PLACE_KEY     := $(call stage_key,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
+CTS_KEY       := $(call stage_key,$(PLACE_KEY) $(LAYOUT_CORES),$(CTS_INPUTS))
+GRT_KEY       := $(call stage_key,$(CTS_KEY),$(GRT_INPUTS))
+ROUTE_KEY     := $(call stage_key,$(GRT_KEY),$(ROUTE_INPUTS))
+FINAL_KEY     := $(call stage_key,$(ROUTE_KEY),$(FINAL_INPUTS))
+
+SYNTH_STAMP     = $(FLOW_WORK)/stamps/1_synth.$(SYNTH_KEY)
+FLOORPLAN_STAMP = $(FLOW_WORK)/stamps/2_floorplan.$(FLOORPLAN_KEY)
+PLACE_STAMP     = $(FLOW_WORK)/stamps/3_place.$(PLACE_KEY)
+CTS_STAMP       = $(FLOW_WORK)/stamps/4_cts.$(CTS_KEY)
+GRT_STAMP       = $(FLOW_WORK)/stamps/5_grt.$(GRT_KEY)
+ROUTE_STAMP     = $(FLOW_WORK)/stamps/5_route.$(ROUTE_KEY)
+FINAL_STAMP     = $(FLOW_WORK)/stamps/6_final.$(FINAL_KEY)
+
+# A stage that runs drops its own stamp and every later one.
+define clear_stamps
+	mkdir -p $(FLOW_WORK)/stamps
+	for stage in $(1); do rm -f $(FLOW_WORK)/stamps/$$stage.*; done
+endef
+
+.PHONY: synth floorplan place cts grt route final
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP) $(FLOW_WORK)/placed.png
+cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
 
-$(FLOW_WORK)/synth.done: $(FLOW_SYNTH_INPUTS)
-	rm -f $(FLOW_RESULTS)/1_* $(FLOW_WORK)/*.done
+$(SYNTH_STAMP):
+	$(call clear_stamps,1_synth 2_floorplan 3_place 3_legal 4_cts 5_grt 5_route 6_final)
+	rm -f $(FLOW_RESULTS)/1_*
 	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) synth
 	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) RUN_YOSYS_ARGS="-c $(CURDIR)/flow/scripts/unit_cells.tcl" run-yosys
 	touch $@
@@ -48,37 +90,79 @@ $(FLOW_WORK)/synth.done: $(FLOW_SYNTH_INPUTS)
 # Floorplan, macros, pins, scan flops, power grid
 # --------------------------------------------------------------------------
 
-$(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/synth.done $(FLOW_FLOORPLAN_INPUTS)
-	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(FLOW_WORK)/place.done
+$(FLOORPLAN_STAMP): $(SYNTH_STAMP)
+	$(call clear_stamps,2_floorplan 3_place 3_legal 4_cts 5_grt 5_route 6_final)
+	rm -f $(FLOW_RESULTS)/[2-6]_*
 	cp flow/constraints/flow.sdc $(FLOW_RESULTS)/1_synth.sdc
-	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) floorplan
+	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) do-floorplan
 	touch $@
 
 # --------------------------------------------------------------------------
 # Global placement, scan stitching, resizing and repair
 # --------------------------------------------------------------------------
 
-$(FLOW_WORK)/place.done: $(FLOW_WORK)/floorplan.done $(FLOW_PLACE_INPUTS)
-	rm -f $(FLOW_RESULTS)/3_* $(FLOW_WORK)/place_report.done
-	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) place
+$(PLACE_STAMP): $(FLOORPLAN_STAMP)
+	$(call clear_stamps,3_place 4_cts 5_grt 5_route 6_final)
+	rm -f $(FLOW_RESULTS)/[3-6]_*
+	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) do-place
 	touch $@
 
 # global placement and legalization alone, without repair, for continuous
 # integration
-$(FLOW_WORK)/place_legal.done: $(FLOW_WORK)/floorplan.done flow/scripts/legalize.tcl
+LEGAL_STAMP = $(FLOW_WORK)/stamps/3_legal.$(call stage_key,$(FLOORPLAN_KEY),flow/scripts/legalize.tcl)
+
+$(LEGAL_STAMP): $(FLOORPLAN_STAMP)
+	$(call clear_stamps,3_legal)
 	rm -f $(FLOW_RESULTS)/3_*
-	$(ORFS) RTL_DIR=$(abspath $(RTL_DIR)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	LEGALIZE_IN=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb LEGALIZE_OUT=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/legalize.tcl run
 	touch $@
 
-place_legal: $(FLOW_WORK)/place_legal.done
+.PHONY: place_legal
+place_legal: $(LEGAL_STAMP)
 
 # timing at both corners, nets across the macro rows, and a picture
-$(FLOW_WORK)/place_report.done: $(FLOW_WORK)/place.done $(FLOW_REPORT_INPUTS)
+$(FLOW_WORK)/placed.png: $(PLACE_STAMP) flow/scripts/place_report.tcl flow/scripts/image.tcl
 	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl run
-	IMAGE_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(FLOW_WORK)/placed.png \
+	IMAGE_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/scripts/image.tcl
+
+# --------------------------------------------------------------------------
+# Spares, clock trees and repair against the tree
+# --------------------------------------------------------------------------
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	$(call clear_stamps,4_cts 5_grt 5_route 6_final)
+	rm -f $(FLOW_RESULTS)/[4-6]_*
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) do-cts
+	touch $@
+
+# --------------------------------------------------------------------------
+# Global routing, detailed routing with antenna repair, filler cells
+# --------------------------------------------------------------------------
+
+$(GRT_STAMP): $(CTS_STAMP)
+	$(call clear_stamps,5_grt 5_route 6_final)
+	rm -f $(FLOW_RESULTS)/[5-6]_*
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) do-5_1_grt
+	touch $@
+
+$(ROUTE_STAMP): $(GRT_STAMP)
+	$(call clear_stamps,5_route 6_final)
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# --------------------------------------------------------------------------
+# Final database, reports and GDS
+# --------------------------------------------------------------------------
+
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	$(call clear_stamps,6_final)
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) do-finish
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) do-gds
 	touch $@
 
 # --------------------------------------------------------------------------
@@ -88,14 +172,14 @@ $(FLOW_WORK)/place_report.done: $(FLOW_WORK)/place.done $(FLOW_REPORT_INPUTS)
 .PHONY: check_floorplan check_floorplan_faults
 
 # the placed design against the floorplan and scan targets
-check_floorplan: $(FLOW_WORK)/place.done
+check_floorplan: $(PLACE_STAMP)
 	CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
 
 # the check must reject a turned macro and a moved pin, each for its reason
 FLOW_FAULTS = $(FLOW_WORK)/faults
 
-check_floorplan_faults: $(FLOW_WORK)/place.done
+check_floorplan_faults: $(PLACE_STAMP)
 	FAULTS_DIR=$(CURDIR)/$(FLOW_FAULTS) \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/floorplan_faults.tcl run
 	for fault in rotated_macro:"orientation R90" moved_pin:"p0_sample_i.0. is on south"; do \
@@ -112,6 +196,6 @@ check_floorplan_faults: $(FLOW_WORK)/place.done
 
 
 # the legalized database of place_legal against the same targets
-check_floorplan_legal: $(FLOW_WORK)/place_legal.done
+check_floorplan_legal: $(LEGAL_STAMP)
 	CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run

@@ -1,0 +1,25 @@
+# ==========================================================================
+# post_cts.tcl
+# Constraints against the built tree, then timing repair
+# ==========================================================================
+
+# The port budgets count from the tree's mean arrival at the registers, so
+# the constraints are read again once the tree exists. The flow has unset
+# SDC_FILE by now, hence a variable of the project's own.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

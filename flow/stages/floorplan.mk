@@ -1,0 +1,46 @@
+# ==========================================================================
+# floorplan.mk
+# Outline, floorplan and power grid settings
+# ==========================================================================
+
+# Die width and height in micrometres, and the northeast notch as fractions
+# of them. Everything else in the floorplan is computed from these. The first
+# placement filled 63.6% of the 3,200 x 2,000 um estimate with 3.44 mm2 of
+# cells and macros; 54% of the notched core (0.86 W H at W = 1.6 H) needs
+# H = 2,153 um, rounded up to 2,160 um.
+export FLOORPLAN_WIDTH    = 3456
+export FLOORPLAN_HEIGHT   = 2160
+export NOTCH_WIDTH_RATIO  = 0.35
+export NOTCH_HEIGHT_RATIO = 0.40
+export CORE_SPACING       = 10
+
+# Widths of the three vertical channels: between port 1's bank columns,
+# between the record buffers and port 1's banks, and the corridor east of
+# port 0's banks. Metal2 and Metal4 give 2.5 vertical tracks per um after
+# their adjustments. The first placement had 184 nets across port 0's
+# bank rows, which fill the corridor to 70% at 100 um, and 12 across port
+# 1's, for which 61 um is ample.
+export CHANNEL_WIDTHS = 61 80 100
+
+# Standard cells and macros over the notched core, in percent.
+export UTILIZATION_TARGET    = 54
+export UTILIZATION_TOLERANCE = 4
+
+export DIE_AREA  = 0 0 $(FLOORPLAN_WIDTH) $(FLOORPLAN_HEIGHT)
+export CORE_AREA = $(CORE_SPACING) $(CORE_SPACING) \
+                   $(shell expr $(FLOORPLAN_WIDTH) - $(CORE_SPACING)) \
+                   $(shell expr $(FLOORPLAN_HEIGHT) - $(CORE_SPACING))
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
