@@ -23,7 +23,7 @@ model-test:
 	$(PYTHON) tests/test_model.py
 
 bench: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants: cases
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants

@@ -26,3 +26,6 @@ source flow/constraints/interfaces.sdc
 # periods instead, their trees to every register would draw repair away
 # from the functional paths.
 set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] 40.0
+# test_mode is held by case analysis in both sign-off modes, so its removal
+# checks at the reset bypass never occur; hold repair would only delay it
+set_false_path -hold -from [get_ports test_mode]
