@@ -9,6 +9,7 @@ CI_FLOW        := build/ci_flow
 CI_RESULTS     := $(CI_FLOW)/results/ihp-sg13g2/coded_analyzer/base
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: cases model-test bench mutants trace-compare trace-compare-fault ci ci-flow
 
@@ -59,7 +60,10 @@ trace-compare-fault: cases
 # Project checks
 # --------------------------------------------------------------------------
 
-.PHONY: four-state four-state-fault
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+
+.PHONY: four-state four-state-fault scan-shift scan-shift-fault power-sources
 
 # no control output unknown after reset, in a four-state simulation
 four-state:
@@ -68,3 +72,16 @@ four-state:
 # the four-state check must reject an unreset flop
 four-state-fault:
 	scripts/four_state_fault.sh
+
+# every chain shifts a pattern through, on the final netlist
+scan-shift:
+	scripts/scan_shift.sh $(FINAL_ODB)
+
+# the shift check must reject a broken link and a tied scan enable
+scan-shift-fault:
+	scripts/scan_shift_fault.sh $(FLOW_RESULTS)/3_place.odb
+
+# feed points of the static drop analysis, from the floorplan's straps
+power-sources: $(FLOORPLAN_STAMP)
+	SOURCES_DB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_OUT=signoff/power_sources.toml \
+	  openroad -exit -no_init -no_splash flow/scripts/power_sources.tcl

@@ -45,6 +45,7 @@
     "rtl/survivor_exchange.sv",
     "rtl/symbol_timing.sv",
     "rtl/sync_bit.sv",
+    "rtl/tie_rule.sv",
     "rtl/trace_bank.sv",
     "rtl/trace_bank_control.sv",
     "rtl/trace_bank_mux.sv",

@@ -363,6 +363,12 @@ holds 0 and every other state holds 96. A metric a is less than b when
 its four sums pm[p] + BM mod 1024. When two or more sums are equal and least,
 the base design takes the highest-numbered predecessor among them.
 
+Every comparison of a decoder takes the sign of a + ~b + c mod 1024, with the
+carry c from one kit tie cell (``sg13g2_tiehi``, so c = 1 and the sign is that
+of a - b). Synthesis cannot fold a cell output into the comparators, so the tie
+rule can be reversed by exchanging that cell for ``sg13g2_tielo``, because with
+c = 0 the same selection takes the lowest-numbered of equal least sums.
+
 The survivor of each state is the list of information bits along its path.
 The new survivor of s is the survivor of the chosen predecessor followed by
 u1 and u2. With D = ``TRACEBACK_DEPTH``, a survivor holds at most D bits:

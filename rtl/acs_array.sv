@@ -36,6 +36,19 @@ module acs_array (
   logic [7:0][9:0] path_metric_next;
 
   // ------------------------------------------------------------------------
+  // Tie rule
+  // ------------------------------------------------------------------------
+
+  // Every comparison takes the sign of a + ~b + carry. With a carry of 1
+  // that is a - b and the sign means "less", as the base rule needs. With
+  // a carry of 0 it means "not above", which reverses the tie rule.
+  logic carry;
+
+  tie_rule u_tie_rule (
+    .carry (carry)
+  );
+
+  // ------------------------------------------------------------------------
   // Add, compare, select
   // ------------------------------------------------------------------------
 
@@ -43,28 +56,25 @@ module acs_array (
     logic [3:0][9:0] sum;
     logic [5:0][9:0] difference;
     logic [5:0]      less;
-    logic [5:0]      equal;
 
     for (genvar j = 0; j < 4; j++) begin : g_branch
       localparam logic [3:0] PATTERN = branch_pattern(3'(s), 2'(j));
       assign sum[j] = path_metric[4 * (s % 2) + j] + 10'(branch_metric[PATTERN]);
     end
 
-    assign difference[0] = sum[0] - sum[1];
-    assign difference[1] = sum[0] - sum[2];
-    assign difference[2] = sum[0] - sum[3];
-    assign difference[3] = sum[1] - sum[2];
-    assign difference[4] = sum[1] - sum[3];
-    assign difference[5] = sum[2] - sum[3];
+    assign difference[0] = sum[0] + ~sum[1] + 10'(carry);
+    assign difference[1] = sum[0] + ~sum[2] + 10'(carry);
+    assign difference[2] = sum[0] + ~sum[3] + 10'(carry);
+    assign difference[3] = sum[1] + ~sum[2] + 10'(carry);
+    assign difference[4] = sum[1] + ~sum[3] + 10'(carry);
+    assign difference[5] = sum[2] + ~sum[3] + 10'(carry);
 
     for (genvar k = 0; k < 6; k++) begin : g_compare
-      assign less[k]  = difference[k][9];
-      assign equal[k] = (difference[k] == 10'd0);
+      assign less[k] = difference[k][9];
     end
 
     acs_select u_select (
       .less   (less),
-      .equal  (equal),
       .choice (choice[s])
     );
 
@@ -90,27 +100,24 @@ module acs_array (
   logic [3:0][9:0] closing_sum;
   logic [5:0][9:0] closing_difference;
   logic [5:0]      closing_less;
-  logic [5:0]      closing_equal;
 
   for (genvar j = 0; j < 4; j++) begin : g_closing_branch
     assign closing_sum[j] = path_metric[j] + 10'(closing_metric[j / 2 ^ j % 2]);
   end
 
-  assign closing_difference[0] = closing_sum[0] - closing_sum[1];
-  assign closing_difference[1] = closing_sum[0] - closing_sum[2];
-  assign closing_difference[2] = closing_sum[0] - closing_sum[3];
-  assign closing_difference[3] = closing_sum[1] - closing_sum[2];
-  assign closing_difference[4] = closing_sum[1] - closing_sum[3];
-  assign closing_difference[5] = closing_sum[2] - closing_sum[3];
+  assign closing_difference[0] = closing_sum[0] + ~closing_sum[1] + 10'(carry);
+  assign closing_difference[1] = closing_sum[0] + ~closing_sum[2] + 10'(carry);
+  assign closing_difference[2] = closing_sum[0] + ~closing_sum[3] + 10'(carry);
+  assign closing_difference[3] = closing_sum[1] + ~closing_sum[2] + 10'(carry);
+  assign closing_difference[4] = closing_sum[1] + ~closing_sum[3] + 10'(carry);
+  assign closing_difference[5] = closing_sum[2] + ~closing_sum[3] + 10'(carry);
 
   for (genvar k = 0; k < 6; k++) begin : g_closing_compare
-    assign closing_less[k]  = closing_difference[k][9];
-    assign closing_equal[k] = (closing_difference[k] == 10'd0);
+    assign closing_less[k] = closing_difference[k][9];
   end
 
   acs_select u_closing_select (
     .less   (closing_less),
-    .equal  (closing_equal),
     .choice (closing_choice)
   );
 

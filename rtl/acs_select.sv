@@ -5,12 +5,10 @@
 
 module acs_select (
   input  logic [5:0] less,
-  input  logic [5:0] equal,
   output logic [1:0] choice
 );
 
-  // comparison order: sums 0-1, 0-2, 0-3, 1-2, 1-3, 2-3; less[k] means the
-  // first sum of pair k is below the second, equal[k] that both are equal
+  // comparison order: sums 0-1, 0-2, 0-3, 1-2, 1-3, 2-3
   localparam int PAIR_01 = 0;
   localparam int PAIR_02 = 1;
   localparam int PAIR_03 = 2;
@@ -18,8 +16,9 @@ module acs_select (
   localparam int PAIR_13 = 4;
   localparam int PAIR_23 = 5;
 
-  // Among equal least sums the highest-numbered predecessor wins. That rule
-  // needs only the less results, so equal is left unused here.
+  // When less[k] means that the first sum of pair k is below the second,
+  // the highest-numbered of equal least sums wins. The same function on
+  // "not above" takes the lowest-numbered instead.
   logic least_3;
   logic least_2;
   logic least_1;
@@ -39,8 +38,5 @@ module acs_select (
       choice = 2'd0;
     end
   end
-
-  logic unused_equal;
-  assign unused_equal = ^equal;
 
 endmodule

@@ -17,6 +17,7 @@ models=(
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   tb/unit/sg13g2_slgcp_1.sv
+  tb/unit/sg13g2_tiehi.sv
 )
 
 rm -rf "$work"

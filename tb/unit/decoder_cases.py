@@ -392,8 +392,7 @@ def garbage_matched(case, depth, stats):
 
 
 def project_result(case, depth):
-    # the project's reference model on the same candidate, None where it
-    # leaves the block end undefined
+    # the project's reference model on the same candidate
     values = registers.reset_values()
     values[registers.OFFSET_CTRL] = (case['channel'] << 2) | (int(case['whiten']) << 1) | 1
     values[registers.OFFSET_ADDRESS] = case['access_address']
@@ -402,8 +401,6 @@ def project_result(case, depth):
     config = registers.PortConfig(values)
     result = project_decoder.decode_candidate(case['trace'], case['stored'], case['q'], case['offset'],
                                               config, depth)
-    if result.length_ambiguous:
-        return None
     pdu = list(result.pdu) if result.outcome in (0, 4) else []
     return {'outcome': result.outcome, 's2': int(result.coding_s2), 'length': result.length,
             'address': result.access_address, 'crc': result.crc_received if result.crc_reached else 0,
@@ -442,7 +439,6 @@ def main():
     stats = {'spread': 0, 'ties': 0, 'early_ends': 0, 'ambiguous': 0}
     outcomes = [0] * 6
     agreed = 0
-    undefined = 0
     with open(args.out, 'w') as out:
         for index in range(args.count):
             kind = 'long' if index % 40 == 7 else kinds[index % len(kinds)]
@@ -457,22 +453,19 @@ def main():
             expected = reference(padded, args.depth, stats)
             outcomes[expected['outcome']] += 1
             other = project_result(case, args.depth)
-            if other is None:
-                undefined += 1
-            else:
-                mine = dict(expected)
-                if mine['outcome'] not in (0, 4):
-                    mine['pdu'] = []
-                assert mine == other, 'case %d (%s): %s against the project model %s' % (
-                    index, kind, mine, other)
-                agreed += 1
+            mine = dict(expected)
+            if mine['outcome'] not in (0, 4):
+                mine['pdu'] = []
+            assert mine == other, 'case %d (%s): %s against the project model %s' % (
+                index, kind, mine, other)
+            agreed += 1
             write_case(out, case, expected)
         out.write('end\n')
     assert stats['spread'] < 512, 'compared sums differ by %d' % stats['spread']
     print('cases %d outcomes %s largest spread %d ties %d early ends %d ambiguous %d' % (
         args.count, outcomes, stats['spread'], stats['ties'], stats['early_ends'],
         stats['ambiguous']))
-    print('project model agrees on %d cases, leaves %d undefined' % (agreed, undefined))
+    print('project model agrees on %d cases' % agreed)
 
 
 if __name__ == '__main__':

@@ -17,9 +17,9 @@ mkdir -p "$BUILD"
 cd "$BUILD"
 
 RTL="$ROOT/rtl/analyzer_pkg.sv $ROOT/rtl/clock_gate.sv $ROOT/rtl/crc24.sv $ROOT/rtl/whitener.sv
-     $ROOT/rtl/demapper.sv $ROOT/rtl/branch_metrics.sv $ROOT/rtl/acs_select.sv $ROOT/rtl/acs_array.sv
+     $ROOT/rtl/demapper.sv $ROOT/rtl/branch_metrics.sv $ROOT/rtl/tie_rule.sv $ROOT/rtl/acs_select.sv $ROOT/rtl/acs_array.sv
      $ROOT/rtl/survivor_exchange.sv $ROOT/rtl/framer.sv $ROOT/rtl/decoder_control.sv $ROOT/rtl/decoder.sv"
-BENCH="$ROOT/tb/unit/sg13g2_slgcp_1.sv $RTL $ROOT/tb/unit/decoder_tb.sv"
+BENCH="$ROOT/tb/unit/sg13g2_slgcp_1.sv $ROOT/tb/unit/sg13g2_tiehi.sv $RTL $ROOT/tb/unit/decoder_tb.sv"
 
 python3 "$ROOT/tb/unit/decoder_cases.py" --depth "$DEPTH" --count "$COUNT" --seed "$SEED" --out cases.txt
 

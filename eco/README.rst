@@ -1,0 +1,120 @@
+..
+   ==========================================================================
+   README.rst
+   Change order of the tie rule and tie count
+   ==========================================================================
+
+===============================================
+Change Order: Tie Rule and Tie Count of State 0
+===============================================
+
+1 Change
+========
+
+The ECO revision differs from the base in two ways. When two or more of the
+four sums of a state are equal and least, the add-compare-select takes the
+lowest-numbered predecessor among them, where the base takes the highest
+(Block Specification, section 6.3). Each port also counts the ties at
+state 0 of its reported candidate and writes the count into word 15 of the
+measurement record, the word that the base leaves at zero (section 9).
+
+The change is kept as a patch on the base RTL (``change_order.patch``),
+which make applies to a copy of ``rtl/``. The base RTL stays as it is, so
+that the base database can be rebuilt, and the ECO itself is a script on the
+routed base database.
+
+Every comparison of a decoder takes the sign of a + ~b + c, with the carry c
+from the tie cell in ``tie_rule.sv`` (Block Specification, section 6.3). The
+tie rule of the ECO is the exchange of that ``sg13g2_tiehi`` for
+``sg13g2_tielo``, which makes the same selection take the lowest-numbered of
+equal least sums. Only the tie count needs new gates.
+
+2 Tie count
+===========
+
+A tie at state 0 is a trellis pair at whose update two or more of the four
+sums of state 0 are equal and least, which is exactly where the two tie
+rules choose differently. The count covers the pairs that section 6.3
+decodes for the reported candidate (the one that passed, or else the last
+one tried): the 19 pairs of FEC block 1 and the 4 L + 22 pairs of FEC block
+2. The last pair of each block carries the erasure as its second bit, so its
+state 0 is compared on the first bit's costs alone, as the flush path is.
+Each pair counts once. At the traceback depth of 24 no block ends before its
+length byte is released, so no pair is decoded past the end of block 2.
+
+The count restarts with each candidate and saturates at 255. It is written
+for the outcomes crc and pass, which decode both blocks to their last pair,
+and reads zero for the other outcomes and for a packet without candidates,
+as the received CRC does. The count of a short or truncated candidate would
+depend on when its burst closed.
+
+The record word is given in the following table.
+
+====  ========  ===============================================================
+Word  Bits      Content
+====  ========  ===============================================================
+15    7:0       ties at state 0 of the reported candidate, outcomes crc and
+                pass only, saturating at 255
+15    31:8      zero
+====  ========  ===============================================================
+
+3 RTL changes
+=============
+
+The patch touches the files in the following table. The port lists grow
+by the new signals only: the tie flags, ``last_step`` and the count's bus.
+
+======================  ==================================================================
+File                    Change
+======================  ==================================================================
+``tie_rule.sv``         ``sg13g2_tielo`` in place of ``sg13g2_tiehi``.
+``acs_array.sv``        State 0 and the closing comparison flag a tie when a
+                        higher-numbered sum equals the chosen one. At state 0 the chosen
+                        sum is the metric multiplexer's output.
+``decoder_control.sv``  ``last_step`` marks the update of the last pair of a block.
+``decoder.sv``          A registered tie flag and the saturating 8-bit count, cleared by
+                        ``start``, on the decoder's gated clock; output ``ties``.
+``analyzer_port.sv``    Output ``dec_ties`` of the port's decoder.
+``coded_analyzer.sv``   ``dec_ties`` of both ports to the sequencer.
+``sequencer.sv``        ``dec_ties`` of each port to its context.
+``port_context.sv``     Record word 15.
+======================  ==================================================================
+
+4 Dry run
+=========
+
+``make eco-dry-run`` copies ``rtl/`` to ``build/eco/rtl``, applies the
+patch, and synthesizes the base and the patched RTL alike with the flow's
+synthesis, in ``build/eco/base_flow`` and ``build/eco/flow``. The thread
+count is given as usual (``NUM_CORES=2``). ``cone_count.py`` then compares
+the two netlists and fails when the cells of the changed cones exceed 2% of
+the base instances. ``make eco-dry-run-fault`` shows that the count rejects
+equal netlists, a netlist that it cannot read and a count over its budget,
+and that it finds the one register changed by an edit of the base netlist.
+
+A cone is the combinational fan-in of a register, a macro input or an
+output, up to registers, macros and ports. Registers keep their names
+between the netlists. Gate and net names do not, and two syntheses also map
+unchanged logic differently, so cones are compared by function: every cone
+input takes the same pseudo-random bits in both netlists, over 16,384
+vectors each drawn with its own bias, and a cone changes when any of its
+values differs or its register is new. A register that synthesis merged
+with an equal one under another name is matched to it. The base instance
+count leaves out the synthesis buffers, which the floorplan step removes.
+
+Besides the cells of the changed cones (the budget check), the count gives
+the cells of a patch on the base netlist: the gates between the changed
+registers and the nearest nets whose function the base netlist already has,
+with the new flip-flops. Both are given by cell class, for the spare cell
+clusters.
+
+Because the count compares functions, every gate behind the carry counts as
+changed once the tie cell reads 0, although the ECO keeps all of them. The
+count is therefore also taken against the base netlist with its two tie
+cells exchanged, which is the first step of the ECO. Against that netlist
+the patch on the base is 638 cells, 640 with the exchanged tie cells, within
+the 2% budget of 1,384 instances. The changed cones hold 2,686 cells
+(3.9%), because the cone of each tie flag contains the adders of state 0.
+The routed database has one tie cell for each of the 43 carry loads of a
+decoder, all of which the ECO exchanges in place. The run record of the ECO
+dry run gives the figures.
