@@ -63,7 +63,8 @@ trace-compare-fault: cases
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: four-state four-state-fault scan-shift scan-shift-fault power-sources
+.PHONY: four-state four-state-fault scan-shift scan-shift-fault power-sources \
+        clock-report clock-report-fault
 
 # no control output unknown after reset, in a four-state simulation
 four-state:
@@ -85,3 +86,12 @@ scan-shift-fault:
 power-sources: $(FLOORPLAN_STAMP)
 	SOURCES_DB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_OUT=signoff/power_sources.toml \
 	  openroad -exit -no_init -no_splash flow/scripts/power_sources.tcl
+
+# skew, insertion delay, slew and port registers of every clock tree, at
+# each corner and mode
+clock-report:
+	scripts/clock_report.sh $(FINAL_ODB)
+
+# the clock report must reject a register without a clock
+clock-report-fault:
+	scripts/clock_report_fault.sh $(FLOW_RESULTS)/4_cts.odb

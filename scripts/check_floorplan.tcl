@@ -122,6 +122,24 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, notched core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
+
+# Outline at which this layout fills the target, at 1.6:1 with the same
+# notch and core spacing. The height is rounded up to 10 um.
+set spacing  [expr {double([$core xMin]) / $dbu}]
+set wanted   [expr {($cell_area + $macro_area) * 100.0 / $::env(UTILIZATION_TARGET)}]
+set fit_height 100.0
+while {1} {
+  set fit_width [expr {1.6 * $fit_height}]
+  set notch_w   [expr {$fit_width - $spacing - $fit_width * (1.0 - $::env(NOTCH_WIDTH_RATIO))}]
+  set notch_h   [expr {$fit_height - $spacing - $fit_height * (1.0 - $::env(NOTCH_HEIGHT_RATIO))}]
+  set fit_core  [expr {($fit_width - 2 * $spacing) * ($fit_height - 2 * $spacing) - $notch_w * $notch_h}]
+  if {$fit_core >= $wanted} {
+    break
+  }
+  set fit_height [expr {$fit_height + 10.0}]
+}
+puts [format "outline for %s%%: %.0f x %.0f um, die %.3f mm2, notched core %.0f um2" \
+  $::env(UTILIZATION_TARGET) $fit_width $fit_height [expr {$fit_width * $fit_height / 1e6}] $fit_core]
 if {abs($utilization - $::env(UTILIZATION_TARGET)) > $::env(UTILIZATION_TOLERANCE)} {
   miss [format "utilization %.1f%% is outside %s +- %s%%" $utilization \
     $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE)]

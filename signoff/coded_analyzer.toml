@@ -3,7 +3,7 @@
 # Sign-off configuration of the base revision
 # ---------------------------------------------------------------------------
 
-include  = "signoff/coded_analyzer.limits.toml"
+include  = ["signoff/coded_analyzer.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4
 
