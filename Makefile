@@ -10,6 +10,7 @@ CI_RESULTS     := $(CI_FLOW)/results/ihp-sg13g2/coded_analyzer/base
 
 include flow/flow.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 .PHONY: cases model-test bench mutants trace-compare trace-compare-fault ci ci-flow
 

@@ -36,7 +36,8 @@ FLOORPLAN_INPUTS = flow/stages/floorplan.mk $(sort $(wildcard flow/constraints/*
                    flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
                    flow/scripts/regions.tcl
 PLACE_INPUTS     = flow/stages/place.mk flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
-CTS_INPUTS       = flow/stages/cts.mk flow/scripts/spares.tcl flow/scripts/post_cts.tcl
+CTS_INPUTS       = flow/stages/cts.mk flow/scripts/spares.tcl flow/scripts/post_cts.tcl \
+                   flow/scripts/clock_repeaters.tcl
 GRT_INPUTS       = flow/stages/route.mk
 ROUTE_INPUTS     = flow/stages/finish.mk
 FINAL_INPUTS     =
@@ -173,8 +174,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 
 # the placed design against the floorplan and scan targets
 check_floorplan: $(PLACE_STAMP)
-	CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb \
-	  $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
+	$(ORFS) CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
 
 # the check must reject a turned macro and a moved pin, each for its reason
 FLOW_FAULTS = $(FLOW_WORK)/faults
@@ -184,8 +184,7 @@ check_floorplan_faults: $(PLACE_STAMP)
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/floorplan_faults.tcl run
 	for fault in rotated_macro:"orientation R90" moved_pin:"p0_sample_i.0. is on south"; do \
 	  name=$${fault%%:*}; expected=$${fault#*:}; \
-	  if CHECK_DB=$(CURDIR)/$(FLOW_FAULTS)/$$name.odb \
-	       $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run \
+	  if $(ORFS) CHECK_DB=$(CURDIR)/$(FLOW_FAULTS)/$$name.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run \
 	       > $(FLOW_FAULTS)/$$name.log 2>&1; then \
 	    echo "floorplan check passed the faulty database $$name"; exit 1; \
 	  fi; \
@@ -197,5 +196,8 @@ check_floorplan_faults: $(PLACE_STAMP)
 
 # the legalized database of place_legal against the same targets
 check_floorplan_legal: $(LEGAL_STAMP)
-	CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb \
-	  $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
+	$(ORFS) CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
+
+# the final database against the same targets, and the outline at 54%
+check_floorplan_final: $(FINAL_STAMP)
+	$(ORFS) CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run

@@ -51,8 +51,37 @@ balanced levels                                                 to 3.56
 (a) with the macros' clock pins, which the first two trials still counted.
 
 With the last setting 11,588 of the 11,943 core registers lie between 2.75
-and 3.25 ns. It went into ``flow/stages/cts.mk``. The insertion delay stays
-long because each clock-gated group (up to 896 registers of one port) spans
-most of its port's area, and the builder balances the ungated registers to
-the gated ones with delay buffers at the root. Cloning the gates per region
-would shorten it and is not done in this milestone.
+and 3.25 ns. The insertion delay stays long because each clock-gated group
+(up to 896 registers of one port) spans most of its port's area, and the
+builder balances the ungated registers to the gated ones with delay buffers
+at the root. Cloning the gates per region would shorten it and is not done
+in this milestone.
+
+The clock report (``scripts/clock_report.sh``) on the tree of the last
+setting then showed clock pins far over the sign-off limit of 150 ps at the
+typical corner::
+
+   core_clk  0.634  clkbuf_leaf_4_core_clk/A   0.425  u_port1.u_trace.u_writer.write_committed/CLK
+
+A leaf net of the stock tree showed the cause: a branch buffer at
+(2094, 1078) um drives six leaf buffers at y = 232 to 307 um, across two
+rows of port 1's banks. The builder's obstruction option, a clock-path
+``set_max_transition`` and other buffer lists left that net as it was.
+``flow/scripts/clock_repeaters.tcl`` now runs first in the post-tree hook:
+every group of loads more than 200 um from its driver gets a
+``sg13g2_buf_16`` at its centre, and a long wire to such a buffer gets
+repeaters. At the typical corner, func mode:
+
+=====================================  =======  =========  =============  ==============
+Tree                                   Core     Core skew  Worst register  Worst ring
+                                       buffers  (ns)       clock pin (ns)  clock pin (ns)
+=====================================  =======  =========  =============  ==============
+stock list, 100 um                     4,214    \-         0.494           0.112
+stock list, 100 um, with repeaters     4,482    0.740      0.103           0.120
+``buf_4``/``buf_8``, 300 um, with      4,305    0.991      0.093           0.084
+repeaters
+=====================================  =======  =========  =============  ==============
+
+The stock list at 100 um with balanced levels and the repeaters gave the
+least skew and went into ``flow/stages/cts.mk``. The worst slew inside the
+tree, at a repeater's input, is still 0.55 ns at the typical corner.

@@ -3,6 +3,8 @@
 # Constraints against the built tree, then timing repair
 # ==========================================================================
 
+source $::env(FLOW_SCRIPTS)/clock_repeaters.tcl
+
 # The port budgets count from the tree's mean arrival at the registers, so
 # the constraints are read again once the tree exists. The flow has unset
 # SDC_FILE by now, hence a variable of the project's own.

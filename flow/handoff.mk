@@ -1,0 +1,165 @@
+# ==========================================================================
+# handoff.mk
+# Views for chip integration, and the spare flop report
+# ==========================================================================
+
+# The views are written from the final database. Each OpenROAD session
+# runs in the flow's environment through the ORFS run target.
+
+HANDOFF_RESULTS = build/flow/results/ihp-sg13g2/coded_analyzer/base
+HANDOFF_DB     ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS    ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SDC    ?= $(HANDOFF_RESULTS)/6_final.sdc
+HANDOFF_DIR    ?= build/handoff
+HANDOFF_WORK   ?= build/handoff_work
+
+# functional mode constraints, as sign-off reads them
+HANDOFF_MODE_SDC ?= flow/constraints/func.sdc
+
+PYTHON ?= python3
+
+HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+               WORK_HOME=$(CURDIR)/$(HANDOFF_WORK) NUM_CORES=2
+
+HANDOFF_NAME  = $(HANDOFF_DIR)/coded_analyzer
+HANDOFF_VIEWS = $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef \
+                $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_fast.lib \
+                $(HANDOFF_NAME)_slow.spef $(HANDOFF_NAME)_fast.spef \
+                $(HANDOFF_NAME).v $(HANDOFF_NAME)_physical.v $(HANDOFF_NAME).sdc
+
+# Sign-off extracts the slow corner with 12% more and the fast corner with
+# 12% less capacitance than the kit's nominal rules, and the views do the
+# same.
+HANDOFF_CAPACITANCE_slow = 1.12
+HANDOFF_CAPACITANCE_fast = 0.88
+
+.PHONY: handoff check_handoff_lef check_handoff_lef_fault check_topmetal2 check_topmetal2_fault
+
+handoff: $(HANDOFF_VIEWS) check_handoff_lef check_topmetal2
+	@echo "hand-off views in $(HANDOFF_DIR):"
+	@ls -l $(HANDOFF_VIEWS)
+
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+$(HANDOFF_NAME).gds: $(HANDOFF_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# --------------------------------------------------------------------------
+# LEF abstract
+# --------------------------------------------------------------------------
+
+# The stock abstract is kept in the work folder for the check's fault.
+$(HANDOFF_NAME).lef $(HANDOFF_WORK)/stock.lef &: \
+    $(HANDOFF_DB) flow/scripts/handoff_abstract.tcl flow/scripts/regions.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_abstract \
+	  HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_LEF=$(abspath $(HANDOFF_NAME).lef) \
+	  HANDOFF_STOCK_LEF=$(abspath $(HANDOFF_WORK)/stock.lef) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_abstract.tcl run
+
+# --------------------------------------------------------------------------
+# Parasitics and timing views, one session a corner
+# --------------------------------------------------------------------------
+
+# The flow's final constraints leave scan_en and test_mode free, so the
+# timing views hold the arcs of the functional and the shift mode.
+$(HANDOFF_NAME)_%.lib $(HANDOFF_NAME)_%.spef: $(HANDOFF_DB) $(HANDOFF_SDC) flow/scripts/handoff_corner.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_$* HANDOFF_CORNER=$* \
+	  HANDOFF_CAPACITANCE_FACTOR=$(HANDOFF_CAPACITANCE_$*) \
+	  HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) \
+	  HANDOFF_LIB=$(abspath $(HANDOFF_NAME)_$*.lib) HANDOFF_SPEF=$(abspath $(HANDOFF_NAME)_$*.spef) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_corner.tcl run
+
+# --------------------------------------------------------------------------
+# Netlists and functional constraints
+# --------------------------------------------------------------------------
+
+# The constraints are measured against the slow corner's parasitics.
+$(HANDOFF_NAME).v $(HANDOFF_NAME)_physical.v $(HANDOFF_NAME).sdc &: \
+    $(HANDOFF_DB) $(HANDOFF_NAME)_slow.spef $(HANDOFF_MODE_SDC) \
+    flow/constraints/interfaces.sdc flow/scripts/handoff_netlist.tcl
+	$(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_netlist \
+	  HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_SPEF=$(abspath $(HANDOFF_NAME)_slow.spef) \
+	  HANDOFF_MODE_SDC=$(HANDOFF_MODE_SDC) \
+	  HANDOFF_VERILOG=$(abspath $(HANDOFF_NAME).v) \
+	  HANDOFF_PHYSICAL_VERILOG=$(abspath $(HANDOFF_NAME)_physical.v) \
+	  HANDOFF_CONSTRAINTS=$(abspath $(HANDOFF_NAME).sdc) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_netlist.tcl run
+
+# --------------------------------------------------------------------------
+# Checks of the views
+# --------------------------------------------------------------------------
+
+# no shape in the notch, the notched outline on OVERLAP, sample pins
+# reachable from the notch
+check_handoff_lef: $(HANDOFF_NAME).lef
+	$(HANDOFF_ORFS) RUN_LOG_NAME_STEM=check_handoff_lef \
+	  CHECK_DB=$(abspath $(HANDOFF_DB)) CHECK_LEF=$(abspath $<) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_lef.tcl run
+
+# the check must reject the stock abstract, which obstructs the notch
+check_handoff_lef_fault: $(HANDOFF_WORK)/stock.lef
+	mkdir -p $(HANDOFF_WORK)/faults
+	if $(HANDOFF_ORFS) RUN_LOG_NAME_STEM=check_handoff_lef_fault \
+	     CHECK_DB=$(abspath $(HANDOFF_DB)) CHECK_LEF=$(abspath $<) \
+	     RUN_SCRIPT=$(CURDIR)/scripts/check_handoff_lef.tcl run \
+	     > $(HANDOFF_WORK)/faults/stock_lef.log 2>&1; then \
+	  echo "hand-off LEF check passed the stock abstract"; exit 1; \
+	fi
+	grep -q "MISS obstruction on .* reaches into the notch" $(HANDOFF_WORK)/faults/stock_lef.log || \
+	  { echo "hand-off LEF check missed the obstructed notch"; exit 1; }
+	@echo "hand-off LEF check rejected the stock abstract:"
+	@grep "MISS obstruction on .* reaches into the notch" $(HANDOFF_WORK)/faults/stock_lef.log
+
+# no TopMetal2 shape anywhere under the top cell
+check_topmetal2: $(HANDOFF_NAME).gds
+	$(PYTHON) scripts/check_topmetal2.py $<
+
+# the check must reject the GDS with one TopMetal2 rectangle added
+check_topmetal2_fault: $(HANDOFF_NAME).gds
+	mkdir -p $(HANDOFF_WORK)/faults
+	$(PYTHON) scripts/topmetal2_fault.py $< $(HANDOFF_WORK)/faults/topmetal2.gds
+	if $(PYTHON) scripts/check_topmetal2.py $(HANDOFF_WORK)/faults/topmetal2.gds \
+	     > $(HANDOFF_WORK)/faults/topmetal2.log 2>&1; then \
+	  echo "TopMetal2 check passed the GDS with a TopMetal2 rectangle"; exit 1; \
+	fi
+	grep -q "MISS 1 shapes on TopMetal2 (134/0)" $(HANDOFF_WORK)/faults/topmetal2.log || \
+	  { echo "TopMetal2 check missed the added rectangle"; cat $(HANDOFF_WORK)/faults/topmetal2.log; exit 1; }
+	@echo "TopMetal2 check rejected the faulty GDS:"
+	@grep "MISS" $(HANDOFF_WORK)/faults/topmetal2.log
+
+# --------------------------------------------------------------------------
+# Spare flip-flops
+# --------------------------------------------------------------------------
+
+.PHONY: spare_report spare_report_fault
+
+SPARE_DB ?= $(HANDOFF_DB)
+
+# each spare flop's clock leaf and fanout, scan neighbours and tied data
+spare_report: $(SPARE_DB)
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ORFS) RUN_LOG_NAME_STEM=spare_report SPARE_DB=$(abspath $(SPARE_DB)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_report.tcl run
+
+# the report must reject a spare flop whose clock is disconnected
+spare_report_fault: $(SPARE_DB)
+	mkdir -p $(HANDOFF_WORK)/faults
+	$(HANDOFF_ORFS) RUN_LOG_NAME_STEM=spare_fault \
+	  SPARE_DB=$(abspath $(SPARE_DB)) SPARE_FAULT_DB=$(abspath $(HANDOFF_WORK))/faults/spare_clock.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_fault.tcl run
+	if $(HANDOFF_ORFS) RUN_LOG_NAME_STEM=spare_report_fault \
+	     SPARE_DB=$(abspath $(HANDOFF_WORK))/faults/spare_clock.odb \
+	     RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_report.tcl run \
+	     > $(HANDOFF_WORK)/faults/spare_clock.log 2>&1; then \
+	  echo "spare report passed a spare flop without a clock"; exit 1; \
+	fi
+	grep -q "MISS spare_.* has no clock" $(HANDOFF_WORK)/faults/spare_clock.log || \
+	  { echo "spare report missed the disconnected clock"; exit 1; }
+	@echo "spare report rejected the faulty database:"
+	@grep "MISS" $(HANDOFF_WORK)/faults/spare_clock.log
