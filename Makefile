@@ -96,3 +96,21 @@ clock-report:
 # the clock report must reject a register without a clock
 clock-report-fault:
 	scripts/clock_report_fault.sh $(FLOW_RESULTS)/4_cts.odb
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# The project's own checks, each a target above. A failing one that
+# signoff/pending lists under its name is open, not failed.
+PROJECT_CHECKS = four-state trace-compare check_floorplan_final scan-shift \
+                 clock-report handoff spare_report
+
+.PHONY: signoff
+
+# the whole level from a clean checkout to GDS, the sign-off command on it
+# and the project's checks; it takes hours and runs outside CI
+signoff: cases final
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	scripts/project_checks.sh $(PROJECT_CHECKS); checks=$$?; \
+	test $$status -eq 0 && test $$checks -eq 0

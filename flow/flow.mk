@@ -19,8 +19,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RTL ?= rtl
 
-# Threads of the stages after placement. The result depends on the count,
-# so it is part of their keys.
+# Threads of placement and the stages after it. The result depends on the
+# count, so it is part of their keys.
 LAYOUT_CORES = 8
 
 # --------------------------------------------------------------------------
@@ -46,7 +46,7 @@ stage_key = $(shell { echo $(1); cat $(2) /dev/null; } | sha1sum | cut -c1-12)
 
 SYNTH_KEY     := $(call stage_key,,$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
-PLACE_KEY     := $(call stage_key,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
+PLACE_KEY     := $(call stage_key,$(FLOORPLAN_KEY) $(LAYOUT_CORES),$(PLACE_INPUTS))
 CTS_KEY       := $(call stage_key,$(PLACE_KEY) $(LAYOUT_CORES),$(CTS_INPUTS))
 GRT_KEY       := $(call stage_key,$(CTS_KEY),$(GRT_INPUTS))
 ROUTE_KEY     := $(call stage_key,$(GRT_KEY),$(ROUTE_INPUTS))
@@ -105,7 +105,7 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	$(call clear_stamps,3_place 4_cts 5_grt 5_route 6_final)
 	rm -f $(FLOW_RESULTS)/[3-6]_*
-	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) do-place
+	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) NUM_CORES=$(LAYOUT_CORES) do-place
 	touch $@
 
 # global placement and legalization alone, without repair, for continuous

@@ -17,8 +17,8 @@ source $::env(FLOW_SCRIPTS)/regions.tcl
 # decoder (C0) below them, banks 2 and 3 face it from underneath, and banks
 # 4 and 5 sit back to back with them, facing their own output registers to
 # the south. Port 1 lies south: banks 0 and 1 at the bottom and banks 2 and
-# 3 face its decoder (C1) between them, banks 4 and 5 face its front end
-# (F1) above.
+# 3 face its decoder (C1) between them, banks 4 and 5 sit back to back with
+# banks 2 and 3 and face its front end (F1) above.
 set bank_places [dict create \
   0,0 [list $port0_x0 $n1_y  R0] 0,1 [list $port0_x1 $n1_y  R0] \
   0,2 [list $port0_x0 $n2_y  MX] 0,3 [list $port0_x1 $n2_y  MX] \
@@ -60,4 +60,16 @@ utl::info FLW 104 "Placed $placed macros."
 # clock buffers may still be legalized into them.
 foreach channel [list $channel1 $channel2 $channel3] {
   create_blockage -region $channel -soft
+}
+
+# --------------------------------------------------------------------------
+# Gaps between back-to-back rows
+# --------------------------------------------------------------------------
+
+# Cells in these gaps could be reached only along them, from the channels,
+# because the macros obstruct Metal1 to Metal4 above and below. The first
+# global route put 436 cells into port 0's gap and 8,591 into a wider gap
+# between port 1's rows, and overflowed Metal4 there.
+foreach gap [list $gap_s1n2 $gap_p1bc] {
+  create_blockage -region $gap
 }

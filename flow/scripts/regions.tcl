@@ -37,13 +37,13 @@ set record_height [expr {[$record_master getHeight] / double($dbu)}]
 set edge_margin 20.0
 set pair_gap    40.0
 
-# half the gap between the back-to-back rows S1 and N2
+# half the gap between back-to-back rows: S1 and N2 of port 0, P1B and P1C
+# of port 1
 set notch_gap   10.0
 
-# logic bands of the south half: port 1's front end (F1) above its banks,
-# its decoder (C1) between bank rows P1A and P1B, and the host registers (H)
-# under the record buffers
-set front_height   220.0
+# logic bands of the south half: port 1's decoder (C1) between bank rows
+# P1A and P1B, its front end (F1) in what is left above P1C, and the host
+# registers (H) under the record buffers
 set decoder_height 310.0
 set host_height    80.0
 
@@ -73,7 +73,7 @@ set port1_x0 [expr {$port1_x1 - $channel1_width - $bank_width}]
 
 set p1a_y [expr {$edge_margin}]
 set p1b_y [expr {$p1a_y + $bank_height + $decoder_height}]
-set p1c_y [expr {$notch_y - $front_height - $bank_height}]
+set p1c_y [expr {$p1b_y + $bank_height + 2 * $notch_gap}]
 
 set record_y  $host_height
 set record_x0 $edge_margin
@@ -89,3 +89,9 @@ set channel2 [list [expr {$record_x1 + $record_width}] 0.0 \
                    $port1_x0 [expr {$p1c_y + $bank_height}]]
 set channel3 [list $port0_east $s1_y \
                    [expr {$port0_east + $channel3_width}] [expr {$n2_y + $bank_height}]]
+
+# gaps between back-to-back rows, which face no pin and which no route can
+# reach from above or below
+set gap_s1n2 [list $port0_x0 [expr {$s1_y + $bank_height}] $port0_east $n2_y]
+set gap_p1bc [list $port1_x0 [expr {$p1b_y + $bank_height}] \
+                   [expr {$port1_x1 + $bank_width}] $p1c_y]
