@@ -605,8 +605,8 @@ C0      y 1,400 to 1,790, x 0 to 1,630      port 0 decoder, bank mux, demapper, 
 N2      y 1,210 to 1,400, x 20 to 1,630     port 0 banks 2 and 3, MX
 F0      x 1,630 to 2,080, y 1,200 to 2,000  port 0 front end and correlator, corridor for port 0's far banks
 S1      y 1,000 to 1,190, x 20 to 1,630     port 0 banks 4 and 5, R0
-F1      y 980 to 1,200, x 1,630 to 3,200    port 1 front end, correlator and trace writer
-P1C     y 790 to 980, x 1,550 to 3,180      port 1 banks 4 and 5, MX
+F1      y 920 to 1,200, x 1,630 to 3,200    port 1 front end, correlator and trace writer
+P1C     y 730 to 920, x 1,550 to 3,180      port 1 banks 4 and 5, MX, back to back with P1B
 P1B     y 520 to 710, x 1,550 to 3,180      port 1 banks 2 and 3, R0
 C1      y 210 to 520, x 1,550 to 3,200      port 1 decoder, bank mux, demapper, re-encoder
 P1A     y 20 to 210, x 1,550 to 3,180       port 1 banks 0 and 1, MX
@@ -614,6 +614,10 @@ W       x 0 to 1,550, y 220 to 1,000        sequencer, ring node, status registe
 R       y 80 to 220, x 20 to 1,470          record buffers, R0
 H       y 0 to 80, x 0 to 1,470             host address and data registers
 ======  ==================================  ================================================================
+
+The 20 um gaps between back-to-back rows (S1 and N2, P1B and P1C) face no
+macro pin and are hard placement blockages, because a cell there could be
+reached only along the gap from a channel.
 
 Three vertical channels carry the nets between these regions: between the
 two columns of port 1's banks, between the record buffers and port 1's banks
@@ -630,7 +634,10 @@ pitch, and must stay within 3% on each rail.
 
 The core clock enters on the south edge at about x = 1,510 um, and its trunk
 runs north to the centroid of the notched core. Leaves are clustered eight at
-most, since every cell of the kit has a fanout limit of 8.
+most, since every cell of the kit has a fanout limit of 8. A clock net whose
+loads lie more than 200 um from its driver gets a buffer beside each group
+of far loads, so that every register clock pin keeps its slew within the
+sign-off limit.
 
 12 Unit interfaces
 ==================

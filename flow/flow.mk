@@ -37,7 +37,7 @@ FLOORPLAN_INPUTS = flow/stages/floorplan.mk $(sort $(wildcard flow/constraints/*
                    flow/scripts/regions.tcl
 PLACE_INPUTS     = flow/stages/place.mk flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
 CTS_INPUTS       = flow/stages/cts.mk flow/scripts/spares.tcl flow/scripts/post_cts.tcl \
-                   flow/scripts/clock_repeaters.tcl
+                   flow/scripts/clock_repeaters.tcl flow/scripts/macro_clocks.tcl
 GRT_INPUTS       = flow/stages/route.mk
 ROUTE_INPUTS     = flow/stages/finish.mk
 FINAL_INPUTS     =

@@ -19,7 +19,14 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                                                                                                    buffers
 2     working tree at 06:58  detailed placement  -0.034    -0.034      -0.464     \-        \-     3.44 (63.6%)
 3     73d08d7                detailed placement  +0.040    0           -0.651     \-        \-     3.42 (54.2%)
+4     73d08d7                clock tree trials   \-        \-          \-         \-        \-     \-
+5     73d08d7                global route        +0.050    0           +0.030     30,963    \-     3.52 cells
+                             (stopped)           (tree)                 (tree)                       (48%)
 ====  =====================  ==================  ========  ==========  =========  ========  =====  ===============
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
-``02_first_placement.rst`` and run 3 in ``03_placement_final_rtl.rst``.
+``02_first_placement.rst``, run 3 in ``03_placement_final_rtl.rst``, the
+clock tree trials of run 4 in ``04_clock_tree_settings.rst`` and run 5 in
+``05_first_global_route.rst``. Run 5's slacks are the post-tree hook's,
+with placement parasitics, and its overflow is from a global route allowed
+to finish with congestion.

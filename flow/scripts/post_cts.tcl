@@ -4,6 +4,7 @@
 # ==========================================================================
 
 source $::env(FLOW_SCRIPTS)/clock_repeaters.tcl
+source $::env(FLOW_SCRIPTS)/macro_clocks.tcl
 
 # The port budgets count from the tree's mean arrival at the registers, so
 # the constraints are read again once the tree exists. The flow has unset

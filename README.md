@@ -66,14 +66,21 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state check, bench, mutants, and the flow through global placement and legalization with the early sign-off and the floorplan check |
+| `make ci` | the test command: model self-check, four-state check, bench and coverage, mutants, and the flow through global placement and legalization with the early sign-off and the floorplan check |
+| `make signoff` | the level from a clean checkout to GDS, `signoff run signoff/coded_analyzer.toml`, then the project's checks below; it takes hours and runs outside CI |
 | `make cases` | writes the bench's stimulus and expected results to `build/cases/` |
-| `make bench`, `make mutants` | `signoff run` of the lock, design and bench checks, and of the mutants |
+| `make bench`, `make mutants` | `signoff run` of the lock, design, bench and coverage checks, and of the mutants |
 | `make trace-compare` | output traces of the cycle reference against the current RTL |
-| `make synth floorplan place` | the flow stages with timing repair, restarting from the one whose inputs changed |
-| `make check_floorplan` | the placed design against the floorplan and scan targets |
+| `make synth floorplan place cts grt route final` | the flow stages; each stage runs again only when the content of its inputs changes |
+| `make check_floorplan`, `make check_floorplan_final` | the placed or final design against the floorplan and scan targets, with utilization over the notched core and the outline at 54% |
 | `make four-state` | no control output unknown after reset, in Icarus |
-| `make trace-compare-fault`, `make check_floorplan_faults`, `make four-state-fault` | each project check shown rejecting a planted fault |
+| `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
+| `make clock-report` | arrival, skew, slew and tree fanout of every clock, and the port registers' distance from the mean, at each corner and mode |
+| `make handoff` | hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC), then the hand-off LEF check (notch free on every layer, sample pins reachable from the notch) and the check that no TopMetal2 shape is drawn |
+| `make spare_report` | each spare flip-flop's clock leaf, its fanout, scan neighbours and tied inputs |
+| `make eco-dry-run` | synthesizes the change order's RTL from `eco/` and counts its cells against 2% of the base instances |
+| `make power-sources` | the static drop analysis's feed points, where the chip's TopMetal2 rails cross the TopMetal1 straps |
+| `make trace-compare-fault`, `make check_floorplan_faults`, `make four-state-fault`, `make scan-shift-fault`, `make clock-report-fault`, `make check_handoff_lef_fault`, `make check_topmetal2_fault`, `make spare_report_fault`, `make eco-dry-run-fault` | each project check shown rejecting a planted fault |
 
 `build/` is best a link to a folder outside the checkout, such as
 `/var/cache/coded_analyzer/build`.
