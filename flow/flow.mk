@@ -34,9 +34,8 @@ FLOORPLAN_INPUTS = flow/stages/floorplan.mk $(sort $(wildcard flow/constraints/*
                    flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
                    flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
                    flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
-                   flow/scripts/regions.tcl
-PLACE_INPUTS     = flow/stages/place.mk flow/scripts/post_global_place.tcl flow/scripts/fences.tcl \
-                   flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
+                   flow/scripts/regions.tcl flow/scripts/fences.tcl
+PLACE_INPUTS     = flow/stages/place.mk flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
 CTS_INPUTS       = flow/stages/cts.mk flow/scripts/spares.tcl flow/scripts/post_cts.tcl \
                    flow/scripts/clock_repeaters.tcl flow/scripts/macro_clocks.tcl
 GRT_INPUTS       = flow/stages/route.mk
@@ -111,7 +110,7 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 
 # global placement and legalization alone, without repair, for continuous
 # integration
-LEGAL_STAMP = $(FLOW_WORK)/stamps/3_legal.$(call stage_key,$(FLOORPLAN_KEY),flow/scripts/legalize.tcl $(PLACE_INPUTS))
+LEGAL_STAMP = $(FLOW_WORK)/stamps/3_legal.$(call stage_key,$(FLOORPLAN_KEY),flow/scripts/legalize.tcl)
 
 $(LEGAL_STAMP): $(FLOORPLAN_STAMP)
 	$(call clear_stamps,3_legal)

@@ -9,12 +9,6 @@
 # region of the floorplan plan that faces its banks' pins. Flops carry
 # their unit's name; logic cells take the unit of the flops they connect
 # to, over a few levels, so that a unit's logic follows its registers.
-#
-# This runs after global placement: with regions, global placement counts
-# every blockage (the notch among them) as lying in every region and
-# diverges. Members outside their region move into it, keeping their x and
-# spreading over the band next to the edge they came from, and the
-# detailed placement that follows legalizes them inside it.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -95,15 +89,8 @@ for {set round 0} {$round < 3} {incr round} {
 # Regions
 # --------------------------------------------------------------------------
 
-# Each box keeps 2 um from the macros around it: global placement counts a
-# macro that touches a region as lying in it, and then diverges.
-set inset 2.0
 foreach {name box patterns} $fences {
   lassign $box x1 y1 x2 y2
-  set x1 [expr {$x1 + $inset}]
-  set y1 [expr {$y1 + $inset}]
-  set x2 [expr {$x2 - $inset}]
-  set y2 [expr {$y2 - $inset}]
   set region [odb::dbRegion_create $block fence_$name]
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
@@ -116,40 +103,4 @@ foreach {name box patterns} $fences {
     }
   }
   utl::info FLW 160 [format "Region %s (%.0f %.0f %.0f %.0f um): %d instances." $name $x1 $y1 $x2 $y2 $count]
-}
-
-# --------------------------------------------------------------------------
-# Members into their regions
-# --------------------------------------------------------------------------
-
-expr {srand(1)}
-foreach {name box patterns} $fences {
-  lassign $box x1 y1 x2 y2
-  set x1 [expr {round(($x1 + $inset) * $dbu)}]
-  set y1 [expr {round(($y1 + $inset) * $dbu)}]
-  set x2 [expr {round(($x2 - $inset) * $dbu)}]
-  set y2 [expr {round(($y2 - $inset) * $dbu)}]
-  set depth [expr {0.4 * ($y2 - $y1)}]
-  set moved 0
-  dict for {inst_name unit} $unit_of {
-    if {$unit ne $name} {
-      continue
-    }
-    set inst [$block findInst $inst_name]
-    lassign [$inst getLocation] x y
-    set width  [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    if {$x >= $x1 && $x + $width <= $x2 && $y >= $y1 && $y + $height <= $y2} {
-      continue
-    }
-    set x [expr {min(max($x, $x1), $x2 - $width)}]
-    if {$y < $y1} {
-      set y [expr {round($y1 + rand() * $depth)}]
-    } elseif {$y + $height > $y2} {
-      set y [expr {round($y2 - $height - rand() * $depth)}]
-    }
-    $inst setLocation $x $y
-    incr moved
-  }
-  utl::info FLW 161 "Region $name: moved $moved instances into it."
 }

@@ -4,7 +4,7 @@
 # ==========================================================================
 
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/repair.tcl
 
 # The macro rows and the notch read as congestion to the placer's routing
