@@ -617,11 +617,7 @@ H       y 0 to 80, x 0 to 1,470             host address and data registers
 
 The 20 um gaps between back-to-back rows (S1 and N2, P1B and P1C) face no
 macro pin and are hard placement blockages, because a cell there could be
-reached only along the gap from a channel. Placement regions hold each
-port's decoder, re-encoder, bank reader and near bank mux in C0 or C1, and
-its far bank mux in the band that faces the pins of banks 4 and 5 (under S1
-for port 0, F1 for port 1). Logic cells join the region of the registers
-that they connect to.
+reached only along the gap from a channel.
 
 Three vertical channels carry the nets between these regions: between the
 two columns of port 1's banks, between the record buffers and port 1's banks

@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = flow/stages/floorplan.mk $(sort $(wildcard flow/constraints/*
                    flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
                    flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
                    flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
-                   flow/scripts/regions.tcl flow/scripts/fences.tcl
+                   flow/scripts/regions.tcl
 PLACE_INPUTS     = flow/stages/place.mk flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
 CTS_INPUTS       = flow/stages/cts.mk flow/scripts/spares.tcl flow/scripts/post_cts.tcl \
                    flow/scripts/clock_repeaters.tcl flow/scripts/macro_clocks.tcl

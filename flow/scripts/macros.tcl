@@ -73,9 +73,3 @@ foreach channel [list $channel1 $channel2 $channel3] {
 foreach gap [list $gap_s1n2 $gap_p1bc] {
   create_blockage -region $gap
 }
-
-# --------------------------------------------------------------------------
-# Regions of the units that face bank pins
-# --------------------------------------------------------------------------
-
-source $::env(FLOW_SCRIPTS)/fences.tcl
