@@ -402,7 +402,7 @@ proc is_scan_flop {inst} {
 }
 
 # The next scan flop, or the scan_out port, that a net reaches through
-# buffers and inverters only.
+# buffers, delay cells and inverters only.
 proc next_on_chain {net} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -415,7 +415,7 @@ proc next_on_chain {net} {
     if {[is_scan_flop $inst] && $pin eq "SCD"} {
       return [list flop $inst]
     }
-    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && $pin eq "A"} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]] && $pin eq "A"} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set result [next_on_chain [$output getNet]]

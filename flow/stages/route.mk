@@ -6,3 +6,11 @@
 # Setup reads about 0.6 ns worse from global-route estimates than after the
 # tree or after extraction here, so repair waits for the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Nets between units that global placement put on opposite sides of a macro
+# row cross it in the global route, where no layer can (runs 5 and 6). The
+# global route keeps that overflow and leaves the detours through the
+# channels to the detailed router, whose iterations are bounded so that a
+# run ends with its remaining violations listed.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 20
