@@ -12,5 +12,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # global route keeps that overflow and leaves the detours through the
 # channels to the detailed router, whose iterations are bounded so that a
 # run ends with its remaining violations listed.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 12
