@@ -50,12 +50,12 @@ bench run (verification plan, section 3) or the flow run that covers it.
      - Port 0's far bank data crossed two macro rows, and one row of four macros left 62 um for every north-south net.
      - high
      - Routes go around macro rows in three vertical channels of stated width, with a corridor for port 0's far banks.
-     - floorplan check in CI (channel widths); global route with no overflow in the next milestone
+     - floorplan check in CI (channel widths); global route with no overflow, still missed: the first full pass overflowed where units were placed across macro rows (run records 5 to 7)
    * - 6
      - The hand-off LEF obstructed the notch, so the capture front end could not sit there or reach its pins.
      - high
      - The abstract gives the notched footprint on the OVERLAP layer and leaves the notch free.
-     - hand-off LEF check, next milestone
+     - hand-off LEF check (``make check_handoff_lef``), which also rejects the stock abstract (``make check_handoff_lef_fault``)
    * - 7
      - A burst without its last flag never closed.
      - medium
@@ -70,7 +70,7 @@ bench run (verification plan, section 3) or the flow run that covers it.
      - ECO flip-flops could join a clock leaf only past the fanout limit of 8.
      - medium
      - Spare flip-flops are placed before clock tree synthesis as ordinary sinks on the scan chains.
-     - spare flip-flop report on the routed base, next milestone
+     - spare flip-flop report on the routed base (``make spare_report``), which also rejects a spare flop without a clock (``make spare_report_fault``)
    * - 10
      - The unit estimates added to 36,800 cells, not 36,000.
      - medium

@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS = flow/stages/floorplan.mk $(sort $(wildcard flow/constraints/*
 PLACE_INPUTS     = flow/stages/place.mk flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
 CTS_INPUTS       = flow/stages/cts.mk flow/scripts/spares.tcl flow/scripts/post_cts.tcl \
                    flow/scripts/clock_repeaters.tcl flow/scripts/macro_clocks.tcl
-GRT_INPUTS       = flow/stages/route.mk flow/scripts/pre_global_route.tcl
+GRT_INPUTS       = flow/stages/route.mk flow/scripts/pre_global_route.tcl flow/scripts/global_route.tcl
 ROUTE_INPUTS     = flow/stages/finish.mk
 FINAL_INPUTS     =
 
@@ -146,7 +146,8 @@ $(CTS_STAMP): $(PLACE_STAMP)
 $(GRT_STAMP): $(CTS_STAMP)
 	$(call clear_stamps,5_grt 5_route 6_final)
 	rm -f $(FLOW_RESULTS)/[5-6]_*
-	$(ORFS) NUM_CORES=$(LAYOUT_CORES) do-5_1_grt
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) RUN_LOG_NAME_STEM=5_1_grt \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl run
 	touch $@
 
 $(ROUTE_STAMP): $(GRT_STAMP)

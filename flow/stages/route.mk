@@ -8,10 +8,8 @@
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Nets between units that global placement put on opposite sides of a macro
-# row cross it in the global route, where no layer can (runs 5 and 6). The
-# global route keeps that overflow and leaves the detours through the
-# channels to the detailed router, whose iterations are bounded so that a
-# run ends with its remaining violations listed.
-export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -allow_congestion -verbose
+# row cross it in the global route, where no layer can (runs 5 to 7). The
+# project's global route stage keeps that overflow and leaves the detours
+# through the channels to the detailed router, whose iterations are bounded
+# so that a run ends with its remaining violations listed.
 export DETAILED_ROUTE_END_ITERATION = 12
