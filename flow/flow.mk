@@ -38,8 +38,8 @@ FLOORPLAN_INPUTS = flow/stages/floorplan.mk $(sort $(wildcard flow/constraints/*
 PLACE_INPUTS     = flow/stages/place.mk flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
 CTS_INPUTS       = flow/stages/cts.mk flow/scripts/spares.tcl flow/scripts/post_cts.tcl \
                    flow/scripts/clock_repeaters.tcl flow/scripts/macro_clocks.tcl
-GRT_INPUTS       = flow/stages/route.mk flow/scripts/pre_global_route.tcl flow/scripts/global_route.tcl
-ROUTE_INPUTS     = flow/stages/finish.mk
+GRT_INPUTS       = flow/scripts/pre_global_route.tcl flow/scripts/global_route.tcl
+ROUTE_INPUTS     = flow/stages/route.mk flow/stages/finish.mk
 FINAL_INPUTS     =
 
 stage_key = $(shell { echo $(1); cat $(2) /dev/null; } | sha1sum | cut -c1-12)
