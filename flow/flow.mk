@@ -39,7 +39,7 @@ PLACE_INPUTS     = flow/stages/place.mk flow/scripts/scan_stitch.tcl flow/script
 CTS_INPUTS       = flow/stages/cts.mk flow/scripts/spares.tcl flow/scripts/post_cts.tcl \
                    flow/scripts/clock_repeaters.tcl flow/scripts/macro_clocks.tcl
 GRT_INPUTS       = flow/scripts/pre_global_route.tcl flow/scripts/global_route.tcl
-ROUTE_INPUTS     = flow/stages/route.mk flow/stages/finish.mk
+ROUTE_INPUTS     = flow/stages/route.mk flow/stages/finish.mk flow/scripts/detail_route.tcl
 FINAL_INPUTS     =
 
 stage_key = $(shell { echo $(1); cat $(2) /dev/null; } | sha1sum | cut -c1-12)
@@ -153,7 +153,9 @@ $(GRT_STAMP): $(CTS_STAMP)
 $(ROUTE_STAMP): $(GRT_STAMP)
 	$(call clear_stamps,5_route 6_final)
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
-	$(ORFS) NUM_CORES=$(LAYOUT_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) RUN_LOG_NAME_STEM=5_2_route \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/detail_route.tcl run
+	$(ORFS) NUM_CORES=$(LAYOUT_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # --------------------------------------------------------------------------
