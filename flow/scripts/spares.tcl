@@ -123,7 +123,8 @@ proc tie_net {block db kind prefix x y} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend ::spare_fixed $inst
-    set net [odb::dbNet_create $block ${prefix}_tie_${kind}_$index]
+    # Verilog gives nets and instances one name space.
+    set net [odb::dbNet_create $block ${prefix}_tie_${kind}_${index}_net]
     [$inst findITerm $pin] connect $net
     dict set ties $key [list $net 0]
   }
