@@ -72,15 +72,15 @@ every group of loads more than 200 um from its driver gets a
 ``sg13g2_buf_16`` at its centre, and a long wire to such a buffer gets
 repeaters. At the typical corner, func mode:
 
-=====================================  =======  =========  =============  ==============
-Tree                                   Core     Core skew  Worst register  Worst ring
-                                       buffers  (ns)       clock pin (ns)  clock pin (ns)
-=====================================  =======  =========  =============  ==============
-stock list, 100 um                     4,214    \-         0.494           0.112
-stock list, 100 um, with repeaters     4,482    0.740      0.103           0.120
-``buf_4``/``buf_8``, 300 um, with      4,305    0.991      0.093           0.084
+=====================================  =======  =========  ===============  ===============
+Tree                                   Core     Core skew  Worst register   Worst ring
+                                       buffers  (ns)       clock pin (ns)   clock pin (ns)
+=====================================  =======  =========  ===============  ===============
+stock list, 100 um                     4,214    \-         0.494            0.112
+stock list, 100 um, with repeaters     4,482    0.740      0.103            0.120
+``buf_4``/``buf_8``, 300 um, with      4,305    0.991      0.093            0.084
 repeaters
-=====================================  =======  =========  =============  ==============
+=====================================  =======  =========  ===============  ===============
 
 The stock list at 100 um with balanced levels and the repeaters gave the
 least skew and went into ``flow/stages/cts.mk``. The worst slew inside the

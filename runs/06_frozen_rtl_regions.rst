@@ -51,6 +51,6 @@ into C0 and C1, they separated registers from the deeper logic of their
 cones, and the repair after resizing started from a worst setup slack of
 -16.4 ns (TNS -6,908 ns) on port 1's add-compare-select. Both were
 withdrawn. The placement without regions was routed as run 7, with the
-global route keeping its overflow and the detailed router bounded at 20
+global route keeping its overflow and the detailed router bounded at three
 iterations. A placement that keeps each unit on its banks' pin side, with
 regions that the placer can use, is the next floorplan work.

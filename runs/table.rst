@@ -12,21 +12,26 @@ Each row is one run of the flow on the whole design. Slacks are at the slow
 corner for setup and the worst corner for hold, with scan flops, clock gates,
 5% derates and the clock uncertainty in. Area is standard cells and macros.
 
-====  =====================  ==================  ========  ==========  =========  ========  =====  ===============
-Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC    Area (mm2)
-====  =====================  ==================  ========  ==========  =========  ========  =====  ===============
-1     working tree at 05:50  synthesis           \-        \-          \-         \-        \-     3.81 with ABC
-                                                                                                   buffers
-2     working tree at 06:58  detailed placement  -0.034    -0.034      -0.464     \-        \-     3.44 (63.6%)
-3     73d08d7                detailed placement  +0.040    0           -0.651     \-        \-     3.42 (54.2%)
-4     73d08d7                clock tree trials   \-        \-          \-         \-        \-     \-
-5     73d08d7                global route        +0.050    0           +0.030     30,963    \-     3.52 cells
-                             (stopped)           (tree)                 (tree)                       (48%)
-====  =====================  ==================  ========  ==========  =========  ========  =====  ===============
+====  =====================  ==================  ========  ==========  =========  ========  ======  ===============
+Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC     Area (mm2)
+====  =====================  ==================  ========  ==========  =========  ========  ======  ===============
+1     working tree at 05:50  synthesis           \-        \-          \-         \-        \-      3.81 with ABC
+                                                                                                    buffers
+2     working tree at 06:58  detailed placement  -0.034    -0.034      -0.464     \-        \-      3.44 (63.6%)
+3     73d08d7                detailed placement  +0.040    0           -0.651     \-        \-      3.42 (54.2%)
+4     73d08d7                clock tree trials   \-        \-          \-         \-        \-      \-
+5     73d08d7                global route        +0.050    0           +0.030     30,963    \-      3.52 cells
+                             (stopped)           (tree)                (tree)                       (48%)
+6     390d17a                global route        -0.05     -0.14       +0.05      26,242    \-      3.59 cells
+                             (stopped)           (tree)                (tree)                       (49%)
+7     390d17a                GDS, sign-off by    -6.412    \-          -0.971     6,788     20,785  3.64 (57.6%)
+                             groups
+====  =====================  ==================  ========  ==========  =========  ========  ======  ===============
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
 ``02_first_placement.rst``, run 3 in ``03_placement_final_rtl.rst``, the
-clock tree trials of run 4 in ``04_clock_tree_settings.rst`` and run 5 in
-``05_first_global_route.rst``. Run 5's slacks are the post-tree hook's,
+clock tree trials of run 4 in ``04_clock_tree_settings.rst``, run 5 in
+``05_first_global_route.rst``, run 6 in ``06_frozen_rtl_regions.rst`` and
+run 7 in ``07_first_full_pass.rst``. Run 5's slacks are the post-tree hook's,
 with placement parasitics, and its overflow is from a global route allowed
 to finish with congestion.

@@ -10,35 +10,51 @@ buffer per port, which the host reads on its own clock. The block is
 `coded_analyzer`, flat in the IHP SG13G2 kit at 117.5 MHz, with 14 SRAM
 macros.
 
-![placed layout](runs/placed.png)
+![layout of run 7](runs/layout.png)
 
 ## Targets and results
 
-The design is not signed off. This revision closes the first milestone:
-the whole RTL at full size, its reference model and bench, the cycle
-reference, and a placed trial netlist. Clock tree, routing, GDS and the full
-`signoff` run come next. The table gives each target with the figure
-measured so far and the run that measured it.
+The design is not signed off. This revision holds the first full pass of
+the frozen RTL: spare cells, clock trees, repair, routing, fill and GDS
+(run 7, `runs/07_first_full_pass.rst`, built by `make final` at commit
+8045848), with the sign-off command run on it by groups. The
+layout, timing and netlist groups ran; drc, lvs, gatesim, power, ir, equiv
+and frozen did not, for lack of time in this revision. Every miss seen stands
+in `signoff/pending`. The table gives each target with the figure measured
+and where it was measured.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | placed setup WNS +0.040 ns, TNS 0 | run 3, `runs/03_placement_final_rtl.rst` |
-| Host and ring clocks | 10.0 ns, 40.0 ns | met after placement | run 3 |
-| Hold, fast and slow corners | 0 ns | -0.651 ns placed, to be repaired after the clock tree | run 3 |
-| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | `signoff run --only bench`, every run |
-| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 259 cycles over 24 per byte at most | bench, workload and retries runs |
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup -6.41 ns (563 endpoints), on nets routed around macro rows | run 7, `signoff run --only ...slack` |
+| Hold, fast and slow corners | 0 ns | -0.97 ns (58 endpoints) | run 7 |
+| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | `make bench`, every run |
+| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | `make bench` |
 | Bench runs | all pass | 9 of 9 pass | `make bench` |
+| Coverage of lines and branches | 90% | 98.4% and 97.9% | `make bench` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `make mutants` |
-| Cells | about 33,000 planned; lock 66,000 | 69,911 at depth 24, without buffers | run 3 (run 1: 70,911 at depth 32) |
-| Utilization over the notched core | 54% | 54.2% placed (3,456 x 2,160 um) | run 3 |
-| Outline | 1.6:1, notch 35% x 40% | 3,456 x 2,160 um, notch x > 2,246 um, y > 1,296 um | `flow/config.mk` |
-| Static drop per rail | 3% | not measured yet | |
-| Modes | func and shift | constraints in `flow/constraints/`; early sign-off passes | CI flow |
-| Output trace against the cycle reference | identical | identical on all nine cases | `make trace-compare` |
+| Output trace against the cycle reference | identical | identical on all nine cases | `make trace-compare` at 390d17a and later |
+| No control output unknown after reset | none | none | `make four-state` |
+| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.642 mm2 of cells in run 7 with the tree, repair and spares | run 7 |
+| Utilization over the notched core | 54% | 57.6% (3,456 x 2,160 um) | run 7, `make check_floorplan_final` |
+| Global route overflow | none | 6,788 (6,066 on Metal4) | run 7 |
+| Routing violations | none | 20,785 after three iterations; 230 antenna nets | run 7 |
+| Clock trees | skew and port registers within the window | register skew 1.49 ns at the slow corner; clock pin slew 157 ps at the typical corner on 3 pins (limit 150); port registers pass sign-off's window, not the project's 0.3 ns | run 7, `make clock-report` |
+| Scan chains | all shift | not run: the final netlist names each spare tie cell and its net alike (fixed since); all ten chains shifted on the placed database | run 7, `make scan-shift` |
+| Spare flip-flops on clock leaves | fanout at most 8, on the chains | 24 spare flops on leaves of 4 to 8, on the chains, data tied | run 7, `make spare_report` |
+| Hand-off LEF with the notch free | no shape in the notch | passes | run 7, `make check_handoff_lef` |
+| No TopMetal2 shape | none | none | run 7, `make check_topmetal2` |
+| ECO within 2% of the instances | 1,384 cells | 640 cells added by the patch (0.92%); 2,686 in changed cones | `make eco-dry-run`, `runs/eco_dry_run.rst` |
+| Static drop per rail, DRC, LVS, power, gate-level and equivalence checks | 3%, clean | not run in this revision (see the open items) | |
 
-Bench, mutant and trace figures are from the commits that follow the cycle
-reference (`tb/trace/reference_commit`, 73d08d7), and run 3 placed that
-commit's RTL.
+## RTL freeze
+
+The RTL is frozen at commit 390d17a, which took the tie rule of the
+add-compare-select from a kit tie cell (ECO dry run, `runs/eco_dry_run.rst`).
+Later RTL changes need a reason from a report, a review or a failing test.
+The full layout of run 7 fills 57.6% of the notched core of the present
+outline (3,456 x 2,160 um). At 1.6:1, with the notch at 35% by 40%, 54% of
+the notched core needs an outline of 3,568 x 2,230 um (bounding box 7.957 mm2, notched core 6.748 mm2). The floorplan has not moved
+to it yet (see the open items).
 
 ## Layout of the repository
 
@@ -87,10 +103,27 @@ off.
 
 ## Open items
 
-- Clock trees, routing, GDS, the full `signoff` run in both modes, the scan
-  shift simulation, the four-state Icarus run of the whole design, the
-  hand-off LEF check and the spare flip-flop report belong to the next
-  milestone and have not been run.
+- The first full pass (run 7) is not clean: global placement puts parts of
+  each port's decoder, far bank mux and bank write drivers on the side of a
+  macro row away from the logic or pins they serve, and no layer crosses a
+  macro row, so the global route overflows (6,788) and the detailed route
+  ends with violations. Placement regions for those units made global
+  placement diverge, or tore logic cones apart when applied after it (run
+  6). Keeping each unit on its banks' pin side is the next floorplan work.
+  Every miss of the sign-off run stands in `signoff/pending` with its
+  figure.
+- The outline for 54% is computed from the full layout but not yet moved
+  into `flow/stages/floorplan.mk`: at that outline the legal global
+  placement of CI fills 49.5%, outside the floorplan check's 54 +- 4%, so
+  the check's target for the placement stage must be restated first.
+- The clock tree comes from the flow's builder with the project's settings,
+  repeaters and bank clock moves, not from a trunk of the project's own. Its
+  core insertion delay is about 3.7 ns at the slow corner, and the clock
+  report finds status and scan port registers up to 0.49 ns from the mean
+  (run 7).
+- The changed cones of the change order hold 2,686 cells (3.9%), over 2%,
+  although the patch on the base adds only 640 (0.92%); the run record of
+  the ECO dry run explains why any change of the tie rule gives such cones.
 - Three mutant survivors are judged equivalent by reading, not by proof:
   `reencoder.sv:130` (`state == STREAM` stuck at 1: the read stream has no
   valid beat in the other states), `reencoder.sv:170` (`step` stuck: it acts
@@ -103,6 +136,3 @@ off.
   is allowed).
 - Bursts need at least three samples after a packet's last symbol
   (interface datasheet, section 2).
-- The placed design meets setup with only 0.04 ns to spare (the
-  correlator's offset sums, the re-encoder's sums and the add-compare-select
-  loop); these are the first paths to watch after the clock tree.
