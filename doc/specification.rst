@@ -581,48 +581,59 @@ and the west edge.
 
 The outline is a 1.6:1 rectangle of width W and height H with its northeast
 corner notched out, 0.35 W wide and 0.40 H tall, so the core holds 0.86 W H.
-It is fixed at RTL freeze so that the standard cells and macros of the first
-full layout fill 54% of the notched core. The first estimate is W = 3,200 um
-and H = 2,000 um, and the notch spans x > 2,080 um and y > 1,200 um. In the
-block's own floorplan the notch is covered by a hard placement blockage and a
-routing obstruction on every layer, and the sample pins lie on its two edges.
-The hand-off LEF describes the notched footprint as a rectilinear outline on
-the OVERLAP layer and leaves the notch free on every layer.
+It was fixed at RTL freeze so that the standard cells and macros of the first
+full layout (1.642 mm2 of cells and 1.994 mm2 of macros) fill 54% of the
+notched core: W = 3,568 um and H = 2,230 um (7.957 mm2), and the notch spans
+x > 2,319 um and y > 1,338 um. In the block's own floorplan the notch has no
+rows and is covered by a hard placement blockage and a routing obstruction on
+every layer, and the sample pins lie on its two edges. The hand-off LEF
+describes the notched footprint as a rectilinear outline on the OVERLAP layer
+and leaves the notch free on every layer.
 
 All macros keep their pins facing the logic that they serve, in orientation R0
 (pins south) or MX (pins north). None is rotated by 90 degrees, because their
 supply pins are vertical Metal4 stripes that the horizontal Metal5 straps must
 cross. The macros obstruct Metal1 to Metal4, and Metal5 carries the straps, so
-no signal crosses a macro row vertically. The regions of the estimated outline
-are given in the following table. The floorplan script computes the same
-arrangement from the actual outline and the macro sizes.
+no signal crosses a macro row vertically. The regions are given in the
+following table. The floorplan script computes them from the outline and the
+macro sizes.
 
 ======  ==================================  ================================================================
-Region  Place (um, estimated outline)       Contents
+Region  Place (um)                          Contents
 ======  ==================================  ================================================================
-N1      y 1,790 to 1,980, x 20 to 1,630     port 0 banks 0 and 1, R0
-C0      y 1,400 to 1,790, x 0 to 1,630      port 0 decoder, bank mux, demapper, re-encoder
-N2      y 1,210 to 1,400, x 20 to 1,630     port 0 banks 2 and 3, MX
-F0      x 1,630 to 2,080, y 1,200 to 2,000  port 0 front end and correlator, corridor for port 0's far banks
-S1      y 1,000 to 1,190, x 20 to 1,630     port 0 banks 4 and 5, R0
-F1      y 920 to 1,200, x 1,630 to 3,200    port 1 front end, correlator and trace writer
-P1C     y 730 to 920, x 1,550 to 3,180      port 1 banks 4 and 5, MX, back to back with P1B
-P1B     y 520 to 710, x 1,550 to 3,180      port 1 banks 2 and 3, R0
-C1      y 210 to 520, x 1,550 to 3,200      port 1 decoder, bank mux, demapper, re-encoder
-P1A     y 20 to 210, x 1,550 to 3,180       port 1 banks 0 and 1, MX
-W       x 0 to 1,550, y 220 to 1,000        sequencer, ring node, status registers, host bridge
-R       y 80 to 220, x 20 to 1,470          record buffers, R0
-H       y 0 to 80, x 0 to 1,470             host address and data registers
+N1      y 2,019 to 2,210, x 20 to 1,629     port 0 banks 0 and 1, R0
+C0      y 1,539 to 2,019, x 10 to 1,629     port 0 decoder, near bank mux, reader, demapper, re-encoder,
+                                            trace writer
+N2      y 1,348 to 1,539, x 20 to 1,629     port 0 banks 2 and 3, MX
+S1      y 1,137 to 1,328, x 20 to 1,629     port 0 banks 4 and 5, R0, back to back with N2
+B0      y 987 to 1,137, x 20 to 1,629       port 0 far bank mux
+F0      x 1,729 to 2,319, y 1,137 to 2,220  port 0 front end and correlator
+F1      y 984 to 1,338, x 1,918 to 3,558    port 1 front end and correlator; far bank mux and trace writer
+                                            in its lowest 150 um
+P1C     y 793 to 984, x 1,918 to 3,548      port 1 banks 4 and 5, MX, back to back with P1B
+P1B     y 581 to 773, x 1,918 to 3,548      port 1 banks 2 and 3, R0
+C1      y 211 to 581, x 1,838 to 3,558      port 1 decoder, near bank mux, reader, demapper, re-encoder
+P1A     y 20 to 211, x 1,918 to 3,548       port 1 banks 0 and 1, MX
+W       x 0 to 1,838, y 217 to 987          sequencer, ring node, status registers, host bridge
+R       y 80 to 217, x 20 to 1,838          record buffers, R0
+H       y 0 to 80, x 0 to 1,838             host address and data registers
 ======  ==================================  ================================================================
 
 The 20 um gaps between back-to-back rows (S1 and N2, P1B and P1C) face no
-macro pin and are hard placement blockages, because a cell there could be
-reached only along the gap from a channel.
+macro pin and have no rows, because a cell there could be reached only along
+the gap from a channel.
+
+During global placement the units of C0, B0, C1 and the lowest band of F1
+are held in those regions; the regions are removed before repair, so that
+buffers from repair and the clock tree are placed freely. Without them, the
+placer put port 0's decoder south of its banks and half of each far mux on
+the side of its rows away from the bank pins, and those nets had to cross
+macro rows.
 
 Three vertical channels carry the nets between these regions: between the
-two columns of port 1's banks, between the record buffers and port 1's banks
-(with the core clock trunk), and from below S1 east to x = 1,640 um and north
-through F0 to C0 (the read data of port 0's banks 4 and 5, about 3 mm with a
+two columns of port 1's banks (x 2,703 to 2,764 um), between the record
+buffers and port 1's banks (x 1,838 to 1,918 um, with the core clock trunk),
+and from below S1 north to C0 (x 1,629 to 1,729 um) (the read data of port 0's banks 4 and 5, about 3 mm with a
 full cycle and repeaters).
 
 The power grid uses Metal1 follower rails, horizontal Metal5 straps and
@@ -632,7 +643,7 @@ TopMetal2 shape is drawn. Static drop is judged with the supply entering only
 where the chip's TopMetal2 rails cross the TopMetal1 straps, on a 200 um
 pitch, and must stay within 3% on each rail.
 
-The core clock enters on the south edge at about x = 1,510 um, and its trunk
+The core clock enters on the south edge in channel 2 (x = 1,878 um), and its trunk
 runs north to the centroid of the notched core. Leaves are clustered eight at
 most, since every cell of the kit has a fanout limit of 8. A clock net whose
 loads lie more than 200 um from its driver gets a buffer beside each group

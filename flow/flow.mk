@@ -35,7 +35,8 @@ FLOORPLAN_INPUTS = flow/stages/floorplan.mk $(sort $(wildcard flow/constraints/*
                    flow/scripts/scan_swap.tcl flow/scripts/macros.tcl \
                    flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
                    flow/scripts/regions.tcl
-PLACE_INPUTS     = flow/stages/place.mk flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
+PLACE_INPUTS     = flow/stages/place.mk flow/scripts/fences.tcl flow/scripts/post_global_place.tcl \
+                   flow/scripts/scan_stitch.tcl flow/scripts/repair.tcl
 CTS_INPUTS       = flow/stages/cts.mk flow/scripts/spares.tcl flow/scripts/post_cts.tcl \
                    flow/scripts/clock_repeaters.tcl flow/scripts/macro_clocks.tcl
 GRT_INPUTS       = flow/scripts/pre_global_route.tcl flow/scripts/global_route.tcl
@@ -110,7 +111,9 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 
 # global placement and legalization alone, without repair, for continuous
 # integration
-LEGAL_STAMP = $(FLOW_WORK)/stamps/3_legal.$(call stage_key,$(FLOORPLAN_KEY),flow/scripts/legalize.tcl)
+LEGAL_INPUTS = flow/stages/place.mk flow/scripts/fences.tcl flow/scripts/post_global_place.tcl \
+               flow/scripts/scan_stitch.tcl flow/scripts/legalize.tcl
+LEGAL_STAMP  = $(FLOW_WORK)/stamps/3_legal.$(call stage_key,$(FLOORPLAN_KEY),$(LEGAL_INPUTS))
 
 $(LEGAL_STAMP): $(FLOORPLAN_STAMP)
 	$(call clear_stamps,3_legal)
@@ -177,7 +180,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 
 # the placed design against the floorplan and scan targets
 check_floorplan: $(PLACE_STAMP)
-	$(ORFS) CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
+	$(ORFS) UTILIZATION_TARGET=$(PLACED_UTILIZATION_TARGET) CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
 
 # the check must reject a turned macro and a moved pin, each for its reason
 FLOW_FAULTS = $(FLOW_WORK)/faults
@@ -187,7 +190,7 @@ check_floorplan_faults: $(PLACE_STAMP)
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/floorplan_faults.tcl run
 	for fault in rotated_macro:"orientation R90" moved_pin:"p0_sample_i.0. is on south"; do \
 	  name=$${fault%%:*}; expected=$${fault#*:}; \
-	  if $(ORFS) CHECK_DB=$(CURDIR)/$(FLOW_FAULTS)/$$name.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run \
+	  if $(ORFS) UTILIZATION_TARGET=$(PLACED_UTILIZATION_TARGET) CHECK_DB=$(CURDIR)/$(FLOW_FAULTS)/$$name.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run \
 	       > $(FLOW_FAULTS)/$$name.log 2>&1; then \
 	    echo "floorplan check passed the faulty database $$name"; exit 1; \
 	  fi; \
@@ -199,7 +202,7 @@ check_floorplan_faults: $(PLACE_STAMP)
 
 # the legalized database of place_legal against the same targets
 check_floorplan_legal: $(LEGAL_STAMP)
-	$(ORFS) CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
+	$(ORFS) UTILIZATION_TARGET=$(PLACED_UTILIZATION_TARGET) CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
 
 # the final database against the same targets, and the outline at 54%
 check_floorplan_final: $(FINAL_STAMP)

@@ -1,22 +1,32 @@
 # ==========================================================================
 # detail_route.tcl
-# Detailed routing stage bounded in iterations
+# Detailed routing with rounds of antenna repair
 # ==========================================================================
 
-# The flow's own stage follows the route with rounds of antenna repair,
-# each a further detailed route, and stops on a net that is left open.
-# While nets still cross macro rows, the route ends with violations; this
-# stage routes once, lists them, and writes the database for the sign-off
-# run to judge.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log
+  -output_maze $::env(RESULTS_DIR)/maze.log]
 
+detailed_route {*}$route_args
+
+# --------------------------------------------------------------------------
+# Antenna rounds
+# --------------------------------------------------------------------------
+
+# Each round adds diodes where check_antennas still finds a violation and
+# routes the changed nets again. The database is written with whatever
+# remains, for the sign-off run to list.
+set round 0
+while {[check_antennas] && $round < $::env(ANTENNA_REPAIR_ROUNDS)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-report_design_area
 
+report_design_area
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -1,25 +1,63 @@
 # ==========================================================================
 # global_route.tcl
-# Global routing stage that keeps its overflow
+# Global routing, repair on its parasitics, antenna diodes
 # ==========================================================================
 
-# The flow's own stage repairs after an incremental global route that
-# stops on any overflow, so this stage routes once, keeps the overflow of
-# the nets that cross macro rows for the detailed router, and writes the
-# database and guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/pre_global_route.tcl
-
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+
+# --------------------------------------------------------------------------
+# Route
+# --------------------------------------------------------------------------
+
+# A route that ends with overflow is routed again with its congestion
+# kept, so that the database, the guides and the congestion report show
+# where it lies. Repair and antenna diodes need a clean route, since the
+# incremental route after them stops on any overflow.
+set congestion_report $::env(REPORTS_DIR)/congestion.rpt
+set congested [catch {
+  global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
+} message]
+if {$congested} {
+  utl::warn FLW 171 "Global route left overflow ($message), kept for the report."
+  global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $congestion_report
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# --------------------------------------------------------------------------
+# Repair on global route parasitics
+# --------------------------------------------------------------------------
+
+if {!$congested} {
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+
+  repair_antennas -iterations 5
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -5,14 +5,17 @@
 
 # The tree builder puts the SRAM clock pins on a macro tree of their own,
 # which reached them 1.3 ns after their output registers and cost the read
-# path 0.41 ns. Each bank's clock pin moves to a leaf net of its output
-# registers, so that both see the same arrival, as the floorplan plan
-# wants. A leaf keeps its fanout limit of 8: a full leaf lends the net one
-# level above it instead. Buffers of the macro tree that then drive nothing
-# are removed; the builder's dummy loads (clkload) drive nothing by design
-# and stay.
+# path 0.41 ns. Each bank's clock pin moves to a leaf net of the registers
+# near its output registers, so that both see about the same arrival. The
+# output registers themselves sit behind the reader's clock gate while the
+# bank runs on the free clock, so only leaves that trace back through
+# buffers to the bank's own clock root qualify (run 7 took the gated leaf,
+# which the equivalence check rejected). A leaf keeps its fanout limit of
+# 8. Buffers of the macro tree that then drive nothing are removed; the
+# builder's dummy loads (clkload) drive nothing by design and stay.
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set limit 8
 
 proc output_of {inst} {
@@ -32,6 +35,27 @@ proc sink_count {net} {
     }
   }
   return $count
+}
+
+# the net at the top of a chain of buffers: a clock port or a gate's output
+proc clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc distance {iterm x y} {
+  lassign [$iterm getAvgXY] found ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
 # flops fed by a macro output, through buffers only
@@ -61,42 +85,72 @@ proc output_registers {macro} {
   return $found
 }
 
+# leaf nets by clock root
+set leaves_of_root [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [sink_count $net] >= $limit} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops} {
+    dict lappend leaves_of_root [[clock_root $net] getName] $net
+  }
+}
+
 set moved 0
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
     continue
   }
   set clock_pin [$macro findITerm A_CLK]
+  set root [[clock_root [$clock_pin getNet]] getName]
 
-  # leaf nets of the output registers, the most used first
-  set leaves [dict create]
-  foreach flop [output_registers $macro] {
-    dict incr leaves [[[$flop findITerm CLK] getNet] getName]
-  }
-  if {![dict size $leaves]} {
+  # centre of the output registers
+  set flops [output_registers $macro]
+  if {![llength $flops]} {
     utl::error FLW 150 "[$macro getName] has no output register."
   }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $flops]}]
+  set centre_y [expr {$sum_y / [llength $flops]}]
+
+  # nearest leaf of the same root with room for one more sink
   set target ""
-  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
-    set leaf [$block findNet $name]
-    if {[sink_count $leaf] < $limit} {
-      set target $leaf
-      break
+  set best 0
+  foreach leaf [expr {[dict exists $leaves_of_root $root] ? [dict get $leaves_of_root $root] : {}}] {
+    if {[sink_count $leaf] >= $limit} {
+      continue
     }
-    set driver [output_of [[lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]]
-    set upper  [[[$driver getInst] findITerm A] getNet]
-    if {$upper ne "NULL" && [sink_count $upper] < $limit} {
-      set target $upper
-      break
+    set reach 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set reach [distance $iterm $centre_x $centre_y]
+      }
+    }
+    if {$target eq "" || $reach < $best} {
+      set target $leaf
+      set best $reach
     }
   }
   if {$target eq ""} {
-    utl::error FLW 151 "No leaf near the output registers of [$macro getName] has room."
+    utl::error FLW 151 "No leaf of [$macro getName]'s clock root $root has room."
   }
   $clock_pin disconnect
   $clock_pin connect $target
   incr moved
-  utl::info FLW 152 "[$macro getName] clocked from [$target getName]."
+  utl::info FLW 152 [format "%s clocked from %s, %.0f um from its output registers." \
+    [$macro getName] [$target getName] [expr {double($best) / $dbu}]]
 }
 
 # buffers of the macro tree left without a load

@@ -69,7 +69,37 @@ foreach channel [list $channel1 $channel2 $channel3] {
 # Cells in these gaps could be reached only along them, from the channels,
 # because the macros obstruct Metal1 to Metal4 above and below. The first
 # global route put 436 cells into port 0's gap and 8,591 into a wider gap
-# between port 1's rows, and overflowed Metal4 there.
+# between port 1's rows, and overflowed Metal4 there. The rows are cut
+# across each gap, as at the notch, so that no stage can place a cell there.
 foreach gap [list $gap_s1n2 $gap_p1bc] {
-  create_blockage -region $gap
+  lassign $gap x1 y1 x2 y2
+  set gap_x1 [expr {round($x1 * $dbu)}]
+  set gap_y1 [expr {round($y1 * $dbu)}]
+  set gap_x2 [expr {round($x2 * $dbu)}]
+  set gap_y2 [expr {round($y2 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $gap_y1 || [$box yMin] >= $gap_y2
+        || [$box xMax] <= $gap_x1 || [$box xMin] >= $gap_x2} {
+      continue
+    }
+    set name    [$row getName]
+    set site    [$row getSite]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] row_x row_y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($gap_x1 - $row_x) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL \
+        $west_sites $spacing
+    }
+    set east_x     [expr {$row_x + (($gap_x2 - $row_x + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {($row_end - $east_x) / $spacing}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL \
+        $east_sites $spacing
+    }
+  }
 }

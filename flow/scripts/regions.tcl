@@ -44,7 +44,7 @@ set notch_gap   10.0
 # logic bands of the south half: port 1's decoder (C1) between bank rows
 # P1A and P1B, its front end (F1) in what is left above P1C, and the host
 # registers (H) under the record buffers
-set decoder_height 310.0
+set decoder_height 370.0
 set host_height    80.0
 
 # vertical channels: 1 between port 1's bank columns, 2 between the record

@@ -4,12 +4,12 @@
 # ==========================================================================
 
 # Die width and height in micrometres, and the northeast notch as fractions
-# of them. Everything else in the floorplan is computed from these. The first
-# placement filled 63.6% of the 3,200 x 2,000 um estimate with 3.44 mm2 of
-# cells and macros; 54% of the notched core (0.86 W H at W = 1.6 H) needs
-# H = 2,153 um, rounded up to 2,160 um.
-export FLOORPLAN_WIDTH    = 3456
-export FLOORPLAN_HEIGHT   = 2160
+# of them. Everything else in the floorplan is computed from these. The
+# frozen RTL's full layout (run 7) held 1.642 mm2 of cells and 1.994 mm2 of
+# macros; 54% of the notched core (0.86 W H at W = 1.6 H, less the core
+# spacing) needs H = 2,230 um with the height rounded up to 10 um.
+export FLOORPLAN_WIDTH    = 3568
+export FLOORPLAN_HEIGHT   = 2230
 export NOTCH_WIDTH_RATIO  = 0.35
 export NOTCH_HEIGHT_RATIO = 0.40
 export CORE_SPACING       = 10
@@ -22,9 +22,13 @@ export CORE_SPACING       = 10
 # 1's, for which 61 um is ample.
 export CHANNEL_WIDTHS = 61 80 100
 
-# Standard cells and macros over the notched core, in percent.
-export UTILIZATION_TARGET    = 54
-export UTILIZATION_TOLERANCE = 4
+# Standard cells and macros over the notched core, in percent, for the
+# final layout and for the legal placement. The clock tree, the repair
+# after it and the spare clusters added 4.2 points in run 7 (53.4% placed,
+# 57.6% final on the earlier outline).
+export UTILIZATION_TARGET        = 54
+export PLACED_UTILIZATION_TARGET = 50
+export UTILIZATION_TOLERANCE     = 4
 
 export DIE_AREA  = 0 0 $(FLOORPLAN_WIDTH) $(FLOORPLAN_HEIGHT)
 export CORE_AREA = $(CORE_SPACING) $(CORE_SPACING) \
