@@ -51,17 +51,20 @@ set c1_box [list [expr {$record_x1 + $record_width}] [expr {$p1a_y + $bank_heigh
 set f1_box [list $port1_x0 [expr {$p1c_y + $bank_height}] \
                  $core_x1 [expr {$p1c_y + $bank_height + $band_height}]]
 
-# Port 0 writes its far banks through the corridor from C0; port 1 writes
-# its near banks through channel 1 from F1.
+# Each port's writer, bank control and reader share C0 or C1, since their
+# address logic is one cone; with port 1's writer in F1 that cone was torn
+# across the bank rows (-14.9 ns). The far banks take their write data and
+# addresses from there, port 0's through the corridor and port 1's through
+# channel 1.
 set fences [list \
   c0 $c0_box {u_port0.u_decoder.* u_port0.u_reencoder.* u_port0.u_trace.u_near_mux.*
               u_port0.u_trace.u_reader* u_port0.u_trace.rd_data*
               u_port0.u_trace.u_writer.* u_port0.u_trace.u_bank_control.*} \
   s1 $s1_box {u_port0.u_trace.u_far_mux.*} \
   c1 $c1_box {u_port1.u_decoder.* u_port1.u_reencoder.* u_port1.u_trace.u_near_mux.*
-              u_port1.u_trace.u_reader* u_port1.u_trace.rd_data*} \
-  f1 $f1_box {u_port1.u_trace.u_far_mux.* u_port1.u_trace.u_writer.*
-              u_port1.u_trace.u_bank_control.*}]
+              u_port1.u_trace.u_reader* u_port1.u_trace.rd_data*
+              u_port1.u_trace.u_writer.* u_port1.u_trace.u_bank_control.*} \
+  f1 $f1_box {u_port1.u_trace.u_far_mux.*}]
 
 # --------------------------------------------------------------------------
 # Units of the flops and clock gates
@@ -72,56 +75,80 @@ proc sequential {inst} {
   return [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_*lgcp* $master]}]
 }
 
+# Flops outside every region count as the unit "top", so that logic
+# between a region's flops and the rest goes with the majority.
 set unit_of [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![sequential $inst]} {
     continue
   }
+  set unit top
   foreach {name box patterns} $fences {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        dict set unit_of [$inst getName] $name
+        set unit $name
         break
       }
     }
+    if {$unit ne "top"} {
+      break
+    }
   }
+  dict set unit_of [$inst getName] $unit
 }
 
 # --------------------------------------------------------------------------
 # Logic cells follow their neighbours
 # --------------------------------------------------------------------------
 
-# A logic cell joins the unit of most of its labelled neighbours. Nets of
-# more than 16 pins (resets, enables, selects) cast no vote.
-for {set round 0} {$round < 3} {incr round} {
+# A logic cell joins the unit of most of its labelled neighbours, round
+# after round until no cell joins, so that a deep cone (the add-compare-
+# select) stays whole. Nets of more than 16 pins (resets, enables, selects)
+# cast no vote.
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [sequential $inst] || [$inst isFixed]} {
+    continue
+  }
+  set others {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst} {
+        lappend others [$other_inst getName]
+      }
+    }
+  }
+  dict set neighbours [$inst getName] $others
+}
+
+set rounds 0
+while {1} {
   set joined [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $unit_of $name] || [[$inst getMaster] isBlock] || [sequential $inst]
-        || [$inst isFixed]} {
-      continue
-    }
+  dict for {name others} $neighbours {
     set votes [dict create]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_name [[$other getInst] getName]
-        if {[dict exists $unit_of $other_name]} {
-          dict incr votes [dict get $unit_of $other_name]
-        }
+    foreach other $others {
+      if {[dict exists $unit_of $other]} {
+        dict incr votes [dict get $unit_of $other]
       }
     }
-    if {![dict size $votes]} {
-      continue
+    if {[dict size $votes]} {
+      set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+      dict set joined $name [lindex $ranked 0]
     }
-    set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
-    dict set joined $name [lindex $ranked 0]
+  }
+  if {![dict size $joined]} {
+    break
   }
   set unit_of [dict merge $unit_of $joined]
+  set neighbours [dict remove $neighbours {*}[dict keys $joined]]
+  incr rounds
 }
+utl::info FLW 162 "Logic cells labelled in $rounds rounds, [dict size $neighbours] left alone."
 
 # --------------------------------------------------------------------------
 # Regions
