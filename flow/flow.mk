@@ -180,7 +180,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 
 # the placed design against the floorplan and scan targets
 check_floorplan: $(PLACE_STAMP)
-	$(ORFS) UTILIZATION_TARGET=$(PLACED_UTILIZATION_TARGET) CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
+	$(ORFS) CHECK_STAGE=placed CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
 
 # the check must reject a turned macro and a moved pin, each for its reason
 FLOW_FAULTS = $(FLOW_WORK)/faults
@@ -190,7 +190,7 @@ check_floorplan_faults: $(PLACE_STAMP)
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/floorplan_faults.tcl run
 	for fault in rotated_macro:"orientation R90" moved_pin:"p0_sample_i.0. is on south"; do \
 	  name=$${fault%%:*}; expected=$${fault#*:}; \
-	  if $(ORFS) UTILIZATION_TARGET=$(PLACED_UTILIZATION_TARGET) CHECK_DB=$(CURDIR)/$(FLOW_FAULTS)/$$name.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run \
+	  if $(ORFS) CHECK_STAGE=placed CHECK_DB=$(CURDIR)/$(FLOW_FAULTS)/$$name.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run \
 	       > $(FLOW_FAULTS)/$$name.log 2>&1; then \
 	    echo "floorplan check passed the faulty database $$name"; exit 1; \
 	  fi; \
@@ -202,7 +202,7 @@ check_floorplan_faults: $(PLACE_STAMP)
 
 # the legalized database of place_legal against the same targets
 check_floorplan_legal: $(LEGAL_STAMP)
-	$(ORFS) UTILIZATION_TARGET=$(PLACED_UTILIZATION_TARGET) CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
+	$(ORFS) CHECK_STAGE=placed CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
 
 # the final database against the same targets, and the outline at 54%
 check_floorplan_final: $(FINAL_STAMP)

@@ -140,9 +140,15 @@ while {1} {
 }
 puts [format "outline for %s%%: %.0f x %.0f um, die %.3f mm2, notched core %.0f um2" \
   $::env(UTILIZATION_TARGET) $fit_width $fit_height [expr {$fit_width * $fit_height / 1e6}] $fit_core]
-if {abs($utilization - $::env(UTILIZATION_TARGET)) > $::env(UTILIZATION_TOLERANCE)} {
+# A placed database has no tree, repair after it or spares yet, so it is
+# held to the placement stage's target.
+set target $::env(UTILIZATION_TARGET)
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "placed"} {
+  set target $::env(PLACED_UTILIZATION_TARGET)
+}
+if {abs($utilization - $target) > $::env(UTILIZATION_TOLERANCE)} {
   miss [format "utilization %.1f%% is outside %s +- %s%%" $utilization \
-    $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE)]
+    $target $::env(UTILIZATION_TOLERANCE)]
 }
 
 # --------------------------------------------------------------------------
