@@ -55,10 +55,10 @@ utl::info FLW 104 "Placed $placed macros."
 # Channels
 # --------------------------------------------------------------------------
 
-# Soft blockages keep global placement out of the three channels, so that
+# Soft blockages keep global placement out of the channels, so that
 # their tracks stay free for the nets that cross the macro rows. Repair and
 # clock buffers may still be legalized into them.
-foreach channel [list $channel1 $channel2 $channel3] {
+foreach channel [list $channel1 $channel2 $channel3 $channel4] {
   create_blockage -region $channel -soft
 }
 

@@ -33,9 +33,8 @@ set record_height [expr {[$record_master getHeight] / double($dbu)}]
 # Margins and channels
 # --------------------------------------------------------------------------
 
-# macro to die edge, and between two banks of port 0 in one row
+# macro to die edge
 set edge_margin 20.0
-set pair_gap    40.0
 
 # half the gap between back-to-back rows: S1 and N2 of port 0, P1B and P1C
 # of port 1
@@ -49,8 +48,8 @@ set host_height    80.0
 
 # vertical channels: 1 between port 1's bank columns, 2 between the record
 # buffers and port 1's banks (core clock trunk), 3 the corridor from port 0's
-# far banks north past S1 and N2 to C0
-lassign $::env(CHANNEL_WIDTHS) channel1_width channel2_width channel3_width
+# far banks north past S1 and N2 to C0, 4 between port 0's bank columns
+lassign $::env(CHANNEL_WIDTHS) channel1_width channel2_width channel3_width pair_gap
 
 # --------------------------------------------------------------------------
 # North half: port 0
@@ -89,6 +88,8 @@ set channel2 [list [expr {$record_x1 + $record_width}] 0.0 \
                    $port1_x0 [expr {$p1c_y + $bank_height}]]
 set channel3 [list $port0_east $s1_y \
                    [expr {$port0_east + $channel3_width}] [expr {$n2_y + $bank_height}]]
+set channel4 [list [expr {$port0_x0 + $bank_width}] $s1_y \
+                   $port0_x1 [expr {$n2_y + $bank_height}]]
 
 # gaps between back-to-back rows, which face no pin and which no route can
 # reach from above or below

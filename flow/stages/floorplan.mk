@@ -14,13 +14,15 @@ export NOTCH_WIDTH_RATIO  = 0.35
 export NOTCH_HEIGHT_RATIO = 0.40
 export CORE_SPACING       = 10
 
-# Widths of the three vertical channels: between port 1's bank columns,
-# between the record buffers and port 1's banks, and the corridor east of
-# port 0's banks. Metal2 and Metal4 give 2.5 vertical tracks per um after
-# their adjustments. The first placement had 184 nets across port 0's
-# bank rows, which fill the corridor to 70% at 100 um, and 12 across port
-# 1's, for which 61 um is ample.
-export CHANNEL_WIDTHS = 61 80 100
+# Widths of the vertical channels: between port 1's bank columns, between
+# the record buffers and port 1's banks, the corridor east of port 0's
+# banks, and between port 0's bank columns. Metal2 and Metal4 give 2.5
+# vertical tracks per um after their adjustments. Each far bank mux sends
+# 129 nets to its decoder's side of the rows and takes 64 bits of write
+# data and about 30 address and control nets back; in run 8's placement
+# these nets overflowed the 61 um of channel 1 and the 40 um between port
+# 0's columns (8,387 on Metal4), so both are 130 um.
+export CHANNEL_WIDTHS = 130 80 100 130
 
 # Standard cells and macros over the notched core, in percent, for the
 # final layout and for the legal placement. The clock tree, the repair
