@@ -5,13 +5,12 @@
 
 # The tree builder puts the SRAM clock pins on a macro tree of their own,
 # which reached them 1.3 ns after their output registers and cost the read
-# path 0.41 ns. Each bank's clock pin moves to a leaf net of the registers
-# near its output registers, so that both see about the same arrival. The
-# output registers themselves sit behind the reader's clock gate while the
-# bank runs on the free clock, so only leaves that trace back through
-# buffers to the bank's own clock root qualify (run 7 took the gated leaf,
-# which the equivalence check rejected). A leaf keeps its fanout limit of
-# 8. Buffers of the macro tree that then drive nothing are removed; the
+# path 0.41 ns. Each bank's clock pin moves to a net of the tree whose
+# arrival suits its output registers. The output registers sit behind the
+# reader's clock gate while the bank runs on the free clock, so only nets
+# that trace back through buffers to the bank's own clock root qualify (run
+# 7 took the gated leaf, which the equivalence check rejected). A net keeps
+# its fanout limit of 8. Buffers of the macro tree that then drive nothing are removed; the
 # builder's dummy loads (clkload) drive nothing by design and stay.
 
 set block [ord::get_db_block]
@@ -85,22 +84,39 @@ proc output_registers {macro} {
   return $found
 }
 
-# leaf nets by clock root
-set leaves_of_root [dict create]
+# clock nets with room for one more sink, by clock root
+set nets_of_root [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [sink_count $net] >= $limit} {
     continue
   }
-  set flops 0
+  set driver ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
     }
   }
-  if {$flops} {
-    dict lappend leaves_of_root [[clock_root $net] getName] $net
+  if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend nets_of_root [[clock_root $net] getName] [list $net $driver]
   }
 }
+
+# latest arrival at a database pin, at any corner
+proc arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The bank's read path takes 6.95 ns at the slow corner, which leaves about
+# 0.65 ns between the bank's clock and its output registers' clock. Each
+# bank takes the net of its own root, within 500 um of its clock pin, whose
+# driver's arrival lies nearest to 0.3 ns before the registers' mean; the
+# write data, launched later on the free tree, has the time to spare.
+set early 0.3
+set reach_limit [expr {500 * $dbu}]
 
 set moved 0
 foreach macro [$block getInsts] {
@@ -109,48 +125,42 @@ foreach macro [$block getInsts] {
   }
   set clock_pin [$macro findITerm A_CLK]
   set root [[clock_root [$clock_pin getNet]] getName]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
 
-  # centre of the output registers
   set flops [output_registers $macro]
   if {![llength $flops]} {
     utl::error FLW 150 "[$macro getName] has no output register."
   }
-  set sum_x 0
-  set sum_y 0
+  set sum 0.0
   foreach flop $flops {
-    lassign [$flop getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+    set sum [expr {$sum + [arrival [$flop findITerm CLK]]}]
   }
-  set centre_x [expr {$sum_x / [llength $flops]}]
-  set centre_y [expr {$sum_y / [llength $flops]}]
+  set wanted [expr {$sum / [llength $flops] - $early}]
 
-  # nearest leaf of the same root with room for one more sink
   set target ""
-  set best 0
-  foreach leaf [expr {[dict exists $leaves_of_root $root] ? [dict get $leaves_of_root $root] : {}}] {
-    if {[sink_count $leaf] >= $limit} {
+  set best 0.0
+  set candidates [expr {[dict exists $nets_of_root $root] ? [dict get $nets_of_root $root] : {}}]
+  foreach candidate $candidates {
+    lassign $candidate net driver
+    if {[sink_count $net] >= $limit || [distance $driver $pin_x $pin_y] > $reach_limit} {
       continue
     }
-    set reach 0
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set reach [distance $iterm $centre_x $centre_y]
-      }
-    }
-    if {$target eq "" || $reach < $best} {
-      set target $leaf
-      set best $reach
+    set error [expr {abs([arrival $driver] - $wanted)}]
+    if {$target eq "" || $error < $best} {
+      set target $net
+      set best $error
+      set chosen $driver
     }
   }
   if {$target eq ""} {
-    utl::error FLW 151 "No leaf of [$macro getName]'s clock root $root has room."
+    utl::error FLW 151 "No clock net of [$macro getName]'s root $root has room within reach."
   }
   $clock_pin disconnect
   $clock_pin connect $target
   incr moved
-  utl::info FLW 152 [format "%s clocked from %s, %.0f um from its output registers." \
-    [$macro getName] [$target getName] [expr {double($best) / $dbu}]]
+  utl::info FLW 152 [format "%s clocked from %s (%.2f ns, registers %.2f ns), %.0f um away." \
+    [$macro getName] [$target getName] [arrival $chosen] [expr {$wanted + $early}] \
+    [expr {double([distance $chosen $pin_x $pin_y]) / $dbu}]]
 }
 
 # buffers of the macro tree left without a load
