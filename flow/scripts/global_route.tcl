@@ -14,18 +14,18 @@ pin_access
 # Route
 # --------------------------------------------------------------------------
 
-# A route that ends with overflow is routed again with its congestion
-# kept, so that the database, the guides and the congestion report show
-# where it lies. Repair and antenna diodes need a clean route, since the
-# incremental route after them stops on any overflow.
+# A route that ends with overflow keeps its congestion, so that the
+# database, the guides and the congestion report show where it lies.
+# Repair and antenna diodes need a clean route, since the incremental route
+# after them stops on any overflow; the report is written only when there
+# is overflow.
 set congestion_report $::env(REPORTS_DIR)/congestion.rpt
-set congested [catch {
-  global_route -congestion_iterations 30 -verbose -congestion_report_file $congestion_report
-} message]
+file delete $congestion_report
+global_route -congestion_iterations 15 -allow_congestion -verbose \
+  -congestion_report_file $congestion_report
+set congested [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
 if {$congested} {
-  utl::warn FLW 171 "Global route left overflow ($message), kept for the report."
-  global_route -congestion_iterations 10 -allow_congestion -verbose \
-    -congestion_report_file $congestion_report
+  utl::warn FLW 171 "Global route left overflow; repair and antenna diodes wait for the detailed route."
 }
 
 set_propagated_clock [all_clocks]
