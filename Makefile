@@ -109,8 +109,12 @@ PROJECT_CHECKS = four-state trace-compare check_floorplan_final scan-shift \
 .PHONY: signoff
 
 # the whole level from a clean checkout to GDS, the sign-off command on it
-# and the project's checks; it takes hours and runs outside CI
+# and the project's checks beside it; it takes hours and runs outside CI
+SIGNOFF_CORES = 10
+
 signoff: cases final
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
-	scripts/project_checks.sh $(PROJECT_CHECKS); checks=$$?; \
+	mkdir -p build/checks
+	scripts/project_checks.sh $(PROJECT_CHECKS) > build/checks/summary.log 2>&1 & checks_pid=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	wait $$checks_pid; checks=$$?; cat build/checks/summary.log; \
 	test $$status -eq 0 && test $$checks -eq 0

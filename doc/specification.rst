@@ -601,22 +601,23 @@ macro sizes.
 ======  ==================================  ================================================================
 Region  Place (um)                          Contents
 ======  ==================================  ================================================================
-N1      y 2,019 to 2,210, x 20 to 1,629     port 0 banks 0 and 1, R0
-C0      y 1,539 to 2,019, x 10 to 1,629     port 0 decoder, near bank mux, reader, demapper, re-encoder,
+N1      y 2,019 to 2,210, x 20 to 1,719     port 0 banks 0 and 1, R0
+C0      y 1,539 to 2,019, x 10 to 1,719     port 0 decoder, near bank mux, reader, demapper, re-encoder,
                                             trace writer
-N2      y 1,348 to 1,539, x 20 to 1,629     port 0 banks 2 and 3, MX
-S1      y 1,137 to 1,328, x 20 to 1,629     port 0 banks 4 and 5, R0, back to back with N2
-B0      y 987 to 1,137, x 20 to 1,629       port 0 far bank mux
-F0      x 1,729 to 2,319, y 1,137 to 2,220  port 0 front end and correlator
-F1      y 984 to 1,338, x 1,918 to 3,558    port 1 front end and correlator; far bank mux and trace writer
-                                            in its lowest 150 um
-P1C     y 793 to 984, x 1,918 to 3,548      port 1 banks 4 and 5, MX, back to back with P1B
-P1B     y 581 to 773, x 1,918 to 3,548      port 1 banks 2 and 3, R0
-C1      y 211 to 581, x 1,838 to 3,558      port 1 decoder, near bank mux, reader, demapper, re-encoder
-P1A     y 20 to 211, x 1,918 to 3,548       port 1 banks 0 and 1, MX
-W       x 0 to 1,838, y 217 to 987          sequencer, ring node, status registers, host bridge
-R       y 80 to 217, x 20 to 1,838          record buffers, R0
-H       y 0 to 80, x 0 to 1,838             host address and data registers
+N2      y 1,348 to 1,539, x 20 to 1,719     port 0 banks 2 and 3, MX
+S1      y 1,137 to 1,328, x 20 to 1,719     port 0 banks 4 and 5, R0, back to back with N2
+B0      y 987 to 1,137, x 20 to 1,719       port 0 far bank mux
+F0      x 1,819 to 2,319, y 1,137 to 2,220  port 0 front end and correlator
+F1      y 984 to 1,338, x 1,849 to 3,558    port 1 front end and correlator; far bank mux in its lowest
+                                            150 um
+P1C     y 793 to 984, x 1,849 to 3,548      port 1 banks 4 and 5, MX, back to back with P1B
+P1B     y 581 to 773, x 1,849 to 3,548      port 1 banks 2 and 3, R0
+C1      y 211 to 581, x 1,769 to 3,558      port 1 decoder, near bank mux, reader, demapper, re-encoder,
+                                            trace writer
+P1A     y 20 to 211, x 1,849 to 3,548       port 1 banks 0 and 1, MX
+W       x 0 to 1,769, y 217 to 987          sequencer, ring node, status registers, host bridge
+R       y 80 to 217, x 20 to 1,769          record buffers, R0
+H       y 0 to 80, x 0 to 1,769             host address and data registers
 ======  ==================================  ================================================================
 
 The 20 um gaps between back-to-back rows (S1 and N2, P1B and P1C) face no
@@ -630,11 +631,14 @@ placer put port 0's decoder south of its banks and half of each far mux on
 the side of its rows away from the bank pins, and those nets had to cross
 macro rows.
 
-Three vertical channels carry the nets between these regions: between the
-two columns of port 1's banks (x 2,703 to 2,764 um), between the record
-buffers and port 1's banks (x 1,838 to 1,918 um, with the core clock trunk),
-and from below S1 north to C0 (x 1,629 to 1,729 um) (the read data of port 0's banks 4 and 5, about 3 mm with a
-full cycle and repeaters).
+Four vertical channels carry the nets between these regions. Two lie
+between the columns of each port's banks (port 0 at x 804 to 934 um, port 1
+at x 2,634 to 2,764 um, both 130 um wide) and carry the far banks' read
+beat, write data and addresses. The third lies between the record buffers
+and port 1's banks (x 1,769 to 1,849 um) and carries the core clock trunk.
+The fourth runs from below S1 north to C0 (x 1,719 to 1,819 um) beside
+port 0's banks. The widths follow from the nets that cross the bank rows
+(flow settings of the floorplan).
 
 The power grid uses Metal1 follower rails, horizontal Metal5 straps and
 vertical TopMetal1 straps, which are the block's supply pins. The Metal5
@@ -643,7 +647,7 @@ TopMetal2 shape is drawn. Static drop is judged with the supply entering only
 where the chip's TopMetal2 rails cross the TopMetal1 straps, on a 200 um
 pitch, and must stay within 3% on each rail.
 
-The core clock enters on the south edge in channel 2 (x = 1,878 um), and its trunk
+The core clock enters on the south edge in channel 2 (x = 1,809 um), and its trunk
 runs north to the centroid of the notched core. Leaves are clustered eight at
 most, since every cell of the kit has a fanout limit of 8. A clock net whose
 loads lie more than 200 um from its driver gets a buffer beside each group
