@@ -49,8 +49,8 @@ bench run (verification plan, section 3) or the flow run that covers it.
    * - 5
      - Port 0's far bank data crossed two macro rows, and one row of four macros left 62 um for every north-south net.
      - high
-     - Routes go around macro rows in three vertical channels of stated width, with a corridor for port 0's far banks.
-     - floorplan check in CI (channel widths); global route with no overflow, still missed: the first full pass overflowed where units were placed across macro rows (run records 5 to 7)
+     - Routes go around macro rows in four vertical channels of stated width, 130 um between each port's bank columns, and the units that face bank pins are held on their pin side during global placement.
+     - floorplan check in CI (channel widths); global route with no overflow, still missed: 6,788 in run 7, 916 in run 9 (run records 5 to 9)
    * - 6
      - The hand-off LEF obstructed the notch, so the capture front end could not sit there or reach its pins.
      - high
