@@ -1,6 +1,6 @@
 # ==========================================================================
 # global_route.tcl
-# Global routing and repair on its parasitics
+# Global routing, repair on its parasitics, antenna diodes
 # ==========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -15,13 +15,18 @@ pin_access
 # --------------------------------------------------------------------------
 
 # A route that ends with overflow keeps its congestion, so that the
-# database, the guides and the congestion report show where it lies. The
-# incremental routes after repair keep it too; without that they stop on
-# any overflow (GRT-0116, run 7), and run 9's unrepaired route read -13.8 ns
-# on weak gates that drive detoured nets.
+# database, the guides and the congestion report show where it lies.
+# Repair and antenna diodes need a clean route, since the incremental route
+# after them stops on any overflow; the report is written only when there
+# is overflow.
 set congestion_report $::env(REPORTS_DIR)/congestion.rpt
+file delete $congestion_report
 global_route -congestion_iterations 15 -allow_congestion -verbose \
   -congestion_report_file $congestion_report
+set congested [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
+if {$congested} {
+  utl::warn FLW 171 "Global route left overflow; repair and antenna diodes wait for the detailed route."
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -32,25 +37,27 @@ report_worst_slack -min
 # Repair on global route parasitics
 # --------------------------------------------------------------------------
 
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+if {!$congested} {
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
-check_placement -verbose
+  repair_antennas -iterations 5
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
