@@ -26,12 +26,19 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                              (stopped)           (tree)                (tree)                       (49%)
 7     390d17a                GDS, sign-off by    -6.412    \-          -0.971     6,788     20,785  3.64 (57.6%)
                              groups
+8     390d17a                placement, probe    -0.394    -2.5        \-         8,693     \-      3.44 (51.0%)
+                             global route        (placed)  (placed)               (placed)
+9     390d17a                GDS, make signoff   -22.782   -2,552      -2.132     916       500     3.68 (54.5%)
+                             whole
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
 ``02_first_placement.rst``, run 3 in ``03_placement_final_rtl.rst``, the
 clock tree trials of run 4 in ``04_clock_tree_settings.rst``, run 5 in
-``05_first_global_route.rst``, run 6 in ``06_frozen_rtl_regions.rst`` and
-run 7 in ``07_first_full_pass.rst``. Run 5's slacks are the post-tree hook's,
+``05_first_global_route.rst``, run 6 in ``06_frozen_rtl_regions.rst``,
+run 7 in ``07_first_full_pass.rst``, run 8 in ``08_unit_regions.rst`` and
+run 9 in ``09_second_full_pass.rst``. Run 8's figures are from its placement
+and a probe global route of it; runs 8 and 9 use the outline for 54%
+(3,568 x 2,230 um). Run 9's DRC column is the detailed router's count. Run 5's slacks are the post-tree hook's,
 with placement parasitics, and its overflow is from a global route allowed
 to finish with congestion.

@@ -223,6 +223,16 @@ def summary(run, result, end):
 # Main
 # --------------------------------------------------------------------------
 
+
+def write_whole(path, lines):
+    """Replace a case file in one step, so that a bench reading it beside
+    another make never sees it half written."""
+    temporary = path + ".tmp%d" % os.getpid()
+    with open(temporary, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    os.replace(temporary, path)
+
+
 def make(name):
     started = time.time()
     module = load_case(name)
@@ -248,10 +258,8 @@ def make(name):
     stimulus_text = stimulus_lines(run, stimulus, result, end)
     expect_text = expect_lines(result)
     check_files(stimulus_text, expect_text)
-    with open(os.path.join(OUTPUT_FOLDER, name + ".stim"), "w") as handle:
-        handle.write("\n".join(stimulus_text) + "\n")
-    with open(os.path.join(OUTPUT_FOLDER, name + ".expect"), "w") as handle:
-        handle.write("\n".join(expect_text) + "\n")
+    write_whole(os.path.join(OUTPUT_FOLDER, name + ".stim"), stimulus_text)
+    write_whole(os.path.join(OUTPUT_FOLDER, name + ".expect"), expect_text)
 
     records = sum(1 for item in result.items if item[0] == "record")
     syncs = sum(1 for item in result.items if item[0] == "sync")

@@ -10,51 +10,60 @@ buffer per port, which the host reads on its own clock. The block is
 `coded_analyzer`, flat in the IHP SG13G2 kit at 117.5 MHz, with 14 SRAM
 macros.
 
-![layout of run 7](runs/layout.png)
+![layout of run 9](runs/layout.png)
 
 ## Targets and results
 
-The design is not signed off. This revision holds the first full pass of
-the frozen RTL: spare cells, clock trees, repair, routing, fill and GDS
-(run 7, `runs/07_first_full_pass.rst`, built by `make final` at commit
-8045848), with the sign-off command run on it by groups. The
-layout, timing and netlist groups ran; drc, lvs, gatesim, power, ir, equiv
-and frozen did not, for lack of time in this revision. Every miss seen stands
-in `signoff/pending`. The table gives each target with the figure measured
-and where it was measured.
+The design is not signed off. This revision holds the second full pass of
+the frozen RTL on the outline for 54%, with the units that face bank pins
+held on their pin side during global placement (run 9,
+`runs/09_second_full_pass.rst`). `make signoff` was run whole on it, both
+modes, at commit b759845; every miss stands in `signoff/pending`. The
+table gives each target with the figure measured and where it was measured.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup -6.41 ns (563 endpoints), on nets routed around macro rows | run 7, `signoff run --only ...slack` |
-| Hold, fast and slow corners | 0 ns | -0.97 ns (58 endpoints) | run 7 |
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup -22.78 ns (1,420 endpoints): nets detoured at the corridor mouth, not repaired after global route | run 9, `make signoff` (slack) |
+| Hold, fast and slow corners | 0 ns | -2.13 ns slow (847 endpoints), -2.03 ns fast (1,583) | run 9, `make signoff` (slack) |
+| Recovery and removal | 0 ns | recovery -1.24 ns (249), removal -1.42 ns at the fast corner | run 9, `make signoff` (slack) |
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | `make bench`, every run |
 | Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | `make bench` |
-| Bench runs | all pass | 9 of 9 pass | `make bench` |
+| Bench runs | all pass | 14 of 14 items; in run 9's `make signoff` the noise run read a case file that the project checks were rewriting beside it (fixed since), and the bench group passed when run again | `make bench`; run 9 |
+| Bench on the synthesized and final netlists | all pass | 18 of 18 | run 9, `make signoff` (gatesim) |
+| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | run 9, `make signoff` (equiv) |
+| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 9, `make signoff` (crossings) |
 | Coverage of lines and branches | 90% | 98.4% and 97.9% | `make bench` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `make mutants` |
-| Output trace against the cycle reference | identical | identical on all nine cases | `make trace-compare` at 390d17a and later |
+| Output trace against the cycle reference | identical | identical on all nine cases | `make trace-compare`, run 9's `make signoff` |
 | No control output unknown after reset | none | none | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.642 mm2 of cells in run 7 with the tree, repair and spares | run 7 |
-| Utilization over the notched core | 54% | 57.6% (3,456 x 2,160 um) | run 7, `make check_floorplan_final` |
-| Global route overflow | none | 6,788 (6,066 on Metal4) | run 7 |
-| Routing violations | none | 20,785 after three iterations; 230 antenna nets | run 7 |
-| Clock trees | skew and port registers within the window | register skew 1.49 ns at the slow corner; clock pin slew 157 ps at the typical corner on 3 pins (limit 150); port registers pass sign-off's window, not the project's 0.3 ns | run 7, `make clock-report` |
-| Scan chains | all shift | not run: the final netlist names each spare tie cell and its net alike (fixed since); all ten chains shifted on the placed database | run 7, `make scan-shift` |
-| Spare flip-flops on clock leaves | fanout at most 8, on the chains | 24 spare flops on leaves of 4 to 8, on the chains, data tied | run 7, `make spare_report` |
-| Hand-off LEF with the notch free | no shape in the notch | passes | run 7, `make check_handoff_lef` |
-| No TopMetal2 shape | none | none | run 7, `make check_topmetal2` |
+| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.682 mm2 of cells in run 9 with the tree, repair and spares | run 9 |
+| Utilization over the notched core | 54% | 54.5% (3,568 x 2,230 um) | run 9, `make check_floorplan_final` |
+| Global route overflow | none | 916 (6,788 in run 7) | run 9 |
+| Routing violations | none | 500 after five iterations and an antenna round (20,785 in run 7); 27 antenna nets | run 9 |
+| Supply grid | every supply pin connected | cells west of about x = 200 um cut off from VDD and VSS | run 9, `make signoff` (grid) |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window | slew passes; core port registers up to 1.12 ns from the mean (slow), sequencer context registers up to 4.37 ns in the shift mode; register skew 1.415 ns | run 9, `make signoff` (clocks), `make clock-report` |
+| Scan chains | all shift | all ten chains shift on the final netlist | run 9, `make scan-shift` |
+| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass | run 9, `make spare_report` |
+| Hand-off LEF with the notch free | no shape in the notch | passes | run 9, `make handoff` |
+| No TopMetal2 shape | none | none | run 9, `make handoff` |
 | ECO within 2% of the instances | 1,384 cells | 640 cells added by the patch (0.92%); 2,686 in changed cones | `make eco-dry-run`, `runs/eco_dry_run.rst` |
-| Static drop per rail, DRC, LVS, power, gate-level and equivalence checks | 3%, clean | not run in this revision (see the open items) | |
+| LVS | clean | VDD in 3 pieces, 6 shorts | run 9, `make signoff` (lvs) |
+| Routing rules, antennas | clean | 247 rule violations and 49 shorts between nets; 27 antenna nets | run 9, `make signoff` (routing, antenna) |
+| Static drop per rail | 3% | not computed: VDD and VSS are not in one piece | run 9, `make signoff` (ir) |
+| Power | computed | passes (5 of 5) | run 9, `make signoff` (power) |
+| DRC | clean, no waiver | RUN9_DRC | run 9, `make signoff` (drc) |
 
 ## RTL freeze
 
 The RTL is frozen at commit 390d17a, which took the tie rule of the
 add-compare-select from a kit tie cell (ECO dry run, `runs/eco_dry_run.rst`).
 Later RTL changes need a reason from a report, a review or a failing test.
-The full layout of run 7 fills 57.6% of the notched core of the present
-outline (3,456 x 2,160 um). At 1.6:1, with the notch at 35% by 40%, 54% of
-the notched core needs an outline of 3,568 x 2,230 um (bounding box 7.957 mm2, notched core 6.748 mm2). The floorplan has not moved
-to it yet (see the open items).
+The full layout of run 7 (1.642 mm2 of cells, 1.994 mm2 of macros) fills
+54% of the notched core of a 1.6:1 outline with the notch at 35% by 40% at
+3,568 x 2,230 um (bounding box 7.957 mm2, notched core 6.748 mm2). The
+floorplan moved to that outline in run 8; the floorplan check holds a
+placed database to 50 +- 4% (the tree, the repair after it and the spare
+clusters added 4.2 points in run 7) and the final one to 54 +- 4%.
 
 ## Layout of the repository
 
@@ -103,24 +112,30 @@ off.
 
 ## Open items
 
-- The first full pass (run 7) is not clean: global placement puts parts of
-  each port's decoder, far bank mux and bank write drivers on the side of a
-  macro row away from the logic or pins they serve, and no layer crosses a
-  macro row, so the global route overflows (6,788) and the detailed route
-  ends with violations. Placement regions for those units made global
-  placement diverge, or tore logic cones apart when applied after it (run
-  6). Keeping each unit on its banks' pin side is the next floorplan work.
-  Every miss of the sign-off run stands in `signoff/pending` with its
-  figure.
-- The outline for 54% is computed from the full layout but not yet moved
-  into `flow/stages/floorplan.mk`: at that outline the legal global
-  placement of CI fills 49.5%, outside the floorplan check's 54 +- 4%, so
-  the check's target for the placement stage must be restated first.
-- The clock tree comes from the flow's builder with the project's settings,
-  repeaters and bank clock moves, not from a trunk of the project's own. Its
-  core insertion delay is about 3.7 ns at the slow corner, and the clock
-  report finds status and scan port registers up to 0.49 ns from the mean
-  (run 7).
+- Run 9 is not clean. Its global route kept 916 overflow (6,788 in run 7)
+  at the south mouth of the corridor beside port 0's banks and in channel
+  4, so the stage did not repair on global route parasitics, and nets
+  detoured there give the setup misses in the table. Repair with the
+  congestion kept was tried and did not finish in this revision's time
+  (run record 9).
+- The supply grid of the new floorplan leaves the cells west of about
+  x = 200 um cut off from VDD and VSS, which run 7's grid did not; the
+  flow's own drop analysis is therefore off in the final stage, and the
+  sign-off command's grid check fails and its drop check cannot run. The
+  cause was not found in this revision.
+- The clock trees come from the flow's builder with the project's
+  settings, repeaters and bank clock matching, not from a trunk of the
+  project's own. The free register branch arrives about 1.2 ns after the
+  gated branches at the slow corner, behind the builder's delay buffers and
+  the project's repeaters (run record 9); the clock report measures it.
+- Two hazards of the clock-domain crossings were found by reading the RTL
+  and are not covered by a test. After a hand-over toggle the sequencer can
+  change the slot index 42.55 ns later at the earliest, while the host's
+  list may load it up to about 40 ns plus the toggle's path delay (at most
+  8.51 ns) after the toggle. A ring reset that lands on the one core edge
+  where the configuration acknowledge is high can leave an idle port's
+  configuration copy with a mix of old and reset values until the next
+  transfer.
 - The changed cones of the change order hold 2,686 cells (3.9%), over 2%,
   although the patch on the base adds only 640 (0.92%); the run record of
   the ECO dry run explains why any change of the tie rule gives such cones.
