@@ -124,7 +124,7 @@ project's checks beside it)::
    FAIL  lvs          VDD in 3 pieces, 6 shorts
    FAIL  rtl          the pending row of run 7 no longer fails (6 of
                       42,454 points rest on random cycles)
-   RUN9_DRC_LINE
+   drc                not ended when this record was written
 
 and the project's checks beside it::
 

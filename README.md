@@ -51,7 +51,7 @@ table gives each target with the figure measured and where it was measured.
 | Routing rules, antennas | clean | 247 rule violations and 49 shorts between nets; 27 antenna nets | run 9, `make signoff` (routing, antenna) |
 | Static drop per rail | 3% | not computed: VDD and VSS are not in one piece | run 9, `make signoff` (ir) |
 | Power | computed | passes (5 of 5) | run 9, `make signoff` (power) |
-| DRC | clean, no waiver | RUN9_DRC | run 9, `make signoff` (drc) |
+| DRC | clean, no waiver | not ended when this revision was committed; run 7: spacing misses from its routing, 19 NW.b1 beside a record buffer, 3 TV1.b | run 9, `make signoff` (drc) |
 
 ## RTL freeze
 
