@@ -18,8 +18,9 @@ The design is not signed off. This revision holds the second full pass of
 the frozen RTL on the outline for 54%, with the units that face bank pins
 held on their pin side during global placement (run 9,
 `runs/09_second_full_pass.rst`). `make signoff` was run whole on it, both
-modes, at commit b759845; every miss stands in `signoff/pending`. The
-table gives each target with the figure measured and where it was measured.
+modes, at commit b759845; every group but drc ended before this revision
+was committed, and every miss stands in `signoff/pending`. The table gives
+each target with the figure measured and where it was measured.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
