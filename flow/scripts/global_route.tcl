@@ -7,6 +7,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
 source $::env(FASTROUTE_TCL)
+
+# Metal2 is kept light, since it carries most pin access and crowding it
+# slows detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 source $::env(FLOW_SCRIPTS)/pre_global_route.tcl
 pin_access
 
@@ -16,9 +23,11 @@ pin_access
 
 # A route that ends with overflow keeps its congestion, so that the
 # database, the guides and the congestion report show where it lies.
-# Repair and antenna diodes need a clean route, since the incremental route
-# after them stops on any overflow; the report is written only when there
-# is overflow.
+# Repair and antenna diodes need a clean route: after a route with overflow,
+# repair with incremental routes had covered only half the nets in 10
+# minutes (run 9). The report is written only when there is overflow. The
+# incremental routes after repair keep what overflow they make, which their
+# own reports show.
 set congestion_report $::env(REPORTS_DIR)/congestion.rpt
 file delete $congestion_report
 global_route -congestion_iterations 15 -allow_congestion -verbose \
@@ -41,13 +50,13 @@ if {!$congested} {
   repair_design_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
   repair_antennas -iterations 5
   check_placement -verbose

@@ -71,6 +71,11 @@ foreach channel [list $channel1 $channel2 $channel3 $channel4] {
 # global route put 436 cells into port 0's gap and 8,591 into a wider gap
 # between port 1's rows, and overflowed Metal4 there. The rows are cut
 # across each gap, as at the notch, so that no stage can place a cell there.
+# A piece left between a gap and the core's edge keeps its row only if it is
+# as wide as tapcell.tcl's shortest row: run 9's grid gave the 9.6 um pieces
+# west and east of the gaps rails and straps of their own, joined to nothing
+# (two islands on each supply; grid, ir and lvs failed on them).
+set row_min_width [expr {round(20.0 * $dbu)}]
 foreach gap [list $gap_s1n2 $gap_p1bc] {
   lassign $gap x1 y1 x2 y2
   set gap_x1 [expr {round($x1 * $dbu)}]
@@ -91,13 +96,13 @@ foreach gap [list $gap_s1n2 $gap_p1bc] {
     set row_end [$box xMax]
     odb::dbRow_destroy $row
     set west_sites [expr {($gap_x1 - $row_x) / $spacing}]
-    if {$west_sites > 0} {
+    if {$west_sites * $spacing >= $row_min_width} {
       odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL \
         $west_sites $spacing
     }
     set east_x     [expr {$row_x + (($gap_x2 - $row_x + $spacing - 1) / $spacing) * $spacing}]
     set east_sites [expr {($row_end - $east_x) / $spacing}]
-    if {$east_sites > 0} {
+    if {$east_sites * $spacing >= $row_min_width} {
       odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL \
         $east_sites $spacing
     }

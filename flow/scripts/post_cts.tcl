@@ -3,7 +3,10 @@
 # Constraints against the built tree, then timing repair
 # ==========================================================================
 
+# Repeaters first, then the gated branches balanced against the free one,
+# and last the bank clocks matched to their output registers' new arrival.
 source $::env(FLOW_SCRIPTS)/clock_repeaters.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 source $::env(FLOW_SCRIPTS)/macro_clocks.tcl
 
 # The port budgets count from the tree's mean arrival at the registers, so

@@ -4,8 +4,10 @@
 # ==========================================================================
 
 # The bound ends a detailed route that does not converge, with its
-# violations written for the sign-off run. Iterations 0 to 4 take about 25
-# minutes on eight threads, and each antenna round is a further detailed
-# route of 6 to 12 minutes.
-export DETAILED_ROUTE_END_ITERATION = 4
+# violations written for the sign-off run. In run 9 (eight threads)
+# iterations 0 to 3 took 36 minutes and left 457 violations, the 4th 39
+# seconds for 249; the antenna round's route then stopped at its own 4th
+# iteration with 500. Later iterations work on the few violations left, so
+# the bound is 20.
+export DETAILED_ROUTE_END_ITERATION = 20
 export ANTENNA_REPAIR_ROUNDS        = 1
