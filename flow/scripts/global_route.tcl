@@ -9,9 +9,12 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(FASTROUTE_TCL)
 
 # Metal2 is kept light, since it carries most pin access and crowding it
-# slows detailed routing.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+# slows detailed routing. On run 9's tree, 0.65 and 0.50 on Metal2 and
+# Metal3 left 916 overflow, 0.50 and 0.40 left 244 and 0.45 and 0.35 left
+# 210: what remains lies in cells cut by macro corners at the corridor's
+# south mouth and at channel 4's north end, which capacity does not reach.
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 source $::env(FLOW_SCRIPTS)/pre_global_route.tcl
@@ -22,19 +25,19 @@ pin_access
 # --------------------------------------------------------------------------
 
 # A route that ends with overflow keeps its congestion, so that the
-# database, the guides and the congestion report show where it lies.
-# Repair and antenna diodes need a clean route: after a route with overflow,
-# repair with incremental routes had covered only half the nets in 10
-# minutes (run 9). The report is written only when there is overflow. The
-# incremental routes after repair keep what overflow they make, which their
-# own reports show.
+# database, the guides and the congestion report show where it lies; the
+# report is written only when there is overflow. Run 9 skipped repair after
+# a route with overflow and signed off at -22.8 ns on detoured nets that no
+# repair had seen since the tree's; repair now runs in any case, and the
+# incremental routes after it keep what overflow they make, which their own
+# reports show. On run 9's tree repair_design took about 15 minutes.
 set congestion_report $::env(REPORTS_DIR)/congestion.rpt
 file delete $congestion_report
 global_route -congestion_iterations 15 -allow_congestion -verbose \
   -congestion_report_file $congestion_report
 set congested [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
 if {$congested} {
-  utl::warn FLW 171 "Global route left overflow; repair and antenna diodes wait for the detailed route."
+  utl::warn FLW 171 "Global route left overflow; repair runs on the congested route."
 }
 
 set_propagated_clock [all_clocks]
@@ -46,27 +49,25 @@ report_worst_slack -min
 # Repair on global route parasitics
 # --------------------------------------------------------------------------
 
-if {!$congested} {
-  repair_design_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
-  estimate_parasitics -global_routing
-  repair_timing_helper
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
-  repair_antennas -iterations 5
-  check_placement -verbose
-  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
