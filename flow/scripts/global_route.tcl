@@ -30,7 +30,7 @@ pin_access
 # a route with overflow and signed off at -22.8 ns on detoured nets that no
 # repair had seen since the tree's; repair now runs in any case, and the
 # incremental routes after it keep what overflow they make, which their own
-# reports show. On run 9's tree repair_design took about 15 minutes.
+# reports show. On run 9's tree repair_design took about 10 minutes.
 set congestion_report $::env(REPORTS_DIR)/congestion.rpt
 file delete $congestion_report
 global_route -congestion_iterations 15 -allow_congestion -verbose \
@@ -49,13 +49,22 @@ report_worst_slack -min
 # Repair on global route parasitics
 # --------------------------------------------------------------------------
 
-repair_design_helper
+# The kit's cells allow 2.51 ns of slew and 0.3 pF, so repair_design alone
+# leaves long nets on weak gates. After run 10's tree (placement
+# parasitics) the worst path ran through four single-strength AND-OR gates,
+# each driving 0.09 to 0.21 pF at 1.3 to 1.8 ns of slew, which took 6.4 ns
+# of its 8.5 ns; on run 9's tree repair_timing had not mended such paths in
+# 900 iterations. With 60% slew and 30% capacitance margins, repair_design
+# buffers every net above 1.0 ns and 0.21 pF first.
+repair_design -slew_margin 60 -cap_margin 30 -match_cell_footprint -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
+# On run 9's tree repair_timing made about 60 moves a minute and fixed no
+# endpoint in its first 900; the bound ends such a search.
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -max_iterations 2000
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
