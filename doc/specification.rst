@@ -622,7 +622,9 @@ H       y 0 to 80, x 0 to 1,769             host address and data registers
 
 The 20 um gaps between back-to-back rows (S1 and N2, P1B and P1C) face no
 macro pin and have no rows, because a cell there could be reached only along
-the gap from a channel.
+the gap from a channel. Where such a gap leaves less than 20 um of row
+between a macro and the core's edge, that piece has no row either, since
+its rails and straps would join nothing else of the grid.
 
 During global placement the units of C0, B0, C1 and the lowest band of F1
 are held in those regions; the regions are removed before repair, so that
@@ -652,7 +654,12 @@ runs north to the centroid of the notched core. Leaves are clustered eight at
 most, since every cell of the kit has a fanout limit of 8. A clock net whose
 loads lie more than 200 um from its driver gets a buffer beside each group
 of far loads, so that every register clock pin keeps its slew within the
-sign-off limit.
+sign-off limit. Each clock gate's registers are then brought to the mean
+arrival of their clock's free registers, within 0.1 ns with the placement's
+parasitics, by buffers ahead of the gate's clock pin; the tree builder
+alone left the gated groups up to 1.0 ns early (run 9) and 0.5 ns early
+(run 10). Each bank's clock pin is
+matched last, to its output registers.
 
 12 Unit interfaces
 ==================

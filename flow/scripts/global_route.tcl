@@ -69,9 +69,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
-repair_antennas -iterations 5
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+# On a route that keeps overflow the antenna repair's own incremental route
+# may not end: in run 10's first global route, after 205 diodes it had spent
+# 30 minutes in the router's search for nets near the congestion when it
+# was stopped. The detailed route's antenna rounds then place the diodes.
+if {$congested} {
+  utl::warn FLW 172 "Global route left overflow; antenna diodes wait for the detailed route."
+} else {
+  repair_antennas -iterations 5
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max

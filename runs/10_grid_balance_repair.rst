@@ -1,0 +1,89 @@
+..
+   ==========================================================================
+   10_grid_balance_repair.rst
+   Third full pass: whole supply grid, balanced gated branches, repair on
+   the global route
+   ==========================================================================
+
+=======================================================
+Run 10: Whole Grid, Balanced Branches, Repair at Route
+=======================================================
+
+Run 10 took the frozen RTL (390d17a) through the flow again on the outline
+of run 9 (3,568 x 2,230 um), eight threads, synthesis reused from run 9
+(same inputs). Its stages are those of the commit that records this run.
+It changes four things against run 9, each from a finding of run 9.
+
+Supply grid
+-----------
+
+Run 9's grid check listed cells west of x = 200 um as cut off. Counting
+the connected pieces of each supply's special wiring (shapes joined where
+they overlap on a layer or meet through a via) on run 9's floorplan, and
+on every later database of run 9, gave three pieces of VDD and three of
+VSS; run 7's final database gave one::
+
+   VDD shapes 83622 components 3
+   83560 10.08 11.12 3557.76 2219.08      (the grid)
+   37 10.08 1322.78 21.2 1353.46          (west of the gap between S1 and N2)
+   25 3548.16 767.12 3557.76 797.8        (east of the gap between P1B and P1C)
+
+``macros.tcl`` cuts the rows across the 20 um gaps between back-to-back
+macro rows and kept the pieces of row between a gap and the core's edge,
+9.6 um wide. The grid builder gave each piece rails, a via stack and two
+short TopMetal1 straps (the odd 3 um pieces at x = 11 and 18 um) joined to
+nothing else. With its full error file, the drop analysis's connectivity
+check on run 9's final database listed 10,000 cut-off cells (among them
+cells at x = 2,123 um) and 10,000 rail shapes before its limit, far more
+than the islands hold, which suggests that it took one of the islands as
+the grid; the west edge seen first was only the start of its list. A piece of row now stays only if it is 20 um wide, as
+``tapcell.tcl``'s shortest row. Run 10's floorplan has one piece of each
+supply (83,560 VDD shapes, 89,322 VSS shapes).
+
+Clock tree
+----------
+
+Run 9's tree left the gated groups early: with placement parasitics the
+core clock's free registers arrived at 4.85 ns on average, behind a chain of
+38 buffers, and the twelve gated groups at 3.81 to 4.58 ns.
+``clock_balance.tcl`` now puts a chain of buffers ahead of each clock gate
+whose registers arrive more than 0.1 ns before the free ones, sized from
+the step that its first buffer measures. On run 10's tree::
+
+   [INFO FLW-0183] u_port1.u_trace.reader_clk: 875 registers at 4.005 ns, free core_clk at 3.981 ns (was 3.503).
+   [INFO FLW-0183] u_port0.u_decoder.gated_clk: 826 registers at 3.950 ns, free core_clk at 3.981 ns (was 3.645).
+   [INFO FLW-0184] Inserted 33 buffers ahead of 10 clock gates.
+
+The bank clocks are matched afterwards, to the new arrivals. After the tree
+and its repair (placement parasitics) setup was -1.35 ns (TNS -7.99 ns) and
+hold +0.05 ns, as in run 9. Registers still spread from 3.5 to 5.2 ns: the
+latest are port 1's writer and bank control at x = 3,100 um between its
+bank rows, about 200 registers over 4.45 ns.
+
+Global route
+------------
+
+The capacity adjustments moved from the floorplan settings to the global
+route stage. Tried on run 9's tree, Metal2 and Metal3 at 0.65 and 0.50 had
+left 916 overflow, 0.50 and 0.40 left 244 and 0.45 and 0.35 left 210; the
+rest lies in cells cut by macro corners at the corridor's south mouth and at
+channel 4's north end. Run 10 uses 0.50 and 0.40::
+
+   Total          3762823        981947           26.10%             9 /  6 / 247
+
+and repairs on the congested route. Its estimate before repair read -10.00
+ns, again on AND-OR gates of strength 1 driving long nets below the kit's
+2.51 ns slew limit. repair_design with 60% slew and 30% capacitance
+margins buffered them::
+
+   [INFO RSZ-0034] Found 1233 slew violations.
+   [INFO RSZ-0036] Found 275 capacitance violations.
+   [INFO RSZ-0038] Inserted 1606 buffers in 964 nets.
+   [INFO RSZ-0094] Found 301 endpoints with setup violations.
+
+and repair_timing then reached::
+
+       final |     158 |     311 |      298 |      0 |   232 |    +0.1% |   -0.419 |       -3.7 |       -3.6 |     25 | u_port1.u_reencoder.u_sums.stage_deviation\[11\]$_DFF
+
+Hold repair started from 1,366 endpoints (worst -1.008 ns, TNS -420 ns),
+most on scan data inputs between registers of different clock leaves.
