@@ -87,3 +87,16 @@ and repair_timing then reached::
 
 Hold repair started from 1,366 endpoints (worst -1.008 ns, TNS -420 ns),
 most on scan data inputs between registers of different clock leaves.
+and reached::
+
+   final |       0 |      13 |            0 |    +1.0% |  -0.682 |  -4.200 | u_port0.u_correlator.u_window.power_sums[2]$_DFF_PN0_/SCD
+
+repair_timing took 5,120 seconds with its bound of 2,000 moves. The
+antenna repair then inserted 205 diodes, and its incremental route spent the
+next 30 minutes in FastRoute's search for nets near the remaining overflow
+(``getCongestionNets`` under ``updateDirtyRoutes``, read from the running
+process) without ending, so the stage was stopped. On a route that keeps
+overflow the stage now leaves the diodes to the detailed route's antenna
+round, and the global route was started again from run 10's tree. It had
+not ended when this record was written; the detailed route, the final
+database and the sign-off of run 10 are still to come.

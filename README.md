@@ -14,13 +14,21 @@ macros.
 
 ## Targets and results
 
-The design is not signed off. This revision holds the second full pass of
-the frozen RTL on the outline for 54%, with the units that face bank pins
-held on their pin side during global placement (run 9,
-`runs/09_second_full_pass.rst`). `make signoff` was run whole on it, both
-modes, at commit b759845; every group but drc ended before this revision
-was committed, and every miss stands in `signoff/pending`. The table gives
-each target with the figure measured and where it was measured.
+The design is not signed off. The last sign-off run is that of run 9, the
+second full pass of the frozen RTL on the outline for 54%, with the units
+that face bank pins held on their pin side during global placement
+(`runs/09_second_full_pass.rst`). `make signoff` was run whole on it, both
+modes, at commit b759845; every group but drc ended, and every miss stands
+in `signoff/pending`. The table gives each target with the figure measured
+and where it was measured.
+
+Run 10 (`runs/10_grid_balance_repair.rst`) takes up run 9's misses: the
+supply grid is one piece again from the floorplan on, the gated clock
+groups are balanced against the free registers, and the global route stage
+repairs on its congested route, which took the estimated setup slack from
+-10.0 ns to -0.42 ns and hold to -0.68 ns. Its global route had to be run
+again without antenna repair, and this revision ends before run 10 reached
+the detailed route, so no sign-off figure comes from it yet.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
@@ -39,9 +47,9 @@ each target with the figure measured and where it was measured.
 | No control output unknown after reset | none | none | `make four-state` |
 | Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.682 mm2 of cells in run 9 with the tree, repair and spares | run 9 |
 | Utilization over the notched core | 54% | 54.5% (3,568 x 2,230 um) | run 9, `make check_floorplan_final` |
-| Global route overflow | none | 916 (6,788 in run 7) | run 9 |
+| Global route overflow | none | 247 with Metal2 and Metal3 adjustments of 0.50 and 0.40 (916 in run 9, 6,788 in run 7) | run 10 |
 | Routing violations | none | 500 after five iterations and an antenna round (20,785 in run 7); 27 antenna nets | run 9 |
-| Supply grid | every supply pin connected | cells west of about x = 200 um cut off from VDD and VSS | run 9, `make signoff` (grid) |
+| Supply grid | every supply pin connected | run 9: two islands of each supply beside the macro-row gaps, and the check listed cells all over the block; run 10's floorplan has one piece of each supply (count of joined shapes, run record 10), not yet signed off | run 9, `make signoff` (grid); run 10 |
 | Clock trees | clock pin slew at most 150 ps; port registers within the window | slew passes; core port registers up to 1.12 ns from the mean (slow), sequencer context registers up to 4.37 ns in the shift mode; register skew 1.415 ns | run 9, `make signoff` (clocks), `make clock-report` |
 | Scan chains | all shift | all ten chains shift on the final netlist | run 9, `make scan-shift` |
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass | run 9, `make spare_report` |
@@ -113,22 +121,34 @@ off.
 
 ## Open items
 
-- Run 9 is not clean. Its global route kept 916 overflow (6,788 in run 7)
-  at the south mouth of the corridor beside port 0's banks and in channel
-  4, so the stage did not repair on global route parasitics, and nets
-  detoured there give the setup misses in the table. Repair with the
-  congestion kept was tried and did not finish in this revision's time
-  (run record 9).
-- The supply grid of the new floorplan leaves the cells west of about
-  x = 200 um cut off from VDD and VSS, which run 7's grid did not; the
-  flow's own drop analysis is therefore off in the final stage, and the
-  sign-off command's grid check fails and its drop check cannot run. The
-  cause was not found in this revision.
+- Run 9 is not clean (table above). Its global route kept 916 overflow, so
+  the stage did not repair, and it signed off at -22.78 ns of setup.
+  Run 10 lowers the Metal2 and Metal3 adjustments (247 overflow left, in
+  cells cut by macro corners at the corridor's south mouth and channel 4's
+  north end) and repairs on the congested route, with 60% slew and 30%
+  capacitance margins for repair_design, since the kit's 2.51 ns slew
+  limit let single-strength AND-OR gates drive long nets. Its first global
+  route estimated -0.419 ns of setup (25 endpoints) and -0.682 ns of hold
+  (from 1,366 endpoints, mostly scan data inputs); repair_timing took 85
+  minutes. Its antenna repair then did not end on the congested route
+  (30 minutes in the router's search for nets near the congestion), so
+  the stage now leaves antenna diodes to the detailed route, and the global
+  route was started again. Run 10 has not reached the detailed route or the
+  sign-off in this revision.
+- Run 9's supply grid held two islands of each supply: rows 9.6 um wide
+  between the macro-row gaps and the core's edge got rails and straps of
+  their own. Run 9's grid and drop misses and LVS's VDD in three pieces
+  come from them; the
+  floorplan now drops such pieces and run 10's grid is one piece of each
+  supply. The flow's own drop analysis stays off in the final stage until a
+  sign-off run confirms the grid.
 - The clock trees come from the flow's builder with the project's
-  settings, repeaters and bank clock matching, not from a trunk of the
-  project's own. The free register branch arrives about 1.2 ns after the
-  gated branches at the slow corner, behind the builder's delay buffers and
-  the project's repeaters (run record 9); the clock report measures it.
+  settings, repeaters, gated-group balancing and bank clock matching, not
+  from a trunk of the project's own. Balancing brought the ten early gated
+  groups of run 10 within 0.05 ns of the free registers (33 buffers); about
+  200 registers of port 1's writer and bank control, between its bank rows
+  at x = 3,100 um, still arrive up to 1.23 ns after the free registers'
+  mean of 3.98 ns (placement parasitics).
 - Two hazards of the clock-domain crossings were found by reading the RTL
   and are not covered by a test. After a hand-over toggle the sequencer can
   change the slot index 42.55 ns later at the earliest, while the host's
