@@ -85,9 +85,8 @@ and repair_timing then reached::
 
        final |     158 |     311 |      298 |      0 |   232 |    +0.1% |   -0.419 |       -3.7 |       -3.6 |     25 | u_port1.u_reencoder.u_sums.stage_deviation\[11\]$_DFF
 
-Hold repair started from 1,366 endpoints (worst -1.008 ns, TNS -420 ns),
-most on scan data inputs between registers of different clock leaves.
-and reached::
+Hold repair started from 1,366 endpoints (worst -1.008 ns, TNS -420 ns;
+the worst endpoints that it named were scan data inputs) and reached::
 
    final |       0 |      13 |            0 |    +1.0% |  -0.682 |  -4.200 | u_port0.u_correlator.u_window.power_sums[2]$_DFF_PN0_/SCD
 
