@@ -58,7 +58,14 @@ The bank clocks are matched afterwards, to the new arrivals. After the tree
 and its repair (placement parasitics) setup was -1.35 ns (TNS -7.99 ns) and
 hold +0.05 ns, as in run 9. Registers still spread from 3.5 to 5.2 ns: the
 latest are port 1's writer and bank control at x = 3,100 um between its
-bank rows, about 200 registers over 4.45 ns.
+bank rows, about 200 registers over 4.45 ns. Traced back from their clock
+pins, the core clock runs from its pin on the south edge (x = 1,809 um)
+north through channel 2 to the tree's root near the notched core's
+centroid (2,234, 1,348 um), at 2.0 ns, and from there back south across
+port 1's bank rows and through channel 1 (x = 2,641 to 2,780 um) to the
+region between the rows, 27 buffers in all, 12 of them the project's
+repeaters. A trunk of the project's own that taps that region on the way
+north from the pin would save about 1 ns there.
 
 Global route
 ------------
