@@ -63,7 +63,7 @@ pins, the core clock runs from its pin on the south edge (x = 1,809 um)
 north through channel 2 to the tree's root near the notched core's
 centroid (2,234, 1,348 um), at 2.0 ns, and from there back south across
 port 1's bank rows and through channel 1 (x = 2,641 to 2,780 um) to the
-region between the rows, 27 buffers in all, 12 of them the project's
+region between the rows, 38 buffers in all, 15 of them the project's
 repeaters. A trunk of the project's own that taps that region on the way
 north from the pin would save about 1 ns there.
 
