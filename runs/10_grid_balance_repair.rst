@@ -113,18 +113,19 @@ Repair on the routed database (trials)
 While the global route ran again, a timing repair on the routed database
 was tried on a copy of run 9's final database, bounded at 150 moves: its
 extracted parasitics (the flow's rules, read for both corners) gave
--19.57 ns of setup and -2.35 ns of hold. Three orders failed at the first
-move of repair_timing:
+-19.57 ns of setup and -2.35 ns of hold. Five trials in three orders
+failed at the first move of repair_timing:
 
-- an incremental global route opened on the routed database: RSZ-0074
-  ("Failed to build tree from global routes for pin 'rebuffer14916/X' and
-  net 'net14909' ... found route to 1 pin");
+- an incremental global route opened on the routed database, with and
+  without a placement estimate before it: RSZ-0074 ("Failed to build tree
+  from global routes for pin 'rebuffer14916/X' and net 'net14909' ...
+  found route to 1 pin");
 - no global route at all: a crash in the router's callback
   (``GlobalRouter::addDirtyNet`` under ``dbITerm::disconnect``, from a pin
   swap);
-- a full global route first, then the incremental one, with the estimate's
-  source set to placement and the extraction read again: RSZ-0074 on the
-  same net.
+- a full global route first, then the incremental one, with and without
+  placement set as the estimate's source and the extraction read again
+  over it: RSZ-0074 on the same net.
 
 No repair on the routed database is in the flow yet; the trials' script is
 not committed.
