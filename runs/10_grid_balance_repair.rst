@@ -103,9 +103,23 @@ next 30 minutes in FastRoute's search for nets near the remaining overflow
 (``getCongestionNets`` under ``updateDirtyRoutes``, read from the running
 process) without ending, so the stage was stopped. On a route that keeps
 overflow the stage now leaves the diodes to the detailed route's antenna
-round, and the global route was started again from run 10's tree. It had
-not ended when this record was written; the detailed route, the final
-database and the sign-off of run 10 are still to come.
+round, and the global route was started again from run 10's tree.
+
+The second global route repeated the first one's figures to the last
+digit up to the end of the hold repair (repair_timing took 4,599 seconds
+this time), left the antenna diodes to the detailed route, and ended with
+these estimates on its final routes::
+
+   [WARNING FLW-0172] Global route left overflow; antenna diodes wait for the detailed route.
+   worst slack max -0.96
+   worst slack min -0.68
+   tns max -18.65
+
+Setup lost 0.54 ns between the repair's own estimate and the routes made
+after it, when the new buffers were placed and their nets routed. The
+congestion report left at the end of the stage lists 252 gcells, 340
+overflow in all. The detailed route had started when this record was
+written; the final database and the sign-off of run 10 are still to come.
 
 Repair on the routed database (trials)
 --------------------------------------

@@ -30,9 +30,9 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                              global route        (placed)  (placed)               (placed)
 9     390d17a                GDS, make signoff   -22.782   -2,552      -2.132     916       500     3.68 (54.5%)
                              whole
-10    390d17a                global route        -0.419    -3.7        -0.682     247       \-      \-
-                             (repaired, then     (global               (global
-                             run again)          route)                route)
+10    390d17a                global route        -0.96     -18.65      -0.68      247       \-      \-
+                             (repaired; run      (global               (global
+                             twice)              route)                route)
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -41,9 +41,9 @@ clock tree trials of run 4 in ``04_clock_tree_settings.rst``, run 5 in
 ``05_first_global_route.rst``, run 6 in ``06_frozen_rtl_regions.rst``,
 run 7 in ``07_first_full_pass.rst``, run 8 in ``08_unit_regions.rst``,
 run 9 in ``09_second_full_pass.rst`` and run 10 in
-``10_grid_balance_repair.rst``. Run 10's slacks are its first global
-route's estimates after repair; that route was stopped in its antenna
-repair and run again. Run 8's figures are from its placement
+``10_grid_balance_repair.rst``. Run 10's slacks are the estimates at the
+end of its second global route, after repair; the first was stopped in its
+antenna repair. Run 8's figures are from its placement
 and a probe global route of it; runs 8 and 9 use the outline for 54%
 (3,568 x 2,230 um). Run 9's DRC column is the detailed router's count. Run 5's slacks are the post-tree hook's,
 with placement parasitics, and its overflow is from a global route allowed

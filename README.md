@@ -26,9 +26,10 @@ Run 10 (`runs/10_grid_balance_repair.rst`) takes up run 9's misses: the
 supply grid is one piece again from the floorplan on, the gated clock
 groups are balanced against the free registers, and the global route stage
 repairs on its congested route, which took the estimated setup slack from
--10.0 ns to -0.42 ns and hold to -0.68 ns. Its global route had to be run
-again without antenna repair, and this revision ends before run 10 reached
-the detailed route, so no sign-off figure comes from it yet.
+-10.0 ns to -0.96 ns (TNS -18.65 ns) and hold to -0.68 ns at the end of
+the stage. Its global route had to be run again without antenna repair,
+and this revision ends while run 10's detailed route runs, so no sign-off
+figure comes from it yet.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
@@ -133,8 +134,9 @@ off.
   minutes. Its antenna repair then did not end on the congested route
   (30 minutes in the router's search for nets near the congestion), so
   the stage now leaves antenna diodes to the detailed route, and the global
-  route was started again. Run 10 has not reached the detailed route or the
-  sign-off in this revision.
+  route was started again. It ended at -0.96 ns of setup (TNS -18.65 ns)
+  and -0.68 ns of hold on its final routes. Run 10 has not finished the
+  detailed route or reached the sign-off in this revision.
 - Run 9's supply grid held two islands of each supply: rows 9.6 um wide
   between the macro-row gaps and the core's edge got rails and straps of
   their own. Run 9's grid and drop misses and LVS's VDD in three pieces
