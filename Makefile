@@ -61,8 +61,8 @@ trace-compare-fault: cases
 # Project checks
 # --------------------------------------------------------------------------
 
-FINAL_ODB = $(CLOSURE_RESULTS)/6_final.odb
-FINAL_GDS = $(CLOSURE_RESULTS)/6_final.gds
+FINAL_ODB = $(SIGNED_RESULTS)/6_final.odb
+FINAL_GDS = $(SIGNED_RESULTS)/6_final.gds
 
 .PHONY: four-state four-state-fault scan-shift scan-shift-fault power-sources \
         clock-report clock-report-fault
@@ -112,7 +112,7 @@ PROJECT_CHECKS = four-state trace-compare check_floorplan_final scan-shift \
 # and the project's checks beside it; it takes hours and runs outside CI
 SIGNOFF_CORES = 10
 
-signoff: cases closure
+signoff: cases $(SIGNED_STAMP)
 	mkdir -p build/checks
 	scripts/project_checks.sh $(PROJECT_CHECKS) > build/checks/summary.log 2>&1 & checks_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \

@@ -186,8 +186,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 # --------------------------------------------------------------------------
 
 # The last setup, hold and slew misses are repaired on the final database
-# in a variant of its own, whose final database and GDS every later check
-# and view reads.
+# in a variant of its own, with its own final database and GDS.
 include flow/stages/closure.mk
 
 CLOSURE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/coded_analyzer/closure
@@ -204,6 +203,18 @@ $(CLOSURE_STAMP): $(FINAL_STAMP)
 	$(CLOSURE_ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report
 	$(CLOSURE_ORFS) do-gds
 	touch $@
+
+# --------------------------------------------------------------------------
+# The signed database
+# --------------------------------------------------------------------------
+
+# The routed database that sign-off, the project's checks and the hand-off
+# views read. The closure stage has not yet run to its end on one database
+# (its antenna rounds stopped run 10's pass), so they read the final
+# stage's database; the closure variant's takes its place once one pass of
+# that stage has ended and been signed off.
+SIGNED_RESULTS = $(FLOW_RESULTS)
+SIGNED_STAMP   = $(FINAL_STAMP)
 
 # --------------------------------------------------------------------------
 # Floorplan check
@@ -238,5 +249,5 @@ check_floorplan_legal: $(LEGAL_STAMP)
 	$(ORFS) CHECK_STAGE=placed CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_legal.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
 
 # the final database against the same targets, and the outline at 54%
-check_floorplan_final: $(CLOSURE_STAMP)
-	$(ORFS) CHECK_DB=$(CURDIR)/$(CLOSURE_RESULTS)/6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run
+check_floorplan_final: $(SIGNED_STAMP)
+	$(ORFS) CHECK_DB=$(CURDIR)/$(SIGNED_RESULTS)/6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl run

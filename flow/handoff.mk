@@ -6,7 +6,7 @@
 # The views are written from the final database. Each OpenROAD session
 # runs in the flow's environment through the ORFS run target.
 
-HANDOFF_RESULTS = build/flow/results/ihp-sg13g2/coded_analyzer/closure
+HANDOFF_RESULTS = $(SIGNED_RESULTS)
 HANDOFF_DB     ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS    ?= $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_SDC    ?= $(HANDOFF_RESULTS)/6_final.sdc

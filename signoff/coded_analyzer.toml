@@ -9,12 +9,14 @@ patience = 4
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/coded_analyzer/base"
-closure = "build/flow/results/ihp-sg13g2/coded_analyzer/closure"
+# the routed database signed off: the final stage's (the Makefile's
+# SIGNED_RESULTS); -D layout=... names the closure variant's
+layout  = "build/flow/results/ihp-sg13g2/coded_analyzer/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb   = "$closure/6_final.odb"
-gds   = "$closure/6_final.gds"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -115,7 +115,7 @@ off.
 | `make bench`, `make mutants` | `signoff run` of the lock, design, bench and coverage checks, and of the mutants |
 | `make trace-compare` | output traces of the cycle reference against the current RTL |
 | `make synth floorplan place cts grt route final` | the flow stages; each stage runs again only when the content of its inputs changes |
-| `make closure` | timing repair on the final database: extraction at both corners, repair of slew, setup and hold, placement of the new and resized cells, routing of the changed nets, then the final report and GDS of the `closure` variant, which sign-off and the hand-off views read |
+| `make closure` | timing repair on the final database: extraction at both corners, repair of slew, setup and hold, placement of the new and resized cells, routing of the changed nets, then the final report and GDS of the `closure` variant; sign-off and the hand-off views read the final stage's database until one pass of this stage has ended (`SIGNED_RESULTS` in `flow/flow.mk`) |
 | `make check_floorplan`, `make check_floorplan_final` | the placed or final design against the floorplan and scan targets, with utilization over the notched core and the outline at 54% |
 | `make four-state` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
