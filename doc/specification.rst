@@ -88,7 +88,7 @@ released through a two-stage reset synchronizer in its domain. Each domain's
 synchronized reset is also passed through a reset synchronizer to the domains
 that it exchanges handshakes with, so that a handshake is cleared from both
 sides. The effect of each reset alone and the minimum reset length are given
-in the interface specification, section 5.
+in the interface datasheet, section 7.
 
 The block has two timing modes.
 
