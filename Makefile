@@ -12,7 +12,8 @@ include flow/flow.mk
 include eco/eco.mk
 include flow/handoff.mk
 
-.PHONY: cases model-test bench mutants trace-compare trace-compare-fault ci ci-flow
+.PHONY: cases model-test bench mutants mutant-proofs mutant-proofs-fault trace-compare trace-compare-fault \
+        ci ci-flow
 
 # --------------------------------------------------------------------------
 # Verification
@@ -29,6 +30,14 @@ bench: cases
 
 mutants: cases
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants
+
+# equivalence proofs of the mutant survivors that no port shows
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proofs.py
+
+# each proof's miter must find the differing output of a planted fault
+mutant-proofs-fault:
+	$(PYTHON) scripts/mutant_proofs.py --fault
 
 trace-compare: cases
 	scripts/trace_compare.sh
@@ -47,7 +56,7 @@ ci-flow:
 	signoff run $(SIGNOFF_CONFIG) --early build/placed.odb --out build/signoff/early
 
 ci: model-test four-state bench
-	$(MAKE) mutants > build/mutants.log 2>&1 & mutants=$$!; \
+	{ $(MAKE) mutant-proofs && $(MAKE) mutants; } > build/mutants.log 2>&1 & mutants=$$!; \
 	$(MAKE) ci-flow; flow=$$?; \
 	wait $$mutants; status=$$?; \
 	cat build/mutants.log; \

@@ -128,3 +128,31 @@ The analysis figure counts only records whose burst closed on its last flag,
 because a burst closed by the idle rule ends ``IDLE_CYCLES`` after its last
 sample, and leaves out records that waited for a free slot, since the host
 set their time.
+
+4 Mutant proofs
+===============
+
+A mutant that survives the bench is answered with a test when a port can
+show it within the specification, and otherwise with a proof that the
+mutated unit is equivalent to the original. ``make mutant-proofs`` writes
+each such mutant back into a copy of its unit and proves a miter of the two
+units by k-induction on smtbmc with z3. Each miter compares every output of
+the unit and also asserts that the registers of the two copies agree, which
+makes the induction close. ``make mutant-proofs-fault`` runs the same miters
+without the register assertions on a non-equivalent change at the same line,
+and each must find an output that differs from reset onwards.
+
+The proofs and the constraints that they place on their inputs are listed
+below. Every miter starts both copies in reset and holds ``scan_en`` low.
+
+==========================  ===================================================================================
+Mutant                      Constraints
+==========================  ===================================================================================
+``phase_select.sv:105``     none
+``reencoder.sv:170``        the clock gate is modelled as built; no ``start`` comes while the re-encoder runs,
+                            because the sequencer leaves REENCODE only on ``done``
+``reencoder.sv:130``        as above; from ``start`` to ``done`` the trace reader presents only the beats of
+                            the re-encoder's own stream and holds each until ``rd_ready`` takes it, because
+                            the decoder cancels its stream before its ``done`` (section 12.3 of the block
+                            specification)
+==========================  ===================================================================================

@@ -50,7 +50,7 @@ when this revision was committed.
 | Equivalence of final and synthesized netlists | proved | proved (6 of 6) | run 10, sign-off (equiv) |
 | Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 10, sign-off (crossings) |
 | Coverage of lines and branches | 90% | 98.4% and 97.9% | `make bench` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | `make mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20; three of the four survivors proved equivalent | `make mutants`, `make mutant-proofs` |
 | Output trace against the cycle reference | identical | identical on all nine cases | `make trace-compare`, run 10 |
 | No control output unknown after reset | none | none | `make four-state` |
 | Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.739 mm2 of cells in run 10 with the tree, repair and spares | run 10 |
@@ -92,6 +92,7 @@ clusters added 4.2 points in run 7) and the final one to 54 +- 4%.
 | `tb/` | top-level testbench, unit benches, output trace harness |
 | `model/` | bit-exact reference model and packet generator (Python) |
 | `tests/cases/` | definitions of the bench runs |
+| `tests/mutants/` | miters of the mutant equivalence proofs |
 | `flow/` | OpenROAD-flow-scripts configuration, constraints by mode, Tcl hooks |
 | `scripts/` | case generation, trace comparison, floorplan check |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -109,10 +110,11 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state check, bench and coverage, mutants, and the flow through global placement and legalization with the early sign-off and the floorplan check |
+| `make ci` | the test command: model self-check, four-state check, bench and coverage, mutant proofs, mutants, and the flow through global placement and legalization with the early sign-off and the floorplan check |
 | `make signoff` | the level from a clean checkout to GDS, `signoff run signoff/coded_analyzer.toml`, then the project's checks below; it takes hours and runs outside CI |
 | `make cases` | writes the bench's stimulus and expected results to `build/cases/` |
 | `make bench`, `make mutants` | `signoff run` of the lock, design, bench and coverage checks, and of the mutants |
+| `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each unit against its mutant |
 | `make trace-compare` | output traces of the cycle reference against the current RTL |
 | `make synth floorplan place cts grt route final` | the flow stages; each stage runs again only when the content of its inputs changes |
 | `make closure` | timing repair on the final database: extraction at both corners, repair of slew, setup and hold, placement of the new and resized cells, routing of the changed nets, then the final report and GDS of the `closure` variant; sign-off and the hand-off views read the final stage's database until one pass of this stage has ended (`SIGNED_RESULTS` in `flow/flow.mk`) |
@@ -124,7 +126,7 @@ off.
 | `make spare_report` | each spare flip-flop's clock leaf, its fanout, scan neighbours and tied inputs |
 | `make eco-dry-run` | synthesizes the change order's RTL from `eco/` and counts its cells against 2% of the base instances |
 | `make power-sources` | the static drop analysis's feed points, where the chip's TopMetal2 rails cross the TopMetal1 straps |
-| `make trace-compare-fault`, `make check_floorplan_faults`, `make four-state-fault`, `make scan-shift-fault`, `make clock-report-fault`, `make check_handoff_lef_fault`, `make check_topmetal2_fault`, `make spare_report_fault`, `make eco-dry-run-fault` | each project check shown rejecting a planted fault |
+| `make trace-compare-fault`, `make mutant-proofs-fault`, `make check_floorplan_faults`, `make four-state-fault`, `make scan-shift-fault`, `make clock-report-fault`, `make check_handoff_lef_fault`, `make check_topmetal2_fault`, `make spare_report_fault`, `make eco-dry-run-fault` | each project check shown rejecting a planted fault |
 
 `build/` is best a link to a folder outside the checkout, such as
 `/var/cache/coded_analyzer/build`.
@@ -175,13 +177,26 @@ off.
 - The changed cones of the change order hold 2,686 cells (3.9%), over 2%,
   although the patch on the base adds only 640 (0.92%); the run record of
   the ECO dry run explains why any change of the tie rule gives such cones.
-- Three mutant survivors are judged equivalent by reading, not by proof:
-  `reencoder.sv:130` (`state == STREAM` stuck at 1: the read stream has no
-  valid beat in the other states), `reencoder.sv:170` (`step` stuck: it acts
-  only at S=2, where `step` is unused) and `phase_select.sv:105` (bit 8 of a
-  distance that stays below 256). The fourth, `release_sender.sv:61`,
-  stretches the host's release hold from 5 to 7 host cycles, which no port
-  shows within the specification's timing.
+- The mutants check leaves four survivors (29 of 30 and 17 of 20 caught).
+  Three are proved equivalent to their original unit by `make
+  mutant-proofs`, which writes each mutant back into a copy of its unit and
+  proves a miter of the two by k-induction on smtbmc with z3, in about two
+  minutes on two threads: `phase_select.sv:105` (bit 8 of `distance_next`
+  stuck at 1), `reencoder.sv:170` (`step[0]` cleared at S=2, where no output
+  reads `step`) and `reencoder.sv:130` (`state == STREAM` stuck at 1). The
+  re-encoder miters model the clock gate as built. They assume that no start
+  comes while the re-encoder runs and, for the stream mutant, that from
+  start to done the trace reader presents only the beats of the re-encoder's
+  own stream and holds each one until it is taken. `make
+  mutant-proofs-fault` shows each miter finding a differing output of a
+  non-equivalent change at the same line. The fourth survivor,
+  `release_sender.sv:61`, is not equivalent. It inverts bit 1 of the release
+  hold count in every cycle without a toggle, so the hold lasts 7 host
+  cycles instead of 5 and an idle count cycles through 0, 2 and 3, which
+  delays even a lone release by up to two host cycles. The ports show this
+  only in when the core learns of a release, and so in which free slot it
+  writes next, which the interface datasheet (section 4.2) leaves open. It
+  has neither a test nor a proof.
 - The measured size is about twice the planned 33,000 cells; the locked
   limits plan 66,000, which the synthesized count stays within (1.5 times
   is allowed).
