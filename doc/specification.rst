@@ -90,6 +90,11 @@ that it exchanges handshakes with, so that a handshake is cleared from both
 sides. The effect of each reset alone and the minimum reset length are given
 in the interface specification, section 5.
 
+Each synchronized reset that reaches 64 registers or more is distributed by
+a balanced buffer tree, which the flow builds after the clock tree in place
+of the placer's buffering. Its sinks are grouped by location in eights, the
+kit's fanout limit, with each buffer at the centroid of its group.
+
 The block has two timing modes.
 
 ========  ==============  ===========  ====================================================
