@@ -14,11 +14,12 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Hook scripts are sourced inside a procedure, so the settings that the
-# procedures below read are global.
+# procedures below read are global. Once far leaves have moved, a late
+# subtree can be a single leaf cluster, so the smallest one tapped is 8.
 set ::tap_cell      sg13g2_buf_16
 set ::tap_threshold 0.30
 set ::tap_spread    0.35
-set ::tap_minimum   16
+set ::tap_minimum   8
 set tap_tolerance   0.10
 set tap_limit       8
 set tap_spacing     150

@@ -3,12 +3,15 @@
 # Constraints against the built tree, then timing repair
 # ==========================================================================
 
-# Repeaters first, then taps for subtrees that arrive late, then the gated
-# branches balanced against the free one, and last the bank clocks matched
-# to their output registers' new arrival.
+# Far leaves moved to nearer branches first, then repeaters for the rest,
+# taps for subtrees that arrive late, the gated branches balanced against
+# the free one, early leaves delayed to the mean, and last the bank clocks
+# matched to their output registers' new arrival.
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
 source $::env(FLOW_SCRIPTS)/clock_repeaters.tcl
 source $::env(FLOW_SCRIPTS)/clock_taps.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+source $::env(FLOW_SCRIPTS)/clock_padding.tcl
 source $::env(FLOW_SCRIPTS)/macro_clocks.tcl
 
 # The port budgets count from the tree's mean arrival at the registers, so
