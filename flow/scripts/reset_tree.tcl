@@ -223,6 +223,10 @@ foreach inst [$block getInsts] {
 # Trees
 # --------------------------------------------------------------------------
 
+# The clock scripts before this one edit the database after their last
+# estimate, and remove_buffers stops on such a state (EST-0104).
+estimate_parasitics -placement
+
 foreach root $roots {
   lassign $root driver buffers sinks depth
   set name [[$driver getNet] getName]
