@@ -656,18 +656,27 @@ pitch, and must stay within 3% on each rail.
 
 The core clock enters on the south edge in channel 2 (x = 1,809 um), and its trunk
 runs north to the centroid of the notched core. Leaves are clustered eight at
-most, since every cell of the kit has a fanout limit of 8. A clock net whose
-loads lie more than 200 um from its driver gets a buffer beside each group
-of far loads, so that every register clock pin keeps its slew within the
-sign-off limit. A subtree of at least 16 registers whose mean arrival
-lies more than 0.3 ns after its root's mean is fed instead from a chain of
-buffers tapped off an earlier net of the same root, on a path clear of the
-macros (run 11). Each clock gate's registers are then brought to the mean
-arrival of their clock's free registers, within 0.1 ns with the placement's
-parasitics, by buffers ahead of the gate's clock pin; the tree builder
-alone left the gated groups up to 1.0 ns early (run 9) and 0.5 ns early
-(run 10). Each bank's clock pin is
-matched last, to its output registers.
+most, since every cell of the kit has a fanout limit of 8. No clock wire
+crosses a macro row, so the clock scripts measure every wire along the
+shortest path round the macros and the notch, where the global router will
+take it, and not along the straight line of the placement's parasitics.
+A clock net whose loads lie more than 200 um from its driver along that
+path gets a buffer beside each group of far loads and repeaters along the
+path to them, so that every register clock pin keeps its slew within the
+sign-off limit. A clock gate whose clock goes round a macro row is fed from
+a net on its own side of the row. A subtree of at least 8 registers whose
+mean arrival lies more than 0.3 ns after its root's mean is fed instead
+from a chain of buffers tapped off an earlier net of the same root, on a
+path clear of the macros (run 11). Each clock gate's registers are then
+brought to the mean arrival of their clock's free registers, within 0.1 ns
+with the placement's parasitics, by buffers ahead of the gate's clock pin,
+and a group that arrives late first has its gate fed from an earlier net;
+the tree builder alone left the gated groups up to 1.0 ns early (run 9)
+and 0.5 ns early (run 10). Each bank's clock pin is matched last, to its
+output registers, from a net whose path to the pin is clear of the other
+macros. The global route stage takes the gated groups' means again on its
+routes, before repair, and warns of any that moves by more than 0.1 ns
+against its clock's free registers.
 
 Setup, hold, slew and capacitance misses left on the routed database are
 repaired on it with parasitics extracted at both corners, 12% more

@@ -10,8 +10,9 @@
 # the tolerance before its clock's free registers gets a chain of buffers in
 # front of its gate's clock pin. The first buffer of each chain measures
 # what one adds; the rest of the chain follows from it, and a last round
-# adds or keeps buffers by the measured means. Groups behind a gate that
-# is itself gated are reported and left alone.
+# adds or keeps buffers by the measured means. A group that arrives late
+# is first fed from an earlier net. Groups behind a gate that is itself
+# gated are reported and left alone.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -124,6 +125,77 @@ dict for {name entry} $means {
 
 proc balance_need {means group free} {
   return [expr {[lindex [dict get $means $free] 0] - [lindex [dict get $means $group] 0]}]
+}
+
+# --------------------------------------------------------------------------
+# Late groups
+# --------------------------------------------------------------------------
+
+# Buffers can only delay a group. The gate of a group that arrives more
+# than the tolerance after its free registers moves to the latest net of
+# the same clock that arrives early enough, has room, and reaches the gate
+# along a clear path (clock_paths.tcl) from a driver whose own clock goes
+# round no macro row. The rounds below then delay it to the free mean.
+set balance_reach [expr {500 * $dbu}]
+set feeds {}
+foreach net [$block getNets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {[$net getSigType] eq "CLOCK" && $driver ne ""
+      && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    lappend feeds [list $net $driver [lrange [$driver getAvgXY] 1 2]]
+  }
+}
+
+set refed 0
+foreach entry $gates {
+  lassign $entry gate group free
+  set late [expr {-[balance_need $means $group $free]}]
+  if {$late <= $balance_tolerance} {
+    continue
+  }
+  set input  [gate_clock_input $gate]
+  set place  [lrange [$input getAvgXY] 1 2]
+  set wanted [expr {[get_property [get_pins [$gate getName]/[[$input getMTerm] getName]] arrival_max_rise] - $late}]
+  set best   ""
+  foreach feed $feeds {
+    lassign $feed net driver origin
+    if {abs([lindex $origin 0] - [lindex $place 0]) + abs([lindex $origin 1] - [lindex $place 1]) > $balance_reach} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
+    if {$loads >= 8 || $arrival > $wanted || ($best ne "" && $arrival <= $best_arrival)} {
+      continue
+    }
+    if {[[lindex [balance_root $net] 0] getName] ne $free || [clock_detoured $origin $place]
+        || [clock_reach $origin $place] > $balance_reach || [clock_round [[$driver getInst] findITerm A]]} {
+      continue
+    }
+    set best $net
+    set best_arrival $arrival
+  }
+  if {$best eq ""} {
+    utl::warn FLW 189 [format "%s arrives %.3f ns after %s and no earlier net reaches its gate." $group $late $free]
+    continue
+  }
+  utl::info FLW 194 [format "%s arrives %.3f ns after %s; its gate moves from %s to %s (%.3f ns)." \
+    $group $late $free [[$input getNet] getName] [$best getName] $best_arrival]
+  $input disconnect
+  $input connect $best
+  incr refed
+}
+if {$refed} {
+  set means [balance_means]
 }
 
 # first round: one buffer for each early group, which measures a step

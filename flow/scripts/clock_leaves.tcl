@@ -8,11 +8,13 @@
 # hang on a branch point several hundred micrometres away. In run 11 the
 # repeaters that such a leaf then needs made it 0.2 to 0.5 ns later than
 # the other bits of its register bank. Each leaf buffer or register
-# further than leaf_reach_um from its branch point moves to the nearest
-# branch net of the same clock root that arrives at about the same time
-# and has room. A register that the builder hung on a branch point without
-# a leaf buffer moves to a nearby leaf net, so that it sees the same leaf
-# delay as its neighbours.
+# further than leaf_reach_um from its branch point, measured along the path
+# round the macros (clock_paths.tcl), moves to the nearest branch net of
+# the same clock root that arrives at about the same time and has room. A
+# register that the builder hung on a branch point without a leaf buffer
+# moves to a nearby leaf net, so that it sees the same leaf delay as its
+# neighbours. A clock gate whose clock comes round a macro row moves to a
+# net on its own side of the row.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -21,6 +23,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # procedures below read are global.
 set leaf_reach_um    200
 set near_reach_um    100
+set gate_reach_um    500
 set ::leaf_limit     8
 set ::leaf_tolerance 0.05
 
@@ -77,9 +80,7 @@ proc leaf_arrival {iterm} {
 }
 
 proc leaf_distance {a b} {
-  lassign [$a getAvgXY] found ax ay
-  lassign [$b getAvgXY] found bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+  return [clock_reach [lrange [$a getAvgXY] 1 2] [lrange [$b getAvgXY] 1 2]]
 }
 
 # --------------------------------------------------------------------------
@@ -159,6 +160,10 @@ proc leaf_choose {load candidates root target reach} {
     if {$difference > $::leaf_tolerance || $distance > $reach} {
       continue
     }
+    set distance [clock_reach $::place_of($name) [list $x $y]]
+    if {$distance > $reach} {
+      continue
+    }
     set cost [expr {$difference + $distance * $::wire_cost}]
     if {$best eq "" || $cost < $best_cost} {
       set best $name
@@ -177,6 +182,82 @@ proc leaf_move {load name} {
 
 set branch_names [lmap net $branch_nets {$net getName}]
 set leaf_names   [lmap net $leaf_nets {$net getName}]
+
+# --------------------------------------------------------------------------
+# Clock gates across macro rows
+# --------------------------------------------------------------------------
+
+# A gate whose clock goes round a macro row anywhere between its root and
+# its clock pin moves to the latest net of its own root that has room,
+# goes round no row itself, reaches it along a clear path within
+# gate_reach_um, and arrives no later than its clock does now. The gated
+# group then arrives early, and clock_balance.tcl delays it on that path.
+# The choices are made before any move, while the timing is up to date.
+set gate_reach [expr {$gate_reach_um * $dbu}]
+set feeds {}
+set gates {}
+foreach net [$block getNets] {
+  set driver [leaf_driver $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq ""} {
+    continue
+  }
+  if {[leaf_is_buffer [$driver getInst]]} {
+    lappend feeds [list $net $driver [lrange [$driver getAvgXY] 1 2]]
+  } else {
+    lappend gates [$driver getInst]
+  }
+}
+
+set gate_moves {}
+set planned [dict create]
+foreach inst $gates {
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set input $iterm
+    }
+  }
+  if {$input eq ""} {
+    continue
+  }
+  set place [lrange [$input getAvgXY] 1 2]
+  if {![clock_round $input]} {
+    continue
+  }
+  set root   [leaf_root [$input getNet]]
+  set latest [leaf_arrival $input]
+  set best   ""
+  foreach feed $feeds {
+    lassign $feed net feed_driver origin
+    set name [$net getName]
+    set loads [expr {[leaf_loads $net] + ([dict exists $planned $name] ? [dict get $planned $name] : 0)}]
+    set distance [expr {abs([lindex $origin 0] - [lindex $place 0]) + abs([lindex $origin 1] - [lindex $place 1])}]
+    if {$distance > $gate_reach || $loads >= $::leaf_limit} {
+      continue
+    }
+    set arrival [leaf_arrival $feed_driver]
+    if {$arrival > $latest || ($best ne "" && $arrival <= $best_arrival)} {
+      continue
+    }
+    if {[leaf_root $net] ne $root || [clock_detoured $origin $place]
+        || [clock_reach $origin $place] > $gate_reach || [clock_round [[$feed_driver getInst] findITerm A]]} {
+      continue
+    }
+    set best $name
+    set best_arrival $arrival
+  }
+  if {$best eq ""} {
+    utl::warn FLW 203 "No net of $root reaches clock gate [$inst getName] on its side of the macros."
+    continue
+  }
+  dict incr planned $best
+  lappend gate_moves $input $best
+  utl::info FLW 204 [format "Clock gate %s moves from %s (%.3f ns at the gate) to %s (%.3f ns)." \
+    [$inst getName] [[$input getNet] getName] $latest $best $best_arrival]
+}
+foreach {input name} $gate_moves {
+  leaf_move $input $name
+}
 
 # --------------------------------------------------------------------------
 # Far leaves

@@ -10,7 +10,10 @@
 # reader's clock gate while the bank runs on the free clock, so only nets
 # that trace back through buffers to the bank's own clock root qualify (run
 # 7 took the gated leaf, which the equivalence check rejected). A net keeps
-# its fanout limit of 8. Buffers of the macro tree that then drive nothing are removed; the
+# its fanout limit of 8, and its wire to the clock pin must have a path
+# clear of the other macros: in run 11 the nets of banks 3 and 4 lay 407
+# and 420 um away across the row and were routed at 2,786 and 2,714 um.
+# Buffers of the macro tree that then drive nothing are removed; the
 # builder's dummy loads (clkload) drive nothing by design and stay.
 
 set block [ord::get_db_block]
@@ -52,9 +55,18 @@ proc clock_root {net} {
   }
 }
 
-proc distance {iterm x y} {
-  lassign [$iterm getAvgXY] found ix iy
-  return [expr {abs($ix - $x) + abs($iy - $y)}]
+# length of the clear path from a driver to a point, or empty when it
+# is longer than the limit or there is none
+proc path_to {iterm point limit} {
+  set from [lrange [$iterm getAvgXY] 1 2]
+  if {abs([lindex $from 0] - [lindex $point 0]) + abs([lindex $from 1] - [lindex $point 1]) > $limit} {
+    return ""
+  }
+  set points [clock_path $from $point]
+  if {![llength $points] || [path_length $points] > $limit} {
+    return ""
+  }
+  return [path_length $points]
 }
 
 # flops fed by a macro output, through buffers only
@@ -112,9 +124,10 @@ estimate_parasitics -placement
 
 # The bank's read path takes 6.95 ns at the slow corner, which leaves about
 # 0.65 ns between the bank's clock and its output registers' clock. Each
-# bank takes the net of its own root, within 500 um of its clock pin, whose
-# driver's arrival lies nearest to 0.3 ns before the registers' mean; the
-# write data, launched later on the free tree, has the time to spare.
+# bank takes the net of its own root, within 500 um of its clock pin along
+# a clear path, whose driver's arrival lies nearest to 0.3 ns before the
+# registers' mean; the write data, launched later on the free tree, has the
+# time to spare.
 set early 0.3
 set reach_limit [expr {500 * $dbu}]
 
@@ -125,7 +138,7 @@ foreach macro [$block getInsts] {
   }
   set clock_pin [$macro findITerm A_CLK]
   set root [[clock_root [$clock_pin getNet]] getName]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set pin_place [lrange [$clock_pin getAvgXY] 1 2]
 
   set flops [output_registers $macro]
   if {![llength $flops]} {
@@ -142,7 +155,11 @@ foreach macro [$block getInsts] {
   set candidates [expr {[dict exists $nets_of_root $root] ? [dict get $nets_of_root $root] : {}}]
   foreach candidate $candidates {
     lassign $candidate net driver
-    if {[sink_count $net] >= $limit || [distance $driver $pin_x $pin_y] > $reach_limit} {
+    if {[sink_count $net] >= $limit} {
+      continue
+    }
+    set length [path_to $driver $pin_place $reach_limit]
+    if {$length eq ""} {
       continue
     }
     set error [expr {abs([arrival $driver] - $wanted)}]
@@ -150,6 +167,7 @@ foreach macro [$block getInsts] {
       set target $net
       set best $error
       set chosen $driver
+      set chosen_length $length
     }
   }
   if {$target eq ""} {
@@ -160,7 +178,7 @@ foreach macro [$block getInsts] {
   incr moved
   utl::info FLW 152 [format "%s clocked from %s (%.2f ns, registers %.2f ns), %.0f um away." \
     [$macro getName] [$target getName] [arrival $chosen] [expr {$wanted + $early}] \
-    [expr {double([distance $chosen $pin_x $pin_y]) / $dbu}]]
+    [expr {double($chosen_length) / $dbu}]]
 }
 
 # buffers of the macro tree left without a load
