@@ -33,9 +33,11 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
 10    390d17a                GDS, sign-off of    -2.65     -147.4      -0.29      247       0       3.73 (55.4%)
                              the final database
                              before closure
-11    390d17a                global route        -2.04     -17.25      -1.00      230       \-      \-
-                             (clock taps)        (global               (global
-                                                 route)                route)
+11    390d17a                GDS, make signoff   -2.43     -140.9      -0.32      230       13      3.74 (55.4%)
+                             whole (clock taps)
+12    390d17a                global route        -0.95     -5.74       +0.05      261       \-      \-
+                             (stopped in hold    (tree)    (tree)      (tree)
+                             repair)
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -44,12 +46,14 @@ clock tree trials of run 4 in ``04_clock_tree_settings.rst``, run 5 in
 ``05_first_global_route.rst``, run 6 in ``06_frozen_rtl_regions.rst``,
 run 7 in ``07_first_full_pass.rst``, run 8 in ``08_unit_regions.rst``,
 run 9 in ``09_second_full_pass.rst``, run 10 in
-``10_grid_balance_repair.rst`` and run 11 in ``11_clock_taps.rst``. Run
+``10_grid_balance_repair.rst``, run 11 in ``11_clock_taps.rst`` and run
+12 in ``12_reset_and_clock_leaves.rst``. Run
 10's slacks are sign-off's on its final database before the closure
 stage, whose antenna round stopped; hold is the fast corner's, and TNS is
-sign-off's sum over the missing endpoints. Run 11's slacks are the
-estimates at the end of its global route, after repair. Run 8's figures are from its placement
+sign-off's sum over the missing endpoints. Run 11's slacks are
+sign-off's in its ``make signoff`` run at 958201c; run 12's are the clock
+tree stage's, with placement parasitics. Run 8's figures are from its placement
 and a probe global route of it; runs 8 and 9 use the outline for 54%
-(3,568 x 2,230 um). The DRC column of runs 9 and 10 is the detailed router's count. Run 5's slacks are the post-tree hook's,
+(3,568 x 2,230 um). The DRC column of runs 9 to 11 is the detailed router's count. Run 5's slacks are the post-tree hook's,
 with placement parasitics, and its overflow is from a global route allowed
 to finish with congestion.
