@@ -4,9 +4,9 @@
    Fourth full pass: late clock subtrees fed from taps
    ==========================================================================
 
-=================================
+==================================
 Run 11: Late Clock Subtrees Tapped
-=================================
+==================================
 
 Run 11 takes run 10's placement (same synthesis, floorplan and placement
 stamps) and builds the clock tree again with one change, from run 10's
@@ -85,6 +85,104 @@ nodes that long paths share cost more setup than the stage's later
 repair wins back. The run was stopped at the start of its detailed route, to leave
 the cores to run 10's closure stage and sign-off, and started again from
 the kept global route stamp (``5_grt.13314803616e``) once the closure
-stage had stopped. Its detailed route ended with 6 violations after 20
-iterations, and its antenna round (399 nets) was running when this record
-was committed.
+stage had stopped. A later analysis of the stage's database (section
+below) found that the 0.43 ns is mostly the 5% derate on a late launch
+against an early capture, and that the delay cells come from another
+cause.
+
+Detailed route and sign-off
+---------------------------
+
+The detailed route ended with 6 violations after 20 iterations. Its
+antenna round found 399 nets (425 pins), added diodes and routed them
+again; 20 more iterations ended with 13 violations and 18 antenna nets.
+The 13 are shorts and spacing misses against VDD and VSS, from Metal2 to
+Via4, at the top edge of port 0's banks 2 and 3 (y = 1,536 to 1,539 um),
+where the flipped macros have their pins::
+
+   violation type: Short
+       srcs: net:net19808 net:VDD
+       bbox = (720.3800, 1536.2150) - (720.5800, 1539.3400) on Layer Metal4
+
+``make signoff`` then ran whole on the final database at commit 958201c
+(``signoff run signoff/coded_analyzer.toml -j 10`` in both modes, beside
+the project's checks), from 13:27 to 16:18, of which the DRC group took 2 h 51 min. Its figures:
+
+==========================  =========================================================
+Group                       Run 11's final database
+==========================  =========================================================
+slack                       setup -2.43 ns (308 endpoints, TNS -140.9 ns), worst
+                            ``g_port[0].u_context.record_word[2]`` to ``rec_din[1]``;
+                            recovery -0.68 ns (530) from the core reset synchronizer;
+                            hold -0.10 ns slow, -0.29 ns typical, -0.32 ns fast (57);
+                            output hold -0.005 ns at ``scan_out[2]``
+electrical                  11 slew misses at the slow corner (worst 5.31 ns), 74
+                            capacitance misses (worst 412 fF); port 1 bank 4's
+                            ``A_DIN[50]`` at 1.20 ns against 0.48 ns (typical)
+antenna                     18 nets (worst ratio 420, at most 200)
+routing                     5 shorts to VDD and VSS at port 0's banks 2 and 3
+lvs                         the same shorts join VDD and VSS to three signal nets
+clocks                      passes (run 10's shift-mode port miss is gone)
+drc                         19 NW.b1 markers (PWell under 1.8 um between two
+                            NWells) at the west edge of record buffer 1, where
+                            the standard cell rows end 1.76 um from the macro;
+                            nothing else in the main and extra decks
+record                      no recorded figures yet (runs/signoff.csv)
+others                      lock, design, bench, size, coverage, structure,
+                            placement, equiv, crossings, grid, parasitics, corners,
+                            macros, exceptions, constrained, sdc, power, gatesim,
+                            mutants, ir, rtl and goals pass
+==========================  =========================================================
+
+The verdict was SIGNOFF FAIL. Beside the misses above, clocks failed on a
+pending row for run 10's miss that run 11 no longer has, routing and lvs
+on misses that no pending row listed yet, and record because the figures
+had never been recorded. The project's checks passed except the clock report: core clock register
+skew 2.56 ns (global route parasitics), three port 1 sample registers up
+to 0.383 ns from the mean against the 0.3 ns window, and 369 registers on
+the scan enable up to 1.99 ns from it in the shift mode. The floorplan
+check read 55.4% utilization over the notched core.
+
+Closure stage
+-------------
+
+The closure stage ran on run 11's final database beside the sign-off run,
+from 13:28 to 16:37, and for the first time to its end: the antenna round
+and fill, which stopped run 10's pass on DRT-0352 in the repair's own
+session, now ran in a session of their own without that error. It has not
+been signed off. Its figures:
+
+=============================================  ==============  ==============
+Figure                                         Final stage     Closure stage
+=============================================  ==============  ==============
+Setup WNS / TNS, own extraction (slow)         -2.43 / -252.2  -0.76 / -8.35
+Hold WNS, own extraction                       -0.26 ns        +0.05 ns
+Nets changed by the repair                     \-              1,229
+Routing violations after the antenna round     13              9
+Antenna nets                                   18              2
+Setup WNS / TNS, flow's final report           -1.74 / -43.87  -0.84 / -11.98
+Hold WNS, flow's final report                  -0.41 ns        -0.09 ns
+=============================================  ==============  ==============
+
+The stage's own extraction read sign-off's setup figure on the final
+stage's database to the picosecond. The flow's final report extracts
+with the platform's rules in one corner, so its figures differ from
+sign-off's. The 9 routing violations lie at the same
+top edge of port 0's banks 2 and 3 as the final stage's.
+
+Where the skew comes from
+-------------------------
+
+The tree scripts measure and balance with placement parasitics, which draw
+straight wires through the macro rows. Routed, the clock nets that cross a
+row detour. The two nets that feed port 0's window history gate spread
+over 1,372 and 805 um but were routed over 4,118 and 3,110 um, so its 824
+registers came 1.56 ns late in a fresh global route of the stage's
+database, against 0.02 ns at the tree stage. Hold repair at global route
+then put the delay cells on adder nodes that the late ``power_sums``
+registers share with ``power_sum``. Of the 57 clock connections whose wire
+delay grew by more than 50 ps, 39 cross a macro. Repair did not touch the
+tree: its buffers and connections are the same in both databases. Run
+12 moves far leaves, pads early ones and builds the resets as trees; the
+clock scripts are to become aware of the macro rows next.
+

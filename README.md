@@ -10,66 +10,69 @@ buffer per port, which the host reads on its own clock. The block is
 `coded_analyzer`, flat in the IHP SG13G2 kit at 117.5 MHz, with 14 SRAM
 macros.
 
-![layout of run 10](runs/layout.png)
+![layout of run 11](runs/layout.png)
 
 ## Targets and results
 
-The design is not signed off. The last sign-off run is that of run 10,
-the third full pass of the frozen RTL on the outline for 54%, with the
-supply grid in one piece, the gated clock groups balanced and timing
-repair on the congested global route (`runs/10_grid_balance_repair.rst`).
-Its closure stage, the timing repair on the routed database, repaired
-setup from -2.65 ns to -0.57 ns and cleared hold in its own extraction
-and its detailed route reached two violations, but its antenna round
-stopped (DRT-0352), so `signoff run signoff/coded_analyzer.toml` was run
-on the final database before that stage, with
-`-D closure=build/flow/results/ihp-sg13g2/coded_analyzer/base`, at commit
-70f40eb (later commits change only the closure stage and the records),
-both modes, beside the project's checks on the same database. Its ir
-group stopped on a feed point from run 9's floorplan, on the TopMetal1
-strap of a row piece that run 10's floorplan dropped; with the feed points
-written again from run 10's floorplan (`make power-sources`) the group
-passed in a run of its own. Every miss stands in `signoff/pending`. The
-table gives each target with the figure measured and where it was
-measured.
+The design is not signed off. The last sign-off run is run 11's `make
+signoff` at commit 958201c: the level rebuilt to GDS from the kept stage
+stamps, `signoff run signoff/coded_analyzer.toml -j 10` in both modes on
+the final stage's database, and the project's checks beside it
+(`runs/11_clock_taps.rst`). Run 11 is the fourth full pass of the frozen
+RTL on the outline for 54%, with late clock subtrees fed from taps. Its
+misses stand in `signoff/pending`. Four groups failed in that run beyond
+the listed misses: clocks on a pending row for a miss that run 11 no
+longer has (removed since), routing and lvs on new shorts that no row
+listed yet (listed since), and record because the
+main figures had never been recorded (`runs/signoff.csv`, written since by
+`--record` on the same database).
+Run 11's closure stage (`make closure`) then ran to its end for the first
+time, antenna round and fill included, and wrote its final database and
+GDS; sign-off has not yet run on them. In its own extraction it took setup
+from -2.43 to -0.76 ns (TNS -8.35 ns) and cleared hold before routing; the
+flow's final report on its routed database reads -0.84 ns of setup and
+-0.09 ns of hold (-1.74 and -0.41 ns on the final stage's database), with
+9 routing violations at the same bank edge and 2 antenna nets.
 
-Run 11 (`runs/11_clock_taps.rst`) feeds the clock tree's late subtrees
-from taps nearer their root. The flow of this revision is run 11's; its
-clock tree and global route are built and its detailed route was running
-when this revision was committed.
+The flow of this revision is not yet run 11's. Its clock tree stage adds
+the reset trees (specification, section 2) and the clock scripts' leaf
+moves, padding and feeds measured round the macros (section 11). The first two
+ran in run 12's clock tree stage and the feeds round the macros on trial
+copies of it (`runs/12_reset_and_clock_leaves.rst`); none has been through
+a whole run, and `make signoff` now starts again from the clock tree.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup -2.65 ns (323 endpoints), worst through the sequencer's port 0 record mux; -0.57 ns (51) after the closure stage's repair, in its own extraction | run 10, sign-off (slack); closure stage log |
-| Hold, fast and slow corners | 0 ns | -0.16 ns slow (2 endpoints), -0.29 ns fast (23), mostly scan data inputs | run 10, sign-off (slack) |
-| Recovery and removal | 0 ns | recovery -0.89 ns (368) from the core reset synchronizer; removal passes | run 10, sign-off (slack) |
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup -2.43 ns (308 endpoints), worst through the sequencer's port 0 record mux; -0.84 ns in the flow's final report after the closure stage, not signed off | run 11, sign-off (slack); closure stage log |
+| Hold, fast and slow corners | 0 ns | -0.10 ns slow (6 endpoints), -0.32 ns fast (57), mostly scan data inputs; output hold -0.005 ns at `scan_out[2]` | run 11, sign-off (slack) |
+| Recovery and removal | 0 ns | recovery -0.68 ns (530) from the core reset synchronizer's buffer chains; removal passes | run 11, sign-off (slack) |
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | `make bench`, every run |
 | Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | `make bench` |
-| Bench runs | all pass | 14 of 14 items | `make bench`; run 10, sign-off (bench) |
-| Bench on the synthesized and final netlists | all pass | 18 of 18 | run 10, sign-off (gatesim) |
-| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | run 10, sign-off (equiv) |
-| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 10, sign-off (crossings) |
+| Bench runs | all pass | 14 of 14 items | `make bench`; run 11, sign-off (bench) |
+| Bench on the synthesized and final netlists | all pass | 18 of 18 | run 11, sign-off (gatesim) |
+| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | run 11, sign-off (equiv) |
+| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 11, sign-off (crossings) |
 | Coverage of lines and branches | 90% | 98.4% and 97.9% | `make bench` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20; three of the four survivors proved equivalent | `make mutants`, `make mutant-proofs` |
-| Output trace against the cycle reference | identical | identical on all nine cases | `make trace-compare`, run 10 |
+| Output trace against the cycle reference | identical | identical on all nine cases | `make trace-compare`, run 11 |
 | No control output unknown after reset | none | none | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.739 mm2 of cells in run 10 with the tree, repair and spares | run 10 |
-| Utilization over the notched core | 54% | 55.4% (3,568 x 2,230 um) | run 10, floorplan check of the final database |
-| Global route overflow | none | 247 with Metal2 and Metal3 adjustments of 0.50 and 0.40 (916 in run 9, 6,788 in run 7); 230 in run 11 | run 10, run 11 |
-| Routing violations | none | 0 after 20 iterations and an antenna round (500 in run 9); 21 antenna nets | run 10 |
-| Supply grid | every supply pin connected | passes (8 of 8) | run 10, sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window | slew passes; 11 port registers of port 1's bank control 1.51 ns from the mean in the shift mode (limit 1.5 ns); the project's report: register skew 2.27 ns, port 1 sample registers up to 0.400 ns from the mean against 0.3 ns | run 10, sign-off (clocks), `make clock-report` |
-| Slew, capacitance and fanout | the kit's and the macros' limits | 21 slew misses (worst 3.3 ns, 1.41 ns at a bank data pin against 0.60 ns) and 87 capacitance misses (worst 503 fF) at the slow corner | run 10, sign-off (electrical) |
-| Scan chains | all shift | all ten chains shift on the final netlist | run 10, `make scan-shift` |
-| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24 spare flip-flops) | run 10, `make spare_report` |
-| Hand-off LEF with the notch free | no shape in the notch | passes | run 10, `make handoff` |
-| No TopMetal2 shape | none | none | run 10, `make handoff` |
+| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.742 mm2 of cells in run 11 with the tree, repair and spares | run 11 |
+| Utilization over the notched core | 54% | 55.4% (3,568 x 2,230 um) | run 11, floorplan check of the final database |
+| Global route overflow | none | 230 with Metal2 and Metal3 adjustments of 0.50 and 0.40 (247 in run 10, 916 in run 9) | run 11 |
+| Routing violations | none | 13 after 20 iterations and an antenna round, shorts and spacing against VDD and VSS at the top edge of port 0's banks 2 and 3 (6 before the antenna round) | run 11 |
+| Supply grid | every supply pin connected | passes (7 of 7) | run 11, sign-off (grid) |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window | passes (run 10's shift-mode port miss is gone); the project's report: register skew 2.56 ns, port 1 sample registers up to 0.383 ns from the mean against 0.3 ns, 369 registers on the scan enable up to 1.99 ns in the shift mode | run 11, sign-off (clocks), `make clock-report` |
+| Slew, capacitance and fanout | the kit's and the macros' limits | 11 slew misses (worst 5.31 ns) and 74 capacitance misses (worst 412 fF) at the slow corner; port 1 bank 4's `A_DIN[50]` at 1.20 ns against 0.48 ns at the typical corner | run 11, sign-off (electrical) |
+| Scan chains | all shift | all ten chains shift on the final netlist | run 11, `make scan-shift` |
+| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass | run 11, `make spare_report` |
+| Hand-off LEF with the notch free | no shape in the notch | passes | run 11, `make handoff` |
+| No TopMetal2 shape | none | none | run 11, `make handoff` |
 | ECO within 2% of the instances | 1,384 cells | 640 cells added by the patch (0.92%); 2,686 in changed cones | `make eco-dry-run`, `runs/eco_dry_run.rst` |
-| LVS | clean | clean (the kit's SRAMs as black boxes) | run 10, sign-off (lvs) |
-| Routing rules, antennas | clean | routing passes; 21 antenna nets (worst cumulative ratio 757, at most 200) | run 10, sign-off (routing, antenna) |
-| Static drop per rail | 3% | VSS 0.108% (1.3 mV), VDD 0.202% (2.43 mV) | run 10, sign-off (ir) with the feed points of run 10's floorplan |
-| Power | computed | passes (5 of 5) | run 10, sign-off (power) |
-| DRC | clean, no waiver | not ended when this revision was committed (three of seven decks ended, with no item); run 7: spacing misses from its routing, 19 NW.b1 beside a record buffer, 3 TV1.b | run 10, sign-off (drc) |
+| LVS | clean | 2 shorts: the routing shorts join VDD and VSS to three signal nets (the kit's SRAMs as black boxes) | run 11, sign-off (lvs) |
+| Routing rules, antennas | clean | 5 shorts to VDD and VSS; 18 antenna nets (worst ratio 420, at most 200) | run 11, sign-off (routing, antenna) |
+| Static drop per rail | 3% | VSS 0.11% (1.32 mV), VDD 0.14% (1.69 mV) | run 11, sign-off (ir) |
+| Power | computed | passes (5 of 5), 118 mW total in the drop analysis | run 11, sign-off (power, ir) |
+| DRC | clean, no waiver | 19 NW.b1 markers (PWell under 1.8 um between NWells) along the west edge of record buffer 1, where the standard cell rows end 1.76 um from the macro; no other rule of the main and extra decks fired (density not checked); the group took 2 h 51 min | run 11, sign-off (drc) |
 
 ## RTL freeze
 
@@ -133,39 +136,32 @@ off.
 
 ## Open items
 
-- Run 10 is not clean (table above). Its sign-off ran on the final
-  database before the closure stage: setup -2.65 ns over 323 endpoints,
-  the worst through the sequencer's port 0 record mux, whose context
-  registers are spread over most of the block's width; recovery -0.89 ns
-  from the core reset synchronizer to 368 registers, which the flow does
-  not repair; hold -0.29 ns on 23 endpoints at the fast corner.
+- Run 11 is not clean (table above): setup -2.43 ns over 308 endpoints,
+  the worst through the sequencer's port 0 record mux; recovery -0.68 ns
+  to 530 registers through the core reset's buffer chains; hold -0.32 ns
+  on 57 endpoints at the fast corner; 13 routing violations, shorts to
+  VDD and VSS at the top edge of port 0's banks 2 and 3, which LVS also
+  reports; 18 antenna nets; 19 NW.b1 markers beside record buffer 1, where a
+  wider keep-out at the macro's west edge is needed.
 - The closure stage (`make closure`) repairs the routed database in its
-  own extraction, which read the same figures as sign-off on run 9. On run
-  10 it reached -0.57 ns of setup (51 endpoints) and no hold miss before
-  routing, and its detailed route ended with two violations; its antenna
-  round then stopped on DRT-0352, because repair_antennas had marked the
-  guides of the diode nets congested on the session's congested global
-  route. The antenna rounds and the filler now run in a session of their
-  own (`eco_finish.tcl`), which has not run yet. The stage removes every
-  signal wire and routes again on the old guides, since the detailed
-  router would not keep its own wires (run record 10), so one pass takes
-  about three hours.
-- 21 nets break the antenna rule after the detailed route's one antenna
-  round, the worst a hold buffer's input on Metal2 at a cumulative ratio
-  of 757.
-- The clock trees come from the flow's builder with the project's
-  settings, repeaters, gated-group balancing and bank clock matching. In
-  run 10 about 200 registers of port 1's writer and bank control arrive up
-  to 1.2 ns after the free registers' mean, which fails the shift mode's
-  port window by 0.01 ns and makes most of the hold repair. Run 11 feeds
-  such subtrees from taps nearer their root: the spread of the core
-  clock's registers fell from 1.62 ns to 0.82 ns after the tree, but its
-  global route ended at -2.04 ns of setup against run 10's -0.96 ns (a
-  fresh route of its database read -0.81 ns). Its worst path runs through
-  three hold delay cells (2.15 ns) that hold repair put on the carry path
-  of port 0's power sum, whose registers arrive 0.43 ns apart.
+  own extraction, which read sign-off's setup figures on runs 9 and 11. On run 11 it ran to its end for the first time, with the antenna round
+  and fill in a session of their own (3 h 10 min beside sign-off), but
+  sign-off has not yet run on its result. The stage removes every signal
+  wire and routes again on the old guides, since the detailed router would
+  not keep its own wires (run record 10).
+- The clock tree's balance, measured with placement parasitics, did not
+  survive routing: clock nets that cross a macro row detour, and in run
+  11 port 0's window history group came 1.56 ns late on the routes, so
+  hold repair at global route put delay cells on adder nodes that long
+  paths share (run record 12). The project's clock report read 2.56 ns of
+  register skew on run 11's final database. The clock scripts of this
+  revision measure every clock wire round the macros; in a trial they kept
+  the window group in place and cut the hold misses before repair from
+  1,711 to 656, but left the gated groups up to 0.26 ns early on the
+  routes and raised overflow from 266 to 352.
 - repair_timing at global route takes 77 to 93 minutes, most of it hold
-  repair on scan data inputs between registers of different clock leaves.
+  repair on scan data inputs, and a whole pass with the closure stage and
+  sign-off takes longer than a working day.
 - Two hazards of the clock-domain crossings were found by reading the RTL
   and are not covered by a test. After a hand-over toggle the sequencer can
   change the slot index 42.55 ns later at the earliest, while the host's
