@@ -74,10 +74,20 @@ Global route
 Run 12's global route left 261 overflow (run 11: 230) and estimated
 -9.49 ns of setup and -1.12 ns of hold before repair (run 11: -10.92 and
 -1.10 ns). Setup repair reached -0.374 ns (run 11: -0.338 ns), and hold
-repair started from 1,317 endpoints (run 11: 1,607). Hold repair was still
-running when this record was committed, at -0.651 ns on a scan data input
-of port 0's window, and was stopped with the session, so the run has no
-global route stamp.
+repair started from 1,317 endpoints (run 11: 1,607) and stopped at
+-0.651 ns on a scan data input of port 0's window (RSZ-0064)::
+
+   final |       0 |      16 |            0 |    +0.8% |  -0.651 |  -5.751 | u_port0.u_correlator.u_window.symbols[422]$_DFF_PN0_/SCD
+
+On the routes made after the repair the stage ended at::
+
+   worst slack max -0.68
+   worst slack min -0.65
+   tns max -12.22
+
+against run 11's -2.04, -1.00 and -17.25 ns. The stage took from 13:34 to
+16:12, beside run 11's sign-off and closure stage. Run 12 went no further:
+the clock scripts of the next section change its tree stage.
 
 Clock wires round the macros
 ----------------------------

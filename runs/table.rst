@@ -35,9 +35,9 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                              before closure
 11    390d17a                GDS, make signoff   -2.43     -140.9      -0.32      230       13      3.74 (55.4%)
                              whole (clock taps)
-12    390d17a                global route        -0.95     -5.74       +0.05      261       \-      \-
-                             (stopped in hold    (tree)    (tree)      (tree)
-                             repair)
+12    390d17a                global route        -0.68     -12.22      -0.65      261       \-      \-
+                             (reset trees,       (global               (global
+                             clock leaves)       route)                route)
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -51,8 +51,8 @@ run 9 in ``09_second_full_pass.rst``, run 10 in
 10's slacks are sign-off's on its final database before the closure
 stage, whose antenna round stopped; hold is the fast corner's, and TNS is
 sign-off's sum over the missing endpoints. Run 11's slacks are
-sign-off's in its ``make signoff`` run at 958201c; run 12's are the clock
-tree stage's, with placement parasitics. Run 8's figures are from its placement
+sign-off's in its ``make signoff`` run at 958201c; run 12's are the
+estimates at the end of its global route, after repair. Run 8's figures are from its placement
 and a probe global route of it; runs 8 and 9 use the outline for 54%
 (3,568 x 2,230 um). The DRC column of runs 9 to 11 is the detailed router's count. Run 5's slacks are the post-tree hook's,
 with placement parasitics, and its overflow is from a global route allowed

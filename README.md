@@ -37,9 +37,11 @@ flow's final report on its routed database reads -0.84 ns of setup and
 The flow of this revision is not yet run 11's. Its clock tree stage adds
 the reset trees (specification, section 2) and the clock scripts' leaf
 moves, padding and feeds measured round the macros (section 11). The first two
-ran in run 12's clock tree stage and the feeds round the macros on trial
-copies of it (`runs/12_reset_and_clock_leaves.rst`); none has been through
-a whole run, and `make signoff` now starts again from the clock tree.
+ran in run 12, whose global route ended at -0.68 ns of setup and -0.65 ns
+of hold (run 11: -2.04 and -1.00 ns), and the feeds round the macros on
+trial copies of its tree stage (`runs/12_reset_and_clock_leaves.rst`).
+None has been through a whole run, and `make signoff` now starts again
+from the clock tree.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
