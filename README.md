@@ -23,9 +23,10 @@ RTL on the outline for 54%, with late clock subtrees fed from taps. Its
 misses stand in `signoff/pending`. Four groups failed in that run beyond
 the listed misses: clocks on a pending row for a miss that run 11 no
 longer has (removed since), routing and lvs on new shorts that no row
-listed yet (listed since), and record because the
-main figures had never been recorded (`runs/signoff.csv`, written since by
-`--record` on the same database).
+listed yet (listed since), and record because the main figures had never
+been recorded (`runs/signoff.csv`, written since by `--record` on the same
+database).
+
 Run 11's closure stage (`make closure`) then ran to its end for the first
 time, antenna round and fill included, and wrote its final database and
 GDS; sign-off has not yet run on them. In its own extraction it took setup
@@ -36,8 +37,8 @@ flow's final report on its routed database reads -0.84 ns of setup and
 
 The flow of this revision is not yet run 11's. Its clock tree stage adds
 the reset trees (specification, section 2) and the clock scripts' leaf
-moves, padding and feeds measured round the macros (section 11). The first two
-ran in run 12, whose global route ended at -0.68 ns of setup and -0.65 ns
+moves, padding and feeds measured round the macros (section 11). The
+first two ran in run 12, whose global route ended at -0.68 ns of setup and -0.65 ns
 of hold (run 11: -2.04 and -1.00 ns), and the feeds round the macros on
 trial copies of its tree stage (`runs/12_reset_and_clock_leaves.rst`).
 None has been through a whole run, and `make signoff` now starts again
