@@ -25,7 +25,8 @@ the listed misses: clocks on a pending row for a miss that run 11 no
 longer has (removed since), routing and lvs on new shorts that no row
 listed yet (listed since), and record because the main figures had never
 been recorded (`runs/signoff.csv`, written since by `--record` on the same
-database).
+database, 14 of its 15 figures; the routing group's wire length is not yet
+recorded).
 
 Run 11's closure stage (`make closure`) then ran to its end for the first
 time, antenna round and fill included, and wrote its final database and
