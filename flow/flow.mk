@@ -296,6 +296,23 @@ $(PICTURES)/worst_path.png: $(SIGNED_STAMP) flow/scripts/worst_path_picture.tcl
 	  PICTURE_SPEF=$(CURDIR)/$(SIGNED_RESULTS)/6_final.spef PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	  $(ORFS) OR_ARGS=-gui RUN_LOG_NAME_STEM=worst_path_picture RUN_SCRIPT=$(CURDIR)/flow/scripts/worst_path_picture.tcl run
 
+# Worst 20 setup paths of the core clock by cause: on the tree stage's
+# database with placement parasitics, and on the signed database with its
+# extracted ones.
+PATH_CAUSES = $(FLOW_WORK)/path_causes
+
+.PHONY: path_causes
+path_causes: $(SIGNED_STAMP) flow/scripts/path_causes.tcl flow/scripts/path_causes.py
+	mkdir -p $(PATH_CAUSES)
+	$(ORFS) NUM_CORES=1 CAUSES_DB=4_cts CAUSES_OUT=$(CURDIR)/$(PATH_CAUSES)/tree.rpt \
+	  RUN_LOG_NAME_STEM=path_causes_tree RUN_SCRIPT=$(CURDIR)/flow/scripts/path_causes.tcl run
+	$(ORFS) NUM_CORES=1 CAUSES_DB=6_final CAUSES_OUT=$(CURDIR)/$(PATH_CAUSES)/final.rpt \
+	  CAUSES_SPEF=$(CURDIR)/$(SIGNED_RESULTS)/6_final.spef \
+	  RUN_LOG_NAME_STEM=path_causes_final RUN_SCRIPT=$(CURDIR)/flow/scripts/path_causes.tcl run
+	$(PYTHON) flow/scripts/path_causes.py $(PATH_CAUSES)/tree.rpt > $(PATH_CAUSES)/tree.txt
+	$(PYTHON) flow/scripts/path_causes.py $(PATH_CAUSES)/final.rpt > $(PATH_CAUSES)/final.txt
+	cat $(PATH_CAUSES)/tree.txt $(PATH_CAUSES)/final.txt
+
 # --------------------------------------------------------------------------
 # Floorplan check
 # --------------------------------------------------------------------------
