@@ -29,6 +29,7 @@ ANALYSIS_BYTE   = 24
 HOST_RECORD     = 400
 HOST_BOUND      = 4 * HOST_RECORD
 STROBE_DELAY    = 11
+TIE_COUNT_LIMIT = 255
 
 CLOSE_LAST = 0
 CLOSE_FULL = 1
@@ -464,7 +465,7 @@ class PortModel:
         tried = []
         for candidate in packet.ranking:
             result = decoder.decode_candidate(packet.trace, packet.stored, candidate["q"], candidate["offset"],
-                                              config, self.analyzer.depth)
+                                              config, self.analyzer.depth, self.analyzer.tie_rule)
             result.metric = candidate["metric"]
             result.offset = candidate["offset"]
             tried.append(result)
@@ -544,14 +545,14 @@ class PortModel:
                 if packet.close_time < cycle < packet.handover_max and cycle > packet.handover_min - MARGIN:
                     self.fail("overrun at %d may or may not precede the record of the packet synced at %d"
                               % (cycle, packet.sync_cycle))
-            packet.words = record_words(packet)
+            packet.words = record_words(packet, self.analyzer.change_order)
 
 
 # --------------------------------------------------------------------------
 # Record words
 # --------------------------------------------------------------------------
 
-def record_words(packet):
+def record_words(packet, change_order=False):
     words = [0] * 16
     reported = packet.reported
     outcome = reported.outcome if reported else decoder.OUTCOME_SHORT
@@ -593,6 +594,11 @@ def record_words(packet):
     if reported and reported.crc_reached:
         words[13] = reported.crc_received
     words[14] = packet.n0 & 0xFFFFFFFF
+
+    # The change order's tie count is defined only where both blocks were
+    # decoded to their last pair.
+    if change_order and reported and outcome in (decoder.OUTCOME_PASS, decoder.OUTCOME_CRC):
+        words[15] = min(reported.ties_state0, TIE_COUNT_LIMIT)
     return words
 
 
@@ -607,11 +613,14 @@ class Result:
         self.packets = [[], []]
         self.drops = [[], []]
         self.end = 0
+        self.change_order = False
 
 
 class Analyzer:
-    def __init__(self, depth=24):
+    def __init__(self, depth=24, change_order=False):
         self.depth = depth
+        self.change_order = change_order
+        self.tie_rule = decoder.TIE_LOWEST if change_order else decoder.TIE_HIGHEST
 
     def ring_values_at(self, port, cycle):
         """Ring registers of a port at a core cycle; a ring reset clears them as it is asserted."""
@@ -666,6 +675,7 @@ class Analyzer:
 
     def run(self, stimulus):
         result = Result()
+        result.change_order = self.change_order
         self.run_end = stimulus.end
         self.ring_events = self.ring_schedule(stimulus.frames, stimulus.resets)
         core_resets = sorted((c1, c2) for domain, c1, c2 in stimulus.resets if domain == "core")

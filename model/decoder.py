@@ -17,6 +17,10 @@ METRIC_HALF    = 512
 METRIC_START   = 96
 COST_LIMIT     = 31
 
+# predecessor taken among equal least sums
+TIE_HIGHEST    = "highest"
+TIE_LOWEST     = "lowest"
+
 
 class AcsRangeError(Exception):
     pass
@@ -58,8 +62,11 @@ class Trellis:
     every compared pair is checked to lie below 512.
     """
 
-    def __init__(self, depth):
+    def __init__(self, depth, tie_rule=TIE_HIGHEST):
+        if tie_rule not in (TIE_HIGHEST, TIE_LOWEST):
+            raise ValueError("unknown tie rule %r" % tie_rule)
         self.depth = depth
+        self.tie_rule = tie_rule
         self.metrics = [0] + [METRIC_START] * 7
         self.survivors = [0] * 8
         self.length = 0
@@ -92,7 +99,7 @@ class Trellis:
                         continue
                     if wrapped_less(wrapped[j], wrapped[k]):
                         continue
-                    if wrapped[j] == wrapped[k] and j > k:
+                    if wrapped[j] == wrapped[k] and (j > k) == (self.tie_rule == TIE_HIGHEST):
                         continue
                     wins = False
                     break
@@ -167,8 +174,8 @@ def pair_costs(source, block_start, pair, coding_s2, offset, scale, erase_second
     return costs
 
 
-def decode_block(source, block_start, bit_count, coding_s2, offset, scale, depth):
-    trellis = Trellis(depth)
+def decode_block(source, block_start, bit_count, coding_s2, offset, scale, depth, tie_rule):
+    trellis = Trellis(depth, tie_rule)
     pairs = (bit_count + 1) // 2
     for pair in range(pairs):
         erase = (bit_count % 2 == 1) and pair == pairs - 1
@@ -208,7 +215,7 @@ def dewhiten(bits, config):
     return list(bits)
 
 
-def decode_candidate(trace, stored, q, offset, config, depth):
+def decode_candidate(trace, stored, q, offset, config, depth, tie_rule=TIE_HIGHEST):
     result = CandidateResult(q)
     start = 8 * q
     if start + coding.BLOCK1_SYMBOLS > stored:
@@ -218,7 +225,7 @@ def decode_candidate(trace, stored, q, offset, config, depth):
     scale = config.demap_scale
 
     # block 1
-    bits, trellis = decode_block(source, start, coding.BLOCK1_BITS, False, offset, scale, depth)
+    bits, trellis = decode_block(source, start, coding.BLOCK1_BITS, False, offset, scale, depth, tie_rule)
     result.absorb(trellis)
     result.information_bits += coding.BLOCK1_BITS
     result.access_address = coding.bits_to_int(bits[0:32])
@@ -234,7 +241,7 @@ def decode_candidate(trace, stored, q, offset, config, depth):
 
     # block 2 header, before its length is known
     block_start = start + coding.BLOCK1_SYMBOLS
-    open_trellis = Trellis(depth)
+    open_trellis = Trellis(depth, tie_rule)
     pair = 0
     while len(open_trellis.released) < 16:
         open_trellis.step(pair_costs(source, block_start, pair, coding_s2, offset, scale, False))
@@ -266,7 +273,7 @@ def decode_candidate(trace, stored, q, offset, config, depth):
         # The block ends before its length byte leaves the survivors. The
         # header stays as released, and the rest is state 0's flush at the
         # block's last pair, whose second bit is the erasure.
-        closed, trellis = decode_block(source, block_start, bit_count, coding_s2, offset, scale, depth)
+        closed, trellis = decode_block(source, block_start, bit_count, coding_s2, offset, scale, depth, tie_rule)
         bits = open_trellis.released[:16] + closed[16:]
     result.absorb(trellis)
     result.information_bits += 2 * pairs

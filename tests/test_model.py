@@ -8,6 +8,7 @@ import math
 import os
 import sys
 import traceback
+import types
 
 import numpy as np
 
@@ -18,8 +19,8 @@ from model import coding                                            # noqa: E402
 from model import decoder                                           # noqa: E402
 from model import registers                                         # noqa: E402
 from model.analyzer import (AmbiguousCase, Analyzer, choose_phase,  # noqa: E402
-                            divide, measurements, rank, saturate32,
-                            symbol_times)
+                            divide, measurements, rank, record_words,
+                            saturate32, symbol_times)
 from model.frontend import FrontEnd                                 # noqa: E402
 from model.packet import Burst, Impairments, PacketSpec             # noqa: E402
 from model.stimulus import Run, random_payload                      # noqa: E402
@@ -122,6 +123,113 @@ def tie_takes_highest_predecessor():
     for state in range(8):
         chosen = trellis.survivors[state] >> 2
         expect(chosen == ((state & 1) << 2) | 3, "state %d took predecessor %d" % (state, chosen))
+
+
+def chosen_predecessors(trellis):
+    return [trellis.survivors[state] >> 2 for state in range(8)]
+
+
+def trellis_at(metrics, tie_rule):
+    trellis = decoder.Trellis(32, tie_rule)
+    trellis.metrics = list(metrics)
+    trellis.survivors = [0, 1, 2, 3, 4, 5, 6, 7]
+    trellis.length = 3
+    return trellis
+
+
+@test
+def change_order_takes_lowest_predecessor():
+    trellis = trellis_at([0] * 8, decoder.TIE_LOWEST)
+    trellis.step([(0, 0)] * 4)
+    expect(trellis.ties_state0 == 1, "the tie at state 0 is not counted")
+    expect(chosen_predecessors(trellis) == [(state & 1) << 2 for state in range(8)],
+           "predecessors %s" % chosen_predecessors(trellis))
+
+
+@test
+def tie_rules_among_two_of_four_sums():
+    # Sums 1 and 2 of every state are equal and least, across the 10-bit
+    # wrap (1030 reads as 6), and sums 0 and 3 lie above them.
+    metrics = [1040, 1030, 1030, 1035, 1040, 1030, 1030, 1035]
+    for tie_rule, j in ((decoder.TIE_HIGHEST, 2), (decoder.TIE_LOWEST, 1)):
+        trellis = trellis_at(metrics, tie_rule)
+        trellis.step([(0, 0)] * 4)
+        expected = [((state & 1) << 2) | j for state in range(8)]
+        expect(chosen_predecessors(trellis) == expected, "%s rule took %s" % (tie_rule, chosen_predecessors(trellis)))
+        expect(trellis.ties_state0 == 1, "%s rule counted %d ties" % (tie_rule, trellis.ties_state0))
+        expect(trellis.metrics[0] == 1030, "metric of state 0 is %d" % trellis.metrics[0])
+
+
+@test
+def equal_sums_above_the_least_are_no_tie():
+    for tie_rule in (decoder.TIE_HIGHEST, decoder.TIE_LOWEST):
+        trellis = trellis_at([0, 5, 5, 7, 9, 9, 9, 9], tie_rule)
+        trellis.step([(0, 0)] * 4)
+        expect(trellis.ties_state0 == 0, "sums 5 and 5 above 0 counted as a tie")
+        expect(chosen_predecessors(trellis)[0] == 0, "state 0 left its least sum")
+
+
+@test
+def tie_count_over_a_silent_block():
+    # From the start metrics, zero costs give no tie at the first pair, a
+    # tie of sums 0 and 2 at the second and four equal sums from the third.
+    for tie_rule in (decoder.TIE_HIGHEST, decoder.TIE_LOWEST):
+        trellis = decoder.Trellis(24, tie_rule)
+        counts = []
+        for _ in range(300):
+            trellis.step([(0, 0)] * 4)
+            counts.append(trellis.ties_state0)
+        expect(counts[0] == 0 and counts[1] == 1 and counts[299] == 299, "%s rule counts %s ... %d"
+               % (tie_rule, counts[:3], counts[299]))
+        released = trellis.released
+        expect(set(released) == {1 if tie_rule == decoder.TIE_HIGHEST else 0},
+               "%s rule released %s" % (tie_rule, sorted(set(released))))
+
+
+@test
+def silent_stretch_decides_by_the_tie_rule():
+    # A clean packet whose payload bits 24 to 551 are sent as zero symbols.
+    # Only the lowest-numbered rule releases the zeros sent there; both
+    # count a tie at every pair of the stretch but its first.
+    config = registers.default_config()
+    config.whiten = False
+    pdu = bytes([0x02, 70]) + bytes(70)
+    trace = clean_trace(coding.block1_bits(config.access_address, 0), False)
+    block2 = clean_trace(coding.block2_bits(pdu, config.crc_init, False, config.channel), False)
+    block2[8 * 24:8 * 552] = [0] * (8 * 528)
+    trace += block2 + [0] * 16
+    for tie_rule, outcome in ((decoder.TIE_HIGHEST, decoder.OUTCOME_CRC), (decoder.TIE_LOWEST, decoder.OUTCOME_PASS)):
+        result = decoder.decode_candidate(trace, len(trace), 0, 0, config, 24, tie_rule)
+        expect(result.outcome == outcome, "%s rule: outcome %d" % (tie_rule, result.outcome))
+        expect(result.ties_state0 == 263, "%s rule: %d ties" % (tie_rule, result.ties_state0))
+
+
+def tie_record(outcome, ties, change_order):
+    attempt = decoder.CandidateResult(0)
+    attempt.outcome = outcome
+    attempt.ties_state0 = ties
+    attempt.header_decoded = outcome in (decoder.OUTCOME_PASS, decoder.OUTCOME_CRC)
+    attempt.crc_reached = attempt.header_decoded
+    attempt.metric = 600
+    attempt.offset = 0
+    packet = types.SimpleNamespace(reported=attempt, tried=[attempt], candidates=[{"q": 0}],
+                                   ranking=[{"q": 0}], close_code=0, record_number=1, overruns=0,
+                                   stored=4000, power=1000, results=None, n0=77)
+    return record_words(packet, change_order)
+
+
+@test
+def tie_count_in_word_15():
+    expected = [(0, 0), (1, 1), (254, 254), (255, 255), (256, 255), (511, 255), (512, 255)]
+    for ties, value in expected:
+        for outcome in (decoder.OUTCOME_PASS, decoder.OUTCOME_CRC):
+            words = tie_record(outcome, ties, True)
+            expect(words[15] == value, "%d ties, outcome %d: word 15 is %d" % (ties, outcome, words[15]))
+            expect(tie_record(outcome, ties, False)[15] == 0, "the base writes word 15")
+    for outcome in (decoder.OUTCOME_ADDRESS, decoder.OUTCOME_CODING, decoder.OUTCOME_TRUNCATED,
+                    decoder.OUTCOME_SHORT):
+        words = tie_record(outcome, 40, True)
+        expect(words[15] == 0, "outcome %d writes word 15 as %d" % (outcome, words[15]))
 
 
 @test
