@@ -34,7 +34,7 @@ class PacketSpec:
 
     def __init__(self, payload=b"", header=0x02, coding_s2=False, access_address=0x8E89BED6,
                  crc_init=0x555555, whiten=True, channel=37, coding_indicator=None,
-                 crc_flip=0, delay_bits=0, length=None):
+                 crc_flip=0, delay_bits=0, length=None, unmodulated=None):
         self.payload = bytes(payload)
         self.length = len(self.payload) if length is None else length
         self.header = header
@@ -46,15 +46,31 @@ class PacketSpec:
         self.coding_indicator = coding_indicator
         self.crc_flip = crc_flip
         self.delay_bits = delay_bits
+        self.unmodulated = unmodulated
 
     @property
     def pdu(self):
         return bytes([self.header & 0xFF, self.length & 0xFF]) + self.payload
 
     def symbols(self):
-        return coding.packet_symbols(self.access_address, self.coding_s2, self.pdu, self.crc_init,
-                                     self.whiten, self.channel, self.coding_indicator, self.crc_flip,
-                                     self.delay_bits)
+        symbols = coding.packet_symbols(self.access_address, self.coding_s2, self.pdu, self.crc_init,
+                                        self.whiten, self.channel, self.coding_indicator, self.crc_flip,
+                                        self.delay_bits)
+        if self.unmodulated is None:
+            return symbols
+
+        # The information bits (first, count) of block 2 go out as the bare
+        # carrier: symbol value 0.5 has no deviation, so every symbol
+        # frequency there is zero and each decoder sum of a state ties.
+        first, count = self.unmodulated
+        block2 = (len(coding.PREAMBLE_PATTERN) * coding.PREAMBLE_REPEATS
+                  + 8 * self.delay_bits + coding.BLOCK1_SYMBOLS)
+        per_bit = 2 if self.coding_s2 else 8
+        start = block2 + per_bit * first
+        stop = block2 + per_bit * (first + count)
+        if stop > len(symbols):
+            raise ValueError("the unmodulated bits run past TERM2")
+        return symbols[:start] + [0.5] * (stop - start) + symbols[stop:]
 
 
 class Impairments:

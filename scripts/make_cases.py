@@ -20,12 +20,16 @@ from model import decoder                                  # noqa: E402
 from model.analyzer import Analyzer, AmbiguousCase         # noqa: E402
 
 CASE_FOLDER   = os.path.join(ROOT, "tests", "cases")
-OUTPUT_FOLDER = os.path.join(ROOT, "build", "cases")
-MODEL_FOLDER  = os.path.join(ROOT, "build", "model")
-RUN_ORDER     = ["workload", "retries", "bursts", "overrun", "host", "ring", "timing", "resets", "noise"]
+RUN_ORDER     = ["workload", "retries", "bursts", "overrun", "host", "ring", "timing", "resets", "noise", "ties"]
+
+# output folders of each revision
+FOLDERS = {
+    "base": (os.path.join(ROOT, "build", "cases"), os.path.join(ROOT, "build", "model")),
+    "eco":  (os.path.join(ROOT, "build", "eco", "cases"), os.path.join(ROOT, "build", "eco", "model")),
+}
 END_MARGIN    = 300
 RUN_LIMIT     = 300000
-TOTAL_LIMIT   = 1700000
+TOTAL_LIMIT   = 1800000
 
 
 def load_case(name):
@@ -233,14 +237,19 @@ def write_whole(path, lines):
     os.replace(temporary, path)
 
 
-def make(name):
+def make(name, revision):
     started = time.time()
+    output_folder, model_folder = FOLDERS[revision]
     module = load_case(name)
     run = module.build()
     provisional = run.last_event() + 20000
     stimulus = run.stimulus(provisional)
-    result = Analyzer().run(stimulus)
-    end = max(result.end, run.last_event()) + END_MARGIN
+
+    # Both revisions end a run at the later of their two ends, so that one
+    # stimulus serves the comparison of their output traces.
+    result = Analyzer(change_order=revision == "eco").run(stimulus)
+    other = Analyzer(change_order=revision != "eco").run(stimulus)
+    end = max(result.end, other.end, run.last_event()) + END_MARGIN
     failures = []
     report = summary(run, result, end)
     for description, function in run.checks:
@@ -248,9 +257,9 @@ def make(name):
         report["checks"].append({"check": description, "passed": bool(passed), "detail": detail})
         if not passed:
             failures.append("%s: %s" % (description, detail))
-    os.makedirs(OUTPUT_FOLDER, exist_ok=True)
-    os.makedirs(MODEL_FOLDER, exist_ok=True)
-    with open(os.path.join(MODEL_FOLDER, name + ".json"), "w") as handle:
+    os.makedirs(output_folder, exist_ok=True)
+    os.makedirs(model_folder, exist_ok=True)
+    with open(os.path.join(model_folder, name + ".json"), "w") as handle:
         json.dump(report, handle, indent=1)
     if failures:
         raise AmbiguousCase("run %s fails its checks:\n  " % name + "\n  ".join(failures))
@@ -258,8 +267,8 @@ def make(name):
     stimulus_text = stimulus_lines(run, stimulus, result, end)
     expect_text = expect_lines(result)
     check_files(stimulus_text, expect_text)
-    write_whole(os.path.join(OUTPUT_FOLDER, name + ".stim"), stimulus_text)
-    write_whole(os.path.join(OUTPUT_FOLDER, name + ".expect"), expect_text)
+    write_whole(os.path.join(output_folder, name + ".stim"), stimulus_text)
+    write_whole(os.path.join(output_folder, name + ".expect"), expect_text)
 
     records = sum(1 for item in result.items if item[0] == "record")
     syncs = sum(1 for item in result.items if item[0] == "sync")
@@ -272,12 +281,14 @@ def make(name):
 def main():
     parser = argparse.ArgumentParser(description="Write build/cases/NAME.stim and NAME.expect.")
     parser.add_argument("runs", nargs="*", default=RUN_ORDER)
+    parser.add_argument("--revision", choices=sorted(FOLDERS), default="base",
+                        help="eco: the change order's tie rule and tie count, into build/eco/cases")
     arguments = parser.parse_args()
     total = 0
     status = 0
     for name in arguments.runs:
         try:
-            cycles = make(name)
+            cycles = make(name, arguments.revision)
         except AmbiguousCase as error:
             print("REFUSED %s: %s" % (name, error))
             status = 1
