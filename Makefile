@@ -48,6 +48,36 @@ crossing-benches:
 	scripts/crossing_benches.sh
 
 # --------------------------------------------------------------------------
+# Verification of the ECO revision
+# --------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG := signoff/coded_analyzer_eco.toml
+ECO_GATE_NETLIST   ?= build/eco/flow/results/ihp-sg13g2/coded_analyzer/base/1_2_yosys.v
+ECO_GATE_RUNS      ?= workload retries bursts overrun host ring timing resets noise ties
+
+.PHONY: eco-cases eco-bench eco-trace-compare eco-trace-compare-fault eco-gate-bench
+
+eco-cases:
+	$(PYTHON) scripts/make_cases.py --revision eco
+
+# the same bench on the patched RTL, against the model's change order
+eco-bench: eco-rtl eco-cases
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+
+# both revisions over every case; each difference must be record word 15
+# or a decision at a tie
+eco-trace-compare: eco-rtl cases eco-cases
+	scripts/eco_trace_compare.sh
+
+# the explanation must reject changed words, counts and strobes
+eco-trace-compare-fault: eco-trace-compare
+	scripts/eco_trace_compare_fault.sh
+
+# gate level, on a netlist or database: make eco-gate-bench ECO_GATE_NETLIST=... ECO_GATE_RUNS=ties
+eco-gate-bench: eco-cases
+	scripts/eco_gate_bench.sh $(ECO_GATE_NETLIST) "$(ECO_GATE_RUNS)"
+
+# --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 

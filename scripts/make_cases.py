@@ -197,7 +197,7 @@ def packet_summary(packet):
         "stored_symbols": packet.stored,
         "ranking": [[candidate["q"], candidate["metric"], candidate["offset"]] for candidate in packet.ranking],
         "tried": [[result.q, OUTCOME_NAMES[result.outcome], result.length if result.header_decoded else None,
-                   "%08x" % result.access_address] for result in packet.tried],
+                   "%08x" % result.access_address, result.pdu.hex()] for result in packet.tried],
         "ties_state0": packet.ties_state0,
         "largest_acs_difference": packet.largest_difference,
         "power": packet.power,
