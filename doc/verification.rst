@@ -97,7 +97,7 @@ been read.
 3 Runs
 ======
 
-The bench has at most twelve runs, nine of them used, chosen by ``+test=NAME``.
+The bench has at most twelve runs, ten of them used, chosen by ``+test=NAME``.
 
 ==============  ====================================================================================
 Run             Content
@@ -122,6 +122,10 @@ resets          each reset alone in mid-traffic, all three together at the minim
 noise           noisy S=8 and S=2 packets with interference after the preamble: long S=2 passes with
                 corrected errors, failures near the limit, lengths 0 to 2 on six whitening channels,
                 address failures in bursts cut after FEC block 1, a burst cut inside FEC block 1
+ties            S=8 packets with a stretch of block 2 sent as the bare carrier, where every sum of
+                every state ties: two that pass only under the change order's tie rule (528 and 200
+                bits, counts 263 and 100), one that passes only under the base rule, and a CRC failure
+                ranked fourth whose count of 49 is reported
 ==============  ====================================================================================
 
 The analysis figure counts only records whose burst closed on its last flag,
@@ -198,3 +202,111 @@ Bench                   Content and checks
                         ``cfg_hold`` is still for a core period before every copy, and both idle copies are kept
                         until the first transfer after the reset, which brings the reset values
 ======================  ==========================================================================================
+
+6 ECO revision
+==============
+
+6.1 Model and cases
+-------------------
+
+The model takes the change order as an option (``Analyzer(change_order=True)``).
+It then takes the lowest-numbered predecessor among equal least sums, and
+writes the count of ties at state 0 of the reported candidate, saturated at
+255, into record word 15 for the outcomes crc and pass. The base rule stays
+the default. ``make eco-cases`` writes the same runs with the change order's
+expected results into ``build/eco/cases/``. Both revisions share each run's
+stimulus file, whose end line is the later of the two models' ends.
+
+The model tests check both tie rules on four equal sums and on two equal
+least sums across the 10-bit wrap, that equal sums above the least are no
+tie, the count over a block of zero costs, the decode of a silent stretch
+under each rule, and word 15 at counts from 0 to 512 and for every outcome.
+Each test was seen to fail with the rule reversed, with every equal pair
+counted, and with the count wrapped at 256.
+
+The ``ties`` run carries the tie cases. A stretch of block 2 is sent with no
+deviation, so its symbol frequencies are zero, every cost is zero and every
+state's four sums are equal from the second pair of the stretch onwards. The
+base then releases the path through the highest-numbered predecessors (ones
+for a clean signal) and the change order the path through the lowest
+(zeros). The stretch carries none of its bits, so its payload is taken from
+the chosen revision's own decode of the packet and sent again until that
+decode passes. The run's checks hold the model to the outcomes and counts in
+the following table.
+
+==========  ==========================  ===============  ===============  ================
+Port        Packet                      Base             Change order     Word 15 (ECO)
+==========  ==========================  ===============  ===============  ================
+0           L = 70, 528 bits silent     crc, 4 tried     pass             255 (263 ties)
+0           L = 30, 200 bits silent     crc, 4 tried     pass             100
+1           L = 70, 528 bits silent     pass             crc, 4 tried     0 (address)
+1           L = 30, CRC flipped,        crc, ranked      crc, ranked      49
+            100 bits silent             fourth           fourth
+==========  ==========================  ===============  ===============  ================
+
+6.2 Bench
+---------
+
+``eco/design.json`` names the patched RTL that ``make eco-rtl`` writes to
+``build/eco/rtl``, the same testbench and ``build/eco/cases``, through the
+``+cases`` plusarg of every run. ``make eco-bench`` runs the bench on it with
+the sign-off command. Every run passes on the base RTL against the base cases
+and on the patched RTL against the change order's cases. Each RTL fails the
+``ties`` run against the other revision's cases, at the first record of port 0.
+
+6.3 Trace comparison
+--------------------
+
+``make eco-trace-compare`` runs the trace harness on the base and the patched
+RTL over every case and explains each difference from the two models'
+results. A record of the models differs by a decision at a tie when any word
+but 15, or its PDU, differs between them, because the models differ only in
+the tie rule. The check fails on any difference that is not explained by the
+following rules.
+
+* ``status_sync`` is identical in every cycle.
+* Up to the close of the first burst decided differently at a tie, every
+  output is identical in every cycle, apart from record word 15.
+* Each record that the host reads equals a record of the base model in the
+  base trace and the same record of the change order's model in the ECO
+  trace. Word 15 may differ, being 0 in the base and the model's count in
+  the ECO trace. Any other word may differ only in a record decided at a
+  tie. The undefined PDU words of a failed packet may differ where the models
+  decoded other bytes for one of its candidates.
+* The hand-overs of each port pair up in order, and a hand-over or a fall of
+  ``status_busy`` may move only for a record decided at a tie. Read times
+  may move after the first such record, since the bench host's polling
+  follows the hand-overs.
+* The ring forwards the same bytes.
+
+The differences found are given in the following table. The other six cases
+are identical in every output.
+
+========  ==========================  ===============================================================
+Case      Records decided at a tie    Differences
+========  ==========================  ===============================================================
+bursts    1                           word 1 (decoded address) of an address failure
+noise     16                          word 15 of 13 records (counts 2 to 12), word 1 of 15 address
+                                      failures, one record that passes only under the change order,
+                                      with its hand-over and the host read times after it
+ties      3                           word 15 of 3 records, the outcomes and hand-overs of the three
+                                      packets that pass under one rule only, undefined PDU words of
+                                      the CRC failure
+========  ==========================  ===============================================================
+
+``make eco-trace-compare-fault`` shows that the check rejects a changed word
+9 of a record that no tie decides, a count of 254 where the model gives 255,
+and a sync strobe one cycle late, each planted in an ECO trace, and the
+patched RTL with a count that steps by two. The base trace stays identical to
+the cycle reference over all ten cases (``make trace-compare``).
+
+6.4 Gate level
+--------------
+
+``make eco-gate-bench ECO_GATE_NETLIST=FILE ECO_GATE_RUNS="RUNS"`` runs the
+bench against the change order's cases on a netlist (``.v``) or on a
+database (``.odb``), whose logical netlist is written first. Cells are
+modelled from the kit's Liberty, with no delay. The default netlist is the
+patched RTL's synthesis (``make eco-synth``). The ``ties`` run alone checks
+both tie rules and the count at gate level.
+
