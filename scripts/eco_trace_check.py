@@ -231,7 +231,7 @@ def check(base, eco, base_expect, eco_expect, base_summary, eco_summary):
     eco_early = [(index, line) for index, line in enumerate(eco.host) if line[0] < start]
     if len(base_early) != len(eco_early):
         finding.fail("host reads differ in number ahead of any decision at a tie")
-    for (base_index, base_line), (eco_index, eco_line) in zip(base_early, eco_early):
+    for (base_index, base_line), (_, eco_line) in zip(base_early, eco_early):
         same_time = (base_line[0], base_line[1], base_line[3], base_line[4]) == \
                     (eco_line[0], eco_line[1], eco_line[3], eco_line[4])
         if not same_time:
