@@ -310,3 +310,9 @@ modelled from the kit's Liberty, with no delay. The default netlist is the
 patched RTL's synthesis (``make eco-synth``). The ``ties`` run alone checks
 both tie rules and the count at gate level.
 
+On the patched synthesis netlist every run passes. The bench takes 371 s to
+build and the ten runs take 141 s together (noise 27.2 s, workload 24.8 s,
+ties 6.4 s), against about 30 s on the RTL. The same netlist fails the
+``ties`` run against the base cases. The routed netlist of the ECO stage has
+not been run yet.
+
