@@ -109,7 +109,8 @@
       "+test=ring",
       "+test=timing",
       "+test=resets",
-      "+test=noise"
+      "+test=noise",
+      "+test=twins"
     ]
   },
   "spec": "doc/specification.rst",

@@ -86,6 +86,7 @@ class Run:
         self.frames = []
         self.resets = []
         self.holds = []
+        self.twins = []
         self.notes = []
         self.checks = []
 
@@ -167,6 +168,10 @@ class Run:
     def hold(self, port, activate, end):
         self.holds.append((port, int(activate), int(end)))
 
+    def twin(self, first, last=None):
+        """Both ports get the same samples and host actions from first to last (the end if None)."""
+        self.twins.append((int(first), last))
+
     def note(self, text):
         self.notes.append(text)
 
@@ -211,4 +216,5 @@ class Run:
         cycles += [frame[0] for frame in self.frames]
         cycles += [reset[2] for reset in self.resets]
         cycles += [hold[2] for hold in self.holds]
+        cycles += [twin[1] for twin in self.twins if twin[1] is not None]
         return max(cycles + [0])

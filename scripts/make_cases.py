@@ -22,10 +22,10 @@ from model.analyzer import Analyzer, AmbiguousCase         # noqa: E402
 CASE_FOLDER   = os.path.join(ROOT, "tests", "cases")
 OUTPUT_FOLDER = os.path.join(ROOT, "build", "cases")
 MODEL_FOLDER  = os.path.join(ROOT, "build", "model")
-RUN_ORDER     = ["workload", "retries", "bursts", "overrun", "host", "ring", "timing", "resets", "noise"]
+RUN_ORDER     = ["workload", "retries", "bursts", "overrun", "host", "ring", "timing", "resets", "noise", "twins"]
 END_MARGIN    = 300
 RUN_LIMIT     = 300000
-TOTAL_LIMIT   = 1700000
+TOTAL_LIMIT   = 1750000
 
 
 def load_case(name):
@@ -81,6 +81,8 @@ def stimulus_lines(run, stimulus, result, end):
         events.append((first, 1, "reset %s %d %d" % (domain, first, last)))
     for port, activate, until in stimulus.holds:
         events.append((activate, 1, "hold %d %d %d" % (port, activate, until)))
+    for first, last in twin_windows(run, end):
+        events.append((first, 1, "twin %d %d" % (first, last)))
     events.sort(key=lambda event: (event[0], event[1]))
 
     lines = ["# run %s: %s" % (run.name, run.title)]
@@ -94,6 +96,26 @@ def stimulus_lines(run, stimulus, result, end):
     lines.extend(sample_text[position:])
     lines.append("end %d" % end)
     return lines
+
+
+def twin_windows(run, end):
+    return [(first, end if last is None else min(last, end)) for first, last in run.twins]
+
+
+def check_twins(run, stimulus, end):
+    """Inside a twin window both ports have the same samples and holds."""
+    for first, last in twin_windows(run, end):
+        inside = []
+        for port in range(2):
+            samples = stimulus.samples[port]
+            keep = (samples["cycle"] >= first) & (samples["cycle"] <= last)
+            inside.append([samples[key][keep].tolist() for key in ("cycle", "i", "q", "last")])
+        if inside[0] != inside[1]:
+            raise AmbiguousCase("the ports differ in their samples inside the twin window %d to %d" % (first, last))
+        holds = [sorted((activate, until) for port, activate, until in stimulus.holds
+                        if port == side and until > first and activate < last) for side in range(2)]
+        if holds[0] != holds[1]:
+            raise AmbiguousCase("the ports differ in their holds inside the twin window %d to %d" % (first, last))
 
 
 # --------------------------------------------------------------------------
@@ -153,6 +175,9 @@ def check_files(stimulus_text, expect_text):
         elif kind == "hold":
             if len(fields) != 4 or fields[1] not in ("0", "1") or int(fields[3]) <= cycle:
                 raise AmbiguousCase("bad hold line: %s" % line)
+        elif kind == "twin":
+            if len(fields) != 3 or int(fields[2]) <= cycle:
+                raise AmbiguousCase("bad twin line: %s" % line)
         elif kind == "end":
             end_seen = True
         else:
@@ -255,6 +280,7 @@ def make(name):
     if failures:
         raise AmbiguousCase("run %s fails its checks:\n  " % name + "\n  ".join(failures))
 
+    check_twins(run, stimulus, end)
     stimulus_text = stimulus_lines(run, stimulus, result, end)
     expect_text = expect_lines(result)
     check_files(stimulus_text, expect_text)

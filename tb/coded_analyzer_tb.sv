@@ -226,6 +226,8 @@ module coded_analyzer_tb;
   reset_t      resets [$];
   int          hold_from [2][$];
   int          hold_to   [2][$];
+  int          twin_from [$];
+  int          twin_to   [$];
   int          end_edge      = -1;
 
   // expected results; a port's items are record indices, or -K for K lost records
@@ -264,6 +266,7 @@ module coded_analyzer_tb;
   int          frames_cut         = 0;
   int          sample_probes      = 0;
   int          slot_checks        = 0;
+  int          twin_edges         = 0;
 
   // core domain
   int          cycle             = -1000000;
@@ -408,6 +411,9 @@ module coded_analyzer_tb;
              batches, back_to_back_releases, paired_releases);
     $display("summary: %0d ring bytes forwarded, %0d register reads checked, %0d own frames, %0d frames cut by reset, %0d ring probes, %0d sample probes",
              ring_bytes, ring_reads_checked, own_frames, frames_cut, ring_probes, sample_probes);
+    if (twin_edges > 0) begin
+      $display("summary: %0d core edges with the same samples on both ports, whose outputs were compared", twin_edges);
+    end
     if (overhead_waited > 0) begin
       $display("summary: %0d records waited for a free slot and stay out of the analysis figure", overhead_waited);
     end
@@ -502,6 +508,14 @@ module coded_analyzer_tb;
         end else begin
           hold_from[port].push_back(edge_number);
           hold_to[port].push_back(to_edge);
+        end
+      end else if (kind == "twin") begin
+        code = $fscanf(file, "%d %d", edge_number, to_edge);
+        if (code != 2 || to_edge <= edge_number) begin
+          case_error(path, "bad twin line");
+        end else begin
+          twin_from.push_back(edge_number);
+          twin_to.push_back(to_edge);
         end
       end else if (kind == "end") begin
         code = $fscanf(file, "%d", end_edge);
@@ -671,6 +685,7 @@ module coded_analyzer_tb;
         check_done(port);
         check_busy(port);
       end
+      check_twin_status();
       if (cycle >= end_edge) end_of_case();
     end
     #(DRIVE_DELAY);
@@ -688,6 +703,14 @@ module coded_analyzer_tb;
   function automatic bit held(input int port);
     foreach (hold_from[port][index]) begin
       if (cycle >= hold_from[port][index] && cycle < hold_to[port][index]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // both ports get the same samples and host actions inside a twin window
+  function automatic bit twinned();
+    foreach (twin_from[index]) begin
+      if (cycle >= twin_from[index] && cycle < twin_to[index]) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -786,6 +809,11 @@ module coded_analyzer_tb;
       sample_position = sample_position + 1;
     end
 
+    if (twinned() && {p0_sample_valid, p0_sample_last, p0_sample_i, p0_sample_q}
+                     != {p1_sample_valid, p1_sample_last, p1_sample_i, p1_sample_q}) begin
+      report_error($sformatf("case file: the ports differ in their samples at edge %0d inside a twin window", edge_number));
+    end
+
     if (core_rst_n && edge_number - core_release_edge <= 2) begin
       if (!driven[0]) begin
         p0_sample_valid = 1'b1;
@@ -854,6 +882,9 @@ module coded_analyzer_tb;
     records_handed = records_handed + 1;
     if (verbose) $display("edge %0d: port %0d record %0d done, last sample at edge %0d", cycle, port, record_ordinal[index], record_edge[index]);
 
+    if (twinned() && record_word[index][0][2:0] == 3'd0) begin
+      report_error($sformatf("case file: port %0d record %0d passes inside a twin window", port, record_ordinal[index]));
+    end
     if (status_crc_ok[port] != (record_word[index][0][2:0] == 3'd0)) begin
       report_error($sformatf("port %0d record %0d (last sample at edge %0d): status_crc_ok %0b with outcome %0d",
                              port, record_ordinal[index], record_edge[index], status_crc_ok[port], record_word[index][0][2:0]));
@@ -873,6 +904,19 @@ module coded_analyzer_tb;
 
     last_done_time[port] = $realtime;
     host_handover(port, index, $realtime - 2.0 * core_period);
+  endtask
+
+  // The ports share only the arithmetic unit, which a twin window's failing
+  // packets never reach, so the same samples give the same status.
+  task automatic check_twin_status();
+    if (!twinned()) return;
+    twin_edges = twin_edges + 1;
+    if ({status_sync[0], status_busy[0], status_done[0], status_crc_ok[0]}
+        != {status_sync[1], status_busy[1], status_done[1], status_crc_ok[1]}) begin
+      report_error($sformatf("twin ports: status sync, busy, done and crc_ok %0b%0b%0b%0b on port 0, %0b%0b%0b%0b on port 1",
+                             status_sync[0], status_busy[0], status_done[0], status_crc_ok[0],
+                             status_sync[1], status_busy[1], status_done[1], status_crc_ok[1]));
+    end
   endtask
 
   // status_busy rises with status_sync and is low again with status_done
@@ -1012,6 +1056,11 @@ module coded_analyzer_tb;
     int certain;
     int head;
 
+    if (twinned() && (host_rd_ready[0] != host_rd_ready[1] || (host_rd_ready[0] && host_rd_slot[0] != host_rd_slot[1]))) begin
+      report_error($sformatf("twin ports: host_rd_ready %0b and host_rd_slot %0b on port 0, %0b and %0b on port 1",
+                             host_rd_ready[0], host_rd_slot[0], host_rd_ready[1], host_rd_slot[1]));
+    end
+
     for (int port = 0; port < 2; port++) begin
       possible = host_list[port].size();
       certain  = 0;
@@ -1150,6 +1199,7 @@ module coded_analyzer_tb;
   // When it knows of more than one full slot, the host reads on every other
   // turn all of them, on both ports, before it releases any. Releases of one
   // port then come on successive edges and those of both ports at one edge.
+  // Inside a twin window every turn takes both ports alike.
   function automatic bit takes_record(input int port);
     return host_rd_ready[port] && !held(port) && host_list[port].size() > 0;
   endfunction
@@ -1182,8 +1232,8 @@ module coded_analyzer_tb;
       port = (next_port + offset) % 2;
       if (!takes_record(port)) continue;
       add_to_batch(port, host_list[port][0], int'(host_rd_slot[port]));
-      if (!all) break;
-      if (newer_known(port)) add_to_batch(port, host_list[port][1], 1 - int'(host_rd_slot[port]));
+      if (!all && !twinned()) break;
+      if (all && newer_known(port)) add_to_batch(port, host_list[port][1], 1 - int'(host_rd_slot[port]));
     end
     if (batch_count == 0) return;
     next_port = 1 - batch_port[0];
@@ -1214,6 +1264,11 @@ module coded_analyzer_tb;
     end
     if (next_release == 2'b11) paired_releases = paired_releases + 1;
   endtask
+
+  function automatic bit idle_release_allowed(input int port);
+    return host_list[port].size() == 0 && !host_rd_ready[port] && !busy_seen[port]
+           && $realtime - last_done_time[port] > 50.0 * HOST_PERIOD;
+  endfunction
 
   task automatic step_host();
     int port;
@@ -1272,9 +1327,10 @@ module coded_analyzer_tb;
         // now and then a release with no full slot, which must be ignored
         idle_release_wait = idle_release_wait + 1;
         port = host_edge % 2;
-        if (idle_release_wait >= IDLE_RELEASE_GAP && cycle >= 0 && host_list[port].size() == 0 && !host_rd_ready[port]
-            && !busy_seen[port] && $realtime - last_done_time[port] > 50.0 * HOST_PERIOD) begin
+        if (idle_release_wait >= IDLE_RELEASE_GAP && cycle >= 0 && idle_release_allowed(port)
+            && (!twinned() || idle_release_allowed(1 - port))) begin
           next_release[port] = 1'b1;
+          if (twinned()) next_release[1 - port] = 1'b1;
           idle_release_wait  = 0;
           idle_releases      = idle_releases + 1;
         end

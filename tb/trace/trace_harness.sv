@@ -154,6 +154,8 @@ module trace_harness;
           kind = {"reset_", domain};
         end else if (kind == "hold") begin
           count = $sscanf(line, "%s %d %d %d", kind, port, when, to_edge);
+        end else if (kind == "twin") begin
+          count = $sscanf(line, "%s %d %d", kind, when, to_edge);
         end else if (kind == "end") begin
           count = $sscanf(line, "%s %d", kind, when);
         end
