@@ -211,6 +211,13 @@ hand-over and release at one edge          both take effect
 access in the first cycle after a reset    see section 7
 =========================================  ==================================================================
 
+Outside these meetings the two ports do not affect each other. The same
+samples on both ports at the same edges, with the same configuration and
+the same releases at the same host edges, therefore give the same status
+outputs, ``host_rd_ready`` and ``host_rd_slot`` on both ports in every
+cycle, as long as no packet passes. A packet that passes on both ports at
+once sends both to the arithmetic unit, where port 0 goes first.
+
 7 Resets
 ========
 

@@ -37,7 +37,17 @@ host and the register ring, and checks on every cycle:
   otherwise, and ``host_rd_ready`` and ``host_rd_slot`` follow the hand-overs
   and releases,
 * the ring forwards every byte two cycles later, and register reads return
-  the written or counted values.
+  the written or counted values,
+* inside a twin window, where both ports get the same samples, the status
+  outputs of the two ports agree in every core cycle, and ``host_rd_ready``
+  and ``host_rd_slot`` in every host cycle.
+
+The twin check rests on section 6 of the interface datasheet, which states
+that the ports do not affect each other outside the meetings listed there.
+A twin window
+carries only packets that fail, so that the ports never meet at the
+arithmetic unit, and the bench host serves both ports alike there, taking
+records of both in every turn and releasing both at the same edges.
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
 
@@ -66,6 +76,8 @@ Line                                        Meaning
                                             core edge C1 to just after core edge C2
 ``hold P C1 C2``                            the bench host takes no record of port P from core edge C1 to
                                             core edge C2
+``twin C1 C2``                              from core edge C1 to core edge C2 both ports have the same samples
+                                            and holds, and their outputs are compared
 ``end C``                                   the run ends at core edge C after its last check
 ==========================================  ===============================================================
 
@@ -97,7 +109,7 @@ been read.
 3 Runs
 ======
 
-The bench has at most twelve runs, nine of them used, chosen by ``+test=NAME``.
+The bench has at most twelve runs, ten of them used, chosen by ``+test=NAME``.
 
 ==============  ====================================================================================
 Run             Content
@@ -122,6 +134,9 @@ resets          each reset alone in mid-traffic, all three together at the minim
 noise           noisy S=8 and S=2 packets with interference after the preamble: long S=2 passes with
                 corrected errors, failures near the limit, lengths 0 to 2 on six whitening channels,
                 address failures in bursts cut after FEC block 1, a burst cut inside FEC block 1
+twins           the same failing S=2 packets on both ports at the same edges in one twin window;
+                three times both slots of each port fill while the host is held and a third packet
+                waits, then the host releases both ports together
 ==============  ====================================================================================
 
 The analysis figure counts only records whose burst closed on its last flag,
@@ -129,21 +144,118 @@ because a burst closed by the idle rule ends ``IDLE_CYCLES`` after its last
 sample, and leaves out records that waited for a free slot, since the host
 set their time.
 
-4 Mutant proofs
-===============
+4 Mutants
+=========
 
-A mutant that survives the bench is answered with a test when a port can
-show it within the specification, and otherwise with a proof that the
-mutated unit is equivalent to the original. ``make mutant-proofs`` writes
-each such mutant back into a copy of its unit and proves a miter of the two
+4.1 Results
+-----------
+
+``make mutants`` runs the mutants check of the sign-off command on the
+top-level bench. It draws 30 mutants over all modules and 20 in control
+logic, replaces those that its own proof finds equivalent, and requires 26
+and 14 of them to be caught. A survivor is answered with a top-level test
+where a port can show it, and otherwise with a proof that it is equivalent.
+The following table gives the draw on the current RTL before and after the
+twins run was added (two threads, 22 and 19 minutes). The draw itself did
+not move.
+
+=========  ==================  ==================  =====================================================
+Draw       Before twins        With twins          Survivors before
+=========  ==================  ==================  =====================================================
+all        29 of 30            30 of 30            ``release_sender.sv:61``
+control    16 of 20            17 of 20            ``reencoder.sv:130``, ``phase_select.sv:105``,
+                                                   ``reencoder.sv:170``, ``sequencer.sv:237``
+=========  ==================  ==================  =====================================================
+
+The check replaced two mutants of the all draw and one of the control draw
+as proved equivalent (``port_context.sv:190``, ``pipelined_square.sv:40``
+and ``port_context.sv:227``). With the twins run the only survivors are the
+three equivalent mutants of section 4.3.
+
+4.2 Survivors
+-------------
+
+The survivors and their answers are listed below.
+
+===========================  ==============================================  ==========================================
+Mutant                       Change                                          Answer
+===========================  ==============================================  ==========================================
+``release_sender.sv:61``     port 0: bit 1 of the release hold count         twins run: ``status_done`` of port 0 comes
+                             inverted in every cycle without a toggle        at edge 39,950, one edge after that of
+                                                                             port 1, at the second wait for a slot
+``sequencer.sv:237``         port 1: ``slot_hold != 3'd0`` stuck at 1, so    twins run: ``status_done`` of port 1 comes
+                             that the count runs on through zero             after that of port 0 at edge 18,461, at
+                                                                             the first wait for a slot
+``phase_select.sv:105``      port 1: bit 8 of ``distance_next`` stuck at 1   equivalent, section 4.3
+``reencoder.sv:170``         port 1: ``step[0]`` cleared where S=2 holds     equivalent, section 4.3
+                             ``step``
+``reencoder.sv:130``         port 0: ``state == STREAM`` stuck at 1 in       equivalent, section 4.3
+                             ``consume_low``
+===========================  ==============================================  ==========================================
+
+The first two are not equivalent, but they only move a hand-over in time.
+The hold mutant lets a lone release wait up to two more host cycles and a
+second release nine host cycles instead of seven. The slot mutant lets a
+free slot be taken only at every eighth core edge. A packet that is still
+arriving hides both, because its decoder waits for trace words anyway. A
+packet that waits for a slot shows them, but no timing rule of the
+specification pins its hand-over to a cycle. The twins run therefore plays
+the same packets on both ports and compares the ports with each other, and
+one port's mutant puts its hand-over behind that of the other port. The
+slot bench of section 5 also checks the release times of the interface
+datasheet, section 4.2, and fails on both mutants.
+
+4.3 Equivalent survivors
+------------------------
+
+The three other survivors change no output for any input sequence. The
+sign-off command's own proof cuts the unit out of the design and does not
+reach a verdict within its time, because each argument needs a property of
+the unit's state or of its neighbours.
+
+``phase_select.sv:105``. While ``tracking`` is set, ``distance`` runs from
+the phase lag (at most 7) up to 255, because the sample that makes
+``distance_next`` 256 raises ``power_done`` and ends tracking. A tracked
+sample therefore sees ``distance_next`` from 1 to 256. With bit 8 forced, the
+register takes 256 plus the same low eight bits, and those low bits follow
+the original exactly. The outputs use ``distance_next`` only through its low
+bits and two comparisons. ``power_done`` asks for 256, which the mutant
+meets when the low bits are zero, and within 1 to 256 that is only at 256.
+A candidate needs the low six bits zero and bits 8 to 6 not 0 and not 4. At
+64, 128 and 192 the mutant gives 5, 6 and 7 in place of 1, 2 and 3, and at
+256 both give 4, so the same samples become candidates with the same q.
+
+``reencoder.sv:170``. Yosys swapped the arms of the ``!s2`` mux, so the
+mutated arm is the one that keeps ``step`` while ``s2`` is set, and the
+mutant clears bit 0 there. ``start`` loads ``s2`` in any state, but clears
+``step`` only in IDLE. The sequencer raises ``re_start`` for one cycle as it
+enters REENCODE and leaves that state only on ``re_done``, which the
+re-encoder raises as it returns to IDLE, and the same core reset clears
+both. No start therefore comes while the re-encoder runs, ``step`` is 0
+whenever ``s2`` is set, and clearing its bit 0 changes nothing.
+
+``reencoder.sv:130``. The mutant lets ``consume_low``, and with it
+``group_valid`` into the sums, rise outside STREAM. The state machine uses
+``consume_low`` only in STREAM, so only the sums could differ, and only at
+edges of the gated clock: in the start cycle, in LAUNCH, in DRAIN and in the
+done cycle. In LAUNCH ``coded_valid`` is 0, because start clears it. In the
+start cycle ``rd_valid`` is 0: the decoder cancels its stream as it enters
+its flush, which empties the trace reader, and the sequencer starts the
+re-encoder two cycles after the decoder's done. In DRAIN and the done cycle
+``rd_valid`` is 0 as well. The reader sends (G + 1) / 2 beats for the G
+groups of ``rd_count``, which is odd, the re-encoder leaves STREAM only as
+it takes the last of them, and no other stream starts while the sequencer
+is in REENCODE.
+
+``make mutant-proofs`` checks the three arguments on the units. It writes
+each mutant back into a copy of its unit and proves a miter of the two
 units by k-induction on smtbmc with z3. Each miter compares every output of
 the unit and also asserts that the registers of the two copies agree, which
 makes the induction close. ``make mutant-proofs-fault`` runs the same miters
 without the register assertions on a non-equivalent change at the same line,
-and each must find an output that differs from reset onwards.
-
-The proofs and the constraints that they place on their inputs are listed
-below. Every miter starts both copies in reset and holds ``scan_en`` low.
+and each must find an output that differs from reset onwards. The proofs and
+the constraints that they place on their inputs are listed below. Every
+miter starts both copies in reset and holds ``scan_en`` low.
 
 ==========================  ===================================================================================
 Mutant                      Constraints
@@ -156,20 +268,6 @@ Mutant                      Constraints
                             the decoder cancels its stream before its ``done`` (section 12.3 of the block
                             specification)
 ==========================  ===================================================================================
-
-The survivor ``release_sender.sv:61`` is not equivalent. It inverts bit 1 of
-the release hold count in every cycle without a toggle, so a lone release
-waits up to two host cycles and a second release nine host cycles instead of
-seven. The ports show it only in when the core learns of a release. It is
-answered by the slot handshake bench (section 5), which checks the release
-times of the interface datasheet, section 4.2. The mutants check of the
-sign-off command runs the top-level bench alone and still counts it as a
-survivor. With the change written into a copy of ``rtl/``, the bench fails
-(``CROSSING_RTL=<copy> make crossing-benches``) at the first lone release
-whose toggle comes late. The same holds for the survivor ``sequencer.sv:237``
-of the slot hold that follows a hand-over (``slot_hold != 3'd0`` stuck at 1,
-so that the count runs on and a waiting packet can wait up to seven more
-cycles): the bench fails at the first packet that waits for a slot.
 
 5 Crossing benches
 ==================

@@ -76,13 +76,13 @@ tree, placement and repair, and none of it has been through a whole run
 | Recovery and removal | 0 ns | recovery -0.68 ns (530) from the core reset synchronizer's buffer chains; removal passes | run 11, sign-off (slack) |
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | `make bench`, every run |
 | Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | `make bench` |
-| Bench runs | all pass | 14 of 14 items | `make bench`; run 11, sign-off (bench) |
+| Bench runs | all pass | 15 of 15 items, ten runs (14 of 14 with nine runs in run 11) | `make bench`; run 11, sign-off (bench) |
 | Bench on the synthesized and final netlists | all pass | 18 of 18 | run 11, sign-off (gatesim) |
 | Equivalence of final and synthesized netlists | proved | proved (6 of 6) | run 11, sign-off (equiv) |
 | Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 11, sign-off (crossings) |
 | Coverage of lines and branches | 90% | 98.4% and 97.9% | `make bench` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20; three of the five survivors proved equivalent, the other two caught by a unit bench | `make mutants`, `make mutant-proofs`, `make crossing-benches` |
-| Output trace against the cycle reference | identical | identical on all nine cases | `make trace-compare`, run 11 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20; the three survivors are equivalent | `make mutants`, `make mutant-proofs` |
+| Output trace against the cycle reference | identical | identical on all ten cases | `make trace-compare` |
 | No control output unknown after reset | none | none | `make four-state` |
 | Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.742 mm2 of cells in run 11 with the tree, repair and spares | run 11 |
 | Utilization over the notched core | 54% | 55.4% (3,568 x 2,230 um) | run 11, floorplan check of the final database |
@@ -226,31 +226,23 @@ off.
 - The changed cones of the change order hold 2,686 cells (3.9%), over 2%,
   although the patch on the base adds only 640 (0.92%); the run record of
   the ECO dry run explains why any change of the tie rule gives such cones.
-- The mutants check leaves five survivors (29 of 30 and 16 of 20 caught).
-  Three are proved equivalent to their original unit by `make
-  mutant-proofs`, which writes each mutant back into a copy of its unit and
-  proves a miter of the two by k-induction on smtbmc with z3, in about two
-  minutes on two threads: `phase_select.sv:105` (bit 8 of `distance_next`
-  stuck at 1), `reencoder.sv:170` (`step[0]` cleared at S=2, where no output
-  reads `step`) and `reencoder.sv:130` (`state == STREAM` stuck at 1). The
-  re-encoder miters model the clock gate as built. They assume that no start
-  comes while the re-encoder runs and, for the stream mutant, that from
-  start to done the trace reader presents only the beats of the re-encoder's
-  own stream and holds each one until it is taken. `make
-  mutant-proofs-fault` shows each miter finding a differing output of a
-  non-equivalent change at the same line. The fourth survivor,
-  `release_sender.sv:61`, is not equivalent. It inverts bit 1 of the release
-  hold count in every cycle without a toggle, so the hold lasts 7 host
-  cycles instead of 5 and an idle count cycles through 0, 2 and 3, which
-  delays even a lone release by up to two host cycles. The ports show this
-  only in when the core learns of a release. The interface datasheet
-  (section 4.2) now gives those times, and the slot bench of `make
-  crossing-benches` checks them and fails on the mutant. The fifth,
-  `sequencer.sv:237`, came with the slot hold after a hand-over
-  (`slot_hold != 3'd0` stuck at 1, so that the count runs on and a packet
-  waiting for a slot can wait up to seven more cycles); the same bench fails
-  on it. The sign-off mutants check runs only the top-level bench, so it
-  still counts both as survivors.
+- The mutants check catches 30 of 30 and 17 of 20 (29 and 16 before the
+  twins run). The twins run plays the same failing packets on both ports
+  at the same edges, three times with a packet waiting for a slot, and
+  compares the two ports' outputs in every cycle. It catches the two
+  survivors that only move a hand-over in time, `release_sender.sv:61`
+  (the release hold count of port 0) and `sequencer.sv:237` (the slot hold
+  of port 1). The three that remain are equivalent:
+  `phase_select.sv:105` (bit 8 of `distance_next` stuck at 1),
+  `reencoder.sv:170` (`step[0]` cleared at S=2) and `reencoder.sv:130`
+  (`state == STREAM` stuck at 1). The verification plan (section 4.3)
+  gives the argument on the RTL for each, and `make mutant-proofs` proves
+  each unit against its mutant by k-induction on smtbmc with z3, in about
+  two minutes on two threads, under the constraints that the plan lists.
+  `make mutant-proofs-fault` shows each miter finding a differing output
+  of a non-equivalent change at the same line. The sign-off command's own
+  proof reaches no verdict on the three within its time, so it still
+  counts them as survivors.
 - The measured size is about twice the planned 33,000 cells; the locked
   limits plan 66,000, which the synthesized count stays within (1.5 times
   is allowed).
