@@ -110,7 +110,8 @@
       "+test=timing",
       "+test=resets",
       "+test=noise",
-      "+test=ties"
+      "+test=ties",
+      "+test=twins"
     ]
   },
   "spec": "doc/specification.rst",
