@@ -23,12 +23,15 @@ FLOW_RTL ?= rtl
 FLOORPLAN_VARIANT ?= edges
 export FLOORPLAN_VARIANT
 
-# Threads of placement, the tree and global route, and of detailed
-# routing and the stages after it. A result depends on the count, so it is
-# part of the stage's key. Detailed routing scales with threads, while the
-# repair steps of the earlier stages run mostly on one.
-LAYOUT_CORES = 8
-ROUTE_CORES  = 14
+# Threads of placement, the tree and global route, of detailed routing
+# and the final stage, and of the closure stage. A result depends on the
+# count, so it is part of the stage's key. Detailed routing scales with
+# threads, while the repair steps of the earlier stages run mostly on one.
+# The closure stage shares the machine with the sign-off run of the final
+# database.
+LAYOUT_CORES  = 8
+ROUTE_CORES   = 14
+CLOSURE_CORES = 6
 
 # --------------------------------------------------------------------------
 # Stage inputs and keys
@@ -68,7 +71,7 @@ CTS_KEY       := $(call stage_key,$(PLACE_KEY) $(LAYOUT_CORES),$(CTS_INPUTS))
 GRT_KEY       := $(call stage_key,$(CTS_KEY) $(LAYOUT_CORES),$(GRT_INPUTS))
 ROUTE_KEY     := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),$(ROUTE_INPUTS))
 FINAL_KEY     := $(call stage_key,$(ROUTE_KEY),$(FINAL_INPUTS))
-CLOSURE_KEY   := $(call stage_key,$(FINAL_KEY),$(CLOSURE_INPUTS))
+CLOSURE_KEY   := $(call stage_key,$(FINAL_KEY) $(CLOSURE_CORES),$(CLOSURE_INPUTS))
 
 SYNTH_STAMP     = $(FLOW_WORK)/stamps/1_synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(FLOW_WORK)/stamps/2_floorplan.$(FLOORPLAN_KEY)
@@ -233,7 +236,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 include flow/stages/closure.mk
 
 CLOSURE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/coded_analyzer/closure
-CLOSURE_ORFS    = $(ORFS) FLOW_VARIANT=closure NUM_CORES=$(ROUTE_CORES)
+CLOSURE_ORFS    = $(ORFS) FLOW_VARIANT=closure NUM_CORES=$(CLOSURE_CORES)
 
 $(CLOSURE_STAMP): $(FINAL_STAMP)
 	$(call clear_stamps,7_closure)
