@@ -57,8 +57,8 @@ CTS_INPUTS       = flow/stages/cts.mk flow/scripts/pre_cts.tcl flow/scripts/spar
 GRT_INPUTS       = flow/scripts/pre_global_route.tcl flow/scripts/global_route.tcl flow/scripts/clock_groups.tcl \
                    flow/scripts/repair_chains.tcl
 ROUTE_INPUTS     = flow/stages/route.mk flow/stages/finish.mk flow/scripts/detail_route.tcl
-FINAL_INPUTS     =
-CLOSURE_INPUTS   = flow/stages/closure.mk flow/scripts/eco_timing.tcl flow/scripts/eco_finish.tcl \
+FINAL_INPUTS     = flow/scripts/net_names.tcl
+CLOSURE_INPUTS   = flow/stages/closure.mk flow/scripts/net_names.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_finish.tcl \
                    flow/scripts/eco_route.tcl flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl \
                    flow/scripts/eco_compare.py
 
@@ -214,12 +214,14 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 
 # The flow's own drop analysis stops the stage on any unconnected supply
 # shape (PSM-0069 in run 9); the sign-off command judges the grid and the
-# drop with the chip's feed points instead.
+# drop with the chip's feed points instead. Nets named as an instance are
+# renamed first in the routed database (names only, so a rerun finds none).
 
 $(FINAL_STAMP): $(ROUTE_STAMP)
 	$(call clear_stamps,6_final 7_closure)
 	$(call stage_begin,6_final)
 	rm -f $(FLOW_RESULTS)/6_*
+	NAMES_DB=$(FLOW_RESULTS)/5_route.odb openroad -exit -no_init -no_splash flow/scripts/net_names.tcl
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-gds
 	$(call stage_end,6_final,$(FINAL_KEY))
@@ -244,6 +246,7 @@ $(CLOSURE_STAMP): $(FINAL_STAMP)
 	rm -rf $(CLOSURE_RESULTS)
 	mkdir -p $(CLOSURE_RESULTS)
 	cp $(FLOW_RESULTS)/5_2_route.odb $(CLOSURE_RESULTS)/6_0_routed.odb
+	NAMES_DB=$(CLOSURE_RESULTS)/6_0_routed.odb openroad -exit -no_init -no_splash flow/scripts/net_names.tcl
 	cp $(FLOW_RESULTS)/5_route.sdc $(CLOSURE_RESULTS)/6_0_routed.sdc
 	$(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_0_eco_extract ECO_REPORT_DB=6_0_routed ECO_REPORT_STEM=6_0 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
