@@ -3,18 +3,31 @@
 # Views for chip integration, and the spare flop report
 # ==========================================================================
 
-# The views are written from the final database. Each OpenROAD session
-# runs in the flow's environment through the ORFS run target.
+# Both revisions are handed off. Each one's views are written from its own
+# final database into a folder of its own, and each OpenROAD session runs
+# in the flow's environment through the ORFS run target.
+HANDOFF_REVISIONS ?= base eco
+HANDOFF_REVISION  ?= base
 
-HANDOFF_RESULTS = $(SIGNED_RESULTS)
-HANDOFF_DB     ?= $(HANDOFF_RESULTS)/6_final.odb
-HANDOFF_GDS    ?= $(HANDOFF_RESULTS)/6_final.gds
-HANDOFF_SDC    ?= $(HANDOFF_RESULTS)/6_final.sdc
-HANDOFF_DIR    ?= build/handoff
-HANDOFF_WORK   ?= build/handoff_work
+# final databases of the base and of the ECO stage, which runs in a flow
+# folder of its own
+HANDOFF_BASE_RESULTS ?= $(SIGNED_RESULTS)
+HANDOFF_ECO_RESULTS  ?= build/eco/flow/results/ihp-sg13g2/coded_analyzer/eco
 
-# functional mode constraints, as sign-off reads them
-HANDOFF_MODE_SDC ?= flow/constraints/func.sdc
+HANDOFF_RESULTS_base = $(HANDOFF_BASE_RESULTS)
+HANDOFF_RESULTS_eco  = $(HANDOFF_ECO_RESULTS)
+
+ifeq ($(filter $(HANDOFF_REVISION),$(HANDOFF_REVISIONS)),)
+  $(error HANDOFF_REVISION is $(HANDOFF_REVISION), not one of $(HANDOFF_REVISIONS))
+endif
+
+HANDOFF_RESULTS = $(HANDOFF_RESULTS_$(HANDOFF_REVISION))
+HANDOFF_DB      = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS     = $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SDC     = $(HANDOFF_RESULTS)/6_final.sdc
+HANDOFF_DIR     = build/handoff/$(HANDOFF_REVISION)
+HANDOFF_WORK    = build/handoff_work/$(HANDOFF_REVISION)
+HANDOFF_TIMES   = $(HANDOFF_DIR)/build_times.txt
 
 PYTHON ?= python3
 
@@ -22,23 +35,57 @@ HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(CURDIR)/$(HANDOFF_WORK) NUM_CORES=2
 
+# wall time of one view, appended to the revision's list
+handoff_time = /usr/bin/time -a -o $(HANDOFF_TIMES) -f "$(1) %e s"
+
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES   = func shift
+
 HANDOFF_NAME  = $(HANDOFF_DIR)/coded_analyzer
 HANDOFF_VIEWS = $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef \
-                $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_fast.lib \
-                $(HANDOFF_NAME)_slow.spef $(HANDOFF_NAME)_fast.spef \
-                $(HANDOFF_NAME).v $(HANDOFF_NAME)_physical.v $(HANDOFF_NAME).sdc
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib $(HANDOFF_NAME)_$(corner).spef) \
+                $(HANDOFF_NAME).v $(HANDOFF_NAME)_physical.v \
+                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc)
 
 # Sign-off extracts the slow corner with 12% more and the fast corner with
 # 12% less capacitance than the kit's nominal rules, and the views do the
 # same.
 HANDOFF_CAPACITANCE_slow = 1.12
+HANDOFF_CAPACITANCE_typ  = 1.00
 HANDOFF_CAPACITANCE_fast = 0.88
 
-.PHONY: handoff check_handoff_lef check_handoff_lef_fault check_topmetal2 check_topmetal2_fault
+.PHONY: handoff handoff_views handoff_faults check_handoff_lef check_handoff_lef_fault \
+        check_topmetal2 check_topmetal2_fault check_timing_views check_timing_views_fault
 
-handoff: $(HANDOFF_VIEWS) check_handoff_lef check_topmetal2
-	@echo "hand-off views in $(HANDOFF_DIR):"
+# The views never start a flow: a revision whose final stage has not run
+# fails here.
+$(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SDC):
+	@echo "The $(HANDOFF_REVISION) revision has no $@: its final stage has not run."
+	@exit 1
+
+# every revision, each in a make of its own; one that fails does not stop
+# the next
+handoff:
+	status=0; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory HANDOFF_REVISION=$$revision handoff_views || status=1; \
+	done; \
+	exit $$status
+
+handoff_views: $(HANDOFF_VIEWS) check_handoff_lef check_topmetal2 check_timing_views
+	@echo "$(HANDOFF_REVISION) revision's hand-off views in $(HANDOFF_DIR), from $(HANDOFF_RESULTS):"
 	@ls -l $(HANDOFF_VIEWS)
+	@cat $(HANDOFF_TIMES)
+
+# every check of the views shown rejecting its fault, on every revision
+handoff_faults:
+	status=0; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  for fault in check_handoff_lef_fault check_topmetal2_fault check_timing_views_fault; do \
+	    $(MAKE) --no-print-directory HANDOFF_REVISION=$$revision $$fault || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # GDS
@@ -46,7 +93,7 @@ handoff: $(HANDOFF_VIEWS) check_handoff_lef check_topmetal2
 
 $(HANDOFF_NAME).gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	$(call handoff_time,gds) cp $< $@
 
 # --------------------------------------------------------------------------
 # LEF abstract
@@ -57,7 +104,7 @@ $(HANDOFF_NAME).lef $(HANDOFF_WORK)/stock.lef &: \
     $(HANDOFF_DB) flow/scripts/handoff_abstract.tcl flow/scripts/regions.tcl \
     flow/scripts/regions_rows.tcl flow/scripts/regions_edges.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	$(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_abstract \
+	$(call handoff_time,lef) $(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_abstract \
 	  HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_LEF=$(abspath $(HANDOFF_NAME).lef) \
 	  HANDOFF_STOCK_LEF=$(abspath $(HANDOFF_WORK)/stock.lef) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_abstract.tcl run
@@ -70,27 +117,36 @@ $(HANDOFF_NAME).lef $(HANDOFF_WORK)/stock.lef &: \
 # timing views hold the arcs of the functional and the shift mode.
 $(HANDOFF_NAME)_%.lib $(HANDOFF_NAME)_%.spef: $(HANDOFF_DB) $(HANDOFF_SDC) flow/scripts/handoff_corner.tcl
 	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_$* HANDOFF_CORNER=$* \
+	$(call handoff_time,$* lib and spef) $(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_$* HANDOFF_CORNER=$* \
 	  HANDOFF_CAPACITANCE_FACTOR=$(HANDOFF_CAPACITANCE_$*) \
 	  HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) \
 	  HANDOFF_LIB=$(abspath $(HANDOFF_NAME)_$*.lib) HANDOFF_SPEF=$(abspath $(HANDOFF_NAME)_$*.spef) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_corner.tcl run
 
 # --------------------------------------------------------------------------
-# Netlists and functional constraints
+# Netlists
 # --------------------------------------------------------------------------
 
-# The constraints are measured against the slow corner's parasitics.
-$(HANDOFF_NAME).v $(HANDOFF_NAME)_physical.v $(HANDOFF_NAME).sdc &: \
-    $(HANDOFF_DB) $(HANDOFF_NAME)_slow.spef $(HANDOFF_MODE_SDC) \
-    flow/constraints/interfaces.sdc flow/scripts/handoff_netlist.tcl
-	$(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_netlist \
-	  HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_SPEF=$(abspath $(HANDOFF_NAME)_slow.spef) \
-	  HANDOFF_MODE_SDC=$(HANDOFF_MODE_SDC) \
+$(HANDOFF_NAME).v $(HANDOFF_NAME)_physical.v &: $(HANDOFF_DB) flow/scripts/handoff_netlist.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(call handoff_time,netlists) $(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_netlist \
+	  HANDOFF_DB=$(abspath $(HANDOFF_DB)) \
 	  HANDOFF_VERILOG=$(abspath $(HANDOFF_NAME).v) \
 	  HANDOFF_PHYSICAL_VERILOG=$(abspath $(HANDOFF_NAME)_physical.v) \
-	  HANDOFF_CONSTRAINTS=$(abspath $(HANDOFF_NAME).sdc) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_netlist.tcl run
+
+# --------------------------------------------------------------------------
+# Constraints, one session a mode
+# --------------------------------------------------------------------------
+
+# The port budgets count from the built tree's mean arrival, measured
+# against the slow corner's parasitics.
+$(HANDOFF_NAME)_%.sdc: $(HANDOFF_DB) $(HANDOFF_NAME)_slow.spef flow/constraints/%.sdc \
+    flow/constraints/interfaces.sdc flow/scripts/handoff_constraints.tcl
+	$(call handoff_time,$* sdc) $(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_$*_sdc \
+	  HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_SPEF=$(abspath $(HANDOFF_NAME)_slow.spef) \
+	  HANDOFF_MODE_SDC=flow/constraints/$*.sdc HANDOFF_CONSTRAINTS=$(abspath $@) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_constraints.tcl run
 
 # --------------------------------------------------------------------------
 # Checks of the views
@@ -114,7 +170,7 @@ check_handoff_lef_fault: $(HANDOFF_WORK)/stock.lef
 	fi
 	grep -q "MISS obstruction on .* reaches into the notch" $(HANDOFF_WORK)/faults/stock_lef.log || \
 	  { echo "hand-off LEF check missed the obstructed notch"; exit 1; }
-	@echo "hand-off LEF check rejected the stock abstract:"
+	@echo "hand-off LEF check rejected the $(HANDOFF_REVISION) revision's stock abstract:"
 	@grep "MISS obstruction on .* reaches into the notch" $(HANDOFF_WORK)/faults/stock_lef.log
 
 # no TopMetal2 shape anywhere under the top cell
@@ -131,8 +187,30 @@ check_topmetal2_fault: $(HANDOFF_NAME).gds
 	fi
 	grep -q "MISS 1 shapes on TopMetal2 (134/0)" $(HANDOFF_WORK)/faults/topmetal2.log || \
 	  { echo "TopMetal2 check missed the added rectangle"; cat $(HANDOFF_WORK)/faults/topmetal2.log; exit 1; }
-	@echo "TopMetal2 check rejected the faulty GDS:"
+	@echo "TopMetal2 check rejected the $(HANDOFF_REVISION) revision's faulty GDS:"
 	@grep "MISS" $(HANDOFF_WORK)/faults/topmetal2.log
+
+# each corner's clock-to-output, clock tree and conditions in its own view
+check_timing_views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib)
+	$(PYTHON) scripts/check_timing_views.py $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib $(HANDOFF_NAME)_fast.lib
+
+# The check must reject a fast view that carries the slow corner's delays,
+# as one written with both corners loaded does. The slow view stands in,
+# relabelled with the fast corner's conditions.
+check_timing_views_fault: $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib $(HANDOFF_NAME)_fast.lib
+	mkdir -p $(HANDOFF_WORK)/faults
+	sed -e 's/^library (coded_analyzer_slow)/library (coded_analyzer_fast)/' \
+	    -e 's/nom_temperature *: 125.0;/nom_temperature : -40.0;/' \
+	    -e 's/nom_voltage *: 1.08;/nom_voltage : 1.32;/' \
+	  $(HANDOFF_NAME)_slow.lib > $(HANDOFF_WORK)/faults/slow_as_fast.lib
+	if $(PYTHON) scripts/check_timing_views.py $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib \
+	     $(HANDOFF_WORK)/faults/slow_as_fast.lib > $(HANDOFF_WORK)/faults/slow_as_fast.log 2>&1; then \
+	  echo "timing view check passed a fast view with the slow delays"; exit 1; \
+	fi
+	grep -q "MISS .* fast clock-to-output is not below the typical" $(HANDOFF_WORK)/faults/slow_as_fast.log || \
+	  { echo "timing view check missed the slow delays"; cat $(HANDOFF_WORK)/faults/slow_as_fast.log; exit 1; }
+	@echo "timing view check rejected the $(HANDOFF_REVISION) revision's fast view with the slow delays:"
+	@grep -m 3 "MISS" $(HANDOFF_WORK)/faults/slow_as_fast.log
 
 # --------------------------------------------------------------------------
 # Spare flip-flops
