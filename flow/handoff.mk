@@ -194,23 +194,25 @@ check_topmetal2_fault: $(HANDOFF_NAME).gds
 check_timing_views: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib)
 	$(PYTHON) scripts/check_timing_views.py $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib $(HANDOFF_NAME)_fast.lib
 
-# The check must reject a fast view that carries the slow corner's delays,
-# as one written with both corners loaded does. The slow view stands in,
-# relabelled with the fast corner's conditions.
-check_timing_views_fault: $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib $(HANDOFF_NAME)_fast.lib
+# The check must reject a fast view written with the slow corner loaded
+# as well, which takes the slow corner's clock-to-output.
+check_timing_views_fault: $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib \
+    $(HANDOFF_NAME)_slow.spef $(HANDOFF_NAME)_fast.spef flow/scripts/handoff_corners_fault.tcl
 	mkdir -p $(HANDOFF_WORK)/faults
-	sed -e 's/^library (coded_analyzer_slow)/library (coded_analyzer_fast)/' \
-	    -e 's/nom_temperature *: 125.0;/nom_temperature : -40.0;/' \
-	    -e 's/nom_voltage *: 1.08;/nom_voltage : 1.32;/' \
-	  $(HANDOFF_NAME)_slow.lib > $(HANDOFF_WORK)/faults/slow_as_fast.lib
+	$(HANDOFF_ORFS) RUN_LOG_NAME_STEM=handoff_corners_fault \
+	  HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) \
+	  HANDOFF_SLOW_SPEF=$(abspath $(HANDOFF_NAME)_slow.spef) HANDOFF_FAST_SPEF=$(abspath $(HANDOFF_NAME)_fast.spef) \
+	  HANDOFF_FAULT_LIB=$(abspath $(HANDOFF_WORK))/faults/fast_two_corners.lib \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_corners_fault.tcl run
 	if $(PYTHON) scripts/check_timing_views.py $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib \
-	     $(HANDOFF_WORK)/faults/slow_as_fast.lib > $(HANDOFF_WORK)/faults/slow_as_fast.log 2>&1; then \
-	  echo "timing view check passed a fast view with the slow delays"; exit 1; \
+	     $(HANDOFF_WORK)/faults/fast_two_corners.lib > $(HANDOFF_WORK)/faults/fast_two_corners.log 2>&1; then \
+	  echo "timing view check passed a fast view written with both corners loaded"; exit 1; \
 	fi
-	grep -q "MISS .* fast clock-to-output is not below the typical" $(HANDOFF_WORK)/faults/slow_as_fast.log || \
-	  { echo "timing view check missed the slow delays"; cat $(HANDOFF_WORK)/faults/slow_as_fast.log; exit 1; }
-	@echo "timing view check rejected the $(HANDOFF_REVISION) revision's fast view with the slow delays:"
-	@grep -m 3 "MISS" $(HANDOFF_WORK)/faults/slow_as_fast.log
+	grep -q "MISS .* fast clock-to-output is not below the typical" $(HANDOFF_WORK)/faults/fast_two_corners.log || \
+	  { echo "timing view check missed the slow clock-to-output"; cat $(HANDOFF_WORK)/faults/fast_two_corners.log; exit 1; }
+	@echo "timing view check rejected the $(HANDOFF_REVISION) revision's fast view written with both corners loaded:"
+	@grep -m 3 "MISS .* fast clock-to-output" $(HANDOFF_WORK)/faults/fast_two_corners.log
+	@grep -A 10 "^clock " $(HANDOFF_WORK)/faults/fast_two_corners.log
 
 # --------------------------------------------------------------------------
 # Spare flip-flops
