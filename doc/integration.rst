@@ -1,0 +1,439 @@
+..
+   ==========================================================================
+   integration.rst
+   Placing, supplying, clocking and testing the block
+   ==========================================================================
+
+=====================================
+Coded PHY Analyzer: Integration Notes
+=====================================
+
+1 Block
+=======
+
+The analyzer is delivered as the hard block ``coded_analyzer`` in two
+revisions. The base revision is the design of the block specification. The
+ECO revision carries the change order of section 9, made by a script on the
+routed base database, so it keeps the base's outline, pins, supply straps
+and clock tree. Chip integration takes the views of the following table for
+each revision. ``make handoff`` writes them into ``build/handoff/base`` and
+``build/handoff/eco`` from each revision's final database.
+
+===========  ====================================  ==============================================================
+View         File                                  Content
+===========  ====================================  ==============================================================
+GDS          ``coded_analyzer.gds``                layout with the SRAM macros merged in
+LEF          ``coded_analyzer.lef``                abstract with the notched outline, pins, supply pins and
+                                                   obstructions
+Liberty      ``coded_analyzer_slow.lib``,          timing model at the kit's corners: slow (1.08 V, 125 C),
+             ``coded_analyzer_typ.lib``,           typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+             ``coded_analyzer_fast.lib``
+SPEF         ``coded_analyzer_slow.spef``,         parasitics of each corner, with the capacitance of the kit's
+             ``coded_analyzer_typ.spef``,          nominal extraction rules scaled by 1.12, 1.00 and 0.88 as
+             ``coded_analyzer_fast.spef``          at sign-off
+Netlist      ``coded_analyzer.v``                  logical netlist without supply pins, fillers, taps and
+                                                   antenna diodes
+Netlist      ``coded_analyzer_physical.v``         every instance, with supply pins
+SDC          ``coded_analyzer_func.sdc``,          constraints of the functional and the scan shift mode, with
+             ``coded_analyzer_shift.sdc``          the port budgets resolved on this layout
+===========  ====================================  ==============================================================
+
+Each Liberty view is written in an OpenROAD session that holds only its own
+corner, because a fast view written with the slow corner loaded as well
+takes the slow corner's clock-to-output. The views are written from the
+flow's final constraints, in which ``test_mode`` and ``scan_en`` are free,
+so they hold the arcs of both modes. ``make handoff`` checks that every
+clock-to-output and insertion delay falls from the slow to the typical to
+the fast view, that the hand-off LEF leaves the notch and TopMetal2 free,
+and that the GDS holds no TopMetal2 shape. Unless stated otherwise, the figures in this document come from the
+views of run 11's final database (base revision, sign-off at commit
+958201c). A later pass moves the pins and straps with its floorplan, and
+its views replace these figures.
+
+2 Outline and layers
+====================
+
+The block is 3,568 x 2,230 um with its origin at the southwest corner. Its
+northeast corner is notched out from x = 2,319.2 um and y = 1,338.0 um to
+the block's corner (1,248.8 x 892.0 um), so that the chip can place the
+capture front end there, beside the receive pads and the sample pins. The
+footprint without the notch is 6.843 mm2. The LEF gives the notched outline
+as a polygon on the OVERLAP layer.
+
+The block keeps the layers of the following table over its footprint. The
+notch is free on every layer, and TopMetal2 is free over the whole block.
+
+=============  ================================================  ===========================================
+Layer          Use inside the block                              In the LEF abstract
+=============  ================================================  ===========================================
+Metal1         cell rails and signals                            obstructed over the footprint
+Metal2         signals, pins of the south edge and of the        obstructed over the footprint, pins at the
+               notch's horizontal edge                           edge
+Metal3         signals, pins of the west edge and of the         obstructed over the footprint, pins at the
+               notch's vertical edge                             edge
+Metal4         signals, supply stripes of the SRAM macros        obstructed over the footprint
+Metal5         signals and horizontal supply straps              obstructed over the footprint
+TopMetal1      vertical supply straps, which are the supply      obstructed over the footprint, supply pins
+               pins
+TopMetal2      none                                              free, for the chip's supply rails
+=============  ================================================  ===========================================
+
+TopMetal2 lines of the chip that are wider than 5 um and run side by side
+for over 50 um must keep 5 um between them (the kit's rule TM2.bR), over the
+block as elsewhere.
+
+3 Pins by edge
+==============
+
+Every signal pin is a 0.2 um wide shape that reaches 1 um into the block
+from its edge. The pins of the base revision lie as in the following table,
+which gives the centre of the first and of the last pin of each group along
+its edge. The north and east edges carry no pin.
+
+=====================  ======================  ======  ==============================
+Edge                   Pins                    Layer   Position (um)
+=====================  ======================  ======  ==============================
+South (y = 0)          ``host_rd_addr``        Metal2  x 60.00 to 582.24
+                       ``host_rd_en``                  x 647.52
+                       ``host_rd_release``             x 712.80 to 778.08
+                       ``host_clk``                    x 829.92
+                       ``host_rst_n``                  x 899.04
+                       ``host_rd_data``                x 950.88 to 1,620.96
+                       ``host_rd_ready``               x 1,642.56 to 1,664.16
+                       ``host_rd_slot``                x 1,685.76 to 1,707.36
+                       ``host_rd_valid``               x 1,728.96
+                       ``core_rst_n``                  x 1,799.04
+                       ``core_clk``                    x 1,809.12
+West (x = 0)           ``scan_en``             Metal3  y 236.88
+                       ``scan_in``                     y 250.32 to 371.70
+                       ``scan_out``                    y 385.14 to 506.52
+                       ``test_mode``                   y 520.38
+                       ``status_busy``                 y 530.04 to 570.78
+                       ``status_crc_ok``               y 611.10 to 651.42
+                       ``status_done``                 y 692.16 to 732.48
+                       ``status_sync``                 y 772.80 to 813.54
+                       ``ring_clk``                    y 823.62
+                       ``ring_in_data``                y 838.74 to 947.10
+                       ``ring_in_valid``               y 962.22
+                       ``ring_out_data``               y 977.76 to 1,085.70
+                       ``ring_out_valid``              y 1,101.24
+                       ``ring_rst_n``                  y 1,116.78
+Notch, vertical        ``p0_sample_i``         Metal3  y 1,605.66 to 1,762.74
+(x = 2,319.2)          ``p0_sample_last``              y 1,777.02
+                       ``p0_sample_q``                 y 1,791.30 to 1,947.96
+                       ``p0_sample_valid``             y 1,962.24
+Notch, horizontal      ``p1_sample_i``         Metal2  x 2,693.76 to 2,913.60
+(y = 1,338.0)          ``p1_sample_last``              x 2,933.76
+                       ``p1_sample_q``                 x 2,953.44 to 3,173.28
+                       ``p1_sample_valid``             x 3,193.44
+=====================  ======================  ======  ==============================
+
+Bus bits rise with the position along the edge, from bit 0 at the first. The sample pins are reached
+from the notch, on the layer of the pin. The hand-off LEF check holds the
+strip in front of each sample pin, across the notch to the block's edge,
+free of every other shape on that layer.
+
+4 Supply
+========
+
+4.1 Supply pins and feeding rails
+---------------------------------
+
+The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Both
+pins are vertical TopMetal1 straps, 6 um wide, of which the following table
+gives the places. Straps east of the notch's vertical edge end below the
+notch.
+
+=====  =======  ===========================  =================================================
+Net    Straps   x of the centre (um)         Extent in y (um)
+=====  =======  ===========================  =================================================
+VDD    35       80.08 + 100 n, n = 0 to 34   11.12 to 2,219.08; 11.12 to 1,336.36 for x > 2,319
+VSS    36       30.08 + 100 n, n = 0 to 35   10.71 to 2,219.49; 10.71 to 1,336.36 for x > 2,319
+=====  =======  ===========================  =================================================
+
+The chip feeds the block from horizontal TopMetal2 rails on a pitch of
+200 um for each net, VDD at y = 50 + 200 n um and VSS at y = 150 + 200 n um,
+eleven rails of each net across the block's height. Each rail joins every
+TopMetal1 strap of its net that it crosses by TopVia2, which gives 337 VDD
+and 331 VSS feed points. The drop of section 4.2 is computed for exactly
+these feed points.
+
+4.2 Drop budget
+---------------
+
+The static drop limit is 3% on each rail (block specification, section 11) (36 mV at
+1.2 V), shared between the block and the chip, because their drops add.
+Sign-off computed the block's own drop with the supply ideal at each feed
+point, at the typical corner and the workload's power of 118 mW (about
+99 mA), as given in the following table. The chip's grid from its pads to
+the feed points may take the rest.
+
+=====  =====================  ================  ===================================
+Net    Block's drop           Share of 3%       Left for the chip
+=====  =====================  ================  ===================================
+VDD    1.69 mV (0.14%)        4.7%              34.3 mV (2.86%)
+VSS    1.32 mV (0.11%)        3.7%              34.7 mV (2.89%)
+=====  =====================  ================  ===================================
+
+These figures are run 11's sign-off (ir and power), with the feed points
+of section 4.1.
+
+5 Clocks and port timing
+========================
+
+5.1 Clocks
+----------
+
+The three clocks of the following table are mutually asynchronous. Every
+crossing between them inside the block passes a synchronizer, so the chip
+needs no relation between them. In the shift mode all three run at 50 ns.
+
+========  ============  ============  ==============================================
+Clock     Port          Period (ns)   Registers
+========  ============  ============  ==============================================
+Core      ``core_clk``  8.51          both ports, sequencer, record buffer port A
+Host      ``host_clk``  10.0          host bridge, record buffer port B
+Ring      ``ring_clk``  40.0          ring node and registers
+========  ============  ============  ==============================================
+
+The Liberty views carry each clock's insertion delay from its pin to the
+registers as the least and largest clock tree path, given in the following
+table with the mean arrival that sign-off measured on the same database.
+
+========  =======  ==========  ====================  ============
+Clock     Corner   Least (ns)  Mean, sign-off (ns)   Largest (ns)
+========  =======  ==========  ====================  ============
+core_clk  slow     2.75        3.74                  4.82
+core_clk  typical  1.78        2.41                  3.41
+core_clk  fast     1.24        1.67                  2.55
+host_clk  slow     0.86        1.08                  1.31
+host_clk  typical  0.56        0.69                  0.84
+host_clk  fast     0.39        0.48                  0.59
+ring_clk  slow     0.65        1.06                  0.79
+ring_clk  typical  0.43        0.67                  0.53
+ring_clk  fast     0.31        0.45                  0.38
+========  =======  ==========  ====================  ============
+
+Sign-off's mean includes the delay of the driving cell that the SDC sets
+at each clock port (``sg13g2_buf_4``), which the views leave out. Without
+it the mean at the slow corner is 3.38, 0.92 and 0.78 ns for the core, host
+and ring clock, measured in a session of their own on the same database.
+The core clock's spread of 2.07 ns at the slow corner is run 11's skew,
+which stands open in the sign-off's pending list. The chip's clock tree
+should take each clock pin as a sink with the Liberty's insertion delay,
+so that the chip's registers on a port path are clocked together with the
+block's.
+
+5.2 Port timing
+---------------
+
+The block was signed off against the port budgets of the following table,
+which the SDC views hold. Each budget counts from the mean clock arrival at
+the block's registers, and each minimum delay is 0 ns. In the functional
+mode ``test_mode`` and ``scan_en`` are held at 0 by case analysis.
+
+=====================  ========================  ==========================
+Ports                  Budget                    Clock
+=====================  ========================  ==========================
+Port 0 and 1 samples   input 3.4 ns              core
+Status                 output 4.2 ns             core
+Host read              input and output 5.0 ns   host
+Register ring          input and output 18 ns    ring
+Scan and test          20% of the period,        the chain's clock, or all
+                       10 ns in shift            three for the controls
+=====================  ========================  ==========================
+
+The Liberty views carry the arcs of the following table, which count from
+the clock edge at the block's clock pin. Setup and hold are the
+constraints on an input. A negative setup allows the input to change after
+the edge at the pin, because the block's registers are clocked one
+insertion delay later. Clock to output is given at the least load of each
+table (1 fF), and the tables run to 0.3 pF or more. Each cell gives the
+least and the largest value over the group's pins, rising and falling.
+
+=====================  ================  ================  ================  ================
+Ports                  Arc               Slow (ns)         Typical (ns)      Fast (ns)
+=====================  ================  ================  ================  ================
+Port 0 samples         setup             -2.48 to -2.08    -1.66 to -1.38    -1.21 to -1.00
+                       hold              2.18 to 2.59      1.44 to 1.72      1.04 to 1.25
+Port 1 samples         setup             -2.35 to -1.68    -1.55 to -1.14    -1.13 to -0.86
+                       hold              1.79 to 2.46      1.21 to 1.62      0.90 to 1.17
+Host inputs            setup             -0.57 to 0.42     -0.38 to 0.25     -0.27 to 0.14
+                       hold              0.06 to 0.66      0.06 to 0.43      0.06 to 0.31
+Host outputs           clock to output   1.28 to 1.80      0.81 to 1.12      0.57 to 0.75
+Ring inputs            setup             -0.34 to -0.20    -0.24 to -0.15    -0.18 to -0.13
+                       hold              0.29 to 0.43      0.21 to 0.29      0.16 to 0.22
+Ring outputs           clock to output   1.27 to 1.52      0.82 to 0.97      0.57 to 0.66
+Status                 clock to output   3.68 to 4.06      2.36 to 2.58      1.65 to 1.79
+=====================  ================  ================  ================  ================
+
+The sample inputs of both ports need up to 2.59 ns of hold after the core
+clock edge at the pin at the slow corner, and up to 1.25 ns at the fast
+corner. A chip register clocked at the block's mean insertion delay
+launches 1.15 ns (slow) and 0.42 ns (fast) after those times, before its
+own clock-to-output. The arcs of the scan and test ports are given in
+section 7.
+
+6 Resets
+========
+
+Each clock has its own active-low reset port (``core_rst_n``,
+``host_rst_n``, ``ring_rst_n``). A reset is asserted asynchronously and
+must stay low for at least 160 ns (interface datasheet, section 7). The
+three resets may be asserted alone or together and released in any order,
+and the same section gives the effect of each one alone. Each
+domain leaves reset at the second edge of its own clock after its reset
+port rises, and takes its first transfer at the third, so a clock must run
+for its domain to leave reset. The handshake logic that a domain shares
+with another is also cleared by the other domain's reset, through a reset
+synchronizer of its own clock, and leaves that reset at its own second edge
+after the other domain has left reset.
+
+After the ring reset every port is disabled (``CTRL.ENABLE`` = 0). A port
+accepts a sync only once a ring write has set ``CTRL.ENABLE``, which reaches
+the core's copy within 12 ring cycles while the port is idle (interface
+datasheet, section 5.3).
+
+The Liberty views give the reset ports the recovery constraints of the
+following table and no removal constraint. In functional mode the release
+passes a two-stage synchronizer in each domain, so these constraints
+matter in test mode, where the reset ports act directly on every register.
+
+==============  =======================  ================  ================  ================
+Port            Clocks                   Slow (ns)         Typical (ns)      Fast (ns)
+==============  =======================  ================  ================  ================
+``core_rst_n``  core, host, ring         up to 3.67        up to 2.04        up to 1.13
+``host_rst_n``  core, host               up to 2.08        up to 1.21        up to 0.71
+``ring_rst_n``  core, ring               up to 4.46        up to 2.64        up to 1.58
+==============  =======================  ================  ================  ================
+
+7 Test
+======
+
+7.1 Modes and controls
+----------------------
+
+Every flip-flop is on one of ten scan chains, and every clock gate passes
+the clock while ``scan_en`` is high. The two timing modes of the block are
+set by its test controls as given in the following table.
+
+=====  ===============  ============================  =========================================
+Mode   ``test_mode``    ``scan_en``                   Clocks
+=====  ===============  ============================  =========================================
+func   0                0                             8.51, 10.0 and 40.0 ns
+shift  1                1 to shift, 0 to capture      all three at 50 ns (20 MHz)
+=====  ===============  ============================  =========================================
+
+In test mode the reset synchronizers are bypassed, so the reset ports must
+be held high while the chains shift. The SRAM macros' test ports are tied
+inactive inside the block, and no memory test is reached from its pins.
+
+7.2 Chains
+----------
+
+Chains do not mix clock domains, so they need no lockup latch, and each
+chain shifts on the rising edge of its own clock. The chains were stitched
+by location after global placement. Their lengths in run 11 are given in the
+following table, measured by ``make scan-shift``, which shifted a pattern
+through every chain of the final netlist.
+
+=====  ===============  ==========  ======
+Chain  Ports            Clock       Length
+=====  ===============  ==========  ======
+0      ``scan_in[0]``,  core_clk    1,503
+       ``scan_out[0]``
+1                       core_clk    1,491
+2                       core_clk    1,490
+3                       core_clk    1,489
+4                       core_clk    1,490
+5                       core_clk    1,490
+6                       core_clk    1,490
+7                       core_clk    1,500
+8                       host_clk    79
+9                       ring_clk    641
+=====  ===============  ==========  ======
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The 12,663 flip-flops
+of run 11 are all on the chains, and the longest chain takes 1,503 shift
+cycles, 75.2 us at 20 MHz.
+
+7.3 Test port timing
+--------------------
+
+The Liberty views carry the arcs of the following table for the scan and
+test ports, counted from the edge at the block's clock pin as in section
+5.2.
+
+=====================  ================  ================  ================  ================
+Ports and clock        Arc               Slow (ns)         Typical (ns)      Fast (ns)
+=====================  ================  ================  ================  ================
+Scan in 0 to 7, core   setup             -2.72 to -1.67    -1.71 to -1.14    -1.18 to -0.85
+                       hold              1.75 to 2.81      1.19 to 1.76      0.88 to 1.22
+Scan in 8, host        setup             -0.68 to -0.66    -0.44 to -0.42    -0.32 to -0.31
+                       hold              0.76 to 0.77      0.49              0.34 to 0.35
+Scan in 9, ring        setup             -0.37 to -0.35    -0.25 to -0.23    -0.18
+                       hold              0.45 to 0.46      0.30              0.21 to 0.22
+Scan out 0 to 7, core  clock to output   3.35 to 4.80      2.16 to 3.20      1.50 to 2.29
+Scan out 8, host       clock to output   1.33 to 1.34      0.85 to 0.86      0.60
+Scan out 9, ring       clock to output   1.02 to 1.03      0.67 to 0.68      0.47 to 0.48
+``scan_en``, core      setup             5.12 to 5.63      2.73 to 3.15      1.54 to 1.75
+                       hold              0.08 to 0.23      0.18 to 0.34      0.35 to 0.44
+``scan_en``, host      setup             4.74 to 5.15      2.76 to 3.10      1.73 to 1.91
+                       hold              -2.54 to -2.39    -1.49 to -1.37    -0.90 to -0.84
+``scan_en``, ring      setup             4.79 to 5.21      2.77 to 3.09      1.71 to 1.89
+                       hold              -2.88 to -2.70    -1.70 to -1.55    -1.04 to -0.95
+``test_mode``, core    setup             3.77 to 4.46      2.10 to 2.50      1.17 to 1.39
+``test_mode``, host    setup             2.68 to 3.37      1.56 to 1.84      0.93 to 1.08
+``test_mode``, ring    setup             4.41 to 5.09      2.59 to 2.98      1.54 to 1.77
+=====================  ================  ================  ================  ================
+
+``test_mode`` has no hold constraint, because it is constant in each mode.
+
+8 Timing views, fast against slow
+=================================
+
+The fast view's clock-to-output is the fast corner's. The following table
+compares the views of run 11's database with a fast view written in one
+session with both corners loaded, which ``make check_timing_views_fault``
+writes and the check rejects.
+
+================================  ================  ================  =====================
+Core clock, least load            Slow view (ns)    Fast view (ns)    Both corners loaded
+================================  ================  ================  =====================
+clock to output, 16 pins          3.35 to 4.80      1.50 to 2.29      3.51 to 5.01
+least insertion                   2.75              1.24              1.24
+largest insertion                 4.82              2.55              2.55
+================================  ================  ================  =====================
+
+The fast view's clock-to-output is 0.44 to 0.48 of the slow view's on the
+core clock, 0.41 to 0.45 on the host clock and 0.43 to 0.46 on the ring
+clock. The view written with both corners loaded keeps the fast insertion
+delay but takes the slow clock-to-output and the slow corner's conditions,
+which would hide hold misses at the chip.
+
+9 Revisions
+===========
+
+The two revisions differ only as given in the following table. The ECO
+adds cells and rewires their neighbours on the routed base database, and
+leaves the outline, pins, supply straps and clock tree as built.
+
+=========================  ===================================  ===========================================
+Item                       Base revision                        ECO revision
+=========================  ===================================  ===========================================
+Tie rule of the decoders   highest-numbered of equal least      lowest-numbered of equal least sums
+                           sums
+Record word 15             spare, reads zero                    bits 7:0 count the ties at state 0 of the
+                                                                reported candidate, saturating at 255
+Decoder tie cells          ``sg13g2_tiehi``                     ``sg13g2_tielo``, exchanged in place
+Added cells                none                                 640 by the dry run (0.92% of the base
+                                                                instances); the routed count stands in the
+                                                                ECO stage's report
+Scan chains                section 7.2                          18 flip-flops more (the tie flag and count
+                                                                of each decoder), on core chains
+=========================  ===================================  ===========================================
+
+The tie count is described in full in the change order's notes
+(Change Order: Tie Rule and Tie Count of State 0, section 2). The ECO
+revision's views have not been built from an ECO database yet, so this
+document gives no figure of its timing, chains or drop.
