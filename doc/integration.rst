@@ -244,7 +244,8 @@ Scan and test          20% of the period,        the chain's clock, or all
 =====================  ========================  ==========================
 
 The Liberty views carry the arcs of the following table, which count from
-the clock edge at the block's clock pin. Setup and hold are the
+the clock edge at the block's clock pin. They hold no derate and no clock
+uncertainty, which the chip applies itself. Setup and hold are the
 constraints on an input. A negative setup allows the input to change after
 the edge at the pin, because the block's registers are clocked one
 insertion delay later. Clock to output is given at the least load of each
