@@ -139,17 +139,17 @@ free of every other shape on that layer.
 4.1 Supply pins and feeding rails
 ---------------------------------
 
-The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Both
-pins are vertical TopMetal1 straps, 6 um wide, of which the following table
-gives the places. Straps east of the notch's vertical edge end below the
+The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Each
+of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed as
+given in the following table. Straps east of the notch's vertical edge end below the
 notch.
 
-=====  =======  ===========================  =================================================
+=====  =======  ===========================  =====================================================
 Net    Straps   x of the centre (um)         Extent in y (um)
-=====  =======  ===========================  =================================================
-VDD    35       80.08 + 100 n, n = 0 to 34   11.12 to 2,219.08; 11.12 to 1,336.36 for x > 2,319
-VSS    36       30.08 + 100 n, n = 0 to 35   10.71 to 2,219.49; 10.71 to 1,336.36 for x > 2,319
-=====  =======  ===========================  =================================================
+=====  =======  ===========================  =====================================================
+VDD    35       80.08 + 100 n, n = 0 to 34   11.12 to 2,219.08, or to 1,336.36 for x above 2,319
+VSS    36       30.08 + 100 n, n = 0 to 35   10.71 to 2,219.49, or to 1,336.36 for x above 2,319
+=====  =======  ===========================  =====================================================
 
 The chip feeds the block from horizontal TopMetal2 rails on a pitch of
 200 um for each net, VDD at y = 50 + 200 n um and VSS at y = 150 + 200 n um,
