@@ -66,7 +66,7 @@ notch is free on every layer, and TopMetal2 is free over the whole block.
 =============  ================================================  ===========================================
 Layer          Use inside the block                              In the LEF abstract
 =============  ================================================  ===========================================
-Metal1         cell rails and signals                            obstructed over the footprint
+Metal1         cell rails and cell pins                          obstructed over the footprint
 Metal2         signals, pins of the south edge and of the        obstructed over the footprint, pins at the
                notch's horizontal edge                           edge
 Metal3         signals, pins of the west edge and of the         obstructed over the footprint, pins at the
@@ -128,10 +128,10 @@ Notch, horizontal      ``p1_sample_i``         Metal2  x 2,693.76 to 2,913.60
                        ``p1_sample_valid``             x 3,193.44
 =====================  ======================  ======  ==============================
 
-Bus bits rise with the position along the edge, from bit 0 at the first. The sample pins are reached
-from the notch, on the layer of the pin. The hand-off LEF check holds the
-strip in front of each sample pin, across the notch to the block's edge,
-free of every other shape on that layer.
+Bus bits rise with the position along the edge, from bit 0 at the first.
+The sample pins are reached from the notch, on the layer of the pin. The
+hand-off LEF check holds the strip in front of each sample pin, across the
+notch to the block's edge, free of every other shape on that layer.
 
 4 Supply
 ========
@@ -141,8 +141,8 @@ free of every other shape on that layer.
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Each
 of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed as
-given in the following table. Straps east of the notch's vertical edge end below the
-notch.
+given in the following table. Straps east of the notch's vertical edge end
+below the notch.
 
 =====  =======  ===========================  =====================================================
 Net    Straps   x of the centre (um)         Extent in y (um)
@@ -161,8 +161,9 @@ these feed points.
 4.2 Drop budget
 ---------------
 
-The static drop limit is 3% on each rail (block specification, section 11) (36 mV at
-1.2 V), shared between the block and the chip, because their drops add.
+The static drop is limited to 3% on each rail, 36 mV at 1.2 V (block
+specification, section 11). The limit is shared between the block and the
+chip, because their drops add.
 Sign-off computed the block's own drop with the supply ideal at each feed
 point, at the typical corner and the workload's power of 118 mW (about
 99 mA), as given in the following table. The chip's grid from its pads to
@@ -217,7 +218,7 @@ ring_clk  fast     0.31        0.45                  0.38
 Sign-off's mean includes the delay of the driving cell that the SDC sets
 at each clock port (``sg13g2_buf_4``), which the views leave out. Without
 it the mean at the slow corner is 3.38, 0.92 and 0.78 ns for the core, host
-and ring clock, measured in a session of their own on the same database.
+and ring clock, measured in a separate session on the same database.
 The core clock's spread of 2.07 ns at the slow corner is run 11's skew,
 which stands open in the sign-off's pending list. The chip's clock tree
 should take each clock pin as a sink with the Liberty's insertion delay,
@@ -282,10 +283,10 @@ Each clock has its own active-low reset port (``core_rst_n``,
 ``host_rst_n``, ``ring_rst_n``). A reset is asserted asynchronously and
 must stay low for at least 160 ns (interface datasheet, section 7). The
 three resets may be asserted alone or together and released in any order,
-and the same section gives the effect of each one alone. Each
-domain leaves reset at the second edge of its own clock after its reset
-port rises, and takes its first transfer at the third, so a clock must run
-for its domain to leave reset. The handshake logic that a domain shares
+and the same section gives the effect of each one alone. Each domain leaves
+reset at the second edge of its own clock after its reset port rises, and
+takes its first transfer at the third, so a clock must run for its domain
+to leave reset. The handshake logic that a domain shares
 with another is also cleared by the other domain's reset, through a reset
 synchronizer of its own clock, and leaves that reset at its own second edge
 after the other domain has left reset.
@@ -334,29 +335,28 @@ inactive inside the block, and no memory test is reached from its pins.
 
 Chains do not mix clock domains, so they need no lockup latch, and each
 chain shifts on the rising edge of its own clock. The chains were stitched
-by location after global placement. Their lengths in run 11 are given in the
-following table, measured by ``make scan-shift``, which shifted a pattern
-through every chain of the final netlist.
+by location after global placement. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. The lengths of run 11 are given in the following table, as
+``make scan-shift`` measured them while it shifted a pattern through every
+chain of the final netlist.
 
-=====  ===============  ==========  ======
-Chain  Ports            Clock       Length
-=====  ===============  ==========  ======
-0      ``scan_in[0]``,  core_clk    1,503
-       ``scan_out[0]``
-1                       core_clk    1,491
-2                       core_clk    1,490
-3                       core_clk    1,489
-4                       core_clk    1,490
-5                       core_clk    1,490
-6                       core_clk    1,490
-7                       core_clk    1,500
-8                       host_clk    79
-9                       ring_clk    641
-=====  ===============  ==========  ======
+=====  ==========  ======
+Chain  Clock       Length
+=====  ==========  ======
+0      core_clk    1,503
+1      core_clk    1,491
+2      core_clk    1,490
+3      core_clk    1,489
+4      core_clk    1,490
+5      core_clk    1,490
+6      core_clk    1,490
+7      core_clk    1,500
+8      host_clk    79
+9      ring_clk    641
+=====  ==========  ======
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The 12,663 flip-flops
-of run 11 are all on the chains, and the longest chain takes 1,503 shift
-cycles, 75.2 us at 20 MHz.
+The 12,663 flip-flops of run 11 are all on the chains, and the longest
+chain takes 1,503 shift cycles, 75.2 us at 20 MHz.
 
 7.3 Test port timing
 --------------------
@@ -427,9 +427,9 @@ Tie rule of the decoders   highest-numbered of equal least      lowest-numbered 
 Record word 15             spare, reads zero                    bits 7:0 count the ties at state 0 of the
                                                                 reported candidate, saturating at 255
 Decoder tie cells          ``sg13g2_tiehi``                     ``sg13g2_tielo``, exchanged in place
-Added cells                none                                 640 by the dry run (0.92% of the base
-                                                                instances); the routed count stands in the
-                                                                ECO stage's report
+Added cells                none                                 640 in the dry run (0.92% of the base
+                                                                instances), until the ECO stage counts
+                                                                them on its routed database
 Scan chains                section 7.2                          18 flip-flops more (the tie flag and count
                                                                 of each decoder), on core chains
 =========================  ===================================  ===========================================
