@@ -700,18 +700,21 @@ The bank clocks are the only sinks kept apart on purpose. Each bank's read
 path takes 6.95 ns at the slow corner, so each bank is clocked from the
 net of the free tree, within 500 um of its clock pin, whose arrival lies
 nearest to 0.3 ns before its output registers' mean. The following table
-gives the offsets of run 14's tree stage (placement parasitics, slow
-corner), a negative offset being early.
+gives the offsets of run 18's tree stage (edges floorplan, placement
+parasitics, slow corner), a negative offset being early. Where no net
+within reach lies near the aim, the bank takes the nearest that it finds:
+port 0's bank 0 and port 1's bank 3 hang on group pads 0.9 to 1.0 ns
+early.
 
 ==========  ==============  ==============
 Bank        Port 0 (ns)     Port 1 (ns)
 ==========  ==============  ==============
-0           -0.25           -0.33
-1           -0.09           +0.07
-2           -0.24           -0.26
-3           -0.36           -0.26
-4           +0.08           -0.33
-5           -0.28           -0.93
+0           -1.02           -0.03
+1           -0.03           -0.18
+2           -0.07           -0.05
+3           -0.11           -0.89
+4           -0.41           +0.10
+5           +0.05           +0.04
 ==========  ==============  ==============
 
 Clock nets are routed on Metal3 to Metal5, to keep

@@ -1,0 +1,126 @@
+..
+   ==========================================================================
+   18_edges_pass.rst
+   Run 18: the edges floorplan from the tree to sign-off
+   ==========================================================================
+
+=======================================
+Run 18: Edges Floorplan to Sign-off
+=======================================
+
+Run 18 took run 17's placed database (RTL of 327e48d, edges floorplan,
+wirelength-driven placement) through the tree, global route, detailed
+route and final stages of main at d53c65b to d70852c, in build17 with 8
+threads up to global route and 14 after it. It is the first whole pass of
+the region clock trees and of the edges floorplan.
+
+1 Stage times
+=============
+
+The following table gives each stage's wall time from ``stage_times.txt``.
+Synthesis, floorplan and placement are run 17's, whose keys the pass kept.
+
+===================  ===========  =================================================
+Stage                Wall time    Note
+===================  ===========  =================================================
+Synthesis            4.5 min      run 14's time, same key
+Floorplan            2.8 min      run 16's time, same key
+Placement            23.1 min     run 17
+Tree                 18.0 min     margin repair, two setup and hold repairs
+Global route         28.7 min     12.4 min of it in the two repairs
+Detailed route       46.4 min     30.5 min to no violation, then one antenna round
+Final                6.0 min      again with renamed nets (section 5)
+Total                129.5 min    synthesis to the final GDS
+===================  ===========  =================================================
+
+The issue's aim of about 2.5 hours from synthesis to the base GDS holds.
+Global route's repair, 77 to 93 min in runs 11 and 12, took 12.4 min.
+
+2 Tree stage
+============
+
+The eleven clock boxes and their trunk came out as in runs 16 and 17::
+
+   [INFO FLW-0218] Clock trunk of 71 repeaters, 11 region roots, 22 gates cloned.
+   [INFO FLW-0221] Clock groups within 0.127 ns after 210 delay cells.
+   [INFO FLW-0222] The tree stage left 925 hold buffers.
+   worst slack max -0.81
+   worst slack min 0.04
+   tns max -0.94
+
+The stage repeats run 17 exactly (same key, same figures). Of the 925
+hold buffers, 547 end on a scan data input (SCD), 56 on a D pin and the
+rest on other pins, counted on ``4_cts.odb``. Scan hold therefore still
+dominates, and the chains are not yet ordered after the tree.
+
+The project's clock report on the tree stage's database (slow corner,
+functional mode, placement parasitics) gives the core clock's registers
+4.115 to 4.560 ns, a spread of 0.445 ns. Grouped by the gate or root
+above them, the groups' means lie within 0.09 ns, but single leaves at 8
+to 13 buffer levels arrive up to 0.25 ns after their group's others (95
+registers over 0.13 ns after the mean, among them port 0's correlator
+history signs and port 1's bank control). The spread is therefore
+inside the groups, from leaves that the tree builder left deeper, not
+between the matched groups.
+
+The worst setup paths of the stage (``make path_causes``) are six, all
+with the launch clock 0.42 to 0.55 ns after the capture clock::
+
+   slack   skew   wire   long   hold  cells depth  cause             endpoint
+   -0.808  0.420  0.100  0.229  0.000  8.546    61  tree+logic depth  u_sequencer.u_arithmetic.result[14]
+   -0.118  0.423  0.110  0.229  0.000  7.865    48  tree              u_sequencer.u_arithmetic.result[30]
+   -0.010  0.493  0.174  0.358  0.000  7.345    36  tree              u_port0.u_trace.u_bank_control.bank_address[52]
+
+3 Global route
+==============
+
+Global route had no overflow and 7.36 m of wire. Before repair the worst
+setup slack was -2.23 ns and hold -0.15 ns, the worst path port 1's
+correlator window sums, whose xnor2 drives 152 fF at 1.96 ns of slew.
+The clock groups spread from 4.346 to 4.707 ns on the global routes and
+were matched to within 0.146 ns with 277 delay cells. The repair took
+setup to -0.23 ns (TNS -2.29 ns) with hold at +0.04 ns::
+
+   Took 603 seconds: repair_timing -setup_margin 0.0 -hold_margin 0.05 ...
+   [INFO FLW-0224] 5 chains of setup repair buffers, 76 cells.
+   Took 143 seconds: repair_timing -setup_margin 0.0 -hold_margin 0.05 ...
+   [INFO FLW-0223] Global route's repair added 242 hold buffers.
+
+4 Detailed route
+================
+
+The detailed router reached no violation in its sixth iteration after
+30.5 min on 14 threads (27,988, 9,572, 8,693, 194 and 7 in the first
+five), with 5.62 m of wire and 650,107 vias. The antenna round found 27
+nets, inserted 57 diodes and routed again to no violation in 5.1 min.
+Four nets stay over the antenna ratio, the worst net13393 on Metal3 at
+``fanout13396/A`` (ratio 927, at most 200).
+
+5 Net names
+===========
+
+The first sign-off run of the final database stopped in every check that
+reads the netlist::
+
+   ERROR: Cannot add cell `\clock_group_pad_1' because a signal with the
+   same name was already created
+
+and its parasitics check found 300 clock nets without parasitics. The
+clock scripts name each trunk repeater, region root and group pad after
+the net that it drives. A Verilog module cannot hold both, and a SPEF
+reader takes such a net's nodes for the instance's pins (STA-1652 in the
+flow's own report). The final and closure stages now rename such nets with
+the suffix ``_net`` before anything else (``net_names.tcl``)::
+
+   [INFO FLW-0240] Renamed 359 nets that shared an instance's name.
+
+A second run on the renamed database finds none. With the clock nets'
+parasitics read in full, the flow's final report moved from +0.14 to
++0.076 ns of setup and from -0.11 to -0.19 ns of hold (11 endpoints).
+The clock scripts themselves still give the names, so that the tree stage's
+key and database stay as run 18 built them.
+
+6 Sign-off of the final database
+================================
+
+To be written when the run ends.
