@@ -53,12 +53,13 @@ CTS_INPUTS       = flow/stages/cts.mk flow/scripts/pre_cts.tcl flow/scripts/spar
                    flow/scripts/clock_groups.tcl flow/scripts/post_cts.tcl \
                    flow/scripts/clock_paths.tcl flow/scripts/clock_repeaters.tcl \
                    flow/scripts/clock_padding.tcl flow/scripts/macro_clocks.tcl \
-                   flow/scripts/reset_tree.tcl flow/scripts/repair_chains.tcl
+                   flow/scripts/reset_tree.tcl flow/scripts/repair_chains.tcl \
+                   flow/scripts/port_buffers.tcl
 GRT_INPUTS       = flow/scripts/pre_global_route.tcl flow/scripts/global_route.tcl flow/scripts/clock_groups.tcl \
                    flow/scripts/repair_chains.tcl
 ROUTE_INPUTS     = flow/stages/route.mk flow/stages/finish.mk flow/scripts/detail_route.tcl
 FINAL_INPUTS     = flow/scripts/net_names.tcl
-CLOSURE_INPUTS   = flow/stages/closure.mk flow/scripts/net_names.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_finish.tcl \
+CLOSURE_INPUTS   = flow/stages/closure.mk flow/scripts/net_names.tcl flow/scripts/port_buffers.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_finish.tcl \
                    flow/scripts/eco_route.tcl flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl \
                    flow/scripts/eco_compare.py
 

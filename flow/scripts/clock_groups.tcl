@@ -124,7 +124,7 @@ proc pad_top {top_name master count} {
   for {set step 0} {$step < $count} {incr step} {
     set index [incr ::clock_group_pads]
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_group_pad_$index]
-    set net [odb::dbNet_create $block clock_group_pad_$index]
+    set net [odb::dbNet_create $block clock_group_net_$index]
     $net setSigType CLOCK
     [$pad findITerm A] connect [$input getNet]
     $input disconnect

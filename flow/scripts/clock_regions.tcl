@@ -134,7 +134,7 @@ foreach {name box path} $::clock_regions {
     continue
   }
   set root [odb::dbInst_create $block [[ord::get_db] findMaster $region_cell] clock_region_$name]
-  set net  [odb::dbNet_create $block clock_region_$name]
+  set net  [odb::dbNet_create $block clock_region_net_$name]
   $net setSigType CLOCK
   [$root findITerm X] connect $net
   foreach iterm [dict get $region_sinks $name] {
@@ -180,7 +180,7 @@ set pin_y      [expr {[$core_pin yMin] / double($dbu)}]
 set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] clock_trunk_0]
 place_at $trunk_root $spine_x [expr {$pin_y + 5}]
 [$trunk_root findITerm A] connect $core_net
-set trunk_net [odb::dbNet_create $block clock_trunk_0]
+set trunk_net [odb::dbNet_create $block clock_trunk_net_0]
 $trunk_net setSigType CLOCK
 [$trunk_root findITerm X] connect $trunk_net
 
@@ -196,7 +196,7 @@ foreach {name box path} $::clock_regions {
     if {![dict exists $repeaters $point]} {
       set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] \
         clock_trunk_$trunk_count]
-      set net [odb::dbNet_create $block clock_trunk_$trunk_count]
+      set net [odb::dbNet_create $block clock_trunk_net_$trunk_count]
       $net setSigType CLOCK
       [$repeater findITerm A] connect $driver_net
       [$repeater findITerm X] connect $net

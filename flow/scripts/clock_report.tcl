@@ -167,11 +167,19 @@ foreach clock [all_clocks] {
     dict set visited [get_full_name $net] 1
 
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] > [lindex $fanout($name) 0]} {
-      set fanout($name) [list [llength $loads] [get_full_name $net]]
+    # An antenna diode loads the net but is no fanout, as sign-off counts
+    # it (run 18: two diodes beside a bank clock pin made a leaf of 7 read 9).
+    set sinks {}
+    foreach pin $loads {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp"} {
+        lappend sinks $pin
+      }
     }
-    if {[llength $loads] > 8} {
-      fail "tree net [get_full_name $net] of $name drives [llength $loads] pins, over the limit of 8"
+    if {[llength $sinks] > [lindex $fanout($name) 0]} {
+      set fanout($name) [list [llength $sinks] [get_full_name $net]]
+    }
+    if {[llength $sinks] > 8} {
+      fail "tree net [get_full_name $net] of $name drives [llength $sinks] pins, over the limit of 8"
     }
 
     foreach pin [concat [get_pins -quiet -of_objects $net -filter "direction == output"] $loads] {
