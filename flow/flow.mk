@@ -259,6 +259,7 @@ $(CLOSURE_STAMP): $(FINAL_STAMP)
 	  > $(CLOSURE_CHANGES); status=$$?; cat $(CLOSURE_CHANGES); exit $$status
 	$(CLOSURE_ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report
 	$(CLOSURE_ORFS) do-gds
+	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/6_final.sdc
 	$(call stage_end,7_closure,$(CLOSURE_KEY))
 	touch $@
 
