@@ -143,6 +143,98 @@ foreach clock $clock_names {
 }
 
 # --------------------------------------------------------------------------
+# Clock groups
+# --------------------------------------------------------------------------
+
+# A register's group is the top above it: the clock gate, region root or
+# register tree root that the buffers of its leaf lead up to. A group
+# behind a gate is gated, the others are the clock's free registers.
+proc group_top {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list port free]
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match "*lgcp*" [[$inst getMaster] getName]]} {
+      return [list $name gated]
+    }
+    if {[string match clock_region_* $name] || [string match clkbuf_regs_* $name]} {
+      return [list $name free]
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list unknown free]
+}
+
+set group_rows {}
+foreach clock $clock_names {
+  if {![dict exists $sinks $clock]} {
+    continue
+  }
+  set members [dict create]
+  set kinds   [dict create]
+  foreach {found name} [dict get $sinks $clock] {
+    if {$found ne "registers"} {
+      continue
+    }
+    lassign [group_top [get_pins $name]] top kind
+    dict lappend members $top [dict get $arrival $name]
+    dict set kinds $top $kind
+  }
+  set free {}
+  dict for {top times} $members {
+    if {[dict get $kinds $top] eq "free"} {
+      lappend free {*}$times
+    }
+  }
+  if {![llength $free]} {
+    continue
+  }
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  dict for {top times} $members {
+    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set distance   [expr {$group_mean - $free_mean}]
+    lappend group_rows [list $clock $top [dict get $kinds $top] [llength $times] $group_mean $distance]
+  }
+  set group_free($clock) $free_mean
+}
+
+# Targets of the routed database, in the functional mode at the slow
+# corner: the core clock's registers within 0.30 ns of each other, and each
+# gate's registers within 0.10 ns of their clock's free registers.
+if {$mode eq "func" && $corner eq "slow"} {
+  set spread [expr {$high(core_clk,registers) - $low(core_clk,registers)}]
+  if {$spread > 0.30} {
+    fail [format "core_clk registers spread over %.3f ns, over the target of 0.30" $spread]
+  }
+  foreach row $group_rows {
+    lassign $row clock top kind registers group_mean distance
+    if {$kind eq "gated" && abs($distance) > 0.10} {
+      fail [format "gate %s of %s: its %d registers %+.3f ns from the free registers, over the target of 0.10" \
+              $top $clock $registers $distance]
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
 # Tree nets and pins
 # --------------------------------------------------------------------------
 
@@ -386,6 +478,15 @@ puts $channel [format "%-9s %7s %5s %6s  %-56s %6s  %-56s %6s  %s" \
 foreach clock $clock_names {
   puts $channel [format "%-9s %7d %5d %6.3f  %-56s %6.3f  %-56s %6d  %s" $clock $buffers($clock) $gates($clock) \
                    {*}$slew($clock) {*}$sink($clock) {*}$fanout($clock)]
+}
+
+puts $channel ""
+puts $channel "Clock groups: the registers behind each gate or root, their mean arrival and its distance"
+puts $channel "from the mean of their clock's free registers, in ns."
+puts $channel ""
+puts $channel [format "%-9s %-56s %-5s %9s %8s %8s" Clock Top Kind Registers Mean Distance]
+foreach row [lsort -index 5 -real $group_rows] {
+  puts $channel [format "%-9s %-56s %-5s %9d %8.3f %+8.3f" {*}$row]
 }
 
 puts $channel ""
