@@ -23,6 +23,10 @@ FLOW_RTL ?= rtl
 FLOORPLAN_VARIANT ?= edges
 export FLOORPLAN_VARIANT
 
+# Scan order of flow/stages/cts.mk, part of the tree stage's key
+SCAN_ORDER ?= 1
+export SCAN_ORDER
+
 # Threads of placement, the tree and global route, and of detailed
 # routing and the stages after it. A result depends on the count, so it is
 # part of the stage's key. Detailed routing scales with threads, while the
@@ -50,7 +54,8 @@ CTS_INPUTS       = flow/stages/cts.mk flow/scripts/pre_cts.tcl flow/scripts/spar
                    flow/scripts/clock_groups.tcl flow/scripts/post_cts.tcl \
                    flow/scripts/clock_paths.tcl flow/scripts/clock_repeaters.tcl \
                    flow/scripts/clock_padding.tcl flow/scripts/macro_clocks.tcl \
-                   flow/scripts/reset_tree.tcl flow/scripts/repair_chains.tcl
+                   flow/scripts/reset_tree.tcl flow/scripts/repair_chains.tcl \
+                   flow/scripts/scan_order.tcl
 GRT_INPUTS       = flow/scripts/pre_global_route.tcl flow/scripts/global_route.tcl flow/scripts/clock_groups.tcl \
                    flow/scripts/repair_chains.tcl
 ROUTE_INPUTS     = flow/stages/route.mk flow/stages/finish.mk flow/scripts/detail_route.tcl
@@ -64,7 +69,7 @@ stage_key = $(shell { echo $(1); cat $(2) /dev/null; } | sha1sum | cut -c1-12)
 SYNTH_KEY     := $(call stage_key,,$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY) $(FLOORPLAN_VARIANT),$(FLOORPLAN_INPUTS))
 PLACE_KEY     := $(call stage_key,$(FLOORPLAN_KEY) $(LAYOUT_CORES),$(PLACE_INPUTS))
-CTS_KEY       := $(call stage_key,$(PLACE_KEY) $(LAYOUT_CORES),$(CTS_INPUTS))
+CTS_KEY       := $(call stage_key,$(PLACE_KEY) $(LAYOUT_CORES) $(SCAN_ORDER),$(CTS_INPUTS))
 GRT_KEY       := $(call stage_key,$(CTS_KEY) $(LAYOUT_CORES),$(GRT_INPUTS))
 ROUTE_KEY     := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),$(ROUTE_INPUTS))
 FINAL_KEY     := $(call stage_key,$(ROUTE_KEY),$(FINAL_INPUTS))

@@ -16,6 +16,11 @@ source $::env(FLOW_SCRIPTS)/macro_clocks.tcl
 # synchronized resets rebuilt as balanced trees before timing repair
 source $::env(FLOW_SCRIPTS)/reset_tree.tcl
 
+# scan chains ordered by clock leaf
+if {$::env(SCAN_ORDER)} {
+  source $::env(FLOW_SCRIPTS)/scan_order.tcl
+}
+
 # The port budgets count from the tree's mean arrival at the registers, so
 # the constraints are read again once the tree exists. The flow has unset
 # SDC_FILE by now, hence a variable of the project's own.

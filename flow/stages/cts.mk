@@ -19,6 +19,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(PROJECT_DIR)/flow/constraints/flow.sdc
 
+# The chains are stitched by location before the tree exists. Set to 0,
+# the stage keeps that order instead of re-ordering them by clock leaf.
+export SCAN_ORDER ?= 1
+
 # Hold is repaired at both corners with a little to spare for extraction.
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.0
