@@ -107,7 +107,13 @@ shift     1               free         all three at 50 ns (20 MHz); shift and ca
 Every flip-flop is on a scan chain. Chains do not mix clock domains: eight core
 chains, one host chain and one ring chain (``scan_in[9:0]``,
 ``scan_out[9:0]``). The scan ports are declared in the RTL with the outputs
-tied low, and scan insertion connects them. In test mode the reset
+tied low, and scan insertion connects them. The chains are stitched by
+location after global placement and ordered again once the clock tree is
+built, by clock leaf in the order of the tree, so that neighbours share a
+leaf or a branch and their scan data inputs need few hold buffers. Each
+chain then keeps its flip-flops and its first and last flip-flop. No chain
+ends on a synchronizer's first stage, which is stitched right before the
+register that it feeds. In test mode the reset
 synchronizers are bypassed so that the reset ports act directly. Clock gates
 are the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable. The gated groups of each port are the
