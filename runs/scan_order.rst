@@ -113,8 +113,8 @@ Setup TNS after detailed placement (ns)     -0.717           0
 Hold after detailed placement (ns)          +0.041           +0.050
 ==========================================  ===============  ===============
 
-The repair without the order repeats run 18's figures (925 hold buffers,
-555 on scan data inputs). With the order, the hold buffers of the repair
+The repair without the order repeats run 18's figures (926 hold buffers
+against 925, 555 of them on scan data inputs in both). With the order, the hold buffers of the repair
 fall by 58% and those on scan data inputs all but vanish. Of the three
 that remain, two end on links between leaves under different parents,
 where the chain passes from one unit's leaves to another's
