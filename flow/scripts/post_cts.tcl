@@ -16,6 +16,11 @@ source $::env(FLOW_SCRIPTS)/macro_clocks.tcl
 # synchronized resets rebuilt as balanced trees before timing repair
 source $::env(FLOW_SCRIPTS)/reset_tree.tcl
 
+# scan chains ordered by clock leaf
+if {$::env(SCAN_ORDER)} {
+  source $::env(FLOW_SCRIPTS)/scan_order.tcl
+}
+
 # a buffer beside each data port that meets logic
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 
