@@ -51,6 +51,14 @@ if {[remove_rebuffer_chains] > 0} {
 detailed_placement
 check_placement -verbose
 
+# Legalizing the repair's buffers moved some by up to 204 um and took setup
+# from -0.03 to -0.81 ns in run 18, so the repair runs once more on the
+# legal placement.
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
