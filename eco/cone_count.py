@@ -458,7 +458,9 @@ class Graph:
                     net = self.resolve(net)
                     if self.gate_driver(net):
                         sources.add(net)
-                        users[net].append(instance)
+            # one entry for each source, however many pins it feeds
+            for net in sources:
+                users[net].append(instance)
             pending[id(instance)] = len(sources)
             if not sources:
                 ready.append(instance)

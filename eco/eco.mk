@@ -35,7 +35,7 @@ ECO_COUNT = $(PYTHON) eco/cone_count.py $(ECO_LIBERTY)
 eco-rtl:
 	rm -rf $(ECO_RTL)
 	mkdir -p $(ECO_WORK)
-	cp -r rtl $(ECO_RTL)
+	cp -r $(ECO_BASE_RTL) $(ECO_RTL)
 	patch -p1 --forward --no-backup-if-mismatch -d $(ECO_WORK) < $(ECO_PATCH)
 
 # --------------------------------------------------------------------------
@@ -92,3 +92,106 @@ eco-dry-run-fault:
 	    { echo "cone count failed $$name for another reason"; tail -3 $(ECO_FAULTS)/$$name.txt; exit 1; }; \
 	  echo "cone count rejected $$name: $$(grep 'ECO CONE COUNT FAIL' $(ECO_FAULTS)/$$name.txt)"; \
 	done
+
+# --------------------------------------------------------------------------
+# ECO stage on the routed base database
+# --------------------------------------------------------------------------
+
+# The stage copies the routed base database, patches the changed cones of
+# the patched synthesis into it, routes the changed nets and writes the
+# ECO revision's database, DEF, GDS, netlist and SDC. It runs in a second
+# make, in the folder of the patched synthesis, whose stamp key is part of
+# its own. ECO_START names another routed base database (its SDC beside
+# it) and ECO_BASE_RTL that base's RTL.
+ECO_START    ?=
+ECO_BASE_RTL ?= rtl
+
+# Threads of the stage's routing, part of its key
+ECO_CORES = 14
+
+ifeq ($(ECO_START),)
+ECO_START_DB  = $(SIGNED_RESULTS)/6_final.odb
+ECO_START_KEY = $(notdir $(SIGNED_STAMP))
+ECO_PREVIOUS  = $(SIGNED_STAMP)
+else
+ECO_START_DB  = $(ECO_START)
+ECO_START_KEY = $(shell sha1sum < $(ECO_START) | cut -c1-12)
+ECO_PREVIOUS  =
+endif
+
+ECO_INPUTS = eco/eco.mk eco/cone_patch.py eco/cone_count.py tb/scan/write_netlist.tcl \
+             flow/scripts/eco_change.tcl flow/scripts/eco_route.tcl flow/scripts/eco_finish.tcl \
+             flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl flow/scripts/eco_compare.py
+
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/coded_analyzer/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/coded_analyzer/eco
+ECO_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/coded_analyzer/eco
+ECO_KEY     = $(call stage_key,$(SYNTH_KEY) $(ECO_START_KEY) $(ECO_CORES),$(ECO_INPUTS))
+ECO_STAMP   = $(FLOW_WORK)/stamps/7_eco.$(ECO_KEY)
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
+ECO_NETLIST_OF = openroad -exit -no_init -no_splash tb/scan/write_netlist.tcl
+
+.PHONY: eco eco-stage eco-count-faults
+
+eco: $(ECO_PREVIOUS)
+	$(MAKE) eco-rtl ECO_BASE_RTL=$(ECO_BASE_RTL)
+	$(MAKE) synth FLOW_WORK=$(ECO_FLOW) FLOW_RTL=$(ECO_RTL)
+	$(MAKE) eco-stage FLOW_WORK=$(ECO_FLOW) FLOW_RTL=$(ECO_RTL) ECO_CORES=$(ECO_CORES) \
+	  ECO_START= ECO_START_DB=$(abspath $(ECO_START_DB)) ECO_START_KEY=$(ECO_START_KEY)
+
+eco-stage: $(ECO_STAMP)
+
+$(ECO_STAMP): $(SYNTH_STAMP)
+	$(call clear_stamps,7_eco)
+	$(call stage_begin,7_eco)
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(ECO_START_DB) $(ECO_RESULTS)/7_0_base.odb
+	cp $(basename $(ECO_START_DB)).sdc $(ECO_RESULTS)/7_0_base.sdc
+
+	# patch of the changed cones on the base's netlist
+	SCAN_DB=$(ECO_RESULTS)/7_0_base.odb SCAN_NETLIST=$(ECO_RESULTS)/7_0_base.v \
+	  $(ECO_NETLIST_OF) > $(ECO_LOGS)/7_0_netlist.log
+	$(PYTHON) eco/cone_patch.py $(ECO_LIBERTY) --base $(ECO_RESULTS)/7_0_base.v \
+	  --patched $(FLOW_RESULTS)/1_2_yosys.v --out $(ECO_RESULTS)/7_0_patch.tcl \
+	  > $(ECO_REPORTS)/7_0_patch.rpt; status=$$?; cat $(ECO_REPORTS)/7_0_patch.rpt; exit $$status
+
+	# patch, placement of the new cells, global route of the changed nets
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=7_0_change ECO_PATCH=$(CURDIR)/$(ECO_RESULTS)/7_0_patch.tcl \
+	  ECO_FLOPS=$(CURDIR)/$(ECO_RESULTS)/7_0_flops.txt RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_change.tcl run
+
+	# the patched database against the patched netlist, before routing
+	SCAN_DB=$(ECO_RESULTS)/7_0_patched.odb SCAN_NETLIST=$(ECO_RESULTS)/7_0_patched.v \
+	  $(ECO_NETLIST_OF) > $(ECO_LOGS)/7_0_patched_netlist.log
+	$(PYTHON) eco/cone_patch.py $(ECO_LIBERTY) --check $(ECO_RESULTS)/7_0_patched.v \
+	  --patched $(FLOW_RESULTS)/1_2_yosys.v --flops $(ECO_RESULTS)/7_0_flops.txt \
+	  > $(ECO_REPORTS)/7_0_check.rpt; status=$$?; cat $(ECO_REPORTS)/7_0_check.rpt; exit $$status
+
+	# detailed route of the changed nets, antenna rounds, filler
+	/usr/bin/time -f "ECO route %e s" $(ECO_ORFS) RUN_LOG_NAME_STEM=7_1_route ECO_FINISH_DB=7_0_patched \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl run
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=7_2_extract ECO_REPORT_DB=6_1_fill ECO_REPORT_STEM=7_2 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
+
+	# added, removed, resized and moved cells against the base
+	$(ECO_COMPARE) --budget $(ECO_BUDGET) $(ECO_RESULTS)/7_0_base.odb $(ECO_RESULTS)/6_1_fill.odb \
+	  > $(ECO_REPORTS)/7_3_count.rpt; status=$$?; cat $(ECO_REPORTS)/7_3_count.rpt; exit $$status
+
+	# final database, DEF, netlist, parasitics and GDS
+	$(ECO_ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-gds
+	$(call stage_end,7_eco,$(ECO_KEY))
+	touch $@
+
+# The count must reject a copy of the base database in which a share of
+# the cells over the budget moved one site.
+eco-count-faults: $(ECO_PREVIOUS)
+	mkdir -p $(ECO_FAULTS)
+	openroad -python -no_init -no_splash -exit $(CURDIR)/flow/scripts/eco_compare_fault.py \
+	  --share 2.5 $(ECO_START_DB) $(ECO_FAULTS)/moved_share.odb
+	if $(ECO_COMPARE) --budget $(ECO_BUDGET) $(ECO_START_DB) $(ECO_FAULTS)/moved_share.odb \
+	     > $(ECO_FAULTS)/moved_share.log; then \
+	  cat $(ECO_FAULTS)/moved_share.log; echo "count passed a database over its budget"; exit 1; \
+	fi
+	grep "ECO COMPARE FAIL: .* over $(ECO_BUDGET)" $(ECO_FAULTS)/moved_share.log

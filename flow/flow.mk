@@ -245,7 +245,8 @@ $(CLOSURE_STAMP): $(FINAL_STAMP)
 	$(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_0_eco_extract ECO_REPORT_DB=6_0_routed ECO_REPORT_STEM=6_0 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
 	$(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_0_eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl run
-	$(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_0_eco_finish RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl run
+	$(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_0_eco_finish ECO_FINISH_DB=6_0_repaired \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl run
 	$(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_1_eco_extract ECO_REPORT_DB=6_1_fill ECO_REPORT_STEM=6_1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
 	$(ECO_COMPARE) --max-moved 0 $(CLOSURE_RESULTS)/6_0_routed.odb $(CLOSURE_RESULTS)/6_1_fill.odb \

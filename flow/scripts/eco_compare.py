@@ -5,13 +5,15 @@
 
 # Run with OpenROAD's Python:
 #   openroad -python -no_init -no_splash -exit eco_compare.py [--max-moved N]
-#     [--max-rewired N] BEFORE.odb AFTER.odb
+#     [--max-rewired N] [--budget PERCENT] BEFORE.odb AFTER.odb
 # A cell counts as moved when its place or orientation differs while its
 # cell type stayed. A net counts as touched when its pins differ (other
 # pins, or a pin's cell changed type, place or orientation); an untouched
 # net whose wire geometry differs counts as rewired, apart from those whose
 # wires the detailed router cannot read back. Filler cells are counted
-# apart, since the stage adds them after the repair.
+# apart, since the stage adds them after the repair. The budget bounds the
+# new, removed, resized and moved cells together, in percent of the cells
+# of BEFORE other than filler.
 
 import argparse
 import sys
@@ -141,6 +143,7 @@ def listing(title, names):
 parser = argparse.ArgumentParser()
 parser.add_argument("--max-moved", type=int, default=None)
 parser.add_argument("--max-rewired", type=int, default=None)
+parser.add_argument("--budget", type=float, default=None)
 parser.add_argument("before")
 parser.add_argument("after")
 options = parser.parse_args()
@@ -200,7 +203,22 @@ listing("unrouted with two or more pins", unrouted)
 print()
 print(f"Compared in {time.time() - start:.0f} s")
 
+base_cells = len(before_cells) - fillers_before
+changes = len(new_cells) + len(removed_cells) + len(resized) + len(moved)
+share = 100.0 * changes / base_cells if base_cells else 0.0
+print()
+print("Count against the base")
+print(f"  {'base cells, not filler':<46} {base_cells:8d}")
+print(f"  {'added':<46} {len(new_cells):8d}")
+print(f"  {'removed':<46} {len(removed_cells):8d}")
+print(f"  {'resized (moved or not)':<46} {len(resized):8d}")
+print(f"  {'moved, same type':<46} {len(moved):8d}")
+print(f"  {'all':<46} {changes:8d}  ({share:.2f}%)")
+
 failures = []
+if options.budget is not None and changes > base_cells * options.budget / 100.0:
+    failures.append(f"{changes} cells added, removed, resized or moved ({share:.2f}%), "
+                    f"over {options.budget:.2f}% of {base_cells} base cells")
 if options.max_moved is not None and len(moved) > options.max_moved:
     failures.append(f"{len(moved)} cells moved without a change of type (limit {options.max_moved})")
 if options.max_rewired is not None and len(rewired_other) > options.max_rewired:
@@ -209,4 +227,5 @@ if failures:
     for failure in failures:
         print(f"ECO COMPARE FAIL: {failure}")
     sys.exit(1)
-print(f"ECO COMPARE PASS: {len(moved)} cells moved, {len(rewired_other)} untouched nets rewired")
+print(f"ECO COMPARE PASS: {len(moved)} cells moved, {len(rewired_other)} untouched nets rewired, "
+      f"{changes} cells changed ({share:.2f}%)")

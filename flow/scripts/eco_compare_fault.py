@@ -4,29 +4,50 @@
 # ==========================================================================
 
 # Run with OpenROAD's Python:
-#   openroad -python -no_init -no_splash -exit eco_compare_fault.py IN.odb OUT.odb
+#   openroad -python -no_init -no_splash -exit eco_compare_fault.py
+#     [--share PERCENT] IN.odb OUT.odb
 # The first placed standard cell moves one site east, and the first routed
 # net that does not reach it loses its wire. eco_compare.py must report
-# exactly one moved cell and one untouched net with a changed wire.
+# exactly one moved cell and one untouched net with a changed wire. With a
+# share, that percent of the cells other than filler moves, which the
+# ECO's count must reject.
 
+import argparse
 import sys
 
 import odb
 
+parser = argparse.ArgumentParser()
+parser.add_argument("--share", type=float, default=None)
+parser.add_argument("before")
+parser.add_argument("after")
+options = parser.parse_args()
+
 database = odb.dbDatabase.create()
-odb.read_db(database, sys.argv[1])
+odb.read_db(database, options.before)
 block = database.getChip().getBlock()
 
-victim = None
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if (inst.getPlacementStatus() == "PLACED" and master.isCore()
-            and not master.isFiller() and master.getSite() is not None):
-        victim = inst
-        break
-if victim is None:
+movable = [inst for inst in block.getInsts()
+           if inst.getPlacementStatus() == "PLACED" and inst.getMaster().isCore()
+           and not inst.getMaster().isFiller() and inst.getMaster().getSite() is not None]
+if not movable:
     print("ECO COMPARE FAULT: no placed standard cell")
     sys.exit(1)
+
+if options.share is not None:
+    cells = sum(1 for inst in block.getInsts() if not inst.getMaster().isFiller())
+    count = int(cells * options.share / 100.0) + 1
+    if count > len(movable):
+        print(f"ECO COMPARE FAULT: {count} cells to move, {len(movable)} placed")
+        sys.exit(1)
+    for inst in movable[:count]:
+        x, y = inst.getLocation()
+        inst.setLocation(x + inst.getMaster().getSite().getWidth(), y)
+    odb.write_db(database, options.after)
+    print(f"Moved {count} of {cells} cells ({options.share:.2f}%) one site east.")
+    sys.exit(0)
+
+victim = movable[0]
 x, y = victim.getLocation()
 victim.setLocation(x + victim.getMaster().getSite().getWidth(), y)
 
@@ -41,5 +62,5 @@ if rewired is None:
     sys.exit(1)
 odb.dbWire.destroy(rewired.getWire())
 
-odb.write_db(database, sys.argv[2])
+odb.write_db(database, options.after)
 print(f"Moved {victim.getName()} from ({x}, {y}) one site east, removed the wire of {rewired.getName()}.")

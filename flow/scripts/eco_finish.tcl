@@ -5,7 +5,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/eco_route.tcl
-load_design 6_0_repaired.odb 6_0_repaired.sdc
+load_design $::env(ECO_FINISH_DB).odb $::env(ECO_FINISH_DB).sdc
 set_propagated_clock [all_clocks]
 
 eco_route_wires $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(REPORTS_DIR)/6_0_eco_antennas.log

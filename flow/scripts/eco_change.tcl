@@ -1,0 +1,505 @@
+# ==========================================================================
+# eco_change.tcl
+# Change order patched into the routed base database
+# ==========================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
+load_design 7_0_base.odb 7_0_base.sdc
+set_propagated_clock [all_clocks]
+
+# the patch of eco/cone_patch.py: patch_exchange, patch_cells, patch_flops and
+# patch_rewires
+source $::env(ECO_PATCH)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Liberty limits every output to a fanout of 8.
+set fanout_limit 8
+
+# A spare gate serves a patch gate of its type within this distance of the
+# patch gate's place.
+set spare_reach [expr {150 * $dbu}]
+
+# --------------------------------------------------------------------------
+# Netlist helpers
+# --------------------------------------------------------------------------
+
+proc is_antenna {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+# signal inputs and output ports that a net drives
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_antenna [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_fanout {net} {
+  set fanout [llength [net_loads $net]]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr fanout
+    }
+  }
+  return $fanout
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Verilog gives names as written, the database escapes their brackets.
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+# A reference of the patch names a net of the base, a new net or the
+# output of the spare flop that took a new register.
+proc eco_net {reference} {
+  set block [ord::get_db_block]
+  lassign $reference kind name
+  switch $kind {
+    base {
+      set net [find_net $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 240 "The patch names the net $name, which the base lacks."
+      }
+      return $net
+    }
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      return $net
+    }
+    flop {
+      return [[[$block findInst [dict get $::eco_spare_of $name]] findITerm Q] getNet]
+    }
+  }
+  utl::error FLW 241 "Unknown net reference $reference in the patch."
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 242 "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin."
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::eco_released $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::eco_loaded $net
+}
+
+# the clock gate or port behind a clock net, through the tree's buffers
+# and inverters
+proc clock_source {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+    }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      return [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return ""
+}
+
+proc liberty_cell {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  return [expr {$cell eq "NULL" ? "" : $cell}]
+}
+
+proc is_repeater {inst} {
+  set cell [liberty_cell $inst]
+  return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+set ::eco_released {}
+set ::eco_loaded   {}
+
+# --------------------------------------------------------------------------
+# Start
+# --------------------------------------------------------------------------
+
+# The layer adjustments of the global route stage, for the guides of the
+# changed nets
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+remove_fillers
+eco_route_begin
+
+set fanout_before [dict create]
+foreach net [$block getNets] {
+  dict set fanout_before [$net getName] [net_fanout $net]
+}
+
+# --------------------------------------------------------------------------
+# Tie rule
+# --------------------------------------------------------------------------
+
+# The two tie cells have the same outline, so the new one takes the old
+# one's place and name.
+set tie_low [$db findMaster sg13g2_tielo]
+foreach name $patch_exchange {
+  set inst [find_inst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_tiehi"} {
+    utl::error FLW 243 "No tie-high cell $name to exchange."
+  }
+  set net [[$inst findITerm L_HI] getNet]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $tie_low $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm L_LO] connect $net
+}
+utl::info FLW 244 "ECO: [llength $patch_exchange] tie-rule cells exchanged for sg13g2_tielo."
+
+# --------------------------------------------------------------------------
+# New registers on spare flops
+# --------------------------------------------------------------------------
+
+# A new register takes a spare flop on a leaf of its own clock gate. The
+# spare already is a sink of the tree and a link of a scan chain, so the
+# tree and the chains stay as built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend spare_flops [list [$inst getName] [clock_source [[$inst findITerm CLK] getNet]]]
+  }
+}
+set spare_flops [lsort -dictionary -index 0 $spare_flops]
+
+set ::eco_spare_of [dict create]
+set taken [dict create]
+set flop_map {}
+foreach entry $patch_flops {
+  lassign $entry key master gate pins
+  set chosen ""
+  foreach spare $spare_flops {
+    lassign $spare name source
+    if {$source eq $gate && ![dict exists $taken $name]} {
+      set chosen $name
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 245 "No spare flip-flop left on the clock of $gate for $key."
+  }
+  dict set taken $chosen 1
+  dict set ::eco_spare_of $key $chosen
+  lappend flop_map "$key $chosen"
+}
+foreach entry $patch_flops {
+  lassign $entry key master gate pins
+  set inst [$block findInst [dict get $::eco_spare_of $key]]
+  $inst setDoNotTouch 0
+  foreach {pin reference} $pins {
+    connect_pin $inst $pin [eco_net $reference]
+  }
+  utl::info FLW 246 "ECO: $key on [$inst getName], clock [[[$inst findITerm CLK] getNet] getName]."
+}
+set handle [open $::env(ECO_FLOPS) w]
+puts $handle [join $flop_map \n]
+close $handle
+
+# --------------------------------------------------------------------------
+# Patch gates
+# --------------------------------------------------------------------------
+
+set new_cells {}
+foreach entry $patch_cells {
+  lassign $entry name master_name pins output_pin output_net
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 247 "No master $master_name for $name."
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin reference} $pins {
+    connect_pin $inst $pin [eco_net $reference]
+  }
+  connect_pin $inst $output_pin [eco_net [list new $output_net]]
+  lappend new_cells $inst
+}
+
+foreach entry $patch_rewires {
+  lassign $entry name pin reference
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 248 "No register $name to rewire."
+  }
+  connect_pin $inst $pin [eco_net $reference]
+}
+
+# Each new cell goes to the mean place of the cells that it connects to,
+# the new ones at their last estimate, which settles in a few rounds.
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set place [dict create]
+for {set round 0} {$round < 12} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set name [$neighbour getName]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[dict exists $new_names $name]} {
+          if {![dict exists $place $name]} {
+            continue
+          }
+          lassign [dict get $place $name] x y
+        } else {
+          lassign [$neighbour getLocation] x y
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set place [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Spare gates
+# --------------------------------------------------------------------------
+
+set spare_gates [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] && ![string match *_tie_* $name]
+      && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict lappend spare_gates [[$inst getMaster] getName] $inst
+  }
+}
+
+set kept {}
+set spares_used 0
+foreach inst $new_cells {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $place [$inst getName]]} {
+    lappend kept $inst
+    continue
+  }
+  lassign [dict get $place [$inst getName]] x y
+  set best ""
+  set best_distance $spare_reach
+  if {[dict exists $spare_gates $master_name]} {
+    foreach spare [dict get $spare_gates $master_name] {
+      lassign [$spare getLocation] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    lappend kept $inst
+    continue
+  }
+  dict set spare_gates $master_name [lsearch -all -inline -not -exact [dict get $spare_gates $master_name] $best]
+  $best setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      connect_pin $best $pin $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr spares_used
+}
+set new_cells $kept
+utl::info FLW 249 "ECO: $spares_used patch gates on spare cells, [llength $new_cells] new cells."
+
+set core [$block getCoreArea]
+foreach inst $new_cells {
+  if {![dict exists $place [$inst getName]]} {
+    utl::error FLW 252 "[$inst getName] connects to no placed cell."
+  }
+  lassign [dict get $place [$inst getName]] x y
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# --------------------------------------------------------------------------
+# Fanout
+# --------------------------------------------------------------------------
+
+# A net of the base that the patch loads past the limit passes the new
+# loads to a buffer beside them. Where the net was full already, its load
+# nearest to the buffer moves over too.
+set buffer_master [$db findMaster sg13g2_buf_2]
+set buffers 0
+foreach net [lsort -unique $::eco_loaded] {
+  set name [$net getName]
+  if {![dict exists $fanout_before $name]} {
+    continue
+  }
+  set before [dict get $fanout_before $name]
+  if {[net_fanout $net] <= $fanout_limit || $before > $fanout_limit} {
+    continue
+  }
+  set moved {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[dict exists $new_names [$inst getName]] || [string match spare_* [$inst getName]]} {
+      lappend moved $iterm
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $moved]}]
+  set y [expr {$sum_y / [llength $moved]}]
+  if {$before + 1 > $fanout_limit} {
+    set nearest ""
+    set nearest_distance ""
+    foreach iterm [net_loads $net] {
+      if {$iterm in $moved} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $iterm
+        set nearest_distance $distance
+      }
+    }
+    lappend moved $nearest
+  }
+  set buffer [odb::dbInst_create $block $buffer_master eco_fanout_buffer_$buffers]
+  set output [odb::dbNet_create $block eco_fanout_buffer_${buffers}_net]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  incr buffers
+}
+utl::info FLW 250 "ECO: $buffers buffers keep the loaded nets within a fanout of $fanout_limit."
+
+# --------------------------------------------------------------------------
+# Dead logic
+# --------------------------------------------------------------------------
+
+# Gates whose output no longer reaches anything are removed, back through
+# their inputs, and so are tie cells left without a load (those of the
+# spares that the patch took).
+set removed 0
+set pending [lsort -unique $::eco_released]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[$net isSpecial] || [net_fanout $net] > 0} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]]
+      || [string match sg13g2_*lgcp* [$master getName]] || [liberty_cell $inst] eq ""} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [$iterm isInputSignal]} {
+      lappend pending $input
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[is_antenna [$iterm getInst]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  incr removed
+}
+utl::info FLW 251 "ECO: $removed cells without a load removed."
+
+# --------------------------------------------------------------------------
+# Placement and route of the changed nets
+# --------------------------------------------------------------------------
+
+global_connect
+set changed [eco_route_end]
+
+orfs_write_db $::env(RESULTS_DIR)/7_0_patched.odb
+orfs_write_sdc $::env(RESULTS_DIR)/7_0_patched.sdc
