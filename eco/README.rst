@@ -118,3 +118,65 @@ the 2% budget of 1,384 instances. The changed cones hold 2,686 cells
 The routed database has one tie cell for each of the 43 carry loads of a
 decoder, all of which the ECO exchanges in place. The run record of the ECO
 dry run gives the figures.
+
+5 ECO Stage
+===========
+
+``make eco`` builds the ECO revision from the routed base database, the
+Makefile's ``SIGNED_RESULTS/6_final.odb``, or from another routed database
+named by ``ECO_START`` (its SDC beside it, and its RTL in ``ECO_BASE_RTL``).
+The patched RTL is synthesized in ``build/eco/flow`` as in the dry run, and
+the stage writes the ECO revision's database, DEF, GDS, netlist, SDC and
+parasitics to ``build/eco/flow/results/ihp-sg13g2/coded_analyzer/eco``. Its
+stamp key covers the patched synthesis's key, the base database, the
+stage's scripts and ``ECO_CORES``, the thread count of its routing (14 by
+default).
+
+The stage takes the following steps, each with its log or report in the
+``eco`` variant's folders.
+
+====================  =========================================================
+Step                  Action
+====================  =========================================================
+``7_0_patch``         ``cone_patch.py`` reads the netlist of the base database
+                      and the patched netlist and writes the patch
+                      (``7_0_patch.tcl``).
+``7_0_change``        ``eco_change.tcl`` applies the patch and routes the
+                      changed nets globally.
+``7_0_check``         ``cone_patch.py --check`` compares the patched database's
+                      netlist with the patched netlist and stops the stage on
+                      any difference.
+``7_1_route``         ``eco_finish.tcl`` routes the changed nets in detail,
+                      repairs antennas and places filler.
+``7_2_extract``       Extraction at both corners and the timing figures.
+``7_3_count``         ``eco_compare.py`` counts the added, removed, resized and
+                      moved cells against 2% of the base cells.
+``6_report``, GDS     The flow's final report and GDS of the ``eco`` variant.
+====================  =========================================================
+
+The patch is found by function, as the dry run's count is. The tie rule is
+the base netlist with its tie-rule cells exchanged, which are the tie-high
+cells that drive gates (every other constant of the layout drives
+flip-flops, macros or spare cells). From each register pin whose function
+differs, and from each new register, the patch takes the gates of the
+patched netlist back to the nearest nets whose function the base layout
+already has, or has inverted, which then gain a load. A new register takes
+a spare flip-flop whose clock leaf hangs on the register's own clock gate.
+The spare is a sink of the tree and a link of a scan chain from the start,
+so the clock tree and the chains stay as built. Each patch gate is placed
+at the mean place of the cells that it connects to, or on a spare gate of
+its type within 150 um of that place. A net of the base that the patch
+loads past a fanout of 8 passes the new loads to a buffer. Gates left
+without a load are removed, back through their inputs.
+
+Every cell that the patch does not touch is locked while the new cells are
+legalized, and only the nets whose pins changed are routed again, with the
+closure stage's procedures (``flow/scripts/eco_route.tcl``).
+
+The functional check before routing drives both netlists with vectors of
+its own, so that a net chosen by a chance match of the patch's vectors
+would show. Scan pins are left out there, since the scan shift simulation
+covers them (``make eco-scan-shift``). ``make eco-count-faults`` moves 2.5%
+of the cells of the base database one site and shows that the count
+rejects it. ``make eco-frozen`` copies the list of removed cells, which
+depends on the base database, to the sign-off configuration's exceptions.

@@ -131,7 +131,7 @@ ECO_STAMP   = $(FLOW_WORK)/stamps/7_eco.$(ECO_KEY)
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
 ECO_NETLIST_OF = openroad -exit -no_init -no_splash tb/scan/write_netlist.tcl
 
-.PHONY: eco eco-stage eco-count-faults
+.PHONY: eco eco-stage eco-count-faults eco-frozen eco-scan-shift
 
 eco: $(ECO_PREVIOUS)
 	$(MAKE) eco-rtl ECO_BASE_RTL=$(ECO_BASE_RTL)
@@ -174,7 +174,8 @@ $(ECO_STAMP): $(SYNTH_STAMP)
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
 
 	# added, removed, resized and moved cells against the base
-	$(ECO_COMPARE) --budget $(ECO_BUDGET) $(ECO_RESULTS)/7_0_base.odb $(ECO_RESULTS)/6_1_fill.odb \
+	$(ECO_COMPARE) --budget $(ECO_BUDGET) --frozen $(ECO_REPORTS)/7_3_frozen.toml \
+	  $(ECO_RESULTS)/7_0_base.odb $(ECO_RESULTS)/6_1_fill.odb \
 	  > $(ECO_REPORTS)/7_3_count.rpt; status=$$?; cat $(ECO_REPORTS)/7_3_count.rpt; exit $$status
 
 	# final database, DEF, netlist, parasitics and GDS
@@ -195,3 +196,13 @@ eco-count-faults: $(ECO_PREVIOUS)
 	  cat $(ECO_FAULTS)/moved_share.log; echo "count passed a database over its budget"; exit 1; \
 	fi
 	grep "ECO COMPARE FAIL: .* over $(ECO_BUDGET)" $(ECO_FAULTS)/moved_share.log
+
+# The cells that the ECO removed, which its sign-off's frozen placement
+# excepts. They depend on the base database, so the list is taken again
+# from each new base's ECO and committed.
+eco-frozen:
+	cp $(ECO_FLOW)/reports/ihp-sg13g2/coded_analyzer/eco/7_3_frozen.toml signoff/coded_analyzer_eco.frozen.toml
+
+# every chain shifts a pattern through, on the ECO's final database
+eco-scan-shift:
+	SCAN_WORK=$(ECO_WORK)/scan scripts/scan_shift.sh $(ECO_FLOW)/results/ihp-sg13g2/coded_analyzer/eco/6_final.odb
