@@ -1,0 +1,33 @@
+# ---------------------------------------------------------------------------
+# coded_analyzer_eco.toml
+# Sign-off configuration of the ECO revision
+# ---------------------------------------------------------------------------
+
+include  = ["signoff/coded_analyzer.limits.toml", "signoff/power_sources.toml",
+            "signoff/coded_analyzer_checks.toml", "signoff/coded_analyzer_eco.frozen.toml"]
+design   = "eco/design.json"
+patience = 4
+
+[vars]
+# the patched synthesis and the ECO stage's results (make eco)
+results = "build/eco/flow/results/ihp-sg13g2/coded_analyzer/base"
+layout  = "build/eco/flow/results/ihp-sg13g2/coded_analyzer/eco"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen base
+# ---------------------------------------------------------------------------
+
+# The start is the stage's copy of the routed base database. The ECO keeps
+# the clock tree as built: the new registers are spare flops that were
+# sinks of their clock gate's leaves from the start. Every cell of the base
+# keeps its place. The exceptions, in coded_analyzer_eco.frozen.toml, are
+# the cells that the ECO removed.
+[frozen]
+start  = "$layout/7_0_base.odb"
+keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
+reason = "The patch rebuilds the record field of word 15 on both ports, so the gates of the old field multiplexer feed nothing and are removed, and with them the tie cells of the spare gates and flops that the patch took."
