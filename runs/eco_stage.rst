@@ -68,17 +68,17 @@ A first pass with the flow's bound of 20 detailed route iterations and one
 antenna round was stopped after 1 h 42 min. Pin access took 27 min 46 s on
 two threads, and the iterations went as follows.
 
-==========  ==========  ============
-Iteration   Time        Violations
-==========  ==========  ============
-0           23 min 25 s 9,388
-1           18 min 37 s 2,594
-2           7 min 15 s  2,399
-3           6 min 45 s  258
-4           2 min 22 s  24
-5, 6        5 s         7
-7           stopped     7
-==========  ==========  ============
+==========  ============  ============
+Iteration   Time          Violations
+==========  ============  ============
+0           23 min 25 s   9,388
+1           18 min 37 s   2,594
+2           7 min 15 s    2,399
+3           6 min 45 s    258
+4           2 min 22 s    24
+5, 6        5 s           7
+7           stopped       7
+==========  ============  ============
 
 The 7th iteration works the stubborn tiles over the whole die and had done
 20% in 9 min, and run 11's closure stage never cleared its last 8
@@ -88,17 +88,17 @@ again with 6 iterations and no antenna round.
 
 The second pass took the following times.
 
-==========  ==========  ============
-Step        Time        Violations
-==========  ==========  ============
-pin access  26 min 32 s \-
-0           30 min 41 s 9,396
-1           23 min 6 s  2,589
-2           10 min 12 s 2,405
-3           7 min 47 s  189
-4           1 min 16 s  19
-5, 6        5 s         11
-==========  ==========  ============
+==========  ============  ============
+Step        Time          Violations
+==========  ============  ============
+pin access  26 min 32 s   \-
+0           30 min 41 s   9,396
+1           23 min 6 s    2,589
+2           10 min 12 s   2,405
+3           7 min 47 s    189
+4           1 min 16 s    19
+5, 6        5 s           11
+==========  ============  ============
 
 The detailed route took 6,096 s on two threads and left 11 violations::
 
@@ -151,6 +151,20 @@ slew misses                     11                  65
 capacitance misses              74                  89
 ==============================  ==================  ==================
 
+The worst endpoints, from a report on the same parasitics, are the
+following.
+
+==========================================================  ==============
+Endpoint                                                    Slack (ns)
+==========================================================  ==============
+``spare_acs1_sg13g2_sdfrbpq_1_6/RESET_B`` (recovery)        -30.03
+``u_port0.u_trace.u_far_mux.captured[44]`` (recovery)       -27.76
+``u_sequencer.g_port[0].u_context.rec_din[4]/D``            -22.09
+tie flag of port 1 (``spare_acs1_sg13g2_sdfrbpq_1_0/D``)    -5.66
+tie flag of port 0 (``spare_acs0_sg13g2_sdfrbpq_1_0/D``)    -5.42
+tie count bits, both ports                                  +0.25 or more
+==========================================================  ==============
+
 The ECO breaks timing through its own wires. The patch script gives a
 boundary net to the candidate with the fewest loads, wherever it lies, so
 the spare flops' resets hang on a reset tree net across the block
@@ -161,7 +175,21 @@ of distant connections, drive long wires from ``_1`` cells
 the new load, and to repair the slew and capacitance of the patch's nets
 before the route (``repair_design`` on the new cells alone).
 
-6. Not Checked
+6. Scan Shift
+=============
+
+``make eco-scan-shift`` ran the shift simulation on the ECO's final
+database, whose netlist holds every flop and latch (12,663) on the ten
+chains::
+
+   chain 0   length  1503  core_clk  PASS  3014 bits compared
+   chain 8   length    79  host_clk  PASS  166 bits compared
+   chain 9   length   641  ring_clk  PASS  1290 bits compared
+   SCAN SHIFT PASS
+
+The build of the simulation took 215 s.
+
+7. Not Checked
 ==============
 
 This pass ran with 6 detailed route iterations and no antenna round, on
