@@ -20,7 +20,10 @@ Routing ran on two threads::
      ECO_CORES=2 DETAILED_ROUTE_END_ITERATION=6 ANTENNA_REPAIR_ROUNDS=0
 
 The patched synthesis took 267 s. The patch, the change session and the
-functional check took 2 min 10 s together.
+functional check took 2 min 10 s together, and the whole stage 7,284 s
+(2 h 1 min), of which the detailed route took 6,096 s. The stage wrote the
+ECO revision's database, DEF, netlist, SDC, parasitics and GDS. The GDS
+merge gave the same 13 warnings as run 11's (macro views and blockages).
 
 2. Patch
 ========
