@@ -145,21 +145,26 @@ clock-report-fault:
 # Sign-off
 # --------------------------------------------------------------------------
 
-# The project's own checks, each a target above. A failing one that
-# signoff/pending lists under its name is open, not failed.
+# The project's own checks, each a target above, of both revisions. A
+# failing one that signoff/pending lists under its name is open, not failed.
 PROJECT_CHECKS = four-state trace-compare check_floorplan_final scan-shift \
-                 clock-report handoff spare_report
+                 clock-report handoff spare_report eco-trace-compare eco-scan-shift
 
 .PHONY: signoff
 
-# the whole level from a clean checkout to GDS, the sign-off command on it
-# and the project's checks beside it, and the layout pictures; it takes
-# hours and runs outside CI
-SIGNOFF_CORES = 10
+# both revisions from a clean checkout to GDS, the ECO stage on the base's
+# routed database, the sign-off command on each side by side, the project's
+# checks beside them, and the layout pictures; it takes hours and runs
+# outside CI
+SIGNOFF_CORES      = 7
+ECO_SIGNOFF_CONFIG = signoff/coded_analyzer_eco.toml
 
 signoff: cases $(SIGNED_STAMP) pictures
+	$(MAKE) eco eco-cases
 	mkdir -p build/checks
 	scripts/project_checks.sh $(PROJECT_CHECKS) > build/checks/summary.log 2>&1 & checks_pid=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/checks/eco_signoff.log 2>&1 & eco_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	wait $$eco_pid; eco=$$?; tail -n 60 build/checks/eco_signoff.log; \
 	wait $$checks_pid; checks=$$?; cat build/checks/summary.log; \
-	test $$status -eq 0 && test $$checks -eq 0
+	test $$status -eq 0 && test $$eco -eq 0 && test $$checks -eq 0

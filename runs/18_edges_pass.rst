@@ -99,8 +99,8 @@ Four nets stay over the antenna ratio, the worst net13393 on Metal3 at
 5 Net names
 ===========
 
-The first sign-off run of the final database stopped in every check that
-reads the netlist::
+The first sign-off run of the final database reported an error in every
+check that reads the netlist, and was stopped::
 
    ERROR: Cannot add cell `\clock_group_pad_1' because a signal with the
    same name was already created
@@ -117,10 +117,82 @@ the suffix ``_net`` before anything else (``net_names.tcl``)::
 A second run on the renamed database finds none. With the clock nets'
 parasitics read in full, the flow's final report moved from +0.14 to
 +0.076 ns of setup and from -0.11 to -0.19 ns of hold (11 endpoints).
-The clock scripts themselves still give the names, so that the tree stage's
-key and database stay as run 18 built them.
+Run 18's tree stage still gave the clashing names; the clock scripts now
+name the nets apart (``clock_region_net_*``, ``clock_trunk_net_*``,
+``clock_group_net_*``) for the next pass, and the renaming step stays as a
+guard that finds none there.
 
 6 Sign-off of the final database
 ================================
 
-To be written when the run ends.
+``make signoff`` ran on the renamed final database at f697df1, from the kept
+stage stamps, with ``signoff run -j 7`` and the project's checks beside it.
+The following table gives each group that did not pass; every other group
+passed (lock, design, size, structure, bench with 16 items, coverage,
+mutants, gatesim with 22, equivalence, rtl, crossings with 13, placement,
+macros, grid, power, ir, corners, parasitics, clocks with 22, sdc,
+constrained and exceptions).
+
+============  ==========================================================================
+Group         Result
+============  ==========================================================================
+slack         setup -0.134 ns at the slow corner, 8 of 26,363 endpoints (TNS -0.78 ns),
+              worst port 1's candidate count into the sequencer's record word; hold
+              -0.076 ns at the fast corner, 9 endpoints, worst port 1's trace writer into
+              bank 2's ``A_DIN[31]``
+electrical    3 capacitance misses at hold buffers (``hold15135/X`` 348 fF, at most 300);
+              7 ports meet logic without a buffer (``scan_in`` 0 to 3 and 9 among them)
+antenna       4 nets over the ratio after the one round (worst 927 on Metal3 at
+              ``fanout13396/A``)
+routing       passes; fails only on its pending row of run 11, which no longer applies
+lvs           passes (12 items); fails only on its pending row of run 11
+drc           DRC_RESULT
+============  ==========================================================================
+
+The project's checks passed except the clock report (four-state,
+trace-compare, floorplan check at 54.3% of the notched core, scan shift of
+all ten chains, hand-off views, spare report). The clock report failed on
+one leaf net with 7 sinks and 2 antenna diodes, which it then counted as 9
+pins; it now counts no diode, as sign-off does. Run again on the same
+database with the routed-database targets as checks, it gives the core
+clock's registers 4.296 to 4.783 ns (0.487 ns, over the 0.30 ns target) and
+every gate's registers within 0.089 ns of the free registers (target
+0.10 ns). The late end is the same few leaves as at the tree stage, 11 and
+12 buffer levels deep (port 1's bank control and near bank mux captures).
+
+The flow's final report had read the same setup paths 0.21 ns better
+(+0.076 ns). The closure stage's own extraction read -0.134 ns (TNS
+-0.779 ns), equal to sign-off's.
+
+7 Closure stage
+===============
+
+The closure stage repaired the routed database on 6 threads beside the
+sign-off run and took 74 min. It put a buffer beside each of the 7 ports,
+repaired slew and capacitance (14 buffers), setup (resizing) and hold (178
+hold buffers), and estimated setup +0.024 ns and hold +0.050 ns before
+routing. Its route::
+
+   [INFO FLW-0214] ECO route: 90954 cells held in place, 410 nets to route again.
+   Took 1630 seconds: detailed_route -droute_end_iter 20 ...
+   [INFO ANT-0002] Found 12 net violations.
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO FLW-0215] ECO route: 0 routing violations remain.
+   ECO COMPARE PASS: 0 cells moved, 134 untouched nets rewired
+
+On the routed wires its extraction read -0.063 ns of setup (TNS -0.116 ns)
+and -0.056 ns of hold at the fast corner. Sign-off on the closure
+database, run by groups (``--only``, with DRC in a run of its own), gave
+CLOSURE_RESULT
+
+8 Next pass
+===========
+
+The changes below are on main after run 18 and have not been through a
+pass. The tree stage orders the scan chains by clock leaf after the tree
+(``runs/scan_order.rst``: 391 hold buffers against 925, 3 on scan data
+inputs against 547). It also buffers every data port ahead of its repair,
+the clock scripts name their nets apart from their cells, and the route
+stage runs two antenna rounds. The order's trial also showed that the
+detailed placement at the end of the tree stage takes setup from about
+-0.03 to -0.81 ns, which is where run 18's -0.81 ns comes from.

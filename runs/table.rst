@@ -59,6 +59,12 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                              (edges floorplan,   (tree)    (tree)      (tree)                                        17.8 min, global route
                              stopped before                                                                        (routing) 1.8 min
                              repair)
+18    7f7f364                GDS, sign-off       -0.134    -0.78       -0.076     0         DRC_18  3.66 (54.3%)     tree 18.0 min, global
+                             (final stage)                                                                         route 28.7 min, detailed
+                                                                                                                   route 46.4 min, final
+                                                                                                                   5.4 min
+18c   7f7f364                closure stage,      -0.063    -0.12       -0.029     \-        DRC_18C 3.67 (54.4%)     closure 74.1 min
+                             sign-off by groups
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -70,7 +76,7 @@ run 9 in ``09_second_full_pass.rst``, run 10 in
 ``10_grid_balance_repair.rst``, run 11 in ``11_clock_taps.rst`` and run
 12 in ``12_reset_and_clock_leaves.rst``, run 13 in ``13_clock_regions.rst``,
 run 14e in ``floorplan_edges.rst``, run 15 in ``placement_modes.rst`` and
-runs 16 and 17 in ``16_edges_tree.rst``. Run
+runs 16 and 17 in ``16_edges_tree.rst``, and run 18 in ``18_edges_pass.rst``. Run
 10's slacks are sign-off's on its final database before the closure
 stage, whose antenna round stopped; hold is the fast corner's, and TNS is
 sign-off's sum over the missing endpoints. Run 11's slacks are
@@ -82,4 +88,5 @@ with placement parasitics, and its overflow is from a global route allowed
 to finish with congestion. Runs 13 and 14 give the slacks at the end of
 the tree stage, as do run 17's, runs 14e and 15 those of the placed
 database before the tree, and run 16 the setup slack after the placement stage's repair,
-all with placement parasitics.
+all with placement parasitics. Run 18's slacks are sign-off's on its final
+database and, for 18c, on the closure stage's database in a run by groups.
