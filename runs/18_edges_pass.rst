@@ -127,7 +127,15 @@ guard that finds none there.
 
 ``make signoff`` ran on the renamed final database at f697df1, from the kept
 stage stamps, with ``signoff run -j 7`` and the project's checks beside it.
-The following table gives each group that did not pass; every other group
+After 93 minutes the kernel's out-of-memory handler stopped the sign-off
+process (8.7 GB resident), while the closure stage's sign-off, a clock
+report session and the ECO stage's synthesis ran beside it::
+
+   Out of memory: Killed process 23474 (python3) total-vm:12730068kB, anon-rss:8673992kB
+
+By then every check group but drc had ended, and the run wrote no verdict
+and no report file. The DRC deck processes ran on. The
+following table gives each group that did not pass; every other group
 passed (lock, design, size, structure, bench with 16 items, coverage,
 mutants, gatesim with 22, equivalence, rtl, crossings with 13, placement,
 macros, grid, power, ir, corners, parasitics, clocks with 22, sdc,
@@ -146,7 +154,8 @@ antenna       4 nets over the ratio after the one round (worst 927 on Metal3 at
               ``fanout13396/A``)
 routing       passes; fails only on its pending row of run 11, which no longer applies
 lvs           passes (12 items); fails only on its pending row of run 11
-drc           DRC_RESULT
+drc           no verdict; the deck runs that ended found 2 NW.b1 markers at port 0's
+              bank 3 (section 8)
 ============  ==========================================================================
 
 The project's checks passed except the clock report (four-state,
@@ -183,9 +192,37 @@ routing. Its route::
 On the routed wires its extraction read -0.063 ns of setup (TNS -0.116 ns)
 and -0.056 ns of hold at the fast corner. Sign-off on the closure
 database, run by groups (``--only``, with DRC in a run of its own), gave
-CLOSURE_RESULT
+19 groups passed, routing and lvs passed but for their stale pending rows,
+and three open::
 
-8 Next pass
+   fail setup/func/slow_1p08V_125C: -0.062979 ns (at least 0), u_port1.u_correlator.sample_symbol[2]$_DFF_PN0_/Q
+        to u_port1.u_correlator.u_window.offset_sums[9]$_DFF_PN0_/D; 2 of 26363 endpoints miss, by 0.1161 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.028889 ns (at least 0), u_port1.u_trace.u_writer.write_data[28]$_DFFE_PN0P_/Q
+        to u_port1.u_trace.u_bank0.u_sram/A_DIN[28]; 1 of 26289 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 3 pins over; worst hold15135/X 348.1 fF (at most 300)
+   fail nets: 1 nets break an antenna rule: net16689 on Metal3 at u_port0.u_correlator.u_history.counts[226]$_DFF_PN0_/SCD
+        (ratio 907.38, at most 200.00)
+
+Its figures: 5.63 m of wire, 113.1 mW on the workload run, drop 0.078% on
+VSS and 0.085% on VDD. The capacitance misses stay because the repair keeps
+cell footprints and a delay cell has no stronger twin; the antenna net is
+the new wire from port ``scan_in[2]``'s buffer to its first flop. The DRC
+run of the closure database had not ended at the stop.
+
+8 DRC markers
+=============
+
+The well deck's two NW.b1 markers lie at port 0's bank 3 (MX, x 20.1 to
+804.6 um, y 1,144.6 to 1,336.0 um). One runs along the bank's top edge
+(y 1,336.2 to 1,337.7 um), where the first row of the channel above it,
+ROW_351, starts at y 1,338.12 um, 2.14 um above the macro: the keep-out of
+2.5 um that the tapcell step checks holds for row ends beside a macro, not
+for a row above or below one. The other runs along the bank's east edge
+(x 802.1 to 803.8 um, y 1,144.6 to 1,290.5 um), inside the macro's outline,
+where the rows start 3.26 um away at x 807.84 um; its cause is not yet
+found. Run 11's 19 markers beside record buffer 1 are gone.
+
+9 Next pass
 ===========
 
 The changes below are on main after run 18 and have not been through a

@@ -59,11 +59,11 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                              (edges floorplan,   (tree)    (tree)      (tree)                                        17.8 min, global route
                              stopped before                                                                        (routing) 1.8 min
                              repair)
-18    7f7f364                GDS, sign-off       -0.134    -0.78       -0.076     0         DRC_18  3.66 (54.3%)     tree 18.0 min, global
+18    7f7f364                GDS, sign-off       -0.134    -0.78       -0.076     0         0       3.66 (54.3%)     tree 18.0 min, global
                              (final stage)                                                                         route 28.7 min, detailed
                                                                                                                    route 46.4 min, final
                                                                                                                    5.4 min
-18c   7f7f364                closure stage,      -0.063    -0.12       -0.029     \-        DRC_18C 3.67 (54.4%)     closure 74.1 min
+18c   7f7f364                closure stage,      -0.063    -0.12       -0.029     \-        0       3.67 (54.4%)     closure 74.1 min
                              sign-off by groups
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 
@@ -89,4 +89,6 @@ to finish with congestion. Runs 13 and 14 give the slacks at the end of
 the tree stage, as do run 17's, runs 14e and 15 those of the placed
 database before the tree, and run 16 the setup slack after the placement stage's repair,
 all with placement parasitics. Run 18's slacks are sign-off's on its final
-database and, for 18c, on the closure stage's database in a run by groups.
+database and, for 18c, on the closure stage's database in a run by groups;
+their DRC column is the detailed router's count, since neither sign-off run
+reached a drc verdict.

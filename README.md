@@ -10,97 +10,62 @@ buffer per port, which the host reads on its own clock. The block is
 `coded_analyzer`, flat in the IHP SG13G2 kit at 117.5 MHz, with 14 SRAM
 macros.
 
-![run 11's final layout, standard cells coloured by unit](runs/layout.png)
+![run 18's final layout, standard cells coloured by unit](runs/18_layout.png)
 
-The picture shows run 11's final stage database, with the standard cells
-coloured by unit and the SRAM macros outlined. Its global route
-congestion (`runs/11_congestion.png`) and the worst setup path of its
-final database (`runs/11_worst_path.png`) lie beside the run records.
-`make pictures` draws all three from the build, and `make signoff` runs it.
+The picture shows run 18's final stage database on the edges floorplan,
+with the standard cells coloured by unit and the SRAM macros outlined. Its
+global route congestion (`runs/18_congestion.png`) and the worst setup path
+of its final database (`runs/18_worst_path.png`) lie beside the run
+records. `make pictures` draws all three from the build, and `make signoff`
+runs it.
 
 ## Targets and results
 
-The design is not signed off. The last sign-off run is run 11's `make
-signoff` at commit 958201c: the level rebuilt to GDS from the kept stage
-stamps, `signoff run signoff/coded_analyzer.toml -j 10` in both modes on
-the final stage's database, and the project's checks beside it
-(`runs/11_clock_taps.rst`). Run 11 is the fourth full pass of the frozen
-RTL on the outline for 54%, with late clock subtrees fed from taps. Its
-misses stand in `signoff/pending`. Four groups failed in that run beyond
-the listed misses: clocks on a pending row for a miss that run 11 no
-longer has (removed since), routing and lvs on new shorts that no row
-listed yet (listed since), and record because the main figures had never
-been recorded (`runs/signoff.csv`, written since by `--record` on the same
-database, 14 of its 15 figures; the routing group's wire length is not yet
-recorded).
-
-Run 11's closure stage, as it then was, ran to its end on run 11's final
-database and took setup from -2.43 to -0.76 ns in its own extraction, but
-sign-off has not run on its result. That stage removed every signal wire
-and routed the whole block again. It is now a repair on the routed wires
-that routes only the nets whose pins changed (`runs/closure_incremental.rst`),
-which has not yet run to its end.
-
-The flow of this revision differs from run 11's in its floorplan, clock
-tree, placement and repair, and none of it has been through a whole run
-(runs 13 to 17, `runs/table.rst`):
-
-- The Metal5 straps of the flipped banks keep 9 um from the pin edge, for
-  run 11's shorts, and rows end at least 2.5 um from every macro, for its
-  NW.b1 markers (run 13).
-- In the rows floorplan the channel between port 0's bank columns is
-  170 um and port 1's decoder band 320 um, for run 13's overflow (run 14).
-- The core clock is distributed by region with a trunk through the
-  channels, and every clock group is matched at its top on the tree's and
-  again on the global routes (specification, section 11).
-- Setup repair's chains of single-strength buffers are removed after each
-  repair (38 chains of up to 39 cells after run 13's tree).
-- Global placement stays wirelength-driven. The timing-driven mode, with
-  one timing iteration at 14% overflow, took the rows floorplan's placed
-  database from -1.92 to +0.19 ns of setup (run 15) but ended the edges
-  floorplan's placement repair at -5.46 ns against -0.38 ns (run 16,
-  `runs/placement_modes.rst`).
-- The margin repair of long nets runs in the tree stage, since at global
-  route it took over an hour in run 14.
-- The macros are stacked against the die edges (`FLOORPLAN_VARIANT=edges`,
-  `runs/floorplan_edges.rst`): a probe route of its placement had no
-  overflow and a 17% shorter route than run 14's placement. Runs 13 and
-  14 left the earlier rows with 157 and 51 overflow.
-- Detailed routing and the final stage run on 14 threads, the other
-  stages on 8.
+The design is not signed off, and release 1.0 is not declared. Run 18
+(`runs/18_edges_pass.rst`) took the edges floorplan from the tree to GDS
+in 2 h 10 min from synthesis (stage times in the run table), and `make
+signoff` at f697df1 ran the sign-off command on its final database with
+the project's checks beside it. The kernel's out-of-memory handler stopped
+that sign-off run while its DRC group ran, after its other 27 check groups
+had ended and before the goals and record that close a run, so it gave no
+verdict and no report file; the figures below are the ended groups' lines. The closure stage then repaired that
+routed database in 74 min, and the sign-off command ran on its result by
+groups, DRC in a run of its own. The ECO revision's stage has run on run
+11's database only, and no sign-off has run on it (section on open items).
+`signoff/pending` lists run 18's misses.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup -2.43 ns (308 endpoints), worst through the sequencer's port 0 record mux; -0.84 ns in the flow's final report after the closure stage, not signed off | run 11, sign-off (slack); closure stage log |
-| Hold, fast and slow corners | 0 ns | -0.10 ns slow (6 endpoints), -0.32 ns fast (57), mostly scan data inputs; output hold -0.005 ns at `scan_out[2]` | run 11, sign-off (slack) |
-| Recovery and removal | 0 ns | recovery -0.68 ns (530) from the core reset synchronizer's buffer chains; removal passes | run 11, sign-off (slack) |
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | final database: setup -0.134 ns (8 of 26,363 endpoints, TNS -0.78 ns), worst port 1's candidate count into the sequencer's record word; closure database: -0.063 ns (2 endpoints, TNS -0.12 ns) | run 18, sign-off (slack) of the final and closure databases |
+| Hold, fast and slow corners | 0 ns | final database: -0.076 ns at the fast corner (9 endpoints), worst port 1's trace writer into bank 2's `A_DIN[31]`, -0.063 ns at the slow corner (3); closure database: -0.029 ns at the fast corner (1) | run 18, sign-off (slack) |
+| Recovery and removal | 0 ns | pass (the reset trees of the tree stage; +3.71 ns of recovery at the tree stage) | run 18, sign-off (slack) |
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | `make bench`, every run |
 | Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | `make bench` |
-| Bench runs | all pass | 15 of 15 items, ten runs (14 of 14 with nine runs in run 11) | `make bench`; run 11, sign-off (bench) |
-| Bench on the synthesized and final netlists | all pass | 18 of 18 | run 11, sign-off (gatesim) |
-| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | run 11, sign-off (equiv) |
-| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 11, sign-off (crossings) |
+| Bench runs | all pass | 16 of 16 items, eleven runs | `make bench`; run 18, sign-off (bench) |
+| Bench on the synthesized and final netlists | all pass | 22 of 22 | run 18, sign-off (gatesim), final and closure databases |
+| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | run 18, sign-off (equiv) |
+| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 18, sign-off (crossings) |
 | Coverage of lines and branches | 90% | 98.4% and 97.9% | `make bench` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20; the three survivors are equivalent | `make mutants`, `make mutant-proofs` |
-| Output trace against the cycle reference | identical | identical on all ten cases | `make trace-compare` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20; the three survivors are equivalent | run 18, sign-off (mutants); `make mutant-proofs` |
+| Output trace against the cycle reference | identical | identical on all eleven cases | `make trace-compare`, run 18's project checks |
 | No control output unknown after reset | none | none | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.742 mm2 of cells in run 11 with the tree, repair and spares | run 11 |
-| Utilization over the notched core | 54% | 55.4% (3,568 x 2,230 um) | run 11, floorplan check of the final database |
-| Global route overflow | none | 230 with Metal2 and Metal3 adjustments of 0.50 and 0.40 (247 in run 10, 916 in run 9); 157 and 51 on the rows floorplan in runs 13 and 14; none on the edges floorplan after the tree (run 17) and on a probe route of its placement (run 14e) | run 11; runs 13, 14, 14e, 17 |
-| Routing violations | none | 13 after 20 iterations and an antenna round, shorts and spacing against VDD and VSS at the top edge of port 0's banks 2 and 3 (6 before the antenna round) | run 11 |
-| Supply grid | every supply pin connected | passes (7 of 7) | run 11, sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | passes (run 10's shift-mode port miss is gone); the project's report: register skew 2.56 ns, port 1 sample registers up to 0.383 ns from the mean against 0.3 ns; the scan enable, now held to its own budget in the shift mode, +30.09 ns setup and +2.55 ns hold; the region trees of run 14 kept the clock groups' means within 0.146 ns on the global routes (no routed database) | run 11, sign-off (clocks), `make clock-report`; run 14, global route log |
-| Slew, capacitance and fanout | the kit's and the macros' limits | 11 slew misses (worst 5.31 ns) and 74 capacitance misses (worst 412 fF) at the slow corner; port 1 bank 4's `A_DIN[50]` at 1.20 ns against 0.48 ns at the typical corner | run 11, sign-off (electrical) |
-| Scan chains | all shift | all ten chains shift on the final netlist | run 11, `make scan-shift` |
-| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass | run 11, `make spare_report` |
-| Hand-off LEF with the notch free | no shape in the notch | passes | run 11, `make handoff` |
-| No TopMetal2 shape | none | none | run 11, `make handoff` |
-| ECO within 2% of the instances | 1,384 cells | 640 cells added by the patch (0.92%); 2,686 in changed cones | `make eco-dry-run`, `runs/eco_dry_run.rst` |
-| LVS | clean | 2 shorts: the routing shorts join VDD and VSS to three signal nets (the kit's SRAMs as black boxes) | run 11, sign-off (lvs) |
-| Routing rules, antennas | clean | 5 shorts to VDD and VSS; 18 antenna nets (worst ratio 420, at most 200) | run 11, sign-off (routing, antenna) |
-| Static drop per rail | 3% | VSS 0.11% (1.32 mV), VDD 0.14% (1.69 mV) | run 11, sign-off (ir) |
-| Power | computed | passes (5 of 5), 118 mW total in the drop analysis | run 11, sign-off (power, ir) |
-| DRC | clean, no waiver | 19 NW.b1 markers (PWell under 1.8 um between NWells) along the west edge of record buffer 1, where the standard cell rows end 1.76 um from the macro; no other rule of the main and extra decks fired (density not checked); the group took 2 h 51 min | run 11, sign-off (drc) |
+| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.669 mm2 of cells in run 18's final database with the tree, repair and spares | run 18 |
+| Utilization over the notched core | 54% | 54.3% (3,568 x 2,230 um) | run 18, floorplan check of the final database |
+| Global route overflow | none | none, 7.36 m of wire | run 18 |
+| Routing violations | none | none after 6 iterations and the antenna round (30.5 min to none on 14 threads); routing group passes | run 18, sign-off (routing) |
+| Supply grid | every supply pin connected | passes (7 of 7) | run 18, sign-off (grid) |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report on the final database: core registers 4.296 to 4.783 ns (0.487 ns, over 0.30), every gate's registers within 0.089 ns of the free registers, port registers all inside their windows | run 18, sign-off (clocks), `make clock-report` |
+| Slew, capacitance and fanout | the kit's and the macros' limits | final database: 3 capacitance misses at hold buffers (worst `hold15135/X` 348 fF, at most 300) and 7 ports without a buffer; closure database: the same 3 capacitance misses, ports buffered | run 18, sign-off (electrical) |
+| Scan chains | all shift | all ten chains shift on the final netlist | run 18, `make scan-shift` |
+| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | run 18, `make spare_report` |
+| Hand-off LEF with the notch free | no shape in the notch | passes | run 18, `make handoff` |
+| No TopMetal2 shape | none | none | run 18, `make handoff` |
+| ECO within 2% of the instances | 2% | 894 cells added, removed or resized (0.94%) on run 11's database, none moved | `make eco`, `runs/eco_stage.rst` |
+| LVS | clean | clean (12 of 12 items) | run 18, sign-off (lvs) |
+| Antennas | clean | final database: 4 nets over the ratio after one round (worst 927, at most 200); closure database: 1 (907) | run 18, sign-off (antenna) |
+| Static drop per rail | 3% | passes; closure database: VSS 0.078% (0.94 mV), VDD 0.085% (1.03 mV) | run 18, sign-off (ir) |
+| Power | computed | passes (5 of 5); 113.1 mW on the workload run at the typical corner, closure database | run 18, sign-off (power) |
+| DRC | clean, no waiver | no verdict: the sign-off run was stopped during its DRC group; the deck runs that had ended (main deck, extra rules parts 1 to 5) found 2 NW.b1 markers at port 0's bank 3 | run 18, sign-off (drc), marker files |
 
 ## RTL freeze
 
@@ -144,7 +109,7 @@ off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-check, four-state check, crossing benches, bench and coverage, mutant proofs, mutants, and the flow through global placement and legalization with the early sign-off and the floorplan check |
-| `make signoff` | the level from a clean checkout to GDS, `signoff run signoff/coded_analyzer.toml`, then the project's checks below; it takes hours and runs outside CI |
+| `make signoff` | both revisions from a clean checkout to GDS (the ECO revision by `make eco` on the base's routed database), `signoff run` of `signoff/coded_analyzer.toml` and of `signoff/coded_analyzer_eco.toml` side by side on 7 threads each, and the project's checks beside them; it takes hours and runs outside CI |
 | `make cases` | writes the bench's stimulus and expected results to `build/cases/` |
 | `make bench`, `make mutants` | `signoff run` of the lock, design, bench and coverage checks, and of the mutants |
 | `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each unit against its mutant |
@@ -157,75 +122,78 @@ off.
 | `make four-state` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
 | `make clock-report` | arrival, skew, slew and tree fanout of every clock, and the port registers' distance from the mean, at each corner and mode; in shift mode the scan enable's slack against its own input budget |
-| `make handoff` | hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC), then the hand-off LEF check (notch free on every layer, sample pins reachable from the notch) and the check that no TopMetal2 shape is drawn |
+| `make handoff` | hand-off views of each revision in `build/handoff/base` and `build/handoff/eco` (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners each in a session of its own, netlists with and without supply pins, SDC of both modes), then the hand-off LEF check (notch free on every layer, sample pins reachable from the notch), the check that no TopMetal2 shape is drawn and the check that each timing view carries its own corner; `HANDOFF_REVISION=base` or `eco` builds one (`doc/integration.rst`) |
 | `make spare_report` | each spare flip-flop's clock leaf, its fanout, scan neighbours and tied inputs |
 | `make eco-dry-run` | synthesizes the change order's RTL from `eco/` and counts its cells against 2% of the base instances |
+| `make eco` | the ECO revision on the signed routed database: the patched RTL synthesized, its changed cones patched into a copy of the base database on spare cells and new cells beside them, the new registers on spare flops already on the decoders' clock leaves and chains, only the changed nets routed, then the count of added, removed, resized and moved cells against 2% (`eco/README.rst`, section 5); `ECO_START` names another base |
+| `make eco-bench`, `make eco-gate-bench` | the bench on the patched RTL, and on an ECO netlist (`ECO_GATE_NETLIST`), against the model with the change order |
+| `make eco-trace-compare` | the output traces of both revisions over every case, each difference shown to be a record word 15 value or a decision at a tie |
+| `make eco-scan-shift`, `make eco-frozen` | the scan shift on the ECO database, and the removed-cell list of the sign-off configuration's frozen table |
+| `make path_causes` | the worst 20 setup paths of the core clock at the tree stage and on the signed database, each put down to the tree, wire detour, hold repair or logic depth |
 | `make power-sources` | the static drop analysis's feed points, where the chip's TopMetal2 rails cross the TopMetal1 straps |
-| `make trace-compare-fault`, `make mutant-proofs-fault`, `make check_floorplan_faults`, `make four-state-fault`, `make scan-shift-fault`, `make clock-report-fault`, `make check_handoff_lef_fault`, `make check_topmetal2_fault`, `make spare_report_fault`, `make eco-dry-run-fault`, `make closure_compare_faults` | each project check shown rejecting a planted fault |
+| `make trace-compare-fault`, `make mutant-proofs-fault`, `make check_floorplan_faults`, `make four-state-fault`, `make scan-shift-fault`, `make clock-report-fault`, `make check_handoff_lef_fault`, `make check_topmetal2_fault`, `make spare_report_fault`, `make eco-dry-run-fault`, `make closure_compare_faults`, `make eco-count-faults`, `make eco-trace-compare-fault`, `make handoff_faults` | each project check shown rejecting a planted fault |
 
 `build/` is best a link to a folder outside the checkout, such as
 `/var/cache/coded_analyzer/build`.
 
 ## Open items
 
-- The design is not signed off, and no whole pass has run on this
-  revision. Run 11's misses (table above) stand in `signoff/pending`:
-  setup -2.43 ns over 308 endpoints, recovery -0.68 ns, hold -0.32 ns at
-  the fast corner, 13 routing violations and the matching LVS shorts at
-  the top edge of port 0's banks 2 and 3, 18 antenna nets and 19 NW.b1
-  markers beside record buffer 1. The straps and row ends that answer the
-  shorts and NW.b1 have been through the floorplan stage only; the reset
-  trees, which took the recovery slack at the tree stage to +3.2 and
-  +3.6 ns in runs 13 and 14, have not been through routing.
-- The edges floorplan, now the default, has been through placement, a
-  probe route and the tree stage (runs 14e, 16 and 17). Run 17's tree
-  stage ended at -0.81 ns of setup (TNS -0.94 ns) and +0.04 ns of hold,
-  against -1.99 ns (TNS -15.68 ns) for run 14 on the rows. Its global
-  route had no overflow and 7.36 m of wire (run 14: 51 and 8.96 m), with
-  -2.23 ns of setup before repair (run 14: -9.10 ns), but the stage's
-  repair and everything after it have not run. Its review (design review,
-  section 5) leaves open port 1's middle bay (335 nets through about 410
-  tracks) and regions for the correlators beside their sample pins.
-- On the rows floorplan the region clock trees kept the groups within
-  0.12 ns on placement parasitics but spread to 0.95 ns on the global
-  routes of run 13, the box in the congested channel between port 0's
-  columns the latest. In run 14 (170 um channel) the spread was 0.40 ns
-  before and 0.15 ns after the groups were matched again on the routes.
-  The targets on the routed database (0.30 ns register skew, 0.10 ns for
-  each gate's group) have not been measured on a routed database.
-- The worst paths at the tree stage on the rows floorplan (runs 13 and 14)
-  are the sequencer's port 0 context, whose registers and record mux the
-  placer put on both sides of the double bank row in the middle of the
-  block; on global routes the record mux read -9.1 to -9.6 ns before
-  repair. The edges floorplan has no such row.
-- Repair at global route was over an hour on run 14, most of it the margin
-  repair_design, which now runs in the tree stage. The global route stage's
-  time on the new flow is not yet measured, nor the closure stage's.
-- The closure stage now repairs on the routed wires and routes only the
-  changed nets (`runs/closure_incremental.rst`). On run 11's database its
-  repair took setup from -2.43 to -0.76 ns in about 10 minutes and its
-  detailed route went from 4,854 violations in the first iteration to 20 in
-  the sixth; the route's end, the antenna round, fill, the count of moved
-  cells and the stage's total time have not been measured.
-- Scan chains are stitched at placement by location; they are not yet
-  reordered after the tree so that neighbours share a clock leaf.
+- The design is not signed off. Run 18's misses stand in `signoff/pending`:
+  setup -0.134 ns and hold -0.076 ns on the final database (-0.063 and
+  -0.029 ns on the closure stage's), three hold buffers over the
+  capacitance limit, antenna nets (4, and 1 after closure), 2 NW.b1 markers at port 0's
+  bank 3 with the DRC group unfinished, and the core clock's register
+  spread of 0.487 ns against 0.30 ns. The sign-off run of the final
+  database was stopped by the kernel's out-of-memory handler while its
+  DRC group ran (the closure stage's sign-off, a clock report and the
+  ECO stage ran beside it), and the closure database's DRC run had not
+  ended at the stop. Two sign-off runs side by side, as `make signoff`
+  now starts them, need the machine to themselves. Sign-off
+  and the hand-off views still read the final stage's database
+  (`SIGNED_RESULTS` in `flow/flow.mk`); the closure stage's database is
+  the better one, but its sign-off ran by groups and it is not yet the
+  signed one.
+- The commits after run 18's sign-off change the tree stage and what
+  follows, so `make signoff` from this commit rebuilds from the tree on and
+  does not repeat run 18. None of these changes has been through a pass:
+  the scan chains are ordered by clock leaf after the tree
+  (`runs/scan_order.rst`: 391 hold buffers against 925, 3 on scan data
+  inputs against 547), every data port gets a buffer in the tree stage,
+  the tree stage repairs once more after legalization (which took run 18
+  from -0.031 to -0.81 ns), the route runs two antenna rounds, and the
+  clock scripts name their nets apart from their cells (run 18's 359 such
+  nets stopped the netlist readers until the final stage renamed them).
+- The register spread of the core clock comes from a few leaves that the
+  tree builder left 11 and 12 buffer levels deep (port 1's bank control
+  and near bank mux captures, some correlator history registers), late by
+  up to 0.3 ns against the others, at the tree stage as on the routes. The
+  clock groups themselves meet their target on the routes.
+- The ECO revision is not signed off, and no sign-off run has read it.
+  Its stage (`make eco`, `runs/eco_stage.rst`) ran end to end on run 11's
+  database: 894 cells added, removed or resized (0.94%), none moved, the
+  patch equal to the patched netlist on every endpoint, all chains
+  shifting. That database missed setup by 30 ns, since the patch took
+  each needed signal from the copy with the fewest loads wherever it lay
+  (the used spare flops' resets came from a net across the block at
+  10.9 ns of slew); the stage now takes the nearest copy and repairs the
+  patch's nets before routing.
+- The hand-off views of the ECO revision are not built, and
+  `doc/integration.rst` gives run 11's figures (rows floorplan). Run 18's
+  base views were built by `make handoff_views HANDOFF_REVISION=base`, and
+  their three checks passed.
 - Two hazards of the clock-domain crossings, found by reading the frozen
   RTL, are fixed after the freeze, each with a failing test as its written
-  reason (design review, section 4). A packet could take its slot 42.55 ns
-  after a hand-over toggle, while the host list may take the slot index up
-  to 48.5 ns after it; the sequencer now takes no slot within six core edges
-  of a hand-over (59.6 ns). A ring reset that reached the ring node just
-  before the core edge with the configuration acknowledge high changed the
-  held configuration under the core's copy; the ring node now keeps it over
-  a ring reset. `make crossing-benches` (in CI) covers both with the
-  toggles at the crossing bound and the synchronizers resolving late: the
-  slot bench and the configuration bench failed on the frozen RTL and pass
-  now, and `make trace-compare` still reports all nine cases identical.
-  Both changes have been through synthesis, placement, the tree and
-  global route (run 14), but not through routing or sign-off.
+  reason (design review, section 4): the sequencer takes no slot within six
+  core edges of a hand-over, and the ring node keeps its held configuration
+  over a ring reset. `make crossing-benches` (in CI) covers both; both
+  changes have been through run 18 and its sign-off.
+- The edges floorplan's review (design review, section 5) leaves open
+  port 1's middle bay and regions for the correlators beside their sample
+  pins; run 18's layout shows port 0's correlator spread along the north
+  edge.
 - The changed cones of the change order hold 2,686 cells (3.9%), over 2%,
-  although the patch on the base adds only 640 (0.92%); the run record of
-  the ECO dry run explains why any change of the tie rule gives such cones.
+  although the patch on the base adds far fewer; the ECO stage's count
+  from the databases is the one that stands (0.94% on run 11's).
 - The mutants check catches 30 of 30 and 17 of 20 (29 and 16 before the
   twins run). The twins run plays the same failing packets on both ports
   at the same edges, three times with a packet waiting for a slot, and
