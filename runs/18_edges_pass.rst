@@ -134,7 +134,7 @@ report session and the ECO stage's synthesis ran beside it::
    Out of memory: Killed process 23474 (python3) total-vm:12730068kB, anon-rss:8673992kB
 
 By then every check group but drc had ended, and the run wrote no verdict
-and no report file. The DRC deck processes ran on. The
+and no report file. The DRC deck processes ran on to their end. The
 following table gives each group that did not pass; every other group
 passed (lock, design, size, structure, bench with 16 items, coverage,
 mutants, gatesim with 22, equivalence, rtl, crossings with 13, placement,
@@ -154,8 +154,8 @@ antenna       4 nets over the ratio after the one round (worst 927 on Metal3 at
               ``fanout13396/A``)
 routing       passes; fails only on its pending row of run 11, which no longer applies
 lvs           passes (12 items); fails only on its pending row of run 11
-drc           no verdict; the deck runs that ended found 2 NW.b1 markers at port 0's
-              bank 3 (section 8)
+drc           no verdict; the deck runs ran on to their end (the extra rules' first part
+              in 7,803 s) and found no marker but 2 NW.b1 at port 0's bank 3 (section 8)
 ============  ==========================================================================
 
 The project's checks passed except the clock report (four-state,

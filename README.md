@@ -65,7 +65,7 @@ groups, DRC in a run of its own. The ECO revision's stage has run on run
 | Antennas | clean | final database: 4 nets over the ratio after one round (worst 927, at most 200); closure database: 1 (907) | run 18, sign-off (antenna) |
 | Static drop per rail | 3% | passes; closure database: VSS 0.078% (0.94 mV), VDD 0.085% (1.03 mV) | run 18, sign-off (ir) |
 | Power | computed | passes (5 of 5); 113.1 mW on the workload run at the typical corner, closure database | run 18, sign-off (power) |
-| DRC | clean, no waiver | no verdict: the sign-off run was stopped during its DRC group; the deck runs that had ended (main deck, extra rules parts 1 to 5) found 2 NW.b1 markers at port 0's bank 3 | run 18, sign-off (drc), marker files |
+| DRC | clean, no waiver | no verdict: the sign-off run was stopped during its DRC group; its deck runs (main deck and extra rules) all ended on their own and found no marker but 2 NW.b1 at port 0's bank 3 | run 18, sign-off (drc), marker files |
 
 ## RTL freeze
 
@@ -142,7 +142,7 @@ off.
   setup -0.134 ns and hold -0.076 ns on the final database (-0.063 and
   -0.029 ns on the closure stage's), three hold buffers over the
   capacitance limit, antenna nets (4, and 1 after closure), 2 NW.b1 markers at port 0's
-  bank 3 with the DRC group unfinished, and the core clock's register
+  bank 3 in the DRC decks' marker files (no verdict), and the core clock's register
   spread of 0.487 ns against 0.30 ns. The sign-off run of the final
   database was stopped by the kernel's out-of-memory handler while its
   DRC group ran (the closure stage's sign-off, a clock report and the
