@@ -22,16 +22,19 @@ runs it.
 ## Targets and results
 
 The design is not signed off, and release 1.0 is not declared. Run 18
-(`runs/18_edges_pass.rst`) took the edges floorplan from the tree to GDS
-in 2 h 10 min from synthesis (stage times in the run table), and `make
-signoff` at f697df1 ran the sign-off command on its final database with
-the project's checks beside it. The kernel's out-of-memory handler stopped
-that sign-off run while its DRC group ran, after its other 27 check groups
-had ended and before the goals and record that close a run, so it gave no
-verdict and no report file; the figures below are the ended groups' lines. The closure stage then repaired that
-routed database in 74 min, and the sign-off command ran on its result by
-groups, DRC in a run of its own. The ECO revision's stage has run on run
-11's database only, and no sign-off has run on it (section on open items).
+(`runs/18_edges_pass.rst`) took the edges floorplan from the tree to GDS;
+with run 17's synthesis, floorplan and placement, whose keys it kept, its
+stage times add up to 2 h 10 min from synthesis to the base GDS (run
+table). `make signoff` at f697df1 ran the sign-off command on its final
+database with the project's checks beside it. The kernel's out-of-memory
+handler stopped that sign-off run while its DRC group ran, after its other
+27 check groups had ended and before the goals and record that close a
+run, so it gave no verdict and no report file; the figures below are the
+ended groups' lines. The closure stage then repaired that routed database
+in 74 min, and the sign-off command ran on its result by groups, DRC in a
+run of its own that had not ended at the stop. The ECO revision's stage
+has run on run 11's database only, and no sign-off has run on it (open
+items).
 `signoff/pending` lists run 18's misses.
 
 | Target | Required | Measured | Where |
