@@ -17,7 +17,7 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Liberty limits every output to a fanout of 8.
-set fanout_limit 8
+set ::fanout_limit 8
 
 # A spare gate serves a patch gate of its type within this distance of the
 # patch gate's place.
@@ -80,18 +80,95 @@ proc find_inst {name} {
   return $inst
 }
 
-# A reference of the patch names a net of the base, a new net or the
-# output of the spare flop that took a new register.
-proc eco_net {reference} {
+# places of a net's pins, in database units
+proc net_points {net} {
+  if {[dict exists $::eco_points $net]} {
+    return [dict get $::eco_points $net]
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isPlaced] && ![is_antenna $inst]} {
+      lappend points [$inst getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [$box xCenter] [$box yCenter]]
+  }
+  dict set ::eco_points $net $points
+  return $points
+}
+
+# distance from a place to the nearest pin of a net, and that pin's place
+proc net_distance {net x y} {
+  set best ""
+  set best_point ""
+  foreach point [net_points $net] {
+    lassign $point point_x point_y
+    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set best_point $point
+    }
+  }
+  return [list $best $best_point]
+}
+
+# The equal net nearest to a place that has room for one more load, or
+# the nearest of all where every one is full.
+proc nearest_net {names x y} {
+  set best ""
+  set best_distance ""
+  set full ""
+  set full_distance ""
+  foreach name $names {
+    set net [find_net $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 240 "The patch names the net $name, which the base lacks."
+    }
+    set distance [lindex [net_distance $net $x $y] 0]
+    if {$distance eq ""} {
+      continue
+    }
+    if {[net_fanout $net] < $::fanout_limit} {
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    } elseif {$full eq "" || $distance < $full_distance} {
+      set full $net
+      set full_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $full
+  }
+  if {$best eq ""} {
+    set best [find_net [lindex $names 0]]
+  }
+  return $best
+}
+
+# A reference of the patch names the equal nets of the base, a new net or
+# the output of the spare flop that took a new register. A base reference
+# takes the equal net nearest to the place of the new load.
+proc eco_net {reference {place {}}} {
   set block [ord::get_db_block]
   lassign $reference kind name
   switch $kind {
     base {
-      set net [find_net $name]
-      if {$net eq "NULL"} {
-        utl::error FLW 240 "The patch names the net $name, which the base lacks."
+      if {[llength $name] == 1} {
+        set net [find_net [lindex $name 0]]
+        if {$net eq "NULL"} {
+          utl::error FLW 240 "The patch names the net $name, which the base lacks."
+        }
+        return $net
       }
-      return $net
+      if {$place eq ""} {
+        utl::error FLW 253 "The equal nets $name need the place of their load."
+      }
+      return [nearest_net $name {*}$place]
     }
     new {
       set net [$block findNet $name]
@@ -119,6 +196,8 @@ proc connect_pin {inst pin net} {
   }
   $iterm connect $net
   lappend ::eco_loaded $net
+  lappend ::eco_changed_pins [list [$inst getName] $pin]
+  dict unset ::eco_points $net
 }
 
 # the clock gate or port behind a clock net, through the tree's buffers
@@ -155,6 +234,8 @@ proc is_repeater {inst} {
 
 set ::eco_released {}
 set ::eco_loaded   {}
+set ::eco_points   [dict create]
+set ::eco_changed_pins {}
 
 # --------------------------------------------------------------------------
 # Start
@@ -240,7 +321,7 @@ foreach entry $patch_flops {
   set inst [$block findInst [dict get $::eco_spare_of $key]]
   $inst setDoNotTouch 0
   foreach {pin reference} $pins {
-    connect_pin $inst $pin [eco_net $reference]
+    connect_pin $inst $pin [eco_net $reference [$inst getLocation]]
   }
   utl::info FLW 246 "ECO: $key on [$inst getName], clock [[[$inst findITerm CLK] getNet] getName]."
 }
@@ -252,7 +333,10 @@ close $handle
 # Patch gates
 # --------------------------------------------------------------------------
 
+# A gate input with a choice of equal nets is connected once the gate's
+# place is known.
 set new_cells {}
+set choices [dict create]
 foreach entry $patch_cells {
   lassign $entry name master_name pins output_pin output_net
   set master [$db findMaster $master_name]
@@ -261,7 +345,11 @@ foreach entry $patch_cells {
   }
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin reference} $pins {
-    connect_pin $inst $pin [eco_net $reference]
+    if {[lindex $reference 0] eq "base" && [llength [lindex $reference 1]] > 1} {
+      dict lappend choices $name [list $pin [lindex $reference 1]]
+    } else {
+      connect_pin $inst $pin [eco_net $reference]
+    }
   }
   connect_pin $inst $output_pin [eco_net [list new $output_net]]
   lappend new_cells $inst
@@ -273,11 +361,14 @@ foreach entry $patch_rewires {
   if {$inst eq "NULL"} {
     utl::error FLW 248 "No register $name to rewire."
   }
-  connect_pin $inst $pin [eco_net $reference]
+  connect_pin $inst $pin [eco_net $reference [$inst getLocation]]
 }
 
-# Each new cell goes to the mean place of the cells that it connects to,
-# the new ones at their last estimate, which settles in a few rounds.
+# Each new cell goes to the mean place of its connections, the new cells
+# at their last estimate, which settles in a few rounds. A net of the base
+# counts with its pin nearest to the estimate, and so does the nearest of
+# an input's equal nets, because a cell at the mean of a long net's loads
+# would drive a long wire.
 set new_names [dict create]
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
@@ -285,38 +376,87 @@ foreach inst $new_cells {
 set place [dict create]
 for {set round 0} {$round < 12} {incr round} {
   foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set name [$inst getName]
+    set estimate [expr {[dict exists $place $name] ? [dict get $place $name] : ""}]
+    set points {}
+    set drivers {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
         continue
       }
+      if {[dict exists $fanout_before [$net getName]]} {
+        if {$estimate ne ""} {
+          lappend points {*}[lrange [net_distance $net {*}$estimate] 1 1]
+        } else {
+          set driver [net_driver $net]
+          if {$driver ne ""} {
+            lappend drivers [[$driver getInst] getLocation]
+          }
+        }
+        continue
+      }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        set name [$neighbour getName]
+        set other_name [$neighbour getName]
         if {$neighbour eq $inst} {
           continue
         }
-        if {[dict exists $new_names $name]} {
-          if {![dict exists $place $name]} {
-            continue
+        if {[dict exists $new_names $other_name]} {
+          if {[dict exists $place $other_name]} {
+            lappend points [dict get $place $other_name]
           }
-          lassign [dict get $place $name] x y
         } else {
-          lassign [$neighbour getLocation] x y
+          lappend points [$neighbour getLocation]
         }
-        incr sum_x $x
-        incr sum_y $y
-        incr count
       }
     }
-    if {$count > 0} {
-      dict set place [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    if {[dict exists $choices $name]} {
+      foreach choice [dict get $choices $name] {
+        set names [lindex $choice 1]
+        if {$estimate ne ""} {
+          set net [nearest_net $names {*}$estimate]
+          lappend points {*}[lrange [net_distance $net {*}$estimate] 1 1]
+        } else {
+          set driver [net_driver [find_net [lindex $names 0]]]
+          if {$driver ne ""} {
+            lappend drivers [[$driver getInst] getLocation]
+          }
+        }
+      }
+    }
+    if {$points eq ""} {
+      set points $drivers
+    }
+    if {$points ne ""} {
+      set sum_x 0
+      set sum_y 0
+      foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+      }
+      set count [llength $points]
+      dict set place $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
   }
 }
+
+set chosen 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {![dict exists $choices $name]} {
+    continue
+  }
+  if {![dict exists $place $name]} {
+    utl::error FLW 252 "$name connects to no placed cell."
+  }
+  foreach choice [dict get $choices $name] {
+    lassign $choice pin names
+    connect_pin $inst $pin [nearest_net $names {*}[dict get $place $name]]
+    incr chosen
+  }
+}
+utl::info FLW 254 "ECO: $chosen gate inputs on the nearest of their equal nets."
 
 # --------------------------------------------------------------------------
 # Spare gates
@@ -332,6 +472,7 @@ foreach inst [$block getInsts] {
 }
 
 set kept {}
+set spares_taken {}
 set spares_used 0
 foreach inst $new_cells {
   set master_name [[$inst getMaster] getName]
@@ -367,6 +508,7 @@ foreach inst $new_cells {
     }
   }
   odb::dbInst_destroy $inst
+  lappend spares_taken [$best getName]
   incr spares_used
 }
 set new_cells $kept
@@ -399,7 +541,7 @@ foreach net [lsort -unique $::eco_loaded] {
     continue
   }
   set before [dict get $fanout_before $name]
-  if {[net_fanout $net] <= $fanout_limit || $before > $fanout_limit} {
+  if {[net_fanout $net] <= $::fanout_limit || $before > $::fanout_limit} {
     continue
   }
   set moved {}
@@ -418,7 +560,7 @@ foreach net [lsort -unique $::eco_loaded] {
   }
   set x [expr {$sum_x / [llength $moved]}]
   set y [expr {$sum_y / [llength $moved]}]
-  if {$before + 1 > $fanout_limit} {
+  if {$before + 1 > $::fanout_limit} {
     set nearest ""
     set nearest_distance ""
     foreach iterm [net_loads $net] {
@@ -445,9 +587,10 @@ foreach net [lsort -unique $::eco_loaded] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
+  lappend ::eco_changed_pins [list [$buffer getName] A] [list [$buffer getName] X]
   incr buffers
 }
-utl::info FLW 250 "ECO: $buffers buffers keep the loaded nets within a fanout of $fanout_limit."
+utl::info FLW 250 "ECO: $buffers buffers keep the loaded nets within a fanout of $::fanout_limit."
 
 # --------------------------------------------------------------------------
 # Dead logic
@@ -493,6 +636,69 @@ while {[llength $pending]} {
   incr removed
 }
 utl::info FLW 251 "ECO: $removed cells without a load removed."
+
+# --------------------------------------------------------------------------
+# Slew, capacitance and fanout of the patch's nets
+# --------------------------------------------------------------------------
+
+# The repair may resize the new gates and the spare gates that the patch
+# took, and buffer the nets whose pins the patch changed. Every other cell
+# and net, the clock nets and the spare flops among them, is held by
+# dont-touch during the repair, because it works on the whole block.
+set repair_cells [dict create]
+foreach name [concat [lmap inst $new_cells {$inst getName}] $spares_taken] {
+  dict set repair_cells $name 1
+}
+set repair_nets [dict create]
+foreach entry $::eco_changed_pins {
+  lassign $entry name pin
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isClocked]} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    dict set repair_nets [$net getName] 1
+  }
+}
+
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $repair_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $repair_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+utl::info FLW 255 "ECO: repair of [dict size $repair_nets] nets, [dict size $repair_cells] cells free to resize."
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set cells_before [llength [$block getInsts]]
+repair_design_helper
+utl::info FLW 256 "ECO: the repair added [expr {[llength [$block getInsts]] - $cells_before}] buffers."
+
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # --------------------------------------------------------------------------
 # Placement and route of the changed nets
