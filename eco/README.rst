@@ -163,11 +163,23 @@ patched netlist back to the nearest nets whose function the base layout
 already has, or has inverted, which then gain a load. A new register takes
 a spare flip-flop whose clock leaf hangs on the register's own clock gate.
 The spare is a sink of the tree and a link of a scan chain from the start,
-so the clock tree and the chains stay as built. Each patch gate is placed
-at the mean place of the cells that it connects to, or on a spare gate of
-its type within 150 um of that place. A net of the base that the patch
-loads past a fanout of 8 passes the new loads to a buffer. Gates left
+so the clock tree and the chains stay as built.
+
+A buffered signal has several equal nets in the layout, and the patch lists
+them all. Each new load takes the one whose nearest pin is closest to it
+and whose fanout stays within 8 with the new load. For the reset of a
+spare flip-flop that is the nearby leaf of the reset tree. Each patch gate
+is placed at the mean of its connections, where a net of the base counts
+with its pin nearest to the gate, and then takes its equal nets and any
+spare gate of its type within 150 um. A net of the base that the patch
+still loads past a fanout of 8 passes the new loads to a buffer. Gates left
 without a load are removed, back through their inputs.
+
+``repair_design`` then repairs slew, capacitance and fanout on the nets
+whose pins the patch changed, clock nets excepted. It may resize the new
+gates and the spare gates that the patch took and buffer those nets. Every
+other cell and net is marked dont-touch during the repair and released
+after it.
 
 Every cell that the patch does not touch is locked while the new cells are
 legalized, and only the nets whose pins changed are routed again, with the
