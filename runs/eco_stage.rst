@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    eco_stage.rst
-   First ECO stage on run 11's routed database
+   ECO stage on run 11's and run 18's databases
    ==========================================================================
 
-==============================================
-ECO Stage on Run 11's Routed Database
-==============================================
+=================================================
+ECO Stage on Run 11's and Run 18's Databases
+=================================================
 
 1. Run
 ======
@@ -203,3 +203,145 @@ its bench wiring (``eco/design.json``) is not yet in the project. The
 frozen check of the configuration, the equivalence proof, DRC and LVS of
 the ECO database were not run. The functional check compares functions on
 pseudo-random vectors and proves nothing.
+
+8. Run 18's Base with Nearest Nets and Repair
+==============================================
+
+The stage was fixed at the cause given in section 5. The patch script
+now lists every equal net of the layout for a patch input, and the change
+session connects each new load to the equal net whose nearest pin lies
+closest to it, among those that stay within a fanout of 8 with the new
+load. Patch gates are placed at the mean of their connections, where a net
+of the base counts with its pin nearest to the gate, and take their equal
+nets from that place. ``repair_design`` then repairs slew, capacitance and
+fanout on the nets whose pins the patch changed, with every other cell and
+net, the clock nets among them, held by dont-touch. The untouched cells
+are locked for legalization as before.
+
+The stage ran on run 18's final database, whose RTL is the current one,
+on six threads::
+
+   make eco ECO_START=<run 18>/6_final.odb ECO_CORES=6 \
+     DETAILED_ROUTE_END_ITERATION=6 ANTENNA_REPAIR_ROUNDS=0
+
+The route was cut to 6 iterations and no antenna round, as in section 3,
+because the flow's 20 iterations and antenna round would not have ended
+within the time given. The patched synthesis took 364 s.
+
+8.1 Patch
+---------
+
+The patch script found the 2 tie-rule cells (19 and 25 gates), 18 new
+registers and 16 changed register pins, and wrote 658 patch cells, of
+which 207 gate inputs had a choice of equal nets. The change session
+reported the following::
+
+   [INFO FLW-0254] ECO: 207 gate inputs on the nearest of their equal nets.
+   [INFO FLW-0249] ECO: 33 patch gates on spare cells, 625 new cells.
+   [INFO FLW-0250] ECO: 12 buffers keep the loaded nets within a fanout of 8.
+   [INFO FLW-0251] ECO: 168 cells without a load removed.
+   [INFO FLW-0255] ECO: repair of 1256 nets, 670 cells free to resize.
+   [INFO RSZ-0035] Found 8 fanout violations.
+   [INFO RSZ-0038] Inserted 10 buffers in 8 nets.
+   [INFO FLW-0214] ECO route: 90788 cells held in place, 1383 nets to route again.
+   ECO PATCH CHECK PASS: 12753 endpoints of the patched netlist match on 16384 vectors
+
+Legalization moved the new cells by 28.6 um at most, against 157 um on
+run 11's base. The repair found no slew or capacitance miss on the
+placement estimate, only 8 nets past a fanout of 8.
+
+8.2 Route
+---------
+
+Pin access took 10 min 25 s on six threads, and the detailed route ended
+without a violation after its fifth iteration, as the following table
+shows.
+
+==========  ============  ============
+Iteration   Time          Violations
+==========  ============  ============
+0           7 min 41 s    4,994
+1           7 min 20 s    2,538
+2           4 min 25 s    2,304
+3           2 min 37 s    126
+4           20 s          1
+5           0 s           0
+==========  ============  ============
+
+The detailed route took 22 min 26 s and the route step 2,121 s::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 8 net violations.
+   [INFO ANT-0001] Found 8 pin violations.
+   [INFO FLW-0215] ECO route: 0 routing violations remain.
+
+Because the router stops at zero violations, the flow's bound of 20
+iterations would have given the same route. The antenna round was not run,
+so the 8 antenna nets stand as the router left them. The antenna check
+covers the whole block.
+
+8.3 Count
+---------
+
+The count against run 18's database reads::
+
+   base cells, not filler                            90972
+   added                                               647
+   removed                                             168
+   resized (moved or not)                                2
+   moved, same type                                      0
+   all                                                 817  (0.90%)
+   ECO COMPARE PASS: 0 cells moved, 627 untouched nets rewired, 817 cells changed (0.90%)
+
+The added cells are the 625 new patch cells, the 12 fanout buffers of the
+patch and the 10 buffers of the repair. The two resized cells are the
+exchanged tie cells. ``make eco-frozen`` took the 168 removed cells into
+the sign-off configuration's exceptions.
+
+8.4 Timing
+----------
+
+The stage's extraction gave the following figures, against the same
+extraction of run 18's database (``eco_report.tcl`` on the base copy) and
+against the ECO on run 11's base of section 5.
+
+==============================  ====================  ======================  ====================
+Figure                          Run 18                ECO on run 11           ECO on run 18
+==============================  ====================  ======================  ====================
+slow, setup WNS / TNS           -0.134 / -0.78 ns     -30.03 / -104,871 ns    -3.842 / -30.9 ns
+slow, hold WNS / TNS            -0.192 / -0.54 ns     -0.107 ns               -0.193 / -0.54 ns
+fast, setup WNS / TNS           +3.678 / 0 ns         -2.289 / -15.5 ns       +3.678 / 0 ns
+fast, hold WNS / TNS            -0.139 / -0.84 ns     -0.248 / -3.00 ns       -0.139 / -0.86 ns
+slew misses                     0                     65                      0
+capacitance misses              3                     89                      3
+==============================  ====================  ======================  ====================
+
+The reset and the long wires are gone. No recovery check fails, the worst
+being +4.02 ns, and no slew or capacitance miss is new. The 31 endpoints
+that still fail setup at the slow corner are the following.
+
+==============================================================  ================
+Endpoint                                                        Slack (ns)
+==============================================================  ================
+tie flag of port 1 (``spare_acs1_sg13g2_sdfrbpq_1_0/D``)        -3.84
+tie flag of port 0 (``spare_acs0_sg13g2_sdfrbpq_1_0/D``)        -1.69
+path metrics of port 1 (``u_acs.path_metric[1]`` to ``[9]``)    -0.46 to -1.17
+record write data of both ports (``rec_din``)                   -0.42 to -0.80
+``rec_addr[2]`` and ``rec_men`` of port 1                       -0.70, -0.50
+==============================================================  ================
+
+The remaining miss is logic depth, not wire. The worst path runs through
+the base's add-compare-select of port 1 to ``_169987_/Y`` at 12.98 ns,
+already past the required time of 12.45 ns, and then through 8 patch gates
+(3.3 ns) to the tie flag. The tie flag taps the state-0 comparison at the
+end of the decoder's own critical path. The patch's loads on the base nets
+also slow the base paths that share them (``fanout3296/X``, a
+``sg13g2_buf_1`` now at 8 loads, takes 0.80 ns), which is why path metrics
+and record data bits outside the patch fail. A fix needs the tie flag
+taken from the comparison's earlier terms or registered one cycle later,
+and the patch's loads moved off the decoder's critical nets by buffers.
+
+The resets of 13 of the 18 used spare flops are reset tree nets above the
+leaves (``reset_net_1706``, a ``sg13g2_buf_16`` net, took 5 of them),
+because the nearby leaves were full at 8 loads. Their recovery slack is
+met. A new leaf buffer on such a net would keep the tree's shape.
