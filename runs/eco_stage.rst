@@ -316,19 +316,22 @@ slew misses                     0                     65                      0
 capacitance misses              3                     89                      3
 ==============================  ====================  ======================  ====================
 
-The reset and the long wires are gone. No recovery check fails, the worst
-being +4.02 ns, and no slew or capacitance miss is new. The 31 endpoints
-that still fail setup at the slow corner are the following.
+The reset and the long wires are gone. The asynchronous path group's worst
+slack is +4.02 ns, and no slew or capacitance miss is new. A report of
+every path with negative slack on the same parasitics finds 70 endpoints
+that fail setup at the slow corner, grouped in the following table.
 
-==============================================================  ================
-Endpoint                                                        Slack (ns)
-==============================================================  ================
-tie flag of port 1 (``spare_acs1_sg13g2_sdfrbpq_1_0/D``)        -3.84
-tie flag of port 0 (``spare_acs0_sg13g2_sdfrbpq_1_0/D``)        -1.69
-path metrics of port 1 (``u_acs.path_metric[1]`` to ``[9]``)    -0.46 to -1.17
-record write data of both ports (``rec_din``)                   -0.42 to -0.80
-``rec_addr[2]`` and ``rec_men`` of port 1                       -0.70, -0.50
-==============================================================  ================
+==========================================================  ======  ================
+Endpoints                                                   Count   Slack (ns)
+==========================================================  ======  ================
+tie flag of port 1 (``spare_acs1_sg13g2_sdfrbpq_1_0/D``)    1       -3.84
+tie flag of port 0 (``spare_acs0_sg13g2_sdfrbpq_1_0/D``)    1       -1.69
+path metrics of port 1 (``u_acs.path_metric``)              14      -1.17 to -0.06
+path metric of port 0                                       1       -0.12
+record write data of both ports (``rec_din``)               48      -0.80 to -0.01
+``rec_addr`` and ``rec_men``                                3       -0.70 to -0.03
+``offset_sums`` of port 1, outside the patch               2       -0.13, -0.12
+==========================================================  ======  ================
 
 The remaining miss is logic depth, not wire. The worst path runs through
 the base's add-compare-select of port 1 to ``_169987_/Y`` at 12.98 ns,
