@@ -348,3 +348,23 @@ The resets of 13 of the 18 used spare flops are reset tree nets above the
 leaves (``reset_net_1706``, a ``sg13g2_buf_16`` net, took 5 of them),
 because the nearby leaves were full at 8 loads. Their recovery slack is
 met. A new leaf buffer on such a net would keep the tree's shape.
+
+8.5 Scan Shift
+--------------
+
+``make eco-scan-shift`` ran on the ECO's final database, whose netlist
+holds every flop and latch (12,669) on the ten chains, and took 165 s::
+
+   chain 0   length  1494  core_clk  PASS  2996 bits compared
+   chain 8   length    79  host_clk  PASS  166 bits compared
+   chain 9   length   641  ring_clk  PASS  1290 bits compared
+   SCAN SHIFT PASS
+
+8.6 Not Checked
+---------------
+
+The route ran without the antenna round, so the 8 antenna nets are not
+the stage's result with the flow's settings. The sign-off command was not
+run on the ECO configuration, and neither were the equivalence proof, DRC
+and LVS of the ECO database. The stage still misses setup by 3.84 ns at
+the slow corner, which the patch itself cannot close (section 8.4).
