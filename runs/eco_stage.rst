@@ -330,7 +330,7 @@ path metrics of port 1 (``u_acs.path_metric``)              14      -1.17 to -0.
 path metric of port 0                                       1       -0.12
 record write data of both ports (``rec_din``)               48      -0.80 to -0.01
 ``rec_addr`` and ``rec_men``                                3       -0.70 to -0.03
-``offset_sums`` of port 1, outside the patch               2       -0.13, -0.12
+``offset_sums`` of port 1, outside the patch                2       -0.13, -0.12
 ==========================================================  ======  ================
 
 The remaining miss is logic depth, not wire. The worst path runs through
