@@ -225,15 +225,15 @@ on six threads::
      DETAILED_ROUTE_END_ITERATION=6 ANTENNA_REPAIR_ROUNDS=0
 
 The route was cut to 6 iterations and no antenna round, as in section 3,
-because the flow's 20 iterations and antenna round would not have ended
-within the time given. The patched synthesis took 364 s.
+because on run 11's base the flow's 20 iterations and antenna round did
+not end within the time given. The patched synthesis took 364 s.
 
 8.1 Patch
 ---------
 
 The patch script found the 2 tie-rule cells (19 and 25 gates), 18 new
-registers and 16 changed register pins, and wrote 658 patch cells, of
-which 207 gate inputs had a choice of equal nets. The change session
+registers and 16 changed register pins, and wrote 658 patch cells. Of
+their inputs, 207 had a choice of equal nets. The change session
 reported the following::
 
    [INFO FLW-0254] ECO: 207 gate inputs on the nearest of their equal nets.
