@@ -226,7 +226,11 @@ on six threads::
 
 The route was cut to 6 iterations and no antenna round, as in section 3,
 because on run 11's base the flow's 20 iterations and antenna round did
-not end within the time given. The patched synthesis took 364 s.
+not end within the time given. The patched synthesis took 364 s and the
+stage 2,975 s (49 min 35 s), against 7,284 s on two threads in section 1.
+The route step took 2,121 s of it. The stage wrote the ECO revision's
+database, DEF, netlist, SDC, parasitics and GDS, and the GDS merge gave
+13 warnings, as on run 11's base.
 
 8.1 Patch
 ---------
