@@ -45,10 +45,13 @@ flow's final constraints, in which ``test_mode`` and ``scan_en`` are free,
 so they hold the arcs of both modes. ``make handoff`` checks that every
 clock-to-output and insertion delay falls from the slow to the typical to
 the fast view, that the hand-off LEF leaves the notch and TopMetal2 free,
-and that the GDS holds no TopMetal2 shape. Unless stated otherwise, the figures in this document come from the
-views of run 11's final database (base revision, sign-off at commit
-958201c). A later pass moves the pins and straps with its floorplan, and
-its views replace these figures.
+and that the GDS holds no TopMetal2 shape.
+
+Unless stated otherwise, the figures in this document are those of run 18,
+the first pass of the edges floorplan, and come from the base revision's
+views of its final database (sign-off at commit f697df1). The ECO
+revision's views have not been built yet, so this document gives no
+figure of that revision's layout or timing.
 
 2 Outline and layers
 ====================
@@ -62,6 +65,8 @@ as a polygon on the OVERLAP layer.
 
 The block keeps the layers of the following table over its footprint. The
 notch is free on every layer, and TopMetal2 is free over the whole block.
+Run 18's routed database carries no signal wire on Metal1, which holds
+only the router's vias down to the cell pins.
 
 =============  ================================================  ===========================================
 Layer          Use inside the block                              In the LEF abstract
@@ -86,49 +91,53 @@ block as elsewhere.
 ==============
 
 Every signal pin is a 0.2 um wide shape that reaches 1 um into the block
-from its edge. The pins of the base revision lie as in the following table,
-which gives the centre of the first and of the last pin of each group along
-its edge. The north and east edges carry no pin.
+from its edge. The pins of run 18 lie as in the following table, which
+gives the centre of the first and of the last pin of each group along its
+edge. The hand-off LEF and the final database give the same 157 pins. The
+north and east edges carry no pin.
 
 =====================  ======================  ======  ==============================
 Edge                   Pins                    Layer   Position (um)
 =====================  ======================  ======  ==============================
-South (y = 0)          ``host_rd_addr``        Metal2  x 60.00 to 582.24
-                       ``host_rd_en``                  x 647.52
-                       ``host_rd_release``             x 712.80 to 778.08
-                       ``host_clk``                    x 829.92
-                       ``host_rst_n``                  x 899.04
-                       ``host_rd_data``                x 950.88 to 1,620.96
-                       ``host_rd_ready``               x 1,642.56 to 1,664.16
-                       ``host_rd_slot``                x 1,685.76 to 1,707.36
-                       ``host_rd_valid``               x 1,728.96
-                       ``core_rst_n``                  x 1,799.04
-                       ``core_clk``                    x 1,809.12
+South (y = 0)          ``host_rd_addr``        Metal2  x 60.00 to 614.88
+                       ``host_rd_en``                  x 684.48
+                       ``host_rd_release``             x 753.60 to 823.20
+                       ``host_clk``                    x 877.92
+                       ``host_rst_n``                  x 950.88
+                       ``host_rd_data``                x 1,006.08 to 1,714.56
+                       ``host_rd_ready``               x 1,737.60 to 1,760.64
+                       ``host_rd_slot``                x 1,783.20 to 1,806.24
+                       ``host_rd_valid``               x 1,829.28
+                       ``core_rst_n``                  x 1,904.16
+                       ``core_clk``                    x 1,914.24
 West (x = 0)           ``scan_en``             Metal3  y 236.88
-                       ``scan_in``                     y 250.32 to 371.70
-                       ``scan_out``                    y 385.14 to 506.52
-                       ``test_mode``                   y 520.38
-                       ``status_busy``                 y 530.04 to 570.78
-                       ``status_crc_ok``               y 611.10 to 651.42
-                       ``status_done``                 y 692.16 to 732.48
-                       ``status_sync``                 y 772.80 to 813.54
-                       ``ring_clk``                    y 823.62
-                       ``ring_in_data``                y 838.74 to 947.10
-                       ``ring_in_valid``               y 962.22
-                       ``ring_out_data``               y 977.76 to 1,085.70
-                       ``ring_out_valid``              y 1,101.24
-                       ``ring_rst_n``                  y 1,116.78
+                       ``scan_in``                     y 241.92 to 286.86
+                       ``scan_out``                    y 291.90 to 336.84
+                       ``test_mode``                   y 341.88
+                       ``status_busy``                 y 351.96 to 367.08
+                       ``status_crc_ok``               y 381.78 to 396.90
+                       ``status_done``                 y 412.02 to 427.14
+                       ``status_sync``                 y 441.84 to 456.96
+                       ``ring_clk``                    y 467.04
+                       ``ring_in_data``                y 472.92 to 515.34
+                       ``ring_in_valid``               y 521.64
+                       ``ring_out_data``               y 527.52 to 569.94
+                       ``ring_out_valid``              y 575.82
+                       ``ring_rst_n``                  y 582.12
 Notch, vertical        ``p0_sample_i``         Metal3  y 1,605.66 to 1,762.74
 (x = 2,319.2)          ``p0_sample_last``              y 1,777.02
                        ``p0_sample_q``                 y 1,791.30 to 1,947.96
                        ``p0_sample_valid``             y 1,962.24
-Notch, horizontal      ``p1_sample_i``         Metal2  x 2,693.76 to 2,913.60
-(y = 1,338.0)          ``p1_sample_last``              x 2,933.76
-                       ``p1_sample_q``                 x 2,953.44 to 3,173.28
-                       ``p1_sample_valid``             x 3,193.44
+Notch, horizontal      ``p1_sample_i``         Metal2  x 2,339.04 to 2,517.12
+(y = 1,338.0)          ``p1_sample_last``              x 2,533.44
+                       ``p1_sample_q``                 x 2,549.28 to 2,727.36
+                       ``p1_sample_valid``             x 2,743.68
 =====================  ======================  ======  ==============================
 
 Bus bits rise with the position along the edge, from bit 0 at the first.
+Against run 11, the edges floorplan moves port 1's sample pins west along
+the notch's horizontal edge and packs the west edge's pins between 236.88
+and 582.12 um, and the south edge's pins lie up to 105 um further east.
 The sample pins are reached from the notch, on the layer of the pin. The
 hand-off LEF check holds the strip in front of each sample pin, across the
 notch to the block's edge, free of every other shape on that layer.
@@ -140,9 +149,10 @@ notch to the block's edge, free of every other shape on that layer.
 ---------------------------------
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Each
-of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed as
-given in the following table. Straps east of the notch's vertical edge end
-below the notch.
+of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed in
+run 18's database as given in the following table. Straps east of the
+notch's vertical edge end below the notch. The edges floorplan left the
+straps where run 11 had them.
 
 =====  =======  ===========================  =====================================================
 Net    Straps   x of the centre (um)         Extent in y (um)
@@ -155,29 +165,30 @@ The chip feeds the block from horizontal TopMetal2 rails on a pitch of
 200 um for each net, VDD at y = 50 + 200 n um and VSS at y = 150 + 200 n um,
 eleven rails of each net across the block's height. Each rail joins every
 TopMetal1 strap of its net that it crosses by TopVia2, which gives 337 VDD
-and 331 VSS feed points. The drop of section 4.2 is computed for exactly
-these feed points.
+and 331 VSS feed points. The block's supply configuration lists exactly
+these points, and each of them lies on a strap of its own net in run 18's
+database. The drop of section 4.2 is computed for them.
 
 4.2 Drop budget
 ---------------
 
 The static drop is limited to 3% on each rail, 36 mV at 1.2 V (block
 specification, section 11). The limit is shared between the block and the
-chip, because their drops add.
-Sign-off computed the block's own drop with the supply ideal at each feed
-point, at the typical corner and the workload's power of 118 mW (about
-99 mA), as given in the following table. The chip's grid from its pads to
-the feed points may take the rest.
+chip, because their drops add. Run 18's sign-off computed the block's own
+drop with the supply ideal at each feed point, at the typical corner and
+the workload's power of 113 mW (about 94 mA), as given in the following
+table. The chip's grid from its pads to the feed points may take the rest.
 
 =====  =====================  ================  ===================================
 Net    Block's drop           Share of 3%       Left for the chip
 =====  =====================  ================  ===================================
-VDD    1.69 mV (0.14%)        4.7%              34.3 mV (2.86%)
-VSS    1.32 mV (0.11%)        3.7%              34.7 mV (2.89%)
+VDD    1.03 mV (0.09%)        2.9%              35.0 mV (2.91%)
+VSS    0.94 mV (0.08%)        2.6%              35.1 mV (2.92%)
 =====  =====================  ================  ===================================
 
-These figures are run 11's sign-off (ir and power), with the feed points
-of section 4.1.
+These figures come from the ir and power groups of run 18's sign-off,
+both of which passed. Run 11 had drawn 118 mW and dropped 1.69 mV on VDD
+and 1.32 mV on VSS with the same feed points.
 
 5 Clocks and port timing
 ========================
@@ -334,29 +345,31 @@ inactive inside the block, and no memory test is reached from its pins.
 ----------
 
 Chains do not mix clock domains, so they need no lockup latch, and each
-chain shifts on the rising edge of its own clock. The chains were stitched
-by location after global placement. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. The lengths of run 11 are given in the following table, as
-``make scan-shift`` measured them while it shifted a pattern through every
-chain of the final netlist.
+chain shifts on the rising edge of its own clock. Run 18's chains were
+stitched by location after global placement. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. The lengths of run 18 are given in the
+following table, as ``make scan-shift`` measured them while it shifted a
+pattern through every chain of the final netlist. The floorplan check
+counted the same lengths on the final database.
 
 =====  ==========  ======
 Chain  Clock       Length
 =====  ==========  ======
-0      core_clk    1,503
+0      core_clk    1,494
 1      core_clk    1,491
-2      core_clk    1,490
-3      core_clk    1,489
-4      core_clk    1,490
-5      core_clk    1,490
-6      core_clk    1,490
-7      core_clk    1,500
+2      core_clk    1,491
+3      core_clk    1,492
+4      core_clk    1,499
+5      core_clk    1,491
+6      core_clk    1,495
+7      core_clk    1,496
 8      host_clk    79
 9      ring_clk    641
 =====  ==========  ======
 
-The 12,663 flip-flops of run 11 are all on the chains, and the longest
-chain takes 1,503 shift cycles, 75.2 us at 20 MHz.
+The 12,669 flip-flops of run 18 are all on the chains, and the longest
+chain takes 1,499 shift cycles, 74.95 us at 20 MHz. The shift passed on
+every chain.
 
 7.3 Test port timing
 --------------------
