@@ -208,33 +208,42 @@ Host      ``host_clk``  10.0          host bridge, record buffer port B
 Ring      ``ring_clk``  40.0          ring node and registers
 ========  ============  ============  ==============================================
 
-The Liberty views carry each clock's insertion delay from its pin to the
-registers as the least and largest clock tree path, given in the following
-table with the mean arrival that sign-off measured on the same database.
+The Liberty views of run 18 carry each clock's insertion delay from its
+pin to the registers and macros as the least and largest clock tree path,
+given in the following table with the mean register arrival that run 18's
+sign-off measured on the same database.
 
 ========  =======  ==========  ====================  ============
 Clock     Corner   Least (ns)  Mean, sign-off (ns)   Largest (ns)
 ========  =======  ==========  ====================  ============
-core_clk  slow     2.75        3.74                  4.82
-core_clk  typical  1.78        2.41                  3.41
-core_clk  fast     1.24        1.67                  2.55
-host_clk  slow     0.86        1.08                  1.31
-host_clk  typical  0.56        0.69                  0.84
-host_clk  fast     0.39        0.48                  0.59
-ring_clk  slow     0.65        1.06                  0.79
-ring_clk  typical  0.43        0.67                  0.53
-ring_clk  fast     0.31        0.45                  0.38
+core_clk  slow     1.22        4.38                  4.66
+core_clk  typical  0.78        2.78                  2.98
+core_clk  fast     0.54        1.92                  2.07
+host_clk  slow     0.95        1.22                  1.29
+host_clk  typical  0.61        0.78                  0.83
+host_clk  fast     0.43        0.54                  0.59
+ring_clk  slow     1.22        1.53                  1.51
+ring_clk  typical  0.80        0.97                  0.98
+ring_clk  fast     0.56        0.67                  0.69
 ========  =======  ==========  ====================  ============
 
 Sign-off's mean includes the delay of the driving cell that the SDC sets
 at each clock port (``sg13g2_buf_4``), which the views leave out. Without
-it the mean at the slow corner is 3.38, 0.92 and 0.78 ns for the core, host
-and ring clock, measured in a separate session on the same database.
-The core clock's spread of 2.07 ns at the slow corner is run 11's skew,
-which stands open in the sign-off's pending list. The chip's clock tree
-should take each clock pin as a sink with the Liberty's insertion delay,
-so that the chip's registers on a port path are clocked together with the
-block's.
+it the mean at the slow corner is 4.28, 1.04 and 1.25 ns for the core, host
+and ring clock, and 1.89, 0.48 and 0.58 ns at the fast corner, measured in
+separate sessions on run 18's database and each view's parasitics. The
+same sessions with the driving cell give sign-off's means to the
+picosecond. The core clock's least path ends at an
+SRAM macro, since the project's clock report puts the earliest core macro
+at 1.44 ns and the earliest core register at 4.30 ns at the slow corner.
+
+At sign-off the core clock's registers spread from 4.20 to 4.75 ns at the
+slow corner (0.56 ns), and sign-off's clock group passed. The project's
+clock report, which holds the core registers within 0.30 ns, measured
+0.487 ns on the same database, so that target stands open in the pending
+list. The chip's clock tree should take each clock pin as a sink with the
+Liberty's insertion delay, so that the chip's registers on a port path are
+clocked together with the block's.
 
 5.2 Port timing
 ---------------
@@ -255,8 +264,8 @@ Scan and test          20% of the period,        the chain's clock, or all
                        10 ns in shift            three for the controls
 =====================  ========================  ==========================
 
-The Liberty views carry the arcs of the following table, which count from
-the clock edge at the block's clock pin. They hold no derate and no clock
+Run 18's Liberty views carry the arcs of the following table, which count
+from the clock edge at the block's clock pin. They hold no derate and no clock
 uncertainty, which the chip applies itself. Setup and hold are the
 constraints on an input. A negative setup allows the input to change after
 the edge at the pin, because the block's registers are clocked one
@@ -267,23 +276,24 @@ least and the largest value over the group's pins, rising and falling.
 =====================  ================  ================  ================  ================
 Ports                  Arc               Slow (ns)         Typical (ns)      Fast (ns)
 =====================  ================  ================  ================  ================
-Port 0 samples         setup             -2.48 to -2.08    -1.66 to -1.38    -1.21 to -1.00
-                       hold              2.18 to 2.59      1.44 to 1.72      1.04 to 1.25
-Port 1 samples         setup             -2.35 to -1.68    -1.55 to -1.14    -1.13 to -0.86
-                       hold              1.79 to 2.46      1.21 to 1.62      0.90 to 1.17
-Host inputs            setup             -0.57 to 0.42     -0.38 to 0.25     -0.27 to 0.14
-                       hold              0.06 to 0.66      0.06 to 0.43      0.06 to 0.31
-Host outputs           clock to output   1.28 to 1.80      0.81 to 1.12      0.57 to 0.75
-Ring inputs            setup             -0.34 to -0.20    -0.24 to -0.15    -0.18 to -0.13
-                       hold              0.29 to 0.43      0.21 to 0.29      0.16 to 0.22
-Ring outputs           clock to output   1.27 to 1.52      0.82 to 0.97      0.57 to 0.66
-Status                 clock to output   3.68 to 4.06      2.36 to 2.58      1.65 to 1.79
+Port 0 samples         setup             -3.42 to -3.01    -2.23 to -1.96    -1.60 to -1.40
+                       hold              3.12 to 3.53      2.02 to 2.30      1.43 to 1.64
+Port 1 samples         setup             -3.40 to -3.04    -2.18 to -1.97    -1.51 to -1.40
+                       hold              3.13 to 3.48      2.03 to 2.22      1.43 to 1.54
+Host inputs            setup             -0.58 to 0.81     -0.39 to 0.44     -0.29 to 0.21
+                       hold              -0.14 to 0.66     -0.04 to 0.43     0.03 to 0.33
+Host outputs           clock to output   1.37 to 2.44      0.87 to 1.49      0.60 to 0.97
+Ring inputs            setup             -0.47 to -0.30    -0.34 to -0.25    -0.26 to -0.22
+                       hold              0.40 to 0.55      0.31 to 0.39      0.26 to 0.29
+Ring outputs           clock to output   1.91 to 2.38      1.23 to 1.50      0.87 to 1.02
+Status                 clock to output   4.64 to 4.98      2.92 to 3.12      2.01 to 2.12
 =====================  ================  ================  ================  ================
 
-The sample inputs of both ports need up to 2.59 ns of hold after the core
-clock edge at the pin at the slow corner, and up to 1.25 ns at the fast
-corner. A chip register clocked at the block's mean insertion delay
-launches 1.15 ns (slow) and 0.42 ns (fast) after those times, before its
+The sample inputs of both ports need up to 3.53 ns of hold after the core
+clock edge at the pin at the slow corner, and up to 1.64 ns at the fast
+corner. A chip register clocked at the block's mean register arrival
+without the driving cell (4.28 ns slow, 1.89 ns fast, section 5.1)
+launches 0.75 ns (slow) and 0.25 ns (fast) after those times, before its
 own clock-to-output. The arcs of the scan and test ports are given in
 section 7.
 
@@ -307,17 +317,17 @@ accepts a sync only once a ring write has set ``CTRL.ENABLE``, which reaches
 the core's copy within 12 ring cycles while the port is idle (interface
 datasheet, section 5.3).
 
-The Liberty views give the reset ports the recovery constraints of the
-following table and no removal constraint. In functional mode the release
+Run 18's Liberty views give the reset ports the recovery constraints of
+the following table and no removal constraint. In functional mode the release
 passes a two-stage synchronizer in each domain, so these constraints
 matter in test mode, where the reset ports act directly on every register.
 
 ==============  =======================  ================  ================  ================
 Port            Clocks                   Slow (ns)         Typical (ns)      Fast (ns)
 ==============  =======================  ================  ================  ================
-``core_rst_n``  core, host, ring         up to 3.67        up to 2.04        up to 1.13
-``host_rst_n``  core, host               up to 2.08        up to 1.21        up to 0.71
-``ring_rst_n``  core, ring               up to 4.46        up to 2.64        up to 1.58
+``core_rst_n``  core, host, ring         up to 2.37        up to 1.36        up to 0.81
+``host_rst_n``  core, host               up to 1.20        up to 0.69        up to 0.41
+``ring_rst_n``  core, ring               up to 2.15        up to 1.24        up to 0.72
 ==============  =======================  ================  ================  ================
 
 7 Test
@@ -374,31 +384,31 @@ every chain.
 7.3 Test port timing
 --------------------
 
-The Liberty views carry the arcs of the following table for the scan and
-test ports, counted from the edge at the block's clock pin as in section
-5.2.
+Run 18's Liberty views carry the arcs of the following table for the scan
+and test ports, counted from the edge at the block's clock pin as in
+section 5.2.
 
 =====================  ================  ================  ================  ================
 Ports and clock        Arc               Slow (ns)         Typical (ns)      Fast (ns)
 =====================  ================  ================  ================  ================
-Scan in 0 to 7, core   setup             -2.72 to -1.67    -1.71 to -1.14    -1.18 to -0.85
-                       hold              1.75 to 2.81      1.19 to 1.76      0.88 to 1.22
-Scan in 8, host        setup             -0.68 to -0.66    -0.44 to -0.42    -0.32 to -0.31
-                       hold              0.76 to 0.77      0.49              0.34 to 0.35
-Scan in 9, ring        setup             -0.37 to -0.35    -0.25 to -0.23    -0.18
-                       hold              0.45 to 0.46      0.30              0.21 to 0.22
-Scan out 0 to 7, core  clock to output   3.35 to 4.80      2.16 to 3.20      1.50 to 2.29
-Scan out 8, host       clock to output   1.33 to 1.34      0.85 to 0.86      0.60
-Scan out 9, ring       clock to output   1.02 to 1.03      0.67 to 0.68      0.47 to 0.48
-``scan_en``, core      setup             5.12 to 5.63      2.73 to 3.15      1.54 to 1.75
-                       hold              0.08 to 0.23      0.18 to 0.34      0.35 to 0.44
-``scan_en``, host      setup             4.74 to 5.15      2.76 to 3.10      1.73 to 1.91
-                       hold              -2.54 to -2.39    -1.49 to -1.37    -0.90 to -0.84
-``scan_en``, ring      setup             4.79 to 5.21      2.77 to 3.09      1.71 to 1.89
-                       hold              -2.88 to -2.70    -1.70 to -1.55    -1.04 to -0.95
-``test_mode``, core    setup             3.77 to 4.46      2.10 to 2.50      1.17 to 1.39
-``test_mode``, host    setup             2.68 to 3.37      1.56 to 1.84      0.93 to 1.08
-``test_mode``, ring    setup             4.41 to 5.09      2.59 to 2.98      1.54 to 1.77
+Scan in 0 to 7, core   setup             -3.99 to -2.69    -2.51 to -1.75    -1.71 to -1.26
+                       hold              2.77 to 4.08      1.79 to 2.56      1.29 to 1.75
+Scan in 8, host        setup             0.38              0.16 to 0.17      0.04 to 0.05
+                       hold              -0.31 to -0.27    -0.12 to -0.09    -0.02 to -0.01
+Scan in 9, ring        setup             -0.90 to -0.87    -0.59 to -0.57    -0.42
+                       hold              0.97 to 0.99      0.64              0.45 to 0.46
+Scan out 0 to 7, core  clock to output   4.66 to 5.60      2.96 to 3.51      2.03 to 2.36
+Scan out 8, host       clock to output   1.32 to 1.33      0.85 to 0.86      0.59 to 0.60
+Scan out 9, ring       clock to output   2.15              1.42              1.02
+``scan_en``, core      setup             2.55 to 3.12      1.25 to 1.65      0.60 to 0.80
+                       hold              1.53 to 1.82      1.10 to 1.31      0.90 to 1.01
+``scan_en``, host      setup             4.06 to 4.68      2.23 to 2.69      1.30 to 1.53
+                       hold              -1.65 to -1.38    -0.91 to -0.73    -0.49 to -0.40
+``scan_en``, ring      setup             3.49 to 4.02      1.87 to 2.27      1.06 to 1.26
+                       hold              -1.89 to -1.58    -1.02 to -0.81    -0.53 to -0.38
+``test_mode``, core    setup             0.43 to 1.04      0.12 to 0.48      -0.05 to 0.15
+``test_mode``, host    setup             2.51 to 3.12      1.49 to 1.85      0.93 to 1.13
+``test_mode``, ring    setup             2.60 to 3.34      1.48 to 1.92      0.86 to 1.11
 =====================  ================  ================  ================  ================
 
 ``test_mode`` has no hold constraint, because it is constant in each mode.
