@@ -230,7 +230,7 @@ ring_clk  fast     0.56        0.67                  0.69
 Sign-off's mean includes the delay of the driving cell that the SDC sets
 at each clock port (``sg13g2_buf_4``), which the views leave out. Without
 it the mean at the slow corner is 4.28, 1.04 and 1.25 ns for the core, host
-and ring clock, and 1.89, 0.48 and 0.58 ns at the fast corner, measured in
+and ring clock, and 1.88, 0.48 and 0.58 ns at the fast corner, measured in
 separate sessions on run 18's database and each view's parasitics. The
 same sessions with the driving cell give sign-off's means to the
 picosecond. The core clock's least path ends at an
@@ -292,7 +292,7 @@ Status                 clock to output   4.64 to 4.98      2.92 to 3.12      2.0
 The sample inputs of both ports need up to 3.53 ns of hold after the core
 clock edge at the pin at the slow corner, and up to 1.64 ns at the fast
 corner. A chip register clocked at the block's mean register arrival
-without the driving cell (4.28 ns slow, 1.89 ns fast, section 5.1)
+without the driving cell (4.28 ns slow, 1.88 ns fast, section 5.1)
 launches 0.75 ns (slow) and 0.25 ns (fast) after those times, before its
 own clock-to-output. The arcs of the scan and test ports are given in
 section 7.
@@ -417,20 +417,20 @@ Scan out 9, ring       clock to output   2.15              1.42              1.0
 =================================
 
 The fast view's clock-to-output is the fast corner's. The following table
-compares the views of run 11's database with a fast view written in one
+compares the views of run 18's database with a fast view written in one
 session with both corners loaded, which ``make check_timing_views_fault``
 writes and the check rejects.
 
 ================================  ================  ================  =====================
 Core clock, least load            Slow view (ns)    Fast view (ns)    Both corners loaded
 ================================  ================  ================  =====================
-clock to output, 16 pins          3.35 to 4.80      1.50 to 2.29      3.51 to 5.01
-least insertion                   2.75              1.24              1.24
-largest insertion                 4.82              2.55              2.55
+clock to output, 16 pins          4.64 to 5.61      2.01 to 2.36      4.74 to 5.69
+least insertion                   1.22              0.54              0.54
+largest insertion                 4.66              2.07              2.07
 ================================  ================  ================  =====================
 
-The fast view's clock-to-output is 0.44 to 0.48 of the slow view's on the
-core clock, 0.41 to 0.45 on the host clock and 0.43 to 0.46 on the ring
+The fast view's clock-to-output is 0.42 to 0.46 of the slow view's on the
+core clock, 0.40 to 0.45 on the host clock and 0.43 to 0.47 on the ring
 clock. The view written with both corners loaded keeps the fast insertion
 delay but takes the slow clock-to-output and the slow corner's conditions,
 which would hide hold misses at the chip.
@@ -459,5 +459,6 @@ Scan chains                section 7.2                          18 flip-flops mo
 
 The tie count is described in full in the change order's notes
 (Change Order: Tie Rule and Tie Count of State 0, section 2). The ECO
-revision's views have not been built from an ECO database yet, so this
-document gives no figure of its timing, chains or drop.
+stage has so far run on run 11's database only, and the ECO revision's
+views have not been built yet, so this document gives no figure of its
+timing, chains or drop.
