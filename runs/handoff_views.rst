@@ -1,12 +1,15 @@
 ..
    ==========================================================================
    handoff_views.rst
-   Hand-off views of run 11's final database
+   Hand-off views of runs 11 and 18
    ==========================================================================
 
-===========================
-Hand-off Views of Run 11
-===========================
+==================================
+Hand-off Views of Runs 11 and 18
+==================================
+
+1 Run 11
+========
 
 The hand-off views of the base revision were built from run 11's final
 database (sign-off at commit 958201c) with the revision targets of
@@ -75,3 +78,79 @@ corner, against 3.74, 1.08 and 1.06 ns with it at sign-off.
 The ECO revision's views were not built, because the ECO stage had not yet
 written a final database. ``make handoff`` fails on that revision until it
 has one, after building the base's views.
+
+2 Run 18
+========
+
+Run 18 (edges floorplan) is the base from which the views are now built.
+Its views were built from its final database (sign-off at f697df1) with
+the revision targets of ``flow/handoff.mk`` at 76d004d, on two threads a
+session::
+
+   make handoff_views HANDOFF_REVISION=base
+
+The wall times are given in the following table, as
+``build/handoff/base/build_times.txt`` records them. The build shared the
+machine with sign-off's DRC and LVS runs (load average about 19), and took
+771 s against run 11's 461 s.
+
+==========================  ========
+View                        Time (s)
+==========================  ========
+GDS (copy)                  0.2
+LEF abstract                35.3
+Slow Liberty and SPEF       137.8
+Typical Liberty and SPEF    145.9
+Fast Liberty and SPEF       150.9
+Netlists                    15.7
+Functional SDC              104.2
+Shift SDC                   154.0
+All, with the three checks  771
+==========================  ========
+
+The abstract dropped the 15 notch blockages and obstructions and placed
+the notch at (2,319.2, 1,338) um. The hand-off LEF check passed (26 sample
+pins of each port reachable from the notch), the TopMetal2 check found no
+shape on layer 134, and the timing view check passed. The LEF, both
+netlists and the functional SDC are byte for byte those that the project's
+hand-off check wrote from the same database during run 18's sign-off. The
+timing view check printed::
+
+   clock      figure                                slow             typ            fast   fast/slow
+   core_clk   clock-to-output, 16 pins    4.636 -  5.605  2.924 -  3.507  2.009 -  2.360 0.42 - 0.46
+              min insertion                        1.220           0.778           0.543        0.45
+              max insertion                        4.657           2.975           2.065        0.44
+   host_clk   clock-to-output, 38 pins    1.319 -  2.436  0.845 -  1.493  0.592 -  0.970 0.40 - 0.45
+              min insertion                        0.951           0.612           0.432        0.45
+              max insertion                        1.288           0.834           0.589        0.46
+   ring_clk   clock-to-output, 10 pins    1.906 -  2.375  1.233 -  1.499  0.866 -  1.018 0.43 - 0.47
+              min insertion                        1.220           0.796           0.563        0.46
+              max insertion                        1.507           0.982           0.692        0.46
+   TIMING VIEW CHECK PASSED
+
+The three checks were shown rejecting their faults on run 18's views, each
+fault read from the build above and written to a work folder of its own.
+The fast view written with both corners loaded took about 100 s and was
+rejected
+with 129 misses, one for each of the 128 clock-to-output tables and one
+for its 1.08 V and 125 C. Its clock-to-output was 4.74 to 5.69 ns on the
+core clock, 1.37 to 2.53 ns on the host clock and 1.96 to 2.52 ns on the
+ring clock, above the slow view's, with the fast insertion delay kept::
+
+   core_clk   clock-to-output, 16 pins    4.636 -  5.605  2.924 -  3.507  4.744 -  5.692 1.00 - 1.05
+   TIMING VIEW CHECK FAILED: 129 misses
+
+The hand-off LEF check rejected run 18's stock abstract with 61 misses
+(obstructions in the notch on Metal1 to TopMetal2, an obstruction on
+TopMetal2, no outline on OVERLAP, and each of the 52 sample pins without
+access from the notch). The TopMetal2 check rejected a copy of the GDS
+with one 10 um square of TopMetal2 from (1,779, 1,110) um.
+
+Against run 11's views, the core clock's least insertion fell from 2.75
+to 1.22 ns at the slow corner and its largest from 4.82 to 4.66 ns, and the
+sample inputs' hold rose from at most 2.59 to 3.53 ns. The integration
+notes give run 18's figures in full.
+
+The ECO revision's views of run 18 are not yet built, because the ECO
+stage has run on run 11's database only and has written no final database
+on run 18's.
