@@ -49,9 +49,9 @@ and that the GDS holds no TopMetal2 shape.
 
 Unless stated otherwise, the figures in this document are those of run 18,
 the first pass of the edges floorplan, and come from the base revision's
-views of its final database (sign-off at commit f697df1). The ECO
-revision's views have not been built yet, so this document gives no
-figure of that revision's layout or timing.
+views of its final database (sign-off at commit f697df1). The ECO revision's
+views have not been built yet, so this document gives no figure of that
+revision's layout or timing.
 
 2 Outline and layers
 ====================
@@ -91,10 +91,10 @@ block as elsewhere.
 ==============
 
 Every signal pin is a 0.2 um wide shape that reaches 1 um into the block
-from its edge. The pins of run 18 lie as in the following table, which
-gives the centre of the first and of the last pin of each group along its
-edge. The hand-off LEF and the final database give the same 157 pins. The
-north and east edges carry no pin.
+from its edge. The pins of run 18 lie as in the following table, which gives
+the centre of the first and of the last pin of each group along its edge.
+The hand-off LEF and the final database hold the same pin shapes. The north
+and east edges carry no pin.
 
 =====================  ======================  ======  ==============================
 Edge                   Pins                    Layer   Position (um)
@@ -227,23 +227,23 @@ ring_clk  typical  0.80        0.97                  0.98
 ring_clk  fast     0.56        0.67                  0.69
 ========  =======  ==========  ====================  ============
 
-Sign-off's mean includes the delay of the driving cell that the SDC sets
-at each clock port (``sg13g2_buf_4``), which the views leave out. Without
-it the mean at the slow corner is 4.28, 1.04 and 1.25 ns for the core, host
-and ring clock, and 1.88, 0.48 and 0.58 ns at the fast corner, measured in
-separate sessions on run 18's database and each view's parasitics. The
-same sessions with the driving cell give sign-off's means to the
-picosecond. The core clock's least path ends at an
-SRAM macro, since the project's clock report puts the earliest core macro
-at 1.44 ns and the earliest core register at 4.30 ns at the slow corner.
+Sign-off's mean includes the delay of the driving cell that the SDC sets at
+each clock port (``sg13g2_buf_4``), which the views leave out. Without it
+the mean at the slow corner is 4.28, 1.04 and 1.25 ns for the core, host and
+ring clock, and 1.88, 0.48 and 0.58 ns at the fast corner, measured in
+separate sessions on run 18's database and the slow and fast views'
+parasitics. The same sessions with the driving cell give sign-off's means to
+the picosecond. The core clock's least path ends at an SRAM macro, since the
+project's clock report puts the earliest core macro at 1.44 ns and the
+earliest core register at 4.30 ns at the slow corner.
 
 At sign-off the core clock's registers spread from 4.20 to 4.75 ns at the
 slow corner (0.56 ns), and sign-off's clock group passed. The project's
 clock report, which holds the core registers within 0.30 ns, measured
-0.487 ns on the same database, so that target stands open in the pending
-list. The chip's clock tree should take each clock pin as a sink with the
-Liberty's insertion delay, so that the chip's registers on a port path are
-clocked together with the block's.
+0.487 ns on the same database with global route parasitics, so that target
+stands open in the pending list. The chip's clock tree should take each
+clock pin as a sink with the Liberty's insertion delay, so that the chip's
+registers on a port path are clocked together with the block's.
 
 5.2 Port timing
 ---------------
@@ -265,13 +265,13 @@ Scan and test          20% of the period,        the chain's clock, or all
 =====================  ========================  ==========================
 
 Run 18's Liberty views carry the arcs of the following table, which count
-from the clock edge at the block's clock pin. They hold no derate and no clock
-uncertainty, which the chip applies itself. Setup and hold are the
+from the clock edge at the block's clock pin. They hold no derate and no
+clock uncertainty, which the chip applies itself. Setup and hold are the
 constraints on an input. A negative setup allows the input to change after
-the edge at the pin, because the block's registers are clocked one
-insertion delay later. Clock to output is given at the least load of each
-table (1 fF), and the tables run to 0.3 pF or more. Each cell gives the
-least and the largest value over the group's pins, rising and falling.
+the edge at the pin, because the block's registers are clocked one insertion
+delay later. Clock to output is given at the least load of each table
+(1 fF), and the tables run to 0.3 pF or more. Each cell gives the least and
+the largest value over the group's pins, rising and falling.
 
 =====================  ================  ================  ================  ================
 Ports                  Arc               Slow (ns)         Typical (ns)      Fast (ns)
@@ -317,10 +317,10 @@ accepts a sync only once a ring write has set ``CTRL.ENABLE``, which reaches
 the core's copy within 12 ring cycles while the port is idle (interface
 datasheet, section 5.3).
 
-Run 18's Liberty views give the reset ports the recovery constraints of
-the following table and no removal constraint. In functional mode the release
-passes a two-stage synchronizer in each domain, so these constraints
-matter in test mode, where the reset ports act directly on every register.
+Run 18's Liberty views give the reset ports the recovery constraints of the
+following table and no removal constraint. In functional mode the release
+passes a two-stage synchronizer in each domain, so these constraints matter
+in test mode, where the reset ports act directly on every register.
 
 ==============  =======================  ================  ================  ================
 Port            Clocks                   Slow (ns)         Typical (ns)      Fast (ns)
