@@ -108,13 +108,13 @@ Shift SDC                   154.0
 All, with the three checks  771
 ==========================  ========
 
-The abstract dropped the 15 notch blockages and obstructions and placed
-the notch at (2,319.2, 1,338) um. The hand-off LEF check passed (26 sample
-pins of each port reachable from the notch), the TopMetal2 check found no
-shape on layer 134, and the timing view check passed. The LEF, both
-netlists and the functional SDC are byte for byte those that the project's
-hand-off check wrote from the same database during run 18's sign-off. The
-timing view check printed::
+The abstract dropped the 15 notch blockages and obstructions and gave the
+notch from (2,319.2, 1,338) um to the northeast corner. The hand-off LEF
+check passed (26 sample pins of each port reachable from the notch), the
+TopMetal2 check found no shape on layer 134, and the timing view check
+passed. The LEF, both netlists and the functional SDC are byte for byte
+those that the project's hand-off check wrote from the same database
+during run 18's sign-off. The timing view check printed::
 
    clock      figure                                slow             typ            fast   fast/slow
    core_clk   clock-to-output, 16 pins    4.636 -  5.605  2.924 -  3.507  2.009 -  2.360 0.42 - 0.46
@@ -131,20 +131,22 @@ timing view check printed::
 The three checks were shown rejecting their faults on run 18's views, each
 fault read from the build above and written to a work folder of its own.
 The fast view written with both corners loaded took about 100 s and was
-rejected
-with 129 misses, one for each of the 128 clock-to-output tables and one
-for its 1.08 V and 125 C. Its clock-to-output was 4.74 to 5.69 ns on the
-core clock, 1.37 to 2.53 ns on the host clock and 1.96 to 2.52 ns on the
-ring clock, above the slow view's, with the fast insertion delay kept::
+rejected with 129 misses, one for each of the 128 clock-to-output tables
+and one for its 1.08 V and 125 C. Its clock-to-output was 4.74 to 5.69 ns
+on the core clock, 1.37 to 2.53 ns on the host clock and 1.96 to 2.52 ns
+on the ring clock, above the slow view's, with the fast insertion delay
+kept::
 
    core_clk   clock-to-output, 16 pins    4.636 -  5.605  2.924 -  3.507  4.744 -  5.692 1.00 - 1.05
    TIMING VIEW CHECK FAILED: 129 misses
 
-The hand-off LEF check rejected run 18's stock abstract with 61 misses
-(obstructions in the notch on Metal1 to TopMetal2, an obstruction on
-TopMetal2, no outline on OVERLAP, and each of the 52 sample pins without
-access from the notch). The TopMetal2 check rejected a copy of the GDS
-with one 10 um square of TopMetal2 from (1,779, 1,110) um.
+The hand-off LEF check, run by its own command on the stock abstract that
+the build kept (the fault target would rebuild the delivered LEF first),
+rejected run 18's stock abstract with 61 misses (obstructions in the notch
+on Metal1 to TopMetal2, an obstruction on TopMetal2, no outline on
+OVERLAP, and each of the 52 sample pins without access from the notch).
+The TopMetal2 check rejected a copy of the GDS with one 10 um square of
+TopMetal2 from (1,779, 1,110) um.
 
 Against run 11's views, the core clock's least insertion fell from 2.75
 to 1.22 ns at the slow corner and its largest from 4.82 to 4.66 ns, and the
