@@ -451,8 +451,9 @@ Record word 15             spare, reads zero                    bits 7:0 count t
                                                                 reported candidate, saturating at 255
 Decoder tie cells          ``sg13g2_tiehi``                     ``sg13g2_tielo``, exchanged in place
 Added cells                none                                 640 in the dry run (0.92% of the base
-                                                                instances), until the ECO stage counts
-                                                                them on its routed database
+                                                                instances), 651 in the ECO stage on run
+                                                                11's routed database, not yet counted
+                                                                on run 18's
 Scan chains                section 7.2                          18 flip-flops more (the tie flag and count
                                                                 of each decoder), on core chains
 =========================  ===================================  ===========================================
