@@ -45,10 +45,13 @@ flow's final constraints, in which ``test_mode`` and ``scan_en`` are free,
 so they hold the arcs of both modes. ``make handoff`` checks that every
 clock-to-output and insertion delay falls from the slow to the typical to
 the fast view, that the hand-off LEF leaves the notch and TopMetal2 free,
-and that the GDS holds no TopMetal2 shape. Unless stated otherwise, the figures in this document come from the
-views of run 11's final database (base revision, sign-off at commit
-958201c). A later pass moves the pins and straps with its floorplan, and
-its views replace these figures.
+and that the GDS holds no TopMetal2 shape.
+
+Unless stated otherwise, the figures in this document are those of run 18,
+the first pass of the edges floorplan, and come from the base revision's
+views of its final database (sign-off at commit f697df1). The ECO revision's
+views have not been built yet, so this document gives no figure of that
+revision's layout or timing.
 
 2 Outline and layers
 ====================
@@ -62,6 +65,8 @@ as a polygon on the OVERLAP layer.
 
 The block keeps the layers of the following table over its footprint. The
 notch is free on every layer, and TopMetal2 is free over the whole block.
+Run 18's routed database carries no signal wire on Metal1, which holds
+only the router's vias down to the cell pins.
 
 =============  ================================================  ===========================================
 Layer          Use inside the block                              In the LEF abstract
@@ -86,49 +91,53 @@ block as elsewhere.
 ==============
 
 Every signal pin is a 0.2 um wide shape that reaches 1 um into the block
-from its edge. The pins of the base revision lie as in the following table,
-which gives the centre of the first and of the last pin of each group along
-its edge. The north and east edges carry no pin.
+from its edge. The pins of run 18 lie as in the following table, which gives
+the centre of the first and of the last pin of each group along its edge.
+The hand-off LEF and the final database hold the same pin shapes. The north
+and east edges carry no pin.
 
 =====================  ======================  ======  ==============================
 Edge                   Pins                    Layer   Position (um)
 =====================  ======================  ======  ==============================
-South (y = 0)          ``host_rd_addr``        Metal2  x 60.00 to 582.24
-                       ``host_rd_en``                  x 647.52
-                       ``host_rd_release``             x 712.80 to 778.08
-                       ``host_clk``                    x 829.92
-                       ``host_rst_n``                  x 899.04
-                       ``host_rd_data``                x 950.88 to 1,620.96
-                       ``host_rd_ready``               x 1,642.56 to 1,664.16
-                       ``host_rd_slot``                x 1,685.76 to 1,707.36
-                       ``host_rd_valid``               x 1,728.96
-                       ``core_rst_n``                  x 1,799.04
-                       ``core_clk``                    x 1,809.12
+South (y = 0)          ``host_rd_addr``        Metal2  x 60.00 to 614.88
+                       ``host_rd_en``                  x 684.48
+                       ``host_rd_release``             x 753.60 to 823.20
+                       ``host_clk``                    x 877.92
+                       ``host_rst_n``                  x 950.88
+                       ``host_rd_data``                x 1,006.08 to 1,714.56
+                       ``host_rd_ready``               x 1,737.60 to 1,760.64
+                       ``host_rd_slot``                x 1,783.20 to 1,806.24
+                       ``host_rd_valid``               x 1,829.28
+                       ``core_rst_n``                  x 1,904.16
+                       ``core_clk``                    x 1,914.24
 West (x = 0)           ``scan_en``             Metal3  y 236.88
-                       ``scan_in``                     y 250.32 to 371.70
-                       ``scan_out``                    y 385.14 to 506.52
-                       ``test_mode``                   y 520.38
-                       ``status_busy``                 y 530.04 to 570.78
-                       ``status_crc_ok``               y 611.10 to 651.42
-                       ``status_done``                 y 692.16 to 732.48
-                       ``status_sync``                 y 772.80 to 813.54
-                       ``ring_clk``                    y 823.62
-                       ``ring_in_data``                y 838.74 to 947.10
-                       ``ring_in_valid``               y 962.22
-                       ``ring_out_data``               y 977.76 to 1,085.70
-                       ``ring_out_valid``              y 1,101.24
-                       ``ring_rst_n``                  y 1,116.78
+                       ``scan_in``                     y 241.92 to 286.86
+                       ``scan_out``                    y 291.90 to 336.84
+                       ``test_mode``                   y 341.88
+                       ``status_busy``                 y 351.96 to 367.08
+                       ``status_crc_ok``               y 381.78 to 396.90
+                       ``status_done``                 y 412.02 to 427.14
+                       ``status_sync``                 y 441.84 to 456.96
+                       ``ring_clk``                    y 467.04
+                       ``ring_in_data``                y 472.92 to 515.34
+                       ``ring_in_valid``               y 521.64
+                       ``ring_out_data``               y 527.52 to 569.94
+                       ``ring_out_valid``              y 575.82
+                       ``ring_rst_n``                  y 582.12
 Notch, vertical        ``p0_sample_i``         Metal3  y 1,605.66 to 1,762.74
 (x = 2,319.2)          ``p0_sample_last``              y 1,777.02
                        ``p0_sample_q``                 y 1,791.30 to 1,947.96
                        ``p0_sample_valid``             y 1,962.24
-Notch, horizontal      ``p1_sample_i``         Metal2  x 2,693.76 to 2,913.60
-(y = 1,338.0)          ``p1_sample_last``              x 2,933.76
-                       ``p1_sample_q``                 x 2,953.44 to 3,173.28
-                       ``p1_sample_valid``             x 3,193.44
+Notch, horizontal      ``p1_sample_i``         Metal2  x 2,339.04 to 2,517.12
+(y = 1,338.0)          ``p1_sample_last``              x 2,533.44
+                       ``p1_sample_q``                 x 2,549.28 to 2,727.36
+                       ``p1_sample_valid``             x 2,743.68
 =====================  ======================  ======  ==============================
 
 Bus bits rise with the position along the edge, from bit 0 at the first.
+Against run 11, the edges floorplan moves port 1's sample pins west along
+the notch's horizontal edge and packs the west edge's pins between 236.88
+and 582.12 um, and the south edge's pins lie up to 105 um further east.
 The sample pins are reached from the notch, on the layer of the pin. The
 hand-off LEF check holds the strip in front of each sample pin, across the
 notch to the block's edge, free of every other shape on that layer.
@@ -140,9 +149,10 @@ notch to the block's edge, free of every other shape on that layer.
 ---------------------------------
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Each
-of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed as
-given in the following table. Straps east of the notch's vertical edge end
-below the notch.
+of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed in
+run 18's database as given in the following table. Straps east of the
+notch's vertical edge end below the notch. The edges floorplan left the
+straps where run 11 had them.
 
 =====  =======  ===========================  =====================================================
 Net    Straps   x of the centre (um)         Extent in y (um)
@@ -155,29 +165,30 @@ The chip feeds the block from horizontal TopMetal2 rails on a pitch of
 200 um for each net, VDD at y = 50 + 200 n um and VSS at y = 150 + 200 n um,
 eleven rails of each net across the block's height. Each rail joins every
 TopMetal1 strap of its net that it crosses by TopVia2, which gives 337 VDD
-and 331 VSS feed points. The drop of section 4.2 is computed for exactly
-these feed points.
+and 331 VSS feed points. The block's supply configuration lists exactly
+these points, and each of them lies on a strap of its own net in run 18's
+database. The drop of section 4.2 is computed for them.
 
 4.2 Drop budget
 ---------------
 
 The static drop is limited to 3% on each rail, 36 mV at 1.2 V (block
 specification, section 11). The limit is shared between the block and the
-chip, because their drops add.
-Sign-off computed the block's own drop with the supply ideal at each feed
-point, at the typical corner and the workload's power of 118 mW (about
-99 mA), as given in the following table. The chip's grid from its pads to
-the feed points may take the rest.
+chip, because their drops add. Run 18's sign-off computed the block's own
+drop with the supply ideal at each feed point, at the typical corner and
+the workload's power of 113 mW (about 94 mA), as given in the following
+table. The chip's grid from its pads to the feed points may take the rest.
 
 =====  =====================  ================  ===================================
 Net    Block's drop           Share of 3%       Left for the chip
 =====  =====================  ================  ===================================
-VDD    1.69 mV (0.14%)        4.7%              34.3 mV (2.86%)
-VSS    1.32 mV (0.11%)        3.7%              34.7 mV (2.89%)
+VDD    1.03 mV (0.09%)        2.9%              35.0 mV (2.91%)
+VSS    0.94 mV (0.08%)        2.6%              35.1 mV (2.92%)
 =====  =====================  ================  ===================================
 
-These figures are run 11's sign-off (ir and power), with the feed points
-of section 4.1.
+These figures come from the ir and power groups of run 18's sign-off,
+both of which passed. Run 11 had drawn 118 mW and dropped 1.69 mV on VDD
+and 1.32 mV on VSS with the same feed points.
 
 5 Clocks and port timing
 ========================
@@ -197,33 +208,42 @@ Host      ``host_clk``  10.0          host bridge, record buffer port B
 Ring      ``ring_clk``  40.0          ring node and registers
 ========  ============  ============  ==============================================
 
-The Liberty views carry each clock's insertion delay from its pin to the
-registers as the least and largest clock tree path, given in the following
-table with the mean arrival that sign-off measured on the same database.
+The Liberty views of run 18 carry each clock's insertion delay from its
+pin to the registers and macros as the least and largest clock tree path,
+given in the following table with the mean register arrival that run 18's
+sign-off measured on the same database.
 
 ========  =======  ==========  ====================  ============
 Clock     Corner   Least (ns)  Mean, sign-off (ns)   Largest (ns)
 ========  =======  ==========  ====================  ============
-core_clk  slow     2.75        3.74                  4.82
-core_clk  typical  1.78        2.41                  3.41
-core_clk  fast     1.24        1.67                  2.55
-host_clk  slow     0.86        1.08                  1.31
-host_clk  typical  0.56        0.69                  0.84
-host_clk  fast     0.39        0.48                  0.59
-ring_clk  slow     0.65        1.06                  0.79
-ring_clk  typical  0.43        0.67                  0.53
-ring_clk  fast     0.31        0.45                  0.38
+core_clk  slow     1.22        4.38                  4.66
+core_clk  typical  0.78        2.78                  2.98
+core_clk  fast     0.54        1.92                  2.07
+host_clk  slow     0.95        1.22                  1.29
+host_clk  typical  0.61        0.78                  0.83
+host_clk  fast     0.43        0.54                  0.59
+ring_clk  slow     1.22        1.53                  1.51
+ring_clk  typical  0.80        0.97                  0.98
+ring_clk  fast     0.56        0.67                  0.69
 ========  =======  ==========  ====================  ============
 
-Sign-off's mean includes the delay of the driving cell that the SDC sets
-at each clock port (``sg13g2_buf_4``), which the views leave out. Without
-it the mean at the slow corner is 3.38, 0.92 and 0.78 ns for the core, host
-and ring clock, measured in a separate session on the same database.
-The core clock's spread of 2.07 ns at the slow corner is run 11's skew,
-which stands open in the sign-off's pending list. The chip's clock tree
-should take each clock pin as a sink with the Liberty's insertion delay,
-so that the chip's registers on a port path are clocked together with the
-block's.
+Sign-off's mean includes the delay of the driving cell that the SDC sets at
+each clock port (``sg13g2_buf_4``), which the views leave out. Without it
+the mean at the slow corner is 4.28, 1.04 and 1.25 ns for the core, host and
+ring clock, and 1.88, 0.48 and 0.58 ns at the fast corner, measured in
+separate sessions on run 18's database and the slow and fast views'
+parasitics. The same sessions with the driving cell give sign-off's means to
+the picosecond. The core clock's least path ends at an SRAM macro, since the
+project's clock report puts the earliest core macro at 1.44 ns and the
+earliest core register at 4.30 ns at the slow corner.
+
+At sign-off the core clock's registers spread from 4.20 to 4.75 ns at the
+slow corner (0.56 ns), and sign-off's clock group passed. The project's
+clock report, which holds the core registers within 0.30 ns, measured
+0.487 ns on the same database with global route parasitics, so that target
+stands open in the pending list. The chip's clock tree should take each
+clock pin as a sink with the Liberty's insertion delay, so that the chip's
+registers on a port path are clocked together with the block's.
 
 5.2 Port timing
 ---------------
@@ -244,35 +264,36 @@ Scan and test          20% of the period,        the chain's clock, or all
                        10 ns in shift            three for the controls
 =====================  ========================  ==========================
 
-The Liberty views carry the arcs of the following table, which count from
-the clock edge at the block's clock pin. They hold no derate and no clock
-uncertainty, which the chip applies itself. Setup and hold are the
+Run 18's Liberty views carry the arcs of the following table, which count
+from the clock edge at the block's clock pin. They hold no derate and no
+clock uncertainty, which the chip applies itself. Setup and hold are the
 constraints on an input. A negative setup allows the input to change after
-the edge at the pin, because the block's registers are clocked one
-insertion delay later. Clock to output is given at the least load of each
-table (1 fF), and the tables run to 0.3 pF or more. Each cell gives the
-least and the largest value over the group's pins, rising and falling.
+the edge at the pin, because the block's registers are clocked one insertion
+delay later. Clock to output is given at the least load of each table
+(1 fF), and the tables run to 0.3 pF or more. Each cell gives the least and
+the largest value over the group's pins, rising and falling.
 
 =====================  ================  ================  ================  ================
 Ports                  Arc               Slow (ns)         Typical (ns)      Fast (ns)
 =====================  ================  ================  ================  ================
-Port 0 samples         setup             -2.48 to -2.08    -1.66 to -1.38    -1.21 to -1.00
-                       hold              2.18 to 2.59      1.44 to 1.72      1.04 to 1.25
-Port 1 samples         setup             -2.35 to -1.68    -1.55 to -1.14    -1.13 to -0.86
-                       hold              1.79 to 2.46      1.21 to 1.62      0.90 to 1.17
-Host inputs            setup             -0.57 to 0.42     -0.38 to 0.25     -0.27 to 0.14
-                       hold              0.06 to 0.66      0.06 to 0.43      0.06 to 0.31
-Host outputs           clock to output   1.28 to 1.80      0.81 to 1.12      0.57 to 0.75
-Ring inputs            setup             -0.34 to -0.20    -0.24 to -0.15    -0.18 to -0.13
-                       hold              0.29 to 0.43      0.21 to 0.29      0.16 to 0.22
-Ring outputs           clock to output   1.27 to 1.52      0.82 to 0.97      0.57 to 0.66
-Status                 clock to output   3.68 to 4.06      2.36 to 2.58      1.65 to 1.79
+Port 0 samples         setup             -3.42 to -3.01    -2.23 to -1.96    -1.60 to -1.40
+                       hold              3.12 to 3.53      2.02 to 2.30      1.43 to 1.64
+Port 1 samples         setup             -3.40 to -3.04    -2.18 to -1.97    -1.51 to -1.40
+                       hold              3.13 to 3.48      2.03 to 2.22      1.43 to 1.54
+Host inputs            setup             -0.58 to 0.81     -0.39 to 0.44     -0.29 to 0.21
+                       hold              -0.14 to 0.66     -0.04 to 0.43     0.03 to 0.33
+Host outputs           clock to output   1.37 to 2.44      0.87 to 1.49      0.60 to 0.97
+Ring inputs            setup             -0.47 to -0.30    -0.34 to -0.25    -0.26 to -0.22
+                       hold              0.40 to 0.55      0.31 to 0.39      0.26 to 0.29
+Ring outputs           clock to output   1.91 to 2.38      1.23 to 1.50      0.87 to 1.02
+Status                 clock to output   4.64 to 4.98      2.92 to 3.12      2.01 to 2.12
 =====================  ================  ================  ================  ================
 
-The sample inputs of both ports need up to 2.59 ns of hold after the core
-clock edge at the pin at the slow corner, and up to 1.25 ns at the fast
-corner. A chip register clocked at the block's mean insertion delay
-launches 1.15 ns (slow) and 0.42 ns (fast) after those times, before its
+The sample inputs of both ports need up to 3.53 ns of hold after the core
+clock edge at the pin at the slow corner, and up to 1.64 ns at the fast
+corner. A chip register clocked at the block's mean register arrival
+without the driving cell (4.28 ns slow, 1.88 ns fast, section 5.1)
+launches 0.75 ns (slow) and 0.25 ns (fast) after those times, before its
 own clock-to-output. The arcs of the scan and test ports are given in
 section 7.
 
@@ -296,17 +317,17 @@ accepts a sync only once a ring write has set ``CTRL.ENABLE``, which reaches
 the core's copy within 12 ring cycles while the port is idle (interface
 datasheet, section 5.3).
 
-The Liberty views give the reset ports the recovery constraints of the
+Run 18's Liberty views give the reset ports the recovery constraints of the
 following table and no removal constraint. In functional mode the release
-passes a two-stage synchronizer in each domain, so these constraints
-matter in test mode, where the reset ports act directly on every register.
+passes a two-stage synchronizer in each domain, so these constraints matter
+in test mode, where the reset ports act directly on every register.
 
 ==============  =======================  ================  ================  ================
 Port            Clocks                   Slow (ns)         Typical (ns)      Fast (ns)
 ==============  =======================  ================  ================  ================
-``core_rst_n``  core, host, ring         up to 3.67        up to 2.04        up to 1.13
-``host_rst_n``  core, host               up to 2.08        up to 1.21        up to 0.71
-``ring_rst_n``  core, ring               up to 4.46        up to 2.64        up to 1.58
+``core_rst_n``  core, host, ring         up to 2.37        up to 1.36        up to 0.81
+``host_rst_n``  core, host               up to 1.20        up to 0.69        up to 0.41
+``ring_rst_n``  core, ring               up to 2.15        up to 1.24        up to 0.72
 ==============  =======================  ================  ================  ================
 
 7 Test
@@ -334,58 +355,60 @@ inactive inside the block, and no memory test is reached from its pins.
 ----------
 
 Chains do not mix clock domains, so they need no lockup latch, and each
-chain shifts on the rising edge of its own clock. The chains were stitched
-by location after global placement. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. The lengths of run 11 are given in the following table, as
-``make scan-shift`` measured them while it shifted a pattern through every
-chain of the final netlist.
+chain shifts on the rising edge of its own clock. Run 18's chains were
+stitched by location after global placement. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. The lengths of run 18 are given in the
+following table, as ``make scan-shift`` measured them while it shifted a
+pattern through every chain of the final netlist. The floorplan check
+counted the same lengths on the final database.
 
 =====  ==========  ======
 Chain  Clock       Length
 =====  ==========  ======
-0      core_clk    1,503
+0      core_clk    1,494
 1      core_clk    1,491
-2      core_clk    1,490
-3      core_clk    1,489
-4      core_clk    1,490
-5      core_clk    1,490
-6      core_clk    1,490
-7      core_clk    1,500
+2      core_clk    1,491
+3      core_clk    1,492
+4      core_clk    1,499
+5      core_clk    1,491
+6      core_clk    1,495
+7      core_clk    1,496
 8      host_clk    79
 9      ring_clk    641
 =====  ==========  ======
 
-The 12,663 flip-flops of run 11 are all on the chains, and the longest
-chain takes 1,503 shift cycles, 75.2 us at 20 MHz.
+The 12,669 flip-flops of run 18 are all on the chains, and the longest
+chain takes 1,499 shift cycles, 74.95 us at 20 MHz. The shift passed on
+every chain.
 
 7.3 Test port timing
 --------------------
 
-The Liberty views carry the arcs of the following table for the scan and
-test ports, counted from the edge at the block's clock pin as in section
-5.2.
+Run 18's Liberty views carry the arcs of the following table for the scan
+and test ports, counted from the edge at the block's clock pin as in
+section 5.2.
 
 =====================  ================  ================  ================  ================
 Ports and clock        Arc               Slow (ns)         Typical (ns)      Fast (ns)
 =====================  ================  ================  ================  ================
-Scan in 0 to 7, core   setup             -2.72 to -1.67    -1.71 to -1.14    -1.18 to -0.85
-                       hold              1.75 to 2.81      1.19 to 1.76      0.88 to 1.22
-Scan in 8, host        setup             -0.68 to -0.66    -0.44 to -0.42    -0.32 to -0.31
-                       hold              0.76 to 0.77      0.49              0.34 to 0.35
-Scan in 9, ring        setup             -0.37 to -0.35    -0.25 to -0.23    -0.18
-                       hold              0.45 to 0.46      0.30              0.21 to 0.22
-Scan out 0 to 7, core  clock to output   3.35 to 4.80      2.16 to 3.20      1.50 to 2.29
-Scan out 8, host       clock to output   1.33 to 1.34      0.85 to 0.86      0.60
-Scan out 9, ring       clock to output   1.02 to 1.03      0.67 to 0.68      0.47 to 0.48
-``scan_en``, core      setup             5.12 to 5.63      2.73 to 3.15      1.54 to 1.75
-                       hold              0.08 to 0.23      0.18 to 0.34      0.35 to 0.44
-``scan_en``, host      setup             4.74 to 5.15      2.76 to 3.10      1.73 to 1.91
-                       hold              -2.54 to -2.39    -1.49 to -1.37    -0.90 to -0.84
-``scan_en``, ring      setup             4.79 to 5.21      2.77 to 3.09      1.71 to 1.89
-                       hold              -2.88 to -2.70    -1.70 to -1.55    -1.04 to -0.95
-``test_mode``, core    setup             3.77 to 4.46      2.10 to 2.50      1.17 to 1.39
-``test_mode``, host    setup             2.68 to 3.37      1.56 to 1.84      0.93 to 1.08
-``test_mode``, ring    setup             4.41 to 5.09      2.59 to 2.98      1.54 to 1.77
+Scan in 0 to 7, core   setup             -3.99 to -2.69    -2.51 to -1.75    -1.71 to -1.26
+                       hold              2.77 to 4.08      1.79 to 2.56      1.29 to 1.75
+Scan in 8, host        setup             0.38              0.16 to 0.17      0.04 to 0.05
+                       hold              -0.31 to -0.27    -0.12 to -0.09    -0.02 to -0.01
+Scan in 9, ring        setup             -0.90 to -0.87    -0.59 to -0.57    -0.42
+                       hold              0.97 to 0.99      0.64              0.45 to 0.46
+Scan out 0 to 7, core  clock to output   4.66 to 5.60      2.96 to 3.51      2.03 to 2.36
+Scan out 8, host       clock to output   1.32 to 1.33      0.85 to 0.86      0.59 to 0.60
+Scan out 9, ring       clock to output   2.15              1.42              1.02
+``scan_en``, core      setup             2.55 to 3.12      1.25 to 1.65      0.60 to 0.80
+                       hold              1.53 to 1.82      1.10 to 1.31      0.90 to 1.01
+``scan_en``, host      setup             4.06 to 4.68      2.23 to 2.69      1.30 to 1.53
+                       hold              -1.65 to -1.38    -0.91 to -0.73    -0.49 to -0.40
+``scan_en``, ring      setup             3.49 to 4.02      1.87 to 2.27      1.06 to 1.26
+                       hold              -1.89 to -1.58    -1.02 to -0.81    -0.53 to -0.38
+``test_mode``, core    setup             0.43 to 1.04      0.12 to 0.48      -0.05 to 0.15
+``test_mode``, host    setup             2.51 to 3.12      1.49 to 1.85      0.93 to 1.13
+``test_mode``, ring    setup             2.60 to 3.34      1.48 to 1.92      0.86 to 1.11
 =====================  ================  ================  ================  ================
 
 ``test_mode`` has no hold constraint, because it is constant in each mode.
@@ -394,20 +417,20 @@ Scan out 9, ring       clock to output   1.02 to 1.03      0.67 to 0.68      0.4
 =================================
 
 The fast view's clock-to-output is the fast corner's. The following table
-compares the views of run 11's database with a fast view written in one
+compares the views of run 18's database with a fast view written in one
 session with both corners loaded, which ``make check_timing_views_fault``
 writes and the check rejects.
 
 ================================  ================  ================  =====================
 Core clock, least load            Slow view (ns)    Fast view (ns)    Both corners loaded
 ================================  ================  ================  =====================
-clock to output, 16 pins          3.35 to 4.80      1.50 to 2.29      3.51 to 5.01
-least insertion                   2.75              1.24              1.24
-largest insertion                 4.82              2.55              2.55
+clock to output, 16 pins          4.64 to 5.61      2.01 to 2.36      4.74 to 5.69
+least insertion                   1.22              0.54              0.54
+largest insertion                 4.66              2.07              2.07
 ================================  ================  ================  =====================
 
-The fast view's clock-to-output is 0.44 to 0.48 of the slow view's on the
-core clock, 0.41 to 0.45 on the host clock and 0.43 to 0.46 on the ring
+The fast view's clock-to-output is 0.42 to 0.46 of the slow view's on the
+core clock, 0.40 to 0.45 on the host clock and 0.43 to 0.47 on the ring
 clock. The view written with both corners loaded keeps the fast insertion
 delay but takes the slow clock-to-output and the slow corner's conditions,
 which would hide hold misses at the chip.
@@ -428,13 +451,15 @@ Record word 15             spare, reads zero                    bits 7:0 count t
                                                                 reported candidate, saturating at 255
 Decoder tie cells          ``sg13g2_tiehi``                     ``sg13g2_tielo``, exchanged in place
 Added cells                none                                 640 in the dry run (0.92% of the base
-                                                                instances), until the ECO stage counts
-                                                                them on its routed database
+                                                                instances), 651 in the ECO stage on run
+                                                                11's routed database, not yet counted
+                                                                on run 18's
 Scan chains                section 7.2                          18 flip-flops more (the tie flag and count
                                                                 of each decoder), on core chains
 =========================  ===================================  ===========================================
 
 The tie count is described in full in the change order's notes
 (Change Order: Tie Rule and Tie Count of State 0, section 2). The ECO
-revision's views have not been built from an ECO database yet, so this
-document gives no figure of its timing, chains or drop.
+stage has so far run on run 11's database only, and the ECO revision's
+views have not been built yet, so this document gives no figure of its
+timing, chains or drop.
