@@ -33,8 +33,7 @@ run, so it gave no verdict and no report file; the figures below are the
 ended groups' lines. The closure stage then repaired that routed database
 in 74 min, and the sign-off command ran on its result by groups, DRC in a
 run of its own that had not ended at the stop. The ECO revision's stage
-has run on run 11's database only, and no sign-off has run on it (open
-items).
+ran on run 18's final database and misses setup by 3.84 ns (open items).
 `signoff/pending` lists run 18's misses.
 
 | Target | Required | Measured | Where |
@@ -63,10 +62,10 @@ items).
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | run 18, `make spare_report` |
 | Hand-off LEF with the notch free | no shape in the notch | passes | run 18, `make handoff` |
 | No TopMetal2 shape | none | none | run 18, `make handoff` |
-| ECO within 2% of the instances | 2% | 894 cells added, removed or resized (0.94%) on run 11's database, none moved | `make eco`, `runs/eco_stage.rst` |
+| ECO within 2% of the instances | 2% | 817 cells added, removed or resized (0.90%) on run 18's final database, none moved | `make eco`, `runs/eco_stage.rst` |
 | LVS | clean | clean (12 of 12 items) | run 18, sign-off (lvs) |
 | Antennas | clean | final database: 4 nets over the ratio after one round (worst 927, at most 200); closure database: 1 (907) | run 18, sign-off (antenna) |
-| Static drop per rail | 3% | passes; closure database: VSS 0.078% (0.94 mV), VDD 0.085% (1.03 mV) | run 18, sign-off (ir) |
+| Static drop per rail | 3% | passes; VDD 1.03 mV (0.09%), VSS 0.94 mV (0.08%) on the final database, from the ir group's logs, and the same on the closure database | run 18, sign-off (ir) |
 | Power | computed | passes (5 of 5); 113.1 mW on the workload run at the typical corner, closure database | run 18, sign-off (power) |
 | DRC | clean, no waiver | no verdict: the sign-off run was stopped during its DRC group; its deck runs (main deck and extra rules) all ended on their own and found no marker but 2 NW.b1 at port 0's bank 3 | run 18, sign-off (drc), marker files |
 
@@ -171,19 +170,25 @@ off.
   and near bank mux captures, some correlator history registers), late by
   up to 0.3 ns against the others, at the tree stage as on the routes. The
   clock groups themselves meet their target on the routes.
-- The ECO revision is not signed off, and no sign-off run has read it.
-  Its stage (`make eco`, `runs/eco_stage.rst`) ran end to end on run 11's
-  database: 894 cells added, removed or resized (0.94%), none moved, the
-  patch equal to the patched netlist on every endpoint, all chains
-  shifting. That database missed setup by 30 ns, since the patch took
-  each needed signal from the copy with the fewest loads wherever it lay
-  (the used spare flops' resets came from a net across the block at
-  10.9 ns of slew); the stage now takes the nearest copy and repairs the
-  patch's nets before routing.
-- The hand-off views of the ECO revision are not built, and
-  `doc/integration.rst` gives run 11's figures (rows floorplan). Run 18's
-  base views were built by `make handoff_views HANDOFF_REVISION=base`, and
-  their three checks passed.
+- The ECO revision is not signed off. Its stage (`make eco`,
+  `runs/eco_stage.rst`) ran end to end on run 18's final database in
+  2,975 s on 6 threads, with the route cut to 6 iterations and no antenna
+  round: 647 cells added, 168 removed and 2 resized (0.90% of 90,972),
+  none moved; the patch equal to the patched netlist on all 12,753
+  endpoints; no routing violation; all chains shifting; 8 antenna nets.
+  Its setup misses by 3.84 ns at the slow corner (70 endpoints): the tie
+  flag of port 1's add-compare-select follows the comparison's deepest
+  path with eight patch gates, and the patch's new loads slow decoder nets
+  that base paths share. Closing it needs the flag from earlier terms of
+  the comparison or a stage of its own, which changes the change order's
+  timing, or buffers that take the patch's loads off the decoder's
+  critical nets. On run 11's database the first form of the stage missed
+  by 30 ns, from patch inputs taken from far copies of their signals; the
+  stage now takes the nearest copy and repairs the patch's nets. ECO_SIGNOFF
+- The hand-off views of the ECO revision are not built. Run 18's base
+  views, built by `make handoff_views HANDOFF_REVISION=base`, passed their
+  three checks, and `doc/integration.rst` gives their figures
+  (`runs/handoff_views.rst`).
 - Two hazards of the clock-domain crossings, found by reading the frozen
   RTL, are fixed after the freeze, each with a failing test as its written
   reason (design review, section 4): the sequencer takes no slot within six
