@@ -372,3 +372,29 @@ the stage's result with the flow's settings. The sign-off command was not
 run on the ECO configuration, and neither were the equivalence proof, DRC
 and LVS of the ECO database. The stage still misses setup by 3.84 ns at
 the slow corner, which the patch itself cannot close (section 8.4).
+
+9. Sign-off by groups on run 18's ECO database
+==============================================
+
+The sign-off command ran on the ECO database of section 8 with
+``signoff/coded_analyzer_eco.toml`` and ``--only frozen,equiv,structure,placement,slack,electrical,antenna``
+on 4 threads (12 min). Structure, placement and frozen passed::
+
+   PASS  frozen       6 of 6 items passed, 226 s
+           note: placement: frozen.except allows 168 changes
+   FAIL  equiv        5 of 6 items passed, 702 s
+           fail registers: 16 of 12645 registers' next states differ from the synthesised netlist:
+                u_sequencer.g_port[0].u_context.rec_din[0], ... and 11 more
+           note: 18 registers of the synthesised netlist have no partner: u_port0.u_decoder.tie_seen, ...
+           note: 18 registers of the final netlist have no partner: spare_acs0_sg13g2_sdfrbpq_1_0, ...
+   FAIL  slack: setup -3.842 ns, 70 of 26381 endpoints; hold -0.075 ns at the fast corner, as the base
+   FAIL  electrical: fanout, 4 patch gate outputs over 8 (eco__148379_/Y 25, eco__148381_/Y 13);
+         the base's 3 capacitance misses and 7 unbuffered ports
+   FAIL  antenna: 8 nets (no antenna round ran)
+
+The equivalence proof pairs registers by name. The stage puts the 18 new
+registers on spare flops and leaves their spare names, so the proof finds
+no partner for them, and the 16 record registers that read them differ.
+The used spares need the patched netlist's register names (the frozen
+table then lists them as renamed). The fanout misses are patch gates that
+the repair of the patch's nets did not split.

@@ -184,7 +184,14 @@ off.
   timing, or buffers that take the patch's loads off the decoder's
   critical nets. On run 11's database the first form of the stage missed
   by 30 ns, from patch inputs taken from far copies of their signals; the
-  stage now takes the nearest copy and repairs the patch's nets. ECO_SIGNOFF
+  stage now takes the nearest copy and repairs the patch's nets. A sign-off
+  run by groups on that database (`runs/eco_stage.rst`, section 9) passed
+  frozen (the clock tree and the untouched placement kept, 168 listed
+  removals), structure and placement, and failed equiv: the 18 new
+  registers sit on spare flops that keep their spare names, so the proof
+  finds no partner for them and 16 record registers behind them differ.
+  The stage should give the used spares the patched netlist's register
+  names. It also leaves 4 patch gates over the fanout of 8 (up to 25).
 - The hand-off views of the ECO revision are not built. Run 18's base
   views, built by `make handoff_views HANDOFF_REVISION=base`, passed their
   three checks, and `doc/integration.rst` gives their figures
