@@ -110,7 +110,8 @@
       "+test=timing +cases=build/eco/cases",
       "+test=resets +cases=build/eco/cases",
       "+test=noise +cases=build/eco/cases",
-      "+test=ties +cases=build/eco/cases"
+      "+test=ties +cases=build/eco/cases",
+      "+test=twins +cases=build/eco/cases"
     ]
   },
   "spec": "doc/specification.rst",
