@@ -396,7 +396,7 @@ ties      3                           word 15 of 3 records, the outcomes and han
 9 of a record that no tie decides, a count of 254 where the model gives 255,
 and a sync strobe one cycle late, each planted in an ECO trace, and the
 patched RTL with a count that steps by two. The base trace stays identical to
-the cycle reference over all ten cases (``make trace-compare``).
+the cycle reference over all eleven cases (``make trace-compare``).
 
 6.4 Gate level
 --------------

@@ -273,10 +273,9 @@ $(CLOSURE_STAMP): $(FINAL_STAMP)
 # --------------------------------------------------------------------------
 
 # The routed database that sign-off, the project's checks and the hand-off
-# views read. The closure stage has not yet run to its end on one database
-# (its antenna rounds stopped run 10's pass), so they read the final
-# stage's database; the closure variant's takes its place once one pass of
-# that stage has ended and been signed off.
+# views read. The closure stage ran to its end on run 18's database, but
+# its sign-off ran only by groups, so they read the final stage's database
+# until a closure database is signed off.
 SIGNED_RESULTS = $(FLOW_RESULTS)
 SIGNED_STAMP   = $(FINAL_STAMP)
 
