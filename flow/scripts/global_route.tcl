@@ -108,6 +108,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
+# Hold repair sizes its delay cells for delay, not for load, and nothing
+# checked their nets after it: run 18 signed off three of them over the
+# capacitance limit, hold15135 of this step at 348 fF into four repair
+# buffers. Their nets are buffered here, on the routes that repair left.
+estimate_parasitics -global_routing
+repair_design -match_cell_footprint -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_loads.rpt
+
 # On a route that keeps overflow the antenna repair's own incremental route
 # may not end: in run 10's first global route, after 205 diodes it had spent
 # 30 minutes in the router's search for nets near the congestion when it

@@ -56,6 +56,9 @@ check_placement -verbose
 # legal placement.
 estimate_parasitics -placement
 repair_timing_helper
+# The hold repair's delay cells are sized for delay, not for load: their
+# nets get the margins of the first repair (see global_route.tcl).
+repair_design -slew_margin 60 -cap_margin 30 -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
 
