@@ -21,7 +21,11 @@ if {$::env(SCAN_ORDER)} {
   source $::env(FLOW_SCRIPTS)/scan_order.tcl
 }
 
-# a buffer beside each data port that meets logic
+# A buffer beside each data port that meets logic. The scan order's
+# reconnections leave the estimator's nets invalid, and insert_buffer then
+# stops on EST-0104 (run 19's first tree stage): an estimate from the
+# placement clears them.
+estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 
 # The port budgets count from the tree's mean arrival at the registers, so
