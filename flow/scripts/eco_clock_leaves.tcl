@@ -1,0 +1,305 @@
+# ==========================================================================
+# eco_clock_leaves.tcl
+# Outlying clock leaves moved to nearby nets of their group
+# ==========================================================================
+
+# Sourced by the closure stage between eco_route_begin and the repair, so
+# that the changed clock nets are routed again with the rest. Run 18's
+# latest registers hung on leaf buffers that the tree builder had placed
+# 300 to 550 um from their branch point, and the repeaters that
+# clock_repeaters.tcl put on those wires made them 0.2 to 0.3 ns later than
+# their group. Each leaf whose registers lie more than leaf_window from the
+# clock's register mean takes its clock from the net of its own group (same
+# gate or root) within leaf_reach_um whose arrival brings it nearest that
+# mean, when that gains at least leaf_gain. No cell moves, and a repeater
+# left without a load is removed.
+
+source $::env(FLOW_SCRIPTS)/clock_paths.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set leaf_clock     core_clk
+set leaf_window    0.13
+set leaf_gain      0.05
+set leaf_reach_um  400
+set leaf_limit     8
+set leaf_reach     [expr {$leaf_reach_um * $dbu}]
+
+# wire delay of a moved leaf's input, per micrometre of its path
+set ::leaf_wire_delay 0.0002
+
+# Weak drivers (delay cells, small pads) would give the moved leaf a slow
+# edge, so only these feed a moved leaf.
+set leaf_feeders {sg13g2_buf_8 sg13g2_buf_16}
+
+set leaf_layers Metal3-Metal5
+
+# --------------------------------------------------------------------------
+# Tree of each group
+# --------------------------------------------------------------------------
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc leaf_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# buffers and delay cells pass the clock on unchanged
+proc leaf_passes {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc leaf_is_diode {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"}]
+}
+
+proc leaf_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![leaf_is_diode $iterm]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The session holds both corners, so the late arrival is the slow
+# corner's, and the early one the fast corner's.
+proc leaf_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc leaf_place {iterm} {
+  return [lrange [$iterm getAvgXY] 1 2]
+}
+
+# the top above a net, as the clock report groups registers: a clock gate,
+# a region root or a register tree root
+proc leaf_top {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [leaf_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match "*lgcp*" [[$inst getMaster] getName]]
+        || [string match clock_region_* $name] || [string match clkbuf_regs_* $name]} {
+      return $name
+    }
+    if {![leaf_passes $inst] || [set input [leaf_input $inst]] eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# register mean of the clock
+set register_total 0.0
+set register_count 0
+foreach pin [all_registers -clock_pins] {
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $leaf_clock] < 0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set register_total [expr {$register_total + [leaf_arrival $iterm]}]
+  incr register_count
+}
+set clock_mean [expr {$register_total / $register_count}]
+
+# Clock nets driven by a buffer, by top. A leaf is such a net whose loads
+# are register clock pins of the clock alone, besides the builder's dummy
+# loads (clkload).
+set feeds  [dict create]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [leaf_driver $net]
+  if {$driver eq "" || ![leaf_passes [$driver getInst]]} {
+    continue
+  }
+  set top [leaf_top $net]
+  if {$top eq ""} {
+    continue
+  }
+  if {[lsearch -exact $leaf_feeders [[[$driver getInst] getMaster] getName]] >= 0} {
+    dict lappend feeds $top $net
+  }
+
+  set registers {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [leaf_is_diode $iterm] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin is_register_clock] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend registers $iterm
+    } else {
+      incr other
+    }
+  }
+  if {![llength $registers] || $other} {
+    continue
+  }
+  set clocks [get_property [get_pins "[[[lindex $registers 0] getInst] getName]/CLK"] clocks]
+  if {[lsearch -exact [lmap clock $clocks {get_name $clock}] $leaf_clock] < 0} {
+    continue
+  }
+  set total 0.0
+  foreach iterm $registers {
+    set total [expr {$total + [leaf_arrival $iterm]}]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  if {abs($mean - $clock_mean) > $leaf_window} {
+    lappend leaves [list [expr {abs($mean - $clock_mean)}] $net $top $mean [llength $registers]]
+  }
+}
+utl::info FLW 260 [format "%d %s leaves lie over %.2f ns from the register mean of %.3f ns." \
+  [llength $leaves] $leaf_clock $leaf_window $clock_mean]
+
+# --------------------------------------------------------------------------
+# Moves
+# --------------------------------------------------------------------------
+
+# The arrival that a feed gives a moved leaf is read at the feed's pin
+# nearest the leaf's input, driver or load, plus the wire from there along
+# its path round the macros. A leaf's own repeaters are feeds too, so a
+# far leaf can skip some of them.
+proc leaf_feed_arrival {net place} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {[leaf_is_diode $iterm]} {
+      continue
+    }
+    set distance [clock_reach [leaf_place $iterm] $place]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $iterm]
+    }
+  }
+  lassign $best distance iterm
+  set um [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list $distance [expr {[leaf_arrival $iterm] + $::leaf_wire_delay * $um}]]
+}
+
+# A leaf that moves feeds no other, so that no loop forms.
+set outliers [dict create]
+foreach leaf $leaves {
+  dict set outliers [[lindex $leaf 1] getName] 1
+}
+
+set planned  [dict create]
+set moves    {}
+set stayed   0
+foreach leaf [lsort -real -decreasing -index 0 $leaves] {
+  lassign $leaf deviation net top mean registers
+  set buffer [[leaf_driver $net] getInst]
+  set input  [leaf_input $buffer]
+  set place  [leaf_place $input]
+  set aim    [expr {[leaf_arrival $input] + $clock_mean - $mean}]
+  set now    [[$input getNet] getName]
+
+  set best ""
+  foreach feed [dict get $feeds $top] {
+    set name [$feed getName]
+    if {$name eq $now || [dict exists $outliers $name]} {
+      continue
+    }
+    set loads [expr {[leaf_loads $feed] + ([dict exists $planned $name] ? [dict get $planned $name] : 0)}]
+    if {$loads >= $leaf_limit} {
+      continue
+    }
+    lassign [leaf_place [leaf_driver $feed]] x y
+    if {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) > 3 * $leaf_reach} {
+      continue
+    }
+    lassign [leaf_feed_arrival $feed $place] distance arrival
+    set miss [expr {abs($arrival - $aim)}]
+    if {$distance > $leaf_reach || $miss > $deviation - $leaf_gain} {
+      continue
+    }
+    set cost [expr {$miss + 0.01 * $distance / (100.0 * $dbu)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $feed $arrival $distance]
+    }
+  }
+
+  if {$best eq ""} {
+    utl::warn FLW 261 [format "No net of %s within %d um brings leaf %s (%d registers, %+.3f ns) nearer the mean." \
+      $top $leaf_reach_um [$net getName] $registers [expr {$mean - $clock_mean}]]
+    incr stayed
+    continue
+  }
+  lassign $best cost feed arrival distance
+  dict incr planned [$feed getName]
+  lappend moves $input $feed
+  utl::info FLW 262 [format "Leaf %s (%d registers, %+.3f ns) moves from %s (%.3f ns) to %s (%.3f ns, %.0f um)." \
+    [$buffer getName] $registers [expr {$mean - $clock_mean}] $now [leaf_arrival $input] \
+    [$feed getName] $arrival [expr {$distance / double($dbu)}]]
+}
+
+# Every choice is made on the timing before the first move.
+foreach {input feed} $moves {
+  $input disconnect
+  $input connect $feed
+}
+
+# --------------------------------------------------------------------------
+# Idle buffers
+# --------------------------------------------------------------------------
+
+set idle 0
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![leaf_passes $inst]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" || [leaf_loads $net] > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[leaf_is_diode $iterm]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  incr idle $removed
+}
+
+# The incremental route keeps clock nets off Metal2, as global_route.tcl
+# does.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $leaf_layers
+
+utl::info FLW 263 [format "Moved %d clock leaves, %d found no net; removed %d idle clock buffers." \
+  [expr {[llength $moves] / 2}] $stayed $idle]
