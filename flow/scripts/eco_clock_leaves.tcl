@@ -203,17 +203,20 @@ proc leaf_feed_arrival {net place} {
   return [list $distance [expr {[leaf_arrival $iterm] + $::leaf_wire_delay * $um}]]
 }
 
-# A leaf that moves feeds no other, so that no loop forms.
-set outliers [dict create]
-foreach leaf $leaves {
-  dict set outliers [[lindex $leaf 1] getName] 1
-}
+# A leaf that has moved feeds no other, and one that feeds another stays,
+# so that no loop forms.
+set moved  [dict create]
+set pinned [dict create]
 
 set planned  [dict create]
 set moves    {}
 set stayed   0
 foreach leaf [lsort -real -decreasing -index 0 $leaves] {
   lassign $leaf deviation net top mean registers
+  if {[dict exists $pinned [$net getName]]} {
+    incr stayed
+    continue
+  }
   set buffer [[leaf_driver $net] getInst]
   set input  [leaf_input $buffer]
   set place  [leaf_place $input]
@@ -223,7 +226,7 @@ foreach leaf [lsort -real -decreasing -index 0 $leaves] {
   set best ""
   foreach feed [dict get $feeds $top] {
     set name [$feed getName]
-    if {$name eq $now || [dict exists $outliers $name]} {
+    if {$name eq $now || $name eq [$net getName] || [dict exists $moved $name]} {
       continue
     }
     set loads [expr {[leaf_loads $feed] + ([dict exists $planned $name] ? [dict get $planned $name] : 0)}]
@@ -253,6 +256,8 @@ foreach leaf [lsort -real -decreasing -index 0 $leaves] {
   }
   lassign $best cost feed arrival distance
   dict incr planned [$feed getName]
+  dict set moved [$net getName] 1
+  dict set pinned [$feed getName] 1
   lappend moves $input $feed
   utl::info FLW 262 [format "Leaf %s (%d registers, %+.3f ns) moves from %s (%.3f ns) to %s (%.3f ns, %.0f um)." \
     [$buffer getName] $registers [expr {$mean - $clock_mean}] $now [leaf_arrival $input] \
