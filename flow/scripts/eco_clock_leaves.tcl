@@ -3,16 +3,12 @@
 # Outlying clock leaves moved to nearby nets of their group
 # ==========================================================================
 
-# Sourced by the closure stage between eco_route_begin and the repair, so
-# that the changed clock nets are routed again with the rest. Run 18's
-# latest registers hung on leaf buffers that the tree builder had placed
-# 300 to 550 um from their branch point, and the repeaters that
-# clock_repeaters.tcl put on those wires made them 0.2 to 0.3 ns later than
-# their group. Each leaf whose registers lie more than leaf_window from the
-# clock's register mean takes its clock from the net of its own group (same
-# gate or root) within leaf_reach_um whose arrival brings it nearest that
-# mean, when that gains at least leaf_gain. No cell moves, and a repeater
-# left without a load is removed.
+# Sourced by the closure stage after eco_route_begin, so that the changed
+# clock nets are routed again with the repair's. The tree builder left some
+# leaf buffers 300 to 600 um from their branch point, and the repeaters on
+# those wires made them 0.2 to 0.3 ns later than their group (run 18).
+# Such a leaf takes its clock from a nearer net of its own group instead.
+# Cells keep their places, and repeaters left without a load are removed.
 
 source $::env(FLOW_SCRIPTS)/clock_paths.tcl
 
@@ -32,8 +28,6 @@ set ::leaf_wire_delay 0.0002
 # Weak drivers (delay cells, small pads) would give the moved leaf a slow
 # edge, so only these feed a moved leaf.
 set leaf_feeders {sg13g2_buf_8 sg13g2_buf_16}
-
-set leaf_layers Metal3-Metal5
 
 # --------------------------------------------------------------------------
 # Tree of each group
@@ -77,8 +71,8 @@ proc leaf_loads {net} {
   return $count
 }
 
-# The session holds both corners, so the late arrival is the slow
-# corner's, and the early one the fast corner's.
+# Only the late arrival is read. The session holds both corners, and the
+# early arrival would be the fast corner's.
 proc leaf_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [get_property $pin arrival_max_rise]
@@ -203,6 +197,31 @@ proc leaf_feed_arrival {net place} {
   return [list $distance [expr {[leaf_arrival $iterm] + $::leaf_wire_delay * $um}]]
 }
 
+# A bank clock is matched to its output registers (macro_clocks.tcl), and
+# a new load on any net above it would make it later, so those nets feed
+# no moved leaf.
+set macro_paths [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    while {$net ne "NULL" && ![dict exists $macro_paths [$net getName]]} {
+      dict set macro_paths [$net getName] 1
+      set driver [leaf_driver $net]
+      if {$driver eq "" || ![leaf_passes [$driver getInst]]} {
+        break
+      }
+      set input [leaf_input [$driver getInst]]
+      set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+    }
+  }
+}
+
 # A leaf that has moved feeds no other, and one that feeds another stays,
 # so that no loop forms.
 set moved  [dict create]
@@ -226,7 +245,8 @@ foreach leaf [lsort -real -decreasing -index 0 $leaves] {
   set best ""
   foreach feed [dict get $feeds $top] {
     set name [$feed getName]
-    if {$name eq $now || $name eq [$net getName] || [dict exists $moved $name]} {
+    if {$name eq $now || $name eq [$net getName] || [dict exists $moved $name]
+        || [dict exists $macro_paths $name]} {
       continue
     }
     set loads [expr {[leaf_loads $feed] + ([dict exists $planned $name] ? [dict get $planned $name] : 0)}]
@@ -304,7 +324,7 @@ while {$removed} {
 
 # The incremental route keeps clock nets off Metal2, as global_route.tcl
 # does.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $leaf_layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
 
 utl::info FLW 263 [format "Moved %d clock leaves, %d found no net; removed %d idle clock buffers." \
   [expr {[llength $moves] / 2}] $stayed $idle]
