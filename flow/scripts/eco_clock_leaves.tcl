@@ -326,5 +326,5 @@ while {$removed} {
 # does.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
 
-utl::info FLW 263 [format "Moved %d clock leaves, %d found no net; removed %d idle clock buffers." \
+utl::info FLW 263 [format "Moved %d clock leaves, %d stayed; removed %d idle clock buffers." \
   [expr {[llength $moves] / 2}] $stayed $idle]

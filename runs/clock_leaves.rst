@@ -1,0 +1,171 @@
+..
+   ==========================================================================
+   clock_leaves.rst
+   Late and early core clock leaves on run 18's routes
+   ==========================================================================
+
+=========================================
+Outlying Core Clock Leaves
+=========================================
+
+1. Cause
+========
+
+The project's clock report on run 18's final database (functional mode,
+slow corner, global route parasitics) gives the core clock's registers
+4.296 to 4.783 ns, a spread of 0.487 ns against the target of 0.30 ns::
+
+   FAIL func slow: core_clk registers spread over 0.487 ns, over the target of 0.30
+
+The groups' means lie within 0.09 ns of the free registers, so the spread
+lies inside the groups. Of the 11,949 registers, 87 arrive after 4.60 ns and
+18 after 4.70 ns. Each of them hangs on a leaf whose clock passes one or two
+``clkrep`` buffers that a regular leaf of the same group does not have.
+The following table gives the latest leaves, with the distance from the
+branch buffer above their repeaters to the leaf buffer and the routed
+length of the repeaters' nets.
+
+=========================================  =====  =======  ======  ============  ==============  =========
+Leaf (registers)                           Count  Arrival  Levels  Repeaters     Branch to leaf  Wire (um)
+=========================================  =====  =======  ======  ============  ==============  =========
+port 1 reader ``clkbuf_leaf_4``             2     4.783    13      2             590 um          299, 2
+(near mux ``captured[193]``, ``[195]``)
+port 1 free ``clkbuf_leaf_183``             4     4.760    21      2             430 um          623, 482
+(bank control ``bank_address``)
+port 0 history ``clkbuf_leaf_101``          4     4.737    11      2             410 um          219, 2
+(``signs[12]`` to ``[14]``, ``[595]``)
+port 1 history ``clkbuf_leaf_26``           8     4.712     9      2             460 um          233, 2
+(``signs[627]`` to ``[634]``)
+port 1 free ``clkbuf_leaf_181``, ``182``   16     4.678    21      2             420 um          229, 25
+=========================================  =====  =======  ======  ============  ==============  =========
+
+The levels count from the leaf up to the region root or clock gate, and a
+free register's chain includes the eight group pads of its root. Every
+stage below the root is an ``sg13g2_buf_16`` of 0.10 to 0.15 ns, and the
+two repeaters of the table's leaves take 0.21 to 0.33 ns, which is how
+much later these leaves arrive than their neighbours.
+
+The tree builder splits the sinks of each branch point in half whatever
+their place, so a few leaf buffers lie 300 to 550 um from the branch point
+that drives them. ``clock_repeaters.tcl`` then puts a buffer at the centre
+of such far loads and repeaters along any wire over 200 um, measured along
+its path round the macros, which adds the two levels of the table. The
+group pads and the balancing of the tree stage match the group means but
+not single leaves. Port 1's bank control lies inside its own region box,
+so neither the box nor a cloned gate is the cause, only the distance that
+the builder left between leaf and branch point. Two of its repeater nets
+also carry a bank clock (port 1's banks 2 and 4, which the macro clock
+step hung there), and their routes of 623 and 482 um make leaf 183 the
+latest of the free registers.
+
+The earliest registers, 4.296 to 4.35 ns, hang on leaves 52, 21, 22, 38
+and 47 and three single-register buffers of port 0's history gate clone
+``u_cell_shared``. They are seven levels deep, on branch nets of up to
+454 um, and form the early end of a group whose mean lies 0.027 ns before
+the free registers.
+
+2. Fix
+======
+
+``flow/scripts/eco_clock_leaves.tcl`` is a step of the closure stage.
+It must be sourced in ``eco_timing.tcl`` right after ``eco_route_begin``
+and before ``port_buffers.tcl``, so that the changed clock nets are routed
+again with the repair's nets::
+
+   eco_route_begin
+   source $::env(FLOW_SCRIPTS)/eco_clock_leaves.tcl
+
+The script and ``clock_paths.tcl``, which it sources, then belong to
+``CLOSURE_INPUTS`` in ``flow/flow.mk``.
+
+A leaf is a clock net driven by a buffer whose loads are register clock
+pins of the core clock (and the tree builder's dummy loads). Each leaf
+whose registers' mean late arrival lies more than 0.13 ns from the mean of
+all core registers takes its clock from another net of its own group (the
+same clock gate, region root or register tree root), so that gating and
+groups stay as built. The new net must be driven by an ``sg13g2_buf_8`` or
+``sg13g2_buf_16``, reach the leaf within 400 um along the path round the
+macros, have room under the fanout limit of 8, and gain at least 0.05 ns.
+Its arrival at the leaf is read at its nearest pin plus 0.02 ns per 100 um.
+A leaf's own upper nets count, so a far leaf can skip its repeaters. No
+net above a bank clock pin is a feed, because a new load there would make
+the bank clock later than the offset that the macro clock step gave it.
+The choices are made on the timing before the first move. A leaf that has
+moved feeds no other, and one that feeds another stays, so no loop can
+form. Cells keep their places, repeaters left without a load are removed,
+and the clock nets are routed on Metal3 to Metal5 with the default rule,
+as in the global route stage.
+
+3. Measurement on Run 18's Final Database
+=========================================
+
+The step ran on a copy of run 18's final database in a session that
+repeats the closure stage's route steps (``eco_route_begin``, the step,
+``eco_route_end``), with global route parasitics instead of the closure
+stage's extraction and without detailed routing::
+
+   [INFO FLW-0260] 39 core_clk leaves lie over 0.13 ns from the register mean of 4.694 ns.
+   [INFO FLW-0263] Moved 33 clock leaves, 6 stayed; removed 19 idle clock buffers.
+   [INFO FLW-0214] ECO route: 342999 cells held in place, 37 nets to route again.
+
+The clock report then ran on the written database, and on the unchanged
+copy for the figures before. The following table compares them in the
+functional mode. The shift mode gives the same arrivals, and every session
+but the functional slow one passes before and after.
+
+===========================================  ================  ================
+Figure                                       Before            After
+===========================================  ================  ================
+Core registers, slow (ns)                    4.296 to 4.783    4.305 to 4.631
+Spread, slow (ns), target 0.30               0.487             0.327
+Spread, fast (ns)                            0.263             0.203
+Register mean, slow (ns)                     4.470             4.470
+Gate groups from free registers, slow (ns)   -0.050 to +0.089  -0.050 to +0.089
+Macro clock pins, slow (ns)                  1.440 to 4.677    1.440 to 4.670
+Worst tree slew, slow (ns)                   0.299             0.299
+Worst tree slew, fast (ns)                   0.175             0.175
+Largest tree fanout                          8                 8
+Core clock buffers                           5,169             5,150
+===========================================  ================  ================
+
+Of the 14 macro clock pins, port 0's bank 1 arrives 0.023 ns later, port
+1's banks 0 and 4 arrive 0.005 and 0.007 ns earlier, and the others keep
+their arrival. A first version of the step that let nets above a bank
+clock feed moved leaves made port 1's banks 2 and 4 0.058 and 0.053 ns
+later, which is why those nets are excluded.
+
+The quick estimate of the same session (global route parasitics, both
+corners) gives the following slacks.
+
+===========================  ===================  ===================
+Check                        Before (ns)          After (ns)
+===========================  ===================  ===================
+Setup, slow                  -0.235 (TNS -2.292)  -0.235 (TNS -2.364)
+Hold, slow                   +0.104               +0.103
+Hold, fast                   +0.044               +0.005
+===========================  ===================  ===================
+
+4. What Remains
+===============
+
+The spread falls from 0.487 to 0.327 ns, still over the target. After the
+step 21 registers arrive after 4.60 ns and none after 4.70 ns. The latest,
+port 0's history leaf 84 at 4.631 ns, lay inside the window and came later
+when its branch net ``clknet_4_8_0`` took a moved leaf and was routed
+again. The others are leaves that stayed. Of these six, port 0's history ``signs[10]`` (+0.18 ns) and leaves 98 and 100
+(+0.16 ns) found no net of their gate within reach, port 1's bank control
+leaf 188 and ``bank_write[2]`` found none off the bank clock paths, and
+port 0's early leaf 22 stayed because two moved leaves took their clock
+from it. It is now the earliest, at 4.305 ns.
+
+Each new load slows a feed's other sinks, which the step's estimate does
+not see. Two variants were measured on the same database and rejected. A
+window of 0.12 ns with at most two new loads a feed gave 0.356 ns, and
+0.13 ns with the same cap also 0.356 ns, since the capped leaves stayed
+late. Barring every outlying leaf as a feed, instead of only the moved
+ones, gave 0.338 ns.
+
+The figures rest on global route parasitics. The closure stage's
+extraction, its detailed route of the changed clock nets and sign-off were
+not run on the result, and whether the incremental route kept the moved
+clock nets off Metal2 was not checked.
