@@ -80,7 +80,7 @@ The script and ``clock_paths.tcl``, which it sources, then belong to
 
 A leaf is a clock net driven by a buffer whose loads are register clock
 pins of the core clock (and the tree builder's dummy loads). Each leaf
-whose registers' mean late arrival lies more than 0.13 ns from the mean of
+whose registers' mean late arrival lies more than 0.11 ns from the mean of
 all core registers takes its clock from another net of its own group (the
 same clock gate, region root or register tree root), so that gating and
 groups stay as built. The new net must be driven by an ``sg13g2_buf_8`` or
@@ -104,9 +104,9 @@ repeats the closure stage's route steps (``eco_route_begin``, the step,
 ``eco_route_end``), with global route parasitics instead of the closure
 stage's extraction and without detailed routing::
 
-   [INFO FLW-0260] 39 core_clk leaves lie over 0.13 ns from the register mean of 4.694 ns.
-   [INFO FLW-0263] Moved 33 clock leaves, 6 stayed; removed 19 idle clock buffers.
-   [INFO FLW-0214] ECO route: 342999 cells held in place, 37 nets to route again.
+   [INFO FLW-0260] 83 core_clk leaves lie over 0.11 ns from the register mean of 4.694 ns.
+   [INFO FLW-0263] Moved 77 clock leaves, 6 stayed; removed 52 idle clock buffers.
+   [INFO FLW-0214] ECO route: 342966 cells held in place, 73 nets to route again.
 
 The clock report then ran on the written database, and on the unchanged
 copy for the figures before. The following table compares them in the
@@ -116,16 +116,16 @@ but the functional slow one passes before and after.
 ===========================================  ================  ================
 Figure                                       Before            After
 ===========================================  ================  ================
-Core registers, slow (ns)                    4.296 to 4.783    4.305 to 4.631
-Spread, slow (ns), target 0.30               0.487             0.327
+Core registers, slow (ns)                    4.296 to 4.783    4.305 to 4.623
+Spread, slow (ns), target 0.30               0.487             0.318
 Spread, fast (ns)                            0.263             0.203
-Register mean, slow (ns)                     4.470             4.470
-Gate groups from free registers, slow (ns)   -0.050 to +0.089  -0.050 to +0.089
+Register mean, slow (ns)                     4.470             4.469
+Gate groups from free registers, slow (ns)   -0.050 to +0.089  -0.048 to +0.091
 Macro clock pins, slow (ns)                  1.440 to 4.677    1.440 to 4.670
 Worst tree slew, slow (ns)                   0.299             0.299
 Worst tree slew, fast (ns)                   0.175             0.175
 Largest tree fanout                          8                 8
-Core clock buffers                           5,169             5,150
+Core clock buffers                           5,169             5,117
 ===========================================  ================  ================
 
 Of the 14 macro clock pins, port 0's bank 1 arrives 0.023 ns later, port
@@ -140,7 +140,7 @@ corners) gives the following slacks.
 ===========================  ===================  ===================
 Check                        Before (ns)          After (ns)
 ===========================  ===================  ===================
-Setup, slow                  -0.235 (TNS -2.292)  -0.235 (TNS -2.364)
+Setup, slow                  -0.235 (TNS -2.292)  -0.235 (TNS -2.324)
 Hold, slow                   +0.104               +0.103
 Hold, fast                   +0.044               +0.005
 ===========================  ===================  ===================
@@ -148,22 +148,23 @@ Hold, fast                   +0.044               +0.005
 4. What Remains
 ===============
 
-The spread falls from 0.487 to 0.327 ns, still over the target. After the
-step 21 registers arrive after 4.60 ns and none after 4.70 ns. The latest,
-port 0's history leaf 84 at 4.631 ns, lay inside the window and came later
-when its branch net ``clknet_4_8_0`` took a moved leaf and was routed
-again. The others are leaves that stayed. Of these six, port 0's history ``signs[10]`` (+0.18 ns) and leaves 98 and 100
-(+0.16 ns) found no net of their gate within reach, port 1's bank control
-leaf 188 and ``bank_write[2]`` found none off the bank clock paths, and
-port 0's early leaf 22 stayed because two moved leaves took their clock
-from it. It is now the earliest, at 4.305 ns.
+The spread falls from 0.487 to 0.318 ns, still over the target. After the
+step 34 registers arrive after 4.60 ns and none after 4.70 ns. The latest
+are leaves that stayed, port 1's ``bank_write[2]`` (4.623 ns) and port 0's
+history ``signs[10]`` (4.622 ns), then moved leaves that landed later than
+the step's estimate (port 0's history leaf under ``clkrep_10514000``, 4.613
+ns). Of the six leaves that stayed, port 0's ``signs[10]`` and history
+leaves 98 and 100 found no net of their gate within reach, port 1's
+``bank_write[2]`` and bank control leaf 188 found none off the bank clock
+paths, and port 0's early leaf 22 stayed because moved leaves took their
+clock from it. It is now the earliest, at 4.305 ns.
 
 Each new load slows a feed's other sinks, which the step's estimate does
-not see. Two variants were measured on the same database and rejected. A
-window of 0.12 ns with at most two new loads a feed gave 0.356 ns, and
-0.13 ns with the same cap also 0.356 ns, since the capped leaves stayed
-late. Barring every outlying leaf as a feed, instead of only the moved
-ones, gave 0.338 ns.
+not see. Window 0.13 ns moved 33 leaves and gave 0.327 ns, while port 0's
+history leaf 84, inside that window, came 0.04 ns later when its branch
+net took a moved leaf. Two variants with at most two new loads a feed gave
+0.356 ns, since the capped leaves stayed late. Barring every outlying leaf
+as a feed, instead of only the moved ones, gave 0.338 ns.
 
 The figures rest on global route parasitics. The closure stage's
 extraction, its detailed route of the changed clock nets and sign-off were

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set leaf_clock     core_clk
-set leaf_window    0.13
+set leaf_window    0.11
 set leaf_gain      0.05
 set leaf_reach_um  400
 set leaf_limit     8
