@@ -128,7 +128,7 @@ Largest tree fanout                          8                 8
 Core clock buffers                           5,169             5,117
 ===========================================  ================  ================
 
-Of the 14 macro clock pins, port 0's bank 1 arrives 0.023 ns later, port
+Of the core clock's 14 macro pins, port 0's bank 1 arrives 0.023 ns later, port
 1's banks 0 and 4 arrive 0.005 and 0.007 ns earlier, and the others keep
 their arrival. A first version of the step that let nets above a bank
 clock feed moved leaves made port 1's banks 2 and 4 0.058 and 0.053 ns
@@ -161,7 +161,7 @@ clock from it. It is now the earliest, at 4.305 ns.
 
 Each new load slows a feed's other sinks, which the step's estimate does
 not see. Window 0.13 ns moved 33 leaves and gave 0.327 ns, while port 0's
-history leaf 84, inside that window, came 0.04 ns later when its branch
+history leaf 84, inside that window, came to 4.631 ns when its branch
 net took a moved leaf. Two variants with at most two new loads a feed gave
 0.356 ns, since the capped leaves stayed late. Barring every outlying leaf
 as a feed, instead of only the moved ones, gave 0.338 ns.
