@@ -31,11 +31,11 @@ export SCAN_ORDER
 # and the final stage, and of the closure stage. A result depends on the
 # count, so it is part of the stage's key. Detailed routing scales with
 # threads, while the repair steps of the earlier stages run mostly on one.
-# The closure stage shares the machine with the sign-off run of the final
-# database.
+# The closure stage runs alone after the final stage, beside the helpers'
+# short jobs.
 LAYOUT_CORES  = 8
 ROUTE_CORES   = 14
-CLOSURE_CORES = 6
+CLOSURE_CORES = 10
 
 # --------------------------------------------------------------------------
 # Stage inputs and keys
@@ -65,7 +65,7 @@ ROUTE_INPUTS     = flow/stages/route.mk flow/stages/finish.mk flow/scripts/detai
 FINAL_INPUTS     = flow/scripts/net_names.tcl
 CLOSURE_INPUTS   = flow/stages/closure.mk flow/scripts/net_names.tcl flow/scripts/port_buffers.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_finish.tcl \
                    flow/scripts/eco_route.tcl flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl \
-                   flow/scripts/eco_compare.py
+                   flow/scripts/eco_compare.py flow/scripts/eco_clock_leaves.tcl flow/scripts/clock_paths.tcl
 
 stage_key = $(shell { echo $(1); cat $(2) /dev/null; } | sha1sum | cut -c1-12)
 

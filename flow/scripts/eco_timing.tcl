@@ -27,6 +27,9 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 eco_route_begin
 
+# outlying core clock leaves onto nearer nets of their group
+source $::env(FLOW_SCRIPTS)/eco_clock_leaves.tcl
+
 # a buffer beside each data port that meets logic
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 
