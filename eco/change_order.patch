@@ -11,31 +11,39 @@
  );
  
    localparam logic [9:0] START_METRIC = 10'd96;
-@@ -79,6 +81,14 @@
+@@ -79,6 +81,20 @@
      );
  
      assign path_metric_next[s] = sum[choice[s]];
 +
 +    // The choice is the lowest of equal least sums, so a tie is a higher
-+    // sum equal to the chosen one.
++    // sum equal to the chosen one. The equalities are formed beside the
++    // comparisons and the choice only selects them, because a compare
++    // behind the chosen metric would not meet the cycle.
 +    if (s == 0) begin : g_tie
-+      assign tie = (choice[s] < 2'd1 && sum[1] == path_metric_next[s])
-+                || (choice[s] < 2'd2 && sum[2] == path_metric_next[s])
-+                || (choice[s] < 2'd3 && sum[3] == path_metric_next[s]);
++      logic [3:0] tie_above;
++
++      assign tie_above[0] = sum[0] == sum[1] || sum[0] == sum[2] || sum[0] == sum[3];
++      assign tie_above[1] = sum[1] == sum[2] || sum[1] == sum[3];
++      assign tie_above[2] = sum[2] == sum[3];
++      assign tie_above[3] = 1'b0;
++      assign tie          = tie_above[choice[s]];
 +    end
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -121,4 +131,11 @@
+@@ -121,4 +137,13 @@
      .choice (closing_choice)
    );
  
-+  logic [9:0] closing_least;
++  logic [3:0] closing_tie_above;
 +
-+  assign closing_least = closing_sum[closing_choice];
-+  assign closing_tie   = (closing_choice < 2'd1 && closing_sum[1] == closing_least)
-+                      || (closing_choice < 2'd2 && closing_sum[2] == closing_least)
-+                      || (closing_choice < 2'd3 && closing_sum[3] == closing_least);
++  assign closing_tie_above[0] = closing_sum[0] == closing_sum[1] || closing_sum[0] == closing_sum[2]
++                             || closing_sum[0] == closing_sum[3];
++  assign closing_tie_above[1] = closing_sum[1] == closing_sum[2] || closing_sum[1] == closing_sum[3];
++  assign closing_tie_above[2] = closing_sum[2] == closing_sum[3];
++  assign closing_tie_above[3] = 1'b0;
++  assign closing_tie          = closing_tie_above[closing_choice];
 +
  endmodule
 --- a/rtl/analyzer_port.sv
@@ -224,7 +232,7 @@
    input  logic [1:0]            pdu_valid,
    input  logic [1:0][7:0]       pdu_byte,
  
-@@ -143,6 +144,7 @@
+@@ -150,6 +151,7 @@
        .dec_length         (dec_length[p]),
        .dec_access_address (dec_access_address[p]),
        .dec_crc_received   (dec_crc_received[p]),
