@@ -21,6 +21,9 @@ INVERTER = ('sg13g2_inv_1', 'A', 'Y')
 # scan outputs, which the layout's chains drive and the netlist ties low
 INSERTED_OUTPUTS = 'scan_out['
 
+# a net is rare when fewer than one vector in this many sets, or clears, it
+RARE_SHARE = 64
+
 
 
 class PatchError(Exception):
@@ -186,6 +189,13 @@ class Patch:
             self.index[self.stimulus.signature(value)].append(net)
             self.complement[self.stimulus.signature(value ^ mask)].append(net)
 
+    # A gate output that the vectors rarely set or rarely clear, such as an
+    # equality of two sums, is built from its gate. Matched on its few
+    # differing vectors, it could take a net of another function.
+    def rare(self, value):
+        ones = bin(value).count('1')
+        return min(ones, self.stimulus.vectors - ones) < self.stimulus.vectors // RARE_SHARE
+
     # Every equal net of the layout, so that the change script can take
     # the one nearest to the new load.
     def candidates(self, nets):
@@ -199,15 +209,16 @@ class Patch:
             return self.nets[net]
         value = self.patched_values.net([net])
         signature = self.stimulus.signature(value)
-        if value in (0, self.stimulus.mask):
+        driver = self.patched.driver.get(net)
+        gate = driver is not None and not driver[0].cell.sequential and bool(driver[0].cell.inputs)
+        if value in (0, self.stimulus.mask) and not gate:
             constant = 1 if value else 0
             master, pin = TIE_CELLS[constant]
             name = 'eco_tie_%d' % len(self.cells)
             self.cells.append((name, master, [], pin, name + '_net'))
             return '{new %s}' % (name + '_net')
-        if signature in self.index:
+        if signature in self.index and not (gate and self.rare(value)):
             return self.candidates(self.index[signature])
-        driver = self.patched.driver.get(net)
         if driver is None:
             raise PatchError('net %s of the patched netlist has no driver' % net)
         instance, pin, _ = driver
@@ -220,7 +231,7 @@ class Patch:
         if instance.cell.identity:
             self.nets[net] = self.reference(instance.pins[instance.cell.identity][0])
             return self.nets[net]
-        if signature in self.complement:
+        if signature in self.complement and not self.rare(value):
             if signature not in self.inverters:
                 name = 'eco_inv_%d' % len(self.cells)
                 self.cells.append((name, INVERTER[0], [(INVERTER[1], self.candidates(self.complement[signature]))],
@@ -308,7 +319,8 @@ def write_patch(arguments):
         for pin, nets in patched.endpoint_nets(key):
             for net in nets:
                 inputs.append((pin, patch.reference(net)))
-        flops.append((key, instance.cell.name, clock_source(patched, instance), inputs))
+        flops.append((key, instance.name.strip('\\').strip(), instance.cell.name,
+                      clock_source(patched, instance), inputs))
     rewires = []
     for key, base_key, pin in sorted(changed):
         print('  changed %s %s' % (key, pin))
@@ -344,9 +356,9 @@ def write_patch(arguments):
             out.write('  {%s %s {%s} %s %s}\n' % (tcl(name), master, pins, output_pin, tcl(output_net)))
         out.write('}\n')
         out.write('set patch_flops {\n')
-        for key, master, clock, inputs in flops:
+        for key, name, master, clock, inputs in flops:
             pins = ' '.join('%s %s' % (pin, ref) for pin, ref in inputs)
-            out.write('  {%s %s %s {%s}}\n' % (tcl(key), master, tcl(clock), pins))
+            out.write('  {%s %s %s %s {%s}}\n' % (tcl(key), tcl(name), master, tcl(clock), pins))
         out.write('}\n')
         out.write('set patch_rewires {\n')
         for name, pin, ref in rewires:
@@ -358,15 +370,16 @@ def write_patch(arguments):
 
 
 # The patched layout's netlist against the patched netlist, on vectors of
-# their own: every endpoint pin must match, with the spare flip-flops that
-# took the new registers under those registers' names.
+# their own: every endpoint pin must match. The spare flip-flops that took
+# the new registers carry those registers' names, and one that still has
+# its spare name is compared under the register's.
 def check_patch(arguments):
     cells, layout, patched, stimulus, _ = read(arguments, arguments.check, CheckStimulus)
     rename = {}
     if arguments.flops:
         for line in open(arguments.flops):
             fields = line.split()
-            if len(fields) == 2:
+            if len(fields) >= 2 and fields[1] in layout.sequential:
                 rename[fields[1]] = fields[0]
     layout_values = count.Functional(layout, stimulus, rename)
     patched_values = count.Functional(patched, stimulus)
@@ -400,7 +413,7 @@ def main():
     parser.add_argument('--patched', required=True, help='netlist of the patched RTL')
     parser.add_argument('--liberty', required=True, action='append', help='Liberty file of the cells')
     parser.add_argument('--out', help='patch, as Tcl lists')
-    parser.add_argument('--flops', help='new register and spare flip-flop, one pair a line')
+    parser.add_argument('--flops', help='new register, its spare flip-flop and that cell\'s new name, a line each')
     parser.add_argument('--vectors', type=int, default=16384)
     arguments = parser.parse_args()
     if arguments.base:
