@@ -175,7 +175,7 @@ $(ECO_STAMP): $(SYNTH_STAMP)
 
 	# added, removed, resized and moved cells against the base
 	$(ECO_COMPARE) --budget $(ECO_BUDGET) --frozen $(ECO_REPORTS)/7_3_frozen.toml \
-	  $(ECO_RESULTS)/7_0_base.odb $(ECO_RESULTS)/6_1_fill.odb \
+	  --renamed $(ECO_RESULTS)/7_0_flops.txt $(ECO_RESULTS)/7_0_base.odb $(ECO_RESULTS)/6_1_fill.odb \
 	  > $(ECO_REPORTS)/7_3_count.rpt; status=$$?; cat $(ECO_REPORTS)/7_3_count.rpt; exit $$status
 
 	# final database, DEF, netlist, parasitics and GDS
@@ -197,9 +197,10 @@ eco-count-faults: $(ECO_PREVIOUS)
 	fi
 	grep "ECO COMPARE FAIL: .* over $(ECO_BUDGET)" $(ECO_FAULTS)/moved_share.log
 
-# The cells that the ECO removed, which its sign-off's frozen placement
-# excepts. They depend on the base database, so the list is taken again
-# from each new base's ECO and committed.
+# The cells that the ECO removed, and the spare flops that it renamed, which
+# its sign-off's frozen placement and clock tree except. They depend on the
+# base database, so the list is taken again from each new base's ECO and
+# committed.
 eco-frozen:
 	cp $(ECO_FLOW)/reports/ihp-sg13g2/coded_analyzer/eco/7_3_frozen.toml signoff/coded_analyzer_eco.frozen.toml
 

@@ -5,7 +5,8 @@
 
 # Run with OpenROAD's Python:
 #   openroad -python -no_init -no_splash -exit eco_compare.py [--max-moved N]
-#     [--max-rewired N] [--budget PERCENT] [--frozen TOML] BEFORE.odb AFTER.odb
+#     [--max-rewired N] [--budget PERCENT] [--frozen TOML] [--renamed FILE]
+#     BEFORE.odb AFTER.odb
 # A cell counts as moved when its place or orientation differs while its
 # cell type stayed. A net counts as touched when its pins differ (other
 # pins, or a pin's cell changed type, place or orientation); an untouched
@@ -13,8 +14,11 @@
 # wires the detailed router cannot read back. Filler cells are counted
 # apart, since the stage adds them after the repair. The budget bounds the
 # new, removed, resized and moved cells together, in percent of the cells
-# of BEFORE other than filler. The removed cells, which sign-off's frozen
-# placement must except, are written to TOML.
+# of BEFORE other than filler. A cell that only took another name (a spare
+# flip-flop under the name of the register that it holds, from the lines
+# REGISTER SPARE NAME of --renamed) counts once, as renamed. The removed and
+# renamed cells, which sign-off's frozen placement and clock tree must
+# except, are written to TOML.
 
 import argparse
 import json
@@ -147,6 +151,7 @@ parser.add_argument("--max-moved", type=int, default=None)
 parser.add_argument("--max-rewired", type=int, default=None)
 parser.add_argument("--budget", type=float, default=None)
 parser.add_argument("--frozen", default=None)
+parser.add_argument("--renamed", default=None)
 parser.add_argument("before")
 parser.add_argument("after")
 options = parser.parse_args()
@@ -159,10 +164,26 @@ after_cells = cells(after_block)
 before_pins, before_wires, before_stuck = nets(before_block, before_cells)
 after_pins, after_wires, _ = nets(after_block, after_cells)
 
-new_cells = [n for n in after_cells if n not in before_cells and not after_cells[n][3]]
+renamed = {}
+if options.renamed:
+    for line in open(options.renamed):
+        fields = line.split()
+        if len(fields) == 3:
+            renamed[fields[1]] = fields[2]
+for old, new in renamed.items():
+    if old in after_cells or old not in before_cells or new not in after_cells \
+            or before_cells[old][0] != after_cells[new][0]:
+        print(f"ECO COMPARE FAIL: {old} is not the cell {new} under another name")
+        sys.exit(2)
+renamed_back = {new: old for old, new in renamed.items()}
+renamed_moved = [old for old, new in renamed.items() if before_cells[old][1:3] != after_cells[new][1:3]]
+
+new_cells = [n for n in after_cells if n not in before_cells and not after_cells[n][3]
+             and n not in renamed_back]
 fillers_before = sum(1 for entry in before_cells.values() if entry[3])
 fillers_after = sum(1 for entry in after_cells.values() if entry[3])
-removed_cells = [n for n in before_cells if n not in after_cells and not before_cells[n][3]]
+removed_cells = [n for n in before_cells if n not in after_cells and not before_cells[n][3]
+                 and n not in renamed]
 kept = [n for n in before_cells if n in after_cells and not before_cells[n][3]]
 resized = [n for n in kept if before_cells[n][0] != after_cells[n][0]]
 moved = [n for n in kept if before_cells[n][0] == after_cells[n][0]
@@ -190,6 +211,8 @@ listing("removed", removed_cells)
 listing("changed type", resized)
 listing("changed type and moved", resized_moved)
 listing("same type, moved", moved)
+listing("renamed", [f"{old} as {new}" for old, new in renamed.items()])
+listing("renamed and moved", renamed_moved)
 print(f"  {'filler before / after':<46} {fillers_before:8d} / {fillers_after}")
 print()
 print("Signal nets")
@@ -207,7 +230,7 @@ print()
 print(f"Compared in {time.time() - start:.0f} s")
 
 base_cells = len(before_cells) - fillers_before
-changes = len(new_cells) + len(removed_cells) + len(resized) + len(moved)
+changes = len(new_cells) + len(removed_cells) + len(resized) + len(moved) + len(renamed)
 share = 100.0 * changes / base_cells if base_cells else 0.0
 print()
 print("Count against the base")
@@ -216,6 +239,7 @@ print(f"  {'added':<46} {len(new_cells):8d}")
 print(f"  {'removed':<46} {len(removed_cells):8d}")
 print(f"  {'resized (moved or not)':<46} {len(resized):8d}")
 print(f"  {'moved, same type':<46} {len(moved):8d}")
+print(f"  {'renamed':<46} {len(renamed):8d}")
 print(f"  {'all':<46} {changes:8d}  ({share:.2f}%)")
 
 if options.frozen:
@@ -226,6 +250,11 @@ if options.frozen:
         out.write("[frozen]\nexcept = [\n")
         for name in sorted(removed_cells):
             out.write(f"  {json.dumps(name)},\n")
+        if renamed:
+            out.write("  # spare flip-flops that took a new register's name, under both names\n")
+        for old, new in sorted(renamed.items()):
+            out.write(f"  {json.dumps(old)},\n")
+            out.write(f"  {json.dumps(new)},\n")
         out.write("]\n")
 
 failures = []
