@@ -232,6 +232,68 @@ proc is_repeater {inst} {
   return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
 }
 
+# centre of a list of instances, in database units
+proc mean_place {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+# loads halved across their wider extent until no part is over the limit
+proc load_groups {loads} {
+  if {[llength $loads] <= $::fanout_limit} {
+    return [list $loads]
+  }
+  set places [lmap iterm $loads {[$iterm getInst] getLocation}]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted {}
+  foreach iterm $loads place $places {
+    lappend sorted [list $iterm [lindex $place $axis]]
+  }
+  set sorted [lmap entry [lsort -integer -index 1 $sorted] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+    [load_groups [lrange $sorted $half end]]]
+}
+
+# A net over the limit drives buffers instead, each beside its group of
+# loads, and the buffers in turn are split while they are too many.
+proc split_fanout {net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffers {}
+  while {[llength [net_loads $net]] > $::fanout_limit} {
+    foreach group [load_groups [net_loads $net]] {
+      set name eco_split_buffer_$::eco_splits
+      incr ::eco_splits
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      lassign [mean_place [lmap iterm $group {$iterm getInst}]] x y
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend ::eco_changed_pins [list $name A] [list $name X]
+      lappend buffers $buffer
+    }
+  }
+  return $buffers
+}
+
+set ::eco_splits   0
 set ::eco_released {}
 set ::eco_loaded   {}
 set ::eco_points   [dict create]
@@ -256,6 +318,32 @@ set fanout_before [dict create]
 foreach net [$block getNets] {
   dict set fanout_before [$net getName] [net_fanout $net]
 }
+
+# setup slack of each base net that the patch names, before the change
+estimate_parasitics -placement
+set base_slack [dict create]
+foreach reference [concat \
+    [lmap entry $patch_cells {lindex $entry 2}] \
+    [lmap entry $patch_flops {lindex $entry 4}] \
+    [lmap entry $patch_rewires {lrange $entry 1 2}]] {
+  foreach {pin ref} $reference {
+    if {[lindex $ref 0] ne "base"} {
+      continue
+    }
+    foreach name [lindex $ref 1] {
+      set net [find_net $name]
+      if {$net eq "NULL" || [dict exists $base_slack [$net getName]]} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver ne ""} {
+        set pin_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        dict set base_slack [$net getName] [get_property [get_pins $pin_name] slack_max]
+      }
+    }
+  }
+}
+utl::info FLW 259 "ECO: setup slack of [dict size $base_slack] base nets that the patch names."
 
 # --------------------------------------------------------------------------
 # Tie rule
@@ -298,9 +386,8 @@ set spare_flops [lsort -dictionary -index 0 $spare_flops]
 
 set ::eco_spare_of [dict create]
 set taken [dict create]
-set flop_map {}
 foreach entry $patch_flops {
-  lassign $entry key master gate pins
+  lassign $entry key register master gate pins
   set chosen ""
   foreach spare $spare_flops {
     lassign $spare name source
@@ -314,10 +401,9 @@ foreach entry $patch_flops {
   }
   dict set taken $chosen 1
   dict set ::eco_spare_of $key $chosen
-  lappend flop_map "$key $chosen"
 }
 foreach entry $patch_flops {
-  lassign $entry key master gate pins
+  lassign $entry key register master gate pins
   set inst [$block findInst [dict get $::eco_spare_of $key]]
   $inst setDoNotTouch 0
   foreach {pin reference} $pins {
@@ -325,9 +411,6 @@ foreach entry $patch_flops {
   }
   utl::info FLW 246 "ECO: $key on [$inst getName], clock [[[$inst findITerm CLK] getNet] getName]."
 }
-set handle [open $::env(ECO_FLOPS) w]
-puts $handle [join $flop_map \n]
-close $handle
 
 # --------------------------------------------------------------------------
 # Patch gates
@@ -527,6 +610,64 @@ foreach inst $new_cells {
 }
 
 # --------------------------------------------------------------------------
+# Taps on critical nets
+# --------------------------------------------------------------------------
+
+# A base net with less setup slack than this passes its new loads to a
+# buffer at its own pin nearest to them, so that its paths see one small
+# load and not the patch's wires and gates.
+set tap_slack  1.0
+set tap_master [$db findMaster sg13g2_buf_1]
+set taps 0
+foreach net [lsort -unique $::eco_loaded] {
+  set name [$net getName]
+  if {![dict exists $base_slack $name] || [dict get $base_slack $name] >= $tap_slack} {
+    continue
+  }
+  set moved {}
+  set kept {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([dict exists $new_names [$inst getName]]
+        || [string match spare_* [$inst getName]])} {
+      lappend moved $iterm
+    } elseif {[$inst isPlaced] && ![is_antenna $inst]} {
+      lappend kept $inst
+    }
+  }
+  if {$moved eq "" || $kept eq ""} {
+    continue
+  }
+  lassign [mean_place [lmap iterm $moved {$iterm getInst}]] x y
+  set nearest ""
+  set nearest_distance ""
+  foreach inst $kept {
+    lassign [$inst getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  set tap eco_tap_buffer_$taps
+  set buffer [odb::dbInst_create $block $tap_master $tap]
+  set output [odb::dbNet_create $block ${tap}_net]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  dict set new_names $tap 1
+  lappend ::eco_changed_pins [list $tap A] [list $tap X]
+  incr taps
+}
+utl::info FLW 260 "ECO: $taps base nets under $tap_slack ns of slack pass their new loads to a tap buffer."
+
+# --------------------------------------------------------------------------
 # Fanout
 # --------------------------------------------------------------------------
 
@@ -638,6 +779,26 @@ while {[llength $pending]} {
 utl::info FLW 251 "ECO: $removed cells without a load removed."
 
 # --------------------------------------------------------------------------
+# Fanout of the patch's nets
+# --------------------------------------------------------------------------
+
+# every net that a patch cell, a used spare gate or a new register drives
+set patch_drivers [concat $new_cells \
+  [lmap name $spares_taken {$block findInst $name}] \
+  [lmap name [dict values $::eco_spare_of] {$block findInst $name}]]
+set split_buffers {}
+foreach inst $patch_drivers {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isSpecial]} {
+      lappend split_buffers {*}[split_fanout $net]
+    }
+  }
+}
+lappend new_cells {*}$split_buffers
+utl::info FLW 261 "ECO: [llength $split_buffers] buffers split the patch's nets to a fanout of $::fanout_limit."
+
+# --------------------------------------------------------------------------
 # Slew, capacitance and fanout of the patch's nets
 # --------------------------------------------------------------------------
 
@@ -700,12 +861,61 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 
+# No net that a new cell, a used spare or a new register drives may stay
+# over the limit.
+set over {}
+set drivers [dict create]
+foreach name [concat $spares_taken [dict values $::eco_spare_of]] {
+  dict set drivers $name 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::eco_cells $name] && ![dict exists $drivers $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isSpecial]
+        && [$net getSigType] ne "CLOCK" && [net_fanout $net] > $::fanout_limit} {
+      lappend over "[$net getName] ([net_fanout $net])"
+    }
+  }
+}
+if {$over ne ""} {
+  utl::error FLW 262 "ECO: [llength $over] patch nets over a fanout of $::fanout_limit: [lrange $over 0 9]"
+}
+utl::info FLW 263 "ECO: no patch net over a fanout of $::fanout_limit."
+
 # --------------------------------------------------------------------------
 # Placement and route of the changed nets
 # --------------------------------------------------------------------------
 
 global_connect
 set changed [eco_route_end]
+
+# --------------------------------------------------------------------------
+# Register names
+# --------------------------------------------------------------------------
+
+# A used spare takes its register's name in the patched netlist, so that
+# the equivalence proof, which pairs registers by name, finds it. The
+# rename comes after the route's bookkeeping, which would otherwise see
+# new pins on the spare's clock, reset and scan nets and route them again.
+set flop_map {}
+foreach entry $patch_flops {
+  lassign $entry key register master gate pins
+  set spare [dict get $::eco_spare_of $key]
+  set name [string map {[ \\[ ] \\]} $register]
+  set inst [$block findInst $spare]
+  if {[$block findInst $name] ne "NULL" || ![$inst rename $name]} {
+    utl::error FLW 257 "The spare flop $spare cannot take the name $register."
+  }
+  lappend flop_map "$key $spare $name"
+}
+utl::info FLW 258 "ECO: [llength $flop_map] spare flops renamed after their registers."
+set handle [open $::env(ECO_FLOPS) w]
+puts $handle [join $flop_map \n]
+close $handle
 
 orfs_write_db $::env(RESULTS_DIR)/7_0_patched.odb
 orfs_write_sdc $::env(RESULTS_DIR)/7_0_patched.sdc
