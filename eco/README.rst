@@ -165,15 +165,26 @@ a spare flip-flop whose clock leaf hangs on the register's own clock gate.
 The spare is a sink of the tree and a link of a scan chain from the start,
 so the clock tree and the chains stay as built.
 
+A gate output that the vectors rarely set or rarely clear (fewer than one
+vector in 64), such as the equality of two sums, is built from its gate
+and never matched by signature, because two such functions can agree on
+every vector and still differ. Constants are taken only from tie cells.
+
 A buffered signal has several equal nets in the layout, and the patch lists
 them all. Each new load takes the one whose nearest pin is closest to it
 and whose fanout stays within 8 with the new load. For the reset of a
 spare flip-flop that is the nearby leaf of the reset tree. Each patch gate
 is placed at the mean of its connections, where a net of the base counts
 with its pin nearest to the gate, and then takes its equal nets and any
-spare gate of its type within 150 um. A net of the base that the patch
-still loads past a fanout of 8 passes the new loads to a buffer. Gates left
-without a load are removed, back through their inputs.
+spare gate of its type within 150 um. A net of the base with less than
+1 ns of setup slack (placement estimate, before the change) passes its new
+loads to a tap buffer at its own pin nearest to them, so that its paths
+see one small load. A net of the base that the patch still loads past a
+fanout of 8 passes the new loads to a buffer. Gates left without a load
+are removed, back through their inputs. Every net that a patch cell, a
+used spare or a new register drives is then split by buffers beside its
+loads until no net is over a fanout of 8, and the session stops if one is
+left after the repair.
 
 ``repair_design`` then repairs slew, capacitance and fanout on the nets
 whose pins the patch changed, clock nets excepted. It may resize the new
@@ -183,7 +194,14 @@ after it.
 
 Every cell that the patch does not touch is locked while the new cells are
 legalized, and only the nets whose pins changed are routed again, with the
-closure stage's procedures (``flow/scripts/eco_route.tcl``).
+closure stage's procedures (``flow/scripts/eco_route.tcl``). The route
+takes the route stage's settings, 20 iterations at most and two antenna
+rounds.
+
+Each used spare flop then takes the name of its register in the patched
+netlist, so that the equivalence proof, which pairs registers by name,
+finds it. The count takes such a cell once, as renamed, and the frozen
+exceptions list it under both names.
 
 The functional check before routing drives both netlists with vectors of
 its own, so that a net chosen by a chance match of the patch's vectors
