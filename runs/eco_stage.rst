@@ -398,3 +398,271 @@ no partner for them, and the 16 record registers that read them differ.
 The used spares need the patched netlist's register names (the frozen
 table then lists them as renamed). The fanout misses are patch gates that
 the repair of the patch's nets did not split.
+
+10. Run 18's Base with Register Names, Taps and a Parallel Tie Flag
+===================================================================
+
+The stage was changed at the four causes of section 9 and ran again on
+run 18's final database, with the route stage's settings (20 iterations
+at most and two antenna rounds) on four threads::
+
+   make eco ECO_START=<run 18>/6_final.odb ECO_CORES=4
+
+10.1 Causes and Fixes
+---------------------
+
+Register names. Each used spare flop now takes the instance name of its
+register in the patched netlist (``u_port0.u_decoder.tie_seen$_DFF_PN0_``
+and so on) at the end of the change session, after the route's
+bookkeeping, so that its clock, reset and scan nets are not routed again.
+The count takes such a cell once, as renamed, and ``make eco-frozen``
+lists it under both names. A trial on section 9's database with the 18
+spares renamed by hand showed the effect before the stage ran. The frozen
+check failed on the spare names until both names were excepted, and the
+equivalence proof paired every register. Only the two tie flags still
+differed::
+
+   FAIL  equiv        5 of 6 items passed, 556 s
+           fail registers: 2 of 12663 registers' next states differ from the synthesised netlist: u_port0.u_decoder.tie_seen, u_port1.u_decoder.tie_seen
+
+Wrong nets in the tie flags. The patch script matched nets by their
+values on random vectors. The equality of two 10-bit sums is true on few
+vectors, so such a net can match another function that is as rare, and
+one that is constant on every vector becomes a tie cell. Section 9's
+patch had three tie cells on inputs of its gates (``eco_tie_93``,
+``_122`` and ``_298``, into an ``o21ai``, a ``nor3`` and a ``nor2b``),
+which a synthesized netlist never has. The functional check before
+routing uses random vectors too and passed. A gate output that fewer than
+one vector in 64 sets, or clears, is now built from its gate, and a
+constant comes only from a tie cell of the patched netlist.
+
+Tie flag depth. The slow-corner path of section 8.4 formed the flag by
+selecting the chosen sum and comparing the higher sums with it, behind
+the choice. The patch now forms the three pairwise equalities of each
+sum with the higher ones beside the comparisons, and the choice only
+selects them (``tie_above[choice]``), for state 0 and for the closing
+comparison alike. The function is unchanged for every input. An
+induction proof of the old against the new add-compare-select in Yosys
+(``equiv_make``, ``equiv_simple``, ``equiv_induct``, tie cell at 0)
+proved all 1,235 points, and it failed on a planted wrong pair. ``make
+eco-bench`` passed 16 of 16 items on the new patch.
+
+Loads on critical nets. Before the change, the session reads the setup
+slack of every base net that the patch names (placement estimate). A
+base net under 1 ns passes its new loads to a ``sg13g2_buf_1`` tap at its
+own pin nearest to them, so that its paths see one small load.
+
+Fanout. The repair of section 8 left four patch nets over 8, although
+its log reported 8 fanout violations and 10 buffers in 8 nets. Every net that a patch
+cell, a used spare gate or a new register drives is now split by
+``sg13g2_buf_2`` buffers beside its loads, halved across their wider
+extent until no group is over 8, and the session stops if one such net
+is left after the repair. Run on section 9's database, the same check
+found the four nets that sign-off reported (``eco__148379__net`` with 25
+loads, ``eco__148381__net`` with 13 and two with 10).
+
+10.2 Patch and Change Session
+-----------------------------
+
+The patch script found the same 2 tie-rule cells, 18 new registers and 16
+changed register pins as in section 8, and wrote 865 patch cells, against
+658 there, because rare nets are now built from the patched netlist's
+gates and the tie flags have their new structure. The change session reported the following::
+
+   [INFO FLW-0259] ECO: setup slack of 2698 base nets that the patch names.
+   [INFO FLW-0254] ECO: 228 gate inputs on the nearest of their equal nets.
+   [INFO FLW-0249] ECO: 42 patch gates on spare cells, 823 new cells.
+   [INFO FLW-0260] ECO: 96 base nets under 1.0 ns of slack pass their new loads to a tap buffer.
+   [INFO FLW-0250] ECO: 30 buffers keep the loaded nets within a fanout of 8.
+   [INFO FLW-0251] ECO: 207 cells without a load removed.
+   [INFO FLW-0261] ECO: 0 buffers split the patch's nets to a fanout of 8.
+   [INFO FLW-0255] ECO: repair of 1817 nets, 991 cells free to resize.
+   [INFO FLW-0256] ECO: the repair added 0 buffers.
+   [INFO FLW-0263] ECO: no patch net over a fanout of 8.
+   [INFO FLW-0214] ECO route: 90749 cells held in place, 1938 nets to route again.
+   [INFO FLW-0258] ECO: 18 spare flops renamed after their registers.
+   ECO PATCH CHECK PASS: 12753 endpoints of the patched netlist match on 16384 vectors
+
+No patch net of this patch was over a fanout of 8, so the split added no
+buffer. Legalization moved the new cells by 20.6 um at most. The
+equivalence proof of the sign-off command on the patched database before
+routing (``--only equiv``) passed all 6 items in 66 s.
+
+10.3 Route
+----------
+
+Pin access took 15 min 18 s on four threads, and the detailed route ended
+without a violation after its sixth iteration, as the following table
+shows. The detailed route took 3,190 s.
+
+==========  ============  ============
+Iteration   Time          Violations
+==========  ============  ============
+0           14 min 44 s   5,471
+1           12 min 20 s   3,144
+2           4 min 57 s    3,045
+3           4 min 23 s    73
+4           6 s           5
+5           0 s           0
+==========  ============  ============
+
+The antenna check then found 16 nets, and the first antenna round
+inserted 22 diodes::
+
+   [INFO ANT-0002] Found 16 net violations.
+   [INFO GRT-0015] Inserted 22 diodes.
+
+The route of the antenna round repeated pin access (18 min 9 s) and
+ended without a violation after its seventh iteration. It took 2,477 s,
+as the following table shows.
+
+==========  ============  ============
+Iteration   Time          Violations
+==========  ============  ============
+0           10 min 21 s   435
+1           10 min 2 s    45
+2           23 s          25
+3           16 s          4
+4, 5        0 s           1
+6           52 s          0
+==========  ============  ============
+
+No antenna net was left, so the second round did not run::
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO FLW-0215] ECO route: 0 routing violations remain.
+   ECO route 5868.95 s
+
+The route step took 5,869 s of the stage's 6,889 s (1 h 54 min), against 2,121 s
+on six threads without an antenna round in section 8. The iteration
+bound of the route stage was kept.
+
+10.4 Count
+----------
+
+The count against run 18's database reads::
+
+   base cells, not filler                            90972
+   added                                               971
+   removed                                             207
+   resized (moved or not)                                2
+   moved, same type                                      0
+   renamed                                              18
+   all                                                1198  (1.32%)
+   ECO COMPARE PASS: 0 cells moved, 750 untouched nets rewired, 1198 cells changed (1.32%)
+
+The added cells are the 823 new patch cells, the 96 tap buffers, the 30
+buffers of base nets loaded past a fanout of 8 and the 22 antenna
+diodes. The two resized cells are the exchanged tie cells. ``make
+eco-frozen`` took the 207 removed cells and the 18 renamed spare flops,
+under both names, into the sign-off configuration's exceptions.
+
+10.5 Timing
+-----------
+
+The stage's extraction gave the following figures, against run 18's
+database and the ECO of section 8, from the same procedure.
+
+==============================  ====================  ====================  ====================
+Figure                          Run 18                ECO of section 8      This run
+==============================  ====================  ====================  ====================
+slow, setup WNS / TNS           -0.134 / -0.78 ns     -3.842 / -30.9 ns     -0.543 / -4.30 ns
+slow, hold WNS / TNS            -0.192 / -0.54 ns     -0.193 / -0.54 ns     -0.184 / -0.53 ns
+fast, setup WNS / TNS           +3.678 / 0 ns         +3.678 / 0 ns         +3.678 / 0 ns
+fast, hold WNS / TNS            -0.139 / -0.84 ns     -0.139 / -0.86 ns     -0.138 / -0.86 ns
+slew misses                     0                     0                     0
+capacitance misses              3                     3                     3
+==============================  ====================  ====================  ====================
+
+A report of every path with negative slack on the same parasitics finds
+24 endpoints that fail setup at the slow corner, against 70 in section 8.
+They are grouped in the following table.
+
+==========================================================  ======  ================
+Endpoints                                                   Count   Slack (ns)
+==========================================================  ======  ================
+tie flag of port 1 (``u_port1.u_decoder.tie_seen``)         1       -0.54
+path metrics of port 1 (``u_acs.path_metric``)              9       -0.31 to 0.00
+record write data of port 1 (``rec_din``)                   6       -0.51 to -0.04
+``rec_addr[2]`` and ``rec_men`` of port 1                   2       -0.27, -0.08
+``product`` of the sequencer's arithmetic unit              4       -0.23 to -0.02
+``offset_sums`` of port 1, as in run 18                     2       -0.12, -0.11
+==========================================================  ======  ================
+
+The tie flag of port 0 now meets setup with +0.66 ns, against -1.69 ns
+in section 8. The flag of port 1 reaches the base's choice net
+``_169983_/Y`` at 11.41 ns, and its patch part takes 1.51 ns from there::
+
+   0.254   11.666 v eco_tap_buffer_2/X (sg13g2_buf_1)
+   0.197   11.864 ^ eco__147699_/Y (sg13g2_a21oi_1)
+   0.210   12.074 v eco__147706_/Y (sg13g2_a21oi_1)
+   0.845   12.919 ^ eco__148524_/Y (sg13g2_a221oi_1)
+   0.007   12.926 ^ u_port1.u_decoder.tie_seen$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                   12.383   data required time
+
+The last gate drives 0.042 pF with a slew of 0.89 ns to the spare flop,
+which lies away from the state-0 logic, and the repair left it at the
+smallest size because its slew is under the limit. The remaining miss of
+the flag is that wire. A patch gate that drives a new register should be
+placed beside the flop and sized for the wire, which the stage does not
+yet do. The record data bits of port 1 end in the patch's new field multiplexer.
+The worst, ``rec_din[1]``, reaches the base gate ``_146726_/Y`` at 12.58 ns
+through the base's chain of record field buffers (``fanout3626`` to
+``fanout3629``), and the patch gate ``eco__151755_`` adds 0.41 ns. The
+worst ``product`` bit has no patch cell on its path, whose base nets carry
+long wires (``_170175_/Y`` 0.113 pF, ``_144634_/Y`` 0.199 pF). Whether the
+ECO's route lengthened them, and why the path metrics of port 1 lost up
+to 0.3 ns against the base, was not traced in the time given.
+
+10.6 Sign-off by Groups
+-----------------------
+
+The sign-off command ran on this database with
+``signoff/coded_analyzer_eco.toml`` and ``--only frozen,equiv,structure,placement,slack,electrical,antenna``
+on 2 threads::
+
+   PASS  structure    6 of 6 items passed, 75 s
+   PASS  placement    3 of 3 items passed, 117 s
+   PASS  antenna      1 of 1 items passed, 184 s
+   PASS  frozen       6 of 6 items passed, 266 s
+           note: clock_tree: frozen.except allows 36 changes
+           note: placement: frozen.except allows 225 changes
+   PASS  equiv        6 of 6 items passed, 314 s
+   FAIL  electrical   14 of 19 items passed, 751 s
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst hold15135/X 348.3 fF (at most 300), hold15146/X 312 fF (at most 300)
+           fail port_buffers: 7 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_in[9] and 2 more
+   FAIL  slack        32 of 39 items passed, 753 s
+           fail setup/func/slow_1p08V_125C: -0.5426 ns (at least 0), u_port1.u_decoder.u_acs.path_metric[31]$_DFFE_PN0P_/Q to u_port1.u_decoder.tie_seen$_DFF_PN0_/D; 24 of 26381 endpoints miss, by 4.295 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.074406 ns (at least 0), u_port1.u_trace.u_writer.write_data[31]$_DFFE_PN0P_/Q to u_port1.u_trace.u_bank2.u_sram/A_DIN[31]; 10 of 26307 endpoints miss, by 0.2888 ns in all
+
+The equivalence proof now pairs every register and passes, and the
+frozen check passes with the renamed flops excepted. No antenna net is
+left. No fanout item fails. The electrical failures are the base's three
+capacitance misses at hold buffers and its seven scan inputs without a
+buffer, as in section 9. Slack fails on the 24 setup endpoints of
+section 10.5 and on the base's hold misses at the trace writer's bank
+inputs, which are the same as in section 9. The shift mode's items fail
+in the same way as the functional mode's.
+
+10.7 Scan Shift
+---------------
+
+``make eco-scan-shift`` ran on the ECO's final database, whose netlist
+holds every flop and latch (12,669) on the ten chains, and took 184 s::
+
+   chain 0   length  1494  core_clk  PASS  2996 bits compared
+   chain 8   length    79  host_clk  PASS  166 bits compared
+   chain 9   length   641  ring_clk  PASS  1290 bits compared
+   SCAN SHIFT PASS
+
+10.8 Not Checked
+----------------
+
+The sign-off command ran only the groups of section 10.6. DRC, LVS, the
+bench on the ECO netlist and the other groups were not run on this
+database. The tie flag keeps its cycle, so no register stage was added
+and ``make eco-trace-compare`` was not run again. The Yosys proof of the
+tie function (section 10.1) was run by hand on the two versions of
+``acs_array.sv`` and is not a make target. The stage still misses setup
+at the slow corner by 0.54 ns on 24 endpoints (section 10.5), so the ECO
+revision is not signed off.
