@@ -62,7 +62,7 @@ ran on run 18's final database and misses setup by 3.84 ns (open items).
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | run 18, `make spare_report` |
 | Hand-off LEF with the notch free | no shape in the notch | passes | run 18, `make handoff` |
 | No TopMetal2 shape | none | none | run 18, `make handoff` |
-| ECO within 2% of the instances | 2% | 817 cells added, removed or resized (0.90%) on run 18's final database, none moved | `make eco`, `runs/eco_stage.rst` |
+| ECO within 2% of the instances | 2% | 1,198 cells added, removed, resized or renamed (1.32%) on run 18's final database, none moved | `make eco`, `runs/eco_stage.rst` |
 | LVS | clean | clean (12 of 12 items) | run 18, sign-off (lvs) |
 | Antennas | clean | final database: 4 nets over the ratio after one round (worst 927, at most 200); closure database: 1 (907) | run 18, sign-off (antenna) |
 | Static drop per rail | 3% | passes; VDD 1.03 mV (0.09%), VSS 0.94 mV (0.08%) on the final database, from the ir group's logs, and the same on the closure database | run 18, sign-off (ir) |
@@ -171,27 +171,18 @@ off.
   up to 0.3 ns against the others, at the tree stage as on the routes. The
   clock groups themselves meet their target on the routes.
 - The ECO revision is not signed off. Its stage (`make eco`,
-  `runs/eco_stage.rst`) ran end to end on run 18's final database in
-  2,975 s on 6 threads, with the route cut to 6 iterations and no antenna
-  round: 647 cells added, 168 removed and 2 resized (0.90% of 90,972),
-  none moved; the patch equal to the patched netlist on all 12,753
-  endpoints; no routing violation; all chains shifting; 8 antenna nets.
-  Its setup misses by 3.84 ns at the slow corner (70 endpoints): the tie
-  flag of port 1's add-compare-select follows the comparison's deepest
-  path with eight patch gates, and the patch's new loads slow decoder nets
-  that base paths share. Closing it needs the flag from earlier terms of
-  the comparison or a stage of its own, which changes the change order's
-  timing, or buffers that take the patch's loads off the decoder's
-  critical nets. On run 11's database the first form of the stage missed
-  by 30 ns, from patch inputs taken from far copies of their signals; the
-  stage now takes the nearest copy and repairs the patch's nets. A sign-off
-  run by groups on that database (`runs/eco_stage.rst`, section 9) passed
-  frozen (the clock tree and the untouched placement kept, 168 listed
-  removals), structure and placement, and failed equiv: the 18 new
-  registers sit on spare flops that keep their spare names, so the proof
-  finds no partner for them and 16 record registers behind them differ.
-  The stage should give the used spares the patched netlist's register
-  names. It also leaves 4 patch gates over the fanout of 8 (up to 25).
+  `runs/eco_stage.rst`, section 10) ran end to end on run 18's final
+  database in 6,889 s on 4 threads with the route stage's settings: 971
+  cells added, 207 removed, 2 resized and 18 spare flops renamed after
+  their registers (1.32% of 90,972), none moved; no routing violation and
+  no antenna net after one antenna round; all chains shifting. A sign-off
+  run by groups on that database passed frozen, equiv, structure,
+  placement and antenna, and electrical failed only on the base's three
+  capacitance misses and seven scan inputs. Setup misses by 0.54 ns at the
+  slow corner (24 endpoints, TNS -4.30 ns): the last patch gate of port
+  1's tie flag drives a long wire to its spare flop at the smallest size,
+  and record data and path metrics of port 1 lost up to 0.5 ns against
+  the base. Hold misses are the base's.
 - The hand-off views of the ECO revision are not built. Run 18's base
   views, built by `make handoff_views HANDOFF_REVISION=base`, passed their
   three checks, and `doc/integration.rst` gives their figures
