@@ -181,8 +181,8 @@ off.
   capacitance misses and seven scan inputs. Setup misses by 0.54 ns at the
   slow corner (24 endpoints, TNS -4.30 ns): the last patch gate of port
   1's tie flag drives a long wire to its spare flop at the smallest size,
-  and record data and path metrics of port 1 lost up to 0.5 ns against
-  the base. Hold misses are the base's.
+  and record data and path metrics of port 1 miss by up to 0.51 ns, where
+  the base missed by at most 0.134 ns. Hold misses are the base's.
 - The hand-off views of the ECO revision are not built. Run 18's base
   views, built by `make handoff_views HANDOFF_REVISION=base`, passed their
   three checks, and `doc/integration.rst` gives their figures
