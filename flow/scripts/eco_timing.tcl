@@ -27,8 +27,13 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 eco_route_begin
 
-# outlying core clock leaves onto nearer nets of their group
+# Outlying core clock leaves onto nearer nets of their group. The step's
+# reconnections and removals leave the estimator's nets invalid, and the
+# repair below then stops on EST-0104 (run 19's first closure run). The
+# parasitics are therefore estimated and read again; the moved leaves' nets
+# keep their old extraction until the extraction after the route.
 source $::env(FLOW_SCRIPTS)/eco_clock_leaves.tcl
+eco_read_spef 6_0
 
 # a buffer beside each data port that meets logic
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl

@@ -1,0 +1,121 @@
+..
+   ==========================================================================
+   19_closure_pass.rst
+   Run 19: a whole pass with the closure stage's clock leaf step
+   ==========================================================================
+
+===========================================
+Run 19: Whole Pass with Clock Leaf Step
+===========================================
+
+Run 19 took run 17's synthesis (same key) through the floorplan, placement,
+tree, global route, detailed route, final and closure stages of main at
+b8127e9 and its parents, in build19, with 8 threads up to global route, 14
+in detailed route and the final stage, and 10 in the closure stage. It is
+the first pass with the changes that run 18 left for the next pass.
+
+1 Changes since run 18
+======================
+
+The following changes went into the pass, each with the run 18 finding that
+asked for it.
+
+==================================  ==============================================================
+Change                              Run 18 finding
+==================================  ==============================================================
+Rows 4 um above and below macros    NW.b1 at port 0's bank 3, a flipped row 2.14 um above it;
+(``tapcell.tcl``), checked like     the check warns on run 18's floorplan (five rows, FLW-0214)
+the row ends
+Scan chains ordered by clock leaf   925 hold buffers in the tree stage, 547 on scan data inputs
+after the tree
+A buffer beside each data port      7 ports met logic without a buffer
+in the tree stage
+One more repair after the tree      legalization took setup from -0.03 to -0.81 ns
+stage's legalization
+Load repair after hold repair in    three hold buffers over the capacitance limit
+the tree and global-route stages    (``hold15135/X`` 348 fF, made by global route's repair)
+Two antenna rounds in the route     4 antenna nets after one round
+stage
+Clock nets named apart from their   359 nets renamed in the final stage
+cells
+Outlying clock leaves moved in the  core register spread 0.487 ns (``runs/clock_leaves.rst``)
+closure stage
+==================================  ==============================================================
+
+The tree stage stopped once on its first run, after the scan order, when
+``insert_buffer`` for the port buffers found the estimator's nets invalid::
+
+   [INFO FLW-0119] Scan order: 10926 links moved, 1 idle repeaters removed, leaf changes 8130 before and 2719 after.
+   [ERROR EST-0104] inconsistent parasitics state
+
+An estimate from the placement ahead of the port buffers clears them, as
+it did for the pads of run 14, and the stage ran again from its start.
+
+2 Stage times
+=============
+
+The following table gives each stage's wall time from ``stage_times.txt``.
+Synthesis is run 17's, whose key the pass kept.
+
+===================  ===========  =================================================
+Stage                Wall time    Note
+===================  ===========  =================================================
+Synthesis            4.5 min      run 14's time, same key
+Floorplan            2.5 min
+Placement            24.8 min
+Tree                 25.4 min     second start, after the EST-0104 stop at 13.6 min
+Global route         30.4 min     9.4 min of it in the two timing repairs
+Detailed route       71.3 min     two antenna rounds (32 nets, then 1, then none)
+Final                6.6 min
+Total                165.5 min    synthesis to the final GDS
+===================  ===========  =================================================
+
+The pass took 2 h 46 min from synthesis to the final GDS, over the aim of
+about 2.5 hours. The second antenna round is most of the difference to run
+18: each round reruns the router's first passes.
+
+3 Tree stage
+============
+
+The trunk and region roots came out as in run 18, with three more gates
+cloned, and the groups were matched within 0.133 ns::
+
+   [INFO FLW-0218] Clock trunk of 71 repeaters, 11 region roots, 25 gates cloned.
+   [INFO FLW-0221] Clock groups within 0.133 ns after 234 delay cells.
+   [INFO FLW-0119] Scan order: 10926 links moved, 1 idle repeaters removed, leaf changes 8130 before and 2719 after.
+   [INFO FLW-0242] Port buffers: 13 ports met logic without a buffer.
+   [INFO RSZ-0032] Inserted 358 hold buffers.
+   worst slack max -1.11
+   worst slack min -0.04
+   tns max -1.46
+
+The scan order took the tree stage's hold buffers from run 18's 925 to
+358. The repair after legalization ran, but the legalization after it moved
+cells up to 142 um again and left setup at -1.11 ns (run 18: -0.81 ns).
+
+4 Global route
+==============
+
+Global route had no overflow and 7.48 m of wire. Before repair the worst
+setup slack was -1.45 ns (run 18: -2.23 ns) and hold -0.24 ns. The repairs
+took setup to -0.51 ns (TNS -1.85 ns) with hold at +0.05 ns::
+
+   Took 468 seconds: repair_timing -setup_margin 0.0 -hold_margin 0.05 ...
+   Took 93 seconds: repair_timing -setup_margin 0.0 -hold_margin 0.05 ...
+   [INFO FLW-0225] 0 chains of setup repair buffers left.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO FLW-0223] Global route's repair added 47 hold buffers.
+
+The load repair after the hold repair found one net to buffer.
+
+5 Detailed route and final stage
+================================
+
+The detailed router reached no violation in its sixth iteration (28,381,
+9,005, 8,261, 154, 2 and 2 in the first six passes), with 5.75 m of wire
+and 646,735 vias. The first antenna round found 32 nets and inserted 52
+diodes, the second found 1 and inserted 1, and the check after it found
+none. The flow's final report reads setup -0.01 ns (TNS -0.01 ns), two
+slew misses of 0.39 ns at port 1's banks 4 and 5 ``A_DIN[20]`` (the
+macros' limit is 0.38 ns), and fanout lines over 8 that count antenna
+diodes, which sign-off does not count.
