@@ -141,6 +141,8 @@ Step                  Action
 ``7_0_patch``         ``cone_patch.py`` reads the netlist of the base database
                       and the patched netlist and writes the patch
                       (``7_0_patch.tcl``).
+``7_0_extract``       ``eco_report.tcl`` extracts the base database, whose
+                      slow-corner parasitics the change reads its setup on.
 ``7_0_change``        ``eco_change.tcl`` applies the patch and routes the
                       changed nets globally.
 ``7_0_check``         ``cone_patch.py --check`` compares the patched database's
@@ -176,10 +178,12 @@ and whose fanout stays within 8 with the new load. For the reset of a
 spare flip-flop that is the nearby leaf of the reset tree. Each patch gate
 is placed at the mean of its connections, where a net of the base counts
 with its pin nearest to the gate, and then takes its equal nets and any
-spare gate of its type within 150 um. A net of the base with less than
-1 ns of setup slack (placement estimate, before the change) passes its new
-loads to a tap buffer at its own pin nearest to them, so that its paths
-see one small load. A net of the base that the patch still loads past a
+spare gate of its type within 150 um. A gate that drives the data pin of
+a register is placed beside the flop instead and takes no spare, so that
+its output wire is short. A net of the base with less than 1 ns of setup
+slack (extracted base parasitics, before the change) passes its new loads
+to a tap buffer at its own pin nearest to them, so that its paths see one
+small load. A net of the base that the patch still loads past a
 fanout of 8 passes the new loads to a buffer. Gates left without a load
 are removed, back through their inputs. Every net that a patch cell, a
 used spare or a new register drives is then split by buffers beside its
@@ -190,7 +194,9 @@ left after the repair.
 whose pins the patch changed, clock nets excepted. It may resize the new
 gates and the spare gates that the patch took and buffer those nets. Every
 other cell and net is marked dont-touch during the repair and released
-after it.
+after it. A patch cell whose output net then spans more than 100 um
+takes the next drive strength of its function where the kit has one (tap
+buffers excepted).
 
 Every cell that the patch does not touch is locked while the new cells are
 legalized, and only the nets whose pins changed are routed again, with the

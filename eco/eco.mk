@@ -156,6 +156,10 @@ $(ECO_STAMP): $(SYNTH_STAMP)
 	  --patched $(FLOW_RESULTS)/1_2_yosys.v --out $(ECO_RESULTS)/7_0_patch.tcl \
 	  > $(ECO_REPORTS)/7_0_patch.rpt; status=$$?; cat $(ECO_REPORTS)/7_0_patch.rpt; exit $$status
 
+	# the base's parasitics, which the change session reads its setup on
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=7_0_extract ECO_REPORT_DB=7_0_base ECO_REPORT_STEM=7_0_base \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
+
 	# patch, placement of the new cells, global route of the changed nets
 	$(ECO_ORFS) RUN_LOG_NAME_STEM=7_0_change ECO_PATCH=$(CURDIR)/$(ECO_RESULTS)/7_0_patch.tcl \
 	  ECO_FLOPS=$(CURDIR)/$(ECO_RESULTS)/7_0_flops.txt RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_change.tcl run

@@ -319,8 +319,13 @@ foreach net [$block getNets] {
   dict set fanout_before [$net getName] [net_fanout $net]
 }
 
-# setup slack of each base net that the patch names, before the change
+# Setup slack of each base net that the patch names, before the change,
+# on the base's extracted parasitics of the slow corner (7_0_extract). The
+# placement estimate alone missed up to 1 ns of the routed wire delay on
+# the record field paths, so base nets that the taps below must protect
+# showed more than 1 ns of slack.
 estimate_parasitics -placement
+read_spef -corner slow $::env(RESULTS_DIR)/7_0_base_slow.spef
 set base_slack [dict create]
 foreach reference [concat \
     [lmap entry $patch_cells {lindex $entry 2}] \
@@ -456,10 +461,36 @@ set new_names [dict create]
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
 }
+# A gate that drives a register's data pin is placed beside the flop, so
+# that its output wire is short and its inputs' wires are driven by the
+# gates behind it. A spare flop can lie away from the logic that it
+# serves, and port 1's tie flag gate at the mean of its connections drove
+# its flop over 240 um of wire.
+set register_place [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [net_loads $net] {
+      set flop [$load getInst]
+      if {[string match sg13g2_sdf* [[$flop getMaster] getName]]
+          && [[$load getMTerm] getName] eq "D"} {
+        dict set register_place [$inst getName] [$flop getLocation]
+      }
+    }
+  }
+}
+
 set place [dict create]
 for {set round 0} {$round < 12} {incr round} {
   foreach inst $new_cells {
     set name [$inst getName]
+    if {[dict exists $register_place $name]} {
+      dict set place $name [dict get $register_place $name]
+      continue
+    }
     set estimate [expr {[dict exists $place $name] ? [dict get $place $name] : ""}]
     set points {}
     set drivers {}
@@ -559,7 +590,8 @@ set spares_taken {}
 set spares_used 0
 foreach inst $new_cells {
   set master_name [[$inst getMaster] getName]
-  if {![dict exists $place [$inst getName]]} {
+  if {![dict exists $place [$inst getName]]
+      || [dict exists $register_place [$inst getName]]} {
     lappend kept $inst
     continue
   }
@@ -596,6 +628,7 @@ foreach inst $new_cells {
 }
 set new_cells $kept
 utl::info FLW 249 "ECO: $spares_used patch gates on spare cells, [llength $new_cells] new cells."
+utl::info FLW 264 "ECO: [dict size $register_place] patch gates beside the registers that they drive."
 
 set core [$block getCoreArea]
 foreach inst $new_cells {
@@ -853,6 +886,44 @@ estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
 repair_design_helper
 utl::info FLW 256 "ECO: the repair added [expr {[llength [$block getInsts]] - $cells_before}] buffers."
+
+# A patch cell whose output net spans more than 100 um takes the next
+# drive strength of its function. The kit has a single size of the
+# a221oi, a22oi, o21ai, xor2 and xnor2, so those rely on their place. A
+# tap buffer keeps the smallest size, so that its base net sees a small
+# load.
+set size_span [expr {100 * $dbu}]
+set sized 0
+foreach name [dict keys $repair_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [string match eco_tap_buffer_* $name] || ![regexp {^(sg13g2_.*)_1$} [[$inst getMaster] getName] -> stem]} {
+    continue
+  }
+  set stronger [$db findMaster ${stem}_2]
+  if {$stronger eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $size_span} {
+      $inst swapMaster $stronger
+      incr sized
+    }
+  }
+}
+utl::info FLW 265 "ECO: $sized patch cells take a stronger size for their wires."
 
 foreach inst $held_cells {
   $inst setDoNotTouch 0
