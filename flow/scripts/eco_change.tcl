@@ -648,13 +648,17 @@ foreach inst $new_cells {
 
 # A base net with less setup slack than this passes its new loads to a
 # buffer at its own pin nearest to them, so that its paths see one small
-# load and not the patch's wires and gates.
+# load and not the patch's wires and gates. So does a net with a new load
+# farther than tap_reach from its own pins, because the gates beside the
+# spare flops drew port 1's decoder start over 0.3 pF of wire, 1.2 ns
+# more on a path with 1 ns of slack.
 set tap_slack  1.0
+set tap_reach  [expr {100 * $dbu}]
 set tap_master [$db findMaster sg13g2_buf_1]
 set taps 0
 foreach net [lsort -unique $::eco_loaded] {
   set name [$net getName]
-  if {![dict exists $base_slack $name] || [dict get $base_slack $name] >= $tap_slack} {
+  if {![dict exists $base_slack $name]} {
     continue
   }
   set moved {}
@@ -669,6 +673,18 @@ foreach net [lsort -unique $::eco_loaded] {
     }
   }
   if {$moved eq "" || $kept eq ""} {
+    continue
+  }
+  set reach 0
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set distances [lmap inst $kept {
+      lassign [$inst getLocation] pin_x pin_y
+      expr {abs($pin_x - $load_x) + abs($pin_y - $load_y)}
+    }]
+    set reach [expr {max($reach, [tcl::mathfunc::min {*}$distances])}]
+  }
+  if {[dict get $base_slack $name] >= $tap_slack && $reach <= $tap_reach} {
     continue
   }
   lassign [mean_place [lmap iterm $moved {$iterm getInst}]] x y
@@ -698,7 +714,7 @@ foreach net [lsort -unique $::eco_loaded] {
   lappend ::eco_changed_pins [list $tap A] [list $tap X]
   incr taps
 }
-utl::info FLW 260 "ECO: $taps base nets under $tap_slack ns of slack pass their new loads to a tap buffer."
+utl::info FLW 260 "ECO: $taps base nets under $tap_slack ns of slack or with far new loads pass them to a tap buffer."
 
 # --------------------------------------------------------------------------
 # Fanout
