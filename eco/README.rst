@@ -181,10 +181,11 @@ with its pin nearest to the gate, and then takes its equal nets and any
 spare gate of its type within 150 um. A gate that drives the data pin of
 a register is placed beside the flop instead and takes no spare, so that
 its output wire is short. A net of the base with less than 1 ns of setup
-slack (extracted base parasitics, before the change) passes its new loads
-to a tap buffer at its own pin nearest to them, so that its paths see one
-small load. A net of the base that the patch still loads past a
-fanout of 8 passes the new loads to a buffer. Gates left without a load
+slack (extracted base parasitics, before the change), or with a new load
+more than 100 um from its own pins, passes its new loads to a tap buffer
+at its own pin nearest to them, so that its paths see one small load. A
+net of the base that the patch still loads past a fanout of 8 passes the
+new loads to a buffer. Gates left without a load
 are removed, back through their inputs. Every net that a patch cell, a
 used spare or a new register drives is then split by buffers beside its
 loads until no net is over a fanout of 8, and the session stops if one is

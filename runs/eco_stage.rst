@@ -666,3 +666,146 @@ tie function (section 10.1) was run by hand on the two versions of
 ``acs_array.sv`` and is not a make target. The stage still misses setup
 at the slow corner by 0.54 ns on 24 endpoints (section 10.5), so the ECO
 revision is not signed off.
+
+11. Drivers of the New Registers and the Record Field Gate
+==========================================================
+
+The change session was modified at the causes of the misses of section
+10.5 and run alone on the same copy of run 18's database and the same
+patch, on three threads. No full stage was run, so the figures of this
+section are estimates before routing.
+
+11.1 Estimate Before Routing
+----------------------------
+
+The placement estimate of the change session misses the base's routed
+wires. On section 10's patched database it gave -0.132 ns on one endpoint
+and +0.61 ns at ``rec_din[1]``, where the routed database gave -0.543 ns
+on 24 endpoints and -0.51 ns at ``rec_din[1]``. About 1 ns of that
+difference lies on the base cells of the path, whose routed wires the
+estimate misses.
+
+The estimate of this section therefore reads the base's extracted
+parasitics of the slow corner (sign-off's rules, +12% capacitance) on
+every net whose pins the ECO did not change, and the placement estimate
+on the others. A short OpenSTA session reads the patched database before
+routing and the base's SPEF without the changed nets. The extraction of
+the base gives run 18's figures (-0.134 / -0.779 ns). On section 10's
+patched database the estimate gives -0.230 / -1.45 ns on 14 endpoints.
+It puts the same endpoints first as the routed database does, but it is
+about 0.3 ns optimistic on the patch's own paths, whose wires it
+estimates.
+
+11.2 Causes and Fixes
+---------------------
+
+Tie flag of port 1. The last gate of the flag, ``eco__148524_``, is an
+``a221oi``, of which the kit has one size. It was placed at the mean of
+its six connections, 244 um (Manhattan) from the spare flop that took
+the register, and drove that wire in 0.85 ns. A patch gate that drives
+the data pin of a register is now placed beside the flop and takes no
+spare gate, so that its inputs' wires are driven by the gates behind it.
+This applies to 34 gates. The flag's last gate then takes 0.30 ns in
+the estimate. A
+patch cell whose output net spans more than 100 um afterwards takes the
+next drive strength of its function where the kit has one (60 cells, tap
+buffers excepted). ``repair_timing`` restricted to the patch's cells was
+tried first, with a margin of 0.5 ns. It changed no cell, because its
+worst endpoint lay on base cells held by dont-touch.
+
+Record field gate. In run 18, ``rec_din[1]`` of port 1 ends in the base
+gate ``_146777_`` (``a22oi_1``) beside its flop, which takes 0.153 ns.
+The patch removes that gate and builds the new field multiplexer
+``eco__151755_`` of the same type, which the mean of its connections
+placed 60 um away, pulled by the tie count bit. The base gate
+``_146726_`` before it then drove 0.022 pF against 0.005 pF, and the new
+gate 0.020 pF against 0.003 pF, which together cost 0.48 ns on the
+routed database. The patch also loaded the base's record field select
+chain (``_144623_``, ``_144641_``, ``fanout3628`` and ``fanout3629`` one
+load more each), whose paths have -0.08 ns (``rec_addr[2]``) to +0.18 ns
+(``rec_din[1]``) of slack in run 18. No tap protected it, because the tap
+rule read the placement estimate, which gave these nets more than 1 ns. The multiplexer now lies beside its register
+by the rule above. The stage extracts the base in a new step
+(``7_0_extract``, the report script of step 7_2 on the base database), and
+the session reads the setup slack for the tap rule on those parasitics.
+With both, 126 base nets take a tap, against 96 in section 10.
+
+Path metrics of port 1. On the routed databases, the path of section
+10's worst path metric (``path_metric[8]``) follows the same cells as in
+run 18. Its arrival grows by 0.39 ns, in small steps at base nets of the
+state-0 sums and the choice that gained a patch load (``_169755_``
++5 fF, ``_169922_`` +5 fF, ``_169924_`` +14 fF and six more). These are
+the loads of the tie flag's equalities, on nets that the placement
+estimate gave more than 1 ns of slack, so the same tap rule on extracted
+slack is their fix.
+
+Decoder start of port 1. Placing the count's gates beside their spare
+flops drew three new loads of ``u_port1.dec_start`` to the spares, and
+the register drove 0.302 pF with a slew of 1.89 ns. The enable of the
+decoder's clock gate then missed by 0.39 ns. A base net whose new loads
+lie more than 100 um from its own pins now passes them to a tap too,
+whatever its slack, which gives 198 taps.
+
+Product bits. Section 10's worst ``product`` path starts at port 0's
+``burst_power[1]``, a base net that lost one load to the patch (the
+removed gate ``_231346_``), so it lost its wires and was routed again.
+No patch cell or tap lies on the path. Whether that route made the wires
+longer was not confirmed, and nothing was changed for it. The estimate
+of this section cannot show such a path, because it gives every changed
+net its placement estimate.
+
+11.3 Trials
+-----------
+
+The trials are given in the following table, with the estimate of
+section 11.1 on port 1's endpoints that section 10 named. The base row is
+run 18's extracted database, which has no tie flag.
+
+==========================================================  ================  =========  ========  ==========  =========  =========
+Change session                                              WNS / TNS (ns)    Endpoints  Tie flag  rec_din[1]  Path       Clock
+                                                                                                               metric[8]  gate
+==========================================================  ================  =========  ========  ==========  =========  =========
+Run 18 (base)                                               -0.134 / -0.78    8          none      +0.176      +0.056     met
+Section 10                                                  -0.230 / -1.45    14         -0.230    -0.215      -0.052     met
+Gates beside registers, sizing, extracted slack (0df8dc6)   -0.394 / -2.38    20         -0.122    +0.023      +0.059     -0.394
+Taps also for loads over 100 um away (02eeb8f)              -0.204 / -0.98    11         -0.125    +0.023      +0.056     +2.290
+Equal nets with 1 ns of slack first (not kept)              -0.204 / -1.02    10         -0.176    +0.023      +0.006     +2.290
+==========================================================  ================  =========  ========  ==========  =========  =========
+
+The last trial took, for each new load, the nearest equal net with 1 ns of
+setup slack before the nearest one. It made the tie flag and the path
+metrics worse and was reverted. The worst endpoint of the kept version
+is ``rec_addr[2]`` of port 1 (-0.204 ns, against -0.075 ns in run 18).
+The patch still samples the record field select at three nets of its
+chain, now through tap buffers, which together cost it 0.13 ns.
+``rec_din[23]`` (-0.152 against -0.101 ns) lies on the same chain. The
+tie flag of port 1 misses by 0.125 ns on the choice of state 0 through a
+tap buffer, a spare ``a21oi`` and the flag's last gate.
+
+11.4 Count and Checks
+---------------------
+
+On the change session's output of commit 02eeb8f, before routing and
+without antenna diodes, the count reads::
+
+   added                                              1042
+   removed                                             208
+   resized (moved or not)                               12
+   renamed                                              18
+   all                                                1280  (1.41%)
+   ECO COMPARE PASS: 0 cells moved, 0 untouched nets rewired, 1280 cells changed (1.41%)
+
+The 12 resized cells are the 2 exchanged tie cells and 10 spare gates
+that the sizing step gave a stronger size. The stage's functional check of the patched
+database passed for every trial::
+
+   ECO PATCH CHECK PASS: 12753 endpoints of the patched netlist match on 16384 vectors
+
+``make eco-bench`` passed 16 of 16 items. The full stage (``make eco``)
+was not run, so the route, the extracted timing, the sign-off command's
+equiv and frozen groups and the scan shift were not checked on this
+version. The base's extraction adds about 3 min to the stage, and the
+change session took 3.5 min, against about 3 min in section 10. The
+figures above are
+estimates before routing, which were about 0.3 ns optimistic on section
+10's patch paths.
