@@ -585,13 +585,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A gate beside a register, and a gate that drives one, take no spare
+# gate. A spare up to 150 um away put a long wire into the last gate of
+# port 1's tie flag.
+set register_inputs [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [net_loads $net] {
+      if {[dict exists $register_place [[$load getInst] getName]]} {
+        dict set register_inputs [$inst getName] 1
+      }
+    }
+  }
+}
+
 set kept {}
 set spares_taken {}
 set spares_used 0
 foreach inst $new_cells {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $place [$inst getName]]
-      || [dict exists $register_place [$inst getName]]} {
+      || [dict exists $register_place [$inst getName]]
+      || [dict exists $register_inputs [$inst getName]]} {
     lappend kept $inst
     continue
   }
@@ -650,8 +669,8 @@ foreach inst $new_cells {
 # buffer at its own pin nearest to them, so that its paths see one small
 # load and not the patch's wires and gates. So does a net with a new load
 # farther than tap_reach from its own pins, because the gates beside the
-# spare flops drew port 1's decoder start over 0.3 pF of wire, 1.2 ns
-# more on a path with 1 ns of slack.
+# spare flops drew port 1's decoder start over 0.3 pF of wire, and the
+# enable of that decoder's clock gate missed by 0.39 ns.
 set tap_slack  1.0
 set tap_reach  [expr {100 * $dbu}]
 set tap_master [$db findMaster sg13g2_buf_1]
