@@ -180,7 +180,8 @@ is placed at the mean of its connections, where a net of the base counts
 with its pin nearest to the gate, and then takes its equal nets and any
 spare gate of its type within 150 um. A gate that drives the data pin of
 a register is placed beside the flop instead and takes no spare, so that
-its output wire is short. A net of the base with less than 1 ns of setup
+its output wire is short, and the gates that drive it take no spare
+either. A net of the base with less than 1 ns of setup
 slack (extracted base parasitics, before the change), or with a new load
 more than 100 um from its own pins, passes its new loads to a tap buffer
 at its own pin nearest to them, so that its paths see one small load. A

@@ -770,30 +770,37 @@ Section 10                                                  -0.230 / -1.45    14
 Gates beside registers, sizing, extracted slack (0df8dc6)   -0.394 / -2.38    20         -0.122    +0.023      +0.059     -0.394
 Taps also for loads over 100 um away (02eeb8f)              -0.204 / -0.98    11         -0.125    +0.023      +0.056     +2.290
 Equal nets with 1 ns of slack first (not kept)              -0.204 / -1.02    10         -0.176    +0.023      +0.006     +2.290
+No spare for the gates before the last gate (86e4c27)       -0.204 / -0.87    11         -0.020    +0.023      +0.056     +2.290
 ==========================================================  ================  =========  ========  ==========  =========  =========
 
-The last trial took, for each new load, the nearest equal net with 1 ns of
-setup slack before the nearest one. It made the tie flag and the path
-metrics worse and was reverted. The worst endpoint of the kept version
-is ``rec_addr[2]`` of port 1 (-0.204 ns, against -0.075 ns in run 18).
+The fourth trial took, for each new load, the nearest equal net with 1 ns
+of setup slack before the nearest one. It made the tie flag and the path
+metrics worse and was reverted. In the fifth, the gates that drive a
+register's last gate take no spare gate either, because the tie flag's
+worst path ran through a spare ``a21oi`` whose place lay up to 150 um from
+the patch gate's own. The worst endpoint of the kept version is
+``rec_addr[2]`` of port 1 (-0.204 ns, against -0.075 ns in run 18).
 The patch still samples the record field select at three nets of its
 chain, now through tap buffers, which together cost it 0.13 ns.
 ``rec_din[23]`` (-0.152 against -0.101 ns) lies on the same chain. The
-tie flag of port 1 misses by 0.125 ns on the choice of state 0 through a
-tap buffer, a spare ``a21oi`` and the flag's last gate.
+tie flag of port 1 misses by 0.020 ns. Of the other misses of the last
+row, five are run 18's own with its figures (``offset_sums[9]`` and
+``[10]``, ``path_metric[25]``, ``[27]`` and ``[28]``). ``rec_men``
+(-0.02 against +0.11 ns) and ``rec_din[22]`` (-0.01 ns) are the record
+field chain's.
 
 11.4 Count and Checks
 ---------------------
 
-On the change session's output of commit 02eeb8f, before routing and
+On the change session's output of commit 86e4c27, before routing and
 without antenna diodes, the count reads::
 
-   added                                              1042
-   removed                                             208
+   added                                              1054
+   removed                                             206
    resized (moved or not)                               12
    renamed                                              18
-   all                                                1280  (1.41%)
-   ECO COMPARE PASS: 0 cells moved, 0 untouched nets rewired, 1280 cells changed (1.41%)
+   all                                                1290  (1.42%)
+   ECO COMPARE PASS: 0 cells moved, 0 untouched nets rewired, 1290 cells changed (1.42%)
 
 The 12 resized cells are the 2 exchanged tie cells and 10 spare gates
 that the sizing step gave a stronger size. The stage's functional check of the patched
