@@ -706,10 +706,9 @@ the register, and drove that wire in 0.85 ns. A patch gate that drives
 the data pin of a register is now placed beside the flop and takes no
 spare gate, so that its inputs' wires are driven by the gates behind it.
 This applies to 34 gates. The flag's last gate then takes 0.30 ns in
-the estimate. A
-patch cell whose output net spans more than 100 um afterwards takes the
-next drive strength of its function where the kit has one (60 cells, tap
-buffers excepted). ``repair_timing`` restricted to the patch's cells was
+the estimate. A patch cell whose output net spans more than 100 um
+afterwards takes the next drive strength of its function where the kit
+has one (about 60 cells, tap buffers excepted). ``repair_timing`` restricted to the patch's cells was
 tried first, with a margin of 0.5 ns. It changed no cell, because its
 worst endpoint lay on base cells held by dont-touch.
 
@@ -724,24 +723,25 @@ routed database. The patch also loaded the base's record field select
 chain (``_144623_``, ``_144641_``, ``fanout3628`` and ``fanout3629`` one
 load more each), whose paths have -0.08 ns (``rec_addr[2]``) to +0.18 ns
 (``rec_din[1]``) of slack in run 18. No tap protected it, because the tap
-rule read the placement estimate, which gave these nets more than 1 ns. The multiplexer now lies beside its register
-by the rule above. The stage extracts the base in a new step
-(``7_0_extract``, the report script of step 7_2 on the base database), and
-the session reads the setup slack for the tap rule on those parasitics.
-With both, 126 base nets take a tap, against 96 in section 10.
+rule read the placement estimate, which gave these nets more than 1 ns.
+The multiplexer now lies beside its register by the rule above. The
+stage extracts the base in a new step (``7_0_extract``, the report script
+of step 7_2 on the base database), and the session reads the setup slack
+for the tap rule on those parasitics. With both, 126 base nets take a
+tap, against 96 in section 10.
 
 Path metrics of port 1. On the routed databases, the path of section
 10's worst path metric (``path_metric[8]``) follows the same cells as in
 run 18. Its arrival grows by 0.39 ns, in small steps at base nets of the
 state-0 sums and the choice that gained a patch load (``_169755_``
-+5 fF, ``_169922_`` +5 fF, ``_169924_`` +14 fF and six more). These are
-the loads of the tie flag's equalities, on nets that the placement
-estimate gave more than 1 ns of slack, so the same tap rule on extracted
-slack is their fix.
++5 fF, ``_169922_`` +5 fF, ``_169924_`` +14 fF and six more). The
+patch's cells or taps are the added loads, so the cause is the patch and
+not the route. With the tap rule on extracted slack, ``path_metric[8]``
+goes from -0.052 to +0.059 ns in the estimate (section 11.3).
 
-Decoder start of port 1. Placing the count's gates beside their spare
-flops drew three new loads of ``u_port1.dec_start`` to the spares, and
-the register drove 0.302 pF with a slew of 1.89 ns. The enable of the
+Decoder start of port 1. With the gates beside their registers, three
+new loads of ``u_port1.dec_start`` lay far from it, and the register
+drove 0.302 pF with a slew of 1.89 ns. The enable of the
 decoder's clock gate then missed by 0.39 ns. A base net whose new loads
 lie more than 100 um from its own pins now passes them to a tap too,
 whatever its slack, which gives 198 taps.
