@@ -803,8 +803,8 @@ without antenna diodes, the count reads::
    ECO COMPARE PASS: 0 cells moved, 0 untouched nets rewired, 1290 cells changed (1.42%)
 
 The 12 resized cells are the 2 exchanged tie cells and 10 spare gates
-that the sizing step gave a stronger size. The stage's functional check of the patched
-database passed for every trial::
+that the sizing step gave a stronger size. The stage's functional check
+of the patched database passed for every trial of the table::
 
    ECO PATCH CHECK PASS: 12753 endpoints of the patched netlist match on 16384 vectors
 
@@ -813,6 +813,5 @@ was not run, so the route, the extracted timing, the sign-off command's
 equiv and frozen groups and the scan shift were not checked on this
 version. The base's extraction adds about 3 min to the stage, and the
 change session took 3.5 min, against about 3 min in section 10. The
-figures above are
-estimates before routing, which were about 0.3 ns optimistic on section
-10's patch paths.
+figures above are estimates before routing, which were about 0.3 ns
+optimistic on section 10's patch paths.
