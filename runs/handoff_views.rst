@@ -1,7 +1,7 @@
 ..
    ==========================================================================
    handoff_views.rst
-   Hand-off views of runs 11 and 18
+   Hand-off views of runs 11 and 18, both revisions
    ==========================================================================
 
 ==================================
@@ -153,6 +153,40 @@ to 1.22 ns at the slow corner and its largest from 4.82 to 4.66 ns, and the
 sample inputs' hold rose from at most 2.59 to 3.53 ns. The integration
 notes give run 18's figures in full.
 
-The ECO revision's views of run 18 are not yet built, because the ECO
-stage has run on run 11's database only and has written no final database
-on run 18's.
+3 ECO revision of run 18
+========================
+
+The ECO revision's views were built from the ECO stage's database on run
+18's final database (``runs/eco_stage.rst``, section 10, branch eco_names at
+da82a30), on two threads a session, while the tree stage of run 19 ran::
+
+   make handoff_views HANDOFF_REVISION=eco
+
+The wall times are given in the following table, as
+``build/handoff/eco/build_times.txt`` records them.
+
+==========================  ========
+View                        Time (s)
+==========================  ========
+GDS (copy)                  0.1
+LEF abstract                33.7
+Slow Liberty and SPEF       123.0
+Typical Liberty and SPEF    102.2
+Fast Liberty and SPEF       106.2
+Netlists                    11.3
+Functional SDC              70.1
+Shift SDC                   75.0
+==========================  ========
+
+The abstract has the base's notch, (2,319.2, 1,338) um to the northeast
+corner, and the three checks passed (HAND-OFF LEF CHECK PASSED, TOPMETAL2
+CHECK PASSED, TIMING VIEW CHECK PASSED). The timing views differ from the
+base's by at most 2 ps in the figures that the check prints, as the ECO
+touches no clock cell and no port's first or last stage::
+
+   core_clk   clock-to-output, 16 pins    4.636 -  5.603  2.924 -  3.506  2.009 -  2.360 0.42 - 0.46
+              min insertion                        1.220           0.778           0.543        0.45
+              max insertion                        4.656           2.975           2.065        0.44
+
+The faults were not run again on the ECO views: the checks are the same
+scripts as for the base's.
