@@ -702,7 +702,12 @@ gets delay cells at its top until its mean lies within 0.03 ns of the
 latest group's, first on the tree stage's placement parasitics and again on
 the global routes of the clock nets. Early leaves are then delayed to their
 clock's mean, and each bank's clock pin is matched to its output registers.
-The bank clocks are the only sinks kept apart on purpose. Each bank's read
+On the routed database the closure stage moves each core clock leaf whose
+registers lie more than 0.11 ns from the registers' mean onto a net of its
+own group, within 400 um and under the fanout limit, that brings it at
+least 0.05 ns nearer; no net above a bank clock pin takes a moved leaf, so
+that the bank offsets stand. The bank clocks are the only sinks kept apart
+on purpose. Each bank's read
 path takes 6.95 ns at the slow corner, so each bank is clocked from the
 net of the free tree, within 500 um of its clock pin, whose arrival lies
 nearest to 0.3 ns before its output registers' mean. The following table
