@@ -272,12 +272,11 @@ $(CLOSURE_STAMP): $(FINAL_STAMP)
 # The signed database
 # --------------------------------------------------------------------------
 
-# The routed database that sign-off, the project's checks and the hand-off
-# views read. The closure stage ran to its end on run 18's database, but
-# its sign-off ran only by groups, so they read the final stage's database
-# until a closure database is signed off.
-SIGNED_RESULTS = $(FLOW_RESULTS)
-SIGNED_STAMP   = $(FINAL_STAMP)
+# The routed database that sign-off, the project's checks, the ECO stage
+# and the hand-off views read: the closure stage's, which repairs the final
+# stage's misses (run 19).
+SIGNED_RESULTS = $(CLOSURE_RESULTS)
+SIGNED_STAMP   = $(CLOSURE_STAMP)
 
 # --------------------------------------------------------------------------
 # Layout pictures
