@@ -119,3 +119,46 @@ none. The flow's final report reads setup -0.01 ns (TNS -0.01 ns), two
 slew misses of 0.39 ns at port 1's banks 4 and 5 ``A_DIN[20]`` (the
 macros' limit is 0.38 ns), and fanout lines over 8 that count antenna
 diodes, which sign-off does not count.
+
+6 Closure stage
+===============
+
+The closure stage ran on 10 threads alone beside the sign-off run of the
+final database and the ECO stage, and took 79.1 min. Its first run stopped
+after the new clock leaf step, whose reconnections left the estimator's
+nets invalid (EST-0104 in ``insert_buffer``); the parasitics are now
+estimated and read again after the step. Its own extraction of the routed
+database equalled sign-off's figures to the picosecond (section 7)::
+
+   slow max worst slack   -0.486 ns   total negative slack     -1.726 ns
+   fast min worst slack   -0.041 ns   total negative slack     -0.161 ns
+   [INFO FLW-0260] 662 core_clk leaves lie over 0.11 ns from the register mean of 4.613 ns.
+   [INFO FLW-0263] Moved 558 clock leaves, 104 stayed; removed 195 idle clock buffers.
+   [INFO FLW-0242] Port buffers: 2 ports met logic without a buffer.
+   [INFO RSZ-0038] Inserted 26 buffers in 24 nets.
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   [INFO FLW-0214] ECO route: 90069 cells held in place, 505 nets to route again.
+
+On run 18's final database the leaf step had moved 77 leaves; run 19's
+tree left many more outside the window, the latest at +0.486 ns. Before
+routing, with the moved leaves' nets still on their old extraction, the
+repair estimated setup at -0.009 ns and hold at the 0.05 ns margin. Each
+of the three detailed routes took about 18 min (1,111, 1,092 and 1,098 s),
+the first for the changed nets and one after each antenna round (8 nets,
+then 1, then none). The comparison with the routed database::
+
+   ECO COMPARE PASS: 0 cells moved, 91 untouched nets rewired, 277 cells changed (0.31%)
+
+Its extraction of the result::
+
+   slow max worst slack   -0.181 ns   total negative slack     -0.347 ns
+   slow min worst slack    0.125 ns   total negative slack      0.000 ns
+   fast min worst slack    0.009 ns   total negative slack      0.000 ns
+   slew misses 1   capacitance misses 4
+
+The setup estimate before routing was 0.17 ns too kind, since the moved
+clock leaves' nets kept their old parasitics until the route. The slew
+miss is port 1's bank 3 ``A_DIN[18]`` (0.61 ns at most 0.60 ns), and the
+capacitance misses are 2 to 20 fF over 300 fF at ``fanout15948/X``, the far
+mux's ``beat[93]`` register, ``hold15201/X``, and 64 fF at record buffer
+1's ``B_DOUT[20]``.

@@ -815,3 +815,27 @@ version. The base's extraction adds about 3 min to the stage, and the
 change session took 3.5 min, against about 3 min in section 10. The
 figures above are estimates before routing, which were about 0.3 ns
 optimistic on section 10's patch paths.
+
+12. Run 19's Final Database
+===========================
+
+``make eco ECO_CORES=3`` ran at 2c947c8 on run 19's final database, the
+signed database of that commit, beside the closure stage and two sign-off
+runs. The patched synthesis, the base's extraction and the change session
+ended, with section 11's steps::
+
+   [INFO FLW-0249] ECO: 36 patch gates on spare cells, 829 new cells.
+   [INFO FLW-0264] ECO: 34 patch gates beside the registers that they drive.
+   [INFO FLW-0260] ECO: 194 base nets under 1.0 ns of slack or with far new loads pass them to a tap buffer.
+   [INFO FLW-0265] ECO: 61 patch cells take a stronger size for their wires.
+   [INFO FLW-0263] ECO: no patch net over a fanout of 8.
+   [INFO FLW-0214] ECO route: 90048 cells held in place, 2029 nets to route again.
+   [INFO FLW-0258] ECO: 18 spare flops renamed after their registers.
+   ECO PATCH CHECK PASS: 12753 endpoints of the patched netlist match on 16384 vectors
+
+The route session was stopped after 76 min on three threads, in the
+first iterations of its detailed route (2,551 violations at 30% of the
+first), when the machine had 4 GB of memory left beside the two sign-off
+runs and the clock report. The stage therefore wrote no
+database on run 19, and the signed database has since become the closure
+stage's, on which the stage is to run next.

@@ -53,17 +53,24 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
 15    7f7f364                placement           +0.189    0 (placed)  -0.554     \-        \-      \-               placement 22.7 min
                              (timing-driven)     (placed)              (placed)
 16    7f7f364                tree (edges         -5.46     \-          \-         \-        \-      \-               floorplan 2.8 min,
-                             floorplan, timing-  (placing)                                                       placement 32.6 min
+                             floorplan, timing-  (placed)                                                            placement 32.6 min
                              driven placement)
 17    7f7f364                global route        -0.81     -0.94       +0.04      0         \-      \-               placement 23.1 min, tree
                              (edges floorplan,   (tree)    (tree)      (tree)                                        17.8 min, global route
-                             stopped before                                                                        (routing) 1.8 min
+                             stopped before                                                                          (routing) 1.8 min
                              repair)
 18    7f7f364                GDS, sign-off       -0.134    -0.78       -0.076     0         0       3.66 (54.3%)     tree 18.0 min, global
-                             (final stage)                                                                         route 28.7 min, detailed
-                                                                                                                   route 46.4 min, final
-                                                                                                                   5.4 min
+                             (final stage)                                                                           route 28.7 min, detailed
+                                                                                                                     route 46.4 min, final
+                                                                                                                     5.4 min
 18c   7f7f364                closure stage,      -0.063    -0.12       -0.029     \-        0       3.67 (54.4%)     closure 74.1 min
+                             sign-off by groups
+19    7f7f364                GDS, sign-off       -0.486    -1.73       -0.021     0         0       \-               floorplan 2.5 min,
+                             (final stage)                                                                           placement 24.8 min, tree
+                                                                                                                     25.4 min, global route
+                                                                                                                     30.4 min, detailed route
+                                                                                                                     71.3 min, final 6.6 min
+19c   7f7f364                closure stage,      -0.181    -0.35       +0.002     \-        0       \-               closure 79.1 min
                              sign-off by groups
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 
@@ -76,7 +83,7 @@ run 9 in ``09_second_full_pass.rst``, run 10 in
 ``10_grid_balance_repair.rst``, run 11 in ``11_clock_taps.rst`` and run
 12 in ``12_reset_and_clock_leaves.rst``, run 13 in ``13_clock_regions.rst``,
 run 14e in ``floorplan_edges.rst``, run 15 in ``placement_modes.rst`` and
-runs 16 and 17 in ``16_edges_tree.rst``, and run 18 in ``18_edges_pass.rst``. Run
+runs 16 and 17 in ``16_edges_tree.rst``, run 18 in ``18_edges_pass.rst`` and run 19 in ``19_closure_pass.rst``. Run
 10's slacks are sign-off's on its final database before the closure
 stage, whose antenna round stopped; hold is the fast corner's, and TNS is
 sign-off's sum over the missing endpoints. Run 11's slacks are
@@ -91,4 +98,7 @@ database before the tree, and run 16 the setup slack after the placement stage's
 all with placement parasitics. Run 18's slacks are sign-off's on its final
 database and, for 18c, on the closure stage's database in a run by groups;
 their DRC column is the detailed router's count, since neither sign-off run
-reached a drc verdict.
+reached a drc verdict. Run 19's slacks are sign-off's on its final
+database and, for 19c, on the closure stage's database in a run by groups
+without DRC, where hold passed with +0.002 ns at the fast corner (the
+closure stage's own extraction read +0.009 ns).

@@ -10,64 +10,59 @@ buffer per port, which the host reads on its own clock. The block is
 `coded_analyzer`, flat in the IHP SG13G2 kit at 117.5 MHz, with 14 SRAM
 macros.
 
-![run 18's final layout, standard cells coloured by unit](runs/18_layout.png)
+![run 19's closure database, standard cells coloured by unit](runs/19_layout.png)
 
-The picture shows run 18's final stage database on the edges floorplan,
-with the standard cells coloured by unit and the SRAM macros outlined. Its
-global route congestion (`runs/18_congestion.png`) and the worst setup path
-of its final database (`runs/18_worst_path.png`) lie beside the run
+The picture shows run 19's closure stage database, the signed one, on the
+edges floorplan, with the standard cells coloured by unit and the SRAM
+macros outlined. Its global route congestion (`runs/19_congestion.png`) and
+its worst setup path (`runs/19_worst_path.png`) lie beside the run
 records. `make pictures` draws all three from the build, and `make signoff`
 runs it.
 
 ## Targets and results
 
-The design is not signed off, and release 1.0 is not declared. Run 18
-(`runs/18_edges_pass.rst`) took the edges floorplan from the tree to GDS;
-with run 17's synthesis, floorplan and placement, whose keys it kept, its
-stage times add up to 2 h 10 min from synthesis to the base GDS (run
-table). `make signoff` at f697df1 ran the sign-off command on its final
-database with the project's checks beside it. The kernel's out-of-memory
-handler stopped that sign-off run while its DRC group ran, after its other
-27 check groups had ended and before the goals and record that close a
-run, so it gave no verdict and no report file; the figures below are the
-ended groups' lines. The closure stage then repaired that routed database
-in 74 min, and the sign-off command ran on its result by groups, DRC in a
-run of its own that had not ended at the stop. The ECO revision's stage
-ran on run 18's final database and misses setup by 3.84 ns (open items).
-`signoff/pending` lists run 18's misses.
+The design is not signed off, and release 1.0 is not declared. Run 19
+(`runs/19_closure_pass.rst`) took run 17's synthesis through every stage of
+the flow to the closure stage's database in 4 h 25 min of stage time (2 h
+46 min from synthesis to the final GDS, 79 min of closure). The sign-off
+command ran on the final stage's database whole, and on the closure stage's
+database, which is the signed one (`SIGNED_RESULTS` in `flow/flow.mk`), by
+groups without DRC. The table gives the closure database's figures where
+that run made them, and the final database's where only its whole run did.
+The ECO revision's stage has run to its end on run 18's final database
+only (open items).
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | final database: setup -0.134 ns (8 of 26,363 endpoints, TNS -0.78 ns), worst port 1's candidate count into the sequencer's record word; closure database: -0.063 ns (2 endpoints, TNS -0.12 ns) | run 18, sign-off (slack) of the final and closure databases |
-| Hold, fast and slow corners | 0 ns | final database: -0.076 ns at the fast corner (9 endpoints), worst port 1's trace writer into bank 2's `A_DIN[31]`, -0.063 ns at the slow corner (3); closure database: -0.029 ns at the fast corner (1) | run 18, sign-off (slack) |
-| Recovery and removal | 0 ns | pass (the reset trees of the tree stage; +3.71 ns of recovery at the tree stage) | run 18, sign-off (slack) |
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | closure database: setup -0.181 ns (4 of 26,365 endpoints, TNS -0.346 ns), worst the sequencer's arithmetic unit from `quotient[53]` to `result[30]`; final database: -0.486 ns (19 endpoints, TNS -1.73 ns) | run 19, sign-off (slack) of both databases |
+| Hold, fast and slow corners | 0 ns | closure database: met at both corners (+0.002 ns at the fast corner); final database: -0.021 ns at the fast corner (4 endpoints, port 1's trace writer into bank 3's `A_DIN[7]`) | run 19, sign-off (slack) |
+| Recovery and removal | 0 ns | pass (the reset trees of the tree stage; +3.68 ns of recovery at the tree stage) | run 19, sign-off (slack) |
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | `make bench`, every run |
 | Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | `make bench` |
-| Bench runs | all pass | 16 of 16 items, eleven runs | `make bench`; run 18, sign-off (bench) |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 | run 18, sign-off (gatesim), final and closure databases |
-| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | run 18, sign-off (equiv) |
-| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 18, sign-off (crossings) |
+| Bench runs | all pass | 16 of 16 items, eleven runs | `make bench`; run 19, sign-off (bench) of the final database |
+| Bench on the synthesized and final netlists | all pass | 22 of 22 | run 19, sign-off (gatesim) |
+| Equivalence of final and synthesized netlists | proved | proved (6 of 6) on both databases | run 19, sign-off (equiv) |
+| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 19, sign-off (crossings) |
 | Coverage of lines and branches | 90% | 98.4% and 97.9% | `make bench` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20; the three survivors are equivalent | run 18, sign-off (mutants); `make mutant-proofs` |
-| Output trace against the cycle reference | identical | identical on all eleven cases | `make trace-compare`, run 18's project checks |
+| Output trace against the cycle reference | identical | identical on all eleven cases | `make trace-compare`, run 19's project checks |
 | No control output unknown after reset | none | none | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.669 mm2 of cells in run 18's final database with the tree, repair and spares | run 18 |
-| Utilization over the notched core | 54% | 54.3% (3,568 x 2,230 um) | run 18, floorplan check of the final database |
-| Global route overflow | none | none, 7.36 m of wire | run 18 |
-| Routing violations | none | none after 6 iterations and the antenna round (30.5 min to none on 14 threads); routing group passes | run 18, sign-off (routing) |
-| Supply grid | every supply pin connected | passes (7 of 7) | run 18, sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report on the final database: core registers 4.296 to 4.783 ns (0.487 ns, over 0.30), every gate's registers within 0.089 ns of the free registers, port registers all inside their windows | run 18, sign-off (clocks), `make clock-report` |
-| Slew, capacitance and fanout | the kit's and the macros' limits | final database: 3 capacitance misses at hold buffers (worst `hold15135/X` 348 fF, at most 300) and 7 ports without a buffer; closure database: the same 3 capacitance misses, ports buffered | run 18, sign-off (electrical) |
-| Scan chains | all shift | all ten chains shift on the final netlist | run 18, `make scan-shift` |
-| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | run 18, `make spare_report` |
-| Hand-off LEF with the notch free | no shape in the notch | passes | run 18, `make handoff` |
-| No TopMetal2 shape | none | none | run 18, `make handoff` |
-| ECO within 2% of the instances | 2% | 1,198 cells added, removed, resized or renamed (1.32%) on run 18's final database, none moved | `make eco`, `runs/eco_stage.rst` |
-| LVS | clean | clean (12 of 12 items) | run 18, sign-off (lvs) |
-| Antennas | clean | final database: 4 nets over the ratio after one round (worst 927, at most 200); closure database: 1 (907) | run 18, sign-off (antenna) |
-| Static drop per rail | 3% | passes; VDD 1.03 mV (0.09%), VSS 0.94 mV (0.08%) on the final database, from the ir group's logs, and the same on the closure database | run 18, sign-off (ir) |
-| Power | computed | passes (5 of 5); 113.1 mW on the workload run at the typical corner, closure database | run 18, sign-off (power) |
-| DRC | clean, no waiver | no verdict: the sign-off run was stopped during its DRC group; its deck runs (main deck and extra rules) all ended on their own and found no marker but 2 NW.b1 at port 0's bank 3 | run 18, sign-off (drc), marker files |
+| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; the size group passes on both databases | run 19 |
+| Utilization over the notched core | 54% | within the floorplan check's bounds on the closure database | run 19, `make check_floorplan_final` |
+| Global route overflow | none | none, 7.48 m of wire | run 19 |
+| Routing violations | none | none; the routing group passes on both databases | run 19, sign-off (routing) |
+| Supply grid | every supply pin connected | passes (7 of 7) | run 19, sign-off (grid) |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22) on the final database; CLOCKS19 | run 19, sign-off (clocks), `make clock-report` |
+| Slew, capacitance and fanout | the kit's and the macros' limits | closure database: 1 slew miss (port 1's bank 3 `A_DIN[18]`, 0.614 ns at most 0.595) and 4 capacitance misses of 2 to 18 fF; every port buffered; no fanout miss | run 19, sign-off (electrical) |
+| Scan chains | all shift | all ten chains shift on the closure netlist | run 19, `make scan-shift` |
+| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | run 19, `make spare_report` |
+| Hand-off LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | HANDOFF19 | run 19, `make handoff_views HANDOFF_REVISION=base`; the ECO revision's views of run 18 pass the same checks (`runs/handoff_views.rst`) |
+| ECO within 2% of the instances | 2% | 1,198 cells added, removed, resized or renamed (1.32%) on run 18's final database, none moved | `make eco`, `runs/eco_stage.rst`, section 10 |
+| LVS | clean | clean (11 of 11 items) on the final database | run 19, sign-off (lvs) |
+| Antennas | clean | none over the ratio on either database (route stage: 32 nets, then 1, then none; closure: 8, then 1, then none) | run 19, sign-off (antenna) |
+| Static drop per rail | 3% | passes; VDD 1.58 mV (0.13%), VSS 0.96 mV (0.08%) on the final database, from the ir group's logs | run 19, sign-off (ir) |
+| Power | computed | passes (5 of 5) on the final database | run 19, sign-off (power) |
+| DRC | clean, no waiver | DRC19 | run 19, sign-off (drc) of the final database |
 
 ## RTL freeze
 
