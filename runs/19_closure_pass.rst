@@ -162,3 +162,72 @@ miss is port 1's bank 3 ``A_DIN[18]`` (0.61 ns at most 0.60 ns), and the
 capacitance misses are 2 to 20 fF over 300 fF at ``fanout15948/X``, the far
 mux's ``beat[93]`` register, ``hold15201/X``, and 64 fF at record buffer
 1's ``B_DOUT[20]``.
+
+7 Sign-off
+==========
+
+The sign-off command ran on the final stage's database whole, with
+``-j 4`` from 08:19 at 7e7ffd0, and on the closure stage's database by
+groups without DRC, with ``-j 6`` from 09:46 at 5b2da81 (``--only`` of every
+group that reads the layout or its netlist; bench, coverage, mutants and
+rtl read neither). The following table gives the groups that did not pass
+on either database.
+
+============  ==============================================  ==============================================
+Group         Final database                                  Closure database
+============  ==============================================  ==============================================
+slack         setup -0.486 ns, 19 of 26,365 endpoints (TNS    setup -0.181 ns, 4 endpoints (TNS -0.346 ns),
+              -1.726 ns), worst port 1's candidate rank into  worst the sequencer's arithmetic unit from
+              the sequencer's record word; hold -0.021 ns at  ``quotient[53]`` to ``result[30]``; hold passes,
+              the fast corner, 4 endpoints, port 1's trace    +0.002 ns at the fast corner
+              writer into bank 3's ``A_DIN[7]``
+electrical    1 slew miss (port 1's bank 3 ``A_DIN[18]``,     the same slew miss; 4 capacitance misses,
+              0.614 ns, at most 0.595); 3 capacitance misses  ``fanout15948/X`` 318 fF added to the three
+              (the far mux's ``beat[93]`` register 311 fF,
+              ``hold15201/X`` 304 fF, record buffer 1's
+              ``B_DOUT[20]`` 65.5 fF against 64 fF)
+antenna       passes (fails only on its pending row of run    passes (the same)
+              18, now removed)
+============  ==============================================  ==============================================
+
+Every data port has its buffer, and no fanout miss is left. The final
+database's other groups passed: lock, design, size, structure, placement,
+coverage, grid, crossings, equiv, bench (16 items), parasitics, corners,
+exceptions, clocks (22), constrained, sdc, power, lvs (11), routing (6),
+macros and ir (VDD 1.58 mV or 0.13%, VSS 0.96 mV or 0.08%). On the
+closure database lock, design, size, structure, placement, equiv, grid,
+crossings, parasitics, corners and macros passed.
+
+8 Clock report
+==============
+
+The project's clock report (functional mode, slow corner, global route
+parasitics) gives the core clock's registers the following spread.
+
+==================  ==================  ========  ==================
+Database            Registers (ns)      Spread    Gate groups (ns)
+==================  ==================  ========  ==================
+Run 18 final        4.296 to 4.783      0.487     within 0.089
+Run 19 final        4.306 to 4.819      0.513     \-
+Run 19 closure      4.187 to 4.795      0.608     within 0.092
+==================  ==================  ========  ==================
+
+The closure stage's leaf step, which took run 18's final database from
+0.487 to 0.318 ns in its trial, moved 558 leaves on run 19's (77 on run
+18's) and widened the early end by 0.12 ns. It judged the leaves on the
+closure stage's own extraction, whose register mean was 4.613 ns, while
+the report reads the global routes (mean 4.494 ns), and it moved leaves
+that lay just outside its 0.11 ns window onto nets up to 0.4 ns earlier.
+The gate groups stay within the 0.10 ns target, and every port register
+lies inside its window.
+
+9 Next pass
+===========
+
+- The leaf step judged on the report's arrivals, with no move that takes a
+  leaf further past the mean than it was before.
+- One repair round more on the closure database for the last setup
+  endpoints and the slew and capacitance misses, with the sign-off
+  extraction's 12% capacitance margin in the repair's limits.
+- The ECO stage on the closure database, then both revisions' whole
+  sign-off runs one after the other, with the machine to themselves.

@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    handoff_views.rst
-   Hand-off views of runs 11 and 18, both revisions
+   Hand-off views of runs 11, 18 and 19, both revisions
    ==========================================================================
 
-==================================
-Hand-off Views of Runs 11 and 18
-==================================
+==========================================
+Hand-off Views of Runs 11, 18 and 19
+==========================================
 
 1 Run 11
 ========
@@ -190,3 +190,47 @@ touches no clock cell and no port's first or last stage::
 
 The faults were not run again on the ECO views: the checks are the same
 scripts as for the base's.
+
+4 Run 19's closure database
+===========================
+
+The base revision's views were built from run 19's closure database, the
+signed one, at 5b2da81 on two threads a session, beside the closure
+database's sign-off run::
+
+   make handoff_views HANDOFF_REVISION=base
+
+The wall times are given in the following table, as
+``build/handoff/base/build_times.txt`` records them.
+
+==========================  ========
+View                        Time (s)
+==========================  ========
+GDS (copy)                  0.3
+LEF abstract                36.1
+Slow Liberty and SPEF       116.1
+Typical Liberty and SPEF    110.0
+Fast Liberty and SPEF       113.7
+Netlists                    13.4
+Functional SDC              80.2
+Shift SDC                   71.6
+==========================  ========
+
+The abstract has the notch at (2,319.2, 1,338) um to the northeast
+corner, and the three checks passed. The timing view check printed::
+
+   clock      figure                                slow             typ            fast   fast/slow
+   core_clk   clock-to-output, 16 pins    4.767 -  5.568  3.002 -  3.542  2.059 -  2.443 0.42 - 0.46
+              min insertion                        1.224           0.781           0.546        0.45
+              max insertion                        4.824           3.059           2.105        0.44
+   host_clk   clock-to-output, 38 pins    1.380 -  2.669  0.878 -  1.621  0.611 -  1.047 0.39 - 0.45
+              min insertion                        0.969           0.622           0.438        0.45
+              max insertion                        1.264           0.813           0.571        0.45
+   ring_clk   clock-to-output, 10 pins    1.803 -  1.933  1.167 -  1.278  0.818 -  0.912 0.45 - 0.47
+              min insertion                        1.136           0.750           0.535        0.47
+              max insertion                        1.381           0.909           0.649        0.47
+   TIMING VIEW CHECK PASSED
+
+The core clock's largest insertion rose from run 18's 4.657 to 4.824 ns
+at the slow corner, and the integration notes still give run 18's
+figures.

@@ -52,11 +52,11 @@ only (open items).
 | Global route overflow | none | none, 7.48 m of wire | run 19 |
 | Routing violations | none | none; the routing group passes on both databases | run 19, sign-off (routing) |
 | Supply grid | every supply pin connected | passes (7 of 7) | run 19, sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22) on the final database; CLOCKS19 | run 19, sign-off (clocks), `make clock-report` |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22) on the final database; the project's report on the closure database: core registers 4.187 to 4.795 ns (0.608 ns, over 0.30; 0.513 ns on the final database), every gate's registers within 0.092 ns of the free registers, port registers all inside their windows | run 19, sign-off (clocks), `make clock-report` |
 | Slew, capacitance and fanout | the kit's and the macros' limits | closure database: 1 slew miss (port 1's bank 3 `A_DIN[18]`, 0.614 ns at most 0.595) and 4 capacitance misses of 2 to 18 fF; every port buffered; no fanout miss | run 19, sign-off (electrical) |
 | Scan chains | all shift | all ten chains shift on the closure netlist | run 19, `make scan-shift` |
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | run 19, `make spare_report` |
-| Hand-off LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | HANDOFF19 | run 19, `make handoff_views HANDOFF_REVISION=base`; the ECO revision's views of run 18 pass the same checks (`runs/handoff_views.rst`) |
+| Hand-off LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass on the closure database (base views) | run 19, `make handoff_views HANDOFF_REVISION=base`; the ECO revision's views of run 18 pass the same checks (`runs/handoff_views.rst`) |
 | ECO within 2% of the instances | 2% | 1,198 cells added, removed, resized or renamed (1.32%) on run 18's final database, none moved | `make eco`, `runs/eco_stage.rst`, section 10 |
 | LVS | clean | clean (11 of 11 items) on the final database | run 19, sign-off (lvs) |
 | Antennas | clean | none over the ratio on either database (route stage: 32 nets, then 1, then none; closure: 8, then 1, then none) | run 19, sign-off (antenna) |
@@ -114,7 +114,7 @@ off.
 | `make crossing-benches` | unit benches of the hand-over, release and configuration crossings with the toggles at the crossing bound and the synchronizers on time and late |
 | `make synth floorplan place cts grt route final` | the flow stages; each stage runs again only when the content of its inputs, or its thread count, changes, and adds its wall time to `build/flow/stage_times.txt`; `FLOORPLAN_VARIANT=rows` builds the earlier macro arrangement |
 | `make pictures` | the final layout with its cells coloured by unit, the global route congestion map and the worst setup path of the final database, as PNG files |
-| `make closure` | timing repair on the routed database: extraction at both corners, repair of slew, setup and hold, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant; sign-off and the hand-off views read the final stage's database until a closure database is signed off (`SIGNED_RESULTS` in `flow/flow.mk`); run 18's took 74 min on 6 threads |
+| `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 19's took 79 min on 10 threads |
 | `make check_floorplan`, `make check_floorplan_final` | the placed or final design against the floorplan and scan targets, with utilization over the notched core and the outline at 54% |
 | `make four-state` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
@@ -135,53 +135,35 @@ off.
 
 ## Open items
 
-- The design is not signed off. Run 18's misses stand in `signoff/pending`:
-  setup -0.134 ns and hold -0.076 ns on the final database (-0.063 and
-  -0.029 ns on the closure stage's), three hold buffers over the
-  capacitance limit, antenna nets (4, and 1 after closure), 2 NW.b1 markers at port 0's
-  bank 3 in the DRC decks' marker files (no verdict), and the core clock's register
-  spread of 0.487 ns against 0.30 ns. The sign-off run of the final
-  database was stopped by the kernel's out-of-memory handler while its
-  DRC group ran (the closure stage's sign-off, a clock report and the
-  ECO stage ran beside it), and the closure database's DRC run had not
-  ended at the stop. Two sign-off runs side by side, as `make signoff`
-  now starts them, need the machine to themselves. Sign-off
-  and the hand-off views still read the final stage's database
-  (`SIGNED_RESULTS` in `flow/flow.mk`); the closure stage's database is
-  the better one, but its sign-off ran by groups and it is not yet the
-  signed one.
-- The commits after run 18's sign-off change the tree stage and what
-  follows, so `make signoff` from this commit rebuilds from the tree on and
-  does not repeat run 18. None of these changes has been through a pass:
-  the scan chains are ordered by clock leaf after the tree
-  (`runs/scan_order.rst`: 391 hold buffers against 925, 3 on scan data
-  inputs against 547), every data port gets a buffer in the tree stage,
-  the tree stage repairs once more after legalization (which took run 18
-  from -0.031 to -0.81 ns), the route runs two antenna rounds, and the
-  clock scripts name their nets apart from their cells (run 18's 359 such
-  nets stopped the netlist readers until the final stage renamed them).
-- The register spread of the core clock comes from a few leaves that the
-  tree builder left 11 and 12 buffer levels deep (port 1's bank control
-  and near bank mux captures, some correlator history registers), late by
-  up to 0.3 ns against the others, at the tree stage as on the routes. The
-  clock groups themselves meet their target on the routes.
-- The ECO revision is not signed off. Its stage (`make eco`,
-  `runs/eco_stage.rst`, section 10) ran end to end on run 18's final
-  database in 6,889 s on 4 threads with the route stage's settings: 971
-  cells added, 207 removed, 2 resized and 18 spare flops renamed after
-  their registers (1.32% of 90,972), none moved; no routing violation and
-  no antenna net after one antenna round; all chains shifting. A sign-off
-  run by groups on that database passed frozen, equiv, structure,
-  placement and antenna, and electrical failed only on the base's three
-  capacitance misses and seven scan inputs. Setup misses by 0.54 ns at the
-  slow corner (24 endpoints, TNS -4.30 ns): the last patch gate of port
-  1's tie flag drives a long wire to its spare flop at the smallest size,
-  and record data and path metrics of port 1 miss by up to 0.51 ns, where
-  the base missed by at most 0.134 ns. Hold misses are the base's.
-- The hand-off views of the ECO revision are not built. Run 18's base
-  views, built by `make handoff_views HANDOFF_REVISION=base`, passed their
-  three checks, and `doc/integration.rst` gives their figures
-  (`runs/handoff_views.rst`).
+- The design is not signed off. Run 19's misses stand in
+  `signoff/pending`. On the closure database, the signed one: setup
+  -0.181 ns at the slow corner on 4 endpoints (the sequencer's arithmetic
+  unit), one slew miss at port 1's bank 3 `A_DIN[18]` and four capacitance
+  misses of 2 to 18 fF, which the closure stage's footprint-keeping repair
+  left. Hold, antennas, routing and LVS pass. DRC of the closure database
+  has not run: its whole sign-off run takes about as long as the final
+  database's (DRC alone over two hours), and DRC19B.
+- The core clock's register spread is 0.608 ns on the closure database
+  against the 0.30 ns target, and 0.513 ns on the final database. The
+  closure stage's clock leaf step (`runs/clock_leaves.rst`) took run 18's
+  final database from 0.487 to 0.318 ns in its trial, but on run 19 it
+  moved 558 leaves on its own extraction's arrivals, and the early end
+  came earlier. The step has to judge on the arrivals that the report
+  reads, and no leaf may cross the mean by more than it gains.
+- The ECO revision is not signed off. Its stage ran end to end on run 18's
+  final database (`runs/eco_stage.rst`, section 10): 1,198 cells changed
+  (1.32%), none moved, no routing violation or antenna net, all chains
+  shifting; sign-off by groups passed frozen, equiv, structure, placement
+  and antenna, and setup missed by 0.54 ns. The drivers of the new
+  registers and the tap rule were changed since (section 11, -0.20 ns in
+  the estimate before routing). On run 19's final database the change
+  session ended and its route was stopped to free memory for the sign-off
+  runs (section 12); the stage is to run on the closure database next.
+  The ECO revision's hand-off views of run 18 pass their three checks.
+- Run 19 took 2 h 46 min from synthesis to the final GDS and 79 min of
+  closure, over the aim of about 2.5 hours: the route stage's second
+  antenna round and the closure stage's three detailed routes (about
+  18 min each, however few nets change) are most of it.
 - Two hazards of the clock-domain crossings, found by reading the frozen
   RTL, are fixed after the freeze, each with a failing test as its written
   reason (design review, section 4): the sequencer takes no slot within six
