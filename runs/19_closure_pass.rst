@@ -190,7 +190,15 @@ antenna       passes (fails only on its pending row of run    passes (the same)
               18, now removed)
 ============  ==============================================  ==============================================
 
-Every data port has its buffer, and no fanout miss is left. The final
+The closure database's worst path starts at ``quotient[53]``, whose clock
+comes 4.640 ns after the pin through two leaf buffers in a row
+(``clkbuf_leaf_173`` feeds ``clkbuf_leaf_176``, which the leaf step moved
+there from an earlier net because its registers lay 0.112 ns before the
+mean),
+and ends at ``result[30]``, clocked at 4.233 ns. The 0.41 ns of skew
+against the path outweighs its miss of 0.181 ns; its logic takes 7.76 ns
+through the arithmetic unit's carry chain. Every data port has its buffer,
+and no fanout miss is left. The final
 database's other groups passed: lock, design, size, structure, placement,
 coverage, grid, crossings, equiv, bench (16 items), parasitics, corners,
 exceptions, clocks (22), constrained, sdc, power, lvs (11), routing (6),
