@@ -204,7 +204,10 @@ coverage, grid, crossings, equiv, bench (16 items), parasitics, corners,
 exceptions, clocks (22), constrained, sdc, power, lvs (11), routing (6),
 macros and ir (VDD 1.58 mV or 0.13%, VSS 0.96 mV or 0.08%). On the
 closure database lock, design, size, structure, placement, equiv, grid,
-crossings, parasitics, corners and macros passed.
+crossings, parasitics, corners, macros, exceptions, clocks (22),
+constrained, sdc, power, routing (6), gatesim (22), lvs (11) and ir passed.
+Its figures: 1.659 mm2 of cells, 5.79 m of wire, 113.4 mW on the workload
+run, and a drop of 0.13% on VDD (1.59 mV) and 0.07% on VSS (0.85 mV).
 
 8 Clock report
 ==============

@@ -70,7 +70,7 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                                                                                                                      25.4 min, global route
                                                                                                                      30.4 min, detailed route
                                                                                                                      71.3 min, final 6.6 min
-19c   7f7f364                closure stage,      -0.181    -0.35       +0.002     \-        0       \-               closure 79.1 min
+19c   7f7f364                closure stage,      -0.181    -0.35       +0.002     \-        0       3.65 (54.2%)     closure 79.1 min
                              sign-off by groups
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 

@@ -40,15 +40,15 @@ only (open items).
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | `make bench`, every run |
 | Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | `make bench` |
 | Bench runs | all pass | 16 of 16 items, eleven runs | `make bench`; run 19, sign-off (bench) of the final database |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 | run 19, sign-off (gatesim) |
+| Bench on the synthesized and final netlists | all pass | 22 of 22 on the closure database | run 19, sign-off (gatesim) |
 | Equivalence of final and synthesized netlists | proved | proved (6 of 6) on both databases | run 19, sign-off (equiv) |
 | Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 19, sign-off (crossings) |
 | Coverage of lines and branches | 90% | 98.4% and 97.9% | `make bench` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20; the three survivors are equivalent | run 18, sign-off (mutants); `make mutant-proofs` |
 | Output trace against the cycle reference | identical | identical on all eleven cases | `make trace-compare`, run 19's project checks |
 | No control output unknown after reset | none | none | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; the size group passes on both databases | run 19 |
-| Utilization over the notched core | 54% | within the floorplan check's bounds on the closure database | run 19, `make check_floorplan_final` |
+| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.659 mm2 of cells in the closure database with the tree, repair and spares; the size group passes on both databases | run 19 |
+| Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | run 19, floorplan check of the closure database |
 | Global route overflow | none | none, 7.48 m of wire | run 19 |
 | Routing violations | none | none; the routing group passes on both databases | run 19, sign-off (routing) |
 | Supply grid | every supply pin connected | passes (7 of 7) | run 19, sign-off (grid) |
@@ -58,10 +58,10 @@ only (open items).
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | run 19, `make spare_report` |
 | Hand-off LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass on the closure database (base views) | run 19, `make handoff_views HANDOFF_REVISION=base`; the ECO revision's views of run 18 pass the same checks (`runs/handoff_views.rst`) |
 | ECO within 2% of the instances | 2% | 1,198 cells added, removed, resized or renamed (1.32%) on run 18's final database, none moved | `make eco`, `runs/eco_stage.rst`, section 10 |
-| LVS | clean | clean (11 of 11 items) on the final database | run 19, sign-off (lvs) |
+| LVS | clean | clean (11 of 11 items) on both databases | run 19, sign-off (lvs) |
 | Antennas | clean | none over the ratio on either database (route stage: 32 nets, then 1, then none; closure: 8, then 1, then none) | run 19, sign-off (antenna) |
-| Static drop per rail | 3% | passes; VDD 1.58 mV (0.13%), VSS 0.96 mV (0.08%) on the final database, from the ir group's logs | run 19, sign-off (ir) |
-| Power | computed | passes (5 of 5) on the final database | run 19, sign-off (power) |
+| Static drop per rail | 3% | passes; VDD 1.59 mV (0.13%), VSS 0.85 mV (0.07%) on the closure database, from the ir group's logs | run 19, sign-off (ir) |
+| Power | computed | passes (5 of 5); 113.4 mW on the workload run at the typical corner, closure database | run 19, sign-off (power) |
 | DRC | clean, no waiver | DRC19 | run 19, sign-off (drc) of the final database |
 
 ## RTL freeze
