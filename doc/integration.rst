@@ -49,9 +49,12 @@ and that the GDS holds no TopMetal2 shape.
 
 Unless stated otherwise, the figures in this document are those of run 18,
 the first pass of the edges floorplan, and come from the base revision's
-views of its final database (sign-off at commit f697df1). The ECO revision's
-views have not been built yet, so this document gives no figure of that
-revision's layout or timing.
+views of its final database (sign-off at commit f697df1). The signed
+database is now run 19's closure database, whose views passed the same
+checks; their clock figures are in the hand-off run record, section 4,
+and this document has not yet been brought to them. The ECO revision's
+views of run 18 passed the same checks (the same record, section 3), and
+this document gives no figure of that revision's layout or timing.
 
 2 Outline and layers
 ====================
