@@ -209,6 +209,13 @@ constrained, sdc, power, routing (6), gatesim (22), lvs (11) and ir passed.
 Its figures: 1.659 mm2 of cells, 5.79 m of wire, 113.4 mW on the workload
 run, and a drop of 0.13% on VDD (1.59 mV) and 0.07% on VSS (0.85 mV).
 
+The final database's DRC group had not ended at the stop. Of its deck
+runs, the wells deck (NW.b1, where run 18 had its two markers) ended after
+15 min with no marker, and so did the extra rules' parts 2 to 6. The main
+deck's front and back end and the extra rules' first part (2 h 18 min in
+run 18) were still running, so no DRC verdict exists for run 19, and the
+closure database's DRC has not run.
+
 8 Clock report
 ==============
 
