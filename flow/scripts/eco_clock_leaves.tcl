@@ -25,6 +25,11 @@ set leaf_reach     [expr {$leaf_reach_um * $dbu}]
 # wire delay of a moved leaf's input, per micrometre of its path
 set ::leaf_wire_delay 0.0002
 
+# The constraints derate late delays by 1.05 and early ones by 0.95, and
+# the clock report counts from their midpoint, so a late arrival is
+# divided by 1.05 to give the report's figure.
+set ::leaf_late_derate 1.05
+
 # Weak drivers (delay cells, small pads) would give the moved leaf a slow
 # edge, so only these feed a moved leaf.
 set leaf_feeders {sg13g2_buf_8 sg13g2_buf_16}
@@ -75,7 +80,7 @@ proc leaf_loads {net} {
 # early arrival would be the fast corner's.
 proc leaf_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [get_property $pin arrival_max_rise]
+  return [expr {[get_property $pin arrival_max_rise] / $::leaf_late_derate}]
 }
 
 proc leaf_place {iterm} {
@@ -104,9 +109,16 @@ proc leaf_top {net} {
   return ""
 }
 
+# The leaves are judged on the global routes, as the clock report judges
+# them. On the closure stage's extraction run 19's step found 662 leaves
+# outside the window and widened the report's spread. The closure stage
+# reads its extraction again after the step.
+estimate_parasitics -global_routing
+
 # register mean of the clock
 set register_total 0.0
 set register_count 0
+set register_arrivals [dict create]
 foreach pin [all_registers -clock_pins] {
   if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $leaf_clock] < 0} {
     continue
@@ -115,7 +127,9 @@ foreach pin [all_registers -clock_pins] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
     continue
   }
-  set register_total [expr {$register_total + [leaf_arrival $iterm]}]
+  set arrival [leaf_arrival $iterm]
+  dict set register_arrivals [$iterm getId] $arrival
+  set register_total [expr {$register_total + $arrival}]
   incr register_count
 }
 set clock_mean [expr {$register_total / $register_count}]
@@ -161,17 +175,25 @@ foreach net [$block getNets] {
   if {[lsearch -exact [lmap clock $clocks {get_name $clock}] $leaf_clock] < 0} {
     continue
   }
-  set total 0.0
-  foreach iterm $registers {
-    set total [expr {$total + [leaf_arrival $iterm]}]
-  }
-  set mean [expr {$total / [llength $registers]}]
+  set arrivals [lmap iterm $registers {leaf_arrival $iterm}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   if {abs($mean - $clock_mean) > $leaf_window} {
-    lappend leaves [list [expr {abs($mean - $clock_mean)}] $net $top $mean [llength $registers]]
+    lappend leaves [list [expr {abs($mean - $clock_mean)}] $net $top $mean [llength $registers] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    foreach iterm $registers {
+      dict unset register_arrivals [$iterm getId]
+    }
   }
 }
+
+# A leaf that moves earlier must not land before the earliest register
+# that no move can touch, and one that moves later not after the latest,
+# so that the step never widens the spread.
+set floor   [tcl::mathfunc::min {*}[dict values $register_arrivals]]
+set ceiling [tcl::mathfunc::max {*}[dict values $register_arrivals]]
 utl::info FLW 260 [format "%d %s leaves lie over %.2f ns from the register mean of %.3f ns." \
   [llength $leaves] $leaf_clock $leaf_window $clock_mean]
+utl::info FLW 266 [format "Moved leaves must land within %.3f to %.3f ns." $floor $ceiling]
 
 # --------------------------------------------------------------------------
 # Moves
@@ -231,7 +253,7 @@ set planned  [dict create]
 set moves    {}
 set stayed   0
 foreach leaf [lsort -real -decreasing -index 0 $leaves] {
-  lassign $leaf deviation net top mean registers
+  lassign $leaf deviation net top mean registers earliest latest
   if {[dict exists $pinned [$net getName]]} {
     incr stayed
     continue
@@ -239,7 +261,8 @@ foreach leaf [lsort -real -decreasing -index 0 $leaves] {
   set buffer [[leaf_driver $net] getInst]
   set input  [leaf_input $buffer]
   set place  [leaf_place $input]
-  set aim    [expr {[leaf_arrival $input] + $clock_mean - $mean}]
+  set before [leaf_arrival $input]
+  set aim    [expr {$before + $clock_mean - $mean}]
   set now    [[$input getNet] getName]
 
   set best ""
@@ -258,8 +281,19 @@ foreach leaf [lsort -real -decreasing -index 0 $leaves] {
       continue
     }
     lassign [leaf_feed_arrival $feed $place] distance arrival
+    if {$distance > $leaf_reach} {
+      continue
+    }
+
+    # The leaf must end inside the window and nearer the mean by the gain.
+    # Run 19's step took any move that gained, even one past the window on
+    # the other side.
     set miss [expr {abs($arrival - $aim)}]
-    if {$distance > $leaf_reach || $miss > $deviation - $leaf_gain} {
+    if {$miss > $leaf_window || $miss > $deviation - $leaf_gain} {
+      continue
+    }
+    set shift [expr {$arrival - $before}]
+    if {($shift < 0 && $earliest + $shift < $floor) || ($shift > 0 && $latest + $shift > $ceiling)} {
       continue
     }
     set cost [expr {$miss + 0.01 * $distance / (100.0 * $dbu)}]
@@ -269,7 +303,7 @@ foreach leaf [lsort -real -decreasing -index 0 $leaves] {
   }
 
   if {$best eq ""} {
-    utl::warn FLW 261 [format "No net of %s within %d um brings leaf %s (%d registers, %+.3f ns) nearer the mean." \
+    utl::warn FLW 261 [format "No net of %s within %d um brings leaf %s (%d registers, %+.3f ns) inside the window." \
       $top $leaf_reach_um [$net getName] $registers [expr {$mean - $clock_mean}]]
     incr stayed
     continue
@@ -280,7 +314,7 @@ foreach leaf [lsort -real -decreasing -index 0 $leaves] {
   dict set pinned [$feed getName] 1
   lappend moves $input $feed
   utl::info FLW 262 [format "Leaf %s (%d registers, %+.3f ns) moves from %s (%.3f ns) to %s (%.3f ns, %.0f um)." \
-    [$buffer getName] $registers [expr {$mean - $clock_mean}] $now [leaf_arrival $input] \
+    [$buffer getName] $registers [expr {$mean - $clock_mean}] $now $before \
     [$feed getName] $arrival [expr {$distance / double($dbu)}]]
 }
 
