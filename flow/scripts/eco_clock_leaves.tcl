@@ -223,6 +223,7 @@ proc leaf_feed_arrival {net place} {
 # a new load on any net above it would make it later, so those nets feed
 # no moved leaf.
 set macro_paths [dict create]
+set macro_nets  [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -232,6 +233,7 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
+    dict set macro_nets [$net getName] 1
     while {$net ne "NULL" && ![dict exists $macro_paths [$net getName]]} {
       dict set macro_paths [$net getName] 1
       set driver [leaf_driver $net]
@@ -265,6 +267,16 @@ foreach leaf [lsort -real -decreasing -index 0 $leaves] {
   set aim    [expr {$before + $clock_mean - $mean}]
   set now    [[$input getNet] getName]
 
+  # A leaf on the net of a bank clock pin stays, because that net would be
+  # routed again without it. Leaf 21 of port 0 left bank 3's pad net on
+  # run 19, and the bank's clock slew rose from 0.33 to 0.48 ns.
+  if {[dict exists $macro_nets $now]} {
+    utl::warn FLW 267 [format "Leaf %s (%d registers, %+.3f ns) shares %s with a bank clock and stays." \
+      [$buffer getName] $registers [expr {$mean - $clock_mean}] $now]
+    incr stayed
+    continue
+  }
+
   set best ""
   foreach feed [dict get $feeds $top] {
     set name [$feed getName]
@@ -286,8 +298,7 @@ foreach leaf [lsort -real -decreasing -index 0 $leaves] {
     }
 
     # The leaf must end inside the window and nearer the mean by the gain.
-    # Run 19's step took any move that gained, even one past the window on
-    # the other side.
+    # The gain alone would let a far leaf land well past the mean.
     set miss [expr {abs($arrival - $aim)}]
     if {$miss > $leaf_window || $miss > $deviation - $leaf_gain} {
       continue
