@@ -170,3 +170,132 @@ The figures rest on global route parasitics. The closure stage's
 extraction, its detailed route of the changed clock nets and sign-off were
 not run on the result, and whether the incremental route kept the moved
 clock nets off Metal2 was not checked.
+
+5. Run 19's Final Database
+==========================
+
+On run 19 the closure stage sourced the step after reading its own
+extraction (register mean 4.613 ns, late arrivals), and the step moved 558
+leaves where the trial on run 18 had moved 77. The project's clock report,
+which reads the global routes, then gave the closure database a spread of
+0.608 ns against 0.513 ns on the final database, and its early end came
+0.12 ns earlier (4.306 to 4.187 ns).
+
+The two parasitics disagree leaf by leaf. On the global routes 71 leaves
+lie outside the 0.11 ns window, while the extraction put 662 there, and 503
+of the 558 moved leaves lay inside the window on the report's arrivals. Of
+the moved leaves 188 ended further from the mean than before, and 75 ended
+outside the window. The step's estimate of each shift was close, so the
+basis misplaced the leaves, not the estimate. The following table gives
+the two moved leaves that set the early end on the closure database, with
+the report's arrivals (global routes, midway between early and late) and
+the step's own distance from the mean on the extraction.
+
+====================================================  =====  ==============  ==========  ========================  ===============  ==============
+Leaf                                                  Count  Report before   Extraction  New feed                  Shift estimated  Report after
+====================================================  =====  ==============  ==========  ========================  ===============  ==============
+``clkbuf_5_31__f_u_sequencer.g_port[0].context_clk``  4      4.493 (+0.011)  +0.223      ``clknet_1_1_1``, 300 um  -0.315           4.187 (-0.307)
+``clkbuf_5_4__f_u_sequencer.g_port[0].context_clk``   5      4.402 (-0.080)  +0.117      ``clknet_3_1_0``, 57 um   -0.109           4.305 (-0.189)
+====================================================  =====  ==============  ==========  ========================  ===============  ==============
+
+The report saw shifts of -0.306 and -0.097 ns. The first leaf sat on the
+mean in the report but 0.223 ns late on the extraction, so the step took
+it three levels up the sequencer's port 0 tree. The gain rule also let a
+leaf land past the mean by up to its own distance less 0.05 ns. On run 19
+none of the step's own estimates went past the window, but nothing
+prevented it.
+
+6. Second Fix
+=============
+
+The step now estimates the global route parasitics before it reads any
+arrival, as the report does, and divides the late arrival by the late
+derate of 1.05, which gives the report's midpoint of early and late. The
+closure stage reads its extraction again right after the step, as before.
+
+A move is taken only if the leaf's register mean lands inside the 0.11 ns
+window and nearer the mean by the gain of 0.05 ns. A leaf that moves
+earlier must not bring its earliest register before the earliest register
+that no move can touch, and one that moves later must not bring its latest
+after the latest such register::
+
+   [INFO FLW-0266] Moved leaves must land within 4.376 to 4.591 ns.
+
+A leaf whose input net also carries a bank clock pin stays, because the
+net is routed again once the leaf leaves it. In a first trial of this
+round leaf 21 of port 0's register region left the net of bank 3's clock
+pad, and the bank's clock slew rose from 0.328 to 0.477 ns and its arrival
+by 0.045 ns. Barring every net above a bank clock instead kept port 0's
+earliest leaves (16 to 18, at 4.306 ns) in place and left the spread at
+0.513 ns. The rules of group, reach, feeder cells, fanout and feeds above
+a bank clock are unchanged.
+
+7. Measurement on Run 19's Final Database
+=========================================
+
+The step ran on a copy of run 19's final database in the session of
+section 3, and the clock report ran on the written database::
+
+   [INFO FLW-0260] 71 core_clk leaves lie over 0.11 ns from the register mean of 4.482 ns.
+   [INFO FLW-0266] Moved leaves must land within 4.376 to 4.591 ns.
+   [INFO FLW-0263] Moved 61 clock leaves, 10 stayed; removed 52 idle clock buffers.
+   [INFO FLW-0214] ECO route: 340454 cells held in place, 69 nets to route again.
+
+The step's register mean equals the report's (4.482 ns). The following
+table compares the report on the final database, on the copy after the
+step, and on run 19's closure database, in the functional mode. The shift
+mode gives the same arrivals, and every session but the functional slow
+one passes on the copy.
+
+===========================================  ================  ================  ================
+Figure                                       Final             After the step    Closure (run 19)
+===========================================  ================  ================  ================
+Core registers, slow (ns)                    4.306 to 4.819    4.376 to 4.819    4.187 to 4.795
+Spread, slow (ns), target 0.30               0.513             0.443             0.608
+Spread, fast (ns)                            0.231             0.225             0.332
+Register mean, slow (ns)                     4.482             4.482             4.494
+Gate groups from free registers, slow (ns)   -0.078 to +0.058  -0.080 to +0.057  -0.092 to +0.078
+Macro clock pins, slow (ns)                  1.424 to 4.641    1.424 to 4.641    1.424 to 4.617
+Worst tree slew, slow (ns)                   0.328             0.328             0.265
+Worst tree slew, fast (ns)                   0.151             0.151             0.220
+Largest tree fanout                          8                 8                 8
+Core clock buffers                           5,217             5,165             5,022
+===========================================  ================  ================  ================
+
+Every port register lies inside its window before and after.
+
+Of the core clock's 14 macro pins, port 0's bank 3 arrives 0.044 ns
+earlier (4.466 to 4.423 ns) with the same slew of 0.328 ns, and the others
+keep their arrival. Port 0's early leaves 16 to 18 left the net that feeds
+bank 3's clock pad, which then drives 4 loads instead of 7.
+
+The quick estimate of the same session (global route parasitics, both
+corners) gives the following slacks.
+
+===========================  ===================  ===================
+Check                        Before (ns)          After (ns)
+===========================  ===================  ===================
+Setup, slow                  -0.507 (TNS -1.855)  -0.507 (TNS -2.165)
+Hold, slow                   +0.058               +0.094
+Hold, fast                   +0.048               +0.047
+===========================  ===================  ===================
+
+8. What Remains
+===============
+
+The spread falls from 0.513 to 0.443 ns, still over the target. The early
+end now sits at the floor of 4.376 ns, and the late end stays at 4.819 ns
+because every leaf that stayed is late. Five of them share a net with a
+bank clock (port 1's register leaves 181 to 184 and port 0's leaf 21), and
+the others found no feed of their group within reach that lands them
+inside the window (port 1's history leaf 27 at +0.337 ns, the latest).
+
+The figures rest on global route parasitics. The closure stage itself was
+not run with the changed step, so its extraction, its detailed route of
+the changed clock nets and sign-off were not run on the result.
+
+Port 0's bank 3 now arrives 0.044 ns before the offset that the macro
+clock step gave it, because leaves left the net above its pad. Its own
+port paths were not timed beyond the quick estimate above. Whether the
+global route estimate inside the closure session, after its extraction
+has been read, gives the same arrivals as this trial was not checked.
