@@ -243,7 +243,10 @@ lies inside its window.
 ===========
 
 - The leaf step judged on the report's arrivals, with no move that takes a
-  leaf further past the mean than it was before.
+  leaf further past the mean than it was before. This is on main since
+  1f02706 (``runs/clock_leaves.rst``, sections 5 to 8: 0.443 ns on a copy of
+  this run's final database, without detailed route) and has not run in
+  the closure stage.
 - One repair round more on the closure database for the last setup
   endpoints and the slew and capacitance misses, with the sign-off
   extraction's 12% capacitance margin in the repair's limits.

@@ -151,8 +151,14 @@ off.
   closure stage's clock leaf step (`runs/clock_leaves.rst`) took run 18's
   final database from 0.487 to 0.318 ns in its trial, but on run 19 it
   moved 558 leaves on its own extraction's arrivals, and the early end
-  came earlier. The step has to judge on the arrivals that the report
-  reads, and no leaf may cross the mean by more than it gains.
+  came earlier. The step now judges on the global routes, as the report
+  does, takes a move only into the window, and keeps every leaf within the
+  unmoved registers' span; on a copy of run 19's final database, without
+  detailed route, that gave 0.443 ns (`runs/clock_leaves.rst`, sections 5
+  to 8). The late end stays, from five leaves that share a net with a bank
+  clock and five with no feed in reach. The closure stage has not run with
+  this version, so `make signoff` from this commit runs the closure stage
+  again and does not repeat run 19's closure database.
 - The ECO revision is not signed off. Its stage ran end to end on run 18's
   final database (`runs/eco_stage.rst`, section 10): 1,198 cells changed
   (1.32%), none moved, no routing violation or antenna net, all chains
