@@ -159,9 +159,10 @@ Its extraction of the result::
 The setup estimate before routing was 0.17 ns too kind, since the moved
 clock leaves' nets kept their old parasitics until the route. The slew
 miss is port 1's bank 3 ``A_DIN[18]`` (0.61 ns at most 0.60 ns), and the
-capacitance misses are 2 to 20 fF over 300 fF at ``fanout15948/X``, the far
-mux's ``beat[93]`` register, ``hold15201/X``, and 64 fF at record buffer
-1's ``B_DOUT[20]``.
+capacitance misses are, as sign-off read them, ``fanout15948/X`` (318 fF),
+the far mux's ``beat[93]`` register (311 fF) and ``hold15201/X`` (304 fF)
+against 300 fF, and record buffer 1's ``B_DOUT[20]`` (65.5 fF against
+64 fF).
 
 7 Sign-off
 ==========

@@ -53,7 +53,7 @@ only (open items).
 | Routing violations | none | none; the routing group passes on both databases | run 19, sign-off (routing) |
 | Supply grid | every supply pin connected | passes (7 of 7) | run 19, sign-off (grid) |
 | Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22) on the final database; the project's report on the closure database: core registers 4.187 to 4.795 ns (0.608 ns, over 0.30; 0.513 ns on the final database), every gate's registers within 0.092 ns of the free registers, port registers all inside their windows | run 19, sign-off (clocks), `make clock-report` |
-| Slew, capacitance and fanout | the kit's and the macros' limits | closure database: 1 slew miss (port 1's bank 3 `A_DIN[18]`, 0.614 ns at most 0.595) and 4 capacitance misses of 2 to 18 fF; every port buffered; no fanout miss | run 19, sign-off (electrical) |
+| Slew, capacitance and fanout | the kit's and the macros' limits | closure database: 1 slew miss (port 1's bank 3 `A_DIN[18]`, 0.614 ns at most 0.595) and 4 capacitance misses of 1.5 to 18 fF; every port buffered; no fanout miss | run 19, sign-off (electrical) |
 | Scan chains | all shift | all ten chains shift on the closure netlist | run 19, `make scan-shift` |
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | run 19, `make spare_report` |
 | Hand-off LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass on the closure database (base views) | run 19, `make handoff_views HANDOFF_REVISION=base`; the ECO revision's views of run 18 pass the same checks (`runs/handoff_views.rst`) |
@@ -139,7 +139,7 @@ off.
   `signoff/pending`. On the closure database, the signed one: setup
   -0.181 ns at the slow corner on 4 endpoints (the sequencer's arithmetic
   unit), one slew miss at port 1's bank 3 `A_DIN[18]` and four capacitance
-  misses of 2 to 18 fF, which the closure stage's footprint-keeping repair
+  misses of 1.5 to 18 fF, which the closure stage's footprint-keeping repair
   left. Hold, antennas, routing and LVS pass. DRC of the closure database
   has not run: its whole sign-off run takes about as long as the final
   database's (DRC alone over two hours). The final database's DRC decks
