@@ -212,9 +212,9 @@ run, and a drop of 0.13% on VDD (1.59 mV) and 0.07% on VSS (0.85 mV).
 
 The final database's DRC group had not ended at the stop. Of its deck
 runs, the wells deck (NW.b1, where run 18 had its two markers) ended after
-15 min with no marker, and so did the extra rules' parts 2 to 6. The main
-deck's front and back end and the extra rules' first part (2 h 18 min in
-run 18) were still running, so no DRC verdict exists for run 19, and the
+15 min with no marker, and so did the main deck's front and back end and
+the extra rules' parts 2 to 6. The extra rules' first part (2 h 18 min in
+run 18) was still running, so no DRC verdict exists for run 19, and the
 closure database's DRC has not run.
 
 8 Clock report
