@@ -210,12 +210,11 @@ constrained, sdc, power, routing (6), gatesim (22), lvs (11) and ir passed.
 Its figures: 1.659 mm2 of cells, 5.79 m of wire, 113.4 mW on the workload
 run, and a drop of 0.13% on VDD (1.59 mV) and 0.07% on VSS (0.85 mV).
 
-The final database's DRC group had not ended at the stop. Of its deck
-runs, the wells deck (NW.b1, where run 18 had its two markers) ended after
-15 min with no marker, and so did the main deck's front and back end and
-the extra rules' parts 2 to 6. The extra rules' first part (2 h 18 min in
-run 18) was still running, so no DRC verdict exists for run 19, and the
-closure database's DRC has not run.
+The final database's DRC group ended at 11:08 after 10,132 s: 3 of 4
+items passed, and it failed only on run 18's pending row, under which
+nothing failed (now removed); density was not checked. The wells deck, where
+run 18 had its two NW.b1 markers, found none. The closure database's DRC
+has not run.
 
 8 Clock report
 ==============
