@@ -265,29 +265,34 @@ proc load_groups {loads} {
     [load_groups [lrange $sorted $half end]]]
 }
 
+# A buffer on net beside its given loads, which move to its output
+proc load_buffer {master name net loads x y} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_changed_pins [list $name A] [list $name X]
+  return $buffer
+}
+
 # A net over the limit drives buffers instead, each beside its group of
 # loads, and the buffers in turn are split while they are too many.
 proc split_fanout {net} {
-  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set buffers {}
   while {[llength [net_loads $net]] > $::fanout_limit} {
     foreach group [load_groups [net_loads $net]] {
       set name eco_split_buffer_$::eco_splits
       incr ::eco_splits
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block ${name}_net]
       lassign [mean_place [lmap iterm $group {$iterm getInst}]] x y
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      lappend ::eco_changed_pins [list $name A] [list $name X]
-      lappend buffers $buffer
+      lappend buffers [load_buffer $master $name $net $group $x $y]
     }
   }
   return $buffers
@@ -718,19 +723,8 @@ foreach net [lsort -unique $::eco_loaded] {
     }
   }
   set tap eco_tap_buffer_$taps
-  set buffer [odb::dbInst_create $block $tap_master $tap]
-  set output [odb::dbNet_create $block ${tap}_net]
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation {*}[$nearest getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend new_cells $buffer
+  lappend new_cells [load_buffer $tap_master $tap $net $moved {*}[$nearest getLocation]]
   dict set new_names $tap 1
-  lappend ::eco_changed_pins [list $tap A] [list $tap X]
   incr taps
 }
 utl::info FLW 260 "ECO: $taps base nets under $tap_slack ns of slack or with far new loads pass them to a tap buffer."
@@ -760,15 +754,7 @@ foreach net [lsort -unique $::eco_loaded] {
       lappend moved $iterm
     }
   }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $moved {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $moved]}]
-  set y [expr {$sum_y / [llength $moved]}]
+  lassign [mean_place [lmap iterm $moved {$iterm getInst}]] x y
   if {$before + 1 > $::fanout_limit} {
     set nearest ""
     set nearest_distance ""
@@ -785,18 +771,7 @@ foreach net [lsort -unique $::eco_loaded] {
     }
     lappend moved $nearest
   }
-  set buffer [odb::dbInst_create $block $buffer_master eco_fanout_buffer_$buffers]
-  set output [odb::dbNet_create $block eco_fanout_buffer_${buffers}_net]
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend new_cells $buffer
-  lappend ::eco_changed_pins [list [$buffer getName] A] [list [$buffer getName] X]
+  lappend new_cells [load_buffer $buffer_master eco_fanout_buffer_$buffers $net $moved $x $y]
   incr buffers
 }
 utl::info FLW 250 "ECO: $buffers buffers keep the loaded nets within a fanout of $::fanout_limit."
