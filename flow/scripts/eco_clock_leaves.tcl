@@ -151,10 +151,6 @@ foreach net [$block getNets] {
   if {$top eq ""} {
     continue
   }
-  if {[lsearch -exact $leaf_feeders [[[$driver getInst] getMaster] getName]] >= 0} {
-    dict lappend feeds $top $net
-  }
-
   set registers {}
   set other 0
   foreach iterm [$net getITerms] {
@@ -168,7 +164,16 @@ foreach net [$block getNets] {
       incr other
     }
   }
-  if {![llength $registers] || $other} {
+  # A net with register loads feeds no moved leaf: its far end has the
+  # slow edge of a full leaf. Run 19's closure moved a leaf onto another
+  # leaf's net, and it launched the worst path 0.18 ns late.
+  if {![llength $registers]} {
+    if {[lsearch -exact $leaf_feeders [[[$driver getInst] getMaster] getName]] >= 0} {
+      dict lappend feeds $top $net
+    }
+    continue
+  }
+  if {$other} {
     continue
   }
   set clocks [get_property [get_pins "[[[lindex $registers 0] getInst] getName]/CLK"] clocks]

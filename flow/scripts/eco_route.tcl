@@ -45,6 +45,19 @@ proc eco_route_begin {} {
   global_route -start_incremental
 }
 
+# Nets of the database at eco_route_begin whose pins have changed since
+proc eco_changed_nets {} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [dict exists $::eco_pins $name]
+        && [dict get $::eco_pins $name] ne [eco_net_pins $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
 # Returns the nets that lost their wires.
 proc eco_route_end {} {
   set block [ord::get_db_block]

@@ -27,20 +27,22 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 eco_route_begin
 
-# Outlying core clock leaves onto nearer nets of their group. The step's
-# reconnections and removals leave the estimator's nets invalid, and the
-# repair below then stops on EST-0104 (run 19's first closure run). The
-# parasitics are therefore estimated and read again; the moved leaves' nets
-# keep their old extraction until the extraction after the route.
+# Outlying core clock leaves onto nearer nets of their group, then a buffer
+# beside each data port that meets logic. The step's reconnections and
+# removals leave the estimator's nets invalid, and the buffering would then
+# stop on EST-0104 (run 19's first closure run), so the nets are estimated
+# again in between. The nets whose pins either step changed keep the
+# placement estimate, and the others their extraction.
 source $::env(FLOW_SCRIPTS)/eco_clock_leaves.tcl
-eco_read_spef 6_0
-
-# a buffer beside each data port that meets logic
+estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+eco_read_spef_except 6_0 [eco_changed_nets]
 
-
-log_cmd repair_design -match_cell_footprint -verbose
-log_cmd repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint \
+# The repair's own estimate of the nets it judges came out below the
+# extraction on run 19: a slew miss of 3% and capacitance misses of 2 to
+# 6% stayed after it. The margins stand for the difference.
+log_cmd repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+log_cmd repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint \
   -max_iterations $::env(ECO_SETUP_MOVES) -verbose
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint \
   -max_iterations $::env(ECO_HOLD_MOVES) -verbose
