@@ -265,6 +265,17 @@ proc load_groups {loads} {
     [load_groups [lrange $sorted $half end]]]
 }
 
+# The nets once each, in the order of their names. A sort of the objects
+# themselves follows their addresses, which differ from run to run, and
+# the buffers were named in a different order each time.
+proc nets_by_name {nets} {
+  set named [dict create]
+  foreach net $nets {
+    dict set named [$net getName] $net
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # A buffer on net beside its given loads, which move to its output
 proc load_buffer {master name net loads x y} {
   set block  [ord::get_db_block]
@@ -680,7 +691,7 @@ set tap_slack  1.0
 set tap_reach  [expr {100 * $dbu}]
 set tap_master [$db findMaster sg13g2_buf_1]
 set taps 0
-foreach net [lsort -unique $::eco_loaded] {
+foreach net [nets_by_name $::eco_loaded] {
   set name [$net getName]
   if {![dict exists $base_slack $name]} {
     continue
@@ -738,7 +749,7 @@ utl::info FLW 260 "ECO: $taps base nets under $tap_slack ns of slack or with far
 # nearest to the buffer moves over too.
 set buffer_master [$db findMaster sg13g2_buf_2]
 set buffers 0
-foreach net [lsort -unique $::eco_loaded] {
+foreach net [nets_by_name $::eco_loaded] {
   set name [$net getName]
   if {![dict exists $fanout_before $name]} {
     continue
@@ -784,7 +795,7 @@ utl::info FLW 250 "ECO: $buffers buffers keep the loaded nets within a fanout of
 # their inputs, and so are tie cells left without a load (those of the
 # spares that the patch took).
 set removed 0
-set pending [lsort -unique $::eco_released]
+set pending [nets_by_name $::eco_released]
 while {[llength $pending]} {
   set net [lindex $pending end]
   set pending [lrange $pending 0 end-1]
