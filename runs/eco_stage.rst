@@ -839,3 +839,20 @@ first), when the machine had 4 GB of memory left beside the two sign-off
 runs and the clock report. The stage therefore wrote no
 database on run 19, and the signed database has since become the closure
 stage's, on which the stage is to run next.
+
+13. Repeatability of the Change Session
+=======================================
+
+Section 12's rerun found that the change session named its split, tap
+and fanout buffers in a different order from run to run. Its tap,
+fanout and dead-logic loops took their nets from a sort of the net
+objects, whose text is their address. At 34f3d39 they take the nets in
+the order of their names.
+
+The change session (step ``7_0_change``) then ran twice at 34f3d39, one
+run after the other on two threads, each in its own copy of section 12's
+change inputs (run 19's final database, its extraction and patch). The
+two patched databases are equal byte for byte (``cmp``, 133,728,940
+bytes), and the two logs have the same FLW lines, which are also those
+of section 12's run before the change. Only the change session was run;
+the route session, which runs on several threads, was not run twice.
