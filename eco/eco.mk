@@ -106,8 +106,9 @@ eco-dry-run-fault:
 ECO_START    ?=
 ECO_BASE_RTL ?= rtl
 
-# Threads of the stage's routing, part of its key
-ECO_CORES = 14
+# Threads of the stage's routing, part of its key: ten, beside the base's
+# sign-off run on four, which starts when the base database is done
+ECO_CORES = 10
 
 ifeq ($(ECO_START),)
 ECO_START_DB  = $(SIGNED_RESULTS)/6_final.odb
