@@ -129,7 +129,7 @@ The patched RTL is synthesized in ``build/eco/flow`` as in the dry run, and
 the stage writes the ECO revision's database, DEF, GDS, netlist, SDC and
 parasitics to ``build/eco/flow/results/ihp-sg13g2/coded_analyzer/eco``. Its
 stamp key covers the patched synthesis's key, the base database, the
-stage's scripts and ``ECO_CORES``, the thread count of its routing (14 by
+stage's scripts and ``ECO_CORES``, the thread count of its routing (10 by
 default).
 
 The stage takes the following steps, each with its log or report in the
