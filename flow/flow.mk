@@ -65,7 +65,8 @@ ROUTE_INPUTS     = flow/stages/route.mk flow/stages/finish.mk flow/scripts/detai
 FINAL_INPUTS     = flow/scripts/net_names.tcl
 CLOSURE_INPUTS   = flow/stages/closure.mk flow/scripts/net_names.tcl flow/scripts/port_buffers.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_finish.tcl \
                    flow/scripts/eco_route.tcl flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl \
-                   flow/scripts/eco_compare.py flow/scripts/eco_clock_leaves.tcl flow/scripts/clock_paths.tcl
+                   flow/scripts/eco_compare.py flow/scripts/eco_clock_leaves.tcl flow/scripts/clock_paths.tcl \
+                   flow/scripts/eco_limits.tcl
 
 stage_key = $(shell { echo $(1); cat $(2) /dev/null; } | sha1sum | cut -c1-12)
 

@@ -47,6 +47,12 @@ log_cmd repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_foot
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint \
   -max_iterations $::env(ECO_HOLD_MOVES) -verbose
 
+# Pins that the extraction still finds over their limits: the changed
+# nets keep the placement estimate, and the others their extraction.
+eco_read_spef_except 6_0 [eco_changed_nets]
+source $::env(FLOW_SCRIPTS)/eco_limits.tcl
+eco_read_spef_except 6_0 [eco_changed_nets]
+
 eco_figures "Timing after repair, changed nets estimated"
 
 # --------------------------------------------------------------------------
