@@ -40,9 +40,12 @@ eco_read_spef_except 6_0 [eco_changed_nets]
 
 # The repair's own estimate of the nets it judges came out below the
 # extraction on run 19: a slew miss of 3% and capacitance misses of 2 to
-# 6% stayed after it. The margins stand for the difference.
+# 6% stayed after it. The margins stand for the difference. The setup
+# margin stands for the routes of the changed nets: the estimate before
+# routing was 0.17 ns (run 19) and 0.19 ns (run 20) kinder than the
+# extraction after it.
 log_cmd repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
-log_cmd repair_timing -setup -setup_margin 0.03 -repair_tns 100 -match_cell_footprint \
+log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 100 -match_cell_footprint \
   -max_iterations $::env(ECO_SETUP_MOVES) -verbose
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint \
   -max_iterations $::env(ECO_HOLD_MOVES) -verbose
