@@ -856,3 +856,53 @@ two patched databases are equal byte for byte (``cmp``, 133,728,940
 bytes), and the two logs have the same FLW lines, which are also those
 of section 12's run before the change. Only the change session was run;
 the route session, which runs on several threads, was not run twice.
+
+14. Run 20's Closure Database
+=============================
+
+``make eco`` ran at 34f3d39 (ECO inputs as at fc3c81b, ten routing
+threads) on run 20's closure database, the signed base, from 12:49 beside
+the base's sign-off run on four threads and, from 13:10, run 21's closure
+stage on six. The stage took 81 min (4,856 s), of which the route session
+took 64.5 min with three detailed routes of 1,601, 1,057 and 1,060 s (14
+antenna nets, then 1, then none). The cores were oversubscribed during
+the first two. The change session's lines::
+
+   [INFO FLW-0259] ECO: setup slack of 2687 base nets that the patch names.
+   [INFO FLW-0244] ECO: 2 tie-rule cells exchanged for sg13g2_tielo.
+   [INFO FLW-0254] ECO: 215 gate inputs on the nearest of their equal nets.
+   [INFO FLW-0249] ECO: 36 patch gates on spare cells, 829 new cells.
+   [INFO FLW-0264] ECO: 34 patch gates beside the registers that they drive.
+   [INFO FLW-0260] ECO: 197 base nets under 1.0 ns of slack or with far new loads pass them to a tap buffer.
+   [INFO FLW-0250] ECO: 26 buffers keep the loaded nets within a fanout of 8.
+   [INFO FLW-0251] ECO: 207 cells without a load removed.
+   [INFO FLW-0255] ECO: repair of 1918 nets, 1088 cells free to resize.
+   [INFO FLW-0265] ECO: 61 patch cells take a stronger size for their wires.
+   [INFO FLW-0263] ECO: no patch net over a fanout of 8.
+   [INFO FLW-0214] ECO route: 90061 cells held in place, 2032 nets to route again.
+   [INFO FLW-0258] ECO: 18 spare flops renamed after their registers.
+   ECO PATCH CHECK PASS: 12753 endpoints of the patched netlist match on 16384 vectors
+   [INFO FLW-0215] ECO route: 0 routing violations remain.
+
+The count against the base database::
+
+   base cells, not filler                            90293
+   added                                              1081
+   removed                                             207
+   resized (moved or not)                               11
+   moved, same type                                      0
+   renamed                                              18
+   all                                                1317  (1.46%)
+   ECO COMPARE PASS: 0 cells moved, 842 untouched nets rewired, 1317 cells changed (1.46%)
+
+As in section 4, the detailed router also rerouted nets whose pins did
+not change (842). The stage's extraction of the result::
+
+   slow max worst slack   -0.178 ns   total negative slack     -1.435 ns
+   slow min worst slack    0.142 ns   total negative slack      0.000 ns
+   fast min worst slack    0.010 ns   total negative slack      0.000 ns
+   slew misses 1   capacitance misses 3
+
+The slew and capacitance misses are the base's four pins, which the ECO
+does not touch. The base database's own extraction read -0.156 ns on 4
+endpoints (``runs/20_closure.rst``).
