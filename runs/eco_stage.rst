@@ -860,10 +860,9 @@ the route session, which runs on several threads, was not run twice.
 14. Run 20's Closure Database
 =============================
 
-``make eco`` ran at 34f3d39 (ECO inputs as at fc3c81b, ten routing
-threads) on run 20's closure database, the signed base, from 12:49 beside
-the base's sign-off run on four threads and, from 13:10, run 21's closure
-stage on six. The stage took 81 min (4,856 s), of which the route session
+``make eco`` ran at 3f2bfe3 (ten routing threads) on run 20's closure
+database, the signed base, from 12:48 beside the base's sign-off run on
+four threads and, from 13:08, run 21's closure stage on six. The stage took 81 min (4,856 s), of which the route session
 took 64.5 min with three detailed routes of 1,601, 1,057 and 1,060 s (14
 antenna nets, then 1, then none). The cores were oversubscribed during
 the first two. The change session's lines::
