@@ -26,9 +26,10 @@ gds   = "$layout/6_final.gds"
 # the clock tree as built: the new registers are spare flops that were
 # sinks of their clock gate's leaves from the start. Every cell of the base
 # keeps its place. The exceptions, in coded_analyzer_eco.frozen.toml, are
-# the cells that the ECO removed and the used spare flops under their old
-# and new names.
+# the cells that the ECO removed, the used spare flops under their old and
+# new names, and the used spare gates that the patch sized up and
+# legalization moved.
 [frozen]
 start  = "$layout/7_0_base.odb"
 keep   = ["ports", "pins", "outline", "clock_tree", "placement"]
-reason = "The patch rebuilds the record field of word 15 on both ports, so the gates of the old field multiplexer feed nothing and are removed, and with them the tie cells of the spare gates and flops that the patch took. Each spare flop that holds a new register takes that register's name, so that the equivalence proof pairs it; it keeps its place and clock leaf, and only its name changes."
+reason = "The patch rebuilds the record field of word 15 on both ports, so the gates of the old field multiplexer feed nothing and are removed, and with them the tie cells of the spare gates and flops that the patch took. Each spare flop that holds a new register takes that register's name, so that the equivalence proof pairs it; it keeps its place and clock leaf, and only its name changes. A spare gate that the patch takes and whose wires are long takes the next drive strength, and legalization moves the wider cell up to 15 um from its old place."

@@ -255,6 +255,11 @@ if options.frozen:
         for old, new in sorted(renamed.items()):
             out.write(f"  {json.dumps(old)},\n")
             out.write(f"  {json.dumps(new)},\n")
+        if resized_moved:
+            out.write("  # spare gates that the patch took and sized up, which legalization\n")
+            out.write("  # then moved beside their old place\n")
+        for name in sorted(resized_moved):
+            out.write(f"  {json.dumps(name)},\n")
         out.write("]\n")
 
 failures = []
