@@ -45,13 +45,20 @@ proc eco_route_begin {} {
   global_route -start_incremental
 }
 
-# Nets of the database at eco_route_begin whose pins have changed since
+# Nets of the database at eco_route_begin whose connections have changed
+# since. A cell that the repair sizes up keeps its connections, so its
+# nets keep the extraction of their unchanged wires, and only their pin
+# capacitance grows, which the Liberty gives.
+proc eco_net_connections {pins} {
+  return [lmap pin $pins {lrange $pin 0 1}]
+}
+
 proc eco_changed_nets {} {
   set changed {}
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
     if {![$net isSpecial] && [dict exists $::eco_pins $name]
-        && [dict get $::eco_pins $name] ne [eco_net_pins $net]} {
+        && [eco_net_connections [dict get $::eco_pins $name]] ne [eco_net_connections [eco_net_pins $net]]} {
       lappend changed $net
     }
   }
