@@ -1,0 +1,80 @@
+..
+   ==========================================================================
+   21_closure.rst
+   Run 21: closure stage with the limit step and a setup margin
+   ==========================================================================
+
+===========================================
+Run 21: Closure Stage with Limit Step
+===========================================
+
+Run 21 ran the closure stage alone on run 19's final database, as run 20
+did, from a worktree at a8c4a8b with its own build folder (build21, the
+base results linked from build19), on six threads (``CLOSURE_CORES=6``).
+It ran from 13:08 beside the base's and the ECO revision's sign-off runs
+and the ECO stage, so the cores were oversubscribed for most of it. Its
+database is not the signed one.
+
+1 Changes since run 20
+======================
+
+=========================================  ==============================================
+Change                                     Run 20 finding
+=========================================  ==============================================
+Limit step after the repair                1 slew and 3 capacitance misses that
+(``eco_limits.tcl``)                       repair_design, judging on its own estimate,
+                                           left in place
+Setup repair margin 0.2 ns (was 0.03)      the estimate before routing was 0.19 ns kinder
+                                           than the extraction after it
+=========================================  ==============================================
+
+2 Closure stage
+===============
+
+The stage took 102.8 min (6,169 s). The leaf step made the same moves as
+in run 20 (71 leaves out of the window, 61 moved). Its lines after the
+leaf step::
+
+   [INFO RSZ-0038] Inserted 27 buffers in 60 nets.
+   [INFO RSZ-0094] Found 76 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 9 buffers.
+   [INFO RSZ-0051] Resized 37 instances: 37 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 15 hold buffers.
+   [INFO FLW-0272] Limit buffer 1 beside hold15201/X (2 loads).
+   [INFO FLW-0272] Limit buffer 2 beside u_port0.u_trace.u_far_mux.beat[93]$_DFFE_PN0P_/Q (3 loads).
+   [INFO FLW-0272] Limit buffer 3 beside u_port1.u_trace.u_bank3.u_sram/A_DIN[18] (1 loads).
+   [INFO FLW-0272] Limit buffer 4 beside u_record1.u_sram/B_DOUT[20] (1 loads).
+   [INFO FLW-0273] 4 buffers for 4 pins over their slew or capacitance limits.
+   slow max worst slack    0.174 ns   (after repair, changed nets estimated)
+   fast min worst slack   -0.007 ns   total negative slack     -0.016 ns
+   slew misses 0   capacitance misses 0
+   [INFO FLW-0214] ECO route: 90180 cells held in place, 287 nets to route again.
+
+The three detailed routes took 1,652, 1,460 and 1,524 s (5 antenna nets,
+then 1, then none). The comparison with the routed database::
+
+   ECO COMPARE PASS: 0 cells moved, 55 untouched nets rewired, 158 cells changed (0.18%)
+
+The stage's extraction of the result::
+
+   slow max worst slack   -0.035 ns   total negative slack     -0.035 ns
+   slow min worst slack    0.128 ns   total negative slack      0.000 ns
+   fast min worst slack    0.011 ns   total negative slack      0.000 ns
+   slew misses 0   capacitance misses 3
+
+The four pins of run 20 are within their limits. Three fanout buffers
+are now over 300 fF (``fanout15961/X`` and ``fanout15949/X`` at 0.31 pF,
+``fanout15946/X`` at 0.30 pF), which were not over their limit before the
+stage. Setup went from -0.156 ns on 4 endpoints (run 20) to -0.035 ns on
+one. The hold estimate before routing read -0.007 ns at the fast corner
+after the limit step, since the hold repair ran before it; the extraction
+after routing reads +0.011 ns.
+
+3 Open
+======
+
+The cause of the three new capacitance misses has not been read on the
+database. The closure stage now counts a net as changed only when its
+connections change (6abbed1), so that a net whose loads the repair sized
+up keeps its extraction in the limit step; that has not run. No sign-off
+run has read run 21's database.
