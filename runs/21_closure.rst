@@ -73,8 +73,18 @@ after routing reads +0.011 ns.
 3 Open
 ======
 
-The cause of the three new capacitance misses has not been read on the
-database. The closure stage now counts a net as changed only when its
-connections change (6abbed1), so that a net whose loads the repair sized
-up keeps its extraction in the limit step; that has not run. No sign-off
-run has read run 21's database.
+The three buffers over their capacitance limit are new. A Python session
+of OpenROAD read the loads of their output nets from the stage's input
+and output databases (``6_0_routed.odb`` and ``6_1_fill.odb``): none of
+the three existed before the stage, and each drives 8 loads. Two of them
+drive two ``wire`` buffers, two ``load_slew`` buffers and four antenna
+diodes each, the third six registers and two clock gate enables and one
+diode. They are buffers of the stage's repair_design (18 fanout misses
+found, 27 buffers inserted), so the limit step read their new nets on the
+placement estimate, before the route and before the antenna rounds added
+diodes to them. The limit step therefore needs the routed wires: a second
+limit step after the stage's extraction, with its own incremental route,
+is the next change. The closure stage also counts a net as changed only
+when its connections change now (6abbed1), so that a net whose loads the
+repair sized up keeps its extraction in the limit step; that has not run
+either. No sign-off run has read run 21's database.
