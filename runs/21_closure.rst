@@ -78,7 +78,7 @@ of OpenROAD read the loads of their output nets from the stage's input
 and output databases (``6_0_routed.odb`` and ``6_1_fill.odb``): none of
 the three existed before the stage, and each drives 8 loads. Two of them
 drive two ``wire`` buffers, two ``load_slew`` buffers and four antenna
-diodes each, the third six registers and two clock gate enables and one
+diodes each, the third five registers, two clock gates and one
 diode. They are buffers of the stage's repair_design (18 fanout misses
 found, 27 buffers inserted), so the limit step read their new nets on the
 placement estimate, before the route and before the antenna rounds added
