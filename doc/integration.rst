@@ -47,14 +47,15 @@ clock-to-output and insertion delay falls from the slow to the typical to
 the fast view, that the hand-off LEF leaves the notch and TopMetal2 free,
 and that the GDS holds no TopMetal2 shape.
 
-Unless stated otherwise, the figures in this document are those of run 18,
-the first pass of the edges floorplan, and come from the base revision's
-views of its final database (sign-off at commit f697df1). The signed
-database is now run 19's closure database, whose views passed the same
-checks; their clock figures are in the hand-off run record, section 4,
-and this document has not yet been brought to them. The ECO revision's
-views of run 18 passed the same checks (the same record, section 3), and
-this document gives no figure of that revision's layout or timing.
+Unless stated otherwise, the figures in this document are those of the
+signed base database, which is run 20's closure database (the closure
+stage run again on run 19's final database). They come from the base
+revision's views of that database, from its sign-off run at commit
+3f2bfe3 and from the project's checks on it. The drop of section 4.2 and
+the fault comparison of section 8 still give run 18's figures, and their
+introductions say so. The ECO revision of run 20's closure database has
+not been built yet, so section 9 keeps the figures of the ECO stage on
+older base databases.
 
 2 Outline and layers
 ====================
@@ -68,7 +69,7 @@ as a polygon on the OVERLAP layer.
 
 The block keeps the layers of the following table over its footprint. The
 notch is free on every layer, and TopMetal2 is free over the whole block.
-Run 18's routed database carries no signal wire on Metal1, which holds
+Run 20's closure database carries no signal wire on Metal1, which holds
 only the router's vias down to the cell pins.
 
 =============  ================================================  ===========================================
@@ -94,10 +95,10 @@ block as elsewhere.
 ==============
 
 Every signal pin is a 0.2 um wide shape that reaches 1 um into the block
-from its edge. The pins of run 18 lie as in the following table, which gives
-the centre of the first and of the last pin of each group along its edge.
-The hand-off LEF and the final database hold the same pin shapes. The north
-and east edges carry no pin.
+from its edge. The pins of run 20's closure database lie as in the following
+table, which gives the centre of the first and of the last pin of each group
+along its edge. The hand-off LEF and the database hold the same pin shapes,
+and they are those of run 18. The north and east edges carry no pin.
 
 =====================  ======================  ======  ==============================
 Edge                   Pins                    Layer   Position (um)
@@ -152,10 +153,10 @@ notch to the block's edge, free of every other shape on that layer.
 ---------------------------------
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Each
-of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed in
-run 18's database as given in the following table. Straps east of the
-notch's vertical edge end below the notch. The edges floorplan left the
-straps where run 11 had them.
+of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed as
+given in the following table, which is read from run 20's hand-off LEF and
+holds for run 18 as well. Straps east of the notch's vertical edge end below
+the notch. The edges floorplan left the straps where run 11 had them.
 
 =====  =======  ===========================  =====================================================
 Net    Straps   x of the centre (um)         Extent in y (um)
@@ -169,8 +170,9 @@ The chip feeds the block from horizontal TopMetal2 rails on a pitch of
 eleven rails of each net across the block's height. Each rail joins every
 TopMetal1 strap of its net that it crosses by TopVia2, which gives 337 VDD
 and 331 VSS feed points. The block's supply configuration lists exactly
-these points, and each of them lies on a strap of its own net in run 18's
-database. The drop of section 4.2 is computed for them.
+these points, and each of them lies on a strap of its own net and on no
+strap of the other net in run 20's hand-off LEF. The drop of section 4.2
+is computed for them.
 
 4.2 Drop budget
 ---------------
@@ -211,39 +213,40 @@ Host      ``host_clk``  10.0          host bridge, record buffer port B
 Ring      ``ring_clk``  40.0          ring node and registers
 ========  ============  ============  ==============================================
 
-The Liberty views of run 18 carry each clock's insertion delay from its
-pin to the registers and macros as the least and largest clock tree path,
-given in the following table with the mean register arrival that run 18's
-sign-off measured on the same database.
+The Liberty views of run 20's closure database carry each clock's insertion
+delay from its pin to the registers and macros as the least and largest
+clock tree path. They are given in the following table with the mean
+register arrival that the sign-off run measured on the same database in the
+functional mode.
 
 ========  =======  ==========  ====================  ============
 Clock     Corner   Least (ns)  Mean, sign-off (ns)   Largest (ns)
 ========  =======  ==========  ====================  ============
-core_clk  slow     1.22        4.38                  4.66
-core_clk  typical  0.78        2.78                  2.98
-core_clk  fast     0.54        1.92                  2.07
-host_clk  slow     0.95        1.22                  1.29
-host_clk  typical  0.61        0.78                  0.83
-host_clk  fast     0.43        0.54                  0.59
-ring_clk  slow     1.22        1.53                  1.51
-ring_clk  typical  0.80        0.97                  0.98
-ring_clk  fast     0.56        0.67                  0.69
+core_clk  slow     1.22        4.39                  4.76
+core_clk  typical  0.78        2.79                  3.00
+core_clk  fast     0.55        1.93                  2.06
+host_clk  slow     0.97        1.21                  1.26
+host_clk  typical  0.62        0.77                  0.81
+host_clk  fast     0.44        0.53                  0.57
+ring_clk  slow     1.14        1.57                  1.38
+ring_clk  typical  0.75        0.99                  0.91
+ring_clk  fast     0.54        0.68                  0.65
 ========  =======  ==========  ====================  ============
 
 Sign-off's mean includes the delay of the driving cell that the SDC sets at
 each clock port (``sg13g2_buf_4``), which the views leave out. Without it
-the mean at the slow corner is 4.28, 1.04 and 1.25 ns for the core, host and
-ring clock, and 1.88, 0.48 and 0.58 ns at the fast corner, measured in
-separate sessions on run 18's database and the slow and fast views'
+the mean at the slow corner is 4.30, 1.03 and 1.26 ns for the core, host and
+ring clock, and 1.89, 0.47 and 0.59 ns at the fast corner, measured in
+separate sessions on run 20's closure database and the slow and fast views'
 parasitics. The same sessions with the driving cell give sign-off's means to
 the picosecond. The core clock's least path ends at an SRAM macro, since the
-project's clock report puts the earliest core macro at 1.44 ns and the
-earliest core register at 4.30 ns at the slow corner.
+project's clock report puts the earliest core macro at 1.42 ns and the
+earliest core register at 4.38 ns at the slow corner.
 
-At sign-off the core clock's registers spread from 4.20 to 4.75 ns at the
-slow corner (0.56 ns), and sign-off's clock group passed. The project's
+At sign-off the core clock's registers spread from 4.18 to 4.85 ns at the
+slow corner (0.67 ns), and sign-off's clock group passed. The project's
 clock report, which holds the core registers within 0.30 ns, measured
-0.487 ns on the same database with global route parasitics, so that target
+0.443 ns on the same database with global route parasitics, so that target
 stands open in the pending list. The chip's clock tree should take each
 clock pin as a sink with the Liberty's insertion delay, so that the chip's
 registers on a port path are clocked together with the block's.
@@ -267,8 +270,8 @@ Scan and test          20% of the period,        the chain's clock, or all
                        10 ns in shift            three for the controls
 =====================  ========================  ==========================
 
-Run 18's Liberty views carry the arcs of the following table, which count
-from the clock edge at the block's clock pin. They hold no derate and no
+The Liberty views of run 20's closure database carry the arcs of the
+following table, which count from the clock edge at the block's clock pin. They hold no derate and no
 clock uncertainty, which the chip applies itself. Setup and hold are the
 constraints on an input. A negative setup allows the input to change after
 the edge at the pin, because the block's registers are clocked one insertion
@@ -279,24 +282,24 @@ the largest value over the group's pins, rising and falling.
 =====================  ================  ================  ================  ================
 Ports                  Arc               Slow (ns)         Typical (ns)      Fast (ns)
 =====================  ================  ================  ================  ================
-Port 0 samples         setup             -3.42 to -3.01    -2.23 to -1.96    -1.60 to -1.40
-                       hold              3.12 to 3.53      2.02 to 2.30      1.43 to 1.64
-Port 1 samples         setup             -3.40 to -3.04    -2.18 to -1.97    -1.51 to -1.40
-                       hold              3.13 to 3.48      2.03 to 2.22      1.43 to 1.54
-Host inputs            setup             -0.58 to 0.81     -0.39 to 0.44     -0.29 to 0.21
-                       hold              -0.14 to 0.66     -0.04 to 0.43     0.03 to 0.33
-Host outputs           clock to output   1.37 to 2.44      0.87 to 1.49      0.60 to 0.97
-Ring inputs            setup             -0.47 to -0.30    -0.34 to -0.25    -0.26 to -0.22
-                       hold              0.40 to 0.55      0.31 to 0.39      0.26 to 0.29
-Ring outputs           clock to output   1.91 to 2.38      1.23 to 1.50      0.87 to 1.02
-Status                 clock to output   4.64 to 4.98      2.92 to 3.12      2.01 to 2.12
+Port 0 samples         setup             -3.21 to -2.82    -2.07 to -1.84    -1.46 to -1.32
+                       hold              2.90 to 3.29      1.89 to 2.12      1.35 to 1.49
+Port 1 samples         setup             -3.32 to -3.03    -2.12 to -1.95    -1.48 to -1.39
+                       hold              3.12 to 3.39      2.02 to 2.17      1.42 to 1.51
+Host inputs            setup             -0.59 to 0.69     -0.40 to 0.38     -0.29 to 0.18
+                       hold              -0.01 to 0.68     0.04 to 0.44      0.07 to 0.32
+Host outputs           clock to output   1.38 to 2.67      0.88 to 1.62      0.61 to 1.05
+Ring inputs            setup             -0.32 to -0.12    -0.26 to -0.15    -0.21 to -0.16
+                       hold              0.20 to 0.40      0.20 to 0.30      0.18 to 0.24
+Ring outputs           clock to output   1.81 to 1.86      1.17 to 1.20      0.82 to 0.84
+Status                 clock to output   4.77 to 5.18      3.00 to 3.24      2.06 to 2.19
 =====================  ================  ================  ================  ================
 
-The sample inputs of both ports need up to 3.53 ns of hold after the core
-clock edge at the pin at the slow corner, and up to 1.64 ns at the fast
+The sample inputs of both ports need up to 3.39 ns of hold after the core
+clock edge at the pin at the slow corner, and up to 1.51 ns at the fast
 corner. A chip register clocked at the block's mean register arrival
-without the driving cell (4.28 ns slow, 1.88 ns fast, section 5.1)
-launches 0.75 ns (slow) and 0.25 ns (fast) after those times, before its
+without the driving cell (4.30 ns slow, 1.89 ns fast, section 5.1)
+launches 0.90 ns (slow) and 0.38 ns (fast) after those times, before its
 own clock-to-output. The arcs of the scan and test ports are given in
 section 7.
 
@@ -320,17 +323,17 @@ accepts a sync only once a ring write has set ``CTRL.ENABLE``, which reaches
 the core's copy within 12 ring cycles while the port is idle (interface
 datasheet, section 5.3).
 
-Run 18's Liberty views give the reset ports the recovery constraints of the
-following table and no removal constraint. In functional mode the release
+The Liberty views of run 20's closure database give the reset ports the
+recovery constraints of the following table and no removal constraint. In functional mode the release
 passes a two-stage synchronizer in each domain, so these constraints matter
 in test mode, where the reset ports act directly on every register.
 
 ==============  =======================  ================  ================  ================
 Port            Clocks                   Slow (ns)         Typical (ns)      Fast (ns)
 ==============  =======================  ================  ================  ================
-``core_rst_n``  core, host, ring         up to 2.37        up to 1.36        up to 0.81
-``host_rst_n``  core, host               up to 1.20        up to 0.69        up to 0.41
-``ring_rst_n``  core, ring               up to 2.15        up to 1.24        up to 0.72
+``core_rst_n``  core, host, ring         up to 2.77        up to 1.64        up to 0.99
+``host_rst_n``  core, host               up to 1.42        up to 0.83        up to 0.49
+``ring_rst_n``  core, ring               up to 2.19        up to 1.25        up to 0.72
 ==============  =======================  ================  ================  ================
 
 7 Test
@@ -358,60 +361,61 @@ inactive inside the block, and no memory test is reached from its pins.
 ----------
 
 Chains do not mix clock domains, so they need no lockup latch, and each
-chain shifts on the rising edge of its own clock. Run 18's chains were
-stitched by location after global placement. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. The lengths of run 18 are given in the
-following table, as ``make scan-shift`` measured them while it shifted a
-pattern through every chain of the final netlist. The floorplan check
-counted the same lengths on the final database.
+chain shifts on the rising edge of its own clock. The chains are stitched
+by location after global placement and ordered by clock leaf after the
+clock tree. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
+lengths of run 20's closure database are given in the following table, as
+``make scan-shift`` measured them while it shifted a pattern through every
+chain of that database's netlist. The floorplan check counted the same
+lengths on the database.
 
 =====  ==========  ======
 Chain  Clock       Length
 =====  ==========  ======
-0      core_clk    1,494
-1      core_clk    1,491
+0      core_clk    1,495
+1      core_clk    1,490
 2      core_clk    1,491
-3      core_clk    1,492
-4      core_clk    1,499
+3      core_clk    1,496
+4      core_clk    1,495
 5      core_clk    1,491
-6      core_clk    1,495
-7      core_clk    1,496
+6      core_clk    1,492
+7      core_clk    1,499
 8      host_clk    79
 9      ring_clk    641
 =====  ==========  ======
 
-The 12,669 flip-flops of run 18 are all on the chains, and the longest
-chain takes 1,499 shift cycles, 74.95 us at 20 MHz. The shift passed on
-every chain.
+The 12,669 flip-flops of run 20's closure database are all on the chains,
+and the longest chain takes 1,499 shift cycles, 74.95 us at 20 MHz. The
+shift passed on every chain.
 
 7.3 Test port timing
 --------------------
 
-Run 18's Liberty views carry the arcs of the following table for the scan
-and test ports, counted from the edge at the block's clock pin as in
-section 5.2.
+The Liberty views of run 20's closure database carry the arcs of the
+following table for the scan and test ports, counted from the edge at the
+block's clock pin as in section 5.2.
 
 =====================  ================  ================  ================  ================
 Ports and clock        Arc               Slow (ns)         Typical (ns)      Fast (ns)
 =====================  ================  ================  ================  ================
-Scan in 0 to 7, core   setup             -3.99 to -2.69    -2.51 to -1.75    -1.71 to -1.26
-                       hold              2.77 to 4.08      1.79 to 2.56      1.29 to 1.75
-Scan in 8, host        setup             0.38              0.16 to 0.17      0.04 to 0.05
-                       hold              -0.31 to -0.27    -0.12 to -0.09    -0.02 to -0.01
-Scan in 9, ring        setup             -0.90 to -0.87    -0.59 to -0.57    -0.42
-                       hold              0.97 to 0.99      0.64              0.45 to 0.46
-Scan out 0 to 7, core  clock to output   4.66 to 5.60      2.96 to 3.51      2.03 to 2.36
-Scan out 8, host       clock to output   1.32 to 1.33      0.85 to 0.86      0.59 to 0.60
-Scan out 9, ring       clock to output   2.15              1.42              1.02
-``scan_en``, core      setup             2.55 to 3.12      1.25 to 1.65      0.60 to 0.80
-                       hold              1.53 to 1.82      1.10 to 1.31      0.90 to 1.01
-``scan_en``, host      setup             4.06 to 4.68      2.23 to 2.69      1.30 to 1.53
-                       hold              -1.65 to -1.38    -0.91 to -0.73    -0.49 to -0.40
-``scan_en``, ring      setup             3.49 to 4.02      1.87 to 2.27      1.06 to 1.26
-                       hold              -1.89 to -1.58    -1.02 to -0.81    -0.53 to -0.38
-``test_mode``, core    setup             0.43 to 1.04      0.12 to 0.48      -0.05 to 0.15
-``test_mode``, host    setup             2.51 to 3.12      1.49 to 1.85      0.93 to 1.13
-``test_mode``, ring    setup             2.60 to 3.34      1.48 to 1.92      0.86 to 1.11
+Scan in 0 to 7, core   setup             -3.51 to -2.83    -2.24 to -1.85    -1.55 to -1.32
+                       hold              2.90 to 3.62      1.90 to 2.29      1.34 to 1.59
+Scan in 8, host        setup             -0.51             -0.36 to -0.35    -0.28
+                       hold              0.58 to 0.62      0.41 to 0.42      0.31 to 0.32
+Scan in 9, ring        setup             -0.16 to -0.09    -0.19 to -0.13    -0.19 to -0.17
+                       hold              0.17 to 0.28      0.18 to 0.25      0.19 to 0.23
+Scan out 0 to 7, core  clock to output   4.83 to 5.57      3.13 to 3.54      2.21 to 2.44
+Scan out 8, host       clock to output   2.04 to 2.08      1.27 to 1.29      0.85 to 0.87
+Scan out 9, ring       clock to output   1.93              1.28              0.91
+``scan_en``, core      setup             2.72 to 3.44      1.34 to 1.88      0.67 to 0.93
+                       hold              1.63 to 1.97      1.16 to 1.39      0.94 to 1.06
+``scan_en``, host      setup             3.82 to 4.45      2.11 to 2.56      1.24 to 1.47
+                       hold              -1.19 to -0.94    -0.64 to -0.48    -0.33 to -0.24
+``scan_en``, ring      setup             4.04 to 4.73      2.16 to 2.67      1.23 to 1.48
+                       hold              -0.95 to -0.67    -0.43 to -0.24    -0.14 to -0.04
+``test_mode``, core    setup             0.66 to 1.21      0.27 to 0.58      -0.01 to 0.17
+``test_mode``, host    setup             2.44 to 3.00      1.46 to 1.78      0.90 to 1.08
+``test_mode``, ring    setup             2.28 to 2.81      1.30 to 1.61      0.76 to 0.94
 =====================  ================  ================  ================  ================
 
 ``test_mode`` has no hold constraint, because it is constant in each mode.
@@ -420,9 +424,11 @@ Scan out 9, ring       clock to output   2.15              1.42              1.0
 =================================
 
 The fast view's clock-to-output is the fast corner's. The following table
-compares the views of run 18's database with a fast view written in one
-session with both corners loaded, which ``make check_timing_views_fault``
-writes and the check rejects.
+compares the views of run 18's final database with a fast view written in
+one session with both corners loaded, which
+``make check_timing_views_fault`` writes and the check rejects. This fault
+has not been written from run 20's closure database, so the table keeps
+run 18's figures.
 
 ================================  ================  ================  =====================
 Core clock, least load            Slow view (ns)    Fast view (ns)    Both corners loaded
@@ -432,11 +438,12 @@ least insertion                   1.22              0.54              0.54
 largest insertion                 4.66              2.07              2.07
 ================================  ================  ================  =====================
 
-The fast view's clock-to-output is 0.42 to 0.46 of the slow view's on the
-core clock, 0.40 to 0.45 on the host clock and 0.43 to 0.47 on the ring
-clock. The view written with both corners loaded keeps the fast insertion
-delay but takes the slow clock-to-output and the slow corner's conditions,
-which would hide hold misses at the chip.
+In run 18's views the fast view's clock-to-output is 0.42 to 0.46 of the
+slow view's on the core clock, 0.40 to 0.45 on the host clock and 0.43 to
+0.47 on the ring clock. In run 20's views the timing view check gives 0.42
+to 0.46, 0.39 to 0.45 and 0.45 to 0.47. The view written with both corners
+loaded keeps the fast insertion delay but takes the slow clock-to-output
+and the slow corner's conditions, which would hide hold misses at the chip.
 
 9 Revisions
 ===========
@@ -455,14 +462,16 @@ Record word 15             spare, reads zero                    bits 7:0 count t
 Decoder tie cells          ``sg13g2_tiehi``                     ``sg13g2_tielo``, exchanged in place
 Added cells                none                                 640 in the dry run (0.92% of the base
                                                                 instances), 651 in the ECO stage on run
-                                                                11's routed database, not yet counted
-                                                                on run 18's
+                                                                11's routed database
 Scan chains                section 7.2                          18 flip-flops more (the tie flag and count
                                                                 of each decoder), on core chains
 =========================  ===================================  ===========================================
 
 The tie count is described in full in the change order's notes
-(Change Order: Tie Rule and Tie Count of State 0, section 2). The ECO
-stage has so far run on run 11's database only, and the ECO revision's
-views have not been built yet, so this document gives no figure of its
-timing, chains or drop.
+(Change Order: Tie Rule and Tie Count of State 0, section 2). The added
+cells of the table are those of the ECO stage on run 11's database. The
+stage has since run on run 18's final database, whose ECO revision passed
+the hand-off checks (hand-off run record, section 3), and the ECO stage
+record gives its counts there. The ECO revision of run 20's closure
+database has not been built yet, so this document gives no figure of that
+revision's timing, chains or drop.

@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    handoff_views.rst
-   Hand-off views of runs 11, 18 and 19, both revisions
+   Hand-off views of runs 11 to 20, both revisions
    ==========================================================================
 
-==========================================
-Hand-off Views of Runs 11, 18 and 19
-==========================================
+==============================================
+Hand-off Views of Runs 11, 18, 19 and 20
+==============================================
 
 1 Run 11
 ========
@@ -232,5 +232,68 @@ corner, and the three checks passed. The timing view check printed::
    TIMING VIEW CHECK PASSED
 
 The core clock's largest insertion rose from run 18's 4.657 to 4.824 ns
-at the slow corner, and the integration notes still give run 18's
-figures.
+at the slow corner. The integration notes kept run 18's figures until
+run 20's views (section 5).
+
+5 Run 20's closure database
+===========================
+
+The base revision's views were built from run 20's closure database, now
+the signed one, on two threads a session, beside that database's sign-off
+run and the ECO stage::
+
+   make handoff_views HANDOFF_REVISION=base
+
+The wall times are given in the following table, as the third set of lines
+in ``build/handoff/base/build_times.txt`` records them.
+
+==========================  ========
+View                        Time (s)
+==========================  ========
+GDS (copy)                  0.3
+LEF abstract                38.1
+Slow Liberty and SPEF       108.9
+Typical Liberty and SPEF    114.6
+Fast Liberty and SPEF       115.4
+Netlists                    11.8
+Functional SDC              72.7
+Shift SDC                   53.8
+==========================  ========
+
+The abstract has the notch at (2,319.2, 1,338) um to the northeast
+corner, and the three checks passed. The LEF is byte for byte that of
+run 18's views, so the pins and supply straps are unchanged. The timing
+view check printed::
+
+   clock      figure                                slow             typ            fast   fast/slow
+   core_clk   clock-to-output, 16 pins    4.768 -  5.566  3.002 -  3.540  2.059 -  2.442 0.42 - 0.46
+              min insertion                        1.224           0.781           0.546        0.45
+              max insertion                        4.759           3.004           2.058        0.43
+   host_clk   clock-to-output, 38 pins    1.380 -  2.665  0.879 -  1.619  0.611 -  1.046 0.39 - 0.45
+              min insertion                        0.969           0.622           0.438        0.45
+              max insertion                        1.264           0.813           0.572        0.45
+   ring_clk   clock-to-output, 10 pins    1.805 -  1.933  1.168 -  1.278  0.819 -  0.912 0.45 - 0.47
+              min insertion                        1.138           0.751           0.536        0.47
+              max insertion                        1.382           0.910           0.649        0.47
+   TIMING VIEW CHECK PASSED
+
+The core clock's largest insertion at the slow corner is 4.759 ns, against
+4.824 ns on run 19's closure database (section 4). The integration notes
+now give the figures of these views.
+
+The integration notes also rest on four readings of the same database
+outside the hand-off target. Each reading was shown once to catch a fault.
+
+* The pins and supply straps were read from the LEF, and the 155 signal
+  pins compared with the database's DEF. A copy of the LEF with
+  ``core_clk`` moved by 1 um gave one difference.
+* The 337 VDD and 331 VSS feed points of the supply configuration were
+  each found on a TopMetal1 strap of their own net. With the two nets
+  exchanged, none was.
+* The DEF holds 304,023 routing statements on Metal1, each a single via,
+  and no Metal1 wire. The same count found 494,239 wires on Metal2.
+* The mean register arrival without the clock ports' driving cell was
+  measured in one session per corner on the database and the slow or fast
+  view's parasitics (55 and 64 s, one thread). With the driving cell put
+  back, the same sessions gave sign-off's means (4.394, 1.207 and 1.571 ns
+  at the slow corner) to 0.1 ps.
