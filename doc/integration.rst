@@ -53,9 +53,8 @@ stage run again on run 19's final database). They come from the base
 revision's views of that database, from its sign-off run at commit
 3f2bfe3 and from the project's checks on it. The drop of section 4.2 and
 the fault comparison of section 8 still give run 18's figures, and their
-introductions say so. The ECO revision of run 20's closure database has
-not been built yet, so section 9 keeps the figures of the ECO stage on
-older base databases.
+introductions say so. Section 9 compares the ECO revision's views of the
+same database with the base's.
 
 2 Outline and layers
 ====================
@@ -271,13 +270,14 @@ Scan and test          20% of the period,        the chain's clock, or all
 =====================  ========================  ==========================
 
 The Liberty views of run 20's closure database carry the arcs of the
-following table, which count from the clock edge at the block's clock pin. They hold no derate and no
-clock uncertainty, which the chip applies itself. Setup and hold are the
-constraints on an input. A negative setup allows the input to change after
-the edge at the pin, because the block's registers are clocked one insertion
-delay later. Clock to output is given at the least load of each table
-(1 fF), and the tables run to 0.3 pF or more. Each cell gives the least and
-the largest value over the group's pins, rising and falling.
+following table, which count from the clock edge at the block's clock pin.
+They hold no derate and no clock uncertainty, which the chip applies
+itself. Setup and hold are the constraints on an input. A negative setup
+allows the input to change after the edge at the pin, because the block's
+registers are clocked one insertion delay later. Clock to output is given
+at the least load of each table (1 fF), and the tables run to 0.3 pF or
+more. Each cell gives the least and the largest value over the group's
+pins, rising and falling.
 
 =====================  ================  ================  ================  ================
 Ports                  Arc               Slow (ns)         Typical (ns)      Fast (ns)
@@ -324,9 +324,10 @@ the core's copy within 12 ring cycles while the port is idle (interface
 datasheet, section 5.3).
 
 The Liberty views of run 20's closure database give the reset ports the
-recovery constraints of the following table and no removal constraint. In functional mode the release
-passes a two-stage synchronizer in each domain, so these constraints matter
-in test mode, where the reset ports act directly on every register.
+recovery constraints of the following table and no removal constraint. In
+functional mode the release passes a two-stage synchronizer in each domain,
+so these constraints matter in test mode, where the reset ports act
+directly on every register.
 
 ==============  =======================  ================  ================  ================
 Port            Clocks                   Slow (ns)         Typical (ns)      Fast (ns)
@@ -448,9 +449,11 @@ and the slow corner's conditions, which would hide hold misses at the chip.
 9 Revisions
 ===========
 
-The two revisions differ only as given in the following table. The ECO
-adds cells and rewires their neighbours on the routed base database, and
-leaves the outline, pins, supply straps and clock tree as built.
+The two revisions differ only as given in the following table, which
+compares the ECO revision's views of run 20's closure database with the
+base's. The ECO adds cells and rewires their neighbours on the routed base
+database, and leaves the outline, pins, supply straps and clock tree as
+built.
 
 =========================  ===================================  ===========================================
 Item                       Base revision                        ECO revision
@@ -460,18 +463,26 @@ Tie rule of the decoders   highest-numbered of equal least      lowest-numbered 
 Record word 15             spare, reads zero                    bits 7:0 count the ties at state 0 of the
                                                                 reported candidate, saturating at 255
 Decoder tie cells          ``sg13g2_tiehi``                     ``sg13g2_tielo``, exchanged in place
-Added cells                none                                 640 in the dry run (0.92% of the base
-                                                                instances), 651 in the ECO stage on run
-                                                                11's routed database
-Scan chains                section 7.2                          18 flip-flops more (the tie flag and count
-                                                                of each decoder), on core chains
+Added cells                none                                 1,081 (1.20% of the base's 90,293 cells
+                                                                without fillers), with 207 removed, 11
+                                                                resized and 18 renamed, 1,317 changed in
+                                                                all (1.46%)
+Flip-flops                 12,669, on the chains of             the same 12,669, of which 18 spare
+                           section 7.2                          flip-flops on core chains 3, 4, 6 and 7
+                                                                are the tie flag and count of each decoder
 =========================  ===================================  ===========================================
 
-The tie count is described in full in the change order's notes
-(Change Order: Tie Rule and Tie Count of State 0, section 2). The added
-cells of the table are those of the ECO stage on run 11's database. The
-stage has since run on run 18's final database, whose ECO revision passed
-the hand-off checks (hand-off run record, section 3), and the ECO stage
-record gives its counts there. The ECO revision of run 20's closure
-database has not been built yet, so this document gives no figure of that
-revision's timing, chains or drop.
+The cell counts are those of the ECO stage's comparison with the base
+database, and the tie cells and flip-flops are read from the two logical
+netlists. The tie count is described in full in the change order's notes
+(Change Order: Tie Rule and Tie Count of State 0, section 2).
+
+The ECO revision's LEF is byte for byte the base's. Its Liberty views hold
+the same arcs as the base's, and no value at the least load or slew of a
+table differs from the base's by more than 31 ps (the setup of ``scan_en``
+against the core clock at the slow corner), or by more than 26 ps on the
+functional ports. The arcs and insertion delays of sections 5 to 7
+therefore hold for the ECO revision to within 31 ps. Its core clock's
+largest insertion is 4.75 ns at the slow corner, against the base's
+4.76 ns. The ECO revision's drop has not been computed yet, and section 4.2
+gives the base's.
