@@ -235,8 +235,8 @@ The core clock's largest insertion rose from run 18's 4.657 to 4.824 ns
 at the slow corner. The integration notes kept run 18's figures until
 run 20's views (section 5).
 
-5 Run 20's closure database
-===========================
+5 Run 20's closure database, both revisions
+===========================================
 
 The base revision's views were built from run 20's closure database, now
 the signed one, on two threads a session, beside that database's sign-off
@@ -297,3 +297,41 @@ outside the hand-off target. Each reading was shown once to catch a fault.
   view's parasitics (55 and 64 s, one thread). With the driving cell put
   back, the same sessions gave sign-off's means (4.394, 1.207 and 1.571 ns
   at the slow corner) to 0.1 ps.
+
+The ECO revision's views were then built from the ECO stage's database on
+run 20's closure database, on two threads a session::
+
+   make handoff_views HANDOFF_REVISION=eco
+
+The wall times are given in the following table, as
+``build/handoff/eco/build_times.txt`` records them.
+
+==========================  ========
+View                        Time (s)
+==========================  ========
+GDS (copy)                  0.2
+LEF abstract                31.7
+Slow Liberty and SPEF       103.4
+Typical Liberty and SPEF    143.1
+Fast Liberty and SPEF       142.4
+Netlists                    15.3
+Functional SDC              84.7
+Shift SDC                   77.3
+==========================  ========
+
+The three checks passed, and the LEF is byte for byte the base's. The
+timing view check printed for the core clock::
+
+   core_clk   clock-to-output, 16 pins    4.768 -  5.574  3.003 -  3.545  2.059 -  2.445 0.42 - 0.46
+              min insertion                        1.224           0.781           0.546        0.45
+              max insertion                        4.753           3.000           2.056        0.43
+
+A comparison of the two revisions' Liberty views found the same 625 table
+values in each corner, of which 360 (slow), 357 (typical) and 314 (fast)
+differ. The largest difference is 31 ps at the slow corner, in the setup
+of ``scan_en`` against the core clock, and 26 ps on the functional ports
+(the setup of ``p1_sample_i[8]``). The same comparison of the base's views
+with themselves found no difference. The logical netlists hold the same
+12,669 flip-flops, of which 18 spare flip-flops of the base are the ECO
+revision's tie registers, and the two tie-rule cells are ``sg13g2_tiehi``
+in the base and ``sg13g2_tielo`` in the ECO revision.
