@@ -51,10 +51,10 @@ Unless stated otherwise, the figures in this document are those of the
 signed base database, which is run 20's closure database (the closure
 stage run again on run 19's final database). They come from the base
 revision's views of that database, from its sign-off run at commit
-3f2bfe3 and from the project's checks on it. The drop of section 4.2 and
-the fault comparison of section 8 still give run 18's figures, and their
-introductions say so. Section 9 compares the ECO revision's views of the
-same database with the base's.
+3f2bfe3 and from the project's checks on it. Only the fault comparison of
+section 8 still gives run 18's figures, and its introduction says so.
+Section 9 compares the ECO revision's views of the same database with the
+base's.
 
 2 Outline and layers
 ====================
@@ -178,21 +178,23 @@ is computed for them.
 
 The static drop is limited to 3% on each rail, 36 mV at 1.2 V (block
 specification, section 11). The limit is shared between the block and the
-chip, because their drops add. Run 18's sign-off computed the block's own
-drop with the supply ideal at each feed point, at the typical corner and
-the workload's power of 113 mW (about 94 mA), as given in the following
-table. The chip's grid from its pads to the feed points may take the rest.
+chip, because their drops add. The sign-off run of run 20's closure
+database computed the block's own drop with the supply ideal at each feed
+point, at the typical corner and the workload's power of 114 mW (about
+95 mA), as given in the following table. The chip's grid from its pads to
+the feed points may take the rest.
 
 =====  =====================  ================  ===================================
 Net    Block's drop           Share of 3%       Left for the chip
 =====  =====================  ================  ===================================
-VDD    1.03 mV (0.09%)        2.9%              35.0 mV (2.91%)
-VSS    0.94 mV (0.08%)        2.6%              35.1 mV (2.92%)
+VDD    1.58 mV (0.13%)        4.4%              34.4 mV (2.87%)
+VSS    0.96 mV (0.08%)        2.7%              35.0 mV (2.92%)
 =====  =====================  ================  ===================================
 
-These figures come from the ir and power groups of run 18's sign-off,
-both of which passed. Run 11 had drawn 118 mW and dropped 1.69 mV on VDD
-and 1.32 mV on VSS with the same feed points.
+These figures come from the ir and power groups of that sign-off run, both
+of which passed. With the same feed points, run 18 had drawn 113 mW and
+dropped 1.03 mV on VDD and 0.94 mV on VSS, and run 11 had drawn 118 mW and
+dropped 1.69 mV and 1.32 mV.
 
 5 Clocks and port timing
 ========================
