@@ -455,7 +455,8 @@ The two revisions differ only as given in the following table, which
 compares the ECO revision's views of run 20's closure database with the
 base's. The ECO adds cells and rewires their neighbours on the routed base
 database, and leaves the outline, pins, supply straps and clock tree as
-built.
+built. Every base cell keeps its place, except five spare gates that the
+patch took and sized up, which legalization moved by up to 15 um.
 
 =========================  ===================================  ===========================================
 Item                       Base revision                        ECO revision
