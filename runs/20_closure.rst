@@ -100,3 +100,32 @@ scan-shift (all ten chains), spare_report and the floorplan check pass;
 clock-report is open as above (``scripts/project_checks.sh`` from 12:49).
 ``make handoff_views HANDOFF_REVISION=base`` built the base views and
 passed their three checks.
+
+5 Sign-off
+==========
+
+The sign-off command ran on the closure database whole, with ``-j 4
+--record`` from 12:48 at 3f2bfe3, beside the ECO stage, run 21's closure
+stage and later the ECO revision's sign-off run. It ended in 2 h 39 min
+with SIGNOFF OPEN: 27 groups passed, among them DRC (3 of 3; the command
+notes that density was not checked and that the SRAM macros are black
+boxes), LVS (11 of 11), antenna, routing, equiv, gatesim (22 of 22), rtl,
+mutants, clocks, power (114.2 mW) and ir, and only the slack and
+electrical groups stayed open on their pending rows. The run's figures::
+
+   setup_slack_ns=-0.15633 hold_slack_ns=0.014898 power_mw=114.19 cell_area_um2=1.6619e+06
+   wire_length_um=5.7682e+06 timed_endpoints=90852
+
+Setup missed by 0.156 ns on 4 of 26,365 endpoints (TNS -0.335 ns). The
+worst path runs in the sequencer's arithmetic unit from ``quotient[53]``
+to ``result[30]``. Its launch clock reaches the pin at 4.502 ns through
+port 0's region tree and a delay pad (``clkpad_30514385``), its capture
+clock at 4.276 ns through the shared region's tree, so 0.23 ns of skew
+works against it, and two single-size gates on long wires
+(``_190986_``, a ``nand4_1`` on 50 fF, 0.82 ns, and ``_191077_``, a
+``nand3_1`` on 41 fF, 0.50 ns) take most of its logic time. The
+electrical group kept the slew miss at port 1's bank 3 ``A_DIN[18]``
+(0.614 ns, at most 0.595) and three capacitance misses (the far mux's
+``beat[93]`` register 311.2 fF and ``hold15201/X`` 304.2 fF against
+300 fF, record buffer 1's ``B_DOUT[20]`` 65.5 fF against 64 fF). The
+group lines are in ``runs/20_signoff.txt``.

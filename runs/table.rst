@@ -72,6 +72,12 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                                                                                                                      71.3 min, final 6.6 min
 19c   7f7f364                closure stage,      -0.181    -0.35       +0.002     \-        0       3.65 (54.2%)     closure 79.1 min
                              sign-off by groups
+20c   7f7f364                closure stage,      -0.156    -0.335      +0.015     \-        0       3.66 (54.2%)     closure 63.5 min
+                             sign-off whole
+21c   7f7f364                closure stage       -0.035    -0.035      +0.015     \-        \-      \-               closure 102.8 min
+                             (limit step),                                                                           (six threads, shared)
+                             sign-off of slack
+                             and electrical
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -83,7 +89,7 @@ run 9 in ``09_second_full_pass.rst``, run 10 in
 ``10_grid_balance_repair.rst``, run 11 in ``11_clock_taps.rst`` and run
 12 in ``12_reset_and_clock_leaves.rst``, run 13 in ``13_clock_regions.rst``,
 run 14e in ``floorplan_edges.rst``, run 15 in ``placement_modes.rst`` and
-runs 16 and 17 in ``16_edges_tree.rst``, run 18 in ``18_edges_pass.rst`` and run 19 in ``19_closure_pass.rst``. Run
+runs 16 and 17 in ``16_edges_tree.rst``, run 18 in ``18_edges_pass.rst``, run 19 in ``19_closure_pass.rst``, run 20 in ``20_closure.rst`` and run 21 in ``21_closure.rst``. Run
 10's slacks are sign-off's on its final database before the closure
 stage, whose antenna round stopped; hold is the fast corner's, and TNS is
 sign-off's sum over the missing endpoints. Run 11's slacks are
@@ -101,4 +107,7 @@ their DRC column is the detailed router's count, since neither sign-off run
 reached a drc verdict. Run 19's slacks are sign-off's on its final
 database and, for 19c, on the closure stage's database in a run by groups
 without DRC, where hold passed with +0.002 ns at the fast corner (the
-closure stage's own extraction read +0.009 ns).
+closure stage's own extraction read +0.009 ns). Runs 20 and 21 ran the
+closure stage alone on run 19's final database; run 20's slacks are from
+the whole sign-off of its closure database, whose DRC group passed, and
+run 21's from a sign-off run of the slack and electrical groups alone.
