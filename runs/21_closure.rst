@@ -87,4 +87,18 @@ limit step after the stage's extraction, with its own incremental route,
 is the next change. The closure stage also counts a net as changed only
 when its connections change now (6abbed1), so that a net whose loads the
 repair sized up keeps its extraction in the limit step; that has not run
-either. No sign-off run has read run 21's database.
+either.
+
+4 Sign-off of slack and electrical
+==================================
+
+The sign-off command read run 21's database for its slack and electrical
+groups alone (``--only slack,electrical -j 2 -D layout=<build21 closure
+results>``, at 83e8e74, from 15:17). Setup missed by 0.035 ns on
+one endpoint, the same path as run 20's worst (``quotient[53]`` to
+``result[30]``), and hold passed (+0.0145 ns). The electrical group found
+no slew miss, and capacitance misses only at the new fanout buffers:
+``fanout15949/X`` 311.7 fF and ``fanout15946/X`` 302.9 fF in the
+functional mode, and ``fanout15961/X`` 314.7 fF besides in the shift
+mode. The other groups did not run, so run 21's database has no DRC, LVS
+or routing verdict.
