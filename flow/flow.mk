@@ -66,7 +66,7 @@ FINAL_INPUTS     = flow/scripts/net_names.tcl
 CLOSURE_INPUTS   = flow/stages/closure.mk flow/scripts/net_names.tcl flow/scripts/port_buffers.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_finish.tcl \
                    flow/scripts/eco_route.tcl flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl \
                    flow/scripts/eco_compare.py flow/scripts/eco_clock_leaves.tcl flow/scripts/clock_paths.tcl \
-                   flow/scripts/eco_limits.tcl
+                   flow/scripts/eco_limits.tcl flow/scripts/eco_limits_round.tcl
 
 stage_key = $(shell { echo $(1); cat $(2) /dev/null; } | sha1sum | cut -c1-12)
 
@@ -261,6 +261,17 @@ $(CLOSURE_STAMP): $(FINAL_STAMP)
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl run
 	$(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_1_eco_extract ECO_REPORT_DB=6_1_fill ECO_REPORT_STEM=6_1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
+	# limit step on the routed result, routed again only if it changed a
+	# net; the second route's router and antenna reports replace the first's
+	$(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_1_limits RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_limits_round.tcl run
+	count=$$(cat $(CLOSURE_RESULTS)/6_1_limits.count) || exit 1; \
+	case "$$count" in ''|*[!0-9]*) echo "limit round: unreadable count '$$count'"; exit 1;; esac; \
+	if [ "$$count" -gt 0 ]; then \
+	  $(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_1_limits_finish ECO_FINISH_DB=6_1_limited \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl run && \
+	  $(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_2_eco_extract ECO_REPORT_DB=6_1_fill ECO_REPORT_STEM=6_2 \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run; \
+	fi
 	$(ECO_COMPARE) --max-moved 0 $(CLOSURE_RESULTS)/6_0_routed.odb $(CLOSURE_RESULTS)/6_1_fill.odb \
 	  > $(CLOSURE_CHANGES); status=$$?; cat $(CLOSURE_CHANGES); exit $$status
 	$(CLOSURE_ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report

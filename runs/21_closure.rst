@@ -102,3 +102,32 @@ no slew miss, and capacitance misses only at the new fanout buffers:
 functional mode, and ``fanout15961/X`` 314.7 fF besides in the shift
 mode. The other groups did not run, so run 21's database has no DRC, LVS
 or routing verdict.
+
+5 Limit round on the routed database
+====================================
+
+A limit round on the routed result was tried on a copy of run 21's
+closure database (``6_1_fill.odb`` and its extraction), at 6abbed1's
+scripts, on six threads from 15:28: a session that removes the fillers,
+reads the extraction, runs the limit step and writes the database, then
+the closure stage's finish session (route of the changed nets, antenna
+rounds, fill) and its extraction::
+
+   Routed database
+     slow max worst slack   -0.035 ns   total negative slack     -0.035 ns
+     slew misses 0   capacitance misses 3
+   [INFO FLW-0272] Limit buffer 1 beside fanout15946/X (8 loads).
+   [INFO FLW-0272] Limit buffer 2 beside fanout15949/X (8 loads).
+   [INFO FLW-0272] Limit buffer 3 beside fanout15961/X (8 loads).
+   Took 1440 seconds: detailed_route ...
+   [INFO ANT-0002] Found 0 net violations.
+   Timing of 6_1_fill
+     slow max worst slack   -0.035 ns   total negative slack     -0.035 ns
+     slow min worst slack    0.128 ns   total negative slack      0.000 ns
+     fast min worst slack    0.011 ns   total negative slack      0.000 ns
+     slew misses 0   capacitance misses 0
+
+The round took 33 min, 24 of them in the detailed route of three nets.
+The closure stage now runs it after its extraction
+(``eco_limits_round.tcl``), and routes again only when the round inserted
+a buffer; the stage has not run with it.
