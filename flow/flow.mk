@@ -261,8 +261,8 @@ $(CLOSURE_STAMP): $(FINAL_STAMP)
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl run
 	$(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_1_eco_extract ECO_REPORT_DB=6_1_fill ECO_REPORT_STEM=6_1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
-	# limit step on the routed result, routed again only if it changed a
-	# net; the second route's router and antenna reports replace the first's
+	# limit step and repair on the routed result, routed again only if it
+	# changed a net; the second route's router and antenna reports replace the first's
 	$(CLOSURE_ORFS) RUN_LOG_NAME_STEM=6_1_limits RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_limits_round.tcl run
 	count=$$(cat $(CLOSURE_RESULTS)/6_1_limits.count) || exit 1; \
 	case "$$count" in ''|*[!0-9]*) echo "limit round: unreadable count '$$count'"; exit 1;; esac; \

@@ -128,6 +128,31 @@ rounds, fill) and its extraction::
      slew misses 0   capacitance misses 0
 
 The round took 33 min, 24 of them in the detailed route of three nets.
-The closure stage now runs it after its extraction
-(``eco_limits_round.tcl``), and routes again only when the round inserted
-a buffer; the stage has not run with it.
+The sign-off command's slack and electrical groups on its result (``-j
+2``, from 16:06) found no slew or capacitance miss (the electrical group
+failed only on its pending row, which nothing failed under), and setup
+at -0.035 ns on one endpoint, as before.
+
+A second round on that result, from 16:06, added a setup and hold repair
+on the extraction (``repair_timing -setup -setup_margin 0.05``, then hold
+with the stage's margin). The repair met the last endpoint with four pin
+swaps and inserted two hold buffers::
+
+   After repair, changed nets estimated
+     slow max worst slack    0.130 ns   total negative slack      0.000 ns
+     fast min worst slack    0.011 ns   total negative slack      0.000 ns
+   Took 1427 seconds: detailed_route ...
+   [INFO ANT-0002] Found 0 net violations.
+   Timing of 6_1_fill
+     slow max worst slack   -0.004 ns   total negative slack     -0.004 ns
+     slow min worst slack    0.156 ns   total negative slack      0.000 ns
+     fast min worst slack    0.011 ns   total negative slack      0.000 ns
+     slew misses 0   capacitance misses 0
+
+The route of the changed nets took 0.134 ns of the estimate's slack
+back, about as much as after the stage's first repair (0.17 to 0.19 ns).
+The closure stage now runs one such round after its extraction
+(``eco_limits_round.tcl``): the limit step, then setup repair with a
+0.2 ns margin and hold repair on the extraction, and routes the changed
+nets again only when the round changed any. The stage has not run with
+it.
