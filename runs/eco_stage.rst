@@ -905,3 +905,33 @@ not change (842). The stage's extraction of the result::
 The slew and capacitance misses are the base's four pins, which the ECO
 does not touch. The base database's own extraction read -0.156 ns on 4
 endpoints (``runs/20_closure.rst``).
+
+The sign-off command ran on the ECO revision whole, with ``-j 5 --record``
+from 14:10 at a87df7e, beside the base's sign-off run (``runs/20_eco_signoff.txt``).
+It ended after 2 h 30 min with SIGNOFF FAIL: 26 groups passed, among them
+DRC (3 of 3, density not checked), LVS (11 of 11), routing, antenna,
+equiv (6 of 6), bench (16 of 16), gatesim (22 of 22), mutants, clocks and
+ir, and four failed:
+
+- slack: setup -0.178 ns on 18 of 26,383 endpoints (TNS -1.43 ns), worst
+  port 1's add-compare-select from ``path_metric[71]`` to
+  ``path_metric[35]`` through two base fanout buffers of size 1
+  (``fanout3396`` on 87 fF and ``fanout3361`` on 96 fF, each with the same
+  eight loads as in the base netlist); hold met (+0.014 ns);
+- electrical: the base's slew miss and three capacitance misses;
+- frozen placement: five spare gates that the patch took and the sizing
+  step gave the next size moved in legalization, by up to 15 um. The
+  frozen table of c612612 lists them, and a frozen-only run with it passed
+  6 of 6;
+- rtl: the proof of the final netlist against the patched RTL finds no
+  partner for 108 RTL registers and 32 netlist registers, and 1,423 of
+  12,947 next states differ, among them registers outside the change
+  order's cones (the correlators' input magnitudes). The same netlist is
+  proved equal to the patched synthesis and passes the bench. The cause
+  has not been read.
+
+The project's ECO checks passed on the same database: ``make
+eco-trace-compare`` (every difference from the base is record word 15 or
+a decision at a tie, in three of eleven cases) and ``make eco-scan-shift``
+(all ten chains). The ECO revision's hand-off views passed their three
+checks (``runs/handoff_views.rst``, section 5).

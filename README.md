@@ -10,59 +10,66 @@ buffer per port, which the host reads on its own clock. The block is
 `coded_analyzer`, flat in the IHP SG13G2 kit at 117.5 MHz, with 14 SRAM
 macros.
 
-![run 19's closure database, standard cells coloured by unit](runs/19_layout.png)
+![run 20's closure database, standard cells coloured by unit](runs/20_layout.png)
 
-The picture shows run 19's closure stage database, the signed one, on the
+The picture shows run 20's closure stage database, the signed one, on the
 edges floorplan, with the standard cells coloured by unit and the SRAM
-macros outlined. Its global route congestion (`runs/19_congestion.png`) and
-its worst setup path (`runs/19_worst_path.png`) lie beside the run
-records. `make pictures` draws all three from the build, and `make signoff`
-runs it.
+macros outlined. Its worst setup path (`runs/20_worst_path.png`) and run
+19's global route congestion (`runs/19_congestion.png`, the same global
+route) lie beside the run records. `make pictures` draws all three from
+the build, and `make signoff` runs it.
 
 ## Targets and results
 
-The design is not signed off, and release 1.0 is not declared. Run 19
-(`runs/19_closure_pass.rst`) took run 17's synthesis through every stage of
-the flow to the closure stage's database in 4 h 25 min of stage time (2 h
-46 min from synthesis to the final GDS, 79 min of closure). The sign-off
-command ran on the final stage's database whole, and on the closure stage's
-database, which is the signed one (`SIGNED_RESULTS` in `flow/flow.mk`), by
-groups without DRC. The table gives the closure database's figures where
-that run made them, and the final database's where only its whole run did.
-The ECO revision's stage has run to its end on run 18's final database
-only (open items).
+Neither revision is signed off, and release 1.0 is not declared. The base
+revision is run 20's closure database (`runs/20_closure.rst`): the closure
+stage on run 19's final database at 02c5ca5, signed off whole at 3f2bfe3
+(`signoff run ... -j 4 --record`, from 12:48), with SIGNOFF OPEN: 27
+groups passed, DRC and LVS among them, and slack and electrical open. The
+ECO revision is `make eco` on that database at 3f2bfe3
+(`runs/eco_stage.rst`, section 14), signed off whole at a87df7e (`-j 5
+--record`, from 14:10), with SIGNOFF FAIL: 26 groups passed, DRC and LVS
+among them, and rtl, frozen, slack and electrical failed. Slack,
+electrical and rtl of the ECO revision are listed as pending since, and
+frozen passes with the frozen table of c612612. Run 21
+(`runs/21_closure.rst`) ran the closure stage again with a limit step and
+a larger setup margin; its database is not signed, and its figures stand
+in the open items. The table gives the sign-off command's figures unless
+it names another source.
 
-| Target | Required | Measured | Where |
-|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | closure database: setup -0.181 ns (4 of 26,365 endpoints, TNS -0.346 ns), worst the sequencer's arithmetic unit from `quotient[53]` to `result[30]`; final database: -0.486 ns (19 endpoints, TNS -1.73 ns) | run 19, sign-off (slack) of both databases |
-| Hold, fast and slow corners | 0 ns | closure database: met at both corners (+0.002 ns at the fast corner); final database: -0.021 ns at the fast corner (4 endpoints, port 1's trace writer into bank 3's `A_DIN[7]`) | run 19, sign-off (slack) |
-| Recovery and removal | 0 ns | pass (the reset trees of the tree stage; +3.68 ns of recovery at the tree stage) | run 19, sign-off (slack) |
-| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | `make bench`, every run |
-| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | `make bench` |
-| Bench runs | all pass | 16 of 16 items, eleven runs | `make bench`; run 19, sign-off (bench) of the final database |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 on the closure database | run 19, sign-off (gatesim) |
-| Equivalence of final and synthesized netlists | proved | proved (6 of 6) on both databases | run 19, sign-off (equiv) |
-| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | run 19, sign-off (crossings) |
-| Coverage of lines and branches | 90% | 98.4% and 97.9% | `make bench` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20; the three survivors are equivalent | run 18, sign-off (mutants); `make mutant-proofs` |
-| Output trace against the cycle reference | identical | identical on all eleven cases | `make trace-compare`, run 19's project checks |
-| No control output unknown after reset | none | none | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.659 mm2 of cells in the closure database with the tree, repair and spares; the size group passes on both databases | run 19 |
-| Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | run 19, floorplan check of the closure database |
-| Global route overflow | none | none, 7.48 m of wire | run 19 |
-| Routing violations | none | none; the routing group passes on both databases | run 19, sign-off (routing) |
-| Supply grid | every supply pin connected | passes (7 of 7) | run 19, sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22) on the final database; the project's report on the closure database: core registers 4.187 to 4.795 ns (0.608 ns, over 0.30; 0.513 ns on the final database), every gate's registers within 0.092 ns of the free registers, port registers all inside their windows | run 19, sign-off (clocks), `make clock-report` |
-| Slew, capacitance and fanout | the kit's and the macros' limits | closure database: 1 slew miss (port 1's bank 3 `A_DIN[18]`, 0.614 ns at most 0.595) and 4 capacitance misses of 1.5 to 18 fF; every port buffered; no fanout miss | run 19, sign-off (electrical) |
-| Scan chains | all shift | all ten chains shift on the closure netlist | run 19, `make scan-shift` |
-| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | run 19, `make spare_report` |
-| Hand-off LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass on the closure database (base views) | run 19, `make handoff_views HANDOFF_REVISION=base`; the ECO revision's views of run 18 pass the same checks (`runs/handoff_views.rst`) |
-| ECO within 2% of the instances | 2% | 1,198 cells added, removed, resized or renamed (1.32%) on run 18's final database, none moved | `make eco`, `runs/eco_stage.rst`, section 10 |
-| LVS | clean | clean (11 of 11 items) on both databases | run 19, sign-off (lvs) |
-| Antennas | clean | none over the ratio on either database (route stage: 32 nets, then 1, then none; closure: 8, then 1, then none) | run 19, sign-off (antenna) |
-| Static drop per rail | 3% | passes; VDD 1.59 mV (0.13%), VSS 0.85 mV (0.07%) on the closure database, from the ir group's logs | run 19, sign-off (ir) |
-| Power | computed | passes (5 of 5); 113.4 mW on the workload run at the typical corner, closure database | run 19, sign-off (power) |
-| DRC | clean, no waiver | final database: clean (the drc group's items pass; it failed only on run 18's stale pending row, now removed; density not checked), run 18's NW.b1 markers gone; closure database: not run | run 19, sign-off (drc) of the final database |
+| Target | Required | Base revision | ECO revision | Where |
+|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup -0.156 ns (4 of 26,365 endpoints, TNS -0.335 ns), worst the sequencer's arithmetic unit from `quotient[53]` to `result[30]` | setup -0.178 ns (18 of 26,383 endpoints, TNS -1.43 ns), worst port 1's path metric from `path_metric[71]` to `path_metric[35]` | sign-off (slack) |
+| Hold, fast and slow corners | 0 ns | met at both corners (worst +0.015 ns) | met at both corners (worst +0.014 ns) | sign-off (slack) |
+| Recovery and removal | 0 ns | pass | pass | sign-off (slack) |
+| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles | `make bench`, sign-off (bench) |
+| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | 259 in the workload run | `make bench`, `make eco-bench` |
+| Bench runs | all pass | 16 of 16 items, eleven runs | 16 of 16 items, with the tie rule and tie count cases | sign-off (bench) |
+| Bench on the synthesized and final netlists | all pass | 22 of 22 | 22 of 22 | sign-off (gatesim) |
+| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names | sign-off (equiv) |
+| Final netlist against the RTL | proved | proved (6 of 6) | fails (5 of 6): no partner for 108 RTL and 32 netlist registers, 1,423 of 12,947 next states differ, cause not yet read | sign-off (rtl) |
+| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | sign-off (crossings) |
+| Coverage of lines and branches | 90% | 98.4% and 97.9% | passes (3 of 3) | `make bench`, sign-off (coverage) |
+| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2); the three control survivors are the equivalent ones of the open items | passes (2 of 2) on the patched RTL, the same three survivors | sign-off (mutants); `make mutant-proofs` |
+| Output trace against the cycle reference | identical | identical on all eleven cases | every difference from the base is record word 15 or a decision at a tie (three cases differ) | `make trace-compare`, `make eco-trace-compare`, run 20's project checks |
+| No control output unknown after reset | none | none | \- | `make four-state` |
+| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.662 mm2 of cells in the closure database with the tree, repair and spares; the size group passes | the size group passes | run 20 |
+| ECO within 2% of the instances | 2% | \- | 1,317 cells added, removed, resized or renamed (1.46% of 90,293), none moved; 842 untouched nets rerouted by the detailed router | `make eco`, `runs/eco_stage.rst`, section 14 |
+| Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6) with the frozen table of c612612; the whole run at a87df7e failed it on five spare gates that the patch sized up and legalization moved, which that table now lists | sign-off (frozen) |
+| Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | \- | run 20, floorplan check |
+| Global route overflow | none | none, 7.48 m of wire (run 19's global route) | \- | run 19 |
+| Routing violations | none | none; the routing group passes | none; the routing group passes | sign-off (routing) |
+| Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7) | sign-off (grid) |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report reads core registers 4.376 to 4.819 ns (0.443 ns, over 0.30), every gate's registers within 0.080 ns of the free registers, port registers inside their windows | clocks group passes (22 of 22); tree unchanged (frozen clock tree) | sign-off (clocks), `make clock-report` |
+| Slew, capacitance and fanout | the kit's and the macros' limits | 1 slew miss (port 1's bank 3 `A_DIN[18]`, 0.614 ns at most 0.595) and 3 capacitance misses (the far mux's `beat[93]` 311 fF, `hold15201/X` 304 fF against 300, record buffer 1's `B_DOUT[20]` 65.5 fF against 64); no fanout miss | the base's four pins | sign-off (electrical) |
+| Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-scan-shift` |
+| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | `make spare_report`, `runs/eco_stage.rst` |
+| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass | pass | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst`, section 5 |
+| LVS | clean | clean (11 of 11) | clean (11 of 11) | sign-off (lvs) |
+| Antennas | clean | none over the ratio (closure: 6 nets, then 1, then none) | none over the ratio (14 nets, then 1, then none) | sign-off (antenna) |
+| Static drop per rail | 3% | passes; VDD 1.58 mV (0.13%), VSS 0.96 mV (0.08%), from the ir group's logs | passes; VDD 1.58 mV (0.13%), VSS 0.96 mV (0.08%) | sign-off (ir) |
+| Power | computed | passes (5 of 5); 114.2 mW | passes (5 of 5); 114.2 mW | sign-off (power) |
+| DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean: the drc group passes (3 of 3), with the same notes | sign-off (drc) |
 
 ## RTL freeze
 
@@ -114,7 +121,7 @@ off.
 | `make crossing-benches` | unit benches of the hand-over, release and configuration crossings with the toggles at the crossing bound and the synchronizers on time and late |
 | `make synth floorplan place cts grt route final` | the flow stages; each stage runs again only when the content of its inputs, or its thread count, changes, and adds its wall time to `build/flow/stage_times.txt`; `FLOORPLAN_VARIANT=rows` builds the earlier macro arrangement |
 | `make pictures` | the final layout with its cells coloured by unit, the global route congestion map and the worst setup path of the final database, as PNG files |
-| `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 19's took 79 min on 10 threads |
+| `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, a buffer at each pin that the extraction still finds over its slew or capacitance limit, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 20's took 63.5 min on 10 threads |
 | `make check_floorplan`, `make check_floorplan_final` | the placed or final design against the floorplan and scan targets, with utilization over the notched core and the outline at 54% |
 | `make four-state` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
@@ -135,43 +142,58 @@ off.
 
 ## Open items
 
-- The design is not signed off. Run 19's misses stand in
-  `signoff/pending`. On the closure database, the signed one: setup
-  -0.181 ns at the slow corner on 4 endpoints (the sequencer's arithmetic
-  unit), one slew miss at port 1's bank 3 `A_DIN[18]` and four capacitance
-  misses of 1.5 to 18 fF, which the closure stage's footprint-keeping repair
-  left. Hold, antennas, routing and LVS pass. DRC of the closure database
-  has not run: its whole sign-off run takes about as long as the final
-  database's (DRC alone over two hours). The final database's DRC group
-  passed its items (NW.b1 included; density not checked), and failed only
-  on run 18's stale pending row, now removed.
-- The core clock's register spread is 0.608 ns on the closure database
-  against the 0.30 ns target, and 0.513 ns on the final database. The
-  closure stage's clock leaf step (`runs/clock_leaves.rst`) took run 18's
-  final database from 0.487 to 0.318 ns in its trial, but on run 19 it
-  moved 558 leaves on its own extraction's arrivals, and the early end
-  came earlier. The step now judges on the global routes, as the report
-  does, takes a move only into the window, and keeps every leaf within the
-  unmoved registers' span; on a copy of run 19's final database, without
-  detailed route, that gave 0.443 ns (`runs/clock_leaves.rst`, sections 5
-  to 8). The late end stays, from five leaves that share a net with a bank
-  clock and five with no feed in reach. The closure stage has not run with
-  this version, so `make signoff` from this commit runs the closure stage
-  again and does not repeat run 19's closure database.
-- The ECO revision is not signed off. Its stage ran end to end on run 18's
-  final database (`runs/eco_stage.rst`, section 10): 1,198 cells changed
-  (1.32%), none moved, no routing violation or antenna net, all chains
-  shifting; sign-off by groups passed frozen, equiv, structure, placement
-  and antenna, and setup missed by 0.54 ns. The drivers of the new
-  registers and the tap rule were changed since (section 11, -0.20 ns in
-  the estimate before routing). On run 19's final database the change
-  session ended and its route was stopped to free memory for the sign-off
-  runs (section 12); the stage is to run on the closure database next.
-  The ECO revision's hand-off views of run 18 pass their three checks.
-- Run 19 took 2 h 46 min from synthesis to the final GDS and 79 min of
-  closure, over the aim of about 2.5 hours: the route stage's second
-  antenna round and the closure stage's three detailed routes (about
-  18 min each, however few nets change) are most of it.
+- Neither revision is signed off; the misses stand in `signoff/pending`.
+  The base database (run 20's closure) misses setup by 0.156 ns on 4
+  endpoints at the slow corner, the worst in the sequencer's arithmetic
+  unit, whose launch clock comes 0.23 ns after its capture clock, and it
+  keeps one slew miss at port 1's bank 3 `A_DIN[18]` and three
+  capacitance misses of 1.5 to 11 fF. Hold, DRC (density not checked by
+  the command), LVS, antennas, routing and ir pass. repair_design left the
+  slew and capacitance misses in two closure runs, since it judges those
+  nets on its own estimate, which lies under the extraction.
+- Run 21 (`runs/21_closure.rst`) ran the closure stage with a limit step
+  after the repair, which buffers every pin that the extraction still
+  finds over its limit, and with a 0.2 ns setup margin. In its own
+  extraction setup came to -0.035 ns on one endpoint and the four pins
+  came within their limits, but three new fanout buffers of its repair
+  came out at 300 to 310 fF once routed with their antenna diodes.
+  The sign-off command's slack and electrical groups read the same
+  (setup -0.035 ns, capacitance 303 to 315 fF at those buffers). Trial
+  rounds on its routed database then read its own extraction: a limit
+  round cleared the three (the sign-off command's electrical group found
+  nothing), and a setup and hold repair after it read -0.004 ns on one
+  endpoint once its changed nets were routed. The closure stage now runs
+  such a round, with a 0.2 ns setup margin, after its extraction; it has
+  not run in the stage. Run 21's database is not the signed one, and
+  `make signoff` from this commit runs the closure stage again (its
+  inputs changed after run 20), so it repeats neither run 20's nor run
+  21's database.
+- The ECO revision (`runs/eco_stage.rst`, section 14) misses setup by
+  0.178 ns on 18 endpoints, worst in port 1's add-compare-select through
+  two base fanout buffers of the smallest size on 87 and 96 fF (the same
+  eight loads each as in the base, whose worst path to that register read
+  -0.054 ns through other branches), and it keeps the base's four
+  electrical misses. Its count is 1.46%, none of
+  the untouched cells moved, its clock tree is the base's, and the
+  equivalence, bench, gatesim, DRC, LVS, routing and antenna groups
+  pass. Its rtl group fails: the proof of the final netlist against the
+  patched RTL finds no partner for 108 RTL registers and 32 netlist
+  registers, and 1,423 of 12,947 next states differ, among them registers
+  that the change order does not touch, while the same netlist is proved
+  equal to the patched synthesis; the cause has not been read.
+  The whole run failed the frozen placement on five spare gates that the
+  patch sized up and legalization moved up to 15 um; the frozen table now
+  lists them with their reason, and a frozen-only run passes.
+- The core clock's register spread is 0.443 ns against the 0.30 ns target
+  (`make clock-report`; 0.608 ns on run 19's closure database). The leaf
+  step leaves ten leaves outside the window: five share a net with a bank
+  clock, and five have no feed within 400 um.
+- `make signoff` does not fit its budget: run 19 took 2 h 46 min from
+  synthesis to the final GDS, the closure stage 63.5 min (run 20), the ECO
+  stage 81 min and each whole sign-off run about 2 h 50 min, of which the
+  extra DRC rules take over two hours. Each closure or ECO detailed route
+  takes 14 to 27 min however few nets change, and each antenna round adds
+  one.
 - Two hazards of the clock-domain crossings, found by reading the frozen
   RTL, are fixed after the freeze, each with a failing test as its written
   reason (design review, section 4): the sequencer takes no slot within six
