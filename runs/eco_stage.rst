@@ -908,7 +908,7 @@ endpoints (``runs/20_closure.rst``).
 
 The sign-off command ran on the ECO revision whole, with ``-j 5 --record``
 from 14:10 at a87df7e, beside the base's sign-off run (``runs/20_eco_signoff.txt``).
-It ended at 16:45, after 2 h 35 min, with SIGNOFF FAIL: 26 groups passed, among them
+It ended at 16:32, after 2 h 22 min, with SIGNOFF FAIL: 26 groups passed, among them
 DRC (3 of 3, density not checked), LVS (11 of 11), routing, antenna,
 equiv (6 of 6), bench (16 of 16), gatesim (22 of 22), mutants, clocks and
 ir, and four failed:
