@@ -106,7 +106,7 @@ passed their three checks.
 
 The sign-off command ran on the closure database whole, with ``-j 4
 --record`` from 12:48 at 3f2bfe3, beside the ECO stage, run 21's closure
-stage and later the ECO revision's sign-off run. It ended in 2 h 39 min
+stage and later the ECO revision's sign-off run. It ended at 15:26, in 2 h 38 min,
 with SIGNOFF OPEN: 27 groups passed, among them DRC (3 of 3; the command
 notes that density was not checked and that the SRAM macros are black
 boxes), LVS (11 of 11), antenna, routing, equiv, gatesim (22 of 22), rtl,
