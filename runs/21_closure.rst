@@ -149,8 +149,11 @@ swaps and inserted two hold buffers::
      fast min worst slack    0.011 ns   total negative slack      0.000 ns
      slew misses 0   capacitance misses 0
 
-The route of the changed nets took 0.134 ns of the estimate's slack
-back, about as much as after the stage's first repair (0.17 to 0.19 ns).
+The sign-off command's slack and electrical groups on this result (``-j
+3``, from 16:42) read setup -0.0039 ns on one endpoint (``quotient[42]``
+to ``result[30]``), hold +0.0145 ns, and no slew or capacitance miss (the
+electrical group failed only on its pending row). The route of the
+changed nets took 0.134 ns of the estimate's slack back, about as much as after the stage's first repair (0.17 to 0.19 ns).
 The closure stage now runs one such round after its extraction
 (``eco_limits_round.tcl``): the limit step, then setup repair with a
 0.2 ns margin and hold repair on the extraction, and routes the changed

@@ -162,7 +162,8 @@ off.
   rounds on its routed database then read its own extraction: a limit
   round cleared the three (the sign-off command's electrical group found
   nothing), and a setup and hold repair after it read -0.004 ns on one
-  endpoint once its changed nets were routed. The closure stage now runs
+  endpoint once its changed nets were routed, as the sign-off command's
+  slack and electrical groups did (no electrical miss, hold met). The closure stage now runs
   such a round, with a 0.2 ns setup margin, after its extraction; it has
   not run in the stage. Run 21's database is not the signed one, and
   `make signoff` from this commit runs the closure stage again (its
