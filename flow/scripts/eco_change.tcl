@@ -319,14 +319,6 @@ set ::eco_changed_pins {}
 # Start
 # --------------------------------------------------------------------------
 
-# The layer adjustments of the global route stage, for the guides of the
-# changed nets
-source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.40
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
 remove_fillers
 eco_route_begin
 

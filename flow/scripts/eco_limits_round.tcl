@@ -26,12 +26,6 @@ remove_fillers
 eco_read_spef 6_1
 eco_figures "Timing of the routed closure database"
 
-source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.40
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
 eco_route_begin
 source $::env(FLOW_SCRIPTS)/eco_limits.tcl
 eco_read_spef_except 6_1 [eco_changed_nets]

@@ -38,6 +38,14 @@ proc eco_route_begin {} {
     dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  # the layer adjustments of the global route stage, for the guides of the
+  # changed nets
+  source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment Metal2 0.50
+  set_global_routing_layer_adjustment Metal3 0.40
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+
   # The routed database holds the guides of the last global route.
   if {![grt::have_routes]} {
     utl::error FLW 213 "No global route guides in the routed database."
