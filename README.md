@@ -121,7 +121,7 @@ off.
 | `make crossing-benches` | unit benches of the hand-over, release and configuration crossings with the toggles at the crossing bound and the synchronizers on time and late |
 | `make synth floorplan place cts grt route final` | the flow stages; each stage runs again only when the content of its inputs, or its thread count, changes, and adds its wall time to `build/flow/stage_times.txt`; `FLOORPLAN_VARIANT=rows` builds the earlier macro arrangement |
 | `make pictures` | the final layout with its cells coloured by unit, the global route congestion map and the worst setup path of the final database, as PNG files |
-| `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, a buffer at each pin that the extraction still finds over its slew or capacitance limit, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 20's took 63.5 min on 10 threads |
+| `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, a buffer at each pin that the extraction still finds over its slew or capacitance limit, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, then a round on the stage's extraction of the result (the same buffers, setup and hold repair, and a route of the changed nets if any; `flow/scripts/eco_limits_round.tcl`, not yet run in the stage), a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 20's took 63.5 min on 10 threads |
 | `make check_floorplan`, `make check_floorplan_final` | the placed or final design against the floorplan and scan targets, with utilization over the notched core and the outline at 54% |
 | `make four-state` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
