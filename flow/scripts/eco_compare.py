@@ -256,8 +256,8 @@ if options.frozen:
             out.write(f"  {json.dumps(old)},\n")
             out.write(f"  {json.dumps(new)},\n")
         if resized_moved:
-            out.write("  # spare gates that the patch took and sized up, which legalization\n")
-            out.write("  # then moved beside their old place\n")
+            out.write("  # cells that the ECO gave another type, which legalization then\n")
+            out.write("  # moved beside their old place\n")
         for name in sorted(resized_moved):
             out.write(f"  {json.dumps(name)},\n")
         out.write("]\n")
