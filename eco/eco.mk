@@ -122,7 +122,8 @@ endif
 
 ECO_INPUTS = eco/eco.mk eco/cone_patch.py eco/cone_count.py tb/scan/write_netlist.tcl \
              flow/scripts/eco_change.tcl flow/scripts/eco_route.tcl flow/scripts/eco_finish.tcl \
-             flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl flow/scripts/eco_compare.py
+             flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl flow/scripts/eco_compare.py \
+             flow/scripts/eco_timing_round.tcl flow/scripts/eco_limits.tcl
 
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/coded_analyzer/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/coded_analyzer/eco
@@ -177,6 +178,20 @@ $(ECO_STAMP): $(SYNTH_STAMP)
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl run
 	$(ECO_ORFS) RUN_LOG_NAME_STEM=7_2_extract ECO_REPORT_DB=6_1_fill ECO_REPORT_STEM=7_2 \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
+
+	# limit step, setup and hold repair on that extraction, routed again
+	# only if it changed a net; the second route's router and antenna
+	# reports replace the first's
+	$(ECO_ORFS) RUN_LOG_NAME_STEM=7_2_repair ECO_ROUND_SPEF=7_2 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing_round.tcl run
+	count=$$(cat $(ECO_RESULTS)/7_2_repair.count) || exit 1; \
+	case "$$count" in ''|*[!0-9]*) echo "ECO round: unreadable count '$$count'"; exit 1;; esac; \
+	if [ "$$count" -gt 0 ]; then \
+	  /usr/bin/time -f "ECO round route %e s" $(ECO_ORFS) RUN_LOG_NAME_STEM=7_2_route \
+	    ECO_FINISH_DB=7_2_repaired RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl run && \
+	  $(ECO_ORFS) RUN_LOG_NAME_STEM=7_3_extract ECO_REPORT_DB=6_1_fill ECO_REPORT_STEM=7_3 \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run; \
+	fi
 
 	# added, removed, resized and moved cells against the base
 	$(ECO_COMPARE) --budget $(ECO_BUDGET) --frozen $(ECO_REPORTS)/7_3_frozen.toml \

@@ -363,9 +363,12 @@ utl::info FLW 259 "ECO: setup slack of [dict size $base_slack] base nets that th
 # --------------------------------------------------------------------------
 
 # The two tie cells have the same outline, so the new one takes the old
-# one's place and name.
+# one's place. It takes the name of the RTL's tie-rule instance, which
+# the patch gives: sign-off's proof against the RTL pairs that kit cell
+# by its name (see eco/cone_patch.py).
 set tie_low [$db findMaster sg13g2_tielo]
-foreach name $patch_exchange {
+foreach entry $patch_exchange {
+  lassign $entry name new_name
   set inst [find_inst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_tiehi"} {
     utl::error FLW 243 "No tie-high cell $name to exchange."
@@ -374,7 +377,10 @@ foreach name $patch_exchange {
   lassign [$inst getLocation] x y
   set orient [$inst getOrient]
   odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block $tie_low $name]
+  if {[$block findInst $new_name] ne "NULL"} {
+    utl::error FLW 281 "The tie-rule cell $name cannot take the name $new_name."
+  }
+  set inst [odb::dbInst_create $block $tie_low $new_name]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
