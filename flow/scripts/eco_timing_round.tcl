@@ -11,8 +11,8 @@
 #
 # This round reads the ECO stage's own extraction of the routed revision
 # and repairs it as the closure stage's round repairs the base: a buffer at
-# each pin over its limit, then setup and hold. The revision's frozen
-# placement and clock tree bound the moves:
+# each pin over its limit, slew and capacitance within a margin, then setup
+# and hold. The revision's frozen placement and clock tree bound the moves:
 #   - cells are sized only within their footprint, so no kept cell moves;
 #   - no buffer is removed, since a removed base cell would be a change of
 #     the base placement;
@@ -51,6 +51,15 @@ utl::info FLW 280 "ECO round: [llength $held] clock nets and drivers held."
 
 eco_route_begin
 source $::env(FLOW_SCRIPTS)/eco_limits.tcl
+eco_read_spef_except $::env(ECO_ROUND_SPEF) [eco_changed_nets]
+
+# Pins near their limits: on run 22's closure round, fanout15948/X read
+# under its 300 fF in the extraction before the round and 320 fF after
+# the route of the round's changed nets, with the same connections, from
+# the new wires beside it. A 10% margin on this extraction covers that.
+# A trial on run 20's ECO revision: 3 slew, 5 fanout and 10 capacitance
+# pins within the margins, 6 buffers.
+log_cmd repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
 eco_read_spef_except $::env(ECO_ROUND_SPEF) [eco_changed_nets]
 log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 100 -match_cell_footprint \
   -skip_buffer_removal -max_iterations $::env(ECO_SETUP_MOVES) -verbose
