@@ -367,6 +367,7 @@ utl::info FLW 259 "ECO: setup slack of [dict size $base_slack] base nets that th
 # the patch gives: sign-off's proof against the RTL pairs that kit cell
 # by its name (see eco/cone_patch.py).
 set tie_low [$db findMaster sg13g2_tielo]
+set tie_rule_cells [dict create]
 foreach entry $patch_exchange {
   lassign $entry name new_name
   set inst [find_inst $name]
@@ -385,6 +386,7 @@ foreach entry $patch_exchange {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm L_LO] connect $net
+  dict set tie_rule_cells $new_name 1
 }
 utl::info FLW 244 "ECO: [llength $patch_exchange] tie-rule cells exchanged for sg13g2_tielo."
 
@@ -952,7 +954,8 @@ foreach net $held_nets {
 }
 
 # No net that a new cell, a used spare or a new register drives may stay
-# over the limit.
+# over the limit. The tie-rule cells, new under their RTL names, drive the
+# base's tie nets as they were.
 set over {}
 set drivers [dict create]
 foreach name [concat $spares_taken [dict values $::eco_spare_of]] {
@@ -960,7 +963,8 @@ foreach name [concat $spares_taken [dict values $::eco_spare_of]] {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $::eco_cells $name] && ![dict exists $drivers $name]} {
+  if {([dict exists $::eco_cells $name] && ![dict exists $drivers $name])
+      || [dict exists $tie_rule_cells $name]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -61,8 +61,12 @@ eco_read_spef_except $::env(ECO_ROUND_SPEF) [eco_changed_nets]
 # pins within the margins, 6 buffers.
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
 eco_read_spef_except $::env(ECO_ROUND_SPEF) [eco_changed_nets]
+# No rebuffering: in a trial on run 20's ECO revision the setup repair
+# inserted and rolled back buffers for 90 iterations at one endpoint, and
+# its result, +0.117 ns in the estimate, routed to -0.678 ns through a
+# chain of ten rebuffer cells of size 1 before u_sequencer's result[15].
 log_cmd repair_timing -setup -setup_margin 0.2 -repair_tns 100 -match_cell_footprint \
-  -skip_buffer_removal -max_iterations $::env(ECO_SETUP_MOVES) -verbose
+  -skip_buffer_removal -skip_buffering -max_iterations $::env(ECO_SETUP_MOVES) -verbose
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint \
   -skip_buffer_removal -max_iterations $::env(ECO_HOLD_MOVES) -verbose
 eco_read_spef_except $::env(ECO_ROUND_SPEF) [eco_changed_nets]

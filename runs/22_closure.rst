@@ -1,0 +1,77 @@
+..
+   ==========================================================================
+   22_closure.rst
+   Run 22: closure stage with the round on its own extraction
+   ==========================================================================
+
+=================================================
+Run 22: Closure Stage with a Round on its Result
+=================================================
+
+Run 22 is ``make closure`` at 539858e in the main checkout, on run 19's
+final database (build19), ten threads. It is the first run of the stage
+with the limit and repair round on its own extraction
+(``flow/scripts/eco_limits_round.tcl``), which section 5 of
+``21_closure.rst`` tried by hand. It ran from 17:38 to 19:24, beside two
+sign-off runs of the rtl group alone (two threads each) and a trial of the
+ECO round (three threads).
+
+1 Changes since run 21
+======================
+
+=========================================  ==============================================
+Change                                     Run 21 finding
+=========================================  ==============================================
+A round after the stage's extraction:      three new fanout buffers of the repair came
+limit step, setup repair (0.2 ns margin)   out at 303 to 315 fF once routed, and setup
+and hold repair on that extraction, and    read -0.035 ns on one endpoint; a trial round
+a route of the changed nets                cleared both to -0.004 ns
+Changed nets found by their connections    a sized-up load kept its net's extraction only
+only                                       by this
+Layer adjustments in ``eco_route_begin``   one copy in place of three
+=========================================  ==============================================
+
+2 Closure stage
+===============
+
+The stage took 105.9 min (6,356 s, ``build/flow/stage_times.txt``). The
+first part repeated run 21 exactly: the same leaf moves (71 leaves out of
+the window, 61 moved, 10 stayed), the same repair and the same 287 nets
+routed again, in detailed routes of 1,012, 989 and 966 s (antenna nets 5,
+then 1, then none). Its extraction read -0.035 ns on one endpoint and the
+three capacitance misses of run 21 (``fanout15961``, ``fanout15949``,
+``fanout15946``, 300 to 310 fF). The round on that extraction::
+
+   [INFO FLW-0273] 3 buffers for 3 pins over their slew or capacitance limits.
+   [INFO RSZ-0094] Found 12 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 7 instances: 7 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0043] Swapped pins on 11 instances.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   Timing after the limit step and repair, changed nets estimated
+     slow max worst slack    0.173 ns   total negative slack      0.000 ns
+     fast min worst slack    0.011 ns   total negative slack      0.000 ns
+     slew misses 0   capacitance misses 0
+   [INFO FLW-0214] ECO route: 90279 cells held in place, 44 nets to route again.
+
+The route of the 44 nets took 945 s with no antenna net. The stage's
+extraction of the result (``6_2``)::
+
+   slow max worst slack   -0.017 ns   total negative slack     -0.017 ns
+   slow min worst slack    0.128 ns   total negative slack      0.000 ns
+   fast min worst slack    0.011 ns   total negative slack      0.000 ns
+   slew misses 0   capacitance misses 1
+   fanout15948/X                           0.30    0.32   -0.02 (VIOLATED)
+
+and the comparison with the routed database::
+
+   ECO COMPARE PASS: 0 cells moved, 66 untouched nets rewired, 169 cells changed (0.19%)
+
+``fanout15948`` is a buffer of size 1 that the stage's first repair
+added. Its net has the same nine connections in the database before the
+round (``6_1_limited.odb``) and after it (``6_1_fill.odb``), so the round
+did not change it; it read under 300 fF in the first extraction and 320
+fF after the route of the round's nets beside it. A limit step that takes
+only pins over the limit leaves such a pin. The ECO stage's round
+(``flow/scripts/eco_timing_round.tcl``) adds a repair_design pass with
+10% slew and capacitance margins for this reason; the closure stage was
+not run again with it in this session.
