@@ -151,6 +151,14 @@ Step                  Action
 ``7_1_route``         ``eco_finish.tcl`` routes the changed nets in detail,
                       repairs antennas and places filler.
 ``7_2_extract``       Extraction at both corners and the timing figures.
+``7_2_repair``        ``eco_timing_round.tcl`` repairs on that extraction: a
+                      buffer at each pin over its limit, slew and capacitance
+                      with 10% margins, setup by sizing within the footprint
+                      and pin swaps (no rebuffering, no buffer removed), hold;
+                      clock nets and their drivers held. It writes the count
+                      of the nets whose connections it changed.
+``7_2_route``,        Only when that count is not zero: ``eco_finish.tcl``
+``7_3_extract``       routes those nets, and a second extraction follows.
 ``7_3_count``         ``eco_compare.py`` counts the added, removed, resized and
                       moved cells against 2% of the base cells.
 ``6_report``, GDS     The flow's final report and GDS of the ``eco`` variant.
@@ -159,7 +167,12 @@ Step                  Action
 The patch is found by function, as the dry run's count is. The tie rule is
 the base netlist with its tie-rule cells exchanged, which are the tie-high
 cells that drive gates (every other constant of the layout drives
-flip-flops, macros or spare cells). From each register pin whose function
+flip-flops, macros or spare cells). Each exchanged cell takes the
+instance name of the patched netlist's tie-rule cell in the same unit
+(the unit of the first flip-flops that it reaches), which is the RTL's
+name: the sign-off proof against the patched RTL pairs the RTL's kit
+cell by that name, and with the layout's name it paired no register that
+the tie rule reaches (``runs/eco_stage.rst``, section 15). From each register pin whose function
 differs, and from each new register, the patch takes the gates of the
 patched netlist back to the nearest nets whose function the base layout
 already has, or has inverted, which then gain a load. A new register takes

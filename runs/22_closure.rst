@@ -75,3 +75,28 @@ only pins over the limit leaves such a pin. The ECO stage's round
 (``flow/scripts/eco_timing_round.tcl``) adds a repair_design pass with
 10% slew and capacitance margins for this reason; the closure stage was
 not run again with it in this session.
+
+3 Sign-off
+==========
+
+The sign-off command ran whole on the closure database at 7b14155, with
+``-j 5 --record``, from 19:27 beside the ECO stage and its sign-off run
+(``runs/22_signoff.txt``). It ended with SIGNOFF OPEN: 27 groups passed,
+among them drc (3 of 3, 9,963 s; the command notes that it did not check
+density and that the SRAM macros are black boxes), lvs (11 of 11),
+routing, antenna, equiv (6 of 6), rtl (6 of 6), gatesim (22 of 22),
+bench (16 of 16), mutants, clocks (22 of 22), ir (VDD 1.58 mV, 0.13%;
+VSS 0.96 mV, 0.08%) and power (114.2 mW). Two are open, with their
+pending rows:
+
+- slack: setup -0.0169 ns at the slow corner on 1 of 26,365 endpoints,
+  ``u_sequencer.u_arithmetic.quotient[42]`` to ``result[30]``; hold met
+  at every corner (worst +0.0145 ns at the fast corner);
+- electrical: ``fanout15948/X`` 324.5 fF against 300 fF at the slow
+  corner (292 fF at the typical); no slew or fanout miss.
+
+Both figures are those of the stage's own extraction (-0.017 ns and 320
+fF). The project's checks on the database: the floorplan check passes
+(54.2%), scan-shift passes (ten chains), spare_report passes, the
+hand-off views of the base pass their three checks, and clock-report is
+open at a core spread of 0.443 ns, as on run 20.

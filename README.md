@@ -10,66 +10,65 @@ buffer per port, which the host reads on its own clock. The block is
 `coded_analyzer`, flat in the IHP SG13G2 kit at 117.5 MHz, with 14 SRAM
 macros.
 
-![run 20's closure database, standard cells coloured by unit](runs/20_layout.png)
+![run 22's closure database, standard cells coloured by unit](runs/22_layout.png)
 
-The picture shows run 20's closure stage database, the signed one, on the
+The picture shows run 22's closure stage database, which sign-off reads, on the
 edges floorplan, with the standard cells coloured by unit and the SRAM
-macros outlined. Its worst setup path (`runs/20_worst_path.png`) and run
-19's global route congestion (`runs/19_congestion.png`, the same global
-route) lie beside the run records. `make pictures` draws all three from
-the build, and `make signoff` runs it.
+macros outlined. Its worst setup path (`runs/22_worst_path.png`: the
+arithmetic unit's path, whose wire runs about 250 um north of the unit
+and back) and run 19's global route congestion (`runs/19_congestion.png`,
+the same global route) lie beside the run records. `make pictures` draws
+all three from the build, and `make signoff` runs it.
 
 ## Targets and results
 
 Neither revision is signed off, and release 1.0 is not declared. The base
-revision is run 20's closure database (`runs/20_closure.rst`): the closure
-stage on run 19's final database at 02c5ca5, signed off whole at 3f2bfe3
-(`signoff run ... -j 4 --record`, from 12:48), with SIGNOFF OPEN: 27
-groups passed, DRC and LVS among them, and slack and electrical open. The
-ECO revision is `make eco` on that database at 3f2bfe3
-(`runs/eco_stage.rst`, section 14), signed off whole at a87df7e (`-j 5
---record`, from 14:10), with SIGNOFF FAIL: 26 groups passed, DRC and LVS
-among them, and rtl, frozen, slack and electrical failed. Slack,
-electrical and rtl of the ECO revision are listed as pending since, and
-frozen passes with the frozen table of c612612. Run 21
-(`runs/21_closure.rst`) ran the closure stage again with a limit step and
-a larger setup margin; its database is not signed, and its figures stand
-in the open items. The table gives the sign-off command's figures unless
+revision is run 22's closure database (`runs/22_closure.rst`): the closure
+stage, with its round on its own extraction, on run 19's final database
+at 539858e, signed off whole at 7b14155 (`signoff run ... -j 5 --record`,
+from 19:27, `runs/22_signoff.txt`), with SIGNOFF OPEN: 27 groups passed,
+DRC and LVS among them, and slack (-0.017 ns on one endpoint) and
+electrical (one capacitance pin) open. The ECO revision is `make eco` on
+that database at e3fdfdf (`runs/eco_stage.rst`, section 17). Its whole
+sign-off run (`-j 6 --record`, at acd09d1, from 22:03) had not ended when
+this table was written: the groups that had ended are given with that
+run named, and the others with run 20's ECO revision (at a87df7e) named,
+or as not yet read. The table gives the sign-off command's figures unless
 it names another source.
 
-| Target | Required | Base revision | ECO revision | Where |
+| Target | Required | Base revision (run 22) | ECO revision (on run 22) | Where |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup -0.156 ns (4 of 26,365 endpoints, TNS -0.335 ns), worst the sequencer's arithmetic unit from `quotient[53]` to `result[30]` | setup -0.178 ns (18 of 26,383 endpoints, TNS -1.43 ns), worst port 1's path metric from `path_metric[71]` to `path_metric[35]` | sign-off (slack) |
-| Hold, fast and slow corners | 0 ns | met at both corners (worst +0.015 ns) | met at both corners (worst +0.014 ns) | sign-off (slack) |
-| Recovery and removal | 0 ns | pass | pass | sign-off (slack) |
-| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles | `make bench`, sign-off (bench) |
-| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | 259 in the workload run | `make bench`, `make eco-bench` |
-| Bench runs | all pass | 16 of 16 items, eleven runs | 16 of 16 items, with the tie rule and tie count cases | sign-off (bench) |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 | 22 of 22 | sign-off (gatesim) |
-| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names | sign-off (equiv) |
-| Final netlist against the RTL | proved | proved (6 of 6) | fails (5 of 6): no partner for 108 RTL and 32 netlist registers, 1,423 of 12,947 next states differ, cause not yet read | sign-off (rtl) |
-| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | sign-off (crossings) |
-| Coverage of lines and branches | 90% | 98.4% and 97.9% | passes (3 of 3) | `make bench`, sign-off (coverage) |
-| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2); the three control survivors are the equivalent ones of the open items | passes (2 of 2) on the patched RTL, the same three survivors | sign-off (mutants); `make mutant-proofs` |
-| Output trace against the cycle reference | identical | identical on all eleven cases | every difference from the base is record word 15 or a decision at a tie (three cases differ) | `make trace-compare`, `make eco-trace-compare`, run 20's project checks |
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup -0.017 ns (1 of 26,365 endpoints), the sequencer's arithmetic unit from `quotient[42]` to `result[30]` | setup -0.027 ns (1 of 26,383 endpoints), the same unit from `quotient[53]` to `result[30]`, a path that the change order does not touch (acd09d1) | sign-off (slack) |
+| Hold, fast and slow corners | 0 ns | met at both corners (worst +0.015 ns, fast) | met at both corners: the slack group's only failing item is setup (acd09d1) | sign-off (slack) |
+| Recovery and removal | 0 ns | pass | pass (acd09d1) | sign-off (slack) |
+| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles (run 20's ECO) | `make bench`, sign-off (bench) |
+| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | 259 in the workload run (run 20's ECO) | `make bench`, `make eco-bench` |
+| Bench runs | all pass | 16 of 16 items, eleven runs | 16 of 16 items, with the tie rule and tie count cases (acd09d1) | sign-off (bench) |
+| Bench on the synthesized and final netlists | all pass | 22 of 22 | 22 of 22 on run 20's ECO; not yet read on run 22's | sign-off (gatesim) |
+| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names (acd09d1) | sign-off (equiv) |
+| Final netlist against the RTL | proved | proved (6 of 6) | run 20's ECO failed (no register that the tie rule reaches paired); the same database with its two tie-rule cells under the RTL's names passed an rtl-only run, and the stage now names them so; not yet read on run 22's | sign-off (rtl), `runs/eco_stage.rst`, section 15 |
+| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass (acd09d1) | sign-off (crossings) |
+| Coverage of lines and branches | 90% | 98.4% and 97.9% | passes (3 of 3, acd09d1) | `make bench`, sign-off (coverage) |
+| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2); the three control survivors are the equivalent ones of the open items | passes (2 of 2) on the patched RTL, the same three survivors (run 20's ECO) | sign-off (mutants); `make mutant-proofs` |
+| Output trace against the cycle reference | identical | identical on all eleven cases (RTL unchanged since run 20's project checks) | every difference from the base is record word 15 or a decision at a tie (three cases differ) | `make trace-compare`, `make eco-trace-compare` (this session) |
 | No control output unknown after reset | none | none | \- | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 69,241 synthesized without buffers; 1.662 mm2 of cells in the closure database with the tree, repair and spares; the size group passes | the size group passes | run 20 |
-| ECO within 2% of the instances | 2% | \- | 1,317 cells added, removed, resized or renamed (1.46% of 90,293), none moved; 842 untouched nets rerouted by the detailed router | `make eco`, `runs/eco_stage.rst`, section 14 |
-| Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6) with the frozen table of c612612; the whole run at a87df7e failed it on five spare gates that the patch sized up and legalization moved, which that table now lists | sign-off (frozen) |
-| Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | \- | run 20, floorplan check |
+| Cells | about 33,000 planned; lock 66,000 | 69,559 logic cells, buffers and ties aside (the size group); 1.662 mm2 of cells with the tree, repair and spares | the size group passes (acd09d1) | run 22 |
+| ECO within 2% of the instances | 2% | \- | 1,315 cells added, removed, resized or renamed (1.46% of 90,304); none moved without a change of type; 837 untouched nets rerouted by the detailed router | `make eco`, `runs/eco_stage.rst`, section 17 |
+| Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6, acd09d1), the frozen table of acd09d1 listing each exception with its reason | sign-off (frozen) |
+| Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | \- | run 22, floorplan check |
 | Global route overflow | none | none, 7.48 m of wire (run 19's global route) | \- | run 19 |
-| Routing violations | none | none; the routing group passes | none; the routing group passes | sign-off (routing) |
-| Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7) | sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report reads core registers 4.376 to 4.819 ns (0.443 ns, over 0.30), every gate's registers within 0.080 ns of the free registers, port registers inside their windows | clocks group passes (22 of 22); tree unchanged (frozen clock tree) | sign-off (clocks), `make clock-report` |
-| Slew, capacitance and fanout | the kit's and the macros' limits | 1 slew miss (port 1's bank 3 `A_DIN[18]`, 0.614 ns at most 0.595) and 3 capacitance misses (the far mux's `beat[93]` 311 fF, `hold15201/X` 304 fF against 300, record buffer 1's `B_DOUT[20]` 65.5 fF against 64); no fanout miss | the base's four pins | sign-off (electrical) |
-| Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-scan-shift` |
+| Routing violations | none | none; the routing group passes | none in the stage's routes; the routing group not yet read on run 22's | sign-off (routing) |
+| Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7, acd09d1) | sign-off (grid) |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report reads core registers 4.376 to 4.819 ns (0.443 ns, over 0.30), every gate's registers within 0.080 ns of the free registers, port registers inside their windows | tree unchanged (frozen clock tree passes); clocks group not yet read on run 22's | sign-off (clocks), `make clock-report` |
+| Slew, capacitance and fanout | the kit's and the macros' limits | 1 capacitance miss (`fanout15948/X`, 324.5 fF against 300 fF with its antenna diodes); no slew or fanout miss | none: the electrical group's only failing item was its pending row, since removed (acd09d1) | sign-off (electrical) |
+| Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-scan-shift` (this session) |
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | `make spare_report`, `runs/eco_stage.rst` |
-| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass | pass | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst`, section 5 |
-| LVS | clean | clean (11 of 11) | clean (11 of 11) | sign-off (lvs) |
-| Antennas | clean | none over the ratio (closure: 6 nets, then 1, then none) | none over the ratio (14 nets, then 1, then none) | sign-off (antenna) |
-| Static drop per rail | 3% | passes; VDD 1.58 mV (0.13%), VSS 0.96 mV (0.08%), from the ir group's logs | passes; VDD 1.58 mV (0.13%), VSS 0.96 mV (0.08%) | sign-off (ir) |
-| Power | computed | passes (5 of 5); 114.2 mW | passes (5 of 5); 114.2 mW | sign-off (power) |
-| DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean: the drc group passes (3 of 3), with the same notes | sign-off (drc) |
+| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 22) | pass on run 20's ECO | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst` |
+| LVS | clean | clean (11 of 11) | clean on run 20's ECO; not yet read on run 22's | sign-off (lvs) |
+| Antennas | clean | none over the ratio (closure: 5 nets, then 1, then none; its round's route none) | none over the ratio (12 nets, then 1, then none; its round's route none), the antenna group passes (acd09d1) | sign-off (antenna) |
+| Static drop per rail | 3% | passes; VDD 1.58 mV (0.13%), VSS 0.96 mV (0.08%) | passes on run 20's ECO (the same figures); not yet read on run 22's | sign-off (ir) |
+| Power | computed | passes (5 of 5); 114.2 mW | 114.2 mW on run 20's ECO; not yet read on run 22's | sign-off (power) |
+| DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean on run 20's ECO, with the same notes; not yet read on run 22's | sign-off (drc) |
 
 ## RTL freeze
 
@@ -121,7 +120,7 @@ off.
 | `make crossing-benches` | unit benches of the hand-over, release and configuration crossings with the toggles at the crossing bound and the synchronizers on time and late |
 | `make synth floorplan place cts grt route final` | the flow stages; each stage runs again only when the content of its inputs, or its thread count, changes, and adds its wall time to `build/flow/stage_times.txt`; `FLOORPLAN_VARIANT=rows` builds the earlier macro arrangement |
 | `make pictures` | the final layout with its cells coloured by unit, the global route congestion map and the worst setup path of the final database, as PNG files |
-| `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, a buffer at each pin that the extraction still finds over its slew or capacitance limit, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, then a round on the stage's extraction of the result (the same buffers, setup and hold repair, and a route of the changed nets if any; `flow/scripts/eco_limits_round.tcl`, not yet run in the stage), a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 20's took 63.5 min on 10 threads |
+| `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, a buffer at each pin that the extraction still finds over its slew or capacitance limit, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, then a round on the stage's extraction of the result (the same buffers, setup and hold repair, and a route of the changed nets if any; `flow/scripts/eco_limits_round.tcl`; run 22 is the first run with it), a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 22's took 105.9 min on 10 threads |
 | `make check_floorplan`, `make check_floorplan_final` | the placed or final design against the floorplan and scan targets, with utilization over the notched core and the outline at 54% |
 | `make four-state` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
@@ -129,7 +128,7 @@ off.
 | `make handoff` | hand-off views of each revision in `build/handoff/base` and `build/handoff/eco` (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners each in a session of its own, netlists with and without supply pins, SDC of both modes), then the hand-off LEF check (notch free on every layer, sample pins reachable from the notch), the check that no TopMetal2 shape is drawn and the check that each timing view carries its own corner; `HANDOFF_REVISION=base` or `eco` builds one (`doc/integration.rst`) |
 | `make spare_report` | each spare flip-flop's clock leaf, its fanout, scan neighbours and tied inputs |
 | `make eco-dry-run` | synthesizes the change order's RTL from `eco/` and counts its cells against 2% of the base instances |
-| `make eco` | the ECO revision on the signed routed database: the patched RTL synthesized, its changed cones patched into a copy of the base database on spare cells and new cells beside them, the new registers on spare flops already on the decoders' clock leaves and chains, only the changed nets routed, then the count of added, removed, resized and moved cells against 2% (`eco/README.rst`, section 5); `ECO_START` names another base |
+| `make eco` | the ECO revision on the signed routed database: the patched RTL synthesized, its changed cones patched into a copy of the base database on spare cells and new cells beside them, the new registers on spare flops already on the decoders' clock leaves and chains, only the changed nets routed, then a round on the stage's extraction (a buffer at each pin over its limit, slew and capacitance repair with 10% margins, setup repair by sizing and pin swaps, hold repair, no base buffer removed and the clock tree held; `flow/scripts/eco_timing_round.tcl`) and a route of its changed nets, then the count of added, removed, resized and moved cells against 2% (`eco/README.rst`, section 5); the exchanged tie-rule cells take the RTL's instance names; `ECO_START` names another base |
 | `make eco-bench`, `make eco-gate-bench` | the bench on the patched RTL, and on an ECO netlist (`ECO_GATE_NETLIST`), against the model with the change order |
 | `make eco-trace-compare` | the output traces of both revisions over every case, each difference shown to be a record word 15 value or a decision at a tie |
 | `make eco-scan-shift`, `make eco-frozen` | the scan shift on the ECO database, and the removed-cell list of the sign-off configuration's frozen table |
@@ -143,57 +142,41 @@ off.
 ## Open items
 
 - Neither revision is signed off; the misses stand in `signoff/pending`.
-  The base database (run 20's closure) misses setup by 0.156 ns on 4
-  endpoints at the slow corner, the worst in the sequencer's arithmetic
-  unit, whose launch clock comes 0.23 ns after its capture clock, and it
-  keeps one slew miss at port 1's bank 3 `A_DIN[18]` and three
-  capacitance misses of 1.5 to 11 fF. Hold, DRC (density not checked by
-  the command), LVS, antennas, routing and ir pass. repair_design left the
-  slew and capacitance misses in two closure runs, since it judges those
-  nets on its own estimate, which lies under the extraction.
-- Run 21 (`runs/21_closure.rst`) ran the closure stage with a limit step
-  after the repair, which buffers every pin that the extraction still
-  finds over its limit, and with a 0.2 ns setup margin. In its own
-  extraction setup came to -0.035 ns on one endpoint and the four pins
-  came within their limits, but three new fanout buffers of its repair
-  came out at 300 to 310 fF once routed with their antenna diodes.
-  The sign-off command's slack and electrical groups read the same
-  (setup -0.035 ns, capacitance 303 to 315 fF at those buffers). Trial
-  rounds on its routed database then read its own extraction: a limit
-  round cleared the three (the sign-off command's electrical group found
-  nothing), and a setup and hold repair after it read -0.004 ns on one
-  endpoint once its changed nets were routed, as the sign-off command's
-  slack and electrical groups did (no electrical miss, hold met). The closure stage now runs
-  such a round, with a 0.2 ns setup margin, after its extraction; it has
-  not run in the stage. Run 21's database is not the signed one, and
-  `make signoff` from this commit runs the closure stage again (its
-  inputs changed after run 20), so it repeats neither run 20's nor run
-  21's database.
-- The ECO revision (`runs/eco_stage.rst`, section 14) misses setup by
-  0.178 ns on 18 endpoints, worst in port 1's add-compare-select through
-  two base fanout buffers of the smallest size on 87 and 96 fF (the same
-  eight loads each as in the base, whose worst path to that register read
-  -0.054 ns through other branches), and it keeps the base's four
-  electrical misses. Its count is 1.46%, none of
-  the untouched cells moved, its clock tree is the base's, and the
-  equivalence, bench, gatesim, DRC, LVS, routing and antenna groups
-  pass. Its rtl group fails: the proof of the final netlist against the
-  patched RTL finds no partner for 108 RTL registers and 32 netlist
-  registers, and 1,423 of 12,947 next states differ, among them registers
-  that the change order does not touch, while the same netlist is proved
-  equal to the patched synthesis; the cause has not been read.
-  The whole run failed the frozen placement on five spare gates that the
-  patch sized up and legalization moved up to 15 um; the frozen table now
-  lists them with their reason, and a frozen-only run passes.
+  The base database (run 22's closure) misses setup by 0.017 ns on one
+  endpoint at the slow corner, in the sequencer's arithmetic unit from
+  `quotient[42]` to `result[30]`, whose launch clock comes later than its
+  capture clock through port 0's region tree, and it keeps one
+  capacitance miss at `fanout15948/X` (324.5 fF against 300 fF), a buffer
+  of the stage's first repair whose net the round did not change and
+  which read under its limit before the round's route. Hold, DRC (density
+  not checked by the command), LVS, antennas, routing, rtl and ir pass.
+  Attempts so far: run 19 (no margins), run 20 (20% margins and a setup
+  margin), run 21 (a limit step and 0.2 ns of setup margin) and run 22 (a
+  second limit and repair round on the routed result's extraction); each
+  cleared the misses before it. The closure stage's estimate of the nets
+  that its repair changes is kinder than their routes by about 0.2 ns of
+  setup on the arithmetic unit's paths (runs 20 to 22).
+- The ECO revision on run 22's database (`runs/eco_stage.rst`, section
+  17) misses setup by 0.027 ns on one endpoint, the base's arithmetic
+  unit again, after the stage's own timing round took it from -0.211 ns
+  to +0.166 ns in its estimate; it has no slew, capacitance or fanout
+  miss. Its count is 1.46%, and its frozen, equiv, bench, structure,
+  placement, grid, antenna and crossings groups pass in its whole
+  sign-off run, which had not ended when this was written; its drc, lvs,
+  routing, rtl, gatesim, ir and power groups are not yet read on it. Run
+  20's ECO revision failed rtl because the exchanged tie-low cells kept
+  their layout names; with the RTL's names the proof passes
+  (`runs/eco_stage.rst`, section 15), and the stage now gives them.
 - The core clock's register spread is 0.443 ns against the 0.30 ns target
-  (`make clock-report`; 0.608 ns on run 19's closure database). The leaf
+  (`make clock-report` on run 22's database, as on run 20's). The leaf
   step leaves ten leaves outside the window: five share a net with a bank
   clock, and five have no feed within 400 um.
 - `make signoff` does not fit its budget: run 19 took 2 h 46 min from
-  synthesis to the final GDS, the closure stage 63.5 min (run 20), the ECO
-  stage 81 min and each whole sign-off run about 2 h 50 min, of which the
+  synthesis to the final GDS, the closure stage 105.9 min (run 22, with
+  its round), the ECO stage 123.7 min (run 22's, with its round, beside a
+  sign-off run) and each whole sign-off run about 2 h 40 min, of which the
   extra DRC rules take over two hours. Each closure or ECO detailed route
-  takes 14 to 27 min however few nets change, and each antenna round adds
+  takes 15 to 34 min however few nets change, and each antenna round adds
   one.
 - Two hazards of the clock-domain crossings, found by reading the frozen
   RTL, are fixed after the freeze, each with a failing test as its written
