@@ -335,3 +335,24 @@ with themselves found no difference. The logical netlists hold the same
 12,669 flip-flops, of which 18 spare flip-flops of the base are the ECO
 revision's tie registers, and the two tie-rule cells are ``sg13g2_tiehi``
 in the base and ``sg13g2_tielo`` in the ECO revision.
+
+6 Run 22's closure database, both revisions
+=============================================
+
+``make handoff_views HANDOFF_REVISION=base`` ran on run 22's closure
+database at 7b14155 (after the project's checks of that database), and
+``HANDOFF_REVISION=eco`` on its ECO revision at acd09d1 (after the ECO
+project checks), each beside the sign-off runs. Both passed the hand-off
+LEF check, the TopMetal2 check and the timing view check. The timing
+view check printed for the core clock::
+
+   base  core_clk   clock-to-output, 16 pins    4.768 -  5.548  3.002 -  3.529  2.059 -  2.434 0.42 - 0.46
+                    max insertion                        4.760           3.004           2.059        0.43
+   eco   core_clk   clock-to-output, 16 pins    4.768 -  5.552  3.003 -  3.531  2.060 -  2.435 0.42 - 0.46
+                    max insertion                        4.754           3.001           2.057        0.43
+
+The ECO revision's netlists name the two tie-rule cells
+``u_port0.u_decoder.u_acs.u_tie_rule.u_cell`` and
+``u_port1.u_decoder.u_acs.u_tie_rule.u_cell`` (``sg13g2_tielo``), as
+the stage now gives them. The Liberty comparison of section 5 was not
+run again.

@@ -63,7 +63,7 @@ it names another source.
 | Slew, capacitance and fanout | the kit's and the macros' limits | 1 capacitance miss (`fanout15948/X`, 324.5 fF against 300 fF with its antenna diodes); no slew or fanout miss | none: the electrical group's only failing item was its pending row, since removed (acd09d1) | sign-off (electrical) |
 | Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-scan-shift` (this session) |
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | `make spare_report`, `runs/eco_stage.rst` |
-| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 22) | pass on run 20's ECO | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst` |
+| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 22) | pass (run 22's ECO) | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst`, section 6 |
 | LVS | clean | clean (11 of 11) | clean on run 20's ECO; not yet read on run 22's | sign-off (lvs) |
 | Antennas | clean | none over the ratio (closure: 5 nets, then 1, then none; its round's route none) | none over the ratio (12 nets, then 1, then none; its round's route none), the antenna group passes (acd09d1) | sign-off (antenna) |
 | Static drop per rail | 3% | passes; VDD 1.58 mV (0.13%), VSS 0.96 mV (0.08%) | passes on run 20's ECO (the same figures); not yet read on run 22's | sign-off (ir) |
