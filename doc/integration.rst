@@ -48,13 +48,13 @@ the fast view, that the hand-off LEF leaves the notch and TopMetal2 free,
 and that the GDS holds no TopMetal2 shape.
 
 Unless stated otherwise, the figures in this document are those of the
-signed base database, which is run 20's closure database (the closure
-stage run again on run 19's final database). They come from the base
-revision's views of that database, from its sign-off run at commit
-3f2bfe3 and from the project's checks on it. Only the fault comparison of
-section 8 still gives run 18's figures, and its introduction says so.
-Section 9 compares the ECO revision's views of the same database with the
-base's.
+base database that sign-off reads, which is run 22's closure database
+(the closure stage, with its round on its own extraction, run on run 19's
+final database). They come from the base revision's views of that
+database, from its sign-off run at commit 7b14155 and from the project's
+checks on it. Only the fault comparison of section 8 still gives run 18's
+figures, and its introduction says so. Section 9 compares the ECO
+revision's views of the same database with the base's.
 
 2 Outline and layers
 ====================
@@ -68,7 +68,7 @@ as a polygon on the OVERLAP layer.
 
 The block keeps the layers of the following table over its footprint. The
 notch is free on every layer, and TopMetal2 is free over the whole block.
-Run 20's closure database carries no signal wire on Metal1, which holds
+Run 22's closure database carries no signal wire on Metal1, which holds
 only the router's vias down to the cell pins.
 
 =============  ================================================  ===========================================
@@ -94,10 +94,11 @@ block as elsewhere.
 ==============
 
 Every signal pin is a 0.2 um wide shape that reaches 1 um into the block
-from its edge. The pins of run 20's closure database lie as in the following
-table, which gives the centre of the first and of the last pin of each group
-along its edge. The hand-off LEF and the database hold the same pin shapes,
-and they are those of run 18. The north and east edges carry no pin.
+from its edge. The pins of run 22's closure database lie as in the following
+table, which is read from the base revision's hand-off LEF and gives the
+centre of the first and of the last pin of each group along its edge. The
+LEF and the database hold the same pin shapes, and they are those of runs
+18 and 20. The north and east edges carry no pin.
 
 =====================  ======================  ======  ==============================
 Edge                   Pins                    Layer   Position (um)
@@ -153,9 +154,10 @@ notch to the block's edge, free of every other shape on that layer.
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Each
 of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed as
-given in the following table, which is read from run 20's hand-off LEF and
-holds for run 18 as well. Straps east of the notch's vertical edge end below
-the notch. The edges floorplan left the straps where run 11 had them.
+given in the following table, which is read from the base revision's
+hand-off LEF of run 22's closure database and holds for runs 18 and 20 as
+well. Straps east of the notch's vertical edge end below the notch. The
+edges floorplan left the straps where run 11 had them.
 
 =====  =======  ===========================  =====================================================
 Net    Straps   x of the centre (um)         Extent in y (um)
@@ -170,15 +172,15 @@ eleven rails of each net across the block's height. Each rail joins every
 TopMetal1 strap of its net that it crosses by TopVia2, which gives 337 VDD
 and 331 VSS feed points. The block's supply configuration lists exactly
 these points, and each of them lies on a strap of its own net and on no
-strap of the other net in run 20's hand-off LEF. The drop of section 4.2
-is computed for them.
+strap of the other net in that LEF. The drop of section 4.2 is computed
+for them.
 
 4.2 Drop budget
 ---------------
 
 The static drop is limited to 3% on each rail, 36 mV at 1.2 V (block
 specification, section 11). The limit is shared between the block and the
-chip, because their drops add. The sign-off run of run 20's closure
+chip, because their drops add. The sign-off run of run 22's closure
 database computed the block's own drop with the supply ideal at each feed
 point, at the typical corner and the workload's power of 114 mW (about
 95 mA), as given in the following table. The chip's grid from its pads to
@@ -192,9 +194,10 @@ VSS    0.96 mV (0.08%)        2.7%              35.0 mV (2.92%)
 =====  =====================  ================  ===================================
 
 These figures come from the ir and power groups of that sign-off run, both
-of which passed. With the same feed points, run 18 had drawn 113 mW and
-dropped 1.03 mV on VDD and 0.94 mV on VSS, and run 11 had drawn 118 mW and
-dropped 1.69 mV and 1.32 mV.
+of which passed. Run 20's closure database gave the same drops at the same
+power. With the same feed points, run 18 had drawn 113 mW and dropped
+1.03 mV on VDD and 0.94 mV on VSS, and run 11 had drawn 118 mW and dropped
+1.69 mV and 1.32 mV.
 
 5 Clocks and port timing
 ========================
@@ -214,9 +217,9 @@ Host      ``host_clk``  10.0          host bridge, record buffer port B
 Ring      ``ring_clk``  40.0          ring node and registers
 ========  ============  ============  ==============================================
 
-The Liberty views of run 20's closure database carry each clock's insertion
-delay from its pin to the registers and macros as the least and largest
-clock tree path. They are given in the following table with the mean
+The base revision's Liberty views of run 22's closure database carry each
+clock's insertion delay from its pin to the registers and macros as the
+least and largest clock tree path. They are given in the following table with the mean
 register arrival that the sign-off run measured on the same database in the
 functional mode.
 
@@ -238,13 +241,13 @@ Sign-off's mean includes the delay of the driving cell that the SDC sets at
 each clock port (``sg13g2_buf_4``), which the views leave out. Without it
 the mean at the slow corner is 4.30, 1.03 and 1.26 ns for the core, host and
 ring clock, and 1.89, 0.47 and 0.59 ns at the fast corner, measured in
-separate sessions on run 20's closure database and the slow and fast views'
+separate sessions on run 22's closure database and the slow and fast views'
 parasitics. The same sessions with the driving cell give sign-off's means to
 the picosecond. The core clock's least path ends at an SRAM macro, since the
 project's clock report puts the earliest core macro at 1.42 ns and the
 earliest core register at 4.38 ns at the slow corner.
 
-At sign-off the core clock's registers spread from 4.18 to 4.85 ns at the
+At sign-off the core clock's registers spread from 4.18 to 4.86 ns at the
 slow corner (0.67 ns), and sign-off's clock group passed. The project's
 clock report, which holds the core registers within 0.30 ns, measured
 0.443 ns on the same database with global route parasitics, so that target
@@ -256,7 +259,7 @@ registers on a port path are clocked together with the block's.
 ---------------
 
 The block was signed off against the port budgets of the following table,
-which the SDC views hold. Each budget counts from the mean clock arrival at
+which the SDC views of run 22's closure database hold. Each budget counts from the mean clock arrival at
 the block's registers, and each minimum delay is 0 ns. In the functional
 mode ``test_mode`` and ``scan_en`` are held at 0 by case analysis.
 
@@ -271,8 +274,9 @@ Scan and test          20% of the period,        the chain's clock, or all
                        10 ns in shift            three for the controls
 =====================  ========================  ==========================
 
-The Liberty views of run 20's closure database carry the arcs of the
-following table, which count from the clock edge at the block's clock pin.
+The base revision's Liberty views of run 22's closure database carry the
+arcs of the following table, which count from the clock edge at the
+block's clock pin.
 They hold no derate and no clock uncertainty, which the chip applies
 itself. Setup and hold are the constraints on an input. A negative setup
 allows the input to change after the edge at the pin, because the block's
@@ -284,10 +288,10 @@ pins, rising and falling.
 =====================  ================  ================  ================  ================
 Ports                  Arc               Slow (ns)         Typical (ns)      Fast (ns)
 =====================  ================  ================  ================  ================
-Port 0 samples         setup             -3.21 to -2.82    -2.07 to -1.84    -1.46 to -1.32
-                       hold              2.90 to 3.29      1.89 to 2.12      1.35 to 1.49
-Port 1 samples         setup             -3.32 to -3.03    -2.12 to -1.95    -1.48 to -1.39
-                       hold              3.12 to 3.39      2.02 to 2.17      1.42 to 1.51
+Port 0 samples         setup             -3.21 to -2.81    -2.07 to -1.84    -1.46 to -1.32
+                       hold              2.89 to 3.29      1.89 to 2.12      1.35 to 1.49
+Port 1 samples         setup             -3.31 to -3.02    -2.12 to -1.95    -1.47 to -1.39
+                       hold              3.11 to 3.38      2.01 to 2.16      1.42 to 1.51
 Host inputs            setup             -0.59 to 0.69     -0.40 to 0.38     -0.29 to 0.18
                        hold              -0.01 to 0.68     0.04 to 0.44      0.07 to 0.32
 Host outputs           clock to output   1.38 to 2.67      0.88 to 1.62      0.61 to 1.05
@@ -297,11 +301,11 @@ Ring outputs           clock to output   1.81 to 1.86      1.17 to 1.20      0.8
 Status                 clock to output   4.77 to 5.18      3.00 to 3.24      2.06 to 2.19
 =====================  ================  ================  ================  ================
 
-The sample inputs of both ports need up to 3.39 ns of hold after the core
+The sample inputs of both ports need up to 3.38 ns of hold after the core
 clock edge at the pin at the slow corner, and up to 1.51 ns at the fast
 corner. A chip register clocked at the block's mean register arrival
 without the driving cell (4.30 ns slow, 1.89 ns fast, section 5.1)
-launches 0.90 ns (slow) and 0.38 ns (fast) after those times, before its
+launches 0.91 ns (slow) and 0.39 ns (fast) after those times, before its
 own clock-to-output. The arcs of the scan and test ports are given in
 section 7.
 
@@ -325,8 +329,9 @@ accepts a sync only once a ring write has set ``CTRL.ENABLE``, which reaches
 the core's copy within 12 ring cycles while the port is idle (interface
 datasheet, section 5.3).
 
-The Liberty views of run 20's closure database give the reset ports the
-recovery constraints of the following table and no removal constraint. In
+The base revision's Liberty views of run 22's closure database give the
+reset ports the recovery constraints of the following table and no removal
+constraint. In
 functional mode the release passes a two-stage synchronizer in each domain,
 so these constraints matter in test mode, where the reset ports act
 directly on every register.
@@ -335,7 +340,7 @@ directly on every register.
 Port            Clocks                   Slow (ns)         Typical (ns)      Fast (ns)
 ==============  =======================  ================  ================  ================
 ``core_rst_n``  core, host, ring         up to 2.77        up to 1.64        up to 0.99
-``host_rst_n``  core, host               up to 1.42        up to 0.83        up to 0.49
+``host_rst_n``  core, host               up to 1.42        up to 0.82        up to 0.48
 ``ring_rst_n``  core, ring               up to 2.19        up to 1.25        up to 0.72
 ==============  =======================  ================  ================  ================
 
@@ -367,10 +372,10 @@ Chains do not mix clock domains, so they need no lockup latch, and each
 chain shifts on the rising edge of its own clock. The chains are stitched
 by location after global placement and ordered by clock leaf after the
 clock tree. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
-lengths of run 20's closure database are given in the following table, as
+lengths of run 22's closure database are given in the following table, as
 ``make scan-shift`` measured them while it shifted a pattern through every
 chain of that database's netlist. The floorplan check counted the same
-lengths on the database.
+lengths on the database, and they are those of run 20.
 
 =====  ==========  ======
 Chain  Clock       Length
@@ -387,41 +392,44 @@ Chain  Clock       Length
 9      ring_clk    641
 =====  ==========  ======
 
-The 12,669 flip-flops of run 20's closure database are all on the chains,
+The 12,669 flip-flops of run 22's closure database are all on the chains,
 and the longest chain takes 1,499 shift cycles, 74.95 us at 20 MHz. The
 shift passed on every chain.
 
 7.3 Test port timing
 --------------------
 
-The Liberty views of run 20's closure database carry the arcs of the
-following table for the scan and test ports, counted from the edge at the
-block's clock pin as in section 5.2.
+The base revision's Liberty views of run 22's closure database carry the
+arcs of the following table for the scan and test ports, counted from the
+edge at the block's clock pin as in section 5.2.
 
 =====================  ================  ================  ================  ================
 Ports and clock        Arc               Slow (ns)         Typical (ns)      Fast (ns)
 =====================  ================  ================  ================  ================
 Scan in 0 to 7, core   setup             -3.51 to -2.83    -2.24 to -1.85    -1.55 to -1.32
                        hold              2.90 to 3.62      1.90 to 2.29      1.34 to 1.59
-Scan in 8, host        setup             -0.51             -0.36 to -0.35    -0.28
-                       hold              0.58 to 0.62      0.41 to 0.42      0.31 to 0.32
+Scan in 8, host        setup             0.06 to 0.09      0.00 to 0.02      -0.04 to -0.03
+                       hold              0.01 to 0.02      0.05              0.06 to 0.07
 Scan in 9, ring        setup             -0.16 to -0.09    -0.19 to -0.13    -0.19 to -0.17
                        hold              0.17 to 0.28      0.18 to 0.25      0.19 to 0.23
-Scan out 0 to 7, core  clock to output   4.83 to 5.57      3.13 to 3.54      2.21 to 2.44
-Scan out 8, host       clock to output   2.04 to 2.08      1.27 to 1.29      0.85 to 0.87
-Scan out 9, ring       clock to output   1.93              1.28              0.91
-``scan_en``, core      setup             2.72 to 3.44      1.34 to 1.88      0.67 to 0.93
+Scan out 0 to 7, core  clock to output   4.83 to 5.55      3.13 to 3.53      2.21 to 2.43
+Scan out 8, host       clock to output   2.02 to 2.06      1.25 to 1.28      0.84 to 0.86
+Scan out 9, ring       clock to output   1.92 to 1.93      1.28              0.91
+``scan_en``, core      setup             2.85 to 3.59      1.41 to 1.97      0.71 to 0.98
                        hold              1.63 to 1.97      1.16 to 1.39      0.94 to 1.06
-``scan_en``, host      setup             3.82 to 4.45      2.11 to 2.56      1.24 to 1.47
+``scan_en``, host      setup             3.73 to 4.35      2.05 to 2.50      1.19 to 1.42
                        hold              -1.19 to -0.94    -0.64 to -0.48    -0.33 to -0.24
-``scan_en``, ring      setup             4.04 to 4.73      2.16 to 2.67      1.23 to 1.48
+``scan_en``, ring      setup             4.00 to 4.69      2.13 to 2.63      1.23 to 1.46
                        hold              -0.95 to -0.67    -0.43 to -0.24    -0.14 to -0.04
-``test_mode``, core    setup             0.66 to 1.21      0.27 to 0.58      -0.01 to 0.17
-``test_mode``, host    setup             2.44 to 3.00      1.46 to 1.78      0.90 to 1.08
+``test_mode``, core    setup             0.88 to 1.44      0.37 to 0.69      0.04 to 0.22
+``test_mode``, host    setup             2.45 to 3.00      1.46 to 1.78      0.90 to 1.08
 ``test_mode``, ring    setup             2.28 to 2.81      1.30 to 1.61      0.76 to 0.94
 =====================  ================  ================  ================  ================
 
 ``test_mode`` has no hold constraint, because it is constant in each mode.
+Run 22's closure stage put a hold delay cell (``sg13g2_dlygate4sd3_1``)
+between ``scan_in[8]`` and its port buffer, so that input's setup is about
+0.6 ns larger and its hold about 0.6 ns smaller than in run 20's views.
 
 8 Timing views, fast against slow
 =================================
@@ -430,8 +438,8 @@ The fast view's clock-to-output is the fast corner's. The following table
 compares the views of run 18's final database with a fast view written in
 one session with both corners loaded, which
 ``make check_timing_views_fault`` writes and the check rejects. This fault
-has not been written from run 20's closure database, so the table keeps
-run 18's figures.
+has not been written from run 20's or run 22's closure database, so the
+table keeps run 18's figures.
 
 ================================  ================  ================  =====================
 Core clock, least load            Slow view (ns)    Fast view (ns)    Both corners loaded
@@ -443,20 +451,22 @@ largest insertion                 4.66              2.07              2.07
 
 In run 18's views the fast view's clock-to-output is 0.42 to 0.46 of the
 slow view's on the core clock, 0.40 to 0.45 on the host clock and 0.43 to
-0.47 on the ring clock. In run 20's views the timing view check gives 0.42
-to 0.46, 0.39 to 0.45 and 0.45 to 0.47. The view written with both corners
-loaded keeps the fast insertion delay but takes the slow clock-to-output
-and the slow corner's conditions, which would hide hold misses at the chip.
+0.47 on the ring clock. In the views of run 22's closure database, of
+both revisions, the timing view check gives 0.42 to 0.46, 0.39 to 0.45 and
+0.45 to 0.47, as in run 20's. The view written with both corners loaded
+keeps the fast insertion delay but takes the slow clock-to-output and the
+slow corner's conditions, which would hide hold misses at the chip.
 
 9 Revisions
 ===========
 
 The two revisions differ only as given in the following table, which
-compares the ECO revision's views of run 20's closure database with the
+compares the ECO revision's views of run 22's closure database with the
 base's. The ECO adds cells and rewires their neighbours on the routed base
 database, and leaves the outline, pins, supply straps and clock tree as
 built. Every base cell keeps its place, except five spare gates that the
-patch took and sized up, which legalization moved by up to 15 um.
+patch took and sized up and three base cells that the ECO's timing round
+sized up, which legalization moved by up to 15 um.
 
 =========================  ===================================  ===========================================
 Item                       Base revision                        ECO revision
@@ -465,10 +475,11 @@ Tie rule of the decoders   highest-numbered of equal least      lowest-numbered 
                            sums
 Record word 15             spare, reads zero                    bits 7:0 count the ties at state 0 of the
                                                                 reported candidate, saturating at 255
-Decoder tie cells          ``sg13g2_tiehi``                     ``sg13g2_tielo``, exchanged in place
-Added cells                none                                 1,081 (1.20% of the base's 90,293 cells
-                                                                without fillers), with 207 removed, 11
-                                                                resized and 18 renamed, 1,317 changed in
+Decoder tie cells          ``sg13g2_tiehi``                     ``sg13g2_tielo`` in the same places, named
+                                                                after the RTL's instances
+Added cells                none                                 1,074 (1.19% of the base's 90,304 cells
+                                                                without fillers), with 209 removed, 14
+                                                                resized and 18 renamed, 1,315 changed in
                                                                 all (1.46%)
 Flip-flops                 12,669, on the chains of             the same 12,669, of which 18 spare
                            section 7.2                          flip-flops on core chains 3, 4, 6 and 7
@@ -476,16 +487,20 @@ Flip-flops                 12,669, on the chains of             the same 12,669,
 =========================  ===================================  ===========================================
 
 The cell counts are those of the ECO stage's comparison with the base
-database, and the tie cells and flip-flops are read from the two logical
-netlists. The tie count is described in full in the change order's notes
-(Change Order: Tie Rule and Tie Count of State 0, section 2).
+database, in which the two tie cells count as removed and added, because
+they take new names (``u_port0.u_decoder.u_acs.u_tie_rule.u_cell`` and
+``u_port1.u_decoder.u_acs.u_tie_rule.u_cell``). The tie cells,
+flip-flops and chains are read from the two logical netlists. The tie
+count is described in full in the change order's notes (Change Order: Tie
+Rule and Tie Count of State 0, section 2).
 
 The ECO revision's LEF is byte for byte the base's. Its Liberty views hold
 the same arcs as the base's, and no value at the least load or slew of a
-table differs from the base's by more than 31 ps (the setup of ``scan_en``
-against the core clock at the slow corner), or by more than 26 ps on the
-functional ports. The arcs and insertion delays of sections 5 to 7
-therefore hold for the ECO revision to within 31 ps. Its core clock's
-largest insertion is 4.75 ns at the slow corner, against the base's
-4.76 ns. The ECO revision's drop has not been computed yet, and section 4.2
-gives the base's.
+table differs from the base's by more than 54 ps (the setup of ``scan_en``
+against the core clock at the slow corner), or by more than 20 ps on the
+functional ports (the setup of ``p1_sample_i[8]``). The arcs and insertion
+delays of sections 5 to 7 therefore hold for the ECO revision to within
+54 ps. Its core clock's largest insertion is 4.75 ns at the slow corner,
+against the base's 4.76 ns. The ECO revision's sign-off run had not
+reached its ir group when these figures were read, so section 4.2 gives
+the base's drop.
