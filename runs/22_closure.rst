@@ -100,3 +100,24 @@ fF). The project's checks on the database: the floorplan check passes
 (54.2%), scan-shift passes (ten chains), spare_report passes, the
 hand-off views of the base pass their three checks, and clock-report is
 open at a core spread of 0.443 ns, as on run 20.
+
+4 The Last Setup Path
+=====================
+
+The failing path (``runs/22_worst_path.png``) is 7.46 ns of logic from
+``quotient[42]`` to ``result[30]``: the saturation of the quotient and
+its negation, ``result <= negative ? -quotient_limited :
+quotient_limited`` in the arithmetic unit. Its launch and capture clocks
+share the trunk and the shared region's tree down to
+``clkbuf_0_clock_region_net_shared_regs`` and part there, seven levels
+of buffers each, so the derates of those levels are not removed as common
+path. Its gates are spread over the die: from the database's DEF, the
+first gates lie near (1,462, 918) um, the nand4 ``_190986_`` at (1,693,
+918) um, and the nand3 gates ``_191077_`` and ``_191149_`` at (1,466,
+461) and (1,487, 408) um. Those three single-size gates drive 41 to 49 fF
+and take 0.50 to 0.84 ns each, 1.9 ns of the path. The causes are the
+placement of the arithmetic unit's gates and the weak drivers of its long
+nets, not the clock tree or the repair's delay. Neither the closure
+stage's repair nor its round buffered those nets within the margin; the
+next attempts are a placement region for the arithmetic unit, or
+buffering of those nets on the routed database.

@@ -15,8 +15,7 @@ macros.
 The picture shows run 22's closure stage database, which sign-off reads, on the
 edges floorplan, with the standard cells coloured by unit and the SRAM
 macros outlined. Its worst setup path (`runs/22_worst_path.png`: the
-arithmetic unit's path, whose wire runs about 250 um north of the unit
-and back) and run 19's global route congestion (`runs/19_congestion.png`,
+arithmetic unit's path, whose gates lie up to 450 um apart) and run 19's global route congestion (`runs/19_congestion.png`,
 the same global route) lie beside the run records. `make pictures` draws
 all three from the build, and `make signoff` runs it.
 
