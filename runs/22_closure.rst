@@ -111,13 +111,16 @@ quotient_limited`` in the arithmetic unit. Its launch and capture clocks
 share the trunk and the shared region's tree down to
 ``clkbuf_0_clock_region_net_shared_regs`` and part there, seven levels
 of buffers each, so the derates of those levels are not removed as common
-path. Its gates are spread over the die: from the database's DEF, the
+path. With the derates the launch clock reaches ``quotient[42]`` at
+4.735 ns and the capture clock ``result[30]`` at 4.276 ns, and 0.354 ns
+of that comes back as common-path pessimism, so the clocks cost the path
+0.105 ns of its 8.51 ns. Its gates are spread over the die: from the database's DEF, the
 first gates lie near (1,462, 918) um, the nand4 ``_190986_`` at (1,693,
 918) um, and the nand3 gates ``_191077_`` and ``_191149_`` at (1,466,
 461) and (1,487, 408) um. Those three single-size gates drive 41 to 49 fF
 and take 0.50 to 0.84 ns each, 1.9 ns of the path. The causes are the
 placement of the arithmetic unit's gates and the weak drivers of its long
-nets, not the clock tree or the repair's delay. Neither the closure
+nets, with 0.105 ns from the clock tree. Neither the closure
 stage's repair nor its round buffered those nets within the margin; the
 next attempts are a placement region for the arithmetic unit, or
 buffering of those nets on the routed database.
