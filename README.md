@@ -43,9 +43,9 @@ it names another source.
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles (run 20's ECO) | `make bench`, sign-off (bench) |
 | Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | 259 in the workload run (run 20's ECO) | `make bench`, `make eco-bench` |
 | Bench runs | all pass | 16 of 16 items, eleven runs | 16 of 16 items, with the tie rule and tie count cases (acd09d1) | sign-off (bench) |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 | 22 of 22 on run 20's ECO; not yet read on run 22's | sign-off (gatesim) |
+| Bench on the synthesized and final netlists | all pass | 22 of 22 | 22 of 22 (acd09d1) | sign-off (gatesim) |
 | Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names (acd09d1) | sign-off (equiv) |
-| Final netlist against the RTL | proved | proved (6 of 6) | run 20's ECO failed (no register that the tie rule reaches paired); the same database with its two tie-rule cells under the RTL's names passed an rtl-only run, and the stage now names them so; not yet read on run 22's | sign-off (rtl), `runs/eco_stage.rst`, section 15 |
+| Final netlist against the RTL | proved | proved (6 of 6) | proved in an rtl-only run on run 22's ECO at acd09d1 (7 of 8 items, the eighth its stale pending row, since removed; 12 of 42,541 points on random cycles, the re-encoders' restructured multipliers); run 20's ECO had failed, its tie-rule cells under layout names | sign-off (rtl), `runs/eco_stage.rst`, sections 15 and 17 |
 | Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass (acd09d1) | sign-off (crossings) |
 | Coverage of lines and branches | 90% | 98.4% and 97.9% | passes (3 of 3, acd09d1) | `make bench`, sign-off (coverage) |
 | Mutants | 26 of 30, 14 of 20 control | passes (2 of 2); the three control survivors are the equivalent ones of the open items | passes (2 of 2) on the patched RTL, the same three survivors (run 20's ECO) | sign-off (mutants); `make mutant-proofs` |
@@ -56,17 +56,17 @@ it names another source.
 | Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6, acd09d1), the frozen table of acd09d1 listing each exception with its reason | sign-off (frozen) |
 | Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | \- | run 22, floorplan check |
 | Global route overflow | none | none, 7.48 m of wire (run 19's global route) | \- | run 19 |
-| Routing violations | none | none; the routing group passes | none in the stage's routes; the routing group not yet read on run 22's | sign-off (routing) |
+| Routing violations | none | none; the routing group passes | none; the routing group passes (acd09d1) | sign-off (routing) |
 | Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7, acd09d1) | sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report reads core registers 4.376 to 4.819 ns (0.443 ns, over 0.30), every gate's registers within 0.080 ns of the free registers, port registers inside their windows | tree unchanged (frozen clock tree passes); clocks group not yet read on run 22's | sign-off (clocks), `make clock-report` |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report reads core registers 4.376 to 4.819 ns (0.443 ns, over 0.30), every gate's registers within 0.080 ns of the free registers, port registers inside their windows | tree unchanged (frozen clock tree passes); clocks group passes (22 of 22, acd09d1) | sign-off (clocks), `make clock-report` |
 | Slew, capacitance and fanout | the kit's and the macros' limits | 1 capacitance miss (`fanout15948/X`, 324.5 fF against 300 fF with its antenna diodes); no slew or fanout miss | none: the electrical group's only failing item was its pending row, since removed (acd09d1) | sign-off (electrical) |
 | Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-scan-shift` (this session) |
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | `make spare_report`, `runs/eco_stage.rst` |
 | Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 22) | pass (run 22's ECO) | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst`, section 6 |
-| LVS | clean | clean (11 of 11) | clean on run 20's ECO; not yet read on run 22's | sign-off (lvs) |
+| LVS | clean | clean (11 of 11) | clean (11 of 11, acd09d1) | sign-off (lvs) |
 | Antennas | clean | none over the ratio (closure: 5 nets, then 1, then none; its round's route none) | none over the ratio (12 nets, then 1, then none; its round's route none), the antenna group passes (acd09d1) | sign-off (antenna) |
 | Static drop per rail | 3% | passes; VDD 1.58 mV (0.13%), VSS 0.96 mV (0.08%) | passes on run 20's ECO (the same figures); not yet read on run 22's | sign-off (ir) |
-| Power | computed | passes (5 of 5); 114.2 mW | 114.2 mW on run 20's ECO; not yet read on run 22's | sign-off (power) |
+| Power | computed | passes (5 of 5); 114.2 mW | passes (5 of 5, acd09d1) | sign-off (power) |
 | DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean on run 20's ECO, with the same notes; not yet read on run 22's | sign-off (drc) |
 
 ## RTL freeze
@@ -160,12 +160,13 @@ off.
   unit again, after the stage's own timing round took it from -0.211 ns
   to +0.166 ns in its estimate; it has no slew, capacitance or fanout
   miss. Its count is 1.46%, and its frozen, equiv, bench, structure,
-  placement, grid, antenna and crossings groups pass in its whole
-  sign-off run, which had not ended when this was written; its drc, lvs,
-  routing, rtl, gatesim, ir and power groups are not yet read on it. Run
-  20's ECO revision failed rtl because the exchanged tie-low cells kept
-  their layout names; with the RTL's names the proof passes
-  (`runs/eco_stage.rst`, section 15), and the stage now gives them.
+  placement, grid, antenna, crossings, routing, lvs, gatesim and power
+  groups pass in its whole sign-off run, which had not ended when this
+  was written; its drc and ir groups are not yet read on it. Run 20's ECO
+  revision failed rtl because the exchanged tie-low cells kept their
+  layout names; the stage now gives them the RTL's names, and an
+  rtl-only run on run 22's ECO revision proves it against the patched
+  RTL (`runs/eco_stage.rst`, sections 15 and 17).
 - The core clock's register spread is 0.443 ns against the 0.30 ns target
   (`make clock-report` on run 22's database, as on run 20's). The leaf
   step leaves ten leaves outside the window: five share a net with a bank
