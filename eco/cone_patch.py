@@ -59,39 +59,42 @@ def tcl(text):
     return '{%s}' % text
 
 
+def gate_ties(netlist, value):
+    """Tie cells of a value whose loads are all gates, spare cells aside,
+    with their output nets and load counts."""
+    cell, pin = TIE_CELLS[value]
+    loads = loads_of(netlist)
+    found = []
+    for instance in netlist.instances:
+        if instance.cell.name != cell:
+            continue
+        nets = instance.pins.get(pin, [])
+        sinks = [sink for net in nets for sink in loads[resolve(netlist, net)]]
+        if sinks and all(sink is not None and not sink.cell.sequential
+                         and not sink.name.startswith('spare_') for sink, _ in sinks):
+            found.append((instance, nets, len(sinks)))
+    return found
+
+
 # The tie-rule cells are the kit's tie-high cells that drive gates. Every
 # other constant of the layout drives flip-flops, macros or spare cells,
 # because synthesis folds constants into the logic.
 def exchange_tie_rule(netlist, cells):
-    loads = loads_of(netlist)
     exchanged = []
-    for instance in netlist.instances:
-        if instance.cell.name != TIE_CELLS[1][0]:
-            continue
-        nets = instance.pins.get(TIE_CELLS[1][1], [])
-        sinks = [sink for net in nets for sink in loads[resolve(netlist, net)]]
-        if sinks and all(sink is not None and not sink.cell.sequential
-                         and not sink.name.startswith('spare_') for sink, _ in sinks):
-            instance.cell = cells[TIE_CELLS[0][0]]
-            instance.pins = {TIE_CELLS[0][1]: nets}
-            exchanged.append((instance.name, len(sinks)))
+    for instance, nets, sinks in gate_ties(netlist, 1):
+        instance.cell = cells[TIE_CELLS[0][0]]
+        instance.pins = {TIE_CELLS[0][1]: nets}
+        exchanged.append((instance.name, sinks))
     return exchanged
 
 
+# the patched netlist's tie-rule cells under the RTL's instance names, by
+# their top unit
 def tie_rule_names(netlist, cells):
-    """The tie-low cells of the patched netlist that drive gates: the
-    tie-rule cells under the RTL's instance names, by their top unit."""
-    loads = loads_of(netlist)
     names = {}
-    for instance in netlist.instances:
-        if instance.cell.name != TIE_CELLS[0][0]:
-            continue
-        nets = instance.pins.get(TIE_CELLS[0][1], [])
-        sinks = [sink for net in nets for sink in loads[resolve(netlist, net)]]
-        if sinks and all(sink is not None and not sink.cell.sequential
-                         and not sink.name.startswith('spare_') for sink, _ in sinks):
-            name = instance.name.strip('\\').strip()
-            names.setdefault(name.split('.')[0], []).append(name)
+    for instance, _, _ in gate_ties(netlist, 0):
+        name = instance.name.strip('\\').strip()
+        names.setdefault(name.split('.')[0], []).append(name)
     return names
 
 
