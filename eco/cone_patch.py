@@ -84,13 +84,13 @@ def exchange_tie_rule(netlist, cells):
     for instance, nets, sinks in gate_ties(netlist, 1):
         instance.cell = cells[TIE_CELLS[0][0]]
         instance.pins = {TIE_CELLS[0][1]: nets}
-        exchanged.append((instance.name, sinks))
+        exchanged.append((instance, sinks))
     return exchanged
 
 
 # the patched netlist's tie-rule cells under the RTL's instance names, by
 # their top unit
-def tie_rule_names(netlist, cells):
+def tie_rule_names(netlist):
     names = {}
     for instance, _, _ in gate_ties(netlist, 0):
         name = instance.name.strip('\\').strip()
@@ -98,10 +98,9 @@ def tie_rule_names(netlist, cells):
     return names
 
 
-def top_unit(netlist, instance):
+def top_unit(netlist, loads, instance):
     """The top unit (the first part of the name) of the first flip-flops
     that the instance's output reaches through gates."""
-    loads = loads_of(netlist)
     nets = [resolve(netlist, net) for pin in instance.cell.outputs
             for net in instance.pins.get(pin, [])]
     seen = set(nets)
@@ -132,12 +131,13 @@ def top_unit(netlist, instance):
 # black box; on run 20's ECO revision, with the layout's name on the tie-low
 # cell, it paired no registers of the add-compare-select and what they feed,
 # and with the RTL's name (the patched synthesis) it proved them.
-def name_tie_rule(base_netlist, patched_netlist, cells, exchanged):
-    names = tie_rule_names(patched_netlist, cells)
-    by_name = {instance.name: instance for instance in base_netlist.instances}
+def name_tie_rule(base_netlist, patched_netlist, exchanged):
+    names = tie_rule_names(patched_netlist)
+    loads = loads_of(base_netlist)
     named = []
-    for name, sinks in exchanged:
-        units = top_unit(base_netlist, by_name[name])
+    for instance, sinks in exchanged:
+        name = instance.name
+        units = top_unit(base_netlist, loads, instance)
         if len(units) != 1:
             raise PatchError('tie-rule cell %s reaches the flip-flops of %s, not one unit'
                              % (name, ', '.join(sorted(units)) or 'no unit'))
@@ -360,7 +360,7 @@ def write_patch(arguments):
     cells, base, patched, stimulus, exchanged = read(arguments, arguments.base, count.Stimulus)
     if not exchanged:
         raise PatchError('no tie-rule cell (a tie-high cell that drives gates) in %s' % arguments.base)
-    exchanged = name_tie_rule(base.netlist, patched.netlist, cells, exchanged)
+    exchanged = name_tie_rule(base.netlist, patched.netlist, exchanged)
     print('tie-rule cells exchanged         %6d' % len(exchanged))
     for name, sinks, new_name in exchanged:
         print('  %s  (%d gates) as %s' % (name, sinks, new_name))
