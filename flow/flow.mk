@@ -36,6 +36,7 @@ export SCAN_ORDER
 LAYOUT_CORES  = 8
 ROUTE_CORES   = 14
 CLOSURE_CORES = 10
+TRIM_CORES    = 10
 
 # --------------------------------------------------------------------------
 # Stage inputs and keys
@@ -67,6 +68,9 @@ CLOSURE_INPUTS   = flow/stages/closure.mk flow/scripts/net_names.tcl flow/script
                    flow/scripts/eco_route.tcl flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl \
                    flow/scripts/eco_compare.py flow/scripts/eco_clock_leaves.tcl flow/scripts/clock_paths.tcl \
                    flow/scripts/eco_limits.tcl flow/scripts/eco_limits_round.tcl
+TRIM_INPUTS      = flow/scripts/trim.tcl flow/scripts/trim_paths.tcl flow/scripts/eco_limits.tcl \
+                   flow/scripts/eco_route.tcl flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl \
+                   flow/scripts/eco_finish.tcl flow/scripts/eco_compare.py
 
 stage_key = $(shell { echo $(1); cat $(2) /dev/null; } | sha1sum | cut -c1-12)
 
@@ -78,6 +82,7 @@ GRT_KEY       := $(call stage_key,$(CTS_KEY) $(LAYOUT_CORES),$(GRT_INPUTS))
 ROUTE_KEY     := $(call stage_key,$(GRT_KEY) $(ROUTE_CORES),$(ROUTE_INPUTS))
 FINAL_KEY     := $(call stage_key,$(ROUTE_KEY),$(FINAL_INPUTS))
 CLOSURE_KEY   := $(call stage_key,$(FINAL_KEY) $(CLOSURE_CORES),$(CLOSURE_INPUTS))
+TRIM_KEY      := $(call stage_key,$(CLOSURE_KEY) $(TRIM_CORES),$(TRIM_INPUTS))
 
 SYNTH_STAMP     = $(FLOW_WORK)/stamps/1_synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(FLOW_WORK)/stamps/2_floorplan.$(FLOORPLAN_KEY)
@@ -87,6 +92,7 @@ GRT_STAMP       = $(FLOW_WORK)/stamps/5_grt.$(GRT_KEY)
 ROUTE_STAMP     = $(FLOW_WORK)/stamps/5_route.$(ROUTE_KEY)
 FINAL_STAMP     = $(FLOW_WORK)/stamps/6_final.$(FINAL_KEY)
 CLOSURE_STAMP   = $(FLOW_WORK)/stamps/7_closure.$(CLOSURE_KEY)
+TRIM_STAMP      = $(FLOW_WORK)/stamps/8_trim.$(TRIM_KEY)
 
 # A stage that runs drops its own stamp and every later one.
 define clear_stamps
@@ -107,7 +113,7 @@ define stage_end
 	echo "$(1) $$(( $$(date +%s) - $$(cat $(FLOW_WORK)/stamps/.begin_$(1)) )) $(2)" >> $(STAGE_TIMES)
 endef
 
-.PHONY: synth floorplan place cts grt route final closure
+.PHONY: synth floorplan place cts grt route final closure trim
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -117,13 +123,14 @@ grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 final: $(FINAL_STAMP)
 closure: $(CLOSURE_STAMP)
+trim: $(TRIM_STAMP)
 
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
 
 $(SYNTH_STAMP):
-	$(call clear_stamps,1_synth 2_floorplan 3_place 3_legal 4_cts 5_grt 5_route 6_final 7_closure)
+	$(call clear_stamps,1_synth 2_floorplan 3_place 3_legal 4_cts 5_grt 5_route 6_final 7_closure 8_trim)
 	$(call stage_begin,1_synth)
 	rm -f $(FLOW_RESULTS)/1_*
 	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) synth
@@ -136,7 +143,7 @@ $(SYNTH_STAMP):
 # --------------------------------------------------------------------------
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
-	$(call clear_stamps,2_floorplan 3_place 3_legal 4_cts 5_grt 5_route 6_final 7_closure)
+	$(call clear_stamps,2_floorplan 3_place 3_legal 4_cts 5_grt 5_route 6_final 7_closure 8_trim)
 	$(call stage_begin,2_floorplan)
 	rm -f $(FLOW_RESULTS)/[2-6]_*
 	cp flow/constraints/flow.sdc $(FLOW_RESULTS)/1_synth.sdc
@@ -149,7 +156,7 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 # --------------------------------------------------------------------------
 
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
-	$(call clear_stamps,3_place 4_cts 5_grt 5_route 6_final 7_closure)
+	$(call clear_stamps,3_place 4_cts 5_grt 5_route 6_final 7_closure 8_trim)
 	$(call stage_begin,3_place)
 	rm -f $(FLOW_RESULTS)/[3-6]_*
 	$(ORFS) RTL_DIR=$(abspath $(FLOW_RTL)) NUM_CORES=$(LAYOUT_CORES) do-place
@@ -184,7 +191,7 @@ $(FLOW_WORK)/placed.png: $(PLACE_STAMP) flow/scripts/place_report.tcl flow/scrip
 # --------------------------------------------------------------------------
 
 $(CTS_STAMP): $(PLACE_STAMP)
-	$(call clear_stamps,4_cts 5_grt 5_route 6_final 7_closure)
+	$(call clear_stamps,4_cts 5_grt 5_route 6_final 7_closure 8_trim)
 	$(call stage_begin,4_cts)
 	rm -f $(FLOW_RESULTS)/[4-6]_*
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) do-cts
@@ -196,7 +203,7 @@ $(CTS_STAMP): $(PLACE_STAMP)
 # --------------------------------------------------------------------------
 
 $(GRT_STAMP): $(CTS_STAMP)
-	$(call clear_stamps,5_grt 5_route 6_final 7_closure)
+	$(call clear_stamps,5_grt 5_route 6_final 7_closure 8_trim)
 	$(call stage_begin,5_grt)
 	rm -f $(FLOW_RESULTS)/[5-6]_*
 	$(ORFS) NUM_CORES=$(LAYOUT_CORES) RUN_LOG_NAME_STEM=5_1_grt \
@@ -205,7 +212,7 @@ $(GRT_STAMP): $(CTS_STAMP)
 	touch $@
 
 $(ROUTE_STAMP): $(GRT_STAMP)
-	$(call clear_stamps,5_route 6_final 7_closure)
+	$(call clear_stamps,5_route 6_final 7_closure 8_trim)
 	$(call stage_begin,5_route)
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/6_*
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=5_2_route \
@@ -224,7 +231,7 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 # renamed first in the routed database (names only, so a rerun finds none).
 
 $(FINAL_STAMP): $(ROUTE_STAMP)
-	$(call clear_stamps,6_final 7_closure)
+	$(call clear_stamps,6_final 7_closure 8_trim)
 	$(call stage_begin,6_final)
 	rm -f $(FLOW_RESULTS)/6_*
 	NAMES_DB=$(FLOW_RESULTS)/5_route.odb openroad -exit -no_init -no_splash flow/scripts/net_names.tcl
@@ -247,7 +254,7 @@ CLOSURE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/coded_analyzer/closure
 CLOSURE_ORFS    = $(ORFS) FLOW_VARIANT=closure NUM_CORES=$(CLOSURE_CORES)
 
 $(CLOSURE_STAMP): $(FINAL_STAMP)
-	$(call clear_stamps,7_closure)
+	$(call clear_stamps,7_closure 8_trim)
 	$(call stage_begin,7_closure)
 	rm -rf $(CLOSURE_RESULTS)
 	mkdir -p $(CLOSURE_RESULTS)
@@ -281,14 +288,49 @@ $(CLOSURE_STAMP): $(FINAL_STAMP)
 	touch $@
 
 # --------------------------------------------------------------------------
+# Trim of the last paths
+# --------------------------------------------------------------------------
+
+# On the closure database's own extraction, a buffer beside each driver
+# still over its capacitance or slew limit (eco_limits.tcl) and beside
+# each slow driver of a long net on a setup path within 0.15 ns
+# (trim_paths.tcl), then hold repair; only the changed nets are routed
+# again, and the stage fails if a kept cell moved.
+TRIM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/coded_analyzer/trim
+TRIM_ORFS    = $(ORFS) FLOW_VARIANT=trim NUM_CORES=$(TRIM_CORES)
+TRIM_CHANGES = $(FLOW_WORK)/reports/ihp-sg13g2/coded_analyzer/trim/7_0_trim_changes.rpt
+
+$(TRIM_STAMP): $(CLOSURE_STAMP)
+	$(call clear_stamps,8_trim)
+	$(call stage_begin,8_trim)
+	rm -rf $(TRIM_RESULTS)
+	mkdir -p $(TRIM_RESULTS) $(dir $(TRIM_CHANGES))
+	cp $(CLOSURE_RESULTS)/6_final.odb $(TRIM_RESULTS)/7_0_closure.odb
+	cp $(CLOSURE_RESULTS)/6_final.sdc $(TRIM_RESULTS)/7_0_closure.sdc
+	$(TRIM_ORFS) RUN_LOG_NAME_STEM=7_0_extract ECO_REPORT_DB=7_0_closure ECO_REPORT_STEM=7_0 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
+	$(TRIM_ORFS) RUN_LOG_NAME_STEM=7_1_trim RUN_SCRIPT=$(CURDIR)/flow/scripts/trim.tcl run
+	$(TRIM_ORFS) RUN_LOG_NAME_STEM=7_1_trim_finish ECO_FINISH_DB=7_1_trimmed \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl run
+	$(TRIM_ORFS) RUN_LOG_NAME_STEM=7_2_extract ECO_REPORT_DB=6_1_fill ECO_REPORT_STEM=7_2 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_report.tcl run
+	$(ECO_COMPARE) --max-moved 0 $(TRIM_RESULTS)/7_0_closure.odb $(TRIM_RESULTS)/6_1_fill.odb \
+	  > $(TRIM_CHANGES); status=$$?; cat $(TRIM_CHANGES); exit $$status
+	$(TRIM_ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report
+	$(TRIM_ORFS) do-gds
+	cp $(TRIM_RESULTS)/6_1_fill.sdc $(TRIM_RESULTS)/6_final.sdc
+	$(call stage_end,8_trim,$(TRIM_KEY))
+	touch $@
+
+# --------------------------------------------------------------------------
 # The signed database
 # --------------------------------------------------------------------------
 
 # The routed database that sign-off, the project's checks, the ECO stage
-# and the hand-off views read: the closure stage's, which repairs the final
-# stage's misses (run 19).
-SIGNED_RESULTS = $(CLOSURE_RESULTS)
-SIGNED_STAMP   = $(CLOSURE_STAMP)
+# and the hand-off views read: the trim stage's, which buffers the last
+# paths and pins that the closure stage leaves (run 23).
+SIGNED_RESULTS = $(TRIM_RESULTS)
+SIGNED_STAMP   = $(TRIM_STAMP)
 
 # --------------------------------------------------------------------------
 # Layout pictures

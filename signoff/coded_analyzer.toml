@@ -10,9 +10,10 @@ patience = 4
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/coded_analyzer/base"
-# the routed database signed off: the closure stage's (the Makefile's
-# SIGNED_RESULTS); -D layout=... names the final stage's
-layout  = "build/flow/results/ihp-sg13g2/coded_analyzer/closure"
+# the routed database signed off: the trim stage's (the Makefile's
+# SIGNED_RESULTS); -D layout=... names another stage's, such as the
+# closure stage's
+layout  = "build/flow/results/ihp-sg13g2/coded_analyzer/trim"
 
 [files]
 synth = "$results/1_2_yosys.v"
