@@ -82,6 +82,10 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                              (round on its own
                              result), sign-off
                              whole
+23t   7f7f364                trim stage on run   +0.173    0           +0.015     \-        0       3.66 (54.2%)     trim 36.9 min
+                             22's closure
+                             database, sign-off
+                             whole
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -93,7 +97,7 @@ run 9 in ``09_second_full_pass.rst``, run 10 in
 ``10_grid_balance_repair.rst``, run 11 in ``11_clock_taps.rst`` and run
 12 in ``12_reset_and_clock_leaves.rst``, run 13 in ``13_clock_regions.rst``,
 run 14e in ``floorplan_edges.rst``, run 15 in ``placement_modes.rst`` and
-runs 16 and 17 in ``16_edges_tree.rst``, run 18 in ``18_edges_pass.rst``, run 19 in ``19_closure_pass.rst``, run 20 in ``20_closure.rst``, run 21 in ``21_closure.rst`` and run 22 in ``22_closure.rst``. Run
+runs 16 and 17 in ``16_edges_tree.rst``, run 18 in ``18_edges_pass.rst``, run 19 in ``19_closure_pass.rst``, run 20 in ``20_closure.rst``, run 21 in ``21_closure.rst``, run 22 in ``22_closure.rst`` and run 23 in ``23_trim.rst``. Run
 10's slacks are sign-off's on its final database before the closure
 stage, whose antenna round stopped; hold is the fast corner's, and TNS is
 sign-off's sum over the missing endpoints. Run 11's slacks are
@@ -117,4 +121,6 @@ the whole sign-off of its closure database, whose DRC group passed, and
 run 21's from a sign-off run of the slack and electrical groups alone.
 Run 22 ran the closure stage, with its round on its own extraction, on
 run 19's final database; its slacks are from the whole sign-off of its
-closure database at 7b14155, whose DRC group passed.
+closure database at 7b14155, whose DRC group passed. Run 23 ran the trim stage
+on run 22's closure database; its slacks are from the whole sign-off of
+its trim database at 0cb1095, which gave SIGNOFF PASS.
