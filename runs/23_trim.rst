@@ -136,3 +136,9 @@ their three checks (``make handoff_views HANDOFF_REVISION=base``), and
   (``eco_trim_buffer_116066`` for the first).
 - The hold repair after the buffers changed nothing; the fast corner's
   worst hold slack stays at +0.0145 ns, as on runs 20 and 22.
+- The path reader takes every line with a load and a cell in brackets as
+  a driver. An input port's line, ``(in)``, names no library cell, so a
+  port path within the margin stops the stage with FLW-0294, and a
+  macro's output within the margin would take a buffer like a gate's.
+  Neither was within 0.15 ns on run 22's closure database, and the
+  scripts stay as the signed run used them.

@@ -356,3 +356,21 @@ The ECO revision's netlists name the two tie-rule cells
 ``u_port1.u_decoder.u_acs.u_tie_rule.u_cell`` (``sg13g2_tielo``), as
 the stage now gives them. The Liberty comparison of section 5 was not
 run again.
+
+7 Run 23's trim database, both revisions
+========================================
+
+``make handoff_views HANDOFF_REVISION=base`` ran on run 23's trim
+database at 0cb1095 (00:17 to 00:27, beside its sign-off run and
+the ECO stage), and ``HANDOFF_REVISION=eco`` on its ECO revision at
+f9441e7 (01:53 to 02:03, beside the ECO revision's sign-off run). Both
+passed the hand-off LEF check, the TopMetal2 check and the timing view
+check. The timing view check printed for the core clock::
+
+   base  core_clk   clock-to-output, 16 pins    4.768 -  5.548  3.002 -  3.529  2.059 -  2.434 0.42 - 0.46
+                    max insertion                        4.760           3.004           2.059        0.43
+   eco   core_clk   clock-to-output, 16 pins    4.768 -  5.566  3.003 -  3.539  2.060 -  2.441 0.42 - 0.46
+                    max insertion                        4.754           3.000           2.056        0.43
+
+The base's figures equal run 22's. The Liberty comparison of section 5 was
+not run again.
