@@ -47,14 +47,16 @@ clock-to-output and insertion delay falls from the slow to the typical to
 the fast view, that the hand-off LEF leaves the notch and TopMetal2 free,
 and that the GDS holds no TopMetal2 shape.
 
-Unless stated otherwise, the figures in this document are those of the
-base database that sign-off reads, which is run 22's closure database
-(the closure stage, with its round on its own extraction, run on run 19's
-final database). They come from the base revision's views of that
-database, from its sign-off run at commit 7b14155 and from the project's
-checks on it. Only the fault comparison of section 8 still gives run 18's
-figures, and its introduction says so. Section 9 compares the ECO
-revision's views of the same database with the base's.
+Unless stated otherwise, the figures in this document are those of the base
+database that sign-off reads, which is run 23's trim database. The trim
+stage follows the closure stage, and on run 22's closure database it added
+six buffers, one beside a driver over its capacitance limit and five beside
+slow gates of setup paths, four of them on the arithmetic unit's worst
+path. The figures come from the base revision's views of that database,
+from its sign-off run at commit 0cb1095, which ended with SIGNOFF PASS, and
+from the project's checks on it. Only the fault comparison of section 8
+still gives run 18's figures, and its introduction says so. Section 9
+compares the ECO revision's views of the same database with the base's.
 
 2 Outline and layers
 ====================
@@ -68,8 +70,8 @@ as a polygon on the OVERLAP layer.
 
 The block keeps the layers of the following table over its footprint. The
 notch is free on every layer, and TopMetal2 is free over the whole block.
-Run 22's closure database carries no signal wire on Metal1, which holds
-only the router's vias down to the cell pins.
+Run 23's trim database carries no signal wire on Metal1, which holds only
+the router's vias down to the cell pins.
 
 =============  ================================================  ===========================================
 Layer          Use inside the block                              In the LEF abstract
@@ -94,11 +96,11 @@ block as elsewhere.
 ==============
 
 Every signal pin is a 0.2 um wide shape that reaches 1 um into the block
-from its edge. The pins of run 22's closure database lie as in the following
+from its edge. The pins of run 23's trim database lie as in the following
 table, which is read from the base revision's hand-off LEF and gives the
 centre of the first and of the last pin of each group along its edge. The
 LEF and the database hold the same pin shapes, and they are those of runs
-18 and 20. The north and east edges carry no pin.
+18, 20 and 22. The north and east edges carry no pin.
 
 =====================  ======================  ======  ==============================
 Edge                   Pins                    Layer   Position (um)
@@ -155,8 +157,8 @@ notch to the block's edge, free of every other shape on that layer.
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Each
 of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed as
 given in the following table, which is read from the base revision's
-hand-off LEF of run 22's closure database and holds for runs 18 and 20 as
-well. Straps east of the notch's vertical edge end below the notch. The
+hand-off LEF of run 23's trim database and holds for runs 18, 20 and 22
+as well. Straps east of the notch's vertical edge end below the notch. The
 edges floorplan left the straps where run 11 had them.
 
 =====  =======  ===========================  =====================================================
@@ -180,7 +182,7 @@ for them.
 
 The static drop is limited to 3% on each rail, 36 mV at 1.2 V (block
 specification, section 11). The limit is shared between the block and the
-chip, because their drops add. The sign-off run of run 22's closure
+chip, because their drops add. The sign-off run of run 23's trim
 database computed the block's own drop with the supply ideal at each feed
 point, at the typical corner and the workload's power of 114 mW (about
 95 mA), as given in the following table. The chip's grid from its pads to
@@ -194,10 +196,11 @@ VSS    0.96 mV (0.08%)        2.7%              35.0 mV (2.92%)
 =====  =====================  ================  ===================================
 
 These figures come from the ir and power groups of that sign-off run, both
-of which passed. Run 20's closure database gave the same drops at the same
-power. With the same feed points, run 18 had drawn 113 mW and dropped
-1.03 mV on VDD and 0.94 mV on VSS, and run 11 had drawn 118 mW and dropped
-1.69 mV and 1.32 mV.
+of which passed. The ECO revision's sign-off run gave the same drops in its
+ir group, which passed, and runs 20 and 22 gave them at the same power.
+With the same feed points, run 18 had drawn 113 mW and dropped 1.03 mV on
+VDD and 0.94 mV on VSS, and run 11 had drawn 118 mW and dropped 1.69 mV
+and 1.32 mV.
 
 5 Clocks and port timing
 ========================
@@ -217,11 +220,11 @@ Host      ``host_clk``  10.0          host bridge, record buffer port B
 Ring      ``ring_clk``  40.0          ring node and registers
 ========  ============  ============  ==============================================
 
-The base revision's Liberty views of run 22's closure database carry each
+The base revision's Liberty views of run 23's trim database carry each
 clock's insertion delay from its pin to the registers and macros as the
-least and largest clock tree path. They are given in the following table with the mean
-register arrival that the sign-off run measured on the same database in the
-functional mode.
+least and largest clock tree path. They are given in the following table
+with the mean register arrival that the sign-off run measured on the same
+database in the functional mode.
 
 ========  =======  ==========  ====================  ============
 Clock     Corner   Least (ns)  Mean, sign-off (ns)   Largest (ns)
@@ -241,7 +244,7 @@ Sign-off's mean includes the delay of the driving cell that the SDC sets at
 each clock port (``sg13g2_buf_4``), which the views leave out. Without it
 the mean at the slow corner is 4.30, 1.03 and 1.26 ns for the core, host and
 ring clock, and 1.89, 0.47 and 0.59 ns at the fast corner, measured in
-separate sessions on run 22's closure database and the slow and fast views'
+separate sessions on run 23's trim database and the slow and fast views'
 parasitics. The same sessions with the driving cell give sign-off's means to
 the picosecond. The core clock's least path ends at an SRAM macro, since the
 project's clock report puts the earliest core macro at 1.42 ns and the
@@ -259,9 +262,10 @@ registers on a port path are clocked together with the block's.
 ---------------
 
 The block was signed off against the port budgets of the following table,
-which the SDC views of run 22's closure database hold. Each budget counts from the mean clock arrival at
-the block's registers, and each minimum delay is 0 ns. In the functional
-mode ``test_mode`` and ``scan_en`` are held at 0 by case analysis.
+which the SDC views of run 23's trim database hold. Each budget counts from
+the mean clock arrival at the block's registers, and each minimum delay is
+0 ns. In the functional mode ``test_mode`` and ``scan_en`` are held at 0 by
+case analysis.
 
 =====================  ========================  ==========================
 Ports                  Budget                    Clock
@@ -274,15 +278,14 @@ Scan and test          20% of the period,        the chain's clock, or all
                        10 ns in shift            three for the controls
 =====================  ========================  ==========================
 
-The base revision's Liberty views of run 22's closure database carry the
-arcs of the following table, which count from the clock edge at the
-block's clock pin.
-They hold no derate and no clock uncertainty, which the chip applies
-itself. Setup and hold are the constraints on an input. A negative setup
-allows the input to change after the edge at the pin, because the block's
-registers are clocked one insertion delay later. Clock to output is given
-at the least load of each table (1 fF), and the tables run to 0.3 pF or
-more. Each cell gives the least and the largest value over the group's
+The base revision's Liberty views of run 23's trim database carry the arcs
+of the following table, which count from the clock edge at the block's
+clock pin. They hold no derate and no clock uncertainty, which the chip
+applies itself. Setup and hold are the constraints on an input. A negative
+setup allows the input to change after the edge at the pin, because the
+block's registers are clocked one insertion delay later. Clock to output is
+given at the least load of each table (1 fF), and the tables run to 0.3 pF
+or more. Each cell gives the least and the largest value over the group's
 pins, rising and falling.
 
 =====================  ================  ================  ================  ================
@@ -329,12 +332,11 @@ accepts a sync only once a ring write has set ``CTRL.ENABLE``, which reaches
 the core's copy within 12 ring cycles while the port is idle (interface
 datasheet, section 5.3).
 
-The base revision's Liberty views of run 22's closure database give the
+The base revision's Liberty views of run 23's trim database give the
 reset ports the recovery constraints of the following table and no removal
-constraint. In
-functional mode the release passes a two-stage synchronizer in each domain,
-so these constraints matter in test mode, where the reset ports act
-directly on every register.
+constraint. In functional mode the release passes a two-stage synchronizer
+in each domain, so these constraints matter in test mode, where the reset
+ports act directly on every register.
 
 ==============  =======================  ================  ================  ================
 Port            Clocks                   Slow (ns)         Typical (ns)      Fast (ns)
@@ -372,10 +374,10 @@ Chains do not mix clock domains, so they need no lockup latch, and each
 chain shifts on the rising edge of its own clock. The chains are stitched
 by location after global placement and ordered by clock leaf after the
 clock tree. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
-lengths of run 22's closure database are given in the following table, as
+lengths of run 23's trim database are given in the following table, as
 ``make scan-shift`` measured them while it shifted a pattern through every
 chain of that database's netlist. The floorplan check counted the same
-lengths on the database, and they are those of run 20.
+lengths on the database, and they are those of runs 20 and 22.
 
 =====  ==========  ======
 Chain  Clock       Length
@@ -392,14 +394,14 @@ Chain  Clock       Length
 9      ring_clk    641
 =====  ==========  ======
 
-The 12,669 flip-flops of run 22's closure database are all on the chains,
+The 12,669 flip-flops of run 23's trim database are all on the chains,
 and the longest chain takes 1,499 shift cycles, 74.95 us at 20 MHz. The
 shift passed on every chain.
 
 7.3 Test port timing
 --------------------
 
-The base revision's Liberty views of run 22's closure database carry the
+The base revision's Liberty views of run 23's trim database carry the
 arcs of the following table for the scan and test ports, counted from the
 edge at the block's clock pin as in section 5.2.
 
@@ -428,8 +430,9 @@ Scan out 9, ring       clock to output   1.92 to 1.93      1.28              0.9
 
 ``test_mode`` has no hold constraint, because it is constant in each mode.
 Run 22's closure stage put a hold delay cell (``sg13g2_dlygate4sd3_1``)
-between ``scan_in[8]`` and its port buffer, so that input's setup is about
-0.6 ns larger and its hold about 0.6 ns smaller than in run 20's views.
+between ``scan_in[8]`` and its port buffer, which the trim database keeps,
+so that input's setup is about 0.6 ns larger and its hold about 0.6 ns
+smaller than in run 20's views.
 
 8 Timing views, fast against slow
 =================================
@@ -438,8 +441,8 @@ The fast view's clock-to-output is the fast corner's. The following table
 compares the views of run 18's final database with a fast view written in
 one session with both corners loaded, which
 ``make check_timing_views_fault`` writes and the check rejects. This fault
-has not been written from run 20's or run 22's closure database, so the
-table keeps run 18's figures.
+has not been written from the databases of runs 20, 22 or 23, so the table
+keeps run 18's figures.
 
 ================================  ================  ================  =====================
 Core clock, least load            Slow view (ns)    Fast view (ns)    Both corners loaded
@@ -451,21 +454,21 @@ largest insertion                 4.66              2.07              2.07
 
 In run 18's views the fast view's clock-to-output is 0.42 to 0.46 of the
 slow view's on the core clock, 0.40 to 0.45 on the host clock and 0.43 to
-0.47 on the ring clock. In the views of run 22's closure database, of
-both revisions, the timing view check gives 0.42 to 0.46, 0.39 to 0.45 and
-0.45 to 0.47, as in run 20's. The view written with both corners loaded
-keeps the fast insertion delay but takes the slow clock-to-output and the
-slow corner's conditions, which would hide hold misses at the chip.
+0.47 on the ring clock. In the views of run 23's trim database, of both
+revisions, the timing view check gives 0.42 to 0.46, 0.39 to 0.45 and 0.45
+to 0.47, as in those of runs 20 and 22. The view written with both corners
+loaded keeps the fast insertion delay but takes the slow clock-to-output
+and the slow corner's conditions, which would hide hold misses at the chip.
 
 9 Revisions
 ===========
 
 The two revisions differ only as given in the following table, which
-compares the ECO revision's views of run 22's closure database with the
+compares the ECO revision's views of run 23's trim database with the
 base's. The ECO adds cells and rewires their neighbours on the routed base
 database, and leaves the outline, pins, supply straps and clock tree as
 built. Every base cell keeps its place, except five spare gates that the
-patch took and sized up and three base cells that the ECO's timing round
+patch took and sized up and four base cells that the ECO's timing round
 sized up, which legalization moved by up to 15 um.
 
 =========================  ===================================  ===========================================
@@ -477,8 +480,8 @@ Record word 15             spare, reads zero                    bits 7:0 count t
                                                                 reported candidate, saturating at 255
 Decoder tie cells          ``sg13g2_tiehi``                     ``sg13g2_tielo`` in the same places, named
                                                                 after the RTL's instances
-Added cells                none                                 1,074 (1.19% of the base's 90,304 cells
-                                                                without fillers), with 209 removed, 14
+Added cells                none                                 1,073 (1.19% of the base's 90,310 cells
+                                                                without fillers), with 209 removed, 15
                                                                 resized and 18 renamed, 1,315 changed in
                                                                 all (1.46%)
 Flip-flops                 12,669, on the chains of             the same 12,669, of which 18 spare
@@ -496,11 +499,16 @@ Rule and Tie Count of State 0, section 2).
 
 The ECO revision's LEF is byte for byte the base's. Its Liberty views hold
 the same arcs as the base's, and no value at the least load or slew of a
-table differs from the base's by more than 54 ps (the setup of ``scan_en``
-against the core clock at the slow corner), or by more than 20 ps on the
-functional ports (the setup of ``p1_sample_i[8]``). The arcs and insertion
-delays of sections 5 to 7 therefore hold for the ECO revision to within
-54 ps. Its core clock's largest insertion is 4.75 ns at the slow corner,
-against the base's 4.76 ns. The ECO revision's sign-off run had not
-reached its ir group when these figures were read, so section 4.2 gives
-the base's drop.
+table differs from the base's by more than 110 ps (the setup of
+``scan_en`` against the ring clock at the slow corner). On the reset ports
+the largest difference is 36 ps (the recovery of ``core_rst_n`` against
+the core clock), and on the other ports and the clock pins 19 ps (the
+setup of ``p1_sample_i[8]``). The arcs and insertion delays of sections 5
+and 6 therefore hold for the ECO revision to within 36 ps, and those of
+section 7 to within 110 ps. Its core clock's largest insertion is 4.75 ns
+at the slow corner, against the base's 4.76 ns.
+
+The ECO revision's sign-off run, at commit f9441e7, had passed the 28
+groups that had ended when these figures were read, ir among them (section
+4.2). Its drc group was still running, so that group, the groups after it
+and the run's verdict were not read.
