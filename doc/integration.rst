@@ -508,7 +508,5 @@ and 6 therefore hold for the ECO revision to within 36 ps, and those of
 section 7 to within 110 ps. Its core clock's largest insertion is 4.75 ns
 at the slow corner, against the base's 4.76 ns.
 
-The ECO revision's sign-off run, at commit f9441e7, had passed the 28
-groups that had ended when these figures were read, ir among them (section
-4.2). Its drc group was still running, so that group, the groups after it
-and the run's verdict were not read.
+The ECO revision's sign-off run, at commit f9441e7, ended with SIGNOFF
+PASS, 30 groups passed, drc and ir among them (section 4.2).

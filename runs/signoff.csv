@@ -16,16 +16,16 @@ coded_analyzer,timed_endpoints,90852
 coded_analyzer,wire_length_um,5.76772e+06
 coded_analyzer_eco,bench_analysis_overhead_cycles,259
 coded_analyzer_eco,bench_sync_latency_cycles,11
-coded_analyzer_eco,cell_area_um2,1.66913e+06
+coded_analyzer_eco,cell_area_um2,1.66981e+06
 coded_analyzer_eco,core_area_um2,7.83157e+06
 coded_analyzer_eco,die_area_um2,7.95664e+06
 coded_analyzer_eco,excepted_endpoints,77314
 coded_analyzer_eco,exceptions,11
-coded_analyzer_eco,hold_slack_ns,0.013737
+coded_analyzer_eco,hold_slack_ns,0.013579
 coded_analyzer_eco,max_delays_ns,58.51
 coded_analyzer_eco,period_ns,8.51
-coded_analyzer_eco,power_mw,114.223
-coded_analyzer_eco,setup_slack_ns,-0.178341
+coded_analyzer_eco,power_mw,114.224
+coded_analyzer_eco,setup_slack_ns,0.088434
 coded_analyzer_eco,synth_cells,136480
 coded_analyzer_eco,timed_endpoints,90924
-coded_analyzer_eco,wire_length_um,5.84309e+06
+coded_analyzer_eco,wire_length_um,5.84321e+06

@@ -10,64 +10,93 @@ buffer per port, which the host reads on its own clock. The block is
 `coded_analyzer`, flat in the IHP SG13G2 kit at 117.5 MHz, with 14 SRAM
 macros.
 
-![run 22's closure database, standard cells coloured by unit](runs/22_layout.png)
+![run 23's trim database, standard cells coloured by unit](runs/23_layout.png)
 
-The picture shows run 22's closure stage database, which sign-off reads, on the
-edges floorplan, with the standard cells coloured by unit and the SRAM
-macros outlined. Its worst setup path (`runs/22_worst_path.png`: the
-arithmetic unit's path, whose gates lie up to 450 um apart) and run 19's global route congestion (`runs/19_congestion.png`,
-the same global route) lie beside the run records. `make pictures` draws
-all three from the build, and `make signoff` runs it.
+The picture shows run 23's trim stage database, which sign-off reads, on
+the edges floorplan, with the standard cells coloured by unit and the SRAM
+macros outlined. Its worst setup path (`runs/23_worst_path.png`: port 1's
+trace bank 4 to the far bank multiplexer's capture register, +0.173 ns)
+and run 19's global route congestion (`runs/19_congestion.png`, the same
+global route) lie beside the run records. `make pictures` draws all three
+from the build, and `make signoff` runs it.
 
 ## Targets and results
 
-Neither revision is signed off, and release 1.0 is not declared. The base
-revision is run 22's closure database (`runs/22_closure.rst`): the closure
-stage, with its round on its own extraction, on run 19's final database
-at 539858e, signed off whole at 7b14155 (`signoff run ... -j 5 --record`,
-from 19:27, `runs/22_signoff.txt`), with SIGNOFF OPEN: 27 groups passed,
-DRC and LVS among them, and slack (-0.017 ns on one endpoint) and
-electrical (one capacitance pin) open. The ECO revision is `make eco` on
-that database at e3fdfdf (`runs/eco_stage.rst`, section 17). Its whole
-sign-off run (`-j 6 --record`, at acd09d1, from 22:03) had not ended when
-this table was written: the groups that had ended are given with that
-run named, and the others with run 20's ECO revision (at a87df7e) named,
-or as not yet read. The table gives the sign-off command's figures unless
-it names another source.
+The base revision is signed off: the sign-off command gave **SIGNOFF
+PASS** (29 groups passed) on run 23's trim database, the trim stage on run
+22's closure database (`runs/23_trim.rst`), in a whole run at 0cb1095
+(`signoff run signoff/coded_analyzer.toml -j 5 --record`, from 00:16 to
+02:32, `runs/23_signoff.txt`). The ECO revision is `make eco` on that
+database at 0cb1095 (`runs/eco_stage.rst`, section 18); its whole sign-off
+run at f9441e7 (`signoff run signoff/coded_analyzer_eco.toml -j 8
+--record`, from 01:47 to 03:53, `runs/23_eco_signoff.txt`) gave **SIGNOFF
+PASS** as well (30 groups passed, the frozen base among them). The
+project's clock report stays open on both (0.443 ns of core register
+spread against 0.30 ns), and the databases were built stage by stage over
+several sessions, not by one `make signoff` from a clean checkout (see
+Release 1.0 and Open items). The table gives the sign-off command's figures
+unless it names another source.
 
-| Target | Required | Base revision (run 22) | ECO revision (on run 22) | Where |
+| Target | Required | Base revision (run 23) | ECO revision (on run 23) | Where |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup -0.017 ns (1 of 26,365 endpoints), the sequencer's arithmetic unit from `quotient[42]` to `result[30]` | setup -0.027 ns (1 of 26,383 endpoints), the same unit from `quotient[53]` to `result[30]`, a path that the change order does not touch (acd09d1) | sign-off (slack) |
-| Hold, fast and slow corners | 0 ns | met at both corners (worst +0.015 ns, fast) | met at both corners: the slack group's only failing item is setup (acd09d1) | sign-off (slack) |
-| Recovery and removal | 0 ns | pass | pass (acd09d1) | sign-off (slack) |
-| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles (run 20's ECO) | `make bench`, sign-off (bench) |
-| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | 259 in the workload run (run 20's ECO) | `make bench`, `make eco-bench` |
-| Bench runs | all pass | 16 of 16 items, eleven runs | 16 of 16 items, with the tie rule and tie count cases (acd09d1) | sign-off (bench) |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 | 22 of 22 (acd09d1) | sign-off (gatesim) |
-| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names (acd09d1) | sign-off (equiv) |
-| Final netlist against the RTL | proved | proved (6 of 6) | proved in an rtl-only run on run 22's ECO at acd09d1 (7 of 8 items, the eighth its stale pending row, since removed; 12 of 42,541 points on random cycles, the re-encoders' restructured multipliers); run 20's ECO had failed, its tie-rule cells under layout names | sign-off (rtl), `runs/eco_stage.rst`, sections 15 and 17 |
-| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass (acd09d1) | sign-off (crossings) |
-| Coverage of lines and branches | 90% | 98.4% and 97.9% | passes (3 of 3, acd09d1) | `make bench`, sign-off (coverage) |
-| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2); the three control survivors are the equivalent ones of the open items | passes (2 of 2) on the patched RTL, the same three survivors (run 20's ECO) | sign-off (mutants); `make mutant-proofs` |
-| Output trace against the cycle reference | identical | identical on all eleven cases (RTL unchanged since run 20's project checks) | every difference from the base is record word 15 or a decision at a tie (three cases differ) | `make trace-compare`, `make eco-trace-compare` (this session) |
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup +0.173 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | setup +0.088 ns | sign-off (slack) |
+| Hold, fast and slow corners | 0 ns | met at every corner (worst +0.0145 ns, fast) | met at every corner (worst +0.0136 ns, fast) | sign-off (slack) |
+| Recovery and removal | 0 ns | pass | pass | sign-off (slack) |
+| Shift mode | 50 ns scan clock | setup +29.06 ns, hold +0.0145 ns | setup +28.94 ns, hold +0.0136 ns | sign-off (slack) |
+| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles | `make bench`, sign-off (bench) |
+| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | 259 in the workload run | `make bench`, `make eco-bench` |
+| Bench runs | all pass | 16 of 16 items, eleven runs | 16 of 16 items, with the tie rule and tie count cases | sign-off (bench) |
+| Bench on the synthesized and final netlists | all pass | 22 of 22 | 22 of 22 | sign-off (gatesim) |
+| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names | sign-off (equiv) |
+| Final netlist against the RTL | proved | proved (6 of 6) | proved against the patched RTL (7 of 7; 12 of 42,541 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | sign-off (rtl) |
+| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | sign-off (crossings) |
+| Coverage of lines and branches | 90% | 98.4% and 97.9% (passes, 3 of 3) | passes (3 of 3) | `make bench`, sign-off (coverage) |
+| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2); the three control survivors are the equivalent ones of the open items | passes (2 of 2) on the patched RTL, the same three survivors | sign-off (mutants); `make mutant-proofs` |
+| Output trace against the cycle reference | identical | identical on all eleven cases | every difference from the base is record word 15 or a decision at a tie (four of the eleven cases differ: bursts, noise, ties and twins) | `make trace-compare`, `make eco-trace-compare` (both at f9441e7's RTL) |
 | No control output unknown after reset | none | none | \- | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 69,559 logic cells, buffers and ties aside (the size group); 1.662 mm2 of cells with the tree, repair and spares | the size group passes (acd09d1) | run 22 |
-| ECO within 2% of the instances | 2% | \- | 1,315 cells added, removed, resized or renamed (1.46% of 90,304); none moved without a change of type; 837 untouched nets rerouted by the detailed router | `make eco`, `runs/eco_stage.rst`, section 17 |
-| Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6, acd09d1), the frozen table of acd09d1 listing each exception with its reason | sign-off (frozen) |
-| Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | \- | run 22, floorplan check |
+| Cells | about 33,000 planned; lock 66,000 | 69,559 logic cells, buffers and ties aside (the size group passes); 1.6626 mm2 of cells with the tree, repair and spares | the size group passes; 1.670 mm2 of cells | sign-off (size), run 23 |
+| ECO within 2% of the instances | 2% | \- | 1,315 cells added, removed, resized or renamed (1.46% of 90,310); none moved without a change of type; 826 untouched nets rerouted by the detailed router | `make eco`, `runs/eco_stage.rst`, section 18 |
+| Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6), the frozen table of f9441e7 listing each exception with its reason | sign-off (frozen) |
+| Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | \- | run 23, floorplan check |
 | Global route overflow | none | none, 7.48 m of wire (run 19's global route) | \- | run 19 |
-| Routing violations | none | none; the routing group passes | none; the routing group passes (acd09d1) | sign-off (routing) |
-| Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7, acd09d1) | sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report reads core registers 4.376 to 4.819 ns (0.443 ns, over 0.30), every gate's registers within 0.080 ns of the free registers, port registers inside their windows | tree unchanged (frozen clock tree passes); clocks group passes (22 of 22, acd09d1) | sign-off (clocks), `make clock-report` |
-| Slew, capacitance and fanout | the kit's and the macros' limits | 1 capacitance miss (`fanout15948/X`, 324.5 fF against 300 fF with its antenna diodes); no slew or fanout miss | none: the electrical group's only failing item was its pending row, since removed (acd09d1) | sign-off (electrical) |
-| Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-scan-shift` (this session) |
+| Routing violations | none | none; the routing group passes | none; the routing group passes | sign-off (routing) |
+| Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7) | sign-off (grid) |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report reads core registers 4.376 to 4.819 ns (0.443 ns, over 0.30: open), every gate's registers within 0.080 ns of the free registers, port registers inside their windows | tree unchanged (the frozen clock tree passes); clocks group passes (22 of 22) | sign-off (clocks), `make clock-report` |
+| Slew, capacitance and fanout | the kit's and the macros' limits | none over (19 of 19) | none over (19 of 19) | sign-off (electrical) |
+| Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-scan-shift` (run 23) |
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | `make spare_report`, `runs/eco_stage.rst` |
-| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 22) | pass (run 22's ECO) | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst`, section 6 |
-| LVS | clean | clean (11 of 11) | clean (11 of 11, acd09d1) | sign-off (lvs) |
-| Antennas | clean | none over the ratio (closure: 5 nets, then 1, then none; its round's route none) | none over the ratio (12 nets, then 1, then none; its round's route none), the antenna group passes (acd09d1) | sign-off (antenna) |
-| Static drop per rail | 3% | passes; VDD 1.58 mV (0.13%), VSS 0.96 mV (0.08%) | passes on run 20's ECO (the same figures); not yet read on run 22's | sign-off (ir) |
-| Power | computed | passes (5 of 5); 114.2 mW | passes (5 of 5, acd09d1) | sign-off (power) |
-| DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean on run 20's ECO, with the same notes; not yet read on run 22's | sign-off (drc) |
+| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 23) | pass (run 23's ECO) | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst`, section 7 |
+| LVS | clean | clean (11 of 11) | clean (11 of 11) | sign-off (lvs) |
+| Antennas | clean | none over the ratio (trim route none) | none over the ratio (13 nets, then none; its round's route none) | sign-off (antenna) |
+| Static drop per rail | 3% | passes; VDD 1.585 mV (0.13%), VSS 0.962 mV (0.08%) | passes (2 of 2) | sign-off (ir) |
+| Power | computed | passes (5 of 5); 114.18 mW | passes (5 of 5) | sign-off (power) |
+| DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean: the drc group passes (3 of 3), with the same notes | sign-off (drc) |
+
+## Release 1.0
+
+Release 1.0 is commit f9441e7. Both signed databases were built from its
+files, and each passed a whole run of the sign-off command:
+
+| Revision | Database | Stage runs | Sign-off run | Verdict |
+|---|---|---|---|---|
+| Base | run 23's trim database | run 19 to the final GDS, run 22's closure stage, run 23's trim stage | whole, `-j 5 --record` at 0cb1095, 00:16 to 02:32 | SIGNOFF PASS, 29 passed |
+| ECO | `make eco` on run 23's trim database | run 23's ECO stage, at 0cb1095 | whole, `-j 8 --record` at f9441e7, 01:47 to 03:53 | SIGNOFF PASS, 30 passed |
+
+Between 0cb1095 and f9441e7 only the ECO's frozen table, the reason in the
+ECO configuration and the pending rows changed. At f9441e7 every stage key
+of both revisions matches the stamp of the database that it built (`make
+-n trim` and `make -n eco` have nothing to do), so the committed files are
+those stages' inputs. Later commits add records and documents only.
+
+The release was not made by one `make signoff` from a clean checkout, as
+the release target asks. The stages ran one after another over several
+sessions, and that command, at about 8.5 hours on this machine, does not
+fit its 6.5-hour budget. The project's clock report is open on both
+revisions (0.443 ns of core register spread against 0.30 ns, the
+`clock-report` row of `signoff/pending`). Its other checks pass: on
+run 23's databases check_floorplan_final, scan-shift, spare_report, the
+hand-off views of both revisions and eco-scan-shift, and on the RTL of
+f9441e7 four-state, trace-compare and eco-trace-compare.
 
 ## RTL freeze
 
@@ -117,9 +146,10 @@ off.
 | `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each unit against its mutant |
 | `make trace-compare` | output traces of the cycle reference against the current RTL |
 | `make crossing-benches` | unit benches of the hand-over, release and configuration crossings with the toggles at the crossing bound and the synchronizers on time and late |
-| `make synth floorplan place cts grt route final` | the flow stages; each stage runs again only when the content of its inputs, or its thread count, changes, and adds its wall time to `build/flow/stage_times.txt`; `FLOORPLAN_VARIANT=rows` builds the earlier macro arrangement |
+| `make synth floorplan place cts grt route final` | the flow stages (then `closure` and `trim`); each stage runs again only when the content of its inputs, or its thread count, changes, and adds its wall time to `build/flow/stage_times.txt`; `FLOORPLAN_VARIANT=rows` builds the earlier macro arrangement |
 | `make pictures` | the final layout with its cells coloured by unit, the global route congestion map and the worst setup path of the final database, as PNG files |
-| `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, a buffer at each pin that the extraction still finds over its slew or capacitance limit, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, then a round on the stage's extraction of the result (the same buffers, setup and hold repair, and a route of the changed nets if any; `flow/scripts/eco_limits_round.tcl`; run 22 is the first run with it), a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 22's took 105.9 min on 10 threads |
+| `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, a buffer at each pin that the extraction still finds over its slew or capacitance limit, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, then a round on the stage's extraction of the result (the same buffers, setup and hold repair, and a route of the changed nets if any; `flow/scripts/eco_limits_round.tcl`; run 22 is the first run with it), a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant; run 22's took 105.9 min on 10 threads |
+| `make trim` | on the closure database's own extraction, a buffer beside each pin still over its slew or capacitance limit and beside each slow driver of a long net on the setup paths within 0.15 ns (a gate that takes at least 0.30 ns into at least 25 fF; `flow/scripts/trim_paths.tcl`), hold repair, legalization of the new cells around the locked others, a route of the changed nets alone, antenna rounds and fill, the count of moved cells against the closure database (`7_0_trim_changes.rpt`), then the final report and GDS of the `trim` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 23's took 36.9 min on 10 threads (`runs/23_trim.rst`) |
 | `make check_floorplan`, `make check_floorplan_final` | the placed or final design against the floorplan and scan targets, with utilization over the notched core and the outline at 54% |
 | `make four-state` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
@@ -140,44 +170,28 @@ off.
 
 ## Open items
 
-- Neither revision is signed off; the misses stand in `signoff/pending`.
-  The base database (run 22's closure) misses setup by 0.017 ns on one
-  endpoint at the slow corner, in the sequencer's arithmetic unit from
-  `quotient[42]` to `result[30]`, whose launch clock comes later than its
-  capture clock through port 0's region tree, and it keeps one
-  capacitance miss at `fanout15948/X` (324.5 fF against 300 fF), a buffer
-  of the stage's first repair whose net the round did not change and
-  which read under its limit before the round's route. Hold, DRC (density
-  not checked by the command), LVS, antennas, routing, rtl and ir pass.
-  Attempts so far: run 19 (no margins), run 20 (20% margins and a setup
-  margin), run 21 (a limit step and 0.2 ns of setup margin) and run 22 (a
-  second limit and repair round on the routed result's extraction); each
-  cleared the misses before it. The closure stage's estimate of the nets
-  that its repair changes is kinder than their routes by about 0.2 ns of
-  setup on the arithmetic unit's paths (runs 20 to 22).
-- The ECO revision on run 22's database (`runs/eco_stage.rst`, section
-  17) misses setup by 0.027 ns on one endpoint, the base's arithmetic
-  unit again, after the stage's own timing round took it from -0.211 ns
-  to +0.166 ns in its estimate; it has no slew, capacitance or fanout
-  miss. Its count is 1.46%, and its frozen, equiv, bench, structure,
-  placement, grid, antenna, crossings, routing, lvs, gatesim and power
-  groups pass in its whole sign-off run, which had not ended when this
-  was written; its drc and ir groups are not yet read on it. Run 20's ECO
-  revision failed rtl because the exchanged tie-low cells kept their
-  layout names; the stage now gives them the RTL's names, and an
-  rtl-only run on run 22's ECO revision proves it against the patched
-  RTL (`runs/eco_stage.rst`, sections 15 and 17).
 - The core clock's register spread is 0.443 ns against the 0.30 ns target
-  (`make clock-report` on run 22's database, as on run 20's). The leaf
-  step leaves ten leaves outside the window: five share a net with a bank
-  clock, and five have no feed within 400 um.
-- `make signoff` does not fit its budget: run 19 took 2 h 46 min from
-  synthesis to the final GDS, the closure stage 105.9 min (run 22, with
-  its round), the ECO stage 123.7 min (run 22's, with its round, beside a
-  sign-off run) and each whole sign-off run about 2 h 40 min, of which the
-  extra DRC rules take over two hours. Each closure or ECO detailed route
-  takes 15 to 34 min however few nets change, and each antenna round adds
-  one.
+  (`make clock-report` on run 23's trim database, whose tree is run 22's
+  closure database's; the same on run 20's). The leaf step leaves ten
+  leaves outside the window: five share a net with a bank clock, and five
+  have no feed within 400 um. Sign-off's own clocks group passes on both
+  revisions. The row stays in `signoff/pending`.
+- `make signoff` from a clean checkout has not been run within its
+  budget, and does not fit it: run 19 took 2 h 46 min from synthesis to
+  the final GDS, the closure stage 105.9 min (run 22, with its round), the
+  trim stage 36.9 min (run 23), the ECO stage 89.1 min (run 23, beside a
+  sign-off run) and a whole sign-off run 2 h 16 min (run 23's base; the
+  extra DRC rules take most of it), about 8.5 hours in all against 6.5.
+  The signed databases were built stage by stage over several sessions
+  (run 19's final stage, run 22's closure stage, run 23's trim and ECO
+  stages), each stage from committed files. Each closure or ECO detailed
+  route takes 14 to 34 min however few nets change, and each antenna
+  round adds one.
+- The base's closure took five passes (runs 19 to 23). The closure
+  stage's repair sizes and swaps cells, and its estimate of the nets that
+  it changes ran about 0.2 ns kinder than their routes in runs 20 to 22;
+  the trim stage's buffers beside slow drivers of long nets read the same
+  after their route as in the estimate (run 23).
 - Two hazards of the clock-domain crossings, found by reading the frozen
   RTL, are fixed after the freeze, each with a failing test as its written
   reason (design review, section 4): the sequencer takes no slot within six
