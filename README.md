@@ -90,7 +90,7 @@ those stages' inputs. Later commits add records and documents only.
 
 The release was not made by one `make signoff` from a clean checkout, as
 the release target asks. The stages ran one after another over several
-sessions, and that command, at about 8.5 hours on this machine, does not
+sessions, and that command, at about 8.7 hours on this machine, does not
 fit its 6.5-hour budget. The project's clock report is open on both
 revisions (0.443 ns of core register spread against 0.30 ns, the
 `clock-report` row of `signoff/pending`). Its other checks pass: on
@@ -181,7 +181,8 @@ off.
   the final GDS, the closure stage 105.9 min (run 22, with its round), the
   trim stage 36.9 min (run 23), the ECO stage 89.1 min (run 23, beside a
   sign-off run) and a whole sign-off run 2 h 16 min (run 23's base; the
-  extra DRC rules take most of it), about 8.5 hours in all against 6.5.
+  extra DRC rules take most of it; the ECO revision's 2 h 6 min), about
+  8.7 hours on the longest chain of stages against 6.5.
   The signed databases were built stage by stage over several sessions
   (run 19's final stage, run 22's closure stage, run 23's trim and ECO
   stages), each stage from committed files. Each closure or ECO detailed
