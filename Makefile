@@ -109,7 +109,7 @@ FINAL_ODB = $(SIGNED_RESULTS)/6_final.odb
 FINAL_GDS = $(SIGNED_RESULTS)/6_final.gds
 
 .PHONY: four-state four-state-fault scan-shift scan-shift-fault power-sources \
-        clock-report clock-report-fault
+        clock-report clock-report-fault rc-compare
 
 # no control output unknown after reset, in a four-state simulation
 four-state:
@@ -133,9 +133,24 @@ power-sources: $(FLOORPLAN_STAMP)
 	  openroad -exit -no_init -no_splash flow/scripts/power_sources.tcl
 
 # skew, insertion delay, slew and port registers of every clock tree, at
-# each corner and mode
+# each corner and mode, on the signed database's extraction
 clock-report:
-	scripts/clock_report.sh $(FINAL_ODB)
+	scripts/clock_report.sh $(FINAL_ODB) $(SIGNED_SPEF)_slow.spef $(SIGNED_SPEF)_fast.spef
+
+# the estimator's wire parasitics against the signed database's
+# extraction, net by net, and per-layer values fitted to the extraction
+RC_COMPARE = build/rc_compare
+rc-compare:
+	rm -rf $(RC_COMPARE)
+	mkdir -p $(RC_COMPARE)
+	RC_DB=$(abspath $(FINAL_ODB)) RC_SPEF=$(abspath $(SIGNED_SPEF))_slow.spef \
+	  RC_CSV=$(CURDIR)/$(RC_COMPARE)/net_rc.csv \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	  WORK_HOME=$(CURDIR)/$(RC_COMPARE)/work NUM_CORES=1 RUN_LOG_NAME_STEM=rc_compare \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_compare.tcl run > $(RC_COMPARE)/rc_compare.log 2>&1 \
+	  || { tail -5 $(RC_COMPARE)/rc_compare.log; exit 1; }
+	python3 scripts/rc_fit.py $(RC_COMPARE)/net_rc.csv $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  | tee $(RC_COMPARE)/fit.txt
 
 # the clock report must reject a register without a clock
 clock-report-fault:

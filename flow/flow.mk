@@ -332,6 +332,9 @@ $(TRIM_STAMP): $(CLOSURE_STAMP)
 SIGNED_RESULTS = $(TRIM_RESULTS)
 SIGNED_STAMP   = $(TRIM_STAMP)
 
+# the trim stage's own extraction of that database, at each corner
+SIGNED_SPEF    = $(SIGNED_RESULTS)/7_2
+
 # --------------------------------------------------------------------------
 # Layout pictures
 # --------------------------------------------------------------------------

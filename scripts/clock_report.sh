@@ -5,22 +5,28 @@
 # ==========================================================================
 set -euo pipefail
 
-if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-  echo "usage: $0 DATABASE [SPEF]"
+# A routed database is read with its extraction at each corner (SLOW_SPEF,
+# FAST_SPEF). Without them the sessions estimate the nets from the global
+# routes, which on run 23's trim database put the core clock's registers
+# within 0.443 ns where its extraction gives 0.672 ns (runs/24_clock_extraction.rst).
+if [ $# -ne 1 ] && [ $# -ne 3 ]; then
+  echo "usage: $0 DATABASE [SLOW_SPEF FAST_SPEF]"
   exit 2
 fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 database=$(realpath "$1")
-spef=""
-if [ $# -eq 2 ]; then
-  spef=$(realpath "$2")
+slow_spef=""
+fast_spef=""
+if [ $# -eq 3 ]; then
+  slow_spef=$(realpath "$2")
+  fast_spef=$(realpath "$3")
 fi
 cd "$root"
 output=$(realpath -ms "${CLOCK_REPORT_DIR:-build/clock_report}")
 sessions=${CLOCK_SESSIONS:-"func_slow func_fast shift_slow shift_fast"}
 
-for file in "$database" $spef; do
+for file in "$database" $slow_spef $fast_spef; do
   if [ ! -f "$file" ]; then
     echo "CLOCK REPORT FAIL: $file does not exist"
     exit 1
@@ -33,9 +39,11 @@ rm -rf "$output"
 mkdir -p "$output"
 cp "$database" "$output/"
 database=$output/$(basename "$database")
-if [ -n "$spef" ]; then
-  cp "$spef" "$output/"
-  spef=$output/$(basename "$spef")
+if [ -n "$slow_spef" ]; then
+  cp "$slow_spef" "$output/slow.spef"
+  cp "$fast_spef" "$output/fast.spef"
+  slow_spef=$output/slow.spef
+  fast_spef=$output/fast.spef
 fi
 
 # One OpenROAD session a corner and mode, two at a time on one thread each.
@@ -43,6 +51,10 @@ run_session() {
   local mode=${1%_*}
   local corner=${1#*_}
   local code=0
+  local spef=""
+  if [ -n "$slow_spef" ]; then
+    spef=$output/$corner.spef
+  fi
   CLOCK_DB=$database CLOCK_SPEF=$spef CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_OUTPUT=$output \
     make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/config.mk" \
       WORK_HOME="$output/work" NUM_CORES=1 RUN_LOG_NAME_STEM="clock_$1" \

@@ -146,42 +146,10 @@ foreach clock $clock_names {
 # Clock groups
 # --------------------------------------------------------------------------
 
-# A register's group is the top above it: the clock gate, region root or
-# register tree root that the buffers of its leaf lead up to. A group
-# behind a gate is gated, the others are the clock's free registers.
+source [file join [file dirname [info script]] clock_tops.tcl]
+
 proc group_top {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return [list port free]
-    }
-    set inst [$driver getInst]
-    set name [$inst getName]
-    if {[string match "*lgcp*" [[$inst getMaster] getName]]} {
-      return [list $name gated]
-    }
-    if {[string match clock_region_* $name] || [string match clkbuf_regs_* $name]} {
-      return [list $name free]
-    }
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input $iterm
-        break
-      }
-    }
-    if {$input eq ""} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return [list unknown free]
+  return [clock_group_top [[sta::sta_to_db_pin $pin] getNet]]
 }
 
 set group_rows {}
