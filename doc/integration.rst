@@ -247,14 +247,17 @@ ring clock, and 1.89, 0.47 and 0.59 ns at the fast corner, measured in
 separate sessions on run 23's trim database and the slow and fast views'
 parasitics. The same sessions with the driving cell give sign-off's means to
 the picosecond. The core clock's least path ends at an SRAM macro, since the
-project's clock report puts the earliest core macro at 1.42 ns and the
-earliest core register at 4.38 ns at the slow corner.
+project's clock report on the trim stage's extraction puts the earliest
+core macro at 1.32 ns and the earliest core register at 4.18 ns at the
+slow corner.
 
 At sign-off the core clock's registers spread from 4.18 to 4.86 ns at the
 slow corner (0.67 ns), and sign-off's clock group passed. The project's
-clock report, which holds the core registers within 0.30 ns, measured
-0.443 ns on the same database with global route parasitics, so that target
-stands open in the pending list. The chip's clock tree should take each
+clock report, which holds the core registers within 0.30 ns and each gate
+group within 0.10 ns of the free registers, reads the same 0.672 ns on the
+trim stage's extraction, with eleven gate groups 0.107 to 0.211 ns from
+the free registers (it read 0.443 ns and 0.080 ns from the global routes'
+estimate before run 24), so both targets stand open in the pending list. The chip's clock tree should take each
 clock pin as a sink with the Liberty's insertion delay, so that the chip's
 registers on a port path are clocked together with the block's.
 
@@ -438,27 +441,27 @@ smaller than in run 20's views.
 =================================
 
 The fast view's clock-to-output is the fast corner's. The following table
-compares the views of run 18's final database with a fast view written in
-one session with both corners loaded, which
-``make check_timing_views_fault`` writes and the check rejects. This fault
-has not been written from the databases of runs 20, 22 or 23, so the table
-keeps run 18's figures.
+compares the base views of run 23's trim database with a fast view written
+from the same database in one session with both corners loaded, which
+``make check_timing_views_fault HANDOFF_REVISION=base`` writes and the
+timing view check rejects (129 misses, run at ccd5182).
 
 ================================  ================  ================  =====================
 Core clock, least load            Slow view (ns)    Fast view (ns)    Both corners loaded
 ================================  ================  ================  =====================
-clock to output, 16 pins          4.64 to 5.61      2.01 to 2.36      4.74 to 5.69
-least insertion                   1.22              0.54              0.54
-largest insertion                 4.66              2.07              2.07
+clock to output, 16 pins          4.77 to 5.55      2.06 to 2.43      4.88 to 5.57
+least insertion                   1.22              0.55              0.55
+largest insertion                 4.76              2.06              2.06
 ================================  ================  ================  =====================
 
-In run 18's views the fast view's clock-to-output is 0.42 to 0.46 of the
-slow view's on the core clock, 0.40 to 0.45 on the host clock and 0.43 to
-0.47 on the ring clock. In the views of run 23's trim database, of both
-revisions, the timing view check gives 0.42 to 0.46, 0.39 to 0.45 and 0.45
-to 0.47, as in those of runs 20 and 22. The view written with both corners
-loaded keeps the fast insertion delay but takes the slow clock-to-output
-and the slow corner's conditions, which would hide hold misses at the chip.
+In run 23's views of both revisions the fast view's clock-to-output is
+0.42 to 0.46 of the slow view's on the core clock, 0.39 to 0.45 on the
+host clock and 0.45 to 0.47 on the ring clock. The view written with both
+corners loaded keeps the fast insertion delay but takes the slow
+clock-to-output (1.00 to 1.04 of the slow view's on the core clock, 1.00 to
+1.17 on the host clock and 1.03 to 1.08 on the ring clock), which would
+hide hold misses at the chip. Each view is therefore written in a session
+of its own corner (``flow/scripts/handoff_corner.tcl``).
 
 9 Revisions
 ===========

@@ -86,6 +86,11 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                              22's closure
                              database, sign-off
                              whole
+24b   7f7f364                clock step on the   +0.166    0           +0.047     \-        0       \-               step 27.7 min, route
+                             extraction of run   (stage)   (stage)     (stage)                                       59.6 min
+                             23's trim database
+                             (probe, not signed
+                             off)
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -97,7 +102,7 @@ run 9 in ``09_second_full_pass.rst``, run 10 in
 ``10_grid_balance_repair.rst``, run 11 in ``11_clock_taps.rst`` and run
 12 in ``12_reset_and_clock_leaves.rst``, run 13 in ``13_clock_regions.rst``,
 run 14e in ``floorplan_edges.rst``, run 15 in ``placement_modes.rst`` and
-runs 16 and 17 in ``16_edges_tree.rst``, run 18 in ``18_edges_pass.rst``, run 19 in ``19_closure_pass.rst``, run 20 in ``20_closure.rst``, run 21 in ``21_closure.rst``, run 22 in ``22_closure.rst`` and run 23 in ``23_trim.rst``. Run
+runs 16 and 17 in ``16_edges_tree.rst``, run 18 in ``18_edges_pass.rst``, run 19 in ``19_closure_pass.rst``, run 20 in ``20_closure.rst``, run 21 in ``21_closure.rst``, run 22 in ``22_closure.rst``, run 23 in ``23_trim.rst`` and run 24 in ``24_clock_extraction.rst``. Run
 10's slacks are sign-off's on its final database before the closure
 stage, whose antenna round stopped; hold is the fast corner's, and TNS is
 sign-off's sum over the missing endpoints. Run 11's slacks are
@@ -123,4 +128,7 @@ Run 22 ran the closure stage, with its round on its own extraction, on
 run 19's final database; its slacks are from the whole sign-off of its
 closure database at 7b14155, whose DRC group passed. Run 23 ran the trim stage
 on run 22's closure database; its slacks are from the whole sign-off of
-its trim database at 0cb1095, which gave SIGNOFF PASS.
+its trim database at 0cb1095, which gave SIGNOFF PASS. Run 24b ran the
+clock step of ``24_clock_extraction.rst`` on run 23's trim database and
+routed it; its slacks are the step's own extraction of the routed result
+(marked "stage"), and it was not signed off.

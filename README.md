@@ -31,8 +31,9 @@ database at 0cb1095 (`runs/eco_stage.rst`, section 18); its whole sign-off
 run at f9441e7 (`signoff run signoff/coded_analyzer_eco.toml -j 8
 --record`, from 01:47 to 03:53, `runs/23_eco_signoff.txt`) gave **SIGNOFF
 PASS** as well (30 groups passed, the frozen base among them). The
-project's clock report stays open on both (0.443 ns of core register
-spread against 0.30 ns), and the databases were built stage by stage over
+project's clock report stays open on both (0.672 ns of core register
+spread on the extraction against 0.30 ns, and eleven gate groups over
+0.10 ns), and the databases were built stage by stage over
 several sessions, not by one `make signoff` from a clean checkout (see
 Release 1.0 and Open items). The table gives the sign-off command's figures
 unless it names another source.
@@ -61,7 +62,7 @@ unless it names another source.
 | Global route overflow | none | none, 7.48 m of wire (run 19's global route) | \- | run 19 |
 | Routing violations | none | none; the routing group passes | none; the routing group passes | sign-off (routing) |
 | Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7) | sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report reads core registers 4.376 to 4.819 ns (0.443 ns, over 0.30: open), every gate's registers within 0.080 ns of the free registers, port registers inside their windows | tree unchanged (the frozen clock tree passes); clocks group passes (22 of 22) | sign-off (clocks), `make clock-report` |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report on the trim stage's extraction reads core registers 4.183 to 4.856 ns (0.672 ns, over 0.30: open) and eleven gate groups 0.107 to 0.211 ns from the free registers (over 0.10: open), port registers inside their windows; the fast corner and the shift mode pass (run 24's report; with the global routes' estimate it read 0.443 ns and 0.080 ns) | tree unchanged (the frozen clock tree passes); clocks group passes (22 of 22) | sign-off (clocks), `make clock-report` |
 | Slew, capacitance and fanout | the kit's and the macros' limits | none over (19 of 19) | none over (19 of 19) | sign-off (electrical) |
 | Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-scan-shift` (run 23) |
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | `make spare_report`, `runs/eco_stage.rst` |
@@ -92,8 +93,9 @@ The release was not made by one `make signoff` from a clean checkout, as
 the release target asks. The stages ran one after another over several
 sessions, and that command, at about 8.7 hours on this machine, does not
 fit its 6.5-hour budget. The project's clock report is open on both
-revisions (0.443 ns of core register spread against 0.30 ns, the
-`clock-report` row of `signoff/pending`). Its other checks pass: on
+revisions (0.672 ns of core register spread on the extraction against
+0.30 ns, and eleven gate groups over 0.10 ns; the `clock-report` row of
+`signoff/pending`). Its other checks pass: on
 run 23's databases check_floorplan_final, scan-shift, spare_report, the
 hand-off views of both revisions and eco-scan-shift, and on the RTL of
 f9441e7 four-state, trace-compare and eco-trace-compare.
@@ -153,7 +155,8 @@ off.
 | `make check_floorplan`, `make check_floorplan_final` | the placed or final design against the floorplan and scan targets, with utilization over the notched core and the outline at 54% |
 | `make four-state` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
-| `make clock-report` | arrival, skew, slew and tree fanout of every clock, and the port registers' distance from the mean, at each corner and mode; in shift mode the scan enable's slack against its own input budget |
+| `make rc-compare` | the estimator's wire parasitics against the signed database's extraction, net by net, and per-layer values fitted to the extraction (`build/rc_compare/fit.txt`) |
+| `make clock-report` | arrival, skew, slew and tree fanout of every clock, and the port registers' distance from the mean, at each corner and mode, on the signed database's extraction; in shift mode the scan enable's slack against its own input budget |
 | `make handoff` | hand-off views of each revision in `build/handoff/base` and `build/handoff/eco` (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners each in a session of its own, netlists with and without supply pins, SDC of both modes), then the hand-off LEF check (notch free on every layer, sample pins reachable from the notch), the check that no TopMetal2 shape is drawn and the check that each timing view carries its own corner; `HANDOFF_REVISION=base` or `eco` builds one (`doc/integration.rst`) |
 | `make spare_report` | each spare flip-flop's clock leaf, its fanout, scan neighbours and tied inputs |
 | `make eco-dry-run` | synthesizes the change order's RTL from `eco/` and counts its cells against 2% of the base instances |
@@ -170,12 +173,23 @@ off.
 
 ## Open items
 
-- The core clock's register spread is 0.443 ns against the 0.30 ns target
-  (`make clock-report` on run 23's trim database, whose tree is run 22's
-  closure database's; the same on run 20's). The leaf step leaves ten
-  leaves outside the window: five share a net with a bank clock, and five
-  have no feed within 400 um. Sign-off's own clocks group passes on both
-  revisions. The row stays in `signoff/pending`.
+- The core clock's registers spread over 0.672 ns against the 0.30 ns
+  target, and eleven gate groups lie 0.107 to 0.211 ns from the free
+  registers against 0.10 ns (`make clock-report` on run 23's trim
+  database and its extraction, whose tree is run 22's closure database's).
+  Until run 24 the report estimated the routed database's nets from its
+  global routes, which gave 0.443 ns with every gate within 0.080 ns; the
+  tree stage and the closure stage's leaf step balanced the tree on such
+  estimates, whose group means lie up to 0.24 ns from the extraction's
+  (up to 0.17 ns in their distance from the free registers;
+  `runs/24_clock_extraction.rst`). A clock step on the extraction
+  (`flow/scripts/clock_extracted.tcl`, run 24b: group pads, leaf moves
+  and leaf pads, 510 cells changed, none moved) took the routed trim
+  database to 0.511 ns with every gate group within 0.10 ns, setup
+  +0.166 ns and fast hold +0.047 ns on the stage's own extraction. It was
+  not signed off and the ECO was not rebuilt on it, so it is no revision;
+  the record names the registers at both ends and what each needs. Sign-off's own clocks
+  group passes on both revisions. The row stays in `signoff/pending`.
 - `make signoff` from a clean checkout has not been run within its
   budget, and does not fit it: run 19 took 2 h 46 min from synthesis to
   the final GDS, the closure stage 105.9 min (run 22, with its round), the
