@@ -91,6 +91,12 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                              23's trim database
                              (probe, not signed
                              off)
+24    ccd5182, clean clone   make signoff        \-        \-          \-         0         0       \-               synthesis 5.0 min,
+                             whole (stopped in                                                                       floorplan 2.6 min,
+                             the closure stage                                                                       placement 23.3 min, tree
+                             at the session's                                                                        28.2 min, global route
+                             end)                                                                                    34.6 min, detailed route
+                                                                                                                     69.3 min, final 9.3 min
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -131,4 +137,6 @@ on run 22's closure database; its slacks are from the whole sign-off of
 its trim database at 0cb1095, which gave SIGNOFF PASS. Run 24b ran the
 clock step of ``24_clock_extraction.rst`` on run 23's trim database and
 routed it; its slacks are the step's own extraction of the routed result
-(marked "stage"), and it was not signed off.
+(marked "stage"), and it was not signed off. Run 24 is ``make signoff`` from a clean
+clone (``24_clean_signoff.rst``); its stages to the final database gave
+run 19's results with the same keys, so its slacks are run 19's.

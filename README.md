@@ -87,7 +87,10 @@ Between 0cb1095 and f9441e7 only the ECO's frozen table, the reason in the
 ECO configuration and the pending rows changed. At f9441e7 every stage key
 of both revisions matches the stamp of the database that it built (`make
 -n trim` and `make -n eco` have nothing to do), so the committed files are
-those stages' inputs. Later commits add records and documents only.
+those stages' inputs. Later commits add records and documents, and from
+ccd5182 the clock report reads the signed database's extraction and run
+24's probe scripts stand beside the stages; no stage's key changed, so
+`make -n trim` still has nothing to do.
 
 The release was not made by one `make signoff` from a clean checkout, as
 the release target asks. The stages ran one after another over several
@@ -199,7 +202,12 @@ off.
   8.7 hours on the longest chain of stages against 6.5.
   The signed databases were built stage by stage over several sessions
   (run 19's final stage, run 22's closure stage, run 23's trim and ECO
-  stages), each stage from committed files. Each closure or ECO detailed
+  stages), each stage from committed files. Run 24, `make signoff` from
+  a fresh clone of ccd5182, reached the final GDS in 2 h 52 min with run
+  19's results (the same stage keys, byte-identical placement and tree
+  databases, the same final report), beside run 24b's clock step; it was
+  stopped at the end of its closure stage by the session's end
+  (`runs/24_clean_signoff.rst`). Each closure or ECO detailed
   route takes 14 to 34 min however few nets change, and each antenna
   round adds one.
 - The base's closure took five passes (runs 19 to 23). The closure
