@@ -145,11 +145,10 @@ rc-compare:
 	mkdir -p $(RC_COMPARE)
 	RC_DB=$(abspath $(FINAL_ODB)) RC_SPEF=$(abspath $(SIGNED_SPEF))_slow.spef \
 	  RC_CSV=$(CURDIR)/$(RC_COMPARE)/net_rc.csv \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-	  WORK_HOME=$(CURDIR)/$(RC_COMPARE)/work NUM_CORES=1 RUN_LOG_NAME_STEM=rc_compare \
+	  $(ORFS) WORK_HOME=$(CURDIR)/$(RC_COMPARE)/work NUM_CORES=1 RUN_LOG_NAME_STEM=rc_compare \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_compare.tcl run > $(RC_COMPARE)/rc_compare.log 2>&1 \
 	  || { tail -5 $(RC_COMPARE)/rc_compare.log; exit 1; }
-	python3 scripts/rc_fit.py $(RC_COMPARE)/net_rc.csv $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	$(PYTHON) scripts/rc_fit.py $(RC_COMPARE)/net_rc.csv $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
 	  | tee $(RC_COMPARE)/fit.txt
 
 # the clock report must reject a register without a clock

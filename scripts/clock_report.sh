@@ -7,8 +7,7 @@ set -euo pipefail
 
 # A routed database is read with its extraction at each corner (SLOW_SPEF,
 # FAST_SPEF). Without them the sessions estimate the nets from the global
-# routes, which on run 23's trim database put the core clock's registers
-# within 0.443 ns where its extraction gives 0.672 ns (runs/24_clock_extraction.rst).
+# routes, which can misplace the clock groups by a quarter of a nanosecond.
 if [ $# -ne 1 ] && [ $# -ne 3 ]; then
   echo "usage: $0 DATABASE [SLOW_SPEF FAST_SPEF]"
   exit 2

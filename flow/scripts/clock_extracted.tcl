@@ -5,11 +5,9 @@
 
 # The tree stage balances the clock groups and pads the early leaves on
 # estimated parasitics, and the closure stage moves outlying leaves on the
-# global routes. On run 23's trim database the extraction puts the core
-# clock's registers 0.672 ns apart where the global routes gave 0.443 ns,
-# and eleven gate groups more than 0.10 ns from the free registers
-# (runs/24_clock_extraction.rst). This step runs the same three steps
-# again with every net that they leave alone read from the extraction:
+# global routes, whose group means can lie a quarter of a nanosecond from
+# the extraction's. This step runs the same three steps again with every
+# net that they leave alone read from the extraction:
 # the early groups are delayed at their tops (clock_groups.tcl's pads),
 # eco_clock_leaves.tcl moves the late leaves onto earlier nets of their
 # group, and clock_padding.tcl delays the early leaves to the clock's mean.

@@ -11,12 +11,8 @@
 # routing layer and cut count on each via layer. scripts/rc_fit.py fits
 # per-layer values to it.
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(UTILS_DIR)/write_net_rc.tcl
-
-# write_rc_csv asks for this helper of the flow's scripts
-proc env_var_exists_and_non_empty {name} {
-  return [expr {[info exists ::env($name)] && $::env($name) ne ""}]
-}
 
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
