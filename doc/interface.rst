@@ -70,9 +70,8 @@ stored.
 ``status_sync[p]`` is high for one cycle, 11 core cycles after the sample
 that completes the preamble (the edge that captures sample n0 is followed by
 11 edges up to the first edge at which the strobe is seen high).
-``status_busy[p]`` rises in the cycle of ``status_sync[p]`` and falls in the
-cycle of ``status_done[p]``, so that the two strobes lie inside the busy
-interval only at its ends. ``status_done[p]`` and ``status_crc_ok[p]`` are
+``status_busy[p]`` is high from the cycle of ``status_sync[p]`` to the cycle
+before ``status_done[p]``. ``status_done[p]`` and ``status_crc_ok[p]`` are
 high together for one cycle when a record is handed over, ``status_crc_ok[p]``
 only for a pass.
 
@@ -99,9 +98,10 @@ the slot index and adds that slot to the port's list of full slots. A pulse on
 the core is told that the slot is free. ``host_rd_ready[p]`` is high while the
 port has a full slot, and ``host_rd_slot[p]`` then gives the oldest. Both are
 updated at the edge that takes a release or a hand-over, so a host that polls
-``host_rd_ready`` in the cycle after a release sees the new count. A release
-with no full slot is ignored. A hand-over and a release at the same edge both
-take effect.
+``host_rd_ready`` in the cycle after a release sees the new count. A
+hand-over and a release at the same edge both take effect. A release at an
+edge before which the port has no full slot is ignored, even when a hand-over
+arrives at that edge.
 
 The core writes only a slot that it knows to be free. It starts with both
 slots free and writes the lowest-numbered slot that it knows to be free. When both slots of a port are full, that port's sequencer
@@ -151,13 +151,15 @@ until edge E + 3. After a ring reset the first byte taken starts a frame. A fram
 node, and a write frame to this node, are forwarded unchanged. A write to this
 node takes effect at the edge that takes byte 5. In a read frame to this node,
 bytes 2 to 5 are replaced by the register's value at the edge that takes
-byte 1.
+byte 1. Bytes that follow the sixth without a gap start no frame. They are
+forwarded unchanged and have no effect.
 
 5.2 Registers
 -------------
 
 The registers of port p lie at 0x10 p plus the offsets below. Unlisted
 addresses read zero and ignore writes, and read-only registers ignore writes.
+Bits outside a listed field read zero and ignore writes.
 
 ======  ==================  ======  ==============  ============================================
 Offset  Name                Bits    Reset           Function
@@ -207,7 +209,8 @@ ring write to a register of a busy port    takes effect when the port is next id
 both ports at the shared arithmetic unit   requests in one cycle: port 0 first; otherwise in order of request.
                                            A port's sequence of divisions is served whole
 release with no full slot                  ignored
-hand-over and release at one edge          both take effect
+hand-over and release at one edge          both take effect; the release is ignored when no slot was full
+                                           before the edge
 access in the first cycle after a reset    see section 7
 =========================================  ==================================================================
 

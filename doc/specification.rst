@@ -225,12 +225,12 @@ waiting    The history is cleared (640 zero signs, every count zero) at the edge
            so the sample after the burst's last one is already judged in the armed state.
 ========== ==========================================================================================
 
-A disabled port stays armed with its history cleared and accepts no sync. The
-history takes in every sample in every state, but only the armed state looks
-for a sync, because a payload of all ones codes to exactly the preamble
-pattern and must not restart the capture. The history is cleared when any
-burst closes, so that a preamble inside a dropped packet cannot be found once
-the port is armed again.
+A disabled port stays armed, holds its history cleared and accepts no sync.
+While the port is enabled, the history takes in every sample in every state,
+but only the armed state looks for a sync, because a payload of all ones
+codes to exactly the preamble pattern and must not restart the capture. The
+history is cleared when any burst closes, so that a preamble inside a dropped
+packet cannot be found once the port is armed again.
 
 The symbol phase is chosen from samples n0 to n0 + 7. Let Mpk be the largest
 M among them, and let first and last be the lowest and highest sample index
@@ -286,8 +286,9 @@ Close       Code    Event
 ==========  ======  ======================================================================================
 last        0       the sample with ``pN_sample_last`` high; it is the burst's last sample
 full        1       the 24,576th symbol is stored; that symbol's sample is the last
-idle        2       ``IDLE_CYCLES`` core cycles pass without a valid sample (0 disables this); the last
-                    valid sample is the burst's last
+idle        2       ``IDLE_CYCLES`` core cycles pass without a valid sample (0 disables this); a gap of
+                    ``IDLE_CYCLES`` cycles closes the burst, and a gap of one cycle less does not; the
+                    last valid sample is the burst's last
 ==========  ======  ======================================================================================
 
 When the full store and the last flag fall on one sample, the close code is
@@ -475,7 +476,8 @@ Word  Bits      Content
 0     23:16     length L (when the header was decoded)
 1     31:0      decoded access address of the reported candidate
 2     15:0      records handed over on this port since the core reset, this one included
-2     31:16     overruns on this port since the core reset
+2     31:16     overruns on this port since the core reset, counted when the record is
+                written
 3     15:0      K, the stored symbols
 3     25:16     metric M of the reported candidate
 4     15:0      outcome codes by rank, 4 bits each, rank 0 in bits 3:0 (untried: 0xF)
@@ -500,7 +502,8 @@ candidate, the coding bit is set only when the address matched and CI is 0 or
 1, the length only for the outcomes truncated, crc and pass, and the received
 CRC only for crc and pass.
 Words 7 to 12 are written only for a pass and read zero otherwise. The PDU
-words 16 onwards are defined only for a pass.
+words are defined only for a pass, and only up to the PDU's last word, whose
+bytes past the PDU read zero.
 
 10 Timing budgets
 =================
@@ -553,12 +556,15 @@ Spare                                           1
 
 An S=8 packet with four candidates must be analyzed within 1,000 cycles plus
 24 per payload byte after its last sample. The bound applies to a burst that
-ends with its packet. For a payload of L bytes, a candidate decodes at most
-8 L + 80 information bits at two per cycle, because no candidate decodes past
-the stored burst. A candidate misaligned by one to three information bits can
-pass the access address check only when the address repeats with that
-period. The budget below therefore takes the worst case, in which the first
-three candidates pass the access address check and fail at the CRC.
+ends with its packet. For a payload of L bytes, a candidate that reads S=8
+decodes at most 8 L + 80 information bits at two per cycle, because no
+candidate decodes past the stored burst. A candidate misaligned by one to
+three information bits can pass the access address check only when the
+address repeats with that period. The budget below therefore takes the worst
+case, in which the first three candidates pass the access address check and
+fail at the CRC. On the address 0xFFFFFFFF the candidate one bit early can
+pass that check, read S=2 and decode more bits, which the budget does not
+cover.
 
 ==============================================  ===========
 Step                                            Cycles

@@ -119,9 +119,14 @@ workload        sustained traffic on both ports at S=8 and S=2, one sample a cyc
                 prints ``FIGURE analysis_overhead_cycles`` and ``FIGURE sync_latency_cycles``;
                 gives the activity for power
 retries         candidate retries, access address and coding failures, CRC failures, the S=8 L = 0
-                case whose failing candidates decode a length of 255
+                case whose failing candidates decode a length of 255; the longest analyses, the same
+                S=8 packets on both ports at the same edges with candidate 3 passing last (three
+                coded zero bits ahead of address 0 at L = 0 and 1, 13 preamble repeats on addresses
+                0 and 0xFFFFFFFF)
 bursts          truncated and overlong bursts, a burst cut without its last flag and closed by the
-                idle rule, a full store, an all-ones payload, back-to-back bursts
+                idle rule, a full store, an all-ones payload, back-to-back bursts, bursts that close
+                before the second, third and fourth candidate, whose record word 4 lists the missing
+                q values after the ranked ones
 overrun         overruns while a packet is in analysis, a dropped packet with an all-ones payload
                 whose slot frees mid-packet
 host            host back-pressure with both slots full, polling after each release, releases with

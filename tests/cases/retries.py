@@ -31,13 +31,49 @@ def finding1_header():
     raise RuntimeError("no header byte gives the finding 1 lengths")
 
 
+# Longest analyses, the same packets on both ports at the same edges, so
+# that port 1 also waits for port 0 at the arithmetic unit. Whitening is
+# off. With three coded zero bits ahead of address 0, candidates 0 to 2
+# decode the address too. At L = 0 header 0x02 makes their length bytes
+# read 0, so they decode all of FEC block 2 and fail at the CRC. At L = 1
+# their length bytes end beyond the burst, and candidate 0 can fail at its
+# header only once the burst has closed. With 13 preamble repeats the four
+# metrics are equal, so candidate 3, which holds the address, is tried last.
+# The sync must come from the tenth repeat, so the threshold lies above the
+# 611 that the delayed packets reach one repeat early.
+LONGEST_THRESHOLD = 625
+
+
+class LongPreamble(PacketSpec):
+    def symbols(self):
+        return list(coding.PREAMBLE_PATTERN) * 3 + super().symbols()
+
+
+def delayed(access_address, length, header):
+    return PacketSpec(bytes(length), header=header, access_address=access_address, whiten=False, delay_bits=3)
+
+
+def repeated(access_address, length, header):
+    return LongPreamble(bytes(length), header=header, access_address=access_address, whiten=False)
+
+
+# packet, access address, L, header byte, failure of candidates 0 to 2 (None: any)
+LONGEST = [
+    (delayed, 0x00000000, 0, 0x02, decoder.OUTCOME_CRC),
+    (delayed, 0x00000000, 1, 0x02, decoder.OUTCOME_TRUNCATED),
+    (repeated, 0x00000000, 0, 0x02, None),
+    (repeated, 0xFFFFFFFF, 0, 0xE2, None),
+]
+
+
 def tried_outcomes(result, port, index):
     packet = result.packets[port][index]
     return [(attempt.q, attempt.outcome) for attempt in packet.tried]
 
 
 def build():
-    run = Run("retries", "candidate retries, address, coding and CRC failures, the S=8 L=0 case of finding 1")
+    run = Run("retries", "candidate retries, address, coding and CRC failures, the S=8 L=0 case of finding 1, "
+                         "the longest analyses on both ports")
     run.configure(FIRST_WRITE, 0, channel=FINDING1_CHANNEL, access_address=0, sync_threshold=FINDING1_THRESHOLD)
 
     # ----------------------------------------------------------------------
@@ -132,4 +168,45 @@ def build():
             passed = passed and ranking[3] == 3 and len(outcomes) == 4 and outcomes[-1] == expected
         return passed, "; ".join(details)
     run.check("port 1: the true start is ranked fourth and all four candidates are tried", fourth)
+
+    # ----------------------------------------------------------------------
+    # Both ports: the longest analyses
+    # ----------------------------------------------------------------------
+
+    first = [len([placement for placement in run.placements if placement.port == port]) for port in range(2)]
+    address = None
+    for make, access_address, length, header, _ in LONGEST:
+        burst = Burst(make(access_address, length, header), Impairments(), seed=130, leading=300,
+                      trailing=TAIL_SAMPLES, filler_kind="silence")
+        if access_address != address:
+            cycle = max(run.idle_cycle(port) for port in range(2))
+            for port in range(2):
+                run.configure(cycle, port, whiten=0, access_address=access_address, sync_threshold=LONGEST_THRESHOLD)
+            start = cycle + run.settle(6)
+            address = access_address
+        else:
+            start = max(run.accept_start(port, burst) for port in range(2))
+        label = "both ports: %s, S=8 L=%d, access address %08x" % (
+            "three zero bits ahead" if make is delayed else "13 preamble repeats", length, access_address)
+        for port in range(2):
+            run.burst(port, start, burst, label=label)
+
+    def longest(result):
+        details = []
+        passed = True
+        for port in range(2):
+            for index, (make, _, _, _, failure) in enumerate(LONGEST):
+                packet = result.packets[port][first[port] + index]
+                metrics = [candidate["metric"] for candidate in packet.ranking]
+                outcomes = [attempt.outcome for attempt in packet.tried]
+                details.append("port %d %s %s" % (port, metrics, outcomes))
+                passed = passed and [candidate["q"] for candidate in packet.ranking] == [0, 1, 2, 3] \
+                    and len(outcomes) == 4 and outcomes[-1] == decoder.OUTCOME_PASS
+                if failure is not None:
+                    passed = passed and outcomes[:3] == [failure] * 3
+                if make is repeated:
+                    passed = passed and metrics == [640] * 4
+        return passed, "; ".join(details)
+    run.check("both ports: candidate 3 passes last, after three that fail at the CRC or at the header, "
+              "or after three equal metrics of 640", longest)
     return run
