@@ -22,7 +22,7 @@ models=(
 )
 
 test -f "$eco_rtl/tie_rule.sv" || { echo "no patched RTL in $eco_rtl (make eco-rtl)"; echo "ECO TRACE COMPARE FAIL"; exit 1; }
-grep -q sg13g2_tielo "$eco_rtl/tie_rule.sv" || { echo "$eco_rtl has the base tie rule"; echo "ECO TRACE COMPARE FAIL"; exit 1; }
+grep -q "^ *sg13g2_tielo " "$eco_rtl/tie_rule.sv" || { echo "$eco_rtl has the base tie rule"; echo "ECO TRACE COMPARE FAIL"; exit 1; }
 rm -rf "$work"
 mkdir -p "$work"
 
