@@ -263,7 +263,8 @@ module trace_harness;
   end
 
   // the host reads each record of 128 words in turn, then releases it, and
-  // takes no record of a port from the first to the last edge of a hold
+  // takes no record of a port from the first to the last edge of a hold; a
+  // host or core reset drops the read in flight
   integer host_port = 0;
   integer host_word = -1;
   integer host_wait = 0;
@@ -279,7 +280,10 @@ module trace_harness;
     #1;
     host_rd_en = 1'b0;
     host_rd_release = '0;
-    if (host_wait > 0) begin
+    if (!host_rst_n || !core_rst_n) begin
+      host_word = -1;
+      host_wait = 0;
+    end else if (host_wait > 0) begin
       host_wait = host_wait - 1;
     end else if (host_word < 0) begin
       host_port = 1 - host_port;
