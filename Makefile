@@ -42,8 +42,8 @@ mutant-proofs-fault:
 trace-compare: cases
 	scripts/trace_compare.sh
 
-# slot and configuration crossings at their worst delays, and the release
-# handshake's timing
+# slot and configuration crossings at their worst delays, the release
+# handshake's timing, and resets of one domain against the others' clocks
 crossing-benches:
 	scripts/crossing_benches.sh
 
@@ -53,9 +53,9 @@ crossing-benches:
 
 ECO_SIGNOFF_CONFIG := signoff/coded_analyzer_eco.toml
 ECO_GATE_NETLIST   ?= build/eco/flow/results/ihp-sg13g2/coded_analyzer/base/1_2_yosys.v
-ECO_GATE_RUNS      ?= workload retries bursts overrun host ring timing resets noise ties
+ECO_GATE_RUNS      ?= workload retries bursts overrun host ring timing resets noise ties preamble_noise
 
-.PHONY: eco-cases eco-bench eco-trace-compare eco-trace-compare-fault eco-gate-bench
+.PHONY: eco-cases eco-bench eco-trace-compare eco-trace-compare-fault eco-gate-bench eco-decoder-depths
 
 eco-cases:
 	$(PYTHON) scripts/make_cases.py --revision eco
@@ -72,6 +72,12 @@ eco-trace-compare: eco-rtl cases eco-cases
 # the explanation must reject changed words, counts and strobes
 eco-trace-compare-fault: eco-trace-compare
 	scripts/eco_trace_compare_fault.sh
+
+# the patched decoder's tie count at the shortest and longest traceback
+# depths, which the top-level bench cannot set
+eco-decoder-depths: eco-rtl
+	tb/unit/run_decoder_tb.sh 24 60 1 eco $(ECO_RTL) $(ECO_WORK)/decoder_d24
+	tb/unit/run_decoder_tb.sh 48 60 1 eco $(ECO_RTL) $(ECO_WORK)/decoder_d48
 
 # gate level, on a netlist or database: make eco-gate-bench ECO_GATE_NETLIST=... ECO_GATE_RUNS=ties
 eco-gate-bench: eco-cases
@@ -90,7 +96,7 @@ ci-flow:
 	cp $(CI_RESULTS)/3_legal.odb build/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/placed.odb --out build/signoff/early
 
-ci: model-test four-state crossing-benches bench
+ci: model-test four-state crossing-benches eco-decoder-depths bench
 	{ $(MAKE) mutant-proofs && $(MAKE) mutants; } > build/mutants.log 2>&1 & mutants=$$!; \
 	$(MAKE) ci-flow; flow=$$?; \
 	wait $$mutants; status=$$?; \

@@ -111,7 +111,8 @@
       "+test=resets",
       "+test=noise",
       "+test=ties",
-      "+test=twins"
+      "+test=twins",
+      "+test=preamble_noise"
     ]
   },
   "spec": "doc/specification.rst",

@@ -326,9 +326,12 @@ and the same section gives the effect of each one alone. Each domain leaves
 reset at the second edge of its own clock after its reset port rises, and
 takes its first transfer at the third, so a clock must run for its domain
 to leave reset. The handshake logic that a domain shares
-with another is also cleared by the other domain's reset, through a reset
-synchronizer of its own clock, and leaves that reset at its own second edge
-after the other domain has left reset.
+with another is also cleared by the other domain's reset, through a
+two-stage synchronizer of its own clock. It enters that reset at its own
+second edge after the other domain has entered reset, and leaves it at its
+own second edge after the other domain has left reset. After power-up each
+of the three resets must be asserted once, with its clock running, before
+the handshakes between the domains are defined.
 
 After the ring reset every port is disabled (``CTRL.ENABLE`` = 0). A port
 accepts a sync only once a ring write has set ``CTRL.ENABLE``, which reaches

@@ -169,7 +169,7 @@ Offset  Name                Bits    Reset           Function
                             7:2     37              CHANNEL: the whitening channel index
 0x1     ``ACCESS_ADDRESS``  31:0    0x8E89BED6      expected access address
 0x2     ``CRC_INIT``        23:0    0x555555        CRC register start value
-0x3     ``SYNC_THRESHOLD``  9:0     560             match count that declares a sync
+0x3     ``SYNC_THRESHOLD``  9:0     590             match count that declares a sync
 0x4     ``FREQ_SHIFT``      3:0     8               symbol frequency shift less 8
 0x5     ``DEMAP_SCALE``     7:0     16              demapper scale
 0x6     ``IDLE_CYCLES``     15:0    4096            core cycles without a sample that close a burst
@@ -227,7 +227,8 @@ once sends both to the arithmetic unit, where port 0 goes first.
 Each reset port is asserted asynchronously and must stay low for at least
 160 ns, which is four ring clock periods, so that every synchronizer that it
 reaches in any domain sees it. Each domain leaves reset at its second clock
-edge after its reset port rises.
+edge after its reset port rises. After power-up each of the three resets
+must be asserted once, with its clock running.
 
 ===============  =========================================================================================
 Reset alone      Effect
@@ -239,7 +240,9 @@ Reset alone      Effect
                  ring registers keep their values, and ``RECORDS`` and ``OVERRUNS`` read zero.
 ``host_rst_n``   Clears the host bridge, its lists of full slots and any read in flight. The core sees the
                  host reset and treats every slot that it had handed over as free; a record that it is
-                 writing is still handed over.
+                 writing is still handed over once the host side has left reset, and so is a record handed
+                 over within ten core cycles before the core saw the reset, unless the core had taken its
+                 release before then.
 ``ring_rst_n``   Returns every ring register to its reset value and drops a frame in progress. The core keeps
                  its copies until the transfer, which then brings the reset values to each idle port
                  (``ENABLE`` = 0, so the port stops accepting syncs after its current packet).

@@ -85,10 +85,13 @@ Ring      ``ring_clk``  25 MHz       40.0 ns          ring node, configuration t
 
 Each clock has its own active-low reset port, asserted asynchronously and
 released through a two-stage reset synchronizer in its domain. Each domain's
-synchronized reset is also passed through a reset synchronizer to the domains
-that it exchanges handshakes with, so that a handshake is cleared from both
-sides. The effect of each reset alone and the minimum reset length are given
-in the interface datasheet, section 7.
+synchronized reset is also taken by a two-stage synchronizer into the domains
+that it exchanges handshakes with, where it clears the handshake at an edge
+of the receiving clock. A handshake is therefore cleared from both sides, and
+no register changes between the edges of its own clock because another
+domain was reset. These peer synchronizers have no reset of their own. The
+effect of each reset alone and the minimum reset length are given in the
+interface datasheet, section 7.
 
 Each synchronized reset that reaches 64 registers or more is distributed by
 a balanced buffer tree, which the flow builds after the clock tree in place
@@ -252,6 +255,58 @@ n* + 64 q is in the burst. The candidates are ranked by metric, highest first,
 and equal metrics by q, lowest first. The sequencer tries them in that order.
 Candidate 0 always exists, because n* lies in the burst. Ranks without a
 candidate list the missing q values in increasing order.
+
+The reset value of ``SYNC_THRESHOLD`` is 590. A standard packet is found when
+its sync falls at the end of preamble repeat 7, 8, 9 or 10, because candidate
+10 - r of a sync at the end of repeat r then starts at the access address. A
+sync at repeat 6 or earlier leaves the access address after candidate 3, and
+a preamble that gives no sync by the end of repeat 10 is not found.
+
+At the end of repeat r the history holds r repeats of the pattern, which add
+64 r to M, and 640 - 64 r older signs. A cleared history adds half of those,
+so that M is 320 + 32 r. Receiver noise ahead of the preamble gives older
+signs that match the pattern at random. Neighbouring signs of the moving sum
+share seven of its eight terms, and for noise two signs k samples apart agree
+with a correlation of about (2 / pi) arcsin(1 - \|k\| / 8), which sums to 5.9
+over k. The older signs therefore spread M around 320 + 32 r with a standard
+deviation of about 9.7 sqrt(10 - r). The following table gives these values
+with the spread of the largest M near the end of each repeat in a model run
+of 2,000 clean packets with offsets within 60 kHz after 150 to 800 samples of
+noise. At repeat 10 that spread comes from the offset alone.
+
+==========  ==================  ===============  =================  ========================
+Repeat r    M, cleared history  Spread, derived  Spread, model run  Candidate at the address
+==========  ==================  ===============  =================  ========================
+5           480                 22               20                 none
+6           512                 19               18                 none
+7           544                 17               16                 3
+8           576                 14               14                 2
+9           608                 10               10                 1
+10          640                 0                7                  0
+==========  ==================  ===============  =================  ========================
+
+On the early side, 590 lies 78 above the mean at repeat 6, four times its
+spread, and 110 above the mean at repeat 5. On the late side, the history at
+the end of repeat 10 holds only the preamble, and M is 640 for a packet
+without frequency offset, 50 above the threshold. An offset moves the sign
+changes of the moving sum at the symbol edges by whole samples, the same in
+every repeat, so M at repeat 10 falls in steps of 10. It stays at 610 or more
+up to 60 kHz and at 590 or more up to about 135 kHz, while at 150 kHz about
+half of the preambles are not found. Every threshold from 581 to 590 finds
+the same offsets, and 590 keeps the widest early margin among them. A weak
+signal lowers M only where
+noise turns a sign at a symbol edge, and at 300 LSB with noise of 30 LSB a
+rail M at repeat 10 stays at 615 or more.
+
+A history cleared during the preamble, by the close of a burst or by
+enabling the port, leaves fewer repeats in view. Nine repeats give about 608
+and are found at offsets up to 15 kHz but not all at 30 kHz, while eight
+repeats give 576 and are not found. A lower threshold finds shorter
+preambles but narrows the early margin. In a model run of clean packets of L = 6 at 1,400 to 2,000 LSB with
+offsets within 60 kHz after 150 to 800 samples of noise, in the reset
+configuration, a threshold of 560 lost 11 of 6,000 S=2 packets and 14 of
+6,000 S=8 packets, each by a sync at repeat 6 with all four candidates failing
+at the address. The same packets at 590 all passed.
 
 The mean power of the burst is
 
@@ -917,6 +972,22 @@ burst that closes on its own sync sample in the first idle cycle takes its
 slot five core edges (42.55 ns) after the toggle. The release handshake
 holds ``release_slot`` for six host cycles after its toggle for the same
 reason.
+
+The hand-over toggle restarts only with the host reset, and the release
+toggle and ``release_slot`` only with the core reset, so that neither side
+sees a toggle move while only its own domain is in reset. While the core
+sees the host reset, a port with a finished record waits in ``HANDOVER``.
+A host reset can reach the host list before a toggle that the core changed
+just earlier, and the core sees that reset up to 82.5 ns after the toggle
+(48.5 ns until the list takes the slot, 8.51 ns of crossing path and three
+core edges). A hand-over made within ten core edges before the core sees the
+host reset is therefore sent again, with the same slot, at the first edge
+at which the core sees the host side out of reset. Its slot stays handed
+over in the meantime, and its record is counted and reported once. The host
+lists it after its reset even where it had already listed it before, unless
+the core has taken the host's release of that slot before it sees the host
+reset, which ends the window. A release that reaches the core only once it
+sees the host reset is not taken, and that record is listed again too.
 
 The ring node keeps the held configuration words (``cfg_hold``) over a ring
 reset and clears them only with the core reset. The ring reset reaches the

@@ -106,10 +106,19 @@ Records of one port come in the order listed. The bench reads each handed-over
 record and compares it, and a run passes only when every listed record has
 been read.
 
+A host reset drops every record that the bench's host list holds, except one
+whose hand-over toggle changed at most six core edges before the edge after
+which the reset begins (``status_done`` is seen three edges after the
+toggle). The core sees such a reset within ten edges of the toggle and hands
+the record over again, so the bench expects it to be listed again after the
+reset. At seven edges the peer synchronizer's resolution decides, and the
+bench reports a case error. The dropped records of each port must add up to
+its ``lost`` lines.
+
 3 Runs
 ======
 
-The bench has at most twelve runs, eleven of them used, chosen by ``+test=NAME``.
+The bench has at most twelve runs, all of them used, chosen by ``+test=NAME``.
 
 ==============  ====================================================================================
 Run             Content
@@ -135,7 +144,12 @@ ring            register writes and reads, frames to other nodes, writes to a bu
 timing          packets at +50 and -50 ppm symbol clock error and with drift; the same packet at
                 several amplitudes
 resets          each reset alone in mid-traffic, all three together at the minimum length, an access
-                in the first cycle after each reset ends
+                in the first cycle after each reset ends; on each port 15 host resets of 19 to 23
+                cycles that begin 2 to 60 cycles before a record's hand-over, whose record must
+                still reach the host and read back; on each port six host resets that begin 0 to 5
+                cycles after the hand-over toggle, whose record is handed over again after the
+                reset and read once, and 4 that begin 20 to 41 cycles after it while the host
+                holds the port, which lose the record
 noise           noisy S=8 and S=2 packets with interference after the preamble: long S=2 passes with
                 corrected errors, failures near the limit, lengths 0 to 2 on six whitening channels,
                 address failures in bursts cut after FEC block 1, a burst cut inside FEC block 1
@@ -146,12 +160,26 @@ ties            S=8 packets with a stretch of block 2 sent as the bare carrier, 
 twins           the same failing S=2 packets on both ports at the same edges in one twin window;
                 three times both slots of each port fill while the host is held and a third packet
                 waits, then the host releases both ports together
+preamble_noise  clean S=8 and S=2 packets of L = 6 after 150 to 800 samples of receiver noise, in the
+                reset configuration with only ``CTRL`` written. Eight of them sync at repeat 6 at a
+                threshold of 560, which loses them, and at repeat 7 or 8 at the reset value
 ==============  ====================================================================================
 
 The analysis figure counts only records whose burst closed on its last flag,
 because a burst closed by the idle rule ends ``IDLE_CYCLES`` after its last
 sample, and leaves out records that waited for a free slot, since the host
 set their time.
+
+``make trace-compare`` runs the trace harness on the cycle reference and on
+the current RTL over every run. It first applies to the reference's RTL, one
+after the other, the one-line functional changes made since: the reset value
+of ``SYNC_THRESHOLD`` and the ranks without a candidate in record word 4.
+For each run it names the change at which its trace first differs. The
+current trace must then equal the last of these in every cycle, except from
+the run's first reset on, since the reset handshakes changed across several
+modules and cannot be applied to the reference as one line. The bench checks
+those outputs against the model. ``make trace-compare-fault`` shows the
+comparison rejecting a sync strobe held low.
 
 4 Mutants
 =========
@@ -181,6 +209,13 @@ as proved equivalent (``port_context.sv:190``, ``pipelined_square.sv:40``
 and ``port_context.sv:227``). With the twins run the only survivors are the
 three equivalent mutants of section 4.3.
 
+The reset handshakes of the current RTL changed the draw (four threads, 11
+minutes). The all draw catches 29 of 30, with ``ring_node.sv:210`` left, and
+the control draw 17 of 20, with the three equivalent mutants left, once the
+resets run sends records again after host resets that begin just after
+their hand-over. Before that section the control draw caught 16, with
+``sequencer.sv:241`` also left.
+
 4.2 Survivors
 -------------
 
@@ -195,12 +230,25 @@ Mutant                       Change                                          Ans
 ``sequencer.sv:237``         port 1: ``slot_hold != 3'd0`` stuck at 1, so    twins run: ``status_done`` of port 1 comes
                              that the count runs on through zero             after that of port 0 at edge 18,461, at
                                                                              the first wait for a slot
+``sequencer.sv:241``         port 1: ``resend`` stuck at 0, so that a        resets run: ``host_rd_ready`` of port 1
+                             record handed over just before a host reset     stays low after the host reset that begins
+                             is lost                                         at the hand-over
+``ring_node.sv:210``         ``copied`` stuck at 1, so that the ring node    configuration bench of section 5: a copy
+                             acknowledges at every ring edge                 other than the reset values after the first
+                                                                             transfer that follows a ring reset
 ``phase_select.sv:105``      port 1: bit 8 of ``distance_next`` stuck at 1   equivalent, section 4.3
 ``reencoder.sv:170``         port 1: ``step[0]`` cleared where S=2 holds     equivalent, section 4.3
                              ``step``
 ``reencoder.sv:130``         port 0: ``state == STREAM`` stuck at 1 in       equivalent, section 4.3
                              ``consume_low``
 ===========================  ==============================================  ==========================================
+
+The acknowledge mutant is not equivalent either. It only renews the idle
+ports' copies more often, each time with the words of the last transfer,
+so a write takes effect sooner, within the 12 ring cycles that the
+interface datasheet, section 5.3, allows, and the model refuses a sync in
+that window. No output shows it at the specification's timing, and the
+configuration bench, which checks the copies themselves, catches it.
 
 The first two are not equivalent, but they only move a hand-over in time.
 The hold mutant lets a lone release wait up to two more host cycles and a
@@ -284,11 +332,19 @@ Mutant                      Constraints
 Two unit benches put the clock-domain crossings at the worst delays that the
 constraints and the synchronizers allow. Each toggle reaches the other
 domain 8.5 ns after its edge, within the crossing bound of one core period,
-while the data that it qualifies takes no time. The synchronizer wrapper is
-replaced by a model (``tb/unit/sync_bit_late.sv``) that, under
-``+sync_late``, takes every change one edge later than it could. ``make
-crossing-benches`` runs both in CI, the slot bench once on time and once
-late.
+while the data that it qualifies takes no time. A third bench asserts the
+reset of one domain at many times between the edges of the others. A
+zero-delay simulation takes the same decision wherever the reset falls
+between two edges, so this bench records the time of every change of the
+signals that feed the receiving domain's registers and fails any change
+outside the time step of that domain's rising edge, except where the
+domain's own reset port falls. The synchronizer wrapper is replaced by a
+model (``tb/unit/sync_bit_late.sv``) that, under ``+sync_late``, takes every
+change one edge later than it could. Two more benches check the host
+bridge and the sequencer against models of their handshakes and resets,
+with the synchronizer wrapper itself, because the models count its two
+stages. ``make crossing-benches`` runs all six in CI, the slot and reset
+benches once on time and once late.
 
 ======================  ==========================================================================================
 Bench                   Content and checks
@@ -304,6 +360,51 @@ Bench                   Content and checks
                         node; 24 ring resets 0.5 to 2.4 ns ahead of the core edge that copies the configuration.
                         ``cfg_hold`` is still for a core period before every copy, and both idle copies are kept
                         until the first transfer after the reset, which brings the reset values
+``reset_crossing_tb``   the whole design, with preambles cut three samples after the sync strobe, so that each
+                        record has one candidate. 84 host resets 0.1 to 8.4 ns after a core edge and 16 at
+                        random offsets, each with both slots of both ports full and a packet waiting: the slot
+                        choice (``slot_free``) moves only at core edges, and the waiting packet takes one slot,
+                        starts its decoder once and hands over one record, ``status_busy`` falls after it, and
+                        the host lists slot 0 and reads the record's count from it. 50 core resets 0.1 to 9.9 ns
+                        after a host edge and 16 at random offsets, each while a ring request is high, with
+                        slot 1 listed, an overrun counted and the host reading every cycle: ``host_rd_ready``,
+                        ``host_rd_slot``, ``host_rd_valid`` and port B's enables move only at host edges, and
+                        the ring node's request, counts and read data only at ring edges. 84 ring resets 0.1 to
+                        8.4 ns into the core cycle of an acknowledge and 16 at random offsets: the acknowledge
+                        moves only at core edges. Every watched signal must change within 300 ns of a reset of
+                        another domain
+``host_bridge_tb``      host bridge with a core model that keeps the handshake rules of the block specification,
+                        section 12.6, and a host that reads and releases at random; releases at consecutive edges
+                        and with both slots full, 40 resets of one domain alone, 26 host resets 0 to 12 core edges
+                        after a hand-over, 10 resets of both domains and 10 directed ones. Each read returns its
+                        buffer word two edges after the request, ``rd_ready`` and ``rd_slot`` follow a model that
+                        takes the core reset as a clear at host edges and keeps the hand-over synchronizer over
+                        it, and a hand-over sent again after a host reset is listed. Each release toggle sends a
+                        release that the host made, and its slot stays still for six host cycles. The toggle and
+                        the slot move only at host edges, never in the host reset, and are zero in the core reset.
+                        No request is taken at the first two host edges after the host reset or while the core
+                        is in reset
+``sequencer_tb``        sequencer, record buffers and host bridge; 120 packets on each port with up to four
+                        candidates ranked as the correlator ranks them, decoder and re-encoder answers and
+                        overruns, the host holding slots at times; one host reset while a record is written and 13
+                        host resets 0 to 12 core edges after a hand-over. Every record word and PDU byte that the
+                        host reads equals the expected record, with word 4 listing every rank as ranked, and the
+                        counts follow the hand-overs. The core writes no slot that the host holds. The toggle
+                        changes only with ``record_done``, or at the first core edge out of a host reset to send a
+                        hand-over again with its slot, and is zero while the core sees the host reset. A record
+                        finished then waits for the reset to end. A hand-over made within ten core edges before
+                        the core sees the reset is read again after it, and older records are lost. Each release
+                        that the core takes was sent by the host bridge
+``resend_release_tb``   sequencer, record buffers and host bridge; 6000 trials on port 0, each a record handed
+                        over to a host that releases its slot and reads its record count at the edge at which the
+                        slot is listed, a second packet waiting for a slot, and a host reset 10 to 80 ns after the
+                        hand-over, in half the trials 55 to 75 ns. The core writes no slot that it holds handed
+                        over, and each listed slot holds the record handed over in it. Every record is listed, and
+                        is listed again only after a host reset and while the core has not taken its release. A
+                        record whose release the core took is not handed over again. At least 600 trials must
+                        reach the case where the core takes the release of the last hand-over's slot, the waiting
+                        packet takes that slot and the core sees the host reset, all within ten core edges of the
+                        hand-over
 ======================  ==========================================================================================
 
 6 ECO revision
@@ -382,26 +483,27 @@ following rules.
   follows the hand-overs.
 * The ring forwards the same bytes.
 
-The differences found are given in the following table. The other six cases
+The differences found are given in the following table. The other nine cases
 are identical in every output.
 
 ========  ==========================  ===============================================================
 Case      Records decided at a tie    Differences
 ========  ==========================  ===============================================================
-bursts    1                           word 1 (decoded address) of an address failure
-noise     16                          word 15 of 13 records (counts 2 to 12), word 1 of 15 address
-                                      failures, one record that passes only under the change order,
-                                      with its hand-over and the host read times after it
+noise     14                          word 15 of 13 records, 25 record and PDU words of records
+                                      decided at a tie, one hand-over decided at a tie, with the host
+                                      read times after it
+retries   2                           2 record and PDU words and the hand-overs of the two records
+                                      decided at a tie (the longest analyses, sent to both ports),
+                                      with the host read times after them
 ties      3                           word 15 of 3 records, the outcomes and hand-overs of the three
-                                      packets that pass under one rule only, undefined PDU words of
-                                      the CRC failure
+                                      packets that pass under one rule only, 14 undefined PDU words
+                                      of the CRC failure
 ========  ==========================  ===============================================================
 
 ``make eco-trace-compare-fault`` shows that the check rejects a changed word
 9 of a record that no tie decides, a count of 254 where the model gives 255,
 and a sync strobe one cycle late, each planted in an ECO trace, and the
-patched RTL with a count that steps by two. The base trace stays identical to
-the cycle reference over all eleven cases (``make trace-compare``).
+patched RTL with a count that steps by two.
 
 6.4 Gate level
 --------------

@@ -39,8 +39,11 @@ decodes for the reported candidate (the one that passed, or else the last
 one tried): the 19 pairs of FEC block 1 and the 4 L + 22 pairs of FEC block
 2. The last pair of each block carries the erasure as its second bit, so its
 state 0 is compared on the first bit's costs alone, as the flush path is.
-Each pair counts once. At the traceback depth of 24 no block ends before its
-length byte is released, so no pair is decoded past the end of block 2.
+Each pair counts once. At larger traceback depths, block 2 of a short
+packet ends before its length byte is released (L = 0 from a depth of 28,
+L = 1 from 36 and L = 2 from 44), and the decoder then reads on past the
+block's end until the length is known (section 6.3). Those further pairs do
+not count. At the depth of 24 no block ends early.
 
 The count restarts with each candidate and saturates at 255. It is written
 for the outcomes crc and pass, which decode both blocks to their last pair,
@@ -71,14 +74,26 @@ File                    Change
 ``acs_array.sv``        State 0 and the closing comparison flag a tie when a
                         higher-numbered sum equals the chosen one. At state 0 the chosen
                         sum is the metric multiplexer's output.
-``decoder_control.sv``  ``last_step`` marks the update of the last pair of a block.
+``decoder_control.sv``  ``last_step`` marks the update of the last pair of block 1, and of
+                        block 2 where its length is known by then.
 ``decoder.sv``          A registered tie flag and the saturating 8-bit count, cleared by
-                        ``start``, on the decoder's gated clock; output ``ties``.
+                        ``start``, on the decoder's gated clock; output ``ties``. Where
+                        block 2 can end early, the count up to each such end, with the
+                        closing tie of its last pair, is kept when that end's flush path
+                        is kept, and the length selects it when the path is restored.
+                        At the depth of 24 this logic is absent.
 ``analyzer_port.sv``    Output ``dec_ties`` of the port's decoder.
 ``coded_analyzer.sv``   ``dec_ties`` of both ports to the sequencer.
 ``sequencer.sv``        ``dec_ties`` of each port to its context.
 ``port_context.sv``     Record word 15.
 ======================  ==================================================================
+
+The top-level bench runs the patched RTL at the depth of 24 only, because it
+does not override the top's parameters. The decoder's unit bench runs the
+patched decoder at any allowed depth and compares its tie count with the
+model's for the outcomes crc and pass, including clean S=8 and S=2 packets
+of L = 0, 1 and 2. At the depth of 48 it runs after ``make eco-rtl`` as
+``tb/unit/run_decoder_tb.sh 48 60 1 eco``.
 
 4 Dry run
 =========

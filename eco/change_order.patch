@@ -68,7 +68,7 @@
    reencoder u_reencoder (
 --- a/rtl/coded_analyzer.sv
 +++ b/rtl/coded_analyzer.sv
-@@ -173,6 +173,7 @@
+@@ -176,6 +176,7 @@
    logic [1:0][7:0]       dec_length;
    logic [1:0][31:0]      dec_access_address;
    logic [1:0][23:0]      dec_crc_received;
@@ -76,7 +76,7 @@
    logic [1:0]            pdu_valid;
    logic [1:0][7:0]       pdu_byte;
    logic [1:0]            re_start;
-@@ -223,6 +224,7 @@
+@@ -226,6 +227,7 @@
      .dec_length         (dec_length[0]),
      .dec_access_address (dec_access_address[0]),
      .dec_crc_received   (dec_crc_received[0]),
@@ -84,7 +84,7 @@
      .pdu_valid          (pdu_valid[0]),
      .pdu_byte           (pdu_byte[0]),
      .re_start           (re_start[0]),
-@@ -274,6 +276,7 @@
+@@ -277,6 +279,7 @@
      .dec_length         (dec_length[1]),
      .dec_access_address (dec_access_address[1]),
      .dec_crc_received   (dec_crc_received[1]),
@@ -92,7 +92,7 @@
      .pdu_valid          (pdu_valid[1]),
      .pdu_byte           (pdu_byte[1]),
      .re_start           (re_start[1]),
-@@ -342,6 +345,7 @@
+@@ -345,6 +348,7 @@
      .dec_length         (dec_length),
      .dec_access_address (dec_access_address),
      .dec_crc_received   (dec_crc_received),
@@ -148,7 +148,7 @@
    );
  
    survivor_exchange #(
-@@ -206,6 +213,33 @@
+@@ -206,6 +213,72 @@
    );
  
    // ------------------------------------------------------------------------
@@ -160,6 +160,8 @@
 +  // off the add-compare-select loop.
 +  logic       tie_seen;
 +  logic [7:0] tie_count;
++  logic       restore_ties;
++  logic [7:0] kept_count;
 +
 +  always_ff @(posedge gated_clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -170,13 +172,50 @@
 +      tie_count <= '0;
 +    end else begin
 +      tie_seen <= acs_step && (last_step ? closing_tie : tie);
-+      if (tie_seen && tie_count != 8'hff) begin
++      if (restore_ties) begin
++        tie_count <= kept_count;
++      end else if (tie_seen && tie_count != 8'hff) begin
 +        tie_count <= tie_count + 8'd1;
 +      end
 +    end
 +  end
 +
 +  assign ties = tie_count;
++
++  // Early ends of block 2. The decode runs on past such an end until the
++  // length byte is released, so the count up to each possible end, with
++  // the closing tie of its last pair, is kept beside that end's flush path
++  // and taken back with it.
++  if (EARLY_ENDS > 0) begin : g_early_ties
++    logic                       closing_seen;
++    logic [EARLY_ENDS-1:0][7:0] end_count;
++
++    always_ff @(posedge gated_clk or negedge rst_n) begin
++      if (!rst_n) begin
++        closing_seen <= 1'b0;
++        end_count    <= '0;
++      end else begin
++        closing_seen <= acs_step && closing_tie;
++        for (int i = 0; i < EARLY_ENDS; i++) begin
++          if (keep_path[i]) begin
++            end_count[i] <= tie_count + 8'(closing_seen && tie_count != 8'hff);
++          end
++        end
++      end
++    end
++
++    always_comb begin
++      kept_count = '0;
++      for (int i = 0; i < EARLY_ENDS; i++) begin
++        if (restore_index == 2'(i)) kept_count = end_count[i];
++      end
++    end
++
++    assign restore_ties = restore_path;
++  end else begin : g_no_early_ties
++    assign kept_count   = '0;
++    assign restore_ties = 1'b0;
++  end
 +
 +  // ------------------------------------------------------------------------
    // Framing
@@ -210,7 +249,7 @@
    input  logic              pdu_valid,
    input  logic [7:0]        pdu_byte,
  
-@@ -367,6 +368,11 @@
+@@ -373,6 +374,11 @@
        4'd14: begin
          record_field = sync_index;
        end
@@ -232,7 +271,7 @@
    input  logic [1:0]            pdu_valid,
    input  logic [1:0][7:0]       pdu_byte,
  
-@@ -150,6 +151,7 @@
+@@ -158,6 +159,7 @@
        .dec_length         (dec_length[p]),
        .dec_access_address (dec_access_address[p]),
        .dec_crc_received   (dec_crc_received[p]),

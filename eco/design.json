@@ -111,7 +111,8 @@
       "+test=resets +cases=build/eco/cases",
       "+test=noise +cases=build/eco/cases",
       "+test=ties +cases=build/eco/cases",
-      "+test=twins +cases=build/eco/cases"
+      "+test=twins +cases=build/eco/cases",
+      "+test=preamble_noise +cases=build/eco/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,19 @@ HOST_BOUND      = 4 * HOST_RECORD
 STROBE_DELAY    = 11
 TIE_COUNT_LIMIT = 255
 
+# After a host reset port rises, the host side leaves reset within two host
+# edges (20 ns) and the core's side within three more core edges, after which
+# a waiting hand-over takes one edge.
+HOST_EXIT       = 7
+
+# The core sees a host reset at the third core edge after it begins, or the
+# fourth when its synchronizer resolves late, and sends a hand-over again when
+# it sees the reset within ten edges of the toggle. A reset that begins up to
+# six cycles after the toggle therefore gets the record again, one that begins
+# eight or more cycles after it loses the record.
+RESEND_LEAD     = 6
+LOSS_LEAD       = 8
+
 CLOSE_LAST = 0
 CLOSE_FULL = 1
 CLOSE_IDLE = 2
@@ -497,8 +510,8 @@ class PortModel:
         closing = packet.close_time
         slot_previous = None
         live = [other for other in self.segment_packets[:-1] if not other.killed and not other.lost]
-        last_host_reset = max([end for _, end in self.host_resets if end < closing] + [-1])
-        live = [other for other in live if other.handover_min > last_host_reset]
+        last_host_reset = max([start for start, end in self.host_resets if end < closing] + [-1])
+        live = [other for other in live if other.handover_min + RESEND_LEAD >= last_host_reset]
         if len(live) >= 2:
             slot_previous = live[-2]
         analysis = ANALYSIS_FIXED + ANALYSIS_BYTE * packet.length_bound
@@ -506,6 +519,13 @@ class PortModel:
         free_max = slot_previous.release_max if slot_previous else closing
         packet.handover_min = max(closing, free_min)
         packet.handover_max = max(closing, free_max) + analysis
+        given = self.analyzer.handovers.get((self.port, closing))
+        if given is not None:
+            if packet.close_code != CLOSE_LAST or free_max > closing:
+                self.fail("the packet synced at %d has a given hand-over but no last flag or no free slot"
+                          % packet.sync_cycle)
+            packet.handover_min = closing + given[0]
+            packet.handover_max = closing + given[1]
         hold_end = 0
         for port, activate, end in self.holds:
             if port == self.port and activate <= packet.handover_min < end:
@@ -517,6 +537,16 @@ class PortModel:
             if port == self.port and activate <= release and end > packet.handover_min:
                 release = max(release, end + HOST_BOUND)
         packet.release_max = release
+
+        # A hand-over that falls in a host reset waits until the core's side
+        # of the handshake has left it, and one that comes just before the
+        # reset is sent again then.
+        for start, end in self.host_resets:
+            if start < packet.handover_min <= end:
+                packet.handover_max = max(packet.handover_max, end + HOST_EXIT)
+            if start - RESEND_LEAD <= packet.handover_min <= end:
+                packet.release_min = max(packet.release_min, end)
+                packet.release_max = max(packet.release_max, end + HOST_EXIT + HOST_BOUND)
 
     # ----------------------------------------------------------------------
     # Records
@@ -574,11 +604,12 @@ def record_words(packet, change_order=False):
     words[3] = (packet.stored & 0xFFFF) | (metric & 0x3FF) << 16
     outcomes = 0
     ranks = 0
+    ranked = [candidate["q"] for candidate in packet.ranking]
+    ranked += [q for q in range(CANDIDATES) if q not in ranked]
     for rank in range(CANDIDATES):
         code = packet.tried[rank].outcome if rank < len(packet.tried) else 0xF
         outcomes |= code << (4 * rank)
-        if rank < len(packet.ranking):
-            ranks |= packet.ranking[rank]["q"] << (2 * rank)
+        ranks |= ranked[rank] << (2 * rank)
     words[4] = outcomes | ranks << 16
     words[5] = packet.power & 0xFFFFFF
     words[6] = word(reported.offset) if reported else 0
@@ -678,6 +709,7 @@ class Analyzer:
         result.change_order = self.change_order
         self.run_end = stimulus.end
         self.ring_events = self.ring_schedule(stimulus.frames, stimulus.resets)
+        self.handovers = {(port, last): (earliest, latest) for port, last, earliest, latest in stimulus.handovers}
         core_resets = sorted((c1, c2) for domain, c1, c2 in stimulus.resets if domain == "core")
         host_resets = sorted((c1, c2) for domain, c1, c2 in stimulus.resets if domain == "host")
         segments = []
@@ -721,7 +753,12 @@ class Analyzer:
                         continue
                     if packet.handover_min > c2 + 3 * MARGIN:
                         continue
-                    if packet.handover_max + MARGIN < c1 and packet.release_min > c2 + MARGIN:
+
+                    # handed over after the reset began, or just before it: the host gets it once the host
+                    # side has left reset
+                    if packet.handover_min + RESEND_LEAD >= c1:
+                        continue
+                    if packet.handover_max + LOSS_LEAD <= c1 and packet.release_min > c2 + MARGIN:
                         lost.append(packet)
                         continue
                     raise AmbiguousCase("host reset at %d meets the record of port %d synced at %d "

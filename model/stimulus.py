@@ -70,12 +70,13 @@ class Placement:
 
 
 class Stimulus:
-    def __init__(self, samples, frames, resets, holds, end):
+    def __init__(self, samples, frames, resets, holds, end, handovers=()):
         self.samples = samples
         self.frames = frames
         self.resets = resets
         self.holds = holds
         self.end = end
+        self.handovers = list(handovers)
 
 
 class Run:
@@ -86,6 +87,7 @@ class Run:
         self.frames = []
         self.resets = []
         self.holds = []
+        self.handovers = []
         self.twins = []
         self.notes = []
         self.checks = []
@@ -168,6 +170,16 @@ class Run:
     def hold(self, port, activate, end):
         self.holds.append((port, int(activate), int(end)))
 
+    def handover(self, placement, earliest, latest):
+        """The burst's record is handed over earliest to latest core cycles after its last sample.
+
+        For a packet whose analysis time is known from the RTL, so that an
+        event can be placed a few cycles from its hand-over. The burst must
+        close on its last flag and find a slot free. A host reset can still
+        delay the hand-over.
+        """
+        self.handovers.append((placement.port, placement.last_cycle, int(earliest), int(latest)))
+
     def twin(self, first, last=None):
         """Both ports get the same samples and host actions from first to last (the end if None)."""
         self.twins.append((int(first), last))
@@ -209,7 +221,7 @@ class Run:
 
     def stimulus(self, end):
         return Stimulus([self.samples(0), self.samples(1)], list(self.frames), list(self.resets),
-                        list(self.holds), int(end))
+                        list(self.holds), int(end), self.handovers)
 
     def last_event(self):
         cycles = [placement.last_cycle for placement in self.placements]

@@ -81,33 +81,36 @@ module coded_analyzer
     .rst_n     (ring_rst_sync_n)
   );
 
-  // peer resets: each domain sees the resets of the domains it talks to
-  reset_sync u_core_reset_to_host (
-    .clk       (host_clk),
-    .arst_n    (core_rst_sync_n),
-    .test_mode (test_mode),
-    .rst_n     (host_core_rst_n)
+  // Peer resets are taken at the receiving clock and act as synchronous
+  // clears there, so that another domain's reset changes no register between
+  // edges. They have no reset of their own, so that a domain's own reset
+  // does not stand for its peer's.
+  sync_bit u_core_reset_to_host (
+    .clk   (host_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_sync_n),
+    .q     (host_core_rst_n)
   );
 
-  reset_sync u_host_reset_to_core (
-    .clk       (core_clk),
-    .arst_n    (host_rst_sync_n),
-    .test_mode (test_mode),
-    .rst_n     (core_host_rst_n)
+  sync_bit u_host_reset_to_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (host_rst_sync_n),
+    .q     (core_host_rst_n)
   );
 
-  reset_sync u_core_reset_to_ring (
-    .clk       (ring_clk),
-    .arst_n    (core_rst_sync_n),
-    .test_mode (test_mode),
-    .rst_n     (ring_core_rst_n)
+  sync_bit u_core_reset_to_ring (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_sync_n),
+    .q     (ring_core_rst_n)
   );
 
-  reset_sync u_ring_reset_to_core (
-    .clk       (core_clk),
-    .arst_n    (ring_rst_sync_n),
-    .test_mode (test_mode),
-    .rst_n     (core_ring_rst_n)
+  sync_bit u_ring_reset_to_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_sync_n),
+    .q     (core_ring_rst_n)
   );
 
   // ------------------------------------------------------------------------

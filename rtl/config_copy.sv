@@ -17,10 +17,11 @@ module config_copy
 );
 
   // A reset of either side restarts the handshake from both toggles low.
-  // The copies themselves are kept over a ring reset.
-  logic handshake_rst_n;
+  // The ring reset arrives through a peer synchronizer of this clock and
+  // clears synchronously. The copies themselves are kept over a ring reset.
+  logic ring_clear;
 
-  assign handshake_rst_n = rst_n & ring_rst_n;
+  assign ring_clear = ~ring_rst_n;
 
   // ------------------------------------------------------------------------
   // Handshake
@@ -32,7 +33,7 @@ module config_copy
 
   sync_bit u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (cfg_acknowledge),
     .q     (acknowledge_synced)
   );
@@ -40,8 +41,11 @@ module config_copy
   assign acknowledge = acknowledge_synced ^ acknowledge_seen;
 
   // a new request goes out as soon as the last one is answered
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge_seen <= 1'b0;
+      cfg_request      <= 1'b0;
+    end else if (ring_clear) begin
       acknowledge_seen <= 1'b0;
       cfg_request      <= 1'b0;
     end else begin

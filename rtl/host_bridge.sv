@@ -29,11 +29,11 @@ module host_bridge (
   output logic [1:0]       release_slot
 );
 
-  // Both resets are synchronized to this clock, so their AND also leaves
-  // reset on a host edge. A core reset must take no request and drop the lists.
-  logic bridge_rst_n;
+  // The core reset arrives through a peer synchronizer of this clock and
+  // clears synchronously: it takes no request and drops the lists.
+  logic clear;
 
-  assign bridge_rst_n = rst_n & core_rst_n;
+  assign clear = ~core_rst_n;
 
   // ------------------------------------------------------------------------
   // Read pipeline
@@ -45,8 +45,11 @@ module host_bridge (
   logic       read_port;
 
   // pin registers
-  always_ff @(posedge clk or negedge bridge_rst_n) begin
-    if (!bridge_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_addr  <= '0;
+    end else if (clear) begin
       request_valid <= 1'b0;
       request_addr  <= '0;
     end else begin
@@ -62,8 +65,11 @@ module host_bridge (
   assign rec_addr[1] = request_addr[7:0];
 
   // macro read cycle
-  always_ff @(posedge clk or negedge bridge_rst_n) begin
-    if (!bridge_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_port  <= 1'b0;
+    end else if (clear) begin
       read_valid <= 1'b0;
       read_port  <= 1'b0;
     end else begin
@@ -74,8 +80,11 @@ module host_bridge (
 
   // The buffer outputs settle about 5.4 ns into the cycle. Only the port
   // select, itself a register, stands between them and these output flops.
-  always_ff @(posedge clk or negedge bridge_rst_n) begin
-    if (!bridge_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_data  <= '0;
+    end else if (clear) begin
       rd_valid <= 1'b0;
       rd_data  <= '0;
     end else begin
@@ -94,7 +103,8 @@ module host_bridge (
 
     slot_list u_list (
       .clk             (clk),
-      .rst_n           (bridge_rst_n),
+      .rst_n           (rst_n),
+      .clear           (clear),
       .handover_toggle (handover_toggle[port]),
       .handover_slot   (handover_slot[port]),
       .release_request (rd_release[port]),
@@ -106,7 +116,8 @@ module host_bridge (
 
     release_sender u_release (
       .clk            (clk),
-      .rst_n          (bridge_rst_n),
+      .rst_n          (rst_n),
+      .clear          (clear),
       .released       (released),
       .released_slot  (released_slot),
       .release_toggle (release_toggle[port]),

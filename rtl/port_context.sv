@@ -73,6 +73,7 @@ module port_context
 
   // status
   output logic              port_busy,
+  input  logic              handover_ready,
   output logic              handover,
   output logic              record_done,
   output logic              record_crc_ok
@@ -105,7 +106,8 @@ module port_context
   logic [3:0]  record_word;
   logic        read_pending;
 
-  assign handover = (state == HANDOVER);
+  // the hand-over waits while the host side of the handshake is in reset
+  assign handover = (state == HANDOVER) & handover_ready;
 
   // ------------------------------------------------------------------------
   // Next candidate
@@ -246,11 +248,13 @@ module port_context
         end
 
         HANDOVER: begin
-          port_busy     <= 1'b0;
-          slot_taken    <= 1'b0;
-          record_done   <= 1'b1;
-          record_crc_ok <= passed;
-          state         <= IDLE;
+          if (handover_ready) begin
+            port_busy     <= 1'b0;
+            slot_taken    <= 1'b0;
+            record_done   <= 1'b1;
+            record_crc_ok <= passed;
+            state         <= IDLE;
+          end
         end
 
         default: begin
@@ -307,9 +311,11 @@ module port_context
   assign reported_metric  = have_candidate ? cand_metric[reported_q] : 10'd0;
   assign reported_offset  = have_candidate ? cand_offset[reported_q] : 11'd0;
 
+  // The ranking already places the missing q values last, in increasing
+  // order, so every rank is taken as ranked.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      q_by_rank[2*r +: 2] = (r < cand_count) ? cand_rank_q[r] : 2'd0;
+      q_by_rank[2*r +: 2] = cand_rank_q[r];
     end
   end
 

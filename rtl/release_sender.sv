@@ -6,6 +6,7 @@
 module release_sender (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear,
   input  logic released,
   input  logic released_slot,
   output logic release_toggle,
@@ -33,6 +34,8 @@ module release_sender (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 2'b00;
+    end else if (clear) begin
+      pending <= 2'b00;
     end else begin
       if (send) begin
         pending[send_slot] <= 1'b0;
@@ -49,20 +52,33 @@ module release_sender (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed          <= 1'b0;
-      hold           <= 3'd0;
+      armed <= 1'b0;
+      hold  <= 3'd0;
+    end else if (clear) begin
+      armed <= 1'b0;
+      hold  <= 3'd0;
+    end else begin
+      armed <= send;
+      if (armed) begin
+        hold <= HOLD_CYCLES;
+      end else if (hold != 3'd0) begin
+        hold <= hold - 3'd1;
+      end
+    end
+  end
+
+  // The toggle and its slot restart with the core reset alone, so that a
+  // host reset moves nothing that the core samples.
+  always_ff @(posedge clk) begin
+    if (clear) begin
       release_slot   <= 1'b0;
       release_toggle <= 1'b0;
     end else begin
-      armed <= send;
       if (send) begin
         release_slot <= send_slot;
       end
       if (armed) begin
         release_toggle <= ~release_toggle;
-        hold           <= HOLD_CYCLES;
-      end else if (hold != 3'd0) begin
-        hold <= hold - 3'd1;
       end
     end
   end

@@ -29,11 +29,12 @@ module ring_node
   // frame position of the bytes that follow byte 5 without a gap
   localparam logic [2:0] OUTSIDE_FRAME = 3'd6;
 
-  // The handshake and the counter copies are cleared by either reset, so
-  // that both sides of the transfer restart together.
-  logic crossing_rst_n;
+  // The handshake restarts with either reset, so that both sides of the
+  // transfer restart together. The core reset arrives through a peer
+  // synchronizer of this clock and clears synchronously.
+  logic core_clear;
 
-  assign crossing_rst_n = rst_n & core_rst_n;
+  assign core_clear = ~core_rst_n;
 
   // ------------------------------------------------------------------------
   // Ring pipeline
@@ -174,14 +175,14 @@ module ring_node
   for (genvar port = 0; port < 2; port++) begin : port_counters
     gray_counter_sync u_records (
       .clk   (clk),
-      .rst_n (crossing_rst_n),
+      .rst_n (rst_n),
       .gray  (records_gray[port]),
       .count (records[port])
     );
 
     gray_counter_sync u_overruns (
       .clk   (clk),
-      .rst_n (crossing_rst_n),
+      .rst_n (rst_n),
       .gray  (overruns_gray[port]),
       .count (overruns[port])
     );
@@ -198,7 +199,7 @@ module ring_node
 
   sync_bit u_request_sync (
     .clk   (clk),
-    .rst_n (crossing_rst_n),
+    .rst_n (rst_n),
     .d     (cfg_request),
     .q     (request_synced)
   );
@@ -206,8 +207,12 @@ module ring_node
   assign request = request_synced ^ request_seen;
 
   // acknowledge one cycle after the copy
-  always_ff @(posedge clk or negedge crossing_rst_n) begin
-    if (!crossing_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen    <= 1'b0;
+      copied          <= 1'b0;
+      cfg_acknowledge <= 1'b0;
+    end else if (core_clear) begin
       request_seen    <= 1'b0;
       copied          <= 1'b0;
       cfg_acknowledge <= 1'b0;
@@ -223,8 +228,8 @@ module ring_node
   // A ring reset reaches the core later than this node, so the core can
   // still copy cfg_hold at an edge after the reset has begun here. The hold
   // is therefore kept over a ring reset and cleared only by a core reset.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (core_clear) begin
       cfg_hold <= {CONFIG_RESET, CONFIG_RESET};
     end else if (request) begin
       cfg_hold <= registers;

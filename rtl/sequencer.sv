@@ -76,13 +76,6 @@ module sequencer (
   output logic [1:0][15:0]      overruns_gray
 );
 
-  // Both resets are synchronized to this clock. The hand-over toggle, the
-  // release synchronizer and the list of handed-over slots restart with
-  // either, as the host bridge's side of the handshake does.
-  logic handshake_rst_n;
-
-  assign handshake_rst_n = rst_n & host_rst_n;
-
   logic [1:0]       arith_request;
   logic [1:0]       arith_result_valid;
   logic [1:0]       arith_result_index;
@@ -98,6 +91,14 @@ module sequencer (
   // resolves late). The next packet therefore takes its slot no earlier
   // than seven core edges (59.6 ns) after the toggle.
   localparam logic [2:0] SLOT_HOLD_CYCLES = 3'd6;
+
+  // A host reset that the core sees within this many edges of a hand-over
+  // can have reached the host bridge before the toggle did, so that
+  // hand-over is sent again once the host side has left reset. The host
+  // list takes the slot at most 48.5 ns after the toggle, and a host reset
+  // that lands before then reaches the core's peer synchronizer within a
+  // further 8.51 ns and three core edges (82.5 ns, under ten edges).
+  localparam logic [3:0] RESEND_WINDOW = 4'd10;
 
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic        context_clk;
@@ -117,6 +118,13 @@ module sequencer (
     logic [15:0] overruns_code;
     logic        toggle;
     logic [2:0]  slot_hold;
+    logic        handover_ready;
+    logic [3:0]  recent;
+    logic        recent_slot;
+    logic        resend;
+    logic        resend_slot;
+    logic        resend_now;
+    logic        resending;
 
     assign context_enable = port_busy[p] | sync_accepted[p] | record_done[p];
 
@@ -181,21 +189,29 @@ module sequencer (
       .rec_din            (rec_din[p]),
       .rec_dout           (rec_dout[p]),
       .port_busy          (port_busy[p]),
+      .handover_ready     (handover_ready),
       .handover           (handover),
       .record_done        (record_done[p]),
       .record_crc_ok      (record_crc_ok[p])
     );
 
-    assign port_idle[p]     = ~port_busy[p];
-    assign handover_slot[p] = slot;
+    assign port_idle[p] = ~port_busy[p];
 
     // ----------------------------------------------------------------------
     // Slots
     // ----------------------------------------------------------------------
 
+    // The host reset clears the slot state at a core edge, through its peer
+    // synchronizer. The toggle restarts with the host reset alone, and the
+    // release synchronizer with the core reset alone, so that neither side
+    // sees a toggle move when only its own domain is reset.
+    assign handover_ready = host_rst_n & ~resend & ~resending;
+    assign resend_now     = resend & host_rst_n;
+    assign handover_slot[p] = (resend | resending) ? resend_slot : slot;
+
     sync_bit u_release_sync (
       .clk   (clk),
-      .rst_n (handshake_rst_n),
+      .rst_n (rst_n),
       .d     (release_toggle[p]),
       .q     (release_synced)
     );
@@ -203,13 +219,46 @@ module sequencer (
     // the host bridge holds release_slot stable around each toggle
     assign release_event = release_synced ^ release_seen;
 
-    always_ff @(posedge clk or negedge handshake_rst_n) begin
-      if (!handshake_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         release_seen <= 1'b0;
-        handed       <= 2'b00;
-        toggle       <= 1'b0;
       end else begin
         release_seen <= release_synced;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!host_rst_n) begin
+        toggle <= 1'b0;
+      end else if (handover || resend_now) begin
+        toggle <= ~toggle;
+      end
+    end
+
+    assign handover_toggle[p] = toggle;
+
+    // handed-over slots, and a recent hand-over kept for sending again
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        handed      <= 2'b00;
+        recent      <= 4'd0;
+        recent_slot <= 1'b0;
+        resend      <= 1'b0;
+        resend_slot <= 1'b0;
+        resending   <= 1'b0;
+      end else if (!host_rst_n) begin
+        recent    <= 4'd0;
+        resending <= 1'b0;
+        if (resend) begin
+          handed <= resend_slot ? 2'b10 : 2'b01;
+        end else if (recent != 4'd0) begin
+          handed      <= recent_slot ? 2'b10 : 2'b01;
+          resend      <= 1'b1;
+          resend_slot <= recent_slot;
+        end else begin
+          handed <= 2'b00;
+        end
+      end else begin
         if (handover && !slot) begin
           handed[0] <= 1'b1;
         end else if (release_event && !release_slot[p]) begin
@@ -220,19 +269,34 @@ module sequencer (
         end else if (release_event && release_slot[p]) begin
           handed[1] <= 1'b0;
         end
+
+        // a release of the recent slot shows that the host took it
         if (handover) begin
-          toggle <= ~toggle;
+          recent      <= RESEND_WINDOW;
+          recent_slot <= slot;
+        end else if (resend_now) begin
+          recent      <= RESEND_WINDOW;
+          recent_slot <= resend_slot;
+        end else if (release_event && release_slot[p] == recent_slot) begin
+          recent <= 4'd0;
+        end else if (recent != 4'd0) begin
+          recent <= recent - 4'd1;
+        end
+
+        if (resend_now) begin
+          resend    <= 1'b0;
+          resending <= 1'b1;
+        end else if (recent == 4'd0) begin
+          resending <= 1'b0;
         end
       end
     end
-
-    assign handover_toggle[p] = toggle;
 
     // slot index held after each hand-over
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_hold <= 3'd0;
-      end else if (handover) begin
+      end else if (handover || resend_now) begin
         slot_hold <= SLOT_HOLD_CYCLES;
       end else if (slot_hold != 3'd0) begin
         slot_hold <= slot_hold - 3'd1;

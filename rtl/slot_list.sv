@@ -6,6 +6,7 @@
 module slot_list (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear,
   input  logic handover_toggle,
   input  logic handover_slot,
   input  logic release_request,
@@ -53,6 +54,11 @@ module slot_list (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ready       <= 1'b0;
+      full        <= 1'b0;
+      oldest_slot <= 1'b0;
+      newest_slot <= 1'b0;
+    end else if (clear) begin
       ready       <= 1'b0;
       full        <= 1'b0;
       oldest_slot <= 1'b0;

@@ -20,7 +20,8 @@ from model import decoder                                  # noqa: E402
 from model.analyzer import Analyzer, AmbiguousCase         # noqa: E402
 
 CASE_FOLDER   = os.path.join(ROOT, "tests", "cases")
-RUN_ORDER     = ["workload", "retries", "bursts", "overrun", "host", "ring", "timing", "resets", "noise", "ties", "twins"]
+RUN_ORDER     = ["workload", "retries", "bursts", "overrun", "host", "ring", "timing", "resets", "noise", "ties", "twins",
+                 "preamble_noise"]
 
 # output folders of each revision
 FOLDERS = {
@@ -29,7 +30,7 @@ FOLDERS = {
 }
 END_MARGIN    = 300
 RUN_LIMIT     = 300000
-TOTAL_LIMIT   = 1850000
+TOTAL_LIMIT   = 2100000
 
 
 def load_case(name):

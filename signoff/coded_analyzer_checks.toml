@@ -56,13 +56,11 @@ to     = ["u_core_reset.stage1", "u_core_reset.stage2",
 reason = "Each reset port is asserted asynchronously and released through the two-stage reset synchronizer of its own clock."
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchronizer"
 from   = ["u_core_reset.stage2", "u_host_reset.stage2", "u_ring_reset.stage2"]
-to     = ["u_core_reset_to_host.stage1", "u_core_reset_to_host.stage2",
-          "u_core_reset_to_ring.stage1", "u_core_reset_to_ring.stage2",
-          "u_host_reset_to_core.stage1", "u_host_reset_to_core.stage2",
-          "u_ring_reset_to_core.stage1", "u_ring_reset_to_core.stage2"]
-reason = "A domain's synchronized reset passes through a two-stage reset synchronizer into each domain that it shares a handshake with, so that the handshake is cleared from both sides."
+to     = ["u_core_reset_to_host.stage1", "u_core_reset_to_ring.stage1",
+          "u_host_reset_to_core.stage1", "u_ring_reset_to_core.stage1"]
+reason = "A domain's synchronized reset passes through a two-stage synchronizer into each domain that it shares a handshake with, where it clears the handshake synchronously, so that the handshake is cleared from both sides and no register of the receiving domain changes between its edges."
 
 # handshake toggles
 [[crossing]]
@@ -94,9 +92,10 @@ reason = "The ring node holds the configuration words still from its copy until 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_sequencer.g_port[*].u_context.slot"]
+from   = ["u_sequencer.g_port[*].u_context.slot", "u_sequencer.g_port[*].resend_slot",
+          "u_sequencer.g_port[*].resend", "u_sequencer.g_port[*].resending"]
 to     = ["u_host.port_slots[*].u_list.newest_slot", "u_host.port_slots[*].u_list.oldest_slot"]
-reason = "The sequencer sets the slot index when it takes the slot, well before the hand-over toggle, and changes it only when the next packet takes a slot, never within six core cycles of the toggle. The host bridge takes it only on a change of the synchronized toggle, at most 48.5 ns after the toggle."
+reason = "The sequencer sets the slot index when it takes the slot, well before the hand-over toggle, and changes it only when the next packet takes a slot, never within six core cycles of the toggle. A hand-over sent again after a host reset takes its slot index from resend_slot, which is set while the host side is in reset and selected until ten core cycles after that toggle. The host bridge takes the index only on a change of the synchronized toggle, at most 48.5 ns after the toggle."
 
 [[crossing]]
 scheme = "qualified"

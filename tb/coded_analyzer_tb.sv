@@ -31,6 +31,13 @@ module coded_analyzer_tb;
   localparam int  HOST_LATENCY     = 3;
   localparam int  RING_LATENCY     = 3;
 
+  // status_done is seen at the third edge after the edge that changes the
+  // hand-over toggle. The core sees a host reset at the third edge after it
+  // begins, or the fourth when its synchronizer resolves late, and sends the
+  // record again when that is within ten edges of the toggle.
+  localparam int  DONE_EDGES       = 3;
+  localparam int  RESEND_LEAD      = 6;
+
   localparam int  SYNC_LATENCY     = 11;
   localparam int  SYNC_LATE_LIMIT  = 24;
   localparam int  RECORD_WORDS     = 16;
@@ -292,6 +299,7 @@ module coded_analyzer_tb;
   // records as the host sees them
   int          record_state    [MAX_RECORDS];
   real         record_handover [MAX_RECORDS];
+  int          handover_edge   [MAX_RECORDS];
   real         record_due      [MAX_RECORDS];
   real         record_release  [MAX_RECORDS];
   int          record_slot     [MAX_RECORDS];
@@ -370,6 +378,7 @@ module coded_analyzer_tb;
     for (int index = 0; index < MAX_RECORDS; index++) begin
       record_state[index]    = RECORD_WAITING;
       record_handover[index] = 0.0;
+      handover_edge[index]   = 0;
       record_due[index]      = 0.0;
       record_release[index]  = NEVER;
       record_slot[index]     = -1;
@@ -730,11 +739,11 @@ module coded_analyzer_tb;
       records_counted = '{0, 0};
       count_change(0, 0, $realtime);
       count_change(1, 0, $realtime);
-      host_lose_all();
+      host_lose_all(1'b0);
     end else if (domain == DOMAIN_HOST) begin
       host_rst_n = 1'b0;
       host_reset_time = $realtime;
-      host_lose_all();
+      host_lose_all(1'b1);
     end else begin
       ring_rst_n = 1'b0;
       ring_reset_time = $realtime;
@@ -989,19 +998,16 @@ module coded_analyzer_tb;
   // Host domain: full slots
   // ------------------------------------------------------------------------
 
-  // the core hands a record over two edges ahead of status_done
+  // The core hands a record over two edges ahead of status_done. A host
+  // reset that began since then gets the record after it ends.
   task automatic host_handover(input int port, input int index, input real moment);
     real host_ready_time;
 
     records_counted[port] = records_counted[port] + 1;
     count_change(port, records_counted[port] % 65536, moment);
     record_handover[index] = moment;
+    handover_edge[index]   = cycle - DONE_EDGES;
 
-    if (host_reset_time >= moment) begin
-      record_state[index] = RECORD_LOST;
-      lost_count[port] = lost_count[port] + 1;
-      return;
-    end
     if (host_list[port].size() >= 2) begin
       report_error($sformatf("port %0d: record %0d handed over while both slots were full", port, record_ordinal[index]));
     end
@@ -1014,15 +1020,33 @@ module coded_analyzer_tb;
     epoch_list[port].push_back(index);
   endtask
 
-  // a reset of the core or of the host drops every full slot and any read in flight
-  task automatic host_lose_all();
+  // A reset of the core or of the host drops every full slot and any read in
+  // flight. A host reset keeps a record handed over just before it, which the
+  // host lists again once the reset ends.
+  task automatic host_lose_all(input bit host_only);
+    int index;
+    int lead;
+    int kept [$];
+
     for (int port = 0; port < 2; port++) begin
+      kept.delete();
       foreach (host_list[port][position]) begin
-        record_state[host_list[port][position]] = RECORD_LOST;
+        index = host_list[port][position];
+        lead  = cycle - handover_edge[index];
+        if (host_only && lead <= RESEND_LEAD) begin
+          record_due[index] = host_reset_end() + 3.0 * HOST_PERIOD + HANDOVER_WINDOW;
+          kept.push_back(index);
+          continue;
+        end
+        if (host_only && lead == RESEND_LEAD + 1) begin
+          report_error($sformatf("case file: the host reset begins %0d edges after the hand-over of port %0d record %0d, where the synchronizer decides whether it is sent again",
+                                 lead, port, record_ordinal[index]));
+        end
+        record_state[index] = RECORD_LOST;
         lost_count[port] = lost_count[port] + 1;
       end
-      host_list[port].delete();
-      epoch_list[port].delete();
+      host_list[port]  = kept;
+      epoch_list[port] = kept;
       slot_change_time[port] = $realtime;
     end
     host_state      = HOST_IDLE;
@@ -1360,7 +1384,7 @@ module coded_analyzer_tb;
       register_copy[port][0] = {24'd0, 6'd37, 1'b1, 1'b0};
       register_copy[port][1] = 32'h8E89_BED6;
       register_copy[port][2] = 32'h0055_5555;
-      register_copy[port][3] = 32'd560;
+      register_copy[port][3] = 32'd590;
       register_copy[port][4] = 32'd8;
       register_copy[port][5] = 32'd16;
       register_copy[port][6] = 32'd4096;

@@ -525,6 +525,44 @@ def overrun_and_drop_with_a_hold():
     expect(result.packets[0][2].words[2] >> 16 == 1, "the waiting record counts the overrun")
 
 
+@test
+def host_reset_across_a_handover():
+    def outcome(lead, hold=False):
+        run = Run("across", "")
+        run.configure(0, 0)
+        burst = Burst(PacketSpec(random_payload(31, 2), coding_s2=True), Impairments(noise=20), seed=31,
+                      leading=40, trailing=6)
+        placed = run.burst(0, 1000, burst)
+        run.handover(placed, 229, 231)
+        first = placed.last_cycle + 230 - lead
+        run.reset("host", first, first + 20)
+        if hold:
+            run.hold(0, 500, first + 3000)
+        result = Analyzer().run(run.stimulus(run.last_event() + 20000))
+        lost = [item[2] for item in result.items if item[0] == "lost"]
+        records = [item for item in result.items if item[0] == "record"]
+        return lost, len(records), result.packets[0][0], first + 20
+
+    for lead in (2, 12):
+        lost, records, packet, end = outcome(lead)
+        expect(lost == [0, 0] and records == 1, "a record handed over inside the reset is kept")
+        expect(packet.release_min == end, "the host releases it only after the reset")
+        expect(packet.handover_max > end, "its hand-over can wait for the end of the reset")
+    for lead in (0, -5):
+        lost, records, packet, end = outcome(lead)
+        expect(lost == [0, 0] and records == 1, "a record handed over up to six cycles before the reset is sent again")
+        expect(packet.release_min == end, "the host releases the record sent again only after the reset")
+    for lead in (-9, -200):
+        lost, _, _, _ = outcome(lead, hold=True)
+        expect(lost == [1, 0], "a held record handed over eight or more cycles before the reset is lost")
+    for lead, hold in ((-6, False), (-7, True), (-9, False), (-150, False)):
+        try:
+            outcome(lead, hold)
+        except AmbiguousCase:
+            continue
+        raise AssertionError("a reset %d cycles after the hand-over%s must be refused" % (-lead, ", held," if hold else ""))
+
+
 def main():
     passed = 0
     failed = 0

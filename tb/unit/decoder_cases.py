@@ -18,6 +18,10 @@ BLOCK1_BITS = 37
 BLOCK1_SYMBOLS = 296
 START_METRIC = 96
 TRACE_WORDS = 3072
+TIE_LIMIT = 255
+
+# the change order takes the lowest-numbered of equal least sums
+TIE_RULE = {'lowest': False}
 
 
 # --------------------------------------------------------------------------
@@ -92,6 +96,10 @@ def costs_of(symbols, s2, offset, scale, count):
 
 
 def least_predecessor(sums, stats):
+    return least_with_tie(sums, stats)[0]
+
+
+def least_with_tie(sums, stats):
     below = [False] * 4
     for a in range(4):
         for b in range(a + 1, 4):
@@ -105,7 +113,7 @@ def least_predecessor(sums, stats):
     assert minimal, 'no least sum'
     if len(minimal) > 1:
         stats['ties'] += 1
-    return max(minimal)
+    return (min(minimal) if TIE_RULE['lowest'] else max(minimal)), len(minimal) > 1
 
 
 def trellis_branches():
@@ -136,6 +144,8 @@ class Trellis:
         self.survivor = [[] for _ in range(8)]
         self.released = []
         self.pairs = 0
+        self.state0_ties = []
+        self.closing_tie = False
 
     def closing_path(self, cost_pair):
         # state 0 after a last pair whose second bit is the erasure
@@ -145,7 +155,7 @@ class Trellis:
             a0 = p1 ^ p0
             a1 = p1 ^ p0
             sums[2 * p1 + p0] = (self.metric[p] + cost_pair[0][a0] + cost_pair[1][a1]) % 1024
-        j = least_predecessor(sums, self.stats)
+        j, self.closing_tie = least_with_tie(sums, self.stats)
         return self.survivor[j] + [0, 0]
 
     def step(self, cost_pair):
@@ -159,7 +169,9 @@ class Trellis:
         metric = [0] * 8
         survivor = [None] * 8
         for s in range(8):
-            j = least_predecessor(sums[s], self.stats)
+            j, tied = least_with_tie(sums[s], self.stats)
+            if s == 0:
+                self.state0_ties.append(tied)
             p, u1, u2 = origin[s][j]
             metric[s] = sums[s][j]
             survivor[s] = self.survivor[p] + [u1, u2]
@@ -181,7 +193,8 @@ def decode_block1(trace, c, depth, scale, stats):
     for pair in range(pairs - 1):
         trellis.step(costs[4 * pair:4 * pair + 4])
     last = costs[4 * (pairs - 1):4 * pairs]
-    return trellis.flushed(trellis.closing_path(last))[:BLOCK1_BITS]
+    bits = trellis.flushed(trellis.closing_path(last))[:BLOCK1_BITS]
+    return bits, sum(trellis.state0_ties) + trellis.closing_tie
 
 
 def decode_block2(trace, c, s2, offset, depth, scale, whiten, channel, stats, probe=False):
@@ -198,12 +211,14 @@ def decode_block2(trace, c, s2, offset, depth, scale, whiten, channel, stats, pr
     early_ends = [22 + 4 * i for i in range((header_pair - 22) // 4 + 1)] if header_pair >= 22 else []
     trellis = Trellis(depth, stats)
     kept = {}
+    closing_ties = []
     end_pair = None
     pair = 0
     while True:
         # the bits that this pair would leave if it were the last one
         cost_pair = costs[4 * pair:4 * pair + 4]
         path = trellis.flushed(trellis.closing_path(cost_pair))
+        closing_ties.append(trellis.closing_tie)
         trellis.step(cost_pair)
         pair += 1
         if pair in early_ends:
@@ -216,11 +231,15 @@ def decode_block2(trace, c, s2, offset, depth, scale, whiten, channel, stats, pr
                 if kept[end_pair][:16] != trellis.released[:16]:
                     stats['ambiguous'] += 1
             if probe:
-                return None, end_pair
+                return None, end_pair, None
             if end_pair <= pair:
-                return trellis.released[:16] + kept[end_pair][16:], end_pair
+                stats['last_pair'] = (trellis.state0_ties[end_pair - 1], closing_ties[end_pair - 1])
+                ties = sum(trellis.state0_ties[:end_pair - 1]) + closing_ties[end_pair - 1]
+                return trellis.released[:16] + kept[end_pair][16:], end_pair, ties
         if end_pair is not None and pair == end_pair:
-            return path, pair
+            stats['last_pair'] = (trellis.state0_ties[end_pair - 1], closing_ties[end_pair - 1])
+            ties = sum(trellis.state0_ties[:end_pair - 1]) + closing_ties[end_pair - 1]
+            return path, pair, ties
 
 
 def reference(case, depth, stats):
@@ -228,11 +247,11 @@ def reference(case, depth, stats):
     q = case['q']
     c = 8 * q
     k = case['stored']
-    result = {'outcome': 0, 's2': 0, 'length': 0, 'address': 0, 'crc': 0, 'pdu': []}
+    result = {'outcome': 0, 's2': 0, 'length': 0, 'address': 0, 'crc': 0, 'pdu': [], 'ties': -1}
     if c + BLOCK1_SYMBOLS > k:
         result['outcome'] = 5
         return result
-    bits1 = decode_block1(trace, c, depth, case['scale'], stats)
+    bits1, ties1 = decode_block1(trace, c, depth, case['scale'], stats)
     result['address'] = from_bits(bits1[:32])
     indicator = bits1[32] + 2 * bits1[33]
     if result['address'] != case['access_address']:
@@ -243,8 +262,8 @@ def reference(case, depth, stats):
         return result
     s2 = indicator == 1
     result['s2'] = int(s2)
-    raw, _ = decode_block2(trace, c, s2, case['offset'], depth, case['scale'],
-                           case['whiten'], case['channel'], stats)
+    raw, _, ties2 = decode_block2(trace, c, s2, case['offset'], depth, case['scale'],
+                                  case['whiten'], case['channel'], stats)
     mask = whitening_mask(case['channel'], len(raw)) if case['whiten'] else [0] * len(raw)
     bits = [b ^ m for b, m in zip(raw, mask)]
     length = from_bits(bits[8:16])
@@ -261,6 +280,7 @@ def reference(case, depth, stats):
         received = (received << 1) | b
     result['crc'] = received
     result['outcome'] = 0 if received == crc24(bits[:pdu_bits], case['crc_init']) else 4
+    result['ties'] = min(ties1 + ties2, TIE_LIMIT)
     return result
 
 
@@ -291,7 +311,7 @@ def clip(value):
     return max(-128, min(127, int(round(value))))
 
 
-def make_case(kind, rng):
+def make_case(kind, rng, length=None, indicator=None):
     q = rng.randrange(4)
     case = {
         'kind': kind,
@@ -303,8 +323,10 @@ def make_case(kind, rng):
         'scale': rng.choice([16, 16, 8, 24, 40, 255, rng.randrange(1, 256)]),
         'offset_symbol': 0,
     }
-    length = rng.choice([0, 0, 1, 2, 3, 4, 5, rng.randrange(6, 40)])
-    indicator = rng.choice([0, 1])
+    drawn_length = rng.choice([0, 0, 1, 2, 3, 4, 5, rng.randrange(6, 40)])
+    drawn_indicator = rng.choice([0, 1])
+    length = drawn_length if length is None else length
+    indicator = drawn_indicator if indicator is None else indicator
     amplitude = rng.choice([40, 60, 90])
     noise = 0.0
     crc_error = False
@@ -382,12 +404,30 @@ def make_ambiguous_case(rng, depth):
     return case
 
 
+def make_closing_case(rng, depth, length):
+    # A decoded packet of length L whose last pair of block 2 ties at state
+    # 0 in the closing comparison and not in the full one, or the reverse,
+    # so that only the closing comparison gives its count. About one draw
+    # in thirty does that.
+    for _ in range(2000):
+        case = make_case(rng.choice(['noisy', 'clean']), rng, length)
+        case['kind'] = 'closing'
+        padded = dict(case)
+        padded['trace'] = case['trace'] + [0] * (8 * TRACE_WORDS + 20000 - len(case['trace']))
+        stats = {'spread': 0, 'ties': 0, 'early_ends': 0, 'ambiguous': 0, 'last_pair': None}
+        expected = reference(padded, depth, stats)
+        if (expected['outcome'] in (0, 4) and expected['length'] == length
+                and stats['last_pair'][0] != stats['last_pair'][1]):
+            return case
+    raise RuntimeError('no packet of L = %d ties differently in its closing comparison' % length)
+
+
 def garbage_matched(case, depth, stats):
     # give a random trace the access address that it decodes to, so that its
     # block 2 runs on random symbols with a random length
     if 8 * case['q'] + BLOCK1_SYMBOLS <= case['stored']:
         trace = case['trace'] + [0] * 32
-        bits1 = decode_block1(trace, 8 * case['q'], depth, case['scale'], stats)
+        bits1, _ = decode_block1(trace, 8 * case['q'], depth, case['scale'], stats)
         case['access_address'] = from_bits(bits1[:32])
 
 
@@ -399,12 +439,14 @@ def project_result(case, depth):
     values[registers.OFFSET_CRC_INIT] = case['crc_init']
     values[registers.OFFSET_SCALE] = case['scale']
     config = registers.PortConfig(values)
+    rule = project_decoder.TIE_LOWEST if TIE_RULE['lowest'] else project_decoder.TIE_HIGHEST
     result = project_decoder.decode_candidate(case['trace'], case['stored'], case['q'], case['offset'],
-                                              config, depth)
-    pdu = list(result.pdu) if result.outcome in (0, 4) else []
+                                              config, depth, rule)
+    decoded = result.outcome in (0, 4)
     return {'outcome': result.outcome, 's2': int(result.coding_s2), 'length': result.length,
             'address': result.access_address, 'crc': result.crc_received if result.crc_reached else 0,
-            'pdu': pdu}
+            'pdu': list(result.pdu) if decoded else [],
+            'ties': min(result.ties_state0, TIE_LIMIT) if decoded else -1}
 
 
 def write_case(out, case, expected):
@@ -419,9 +461,10 @@ def write_case(out, case, expected):
         for j in range(8):
             value |= (padded[8 * w + j] & 0xFF) << (8 * j)
         out.write('%016x\n' % value)
-    out.write('expect %d %d %d %08x %06x %d %s\n' % (
+    out.write('expect %d %d %d %08x %06x %d %s %d\n' % (
         expected['outcome'], expected['s2'], expected['length'], expected['address'],
-        expected['crc'], len(expected['pdu']), ' '.join('%02x' % b for b in expected['pdu'])))
+        expected['crc'], len(expected['pdu']), ' '.join('%02x' % b for b in expected['pdu']),
+        expected['ties']))
 
 
 def main():
@@ -430,7 +473,10 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--count', type=int, default=120)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--change-order', action='store_true',
+                        help='the lowest-numbered of equal least sums, as the ECO revision chooses')
     args = parser.parse_args()
+    TIE_RULE['lowest'] = args.change_order
 
     rng = random.Random(args.seed)
     random.seed(args.seed)
@@ -439,13 +485,22 @@ def main():
     stats = {'spread': 0, 'ties': 0, 'early_ends': 0, 'ambiguous': 0}
     outcomes = [0] * 6
     agreed = 0
+    # Clean S=8 and S=2 packets of L = 0, 1 and 2 follow the drawn cases,
+    # then packets of those lengths whose last pair ties differently in the
+    # closing comparison. At the larger depths their block 2 ends before the
+    # length byte is released.
+    plan = [(kind, None, None) for kind in
+            ('long' if index % 40 == 7 else kinds[index % len(kinds)] for index in range(args.count))]
+    plan += [('clean', length, indicator) for indicator in (0, 1) for length in (0, 1, 2)]
+    plan += [('closing', length, None) for length in (0, 1, 2)]
     with open(args.out, 'w') as out:
-        for index in range(args.count):
-            kind = 'long' if index % 40 == 7 else kinds[index % len(kinds)]
-            if index % 40 == 23 and args.depth // 2 + 8 >= 22:
+        for index, (kind, length, indicator) in enumerate(plan):
+            if index < args.count and index % 40 == 23 and args.depth // 2 + 8 >= 22:
                 case = make_ambiguous_case(rng, args.depth)
+            elif kind == 'closing':
+                case = make_closing_case(rng, args.depth, length)
             else:
-                case = make_case(kind, rng)
+                case = make_case(kind, rng, length, indicator)
             if kind in ('garbage', 'ties'):
                 garbage_matched(case, args.depth, stats)
             padded = dict(case)
@@ -463,7 +518,7 @@ def main():
         out.write('end\n')
     assert stats['spread'] < 512, 'compared sums differ by %d' % stats['spread']
     print('cases %d outcomes %s largest spread %d ties %d early ends %d ambiguous %d' % (
-        args.count, outcomes, stats['spread'], stats['ties'], stats['early_ends'],
+        len(plan), outcomes, stats['spread'], stats['ties'], stats['early_ends'],
         stats['ambiguous']))
     print('project model agrees on %d cases' % agreed)
 

@@ -46,6 +46,7 @@ module decoder_tb;
   logic [23:0]  crc_received;
   logic         pdu_valid;
   logic [7:0]   pdu_byte;
+  logic [7:0]   ties;
 
   decoder #(
     .TRACEBACK_DEPTH (TRACEBACK_DEPTH)
@@ -77,8 +78,16 @@ module decoder_tb;
     .decoded_address (decoded_address),
     .crc_received    (crc_received),
     .pdu_valid       (pdu_valid),
+`ifdef CHANGE_ORDER
+    .ties            (ties),
+`endif
     .pdu_byte        (pdu_byte)
   );
+
+  // the base decoder has no tie count
+`ifndef CHANGE_ORDER
+  assign ties = '0;
+`endif
 
   int cycle = 0;
   int errors = 0;
@@ -199,10 +208,10 @@ module decoder_tb;
   always @(posedge clk) begin
     if (trace_file != 0) begin
       string line;
-      line = $sformatf("%b%b %h %h %b%b %h %b %h %h %h %b %h",
+      line = $sformatf("%b%b %h %h %b%b %h %b %h %h %h %b %h %h",
                        rd_start, rd_cancel, rd_word, rd_count, rd_ready, done, outcome,
                        coding_s2, length, decoded_address, crc_received, pdu_valid,
-                       pdu_byte);
+                       pdu_byte, ties);
       if (line != last_line) begin
         $fwrite(trace_file, "%0d %s\n", cycle, line);
         last_line = line;
@@ -263,6 +272,7 @@ module decoder_tb;
 
   int   case_file;
   int   cases = 0;
+  int   tie_counts = 0;
   int   worst_overhead = 0;
   int   worst_reaction = 0;
 
@@ -284,6 +294,7 @@ module decoder_tb;
     logic [31:0] expect_address;
     logic [23:0] expect_crc;
     int          expect_bytes;
+    int          expect_ties;
     int          value;
     int          started;
     int          finished;
@@ -307,6 +318,7 @@ module decoder_tb;
       void'($fscanf(case_file, "%h", value));
       expect_pdu.push_back(8'(value));
     end
+    void'($fscanf(case_file, "%d", expect_ties));
 
     // burst state for this candidate
     @(negedge clk);
@@ -388,6 +400,17 @@ module decoder_tb;
     if (crc_received != expect_crc) begin
       fail($sformatf("case %0d (%s): crc %h, expected %h", cases, kind, crc_received, expect_crc));
     end
+
+    // ties at state 0 of both blocks, for the outcomes pass and crc
+`ifdef CHANGE_ORDER
+    if (expect_ties >= 0) begin
+      tie_counts++;
+      if (int'(ties) != expect_ties) begin
+        fail($sformatf("case %0d (%s): %0d ties at state 0, expected %0d (L = %0d, S=%0d)", cases, kind,
+                       ties, expect_ties, expect_length, expect_s2 ? 2 : 8));
+      end
+    end
+`endif
 
     // outputs hold, and no strobe follows, until the next start
     for (int i = 0; i < 2 + $urandom_range(30); i++) begin
@@ -510,6 +533,12 @@ module decoder_tb;
     end
     $display("cases %0d, resets %0d, worst S=8 overhead %0d cycles, worst short reaction %0d cycles",
              cases, resets, worst_overhead, worst_reaction);
+`ifdef CHANGE_ORDER
+    $display("tie counts compared %0d", tie_counts);
+    if (tie_counts == 0) begin
+      fail("no tie count compared");
+    end
+`endif
     if (errors == 0 && cases > 0) begin
       $display("BENCH PASS");
     end else begin

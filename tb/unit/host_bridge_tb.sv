@@ -44,18 +44,18 @@ module host_bridge_tb;
     .rst_n     (core_rst_sync_n)
   );
 
-  reset_sync u_core_reset_to_host (
-    .clk       (host_clk),
-    .arst_n    (core_rst_sync_n),
-    .test_mode (1'b0),
-    .rst_n     (host_core_rst_n)
+  sync_bit u_core_reset_to_host (
+    .clk   (host_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_sync_n),
+    .q     (host_core_rst_n)
   );
 
-  reset_sync u_host_reset_to_core (
-    .clk       (core_clk),
-    .arst_n    (host_rst_sync_n),
-    .test_mode (1'b0),
-    .rst_n     (core_host_rst_n)
+  sync_bit u_host_reset_to_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (host_rst_sync_n),
+    .q     (core_host_rst_n)
   );
 
   // ------------------------------------------------------------------------
@@ -140,6 +140,7 @@ module host_bridge_tb;
   int host_resets = 0;
   int core_resets = 0;
   int early_refused = 0;
+  int core_resets_toggled = 0;
 
   task automatic fail(string message);
     errors++;
@@ -152,71 +153,137 @@ module host_bridge_tb;
   // Core side: writes records, hands slots over and takes releases
   // ------------------------------------------------------------------------
 
-  logic       core_link_n;
-  logic [1:0] core_free [2];
+  // block specification, section 12.6
+  localparam int RESEND_EDGES = 10;
+
+  logic [1:0] core_held [2];
   int         core_delay [2];
+  int         recent [2];
   logic [1:0] release_stage1;
   logic [1:0] release_stage2;
   logic [1:0] release_seen;
   logic [1:0] handover_due;
-  logic [1:0] core_toggle;
+  logic [1:0] core_toggle = '0;
   logic [1:0] core_slot;
+  logic [1:0] recent_slot;
+  logic [1:0] resend;
+  logic [1:0] resend_slot;
+  logic [1:0] resending;
   int         record_count = 0;
   int         handover_rate = 40;
+  int         resends = 0;
 
-  // releases the host has made that the core has not yet been told of
+  // releases the host has made, before and after their toggle
   logic [1:0] owed [2];
+  logic [1:0] in_flight [2];
 
-  assign core_link_n = core_rst_sync_n & core_host_rst_n;
+  // The peer resets are taken here as the core takes them: its own reset
+  // restarts the release synchronizer and frees every slot, and the host
+  // reset, seen at core edges, clears the toggle and every slot but one
+  // handed over within the last ten edges, which is sent again.
+  always @(posedge core_clk) begin
+    logic [1:0] release_event;
+    release_event = release_stage2 ^ release_seen;
 
-  always @(posedge core_clk or negedge core_link_n) begin
-    if (!core_link_n) begin
-      release_stage1 <= '0;
-      release_stage2 <= '0;
-      release_seen   <= '0;
-      handover_due   <= '0;
-      core_toggle    = '0;
+    if (!core_rst_sync_n) begin
+      release_stage1 = '0;
+      release_stage2 = '0;
+      release_seen   = '0;
+      handover_due   = '0;
       core_slot      = '0;
+      recent_slot    = '0;
+      resend         = '0;
+      resend_slot    = '0;
+      resending      = '0;
       for (int port = 0; port < 2; port++) begin
-        core_free[port]  = 2'b11;
+        core_held[port]  = 2'b00;
         core_delay[port] = 10;
+        recent[port]     = 0;
+        if (!core_host_rst_n) begin
+          core_toggle[port] = 1'b0;
+        end
       end
     end else begin
-      release_stage1 <= release_toggle;
-      release_stage2 <= release_stage1;
-      release_seen   <= release_stage2;
+      release_seen   = release_stage2;
+      release_stage2 = release_stage1;
+      release_stage1 = release_toggle;
+
       for (int port = 0; port < 2; port++) begin
+        logic handed;
+        logic slot;
+        handed = 1'b0;
+        slot   = release_slot[port];
+
         // release seen: the slot is held data at this edge
-        if (release_stage2[port] != release_seen[port]) begin
-          if (core_free[port][release_slot[port]]) begin
-            fail($sformatf("port %0d: release of slot %0d that the core holds free", port, release_slot[port]));
+        if (release_event[port]) begin
+          if (!in_flight[port][slot]) begin
+            fail($sformatf("port %0d: release of slot %0d that the host never sent", port, slot));
           end
-          if (!owed[port][release_slot[port]]) begin
-            fail($sformatf("port %0d: release of slot %0d that the host never released", port, release_slot[port]));
-          end
-          owed[port][release_slot[port]] = 1'b0;
-          core_free[port][release_slot[port]] = 1'b1;
+          in_flight[port][slot] = 1'b0;
           releases_delivered++;
         end
 
-        // hand-over: slot first, toggle at the next edge
-        if (handover_due[port]) begin
-          handover_due[port] <= 1'b0;
-          core_toggle[port] = ~core_toggle[port];
+        if (!core_host_rst_n) begin
+          core_toggle[port] = 1'b0;
+          if (resend[port]) begin
+            core_held[port] = resend_slot[port] ? 2'b10 : 2'b01;
+          end else if (recent[port] != 0) begin
+            core_held[port]   = recent_slot[port] ? 2'b10 : 2'b01;
+            resend[port]      = 1'b1;
+            resend_slot[port] = recent_slot[port];
+          end else begin
+            core_held[port] = 2'b00;
+          end
+          recent[port]    = 0;
+          resending[port] = 1'b0;
+        end else begin
+          if (release_event[port]) begin
+            if (!core_held[port][slot]) begin
+              fail($sformatf("port %0d: release of slot %0d that the core holds free", port, slot));
+            end
+            core_held[port][slot] = 1'b0;
+          end
+
+          // hand-over, or the hand-over sent again after a host reset
+          if (resend[port]) begin
+            core_toggle[port] = ~core_toggle[port];
+            resend[port]      = 1'b0;
+            resending[port]   = 1'b1;
+            recent[port]      = RESEND_EDGES;
+            recent_slot[port] = resend_slot[port];
+            resends++;
+          end else if (handover_due[port] && !resending[port]) begin
+            core_toggle[port]                = ~core_toggle[port];
+            core_held[port][core_slot[port]] = 1'b1;
+            handover_due[port]               = 1'b0;
+            recent[port]                     = RESEND_EDGES;
+            recent_slot[port]                = core_slot[port];
+            handed                           = 1'b1;
+          end else if (recent[port] != 0) begin
+            recent[port]--;
+          end else begin
+            resending[port] = 1'b0;
+          end
+        end
+
+        // Next record: slot first, toggle at a later edge. No slot is taken
+        // while a hand-over may still be sent again, so that a slot that
+        // the host releases at once is not written while it is kept for the
+        // resend. The sequencer holds off for six edges only.
+        if (handover_due[port] || handed || recent[port] != 0) begin
         end else if (core_delay[port] > 0) begin
           core_delay[port]--;
-        end else if (core_free[port] != 2'b00) begin
-          int slot;
-          slot = core_free[port][0] ? 0 : 1;
-          core_free[port][slot] = 1'b0;
+        end else if (core_held[port] != 2'b11) begin
+          int free_slot;
+          free_slot = core_held[port][0] ? 1 : 0;
           record_count++;
-          generation[port][slot] = record_count;
+          generation[port][free_slot] = record_count;
           for (int word = 0; word < 128; word++) begin
-            memory[port][slot * 128 + word] = record_word(port, slot, word, record_count);
+            memory[port][free_slot * 128 + word] = record_word(port, free_slot, word, record_count);
           end
-          core_slot[port] = slot[0];
-          handover_due[port]  <= 1'b1;
-          core_delay[port] = $urandom_range(handover_rate, 4);
+          core_slot[port]    = free_slot[0];
+          handover_due[port] = 1'b1;
+          core_delay[port]   = $urandom_range(handover_rate, 4);
         end
       end
     end
@@ -230,35 +297,47 @@ module host_bridge_tb;
 
   always @(negedge core_clk) begin
     handover_toggle <= core_toggle;
-    handover_slot   <= core_slot;
+    for (int port = 0; port < 2; port++) begin
+      handover_slot[port] <= (resend[port] || resending[port]) ? resend_slot[port] : core_slot[port];
+    end
   end
 
   // ------------------------------------------------------------------------
   // Host side reference
   // ------------------------------------------------------------------------
 
-  logic       bridge_rst_n;
-  logic [1:0] model_stage1;
-  logic [1:0] model_stage2;
-  logic [1:0] model_seen;
-  int         model_count [2];
-  logic       model_list [2][2];
-  logic       pipe_valid [3];
-  logic [8:0] pipe_addr [3];
+  logic [1:0]  model_stage1;
+  logic [1:0]  model_stage2;
+  logic [1:0]  model_seen;
+  int          model_count [2];
+  logic        model_list [2][2];
+  logic        pipe_valid [3];
+  logic [8:0]  pipe_addr [3];
   logic [31:0] pipe_data [3];
-  logic       request_en;
-  logic [8:0] request_addr;
-  logic [1:0] request_release;
+  logic        request_en;
+  logic [8:0]  request_addr;
+  logic [1:0]  request_release;
 
-  assign bridge_rst_n = host_rst_sync_n & host_core_rst_n;
-
-  task automatic model_clear();
+  // the host reset clears all but the release toggle and its slot
+  task automatic model_host_reset();
     model_stage1 = '0;
     model_stage2 = '0;
     model_seen   = '0;
     for (int port = 0; port < 2; port++) begin
       model_count[port] = 0;
-      owed[port] = 2'b00;
+      owed[port]        = 2'b00;
+    end
+    for (int stage = 0; stage < 3; stage++) begin
+      pipe_valid[stage] = 1'b0;
+    end
+  endtask
+
+  // the core reset clears all but the hand-over synchronizer
+  task automatic model_core_clear();
+    for (int port = 0; port < 2; port++) begin
+      model_count[port] = 0;
+      owed[port]        = 2'b00;
+      in_flight[port]   = 2'b00;
     end
     for (int stage = 0; stage < 3; stage++) begin
       pipe_valid[stage] = 1'b0;
@@ -267,47 +346,53 @@ module host_bridge_tb;
 
   // values before the edge are read here; design flops change after it
   always @(posedge host_clk) begin
-    if (!bridge_rst_n) begin
-      model_clear();
+    if (!host_rst_sync_n) begin
+      model_host_reset();
     end else begin
       logic [1:0] handover;
 
-      // read pipeline: taken at E, macro read at E+1, outputs after E+2
-      pipe_valid[2] = pipe_valid[1];
-      pipe_addr[2]  = pipe_addr[1];
-      pipe_data[2]  = pipe_data[1];
-      pipe_valid[1] = pipe_valid[0];
-      pipe_addr[1]  = pipe_addr[0];
-      pipe_data[1]  = memory[pipe_addr[0][8]][pipe_addr[0][7:0]];
-      pipe_valid[0] = request_en;
-      pipe_addr[0]  = request_addr;
-
-      // slot lists
+      // hand-over synchronizer and seen register
       handover     = model_stage2 ^ model_seen;
       model_seen   = model_stage2;
       model_stage2 = model_stage1;
       model_stage1 = handover_toggle;
-      for (int port = 0; port < 2; port++) begin
-        logic removed;
-        removed = request_release[port] && model_count[port] > 0;
-        if (request_release[port] && !removed) begin
-          releases_ignored++;
-        end
-        if (removed) begin
-          owed[port][model_list[port][0]] = 1'b1;
-          releases_taken++;
-          model_list[port][0] = model_list[port][1];
-          model_count[port]--;
-        end
-        if (handover[port] && model_count[port] == 2) begin
-          fail($sformatf("port %0d: hand-over with both slots full", port));
-        end else if (handover[port]) begin
-          model_list[port][model_count[port]] = handover_slot[port];
-          model_count[port]++;
-          handovers++;
-        end
-        if (handover[port] && removed) begin
-          same_edge++;
+
+      if (!host_core_rst_n) begin
+        model_core_clear();
+      end else begin
+        // read pipeline: taken at E, macro read at E+1, outputs after E+2
+        pipe_valid[2] = pipe_valid[1];
+        pipe_addr[2]  = pipe_addr[1];
+        pipe_data[2]  = pipe_data[1];
+        pipe_valid[1] = pipe_valid[0];
+        pipe_addr[1]  = pipe_addr[0];
+        pipe_data[1]  = memory[pipe_addr[0][8]][pipe_addr[0][7:0]];
+        pipe_valid[0] = request_en;
+        pipe_addr[0]  = request_addr;
+
+        // slot lists
+        for (int port = 0; port < 2; port++) begin
+          logic removed;
+          removed = request_release[port] && model_count[port] > 0;
+          if (request_release[port] && !removed) begin
+            releases_ignored++;
+          end
+          if (removed) begin
+            owed[port][model_list[port][0]] = 1'b1;
+            releases_taken++;
+            model_list[port][0] = model_list[port][1];
+            model_count[port]--;
+          end
+          if (handover[port] && model_count[port] == 2) begin
+            fail($sformatf("port %0d: hand-over with both slots full", port));
+          end else if (handover[port]) begin
+            model_list[port][model_count[port]] = handover_slot[port];
+            model_count[port]++;
+            handovers++;
+          end
+          if (handover[port] && removed) begin
+            same_edge++;
+          end
         end
       end
     end
@@ -320,9 +405,9 @@ module host_bridge_tb;
         || (rd_valid && (^rd_data) === 1'bx)) begin
       fail("a control output is unknown");
     end
-    if (!bridge_rst_n) begin
+    if (!host_rst_sync_n) begin
       if (rd_valid || rd_ready != 2'b00 || rec_men != 2'b00) begin
-        fail("outputs active while the bridge is in reset");
+        fail("outputs active while the host bridge is in reset");
       end
     end else begin
       if (rd_valid != pipe_valid[2]) begin
@@ -343,20 +428,40 @@ module host_bridge_tb;
     end
   end
 
-  // release_slot moves only while its toggle is still and the core is done
-  int since_toggle [2];
+  // Each release toggle sends a release that the host made. The slot moves
+  // only while its toggle is still and the core is done. The core reset
+  // clears both at host edges, and the host reset leaves them alone.
+  int         since_toggle [2];
   logic [1:0] last_release_toggle;
   logic [1:0] last_release_slot;
+  realtime    host_edge_time = 0;
 
   always @(posedge host_clk) begin
+    logic host_in_reset;
+    logic core_in_reset;
+    host_edge_time = $realtime;
+    host_in_reset  = !host_rst_sync_n;
+    core_in_reset  = !host_core_rst_n;
     #0.5;
     for (int port = 0; port < 2; port++) begin
-      if (!bridge_rst_n) begin
+      logic moved;
+      moved = release_toggle[port] != last_release_toggle[port] || release_slot[port] != last_release_slot[port];
+      if (core_in_reset) begin
+        if (release_toggle[port] || release_slot[port]) begin
+          fail($sformatf("port %0d: release toggle %0b and slot %0d in the core reset", port, release_toggle[port], release_slot[port]));
+        end
         since_toggle[port] = 6;
+      end else if (host_in_reset && moved) begin
+        fail($sformatf("port %0d: release toggle or slot moved in the host reset", port));
       end else if (release_toggle[port] != last_release_toggle[port]) begin
         if (release_slot[port] != last_release_slot[port]) begin
           fail($sformatf("port %0d: release slot and toggle changed together", port));
         end
+        if (!owed[port][release_slot[port]]) begin
+          fail($sformatf("port %0d: release toggle for slot %0d that the host did not release", port, release_slot[port]));
+        end
+        owed[port][release_slot[port]]      = 1'b0;
+        in_flight[port][release_slot[port]] = 1'b1;
         since_toggle[port] = 1;
       end else begin
         if (release_slot[port] != last_release_slot[port] && since_toggle[port] < 6) begin
@@ -367,6 +472,12 @@ module host_bridge_tb;
     end
     last_release_toggle = release_toggle;
     last_release_slot   = release_slot;
+  end
+
+  always @(release_toggle or release_slot) begin
+    if ($realtime != host_edge_time) begin
+      fail("release toggle or slot changed between host edges");
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -433,7 +544,7 @@ module host_bridge_tb;
       waited++;
     end
     if (waited >= 2000) begin
-      fail($sformatf("port %0d: both slots never became full (core free %b, listed %0d, owed %b, delay %0d)", port, core_free[port], model_count[port], owed[port], core_delay[port]));
+      fail($sformatf("port %0d: both slots never became full (core holds %b, listed %0d, owed %b, delay %0d)", port, core_held[port], model_count[port], owed[port], core_delay[port]));
     end else begin
       back_to_back++;
       request_release = '0;
@@ -454,7 +565,7 @@ module host_bridge_tb;
   // rises: only the third is taken
   task automatic host_reset_directed(real low_ns);
     int valids;
-    logic [31:0] first_data;
+    logic [8:0] first_addr;
     host_resets++;
     @(negedge host_clk);
     drive_idle();
@@ -464,7 +575,7 @@ module host_bridge_tb;
     @(negedge host_clk);
     host_rst_n = 1'b1;
     valids = 0;
-    first_data = '0;
+    first_addr = '0;
     for (int cycle = 1; cycle <= 8; cycle++) begin
       if (cycle <= 3) begin
         request_en   = 1'b1;
@@ -478,11 +589,11 @@ module host_bridge_tb;
       @(negedge host_clk);
       if (rd_valid) begin
         valids++;
-        first_data = rd_data;
+        first_addr = pipe_addr[2];
       end
     end
-    if (valids != 1 || first_data != memory[0][3]) begin
-      fail($sformatf("after a host reset %0d requests were taken, data %08h", valids, first_data));
+    if (valids != 1 || first_addr != 9'd3) begin
+      fail($sformatf("after a host reset %0d requests were taken, the first at %03h", valids, first_addr));
     end else begin
       early_refused++;
     end
@@ -491,6 +602,9 @@ module host_bridge_tb;
   task automatic core_reset(real low_ns);
     core_resets++;
     #($urandom_range(90, 1) * 0.1 + 0.011);
+    if (handover_toggle != 2'b00) begin
+      core_resets_toggled++;
+    end
     core_rst_n = 1'b0;
     #(low_ns);
     core_rst_n = 1'b1;
@@ -501,6 +615,20 @@ module host_bridge_tb;
     #($urandom_range(90, 1) * 0.1 + 0.011);
     host_rst_n = 1'b0;
     #(low_ns);
+    host_rst_n = 1'b1;
+  endtask
+
+  // a host reset that the core sees a given number of core edges after a
+  // hand-over
+  task automatic host_reset_after_handover(int edges);
+    logic [1:0] toggle;
+    host_resets++;
+    toggle = handover_toggle;
+    wait (handover_toggle != toggle);
+    repeat (edges) @(posedge core_clk);
+    #($urandom_range(80, 1) * 0.1 + 0.011);
+    host_rst_n = 1'b0;
+    #160.0;
     host_rst_n = 1'b1;
   endtask
 
@@ -534,7 +662,8 @@ module host_bridge_tb;
   // ------------------------------------------------------------------------
 
   initial begin
-    model_clear();
+    model_host_reset();
+    model_core_clear();
     for (int port = 0; port < 2; port++) begin
       since_toggle[port] = 6;
       for (int word = 0; word < 256; word++) begin
@@ -585,6 +714,15 @@ module host_bridge_tb;
       run_cycles(500);
     end
 
+    // host resets close after a hand-over, on both sides of the resend window
+    for (int round = 0; round < 26; round++) begin
+      fork
+        run_cycles(300);
+        host_reset_after_handover(round % 13);
+      join
+      run_cycles(500);
+    end
+
     // both resets together, from a random state
     for (int round = 0; round < 10; round++) begin
       fork
@@ -612,7 +750,7 @@ module host_bridge_tb;
     drive_idle();
     repeat (200) @(negedge host_clk);
     for (int port = 0; port < 2; port++) begin
-      if (owed[port] != 2'b00) begin
+      if (owed[port] != 2'b00 || in_flight[port] != 2'b00) begin
         fail($sformatf("port %0d: releases never reached the core", port));
       end
     end
@@ -621,7 +759,10 @@ module host_bridge_tb;
              reads_checked, handovers, releases_taken, releases_ignored, releases_delivered);
     $display("same-edge hand-over and release %0d, back-to-back releases %0d, resets host %0d core %0d, refused early requests %0d",
              same_edge, back_to_back, host_resets, core_resets, early_refused);
-    if (reads_checked < 1000 || handovers < 100 || same_edge == 0 || releases_ignored == 0 || back_to_back < 20 || early_refused < 10) begin
+    $display("hand-overs sent again after a host reset %0d, core resets with a hand-over toggle high %0d",
+             resends, core_resets_toggled);
+    if (reads_checked < 1000 || handovers < 100 || same_edge == 0 || releases_ignored == 0 || back_to_back < 20 || early_refused < 10
+        || resends < 5 || core_resets_toggled < 5) begin
       fail("a case was not reached");
     end
     if (errors == 0) begin

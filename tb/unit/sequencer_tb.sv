@@ -45,18 +45,18 @@ module sequencer_tb;
     .rst_n     (host_rst_sync_n)
   );
 
-  reset_sync u_core_reset_to_host (
-    .clk       (host_clk),
-    .arst_n    (core_rst_sync_n),
-    .test_mode (1'b0),
-    .rst_n     (host_core_rst_n)
+  sync_bit u_core_reset_to_host (
+    .clk   (host_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_sync_n),
+    .q     (host_core_rst_n)
   );
 
-  reset_sync u_host_reset_to_core (
-    .clk       (core_clk),
-    .arst_n    (host_rst_sync_n),
-    .test_mode (1'b0),
-    .rst_n     (core_host_rst_n)
+  sync_bit u_host_reset_to_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (host_rst_sync_n),
+    .q     (core_host_rst_n)
   );
 
   // ------------------------------------------------------------------------
@@ -258,11 +258,29 @@ module sequencer_tb;
     int l;
     int n2;
     int pass_rank;
+    int order [4];
     script_count[p] = ($urandom_range(0, 9) == 0) ? 0 : $urandom_range(1, 4);
+    for (int q = 0; q < 4; q++) begin
+      cand_metric[p][q] = ($urandom_range(0, 3) == 0) ? 10'd600 : 10'($urandom());
+      cand_offset[p][q] = 11'($urandom());
+    end
+
+    // The candidates are q = 0 up to the count, ranked by metric, highest
+    // first, equal metrics by q. The missing q values follow in increasing
+    // order.
     for (int r = 0; r < 4; r++) begin
-      cand_rank_q[p][r] = 2'($urandom());
-      cand_metric[p][r] = 10'($urandom());
-      cand_offset[p][r] = 11'($urandom());
+      order[r] = r;
+    end
+    for (int i = 1; i < script_count[p]; i++) begin
+      for (int j = i; j > 0 && cand_metric[p][order[j]] > cand_metric[p][order[j - 1]]; j--) begin
+        int swap;
+        swap         = order[j];
+        order[j]     = order[j - 1];
+        order[j - 1] = swap;
+      end
+    end
+    for (int r = 0; r < 4; r++) begin
+      cand_rank_q[p][r] = 2'(order[r]);
     end
     burst_power[p]    = ($urandom_range(0, 15) == 0) ? 24'd0 : 24'($urandom_range(1, 24'hFFFFFF));
     sync_index[p]     = $urandom();
@@ -342,7 +360,9 @@ module sequencer_tb;
   int      overruns_sent [2];
   int      records_lost [2];
   int      records_read [2];
-  int      records_in_reset = 0;
+  int      records_waited = 0;
+  int      resends = 0;
+  int      late_resets = 0;
 
   function automatic record_t expected_record(int p);
     record_t record;
@@ -377,8 +397,9 @@ module sequencer_tb;
     for (int i = 0; i < script_tried[p]; i++) begin
       record.words[4][4*i +: 4] = {1'b0, script_outcome[p][i]};
     end
-    for (int i = 0; i < script_count[p]; i++) begin
-      record.words[4][16 + 2*i +: 2] = cand_rank_q[p][i];
+    // a rank without a candidate holds the missing q of the same number
+    for (int i = 0; i < 4; i++) begin
+      record.words[4][16 + 2*i +: 2] = (i < script_count[p]) ? cand_rank_q[p][i] : 2'(i);
     end
     record.words[5]  = {8'd0, burst_power[p]};
     record.words[14] = sync_index[p];
@@ -569,6 +590,8 @@ module sequencer_tb;
   logic [1:0] waiting_close;
   logic [1:0] waiting_slot;
   logic [1:0] writing_record;
+  logic [1:0] waiting_handover;
+  logic [1:0] release_event;
   int         slot_wait_cycles = 0;
   logic [1:0] slot_taken;
   logic [1:0] taken_before = '0;
@@ -584,6 +607,28 @@ module sequencer_tb;
   assign waiting_close[1]  = (dut.g_port[1].u_context.state == 4'd6);
   assign writing_record[0] = (dut.g_port[0].u_context.state == 4'd7);
   assign writing_record[1] = (dut.g_port[1].u_context.state == 4'd7);
+  assign waiting_handover[0] = (dut.g_port[0].u_context.state == 4'd9);
+  assign waiting_handover[1] = (dut.g_port[1].u_context.state == 4'd9);
+  assign release_event[0]    = dut.g_port[0].release_event;
+  assign release_event[1]    = dut.g_port[1].release_event;
+
+  // The host reset as the sequencer took it at the last core edge and at
+  // the one before. A hand-over made within ten core edges before the first
+  // edge that takes it is sent again, with its slot, at the first edge that
+  // takes the host side out of reset (block specification, section 12.6).
+  localparam int RESEND_EDGES = 10;
+
+  logic       host_at_edge          = 1'b0;
+  logic       host_at_previous_edge = 1'b0;
+  int         handover_cycle [2]    = '{0, 0};
+  record_t    handover_record [2];
+  logic [1:0] handover_record_slot  = '0;
+  logic [1:0] resend_due            = '0;
+  logic [1:0] waited_reset          = '0;
+
+  // releases the host has made, before and after their toggle
+  logic [1:0] release_made [2] = '{2'b00, 2'b00};
+  logic [1:0] release_sent [2] = '{2'b00, 2'b00};
 
   function automatic logic [15:0] gray(int count);
     return 16'(count) ^ (16'(count) >> 1);
@@ -613,21 +658,71 @@ module sequencer_tb;
         errors++;
       end
 
-      // hand-over: slot stable across the toggle, toggle with record_done
-      if (handover_toggle[p] != toggle_before[p] && core_host_rst_n) begin
+      // the first edge that takes the host reset: the host lists only a
+      // hand-over that is sent again
+      if (!host_at_edge && host_at_previous_edge) begin
+        records_lost[p] += expected[p].size();
+        expected[p]   = {};
+        slots_held[p] = '0;
+        if (handover_cycle[p] > 0 && core_cycle - handover_cycle[p] > RESEND_EDGES
+            && core_cycle - handover_cycle[p] <= RESEND_EDGES + 4) begin
+          late_resets++;
+        end
+        if (resend_due[p] || (handover_cycle[p] > 0 && core_cycle - handover_cycle[p] <= RESEND_EDGES)) begin
+          resend_due[p] = 1'b1;
+          slots_held[p][handover_record_slot[p]] = 1'b1;
+          expected[p].push_back(handover_record[p]);
+          records_lost[p]--;
+        end
+      end
+
+      // hand-over: slot stable across the toggle, toggle with record_done,
+      // or the hand-over sent again; none while the host side is in reset
+      if (!host_at_edge) begin
+        if (handover_toggle[p] != 1'b0) begin
+          $display("ERROR port %0d: hand-over toggle not cleared in the host reset", p);
+          errors++;
+        end
+        if (record_done[p]) begin
+          $display("ERROR port %0d: record_done while the core sees the host reset", p);
+          errors++;
+        end
+        if (waiting_handover[p]) begin
+          waited_reset[p] = 1'b1;
+        end
+      end else if (handover_toggle[p] != toggle_before[p]) begin
         if (handover_slot[p] != slot_before[p]) begin
           $display("ERROR port %0d: slot changed with the toggle", p);
           errors++;
         end
-        if (!record_done[p]) begin
+        if (record_done[p]) begin
+          if (resend_due[p]) begin
+            $display("ERROR port %0d: a new hand-over before the one sent again", p);
+            errors++;
+          end
+          handover_record_slot[p] = handover_slot[p];
+        end else if (resend_due[p] && !host_at_previous_edge) begin
+          if (handover_slot[p] != handover_record_slot[p]) begin
+            $display("ERROR port %0d: hand-over sent again with slot %0d, expected %0d", p, handover_slot[p], handover_record_slot[p]);
+            errors++;
+          end
+          resend_due[p] = 1'b0;
+          resends++;
+        end else begin
           $display("ERROR port %0d: toggle without record_done", p);
           errors++;
         end
+        handover_cycle[p] = core_cycle;
         slots_held[p][handover_slot[p]] = 1'b1;
-      end
-      if (record_done[p] && core_host_rst_n && handover_toggle[p] == toggle_before[p]) begin
-        $display("ERROR port %0d: record_done without a toggle", p);
-        errors++;
+      end else begin
+        if (record_done[p]) begin
+          $display("ERROR port %0d: record_done without a toggle", p);
+          errors++;
+        end
+        if (resend_due[p] && !host_at_previous_edge) begin
+          $display("ERROR port %0d: hand-over not sent again as the host side left reset", p);
+          errors++;
+        end
       end
 
       // the core writes only slots that the host does not hold
@@ -635,8 +730,14 @@ module sequencer_tb;
         $display("ERROR port %0d: write of word %0d in slot %0d held by the host", p, rec_a_addr[p][6:0], rec_a_addr[p][7]);
         errors++;
       end
-      if (!core_host_rst_n) begin
-        slots_held[p] = '0;
+
+      // each release that the core takes was sent by the host bridge
+      if (release_event[p]) begin
+        if (!release_sent[p][release_slot[p]]) begin
+          $display("ERROR port %0d: release of slot %0d that the host never sent", p, release_slot[p]);
+          errors++;
+        end
+        release_sent[p][release_slot[p]] = 1'b0;
       end
 
       // slot 1 only when slot 0 is held, or its release is still on the way
@@ -671,11 +772,11 @@ module sequencer_tb;
         record_t record;
         record = expected_record(p);
         records_done[p]++;
-        if (core_host_rst_n) begin
-          expected[p].push_back(record);
-        end else begin
-          records_lost[p]++;
-          records_in_reset++;
+        expected[p].push_back(record);
+        handover_record[p] = record;
+        if (waited_reset[p]) begin
+          records_waited++;
+          waited_reset[p] = 1'b0;
         end
         if (closed_at[p] > 0) begin
           if (core_cycle - closed_at[p] > write_cycles_worst) begin
@@ -702,8 +803,10 @@ module sequencer_tb;
       toggle_before[p] = handover_toggle[p];
       slot_before[p]   = handover_slot[p];
     end
+    host_at_previous_edge = host_at_edge;
+    host_at_edge          = core_host_rst_n;
     if (core_cycle > WATCHDOG_CYCLES) begin
-      $display("BENCH FAIL (watchdog)");
+      $display("UNIT FAIL sequencer: watchdog");
       $finish;
     end
   end
@@ -783,9 +886,13 @@ module sequencer_tb;
     forever begin
       @(negedge host_clk);
       if (host_rd_ready[p] && host_rst_sync_n) begin
-        generation = host_generation;
+        // the other port's reads may have spanned a host reset
         host_port.get(1);
-        host_take(p, slot, taken);
+        generation = host_generation;
+        taken      = 1'b0;
+        if (host_rd_ready[p] && host_rst_sync_n) begin
+          host_take(p, slot, taken);
+        end
         host_port.put(1);
 
         // hold the slot a while, so that both slots fill at times
@@ -793,14 +900,46 @@ module sequencer_tb;
           repeat ($urandom_range(0, 3000)) @(negedge host_clk);
         end
         if (taken && generation == host_generation) begin
-          slots_held[p][slot]  = 1'b0;
-          released_at[p][slot] = core_cycle;
-          host_rd_release[p]   = 1'b1;
+          slots_held[p][slot]   = 1'b0;
+          released_at[p][slot]  = core_cycle;
+          release_made[p][slot] = 1'b1;
+          host_rd_release[p]    = 1'b1;
           @(negedge host_clk);
           host_rd_release[p] = 1'b0;
         end
       end
     end
+  endtask
+
+  // A release toggle sends a release that the host made. The host reset
+  // drops the releases that the host bridge has not sent.
+  logic [1:0] release_toggle_before = '0;
+
+  always @(negedge host_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (release_toggle[p] != release_toggle_before[p]) begin
+        if (!release_made[p][release_slot[p]]) begin
+          $display("ERROR port %0d: release toggle for slot %0d that the host did not release", p, release_slot[p]);
+          errors++;
+        end
+        release_made[p][release_slot[p]] = 1'b0;
+        release_sent[p][release_slot[p]] = 1'b1;
+      end
+      if (!host_rst_sync_n) begin
+        release_made[p] = 2'b00;
+      end
+    end
+    release_toggle_before = release_toggle;
+  end
+
+  // Host reset at a time that no clock edge shares. The records that the
+  // host holds are lost once the core sees the reset.
+  task automatic host_reset(real low_ns);
+    #($urandom_range(80, 1) * 0.1 + 0.011);
+    host_rst_n = 1'b0;
+    host_generation++;
+    #(low_ns);
+    host_rst_n = 1'b1;
   endtask
 
   // ------------------------------------------------------------------------
@@ -855,7 +994,7 @@ module sequencer_tb;
       run_host(1);
     join_none
 
-    // both ports together, the host slow at times, then a host reset
+    // both ports together, the host slow at times, then host resets
     fork
       begin
         for (int i = 0; i < PACKETS_PER_PORT; i++) begin
@@ -873,18 +1012,19 @@ module sequencer_tb;
         wait (records_done[0] >= PACKETS_PER_PORT / 2);
 
         // Host reset of the minimum length, with records held by the host
-        // and one being written, so that it is handed over in the reset.
+        // and one being written, which waits for the host side.
         @(negedge core_clk);
         wait (writing_record[0] || writing_record[1]);
-        @(negedge host_clk);
-        host_rst_n = 1'b0;
-        host_generation++;
-        records_lost[0] += expected[0].size();
-        records_lost[1] += expected[1].size();
-        expected[0]  = {};
-        expected[1]  = {};
-        #160;
-        host_rst_n   = 1'b1;
+        host_reset(160.0);
+
+        // host resets 0 to 12 core edges after a hand-over, on both sides
+        // of the resend window
+        for (int edges = 0; edges <= 12; edges++) begin
+          repeat (3000) @(negedge core_clk);
+          wait (record_done != 2'b00);
+          repeat (edges) @(negedge core_clk);
+          host_reset(160.0);
+        end
         host_holding = 1'b0;
       end
     join
@@ -895,11 +1035,12 @@ module sequencer_tb;
     $display("INFO records handed over %0d/%0d, read %0d/%0d, lost in the host reset %0d/%0d",
              records_done[0], records_done[1], records_read[0], records_read[1], records_lost[0], records_lost[1]);
     $display("INFO %0d cycles waited for a slot with both slots held", slot_wait_cycles);
-    $display("INFO %0d records handed over while the host was in reset", records_in_reset);
     $display("INFO slot 1 taken %0d times", slot_one_taken);
     $display("INFO arithmetic: at most %0d cycles from re-encoder done to the last result write", measure_worst);
     $display("INFO record write: %0d to %0d cycles from the closed burst to record_done",
              write_cycles_best, write_cycles_worst);
+    $display("INFO %0d records waited for the host reset, %0d hand-overs sent again, %0d host resets seen 11 to 14 edges after a hand-over",
+             records_waited, resends, late_resets);
     if (expected[0].size() != 0 || expected[1].size() != 0) begin
       $display("ERROR records never read: %0d %0d", expected[0].size(), expected[1].size());
       errors++;
@@ -910,18 +1051,24 @@ module sequencer_tb;
         errors++;
       end
     end
-    if (records_in_reset == 0) begin
-      $display("ERROR no record handed over in the host reset");
+    if (records_waited == 0 || resends == 0 || late_resets == 0) begin
+      $display("ERROR a host reset case was not reached");
       errors++;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (release_made[p] != 2'b00 || release_sent[p] != 2'b00) begin
+        $display("ERROR port %0d: releases never reached the core", p);
+        errors++;
+      end
     end
     if (slot_wait_cycles == 0) begin
       $display("ERROR no wait with both slots held");
       errors++;
     end
     if (errors == 0) begin
-      $display("BENCH PASS");
+      $display("UNIT PASS sequencer");
     end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
+      $display("UNIT FAIL sequencer: %0d errors", errors);
     end
     $finish;
   end

@@ -67,18 +67,18 @@ module slot_handshake_tb;
     .rst_n     (host_rst_sync_n)
   );
 
-  reset_sync u_core_reset_to_host (
-    .clk       (host_clk),
-    .arst_n    (core_rst_sync_n),
-    .test_mode (1'b0),
-    .rst_n     (host_core_rst_n)
+  sync_bit u_core_reset_to_host (
+    .clk   (host_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_sync_n),
+    .q     (host_core_rst_n)
   );
 
-  reset_sync u_host_reset_to_core (
-    .clk       (core_clk),
-    .arst_n    (host_rst_sync_n),
-    .test_mode (1'b0),
-    .rst_n     (core_host_rst_n)
+  sync_bit u_host_reset_to_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (host_rst_sync_n),
+    .q     (core_host_rst_n)
   );
 
   // ------------------------------------------------------------------------

@@ -5,12 +5,14 @@
 
 from model import decoder
 from model.analyzer import Analyzer, CLOSE_FULL, CLOSE_IDLE, TRACE_SYMBOLS
+from model.frontend import REPEAT_SAMPLES
 from model.packet import Burst, Impairments, PacketSpec
 from model.stimulus import FIRST_WRITE, TAIL_SAMPLES, Run, random_payload
 
 NOISE          = 40
 RANK_THRESHOLD = 625
 ONES_LENGTH    = 37
+FEW_SEED       = 50
 
 
 def search_fourth(coding_s2, length):
@@ -35,6 +37,17 @@ def search_fourth(coding_s2, length):
                 and packet.reported.outcome == decoder.OUTCOME_PASS):
             return burst, seed, len(attempts)
     raise RuntimeError("no seed ranks the true start fourth")
+
+
+def few_candidate_cuts(seed):
+    """Burst lengths that close before n* + 64, on n* + 64 and on n* + 128."""
+    spec = PacketSpec(random_payload(seed, 10))
+    whole = Burst(spec, Impairments(noise=NOISE), seed=seed, leading=300, trailing=TAIL_SAMPLES)
+    trial = Run("search", "")
+    trial.configure(FIRST_WRITE, 0)
+    trial.burst(0, 1000, whole)
+    packet = Analyzer().run(trial.stimulus(trial.last_event() + 20000)).packets[0][0]
+    return [packet.n0 + 4, packet.phase + REPEAT_SAMPLES + 1, packet.phase + 2 * REPEAT_SAMPLES + 1]
 
 
 def build():
@@ -199,6 +212,31 @@ def build():
         return passed and lost > 0, "; ".join(details)
     run.check("a burst that closes on its packet's last sample passes or lacks only the last symbol, "
               "and at least one lacks it", last_sample)
+
+    # ----------------------------------------------------------------------
+    # Port 0: bursts that close before candidates 1, 2 and 3
+    # ----------------------------------------------------------------------
+
+    few = []
+    for count, cut in enumerate(few_candidate_cuts(FEW_SEED), start=1):
+        burst = Burst(PacketSpec(random_payload(FEW_SEED, 10)), Impairments(noise=NOISE), seed=FEW_SEED,
+                      leading=300, truncate=cut)
+        few.append(run.burst(0, run.accept_start(0, burst), burst,
+                             label="S=8 L=10 closed with %d candidate%s" % (count, "" if count == 1 else "s")))
+
+    # Candidates 0 to count - 1 exist, so the missing q values are count to 3.
+    def missing_ranks(result):
+        found = []
+        passed = True
+        for count, placement in enumerate(few, start=1):
+            packet = [packet for packet in result.packets[0]
+                      if placement.first_cycle <= packet.sync_cycle <= placement.last_cycle][0]
+            ranking = [candidate["q"] for candidate in packet.ranking]
+            by_rank = [packet.words[4] >> (16 + 2 * rank) & 3 for rank in range(4)]
+            passed = passed and len(ranking) == count and by_rank == ranking + list(range(count, 4))
+            found.append("ranking %s, word 4 bits 23:16 %02x" % (ranking, packet.words[4] >> 16 & 0xFF))
+        return passed, "; ".join(found)
+    run.check("ranks without a candidate list the missing q in increasing order", missing_ranks)
     return run
 
 

@@ -5,6 +5,7 @@
 
 from model import coding
 from model import decoder
+from model import registers
 from model.packet import Burst, Impairments, PacketSpec
 from model.stimulus import FIRST_WRITE, TAIL_SAMPLES, Run, random_payload
 
@@ -101,7 +102,8 @@ def build():
 
     # back to the standard address and whitening
     cycle = run.idle_cycle(0, length_bound=0)
-    run.configure(cycle, 0, access_address=0x8E89BED6, sync_threshold=560)
+    run.configure(cycle, 0, access_address=0x8E89BED6,
+                  sync_threshold=registers.WRITABLE[registers.OFFSET_THRESHOLD][1])
     start = cycle + run.settle(3)
 
     cases = [

@@ -22,7 +22,16 @@ from the build, and `make signoff` runs it.
 
 ## Targets and results
 
-The base revision is signed off: the sign-off command gave **SIGNOFF
+This commit's RTL is neither laid out nor signed off. It holds five
+functional fixes over release 1.0 (see RTL freeze), and its base layout,
+run 25 (`make trim` from this RTL, `runs/25_fixes_run.rst`), was running
+when it was committed. The ECO revision has not been built on it. The
+signed databases below are release 1.0's, whose RTL has four of the
+defects and whose change order the fifth.
+The last column of the table gives this RTL's results where the bench and
+the project's RTL checks measure them.
+
+Release 1.0's base revision is signed off: the sign-off command gave **SIGNOFF
 PASS** (29 groups passed) on run 23's trim database, the trim stage on run
 22's closure database (`runs/23_trim.rst`), in a whole run at 0cb1095
 (`signoff run signoff/coded_analyzer.toml -j 5 --record`, from 00:16 to
@@ -38,40 +47,40 @@ several sessions, not by one `make signoff` from a clean checkout (see
 Release 1.0 and Open items). The table gives the sign-off command's figures
 unless it names another source.
 
-| Target | Required | Base revision (run 23) | ECO revision (on run 23) | Where |
-|---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup +0.173 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | setup +0.088 ns | sign-off (slack) |
-| Hold, fast and slow corners | 0 ns | met at every corner (worst +0.0145 ns, fast) | met at every corner (worst +0.0136 ns, fast) | sign-off (slack) |
-| Recovery and removal | 0 ns | pass | pass | sign-off (slack) |
-| Shift mode | 50 ns scan clock | setup +29.06 ns, hold +0.0145 ns | setup +28.94 ns, hold +0.0136 ns | sign-off (slack) |
-| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles | `make bench`, sign-off (bench) |
-| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 461 cycles over 24 per byte at most (259 in the workload run) | 259 in the workload run | `make bench`, `make eco-bench` |
-| Bench runs | all pass | 16 of 16 items, eleven runs | 16 of 16 items, with the tie rule and tie count cases | sign-off (bench) |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 | 22 of 22 | sign-off (gatesim) |
-| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names | sign-off (equiv) |
-| Final netlist against the RTL | proved | proved (6 of 6) | proved against the patched RTL (7 of 7; 12 of 42,541 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | sign-off (rtl) |
-| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | sign-off (crossings) |
-| Coverage of lines and branches | 90% | 98.4% and 97.9% (passes, 3 of 3) | passes (3 of 3) | `make bench`, sign-off (coverage) |
-| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2); the three control survivors are the equivalent ones of the open items | passes (2 of 2) on the patched RTL, the same three survivors | sign-off (mutants); `make mutant-proofs` |
-| Output trace against the cycle reference | identical | identical on all eleven cases | every difference from the base is record word 15 or a decision at a tie (four of the eleven cases differ: bursts, noise, ties and twins) | `make trace-compare`, `make eco-trace-compare` (both at f9441e7's RTL) |
-| No control output unknown after reset | none | none | \- | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 69,559 logic cells, buffers and ties aside (the size group passes); 1.6626 mm2 of cells with the tree, repair and spares | the size group passes; 1.670 mm2 of cells | sign-off (size), run 23 |
-| ECO within 2% of the instances | 2% | \- | 1,315 cells added, removed, resized or renamed (1.46% of 90,310); none moved without a change of type; 826 untouched nets rerouted by the detailed router | `make eco`, `runs/eco_stage.rst`, section 18 |
-| Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6), the frozen table of f9441e7 listing each exception with its reason | sign-off (frozen) |
-| Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | \- | run 23, floorplan check |
-| Global route overflow | none | none, 7.48 m of wire (run 19's global route) | \- | run 19 |
-| Routing violations | none | none; the routing group passes | none; the routing group passes | sign-off (routing) |
-| Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7) | sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report on the trim stage's extraction reads core registers 4.183 to 4.856 ns (0.672 ns, over 0.30: open) and eleven gate groups 0.107 to 0.211 ns from the free registers (over 0.10: open), port registers inside their windows; the fast corner and the shift mode pass (run 24's report; with the global routes' estimate it read 0.443 ns and 0.080 ns) | tree unchanged (the frozen clock tree passes); clocks group passes (22 of 22) | sign-off (clocks), `make clock-report` |
-| Slew, capacitance and fanout | the kit's and the macros' limits | none over (19 of 19) | none over (19 of 19) | sign-off (electrical) |
-| Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-scan-shift` (run 23) |
-| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | `make spare_report`, `runs/eco_stage.rst` |
-| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 23) | pass (run 23's ECO) | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst`, section 7 |
-| LVS | clean | clean (11 of 11) | clean (11 of 11) | sign-off (lvs) |
-| Antennas | clean | none over the ratio (trim route none) | none over the ratio (13 nets, then none; its round's route none) | sign-off (antenna) |
-| Static drop per rail | 3% | passes; VDD 1.585 mV (0.13%), VSS 0.962 mV (0.08%) | passes (2 of 2) | sign-off (ir) |
-| Power | computed | passes (5 of 5); 114.18 mW | passes (5 of 5) | sign-off (power) |
-| DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean: the drc group passes (3 of 3), with the same notes | sign-off (drc) |
+| Target | Required | Release 1.0, base (run 23) | Release 1.0, ECO (on run 23) | This commit's RTL | Where |
+|---|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup +0.173 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | setup +0.088 ns | not laid out yet (run 25) | sign-off (slack) |
+| Hold, fast and slow corners | 0 ns | met at every corner (worst +0.0145 ns, fast) | met at every corner (worst +0.0136 ns, fast) | not laid out yet | sign-off (slack) |
+| Recovery and removal | 0 ns | pass | pass | not laid out yet | sign-off (slack) |
+| Shift mode | 50 ns scan clock | setup +29.06 ns, hold +0.0145 ns | setup +28.94 ns, hold +0.0136 ns | not laid out yet | sign-off (slack) |
+| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles | 11 cycles | `make bench`, sign-off (bench) |
+| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 581 cycles over 24 a byte at most (retries run: 605 cycles on port 1 for an S=8 packet of L = 1 sent to both ports, three coded zero bits ahead of address 0, whose candidates 0 to 2 fail at the header); 259 in the workload run | 581 at most, the same packet (retries run); 259 in the workload run | 581 at most, the same packet; 259 in the workload run (both revisions) | `make bench`, `make eco-bench` |
+| Bench runs | all pass | 16 of 16 items, eleven runs | 16 of 16 items, with the tie rule and tie count cases | 17 of 17 items, twelve runs; ECO revision 17 of 17 | sign-off (bench) |
+| Bench on the synthesized and final netlists | all pass | 22 of 22 | 22 of 22 | not run | sign-off (gatesim) |
+| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names | not run | sign-off (equiv) |
+| Final netlist against the RTL | proved | proved (6 of 6) | proved against the patched RTL (7 of 7; 12 of 42,541 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | not run | sign-off (rtl) |
+| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | passes on run 25's placed database (the crossings group alone, with that database as its layout) | sign-off (crossings) |
+| Coverage of lines and branches | 90% | 98.4% and 97.9% (passes, 3 of 3) | passes (3 of 3) | 98.4% and 97.7% (passes, 3 of 3) | `make bench`, sign-off (coverage) |
+| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2); the three control survivors are the equivalent ones of the open items | passes (2 of 2) on the patched RTL, the same three survivors | passes (2 of 2): 29 of 30 and 17 of 20; `ring_node.sv:210` survives the bench and is caught by the configuration crossing bench, with the three equivalent ones (Verification Plan, section 4) | sign-off (mutants); `make mutant-proofs` |
+| Output trace against the cycle reference | identical | identical on all eleven cases | every difference from the base is record word 15 or a decision at a tie (four of the eleven cases differ: bursts, noise, ties and twins) | each difference is a listed one-line change (the threshold's reset value, record word 4) or follows a reset (nine of twelve cases change); ECO: word 15 or a decision at a tie (noise, retries, ties) | `make trace-compare`, `make eco-trace-compare` (both at f9441e7's RTL) |
+| No control output unknown after reset | none | none | \- | none | `make four-state` |
+| Cells | about 33,000 planned; lock 66,000 | 69,559 logic cells, buffers and ties aside (the size group passes); 1.6626 mm2 of cells with the tree, repair and spares | the size group passes; 1.670 mm2 of cells | 70,267 logic cells after synthesis, buffers aside (run 25) | sign-off (size), run 23 |
+| ECO within 2% of the instances | 2% | \- | 1,315 cells added, removed, resized or renamed (1.46% of 90,310); none moved without a change of type; 826 untouched nets rerouted by the detailed router | dry run only: a patch of 723 cells on the synthesized base (1.02% of 70,748); the changed cones hold 2,505 cells (3.5%), over 2% as on release 1.0's RTL (Open items) | `make eco`, `runs/eco_stage.rst`, section 18 |
+| Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6), the frozen table of f9441e7 listing each exception with its reason | not laid out yet | sign-off (frozen) |
+| Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | \- | not laid out yet | run 23, floorplan check |
+| Global route overflow | none | none, 7.48 m of wire (run 19's global route) | \- | not laid out yet | run 19 |
+| Routing violations | none | none; the routing group passes | none; the routing group passes | not laid out yet | sign-off (routing) |
+| Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7) | not laid out yet | sign-off (grid) |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report on the trim stage's extraction reads core registers 4.183 to 4.856 ns (0.672 ns, over 0.30: open) and eleven gate groups 0.107 to 0.211 ns from the free registers (over 0.10: open), port registers inside their windows; the fast corner and the shift mode pass (run 24's report; with the global routes' estimate it read 0.443 ns and 0.080 ns) | tree unchanged (the frozen clock tree passes); clocks group passes (22 of 22) | not laid out yet | sign-off (clocks), `make clock-report` |
+| Slew, capacitance and fanout | the kit's and the macros' limits | none over (19 of 19) | none over (19 of 19) | not laid out yet | sign-off (electrical) |
+| Scan chains | all shift | all ten chains shift | all ten chains shift | not laid out yet | `make scan-shift`, `make eco-scan-shift` (run 23) |
+| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | not laid out yet | `make spare_report`, `runs/eco_stage.rst` |
+| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 23) | pass (run 23's ECO) | not laid out yet | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst`, section 7 |
+| LVS | clean | clean (11 of 11) | clean (11 of 11) | not laid out yet | sign-off (lvs) |
+| Antennas | clean | none over the ratio (trim route none) | none over the ratio (13 nets, then none; its round's route none) | not laid out yet | sign-off (antenna) |
+| Static drop per rail | 3% | passes; VDD 1.585 mV (0.13%), VSS 0.962 mV (0.08%) | passes (2 of 2) | not laid out yet | sign-off (ir) |
+| Power | computed | passes (5 of 5); 114.18 mW | passes (5 of 5) | not laid out yet | sign-off (power) |
+| DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean: the drc group passes (3 of 3), with the same notes | not laid out yet | sign-off (drc) |
 
 ## Release 1.0
 
@@ -79,7 +88,7 @@ Release 1.0 is commit f9441e7. Both signed databases were built from its
 files, and each passed a whole run of the sign-off command:
 
 | Revision | Database | Stage runs | Sign-off run | Verdict |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | Base | run 23's trim database | run 19 to the final GDS, run 22's closure stage, run 23's trim stage | whole, `-j 5 --record` at 0cb1095, 00:16 to 02:32 | SIGNOFF PASS, 29 passed |
 | ECO | `make eco` on run 23's trim database | run 23's ECO stage, at 0cb1095 | whole, `-j 8 --record` at f9441e7, 01:47 to 03:53 | SIGNOFF PASS, 30 passed |
 
@@ -87,10 +96,17 @@ Between 0cb1095 and f9441e7 only the ECO's frozen table, the reason in the
 ECO configuration and the pending rows changed. At f9441e7 every stage key
 of both revisions matches the stamp of the database that it built (`make
 -n trim` and `make -n eco` have nothing to do), so the committed files are
-those stages' inputs. Later commits add records and documents, and from
-ccd5182 the clock report reads the signed database's extraction and run
-24's probe scripts stand beside the stages; no stage's key changed, so
-`make -n trim` still has nothing to do.
+those stages' inputs. Later commits up to b1a59f7 add records and
+documents, and from ccd5182 the clock report reads the signed database's
+extraction. Up to b1a59f7 no stage's key changed, so `make -n trim` at
+that commit has nothing to do on release 1.0's databases. This commit
+changes the RTL, so every stage builds again. Run 24b's clock step on
+the extraction (`flow/scripts/clock_extracted.tcl`, outside the build and
+CI) runs at b1a59f7 on run 23's trim database (`runs/24_clock_extraction.rst`).
+
+Release 1.0 has the five defects that the RTL freeze section lists. The
+mended RTL needs its own layout and sign-off of both revisions (Open
+items).
 
 The release was not made by one `make signoff` from a clean checkout, as
 the release target asks. The stages ran one after another over several
@@ -108,8 +124,18 @@ f9441e7 four-state, trace-compare and eco-trace-compare.
 The RTL is frozen at commit 390d17a, which took the tie rule of the
 add-compare-select from a kit tie cell (ECO dry run, `runs/eco_dry_run.rst`).
 Later RTL changes need a reason from a report, a review or a failing test.
-Two have been made since, in the sequencer and the ring node, each for a
-crossing hazard that a unit bench showed failing (design review, section 4).
+Two were made before release 1.0, in the sequencer and the ring node, each
+for a crossing hazard that a unit bench showed failing (design review,
+section 4). Five defects found after release 1.0 are mended in this commit,
+each with a test that fails on release 1.0's RTL or change order:
+
+| Defect | Mend | Test |
+|---|---|---|
+| A record finished while the host side is in reset never reached the host | the hand-over waits while the core sees the host reset, and a hand-over made within ten core edges before the core sees it is sent again afterwards (`sequencer.sv`, `port_context.sv`) | `resets` run: 30 host resets beginning 2 to 60 cycles before a hand-over; `reset_crossing_tb`: 54 host resets 0 to 14 edges after one |
+| A peer domain's reset reached registers between their clock edges (the slot decision, the host lists and port B, the configuration copy, the ring node's request and counts) | each peer reset passes a two-stage synchronizer of the receiving clock and clears the handshake synchronously; each toggle restarts only with the reset of the domain that receives it where the other side could see it move (`coded_analyzer.sv`, `sequencer.sv`, `host_bridge.sv`, `slot_list.sv`, `release_sender.sv`, `config_copy.sv`, `ring_node.sv`) | `reset_crossing_tb`: every watched signal moves only at its own clock's edges under 266 resets at swept offsets |
+| A clean packet after receiver noise could sync at preamble repeat 6 and lose the address in the reset configuration | the reset value of `SYNC_THRESHOLD` is 590, with both margins derived in the Block Specification, section 5.2 (`analyzer_pkg.sv`) | `preamble_noise` run: eight packets that a threshold of 560 loses |
+| Record word 4 gave q = 0 for ranks without a candidate | the ranks take the ranking's missing q values in increasing order (`port_context.sv`) | `bursts` run: bursts with one, two and three candidates |
+| At traceback depths of 28 and more, the change order's tie count missed the closing comparison of block 2's last pair and, where the decoder ran on, took pairs past the block's end | the count is taken at each possible end of block 2 with its closing comparison (`eco/change_order.patch`) | `make eco-decoder-depths`: the patched decoder at depths 24 and 48 |
 The full layout of run 7 (1.642 mm2 of cells, 1.994 mm2 of macros) fills
 54% of the notched core of a 1.6:1 outline with the notch at 35% by 40% at
 3,568 x 2,230 um (bounding box 7.957 mm2, notched core 6.748 mm2). The
@@ -144,13 +170,13 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state check, crossing benches, bench and coverage, mutant proofs, mutants, and the flow through global placement and legalization with the early sign-off and the floorplan check |
+| `make ci` | the test command: model self-check, four-state check, crossing benches, the patched decoder at two traceback depths, bench and coverage, mutant proofs, mutants, and the flow through global placement and legalization with the early sign-off and the floorplan check |
 | `make signoff` | both revisions from a clean checkout to GDS (the ECO revision by `make eco` on the base's routed database), `signoff run` of `signoff/coded_analyzer.toml` and of `signoff/coded_analyzer_eco.toml` side by side on 7 threads each, and the project's checks beside them; it takes hours and runs outside CI |
 | `make cases` | writes the bench's stimulus and expected results to `build/cases/` |
 | `make bench`, `make mutants` | `signoff run` of the lock, design, bench and coverage checks, and of the mutants |
 | `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each unit against its mutant |
-| `make trace-compare` | output traces of the cycle reference against the current RTL |
-| `make crossing-benches` | unit benches of the hand-over, release and configuration crossings with the toggles at the crossing bound and the synchronizers on time and late |
+| `make trace-compare` | output traces of the cycle reference against the current RTL, after the one-line functional changes since the reference have been applied to it one by one; each case names the change at which its trace first differs, and any other difference must follow a reset |
+| `make crossing-benches` | unit benches of the hand-over, release and configuration crossings with the toggles at the crossing bound and the synchronizers on time and late, and of each reset against the other domains' clocks |
 | `make synth floorplan place cts grt route final` | the flow stages (then `closure` and `trim`); each stage runs again only when the content of its inputs, or its thread count, changes, and adds its wall time to `build/flow/stage_times.txt`; `FLOORPLAN_VARIANT=rows` builds the earlier macro arrangement |
 | `make pictures` | the final layout with its cells coloured by unit, the global route congestion map and the worst setup path of the final database, as PNG files |
 | `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, a buffer at each pin that the extraction still finds over its slew or capacitance limit, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, then a round on the stage's extraction of the result (the same buffers, setup and hold repair, and a route of the changed nets if any; `flow/scripts/eco_limits_round.tcl`; run 22 is the first run with it), a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant; run 22's took 105.9 min on 10 threads |
@@ -164,6 +190,7 @@ off.
 | `make spare_report` | each spare flip-flop's clock leaf, its fanout, scan neighbours and tied inputs |
 | `make eco-dry-run` | synthesizes the change order's RTL from `eco/` and counts its cells against 2% of the base instances |
 | `make eco` | the ECO revision on the signed routed database: the patched RTL synthesized, its changed cones patched into a copy of the base database on spare cells and new cells beside them, the new registers on spare flops already on the decoders' clock leaves and chains, only the changed nets routed, then a round on the stage's extraction (a buffer at each pin over its limit, slew and capacitance repair with 10% margins, setup repair by sizing and pin swaps, hold repair, no base buffer removed and the clock tree held; `flow/scripts/eco_timing_round.tcl`) and a route of its changed nets, then the count of added, removed, resized and moved cells against 2% (`eco/README.rst`, section 5); the exchanged tie-rule cells take the RTL's instance names; `ECO_START` names another base |
+| `make eco-decoder-depths` | the patched decoder's unit bench at traceback depths 24 and 48, with the tie count compared against the bench's own reference |
 | `make eco-bench`, `make eco-gate-bench` | the bench on the patched RTL, and on an ECO netlist (`ECO_GATE_NETLIST`), against the model with the change order |
 | `make eco-trace-compare` | the output traces of both revisions over every case, each difference shown to be a record word 15 value or a decision at a tie |
 | `make eco-scan-shift`, `make eco-frozen` | the scan shift on the ECO database, and the removed-cell list of the sign-off configuration's frozen table |
@@ -176,6 +203,22 @@ off.
 
 ## Open items
 
+- This commit's RTL is not laid out or signed off. Run 25 builds its base
+  from synthesis to the trim stage; the ECO stage on that database, both
+  whole sign-off runs, the clock report, the hand-off views and the
+  project's layout checks follow it. The ECO's frozen table
+  (`signoff/coded_analyzer_eco.frozen.toml`) lists release 1.0's
+  exceptions and is written again from the new ECO stage.
+- The reset value of `SYNC_THRESHOLD` (590) finds preambles up to about
+  135 kHz of frequency offset in a model run, and about half of them at
+  150 kHz, where 560 found them all but lost about one clean packet in 480
+  after receiver noise (Block Specification, section 5.2). A lower
+  threshold written over the ring finds them at the cost of the early
+  margin.
+- On the access address 0xFFFFFFFF a candidate one bit early can pass the
+  address check and read S=2, and the analysis budget of the Block
+  Specification, section 10.4 does not cover its decode; the bench's case
+  at L = 0 took 391 cycles, and longer payloads were not measured.
 - The core clock's registers spread over 0.672 ns against the 0.30 ns
   target, and eleven gate groups lie 0.107 to 0.211 ns from the free
   registers against 0.10 ns (`make clock-report` on run 23's trim
@@ -225,11 +268,16 @@ off.
   port 1's middle bay and regions for the correlators beside their sample
   pins; run 18's layout shows port 0's correlator spread along the north
   edge.
-- The changed cones of the change order hold 2,686 cells (3.9%), over 2%,
+- The changed cones of the change order hold 2,686 cells (3.9%) on
+  release 1.0's RTL and 2,505 (3.5%) on this commit's, over 2%,
   although the patch on the base adds far fewer; the ECO stage's count
   from the databases is the one that stands (0.94% on run 11's).
-- The mutants check catches 30 of 30 and 17 of 20 (29 and 16 before the
-  twins run). The twins run plays the same failing packets on both ports
+- On release 1.0's RTL the mutants check catches 30 of 30 and 17 of 20 (29
+  and 16 before the twins run); on this commit's RTL, whose reset
+  handshakes changed the draw, 29 of 30 and 17 of 20, where the all
+  draw's survivor (`ring_node.sv:210`, the ring node acknowledging at every
+  ring edge) shows at no output within the specification's timing and is
+  caught by the configuration crossing bench. The twins run plays the same failing packets on both ports
   at the same edges, three times with a packet waiting for a slot, and
   compares the two ports' outputs in every cycle. It catches the two
   survivors that only move a hand-over in time, `release_sender.sv:61`
