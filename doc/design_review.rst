@@ -220,3 +220,51 @@ edges variant holds a macro, no trunk repeater or root lies on a macro or
 in the notch, and the trunk's first net drives two cells. The bays of
 port 0 reach the TopMetal1 straps at x 30 to 730 um over their whole
 length, and port 1's column lies under straps that end at the notch edge.
+
+6 Defects after release 1.0
+===========================
+
+Five defects were reported against release 1.0 (commit f9441e7). Each is
+mended where its cause occurs, and each has a test that fails on release
+1.0's RTL or change order. A sixth case was found by a unit bench while the
+first was mended. The tests are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A host reset asserted 1 to 60 core cycles before a hand-over: the port moved from SETTLE to HANDOVER while the toggle and the handed-over slots were held in reset, so the record was counted and reported but never listed, and the next packet took its slot.
+     - high
+     - The port waits in HANDOVER while the core sees the host reset. A hand-over made within ten core edges before the core sees the host reset is sent again with its slot once the host side has left reset (specification section 12.6).
+     - ``resets`` run: 30 host resets 2 to 60 cycles before a hand-over and resets 0 to 5 and 20 to 41 cycles after one, on both ports; 12 of 30 records lost on release 1.0's RTL. ``reset_crossing_tb``: 54 host resets 0 to 14 core edges after a hand-over; 26 lost on release 1.0's RTL
+   * - 2
+     - A peer domain's reset was asserted asynchronously into the other domains, so the host reset cleared ``handed`` between core edges and the slot decision of a waiting port could split. The same held for the host lists and port B's enables under a core reset, the configuration copy's acknowledge under a ring reset, and the ring node's request, counts and read data under a core reset.
+     - high
+     - Each peer reset passes a two-stage synchronizer of the receiving clock and clears the handshake synchronously. The hand-over toggle restarts only with the host reset and the release toggle only with the core reset (specification section 2).
+     - ``reset_crossing_tb``: 266 resets at swept offsets, every watched signal must change only at its own clock's edges; 1,183 changes between edges on release 1.0's RTL
+   * - 3
+     - In the reset configuration (``SYNC_THRESHOLD`` 560) a clean packet after receiver noise could sync at preamble repeat 6, so that all four candidates missed the access address (about one packet in 480 in a model run).
+     - medium
+     - ``SYNC_THRESHOLD`` resets to 590, with both margins derived (specification section 5.2).
+     - ``preamble_noise`` run: eight packets that 560 loses, all passing at 590
+   * - 4
+     - Record word 4 gave q = 0 for the ranks without a candidate.
+     - low
+     - The ranks take the ranking's missing q values in increasing order (specification section 5.2).
+     - ``bursts`` run: bursts closing with one, two and three candidates
+   * - 5
+     - At traceback depths of 28 and more the change order's tie count missed the closing comparison of block 2's last pair and, where the decoder ran on to release the header, counted pairs past the block's end.
+     - medium
+     - The count is taken at each possible end of block 2 with its closing comparison (change order notes, section 2).
+     - ``make eco-decoder-depths``: the patched decoder's unit bench at depths 24 and 48; 16 errors at 48 with the old patch
+   * - 6
+     - With the mend of case 1, a host that released a record within a host cycle of listing it and then reset could leave its slot freed by the release and kept for a resend at the same edge, so that a waiting packet wrote a slot that was then listed again.
+     - high
+     - A release of the recent slot that the core takes ends the resend window.
+     - ``resend_release_tb``: 6,000 trials with a release and a host reset inside the window; 15,136 writes into a handed slot without the window's end
