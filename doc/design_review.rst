@@ -241,7 +241,7 @@ first was mended. The tests are listed in the following table.
    * - 1
      - A host reset asserted 1 to 60 core cycles before a hand-over: the port moved from SETTLE to HANDOVER while the toggle and the handed-over slots were held in reset, so the record was counted and reported but never listed, and the next packet took its slot.
      - high
-     - The port waits in HANDOVER while the core sees the host reset. A hand-over made within ten core edges before the core sees the host reset is sent again with its slot once the host side has left reset (specification section 12.6).
+     - The port waits in HANDOVER while the core sees the host reset. A hand-over made within ten core edges before the sequencer first samples the host reset low is sent again with its slot once the host side has left reset (specification section 12.6; at the pins, a record whose status_done came up to five core cycles before host_rst_n fell, interface datasheet section 7).
      - ``resets`` run: 30 host resets 2 to 60 cycles before a hand-over and resets 0 to 5 and 20 to 41 cycles after one, on both ports; 12 of 30 records lost on release 1.0's RTL. ``reset_crossing_tb``: 54 host resets 0 to 14 core edges after a hand-over; 26 lost on release 1.0's RTL
    * - 2
      - A peer domain's reset was asserted asynchronously into the other domains, so the host reset cleared ``handed`` between core edges and the slot decision of a waiting port could split. The same held for the host lists and port B's enables under a core reset, the configuration copy's acknowledge under a ring reset, and the ring node's request, counts and read data under a core reset.

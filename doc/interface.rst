@@ -240,9 +240,10 @@ Reset alone      Effect
                  ring registers keep their values, and ``RECORDS`` and ``OVERRUNS`` read zero.
 ``host_rst_n``   Clears the host bridge, its lists of full slots and any read in flight. The core sees the
                  host reset and treats every slot that it had handed over as free; a record that it is
-                 writing is still handed over once the host side has left reset, and so is a record handed
-                 over within ten core cycles before the core saw the reset, unless the core had taken its
-                 release before then.
+                 writing is still handed over once the host side has left reset, and so is a record whose
+                 ``status_done[p]`` came at most five core cycles before the cycle in which ``host_rst_n``
+                 fell (four where the core's synchronizer of the host reset resolves a cycle late), unless
+                 the core had taken its release before it saw the reset.
 ``ring_rst_n``   Returns every ring register to its reset value and drops a frame in progress. The core keeps
                  its copies until the transfer, which then brings the reset values to each idle port
                  (``ENABLE`` = 0, so the port stops accepting syncs after its current packet).

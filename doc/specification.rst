@@ -980,14 +980,19 @@ sees the host reset, a port with a finished record waits in ``HANDOVER``.
 A host reset can reach the host list before a toggle that the core changed
 just earlier, and the core sees that reset up to 82.5 ns after the toggle
 (48.5 ns until the list takes the slot, 8.51 ns of crossing path and three
-core edges). A hand-over made within ten core edges before the core sees the
-host reset is therefore sent again, with the same slot, at the first edge
-at which the core sees the host side out of reset. Its slot stays handed
-over in the meantime, and its record is counted and reported once. The host
-lists it after its reset even where it had already listed it before, unless
-the core has taken the host's release of that slot before it sees the host
-reset, which ends the window. A release that reaches the core only once it
-sees the host reset is not taken, and that record is listed again too.
+core edges). A hand-over is therefore sent again, with the same slot, at the
+first edge at which the core sees the host side out of reset, when the
+sequencer first samples its ``host_rst_n`` input low at one of the ten core
+edges that follow the edge of the toggle (``RESEND_WINDOW``). At the pins
+this is the window that the interface datasheet gives in section 7, because
+``status_done`` rises two core edges after the toggle and the sequencer first
+samples the host reset low at the third core edge after the ``host_rst_n``
+port falls, or the fourth when the synchronizer resolves late. Its slot stays
+handed over in the meantime, and its record is counted and reported once. The
+host lists it after its reset even where it had already listed it before,
+unless the core has taken the host's release of that slot before it sees the
+host reset, which ends the window. A release that reaches the core only once
+it sees the host reset is not taken, and that record is listed again too.
 
 The ring node keeps the held configuration words (``cfg_hold``) over a ring
 reset and clears them only with the core reset. The ring reset reaches the

@@ -405,6 +405,11 @@ Bench                   Content and checks
                         reach the case where the core takes the release of the last hand-over's slot, the waiting
                         packet takes that slot and the core sees the host reset, all within ten core edges of the
                         hand-over
+``resend_window_tb``    whole design; on both ports and both slots, a host holding its records and host resets
+                        falling 0 to 16 core cycles after the cycle of ``status_done`` at three points of the
+                        cycle, with the synchronizers on time and late. The record is listed again, in its slot,
+                        exactly where the interface datasheet, section 7 says (up to five cycles, four when late),
+                        reads back as written after the next packet, and ``RECORDS`` counts it once
 ======================  ==========================================================================================
 
 6 ECO revision

@@ -41,6 +41,16 @@ reset_files=(
   tb/unit/reset_crossing_tb.sv
 )
 
+# The resend window bench also builds the whole design, so that it times the
+# host reset from status_done and reads RECORDS at the pins.
+window_files=(
+  "$rtl/analyzer_pkg.sv" $(ls "$rtl"/*.sv | grep -v -e "/analyzer_pkg.sv$" -e "/sync_bit.sv$")
+  tb/unit/sync_bit_late.sv tb/unit/sg13g2_slgcp_1.sv tb/unit/sg13g2_tiehi.sv tb/unit/sg13g2_tielo.sv
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  tb/unit/resend_window_tb.sv
+)
+
 # The host bridge, sequencer and resend benches model the synchronizers'
 # timing, so they take the wrapper itself.
 host_files=(
@@ -70,6 +80,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module co
   -Mdir "$work/config.obj" -o bench "${config_files[@]}" > "$work/config_build.log" 2>&1 &
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module reset_crossing_tb \
   -Mdir "$work/reset.obj" -o bench "${reset_files[@]}" > "$work/reset_build.log" 2>&1 &
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module resend_window_tb \
+  -Mdir "$work/window.obj" -o bench "${window_files[@]}" > "$work/window_build.log" 2>&1 &
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module host_bridge_tb \
   -Mdir "$work/host.obj" -o bench "${host_files[@]}" > "$work/host_build.log" 2>&1 &
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module sequencer_tb \
@@ -101,6 +113,8 @@ run slot_late     "$work/slot.obj/bench" +sync_late
 run config        "$work/config.obj/bench"
 run reset_on_time "$work/reset.obj/bench"
 run reset_late    "$work/reset.obj/bench" +sync_late
+run window_on_time "$work/window.obj/bench"
+run window_late    "$work/window.obj/bench" +sync_late
 run host_bridge   "$work/host.obj/bench"
 run sequencer     "$work/sequencer.obj/bench"
 run resend        "$work/resend.obj/bench"

@@ -131,7 +131,7 @@ each with a test that fails on release 1.0's RTL or change order:
 
 | Defect | Mend | Test |
 |---|---|---|
-| A record finished while the host side is in reset never reached the host | the hand-over waits while the core sees the host reset, and a hand-over made within ten core edges before the core sees it is sent again afterwards (`sequencer.sv`, `port_context.sv`) | `resets` run: 30 host resets beginning 2 to 60 cycles before a hand-over; `reset_crossing_tb`: 54 host resets 0 to 14 edges after one |
+| A record finished while the host side is in reset never reached the host | the hand-over waits while the core sees the host reset, and a hand-over made within ten core edges before the sequencer first samples the reset is sent again afterwards, which at the pins is a record whose `status_done` came up to five core cycles before `host_rst_n` fell, four where the synchronizer resolves late (`sequencer.sv`, `port_context.sv`) | `resets` run: 30 host resets beginning 2 to 60 cycles before a hand-over; `reset_crossing_tb`: 54 host resets 0 to 14 edges after one |
 | A peer domain's reset reached registers between their clock edges (the slot decision, the host lists and port B, the configuration copy, the ring node's request and counts) | each peer reset passes a two-stage synchronizer of the receiving clock and clears the handshake synchronously; each toggle restarts only with the reset of the domain that receives it where the other side could see it move (`coded_analyzer.sv`, `sequencer.sv`, `host_bridge.sv`, `slot_list.sv`, `release_sender.sv`, `config_copy.sv`, `ring_node.sv`) | `reset_crossing_tb`: every watched signal moves only at its own clock's edges under 266 resets at swept offsets |
 | A clean packet after receiver noise could sync at preamble repeat 6 and lose the address in the reset configuration | the reset value of `SYNC_THRESHOLD` is 590, with both margins derived in the Block Specification, section 5.2 (`analyzer_pkg.sv`) | `preamble_noise` run: eight packets that a threshold of 560 loses |
 | Record word 4 gave q = 0 for ranks without a candidate | the ranks take the ranking's missing q values in increasing order (`port_context.sv`) | `bursts` run: bursts with one, two and three candidates |
