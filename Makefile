@@ -13,7 +13,7 @@ include eco/eco.mk
 include flow/handoff.mk
 
 .PHONY: cases model-test bench mutants mutant-proofs mutant-proofs-fault trace-compare trace-compare-fault \
-        crossing-benches ci ci-flow
+        crossing-benches capture-bench ci ci-flow
 
 # --------------------------------------------------------------------------
 # Verification
@@ -46,6 +46,10 @@ trace-compare: cases
 # handshake's timing, and resets of one domain against the others' clocks
 crossing-benches:
 	scripts/crossing_benches.sh
+
+# the front end and the correlator against the unit bench's own model
+capture-bench:
+	tb/unit/run_capture_tb.sh rtl build/capture_bench
 
 # --------------------------------------------------------------------------
 # Verification of the ECO revision
@@ -96,7 +100,7 @@ ci-flow:
 	cp $(CI_RESULTS)/3_legal.odb build/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/placed.odb --out build/signoff/early
 
-ci: model-test four-state crossing-benches eco-decoder-depths bench
+ci: model-test four-state crossing-benches capture-bench eco-decoder-depths bench
 	{ $(MAKE) mutant-proofs && $(MAKE) mutants; } > build/mutants.log 2>&1 & mutants=$$!; \
 	$(MAKE) ci-flow; flow=$$?; \
 	wait $$mutants; status=$$?; \

@@ -251,8 +251,8 @@ first was mended. The tests are listed in the following table.
    * - 3
      - In the reset configuration (``SYNC_THRESHOLD`` 560) a clean packet after receiver noise could sync at preamble repeat 6, so that all four candidates missed the access address (about one packet in 480 in a model run).
      - medium
-     - ``SYNC_THRESHOLD`` resets to 590, with both margins derived (specification section 5.2).
-     - ``preamble_noise`` run: eight packets that 560 loses, all passing at 590
+     - The candidates follow the peak of M over the repeats after the sync, and ``SYNC_THRESHOLD`` resets to 540 (section 7).
+     - ``preamble_noise`` run: eight packets that 560 loses with candidates at n* + 64 q
    * - 4
      - Record word 4 gave q = 0 for the ranks without a candidate.
      - low
@@ -268,3 +268,54 @@ first was mended. The tests are listed in the following table.
      - high
      - A release of the recent slot that the core takes ends the resend window.
      - ``resend_release_tb``: 6,000 trials with a release and a host reset inside the window; 15,136 writes into a handed slot without the window's end
+
+7 Review of the candidate window at the peak of M
+=================================================
+
+A reset value of 590 for ``SYNC_THRESHOLD`` lost legal transmitters at
+modulation index 0.45 and 140 to 150 kHz of carrier offset, whose M at
+repeat 10 reaches only 570, while any value low enough for them let
+receiver noise ahead of the preamble bring the sync so early that the four
+candidates at n* + 64 q missed the access address. The candidates were
+therefore moved to follow the peak of M, the reset value lowered to 540,
+and the symbol phase taken again at each new peak (specification sections
+5.2 and 5.3). That change to the architecture was reviewed by working
+concrete cases through the specification and the RTL, with the model for
+the match counts. The following table gives the cases that failed and what
+covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - At the reset value of 590, a clean standard packet at modulation index 0.45 and 140 to 150 kHz never reached the threshold (M at repeat 10 is 570), and at 560 a packet after receiver noise could sync at repeat 6 and miss the address with candidates at n* + 64 q.
+     - high
+     - Candidates at the peak of M over the positions n* + 64 k, window b = min(12, max(0, kpk - 1)) to b + 3, reset value 540 (specification section 5.2).
+     - ``preamble_noise`` run: packets of both kinds in the reset configuration, lost by the RTL before the change; model run of 112,000 packets over the transmitter tolerances (``scripts/acquisition_margins.py``), no address outside the window
+   * - 2
+     - With the sync at repeat 8 or earlier, n* lay up to four samples off the phase of the full preamble at 130 to 150 kHz, and S=2 packets failed at the header or CRC (762 of 4,000 at index 0.45 and 140 kHz in the model run).
+     - high
+     - The symbol timing takes the phase again at each new peak of M, from a window of 16 samples around the position (specification section 5.3).
+     - ``preamble_noise`` run: S=2 packets at index 0.45 and 140 to 150 kHz; unit bench ``capture_tb``
+   * - 3
+     - A history cleared 65 to 192 samples into the preamble gives a flat run of M after the address, and kpk, the latest of the run, leaves the address before the window (in the model, 49 of 484 and 184 of 248 such syncs). The earlier rule found them, but at the reset value of 590 they never synced.
+     - low
+     - None. A partial preamble is outside the standard packets that the block must find. Ties to the earlier position, or b = 0 shortly after a clear, were tried in the model and lose standard packets after noise. The case is stated in specification section 5.2.
+     - none
+   * - 4
+     - The bench runs ``retries`` and ``bursts`` were built on the candidates at n* + 64 q and refused the new rule, and the trace comparison knew only one-line changes.
+     - medium
+     - ``retries`` uses 25 preamble repeats for its candidate-3 case, ``bursts`` cuts its bursts from the model's b, and the trace comparison applies the change as a patch step (``tb/trace/candidate_window.patch``).
+     - ``make cases``, ``make trace-compare``
+   * - 5
+     - At the lower threshold a port armed over the coded body of a packet syncs on it more often (the body reached 540 in 45 of 60 packets of L = 255 in the model, 590 in 10).
+     - low
+     - None. Each such sync gives a failed record, as before. Stated in specification section 5.2.
+     - none
+

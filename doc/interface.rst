@@ -169,7 +169,7 @@ Offset  Name                Bits    Reset           Function
                             7:2     37              CHANNEL: the whitening channel index
 0x1     ``ACCESS_ADDRESS``  31:0    0x8E89BED6      expected access address
 0x2     ``CRC_INIT``        23:0    0x555555        CRC register start value
-0x3     ``SYNC_THRESHOLD``  9:0     590             match count that declares a sync
+0x3     ``SYNC_THRESHOLD``  9:0     540             match count that declares a sync
 0x4     ``FREQ_SHIFT``      3:0     8               symbol frequency shift less 8
 0x5     ``DEMAP_SCALE``     7:0     16              demapper scale
 0x6     ``IDLE_CYCLES``     15:0    4096            core cycles without a sample that close a burst

@@ -142,7 +142,8 @@ Record buffer, one a port      ``RM_IHPSG13_2P_256x32_c2_bm_bist``    2      ``u
 A trace word w (symbol index divided by 8, 0 to 3,071) lies in bank w mod 6
 at row w div 6. Symbol 8w + j is held in bits 8j+7 to 8j of word w. The store
 holds 24,576 symbols, and a maximum-length S=8 packet needs 16,960 from the
-access address onwards, so a fourth candidate (24 symbols later) also fits.
+access address onwards, so a candidate at trace word 15 (120 symbols after
+the phase sample) also fits.
 At S=8 the decoder reads two consecutive words per cycle, which always lie in
 two different banks. The reader has priority over the writer. A packed word
 waits at most two cycles for its bank, because a reader that reads moves on by
@@ -243,70 +244,111 @@ correlation peaks about four samples after a symbol ends, and sample n* - 4
 is taken as the last sample of the final preamble symbol. Where
 the burst closes within that range, only the samples up to the close count.
 
-Candidate q (q = 0 to 3) assumes that the access address starts with the
-symbol that ends at sample n* + 64 q + 4, which is trace symbol 8 q (trace
-word q). Its metric is M[n* + 64 q], and its frequency offset sum is
+The candidates are placed from the peak of M over the pattern repeats that
+follow the sync. Position k (k = 0 to 15) is the sample n* + 64 k, and M_k
+is M at that sample. The correlator takes the positions in order while they
+lie in the burst. After each position, kpk is the latest position taken with
+the largest M_k so far, and the window starts at
 
-   O[q] = s[n* + 64 q] + s[n* + 64 q - 8] + ... + s[n* + 64 q - 56]
+   b = min(12, max(0, kpk - 1))
+
+The search ends at position b + 3, or at the close of the burst when that
+comes first. Candidate q (q = 0 to 3) is position b + q. It assumes that the
+access address starts with the symbol that ends at sample n* + 64 (b + q) + 4,
+which is trace symbol 8 (b + q), the first symbol of trace word b + q. Its
+metric is M_(b+q), and its frequency offset sum is
+
+   O[q] = s[n* + 64 (b + q)] + s[n* + 64 (b + q) - 8] + ... + s[n* + 64 (b + q) - 56]
 
 which is eight times the mean symbol frequency of the last pattern repeat
-before the assumed access address. A candidate exists when its sample
-n* + 64 q is in the burst. The candidates are ranked by metric, highest first,
-and equal metrics by q, lowest first. The sequencer tries them in that order.
-Candidate 0 always exists, because n* lies in the burst. Ranks without a
+before the assumed access address. A candidate exists when its position was
+taken before the search ended. The candidates are ranked by metric, highest
+first, and equal metrics by q, lowest first. The sequencer tries them in that
+order. Candidate 0 always exists, because b is at most kpk. Ranks without a
 candidate list the missing q values in increasing order.
 
-The reset value of ``SYNC_THRESHOLD`` is 590. A standard packet is found when
-its sync falls at the end of preamble repeat 7, 8, 9 or 10, because candidate
-10 - r of a sync at the end of repeat r then starts at the access address. A
-sync at repeat 6 or earlier leaves the access address after candidate 3, and
-a preamble that gives no sync by the end of repeat 10 is not found.
+The symbol timing (section 5.3) starts from n* and takes the phase again at
+each new peak. Every position k from 1 on that is taken during the search
+gets a window of samples n* + 64 k - 8 to n* + 64 k + 7, in which the phase
+n*_k is chosen as in the first window, from the first and last sample with
+the window's largest M. Where position k becomes kpk, the symbol timing
+moves to the phase of n*_k, on which trace symbol 8 k lies at sample
+n*_k + 4. Section 5.3 gives the sample that decides the move, its limits and
+the closes that prevent it. The positions and the metrics M_k stay on the
+samples n* + 64 k. A sync early in the preamble places n* while older signs
+still fill part of the history, and at a large frequency offset they pull the peak of M by up to four samples from
+the middle of the peak that the full preamble gives (model run below). The phase at the last peak is taken
+with the whole preamble in view.
 
-At the end of repeat r the history holds r repeats of the pattern, which add
-64 r to M, and 640 - 64 r older signs. A cleared history adds half of those,
-so that M is 320 + 32 r. Receiver noise ahead of the preamble gives older
-signs that match the pattern at random. Neighbouring signs of the moving sum
-share seven of its eight terms, and for noise two signs k samples apart agree
-with a correlation of about (2 / pi) arcsin(1 - \|k\| / 8), which sums to 5.9
-over k. The older signs therefore spread M around 320 + 32 r with a standard
-deviation of about 9.7 sqrt(10 - r). The following table gives these values
-with the spread of the largest M near the end of each repeat in a model run
-of 2,000 clean packets with offsets within 60 kHz after 150 to 800 samples of
-noise. At repeat 10 that spread comes from the offset alone.
+The reset value of ``SYNC_THRESHOLD`` is 540. A standard packet is found
+when its preamble reaches the threshold by the end of repeat 10 and the
+position of its access address lies in the window, and the window follows
+the peak of M wherever in the preamble the sync falls.
 
-==========  ==================  ===============  =================  ========================
-Repeat r    M, cleared history  Spread, derived  Spread, model run  Candidate at the address
-==========  ==================  ===============  =================  ========================
-5           480                 22               20                 none
-6           512                 19               18                 none
-7           544                 17               16                 3
-8           576                 14               14                 2
-9           608                 10               10                 1
-10          640                 0                7                  0
-==========  ==================  ===============  =================  ========================
+At the end of repeat r the history holds r repeats of the pattern and
+640 - 64 r older signs. A repeat of the pattern adds up to 64 to M, and a
+cleared history adds half of its signs, so that M is 320 + 32 r for a
+packet without frequency offset. Receiver noise ahead of the preamble gives
+older signs that match the pattern at random. Neighbouring signs of the
+moving sum share seven of its eight terms, and for noise two signs k samples
+apart agree with a correlation of about (2 / pi) arcsin(1 - \|k\| / 8).
+Summed over a repeat, where signs on the two sides of a change of the
+pattern count against each other, this spreads M by about 9.0 for each
+repeat of older signs, or 9.0 sqrt(10 - r) at the end of repeat r (8.9 a
+repeat in the model run below). At repeat 10 the history holds the preamble alone. An
+offset moves the sign changes of the moving sum at the symbol edges by whole
+samples, the same in every repeat, so M at repeat 10 falls in steps of 10.
 
-On the early side, 590 lies 78 above the mean at repeat 6, four times its
-spread, and 110 above the mean at repeat 5. On the late side, the history at
-the end of repeat 10 holds only the preamble, and M is 640 for a packet
-without frequency offset, 50 above the threshold. An offset moves the sign
-changes of the moving sum at the symbol edges by whole samples, the same in
-every repeat, so M at repeat 10 falls in steps of 10. It stays at 610 or more
-up to 60 kHz and at 590 or more up to about 135 kHz, while at 150 kHz about
-half of the preambles are not found. Every threshold from 581 to 590 finds
-the same offsets, and 590 keeps the widest early margin among them. A weak
-signal lowers M only where
-noise turns a sign at a symbol edge, and at 300 LSB with noise of 30 LSB a
-rail M at repeat 10 stays at 615 or more.
+Each position after the sync adds a repeat of the pattern and drops a repeat
+of older signs, so M_k rises by about 32 a position up to the position of
+the access address, where the history holds the ten repeats alone. There M
+is highest. The position after it replaces the first preamble repeat by the
+first coded bit pair of the access address, which matches half of the
+pattern, so M falls by about 30. Noise in the repeat that the address's
+position drops can make the position before the address the peak, and the
+window, which starts one position before kpk, still holds the address. The
+address lies outside the window only when kpk falls three positions before
+it or later than it, which needs the noise of three repeats to outweigh
+three repeats of the pattern.
+
+The following table gives the margins of the reset value from a model run
+of 112,000 clean standard packets over the standard's transmitter tolerances
+(modulation index 0.45 to 0.55, carrier offset up to 150 kHz including drift,
+symbol clock within 50 ppm), half of them after 60 to 800 samples of receiver
+noise of 30 LSB a rail (``scripts/acquisition_margins.py``, 2,000 packets in
+each of 27 index and offset corners).
+
+=======================================================  =============================================
+Quantity                                                 Model run
+=======================================================  =============================================
+Largest M at repeat 10, index 0.45, 145 to 150 kHz        570, 30 above the threshold
+Largest M at repeat 10, index 0.50 and 0.55, 150 kHz      580 and 590
+Largest M over 16.8 million samples of noise alone        464 (mean 320, spread 28.3), 76 below
+Sync repeat, history cleared at the packet                7 to 9
+Sync repeat, after noise                                  5 or earlier in 9, 6 in 600, else 7 to 10
+kpk against the address position, after noise             one before in 21 of 56,000, else at it
+Packets whose address lies outside the window             none
+=======================================================  =============================================
+
+A threshold between the largest M of noise alone and the weakest legal
+preamble finds every standard packet, because the window does not depend on
+the repeat of the sync. The reset value lies 30 below the weakest corner,
+three steps of the offset's quantization, 76 above the largest M that noise
+alone reached and 7.8 spreads above its mean. Where the sync falls early, the symbol timing
+takes the phase again at each new peak (above). Without that, the packets
+of the corners at 130 kHz and more failed at the header or CRC in about one
+case in five in the model run (762 of 4,000 at index 0.45 and 140 kHz), most
+of them S=2 packets whose sync came at repeat 8 or earlier.
 
 A history cleared during the preamble, by the close of a burst or by
-enabling the port, leaves fewer repeats in view. Nine repeats give about 608
-and are found at offsets up to 15 kHz but not all at 30 kHz, while eight
-repeats give 576 and are not found. A lower threshold finds shorter
-preambles but narrows the early margin. In a model run of clean packets of L = 6 at 1,400 to 2,000 LSB with
-offsets within 60 kHz after 150 to 800 samples of noise, in the reset
-configuration, a threshold of 560 lost 11 of 6,000 S=2 packets and 14 of
-6,000 S=8 packets, each by a sync at repeat 6 with all four candidates failing
-at the address. The same packets at 590 all passed.
+enabling the port, leaves fewer repeats in view. Where it is cleared after
+the first 64 samples of the preamble, the access address's first bit pairs
+replace cleared signs without lowering M, the peak of M becomes a flat run
+of positions, and kpk, the latest of them, can lie four or more positions
+after the address, so that such a packet can be lost. A port that is armed
+over the coded body of a packet, for example when it is enabled during one,
+can sync on it, more often at this threshold than at a higher one, and each
+such sync gives a failed record.
 
 The mean power of the burst is
 
@@ -334,6 +376,19 @@ This follows a symbol clock error of 50 ppm, which moves the ideal sampling
 point by one sample every 2,500 symbols, while a correct phase leaves the
 accumulator near zero. Symbol k is stored when sample t(k) is in the burst.
 
+A new peak of M at position k during the search (section 5.2) is decided at
+sample x = n* + 64 k + 7. The symbols whose samples lie up to x - 4 keep
+them. The next symbol, trace symbol j, is taken at sample
+u = n*_k + 4 + 8 (j - 8 k), with j - 8 k limited to -3 to 3, and A is set
+to 0. Where u lies before x - 3, symbol j is taken at x - 3 instead, and the
+step after it is shortened by x - 3 - u, but by 6 at most, so that symbol
+j + 1 returns to the new phase where x - 3 - u is 6 or less. Where u lies
+beyond x + 11, the symbol is taken at x + 11. A window that the close cuts
+or ends changes nothing, which is the case where the burst's last sample
+lies before x, or is x and carries the last flag. The idle rule closes a
+burst cycles after its last sample, so a burst whose last sample is x is
+still retimed.
+
 A burst closes at the first of these events, and the record states which.
 
 ==========  ======  ======================================================================================
@@ -357,7 +412,7 @@ zero symbols above K, and K is passed to the decoder and the sequencer.
 6.1 Framing
 -----------
 
-A candidate at trace symbol c = 8 q is decoded in two FEC blocks, both
+A candidate at trace symbol c = 8 (b + q) is decoded in two FEC blocks, both
 convolutionally coded at rate 1/2 from state 0 and terminated by three zero
 bits.
 
@@ -537,6 +592,7 @@ Word  Bits      Content
 3     25:16     metric M of the reported candidate
 4     15:0      outcome codes by rank, 4 bits each, rank 0 in bits 3:0 (untried: 0xF)
 4     23:16     q by rank, 2 bits each, rank 0 in bits 17:16
+4     27:24     b, the position of candidate 0 (section 5.2)
 5     23:0      mean power P
 6     31:0      O[q] of the reported candidate, sign-extended
 7     31:0      F, sign-extended
@@ -894,12 +950,16 @@ burst. Each ``cap_sym_valid`` strobe carries the next trace symbol in
 symbol, with ``cap_close_code``. ``trace_full`` from the trace store is high
 from the edge that takes the 24,576th symbol until the next ``cap_open``, and
 the correlator closes the burst with code 1 on it. Symbols of one burst come
-at most once every seven cycles, because samples come at most once a cycle.
+at most once a cycle. The steps between them are 7 to 9 samples, and only a
+retime of the symbol phase (section 5.3) shortens two of them, the one into
+the moved symbol to as little as one sample and the one after it to as
+little as two, so that a word's eight symbols still span at least 38 cycles.
 
 ``cand_valid`` is a strobe that comes once a burst opens, after the last
 candidate's metric and offset and the mean power are known, or after the
 close when that comes first. With it, ``cand_count`` gives the number of
-candidates, ``cand_rank_q`` the q of each rank (rank 0 in bits 1:0),
+candidates, ``cand_base`` the position b of candidate 0, ``cand_rank_q``
+the q of each rank (rank 0 in bits 1:0),
 ``cand_metric`` and ``cand_offset`` the metric and O of each q (q = 0 in the
 lowest bits), ``burst_power`` P and ``sync_index`` n0. These hold until the
 next ``cand_valid``.
@@ -929,8 +989,9 @@ same time, and the port joins their requests with an or.
 12.4 Decoder
 ------------
 
-The strobe ``start`` with ``q`` and ``offset`` (O[q]) starts a candidate. The
-decoder streams FEC block 1 from word q and FEC block 2 from word q + 37, and
+The strobe ``start`` with ``word`` (b + q) and ``offset`` (O[q]) starts a
+candidate. The decoder streams FEC block 1 from trace word b + q and FEC
+block 2 from word b + q + 37, and
 ends with the strobe ``done``, with ``outcome``, ``coding_s2``, ``length``,
 ``decoded_address`` and ``crc_received`` held until the next ``start``. During
 FEC block 2 each decoded PDU byte (after dewhitening) comes as a strobe
@@ -940,11 +1001,11 @@ within three cycles of the previous one.
 12.5 Re-encoder
 ---------------
 
-The strobe ``start`` with ``q``, ``coding_s2`` and ``length`` starts the
+The strobe ``start`` with ``word`` (b + q), ``coding_s2`` and ``length`` starts the
 re-encoding of a passed candidate. The re-encoder reads PDU word i (record
 word 16 + i) with the strobe ``pdu_read`` and ``pdu_index``, and the
 sequencer answers each read with one strobe ``pdu_valid`` with ``pdu_data``,
-in order. The re-encoder streams FEC block 2 from word q + 37 and ends with
+in order. The re-encoder streams FEC block 2 from word b + q + 37 and ends with
 the strobe ``done``, with the sums of section 7 and ``symbols`` (N2) held
 until the next ``start``.
 

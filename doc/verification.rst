@@ -130,12 +130,15 @@ workload        sustained traffic on both ports at S=8 and S=2, one sample a cyc
 retries         candidate retries, access address and coding failures, CRC failures, the S=8 L = 0
                 case whose failing candidates decode a length of 255; the longest analyses, the same
                 S=8 packets on both ports at the same edges with candidate 3 passing last (three
-                coded zero bits ahead of address 0 at L = 0 and 1, 13 preamble repeats on addresses
-                0 and 0xFFFFFFFF)
+                coded zero bits ahead of address 0 at L = 0 and 1, and 25 preamble repeats on
+                addresses 0 and 0xFFFFFFFF, whose window stops at b = 12 with four metrics of 640);
+                its ``analysis_overhead_cycles`` of 581 is the largest of all runs (``make bench``)
 bursts          truncated and overlong bursts, a burst cut without its last flag and closed by the
                 idle rule, a full store, an all-ones payload, back-to-back bursts, bursts that close
                 before the second, third and fourth candidate, whose record word 4 lists the missing
-                q values after the ranked ones
+                q values after the ranked ones; three bursts around the decision sample x of a
+                retime that moves symbol 8 to x + 2, where a last flag on x keeps the first phase
+                and 9 symbols, while a last flag on x + 1 and an idle close after x retime and keep 8
 overrun         overruns while a packet is in analysis, a dropped packet with an all-ones payload
                 whose slot frees mid-packet
 host            host back-pressure with both slots full, polling after each release, releases with
@@ -160,9 +163,19 @@ ties            S=8 packets with a stretch of block 2 sent as the bare carrier, 
 twins           the same failing S=2 packets on both ports at the same edges in one twin window;
                 three times both slots of each port fill while the host is held and a third packet
                 waits, then the host releases both ports together
-preamble_noise  clean S=8 and S=2 packets of L = 6 after 150 to 800 samples of receiver noise, in the
-                reset configuration with only ``CTRL`` written. Eight of them sync at repeat 6 at a
-                threshold of 560, which loses them, and at repeat 7 or 8 at the reset value
+preamble_noise  48 clean S=8 and S=2 packets, port 0 at S=8 and port 1 at S=2, in the reset
+                configuration with only ``CTRL`` written. 32 packets of L = 6 at modulation index 0.5
+                and offsets within 60 kHz follow 150 to 800 samples of receiver noise. Eight of them
+                sync by repeat 6 at a threshold of 560, and eight more at every threshold from 530 to
+                570, so that their access address starts at trace word 4 or later, beyond candidates
+                at n* + 64 q. The other 16 are the weakest legal preambles: L = 0 to 7 at modulation
+                index 0.45 and a carrier offset of 140 to 150 kHz either way, with up to 40 ppm of
+                symbol clock error, after 60 to 120 samples of noise. Their largest M is 570 or 580,
+                so that none gives a sync at a threshold of 590. Every packet syncs once, its access
+                address starts at one of its candidates' trace words b to b + 3, and it passes from
+                there. Four of the weak S=2 packets pass only because the symbol timing takes the
+                phase again at the last peak of M, and fail at the CRC or the header on the phase of
+                the sync. The run takes 258,436 core cycles (``make cases``)
 ==============  ====================================================================================
 
 The analysis figure counts only records whose burst closed on its last flag,
@@ -411,6 +424,25 @@ Bench                   Content and checks
                         exactly where the interface datasheet, section 7 says (up to five cycles, four when late),
                         reads back as written after the next packet, and ``RECORDS`` counts it once
 ======================  ==========================================================================================
+
+The front end and the correlator have a unit bench of their own
+(``tb/unit/capture_tb.sv``), whose reference model follows sections 4, 5,
+12.1 and 12.2 of the block specification. It checks every front-end output, the
+match count, the sync and overrun strobes, every trace symbol and close, and
+the cycle of each ``cand_valid`` with ``cand_count``, ``cand_base``, all four
+ranks and the metric and offset of each candidate. Besides standard packets,
+overruns, idle and full closes, resets and random stress, its bursts include
+early syncs after a cleared history and after receiver noise, runs of 11 to
+23 pattern repeats, histories set repeat by repeat for ties, dips and
+one-symbol slips that move the phase at a new peak, closes one sample
+before, at and after positions around the end of the search, a last flag
+one sample before, at and after the decision sample x of a new peak's phase,
+an idle close of a burst whose last sample is x, and a reset while the
+search goes on. It fails unless every kpk from 0 to 15 occurs, each of those
+four closes occurs at a new peak, the last three where its phase moves a
+trace symbol, and a new peak moves the phase once so far back that the next
+symbol is taken at the earliest sample that section 5.3 allows.
+``make capture-bench`` runs it in CI.
 
 6 ECO revision
 ==============

@@ -48,7 +48,7 @@
  endmodule
 --- a/rtl/analyzer_port.sv
 +++ b/rtl/analyzer_port.sv
-@@ -45,6 +45,7 @@
+@@ -46,6 +46,7 @@
    output logic [7:0]          dec_length,
    output logic [31:0]         dec_access_address,
    output logic [23:0]         dec_crc_received,
@@ -56,7 +56,7 @@
    output logic                pdu_valid,
    output logic [7:0]          pdu_byte,
  
-@@ -191,7 +192,8 @@
+@@ -193,7 +194,8 @@
      .decoded_address  (dec_access_address),
      .crc_received     (dec_crc_received),
      .pdu_valid        (pdu_valid),
@@ -68,7 +68,7 @@
    reencoder u_reencoder (
 --- a/rtl/coded_analyzer.sv
 +++ b/rtl/coded_analyzer.sv
-@@ -176,6 +176,7 @@
+@@ -177,6 +177,7 @@
    logic [1:0][7:0]       dec_length;
    logic [1:0][31:0]      dec_access_address;
    logic [1:0][23:0]      dec_crc_received;
@@ -76,7 +76,7 @@
    logic [1:0]            pdu_valid;
    logic [1:0][7:0]       pdu_byte;
    logic [1:0]            re_start;
-@@ -226,6 +227,7 @@
+@@ -228,6 +229,7 @@
      .dec_length         (dec_length[0]),
      .dec_access_address (dec_access_address[0]),
      .dec_crc_received   (dec_crc_received[0]),
@@ -84,7 +84,7 @@
      .pdu_valid          (pdu_valid[0]),
      .pdu_byte           (pdu_byte[0]),
      .re_start           (re_start[0]),
-@@ -277,6 +279,7 @@
+@@ -280,6 +282,7 @@
      .dec_length         (dec_length[1]),
      .dec_access_address (dec_access_address[1]),
      .dec_crc_received   (dec_crc_received[1]),
@@ -92,7 +92,7 @@
      .pdu_valid          (pdu_valid[1]),
      .pdu_byte           (pdu_byte[1]),
      .re_start           (re_start[1]),
-@@ -345,6 +348,7 @@
+@@ -349,6 +352,7 @@
      .dec_length         (dec_length),
      .dec_access_address (dec_access_address),
      .dec_crc_received   (dec_crc_received),
@@ -241,7 +241,7 @@
    // Phase
 --- a/rtl/port_context.sv
 +++ b/rtl/port_context.sv
-@@ -32,6 +32,7 @@
+@@ -33,6 +33,7 @@
    input  logic [7:0]        dec_length,
    input  logic [31:0]       dec_access_address,
    input  logic [23:0]       dec_crc_received,
@@ -249,7 +249,7 @@
    input  logic              pdu_valid,
    input  logic [7:0]        pdu_byte,
  
-@@ -373,6 +374,11 @@
+@@ -374,6 +375,11 @@
        4'd14: begin
          record_field = sync_index;
        end
@@ -263,7 +263,7 @@
        end
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
-@@ -36,6 +36,7 @@
+@@ -37,6 +37,7 @@
    input  logic [1:0][7:0]       dec_length,
    input  logic [1:0][31:0]      dec_access_address,
    input  logic [1:0][23:0]      dec_crc_received,
@@ -271,7 +271,7 @@
    input  logic [1:0]            pdu_valid,
    input  logic [1:0][7:0]       pdu_byte,
  
-@@ -158,6 +159,7 @@
+@@ -160,6 +161,7 @@
        .dec_length         (dec_length[p]),
        .dec_access_address (dec_access_address[p]),
        .dec_crc_received   (dec_crc_received[p]),

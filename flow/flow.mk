@@ -57,6 +57,7 @@ CTS_INPUTS       = flow/stages/cts.mk flow/scripts/pre_cts.tcl flow/scripts/spar
                    flow/scripts/clock_regions.tcl flow/scripts/clock_boxes.tcl \
                    flow/scripts/clock_groups.tcl flow/scripts/post_cts.tcl \
                    flow/scripts/clock_paths.tcl flow/scripts/clock_repeaters.tcl \
+                   flow/scripts/clock_fanout.tcl \
                    flow/scripts/clock_padding.tcl flow/scripts/macro_clocks.tcl \
                    flow/scripts/reset_tree.tcl flow/scripts/repair_chains.tcl \
                    flow/scripts/port_buffers.tcl flow/scripts/scan_order.tcl

@@ -18,7 +18,11 @@ FRAME_CYCLES    = 7 * RING_PERIOD
 TRACE_SYMBOLS   = 24576
 POWER_SAMPLES   = 256
 CANDIDATES      = 4
+POSITIONS       = 16
+LAST_BASE       = POSITIONS - CANDIDATES
 FIRST_SYMBOL    = 4
+RETIME_REACH    = 3
+SHORTENING_MAX  = 6
 
 # margins of the certainty rules, in core cycles
 CLEAR_ZONE      = 32
@@ -93,26 +97,80 @@ def choose_phase(counts):
     return (tops[0] + tops[-1]) // 2
 
 
-def symbol_times(magnitude, first, close, limit=TRACE_SYMBOLS):
-    """Samples t(k) of the stored symbols, up to the close or the full store."""
+def symbol_times(magnitude, first, close, limit=TRACE_SYMBOLS, retimes=()):
+    """Samples t(k) of the stored symbols, up to the close or the full store.
+
+    Each retime (x, n*_k, k) is a new peak at position k decided at sample x."""
     times = []
     moment = first
     accumulator = 0
-    while moment <= close:
+    shortening = 0
+    pending = sorted(retimes)
+    while True:
+        # new phase for the first symbol after x - 4
+        if pending and moment > pending[0][0] - 4:
+            decision, phase, position = pending.pop(0)
+            offset = max(-RETIME_REACH, min(RETIME_REACH, len(times) - position * REPEAT_SAMPLES // SYMBOL_SAMPLES))
+            target = phase + FIRST_SYMBOL + SYMBOL_SAMPLES * offset
+            shortening = 0
+            if target < decision - 3:
+                moment = decision - 3
+                shortening = min(SHORTENING_MAX, decision - 3 - target)
+            elif target > decision + 11:
+                moment = decision + 11
+            else:
+                moment = target
+            accumulator = 0
+        if moment > close:
+            break
         times.append(moment)
         if len(times) == limit or moment + 1 > close:
             break
+
         error = magnitude(moment + 1) - magnitude(moment - 1)
         accumulator += (error > 0) - (error < 0)
         if accumulator >= 32:
-            moment += 9
+            step = 9
             accumulator = 0
         elif accumulator <= -32:
-            moment += 7
+            step = 7
             accumulator = 0
         else:
-            moment += 8
+            step = 8
+        moment += step - shortening
+        shortening = 0
     return times
+
+
+def retime_points(metrics, window_counts, phase, close, flagged=True):
+    """Retimes (x, n*_k, k) of the new peaks among the positions taken.
+
+    window_counts(k) gives M over samples n* + 64 k - 8 to n* + 64 k + 7."""
+    # A last flag on x closes the burst in the cycle of the decision and
+    # stops the retime. An idle close comes cycles after its last sample.
+    last_decision = close - 1 if flagged else close
+    points = []
+    for position in range(1, len(metrics)):
+        decision = phase + REPEAT_SAMPLES * position + 7
+        if metrics[position] < max(metrics[:position]) or decision > last_decision:
+            continue
+        points.append((decision, choose_phase(window_counts(position)), position))
+    return points
+
+
+def candidate_window(metric_at, count):
+    """Start b of the candidate window and M_k of each position taken, from the first count positions."""
+    metrics = []
+    peak = 0
+    base = 0
+    for k in range(min(count, POSITIONS)):
+        metrics.append(metric_at(k))
+        if metrics[k] >= metrics[peak]:
+            peak = k
+        base = min(LAST_BASE, max(0, peak - 1))
+        if k == base + CANDIDATES - 1:
+            break
+    return base, metrics
 
 
 def rank(candidates):
@@ -431,8 +489,20 @@ class PortModel:
         phase = choose_phase(counts)
         packet.phase = phase
 
+        # candidate window
+        def metric_at(position):
+            sample = phase + REPEAT_SAMPLES * position
+            return self.certain_counts(clear_from, [sample])[sample]
+
+        base, metrics = candidate_window(metric_at, (close - phase) // REPEAT_SAMPLES + 1)
+
         # symbol timing and the trace
-        times = symbol_times(self.front.magnitude, phase + FIRST_SYMBOL, close)
+        def window_counts(position):
+            sample = phase + REPEAT_SAMPLES * position
+            return self.certain_counts(clear_from, range(sample - 8, sample + 8))
+
+        retimes = retime_points(metrics, window_counts, phase, close, flagged=code == CLOSE_LAST)
+        times = symbol_times(self.front.magnitude, phase + FIRST_SYMBOL, close, retimes=retimes)
         trace = [self.symbol_at(moment) for moment in times]
         # a full store on the flagged sample keeps the code of the last flag
         if len(trace) == TRACE_SYMBOLS and not (code == CLOSE_LAST and times[-1] == close):
@@ -450,14 +520,16 @@ class PortModel:
         # candidates
         candidates = []
         for q in range(CANDIDATES):
-            sample = phase + REPEAT_SAMPLES * q
-            if sample > close:
+            position = base + q
+            if position >= len(metrics):
                 break
+            sample = phase + REPEAT_SAMPLES * position
             offset = sum(self.symbol_at(sample - SYMBOL_SAMPLES * j) for j in range(8))
-            candidates.append({"q": q, "sample": sample, "offset": offset})
-        metrics = self.certain_counts(clear_from, [candidate["sample"] for candidate in candidates])
-        for candidate in candidates:
-            candidate["metric"] = metrics[candidate["sample"]]
+            candidates.append({"q": q, "word": position, "sample": sample, "offset": offset,
+                               "metric": metrics[position]})
+        packet.base = base
+        packet.position_metrics = metrics
+        packet.retimes = retimes
         packet.candidates = candidates
         packet.ranking = rank(candidates)
 
@@ -477,8 +549,9 @@ class PortModel:
         config = packet.config
         tried = []
         for candidate in packet.ranking:
-            result = decoder.decode_candidate(packet.trace, packet.stored, candidate["q"], candidate["offset"],
+            result = decoder.decode_candidate(packet.trace, packet.stored, candidate["word"], candidate["offset"],
                                               config, self.analyzer.depth, self.analyzer.tie_rule)
+            result.q = candidate["q"]
             result.metric = candidate["metric"]
             result.offset = candidate["offset"]
             tried.append(result)
@@ -493,7 +566,7 @@ class PortModel:
         reported = packet.reported
         if reported is not None and reported.outcome == decoder.OUTCOME_PASS:
             total, deviation, slope, denominator, count = decoder.reencode_sums(
-                packet.trace, reported.q, reported.coding_s2, reported.pdu, config)
+                packet.trace, reported.word, reported.coding_s2, reported.pdu, config)
             packet.sums = (total, deviation, slope, denominator, count)
             offset, spread, drift, inner = measurements(total, deviation, slope, denominator, count,
                                                         packet.power, config.shift)
@@ -610,7 +683,7 @@ def record_words(packet, change_order=False):
         code = packet.tried[rank].outcome if rank < len(packet.tried) else 0xF
         outcomes |= code << (4 * rank)
         ranks |= ranked[rank] << (2 * rank)
-    words[4] = outcomes | ranks << 16
+    words[4] = outcomes | ranks << 16 | packet.base << 24
     words[5] = packet.power & 0xFFFFFF
     words[6] = word(reported.offset) if reported else 0
     if packet.results is not None:

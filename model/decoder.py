@@ -189,8 +189,8 @@ def decode_block(source, block_start, bit_count, coding_s2, offset, scale, depth
 # --------------------------------------------------------------------------
 
 class CandidateResult:
-    def __init__(self, q):
-        self.q = q
+    def __init__(self, word):
+        self.word = word
         self.outcome = OUTCOME_SHORT
         self.coding_s2 = False
         self.length = 0
@@ -215,9 +215,9 @@ def dewhiten(bits, config):
     return list(bits)
 
 
-def decode_candidate(trace, stored, q, offset, config, depth, tie_rule=TIE_HIGHEST):
-    result = CandidateResult(q)
-    start = 8 * q
+def decode_candidate(trace, stored, word, offset, config, depth, tie_rule=TIE_HIGHEST):
+    result = CandidateResult(word)
+    start = 8 * word
     if start + coding.BLOCK1_SYMBOLS > stored:
         result.outcome = OUTCOME_SHORT
         return result
@@ -295,11 +295,11 @@ def decode_candidate(trace, stored, q, offset, config, depth, tie_rule=TIE_HIGHE
 # Re-encoder sums
 # --------------------------------------------------------------------------
 
-def reencode_sums(trace, q, coding_s2, pdu, config):
+def reencode_sums(trace, word, coding_s2, pdu, config):
     bits = coding.block2_bits(pdu, config.crc_init, config.whiten, config.channel)
     ideal = coding.map_symbols(coding.convolutional_encode(bits), coding_s2)
     count = len(ideal)
-    start = 8 * q + coding.BLOCK1_SYMBOLS
+    start = 8 * word + coding.BLOCK1_SYMBOLS
     total = 0
     deviation = 0
     slope = 0

@@ -23,7 +23,7 @@ WRITABLE = {
     OFFSET_CTRL:      (0xFF,       (37 << 2) | (1 << 1)),
     OFFSET_ADDRESS:   (0xFFFFFFFF, 0x8E89BED6),
     OFFSET_CRC_INIT:  (0xFFFFFF,   0x555555),
-    OFFSET_THRESHOLD: (0x3FF,      590),
+    OFFSET_THRESHOLD: (0x3FF,      540),
     OFFSET_SHIFT:     (0xF,        8),
     OFFSET_SCALE:     (0xFF,       16),
     OFFSET_IDLE:      (0xFFFF,     4096),

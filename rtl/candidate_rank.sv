@@ -1,19 +1,21 @@
 // ==========================================================================
 // candidate_rank.sv
-// Candidate metrics and offsets, ranking and mean power
+// Candidate window, ranking and mean power
 // ==========================================================================
 
 module candidate_rank (
   input  logic               clk,
   input  logic               rst_n,
 
-  // candidate q from the window history
+  // position k from the window history
   input  logic               capture_valid,
-  input  logic [1:0]         capture_q,
+  input  logic [3:0]         capture_position,
+  input  logic [3:0]         window_base,
   input  logic [9:0]         lagged_match,
   input  logic signed [10:0] offset_sum,
   input  logic [25:0]        lagged_power_sum,
   input  logic [31:0]        power_sum,
+  input  logic               power_capture,
 
   // burst results are complete
   input  logic               report,
@@ -21,6 +23,7 @@ module candidate_rank (
 
   output logic               cand_valid,
   output logic [2:0]         cand_count,
+  output logic [3:0]         cand_base,
   output logic [3:0][1:0]    cand_rank_q,
   output logic [3:0][9:0]    cand_metric,
   output logic [3:0][10:0]   cand_offset,
@@ -29,39 +32,61 @@ module candidate_rank (
 );
 
   // ------------------------------------------------------------------------
-  // Candidate store
+  // Position store
   // ------------------------------------------------------------------------
 
-  logic [3:0][9:0]  metric;
-  logic [3:0][10:0] offset;
-  logic [2:0]       count;
+  // The window never spans more than four positions, so position k is kept
+  // in entry k mod 4.
+  logic [3:0][9:0]  stored_metric;
+  logic [3:0][10:0] stored_offset;
+  logic [3:0]       last_position;
   logic [25:0]      power_start;
   logic [31:0]      power_end;
   logic             finish;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      metric      <= '0;
-      offset      <= '0;
-      count       <= '0;
-      power_start <= '0;
-      power_end   <= '0;
-      finish      <= 1'b0;
+      stored_metric <= '0;
+      stored_offset <= '0;
+      last_position <= '0;
+      power_start   <= '0;
+      power_end     <= '0;
+      finish        <= 1'b0;
     end else begin
       if (capture_valid) begin
-        metric[capture_q] <= lagged_match;
-        offset[capture_q] <= offset_sum;
-        count             <= {1'b0, capture_q} + 3'd1;
+        stored_metric[capture_position[1:0]] <= lagged_match;
+        stored_offset[capture_position[1:0]] <= offset_sum;
+        last_position                        <= capture_position;
       end
-      if (capture_valid && capture_q == 2'd0) begin
+      if (capture_valid && capture_position == 4'd0) begin
         power_start <= lagged_power_sum;
       end
-      if (report) begin
+      if (power_capture) begin
         power_end <= power_sum;
       end
       finish <= report;
     end
   end
+
+  // ------------------------------------------------------------------------
+  // Window
+  // ------------------------------------------------------------------------
+
+  logic [3:0][9:0]  metric;
+  logic [3:0][10:0] offset;
+  logic [3:0]       span;
+  logic [2:0]       count;
+
+  for (genvar q = 0; q < 4; q++) begin : g_window
+    logic [1:0] entry;
+
+    assign entry     = 2'(window_base + 4'(q));
+    assign metric[q] = stored_metric[entry];
+    assign offset[q] = stored_offset[entry];
+  end
+
+  assign span  = last_position - window_base;
+  assign count = 3'(span) + 3'd1;
 
   // ------------------------------------------------------------------------
   // Ranking
@@ -109,6 +134,7 @@ module candidate_rank (
     if (!rst_n) begin
       cand_valid  <= 1'b0;
       cand_count  <= '0;
+      cand_base   <= '0;
       cand_rank_q <= '0;
       cand_metric <= '0;
       cand_offset <= '0;
@@ -118,6 +144,7 @@ module candidate_rank (
       cand_valid <= finish;
       if (finish) begin
         cand_count  <= count;
+        cand_base   <= window_base;
         cand_rank_q <= rank_q;
         cand_metric <= metric;
         cand_offset <= offset;

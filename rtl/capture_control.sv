@@ -19,8 +19,8 @@ module capture_control
   input  logic        match_reached,
   input  logic        symbol_full,
   input  logic        symbol_flush,
-  input  logic        power_done,
-  input  logic        power_complete,
+  input  logic        results_done,
+  input  logic        results_complete,
 
   // decisions for this sample
   output logic        burst_accept,
@@ -192,9 +192,9 @@ module capture_control
 
   logic report_next;
 
-  // a close reports the burst unless n* + 256 was already reached
+  // a close reports the burst unless its results were already reported
   assign report_next = burst_capturing
-                    && (power_done || (burst_close && (burst_accept || !power_complete)));
+                    && (results_done || (burst_close && (burst_accept || !results_complete)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

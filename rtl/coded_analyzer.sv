@@ -159,6 +159,7 @@ module coded_analyzer
   logic [1:0]            overrun;
   logic [1:0]            cand_valid;
   logic [1:0][2:0]       cand_count;
+  logic [1:0][3:0]       cand_base;
   logic [1:0][3:0][1:0]  cand_rank_q;
   logic [1:0][3:0][9:0]  cand_metric;
   logic [1:0][3:0][10:0] cand_offset;
@@ -209,6 +210,7 @@ module coded_analyzer
     .overrun            (overrun[0]),
     .cand_valid         (cand_valid[0]),
     .cand_count         (cand_count[0]),
+    .cand_base          (cand_base[0]),
     .cand_rank_q        (cand_rank_q[0]),
     .cand_metric        (cand_metric[0]),
     .cand_offset        (cand_offset[0]),
@@ -260,6 +262,7 @@ module coded_analyzer
     .overrun            (overrun[1]),
     .cand_valid         (cand_valid[1]),
     .cand_count         (cand_count[1]),
+    .cand_base          (cand_base[1]),
     .cand_rank_q        (cand_rank_q[1]),
     .cand_metric        (cand_metric[1]),
     .cand_offset        (cand_offset[1]),
@@ -328,6 +331,7 @@ module coded_analyzer
     .overrun            (overrun),
     .cand_valid         (cand_valid),
     .cand_count         (cand_count),
+    .cand_base          (cand_base),
     .cand_rank_q        (cand_rank_q),
     .cand_metric        (cand_metric),
     .cand_offset        (cand_offset),

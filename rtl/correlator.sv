@@ -34,6 +34,7 @@ module correlator (
   // sequencer
   output logic               cand_valid,
   output logic [2:0]         cand_count,
+  output logic [3:0]         cand_base,
   output logic [3:0][1:0]    cand_rank_q,
   output logic [3:0][9:0]    cand_metric,
   output logic [3:0][10:0]   cand_offset,
@@ -146,36 +147,36 @@ module correlator (
   logic        burst_close;
   logic        symbol_full;
   logic        symbol_flush;
-  logic        power_done;
-  logic        power_complete;
+  logic        results_done;
+  logic        results_complete;
   logic        report;
   logic [31:0] sync_sample;
 
   capture_control u_control (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .enable          (enable),
-    .idle_cycles     (idle_cycles),
-    .port_idle       (port_idle),
-    .trace_full      (trace_full),
-    .sample_valid    (sample_valid),
-    .sample_last     (sample_last),
-    .match_reached   (match_reached),
-    .symbol_full     (symbol_full),
-    .symbol_flush    (symbol_flush),
-    .power_done      (power_done),
-    .power_complete  (power_complete),
-    .burst_accept    (burst_accept),
-    .burst_active    (burst_active),
-    .burst_close     (burst_close),
-    .history_clear   (history_clear),
-    .sync_accepted   (sync_accepted),
-    .overrun         (overrun),
-    .cap_open        (cap_open),
-    .cap_close       (cap_close),
-    .cap_close_code  (cap_close_code),
-    .report          (report),
-    .sync_sample     (sync_sample)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .enable           (enable),
+    .idle_cycles      (idle_cycles),
+    .port_idle        (port_idle),
+    .trace_full       (trace_full),
+    .sample_valid     (sample_valid),
+    .sample_last      (sample_last),
+    .match_reached    (match_reached),
+    .symbol_full      (symbol_full),
+    .symbol_flush     (symbol_flush),
+    .results_done     (results_done),
+    .results_complete (results_complete),
+    .burst_accept     (burst_accept),
+    .burst_active     (burst_active),
+    .burst_close      (burst_close),
+    .history_clear    (history_clear),
+    .sync_accepted    (sync_accepted),
+    .overrun          (overrun),
+    .cap_open         (cap_open),
+    .cap_close        (cap_close),
+    .cap_close_code   (cap_close_code),
+    .report           (report),
+    .sync_sample      (sync_sample)
   );
 
   // ------------------------------------------------------------------------
@@ -184,9 +185,14 @@ module correlator (
 
   logic               phase_found;
   logic        [2:0]  phase_lag;
+  logic               retime;
+  logic        [3:0]  retime_lag;
+  logic        [3:0]  retime_position;
   logic               capture_valid;
-  logic        [1:0]  capture_q;
+  logic        [3:0]  capture_position;
   logic        [2:0]  capture_lag;
+  logic        [3:0]  window_base;
+  logic               power_capture;
   logic signed [10:0] offset_sum;
   logic        [9:0]  lagged_match;
   logic        [25:0] lagged_power_sum;
@@ -196,16 +202,22 @@ module correlator (
     .clk             (clk),
     .rst_n           (rst_n),
     .sample_valid    (sample_valid),
-    .match           (match),
-    .burst_accept    (burst_accept),
-    .burst_close     (burst_close),
-    .phase_found     (phase_found),
-    .phase_lag       (phase_lag),
-    .capture_valid   (capture_valid),
-    .capture_q       (capture_q),
-    .capture_lag     (capture_lag),
-    .power_done      (power_done),
-    .power_complete  (power_complete)
+    .match            (match),
+    .lagged_match     (lagged_match),
+    .burst_accept     (burst_accept),
+    .burst_close      (burst_close),
+    .phase_found      (phase_found),
+    .phase_lag        (phase_lag),
+    .retime           (retime),
+    .retime_lag       (retime_lag),
+    .retime_position  (retime_position),
+    .capture_valid    (capture_valid),
+    .capture_position (capture_position),
+    .capture_lag      (capture_lag),
+    .window_base      (window_base),
+    .power_capture    (power_capture),
+    .results_done     (results_done),
+    .results_complete (results_complete)
   );
 
   symbol_timing u_timing (
@@ -217,6 +229,9 @@ module correlator (
     .burst_close      (burst_close),
     .phase_found      (phase_found),
     .phase_lag        (phase_lag),
+    .retime           (retime),
+    .retime_lag       (retime_lag),
+    .retime_position  (retime_position),
     .symbol_full      (symbol_full),
     .flushing         (symbol_flush),
     .cap_sym_valid    (cap_sym_valid),
@@ -244,15 +259,18 @@ module correlator (
     .clk              (clk),
     .rst_n            (rst_n),
     .capture_valid    (capture_valid),
-    .capture_q        (capture_q),
+    .capture_position (capture_position),
+    .window_base      (window_base),
     .lagged_match     (lagged_match),
     .offset_sum       (offset_sum),
     .lagged_power_sum (lagged_power_sum),
     .power_sum        (power_sum),
+    .power_capture    (power_capture),
     .report           (report),
     .sync_sample      (sync_sample),
     .cand_valid       (cand_valid),
     .cand_count       (cand_count),
+    .cand_base        (cand_base),
     .cand_rank_q      (cand_rank_q),
     .cand_metric      (cand_metric),
     .cand_offset      (cand_offset),

@@ -14,7 +14,7 @@ module decoder
 
   // candidate
   input  logic         start,
-  input  logic [1:0]   q,
+  input  logic [3:0]   word,
   input  logic [10:0]  offset,
   input  logic [31:0]  access_address,
   input  logic [23:0]  crc_init,
@@ -99,7 +99,7 @@ module decoder
     .clk                  (gated_clk),
     .rst_n                (rst_n),
     .start                (start),
-    .q                    (q),
+    .word                 (word),
     .offset               (offset),
     .burst_closed         (burst_closed),
     .stored_symbols       (stored_symbols),

@@ -14,7 +14,7 @@ module decoder_control
 
   // candidate
   input  logic                       start,
-  input  logic [1:0]                 q,
+  input  logic [3:0]                 word,
   input  logic [10:0]                offset,
   input  logic                       burst_closed,
   input  logic [14:0]                stored_symbols,
@@ -89,7 +89,7 @@ module decoder_control
 
   phase_t      phase;
   logic        begin_candidate;
-  logic [1:0]  candidate_q;
+  logic [3:0]  candidate_word;
   logic        reading;
   logic [4:0]  beats_left;
   logic        soft_valid;
@@ -176,7 +176,7 @@ module decoder_control
   logic        block1_beyond;
   logic        block2_beyond;
 
-  assign block1_end_symbol = {10'd0, candidate_q, 3'b000} + 15'd296;
+  assign block1_end_symbol = {8'd0, candidate_word, 3'b000} + 15'd296;
   assign short_burst       = phase == PHASE_BLOCK1 && block1_beyond;
   assign truncated         = (phase == PHASE_BLOCK2 || phase == PHASE_FLUSH2) && block2_beyond;
   assign address_fail      = !address_match;
@@ -358,7 +358,7 @@ module decoder_control
     if (!rst_n) begin
       phase            <= PHASE_IDLE;
       begin_candidate  <= 1'b0;
-      candidate_q      <= '0;
+      candidate_word   <= '0;
       candidate_offset <= '0;
       coding_s2        <= 1'b0;
       reading          <= 1'b0;
@@ -396,7 +396,7 @@ module decoder_control
 
       // the candidate begins one cycle after its start strobe, from here
       if (start) begin
-        candidate_q      <= q;
+        candidate_word   <= word;
         candidate_offset <= offset;
       end
       begin_candidate <= start;
@@ -438,9 +438,9 @@ module decoder_control
       // last stored symbol needed by block 2, for the truncation check
       if (length_arrives) begin
         if (coding_s2) begin
-          end_symbol <= {10'd0, candidate_q, 3'b000} + 15'd382 + 15'({length, 4'b0000});
+          end_symbol <= {8'd0, candidate_word, 3'b000} + 15'd382 + 15'({length, 4'b0000});
         end else begin
-          end_symbol <= {10'd0, candidate_q, 3'b000} + 15'd640 + 15'({length, 6'b000000});
+          end_symbol <= {8'd0, candidate_word, 3'b000} + 15'd640 + 15'({length, 6'b000000});
         end
       end
     end
@@ -464,10 +464,10 @@ module decoder_control
       done      <= finish;
 
       if (begin_candidate) begin
-        rd_word  <= {10'd0, candidate_q};
+        rd_word  <= {8'd0, candidate_word};
         rd_count <= 13'(BLOCK1_WORDS);
       end else if (begin_block2) begin
-        rd_word  <= {10'd0, candidate_q} + 12'd37;
+        rd_word  <= {8'd0, candidate_word} + 12'd37;
         rd_count <= coding_indicator[0] ? 13'(BLOCK2_WORDS2) : 13'(BLOCK2_WORDS8);
       end
 

@@ -13,6 +13,7 @@ module port_context
   input  logic              sync_accepted,
   input  logic              cand_valid,
   input  logic [2:0]        cand_count,
+  input  logic [3:0]        cand_base,
   input  logic [3:0][1:0]   cand_rank_q,
   input  logic [3:0][9:0]   cand_metric,
   input  logic [3:0][10:0]  cand_offset,
@@ -342,7 +343,7 @@ module port_context
         record_field[25:16] = reported_metric;
       end
       4'd4: begin
-        record_field = {8'd0, q_by_rank, outcomes};
+        record_field = {4'd0, cand_base, q_by_rank, outcomes};
       end
       4'd5: begin
         record_field = {8'd0, burst_power};

@@ -9,7 +9,7 @@ module reencoder (
   input  logic               scan_en,
 
   input  logic               start,
-  input  logic [1:0]         q,
+  input  logic [3:0]         word,
   input  logic               coding_s2,
   input  logic [7:0]         length,
   input  logic [23:0]        crc_init,
@@ -107,7 +107,7 @@ module reencoder (
         pdu_last   <= {1'b0, length} + 9'd1;
         multiplier <= coding_s2 ? 15'(length_wide * 16'd16 + 16'd89) : 15'(length_wide * 16'd64 + 16'd343);
         symbols    <= coding_s2 ? length_wide * 16'd16 + 16'd86 : length_wide * 16'd64 + 16'd344;
-        rd_word    <= BLOCK2_WORD + {10'd0, q};
+        rd_word    <= BLOCK2_WORD + {8'd0, word};
         rd_count   <= {1'b0, start_groups};
       end
     end

@@ -14,6 +14,9 @@ module symbol_timing
   input  logic              burst_close,
   input  logic              phase_found,
   input  logic        [2:0] phase_lag,
+  input  logic              retime,
+  input  logic        [3:0] retime_lag,
+  input  logic        [3:0] retime_position,
 
   output logic              symbol_full,
   output logic              flushing,
@@ -144,12 +147,56 @@ module symbol_timing
                     && remaining == 4'd5
                     && final_symbol;
 
+  // Retime: the next symbol j goes to sample n*_k + 4 + 8 (j - 8 k) of the
+  // new phase, counted here from the delayed sample. Where that sample has
+  // passed, the symbol is taken at the next one and the step after it is
+  // shortened by the delay, so the count and the new phase both hold.
+  logic        [14:0] retime_taken;
+  logic signed [14:0] retime_offset;
+  logic signed [2:0]  retime_words;
+  logic signed [6:0]  retime_moved;
+  logic        [3:0]  retime_remaining;
+  logic        [2:0]  retime_late;
+  logic        [2:0]  late;
+
+  assign retime_taken  = symbol_count + 15'(symbol_now);
+  assign retime_offset = signed'(retime_taken - {8'd0, retime_position, 3'b000});
+
+  always_comb begin
+    if (retime_offset > 15'sd3) begin
+      retime_words = 3'sd3;
+    end else if (retime_offset < -15'sd3) begin
+      retime_words = -3'sd3;
+    end else begin
+      retime_words = 3'(retime_offset);
+    end
+  end
+
+  assign retime_moved = 7'sd8 - 7'(signed'({1'b0, retime_lag})) + 7'(retime_words) * 7'sd8;
+
+  always_comb begin
+    if (retime_moved > 7'sd15) begin
+      retime_remaining = 4'd15;
+      retime_late      = 3'd0;
+    end else if (retime_moved > 7'sd0) begin
+      retime_remaining = 4'(retime_moved);
+      retime_late      = 3'd0;
+    end else if (retime_moved > -7'sd6) begin
+      retime_remaining = 4'd1;
+      retime_late      = 3'(7'sd1 - retime_moved);
+    end else begin
+      retime_remaining = 4'd1;
+      retime_late      = 3'd6;
+    end
+  end
+
   // The delayed sample in the cycle of phase_found lies before n* + 4 and
   // is not counted, so 8 - phase_lag more samples reach n* + 4.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tracking     <= 1'b0;
       remaining    <= '0;
+      late         <= '0;
       judging      <= 1'b0;
       accumulator  <= '0;
       symbol_count <= '0;
@@ -158,21 +205,32 @@ module symbol_timing
       tracking <= (phase_found || tracking) && !flush_end;
       if (phase_found) begin
         remaining    <= 4'd8 - {1'b0, phase_lag};
+        late         <= '0;
         judging      <= 1'b0;
         accumulator  <= '0;
         symbol_count <= '0;
         final_symbol <= 1'b0;
+      end else if (retime && tracking && !flushing) begin
+        remaining   <= retime_remaining;
+        late        <= retime_late;
+        judging     <= 1'b0;
+        accumulator <= '0;
+        if (symbol_now) begin
+          symbol_count <= symbol_count + 15'd1;
+          final_symbol <= symbol_count == BEFORE_LAST;
+        end
       end else if (tracked_sample) begin
         if (judging) begin
           judging <= 1'b0;
+          late    <= '0;
           if (accumulator_sum >= 7'sd32) begin
-            remaining   <= 4'd8;
+            remaining   <= 4'd8 - {1'b0, late};
             accumulator <= '0;
           end else if (accumulator_sum <= -7'sd32) begin
-            remaining   <= 4'd6;
+            remaining   <= 4'd6 - {1'b0, late};
             accumulator <= '0;
           end else begin
-            remaining   <= 4'd7;
+            remaining   <= 4'd7 - {1'b0, late};
             accumulator <= accumulator_sum[5:0];
           end
         end else if (symbol_now) begin

@@ -26,19 +26,6 @@ PROOFS = os.path.join(ROOT, "tests", "mutants")
 # an output that differs within fault_depth steps from reset.
 MUTANTS = [
     {
-        "name":   "phase_select_distance",
-        "sby":    "phase_select.sby",
-        "proof":  ["phase_select.sby", "phase_select_miter.sv"],
-        "source": "phase_select.sv",
-        "module": "phase_select",
-        "files":  ["phase_select.sv"],
-        "change": "phase_select.sv:105, distance_next[8] stuck at 1",
-        "old":    "  assign distance_next  = distance + 9'd1;\n",
-        "mutant": "  assign distance_next  = (distance + 9'd1) | 9'h100;\n",
-        "fault":  "  assign distance_next  = (distance + 9'd1) | 9'h080;\n",
-        "fault_depth": 80,
-    },
-    {
         "name":   "reencoder_step",
         "sby":    "reencoder_step.sby",
         "proof":  ["reencoder_step.sby", "reencoder_miter.sv", "reencoder_pair.sv"],

@@ -20,12 +20,14 @@ models=(
   tb/unit/sg13g2_tiehi.sv
 )
 
-# Functional changes since the reference that are one line each, applied
-# to its RTL one after another as name, file, line and new line. A case
-# whose trace changes at one of these steps is put down to that change.
+# Functional changes since the reference, applied to its RTL one after
+# another, as name, file, line and new line for a one-line change, or as
+# name and patch for a change across several files. A case whose trace
+# changes at one of these steps is put down to that change.
 changes=(
-  "threshold reset value|analyzer_pkg.sv|    10'd560,|    10'd590,"
+  "threshold reset value|analyzer_pkg.sv|    10'd560,|    10'd540,"
   "record word 4 ranks|port_context.sv|      q_by_rank[2*r +: 2] = (r < cand_count) ? cand_rank_q[r] : 2'd0;|      q_by_rank[2*r +: 2] = cand_rank_q[r];"
+  "candidate window at the peak of M|tb/trace/candidate_window.patch"
 )
 
 # The reset handshakes changed across several modules, so what differs
@@ -40,6 +42,15 @@ for change in "${changes[@]}"; do
   IFS='|' read -r name file old new <<< "$change"
   next=$((step + 1))
   cp -r "$work/step$step" "$work/step$next"
+  if [ "${file##*.}" = "patch" ]; then
+    if ! patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d "$work/step$next" < "$file"; then
+      echo "step $next ($name): $file does not apply"
+      echo "TRACE COMPARE FAIL against $reference"
+      exit 1
+    fi
+    step=$next
+    continue
+  fi
   if ! python3 - "$work/step$next/rtl/$file" "$old" "$new" <<'EOF'
 import sys
 path, old, new = sys.argv[1:]

@@ -100,5 +100,5 @@ reason = "The sequencer sets the slot index when it takes the slot, well before 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_host.port_slots[*].u_release.release_slot"]
-to     = ["u_sequencer.g_port[*].handed"]
-reason = "The host bridge sets the released slot index one host cycle before the release toggle and keeps it for six host cycles after. The sequencer takes it only on a change of the synchronized toggle."
+to     = ["u_sequencer.g_port[*].handed", "u_sequencer.g_port[*].recent"]
+reason = "The host bridge sets the released slot index one host cycle before the release toggle and keeps it for six host cycles after. The sequencer takes it only on a change of the synchronized toggle, both to free the slot and to end the resend window of a recent hand-over of that slot."

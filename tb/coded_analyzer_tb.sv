@@ -1384,7 +1384,7 @@ module coded_analyzer_tb;
       register_copy[port][0] = {24'd0, 6'd37, 1'b1, 1'b0};
       register_copy[port][1] = 32'h8E89_BED6;
       register_copy[port][2] = 32'h0055_5555;
-      register_copy[port][3] = 32'd590;
+      register_copy[port][3] = 32'd540;
       register_copy[port][4] = 32'd8;
       register_copy[port][5] = 32'd16;
       register_copy[port][6] = 32'd4096;

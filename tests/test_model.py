@@ -18,9 +18,10 @@ sys.path.insert(0, ROOT)
 from model import coding                                            # noqa: E402
 from model import decoder                                           # noqa: E402
 from model import registers                                         # noqa: E402
-from model.analyzer import (AmbiguousCase, Analyzer, choose_phase,  # noqa: E402
-                            divide, measurements, rank, record_words,
-                            saturate32, symbol_times)
+from model.analyzer import (AmbiguousCase, Analyzer,                # noqa: E402
+                            candidate_window, choose_phase, divide,
+                            measurements, rank, record_words,
+                            retime_points, saturate32, symbol_times)
 from model.frontend import FrontEnd                                 # noqa: E402
 from model.packet import Burst, Impairments, PacketSpec             # noqa: E402
 from model.stimulus import Run, random_payload                      # noqa: E402
@@ -39,12 +40,30 @@ def expect(condition, message):
 
 
 def single(spec, impairments=None, seed=1, leading=300, trailing=16, **configuration):
+    burst = Burst(spec, impairments or Impairments(noise=20), seed=seed, leading=leading, trailing=trailing)
+    return alone(burst, **configuration), burst
+
+
+def alone(burst, **configuration):
     run = Run("single", "")
     run.configure(0, 0, **configuration)
-    burst = Burst(spec, impairments or Impairments(noise=20), seed=seed, leading=leading, trailing=trailing)
     run.burst(0, 1000, burst)
-    result = Analyzer().run(run.stimulus(run.last_event() + 20000))
-    return result, burst
+    return Analyzer().run(run.stimulus(run.last_event() + 20000))
+
+
+def direct_match(front, sample):
+    window = (front.moving_sum[sample - 639:sample + 1] >= 0).astype(int)
+    pattern = [coding.PREAMBLE_PATTERN[((i - 639 + 63) % 64) // 8] for i in range(640)]
+    return sum(1 for sign, bit in zip(window, pattern) if sign == bit)
+
+
+class LongPreamble(PacketSpec):
+    def __init__(self, extra_repeats, payload):
+        super().__init__(payload)
+        self.extra_repeats = extra_repeats
+
+    def symbols(self):
+        return list(coding.PREAMBLE_PATTERN) * self.extra_repeats + super().symbols()
 
 
 def clean_trace(bits, coding_s2, level=60):
@@ -206,6 +225,7 @@ def silent_stretch_decides_by_the_tie_rule():
 
 def tie_record(outcome, ties, change_order):
     attempt = decoder.CandidateResult(0)
+    attempt.q = 0
     attempt.outcome = outcome
     attempt.ties_state0 = ties
     attempt.header_decoded = outcome in (decoder.OUTCOME_PASS, decoder.OUTCOME_CRC)
@@ -213,7 +233,7 @@ def tie_record(outcome, ties, change_order):
     attempt.metric = 600
     attempt.offset = 0
     packet = types.SimpleNamespace(reported=attempt, tried=[attempt], candidates=[{"q": 0}],
-                                   ranking=[{"q": 0}], close_code=0, record_number=1, overruns=0,
+                                   ranking=[{"q": 0}], base=0, close_code=0, record_number=1, overruns=0,
                                    stored=4000, power=1000, results=None, n0=77)
     return record_words(packet, change_order)
 
@@ -267,6 +287,88 @@ def phase_ranking_and_tracker_rules():
     expect(times[32] == times[31] + 9, "the error uses the samples on both sides")
     times = symbol_times(lambda index: 0, 100, 1000, limit=10)
     expect(len(times) == 10 and times[-1] == 172, "a flat error keeps 8 samples and stops at the limit")
+
+
+@test
+def candidate_window_rule():
+    def window(metrics, count=16):
+        return candidate_window(lambda k: metrics[k], count)
+
+    falling = [640, 608, 576, 544, 544, 544]
+    expect(window(falling) == (0, falling[:4]), "a peak at the sync gives %s" % (window(falling),))
+    rising = [547, 579, 611, 640, 608, 576, 576, 576]
+    expect(window(rising) == (2, rising[:6]), "a peak at position 3 gives %s" % (window(rising),))
+    equal = [600, 640, 640, 640, 600, 600, 600, 600, 600]
+    expect(window(equal) == (2, equal[:6]), "equal peaks go to the later position: %s" % (window(equal),))
+    late = [560, 640, 600, 600, 600, 640, 600, 600, 600, 600]
+    expect(window(late) == (0, late[:4]), "a peak after the end of the search moved the window: %s" % (window(late),))
+    flat = [640] * 16
+    expect(window(flat) == (12, flat), "a flat run of 16 positions gives %s" % (window(flat),))
+    expect(window([550, 580, 610, 640], 3) == (1, [550, 580, 610]), "the close after position 2 gives %s"
+           % (window([550, 580, 610, 640], 3),))
+    expect(window([550], 1) == (0, [550]), "a close at the phase sample gives %s" % (window([550], 1),))
+
+
+@test
+def retime_moves_the_next_symbol():
+    # Flat magnitudes keep every step at 8. A new peak at position 1 of
+    # n* = 100 is decided at x = 171, and the symbols up to sample 167 stay.
+    def times(first, phase):
+        return symbol_times(lambda index: 0, first, 400, retimes=[(171, phase, 1)])
+
+    later = times(104, 166)
+    expect(later[:8] == [104 + 8 * k for k in range(8)] and later[8:11] == [170, 178, 186],
+           "a later phase gives %s" % later[6:11])
+    earlier = times(106, 164)
+    expect(earlier[:8] == [106 + 8 * k for k in range(8)] and earlier[8:11] == [168, 176, 184],
+           "an earlier phase gives %s" % earlier[6:11])
+
+    # symbol 8 at x - 4 stays, and symbol 9 goes to x + 11 at the latest
+    ahead = times(103, 171)
+    expect(ahead[7:11] == [159, 167, 182, 190], "symbol 9 after a symbol at x - 4 gives %s" % ahead[6:11])
+
+
+@test
+def retime_before_x_minus_3_shortens_the_next_step():
+    def times(phase):
+        return symbol_times(lambda index: 0, 104, 400, retimes=[(171, phase, 1)])
+
+    expect(times(161)[7:11] == [160, 168, 173, 181], "three samples early gives %s" % times(161)[7:11])
+    expect(times(156)[7:11] == [160, 168, 170, 178], "eight samples early gives %s" % times(156)[7:11])
+
+    # symbol 8 would follow the close at 172, and the retime brings it back
+    inside = symbol_times(lambda index: 0, 109, 172, retimes=[(171, 163, 1)])
+    expect(inside[-3:] == [157, 165, 168], "a close after x stores %s" % inside[-3:])
+
+
+@test
+def retime_restarts_the_accumulator():
+    # A rising magnitude gives every symbol an error of +1. Symbol 8 lies at
+    # x - 4 and keeps its sample, and the accumulator starts again from
+    # symbol 9, so the long step follows symbol 40 instead of symbol 31.
+    plain = symbol_times(lambda index: index, 103, 1000)
+    moved = symbol_times(lambda index: index, 103, 1000, retimes=[(171, 163, 1)])
+    long_steps = [k for k in range(len(moved) - 1) if moved[k + 1] - moved[k] == 9]
+    expect(plain[32] - plain[31] == 9, "no retime: long step after symbol 31")
+    expect(moved[:10] == plain[:10] and long_steps[:1] == [40], "long steps after symbols %s" % long_steps[:3])
+
+
+@test
+def retime_points_follow_new_peaks():
+    # Every window peaks on samples 2 to 4 after n* + 64 k, so n*_k = n* + 64 k + 3.
+    def window(k):
+        return {100 + 64 * k + i: 600 + (5 if 2 <= i <= 4 else 0) for i in range(-8, 8)}
+
+    metrics = [560, 590, 590, 580, 600]
+    points = retime_points(metrics, window, 100, 1000)
+    expect(points == [(171, 167, 1), (235, 231, 2), (363, 359, 4)], "new peaks and equal peaks give %s" % points)
+    expect(retime_points(metrics, window, 100, 362) == points[:2], "the window cut one sample before x retimed")
+    expect(retime_points(metrics, window, 100, 363) == points[:2], "the window ended on x by the last flag retimed")
+    expect(retime_points(metrics, window, 100, 363, flagged=False) == points,
+           "an idle close after x gave %s" % retime_points(metrics, window, 100, 363, flagged=False))
+    expect(retime_points(metrics, window, 100, 364) == points, "a close one sample after x gave %s"
+           % retime_points(metrics, window, 100, 364))
+    expect(retime_points([560], window, 100, 1000) == [], "position 0 retimed")
 
 
 @test
@@ -480,14 +582,163 @@ def trace_starts_half_a_symbol_after_the_phase_sample():
     power = int(front.power[phase + 1:phase + 257].sum()) // 256
     expect(packet.power == power and packet.words[5] == power, "mean power %d, direct %d" % (packet.power, power))
     for candidate in packet.candidates:
-        sample = phase + 64 * candidate["q"]
+        sample = phase + 64 * candidate["word"]
         offset = sum(int(np.clip(front.moving_sum[sample - 8 * j] >> 16, -128, 127)) for j in range(8))
         expect(candidate["offset"] == offset, "offset of q=%d" % candidate["q"])
-        window = (front.moving_sum[sample - 639:sample + 1] >= 0).astype(int)
-        pattern = [coding.PREAMBLE_PATTERN[((i - 639 + 63) % 64) // 8] for i in range(640)]
-        matches = sum(1 for sign, bit in zip(window, pattern) if sign == bit)
+        matches = direct_match(front, sample)
         expect(candidate["metric"] == matches, "metric of q=%d is %d, direct count %d"
                % (candidate["q"], candidate["metric"], matches))
+
+
+@test
+def candidates_follow_the_peak_of_m():
+    # After silence a clean preamble reaches 540 at the end of repeat 7 and
+    # 625 only at repeat 10, so the peak of M lies three positions or none
+    # after the phase sample.
+    spec = PacketSpec(random_payload(7, 4))
+    for threshold, repeat in ((540, 7), (625, 10)):
+        result, burst = single(spec, Impairments(noise=0), sync_threshold=threshold)
+        packet = result.packets[0][0]
+        front = FrontEnd(burst.sample_i, burst.sample_q)
+        found = int(round((packet.phase - 4 - burst.packet_start) / 64.0))
+        expect(found == repeat, "threshold %d: sync at repeat %d" % (threshold, found))
+        metrics = [direct_match(front, packet.phase + 64 * k) for k in range(len(packet.position_metrics))]
+        expect(packet.position_metrics == metrics, "threshold %d: M_k %s, direct %s"
+               % (threshold, packet.position_metrics, metrics))
+        peak = 10 - repeat
+        base = max(0, peak - 1)
+        expect(max(metrics) == metrics[peak] == 640 and len(metrics) == base + 4,
+               "threshold %d: M_k %s" % (threshold, metrics))
+        words = [candidate["word"] for candidate in packet.candidates]
+        expect(packet.base == base and words == list(range(base, base + 4)),
+               "threshold %d: b = %d, words %s" % (threshold, packet.base, words))
+        reported = packet.reported
+        expect(reported.outcome == decoder.OUTCOME_PASS and reported.word == peak and reported.q == peak - base,
+               "threshold %d: q %d at word %d, outcome %d" % (threshold, reported.q, reported.word, reported.outcome))
+        words = packet.words
+        expect(words[4] >> 24 == base and (words[0] >> 6) & 3 == peak - base and (words[0] >> 8) & 7 == 4,
+               "threshold %d: words 0 and 4 are %08x %08x" % (threshold, words[0], words[4]))
+
+
+@test
+def window_stops_at_position_12():
+    # With 25 preamble repeats M stays at 640 over all 16 positions, so the
+    # window stops at 12 and its last candidate, trace word 15, holds the
+    # address. One more repeat puts the address beyond it.
+    for extra, outcomes in ((15, [decoder.OUTCOME_ADDRESS] * 3 + [decoder.OUTCOME_PASS]),
+                            (16, [decoder.OUTCOME_ADDRESS] * 4)):
+        result, _ = single(LongPreamble(extra, random_payload(7, 4)), Impairments(noise=0), sync_threshold=640)
+        packet = result.packets[0][0]
+        found = [attempt.outcome for attempt in packet.tried]
+        expect(packet.position_metrics == [640] * 16 and packet.base == 12, "%d repeats: b = %d, M_k %s"
+               % (10 + extra, packet.base, packet.position_metrics))
+        expect([attempt.word for attempt in packet.tried] == [12, 13, 14, 15] and found == outcomes,
+               "%d repeats: words %s, outcomes %s" % (10 + extra, [attempt.word for attempt in packet.tried], found))
+        expect(packet.words[4] >> 24 == 12, "%d repeats: word 4 is %08x" % (10 + extra, packet.words[4]))
+
+
+@test
+def close_ends_the_search():
+    # The same preamble as above at 540, cut after position 2 and after
+    # position 4: b follows the positions taken up to the close.
+    spec = PacketSpec(random_payload(7, 4))
+    result, _ = single(spec, Impairments(noise=0), sync_threshold=540)
+    phase = result.packets[0][0].phase
+    for taken, base, ranking in ((3, 1, [1, 0]), (5, 2, [1, 0, 2])):
+        burst = Burst(spec, Impairments(noise=0), seed=1, leading=300, truncate=phase + 64 * (taken - 1) + 1)
+        packet = alone(burst, sync_threshold=540).packets[0][0]
+        ranked = [candidate["q"] for candidate in packet.ranking]
+        expect(len(packet.position_metrics) == taken and packet.base == base and ranked == ranking,
+               "cut after position %d: %d positions, b = %d, ranking %s"
+               % (taken - 1, len(packet.position_metrics), packet.base, ranked))
+        by_rank = [packet.words[4] >> (16 + 2 * rank) & 3 for rank in range(4)]
+        expect(packet.words[4] >> 24 == base and (packet.words[0] >> 8) & 7 == len(ranking)
+               and by_rank == ranking + list(range(len(ranking), 4)),
+               "cut after position %d: words 0 and 4 are %08x %08x" % (taken - 1, packet.words[0], packet.words[4]))
+
+
+def retimed_burst(truncate=None, last_flag=True):
+    # At 145 kHz and modulation index 0.45 after noise, the sync at repeat 9
+    # puts n* four samples before the phase of the full preamble.
+    spec = PacketSpec(random_payload(7, 4))
+    impairments = Impairments(noise=0, frequency_offset=145e3, deviation=0.9, timing=0.5)
+    return Burst(spec, impairments, seed=1, leading=100, trailing=16, filler_noise=30, truncate=truncate,
+                 last_flag=last_flag)
+
+
+@test
+def retime_in_a_packet():
+    # Without noise at 140 kHz the phase of the full preamble lies three
+    # samples before position 1, so symbol 8 is taken at x - 3 and symbol 9
+    # one step later returns to the new phase.
+    early, early_burst = single(PacketSpec(random_payload(7, 4)), Impairments(noise=0, frequency_offset=140e3),
+                                sync_threshold=540)
+    late_burst = retimed_burst()
+    late = alone(late_burst, sync_threshold=540)
+    for name, result, burst, move in (("earlier", early, early_burst, -3), ("later", late, late_burst, 4)):
+        packet = result.packets[0][0]
+        front = FrontEnd(burst.sample_i, burst.sample_q)
+
+        def symbol(sample):
+            return int(np.clip(front.moving_sum[sample] >> 16, -128, 127))
+
+        phase = packet.phase
+        position = phase + 64
+        decision = position + 7
+        new_phase = choose_phase({n: direct_match(front, n) for n in range(position - 8, position + 8)})
+        expect(new_phase == position + move, "%s: n*_1 - n* - 64 is %d" % (name, new_phase - position))
+        expected = [symbol(phase + 4 + 8 * k) for k in range(8)]
+        expected.append(symbol(max(new_phase + 4, decision - 3)))
+        expected += [symbol(new_phase + 4 + 8 * k) for k in range(1, 24)]
+        expect(packet.trace[:32] == expected, "%s: trace %s, expected %s" % (name, packet.trace[6:12], expected[6:12]))
+
+        metrics = [direct_match(front, phase + 64 * k) for k in range(len(packet.position_metrics))]
+        shifted = [direct_match(front, new_phase + 64 * (k - 1)) for k in range(len(packet.position_metrics))]
+        expect(packet.position_metrics == metrics != shifted, "%s: M_k %s, on n* %s, on n*_1 %s"
+               % (name, packet.position_metrics, metrics, shifted))
+        for candidate in packet.candidates:
+            sample = phase + 64 * candidate["word"]
+            offset = sum(symbol(sample - 8 * j) for j in range(8))
+            expect(candidate["offset"] == offset, "%s: offset of q=%d" % (name, candidate["q"]))
+        reported = packet.reported
+        expect(reported.outcome == decoder.OUTCOME_PASS and reported.word == 1,
+               "%s: outcome %d at word %d" % (name, reported.outcome, reported.word))
+
+
+def later_burst(truncate=None, last_flag=True):
+    # At -137 kHz and modulation index 0.475 the phase at position 1 lies
+    # five samples after n* + 64, so symbol 8 moves to x + 2.
+    spec = PacketSpec(random_payload(4, 4), coding_s2=True)
+    impairments = Impairments(noise=0, frequency_offset=-137e3, deviation=0.95, timing=0.48)
+    return Burst(spec, impairments, seed=4, leading=112, trailing=16, filler_noise=30, truncate=truncate,
+                 last_flag=last_flag)
+
+
+@test
+def window_cut_by_the_close_keeps_the_timing():
+    # A last flag on x or earlier keeps symbol 8 at x - 3 on the first phase,
+    # so 9 symbols are stored. A last flag on x + 1 retimes, and so does an
+    # idle close, which comes long after x. The retime moves symbol 8 to x + 1
+    # for the first burst and to x + 2 for the later one, and the burst keeps
+    # it only where it reaches that sample.
+    for name, shape, cases in (("four samples late", retimed_burst,
+                                ((-1, True, False, 9), (0, True, False, 9), (1, True, True, 9),
+                                 (0, False, True, 8))),
+                               ("five samples late", later_burst,
+                                ((0, True, False, 9), (1, True, True, 8), (0, False, True, 8)))):
+        packet = alone(shape(), sync_threshold=540).packets[0][0]
+        decision = packet.phase + 64 + 7
+        expect(packet.retimes[:1] == [(decision, packet.phase + 64 + (4 if shape is retimed_burst else 5), 1)],
+               "%s: retimes %s" % (name, packet.retimes))
+        for after, flag, retimed, stored in cases:
+            close = decision + after
+            kind = "last flag" if flag else "idle close"
+            cut = alone(shape(truncate=close + 1, last_flag=flag), sync_threshold=540).packets[0][0]
+            expect(cut.phase == packet.phase and cut.close_index == close, "%s, %s at x %+d: n* %d, close %d"
+                   % (name, kind, after, cut.phase - packet.phase, cut.close_index - decision))
+            expect(cut.retimes == (packet.retimes[:1] if retimed else []) and cut.stored == stored
+                   and cut.words[3] & 0xFFFF == stored and cut.trace[:8] == packet.trace[:8],
+                   "%s, %s at x %+d: retimes %s, K %d" % (name, kind, after, cut.retimes, cut.stored))
 
 
 @test

@@ -3,11 +3,13 @@
 # Constraints against the built tree, then timing repair
 # ==========================================================================
 
-# Repeaters on long clock nets first, then the clock groups matched at
-# their tops, early leaves delayed to their group's mean, and last the bank
-# clocks matched to their output registers' new arrival.
+# Repeaters on long clock nets first, the nets over the fanout limit split,
+# then the clock groups matched at their tops, early leaves delayed to their
+# group's mean, and last the bank clocks matched to their output registers'
+# new arrival.
 source $::env(FLOW_SCRIPTS)/clock_paths.tcl
 source $::env(FLOW_SCRIPTS)/clock_repeaters.tcl
+source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
 source $::env(FLOW_SCRIPTS)/clock_groups.tcl
 match_groups -placement 4
 source $::env(FLOW_SCRIPTS)/clock_padding.tcl

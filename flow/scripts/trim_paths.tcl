@@ -34,6 +34,17 @@ proc trim_candidates {} {
     -endpoint_path_count 1 -slack_max $trim_margin -fields {fanout cap slew} -digits 4]
   with_output_to_variable text $report
   if {![string match "*slack*" $text]} {
+    # an empty report stands only when the worst setup slack, read apart
+    # from the report, is itself beyond the margin
+    set worst 1e30
+    foreach corner {slow fast} {
+      set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+      if {$slack < $worst} { set worst $slack }
+    }
+    if {[string trim $text] eq "No paths found." && $worst > $trim_margin} {
+      utl::info FLW 297 "No path within $trim_margin ns (worst setup slack [format %.3f $worst] ns): no driver takes a buffer."
+      return {}
+    }
     utl::error FLW 295 "No path within $trim_margin ns in the report: [string range $text 0 200]"
   }
   set pins {}

@@ -78,6 +78,7 @@ module capture_tb;
   logic [1:0]            cap_close_code;
   logic                  cand_valid;
   logic [2:0]            cand_count;
+  logic [3:0]            cand_base;
   logic [3:0][1:0]       cand_rank_q;
   logic [3:0][9:0]       cand_metric;
   logic [3:0][10:0]      cand_offset;
@@ -129,6 +130,7 @@ module capture_tb;
     .cap_close_code (cap_close_code),
     .cand_valid     (cand_valid),
     .cand_count     (cand_count),
+    .cand_base      (cand_base),
     .cand_rank_q    (cand_rank_q),
     .cand_metric    (cand_metric),
     .cand_offset    (cand_offset),
@@ -215,6 +217,7 @@ module capture_tb;
 
   // expected candidate records
   int          record_count  [RECORDS];
+  int          record_base   [RECORDS];
   int          record_rank   [RECORDS][4];
   int          record_metric [RECORDS][4];
   int          record_offset [RECORDS][4];
@@ -245,13 +248,27 @@ module capture_tb;
   int          accumulator;
   int          symbol_count;
   int          tracker_sample;
-  int          pending_sample;
-  int          pending_symbol;
+  int          pending_samples [$];
+  int          step_cut;
   longint      power_total;
-  bit          candidate_exists [4];
-  int          candidate_metric   [4];
-  int          candidate_offset   [4];
+  int          position_metric [16];
+  int          position_offset [16];
+  int          positions_taken;
+  int          peak_position;
+  int          peak_metric;
+  bit          peak_tied;
+  int          window_base;
+  bit          search_done;
+  int          search_end_sample;
+  int          retime_position;
+  int          retime_phase;
+  int          retime_dropped;
+  int          retime_planned;
+  int          retime_target;
+  int          retime_cut;
+  int          retime_moved_sample;
   bit          reported;
+  int          report_reason;
 
   // coverage
   int          cov_sync;
@@ -270,7 +287,31 @@ module capture_tb;
   int          cov_flush;
   int          cov_first_caught_up;
   int          cov_window_symbol;
+  int          cov_peak [16];
+  int          cov_reason [4];
+  int          cov_clamp;
+  int          cov_tie;
+  int          cov_close_in_search;
+  int          cov_close_at_end;
+  int          cov_close_after_search;
+  int          cov_retime;
+  int          cov_retime_moved;
+  int          cov_retime_dropped;
+  int          cov_retime_early;
+  int          cov_retime_late;
+  int          cov_retime_cut;
+  int          cov_skip_cut;
+  int          cov_skip_last;
+  int          cov_retime_before_last;
+  int          cov_retime_before_idle;
   int          generator_misses;
+  bit          show_positions;
+
+  // why a burst's candidates are reported when they are
+  localparam int REPORT_POWER        = 0;
+  localparam int REPORT_SEARCH       = 1;
+  localparam int REPORT_CLOSE_SEARCH = 2;
+  localparam int REPORT_CLOSE_POWER  = 3;
 
   function automatic bit pattern_bit(int position);
     return (position / 8) >= 2 && (position / 8) <= 5;
@@ -317,7 +358,7 @@ module capture_tb;
     idle_count     = 0;
     window_active  = 1'b0;
     phase_sample   = -1;
-    pending_sample = -1;
+    pending_samples.delete();
     reported       = 1'b1;
     epoch_base     = next_id;
   endfunction
@@ -361,40 +402,81 @@ module capture_tb;
   // Bursts
   // ------------------------------------------------------------------------
 
-  function automatic void report_burst(int x);
+  // Candidate q is position b + q, and it exists when that position was
+  // taken before the search ended.
+  function automatic void report_burst(int x, int reason);
     int r;
+    int count;
     int rank_of [4];
-    r               = records++;
-    record_count[r] = 0;
+    r     = records++;
+    count = positions_taken - window_base;
+    if (count > 4) count = 4;
+    record_count[r] = count;
+    record_base[r]  = window_base;
     for (int q = 0; q < 4; q++) begin
-      if (candidate_exists[q]) record_count[r]++;
-      record_metric[r][q] = candidate_metric[q];
-      record_offset[r][q] = candidate_offset[q];
+      record_metric[r][q] = q < count ? position_metric[window_base + q] : 0;
+      record_offset[r][q] = q < count ? position_offset[window_base + q] : 0;
     end
-    // metric highest first, equal metrics by q
-    for (int q = 0; q < record_count[r]; q++) begin
+
+    // metric highest first, equal metrics by q, missing q last in order
+    for (int q = 0; q < count; q++) begin
       rank_of[q] = 0;
-      for (int p = 0; p < record_count[r]; p++) begin
-        if (candidate_metric[p] > candidate_metric[q] || (candidate_metric[p] == candidate_metric[q] && p < q)) rank_of[q]++;
+      for (int p = 0; p < count; p++) begin
+        if (record_metric[r][p] > record_metric[r][q] || (record_metric[r][p] == record_metric[r][q] && p < q)) rank_of[q]++;
       end
       record_rank[r][rank_of[q]] = q;
     end
+    for (int q = count; q < 4; q++) record_rank[r][q] = q;
+
     record_power[r]      = int'(power_total / 256);
     record_index[r]      = longint'(n0 - epoch_base);
     expect_record[x + 2] = r;
     reported             = 1'b1;
-    cov_count[record_count[r]]++;
+    report_reason        = reason;
+    cov_count[count]++;
+    cov_peak[peak_position]++;
+    cov_reason[reason]++;
+    if (peak_position >= 13) cov_clamp++;
+    if (peak_tied) cov_tie++;
+    if (reason == REPORT_CLOSE_SEARCH && window_base >= 3) cov_close_in_search++;
+    if (show_positions) begin
+      string metrics;
+      metrics = "";
+      for (int k = 0; k < positions_taken; k++) metrics = {metrics, $sformatf(" %0d", position_metric[k])};
+      $display("burst n0 %0d edge %0d: kpk %0d b %0d candidates %0d reason %0d, M by position%s",
+               n0 - epoch_base, x + 2, peak_position, window_base, count, reason, metrics);
+    end
+  endfunction
+
+  // Position k is sample n* + 64 k. The latest position with the largest M
+  // so far is the peak, and the window starts one position before it.
+  function automatic void take_position(int id);
+    int k;
+    int total;
+    k     = positions_taken++;
+    total = 0;
+    for (int j = 0; j < 8; j++) total += symbol_of(id - 8 * j);
+    position_metric[k] = taken_match[id];
+    position_offset[k] = total;
+    if (k == 0 || taken_match[id] >= peak_metric) begin
+      peak_tied       = k > 0 && taken_match[id] == peak_metric;
+      peak_metric     = taken_match[id];
+      peak_position   = k;
+      retime_position = k;
+    end
+    window_base = peak_position - 1;
+    if (window_base < 0) window_base = 0;
+    if (window_base > 12) window_base = 12;
+    if (k == window_base + 3) begin
+      search_done       = 1'b1;
+      search_end_sample = id;
+    end
   endfunction
 
   function automatic void decide_phase(int x);
-    int total;
     phase_sample        = n0 + (window_first + window_last) / 2;
     window_active       = 1'b0;
-    candidate_exists[0] = 1'b1;
-    candidate_metric[0] = taken_match[phase_sample];
-    total               = 0;
-    for (int k = 0; k < 8; k++) total += symbol_of(phase_sample - 8 * k);
-    candidate_offset[0] = total;
+    take_position(phase_sample);
     power_total         = 0;
     for (int j = phase_sample + 1; j <= n0 + window_position; j++) power_total += taken_p[j];
     next_symbol_sample = phase_sample + 4;
@@ -402,7 +484,8 @@ module capture_tb;
     accumulator        = 0;
     symbol_count       = 0;
     tracker_sample     = phase_sample;
-    pending_sample     = -1;
+    step_cut           = 0;
+    pending_samples.delete();
     if (next_symbol_sample <= n0 + window_position) cov_first_caught_up++;
   endfunction
 
@@ -411,11 +494,15 @@ module capture_tb;
     window_active = 1'b1;
     phase_sample  = -1;
     reported      = 1'b0;
-    for (int q = 0; q < 4; q++) begin
-      candidate_exists[q] = 1'b0;
-      candidate_metric[q] = 0;
-      candidate_offset[q] = 0;
-    end
+    positions_taken     = 0;
+    peak_position       = 0;
+    peak_metric         = 0;
+    peak_tied           = 1'b0;
+    window_base         = 0;
+    search_done         = 1'b0;
+    search_end_sample   = -1;
+    retime_position     = 0;
+    retime_moved_sample = -1;
   endfunction
 
   // symbol timing on one sample of the burst; returns 1 when it is the
@@ -430,19 +517,19 @@ module capture_tb;
       accumulator += later > earlier ? 1 : (later < earlier ? -1 : 0);
       if (later == earlier) cov_equal++;
       if (accumulator >= 32) begin
-        next_symbol_sample = symbol_sample + 9;
+        next_symbol_sample = symbol_sample + 9 - step_cut;
         accumulator        = 0;
         cov_late++;
       end else if (accumulator <= -32) begin
-        next_symbol_sample = symbol_sample + 7;
+        next_symbol_sample = symbol_sample + 7 - step_cut;
         accumulator        = 0;
         cov_early++;
       end else begin
-        next_symbol_sample = symbol_sample + 8;
+        next_symbol_sample = symbol_sample + 8 - step_cut;
       end
+      step_cut = 0;
     end else if (id == next_symbol_sample) begin
-      pending_sample = id;
-      pending_symbol = taken_s[id];
+      pending_samples.push_back(id);
       symbol_sample  = id;
       judging        = 1'b1;
       symbol_count++;
@@ -463,10 +550,104 @@ module capture_tb;
     return full;
   endfunction
 
+  // A new peak at position k is decided at sample x = n* + 64 k + 7, with
+  // the phase n*_k of the window n* + 64 k - 8 to x. Symbols up to x - 4
+  // stay, and the next symbol j is planned at u = n*_k + 4 + 8 (j - 8 k),
+  // taken within x - 3 to x + 11. Nothing in the tracker changes here.
+  function automatic void plan_retime(int id);
+    int position_sample;
+    int best;
+    int first;
+    int last;
+    int words;
+    position_sample = phase_sample + 64 * retime_position;
+    best            = -1;
+    for (int n = position_sample - 8; n <= position_sample + 7; n++) begin
+      if (taken_match[n] > best) begin
+        best  = taken_match[n];
+        first = n;
+        last  = n;
+      end else if (taken_match[n] == best) begin
+        last = n;
+      end
+    end
+    retime_phase   = (first + last) / 2;
+    retime_dropped = 0;
+    foreach (pending_samples[i]) begin
+      if (pending_samples[i] > id - 4) retime_dropped++;
+    end
+
+    // symbol j, with j - 8 k limited to -3 to 3
+    words = symbol_count - retime_dropped - 8 * retime_position;
+    if (words > 3) words = 3;
+    if (words < -3) words = -3;
+    retime_planned = retime_phase + 4 + 8 * words;
+    retime_target  = retime_planned;
+    retime_cut     = 0;
+    if (retime_planned < id - 3) begin
+      retime_cut    = id - 3 - retime_planned > 6 ? 6 : id - 3 - retime_planned;
+      retime_target = id - 3;
+    end else if (retime_planned > id + 11) begin
+      retime_target = id + 11;
+    end
+  endfunction
+
+  // Tells whether the planned retime takes other symbol samples up to x
+  // than the current phase, so that doing or skipping it shows in the trace
+  // even where the burst ends at x. The accumulator starts again at 0, so
+  // the step after symbol j has no slip.
+  function automatic bit retime_moves_symbol(int id);
+    int kept [$];
+    int moved [$];
+    foreach (pending_samples[i]) begin
+      if (pending_samples[i] > id - 4) kept.push_back(pending_samples[i]);
+    end
+    if (retime_target <= id) moved.push_back(retime_target);
+    if (retime_target + 1 <= id && retime_target + 8 - retime_cut <= id) moved.push_back(retime_target + 8 - retime_cut);
+    if (kept.size() != moved.size()) return 1'b1;
+    foreach (kept[i]) begin
+      if (kept[i] != moved[i]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A later symbol not yet sent is dropped, and the tracker runs again from
+  // the sample of symbol j, with the accumulator cleared.
+  function automatic void retime_symbols(int id);
+    int position_sample;
+    position_sample = phase_sample + 64 * retime_position;
+    repeat (retime_dropped) begin
+      void'(pending_samples.pop_back());
+      symbol_count--;
+      cov_retime_dropped++;
+    end
+    if (id - 3 - retime_planned > 6) cov_retime_cut++;
+    if (retime_planned < id - 3) cov_retime_early++;
+    if (retime_planned > id + 11) cov_retime_late++;
+    step_cut           = retime_cut;
+    judging            = 1'b0;
+    accumulator        = 0;
+    next_symbol_sample = retime_target;
+    if (tracker_sample > retime_target - 1) tracker_sample = retime_target - 1;
+    void'(track_up_to(id));
+    if (show_positions) begin
+      string metrics;
+      metrics = "";
+      for (int n = position_sample - 8; n <= position_sample + 7; n++) metrics = {metrics, $sformatf(" %0d", taken_match[n])};
+      $display("retime n0 %0d position %0d at sample %0d (edge %0d): phase %0d, j - 8 k %0d at %0d, M from n*+64k-8%s",
+               n0 - epoch_base, retime_position, id - epoch_base, taken_edge[id], retime_phase - position_sample,
+               (retime_planned - retime_phase - 4) / 8, retime_target - position_sample, metrics);
+    end
+    retime_position = 0;
+    cov_retime++;
+    if (retime_phase != position_sample) cov_retime_moved++;
+  endfunction
+
   function automatic void expect_pending_symbol(int x);
+    int sample;
+    sample                 = pending_samples.pop_front();
     expect_symbol_valid[x] = 1'b1;
-    expect_symbol[x]       = pending_symbol;
-    pending_sample         = -1;
+    expect_symbol[x]       = taken_s[sample];
     cov_symbols++;
   endfunction
 
@@ -492,21 +673,31 @@ module capture_tb;
     end else if (phase_sample >= 0) begin
       distance = id - phase_sample;
       if (distance <= 256) power_total += taken_p[id];
-      if (distance == 64 || distance == 128 || distance == 192) begin
-        int total;
-        total = 0;
-        for (int k = 0; k < 8; k++) total += symbol_of(id - 8 * k);
-        candidate_exists[distance / 64] = 1'b1;
-        candidate_metric[distance / 64]   = taken_match[id];
-        candidate_offset[distance / 64]   = total;
+      if (!search_done && distance == 64 * positions_taken) take_position(id);
+
+      // reported once both the search and the power sum are complete
+      if (!reported && search_done && distance >= 256) begin
+        report_burst(x, distance == 256 ? REPORT_POWER : REPORT_SEARCH);
       end
-      if (distance == 256 && !reported) report_burst(x);
     end
     if (phase_sample < 0) return 1'b0;
 
     // a symbol comes with the decision on the fourth sample after its own
     full = track_up_to(id);
-    if (pending_sample >= 0 && id == pending_sample + 4) expect_pending_symbol(x);
+    if (pending_samples.size() > 0 && id == pending_samples[0] + 4) expect_pending_symbol(x);
+
+    // A last flag on x closes the burst with the window and skips the retime.
+    // The idle rule closes later, so a burst that ends at x is retimed.
+    if (retime_position > 0 && id == phase_sample + 64 * retime_position + 7) begin
+      plan_retime(id);
+      if (retime_moves_symbol(id)) retime_moved_sample = id;
+      if (taken_last[id]) begin
+        if (retime_moved_sample == id) cov_skip_last++;
+        retime_position = 0;
+      end else begin
+        retime_symbols(id);
+      end
+    end
     return full;
   endfunction
 
@@ -519,11 +710,22 @@ module capture_tb;
         decide_phase(x);
         void'(track_up_to(burst_last_sample));
         cov_window_close++;
-        if (pending_sample >= 0) cov_window_symbol++;
+        if (pending_samples.size() > 0) cov_window_symbol++;
       end
-      if (!reported) report_burst(x);
-      if (pending_sample >= 0) begin
-        expect_pending_symbol(x + 4 - (burst_last_sample - pending_sample));
+      if (!reported) report_burst(x, search_done ? REPORT_CLOSE_POWER : REPORT_CLOSE_SEARCH);
+      if (window_base >= 3 && burst_last_sample == search_end_sample) cov_close_at_end++;
+      if (window_base >= 3 && search_done && burst_last_sample > search_end_sample) cov_close_after_search++;
+      if (code == CLOSE_LAST && retime_position > 0 && burst_last_sample == phase_sample + 64 * retime_position + 6) begin
+        cov_skip_cut++;
+      end
+      if (code == CLOSE_LAST && retime_moved_sample >= 0 && burst_last_sample == retime_moved_sample + 1) begin
+        cov_retime_before_last++;
+      end
+      if (code == CLOSE_IDLE && retime_moved_sample >= 0 && burst_last_sample == retime_moved_sample) begin
+        cov_retime_before_idle++;
+      end
+      while (pending_samples.size() > 0) begin
+        expect_pending_symbol(x + 4 - (burst_last_sample - pending_samples[0]));
         cov_flush++;
       end
       close_edge               = x + (code == CLOSE_FULL ? 6 : 5);
@@ -718,6 +920,12 @@ module capture_tb;
     end
   endtask
 
+  // The model has run up to the edge before the last one written, so a
+  // sample on that edge has no id yet.
+  function automatic int coming_id();
+    return next_id + int'(edges >= 1 && stim_valid[edges - 1] && !stim_reset[edges - 1]);
+  endfunction
+
   // Tells whether the next sample would be an accepted sync. It is used only
   // where samples are spaced so that every earlier decision is already made.
   function automatic bit next_is_sync(bit [11:0] i, bit [11:0] q);
@@ -749,60 +957,138 @@ module capture_tb;
   // Packets
   // ------------------------------------------------------------------------
 
-  typedef enum int {LAST_AT_END, LAST_NONE, LAST_AFTER_SYNC} last_rule_t;
+  typedef enum int {LAST_AT_END, LAST_NONE, LAST_AFTER_SYNC, LAST_AFTER_PHASE, STOP_AFTER_PHASE} last_rule_t;
   typedef enum int {PAYLOAD_RANDOM, PAYLOAD_PATTERN, PAYLOAD_CARRIER} payload_t;
 
-  // LE Coded preamble and a payload of symbols, 8 samples a symbol scaled
-  // by the symbol clock error; the last flag by rule, and the port becomes
-  // idle again at sample idle_at when idle_at >= 0
-  task automatic packet(int payload_symbols, payload_t payload, real amplitude, real offset_hz,
-                        real clock_error, real noise_amplitude, int spacing,
-                        last_rule_t rule, int last_after, int idle_at);
+  localparam string PREAMBLE = "PPPPPPPPPP";
+
+  typedef enum int {
+    STEP_PACKET, STEP_NOISE, STEP_GAP, STEP_RESET, STEP_STRESS, STEP_LAST_SAMPLE,
+    STEP_ENABLE, STEP_HOLD, STEP_THRESHOLD, STEP_IDLE, STEP_SHIFT
+  } step_kind_t;
+
+  typedef struct {
+    step_kind_t kind;
+    int         value;
+    string      preamble;
+    int         payload_symbols;
+    payload_t   payload;
+    real        amplitude;
+    real        offset_hz;
+    real        clock_error;
+    real        noise_amplitude;
+    int         spacing;
+    last_rule_t rule;
+    int         last_after;
+    int         idle_at;
+  } step_t;
+
+  step_t plan [$];
+
+  // symbol of a preamble repeat by its letter: P pattern, I inverted
+  // pattern, Z zeros, F pattern with its third symbol cleared, S a single
+  // zero symbol that delays the repeats after it by one symbol, D pattern
+  // without its last symbol, which advances them by one
+  function automatic int repeat_length(byte letter);
+    case (letter)
+      "S":     return 1;
+      "D":     return 7;
+      default: return 8;
+    endcase
+  endfunction
+
+  function automatic bit repeat_symbol(byte letter, int position);
+    bit pattern_symbol;
+    pattern_symbol = position >= 2 && position <= 5;
+    case (letter)
+      "I":     return !pattern_symbol;
+      "Z":     return 1'b0;
+      "S":     return 1'b0;
+      "F":     return position == 2 ? 1'b0 : pattern_symbol;
+      default: return pattern_symbol;
+    endcase
+  endfunction
+
+  function automatic string run_of(string letter, int count);
+    string run;
+    run = "";
+    for (int c = 0; c < count; c++) run = {run, letter};
+    return run;
+  endfunction
+
+  // A preamble of repeats by letter and a payload of symbols, 8 samples a
+  // symbol scaled by the symbol clock error. The last flag comes by rule, or
+  // the samples stop without one, and the port becomes idle again at sample
+  // idle_at when idle_at >= 0.
+  task automatic packet(step_t step);
+    int  preamble_symbols;
     int  symbols;
     int  samples;
     int  first_id;
     bit  done;
     real phase;
-    bit  pattern [8] = '{0, 0, 1, 1, 1, 1, 0, 0};
     bit  value [];
-    symbols = 80 + payload_symbols;
+    preamble_symbols = 0;
+    foreach (step.preamble[c]) preamble_symbols += repeat_length(step.preamble[c]);
+    symbols = preamble_symbols + step.payload_symbols;
     value   = new[symbols];
-    for (int k = 0; k < symbols; k++) begin
-      if (k < 80 || payload == PAYLOAD_PATTERN) value[k] = pattern[k % 8];
-      else value[k] = random32() % 2;
+    begin
+      int k;
+      k = 0;
+      foreach (step.preamble[c]) begin
+        for (int position = 0; position < repeat_length(step.preamble[c]); position++) begin
+          value[k++] = repeat_symbol(step.preamble[c], position);
+        end
+      end
+      for (; k < symbols; k++) begin
+        if (step.payload == PAYLOAD_PATTERN) value[k] = repeat_symbol("P", (k - preamble_symbols) % 8);
+        else value[k] = random32() % 2;
+      end
     end
-    samples  = $rtoi(real'(symbols) * 8.0 * (1.0 + clock_error));
+    samples  = $rtoi(real'(symbols) * 8.0 * (1.0 + step.clock_error));
     phase    = real'(random32() % 1000) / 1000.0 * TWO_PI;
     first_id = -1;
     done     = 1'b0;
     for (int j = 0; j < samples && !done; j++) begin
       int        k;
       bit        last;
+      bit        stop;
       bit [11:0] i;
       bit [11:0] q;
-      k = $rtoi(real'(j) / (8.0 * (1.0 + clock_error)));
+      k = $rtoi(real'(j) / (8.0 * (1.0 + step.clock_error)));
       if (k >= symbols) k = symbols - 1;
-      if (k >= 80 && payload == PAYLOAD_CARRIER) begin
+      if (k >= preamble_symbols && step.payload == PAYLOAD_CARRIER) begin
         // an unmodulated carrier without noise gives m = 0 exactly
-        i = clamp12(amplitude * $cos(phase));
-        q = clamp12(amplitude * $sin(phase));
+        i = clamp12(step.amplitude * $cos(phase));
+        q = clamp12(step.amplitude * $sin(phase));
       end else begin
-        phase += (value[k] ? DEVIATION_STEP : -DEVIATION_STEP) + TWO_PI * offset_hz / 8.0e6;
-        i = clamp12(amplitude * $cos(phase) + random_noise(noise_amplitude));
-        q = clamp12(amplitude * $sin(phase) + random_noise(noise_amplitude));
+        phase += (value[k] ? DEVIATION_STEP : -DEVIATION_STEP) + TWO_PI * step.offset_hz / 8.0e6;
+        i = clamp12(step.amplitude * $cos(phase) + random_noise(step.noise_amplitude));
+        q = clamp12(step.amplitude * $sin(phase) + random_noise(step.noise_amplitude));
       end
-      if (j == idle_at) host_hold = 1'b0;
-      gap(spacing >= 0 ? spacing : random_range(0, -spacing));
-      if (rule == LAST_AFTER_SYNC && first_id < 0 && model_state == CAPTURING) first_id = n0;
+      if (j == step.idle_at) host_hold = 1'b0;
+      gap(step.spacing >= 0 ? step.spacing : random_range(0, -step.spacing));
+      if (step.rule inside {LAST_AFTER_SYNC, LAST_AFTER_PHASE, STOP_AFTER_PHASE} && first_id < 0 && model_state == CAPTURING) begin
+        first_id = n0;
+      end
+
+      // The phase sample is known once the model has decided sample n0 + 7,
+      // well before the closes, 64 samples or more after n*, that use it.
       last = 1'b0;
-      if (rule == LAST_AT_END) begin
+      stop = 1'b0;
+      if (step.rule == LAST_AT_END) begin
         last = j == samples - 1;
-      end else if (rule == LAST_AFTER_SYNC) begin
-        if (first_id < 0 && last_after == 0 && next_is_sync(i, q)) begin
+      end else if (step.rule != LAST_NONE) begin
+        if (step.rule == LAST_AFTER_SYNC && first_id < 0 && step.last_after == 0 && next_is_sync(i, q)) begin
           last = 1'b1;
           cov_peek++;
-        end else if (first_id >= 0 && next_id == first_id + last_after) begin
+        end else if (step.rule == LAST_AFTER_SYNC && first_id >= 0 && coming_id() == first_id + step.last_after) begin
           last = 1'b1;
+          cov_peek++;
+        end else if (step.rule inside {LAST_AFTER_PHASE, STOP_AFTER_PHASE} && first_id >= 0 && phase_sample >= 0
+                     && coming_id() == phase_sample + step.last_after) begin
+          last = step.rule == LAST_AFTER_PHASE;
+          stop = 1'b1;
           cov_peek++;
         end else if (j == samples - 1) begin
           last = 1'b1;
@@ -810,7 +1096,7 @@ module capture_tb;
         end
       end
       emit(1'b0, 1'b1, i, q, last);
-      done = last;
+      done = last || stop;
     end
   endtask
 
@@ -837,6 +1123,308 @@ module capture_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------------
+  // Plan
+  // ------------------------------------------------------------------------
+
+  // The scenarios are written as a plan and run by one loop, because the
+  // simulator inlines every task at each of its calls. Called from each
+  // scenario, the model would take minutes to build.
+  function automatic void add_step(step_kind_t kind, int value);
+    step_t step;
+    step.kind  = kind;
+    step.value = value;
+    plan.push_back(step);
+  endfunction
+
+  function automatic void add_gap(int cycles);
+    add_step(STEP_GAP, cycles);
+  endfunction
+
+  function automatic void add_noise(int count, int spacing, real amplitude);
+    step_t step;
+    step.kind      = STEP_NOISE;
+    step.value     = count;
+    step.spacing   = spacing;
+    step.amplitude = amplitude;
+    plan.push_back(step);
+  endfunction
+
+  function automatic void add_packet(int payload_symbols, payload_t payload, real amplitude, real offset_hz,
+                                     real clock_error, real noise_amplitude, int spacing,
+                                     last_rule_t rule, int last_after, int idle_at,
+                                     string preamble = PREAMBLE);
+    step_t step;
+    step.kind            = STEP_PACKET;
+    step.preamble        = preamble;
+    step.payload_symbols = payload_symbols;
+    step.payload         = payload;
+    step.amplitude       = amplitude;
+    step.offset_hz       = offset_hz;
+    step.clock_error     = clock_error;
+    step.noise_amplitude = noise_amplitude;
+    step.spacing         = spacing;
+    step.rule            = rule;
+    step.last_after      = last_after;
+    step.idle_at         = idle_at;
+    plan.push_back(step);
+  endfunction
+
+  task automatic run_plan();
+    foreach (plan[s]) begin
+      case (plan[s].kind)
+        STEP_PACKET:      packet(plan[s]);
+        STEP_NOISE:       noise(plan[s].value, plan[s].spacing, plan[s].amplitude);
+        STEP_GAP:         gap(plan[s].value);
+        STEP_RESET:       hold_reset(plan[s].value);
+        STEP_STRESS:      stress(plan[s].value);
+        STEP_LAST_SAMPLE: emit(1'b0, 1'b1, 12'd0, 12'd0, 1'b1);
+        STEP_ENABLE:      cur_enable = plan[s].value != 0;
+        STEP_HOLD:        host_hold = plan[s].value != 0;
+        STEP_THRESHOLD:   cur_threshold = 10'(plan[s].value);
+        STEP_IDLE:        cur_idle = 16'(plan[s].value);
+        STEP_SHIFT:       cur_shift = 4'(plan[s].value);
+        default:          ;
+      endcase
+    end
+  endtask
+
+  function automatic void plan_scenarios();
+
+    // reset with samples at every edge, then a disabled port at a threshold
+    // that its cleared history would reach
+    add_step(STEP_THRESHOLD, 300);
+    add_step(STEP_RESET, 4);
+    add_noise(300, 0, 2000.0);
+    add_gap(20);
+    add_step(STEP_THRESHOLD, 560);
+    add_step(STEP_ENABLE, 1);
+    add_gap(20);
+
+    // clean packets: dense, random valid, sparse
+    add_packet(500, PAYLOAD_RANDOM, 1500.0, 20.0e3, 0.0, 20.0, 0, LAST_AT_END, 0, -1);
+    add_gap(40);
+    add_step(STEP_SHIFT, 4);
+    add_gap(20);
+    add_packet(400, PAYLOAD_RANDOM, 1200.0, -35.0e3, 0.005, 60.0, -2, LAST_AT_END, 0, -1);
+    add_gap(40);
+    add_step(STEP_SHIFT, 9);
+    add_step(STEP_THRESHOLD, 600);
+    add_gap(20);
+    add_packet(150, PAYLOAD_RANDOM, 1800.0, 50.0e3, -0.005, 40.0, -20, LAST_AT_END, 0, -1);
+    add_gap(40);
+    add_step(STEP_SHIFT, 7);
+    add_step(STEP_THRESHOLD, 560);
+    add_gap(20);
+
+    // full scale, pattern payload inside a captured burst
+    add_packet(300, PAYLOAD_PATTERN, 2300.0, 0.0, 0.002, 200.0, 0, LAST_AT_END, 0, -1);
+    add_gap(40);
+
+    // an unmodulated carrier after the preamble: equal magnitudes
+    add_packet(300, PAYLOAD_CARRIER, 1500.0, 0.0, 0.0, 30.0, 0, LAST_AT_END, 0, -1);
+    add_gap(40);
+
+    // overrun with a pattern payload, the port idle again mid-packet
+    add_step(STEP_HOLD, 1);
+    add_packet(200, PAYLOAD_PATTERN, 1500.0, 10.0e3, 0.0, 30.0, 0, LAST_AT_END, 0, 1400);
+    add_gap(30);
+    add_packet(120, PAYLOAD_RANDOM, 1500.0, 10.0e3, 0.0, 30.0, -3, LAST_AT_END, 0, -1);
+    add_gap(30);
+
+    // idle close: idle_cycles - 1 empty edges keep the burst, idle_cycles close it
+    add_step(STEP_IDLE, 5);
+    add_gap(20);
+    add_packet(40, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 30.0, 4, LAST_NONE, 0, -1);
+    add_gap(5);
+    add_noise(30, 0, 50.0);
+    add_gap(20);
+    add_packet(40, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 30.0, -4, LAST_NONE, 0, -1);
+    add_gap(30);
+    add_step(STEP_IDLE, 0);
+    add_gap(20);
+    add_packet(60, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 30.0, 0, LAST_NONE, 0, -1);
+    add_gap(200);
+    add_noise(20, 0, 50.0);
+    add_step(STEP_LAST_SAMPLE, 0);
+    add_step(STEP_IDLE, 4096);
+    add_gap(30);
+
+    // last flag at n0 + k, within the phase window with spaced samples
+    for (int k = 0; k < 9; k++) begin
+      add_packet(12, PAYLOAD_RANDOM, 1500.0, 15.0e3, 0.0, 30.0, 8, LAST_AFTER_SYNC, k, -1);
+      add_gap(30);
+    end
+
+    // last flag at n0 + k around the candidates and the power window
+    for (int j = 0; j < LAST_OFFSETS; j++) begin
+      add_packet(60, PAYLOAD_RANDOM, 1500.0, 15.0e3, 0.0, 30.0, 0, LAST_AFTER_SYNC, last_offset(j), -1);
+      add_gap(30);
+    end
+
+    // Early syncs after a cleared history. The peak of M stays at the end of
+    // the preamble, so it moves away from n* as the threshold falls.
+    for (int t = 0; t < 8; t++) begin
+      add_step(STEP_THRESHOLD, 340 + 30 * t);
+      add_gap(20);
+      add_packet(60, PAYLOAD_RANDOM, 1500.0, 10.0e3 * (t % 3), 0.0, 30.0, t % 2 == 0 ? 0 : -3, LAST_AT_END, 0, -1);
+      add_gap(30);
+    end
+
+    // early syncs after receiver noise ahead of the preamble
+    for (int t = 0; t < 6; t++) begin
+      add_step(STEP_THRESHOLD, 470 + 10 * t);
+      add_gap(20);
+      add_noise(300 + 100 * t, 0, 60.0);
+      add_packet(40, PAYLOAD_RANDOM, 1500.0, 20.0e3, 0.0, 30.0, 0, LAST_AT_END, 0, -1);
+      add_gap(30);
+    end
+
+    // Noiseless runs of 11 to 23 pattern repeats, as from a payload of all
+    // ones. M is level once the history holds only the pattern, so ties move
+    // the peak to the last repeat of the run, and b stops at 12.
+    add_step(STEP_THRESHOLD, 560);
+    for (int n = 11; n <= 23; n++) begin
+      add_packet(40, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 0.0, n % 3 == 0 ? -2 : 0, LAST_AT_END, 0, -1,
+                 run_of("P", n));
+      add_gap(30);
+    end
+
+    // long pattern payloads with noise and a clock error, which end the rise sooner
+    for (int e = 0; e < 4; e++) begin
+      add_packet(150, PAYLOAD_PATTERN, 1500.0, 5.0e3 * e, 0.0008 * (e - 1), 20.0, e == 3 ? -2 : 0, LAST_AT_END, 0, -1);
+      add_gap(30);
+    end
+
+    // Closes one sample before, at and after positions around the end of the
+    // search, on a level run of the pattern and on early syncs. On the level
+    // run every position is a new peak, and closes at n* + 64 k + 6 to
+    // n* + 64 k + 8 cut the window of its phase, end with it, or follow it.
+    for (int k = 0; k < 5; k++) begin
+      for (int d = -1; d <= 1; d++) begin
+        add_packet(150, PAYLOAD_PATTERN, 1500.0, 0.0, 0.0, 0.0, 0, LAST_AFTER_PHASE, 64 * (k < 3 ? 3 + 5 * k : 12 + k) + d, -1);
+        add_gap(30);
+      end
+    end
+    for (int d = 6; d <= 8; d++) begin
+      add_packet(150, PAYLOAD_PATTERN, 1500.0, 0.0, 0.0, 0.0, 0, LAST_AFTER_PHASE, 64 * 5 + d, -1);
+      add_gap(30);
+    end
+    add_step(STEP_THRESHOLD, 430);
+    for (int k = 5; k <= 10; k++) begin
+      for (int d = -1; d <= 1; d++) begin
+        add_packet(80, PAYLOAD_RANDOM, 1500.0, 5.0e3, 0.0, 20.0, d == 0 ? -2 : 0, LAST_AFTER_PHASE, 64 * k + d, -1);
+        add_gap(30);
+      end
+    end
+
+    // slips of one symbol while the peak still rises
+    add_step(STEP_THRESHOLD, 350);
+    add_gap(20);
+    for (int v = 0; v < 12; v++) begin
+      string shape;
+      case (v % 6)
+        0: shape = "PPPSPPPPPPPPP";
+        1: shape = "PPPDPPPPPPPPP";
+        2: shape = "PPPPPDPPPPPPP";
+        3: shape = "PPDPPPSPPPPPP";
+        4: shape = "PPSPPPPDPPPPP";
+        default: shape = "PPPPSSPPPPPPP";
+      endcase
+      add_packet(40, PAYLOAD_RANDOM, 1500.0, 8.0e3 * (v / 6), 0.0, 0.0, 0, LAST_AT_END, 0, -1, shape);
+      add_gap(30);
+    end
+
+    // The first shape again, after zero samples on a disabled port that clear
+    // the history and the moving sum, so that every copy syncs alike. Its
+    // retime at position 5 moves the symbol at x - 2 to x + 1. A last flag on
+    // x - 1 cuts the window and one on x ends it, so neither retimes, while a
+    // last flag on x + 1 or samples that stop at x for the idle rule do.
+    add_step(STEP_IDLE, 8);
+    for (int c = 0; c < 4; c++) begin
+      add_step(STEP_ENABLE, 0);
+      add_noise(16, 0, 0.0);
+      add_gap(20);
+      add_step(STEP_ENABLE, 1);
+      add_gap(20);
+      add_packet(40, PAYLOAD_RANDOM, 1500.0, 8.0e3, 0.0, 0.0, 0, c < 3 ? LAST_AFTER_PHASE : STOP_AFTER_PHASE,
+                 64 * 5 + (c < 3 ? 6 + c : 7), -1, "PPPSPPPPPPPPP");
+      add_gap(30);
+    end
+    add_step(STEP_IDLE, 4096);
+
+    // A reset past n* + 256 while the search goes on drops the report. The
+    // burst stays open into the reset, because its samples stop without a
+    // last flag.
+    add_step(STEP_THRESHOLD, 560);
+    add_gap(20);
+    add_packet(0, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 0.0, 0, LAST_NONE, 0, -1, run_of("P", 18));
+    add_step(STEP_RESET, 3);
+    add_gap(20);
+
+    // Histories whose signs the bench sets repeat by repeat. After a cleared
+    // history an inverted repeat lowers M by 32, a pattern repeat raises it
+    // by 32 and a zero repeat leaves it, which gives ties, dips and a later
+    // peak that the search no longer takes.
+    add_step(STEP_THRESHOLD, 470);
+    add_packet(60, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 20.0, 0, LAST_AT_END, 0, -1, "PPPPPIPZZZZZZ");
+    add_gap(30);
+    add_packet(60, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 20.0, 0, LAST_AT_END, 0, -1, "PPPPPIIPPPPP");
+    add_gap(30);
+    add_packet(60, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 20.0, 0, LAST_AFTER_PHASE, 64 * 3, -1, "PPPPPIIPPPPP");
+    add_gap(30);
+    add_packet(60, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 20.0, 0, LAST_AFTER_PHASE, 64 * 3 + 30, -1, "PPPPPIIPPPPP");
+    add_gap(30);
+    add_packet(60, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 20.0, 0, LAST_AT_END, 0, -1, "PPPPPIPPIII");
+    add_gap(30);
+    add_packet(60, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 20.0, -2, LAST_AT_END, 0, -1, "PPPPPFPZIPPZ");
+    add_gap(30);
+    add_step(STEP_THRESHOLD, 400);
+    add_packet(60, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 20.0, 0, LAST_AT_END, 0, -1, "PPPZZZZZZZZZZZZZZZZ");
+    add_gap(30);
+    add_packet(60, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 20.0, 0, LAST_AFTER_PHASE, 64 * 7, -1, "PPPZZZZZZZZZZZZZZZZ");
+    add_gap(30);
+    add_step(STEP_THRESHOLD, 560);
+    add_gap(20);
+
+    // a reset in the middle of a burst, with samples at every edge
+    add_packet(100, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 30.0, 0, LAST_AFTER_SYNC, 300, -1);
+    add_step(STEP_RESET, 3);
+    add_step(STEP_ENABLE, 0);
+    add_noise(30, 0, 1500.0);
+    add_gap(20);
+    add_step(STEP_ENABLE, 1);
+    add_gap(20);
+    add_packet(80, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 30.0, 0, LAST_AT_END, 0, -1);
+    add_gap(30);
+
+    // random stress, then at the cleared match count itself, so that the
+    // first sample after a close can be a sync
+    // The threshold changes only after the decisions in flight, because
+    // the edge at which the correlator takes a new threshold is not part of
+    // its interface.
+    add_step(STEP_THRESHOLD, 330);
+    add_step(STEP_IDLE, 12);
+    add_step(STEP_STRESS, 120000);
+    add_gap(10);
+    add_step(STEP_THRESHOLD, 320);
+    add_step(STEP_STRESS, 20000);
+    add_step(STEP_LAST_SAMPLE, 0);
+    add_gap(10);
+    add_step(STEP_HOLD, 0);
+    add_step(STEP_THRESHOLD, 560);
+    add_step(STEP_IDLE, 4096);
+    add_gap(50);
+
+    // a full store, followed at once by the next packet
+    add_packet(24700, PAYLOAD_RANDOM, 1500.0, 5.0e3, 0.0, 30.0, 0, LAST_NONE, 0, -1);
+    add_packet(100, PAYLOAD_RANDOM, 1500.0, 5.0e3, 0.0, 30.0, 0, LAST_AT_END, 0, -1);
+    add_gap(60);
+
+    // drain the model
+    add_gap(20);
+  endfunction
+
   task automatic generate_stimulus();
     edges   = 0;
     next_id = 0;
@@ -849,109 +1437,8 @@ module capture_tb;
     cur_threshold  = 10'd560;
     cur_idle       = 16'd4096;
     cur_shift      = 4'd8;
-
-    // reset with samples at every edge, then a disabled port at a threshold
-    // that its cleared history would reach
-    cur_threshold = 10'd300;
-    hold_reset(4);
-    noise(300, 0, 2000.0);
-    gap(20);
-    cur_threshold = 10'd560;
-    cur_enable    = 1'b1;
-    gap(20);
-
-    // clean packets: dense, random valid, sparse
-    packet(500, PAYLOAD_RANDOM, 1500.0, 20.0e3, 0.0, 20.0, 0, LAST_AT_END, 0, -1);
-    gap(40);
-    cur_shift = 4'd4;
-    gap(20);
-    packet(400, PAYLOAD_RANDOM, 1200.0, -35.0e3, 0.005, 60.0, -2, LAST_AT_END, 0, -1);
-    gap(40);
-    cur_shift     = 4'd9;
-    cur_threshold = 10'd600;
-    gap(20);
-    packet(150, PAYLOAD_RANDOM, 1800.0, 50.0e3, -0.005, 40.0, -20, LAST_AT_END, 0, -1);
-    gap(40);
-    cur_shift     = 4'd7;
-    cur_threshold = 10'd560;
-    gap(20);
-
-    // full scale, pattern payload inside a captured burst
-    packet(300, PAYLOAD_PATTERN, 2300.0, 0.0, 0.002, 200.0, 0, LAST_AT_END, 0, -1);
-    gap(40);
-
-    // an unmodulated carrier after the preamble: equal magnitudes
-    packet(300, PAYLOAD_CARRIER, 1500.0, 0.0, 0.0, 30.0, 0, LAST_AT_END, 0, -1);
-    gap(40);
-
-    // overrun with a pattern payload, the port idle again mid-packet
-    host_hold = 1'b1;
-    packet(200, PAYLOAD_PATTERN, 1500.0, 10.0e3, 0.0, 30.0, 0, LAST_AT_END, 0, 1400);
-    gap(30);
-    packet(120, PAYLOAD_RANDOM, 1500.0, 10.0e3, 0.0, 30.0, -3, LAST_AT_END, 0, -1);
-    gap(30);
-
-    // idle close: idle_cycles - 1 empty edges keep the burst, idle_cycles close it
-    cur_idle = 16'd5;
-    gap(20);
-    packet(40, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 30.0, 4, LAST_NONE, 0, -1);
-    gap(5);
-    noise(30, 0, 50.0);
-    gap(20);
-    packet(40, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 30.0, -4, LAST_NONE, 0, -1);
-    gap(30);
-    cur_idle = 16'd0;
-    gap(20);
-    packet(60, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 30.0, 0, LAST_NONE, 0, -1);
-    gap(200);
-    noise(20, 0, 50.0);
-    emit(1'b0, 1'b1, 12'd0, 12'd0, 1'b1);
-    cur_idle = 16'd4096;
-    gap(30);
-
-    // last flag at n0 + k, within the phase window with spaced samples
-    for (int k = 0; k < 9; k++) begin
-      packet(12, PAYLOAD_RANDOM, 1500.0, 15.0e3, 0.0, 30.0, 8, LAST_AFTER_SYNC, k, -1);
-      gap(30);
-    end
-
-    // last flag at n0 + k around the candidates and the power window
-    for (int j = 0; j < LAST_OFFSETS; j++) begin
-      packet(60, PAYLOAD_RANDOM, 1500.0, 15.0e3, 0.0, 30.0, 0, LAST_AFTER_SYNC, last_offset(j), -1);
-      gap(30);
-    end
-
-    // a reset in the middle of a burst, with samples at every edge
-    packet(100, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 30.0, 0, LAST_AFTER_SYNC, 300, -1);
-    hold_reset(3);
-    cur_enable = 1'b0;
-    noise(30, 0, 1500.0);
-    gap(20);
-    cur_enable = 1'b1;
-    gap(20);
-    packet(80, PAYLOAD_RANDOM, 1500.0, 0.0, 0.0, 30.0, 0, LAST_AT_END, 0, -1);
-    gap(30);
-
-    // random stress, then at the cleared match count itself, so that the
-    // first sample after a close can be a sync
-    cur_threshold = 10'd330;
-    cur_idle      = 16'd12;
-    stress(120000);
-    cur_threshold = 10'd320;
-    stress(20000);
-    emit(1'b0, 1'b1, 12'd0, 12'd0, 1'b1);
-    host_hold     = 1'b0;
-    cur_threshold = 10'd560;
-    cur_idle      = 16'd4096;
-    gap(60);
-
-    // a full store, followed at once by the next packet
-    packet(24700, PAYLOAD_RANDOM, 1500.0, 5.0e3, 0.0, 30.0, 0, LAST_NONE, 0, -1);
-    packet(100, PAYLOAD_RANDOM, 1500.0, 5.0e3, 0.0, 30.0, 0, LAST_AT_END, 0, -1);
-    gap(60);
-
-    // drain the model
-    gap(20);
+    plan_scenarios();
+    run_plan();
   endtask
 
   // ========================================================================
@@ -960,6 +1447,7 @@ module capture_tb;
 
   int errors;
   int checks;
+  int shown_failures;
   int edge_index;
   bit running;
 
@@ -978,17 +1466,22 @@ module capture_tb;
 
   task automatic fail(string what, int x);
     errors++;
-    if (errors <= 30) $display("FAIL edge %0d: %s", x, what);
+    if (errors <= shown_failures) $display("FAIL edge %0d: %s", x, what);
   endtask
 
   task automatic check_record(int x, int r);
     if (cand_count !== 3'(record_count[r])) begin
       fail($sformatf("cand_count %0d, expected %0d", cand_count, record_count[r]), x);
     end
-    for (int k = 0; k < record_count[r]; k++) begin
+    if (cand_base !== 4'(record_base[r])) begin
+      fail($sformatf("cand_base %0d, expected %0d", cand_base, record_base[r]), x);
+    end
+    for (int k = 0; k < 4; k++) begin
       if (cand_rank_q[k] !== 2'(record_rank[r][k])) begin
         fail($sformatf("rank %0d q %0d, expected %0d", k, cand_rank_q[k], record_rank[r][k]), x);
       end
+    end
+    for (int k = 0; k < record_count[r]; k++) begin
       if (cand_metric[k] !== 10'(record_metric[r][k])) begin
         fail($sformatf("metric %0d = %0d, expected %0d", k, cand_metric[k], record_metric[r][k]), x);
       end
@@ -1032,7 +1525,7 @@ module capture_tb;
       fail($sformatf("cap_close_code %0d, expected %0d", cap_close_code, expect_close[x]), x);
     end
     if (cand_valid !== (expect_record[x] >= 0)) fail($sformatf("cand_valid %0b", cand_valid), x);
-    if ($isunknown({fe_last, fe_m, fe_sym, fe_power, cap_sym, cap_close_code, cand_count,
+    if ($isunknown({fe_last, fe_m, fe_sym, fe_power, cap_sym, cap_close_code, cand_count, cand_base,
                     cand_rank_q, cand_metric, cand_offset, burst_power, sync_index})) begin
       fail("unknown output", x);
     end
@@ -1056,6 +1549,8 @@ module capture_tb;
       expect_record[x]       = -1;
       expect_fe[x]           = -1;
     end
+    show_positions = $test$plusargs("positions");
+    if (!$value$plusargs("failures=%d", shown_failures)) shown_failures = 30;
     generate_stimulus();
     $display("stimulus: %0d edges, %0d samples, %0d candidate records", edges, next_id, records);
     drive(0);
@@ -1075,13 +1570,47 @@ module capture_tb;
              cov_symbols, cov_late, cov_early, cov_equal, cov_sat, cov_resets);
     $display("coverage: first symbol before the phase %0d, symbols after the close %0d, in a window close %0d",
              cov_first_caught_up, cov_flush, cov_window_symbol);
+    $display("coverage: bursts by kpk 0 to 15 %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d",
+             cov_peak[0], cov_peak[1], cov_peak[2], cov_peak[3], cov_peak[4], cov_peak[5], cov_peak[6],
+             cov_peak[7], cov_peak[8], cov_peak[9], cov_peak[10], cov_peak[11], cov_peak[12], cov_peak[13],
+             cov_peak[14], cov_peak[15]);
+    $display("coverage: reported at n*+256/search end/close in search/close after search %0d/%0d/%0d/%0d",
+             cov_reason[REPORT_POWER], cov_reason[REPORT_SEARCH], cov_reason[REPORT_CLOSE_SEARCH],
+             cov_reason[REPORT_CLOSE_POWER]);
+    $display("coverage: b clamped %0d, peak on a tie %0d, closes with b >= 3 in search/at its end/after it %0d/%0d/%0d",
+             cov_clamp, cov_tie, cov_close_in_search, cov_close_at_end, cov_close_after_search);
+    $display("coverage: retimes %0d, phase moved %0d, symbol dropped %0d, taken at x - 3/x + 11 %0d/%0d, step cut of 6 %0d",
+             cov_retime, cov_retime_moved, cov_retime_dropped, cov_retime_early, cov_retime_late, cov_retime_cut);
+    $display("coverage: retime decision x with a last flag on x - 1/x/x + 1 or idle after x %0d/%0d/%0d/%0d, the last three moving a symbol",
+             cov_skip_cut, cov_skip_last, cov_retime_before_last, cov_retime_before_idle);
+    begin
+      int previous;
+      int closest;
+      previous = -1000;
+      closest  = 1000;
+      for (int x = 0; x < edges; x++) begin
+        if (expect_symbol_valid[x]) begin
+          if (x - previous < 7 && show_positions) $display("symbols %0d cycles apart at edge %0d", x - previous, x);
+          if (x - previous < closest) closest = x - previous;
+          previous = x;
+        end
+      end
+      $display("coverage: closest trace symbols %0d cycles apart", closest);
+    end
     if (cov_sync < 50 || cov_overrun < 10 || cov_close[0] == 0 || cov_close[1] == 0
         || cov_close[2] == 0 || cov_count[1] == 0 || cov_count[2] == 0 || cov_count[3] == 0
         || cov_count[4] == 0 || cov_window_close == 0 || cov_late == 0 || cov_early == 0
         || cov_sat == 0 || cov_resets < 2 || cov_peek == 0 || cov_equal == 0
         || cov_busy_edge == 0 || cov_first_caught_up == 0 || cov_flush == 0
-        || cov_window_symbol == 0) begin
+        || cov_window_symbol == 0 || cov_reason[REPORT_POWER] == 0 || cov_reason[REPORT_SEARCH] == 0
+        || cov_reason[REPORT_CLOSE_SEARCH] == 0 || cov_reason[REPORT_CLOSE_POWER] == 0 || cov_clamp == 0
+        || cov_tie == 0 || cov_close_in_search == 0 || cov_close_at_end == 0 || cov_close_after_search == 0
+        || cov_retime == 0 || cov_retime_moved == 0 || cov_retime_dropped == 0 || cov_retime_early == 0
+        || cov_skip_cut == 0 || cov_skip_last == 0 || cov_retime_before_last == 0 || cov_retime_before_idle == 0) begin
       fail("coverage goal missed", edges);
+    end
+    for (int k = 0; k < 16; k++) begin
+      if (cov_peak[k] == 0) fail($sformatf("coverage goal missed: no burst with kpk %0d", k), edges);
     end
     if (generator_misses != 0) fail($sformatf("%0d bursts without their planned last flag", generator_misses), edges);
     $display("%0d edges checked, %0d errors", checks, errors);

@@ -55,7 +55,7 @@ module decoder_tb;
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .start           (start),
-    .q               (q),
+    .word            ({2'b00, q}),
     .offset          (offset),
     .access_address  (access_address),
     .crc_init        (crc_init),

@@ -49,7 +49,7 @@ module reencoder_tb;
     .rst_n     (rst_n),
     .scan_en   (1'b0),
     .start     (start),
-    .q         (q),
+    .word      ({2'b00, q}),
     .coding_s2 (coding_s2),
     .length    (length),
     .crc_init  (crc_init),

@@ -112,6 +112,7 @@ module resend_release_tb;
     .overrun            (2'b00),
     .cand_valid         (cand_valid),
     .cand_count         ('0),
+    .cand_base          ('0),
     .cand_rank_q        ('0),
     .cand_metric        ('0),
     .cand_offset        ('0),

@@ -133,6 +133,7 @@ module sequencer_tb;
     .overrun            (overrun),
     .cand_valid         (cand_valid),
     .cand_count         (cand_count),
+    .cand_base          ('0),
     .cand_rank_q        (cand_rank_q),
     .cand_metric        (cand_metric),
     .cand_offset        (cand_offset),

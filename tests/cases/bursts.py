@@ -4,7 +4,7 @@
 # ==========================================================================
 
 from model import decoder
-from model.analyzer import Analyzer, CLOSE_FULL, CLOSE_IDLE, TRACE_SYMBOLS
+from model.analyzer import Analyzer, CLOSE_FULL, CLOSE_IDLE, CLOSE_LAST, TRACE_SYMBOLS
 from model.frontend import REPEAT_SAMPLES
 from model.packet import Burst, Impairments, PacketSpec
 from model.stimulus import FIRST_WRITE, TAIL_SAMPLES, Run, random_payload
@@ -13,6 +13,7 @@ NOISE          = 40
 RANK_THRESHOLD = 625
 ONES_LENGTH    = 37
 FEW_SEED       = 50
+RETIME_SEED    = 565
 
 
 def search_fourth(coding_s2, length):
@@ -40,14 +41,33 @@ def search_fourth(coding_s2, length):
 
 
 def few_candidate_cuts(seed):
-    """Burst lengths that close before n* + 64, on n* + 64 and on n* + 128."""
+    """Burst lengths that close before position 1, on position b + 1 and on position b + 2."""
     spec = PacketSpec(random_payload(seed, 10))
     whole = Burst(spec, Impairments(noise=NOISE), seed=seed, leading=300, trailing=TAIL_SAMPLES)
     trial = Run("search", "")
     trial.configure(FIRST_WRITE, 0)
     trial.burst(0, 1000, whole)
     packet = Analyzer().run(trial.stimulus(trial.last_event() + 20000)).packets[0][0]
-    return [packet.n0 + 4, packet.phase + REPEAT_SAMPLES + 1, packet.phase + 2 * REPEAT_SAMPLES + 1]
+    return [packet.n0 + 4] + [packet.phase + REPEAT_SAMPLES * (packet.base + taken) + 1 for taken in (1, 2)]
+
+
+def retime_burst(truncate=None, last_flag=True):
+    # At 137 kHz and modulation index 0.475 the phase at position 1 lies five
+    # samples after n* + 64, so the retime moves symbol 8 to x + 2. The
+    # leading noise outlasts the history, so the burst before does not move n*.
+    spec = PacketSpec(random_payload(RETIME_SEED, 6))
+    impairments = Impairments(noise=NOISE, frequency_offset=137e3, deviation=0.95, timing=0.05)
+    return Burst(spec, impairments, seed=RETIME_SEED, leading=825, trailing=TAIL_SAMPLES, truncate=truncate,
+                 last_flag=last_flag)
+
+
+def retime_decision():
+    """Decision sample x of the whole burst's first retime."""
+    trial = Run("search", "")
+    trial.configure(FIRST_WRITE, 0)
+    trial.burst(0, 1000, retime_burst())
+    packet = Analyzer().run(trial.stimulus(trial.last_event() + 20000)).packets[0][0]
+    return packet.retimes[0][0]
 
 
 def build():
@@ -202,7 +222,7 @@ def build():
             packet = [packet for packet in result.packets[placement.port]
                       if placement.first_cycle <= packet.sync_cycle <= placement.last_cycle][0]
             attempt = [attempt for attempt in packet.tried if attempt.header_decoded][0]
-            missing = 8 * attempt.q + 296 + attempt.symbols - packet.stored
+            missing = 8 * attempt.word + 296 + attempt.symbols - packet.stored
             details.append("%s, %d symbols missing" % (OUTCOME_NAMES[packet.reported.outcome], max(missing, 0)))
             if attempt.outcome == decoder.OUTCOME_TRUNCATED:
                 lost += 1
@@ -237,6 +257,37 @@ def build():
             found.append("ranking %s, word 4 bits 23:16 %02x" % (ranking, packet.words[4] >> 16 & 0xFF))
         return passed, "; ".join(found)
     run.check("ranks without a candidate list the missing q in increasing order", missing_ranks)
+
+    # ----------------------------------------------------------------------
+    # Port 0: bursts that end on the decision sample of a retime
+    # ----------------------------------------------------------------------
+
+    decision = retime_decision()
+    endings = ((0, True, False), (1, True, True), (0, False, True))
+    ending = []
+    for after, flag, _ in endings:
+        burst = retime_burst(decision + after + 1, flag)
+        ending.append(run.burst(0, run.accept_start(0, burst), burst,
+                                label="S=8 L=6 whose last sample is x %+d of a retime, closed by %s"
+                                % (after, "its last flag" if flag else "the idle rule")))
+
+    # Without the retime symbol 8 lies at x - 3, with it at x + 2.
+    def retime_close(result):
+        found = []
+        passed = True
+        for (after, flag, retimed), placement in zip(endings, ending):
+            packet = [packet for packet in result.packets[0]
+                      if placement.first_cycle <= packet.sync_cycle <= placement.last_cycle][0]
+            decision = packet.phase + REPEAT_SAMPLES + 7
+            moves = [(x - decision, phase - packet.phase - REPEAT_SAMPLES, k) for x, phase, k in packet.retimes]
+            passed = (passed and packet.close_index == decision + after
+                      and packet.close_code == (CLOSE_LAST if flag else CLOSE_IDLE)
+                      and moves == ([(0, 5, 1)] if retimed else []) and packet.stored == (8 if retimed else 9))
+            found.append("close at x %+d code %d, retimes %s, K %d"
+                         % (packet.close_index - decision, packet.close_code, moves, packet.stored))
+        return passed, "; ".join(found)
+    run.check("a last flag on x keeps the first phase, a last flag on x + 1 or an idle close after x retimes",
+              retime_close)
     return run
 
 

@@ -172,7 +172,7 @@ def wrong_bits(packet):
     """Coded bits of FEC block 2 whose soft value has the wrong sign."""
     config = packet.config
     reported = packet.reported
-    first = 8 * reported.q + coding.BLOCK1_SYMBOLS
+    first = 8 * reported.word + coding.BLOCK1_SYMBOLS
     bits = coding.block2_bits(reported.pdu, config.crc_init, config.whiten, config.channel)
     wrong = 0
     for index, bit in enumerate(coding.convolutional_encode(bits)):

@@ -38,16 +38,19 @@ def finding1_header():
 # decode the address too. At L = 0 header 0x02 makes their length bytes
 # read 0, so they decode all of FEC block 2 and fail at the CRC. At L = 1
 # their length bytes end beyond the burst, and candidate 0 can fail at its
-# header only once the burst has closed. With 13 preamble repeats the four
-# metrics are equal, so candidate 3, which holds the address, is tried last.
-# The sync must come from the tenth repeat, so the threshold lies above the
-# 611 that the delayed packets reach one repeat early.
+# header only once the burst has closed. With 25 preamble repeats M stays at
+# 640 over all sixteen positions, so the window stops at b = 12 and
+# candidate 3 (trace word 15), which holds the address, is tried last behind
+# three equal metrics. The sync must come from the tenth repeat, so the
+# threshold lies above the 611 that the delayed packets reach one repeat
+# early.
 LONGEST_THRESHOLD = 625
+EXTRA_REPEATS     = 15
 
 
 class LongPreamble(PacketSpec):
     def symbols(self):
-        return list(coding.PREAMBLE_PATTERN) * 3 + super().symbols()
+        return list(coding.PREAMBLE_PATTERN) * EXTRA_REPEATS + super().symbols()
 
 
 def delayed(access_address, length, header):
@@ -189,7 +192,7 @@ def build():
         else:
             start = max(run.accept_start(port, burst) for port in range(2))
         label = "both ports: %s, S=8 L=%d, access address %08x" % (
-            "three zero bits ahead" if make is delayed else "13 preamble repeats", length, access_address)
+            "three zero bits ahead" if make is delayed else "25 preamble repeats", length, access_address)
         for port in range(2):
             run.burst(port, start, burst, label=label)
 
@@ -201,14 +204,14 @@ def build():
                 packet = result.packets[port][first[port] + index]
                 metrics = [candidate["metric"] for candidate in packet.ranking]
                 outcomes = [attempt.outcome for attempt in packet.tried]
-                details.append("port %d %s %s" % (port, metrics, outcomes))
+                details.append("port %d b %d %s %s" % (port, packet.base, metrics, outcomes))
                 passed = passed and [candidate["q"] for candidate in packet.ranking] == [0, 1, 2, 3] \
                     and len(outcomes) == 4 and outcomes[-1] == decoder.OUTCOME_PASS
                 if failure is not None:
                     passed = passed and outcomes[:3] == [failure] * 3
                 if make is repeated:
-                    passed = passed and metrics == [640] * 4
+                    passed = passed and metrics == [640] * 4 and packet.base == 12
         return passed, "; ".join(details)
     run.check("both ports: candidate 3 passes last, after three that fail at the CRC or at the header, "
-              "or after three equal metrics of 640", longest)
+              "or after three equal metrics of 640 at b = 12", longest)
     return run

@@ -11,7 +11,7 @@ module reencoder_miter #(
 ) (
   input logic         rst_n,
   input logic         start,
-  input logic [1:0]   q,
+  input logic [3:0]   word,
   input logic         coding_s2,
   input logic [7:0]   length,
   input logic [23:0]  crc_init,
@@ -43,7 +43,7 @@ module reencoder_miter #(
   logic         started = 1'b0;
   logic         last_rst_n;
   logic         last_start;
-  logic [1:0]   last_q;
+  logic [3:0]   last_word;
   logic         last_coding_s2;
   logic [7:0]   last_length;
   logic [23:0]  last_crc_init;
@@ -58,7 +58,7 @@ module reencoder_miter #(
     started        <= 1'b1;
     last_rst_n     <= rst_n;
     last_start     <= start;
-    last_q         <= q;
+    last_word      <= word;
     last_coding_s2 <= coding_s2;
     last_length    <= length;
     last_crc_init  <= crc_init;
@@ -78,7 +78,7 @@ module reencoder_miter #(
     if (started && clk) begin
       assume (rst_n == last_rst_n);
       assume (start == last_start);
-      assume (q == last_q);
+      assume (word == last_word);
       assume (coding_s2 == last_coding_s2);
       assume (length == last_length);
       assume (crc_init == last_crc_init);
@@ -159,7 +159,7 @@ module reencoder_miter #(
     .clk               (clk),
     .rst_n             (rst_n),
     .start             (start),
-    .q                 (q),
+    .word              (word),
     .coding_s2         (coding_s2),
     .length            (length),
     .crc_init          (crc_init),
