@@ -10,6 +10,7 @@ CI_RESULTS     := $(CI_FLOW)/results/ihp-sg13g2/coded_analyzer/base
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/eco_trim.mk
 include flow/handoff.mk
 
 .PHONY: cases model-test bench mutants mutant-proofs mutant-proofs-fault trace-compare trace-compare-fault \
@@ -172,7 +173,7 @@ clock-report-fault:
 # The project's own checks, each a target above, of both revisions. A
 # failing one that signoff/pending lists under its name is open, not failed.
 PROJECT_CHECKS = four-state trace-compare check_floorplan_final scan-shift \
-                 clock-report handoff spare_report eco-trace-compare eco-scan-shift
+                 clock-report handoff spare_report eco-trace-compare eco-trim-scan-shift
 
 .PHONY: signoff
 
@@ -184,7 +185,7 @@ SIGNOFF_CORES      = 7
 ECO_SIGNOFF_CONFIG = signoff/coded_analyzer_eco.toml
 
 signoff: cases $(SIGNED_STAMP) pictures
-	$(MAKE) eco eco-cases
+	$(MAKE) eco-trim eco-cases
 	mkdir -p build/checks
 	scripts/project_checks.sh $(PROJECT_CHECKS) > build/checks/summary.log 2>&1 & checks_pid=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/checks/eco_signoff.log 2>&1 & eco_pid=$$!; \

@@ -297,14 +297,14 @@ covers them.
      - At the reset value of 590, a clean standard packet at modulation index 0.45 and 140 to 150 kHz never reached the threshold (M at repeat 10 is 570), and at 560 a packet after receiver noise could sync at repeat 6 and miss the address with candidates at n* + 64 q.
      - high
      - Candidates at the peak of M over the positions n* + 64 k, window b = min(12, max(0, kpk - 1)) to b + 3, reset value 540 (specification section 5.2).
-     - ``preamble_noise`` run: packets of both kinds in the reset configuration, lost by the RTL before the change; model run of 112,000 packets over the transmitter tolerances (``scripts/acquisition_margins.py``), no address outside the window
+     - ``preamble_noise`` run: packets of both kinds in the reset configuration, lost by the RTL before the change; model run of 56,000 packets over the transmitter tolerances (``scripts/acquisition_margins.py``), no address outside the window
    * - 2
-     - With the sync at repeat 8 or earlier, n* lay up to four samples off the phase of the full preamble at 130 to 150 kHz, and S=2 packets failed at the header or CRC (762 of 4,000 at index 0.45 and 140 kHz in the model run).
+     - With the sync at repeat 8 or earlier, n* lay up to four samples off the phase of the full preamble at 130 to 150 kHz, and S=2 packets failed at the header or CRC (402 of 2,000 at index 0.45 and 140 kHz in the model run).
      - high
      - The symbol timing takes the phase again at each new peak of M, from a window of 16 samples around the position (specification section 5.3).
      - ``preamble_noise`` run: S=2 packets at index 0.45 and 140 to 150 kHz; unit bench ``capture_tb``
    * - 3
-     - A history cleared 65 to 192 samples into the preamble gives a flat run of M after the address, and kpk, the latest of the run, leaves the address before the window (in the model, 49 of 484 and 184 of 248 such syncs). The earlier rule found them, but at the reset value of 590 they never synced.
+     - A history cleared 65 to 192 samples into the preamble gives a flat run of M after the address, and kpk, the latest of the run, leaves the address before the window (in the model run at 540, 31 of 192 syncs where the history is cleared 65 to 128 samples into the preamble, and 92 of 113 where it is cleared 129 to 192 samples in). The earlier rule found most of them at 540, but at its reset value of 590 only 45 of 200 and none of 200 synced.
      - low
      - None. A partial preamble is outside the standard packets that the block must find. Ties to the earlier position, or b = 0 shortly after a clear, were tried in the model and lose standard packets after noise. The case is stated in specification section 5.2.
      - none
@@ -314,8 +314,13 @@ covers them.
      - ``retries`` uses 25 preamble repeats for its candidate-3 case, ``bursts`` cuts its bursts from the model's b, and the trace comparison applies the change as a patch step (``tb/trace/candidate_window.patch``).
      - ``make cases``, ``make trace-compare``
    * - 5
-     - At the lower threshold a port armed over the coded body of a packet syncs on it more often (the body reached 540 in 45 of 60 packets of L = 255 in the model, 590 in 10).
+     - At the lower threshold a port armed over the coded body of a packet syncs on it more often (the body reached 540 in 52 of 100 packets of L = 255 over the tolerances in the model run, and 590 in 14).
      - low
      - None. Each such sync gives a failed record, as before. Stated in specification section 5.2.
      - none
 
+   * - 6
+     - With the window holding every address, the model run still lost 92 of 56,000 packets after decoding, at index 0.45 from 120 kHz and index 0.50 from 135 kHz, at every threshold from 520 to 570 and with the history cleared as well as after noise. The timing error of specification section 5.3 compares magnitudes of the moving sum, which fold the symbols near zero frequency at such offsets, so that the timing loop corrects toward the ideal sample only from about one sample early to two samples late and otherwise walks toward a point half a symbol away. S=2 packets then fail the CRC.
+     - high
+     - Open. Centring the comparison on the mean moving sum of the last preamble repeat, taken again at each retime, is the proposed rule; it changes the symbol timing of both ports and needs a layout of its own.
+     - model run of ``scripts/acquisition_margins.py`` (section 3 of its output); no bench run yet

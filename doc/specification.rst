@@ -312,11 +312,12 @@ it or later than it, which needs the noise of three repeats to outweigh
 three repeats of the pattern.
 
 The following table gives the margins of the reset value from a model run
-of 112,000 clean standard packets over the standard's transmitter tolerances
+of 56,000 clean standard packets over the standard's transmitter tolerances
 (modulation index 0.45 to 0.55, carrier offset up to 150 kHz including drift,
 symbol clock within 50 ppm), half of them after 60 to 800 samples of receiver
-noise of 30 LSB a rail (``scripts/acquisition_margins.py``, 2,000 packets in
-each of 27 index and offset corners).
+noise of 30 LSB a rail (``scripts/acquisition_margins.py --packets 1000
+--seed 2``, 2,000 packets in each of 27 index and offset corners and in one
+corner drawn over the whole range).
 
 =======================================================  =============================================
 Quantity                                                 Model run
@@ -325,8 +326,8 @@ Largest M at repeat 10, index 0.45, 145 to 150 kHz        570, 30 above the thre
 Largest M at repeat 10, index 0.50 and 0.55, 150 kHz      580 and 590
 Largest M over 16.8 million samples of noise alone        464 (mean 320, spread 28.3), 76 below
 Sync repeat, history cleared at the packet                7 to 9
-Sync repeat, after noise                                  5 or earlier in 9, 6 in 600, else 7 to 10
-kpk against the address position, after noise             one before in 21 of 56,000, else at it
+Sync repeat, after noise                                  5 or earlier in 3, 6 in 311, else 7 to 10
+kpk against the address position, after noise             one before in 11 of 28,000, else at it
 Packets whose address lies outside the window             none
 =======================================================  =============================================
 
@@ -337,8 +338,23 @@ three steps of the offset's quantization, 76 above the largest M that noise
 alone reached and 7.8 spreads above its mean. Where the sync falls early, the symbol timing
 takes the phase again at each new peak (above). Without that, the packets
 of the corners at 130 kHz and more failed at the header or CRC in about one
-case in five in the model run (762 of 4,000 at index 0.45 and 140 kHz), most
+case in five in the model run (402 of 2,000 at index 0.45 and 140 kHz), most
 of them S=2 packets whose sync came at repeat 8 or earlier.
+
+The window holds the access address of every packet of the model run, but
+92 of the 56,000 packets still fail after decoding (43 with the history
+cleared at the packet and 49 after noise), at index 0.45 from 120 kHz and at
+index 0.50 from 135 kHz, at most 16 of the 2,000 of one corner. They fail at
+every threshold from 520 to 570, and the design with candidates at n* + 64 q
+fails the same packets where their history is cleared, so the loss does not
+come from the sync or the window. It comes from the timing error of section
+5.3. At an offset of 130 kHz or more, the symbols on the side opposite the
+offset pass near zero frequency, and the magnitudes of the moving sum fold
+them over, so that the error pulls the timing back only from about one
+sample early to two samples late of the ideal sample and pushes it from
+elsewhere toward a point half a symbol away. A phase that starts outside
+that range walks away over the packet, and an S=2 block 2 then fails its
+CRC. That loss is not mended in this design.
 
 A history cleared during the preamble, by the close of a burst or by
 enabling the port, leaves fewer repeats in view. Where it is cleared after

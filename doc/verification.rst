@@ -222,12 +222,14 @@ as proved equivalent (``port_context.sv:190``, ``pipelined_square.sv:40``
 and ``port_context.sv:227``). With the twins run the only survivors are the
 three equivalent mutants of section 4.3.
 
-The reset handshakes of the current RTL changed the draw (four threads, 11
-minutes). The all draw catches 29 of 30, with ``ring_node.sv:210`` left, and
-the control draw 17 of 20, with the three equivalent mutants left, once the
-resets run sends records again after host resets that begin just after
-their hand-over. Before that section the control draw caught 16, with
-``sequencer.sv:241`` also left.
+The reset handshakes and the candidate window of the current RTL changed
+the draw (whole sign-off run of run 26 at d10ea8a, five threads). The all
+draw catches 29 of 30, with ``ring_node.sv:210`` left, and the control
+draw 18 of 20, with the two equivalent mutants of the re-encoder left. The
+check replaced ``port_context.sv:193`` and ``pipelined_square.sv:40`` of
+the all draw and ``port_context.sv:230`` of the control draw as proved
+equivalent. Mutants of ``phase_select.sv``, ``sequencer.sv`` and
+``release_sender.sv`` drawn there were all caught.
 
 4.2 Survivors
 -------------
@@ -249,7 +251,6 @@ Mutant                       Change                                          Ans
 ``ring_node.sv:210``         ``copied`` stuck at 1, so that the ring node    configuration bench of section 5: a copy
                              acknowledges at every ring edge                 other than the reset values after the first
                                                                              transfer that follows a ring reset
-``phase_select.sv:105``      port 1: bit 8 of ``distance_next`` stuck at 1   equivalent, section 4.3
 ``reencoder.sv:170``         port 1: ``step[0]`` cleared where S=2 holds     equivalent, section 4.3
                              ``step``
 ``reencoder.sv:130``         port 0: ``state == STREAM`` stuck at 1 in       equivalent, section 4.3
@@ -278,22 +279,10 @@ datasheet, section 4.2, and fails on both mutants.
 4.3 Equivalent survivors
 ------------------------
 
-The three other survivors change no output for any input sequence. The
-sign-off command's own proof cuts the unit out of the design and does not
-reach a verdict within its time, because each argument needs a property of
-the unit's state or of its neighbours.
-
-``phase_select.sv:105``. While ``tracking`` is set, ``distance`` runs from
-the phase lag (at most 7) up to 255, because the sample that makes
-``distance_next`` 256 raises ``power_done`` and ends tracking. A tracked
-sample therefore sees ``distance_next`` from 1 to 256. With bit 8 forced, the
-register takes 256 plus the same low eight bits, and those low bits follow
-the original exactly. The outputs use ``distance_next`` only through its low
-bits and two comparisons. ``power_done`` asks for 256, which the mutant
-meets when the low bits are zero, and within 1 to 256 that is only at 256.
-A candidate needs the low six bits zero and bits 8 to 6 not 0 and not 4. At
-64, 128 and 192 the mutant gives 5, 6 and 7 in place of 1, 2 and 3, and at
-256 both give 4, so the same samples become candidates with the same q.
+The two survivors of the re-encoder change no output for any input
+sequence. The sign-off command's own proof cuts the unit out of the design
+and does not reach a verdict within its time, because each argument needs
+a property of the unit's state or of its neighbours.
 
 ``reencoder.sv:170``. Yosys swapped the arms of the ``!s2`` mux, so the
 mutated arm is the one that keeps ``step`` while ``s2`` is set, and the
@@ -317,7 +306,7 @@ groups of ``rd_count``, which is odd, the re-encoder leaves STREAM only as
 it takes the last of them, and no other stream starts while the sequencer
 is in REENCODE.
 
-``make mutant-proofs`` checks the three arguments on the units. It writes
+``make mutant-proofs`` checks the two arguments on the unit. It writes
 each mutant back into a copy of its unit and proves a miter of the two
 units by k-induction on smtbmc with z3. Each miter compares every output of
 the unit and also asserts that the registers of the two copies agree, which
@@ -330,7 +319,6 @@ miter starts both copies in reset and holds ``scan_en`` low.
 ==========================  ===================================================================================
 Mutant                      Constraints
 ==========================  ===================================================================================
-``phase_select.sv:105``     none
 ``reencoder.sv:170``        the clock gate is modelled as built; no ``start`` comes while the re-encoder runs,
                             because the sequencer leaves REENCODE only on ``done``
 ``reencoder.sv:130``        as above; from ``start`` to ``done`` the trace reader presents only the beats of

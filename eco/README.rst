@@ -246,3 +246,27 @@ covers them (``make eco-scan-shift``). ``make eco-count-faults`` moves 2.5%
 of the cells of the base database one site and shows that the count
 rejects it. ``make eco-frozen`` copies the list of removed cells, which
 depends on the base database, to the sign-off configuration's exceptions.
+
+6 ECO Trim Stage
+================
+
+``make eco-trim`` runs the ECO stage and then a trim stage on its routed
+revision (``eco/eco_trim.mk``), whose database sign-off reads. The ECO
+stage's timing round repairs on an estimate of the nets that it changes.
+On run 26's revision that estimate read +0.161 ns, and the routed result
+read -0.520 ns on the stage's own extraction. The patch's spare gates are
+of a single size, and on the three failing paths each drove 50 to 110 fF
+of wire, taking 1.0 to 1.8 ns. The round's hold repair also moved 53 base
+cells of unchanged type by up to 16 um, because it legalizes each buffer
+that it inserts over the whole design.
+
+The trim stage reads the ECO revision's extraction and first puts those
+base cells back in their places (``flow/scripts/eco_restore.py`` lists
+them from the base database and the cells that now cover their places,
+which are legalized again around the locked rest). It then places a
+buffer beside each pin over its limit and beside each slow driver of a
+long net on the setup paths within 0.15 ns (``flow/scripts/trim_paths.tcl``,
+as the base's trim stage), repairs hold with every other cell locked, and
+routes the changed nets alone. The count against the base must find no
+cell moved without a change of type, and writes the frozen exceptions
+that ``make eco-trim-frozen`` copies to the sign-off configuration.
