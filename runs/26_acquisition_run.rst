@@ -115,3 +115,40 @@ second took 1,554 s on ten threads. On its own extraction it reads setup
 Against the base it counts 1,266 cells added, removed, resized or renamed
 (1.35%), no cell moved without a change of type and 931 untouched nets
 rewired.
+
+5 ECO Sign-off
+==============
+
+The whole sign-off run on the ECO trim database (``signoff run
+signoff/coded_analyzer_eco.toml -j 10 --record`` in the clone with the
+files of 65b66cf, from 17:16 to 18:24) gave SIGNOFF PASS with 30 groups
+passed, the frozen base among them (``runs/26_eco_signoff.txt``). Setup
+read +0.159 ns at the slow corner (port 1's add-compare-select, path
+metric 31 to 1), hold +0.059 ns at the fast corner, shift setup +28.76 ns,
+and power 117.37 mW. The rtl group proved the final netlist against the
+patched RTL, with 10 of 42,945 compare points resting on 20,000 random
+cycles, as the command notes.
+
+6 Project Checks
+================
+
+The following checks ran in the clone on run 26's databases and passed:
+``make check_floorplan_final`` (utilization 54.8% over the notched core),
+``make scan-shift`` and ``make eco-trim-scan-shift`` (all ten chains),
+``make spare_report`` (24 spare flops), and the hand-off views of both
+revisions with their LEF, TopMetal2 and timing view checks. ``make
+clock-report`` failed its functional slow corner: core clock registers
+4.165 to 4.687 ns (0.522 ns against 0.30 ns) and fourteen gate groups
+0.104 to 0.183 ns from the free registers (against 0.10 ns). The fast
+corner and the shift mode passed. On the RTL of d10ea8a, ``make
+four-state``, ``make trace-compare``, ``make eco-trace-compare`` and
+``make mutant-proofs`` with its fault run passed in the checkout.
+
+7 Model Run
+===========
+
+``scripts/acquisition_margins.py --packets 1000 --seed 2 -j 4
+--noise-samples 16777216 --separate 20 --cleared 200 --bodies 100`` took
+1,498 s on four workers; its output is ``26_acquisition_margins.txt``. The
+Block Specification, section 5.2, and the design review, section 7, take
+their figures from it.

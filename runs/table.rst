@@ -97,6 +97,13 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
                              at the session's                                                                        28.2 min, global route
                              end)                                                                                    34.6 min, detailed route
                                                                                                                      69.3 min, final 9.3 min
+25    42fb797                trim stage, sign-   \-        \-          \-         0         0       \-               synthesis to trim
+                             off whole (FAIL:                                                                        123.9 min
+                             crossings,
+                             electrical)
+26    d10ea8a                trim stage, sign-   +0.169    0           +0.058     0         0       3.69 (54.8%)     synthesis to trim
+                             off whole (PASS)                                                                        140.5 min, sign-off
+                                                                                                                     69 min
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -139,4 +146,4 @@ clock step of ``24_clock_extraction.rst`` on run 23's trim database and
 routed it; its slacks are the step's own extraction of the routed result
 (marked "stage"), and it was not signed off. Run 24 is ``make signoff`` from a clean
 clone (``24_clean_signoff.rst``); its stages to the final database gave
-run 19's results with the same keys, so its slacks are run 19's.
+run 19's results with the same keys, so its slacks are run 19's. Run 25 (``25_fixes_run.rst``) is the base of 42fb797's RTL; its sign-off passed the slack group, whose figures the excerpt does not give, and failed two groups that the next RTL's layout mends. Run 26 (``26_acquisition_run.rst``) is the base of d10ea8a's RTL; its slacks are from its whole sign-off, which gave SIGNOFF PASS.

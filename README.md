@@ -10,77 +10,70 @@ buffer per port, which the host reads on its own clock. The block is
 `coded_analyzer`, flat in the IHP SG13G2 kit at 117.5 MHz, with 14 SRAM
 macros.
 
-![run 23's trim database, standard cells coloured by unit](runs/23_layout.png)
+![run 26's trim database, standard cells coloured by unit](runs/26_layout.png)
 
-The picture shows run 23's trim stage database, which sign-off reads, on
+The picture shows run 26's trim stage database, which sign-off reads, on
 the edges floorplan, with the standard cells coloured by unit and the SRAM
-macros outlined. Its worst setup path (`runs/23_worst_path.png`: port 1's
-trace bank 4 to the far bank multiplexer's capture register, +0.173 ns)
-and run 19's global route congestion (`runs/19_congestion.png`, the same
-global route) lie beside the run records. `make pictures` draws all three
-from the build, and `make signoff` runs it.
+macros outlined. Its worst setup path (`runs/26_worst_path.png`: port 1's
+trace bank 4 to the far bank multiplexer's capture register, +0.169 ns)
+and run 19's global route congestion (`runs/19_congestion.png`) lie beside
+the run records. `make pictures` draws all three from the build, and
+`make signoff` runs it.
 
 ## Targets and results
 
-This commit's RTL is neither laid out nor signed off. It holds five
-functional fixes over release 1.0 (see RTL freeze), and its base layout,
-run 25 (`make trim` from this RTL, `runs/25_fixes_run.rst`), was running
-when it was committed. The ECO revision has not been built on it. The
-signed databases below are release 1.0's, whose RTL has four of the
-defects and whose change order the fifth.
-The last column of the table gives this RTL's results where the bench and
-the project's RTL checks measure them.
-
-Release 1.0's base revision is signed off: the sign-off command gave **SIGNOFF
-PASS** (29 groups passed) on run 23's trim database, the trim stage on run
-22's closure database (`runs/23_trim.rst`), in a whole run at 0cb1095
-(`signoff run signoff/coded_analyzer.toml -j 5 --record`, from 00:16 to
-02:32, `runs/23_signoff.txt`). The ECO revision is `make eco` on that
-database at 0cb1095 (`runs/eco_stage.rst`, section 18); its whole sign-off
-run at f9441e7 (`signoff run signoff/coded_analyzer_eco.toml -j 8
---record`, from 01:47 to 03:53, `runs/23_eco_signoff.txt`) gave **SIGNOFF
+This commit's RTL holds five mends of defects found after release 1.0 and
+the candidate window at the peak of M (see RTL freeze). Its base layout is
+run 26 (`make trim` in a clone at d10ea8a, `runs/26_acquisition_run.rst`),
+and the sign-off command gave **SIGNOFF PASS** on it (29 groups passed) in
+a whole run at d10ea8a (`signoff run signoff/coded_analyzer.toml -j 5
+--record`, 14:58 to 16:07, `runs/26_signoff.txt`). The ECO revision is
+`make eco-trim` on that database: the ECO stage (`make eco`) and the ECO
+trim stage, which buffers the ECO's last setup paths and puts back the
+base cells that the ECO stage's hold repair moved. Its whole sign-off run
+with the files of 65b66cf (`signoff run signoff/coded_analyzer_eco.toml -j
+10 --record`, 17:16 to 18:24, `runs/26_eco_signoff.txt`) gave **SIGNOFF
 PASS** as well (30 groups passed, the frozen base among them). The
-project's clock report stays open on both (0.672 ns of core register
-spread on the extraction against 0.30 ns, and eleven gate groups over
-0.10 ns), and the databases were built stage by stage over
-several sessions, not by one `make signoff` from a clean checkout (see
-Release 1.0 and Open items). The table gives the sign-off command's figures
-unless it names another source.
+project's clock report stays open (0.522 ns of core register spread on the
+extraction against 0.30 ns, and fourteen gate groups over 0.10 ns), and
+the model still loses a few clean packets at large carrier offsets through
+the timing loop (Open items). The table gives the sign-off command's
+figures unless it names another source.
 
-| Target | Required | Release 1.0, base (run 23) | Release 1.0, ECO (on run 23) | This commit's RTL | Where |
-|---|---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup +0.173 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | setup +0.088 ns | not laid out yet (run 25) | sign-off (slack) |
-| Hold, fast and slow corners | 0 ns | met at every corner (worst +0.0145 ns, fast) | met at every corner (worst +0.0136 ns, fast) | not laid out yet | sign-off (slack) |
-| Recovery and removal | 0 ns | pass | pass | not laid out yet | sign-off (slack) |
-| Shift mode | 50 ns scan clock | setup +29.06 ns, hold +0.0145 ns | setup +28.94 ns, hold +0.0136 ns | not laid out yet | sign-off (slack) |
-| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles | 11 cycles | `make bench`, sign-off (bench) |
-| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 581 cycles over 24 a byte at most (retries run: 605 cycles on port 1 for an S=8 packet of L = 1 sent to both ports, three coded zero bits ahead of address 0, whose candidates 0 to 2 fail at the header); 259 in the workload run | 581 at most, the same packet (retries run); 259 in the workload run | 581 at most, the same packet; 259 in the workload run (both revisions) | `make bench`, `make eco-bench` |
-| Bench runs | all pass | 16 of 16 items, eleven runs | 16 of 16 items, with the tie rule and tie count cases | 17 of 17 items, twelve runs; ECO revision 17 of 17 | sign-off (bench) |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 | 22 of 22 | not run | sign-off (gatesim) |
-| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names | not run | sign-off (equiv) |
-| Final netlist against the RTL | proved | proved (6 of 6) | proved against the patched RTL (7 of 7; 12 of 42,541 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | not run | sign-off (rtl) |
-| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | passes on run 25's placed database (the crossings group alone, with that database as its layout) | sign-off (crossings) |
-| Coverage of lines and branches | 90% | 98.4% and 97.9% (passes, 3 of 3) | passes (3 of 3) | 98.4% and 97.7% (passes, 3 of 3) | `make bench`, sign-off (coverage) |
-| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2); the three control survivors are the equivalent ones of the open items | passes (2 of 2) on the patched RTL, the same three survivors | passes (2 of 2): 29 of 30 and 17 of 20; `ring_node.sv:210` survives the bench and is caught by the configuration crossing bench, with the three equivalent ones (Verification Plan, section 4) | sign-off (mutants); `make mutant-proofs` |
-| Output trace against the cycle reference | identical | identical on all eleven cases | every difference from the base is record word 15 or a decision at a tie (four of the eleven cases differ: bursts, noise, ties and twins) | each difference is a listed one-line change (the threshold's reset value, record word 4) or follows a reset (nine of twelve cases change); ECO: word 15 or a decision at a tie (noise, retries, ties) | `make trace-compare`, `make eco-trace-compare` (both at f9441e7's RTL) |
-| No control output unknown after reset | none | none | \- | none | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 69,559 logic cells, buffers and ties aside (the size group passes); 1.6626 mm2 of cells with the tree, repair and spares | the size group passes; 1.670 mm2 of cells | 70,267 logic cells after synthesis, buffers aside (run 25) | sign-off (size), run 23 |
-| ECO within 2% of the instances | 2% | \- | 1,315 cells added, removed, resized or renamed (1.46% of 90,310); none moved without a change of type; 826 untouched nets rerouted by the detailed router | dry run only: a patch of 723 cells on the synthesized base (1.02% of 70,748); the changed cones hold 2,505 cells (3.5%), over 2% as on release 1.0's RTL (Open items) | `make eco`, `runs/eco_stage.rst`, section 18 |
-| Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6), the frozen table of f9441e7 listing each exception with its reason | not laid out yet | sign-off (frozen) |
-| Utilization over the notched core | 54% | 54.2% (3,568 x 2,230 um) | \- | not laid out yet | run 23, floorplan check |
-| Global route overflow | none | none, 7.48 m of wire (run 19's global route) | \- | not laid out yet | run 19 |
-| Routing violations | none | none; the routing group passes | none; the routing group passes | not laid out yet | sign-off (routing) |
-| Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7) | not laid out yet | sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report on the trim stage's extraction reads core registers 4.183 to 4.856 ns (0.672 ns, over 0.30: open) and eleven gate groups 0.107 to 0.211 ns from the free registers (over 0.10: open), port registers inside their windows; the fast corner and the shift mode pass (run 24's report; with the global routes' estimate it read 0.443 ns and 0.080 ns) | tree unchanged (the frozen clock tree passes); clocks group passes (22 of 22) | not laid out yet | sign-off (clocks), `make clock-report` |
-| Slew, capacitance and fanout | the kit's and the macros' limits | none over (19 of 19) | none over (19 of 19) | not laid out yet | sign-off (electrical) |
-| Scan chains | all shift | all ten chains shift | all ten chains shift | not laid out yet | `make scan-shift`, `make eco-scan-shift` (run 23) |
-| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | not laid out yet | `make spare_report`, `runs/eco_stage.rst` |
-| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 23) | pass (run 23's ECO) | not laid out yet | `make handoff_views HANDOFF_REVISION=base` and `eco`, `runs/handoff_views.rst`, section 7 |
-| LVS | clean | clean (11 of 11) | clean (11 of 11) | not laid out yet | sign-off (lvs) |
-| Antennas | clean | none over the ratio (trim route none) | none over the ratio (13 nets, then none; its round's route none) | not laid out yet | sign-off (antenna) |
-| Static drop per rail | 3% | passes; VDD 1.585 mV (0.13%), VSS 0.962 mV (0.08%) | passes (2 of 2) | not laid out yet | sign-off (ir) |
-| Power | computed | passes (5 of 5); 114.18 mW | passes (5 of 5) | not laid out yet | sign-off (power) |
-| DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean: the drc group passes (3 of 3), with the same notes | not laid out yet | sign-off (drc) |
+| Target | Required | Base (run 26) | ECO revision (on run 26) | Where |
+|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup +0.169 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | setup +0.159 ns (worst: port 1's add-compare-select, path metric 31 to 1) | sign-off (slack) |
+| Hold, fast and slow corners | 0 ns | met at every corner (worst +0.058 ns, fast) | met at every corner (worst +0.059 ns, fast) | sign-off (slack) |
+| Recovery and removal | 0 ns | pass | pass | sign-off (slack) |
+| Shift mode | 50 ns scan clock | setup +28.72 ns, hold +0.058 ns | setup +28.76 ns, hold +0.059 ns | sign-off (slack) |
+| Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles | `make bench`, sign-off (bench) |
+| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 581 cycles over 24 a byte at most (retries run: an S=8 packet of L = 1 sent to both ports, three coded zero bits ahead of address 0, whose candidates 0 to 2 fail at the header); 259 in the workload run | the same | `make bench`, `make eco-bench` |
+| Bench runs | all pass | 17 of 17 items, twelve runs | 17 of 17 items, against the model with the change order | sign-off (bench) |
+| Bench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | sign-off (gatesim) |
+| Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names | sign-off (equiv) |
+| Final netlist against the RTL | proved | proved (6 of 6) | proved against the patched RTL (7 of 7; 10 of 42,945 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | sign-off (rtl) |
+| Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | sign-off (crossings) |
+| Coverage of lines and branches | 90% | passes (3 of 3) | passes (3 of 3) | `make bench`, sign-off (coverage) |
+| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2): 29 of 30 and 18 of 20; `ring_node.sv:210` survives the bench and is caught by the configuration crossing bench, and the two re-encoder survivors are equivalent (Verification Plan, section 4) | passes (2 of 2) on the patched RTL, the same three survivors | sign-off (mutants); `make mutant-proofs` |
+| Output trace against the cycle reference | identical | each difference is a listed change (the threshold's reset value, record word 4, the candidate window) or follows a reset (nine of twelve cases change) | every difference from the base is record word 15 or a decision at a tie (noise, retries, ties) | `make trace-compare`, `make eco-trace-compare` |
+| No control output unknown after reset | none | none | \- | `make four-state` |
+| Cells | about 33,000 planned; lock 66,000 | 72,473 logic cells after synthesis, buffers and ties aside (the size group passes); 1.699 mm2 of cells with the tree, repair and spares | the size group passes; 1.707 mm2 of cells | sign-off (size) |
+| ECO within 2% of the instances | 2% | \- | 1,266 cells added, removed, resized or renamed (1.35% of the base's cells), none moved without a change of type; 931 untouched nets rerouted | `make eco-trim`, `runs/26_acquisition_run.rst` |
+| Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6), the frozen table of the ECO trim stage listing each exception with its reason | sign-off (frozen) |
+| Utilization over the notched core | 54% | 54.8% (3,568 x 2,230 um) | \- | `make check_floorplan_final` |
+| Global route overflow | none | none, 7.67 m of wire | \- | run 26 |
+| Routing violations | none | none; the routing group passes | none; the routing group passes | sign-off (routing) |
+| Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7) | sign-off (grid) |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report on the trim stage's extraction reads core registers 4.165 to 4.687 ns (0.522 ns, over 0.30: open) and fourteen gate groups 0.104 to 0.183 ns from the free registers (over 0.10: open), port registers inside their windows; the fast corner and the shift mode pass | tree unchanged (the frozen clock tree passes); clocks group passes (22 of 22) | sign-off (clocks), `make clock-report` |
+| Slew, capacitance and fanout | the kit's and the macros' limits | none over (19 of 19) | none over (19 of 19) | sign-off (electrical) |
+| Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-trim-scan-shift` |
+| Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | `make spare_report` |
+| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 26) | pass (run 26's ECO trim) | `make handoff HANDOFF_REVISION=base` and `eco` |
+| LVS | clean | clean (11 of 11) | clean (11 of 11) | sign-off (lvs) |
+| Antennas | clean | none over the ratio | none over the ratio | sign-off (antenna) |
+| Static drop per rail | 3% | passes; VDD 1.19 mV (0.10%), VSS 1.20 mV (0.10%) | passes; VDD 1.19 mV, VSS 1.20 mV (0.10% each) | sign-off (ir) |
+| Power | computed | passes (5 of 5); 117.32 mW | passes (5 of 5); 117.37 mW | sign-off (power) |
+| DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean: the drc group passes (3 of 3), with the same notes | sign-off (drc) |
 
 ## Release 1.0
 
@@ -99,14 +92,15 @@ of both revisions matches the stamp of the database that it built (`make
 those stages' inputs. Later commits up to b1a59f7 add records and
 documents, and from ccd5182 the clock report reads the signed database's
 extraction. Up to b1a59f7 no stage's key changed, so `make -n trim` at
-that commit has nothing to do on release 1.0's databases. This commit
-changes the RTL, so every stage builds again. Run 24b's clock step on
-the extraction (`flow/scripts/clock_extracted.tcl`, outside the build and
-CI) runs at b1a59f7 on run 23's trim database (`runs/24_clock_extraction.rst`).
+that commit has nothing to do on release 1.0's databases. Later commits
+change the RTL, so every stage builds again (run 26). Run 24b's clock
+step on the extraction (`flow/scripts/clock_extracted.tcl`, outside the
+build and CI) runs at b1a59f7 on run 23's trim database
+(`runs/24_clock_extraction.rst`); run 26 does not need it.
 
-Release 1.0 has the five defects that the RTL freeze section lists. The
-mended RTL needs its own layout and sign-off of both revisions (Open
-items).
+Release 1.0 has the five defects that the RTL freeze section lists, and
+the sync threshold that the candidate window replaced. Its signed
+figures are those of `runs/23_signoff.txt` and `runs/23_eco_signoff.txt`.
 
 The release was not made by one `make signoff` from a clean checkout, as
 the release target asks. The stages ran one after another over several
@@ -126,14 +120,14 @@ add-compare-select from a kit tie cell (ECO dry run, `runs/eco_dry_run.rst`).
 Later RTL changes need a reason from a report, a review or a failing test.
 Two were made before release 1.0, in the sequencer and the ring node, each
 for a crossing hazard that a unit bench showed failing (design review,
-section 4). Five defects found after release 1.0 are mended in this commit,
-each with a test that fails on release 1.0's RTL or change order:
+section 4). Five defects found after release 1.0 are mended, each with a test that
+fails on release 1.0's RTL or change order:
 
 | Defect | Mend | Test |
 |---|---|---|
 | A record finished while the host side is in reset never reached the host | the hand-over waits while the core sees the host reset, and a hand-over made within ten core edges before the sequencer first samples the reset is sent again afterwards, which at the pins is a record whose `status_done` came up to five core cycles before `host_rst_n` fell, four where the synchronizer resolves late (`sequencer.sv`, `port_context.sv`) | `resets` run: 30 host resets beginning 2 to 60 cycles before a hand-over; `reset_crossing_tb`: 54 host resets 0 to 14 edges after one |
 | A peer domain's reset reached registers between their clock edges (the slot decision, the host lists and port B, the configuration copy, the ring node's request and counts) | each peer reset passes a two-stage synchronizer of the receiving clock and clears the handshake synchronously; each toggle restarts only with the reset of the domain that receives it where the other side could see it move (`coded_analyzer.sv`, `sequencer.sv`, `host_bridge.sv`, `slot_list.sv`, `release_sender.sv`, `config_copy.sv`, `ring_node.sv`) | `reset_crossing_tb`: every watched signal moves only at its own clock's edges under 266 resets at swept offsets |
-| A clean packet after receiver noise could sync at preamble repeat 6 and lose the address in the reset configuration | the reset value of `SYNC_THRESHOLD` is 590, with both margins derived in the Block Specification, section 5.2 (`analyzer_pkg.sv`) | `preamble_noise` run: eight packets that a threshold of 560 loses |
+| A clean packet after receiver noise could sync at preamble repeat 6 and lose the address in the reset configuration, and no single reset value of `SYNC_THRESHOLD` also found legal transmitters at modulation index 0.45 and 140 to 150 kHz | the four candidates follow the peak of M over the positions n* + 64k after the sync (window b to b + 3, b given in record word 4), the symbol phase is taken again at each new peak, and the reset value of `SYNC_THRESHOLD` is 540, with both margins derived in the Block Specification, section 5.2 (`phase_select.sv`, `candidate_rank.sv`, `capture_control.sv`, `correlator.sv`, `symbol_timing.sv`, `analyzer_port.sv`, `analyzer_pkg.sv`) | `preamble_noise` run: weak preambles at index 0.45 and 140 to 150 kHz and 48 packets after noise, in the reset configuration; `make capture-bench` |
 | Record word 4 gave q = 0 for ranks without a candidate | the ranks take the ranking's missing q values in increasing order (`port_context.sv`) | `bursts` run: bursts with one, two and three candidates |
 | At traceback depths of 28 and more, the change order's tie count missed the closing comparison of block 2's last pair and, where the decoder ran on, took pairs past the block's end | the count is taken at each possible end of block 2 with its closing comparison (`eco/change_order.patch`) | `make eco-decoder-depths`: the patched decoder at depths 24 and 48 |
 The full layout of run 7 (1.642 mm2 of cells, 1.994 mm2 of macros) fills
@@ -171,7 +165,7 @@ off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-check, four-state check, crossing benches, the correlator's unit bench, the patched decoder at two traceback depths, bench and coverage, mutant proofs, mutants, and the flow through global placement and legalization with the early sign-off and the floorplan check |
-| `make signoff` | both revisions from a clean checkout to GDS (the ECO revision by `make eco` on the base's routed database), `signoff run` of `signoff/coded_analyzer.toml` and of `signoff/coded_analyzer_eco.toml` side by side on 7 threads each, and the project's checks beside them; it takes hours and runs outside CI |
+| `make signoff` | both revisions from a clean checkout to GDS (the ECO revision by `make eco-trim` on the base's routed database), `signoff run` of `signoff/coded_analyzer.toml` and of `signoff/coded_analyzer_eco.toml` side by side on 7 threads each, and the project's checks beside them; it takes hours and runs outside CI |
 | `make cases` | writes the bench's stimulus and expected results to `build/cases/` |
 | `make bench`, `make mutants` | `signoff run` of the lock, design, bench and coverage checks, and of the mutants |
 | `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each unit against its mutant |
@@ -191,10 +185,11 @@ off.
 | `make spare_report` | each spare flip-flop's clock leaf, its fanout, scan neighbours and tied inputs |
 | `make eco-dry-run` | synthesizes the change order's RTL from `eco/` and counts its cells against 2% of the base instances |
 | `make eco` | the ECO revision on the signed routed database: the patched RTL synthesized, its changed cones patched into a copy of the base database on spare cells and new cells beside them, the new registers on spare flops already on the decoders' clock leaves and chains, only the changed nets routed, then a round on the stage's extraction (a buffer at each pin over its limit, slew and capacitance repair with 10% margins, setup repair by sizing and pin swaps, hold repair, no base buffer removed and the clock tree held; `flow/scripts/eco_timing_round.tcl`) and a route of its changed nets, then the count of added, removed, resized and moved cells against 2% (`eco/README.rst`, section 5); the exchanged tie-rule cells take the RTL's instance names; `ECO_START` names another base |
+| `make eco-trim` | the ECO stage, then on its routed revision and its own extraction the base cells that the stage moved put back in their places (`flow/scripts/eco_restore.py`; hold repair legalizes its buffers over the whole design), a buffer beside each pin over its limit and beside each slow driver of a long net on a setup path within 0.15 ns (as the base's trim stage), hold repair with the other cells locked, a route of the changed nets alone, and the count against the base with no cell moved without a change of type; sign-off, `make eco-trim-scan-shift` and the ECO hand-off views read its database; run 26's took 1,554 s on 10 threads |
 | `make eco-decoder-depths` | the patched decoder's unit bench at traceback depths 24 and 48, with the tie count compared against the bench's own reference |
 | `make eco-bench`, `make eco-gate-bench` | the bench on the patched RTL, and on an ECO netlist (`ECO_GATE_NETLIST`), against the model with the change order |
 | `make eco-trace-compare` | the output traces of both revisions over every case, each difference shown to be a record word 15 value or a decision at a tie |
-| `make eco-scan-shift`, `make eco-frozen` | the scan shift on the ECO database, and the removed-cell list of the sign-off configuration's frozen table |
+| `make eco-trim-scan-shift`, `make eco-trim-frozen` | the scan shift on the ECO trim stage's database, and the frozen table of the sign-off configuration from that stage's count (`make eco-scan-shift` and `make eco-frozen` read the ECO stage's database alone) |
 | `make path_causes` | the worst 20 setup paths of the core clock at the tree stage and on the signed database, each put down to the tree, wire detour, hold repair or logic depth |
 | `make power-sources` | the static drop analysis's feed points, where the chip's TopMetal2 rails cross the TopMetal1 straps |
 | `make trace-compare-fault`, `make mutant-proofs-fault`, `make check_floorplan_faults`, `make four-state-fault`, `make scan-shift-fault`, `make clock-report-fault`, `make check_handoff_lef_fault`, `make check_topmetal2_fault`, `make spare_report_fault`, `make eco-dry-run-fault`, `make closure_compare_faults`, `make eco-count-faults`, `make eco-trace-compare-fault`, `make handoff_faults` | each project check shown rejecting a planted fault |
@@ -204,56 +199,48 @@ off.
 
 ## Open items
 
-- This commit's RTL is not laid out or signed off. Run 25 builds its base
-  from synthesis to the trim stage; the ECO stage on that database, both
-  whole sign-off runs, the clock report, the hand-off views and the
-  project's layout checks follow it. The ECO's frozen table
-  (`signoff/coded_analyzer_eco.frozen.toml`) lists release 1.0's
-  exceptions and is written again from the new ECO stage.
-- The reset value of `SYNC_THRESHOLD` (590) finds preambles up to about
-  135 kHz of frequency offset in a model run, and about half of them at
-  150 kHz, where 560 found them all but lost about one clean packet in 480
-  after receiver noise (Block Specification, section 5.2). A lower
-  threshold written over the ring finds them at the cost of the early
-  margin.
+- At carrier offsets of 120 to 150 kHz and a modulation index of 0.45 or
+  0.50, the model of this RTL still loses 92 of 56,000 clean standard
+  packets after decoding, mostly S=2 packets that fail their CRC
+  (`runs/26_acquisition_margins.txt`, section 3). The candidate window
+  holds every access address; the loss comes from the symbol timing loop
+  of the Block Specification, section 5.3, whose magnitude comparison
+  folds the symbols near zero frequency at such offsets and lets the
+  timing walk toward a point half a symbol off (Block Specification,
+  section 5.2; design review, section 7, row 6). Centring the comparison
+  on the mean moving sum of the last preamble repeat is the proposed
+  mend. It changes the symbol timing of both ports, so it needs a layout
+  and sign-off of its own, and no bench run holds such a packet yet.
+- The ECO revision's frozen table (`signoff/coded_analyzer_eco.frozen.toml`)
+  is written from the ECO trim stage (`make eco-trim-frozen`); the
+  generator's header still names `make eco-frozen`, whose copy from the
+  ECO stage alone no longer serves.
 - On the access address 0xFFFFFFFF a candidate one bit early can pass the
   address check and read S=2, and the analysis budget of the Block
   Specification, section 10.4 does not cover its decode; the bench's case
   at L = 0 took 391 cycles, and longer payloads were not measured.
-- The core clock's registers spread over 0.672 ns against the 0.30 ns
-  target, and eleven gate groups lie 0.107 to 0.211 ns from the free
-  registers against 0.10 ns (`make clock-report` on run 23's trim
-  database and its extraction, whose tree is run 22's closure database's).
-  Until run 24 the report estimated the routed database's nets from its
-  global routes, which gave 0.443 ns with every gate within 0.080 ns; the
-  tree stage and the closure stage's leaf step balanced the tree on such
-  estimates, whose group means lie up to 0.24 ns from the extraction's
-  (up to 0.17 ns in their distance from the free registers;
-  `runs/24_clock_extraction.rst`). A clock step on the extraction
-  (`flow/scripts/clock_extracted.tcl`, run 24b: group pads, leaf moves
-  and leaf pads, 510 cells changed, none moved) took the routed trim
-  database to 0.511 ns with every gate group within 0.10 ns, setup
-  +0.166 ns and fast hold +0.047 ns on the stage's own extraction. It was
-  not signed off and the ECO was not rebuilt on it, so it is no revision;
-  the record names the registers at both ends and what each needs. Sign-off's own clocks
-  group passes on both revisions. The row stays in `signoff/pending`.
-- `make signoff` from a clean checkout has not been run within its
-  budget, and does not fit it: run 19 took 2 h 46 min from synthesis to
-  the final GDS, the closure stage 105.9 min (run 22, with its round), the
-  trim stage 36.9 min (run 23), the ECO stage 89.1 min (run 23, beside a
-  sign-off run) and a whole sign-off run 2 h 16 min (run 23's base; the
-  extra DRC rules take most of it; the ECO revision's 2 h 6 min), about
-  8.7 hours on the longest chain of stages against 6.5.
-  The signed databases were built stage by stage over several sessions
-  (run 19's final stage, run 22's closure stage, run 23's trim and ECO
-  stages), each stage from committed files. Run 24, `make signoff` from
-  a fresh clone of ccd5182, reached the final GDS in 2 h 52 min with run
-  19's results (the same stage keys, byte-identical placement and tree
-  databases, the same final report), beside run 24b's clock step; it was
-  stopped at the end of its closure stage by the session's end
-  (`runs/24_clean_signoff.rst`). Each closure or ECO detailed
-  route takes 14 to 34 min however few nets change, and each antenna
-  round adds one.
+- The core clock's registers spread over 0.522 ns against the 0.30 ns
+  target, and fourteen gate groups lie 0.104 to 0.183 ns from the free
+  registers against 0.10 ns (`make clock-report` on run 26's trim
+  database and its extraction). The tree stage and the closure stage's
+  leaf step balance the tree on estimated parasitics, whose group means
+  lay up to 0.24 ns from the extraction's on run 23
+  (`runs/24_clock_extraction.rst`). A clock step on the extraction
+  (`flow/scripts/clock_extracted.tcl`, run 24b on run 23's database, at
+  b1a59f7, outside the build and CI) took that database from 0.672 to
+  0.511 ns with every gate group within 0.10 ns, but it was not signed off
+  and is not part of the flow. Sign-off's own clocks group passes on both
+  revisions. The row stays in `signoff/pending`.
+- `make signoff` from a clean checkout has not been run. Run 26's stages
+  took 8,427 s (2 h 20 min) from synthesis to the trim database, the ECO
+  stage 3,092 s and the ECO trim stage 1,554 s, and the base's
+  whole sign-off run 1 h 9 min on five threads (1 h 8 min on ten threads for the
+  ECO revision's), each beside other runs, which on the longest chain is
+  within the 6.5-hour budget but has not been shown in one run. The
+  signed databases were built stage by stage from committed files, run 26
+  in one clone (`runs/26_acquisition_run.rst`). Run 24, `make signoff`
+  from a fresh clone of ccd5182, reached release 1.0's final GDS with the
+  same stage keys and byte-identical databases (`runs/24_clean_signoff.rst`).
 - The base's closure took five passes (runs 19 to 23). The closure
   stage's repair sizes and swaps cells, and its estimate of the nets that
   it changes ran about 0.2 ns kinder than their routes in runs 20 to 22;
@@ -273,27 +260,22 @@ off.
   release 1.0's RTL and 2,505 (3.5%) on this commit's, over 2%,
   although the patch on the base adds far fewer; the ECO stage's count
   from the databases is the one that stands (0.94% on run 11's).
-- On release 1.0's RTL the mutants check catches 30 of 30 and 17 of 20 (29
-  and 16 before the twins run); on this commit's RTL, whose reset
-  handshakes changed the draw, 29 of 30 and 17 of 20, where the all
-  draw's survivor (`ring_node.sv:210`, the ring node acknowledging at every
-  ring edge) shows at no output within the specification's timing and is
-  caught by the configuration crossing bench. The twins run plays the same failing packets on both ports
-  at the same edges, three times with a packet waiting for a slot, and
-  compares the two ports' outputs in every cycle. It catches the two
-  survivors that only move a hand-over in time, `release_sender.sv:61`
-  (the release hold count of port 0) and `sequencer.sv:237` (the slot hold
-  of port 1). The three that remain are equivalent:
-  `phase_select.sv:105` (bit 8 of `distance_next` stuck at 1),
-  `reencoder.sv:170` (`step[0]` cleared at S=2) and `reencoder.sv:130`
-  (`state == STREAM` stuck at 1). The verification plan (section 4.3)
-  gives the argument on the RTL for each, and `make mutant-proofs` proves
-  each unit against its mutant by k-induction on smtbmc with z3, in about
-  two minutes on two threads, under the constraints that the plan lists.
-  `make mutant-proofs-fault` shows each miter finding a differing output
-  of a non-equivalent change at the same line. The sign-off command's own
-  proof reaches no verdict on the three within its time, so it still
-  counts them as survivors.
+- On release 1.0's RTL the mutants check caught 30 of 30 and 17 of 20;
+  on this commit's RTL, whose reset handshakes and candidate window
+  changed the draw, it catches 29 of 30 and 18 of 20 (run 26's base
+  sign-off). The all draw's survivor (`ring_node.sv:210`, the ring node
+  acknowledging at every ring edge) shows at no output within the
+  specification's timing and is caught by the configuration crossing
+  bench. The two control survivors are equivalent: `reencoder.sv:170`
+  (`step[0]` cleared at S=2) and `reencoder.sv:130` (`state == STREAM`
+  stuck at 1). The verification plan (section 4.3) gives the argument on
+  the RTL for each, and `make mutant-proofs` proves the unit against each
+  mutant by k-induction on smtbmc with z3, in about a minute on two
+  threads, under the constraints that the plan lists. `make
+  mutant-proofs-fault` shows each miter finding a differing output of a
+  non-equivalent change at the same line. The sign-off command's own
+  proof reaches no verdict on the two within its time, so it still counts
+  them as survivors.
 - The measured size is about twice the planned 33,000 cells; the locked
   limits plan 66,000, which the synthesized count stays within (1.5 times
   is allowed).
