@@ -152,3 +152,12 @@ four-state``, ``make trace-compare``, ``make eco-trace-compare`` and
 1,498 s on four workers; its output is ``26_acquisition_margins.txt``. The
 Block Specification, section 5.2, and the design review, section 7, take
 their figures from it.
+
+8 Stage Keys
+============
+
+After both sign-off runs the clone was brought to bf01f01. There ``make -n
+trim`` has nothing to do, and neither have ``make -n eco-stage`` and
+``make -n eco-trim-stage`` with the arguments that ``make eco-trim``
+passes, so every stage key of both revisions matches the stamp of the
+database that it built.

@@ -38,7 +38,10 @@ project's clock report stays open (0.522 ns of core register spread on the
 extraction against 0.30 ns, and fourteen gate groups over 0.10 ns), and
 the model still loses a few clean packets at large carrier offsets through
 the timing loop (Open items). The table gives the sign-off command's
-figures unless it names another source.
+figures unless it names another source. In run 26's clone at bf01f01,
+`make -n trim` and the ECO and ECO trim stages (`make -n eco-stage` and
+`eco-trim-stage` with the arguments that `make eco-trim` passes) have
+nothing to do, so the committed files are those stages' inputs.
 
 | Target | Required | Base (run 26) | ECO revision (on run 26) | Where |
 |---|---|---|---|---|
