@@ -58,7 +58,7 @@ nothing to do, so the committed files are those stages' inputs.
 | Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | sign-off (crossings) |
 | Coverage of lines and branches | 90% | passes (3 of 3) | passes (3 of 3) | `make bench`, sign-off (coverage) |
 | Mutants | 26 of 30, 14 of 20 control | passes (2 of 2): 29 of 30 and 18 of 20; `ring_node.sv:210` survives the bench and is caught by the configuration crossing bench, and the two re-encoder survivors are equivalent (Verification Plan, section 4) | passes (2 of 2) on the patched RTL, the same three survivors | sign-off (mutants); `make mutant-proofs` |
-| Output trace against the cycle reference | identical | each difference is a listed change (the threshold's reset value, record word 4, the candidate window) or follows a reset (nine of twelve cases change) | every difference from the base is record word 15 or a decision at a tie (noise, retries, ties) | `make trace-compare`, `make eco-trace-compare` |
+| Output trace against the cycle reference | identical | each difference is a listed change (the threshold's reset value, record word 4, the candidate window) or follows a reset (ten of twelve cases change; ties and workload are identical) | every difference from the base is record word 15 or a decision at a tie (noise, retries, ties) | `make trace-compare`, `make eco-trace-compare` |
 | No control output unknown after reset | none | none | \- | `make four-state` |
 | Cells | about 33,000 planned; lock 66,000 | 72,473 logic cells after synthesis, buffers and ties aside (the size group passes); 1.699 mm2 of cells with the tree, repair and spares | the size group passes; 1.707 mm2 of cells | sign-off (size) |
 | ECO within 2% of the instances | 2% | \- | 1,266 cells added, removed, resized or renamed (1.35% of the base's cells), none moved without a change of type; 931 untouched nets rerouted | `make eco-trim`, `runs/26_acquisition_run.rst` |
