@@ -50,7 +50,7 @@ nothing to do, so the committed files are those stages' inputs.
 | Recovery and removal | 0 ns | pass | pass | sign-off (slack) |
 | Shift mode | 50 ns scan clock | setup +28.72 ns, hold +0.058 ns | setup +28.76 ns, hold +0.059 ns | sign-off (slack) |
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles | `make bench`, sign-off (bench) |
-| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 581 cycles over 24 a byte at most (retries run: an S=8 packet of L = 1 sent to both ports, three coded zero bits ahead of address 0, whose candidates 0 to 2 fail at the header); 259 in the workload run | the same | `make bench`, `make eco-bench` |
+| Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 581 cycles over 24 a byte at most (retries run, whose packets fail candidates before the one that passes); 259 in the workload run | the same (retries and workload runs of the ECO bench) | `make bench`, `make eco-bench` |
 | Bench runs | all pass | 17 of 17 items, twelve runs | 17 of 17 items, against the model with the change order | sign-off (bench) |
 | Bench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | sign-off (gatesim) |
 | Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names | sign-off (equiv) |
