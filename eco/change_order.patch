@@ -56,7 +56,7 @@
    output logic                pdu_valid,
    output logic [7:0]          pdu_byte,
  
-@@ -193,7 +194,8 @@
+@@ -196,7 +197,8 @@
      .decoded_address  (dec_access_address),
      .crc_received     (dec_crc_received),
      .pdu_valid        (pdu_valid),

@@ -97,10 +97,11 @@ def choose_phase(counts):
     return (tops[0] + tops[-1]) // 2
 
 
-def symbol_times(magnitude, first, close, limit=TRACE_SYMBOLS, retimes=()):
+def symbol_times(distance, first, close, limit=TRACE_SYMBOLS, retimes=()):
     """Samples t(k) of the stored symbols, up to the close or the full store.
 
-    Each retime (x, n*_k, k) is a new peak at position k decided at sample x."""
+    distance(n) is |m[n] - c| in any fixed scale. Each retime (x, n*_k, k)
+    is a new peak at position k decided at sample x."""
     times = []
     moment = first
     accumulator = 0
@@ -127,7 +128,7 @@ def symbol_times(magnitude, first, close, limit=TRACE_SYMBOLS, retimes=()):
         if len(times) == limit or moment + 1 > close:
             break
 
-        error = magnitude(moment + 1) - magnitude(moment - 1)
+        error = distance(moment + 1) - distance(moment - 1)
         accumulator += (error > 0) - (error < 0)
         if accumulator >= 32:
             step = 9
@@ -354,6 +355,11 @@ class PortModel:
     def symbol_at(self, index):
         return self.front.symbol(index, self.shift_at(index))
 
+    def timing_centre(self, phase):
+        """2c: twice the centre of the timing error, O at n* in moving-sum units, O 2^(sh - 2)."""
+        total = sum(self.symbol_at(phase - SYMBOL_SAMPLES * j) for j in range(8))
+        return total << (self.shift_at(phase) - 2)
+
     # ----------------------------------------------------------------------
     # Sync search
     # ----------------------------------------------------------------------
@@ -502,7 +508,10 @@ class PortModel:
             return self.certain_counts(clear_from, range(sample - 8, sample + 8))
 
         retimes = retime_points(metrics, window_counts, phase, close, flagged=code == CLOSE_LAST)
-        times = symbol_times(self.front.magnitude, phase + FIRST_SYMBOL, close, retimes=retimes)
+        centre = self.timing_centre(phase)
+        moving = self.front.moving_sum
+        times = symbol_times(lambda index: abs(2 * int(moving[index]) - centre), phase + FIRST_SYMBOL, close,
+                             retimes=retimes)
         trace = [self.symbol_at(moment) for moment in times]
         # a full store on the flagged sample keeps the code of the last flag
         if len(trace) == TRACE_SYMBOLS and not (code == CLOSE_LAST and times[-1] == close):

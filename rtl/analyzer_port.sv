@@ -71,6 +71,7 @@ module analyzer_port
   logic                fe_last;
   logic signed [27:0]  fe_m;
   logic signed [7:0]   fe_sym;
+  logic [3:0]          fe_shift;
   logic [23:0]         fe_power;
 
   // capture to trace writer
@@ -107,6 +108,7 @@ module analyzer_port
     .fe_last      (fe_last),
     .fe_m         (fe_m),
     .fe_sym       (fe_sym),
+    .fe_shift     (fe_shift),
     .fe_power     (fe_power)
   );
 
@@ -121,6 +123,7 @@ module analyzer_port
     .fe_last        (fe_last),
     .fe_m           (fe_m),
     .fe_sym         (fe_sym),
+    .fe_shift       (fe_shift),
     .fe_power       (fe_power),
     .port_idle      (port_idle),
     .trace_full     (trace_full),

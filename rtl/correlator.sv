@@ -16,6 +16,7 @@ module correlator (
   input  logic               fe_last,
   input  logic signed [27:0] fe_m,
   input  logic signed [7:0]  fe_sym,
+  input  logic [3:0]         fe_shift,
   input  logic [23:0]        fe_power,
 
   input  logic               port_idle,
@@ -49,8 +50,9 @@ module correlator (
   logic               input_valid;
   logic               input_last;
   logic               input_sign;
-  logic        [27:0] input_magnitude;
+  logic signed [27:0] input_moving;
   logic signed [7:0]  input_symbol;
+  logic        [3:0]  input_shift;
   logic        [23:0] input_power;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,15 +60,17 @@ module correlator (
       input_valid     <= 1'b0;
       input_last      <= 1'b0;
       input_sign      <= 1'b0;
-      input_magnitude <= '0;
+      input_moving    <= '0;
       input_symbol    <= '0;
+      input_shift     <= '0;
       input_power     <= '0;
     end else begin
       input_valid     <= fe_valid;
       input_last      <= fe_last;
       input_sign      <= !fe_m[27];
-      input_magnitude <= fe_m[27] ? 28'(-fe_m) : 28'(fe_m);
+      input_moving    <= fe_m;
       input_symbol    <= fe_sym;
+      input_shift     <= fe_shift;
       input_power     <= fe_power;
     end
   end
@@ -118,22 +122,25 @@ module correlator (
   // the sample whose match count is in match
   logic               sample_valid;
   logic               sample_last;
-  logic        [27:0] sample_magnitude;
+  logic signed [27:0] sample_moving;
   logic signed [7:0]  sample_symbol;
+  logic        [3:0]  sample_shift;
   logic        [23:0] sample_power;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid     <= 1'b0;
       sample_last      <= 1'b0;
-      sample_magnitude <= '0;
+      sample_moving    <= '0;
       sample_symbol    <= '0;
+      sample_shift     <= '0;
       sample_power     <= '0;
     end else begin
       sample_valid     <= input_valid;
       sample_last      <= input_last;
-      sample_magnitude <= input_magnitude;
+      sample_moving    <= input_moving;
       sample_symbol    <= input_symbol;
+      sample_shift     <= input_shift;
       sample_power     <= input_power;
     end
   end
@@ -194,6 +201,7 @@ module correlator (
   logic        [3:0]  window_base;
   logic               power_capture;
   logic signed [10:0] offset_sum;
+  logic        [3:0]  offset_shift;
   logic        [9:0]  lagged_match;
   logic        [25:0] lagged_power_sum;
   logic        [31:0] power_sum;
@@ -225,13 +233,16 @@ module correlator (
     .rst_n            (rst_n),
     .sample_valid     (sample_valid),
     .sample_symbol    (sample_symbol),
-    .sample_magnitude (sample_magnitude),
+    .sample_moving    (sample_moving),
     .burst_close      (burst_close),
     .phase_found      (phase_found),
     .phase_lag        (phase_lag),
     .retime           (retime),
     .retime_lag       (retime_lag),
     .retime_position  (retime_position),
+    .centre_load      (capture_valid && capture_position == 4'd0),
+    .offset_sum       (offset_sum),
+    .offset_shift     (offset_shift),
     .symbol_full      (symbol_full),
     .flushing         (symbol_flush),
     .cap_sym_valid    (cap_sym_valid),
@@ -244,12 +255,14 @@ module correlator (
     .scan_en          (scan_en),
     .sample_valid     (sample_valid),
     .sample_symbol    (sample_symbol),
+    .sample_shift     (sample_shift),
     .sample_match     (match),
     .sample_power     (sample_power),
     .burst_accept     (burst_accept),
     .burst_active     (burst_active),
     .read_lag         (capture_lag),
     .offset_sum       (offset_sum),
+    .offset_shift     (offset_shift),
     .lagged_match     (lagged_match),
     .lagged_power_sum (lagged_power_sum),
     .power_sum        (power_sum)

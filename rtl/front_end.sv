@@ -15,6 +15,7 @@ module front_end (
   output logic               fe_last,
   output logic signed [27:0] fe_m,
   output logic signed [7:0]  fe_sym,
+  output logic        [3:0]  fe_shift,
   output logic        [23:0] fe_power
 );
 
@@ -85,7 +86,8 @@ module front_end (
     .difference   (difference),
     .freq_shift   (freq_shift),
     .sum          (fe_m),
-    .symbol       (fe_sym)
+    .symbol       (fe_sym),
+    .shift        (fe_shift)
   );
 
   // ------------------------------------------------------------------------

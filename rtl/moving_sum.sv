@@ -10,7 +10,8 @@ module moving_sum (
   input  logic signed [24:0] difference,
   input  logic        [3:0]  freq_shift,
   output logic signed [27:0] sum,
-  output logic signed [7:0]  symbol
+  output logic signed [7:0]  symbol,
+  output logic        [3:0]  shift
 );
 
   logic [7:0][24:0]   delay_line;
@@ -31,7 +32,7 @@ module moving_sum (
   // add the newest, drop the one eight samples back
   assign sum_next = sum + 28'(difference) - 28'(signed'(delay_line[7]));
 
-  // shift by 8 + freq_shift and saturate
+  // shift by 8 + freq_shift and saturate; the symbol keeps its freq_shift
   assign sum_coarse  = sum_next[27:8];
   assign sum_shifted = sum_coarse >>> freq_shift;
 
@@ -43,9 +44,11 @@ module moving_sum (
     if (!rst_n) begin
       sum    <= '0;
       symbol <= '0;
+      shift  <= '0;
     end else if (sample_valid) begin
       sum    <= sum_next;
       symbol <= symbol_next;
+      shift  <= freq_shift;
     end
   end
 

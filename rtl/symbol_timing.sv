@@ -6,55 +6,31 @@
 module symbol_timing
   import analyzer_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              sample_valid,
-  input  logic signed [7:0] sample_symbol,
-  input  logic       [27:0] sample_magnitude,
-  input  logic              burst_close,
-  input  logic              phase_found,
-  input  logic        [2:0] phase_lag,
-  input  logic              retime,
-  input  logic        [3:0] retime_lag,
-  input  logic        [3:0] retime_position,
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               sample_valid,
+  input  logic signed [7:0]  sample_symbol,
+  input  logic signed [27:0] sample_moving,
+  input  logic               burst_close,
+  input  logic               phase_found,
+  input  logic        [2:0]  phase_lag,
+  input  logic               retime,
+  input  logic        [3:0]  retime_lag,
+  input  logic        [3:0]  retime_position,
 
-  output logic              symbol_full,
-  output logic              flushing,
-  output logic              cap_sym_valid,
-  output logic        [7:0] cap_sym
+  // O at n* and the freq_shift of n*, in the cycle after the phase decision
+  input  logic               centre_load,
+  input  logic signed [10:0] offset_sum,
+  input  logic        [3:0]  offset_shift,
+
+  output logic               symbol_full,
+  output logic               flushing,
+  output logic               cap_sym_valid,
+  output logic        [7:0]  cap_sym
 );
 
   // symbols counted when the next one is the last that the store holds
   localparam logic [14:0] BEFORE_LAST = 15'(TRACE_SYMBOLS - 2);
-
-  // ------------------------------------------------------------------------
-  // Timing error of each sample
-  // ------------------------------------------------------------------------
-
-  // sign of |m[n]| - |m[n-2]|, judged on the sample after a symbol sample
-  logic       [27:0] previous_magnitude;
-  logic       [27:0] older_magnitude;
-  logic signed [1:0] sample_error;
-
-  always_comb begin
-    if (sample_magnitude > older_magnitude) begin
-      sample_error = 2'sd1;
-    end else if (sample_magnitude < older_magnitude) begin
-      sample_error = -2'sd1;
-    end else begin
-      sample_error = 2'sd0;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      previous_magnitude <= '0;
-      older_magnitude    <= '0;
-    end else if (sample_valid) begin
-      previous_magnitude <= sample_magnitude;
-      older_magnitude    <= previous_magnitude;
-    end
-  end
 
   // ------------------------------------------------------------------------
   // Four-sample delay line
@@ -62,26 +38,25 @@ module symbol_timing
 
   // The tracker runs four samples behind the decision stage, because the
   // first symbol sample n* + 4 can come before the phase decision. Stage 3
-  // holds the oldest sample.
-  logic [3:0][7:0] symbol_stage;
-  logic [3:0][1:0] error_stage;
-  logic      [1:0] read_position;
+  // holds the oldest symbol. The moving sums go one stage further, so that
+  // the sample before the symbol read at stage 3 is still held.
+  logic [3:0][7:0]  symbol_stage;
+  logic [4:0][27:0] moving_stage;
+  logic      [1:0]  read_position;
 
   logic signed [7:0] delayed_symbol;
-  logic signed [1:0] delayed_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_stage <= '0;
-      error_stage  <= '0;
+      moving_stage <= '0;
     end else if (sample_valid) begin
       symbol_stage <= {symbol_stage[2:0], sample_symbol};
-      error_stage  <= {error_stage[2:0], sample_error};
+      moving_stage <= {moving_stage[3:0], sample_moving};
     end
   end
 
   assign delayed_symbol = symbol_stage[read_position];
-  assign delayed_error  = error_stage[read_position];
 
   // ------------------------------------------------------------------------
   // Flush at the close
@@ -132,10 +107,11 @@ module symbol_timing
   logic              tracked_sample;
   logic              symbol_now;
   logic signed [6:0] accumulator_sum;
+  logic signed [1:0] timing_error;
 
   assign tracked_sample  = tracking && (flushing || sample_valid);
   assign symbol_now      = tracked_sample && !judging && remaining == 4'd1;
-  assign accumulator_sum = 7'(accumulator) + 7'(delayed_error);
+  assign accumulator_sum = 7'(accumulator) + 7'(timing_error);
 
   // The last symbol lies four samples ahead of the tracker, so its sample
   // is the one under decision when five remain. The full close is decided
@@ -240,6 +216,57 @@ module symbol_timing
         end else begin
           remaining <= remaining - 4'd1;
         end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Timing error
+  // ------------------------------------------------------------------------
+
+  // e(k) is the sign of |m[t(k) + 1] - c| - |m[t(k) - 1] - c|, with the
+  // centre c = O 2^(sh - 3), the mean moving sum of the last pattern repeat
+  // before n*. As |a - c|^2 - |b - c|^2 = (a - b) (a + b - 2c), it is the
+  // sign of a - b times the sign of a + b - 2c. It is taken in the cycle of
+  // symbol t(k), from the samples on both sides of it, and used when the
+  // next sample judges. In the cycle of the load, the loaded centre counts.
+  logic signed [32:0] centre_twice;
+  logic signed [32:0] centre_loaded;
+  logic signed [32:0] centre_now;
+  logic signed [27:0] moving_after;
+  logic signed [27:0] moving_before;
+  logic signed [32:0] pair_sum;
+  logic signed [1:0]  error_next;
+
+  // 2c = O 2^(sh - 2), sh = 8 + freq_shift
+  assign centre_loaded = 33'(offset_sum) <<< (5'd6 + {1'b0, offset_shift});
+  assign centre_now    = centre_load ? centre_loaded : centre_twice;
+
+  // a newest read (position 0) has no later sample; its error is not used
+  assign moving_after  = moving_stage[(read_position == 2'd0) ? 3'd0 : 3'(read_position) - 3'd1];
+  assign moving_before = moving_stage[3'(read_position) + 3'd1];
+  assign pair_sum      = 33'(moving_after) + 33'(moving_before) - centre_now;
+
+  always_comb begin
+    if (moving_after == moving_before || pair_sum == 33'sd0) begin
+      error_next = 2'sd0;
+    end else if ((moving_after > moving_before) == (pair_sum > 33'sd0)) begin
+      error_next = 2'sd1;
+    end else begin
+      error_next = -2'sd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_twice <= '0;
+      timing_error <= '0;
+    end else begin
+      if (centre_load) begin
+        centre_twice <= centre_loaded;
+      end
+      if (symbol_now) begin
+        timing_error <= error_next;
       end
     end
   end

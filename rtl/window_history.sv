@@ -9,6 +9,7 @@ module window_history (
   input  logic               scan_en,
   input  logic               sample_valid,
   input  logic signed [7:0]  sample_symbol,
+  input  logic        [3:0]  sample_shift,
   input  logic        [9:0]  sample_match,
   input  logic        [23:0] sample_power,
   input  logic               burst_accept,
@@ -17,6 +18,7 @@ module window_history (
   // read, lag samples back from the newest
   input  logic        [2:0]  read_lag,
   output logic signed [10:0] offset_sum,
+  output logic        [3:0]  offset_shift,
   output logic        [9:0]  lagged_match,
   output logic        [25:0] lagged_power_sum,
   output logic        [31:0] power_sum
@@ -69,8 +71,10 @@ module window_history (
 
   // Only lags 0 to 7 of the offset, match and power lines are read, while
   // the window n0 to n0 + 7 is still within them, so 26 bits of the power
-  // sum (at most 7 x 2^23) are kept.
+  // sum (at most 7 x 2^23) are kept. The freq_shift of each sample goes
+  // with its offset sum, for the centre of the timing error.
   logic [7:0][10:0]   offset_sums;
+  logic [7:0][3:0]    offset_shifts;
   logic [7:0][9:0]    match_counts;
   logic [7:0][25:0]   power_sums;
 
@@ -83,15 +87,17 @@ module window_history (
 
   always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbols      <= '0;
-      offset_sums  <= '0;
-      match_counts <= '0;
-      power_sums   <= '0;
+      symbols       <= '0;
+      offset_sums   <= '0;
+      offset_shifts <= '0;
+      match_counts  <= '0;
+      power_sums    <= '0;
     end else begin
-      symbols      <= {symbols[54:0], sample_symbol};
-      offset_sums  <= {offset_sums[6:0], offset_next};
-      match_counts <= {match_counts[6:0], sample_match};
-      power_sums   <= {power_sums[6:0], power_sum_next[25:0]};
+      symbols       <= {symbols[54:0], sample_symbol};
+      offset_sums   <= {offset_sums[6:0], offset_next};
+      offset_shifts <= {offset_shifts[6:0], sample_shift};
+      match_counts  <= {match_counts[6:0], sample_match};
+      power_sums    <= {power_sums[6:0], power_sum_next[25:0]};
     end
   end
 
@@ -100,6 +106,7 @@ module window_history (
   // ------------------------------------------------------------------------
 
   assign offset_sum       = offset_sums[read_lag];
+  assign offset_shift     = offset_shifts[read_lag];
   assign lagged_match     = match_counts[read_lag];
   assign lagged_power_sum = power_sums[read_lag];
 

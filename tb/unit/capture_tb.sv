@@ -67,6 +67,7 @@ module capture_tb;
   logic                  fe_last;
   logic signed [27:0]    fe_m;
   logic signed [7:0]     fe_sym;
+  logic [3:0]            fe_shift;
   logic [23:0]           fe_power;
 
   logic                  sync_accepted;
@@ -104,6 +105,7 @@ module capture_tb;
     .fe_last      (fe_last),
     .fe_m         (fe_m),
     .fe_sym       (fe_sym),
+    .fe_shift     (fe_shift),
     .fe_power     (fe_power)
   );
 
@@ -118,6 +120,7 @@ module capture_tb;
     .fe_last        (fe_last),
     .fe_m           (fe_m),
     .fe_sym         (fe_sym),
+    .fe_shift       (fe_shift),
     .fe_power       (fe_power),
     .port_idle      (port_idle),
     .trace_full     (trace_full),
@@ -199,6 +202,7 @@ module capture_tb;
   longint      taken_d      [SAMPLES];
   longint      taken_m      [SAMPLES];
   int          taken_s      [SAMPLES];
+  int          taken_shift  [SAMPLES];
   int          taken_p      [SAMPLES];
   int          taken_match  [SAMPLES];
   int          sample_at  [CYCLES];
@@ -246,6 +250,7 @@ module capture_tb;
   int          symbol_sample;
   bit          judging;
   int          accumulator;
+  longint      timing_centre;
   int          symbol_count;
   int          tracker_sample;
   int          pending_samples [$];
@@ -477,6 +482,8 @@ module capture_tb;
     phase_sample        = n0 + (window_first + window_last) / 2;
     window_active       = 1'b0;
     take_position(phase_sample);
+    // twice the centre c of the timing error: O at n* times 2^(sh - 2)
+    timing_centre       = longint'(position_offset[0]) <<< (6 + taken_shift[phase_sample]);
     power_total         = 0;
     for (int j = phase_sample + 1; j <= n0 + window_position; j++) power_total += taken_p[j];
     next_symbol_sample = phase_sample + 4;
@@ -511,8 +518,8 @@ module capture_tb;
     if (judging && id == symbol_sample + 1) begin
       longint later;
       longint earlier;
-      later   = magnitude(taken_m[id]);
-      earlier = magnitude(taken_m[symbol_sample - 1]);
+      later   = magnitude(2 * taken_m[id] - timing_centre);
+      earlier = magnitude(2 * taken_m[symbol_sample - 1] - timing_centre);
       judging = 1'b0;
       accumulator += later > earlier ? 1 : (later < earlier ? -1 : 0);
       if (later == earlier) cov_equal++;
@@ -810,7 +817,8 @@ module capture_tb;
     end
     id = sample_or_none(x - 4);
     if (id >= epoch_base) begin
-      taken_s[id] = symbol_value(taken_m[id], int'(stim_shift[x]));
+      taken_s[id]     = symbol_value(taken_m[id], int'(stim_shift[x]));
+      taken_shift[id] = int'(stim_shift[x]);
       if (taken_s[id] == 127 || taken_s[id] == -128) cov_sat++;
     end
     id    = sample_or_none(x - 7);

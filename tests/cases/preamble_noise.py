@@ -6,7 +6,7 @@
 import numpy as np
 
 from model import decoder
-from model.analyzer import Analyzer
+from model.analyzer import Analyzer, PortModel
 from model.frontend import REPEAT_SAMPLES
 from model.packet import Burst, Impairments, PacketSpec
 from model.stimulus import FIRST_WRITE, Run, random_payload
@@ -27,6 +27,13 @@ CLOCK_PPM      = 40
 DEVIATION      = 0.9
 WEAK_TRAILING  = 6
 WEAK_THRESHOLD = 590
+
+# S=2 packets of the same kind at 120 to 150 kHz whose symbol timing, with
+# the timing error on |m| alone instead of |m - c|, walks half a symbol off
+# and fails the CRC. They were found with the model against the error of
+# |m| alone, which lost 28 of 2,000 such packets.
+TIMING_OFFSET_HZ = (120e3, 150e3)
+TIMING_S2      = [244, 263, 402, 431, 639, 857, 886, 926]
 
 # A sync may come six repeats before the preamble ends, where accept_start
 # takes it at the end, so each burst starts that much later.
@@ -68,19 +75,24 @@ def noise_burst(seed, coding_s2):
     return Burst(spec, impairments, seed=seed, leading=leading, trailing=TRAILING, filler_noise=NOISE)
 
 
-def weak_burst(seed, coding_s2):
+def weak_burst(seed, coding_s2, offset_hz=WEAK_OFFSET_HZ):
     """A clean packet at the edge of the transmitter tolerances, after a short stretch of noise."""
     generator = np.random.default_rng(seed)
     length = int(generator.integers(WEAK_LENGTHS[0], WEAK_LENGTHS[1] + 1))
     spec = PacketSpec(random_payload(seed, length), header=int(generator.integers(0, 256)), coding_s2=coding_s2)
     sign = 1 if generator.integers(0, 2) else -1
     impairments = Impairments(amplitude=float(generator.uniform(*AMPLITUDE)),
-                              frequency_offset=sign * float(generator.uniform(*WEAK_OFFSET_HZ)),
+                              frequency_offset=sign * float(generator.uniform(*offset_hz)),
                               deviation=DEVIATION, clock_ppm=float(generator.uniform(-CLOCK_PPM, CLOCK_PPM)),
                               noise=0, phase=float(generator.uniform(0, 6.28)),
                               timing=float(generator.uniform(0, 1)))
     leading = int(generator.integers(WEAK_LEADING[0], WEAK_LEADING[1] + 1))
     return Burst(spec, impairments, seed=seed, leading=leading, trailing=WEAK_TRAILING, filler_noise=NOISE)
+
+
+def timing_burst(seed, coding_s2):
+    """A clean packet at index 0.45 and 120 to 150 kHz, after a short stretch of noise."""
+    return weak_burst(seed, coding_s2, TIMING_OFFSET_HZ)
 
 
 def alone(make, seed, coding_s2, sync_threshold=None):
@@ -124,10 +136,11 @@ def build():
     # ----------------------------------------------------------------------
 
     placed = []
-    for port, coding_s2, noisy, weak in ((0, False, LOST_S8 + EARLY_S8 + OTHER_S8, WEAK_S8),
-                                         (1, True, LOST_S2 + EARLY_S2 + OTHER_S2, WEAK_S2)):
+    for port, coding_s2, noisy, weak, timing in ((0, False, LOST_S8 + EARLY_S8 + OTHER_S8, WEAK_S8, []),
+                                                 (1, True, LOST_S2 + EARLY_S2 + OTHER_S2, WEAK_S2, TIMING_S2)):
         start = 1000 + 500 * port
-        for make, seeds, extra in ((noise_burst, noisy, EARLY_SYNC), (weak_burst, weak, 0)):
+        for make, seeds, extra in ((noise_burst, noisy, EARLY_SYNC), (weak_burst, weak, 0),
+                                   (timing_burst, timing, 0)):
             for seed in seeds:
                 burst = make(seed, coding_s2)
                 if start is None:
@@ -206,4 +219,21 @@ def build():
                 details.append("seed %d: %d syncs" % (seed, len(packets)))
         return passed, "; ".join(details)
     run.check("at a SYNC_THRESHOLD of 590 none of the sixteen weakest packets gives a sync", weak_threshold)
+
+    def uncentred(result):
+        details = []
+        passed = True
+        centre = PortModel.timing_centre
+        PortModel.timing_centre = lambda port, phase: 0
+        try:
+            for seed in TIMING_S2:
+                packets, _ = alone(timing_burst, seed, True)
+                lost = len(packets) == 1 and (packets[0].reported is None
+                                              or packets[0].reported.outcome != decoder.OUTCOME_PASS)
+                passed = passed and lost
+                details.append("seed %d: %s" % (seed, "lost" if lost else "not lost"))
+        finally:
+            PortModel.timing_centre = centre
+        return passed, "; ".join(details)
+    run.check("with the timing error on |m| alone (centre 0), each of the eight timing packets fails", uncentred)
     return run
