@@ -18,10 +18,9 @@ module symbol_timing
   input  logic        [3:0]  retime_lag,
   input  logic        [3:0]  retime_position,
 
-  // O at n* and the freq_shift of n*, in the cycle after the phase decision
-  input  logic               centre_load,
-  input  logic signed [10:0] offset_sum,
-  input  logic        [3:0]  offset_shift,
+  // O at n* and the freq_shift of n*, in the cycle of phase_found
+  input  logic signed [10:0] phase_offset_sum,
+  input  logic        [3:0]  phase_offset_shift,
 
   output logic               symbol_full,
   output logic               flushing,
@@ -38,21 +37,36 @@ module symbol_timing
 
   // The tracker runs four samples behind the decision stage, because the
   // first symbol sample n* + 4 can come before the phase decision. Stage 3
-  // holds the oldest symbol. The moving sums go one stage further, so that
-  // the sample before the symbol read at stage 3 is still held.
-  logic [3:0][7:0]  symbol_stage;
-  logic [4:0][27:0] moving_stage;
-  logic      [1:0]  read_position;
+  // holds the oldest sample. Each sample from stage 1 on carries the sum
+  // m[n + 1] + m[n - 1] of its neighbours and the order of the two, taken
+  // as the next sample comes in.
+  logic        [3:0][7:0]  symbol_stage;
+  logic        [1:0][27:0] moving_stage;
+  logic        [3:1][28:0] pair_stage;
+  logic        [3:1]       rising_stage;
+  logic        [3:1]       level_stage;
+  logic        [1:0]       read_position;
 
-  logic signed [7:0] delayed_symbol;
+  logic signed [7:0]  delayed_symbol;
+  logic signed [27:0] moving_before;
+  logic signed [28:0] pair_next;
+
+  assign moving_before = moving_stage[1];
+  assign pair_next     = 29'(sample_moving) + 29'(moving_before);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_stage <= '0;
       moving_stage <= '0;
+      pair_stage   <= '0;
+      rising_stage <= '0;
+      level_stage  <= '0;
     end else if (sample_valid) begin
       symbol_stage <= {symbol_stage[2:0], sample_symbol};
-      moving_stage <= {moving_stage[3:0], sample_moving};
+      moving_stage <= {moving_stage[0], sample_moving};
+      pair_stage   <= {pair_stage[2:1], pair_next};
+      rising_stage <= {rising_stage[2:1], sample_moving > moving_before};
+      level_stage  <= {level_stage[2:1], sample_moving == moving_before};
     end
   end
 
@@ -224,46 +238,41 @@ module symbol_timing
   // Timing error
   // ------------------------------------------------------------------------
 
-  // e(k) is the sign of |m[t(k) + 1] - c| - |m[t(k) - 1] - c|, with the
-  // centre c = O 2^(sh - 3), the mean moving sum of the last pattern repeat
-  // before n*. As |a - c|^2 - |b - c|^2 = (a - b) (a + b - 2c), it is the
-  // sign of a - b times the sign of a + b - 2c. It is taken in the cycle of
-  // symbol t(k), from the samples on both sides of it, and used when the
-  // next sample judges. In the cycle of the load, the loaded centre counts.
+  // e(k) is the sign of |m[t(k) + 1] - c| - |m[t(k) - 1] - c|. As
+  // |a - c|^2 - |b - c|^2 = (a - b) (a + b - 2c), it is the sign of a - b
+  // times the sign of a + b - 2c, taken in the cycle of symbol t(k) and
+  // used when the next sample judges. A symbol read at stage 0 is the
+  // burst's last, whose error is never used.
   logic signed [32:0] centre_twice;
-  logic signed [32:0] centre_loaded;
-  logic signed [32:0] centre_now;
-  logic signed [27:0] moving_after;
-  logic signed [27:0] moving_before;
-  logic signed [32:0] pair_sum;
+  logic        [1:0]  pair_position;
+  logic signed [28:0] pair_sum;
+  logic               pair_rising;
+  logic               pair_level;
   logic signed [1:0]  error_next;
 
-  // 2c = O 2^(sh - 2), sh = 8 + freq_shift
-  assign centre_loaded = 33'(offset_sum) <<< (5'd6 + {1'b0, offset_shift});
-  assign centre_now    = centre_load ? centre_loaded : centre_twice;
-
-  // a newest read (position 0) has no later sample; its error is not used
-  assign moving_after  = moving_stage[(read_position == 2'd0) ? 3'd0 : 3'(read_position) - 3'd1];
-  assign moving_before = moving_stage[3'(read_position) + 3'd1];
-  assign pair_sum      = 33'(moving_after) + 33'(moving_before) - centre_now;
+  assign pair_position = (read_position == 2'd0) ? 2'd1 : read_position;
+  assign pair_sum      = pair_stage[pair_position];
+  assign pair_rising   = rising_stage[pair_position];
+  assign pair_level    = level_stage[pair_position];
 
   always_comb begin
-    if (moving_after == moving_before || pair_sum == 33'sd0) begin
+    if (pair_level || 33'(pair_sum) == centre_twice) begin
       error_next = 2'sd0;
-    end else if ((moving_after > moving_before) == (pair_sum > 33'sd0)) begin
+    end else if (pair_rising == (33'(pair_sum) > centre_twice)) begin
       error_next = 2'sd1;
     end else begin
       error_next = -2'sd1;
     end
   end
 
+  // 2c = O 2^(sh - 2), sh = 8 + freq_shift, loaded before the first symbol
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       centre_twice <= '0;
       timing_error <= '0;
     end else begin
-      if (centre_load) begin
-        centre_twice <= centre_loaded;
+      if (phase_found) begin
+        centre_twice <= 33'(phase_offset_sum) <<< (5'd6 + {1'b0, phase_offset_shift});
       end
       if (symbol_now) begin
         timing_error <= error_next;
