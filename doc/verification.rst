@@ -163,7 +163,7 @@ ties            S=8 packets with a stretch of block 2 sent as the bare carrier, 
 twins           the same failing S=2 packets on both ports at the same edges in one twin window;
                 three times both slots of each port fill while the host is held and a third packet
                 waits, then the host releases both ports together
-preamble_noise  48 clean S=8 and S=2 packets, port 0 at S=8 and port 1 at S=2, in the reset
+preamble_noise  56 clean S=8 and S=2 packets, port 0 at S=8 and port 1 at S=2, in the reset
                 configuration with only ``CTRL`` written. 32 packets of L = 6 at modulation index 0.5
                 and offsets within 60 kHz follow 150 to 800 samples of receiver noise. Eight of them
                 sync by repeat 6 at a threshold of 560, and eight more at every threshold from 530 to
@@ -175,7 +175,9 @@ preamble_noise  48 clean S=8 and S=2 packets, port 0 at S=8 and port 1 at S=2, i
                 address starts at one of its candidates' trace words b to b + 3, and it passes from
                 there. Four of the weak S=2 packets pass only because the symbol timing takes the
                 phase again at the last peak of M, and fail at the CRC or the header on the phase of
-                the sync. The run takes 258,436 core cycles (``make cases``)
+                the sync. Eight more S=2 packets of the same kind at 120 to 150 kHz fail at the CRC
+                when the timing error is taken on \|m\| alone, and the run checks that in the model
+                with the centre set to zero. The run takes 258,436 core cycles (``make cases``)
 ==============  ====================================================================================
 
 The analysis figure counts only records whose burst closed on its last flag,
@@ -185,8 +187,11 @@ set their time.
 
 ``make trace-compare`` runs the trace harness on the cycle reference and on
 the current RTL over every run. It first applies to the reference's RTL, one
-after the other, the one-line functional changes made since: the reset value
-of ``SYNC_THRESHOLD`` and the ranks without a candidate in record word 4.
+after the other, the functional changes made since: the reset value of
+``SYNC_THRESHOLD`` and the ranks without a candidate in record word 4 as
+one-line changes, then the candidate window at the peak of M and the
+centred timing error as patches (``tb/trace/candidate_window.patch`` and
+``tb/trace/timing_centre.patch``, written by ``scripts/trace_step_patch.sh``).
 For each run it names the change at which its trace first differs. The
 current trace must then equal the last of these in every cycle, except from
 the run's first reset on, since the reset handshakes changed across several
@@ -425,8 +430,15 @@ early syncs after a cleared history and after receiver noise, runs of 11 to
 one-symbol slips that move the phase at a new peak, closes one sample
 before, at and after positions around the end of the search, a last flag
 one sample before, at and after the decision sample x of a new peak's phase,
-an idle close of a burst whose last sample is x, and a reset while the
-search goes on. It fails unless every kpk from 0 to 15 occurs, each of those
+an idle close of a burst whose last sample is x, a reset while the
+search goes on, packets at carrier offsets of 130 to 150 kHz with a symbol
+clock error, and changes of ``FREQ_SHIFT`` inside the phase window, so that
+n* and the end of the window carry different shifts. Beside the tracker it
+runs the same tracker with the centre of the timing error at zero, and 13
+of its bursts take other steps there, all of which the RTL before the
+centred error fails. It fails unless every kpk from 0 to 15 occurs, unless
+a burst's steps depend on the centre and a burst's n* has another shift
+than the window's end, and unless each of those
 four closes occurs at a new peak, the last three where its phase moves a
 trace symbol, and a new peak moves the phase once so far back that the next
 symbol is taken at the earliest sample that section 5.3 allows.

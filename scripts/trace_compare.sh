@@ -28,6 +28,7 @@ changes=(
   "threshold reset value|analyzer_pkg.sv|    10'd560,|    10'd540,"
   "record word 4 ranks|port_context.sv|      q_by_rank[2*r +: 2] = (r < cand_count) ? cand_rank_q[r] : 2'd0;|      q_by_rank[2*r +: 2] = cand_rank_q[r];"
   "candidate window at the peak of M|tb/trace/candidate_window.patch"
+  "centred timing error|tb/trace/timing_centre.patch"
 )
 
 # The reset handshakes changed across several modules, so what differs

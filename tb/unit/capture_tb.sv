@@ -251,6 +251,8 @@ module capture_tb;
   bit          judging;
   int          accumulator;
   longint      timing_centre;
+  int          uncentred_sum;
+  bit          uncentred_apart;
   int          symbol_count;
   int          tracker_sample;
   int          pending_samples [$];
@@ -309,6 +311,9 @@ module capture_tb;
   int          cov_skip_last;
   int          cov_retime_before_last;
   int          cov_retime_before_idle;
+  int          cov_centred;
+  int          cov_centred_steps;
+  int          cov_centre_shift;
   int          generator_misses;
   bit          show_positions;
 
@@ -403,6 +408,19 @@ module capture_tb;
     return m < 0 ? -m : m;
   endfunction
 
+  function automatic int step_of(int total);
+    return total >= 32 ? 1 : (total <= -32 ? -1 : 0);
+  endfunction
+
+  // sign of |m after - c| - |m before - c|, from twice the centre
+  function automatic int timing_error(longint moving_after, longint moving_before, longint centre_twice);
+    longint later;
+    longint earlier;
+    later   = magnitude(2 * moving_after - centre_twice);
+    earlier = magnitude(2 * moving_before - centre_twice);
+    return later > earlier ? 1 : (later < earlier ? -1 : 0);
+  endfunction
+
   // ------------------------------------------------------------------------
   // Bursts
   // ------------------------------------------------------------------------
@@ -484,11 +502,14 @@ module capture_tb;
     take_position(phase_sample);
     // twice the centre c of the timing error: O at n* times 2^(sh - 2)
     timing_centre       = longint'(position_offset[0]) <<< (6 + taken_shift[phase_sample]);
+    if (taken_shift[phase_sample] != taken_shift[n0 + window_position]) cov_centre_shift++;
     power_total         = 0;
     for (int j = phase_sample + 1; j <= n0 + window_position; j++) power_total += taken_p[j];
     next_symbol_sample = phase_sample + 4;
     judging            = 1'b0;
     accumulator        = 0;
+    uncentred_sum      = 0;
+    uncentred_apart    = 1'b0;
     symbol_count       = 0;
     tracker_sample     = phase_sample;
     step_cut           = 0;
@@ -516,13 +537,25 @@ module capture_tb;
   // sample of the 24,576th symbol
   function automatic bit track_symbol(int id);
     if (judging && id == symbol_sample + 1) begin
-      longint later;
-      longint earlier;
-      later   = magnitude(2 * taken_m[id] - timing_centre);
-      earlier = magnitude(2 * taken_m[symbol_sample - 1] - timing_centre);
-      judging = 1'b0;
-      accumulator += later > earlier ? 1 : (later < earlier ? -1 : 0);
-      if (later == earlier) cov_equal++;
+      int error;
+      int uncentred;
+      error     = timing_error(taken_m[id], taken_m[symbol_sample - 1], timing_centre);
+      uncentred = timing_error(taken_m[id], taken_m[symbol_sample - 1], 0);
+      judging   = 1'b0;
+      accumulator += error;
+      if (error == 0) cov_equal++;
+      if (error != uncentred) cov_centred++;
+
+      // the same tracker with the centre at 0, up to its first other step
+      if (!uncentred_apart) begin
+        uncentred_sum += uncentred;
+        if (step_of(uncentred_sum) != step_of(accumulator)) begin
+          uncentred_apart = 1'b1;
+          cov_centred_steps++;
+        end else if (step_of(accumulator) != 0) begin
+          uncentred_sum = 0;
+        end
+      end
       if (accumulator >= 32) begin
         next_symbol_sample = symbol_sample + 9 - step_cut;
         accumulator        = 0;
@@ -634,6 +667,7 @@ module capture_tb;
     step_cut           = retime_cut;
     judging            = 1'b0;
     accumulator        = 0;
+    uncentred_sum      = 0;
     next_symbol_sample = retime_target;
     if (tracker_sample > retime_target - 1) tracker_sample = retime_target - 1;
     void'(track_up_to(id));
@@ -989,6 +1023,8 @@ module capture_tb;
     last_rule_t rule;
     int         last_after;
     int         idle_at;
+    int         shift_after;
+    int         shift_to;
   } step_t;
 
   step_t plan [$];
@@ -1027,12 +1063,14 @@ module capture_tb;
   // A preamble of repeats by letter and a payload of symbols, 8 samples a
   // symbol scaled by the symbol clock error. The last flag comes by rule, or
   // the samples stop without one, and the port becomes idle again at sample
-  // idle_at when idle_at >= 0.
+  // idle_at when idle_at >= 0. When shift_after >= 0, freq_shift becomes
+  // shift_to at the edge of sample n0 + shift_after.
   task automatic packet(step_t step);
     int  preamble_symbols;
     int  symbols;
     int  samples;
     int  first_id;
+    bit  shifted;
     bit  done;
     real phase;
     bit  value [];
@@ -1056,6 +1094,7 @@ module capture_tb;
     samples  = $rtoi(real'(symbols) * 8.0 * (1.0 + step.clock_error));
     phase    = real'(random32() % 1000) / 1000.0 * TWO_PI;
     first_id = -1;
+    shifted  = 1'b0;
     done     = 1'b0;
     for (int j = 0; j < samples && !done; j++) begin
       int        k;
@@ -1076,8 +1115,13 @@ module capture_tb;
       end
       if (j == step.idle_at) host_hold = 1'b0;
       gap(step.spacing >= 0 ? step.spacing : random_range(0, -step.spacing));
-      if (step.rule inside {LAST_AFTER_SYNC, LAST_AFTER_PHASE, STOP_AFTER_PHASE} && first_id < 0 && model_state == CAPTURING) begin
+      if ((step.rule inside {LAST_AFTER_SYNC, LAST_AFTER_PHASE, STOP_AFTER_PHASE} || step.shift_after >= 0)
+          && first_id < 0 && model_state == CAPTURING) begin
         first_id = n0;
+      end
+      if (step.shift_after >= 0 && first_id >= 0 && coming_id() == first_id + step.shift_after) begin
+        cur_shift = 4'(step.shift_to);
+        shifted   = 1'b1;
       end
 
       // The phase sample is known once the model has decided sample n0 + 7,
@@ -1106,6 +1150,7 @@ module capture_tb;
       emit(1'b0, 1'b1, i, q, last);
       done = last || stop;
     end
+    if (step.shift_after >= 0 && !shifted) generator_misses++;
   endtask
 
   // random noise at a threshold just above the cleared match count, so that
@@ -1161,7 +1206,7 @@ module capture_tb;
   function automatic void add_packet(int payload_symbols, payload_t payload, real amplitude, real offset_hz,
                                      real clock_error, real noise_amplitude, int spacing,
                                      last_rule_t rule, int last_after, int idle_at,
-                                     string preamble = PREAMBLE);
+                                     string preamble = PREAMBLE, int shift_after = -1, int shift_to = 0);
     step_t step;
     step.kind            = STEP_PACKET;
     step.preamble        = preamble;
@@ -1175,6 +1220,8 @@ module capture_tb;
     step.rule            = rule;
     step.last_after      = last_after;
     step.idle_at         = idle_at;
+    step.shift_after     = shift_after;
+    step.shift_to        = shift_to;
     plan.push_back(step);
   endfunction
 
@@ -1429,6 +1476,29 @@ module capture_tb;
     add_packet(100, PAYLOAD_RANDOM, 1500.0, 5.0e3, 0.0, 30.0, 0, LAST_AT_END, 0, -1);
     add_gap(60);
 
+    // Large carrier offsets with a symbol clock error. The centre of the
+    // timing error lies far from 0 here, which moves the slips.
+    add_step(STEP_SHIFT, 8);
+    add_gap(20);
+    for (int v = 0; v < 8; v++) begin
+      add_packet(400, PAYLOAD_RANDOM, 1500.0, (v % 2 == 0 ? 1.0 : -1.0) * (130.0e3 + 10.0e3 * (v % 3)),
+                 v < 4 ? 0.003 + 0.001 * (v % 3) : -0.003 - 0.001 * (v % 3), 30.0, v == 5 ? -2 : 0,
+                 LAST_AT_END, 0, -1);
+      add_gap(30);
+    end
+
+    // freq_shift changes from 9 to 11 or 7 within the phase window, so that
+    // n* and the end of the window take different shifts, and the centre
+    // must take the shift of n*. At one sample a cycle, a change at the edge
+    // of sample n0 + k reaches the samples from n0 + k - 4 on.
+    for (int c = 0; c < 8; c++) begin
+      add_step(STEP_SHIFT, 9);
+      add_gap(20);
+      add_packet(300, PAYLOAD_RANDOM, 1500.0, (c + c / 4) % 2 == 0 ? 140.0e3 : -140.0e3, c % 3 == 0 ? -0.004 : 0.004,
+                 30.0, 0, LAST_AT_END, 0, -1, PREAMBLE, 9 + c % 4, c < 4 ? 11 : 7);
+      add_gap(30);
+    end
+
     // drain the model
     add_gap(20);
   endfunction
@@ -1591,6 +1661,8 @@ module capture_tb;
              cov_retime, cov_retime_moved, cov_retime_dropped, cov_retime_early, cov_retime_late, cov_retime_cut);
     $display("coverage: retime decision x with a last flag on x - 1/x/x + 1 or idle after x %0d/%0d/%0d/%0d, the last three moving a symbol",
              cov_skip_cut, cov_skip_last, cov_retime_before_last, cov_retime_before_idle);
+    $display("coverage: timing errors that the centre changes %0d, bursts whose steps it changes %0d, bursts with n* at another freq_shift than the window end %0d",
+             cov_centred, cov_centred_steps, cov_centre_shift);
     begin
       int previous;
       int closest;
@@ -1620,7 +1692,10 @@ module capture_tb;
     for (int k = 0; k < 16; k++) begin
       if (cov_peak[k] == 0) fail($sformatf("coverage goal missed: no burst with kpk %0d", k), edges);
     end
-    if (generator_misses != 0) fail($sformatf("%0d bursts without their planned last flag", generator_misses), edges);
+    if (cov_centred == 0) fail("coverage goal missed: no timing error that the centre changes", edges);
+    if (cov_centred_steps == 0) fail("coverage goal missed: no burst whose steps the centre changes", edges);
+    if (cov_centre_shift == 0) fail("coverage goal missed: no burst with n* at another freq_shift", edges);
+    if (generator_misses != 0) fail($sformatf("%0d bursts without their planned last flag or shift", generator_misses), edges);
     $display("%0d edges checked, %0d errors", checks, errors);
     if (errors != 0) begin
       $display("0 passed, 1 failed");

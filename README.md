@@ -172,9 +172,9 @@ off.
 | `make cases` | writes the bench's stimulus and expected results to `build/cases/` |
 | `make bench`, `make mutants` | `signoff run` of the lock, design, bench and coverage checks, and of the mutants |
 | `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each unit against its mutant |
-| `make trace-compare` | output traces of the cycle reference against the current RTL, after the functional changes since the reference have been applied to it one by one (one-line changes, and the candidate window as the patch `tb/trace/candidate_window.patch`, written by `scripts/trace_step_patch.sh`); each case names the change at which its trace first differs, and any other difference must follow a reset |
+| `make trace-compare` | output traces of the cycle reference against the current RTL, after the functional changes since the reference have been applied to it one by one (one-line changes, and the candidate window and the centred timing error as the patches `tb/trace/candidate_window.patch` and `tb/trace/timing_centre.patch`, written by `scripts/trace_step_patch.sh`); each case names the change at which its trace first differs, and any other difference must follow a reset |
 | `make crossing-benches` | unit benches of the hand-over, release and configuration crossings with the toggles at the crossing bound and the synchronizers on time and late, of each reset against the other domains' clocks, and of the host reset's resend window at the pins |
-| `make capture-bench` | unit bench of the front end and the correlator against its own cycle model: sync, phase, the candidate window at the peak of M, the retime of the symbol phase, the trace symbols and the time of `cand_valid` |
+| `make capture-bench` | unit bench of the front end and the correlator against its own cycle model: sync, phase, the candidate window at the peak of M, the retime of the symbol phase, the centred timing error at large carrier offsets and across a change of `FREQ_SHIFT`, the trace symbols and the time of `cand_valid` |
 | `make synth floorplan place cts grt route final` | the flow stages (then `closure` and `trim`); each stage runs again only when the content of its inputs, or its thread count, changes, and adds its wall time to `build/flow/stage_times.txt`; `FLOORPLAN_VARIANT=rows` builds the earlier macro arrangement |
 | `make pictures` | the final layout with its cells coloured by unit, the global route congestion map and the worst setup path of the final database, as PNG files |
 | `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, a buffer at each pin that the extraction still finds over its slew or capacitance limit, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, then a round on the stage's extraction of the result (the same buffers, setup and hold repair, and a route of the changed nets if any; `flow/scripts/eco_limits_round.tcl`; run 22 is the first run with it), a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant; run 22's took 105.9 min on 10 threads |
