@@ -240,42 +240,45 @@ module symbol_timing
 
   // e(k) is the sign of |m[t(k) + 1] - c| - |m[t(k) - 1] - c|. As
   // |a - c|^2 - |b - c|^2 = (a - b) (a + b - 2c), it is the sign of a - b
-  // times the sign of a + b - 2c, taken in the cycle of symbol t(k) and
-  // used when the next sample judges. A symbol read at stage 0 is the
-  // burst's last, whose error is never used.
-  logic signed [32:0] centre_twice;
-  logic        [1:0]  pair_position;
-  logic signed [28:0] pair_sum;
-  logic               pair_rising;
-  logic               pair_level;
-  logic signed [1:0]  error_next;
+  // times the sign of a + b - 2c. Each of stages 1 to 3 has its error ready,
+  // so that the symbol's cycle only selects one. A symbol read at stage 0 is
+  // the burst's last, whose error is never used.
+  logic signed [10:0]      centre_sum;
+  logic        [3:0]       centre_shift;
+  logic signed [32:0]      centre_twice;
+  logic        [3:1][1:0]  stage_error;
+  logic        [1:0]       pair_position;
 
-  assign pair_position = (read_position == 2'd0) ? 2'd1 : read_position;
-  assign pair_sum      = pair_stage[pair_position];
-  assign pair_rising   = rising_stage[pair_position];
-  assign pair_level    = level_stage[pair_position];
+  // 2c = O 2^(sh - 2), sh = 8 + freq_shift
+  assign centre_twice = 33'(centre_sum) <<< (5'd6 + {1'b0, centre_shift});
 
   always_comb begin
-    if (pair_level || 33'(pair_sum) == centre_twice) begin
-      error_next = 2'sd0;
-    end else if (pair_rising == (33'(pair_sum) > centre_twice)) begin
-      error_next = 2'sd1;
-    end else begin
-      error_next = -2'sd1;
+    for (int p = 1; p <= 3; p++) begin
+      if (level_stage[p] || 33'(signed'(pair_stage[p])) == centre_twice) begin
+        stage_error[p] = 2'b00;
+      end else if (rising_stage[p] == (33'(signed'(pair_stage[p])) > centre_twice)) begin
+        stage_error[p] = 2'b01;
+      end else begin
+        stage_error[p] = 2'b11;
+      end
     end
   end
 
-  // 2c = O 2^(sh - 2), sh = 8 + freq_shift, loaded before the first symbol
+  assign pair_position = (read_position == 2'd0) ? 2'd1 : read_position;
+
+  // O and the shift of n* are loaded before the first symbol
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      centre_twice <= '0;
+      centre_sum   <= '0;
+      centre_shift <= '0;
       timing_error <= '0;
     end else begin
       if (phase_found) begin
-        centre_twice <= 33'(phase_offset_sum) <<< (5'd6 + {1'b0, phase_offset_shift});
+        centre_sum   <= phase_offset_sum;
+        centre_shift <= phase_offset_shift;
       end
       if (symbol_now) begin
-        timing_error <= error_next;
+        timing_error <= signed'(stage_error[pair_position]);
       end
     end
   end
