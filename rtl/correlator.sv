@@ -201,8 +201,9 @@ module correlator (
   logic        [3:0]  window_base;
   logic               power_capture;
   logic signed [10:0] offset_sum;
-  logic signed [10:0] phase_offset_sum;
-  logic        [3:0]  phase_offset_shift;
+  logic        [3:0]  offset_shift;
+  logic signed [10:0] oldest_offset_sum;
+  logic        [3:0]  oldest_offset_shift;
   logic        [9:0]  lagged_match;
   logic        [25:0] lagged_power_sum;
   logic        [31:0] power_sum;
@@ -230,44 +231,47 @@ module correlator (
   );
 
   symbol_timing u_timing (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .sample_valid       (sample_valid),
-    .sample_symbol      (sample_symbol),
-    .sample_moving      (sample_moving),
-    .burst_close        (burst_close),
-    .phase_found        (phase_found),
-    .phase_lag          (phase_lag),
-    .retime             (retime),
-    .retime_lag         (retime_lag),
-    .retime_position    (retime_position),
-    .phase_offset_sum   (phase_offset_sum),
-    .phase_offset_shift (phase_offset_shift),
-    .symbol_full        (symbol_full),
-    .flushing           (symbol_flush),
-    .cap_sym_valid      (cap_sym_valid),
-    .cap_sym            (cap_sym)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .sample_valid        (sample_valid),
+    .sample_symbol       (sample_symbol),
+    .sample_moving       (sample_moving),
+    .burst_close         (burst_close),
+    .phase_found         (phase_found),
+    .phase_lag           (phase_lag),
+    .retime              (retime),
+    .retime_lag          (retime_lag),
+    .retime_position     (retime_position),
+    .centre_load         (capture_valid && capture_position == 4'd0),
+    .offset_sum          (offset_sum),
+    .offset_shift        (offset_shift),
+    .oldest_offset_sum   (oldest_offset_sum),
+    .oldest_offset_shift (oldest_offset_shift),
+    .symbol_full         (symbol_full),
+    .flushing            (symbol_flush),
+    .cap_sym_valid       (cap_sym_valid),
+    .cap_sym             (cap_sym)
   );
 
   window_history u_window (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .sample_valid       (sample_valid),
-    .sample_symbol      (sample_symbol),
-    .sample_shift       (sample_shift),
-    .sample_match       (match),
-    .sample_power       (sample_power),
-    .burst_accept       (burst_accept),
-    .burst_active       (burst_active),
-    .read_lag           (capture_lag),
-    .offset_sum         (offset_sum),
-    .phase_lag          (phase_lag),
-    .phase_offset_sum   (phase_offset_sum),
-    .phase_offset_shift (phase_offset_shift),
-    .lagged_match       (lagged_match),
-    .lagged_power_sum   (lagged_power_sum),
-    .power_sum          (power_sum)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .sample_valid        (sample_valid),
+    .sample_symbol       (sample_symbol),
+    .sample_shift        (sample_shift),
+    .sample_match        (match),
+    .sample_power        (sample_power),
+    .burst_accept        (burst_accept),
+    .burst_active        (burst_active),
+    .read_lag            (capture_lag),
+    .offset_sum          (offset_sum),
+    .offset_shift        (offset_shift),
+    .oldest_offset_sum   (oldest_offset_sum),
+    .oldest_offset_shift (oldest_offset_shift),
+    .lagged_match        (lagged_match),
+    .lagged_power_sum    (lagged_power_sum),
+    .power_sum           (power_sum)
   );
 
   candidate_rank u_rank (

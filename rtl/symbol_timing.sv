@@ -18,9 +18,13 @@ module symbol_timing
   input  logic        [3:0]  retime_lag,
   input  logic        [3:0]  retime_position,
 
-  // O at n* and the freq_shift of n*, in the cycle of phase_found
-  input  logic signed [10:0] phase_offset_sum,
-  input  logic        [3:0]  phase_offset_shift,
+  // O and freq_shift of n* in the cycle after the phase decision, and of the
+  // oldest sample of the window history
+  input  logic               centre_load,
+  input  logic signed [10:0] offset_sum,
+  input  logic        [3:0]  offset_shift,
+  input  logic signed [10:0] oldest_offset_sum,
+  input  logic        [3:0]  oldest_offset_shift,
 
   output logic               symbol_full,
   output logic               flushing,
@@ -245,12 +249,19 @@ module symbol_timing
   // the burst's last, whose error is never used.
   logic signed [10:0]      centre_sum;
   logic        [3:0]       centre_shift;
+  logic signed [10:0]      centre_sum_now;
+  logic        [3:0]       centre_shift_now;
   logic signed [32:0]      centre_twice;
   logic        [3:1][1:0]  stage_error;
   logic        [1:0]       pair_position;
 
+  // A symbol can fall in the cycle of the load only where n* is 7 samples
+  // before the decision, and then n* is the oldest sample of the history.
+  assign centre_sum_now   = centre_load ? oldest_offset_sum : centre_sum;
+  assign centre_shift_now = centre_load ? oldest_offset_shift : centre_shift;
+
   // 2c = O 2^(sh - 2), sh = 8 + freq_shift
-  assign centre_twice = 33'(centre_sum) <<< (5'd6 + {1'b0, centre_shift});
+  assign centre_twice = 33'(centre_sum_now) <<< (5'd6 + {1'b0, centre_shift_now});
 
   always_comb begin
     for (int p = 1; p <= 3; p++) begin
@@ -266,16 +277,15 @@ module symbol_timing
 
   assign pair_position = (read_position == 2'd0) ? 2'd1 : read_position;
 
-  // O and the shift of n* are loaded before the first symbol
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       centre_sum   <= '0;
       centre_shift <= '0;
       timing_error <= '0;
     end else begin
-      if (phase_found) begin
-        centre_sum   <= phase_offset_sum;
-        centre_shift <= phase_offset_shift;
+      if (centre_load) begin
+        centre_sum   <= offset_sum;
+        centre_shift <= offset_shift;
       end
       if (symbol_now) begin
         timing_error <= signed'(stage_error[pair_position]);

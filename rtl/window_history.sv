@@ -18,11 +18,9 @@ module window_history (
   // read, lag samples back from the newest
   input  logic        [2:0]  read_lag,
   output logic signed [10:0] offset_sum,
-
-  // O and freq_shift of n*, lag samples back from the sample under decision
-  input  logic        [2:0]  phase_lag,
-  output logic signed [10:0] phase_offset_sum,
-  output logic        [3:0]  phase_offset_shift,
+  output logic        [3:0]  offset_shift,
+  output logic signed [10:0] oldest_offset_sum,
+  output logic        [3:0]  oldest_offset_shift,
   output logic        [9:0]  lagged_match,
   output logic        [25:0] lagged_power_sum,
   output logic        [31:0] power_sum
@@ -109,22 +107,11 @@ module window_history (
   // Reads
   // ------------------------------------------------------------------------
 
-  assign offset_sum       = offset_sums[read_lag];
-  assign lagged_match     = match_counts[read_lag];
-  assign lagged_power_sum = power_sums[read_lag];
-
-  // A valid sample under decision enters the lines only at the next edge
-  always_comb begin
-    if (!sample_valid) begin
-      phase_offset_sum   = offset_sums[phase_lag];
-      phase_offset_shift = offset_shifts[phase_lag];
-    end else if (phase_lag == 3'd0) begin
-      phase_offset_sum   = offset_next;
-      phase_offset_shift = sample_shift;
-    end else begin
-      phase_offset_sum   = offset_sums[phase_lag - 3'd1];
-      phase_offset_shift = offset_shifts[phase_lag - 3'd1];
-    end
-  end
+  assign offset_sum          = offset_sums[read_lag];
+  assign lagged_match        = match_counts[read_lag];
+  assign lagged_power_sum    = power_sums[read_lag];
+  assign offset_shift        = offset_shifts[read_lag];
+  assign oldest_offset_sum   = offset_sums[7];
+  assign oldest_offset_shift = offset_shifts[7];
 
 endmodule
