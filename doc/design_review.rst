@@ -279,7 +279,9 @@ receiver noise ahead of the preamble bring the sync so early that the four
 candidates at n* + 64 q missed the access address. The candidates were
 therefore moved to follow the peak of M, the reset value lowered to 540,
 and the symbol phase taken again at each new peak (specification sections
-5.2 and 5.3). That change to the architecture was reviewed by working
+5.2 and 5.3). The timing error is measured from the mean moving sum of the
+last preamble repeat, since the loop lost packets at large offsets without
+it (row 6). That change to the architecture was reviewed by working
 concrete cases through the specification and the RTL, with the model for
 the match counts. The following table gives the cases that failed and what
 covers them.
@@ -320,7 +322,17 @@ covers them.
      - none
 
    * - 6
-     - With the window holding every address, the model run still lost 92 of 56,000 packets after decoding, at index 0.45 from 120 kHz and index 0.50 from 135 kHz, at every threshold from 520 to 570 and with the history cleared as well as after noise. The timing error of specification section 5.3 compares magnitudes of the moving sum, which fold the symbols near zero frequency at such offsets, so that the timing loop corrects toward the ideal sample only from about one sample early to two samples late and otherwise walks toward a point half a symbol away. S=2 packets then fail the CRC.
+     - With the window holding every address, the model run still lost 92 of 56,000 packets after decoding, at index 0.45 from 120 kHz and index 0.50 from 135 kHz, at every threshold from 520 to 570 and with the history cleared as well as after noise. The timing error then compared magnitudes of the moving sum, which fold the symbols near zero frequency at such offsets, so that the timing loop corrected toward the ideal sample only from about one sample early to two samples late and otherwise walked toward a point half a symbol away. S=2 packets then failed the CRC.
      - high
-     - Open. Centring the comparison on the mean moving sum of the last preamble repeat, taken again at each retime, is the proposed rule; it changes the symbol timing of both ports and needs a layout of its own.
-     - model run of ``scripts/acquisition_margins.py`` (section 3 of its output); no bench run yet
+     - The timing error is measured from the centre c = O 2^(sh - 3), the mean moving sum of the pattern repeat that ends at n*, taken once a burst (specification section 5.3).
+     - ``preamble_noise`` run: eight S=2 packets at index 0.45 and 120 to 150 kHz that fail with the centre at zero, lost by the RTL before the change; ``make capture-bench``: packets at 130 to 150 kHz, 13 bursts whose steps depend on the centre; model run of 56,000 packets (``runs/27_acquisition_margins.txt``), none lost from 520 to 570
+   * - 7
+     - The centre must use the shift of sample n*, while ``FREQ_SHIFT`` may change between n* and the phase decision.
+     - medium
+     - The front end passes each sample's shift with its symbol, and the window history keeps it beside the offset sums, so that the centre takes the shift of n* (``moving_sum.sv``, ``window_history.sv``).
+     - ``make capture-bench``: ``FREQ_SHIFT`` changes inside the phase window, six bursts whose n* carries another shift than the window's end
+   * - 8
+     - A change of ``FREQ_SHIFT`` within the 56 samples before n* makes O a sum of symbols taken at two shifts, so the centre lies off the mean of the repeat.
+     - low
+     - None. A change inside a preamble moves the symbol values that the offset sums and the decoder use as well. No bench run places one there.
+     - none

@@ -316,8 +316,9 @@ of 56,000 clean standard packets over the standard's transmitter tolerances
 (modulation index 0.45 to 0.55, carrier offset up to 150 kHz including drift,
 symbol clock within 50 ppm), half of them after 60 to 800 samples of receiver
 noise of 30 LSB a rail (``scripts/acquisition_margins.py --packets 1000
---seed 2``, 2,000 packets in each of 27 index and offset corners and in one
-corner drawn over the whole range).
+--seed 2 --noise-samples 16777216 --separate 20 --cleared 200 --bodies
+100``, output ``runs/27_acquisition_margins.txt``; 2,000 packets in each of
+27 index and offset corners and in one corner drawn over the whole range).
 
 =======================================================  =============================================
 Quantity                                                 Model run
@@ -329,6 +330,7 @@ Sync repeat, history cleared at the packet                7 to 9
 Sync repeat, after noise                                  5 or earlier in 3, 6 in 311, else 7 to 10
 kpk against the address position, after noise             one before in 11 of 28,000, else at it
 Packets whose address lies outside the window             none
+Packets lost after decoding, thresholds 520 to 570        none
 =======================================================  =============================================
 
 A threshold between the largest M of noise alone and the weakest legal
@@ -336,25 +338,14 @@ preamble finds every standard packet, because the window does not depend on
 the repeat of the sync. The reset value lies 30 below the weakest corner,
 three steps of the offset's quantization, 76 above the largest M that noise
 alone reached and 7.8 spreads above its mean. Where the sync falls early, the symbol timing
-takes the phase again at each new peak (above). Without that, the packets
-of the corners at 130 kHz and more failed at the header or CRC in about one
-case in five in the model run (402 of 2,000 at index 0.45 and 140 kHz), most
-of them S=2 packets whose sync came at repeat 8 or earlier.
+takes the phase again at each new peak (above). With neither that nor the
+centre of the timing error (section 5.3), the packets of the corners at
+130 kHz and more failed at the header or CRC in about one case in six in
+the model run (366 of 2,000 at index 0.45 and 140 kHz).
 
-The window holds the access address of every packet of the model run, but
-92 of the 56,000 packets still fail after decoding (43 with the history
-cleared at the packet and 49 after noise), at index 0.45 from 120 kHz and at
-index 0.50 from 135 kHz, at most 16 of the 2,000 of one corner. They fail at
-every threshold from 520 to 570, and the design with candidates at n* + 64 q
-fails the same packets where their history is cleared, so the loss does not
-come from the sync or the window. It comes from the timing error of section
-5.3. At an offset of 130 kHz or more, the symbols on the side opposite the
-offset pass near zero frequency, and the magnitudes of the moving sum fold
-them over, so that the error pulls the timing back only from about one
-sample early to two samples late of the ideal sample and pushes it from
-elsewhere toward a point half a symbol away. A phase that starts outside
-that range walks away over the packet, and an S=2 block 2 then fails its
-CRC. That loss is not mended in this design.
+The window holds the access address of every packet of the model run, and
+every packet passes from its address's trace word at every threshold from
+520 to 570, with the history cleared at the packet as well as after noise.
 
 A history cleared during the preamble, by the close of a burst or by
 enabling the port, leaves fewer repeats in view. Where it is cleared after
@@ -376,9 +367,15 @@ with only the samples of the burst counted where it closes earlier.
 -------------------------------
 
 Trace symbol k is the symbol frequency s[t(k)] at sample t(k). The first is
-t(0) = n* + 4. After each symbol the timing error e(k) is the sign (-1, 0 or
-+1) of ``|m[t(k) + 1]| - |m[t(k) - 1]|``, and the accumulator A, zero at the start
-of the burst, takes e(k) in:
+t(0) = n* + 4. The timing error is measured from the centre
+
+   c = O 2^(sh - 3),   O = s[n*] + s[n*-8] + ... + s[n*-56]
+
+which is the mean moving sum of the pattern repeat that ends at n*, with sh
+the shift that sample n* was taken with. The centre is taken once a burst
+and is kept through the retimes. After each symbol the timing error e(k) is
+the sign (-1, 0 or +1) of ``|m[t(k) + 1] - c| - |m[t(k) - 1] - c|``, and the
+accumulator A, zero at the start of the burst, takes e(k) in:
 
 =================  ====================  =====================
 After adding e(k)  Next sample t(k+1)    Accumulator
@@ -391,6 +388,14 @@ otherwise          t(k) + 8              kept
 This follows a symbol clock error of 50 ppm, which moves the ideal sampling
 point by one sample every 2,500 symbols, while a correct phase leaves the
 accumulator near zero. Symbol k is stored when sample t(k) is in the burst.
+
+The centre removes the carrier offset from the error. At an offset near
+150 kHz the symbols on the side opposite the offset pass near zero
+frequency, where magnitudes of m alone fold them over and pull the timing
+toward a point half a symbol away. Measured from c, each symbol's moving
+sum peaks at its ideal sample whatever the offset. Over a pattern repeat,
+which holds four symbols of each value, O depends little on the phase of
+n*, so a phase a few samples off still gives the right centre.
 
 A new peak of M at position k during the search (section 5.2) is decided at
 sample x = n* + 64 k + 7. The symbols whose samples lie up to x - 4 keep
