@@ -434,11 +434,14 @@ an idle close of a burst whose last sample is x, a reset while the
 search goes on, packets at carrier offsets of 130 to 150 kHz with a symbol
 clock error, and changes of ``FREQ_SHIFT`` inside the phase window, so that
 n* and the end of the window carry different shifts. Beside the tracker it
-runs the same tracker with the centre of the timing error at zero, and 13
-of its bursts take other steps there, all of which the RTL before the
-centred error fails. It fails unless every kpk from 0 to 15 occurs, unless
-a burst's steps depend on the centre and a burst's n* has another shift
-than the window's end, and unless each of those
+runs the same tracker with the centre of the timing error at zero, and 14
+of its bursts take other steps there. It also compares the RTL's timing
+error register with the model's error for every symbol that the tracker
+judges (43,893), among them 132 symbols that fall in the cycle where the
+centre loads, including bursts planned with n* at n0. It fails unless every kpk from 0 to 15 occurs, unless
+a burst's steps depend on the centre, a burst's n* has another shift than
+the window's end and a symbol in the cycle of the centre's load would take
+another error from the previous burst's centre, and unless each of those
 four closes occurs at a new peak, the last three where its phase moves a
 trace symbol, and a new peak moves the phase once so far back that the next
 symbol is taken at the earliest sample that section 5.3 allows.

@@ -218,6 +218,7 @@ module capture_tb;
   int          expect_symbol    [CYCLES];
   int          expect_close  [CYCLES];
   int          expect_record   [CYCLES];
+  int          expect_symbol_sample [CYCLES];
 
   // expected candidate records
   int          record_count  [RECORDS];
@@ -228,6 +229,14 @@ module capture_tb;
   int          record_power  [RECORDS];
   longint      record_index  [RECORDS];
   int          records;
+
+  // per symbol sample: the symbols taken up to it and, where the tracker
+  // judges it, its timing error, for a first symbol also the error from the
+  // previous burst's centre
+  int          symbol_total    [SAMPLES];
+  bit          error_judged    [SAMPLES];
+  int          symbol_error    [SAMPLES];
+  int          error_previous  [SAMPLES];
 
   // history of signs and counts
   bit          history_sign  [640];
@@ -251,6 +260,7 @@ module capture_tb;
   bit          judging;
   int          accumulator;
   longint      timing_centre;
+  longint      previous_centre;
   int          uncentred_sum;
   bit          uncentred_apart;
   int          symbol_count;
@@ -314,7 +324,14 @@ module capture_tb;
   int          cov_centred;
   int          cov_centred_steps;
   int          cov_centre_shift;
+  int          cov_errors_checked;
+  int          cov_load_errors;
+  int          cov_load_previous;
+  int          cov_first_peak;
   int          generator_misses;
+  int          first_peak_sample = -1;
+  int          first_peaks_planned;
+  int          first_peaks_met;
   bit          show_positions;
 
   // why a burst's candidates are reported when they are
@@ -370,6 +387,7 @@ module capture_tb;
     phase_sample   = -1;
     pending_samples.delete();
     reported       = 1'b1;
+    timing_centre  = 0;
     epoch_base     = next_id;
   endfunction
 
@@ -500,8 +518,11 @@ module capture_tb;
     phase_sample        = n0 + (window_first + window_last) / 2;
     window_active       = 1'b0;
     take_position(phase_sample);
+    previous_centre     = timing_centre;
     // twice the centre c of the timing error: O at n* times 2^(sh - 2)
     timing_centre       = longint'(position_offset[0]) <<< (6 + taken_shift[phase_sample]);
+    if (phase_sample == n0) cov_first_peak++;
+    if (n0 == first_peak_sample && phase_sample == n0) first_peaks_met++;
     if (taken_shift[phase_sample] != taken_shift[n0 + window_position]) cov_centre_shift++;
     power_total         = 0;
     for (int j = phase_sample + 1; j <= n0 + window_position; j++) power_total += taken_p[j];
@@ -543,6 +564,11 @@ module capture_tb;
       uncentred = timing_error(taken_m[id], taken_m[symbol_sample - 1], 0);
       judging   = 1'b0;
       accumulator += error;
+      error_judged[symbol_sample] = 1'b1;
+      symbol_error[symbol_sample] = error;
+      if (symbol_sample == phase_sample + 4) begin
+        error_previous[symbol_sample] = timing_error(taken_m[id], taken_m[symbol_sample - 1], previous_centre);
+      end
       if (error == 0) cov_equal++;
       if (error != uncentred) cov_centred++;
 
@@ -573,6 +599,7 @@ module capture_tb;
       symbol_sample  = id;
       judging        = 1'b1;
       symbol_count++;
+      symbol_total[id] = symbol_count;
       return symbol_count == TRACE_SYMBOLS;
     end
     return 1'b0;
@@ -652,15 +679,21 @@ module capture_tb;
   endfunction
 
   // A later symbol not yet sent is dropped, and the tracker runs again from
-  // the sample of symbol j, with the accumulator cleared.
+  // the sample of symbol j, with the accumulator cleared. The tracker, four
+  // samples behind, takes the retime in place of the judge of a symbol at
+  // x - 5 and of the judge due after a symbol at x - 4, so neither error is
+  // taken.
   function automatic void retime_symbols(int id);
     int position_sample;
     position_sample = phase_sample + 64 * retime_position;
     repeat (retime_dropped) begin
+      error_judged[pending_samples[$]] = 1'b0;
       void'(pending_samples.pop_back());
       symbol_count--;
       cov_retime_dropped++;
     end
+    error_judged[id - 5] = 1'b0;
+    error_judged[id - 4] = 1'b0;
     if (id - 3 - retime_planned > 6) cov_retime_cut++;
     if (retime_planned < id - 3) cov_retime_early++;
     if (retime_planned > id + 11) cov_retime_late++;
@@ -686,9 +719,10 @@ module capture_tb;
 
   function automatic void expect_pending_symbol(int x);
     int sample;
-    sample                 = pending_samples.pop_front();
-    expect_symbol_valid[x] = 1'b1;
-    expect_symbol[x]       = taken_s[sample];
+    sample                  = pending_samples.pop_front();
+    expect_symbol_valid[x]  = 1'b1;
+    expect_symbol[x]        = taken_s[sample];
+    expect_symbol_sample[x] = sample;
     cov_symbols++;
   endfunction
 
@@ -1006,7 +1040,7 @@ module capture_tb;
 
   typedef enum int {
     STEP_PACKET, STEP_NOISE, STEP_GAP, STEP_RESET, STEP_STRESS, STEP_LAST_SAMPLE,
-    STEP_ENABLE, STEP_HOLD, STEP_THRESHOLD, STEP_IDLE, STEP_SHIFT
+    STEP_ENABLE, STEP_HOLD, STEP_THRESHOLD, STEP_IDLE, STEP_SHIFT, STEP_FIRST_PEAK
   } step_kind_t;
 
   typedef struct {
@@ -1153,6 +1187,96 @@ module capture_tb;
     if (step.shift_after >= 0 && !shifted) generator_misses++;
   endtask
 
+  // The threshold of a dense packet of the pattern preamble becomes the M of
+  // its first sample that exceeds every M before it and the seven after it.
+  // The sync then falls on that sample, so that n* is n0 and the first
+  // symbol comes in the cycle of the centre load. The samples are made here
+  // as the packet task makes them, and M is formed from the history that the
+  // model holds, so the samples before the packet must all be decided. Where
+  // M has no such sample, the generator state moves on and the packet is
+  // made again, because carrier offsets give level runs of M.
+  function automatic void plan_first_peak(step_t step);
+    int          preamble_symbols;
+    int          symbols;
+    int          samples;
+    int unsigned start_state;
+    bit          value [];
+    longint      sample_i [];
+    longint      sample_q [];
+    longint      moving_d [];
+    int          match [];
+
+    preamble_symbols  = 8 * step.preamble.len();
+    symbols           = preamble_symbols + step.payload_symbols;
+    samples           = 8 * symbols;
+    value             = new[symbols];
+    sample_i          = new[samples];
+    sample_q          = new[samples];
+    moving_d          = new[samples + 7];
+    match             = new[samples];
+    first_peak_sample = -1;
+    first_peaks_planned++;
+    for (int attempt = 0; attempt < 100 && first_peak_sample < 0; attempt++) begin
+      real phase;
+      int  highest;
+      bit  sign [640];
+      int  count [64];
+
+      start_state = rng_state;
+      for (int k = 0; k < symbols; k++) begin
+        value[k] = k < preamble_symbols ? repeat_symbol("P", k % 8) : random32() % 2;
+      end
+      phase = real'(random32() % 1000) / 1000.0 * TWO_PI;
+      for (int j = 0; j < samples; j++) begin
+        phase      += (value[j / 8] ? DEVIATION_STEP : -DEVIATION_STEP) + TWO_PI * step.offset_hz / 8.0e6;
+        sample_i[j] = $signed(clamp12(step.amplitude * $cos(phase) + random_noise(step.noise_amplitude)));
+        sample_q[j] = $signed(clamp12(step.amplitude * $sin(phase) + random_noise(step.noise_amplitude)));
+      end
+      rng_state = start_state;
+
+      // d of the seven samples before the packet, then of the packet
+      for (int k = 0; k < 7; k++) begin
+        moving_d[k] = next_id - 7 + k >= epoch_base ? taken_d[next_id - 7 + k] : 0;
+      end
+      for (int j = 0; j < samples; j++) begin
+        longint i_before;
+        longint q_before;
+        i_before = j > 0 ? sample_i[j - 1] : (next_id > epoch_base ? longint'(taken_i[next_id - 1]) : 0);
+        q_before = j > 0 ? sample_q[j - 1] : (next_id > epoch_base ? longint'(taken_q[next_id - 1]) : 0);
+        moving_d[j + 7] = next_id + j > epoch_base ? i_before * sample_q[j] - q_before * sample_i[j] : 0;
+      end
+
+      // M of each sample, as the model forms it
+      sign  = history_sign;
+      count = history_count;
+      for (int j = 0; j < samples; j++) begin
+        longint m;
+        int     n;
+        m = 0;
+        for (int k = 0; k < 8; k++) m += moving_d[j + 7 - k];
+        n = next_id + j - epoch_base;
+        count[n % 64] += int'(m >= 0) - int'(sign[n % 640]);
+        sign[n % 640]  = m >= 0;
+        match[j]       = 0;
+        for (int t = 0; t < 64; t++) match[j] += pattern_bit(t) ? count[(n + 1 + t) % 64] : 10 - count[(n + 1 + t) % 64];
+      end
+
+      highest = 0;
+      for (int j = 0; j + 7 < samples && first_peak_sample < 0; j++) begin
+        bit peak;
+        peak = match[j] >= 400 && match[j] > highest;
+        for (int k = 1; k <= 7; k++) peak &= match[j + k] < match[j];
+        if (peak) begin
+          first_peak_sample = next_id + j;
+          cur_threshold     = 10'(match[j]);
+          if (show_positions) $display("first peak at packet sample %0d, M %0d, attempt %0d", j, match[j], attempt);
+        end
+        if (match[j] > highest) highest = match[j];
+      end
+      if (first_peak_sample < 0) void'(random32());
+    end
+  endfunction
+
   // random noise at a threshold just above the cleared match count, so that
   // syncs, overruns, closes and clears come often and close together
   task automatic stress(int cycles);
@@ -1225,8 +1349,32 @@ module capture_tb;
     plan.push_back(step);
   endfunction
 
+  function automatic void add_first_peak(int payload_symbols, real offset_hz, real noise_amplitude);
+    step_t step;
+    step.kind            = STEP_FIRST_PEAK;
+    step.preamble        = PREAMBLE;
+    step.payload_symbols = payload_symbols;
+    step.payload         = PAYLOAD_RANDOM;
+    step.amplitude       = 1500.0;
+    step.offset_hz       = offset_hz;
+    step.clock_error     = 0.0;
+    step.noise_amplitude = noise_amplitude;
+    step.spacing         = 0;
+    step.rule            = LAST_AT_END;
+    step.idle_at         = -1;
+    step.shift_after     = -1;
+    add_gap(100);
+    plan.push_back(step);
+  endfunction
+
+  // A first peak packet runs as a packet once its threshold is set, because
+  // each call of the packet task adds a copy of the model to the build.
   task automatic run_plan();
     foreach (plan[s]) begin
+      if (plan[s].kind == STEP_FIRST_PEAK) begin
+        plan_first_peak(plan[s]);
+        plan[s].kind = STEP_PACKET;
+      end
       case (plan[s].kind)
         STEP_PACKET:      packet(plan[s]);
         STEP_NOISE:       noise(plan[s].value, plan[s].spacing, plan[s].amplitude);
@@ -1499,6 +1647,23 @@ module capture_tb;
       add_gap(30);
     end
 
+    // Syncs on the peak of M at n0, so that the first symbol takes the centre
+    // from the history. Each follows a burst of the opposite carrier offset
+    // and another freq_shift, whose centre lies far from its own. A negative
+    // offset leaves M level at the end of the preamble, so the syncs on the
+    // peak take the positive one.
+    for (int c = 0; c < 16; c++) begin
+      add_gap(30);
+      add_step(STEP_THRESHOLD, 560);
+      add_step(STEP_SHIFT, 9 - c % 2);
+      add_packet(40, PAYLOAD_RANDOM, 1500.0, -150.0e3 - 10.0e3 * (c % 3), 0.0, 30.0, 0, LAST_AT_END, 0, -1);
+      add_gap(30);
+      add_step(STEP_SHIFT, 8 + c % 2);
+      add_first_peak(40, 150.0e3 + 10.0e3 * (c % 3), 120.0 + 40.0 * (c % 3));
+    end
+    add_gap(30);
+    add_step(STEP_THRESHOLD, 560);
+
     // drain the model
     add_gap(20);
   endfunction
@@ -1528,6 +1693,14 @@ module capture_tb;
   int shown_failures;
   int edge_index;
   bit running;
+
+  // tracker strobes in the cycle before the latest edge
+  bit tracker_symbol;
+  bit tracker_centre_load;
+  bit tracker_judge;
+
+  // sample of the symbol whose error the tracker holds for its judge
+  int held_sample;
 
   task automatic drive(int x);
     arst_n         = !stim_reset[x];
@@ -1575,6 +1748,42 @@ module capture_tb;
     end
   endtask
 
+  // The tracker loads the timing error of a symbol at the edge that
+  // registers the symbol, and takes it at its next judge.
+  task automatic check_timing_error(int x);
+    int    sample;
+    string where;
+    sample = expect_symbol_sample[x];
+    where  = tracker_centre_load ? " in the centre load cycle" : "";
+    if (u_correlator.u_timing.symbol_count !== 15'(symbol_total[sample])) begin
+      fail($sformatf("symbol_count %0d, expected %0d", u_correlator.u_timing.symbol_count, symbol_total[sample]), x);
+    end
+    if (held_sample >= 0 && error_judged[held_sample]) begin
+      fail($sformatf("timing error of symbol %0d captured at edge %0d not taken",
+                     symbol_total[held_sample] - 1, taken_edge[held_sample]), x);
+    end
+    held_sample = sample;
+    if (!error_judged[sample]) return;
+    cov_errors_checked++;
+    if (tracker_centre_load) begin
+      cov_load_errors++;
+      if (error_previous[sample] != symbol_error[sample]) cov_load_previous++;
+    end
+    if (u_correlator.u_timing.timing_error !== 2'(symbol_error[sample])) begin
+      fail($sformatf("timing_error %0d of symbol %0d captured at edge %0d, expected %0d%s",
+                     $signed(u_correlator.u_timing.timing_error), symbol_total[sample] - 1, taken_edge[sample],
+                     symbol_error[sample], where), x);
+    end
+  endtask
+
+  // a judge at edge x takes the error of the symbol loaded last
+  task automatic check_judge(int x);
+    if (held_sample < 0 || !error_judged[held_sample]) begin
+      fail("tracker takes a timing error that the model does not judge", x);
+    end
+    held_sample = -1;
+  endtask
+
   // outputs registered at edge x, seen at the edge after it
   task automatic check_edge(int x);
     int id;
@@ -1598,6 +1807,7 @@ module capture_tb;
     if (cap_sym_valid && expect_symbol_valid[x] && $signed(cap_sym) !== 8'(expect_symbol[x])) begin
       fail($sformatf("cap_sym %0d, expected %0d", $signed(cap_sym), expect_symbol[x]), x);
     end
+    if (tracker_symbol && expect_symbol_valid[x]) check_timing_error(x);
     if (cap_close !== (expect_close[x] >= 0)) fail($sformatf("cap_close %0b", cap_close), x);
     if (cap_close && expect_close[x] >= 0 && cap_close_code !== 2'(expect_close[x])) begin
       fail($sformatf("cap_close_code %0d, expected %0d", cap_close_code, expect_close[x]), x);
@@ -1612,14 +1822,24 @@ module capture_tb;
 
   always @(posedge clk) begin
     if (running && edge_index >= 1) check_edge(edge_index - 1);
+    tracker_symbol      = u_correlator.u_timing.symbol_now;
+    tracker_centre_load = u_correlator.u_timing.centre_load;
+
+    // judge as the tracker orders it, after a phase decision and a retime
+    tracker_judge = u_correlator.u_timing.tracked_sample && u_correlator.u_timing.judging
+                 && !u_correlator.u_timing.phase_found
+                 && !(u_correlator.u_timing.retime && u_correlator.u_timing.tracking && !u_correlator.u_timing.flushing);
+    if (!rst_n) held_sample = -1;
+    if (running && tracker_judge) check_judge(edge_index);
     edge_index <= edge_index + 1;
   end
 
   initial begin
-    errors     = 0;
-    checks     = 0;
-    edge_index = 0;
-    running    = 1'b0;
+    errors      = 0;
+    checks      = 0;
+    edge_index  = 0;
+    running     = 1'b0;
+    held_sample = -1;
     for (int x = 0; x < CYCLES; x++) begin
       expect_symbol_valid[x] = 1'b0;
       expect_symbol[x]       = 0;
@@ -1663,6 +1883,8 @@ module capture_tb;
              cov_skip_cut, cov_skip_last, cov_retime_before_last, cov_retime_before_idle);
     $display("coverage: timing errors that the centre changes %0d, bursts whose steps it changes %0d, bursts with n* at another freq_shift than the window end %0d",
              cov_centred, cov_centred_steps, cov_centre_shift);
+    $display("coverage: timing errors checked %0d, bursts with n* at n0 %0d, errors checked in the centre load cycle %0d, of them changed by the previous centre %0d",
+             cov_errors_checked, cov_first_peak, cov_load_errors, cov_load_previous);
     begin
       int previous;
       int closest;
@@ -1695,6 +1917,13 @@ module capture_tb;
     if (cov_centred == 0) fail("coverage goal missed: no timing error that the centre changes", edges);
     if (cov_centred_steps == 0) fail("coverage goal missed: no burst whose steps the centre changes", edges);
     if (cov_centre_shift == 0) fail("coverage goal missed: no burst with n* at another freq_shift", edges);
+    if (cov_errors_checked == 0) fail("coverage goal missed: no timing error checked", edges);
+    if (cov_load_errors == 0) fail("coverage goal missed: no timing error checked in the centre load cycle", edges);
+    if (cov_load_previous == 0) fail("coverage goal missed: no error in the centre load cycle that the previous centre changes", edges);
+    if (first_peaks_met != first_peaks_planned) begin
+      fail($sformatf("%0d of %0d bursts planned with n* at n0 missed it", first_peaks_planned - first_peaks_met,
+                     first_peaks_planned), edges);
+    end
     if (generator_misses != 0) fail($sformatf("%0d bursts without their planned last flag or shift", generator_misses), edges);
     $display("%0d edges checked, %0d errors", checks, errors);
     if (errors != 0) begin

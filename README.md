@@ -130,7 +130,7 @@ fails on release 1.0's RTL or change order:
 |---|---|---|
 | A record finished while the host side is in reset never reached the host | the hand-over waits while the core sees the host reset, and a hand-over made within ten core edges before the sequencer first samples the reset is sent again afterwards, which at the pins is a record whose `status_done` came up to five core cycles before `host_rst_n` fell, four where the synchronizer resolves late (`sequencer.sv`, `port_context.sv`) | `resets` run: 30 host resets beginning 2 to 60 cycles before a hand-over; `reset_crossing_tb`: 54 host resets 0 to 14 edges after one |
 | A peer domain's reset reached registers between their clock edges (the slot decision, the host lists and port B, the configuration copy, the ring node's request and counts) | each peer reset passes a two-stage synchronizer of the receiving clock and clears the handshake synchronously; each toggle restarts only with the reset of the domain that receives it where the other side could see it move (`coded_analyzer.sv`, `sequencer.sv`, `host_bridge.sv`, `slot_list.sv`, `release_sender.sv`, `config_copy.sv`, `ring_node.sv`) | `reset_crossing_tb`: every watched signal moves only at its own clock's edges under 266 resets at swept offsets |
-| A clean packet after receiver noise could sync at preamble repeat 6 and lose the address in the reset configuration, and no single reset value of `SYNC_THRESHOLD` also found legal transmitters at modulation index 0.45 and 140 to 150 kHz | the four candidates follow the peak of M over the positions n* + 64k after the sync (window b to b + 3, b given in record word 4), the symbol phase is taken again at each new peak, and the reset value of `SYNC_THRESHOLD` is 540, with both margins derived in the Block Specification, section 5.2 (`phase_select.sv`, `candidate_rank.sv`, `capture_control.sv`, `correlator.sv`, `symbol_timing.sv`, `analyzer_port.sv`, `analyzer_pkg.sv`) | `preamble_noise` run: weak preambles at index 0.45 and 140 to 150 kHz and 48 packets after noise, in the reset configuration; `make capture-bench` |
+| A clean packet after receiver noise could sync at preamble repeat 6 and lose the address in the reset configuration, and no single reset value of `SYNC_THRESHOLD` also found legal transmitters at modulation index 0.45 and 140 to 150 kHz | the four candidates follow the peak of M over the positions n* + 64k after the sync (window b to b + 3, b given in record word 4), the symbol phase is taken again at each new peak, the timing error is measured from the mean moving sum of the last preamble repeat, and the reset value of `SYNC_THRESHOLD` is 540, with both margins derived in the Block Specification, section 5.2 (`phase_select.sv`, `candidate_rank.sv`, `capture_control.sv`, `correlator.sv`, `symbol_timing.sv`, `window_history.sv`, `moving_sum.sv`, `front_end.sv`, `analyzer_port.sv`, `analyzer_pkg.sv`) | `preamble_noise` run: weak preambles at index 0.45 and 140 to 150 kHz, 32 packets after noise and eight S=2 packets at 120 to 150 kHz that the error on \|m\| alone loses, in the reset configuration; `make capture-bench` |
 | Record word 4 gave q = 0 for ranks without a candidate | the ranks take the ranking's missing q values in increasing order (`port_context.sv`) | `bursts` run: bursts with one, two and three candidates |
 | At traceback depths of 28 and more, the change order's tie count missed the closing comparison of block 2's last pair and, where the decoder ran on, took pairs past the block's end | the count is taken at each possible end of block 2 with its closing comparison (`eco/change_order.patch`) | `make eco-decoder-depths`: the patched decoder at depths 24 and 48 |
 The full layout of run 7 (1.642 mm2 of cells, 1.994 mm2 of macros) fills
@@ -202,18 +202,10 @@ off.
 
 ## Open items
 
-- At carrier offsets of 120 to 150 kHz and a modulation index of 0.45 or
-  0.50, the model of this RTL still loses 92 of 56,000 clean standard
-  packets after decoding, mostly S=2 packets that fail their CRC
-  (`runs/26_acquisition_margins.txt`, section 3). The candidate window
-  holds every access address; the loss comes from the symbol timing loop
-  of the Block Specification, section 5.3, whose magnitude comparison
-  folds the symbols near zero frequency at such offsets and lets the
-  timing walk toward a point half a symbol off (Block Specification,
-  section 5.2; design review, section 7, row 6). Centring the comparison
-  on the mean moving sum of the last preamble repeat is the proposed
-  mend. It changes the symbol timing of both ports, so it needs a layout
-  and sign-off of its own, and no bench run holds such a packet yet.
+- A change of `FREQ_SHIFT` within the 56 samples before a packet's phase
+  sample n* makes the centre of the timing error a sum of symbols taken
+  at two shifts (design review, section 7, row 8). No bench run places
+  one there.
 - The ECO revision's frozen table (`signoff/coded_analyzer_eco.frozen.toml`)
   is written from the ECO trim stage (`make eco-trim-frozen`); the
   generator's header still names `make eco-frozen`, whose copy from the
