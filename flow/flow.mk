@@ -69,7 +69,7 @@ CLOSURE_INPUTS   = flow/stages/closure.mk flow/scripts/net_names.tcl flow/script
                    flow/scripts/eco_route.tcl flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl \
                    flow/scripts/eco_compare.py flow/scripts/eco_clock_leaves.tcl flow/scripts/clock_paths.tcl \
                    flow/scripts/eco_limits.tcl flow/scripts/eco_limits_round.tcl
-TRIM_INPUTS      = flow/scripts/trim.tcl flow/scripts/trim_paths.tcl flow/scripts/eco_limits.tcl \
+TRIM_INPUTS      = flow/scripts/trim.tcl flow/scripts/trim_paths.tcl flow/scripts/eco_limits.tcl flow/scripts/trim_limits.tcl \
                    flow/scripts/eco_route.tcl flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl \
                    flow/scripts/eco_finish.tcl flow/scripts/eco_compare.py
 

@@ -10,7 +10,9 @@
 # (-0.017 ns) whose time goes into three gates of a single size driving
 # long wires, and one buffer of size 1 whose net, a 1 mm wire, read
 # 324.5 fF against 300 fF. Both take a buffer beside the driver:
-# eco_limits.tcl for the pins over their limits, trim_paths.tcl for the
+# eco_limits.tcl for the pins over their limits, trim_limits.tcl for the
+# drivers over their fanout and the macro outputs near their limit at
+# sign-off's wire spread, trim_paths.tcl for the
 # slow drivers of long nets on the paths within 0.15 ns. Hold is then
 # repaired, and the stage routes only the nets whose pins changed.
 
@@ -26,6 +28,8 @@ eco_figures "Timing of the closure database"
 
 eco_route_begin
 source $::env(FLOW_SCRIPTS)/eco_limits.tcl
+eco_read_spef_except 7_0 [eco_changed_nets]
+source $::env(FLOW_SCRIPTS)/trim_limits.tcl
 eco_read_spef_except 7_0 [eco_changed_nets]
 source $::env(FLOW_SCRIPTS)/trim_paths.tcl
 eco_read_spef_except 7_0 [eco_changed_nets]
