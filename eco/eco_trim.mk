@@ -16,7 +16,7 @@
 ECO_TRIM_CORES = 10
 
 ECO_TRIM_INPUTS = eco/eco_trim.mk flow/scripts/eco_trim.tcl flow/scripts/eco_restore.py flow/scripts/trim_paths.tcl \
-                  flow/scripts/eco_limits.tcl flow/scripts/eco_route.tcl flow/scripts/eco_finish.tcl \
+                  flow/scripts/eco_limits.tcl flow/scripts/trim_limits.tcl flow/scripts/eco_route.tcl flow/scripts/eco_finish.tcl \
                   flow/scripts/eco_corners.tcl flow/scripts/eco_report.tcl flow/scripts/eco_compare.py
 
 ECO_TRIM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/coded_analyzer/eco_trim

@@ -70,6 +70,8 @@ utl::info FLW 313 "ECO trim: [llength $eco_restore] base cells back to their pla
 
 source $::env(FLOW_SCRIPTS)/eco_limits.tcl
 eco_read_spef_except 7_0 [eco_changed_nets]
+source $::env(FLOW_SCRIPTS)/trim_limits.tcl
+eco_read_spef_except 7_0 [eco_changed_nets]
 source $::env(FLOW_SCRIPTS)/trim_paths.tcl
 eco_read_spef_except 7_0 [eco_changed_nets]
 # Hold repair legalizes its buffers over the whole design, so every cell
