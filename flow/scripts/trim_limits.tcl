@@ -34,11 +34,17 @@ proc trim_fanout_drivers {} {
 proc trim_signal_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match -nocase *antenna* [[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && ![string match -nocase *antenna* [[[$iterm getInst] getMaster] getName]]} {
       lappend loads $iterm
     }
   }
   return $loads
+}
+
+# a macro pin's name holds brackets, which get_pins reads as a pattern
+proc trim_macro_pin {iterm} {
+  set pin_name [string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]
+  return [get_pins "[[$iterm getInst] getName]/$pin_name"]
 }
 
 proc trim_distance {iterm x y} {
@@ -110,7 +116,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![$iterm isOutputSignal] || $net eq "NULL"} {
       continue
     }
-    set sta_net [get_nets -of_objects [limit_sta_pin $iterm]]
+    set sta_pin [trim_macro_pin $iterm]
+    if {[llength $sta_pin] != 1} {
+      utl::error FLW 326 "Macro pin [$inst getName]/[[$iterm getMTerm] getName] not found by the timer."
+    }
+    set sta_net [get_nets -of_objects $sta_pin]
     lassign [trim_net_capacitance [get_full_name $sta_net]] pins wire
     set expected [expr {$pins + $trim_wire_spread * $wire}]
     if {$expected <= $trim_limit_share * $trim_macro_limit} {
