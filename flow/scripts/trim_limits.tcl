@@ -41,12 +41,6 @@ proc trim_signal_loads {net} {
   return $loads
 }
 
-# a macro pin's name holds brackets, which get_pins reads as a pattern
-proc trim_macro_pin {iterm} {
-  set pin_name [string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]
-  return [get_pins "[[$iterm getInst] getName]/$pin_name"]
-}
-
 proc trim_distance {iterm x y} {
   lassign [lrange [$iterm getAvgXY] 1 2] load_x load_y
   return [expr {abs($load_x - $x) + abs($load_y - $y)}]
@@ -116,7 +110,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![$iterm isOutputSignal] || $net eq "NULL"} {
       continue
     }
-    set sta_pin [trim_macro_pin $iterm]
+    set sta_pin [limit_sta_pin $iterm]
     if {[llength $sta_pin] != 1} {
       utl::error FLW 326 "Macro pin [$inst getName]/[[$iterm getMTerm] getName] not found by the timer."
     }
