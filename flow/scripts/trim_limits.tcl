@@ -10,12 +10,14 @@
 # which the stage's extraction read as 58.1 fF: sign-off takes the slow
 # corner's wires at 1.12 times the extraction. Each driver over its
 # fanout hands the loads farthest from it to a buffer among them, and
-# each macro output whose wire at 1.12 times would bring it within 5% of
-# the data outputs' limit gets a buffer beside it.
+# each output of the record buffers, the macros whose data outputs carry
+# a capacitance limit, whose wire at 1.12 times would bring it within 5%
+# of that limit gets a buffer beside it.
 
 set trim_buffer_cell   sg13g2_buf_8
 set trim_wire_spread   1.12
 set trim_macro_limit   0.064
+set trim_macro_masters RM_IHPSG13_2P_*
 set trim_limit_share   0.95
 
 proc trim_fanout_drivers {} {
@@ -52,7 +54,8 @@ proc trim_net_capacitance {net_name} {
     report_net -corner slow -digits 6 $net_name
   }
   if {![regexp {Pin capacitance: (\S+)} $text -> pins] || ![regexp {Wire capacitance: (\S+)} $text -> wire]} {
-    utl::error FLW 322 "No capacitance in the report of net $net_name."
+    utl::warn FLW 322 "No capacitance in the report of net $net_name: [string range $text 0 200]"
+    return {}
   }
   # a range of the two edges reads low-high
   set pins [lindex [split $pins -] end]
@@ -101,8 +104,9 @@ foreach name [trim_fanout_drivers] {
 }
 
 set trim_macro_buffers 0
+set trim_macro_unread  0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || ![string match $trim_macro_masters [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -115,7 +119,12 @@ foreach inst [[ord::get_db_block] getInsts] {
       utl::error FLW 326 "Macro pin [$inst getName]/[[$iterm getMTerm] getName] not found by the timer."
     }
     set sta_net [get_nets -of_objects $sta_pin]
-    lassign [trim_net_capacitance [get_full_name $sta_net]] pins wire
+    set capacitance [trim_net_capacitance [get_full_name $sta_net]]
+    if {$capacitance eq {}} {
+      incr trim_macro_unread
+      continue
+    }
+    lassign $capacitance pins wire
     set expected [expr {$pins + $trim_wire_spread * $wire}]
     if {$expected <= $trim_limit_share * $trim_macro_limit} {
       continue
@@ -133,4 +142,5 @@ foreach inst [[ord::get_db_block] getInsts] {
       [$inst getName] [[$iterm getMTerm] getName] [expr {$expected * 1e3}]]
   }
 }
-utl::info FLW 325 "$trim_fanout_buffers fanout buffers and $trim_macro_buffers macro output buffers."
+utl::info FLW 325 "$trim_fanout_buffers fanout buffers and $trim_macro_buffers macro output buffers;\
+ $trim_macro_unread macro outputs without a capacitance report."
