@@ -8,17 +8,16 @@
 # closure stage that took all ten loads of its driver, and a fanout
 # buffer) and a record buffer's data output at 64.78 fF against 64 fF,
 # which the stage's extraction read as 58.1 fF: sign-off takes the slow
-# corner's wires at 1.12 times the extraction. Each driver over its
-# fanout hands the loads farthest from it to a buffer among them, and
-# each output of the record buffers, the macros whose data outputs carry
-# a capacitance limit, whose wire at 1.12 times would bring it within 5%
-# of that limit gets a buffer beside it.
+# corner's wires at 1.12 times, and the record buffers are the macros
+# whose outputs carry a capacitance limit. Each driver over its fanout
+# hands the loads farthest from it to a buffer among them. The timer's
+# net report cannot be read back here, so each record buffer output with
+# a load 150 um or more away (that pin's load lay 222 um away) gets a
+# buffer beside it.
 
 set trim_buffer_cell   sg13g2_buf_8
-set trim_wire_spread   1.12
-set trim_macro_limit   0.064
 set trim_macro_masters RM_IHPSG13_2P_*
-set trim_limit_share   0.95
+set trim_macro_reach   150
 
 proc trim_fanout_drivers {} {
   with_output_to_variable text {
@@ -46,23 +45,6 @@ proc trim_signal_loads {net} {
 proc trim_distance {iterm x y} {
   lassign [lrange [$iterm getAvgXY] 1 2] load_x load_y
   return [expr {abs($load_x - $x) + abs($load_y - $y)}]
-}
-
-# loads with total and wire capacitance of a net at the slow corner
-proc trim_net_capacitance {net_name} {
-  with_output_to_variable text {
-    report_net -corner slow -digits 6 $net_name
-  }
-  if {![regexp {Pin capacitance: (\S+)} $text -> pins] || ![regexp {Wire capacitance: (\S+)} $text -> wire]} {
-    utl::warn FLW 322 "No capacitance in the report of net $net_name: [string range $text 0 200]"
-    return {}
-  }
-  # a range of the two edges reads low-high
-  set pins [lindex [split $pins -] end]
-  if {![string is double -strict $pins] || ![string is double -strict $wire]} {
-    utl::error FLW 322 "Capacitance of net $net_name not read: $pins, $wire."
-  }
-  return [list $pins $wire]
 }
 
 set trim_fanout_buffers 0
@@ -104,7 +86,6 @@ foreach name [trim_fanout_drivers] {
 }
 
 set trim_macro_buffers 0
-set trim_macro_unread  0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match $trim_macro_masters [[$inst getMaster] getName]]} {
     continue
@@ -114,33 +95,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![$iterm isOutputSignal] || $net eq "NULL"} {
       continue
     }
-    set sta_pin [limit_sta_pin $iterm]
-    if {[llength $sta_pin] != 1} {
-      utl::error FLW 326 "Macro pin [$inst getName]/[[$iterm getMTerm] getName] not found by the timer."
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set reach 0
+    foreach load [trim_signal_loads $net] {
+      set reach [expr {max($reach, [trim_distance $load $x $y])}]
     }
-    set sta_net [get_nets -of_objects $sta_pin]
-    set capacitance [trim_net_capacitance [get_full_name $sta_net]]
-    if {$capacitance eq {}} {
-      incr trim_macro_unread
+    if {[ord::dbu_to_microns $reach] < $trim_macro_reach} {
       continue
     }
-    lassign $capacitance pins wire
-    set expected [expr {$pins + $trim_wire_spread * $wire}]
-    if {$expected <= $trim_limit_share * $trim_macro_limit} {
-      continue
-    }
+    set sta_net [get_nets -of_objects [limit_sta_pin $iterm]]
     set loads {}
     foreach load [trim_signal_loads $net] {
       lappend loads [limit_sta_pin $load]
     }
-    lassign [lrange [$iterm getAvgXY] 1 2] x y
     incr trim_macro_buffers
     insert_buffer -buffer_cell $trim_buffer_cell -net $sta_net -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name trim_macro_buffer_$trim_macro_buffers
-    utl::info FLW 324 [format "Macro buffer %d beside %s/%s: %.1f fF expected." $trim_macro_buffers \
-      [$inst getName] [[$iterm getMTerm] getName] [expr {$expected * 1e3}]]
+    utl::info FLW 324 [format "Macro buffer %d beside %s/%s: loads up to %.0f um away." $trim_macro_buffers \
+      [$inst getName] [[$iterm getMTerm] getName] [ord::dbu_to_microns $reach]]
   }
 }
-utl::info FLW 325 "$trim_fanout_buffers fanout buffers and $trim_macro_buffers macro output buffers;\
- $trim_macro_unread macro outputs without a capacitance report."
+utl::info FLW 325 "$trim_fanout_buffers fanout buffers and $trim_macro_buffers macro output buffers."
