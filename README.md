@@ -10,40 +10,32 @@ buffer per port, which the host reads on its own clock. The block is
 `coded_analyzer`, flat in the IHP SG13G2 kit at 117.5 MHz, with 14 SRAM
 macros.
 
-![run 26's trim database, standard cells coloured by unit](runs/26_layout.png)
+![run 27's trim database, standard cells coloured by unit](runs/27_layout.png)
 
-The picture shows run 26's trim stage database, which sign-off reads, on
+The picture shows run 27's trim stage database, which sign-off reads, on
 the edges floorplan, with the standard cells coloured by unit and the SRAM
-macros outlined. Its worst setup path (`runs/26_worst_path.png`: port 1's
-trace bank 4 to the far bank multiplexer's capture register, +0.169 ns)
-and run 19's global route congestion (`runs/19_congestion.png`) lie beside
-the run records. `make pictures` draws all three from the build, and
-`make signoff` runs it.
+macros outlined. Its worst setup path (`runs/27_worst_path.png`: port 1's
+trace bank 4 to the far bank multiplexer's capture register) and run 19's
+global route congestion (`runs/19_congestion.png`) lie beside the run
+records. `make pictures` draws all three from the build, and `make
+signoff` runs it.
 
 ## Targets and results
 
-This commit's RTL holds five mends of defects found after release 1.0 and
-the candidate window at the peak of M (see RTL freeze). Its base layout is
-run 26 (`make trim` in a clone at d10ea8a, `runs/26_acquisition_run.rst`),
-and the sign-off command gave **SIGNOFF PASS** on it (29 groups passed) in
-a whole run at d10ea8a (`signoff run signoff/coded_analyzer.toml -j 5
---record`, 14:58 to 16:07, `runs/26_signoff.txt`). The ECO revision is
-`make eco-trim` on that database: the ECO stage (`make eco`) and the ECO
-trim stage, which buffers the ECO's last setup paths and puts back the
-base cells that the ECO stage's hold repair moved. Its whole sign-off run
-with the files of 65b66cf (`signoff run signoff/coded_analyzer_eco.toml -j
-10 --record`, 17:16 to 18:24, `runs/26_eco_signoff.txt`) gave **SIGNOFF
-PASS** as well (30 groups passed, the frozen base among them). The
-project's clock report stays open (0.522 ns of core register spread on the
-extraction against 0.30 ns, and fourteen gate groups over 0.10 ns), and
-the model still loses a few clean packets at large carrier offsets through
-the timing loop (Open items). The table gives the sign-off command's
-figures unless it names another source. In run 26's clone at bf01f01,
-`make -n trim` and the ECO and ECO trim stages (`make -n eco-stage` and
-`eco-trim-stage` with the arguments that `make eco-trim` passes) have
-nothing to do, so the committed files are those stages' inputs.
+This commit's RTL holds five mends of defects found after release 1.0,
+the candidate window at the peak of M and the centred timing error (see
+RTL freeze). Its base layout is run 27 (`make trim` in a clone, RTL of
+53f8e30, trim stage of 18a6f7c, `runs/27_timing_error_run.rst`). The
+whole sign-off run on it (`signoff run signoff/coded_analyzer.toml -j 5
+--record`) began at 01:34 and had not ended when this commit was made, so
+**this commit's RTL is not signed off**. The ECO revision of this RTL has
+not been signed off either. The table gives run 26's figures, signed off
+on both revisions with the RTL of d10ea8a, before the centred timing
+error (`runs/26_signoff.txt`, `runs/26_eco_signoff.txt`); run 27's trim
+database reads setup +0.037 ns and hold +0.015 ns on the trim stage's
+own extraction. The project's clock report stays open (Open items).
 
-| Target | Required | Base (run 26) | ECO revision (on run 26) | Where |
+| Target | Required | Base (run 26, RTL of d10ea8a) | ECO revision (run 26, RTL of d10ea8a) | Where |
 |---|---|---|---|---|
 | Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup +0.169 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | setup +0.159 ns (worst: port 1's add-compare-select, path metric 31 to 1) | sign-off (slack) |
 | Hold, fast and slow corners | 0 ns | met at every corner (worst +0.058 ns, fast) | met at every corner (worst +0.059 ns, fast) | sign-off (slack) |
@@ -58,7 +50,7 @@ nothing to do, so the committed files are those stages' inputs.
 | Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | sign-off (crossings) |
 | Coverage of lines and branches | 90% | passes (3 of 3) | passes (3 of 3) | `make bench`, sign-off (coverage) |
 | Mutants | 26 of 30, 14 of 20 control | passes (2 of 2): 29 of 30 and 18 of 20; `ring_node.sv:210` survives the bench and is caught by the configuration crossing bench, and the two re-encoder survivors are equivalent (Verification Plan, section 4) | passes (2 of 2) on the patched RTL, the same three survivors | sign-off (mutants); `make mutant-proofs` |
-| Output trace against the cycle reference | identical | each difference is a listed change (the threshold's reset value, record word 4, the candidate window) or follows a reset (ten of twelve cases change; ties and workload are identical) | every difference from the base is record word 15 or a decision at a tie (noise, retries, ties) | `make trace-compare`, `make eco-trace-compare` |
+| Output trace against the cycle reference | identical | each difference is a listed change (the threshold's reset value, record word 4, the candidate window, the centred timing error in bursts, noise and preamble_noise) or follows a reset (ten of twelve cases change; ties and workload are identical) | every difference from the base is record word 15 or a decision at a tie (noise, retries, ties) | `make trace-compare`, `make eco-trace-compare` |
 | No control output unknown after reset | none | none | \- | `make four-state` |
 | Cells | about 33,000 planned; lock 66,000 | 72,473 logic cells after synthesis, buffers and ties aside (the size group passes); 1.699 mm2 of cells with the tree, repair and spares | the size group passes; 1.707 mm2 of cells | sign-off (size) |
 | ECO within 2% of the instances | 2% | \- | 1,266 cells added, removed, resized or renamed (1.35% of the base's cells), none moved without a change of type; 931 untouched nets rerouted | `make eco-trim`, `runs/26_acquisition_run.rst` |
@@ -178,7 +170,7 @@ off.
 | `make synth floorplan place cts grt route final` | the flow stages (then `closure` and `trim`); each stage runs again only when the content of its inputs, or its thread count, changes, and adds its wall time to `build/flow/stage_times.txt`; `FLOORPLAN_VARIANT=rows` builds the earlier macro arrangement |
 | `make pictures` | the final layout with its cells coloured by unit, the global route congestion map and the worst setup path of the final database, as PNG files |
 | `make closure` | timing repair on the routed database: extraction at both corners, outlying core clock leaves moved onto nearer nets of their group, repair of slew, setup and hold, a buffer at each pin that the extraction still finds over its slew or capacitance limit, legalization of the new and resized cells around the others, global and detailed routing of the changed nets alone (`flow/scripts/eco_route.tcl`; the detailed router keeps the other nets' wires unless a violation involves them), antenna round and fill, then a round on the stage's extraction of the result (the same buffers, setup and hold repair, and a route of the changed nets if any; `flow/scripts/eco_limits_round.tcl`; run 22 is the first run with it), a count of moved cells and changed wires against the routed database (`6_0_eco_changes.rpt`), then the final report and GDS of the `closure` variant; run 22's took 105.9 min on 10 threads |
-| `make trim` | on the closure database's own extraction, a buffer beside each pin still over its slew or capacitance limit and beside each slow driver of a long net on the setup paths within 0.15 ns (a gate that takes at least 0.30 ns into at least 25 fF; `flow/scripts/trim_paths.tcl`), hold repair, legalization of the new cells around the locked others, a route of the changed nets alone, antenna rounds and fill, the count of moved cells against the closure database (`7_0_trim_changes.rpt`), then the final report and GDS of the `trim` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 23's took 36.9 min on 10 threads (`runs/23_trim.rst`) |
+| `make trim` | on the closure database's own extraction, a buffer beside each pin still over its slew or capacitance limit, a buffer for the loads farthest from each driver over the library's fanout of 8, a buffer beside each macro output whose wire at sign-off's 1.12 times would bring it within 5% of its limit (`flow/scripts/trim_limits.tcl`, from run 27 on), and a buffer beside each slow driver of a long net on the setup paths within 0.15 ns (a gate that takes at least 0.30 ns into at least 25 fF; `flow/scripts/trim_paths.tcl`), hold repair, legalization of the new cells around the locked others, a route of the changed nets alone, antenna rounds and fill, the count of moved cells against the closure database (`7_0_trim_changes.rpt`), then the final report and GDS of the `trim` variant, whose database sign-off, the project's checks, the ECO stage and the hand-off views read (`SIGNED_RESULTS` in `flow/flow.mk`); run 23's took 36.9 min on 10 threads (`runs/23_trim.rst`) |
 | `make check_floorplan`, `make check_floorplan_final` | the placed or final design against the floorplan and scan targets, with utilization over the notched core and the outline at 54% |
 | `make four-state` | no control output unknown after reset, in Icarus |
 | `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
@@ -188,7 +180,7 @@ off.
 | `make spare_report` | each spare flip-flop's clock leaf, its fanout, scan neighbours and tied inputs |
 | `make eco-dry-run` | synthesizes the change order's RTL from `eco/` and counts its cells against 2% of the base instances |
 | `make eco` | the ECO revision on the signed routed database: the patched RTL synthesized, its changed cones patched into a copy of the base database on spare cells and new cells beside them, the new registers on spare flops already on the decoders' clock leaves and chains, only the changed nets routed, then a round on the stage's extraction (a buffer at each pin over its limit, slew and capacitance repair with 10% margins, setup repair by sizing and pin swaps, hold repair, no base buffer removed and the clock tree held; `flow/scripts/eco_timing_round.tcl`) and a route of its changed nets, then the count of added, removed, resized and moved cells against 2% (`eco/README.rst`, section 5); the exchanged tie-rule cells take the RTL's instance names; `ECO_START` names another base |
-| `make eco-trim` | the ECO stage, then on its routed revision and its own extraction the base cells that the stage moved put back in their places (`flow/scripts/eco_restore.py`; hold repair legalizes its buffers over the whole design), a buffer beside each pin over its limit and beside each slow driver of a long net on a setup path within 0.15 ns (as the base's trim stage), hold repair with the other cells locked, a route of the changed nets alone, and the count against the base with no cell moved without a change of type; sign-off, `make eco-trim-scan-shift` and the ECO hand-off views read its database; run 26's took 1,554 s on 10 threads |
+| `make eco-trim` | the ECO stage, then on its routed revision and its own extraction the base cells that the stage moved put back in their places (`flow/scripts/eco_restore.py`; hold repair legalizes its buffers over the whole design), a buffer beside each pin over its limit, the fanout and macro output buffers, and a buffer beside each slow driver of a long net on a setup path within 0.15 ns (as the base's trim stage), hold repair with the other cells locked, a route of the changed nets alone, and the count against the base with no cell moved without a change of type; sign-off, `make eco-trim-scan-shift` and the ECO hand-off views read its database; run 26's took 1,554 s on 10 threads |
 | `make eco-decoder-depths` | the patched decoder's unit bench at traceback depths 24 and 48, with the tie count compared against the bench's own reference |
 | `make eco-bench`, `make eco-gate-bench` | the bench on the patched RTL, and on an ECO netlist (`ECO_GATE_NETLIST`), against the model with the change order |
 | `make eco-trace-compare` | the output traces of both revisions over every case, each difference shown to be a record word 15 value or a decision at a tie |
@@ -202,6 +194,12 @@ off.
 
 ## Open items
 
+- The ECO revision of this RTL has not been laid out or signed off. Run
+  26's ECO revision was signed off on the RTL of d10ea8a; the change
+  order's patch applies to this RTL unchanged in content, and `make
+  eco-bench`, `make eco-trace-compare` and `make eco-decoder-depths` pass
+  on it, but `make eco-trim` on run 27's trim database and its sign-off
+  run are still to be made.
 - A change of `FREQ_SHIFT` within the 56 samples before a packet's phase
   sample n* makes the centre of the timing error a sum of symbols taken
   at two shifts (design review, section 7, row 8). No bench run places
