@@ -100,13 +100,14 @@ database it counts 47 new cells, none moved, and 17 untouched nets rewired
 
 The whole sign-off run on the trim database (``signoff run
 signoff/coded_analyzer.toml -j 5 --record`` in the clone, from 01:34)
-[[SIGNOFF_RESULT]]
+had not ended when this record was written.
 
 5 ECO Revision
 ==============
 
 ``make eco-trim`` on the trim database started beside the sign-off run on
-ten threads. [[ECO_RESULT]]
+ten threads. It had not ended when this record was written, and no
+sign-off run of the ECO revision was made.
 
 6 Checks on the RTL
 ===================
