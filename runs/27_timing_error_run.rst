@@ -109,7 +109,18 @@ had not ended when this record was written.
 ten threads. It had not ended when this record was written, and no
 sign-off run of the ECO revision was made.
 
-6 Checks on the RTL
+6 Project Checks
+================
+
+In the clone on run 27's trim database, ``make check_floorplan_final``
+(utilization 55.3% over the notched core), ``make spare_report`` (24 spare
+flops) and ``make scan-shift`` passed. ``make clock-report`` failed its
+functional slow corner: core clock registers 4.144 to 4.787 ns (0.643 ns
+against 0.30 ns) and seven gate groups 0.105 to 0.143 ns from the free
+registers (against 0.10 ns). The fast corner and the shift mode passed.
+The hand-off views were not built for run 27.
+
+7 Checks on the RTL
 ===================
 
 On the RTL of 53f8e30, ``make four-state``, ``make trace-compare`` and

@@ -212,10 +212,11 @@ off.
   address check and read S=2, and the analysis budget of the Block
   Specification, section 10.4 does not cover its decode; the bench's case
   at L = 0 took 391 cycles, and longer payloads were not measured.
-- The core clock's registers spread over 0.522 ns against the 0.30 ns
-  target, and fourteen gate groups lie 0.104 to 0.183 ns from the free
-  registers against 0.10 ns (`make clock-report` on run 26's trim
-  database and its extraction). The tree stage and the closure stage's
+- The core clock's registers spread over 0.643 ns against the 0.30 ns
+  target, and seven gate groups lie 0.105 to 0.143 ns from the free
+  registers against 0.10 ns (`make clock-report` on run 27's trim
+  database and its extraction; run 26's read 0.522 ns and fourteen
+  groups). The tree stage and the closure stage's
   leaf step balance the tree on estimated parasitics, whose group means
   lay up to 0.24 ns from the extraction's on run 23
   (`runs/24_clock_extraction.rst`). A clock step on the extraction
