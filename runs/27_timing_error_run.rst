@@ -100,7 +100,11 @@ database it counts 47 new cells, none moved, and 17 untouched nets rewired
 
 The whole sign-off run on the trim database (``signoff run
 signoff/coded_analyzer.toml -j 5 --record`` in the clone, from 01:34)
-had not ended when this record was written.
+had not ended when this record was written. At 02:42 every group that had
+finished had passed, among them electrical (19 of 19), slack (39 of 39;
+setup +0.037 ns slow, hold +0.031 ns fast, shift setup +29.25 ns), lvs,
+power, ir, gatesim, rtl (7 of 7) and mutants, and the drc group was still
+running.
 
 5 ECO Revision
 ==============

@@ -27,8 +27,11 @@ the candidate window at the peak of M and the centred timing error (see
 RTL freeze). Its base layout is run 27 (`make trim` in a clone, RTL of
 53f8e30, trim stage of 18a6f7c, `runs/27_timing_error_run.rst`). The
 whole sign-off run on it (`signoff run signoff/coded_analyzer.toml -j 5
---record`) began at 01:34 and had not ended when this commit was made, so
-**this commit's RTL is not signed off**. The ECO revision of this RTL has
+--record`) began at 01:34 and had not ended when this commit was made:
+at 02:42 every group that had finished passed (electrical 19 of 19, slack
+39 of 39, lvs, power, ir, gatesim, rtl 7 of 7, mutants, routing and the
+rest), and the drc group was still running. So **this commit's RTL is not
+signed off**. The ECO revision of this RTL has
 not been signed off either. The table gives run 26's figures, signed off
 on both revisions with the RTL of d10ea8a, before the centred timing
 error (`runs/26_signoff.txt`, `runs/26_eco_signoff.txt`); run 27's trim
