@@ -1350,21 +1350,9 @@ module capture_tb;
   endfunction
 
   function automatic void add_first_peak(int payload_symbols, real offset_hz, real noise_amplitude);
-    step_t step;
-    step.kind            = STEP_FIRST_PEAK;
-    step.preamble        = PREAMBLE;
-    step.payload_symbols = payload_symbols;
-    step.payload         = PAYLOAD_RANDOM;
-    step.amplitude       = 1500.0;
-    step.offset_hz       = offset_hz;
-    step.clock_error     = 0.0;
-    step.noise_amplitude = noise_amplitude;
-    step.spacing         = 0;
-    step.rule            = LAST_AT_END;
-    step.idle_at         = -1;
-    step.shift_after     = -1;
     add_gap(100);
-    plan.push_back(step);
+    add_packet(payload_symbols, PAYLOAD_RANDOM, 1500.0, offset_hz, 0.0, noise_amplitude, 0, LAST_AT_END, 0, -1);
+    plan[$].kind = STEP_FIRST_PEAK;
   endfunction
 
   // A first peak packet runs as a packet once its threshold is set, because
