@@ -48,15 +48,15 @@ the fast view, that the hand-off LEF leaves the notch and TopMetal2 free,
 and that the GDS holds no TopMetal2 shape.
 
 Unless stated otherwise, the figures in this document are those of the base
-database that sign-off reads, which is run 23's trim database. The trim
-stage follows the closure stage, and on run 22's closure database it added
-six buffers, one beside a driver over its capacitance limit and five beside
-slow gates of setup paths, four of them on the arithmetic unit's worst
-path. The figures come from the base revision's views of that database,
-from its sign-off run at commit 0cb1095, which ended with SIGNOFF PASS, and
-from the project's checks on it. Only the fault comparison of section 8
-still gives run 18's figures, and its introduction says so. Section 9
-compares the ECO revision's views of the same database with the base's.
+database that sign-off reads, which is run 27's trim database. The trim
+stage follows the closure stage, and on run 27's closure database it added
+42 buffers and five antenna diodes and moved no cell. The figures come from
+the base revision's views of that database, from its sign-off run at commit
+c0a5e22, which ended with SIGNOFF PASS, and from the project's checks on
+it. Section 8 gives run 23's fault comparison, and section 9 gives run
+23's ECO revision, because run 27's ECO revision is not signed off. Each
+of those sections says so, as does every other figure that is not run
+27's.
 
 2 Outline and layers
 ====================
@@ -70,7 +70,7 @@ as a polygon on the OVERLAP layer.
 
 The block keeps the layers of the following table over its footprint. The
 notch is free on every layer, and TopMetal2 is free over the whole block.
-Run 23's trim database carries no signal wire on Metal1, which holds only
+Run 27's trim database carries no signal wire on Metal1, which holds only
 the router's vias down to the cell pins.
 
 =============  ================================================  ===========================================
@@ -96,11 +96,10 @@ block as elsewhere.
 ==============
 
 Every signal pin is a 0.2 um wide shape that reaches 1 um into the block
-from its edge. The pins of run 23's trim database lie as in the following
+from its edge. The pins of run 27's trim database lie as in the following
 table, which is read from the base revision's hand-off LEF and gives the
-centre of the first and of the last pin of each group along its edge. The
-LEF and the database hold the same pin shapes, and they are those of runs
-18, 20 and 22. The north and east edges carry no pin.
+centre of the first and of the last pin of each group along its edge. They
+are unchanged from run 23's. The north and east edges carry no pin.
 
 =====================  ======================  ======  ==============================
 Edge                   Pins                    Layer   Position (um)
@@ -141,9 +140,6 @@ Notch, horizontal      ``p1_sample_i``         Metal2  x 2,339.04 to 2,517.12
 =====================  ======================  ======  ==============================
 
 Bus bits rise with the position along the edge, from bit 0 at the first.
-Against run 11, the edges floorplan moves port 1's sample pins west along
-the notch's horizontal edge and packs the west edge's pins between 236.88
-and 582.12 um, and the south edge's pins lie up to 105 um further east.
 The sample pins are reached from the notch, on the layer of the pin. The
 hand-off LEF check holds the strip in front of each sample pin, across the
 notch to the block's edge, free of every other shape on that layer.
@@ -157,9 +153,8 @@ notch to the block's edge, free of every other shape on that layer.
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Each
 of the two pins is a set of vertical TopMetal1 straps, 6 um wide, placed as
 given in the following table, which is read from the base revision's
-hand-off LEF of run 23's trim database and holds for runs 18, 20 and 22
-as well. Straps east of the notch's vertical edge end below the notch. The
-edges floorplan left the straps where run 11 had them.
+hand-off LEF of run 27's trim database and is unchanged from run 23's.
+Straps east of the notch's vertical edge end below the notch.
 
 =====  =======  ===========================  =====================================================
 Net    Straps   x of the centre (um)         Extent in y (um)
@@ -174,7 +169,7 @@ eleven rails of each net across the block's height. Each rail joins every
 TopMetal1 strap of its net that it crosses by TopVia2, which gives 337 VDD
 and 331 VSS feed points. The block's supply configuration lists exactly
 these points, and each of them lies on a strap of its own net and on no
-strap of the other net in that LEF. The drop of section 4.2 is computed
+strap of the other net in run 27's LEF. The drop of section 4.2 is computed
 for them.
 
 4.2 Drop budget
@@ -182,25 +177,21 @@ for them.
 
 The static drop is limited to 3% on each rail, 36 mV at 1.2 V (block
 specification, section 11). The limit is shared between the block and the
-chip, because their drops add. The sign-off run of run 23's trim
-database computed the block's own drop with the supply ideal at each feed
-point, at the typical corner and the workload's power of 114 mW (about
-95 mA), as given in the following table. The chip's grid from its pads to
-the feed points may take the rest.
+chip, because their drops add. The sign-off run of run 27's trim database
+computed the block's own drop with the supply ideal at each feed point, at
+the typical corner and the workload's power of 118.7 mW (about 99 mA), as
+given in the following table. The chip's grid from its pads to the feed
+points may take the rest.
 
 =====  =====================  ================  ===================================
 Net    Block's drop           Share of 3%       Left for the chip
 =====  =====================  ================  ===================================
-VDD    1.58 mV (0.13%)        4.4%              34.4 mV (2.87%)
-VSS    0.96 mV (0.08%)        2.7%              35.0 mV (2.92%)
+VDD    1.41 mV (0.12%)        3.9%              34.6 mV (2.88%)
+VSS    1.09 mV (0.09%)        3.0%              34.9 mV (2.91%)
 =====  =====================  ================  ===================================
 
 These figures come from the ir and power groups of that sign-off run, both
-of which passed. The ECO revision's sign-off run gave the same drops in its
-ir group, which passed, and runs 20 and 22 gave them at the same power.
-With the same feed points, run 18 had drawn 113 mW and dropped 1.03 mV on
-VDD and 0.94 mV on VSS, and run 11 had drawn 118 mW and dropped 1.69 mV
-and 1.32 mV.
+of which passed.
 
 5 Clocks and port timing
 ========================
@@ -220,52 +211,51 @@ Host      ``host_clk``  10.0          host bridge, record buffer port B
 Ring      ``ring_clk``  40.0          ring node and registers
 ========  ============  ============  ==============================================
 
-The base revision's Liberty views of run 23's trim database carry each
+The base revision's Liberty views of run 27's trim database carry each
 clock's insertion delay from its pin to the registers and macros as the
-least and largest clock tree path. They are given in the following table
-with the mean register arrival that the sign-off run measured on the same
-database in the functional mode.
+least and largest clock tree path. They are given for the rising edge in
+the following table, with the mean register arrival that run 27's sign-off
+run measured on the same database in the functional mode.
 
 ========  =======  ==========  ====================  ============
 Clock     Corner   Least (ns)  Mean, sign-off (ns)   Largest (ns)
 ========  =======  ==========  ====================  ============
-core_clk  slow     1.22        4.39                  4.76
-core_clk  typical  0.78        2.79                  3.00
-core_clk  fast     0.55        1.93                  2.06
-host_clk  slow     0.97        1.21                  1.26
-host_clk  typical  0.62        0.77                  0.81
-host_clk  fast     0.44        0.53                  0.57
-ring_clk  slow     1.14        1.57                  1.38
-ring_clk  typical  0.75        0.99                  0.91
-ring_clk  fast     0.54        0.68                  0.65
+core_clk  slow     1.28        4.32                  4.69
+core_clk  typical  0.81        2.75                  2.98
+core_clk  fast     0.57        1.89                  2.06
+host_clk  slow     0.87        1.13                  1.19
+host_clk  typical  0.56        0.73                  0.77
+host_clk  fast     0.39        0.50                  0.54
+ring_clk  slow     1.19        1.57                  1.58
+ring_clk  typical  0.77        1.00                  1.03
+ring_clk  fast     0.55        0.68                  0.74
 ========  =======  ==========  ====================  ============
 
 Sign-off's mean includes the delay of the driving cell that the SDC sets at
-each clock port (``sg13g2_buf_4``), which the views leave out. Without it
-the mean at the slow corner is 4.30, 1.03 and 1.26 ns for the core, host and
-ring clock, and 1.89, 0.47 and 0.59 ns at the fast corner, measured in
-separate sessions on run 23's trim database and the slow and fast views'
-parasitics. The same sessions with the driving cell give sign-off's means to
-the picosecond. The core clock's least path ends at an SRAM macro, since the
-project's clock report on the trim stage's extraction puts the earliest
-core macro at 1.32 ns and the earliest core register at 4.18 ns at the
-slow corner.
+each clock port (``sg13g2_buf_4``), which the views leave out. Without it,
+separate sessions on run 23's trim database measured a mean of 4.30, 1.03
+and 1.26 ns for the core, host and ring clock at the slow corner, and 1.89,
+0.47 and 0.59 ns at the fast corner. These means have not been measured on
+run 27's database. The core clock's least path ends at an SRAM macro,
+since the project's clock report on run 27's trim stage extraction puts
+the earliest core macro at 1.37 ns and the earliest core register at
+4.14 ns at the slow corner.
 
-At sign-off the core clock's registers spread from 4.18 to 4.86 ns at the
-slow corner (0.67 ns), and sign-off's clock group passed. The project's
-clock report, which holds the core registers within 0.30 ns and each gate
-group within 0.10 ns of the free registers, reads the same 0.672 ns on the
-trim stage's extraction, with eleven gate groups 0.107 to 0.211 ns from
-the free registers (it read 0.443 ns and 0.080 ns from the global routes'
-estimate before run 24), so both targets stand open in the pending list. The chip's clock tree should take each
-clock pin as a sink with the Liberty's insertion delay, so that the chip's
-registers on a port path are clocked together with the block's.
+At run 27's sign-off the core clock's registers spread from 4.14 to 4.79 ns
+at the slow corner (0.64 ns), and sign-off's clocks group passed. The
+project's clock report, which holds the core registers within 0.30 ns and
+each gate group within 0.10 ns of the free registers, reads the same
+0.643 ns on the trim stage's extraction, with seven gate groups 0.105 to
+0.143 ns from the free registers, so both targets stand open in the pending
+list. The chip's clock tree should take each clock pin as a sink with the
+Liberty's insertion delay, so that the chip's registers on a port path are
+clocked together with the block's.
 
 5.2 Port timing
 ---------------
 
-The block was signed off against the port budgets of the following table,
-which the SDC views of run 23's trim database hold. Each budget counts from
+Sign-off checks the block against the port budgets of the following table,
+which the SDC views of run 27's trim database hold. Each budget counts from
 the mean clock arrival at the block's registers, and each minimum delay is
 0 ns. In the functional mode ``test_mode`` and ``scan_en`` are held at 0 by
 case analysis.
@@ -281,39 +271,40 @@ Scan and test          20% of the period,        the chain's clock, or all
                        10 ns in shift            three for the controls
 =====================  ========================  ==========================
 
-The base revision's Liberty views of run 23's trim database carry the arcs
+The base revision's Liberty views of run 27's trim database carry the arcs
 of the following table, which count from the clock edge at the block's
 clock pin. They hold no derate and no clock uncertainty, which the chip
 applies itself. Setup and hold are the constraints on an input. A negative
 setup allows the input to change after the edge at the pin, because the
 block's registers are clocked one insertion delay later. Clock to output is
-given at the least load of each table (1 fF), and the tables run to 0.3 pF
-or more. Each cell gives the least and the largest value over the group's
+given at the least load of each table (1 fF), and the tables run to
+0.3 pF. Each cell gives the least and the largest value over the group's
 pins, rising and falling.
 
 =====================  ================  ================  ================  ================
 Ports                  Arc               Slow (ns)         Typical (ns)      Fast (ns)
 =====================  ================  ================  ================  ================
-Port 0 samples         setup             -3.21 to -2.81    -2.07 to -1.84    -1.46 to -1.32
-                       hold              2.89 to 3.29      1.89 to 2.12      1.35 to 1.49
-Port 1 samples         setup             -3.31 to -3.02    -2.12 to -1.95    -1.47 to -1.39
-                       hold              3.11 to 3.38      2.01 to 2.16      1.42 to 1.51
-Host inputs            setup             -0.59 to 0.69     -0.40 to 0.38     -0.29 to 0.18
-                       hold              -0.01 to 0.68     0.04 to 0.44      0.07 to 0.32
-Host outputs           clock to output   1.38 to 2.67      0.88 to 1.62      0.61 to 1.05
-Ring inputs            setup             -0.32 to -0.12    -0.26 to -0.15    -0.21 to -0.16
-                       hold              0.20 to 0.40      0.20 to 0.30      0.18 to 0.24
-Ring outputs           clock to output   1.81 to 1.86      1.17 to 1.20      0.82 to 0.84
-Status                 clock to output   4.77 to 5.18      3.00 to 3.24      2.06 to 2.19
+Port 0 samples         setup             -3.25 to -2.90    -2.10 to -1.90    -1.47 to -1.36
+                       hold              2.99 to 3.33      1.95 to 2.14      1.39 to 1.50
+Port 1 samples         setup             -3.34 to -2.80    -2.13 to -1.84    -1.48 to -1.32
+                       hold              2.88 to 3.41      1.89 to 2.18      1.35 to 1.51
+Host inputs            setup             -0.36 to 0.88     -0.25 to 0.47     -0.19 to 0.26
+                       hold              -0.23 to 0.49     -0.11 to 0.31     -0.02 to 0.23
+Host outputs           clock to output   1.32 to 2.44      0.84 to 1.49      0.58 to 0.97
+Ring inputs            setup             -0.57 to -0.26    -0.41 to -0.23    -0.31 to -0.21
+                       hold              0.36 to 0.64      0.28 to 0.45      0.24 to 0.35
+Ring outputs           clock to output   1.80 to 2.25      1.17 to 1.42      0.82 to 0.97
+Status                 clock to output   4.69 to 5.11      2.95 to 3.19      2.02 to 2.16
 =====================  ================  ================  ================  ================
 
-The sample inputs of both ports need up to 3.38 ns of hold after the core
+The sample inputs of both ports need up to 3.41 ns of hold after the core
 clock edge at the pin at the slow corner, and up to 1.51 ns at the fast
-corner. A chip register clocked at the block's mean register arrival
-without the driving cell (4.30 ns slow, 1.89 ns fast, section 5.1)
-launches 0.91 ns (slow) and 0.39 ns (fast) after those times, before its
-own clock-to-output. The arcs of the scan and test ports are given in
-section 7.
+corner. On run 23's trim database, whose sample inputs needed up to
+3.38 ns and 1.51 ns, a chip register clocked at the block's mean register
+arrival without the driving cell (4.30 ns slow, 1.89 ns fast, section 5.1)
+launched 0.91 ns (slow) and 0.39 ns (fast) after those times, before its
+own clock-to-output. That margin has not been measured on run 27's
+database. The arcs of the scan and test ports are given in section 7.
 
 6 Resets
 ========
@@ -338,7 +329,7 @@ accepts a sync only once a ring write has set ``CTRL.ENABLE``, which reaches
 the core's copy within 12 ring cycles while the port is idle (interface
 datasheet, section 5.3).
 
-The base revision's Liberty views of run 23's trim database give the
+The base revision's Liberty views of run 27's trim database give the
 reset ports the recovery constraints of the following table and no removal
 constraint. In functional mode the release passes a two-stage synchronizer
 in each domain, so these constraints matter in test mode, where the reset
@@ -347,9 +338,9 @@ ports act directly on every register.
 ==============  =======================  ================  ================  ================
 Port            Clocks                   Slow (ns)         Typical (ns)      Fast (ns)
 ==============  =======================  ================  ================  ================
-``core_rst_n``  core, host, ring         up to 2.77        up to 1.64        up to 0.99
-``host_rst_n``  core, host               up to 1.42        up to 0.82        up to 0.48
-``ring_rst_n``  core, ring               up to 2.19        up to 1.25        up to 0.72
+``core_rst_n``  core, host, ring         up to 2.24        up to 1.35        up to 0.85
+``host_rst_n``  core, host               up to 0.75        up to 0.41        up to 0.22
+``ring_rst_n``  core, ring               up to 0.45        up to 0.24        up to 0.11
 ==============  =======================  ================  ================  ================
 
 7 Test
@@ -380,65 +371,61 @@ Chains do not mix clock domains, so they need no lockup latch, and each
 chain shifts on the rising edge of its own clock. The chains are stitched
 by location after global placement and ordered by clock leaf after the
 clock tree. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
-lengths of run 23's trim database are given in the following table, as
+lengths of run 27's trim database are given in the following table, as
 ``make scan-shift`` measured them while it shifted a pattern through every
 chain of that database's netlist. The floorplan check counted the same
-lengths on the database, and they are those of runs 20 and 22.
+lengths on the database.
 
 =====  ==========  ======
 Chain  Clock       Length
 =====  ==========  ======
-0      core_clk    1,495
-1      core_clk    1,490
-2      core_clk    1,491
-3      core_clk    1,496
-4      core_clk    1,495
-5      core_clk    1,491
-6      core_clk    1,492
-7      core_clk    1,499
+0      core_clk    1,548
+1      core_clk    1,545
+2      core_clk    1,544
+3      core_clk    1,544
+4      core_clk    1,555
+5      core_clk    1,544
+6      core_clk    1,554
+7      core_clk    1,545
 8      host_clk    79
 9      ring_clk    641
 =====  ==========  ======
 
-The 12,669 flip-flops of run 23's trim database are all on the chains,
-and the longest chain takes 1,499 shift cycles, 74.95 us at 20 MHz. The
+The 13,099 flip-flops of run 27's trim database are all on the chains,
+and the longest chain takes 1,555 shift cycles, 77.75 us at 20 MHz. The
 shift passed on every chain.
 
 7.3 Test port timing
 --------------------
 
-The base revision's Liberty views of run 23's trim database carry the
+The base revision's Liberty views of run 27's trim database carry the
 arcs of the following table for the scan and test ports, counted from the
 edge at the block's clock pin as in section 5.2.
 
 =====================  ================  ================  ================  ================
 Ports and clock        Arc               Slow (ns)         Typical (ns)      Fast (ns)
 =====================  ================  ================  ================  ================
-Scan in 0 to 7, core   setup             -3.51 to -2.83    -2.24 to -1.85    -1.55 to -1.32
-                       hold              2.90 to 3.62      1.90 to 2.29      1.34 to 1.59
-Scan in 8, host        setup             0.06 to 0.09      0.00 to 0.02      -0.04 to -0.03
-                       hold              0.01 to 0.02      0.05              0.06 to 0.07
-Scan in 9, ring        setup             -0.16 to -0.09    -0.19 to -0.13    -0.19 to -0.17
-                       hold              0.17 to 0.28      0.18 to 0.25      0.19 to 0.23
-Scan out 0 to 7, core  clock to output   4.83 to 5.55      3.13 to 3.53      2.21 to 2.43
-Scan out 8, host       clock to output   2.02 to 2.06      1.25 to 1.28      0.84 to 0.86
-Scan out 9, ring       clock to output   1.92 to 1.93      1.28              0.91
-``scan_en``, core      setup             2.85 to 3.59      1.41 to 1.97      0.71 to 0.98
-                       hold              1.63 to 1.97      1.16 to 1.39      0.94 to 1.06
-``scan_en``, host      setup             3.73 to 4.35      2.05 to 2.50      1.19 to 1.42
-                       hold              -1.19 to -0.94    -0.64 to -0.48    -0.33 to -0.24
-``scan_en``, ring      setup             4.00 to 4.69      2.13 to 2.63      1.23 to 1.46
-                       hold              -0.95 to -0.67    -0.43 to -0.24    -0.14 to -0.04
-``test_mode``, core    setup             0.88 to 1.44      0.37 to 0.69      0.04 to 0.22
-``test_mode``, host    setup             2.45 to 3.00      1.46 to 1.78      0.90 to 1.08
-``test_mode``, ring    setup             2.28 to 2.81      1.30 to 1.61      0.76 to 0.94
+Scan in 0 to 7, core   setup             -3.35 to -2.87    -2.14 to -1.87    -1.49 to -1.32
+                       hold              2.95 to 3.47      1.92 to 2.20      1.35 to 1.53
+Scan in 8, host        setup             -0.29             -0.22 to -0.21    -0.18
+                       hold              0.36 to 0.40      0.26 to 0.28      0.21 to 0.22
+Scan in 9, ring        setup             -0.61 to -0.60    -0.43             -0.34
+                       hold              0.68 to 0.72      0.48 to 0.50      0.36 to 0.38
+Scan out 0 to 7, core  clock to output   4.69 to 6.06      3.00 to 3.76      2.09 to 2.50
+Scan out 8, host       clock to output   1.83 to 1.88      1.13 to 1.17      0.76 to 0.78
+Scan out 9, ring       clock to output   1.89 to 1.90      1.24              0.87
+``scan_en``, core      setup             3.05 to 3.79      1.52 to 2.07      0.78 to 1.04
+                       hold              1.29 to 1.64      0.97 to 1.21      0.82 to 0.95
+``scan_en``, host      setup             3.71 to 4.32      2.04 to 2.47      1.19 to 1.41
+                       hold              -1.78 to -1.44    -0.96 to -0.73    -0.50 to -0.38
+``scan_en``, ring      setup             3.93 to 4.66      2.12 to 2.63      1.23 to 1.46
+                       hold              -1.68 to -1.28    -0.83 to -0.56    -0.36 to -0.21
+``test_mode``, core    setup             1.67 to 1.71      0.91 to 0.95      0.46 to 0.47
+``test_mode``, host    setup             2.69 to 2.74      1.64 to 1.67      1.05 to 1.06
+``test_mode``, ring    setup             2.31 to 2.36      1.39 to 1.42      0.88 to 0.89
 =====================  ================  ================  ================  ================
 
 ``test_mode`` has no hold constraint, because it is constant in each mode.
-Run 22's closure stage put a hold delay cell (``sg13g2_dlygate4sd3_1``)
-between ``scan_in[8]`` and its port buffer, which the trim database keeps,
-so that input's setup is about 0.6 ns larger and its hold about 0.6 ns
-smaller than in run 20's views.
 
 8 Timing views, fast against slow
 =================================
@@ -447,7 +434,9 @@ The fast view's clock-to-output is the fast corner's. The following table
 compares the base views of run 23's trim database with a fast view written
 from the same database in one session with both corners loaded, which
 ``make check_timing_views_fault HANDOFF_REVISION=base`` writes and the
-timing view check rejects (129 misses, run at ccd5182).
+timing view check rejects (129 misses, run at ccd5182). The section keeps
+run 23's figures, because the fault belongs to the tool and not to one
+database, and it was not written again from run 27's.
 
 ================================  ================  ================  =====================
 Core clock, least load            Slow view (ns)    Fast view (ns)    Both corners loaded
@@ -464,18 +453,23 @@ corners loaded keeps the fast insertion delay but takes the slow
 clock-to-output (1.00 to 1.04 of the slow view's on the core clock, 1.00 to
 1.17 on the host clock and 1.03 to 1.08 on the ring clock), which would
 hide hold misses at the chip. Each view is therefore written in a session
-of its own corner (``flow/scripts/handoff_corner.tcl``).
+of its own corner (``flow/scripts/handoff_corner.tcl``). Run 27's base
+views, written that way, passed the timing view check with the fast view's
+clock-to-output 0.41 to 0.45 of the slow view's on the core clock, 0.39 to
+0.45 on the host clock and 0.43 to 0.46 on the ring clock.
 
 9 Revisions
 ===========
 
 The two revisions differ only as given in the following table, which
-compares the ECO revision's views of run 23's trim database with the
-base's. The ECO adds cells and rewires their neighbours on the routed base
-database, and leaves the outline, pins, supply straps and clock tree as
-built. Every base cell keeps its place, except five spare gates that the
-patch took and sized up and four base cells that the ECO's timing round
-sized up, which legalization moved by up to 15 um.
+compares the ECO revision's views of run 23's trim database with run 23's
+base. Run 27's ECO revision is laid out but not signed off, so every
+figure of this section is run 23's. The ECO adds cells
+and rewires their neighbours on the routed base database, and leaves the
+outline, pins, supply straps and clock tree as built. In run 23 every base
+cell kept its place, except five spare gates that the patch took and sized
+up and four base cells that the ECO's timing round sized up, which
+legalization moved by up to 15 um.
 
 =========================  ===================================  ===========================================
 Item                       Base revision                        ECO revision
@@ -490,29 +484,30 @@ Added cells                none                                 1,073 (1.19% of 
                                                                 without fillers), with 209 removed, 15
                                                                 resized and 18 renamed, 1,315 changed in
                                                                 all (1.46%)
-Flip-flops                 12,669, on the chains of             the same 12,669, of which 18 spare
-                           section 7.2                          flip-flops on core chains 3, 4, 6 and 7
+Flip-flops                 12,669, on run 23's ten chains       the same 12,669, of which 18 spare
+                                                                flip-flops on core chains 3, 4, 6 and 7
                                                                 are the tie flag and count of each decoder
 =========================  ===================================  ===========================================
 
-The cell counts are those of the ECO stage's comparison with the base
+The cell counts are those of run 23's ECO stage comparison with its base
 database, in which the two tie cells count as removed and added, because
 they take new names (``u_port0.u_decoder.u_acs.u_tie_rule.u_cell`` and
 ``u_port1.u_decoder.u_acs.u_tie_rule.u_cell``). The tie cells,
-flip-flops and chains are read from the two logical netlists. The tie
+flip-flops and chains are read from run 23's two logical netlists. The tie
 count is described in full in the change order's notes (Change Order: Tie
 Rule and Tie Count of State 0, section 2).
 
-The ECO revision's LEF is byte for byte the base's. Its Liberty views hold
-the same arcs as the base's, and no value at the least load or slew of a
-table differs from the base's by more than 110 ps (the setup of
-``scan_en`` against the ring clock at the slow corner). On the reset ports
-the largest difference is 36 ps (the recovery of ``core_rst_n`` against
-the core clock), and on the other ports and the clock pins 19 ps (the
-setup of ``p1_sample_i[8]``). The arcs and insertion delays of sections 5
-and 6 therefore hold for the ECO revision to within 36 ps, and those of
-section 7 to within 110 ps. Its core clock's largest insertion is 4.75 ns
-at the slow corner, against the base's 4.76 ns.
+In run 23 the ECO revision's LEF was byte for byte the base's. Its
+Liberty views held the same arcs as the base's, and no value at the least
+load or slew of a table differed from the base's by more than 110 ps (the
+setup of ``scan_en`` against the ring clock at the slow corner). On the
+reset ports the largest difference was 36 ps (the recovery of
+``core_rst_n`` against the core clock), and on the other ports and the
+clock pins 19 ps (the setup of ``p1_sample_i[8]``). Its core clock's
+largest insertion was 4.75 ns at the slow corner, against the base's
+4.76 ns. How far run 27's ECO revision differs from the base figures of
+sections 5 to 7 is not known until its views are built.
 
-The ECO revision's sign-off run, at commit f9441e7, ended with SIGNOFF
-PASS, 30 groups passed, drc and ir among them (section 4.2).
+Run 23's ECO revision was signed off at commit f9441e7 with SIGNOFF PASS,
+30 groups passed, drc and ir among them. No sign-off run of run 27's ECO
+revision has been made.

@@ -13,7 +13,10 @@ Run 27 is ``make trim`` in a clone of the project
 folder beside it) with the RTL of commit 53f8e30: run 26's RTL with the
 timing error of the symbol tracker measured from the mean moving sum of
 the last preamble repeat (Block Specification, section 5.3). The flow's
-files are run 26's.
+files are run 26's, with the trim stage of 18a6f7c. The first build was
+no longer at hand when its sign-off was to be run again, so every stage
+was built once more in a fresh clone of c0a5e22, whose stage inputs are
+those of 18a6f7c.
 
 1 Placement Attempts
 ====================
@@ -45,21 +48,29 @@ endpoint.
 2 Stage Times
 =============
 
-The run's ``build/flow/stage_times.txt``, beside run 26's:
+The stage times of both builds (``build/flow/stage_times.txt``) are
+given beside run 26's in the following table.
 
-==============  ==============  ==============  ==============
-Stage           Key             Run 27 (s)      Run 26 (s)
-==============  ==============  ==============  ==============
-synthesis       676366d86902    190             216
-floorplan       137f81011a31    86              96
-placement       60a310ed81b6    957             780
-tree            f8ff5e152193    927             816
-global route    5a34f041bd8b    1,070           916
-detailed route  5e100ebf48fd    1,958           2,002
-final           c4a070a92f36    273             237
-closure         ae5caef14760    2,565           2,393
-trim            d4ca2a942d3b    1,536           971
-==============  ==============  ==============  ==============
+==============  ==============  ==============  ==============  ==============
+Stage           Key             First (s)       Rebuild (s)     Run 26 (s)
+==============  ==============  ==============  ==============  ==============
+synthesis       676366d86902    190             257             216
+floorplan       137f81011a31    86              155             96
+placement       60a310ed81b6    957             1,326           780
+tree            f8ff5e152193    927             1,042           816
+global route    5a34f041bd8b    1,070           1,614           916
+detailed route  5e100ebf48fd    1,958           3,779           2,002
+final           c4a070a92f36    273             425             237
+closure         ae5caef14760    2,565           4,542           2,393
+trim            d4ca2a942d3b    1,536           3,021           971
+==============  ==============  ==============  ==============  ==============
+
+The rebuild gave every stage the key of the first build. Its closure
+stage's first extraction and its trim database read the same slacks as
+the first build's, given below. Its stages took 1.1 to 2.0 times as long
+as the first build's on the same thread counts. The rebuild's placement
+and tree stages ran beside a CI dry run, and its closure stage beside the
+two trace comparisons.
 
 The stages ran beside model runs, benches and probes of one to six
 threads. Global routing ended without overflow on 7.84 m of wire, with
@@ -98,31 +109,72 @@ database it counts 47 new cells, none moved, and 17 untouched nets rewired
 4 Base Sign-off
 ===============
 
-The whole sign-off run on the trim database (``signoff run
-signoff/coded_analyzer.toml -j 5 --record`` in the clone, from 01:34)
-had not ended when this record was written. At 02:42 every group that had
-finished had passed, among them electrical (19 of 19), slack (39 of 39;
-setup +0.037 ns slow, hold +0.031 ns fast, shift setup +29.25 ns), lvs,
-power, ir, gatesim, rtl (7 of 7) and mutants, and the drc group was still
-running.
+The first whole sign-off run on the first build's trim database, from
+01:34, had passed every group that had finished when it was stopped with
+the drc group still running. On the rebuild, a run started without ``make
+cases`` failed the design and bench groups on the missing
+``build/cases`` and was stopped after ten minutes. The whole run after
+``make cases`` (``signoff run signoff/coded_analyzer.toml -j 5 --record``
+in the clone at c0a5e22, from 19:06 to 21:19) gave SIGNOFF PASS with 29
+groups passed (``27_signoff.txt``). Its figures are given in the
+following table.
+
+==============================  ======================================================
+Item                            Run 27's base sign-off
+==============================  ======================================================
+setup, slow corner              +0.037 ns, port 1's trace bank 4 to the far
+                                multiplexer's capture register (bit 44)
+hold, fast corner               +0.031 ns, port 0's trace bank 3 address
+shift mode                      setup +29.25 ns, hold +0.031 ns
+rtl                             7 of 7; 10 of 43,794 compare points rest on 20,000
+                                random cycles
+mutants                         2 of 2, 29 of 30 and 18 of 20, the three known
+                                survivors
+static drop                     VDD 1.41 mV (0.12%), VSS 1.09 mV (0.09%)
+power                           118.67 mW
+==============================  ======================================================
 
 5 ECO Revision
 ==============
 
-``make eco-trim`` on the trim database started beside the sign-off run on
-ten threads. It had not ended when this record was written, and no
-sign-off run of the ECO revision was made.
+``make eco-trim`` on the rebuilt trim database ran beside the base's
+sign-off run. The ECO stage took 6,050 s on ten threads. Its count
+against the base passed at 1.37% (1,059 cells added, 198 removed, 33
+resized and 18 renamed, none moved without a change of type, 745
+untouched nets rewired), and its own extraction read setup -0.106 ns on
+one path and fast hold +0.016 ns. The ECO trim stage put no base cell
+back, since none had moved, found no pin over its limit and no fanout or
+macro output to buffer, and placed two buffers beside slow drivers of
+long nets on that path (0.39 and 0.44 ns into 26 and 31 fF), routing four
+nets again. On its own extraction it reads setup +0.044 ns and hold
++0.189 ns at the slow corner and +0.016 ns at the fast corner, and its
+count against the ECO stage's database found two cells added and none
+moved. The ECO trim stage took 2,181 s on ten threads. Against the base
+the revision counts 1,310 cells added, removed, resized or renamed
+(1.37%), none moved without a change of type, and 746 untouched nets
+rewired (``7_3_count.rpt``). ``make eco-trim-frozen`` wrote the sign-off
+configuration's frozen table from that count.
+
+The whole sign-off run of the ECO revision (``signoff run
+signoff/coded_analyzer_eco.toml -j 8``, from 21:18) could not end before
+this record was written, so the ECO revision of this RTL is not signed
+off. The groups that had ended when this record was written had
+passed.
 
 6 Project Checks
 ================
 
-In the clone on run 27's trim database, ``make check_floorplan_final``
-(utilization 55.3% over the notched core), ``make spare_report`` (24 spare
-flops) and ``make scan-shift`` passed. ``make clock-report`` failed its
-functional slow corner: core clock registers 4.144 to 4.787 ns (0.643 ns
-against 0.30 ns) and seven gate groups 0.105 to 0.143 ns from the free
-registers (against 0.10 ns). The fast corner and the shift mode passed.
-The hand-off views were not built for run 27.
+On the rebuilt trim database, ``make check_floorplan_final`` (utilization
+55.3% over the notched core), ``make spare_report`` (24 spare flops) and
+``make scan-shift`` (all ten chains, 13,099 flops) passed, as they had on
+the first build. ``make clock-report`` failed its functional slow corner
+as before: core clock registers 4.144 to 4.787 ns (0.643 ns against
+0.30 ns) and seven gate groups 0.105 to 0.143 ns from the free registers
+(against 0.10 ns). The fast corner and the shift mode passed. The base
+revision's hand-off views were built with their LEF, TopMetal2 and timing
+view checks passing. On the ECO trim database, ``make
+eco-trim-scan-shift`` passed on all ten chains. The ECO revision's
+hand-off views were being built when this record was written.
 
 7 Checks on the RTL
 ===================
@@ -133,5 +185,17 @@ fault run, ``make eco-bench``, ``make eco-decoder-depths``, ``make
 capture-bench`` and ``make bench`` passed in the checkout. ``make
 mutants`` on the RTL of e274d71, whose timing error differs from
 53f8e30's only in where the centre loads, passed with the three known
-survivors.
+survivors. At c0a5e22, whose RTL is that of 53f8e30, ``make
+trace-compare`` (ten of twelve cases differ, each at a listed change or
+after a reset) and ``make eco-trace-compare`` (every difference a record
+word 15 value or a decision at a tie) passed again beside the rebuild,
+and a CI dry run of ``.ci/run`` with an empty HOME passed in 18 minutes.
 
+8 Stage Keys
+============
+
+In the clone at c0a5e22, after both stages had ended, ``make -n trim``
+had nothing to do, and ``make -n eco-trim`` found nothing to do for the
+ECO synthesis, ``eco-stage`` and ``eco-trim-stage``, so every stage key of
+both revisions matches the stamp of the database that it built. The
+commit that adds this record changes no stage input.

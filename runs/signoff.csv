@@ -1,19 +1,19 @@
 name,figure,value
 coded_analyzer,bench_analysis_overhead_cycles,259
 coded_analyzer,bench_sync_latency_cycles,11
-coded_analyzer,cell_area_um2,1.69944e+06
+coded_analyzer,cell_area_um2,1.73281e+06
 coded_analyzer,core_area_um2,7.83157e+06
 coded_analyzer,die_area_um2,7.95664e+06
-coded_analyzer,excepted_endpoints,77748
+coded_analyzer,excepted_endpoints,79446
 coded_analyzer,exceptions,11
-coded_analyzer,hold_slack_ns,0.058346
+coded_analyzer,hold_slack_ns,0.030541
 coded_analyzer,max_delays_ns,58.51
 coded_analyzer,period_ns,8.51
-coded_analyzer,power_mw,117.322
-coded_analyzer,setup_slack_ns,0.168525
-coded_analyzer,synth_cells,140856
-coded_analyzer,timed_endpoints,91443
-coded_analyzer,wire_length_um,5.91405e+06
+coded_analyzer,power_mw,118.67
+coded_analyzer,setup_slack_ns,0.036674
+coded_analyzer,synth_cells,143587
+coded_analyzer,timed_endpoints,93428
+coded_analyzer,wire_length_um,6.03993e+06
 coded_analyzer_eco,bench_analysis_overhead_cycles,259
 coded_analyzer_eco,bench_sync_latency_cycles,11
 coded_analyzer_eco,cell_area_um2,1.70685e+06

@@ -104,6 +104,9 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
 26    d10ea8a                trim stage, sign-   +0.169    0           +0.058     0         0       3.69 (54.8%)     synthesis to trim
                              off whole (PASS)                                                                        140.5 min, sign-off
                                                                                                                      69 min
+27    53f8e30                trim stage, sign-   +0.037    0           +0.031     0         0       3.73 (55.3%)     synthesis to trim
+                             off whole (PASS)                                                                        269.4 min, sign-off
+                                                                                                                     133 min
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -146,4 +149,4 @@ clock step of ``24_clock_extraction.rst`` on run 23's trim database and
 routed it; its slacks are the step's own extraction of the routed result
 (marked "stage"), and it was not signed off. Run 24 is ``make signoff`` from a clean
 clone (``24_clean_signoff.rst``); its stages to the final database gave
-run 19's results with the same keys, so its slacks are run 19's. Run 25 (``25_fixes_run.rst``) is the base of 42fb797's RTL; its sign-off passed the slack group, whose figures the excerpt does not give, and failed two groups that the next RTL's layout mends. Run 26 (``26_acquisition_run.rst``) is the base of d10ea8a's RTL; its slacks are from its whole sign-off, which gave SIGNOFF PASS.
+run 19's results with the same keys, so its slacks are run 19's. Run 25 (``25_fixes_run.rst``) is the base of 42fb797's RTL; its sign-off passed the slack group, whose figures the excerpt does not give, and failed two groups that the next RTL's layout mends. Run 26 (``26_acquisition_run.rst``) is the base of d10ea8a's RTL; its slacks are from its whole sign-off, which gave SIGNOFF PASS. Run 27 (``27_timing_error_run.rst``) is the base of 53f8e30's RTL, built twice with the same stage keys; its wall time is the rebuild's, and its slacks are from its whole sign-off, which gave SIGNOFF PASS.

@@ -24,53 +24,53 @@ signoff` runs it.
 
 This commit's RTL holds five mends of defects found after release 1.0,
 the candidate window at the peak of M and the centred timing error (see
-RTL freeze). Its base layout is run 27 (`make trim` in a clone, RTL of
-53f8e30, trim stage of 18a6f7c, `runs/27_timing_error_run.rst`). The
-whole sign-off run on it (`signoff run signoff/coded_analyzer.toml -j 5
---record`) began at 01:34 and had not ended when this commit was made:
-at 02:42 every group that had finished passed (electrical 19 of 19, slack
-39 of 39, lvs, power, ir, gatesim, rtl 7 of 7, mutants, routing and the
-rest), and the drc group was still running. So **this commit's RTL is not
-signed off**. The ECO revision of this RTL has
-not been signed off either. The table gives run 26's figures, signed off
-on both revisions with the RTL of d10ea8a, before the centred timing
-error (`runs/26_signoff.txt`, `runs/26_eco_signoff.txt`); run 27's trim
-database reads setup +0.037 ns and hold +0.015 ns on the trim stage's
-own extraction. The project's clock report stays open (Open items).
+RTL freeze). Its base revision is run 27, `make trim` of this commit's
+stage inputs (`runs/27_timing_error_run.rst`), and it is signed off: the
+whole sign-off run on its trim database at this commit's files gave
+SIGNOFF PASS with 29 groups passed (`runs/27_signoff.txt`). Its ECO
+revision, `make eco-trim` on that database, is laid out and passes its
+count against the base, but its sign-off run has not been made, so **the
+ECO revision of this RTL is not signed off**, and the block is not signed
+off on both revisions. The ECO column therefore gives run 26's ECO
+revision, signed off with the RTL of d10ea8a (`runs/26_eco_signoff.txt`),
+which still loses the clean packets that the centred timing error
+recovers. Run 27's ECO trim database reads setup +0.044 ns and fast hold
++0.016 ns on its own extraction. The project's clock report stays open
+(Open items).
 
-| Target | Required | Base (run 26, RTL of d10ea8a) | ECO revision (run 26, RTL of d10ea8a) | Where |
+| Target | Required | Base (run 27) | ECO revision (run 26, RTL of d10ea8a) | Where |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup +0.169 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | setup +0.159 ns (worst: port 1's add-compare-select, path metric 31 to 1) | sign-off (slack) |
-| Hold, fast and slow corners | 0 ns | met at every corner (worst +0.058 ns, fast) | met at every corner (worst +0.059 ns, fast) | sign-off (slack) |
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup +0.037 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | setup +0.159 ns (worst: port 1's add-compare-select, path metric 31 to 1) | sign-off (slack) |
+| Hold, fast and slow corners | 0 ns | met at every corner (worst +0.031 ns, fast: port 0's trace bank 3 address) | met at every corner (worst +0.059 ns, fast) | sign-off (slack) |
 | Recovery and removal | 0 ns | pass | pass | sign-off (slack) |
-| Shift mode | 50 ns scan clock | setup +28.72 ns, hold +0.058 ns | setup +28.76 ns, hold +0.059 ns | sign-off (slack) |
+| Shift mode | 50 ns scan clock | setup +29.25 ns, hold +0.031 ns | setup +28.76 ns, hold +0.059 ns | sign-off (slack) |
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles | `make bench`, sign-off (bench) |
 | Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 581 cycles over 24 a byte at most (retries run, whose packets fail candidates before the one that passes); 259 in the workload run | the same (retries and workload runs of the ECO bench) | `make bench`, `make eco-bench` |
 | Bench runs | all pass | 17 of 17 items, twelve runs | 17 of 17 items, against the model with the change order | sign-off (bench) |
 | Bench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | sign-off (gatesim) |
 | Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names | sign-off (equiv) |
-| Final netlist against the RTL | proved | proved (6 of 6) | proved against the patched RTL (7 of 7; 10 of 42,945 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | sign-off (rtl) |
+| Final netlist against the RTL | proved | proved (7 of 7; 10 of 43,794 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | proved against the patched RTL (7 of 7; 10 of 42,945 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | sign-off (rtl) |
 | Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | sign-off (crossings) |
 | Coverage of lines and branches | 90% | passes (3 of 3) | passes (3 of 3) | `make bench`, sign-off (coverage) |
-| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2): 29 of 30 and 18 of 20; `ring_node.sv:210` survives the bench and is caught by the configuration crossing bench, and the two re-encoder survivors are equivalent (Verification Plan, section 4) | passes (2 of 2) on the patched RTL, the same three survivors | sign-off (mutants); `make mutant-proofs` |
+| Mutants | 26 of 30, 14 of 20 control | passes (2 of 2): 29 of 30 and 18 of 20 (run 27); `ring_node.sv:210` survives the bench and is caught by the configuration crossing bench, and the two re-encoder survivors are equivalent (Verification Plan, section 4) | passes (2 of 2) on the patched RTL, the same three survivors | sign-off (mutants); `make mutant-proofs` |
 | Output trace against the cycle reference | identical | each difference is a listed change (the threshold's reset value, record word 4, the candidate window, the centred timing error in bursts, noise and preamble_noise) or follows a reset (ten of twelve cases change; ties and workload are identical) | every difference from the base is record word 15 or a decision at a tie (noise, retries, ties) | `make trace-compare`, `make eco-trace-compare` |
 | No control output unknown after reset | none | none | \- | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 72,473 logic cells after synthesis, buffers and ties aside (the size group passes); 1.699 mm2 of cells with the tree, repair and spares | the size group passes; 1.707 mm2 of cells | sign-off (size) |
+| Cells | about 33,000 planned; lock 66,000 | 73,786 logic cells after synthesis, buffers and ties aside (the size group passes); 1.733 mm2 of cells with the tree, repair and spares | the size group passes; 1.707 mm2 of cells | sign-off (size) |
 | ECO within 2% of the instances | 2% | \- | 1,266 cells added, removed, resized or renamed (1.35% of the base's cells), none moved without a change of type; 931 untouched nets rerouted | `make eco-trim`, `runs/26_acquisition_run.rst` |
 | Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6), the frozen table of the ECO trim stage listing each exception with its reason | sign-off (frozen) |
-| Utilization over the notched core | 54% | 54.8% (3,568 x 2,230 um) | \- | `make check_floorplan_final` |
-| Global route overflow | none | none, 7.67 m of wire | \- | run 26 |
+| Utilization over the notched core | 54% | 55.3% (3,568 x 2,230 um) | \- | `make check_floorplan_final` |
+| Global route overflow | none | none, 7.84 m of wire | \- | run 27 |
 | Routing violations | none | none; the routing group passes | none; the routing group passes | sign-off (routing) |
 | Supply grid | every supply pin connected | passes (7 of 7) | passes (7 of 7) | sign-off (grid) |
-| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report on the trim stage's extraction reads core registers 4.165 to 4.687 ns (0.522 ns, over 0.30: open) and fourteen gate groups 0.104 to 0.183 ns from the free registers (over 0.10: open), port registers inside their windows; the fast corner and the shift mode pass | tree unchanged (the frozen clock tree passes); clocks group passes (22 of 22) | sign-off (clocks), `make clock-report` |
+| Clock trees | clock pin slew at most 150 ps; port registers within the window; on the routed database, core registers within 0.30 ns and each gate's group within 0.10 ns of its clock's free registers | sign-off's clocks group passes (22 of 22); the project's report on the trim stage's extraction reads core registers 4.144 to 4.787 ns (0.643 ns, over 0.30: open) and seven gate groups 0.105 to 0.143 ns from the free registers (over 0.10: open), port registers inside their windows; the fast corner and the shift mode pass | tree unchanged (the frozen clock tree passes); clocks group passes (22 of 22) | sign-off (clocks), `make clock-report` |
 | Slew, capacitance and fanout | the kit's and the macros' limits | none over (19 of 19) | none over (19 of 19) | sign-off (electrical) |
 | Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-trim-scan-shift` |
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | `make spare_report` |
-| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 26) | pass (run 26's ECO trim) | `make handoff HANDOFF_REVISION=base` and `eco` |
+| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 27) | pass (run 26's ECO trim) | `make handoff_views HANDOFF_REVISION=base` and `eco` |
 | LVS | clean | clean (11 of 11) | clean (11 of 11) | sign-off (lvs) |
 | Antennas | clean | none over the ratio | none over the ratio | sign-off (antenna) |
-| Static drop per rail | 3% | passes; VDD 1.19 mV (0.10%), VSS 1.20 mV (0.10%) | passes; VDD 1.19 mV, VSS 1.20 mV (0.10% each) | sign-off (ir) |
-| Power | computed | passes (5 of 5); 117.32 mW | passes (5 of 5); 117.37 mW | sign-off (power) |
+| Static drop per rail | 3% | passes; VDD 1.41 mV (0.12%), VSS 1.09 mV (0.09%) | passes; VDD 1.19 mV, VSS 1.20 mV (0.10% each) | sign-off (ir) |
+| Power | computed | passes (5 of 5); 118.67 mW | passes (5 of 5); 117.37 mW | sign-off (power) |
 | DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean: the drc group passes (3 of 3), with the same notes | sign-off (drc) |
 
 ## Release 1.0
@@ -91,13 +91,15 @@ those stages' inputs. Later commits up to b1a59f7 add records and
 documents, and from ccd5182 the clock report reads the signed database's
 extraction. Up to b1a59f7 no stage's key changed, so `make -n trim` at
 that commit has nothing to do on release 1.0's databases. Later commits
-change the RTL, so every stage builds again (run 26). Run 24b's clock
-step on the extraction (`flow/scripts/clock_extracted.tcl`, outside the
-build and CI) runs at b1a59f7 on run 23's trim database
-(`runs/24_clock_extraction.rst`); run 26 does not need it.
+change the RTL, so every stage builds again (runs 26 and 27). Run 24b's
+clock step on the extraction (`flow/scripts/clock_extracted.tcl`, outside
+the build and CI) runs at b1a59f7 on run 23's trim database
+(`runs/24_clock_extraction.rst`); runs 26 and 27 do not need it.
 
 Release 1.0 has the five defects that the RTL freeze section lists, and
-the sync threshold that the candidate window replaced. Its signed
+the sync threshold that the candidate window replaced. No later release
+has been made: run 27's base revision is signed off, but its ECO revision
+is not. Its signed
 figures are those of `runs/23_signoff.txt` and `runs/23_eco_signoff.txt`.
 
 The release was not made by one `make signoff` from a clean checkout, as
@@ -179,7 +181,7 @@ off.
 | `make scan-shift` | a pattern shifted through every scan chain of the final netlist in Verilator |
 | `make rc-compare` | the estimator's wire parasitics against the signed database's extraction, net by net, and per-layer values fitted to the extraction (`build/rc_compare/fit.txt`) |
 | `make clock-report` | arrival, skew, slew and tree fanout of every clock, and the port registers' distance from the mean, at each corner and mode, on the signed database's extraction; in shift mode the scan enable's slack against its own input budget |
-| `make handoff` | hand-off views of each revision in `build/handoff/base` and `build/handoff/eco` (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners each in a session of its own, netlists with and without supply pins, SDC of both modes), then the hand-off LEF check (notch free on every layer, sample pins reachable from the notch), the check that no TopMetal2 shape is drawn and the check that each timing view carries its own corner; `HANDOFF_REVISION=base` or `eco` builds one (`doc/integration.rst`) |
+| `make handoff` | hand-off views of each revision in `build/handoff/base` and `build/handoff/eco` (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners each in a session of its own, netlists with and without supply pins, SDC of both modes), then the hand-off LEF check (notch free on every layer, sample pins reachable from the notch), the check that no TopMetal2 shape is drawn and the check that each timing view carries its own corner; `make handoff_views HANDOFF_REVISION=base` or `eco` builds one (`doc/integration.rst`) |
 | `make spare_report` | each spare flip-flop's clock leaf, its fanout, scan neighbours and tied inputs |
 | `make eco-dry-run` | synthesizes the change order's RTL from `eco/` and counts its cells against 2% of the base instances |
 | `make eco` | the ECO revision on the signed routed database: the patched RTL synthesized, its changed cones patched into a copy of the base database on spare cells and new cells beside them, the new registers on spare flops already on the decoders' clock leaves and chains, only the changed nets routed, then a round on the stage's extraction (a buffer at each pin over its limit, slew and capacitance repair with 10% margins, setup repair by sizing and pin swaps, hold repair, no base buffer removed and the clock tree held; `flow/scripts/eco_timing_round.tcl`) and a route of its changed nets, then the count of added, removed, resized and moved cells against 2% (`eco/README.rst`, section 5); the exchanged tie-rule cells take the RTL's instance names; `ECO_START` names another base |
@@ -197,12 +199,14 @@ off.
 
 ## Open items
 
-- The ECO revision of this RTL has not been laid out or signed off. Run
-  26's ECO revision was signed off on the RTL of d10ea8a; the change
-  order's patch applies to this RTL unchanged in content, and `make
+- The ECO revision of this RTL is not signed off. `make eco-trim` on run
+  27's trim database built it (1.37% of the base's cells changed by the
+  ECO stage, none moved without a change of type, setup +0.044 ns and
+  fast hold +0.016 ns on the ECO trim stage's own extraction), and `make
   eco-bench`, `make eco-trace-compare` and `make eco-decoder-depths` pass
-  on it, but `make eco-trim` on run 27's trim database and its sign-off
-  run are still to be made.
+  on the patched RTL. Its whole sign-off run (`signoff run
+  signoff/coded_analyzer_eco.toml -j 10 --record`, about two hours on
+  this machine) has not been made, and a release waits for it.
 - A change of `FREQ_SHIFT` within the 56 samples before a packet's phase
   sample n* makes the centre of the timing error a sum of symbols taken
   at two shifts (design review, section 7, row 8). No bench run places
@@ -228,14 +232,15 @@ off.
   0.511 ns with every gate group within 0.10 ns, but it was not signed off
   and is not part of the flow. Sign-off's own clocks group passes on both
   revisions. The row stays in `signoff/pending`.
-- `make signoff` from a clean checkout has not been run. Run 26's stages
-  took 8,427 s (2 h 20 min) from synthesis to the trim database, the ECO
-  stage 3,092 s and the ECO trim stage 1,554 s, and the base's
-  whole sign-off run 1 h 9 min on five threads (1 h 8 min on ten threads for the
-  ECO revision's), each beside other runs, which on the longest chain is
-  within the 6.5-hour budget but has not been shown in one run. The
-  signed databases were built stage by stage from committed files, run 26
-  in one clone (`runs/26_acquisition_run.rst`). Run 24, `make signoff`
+- `make signoff` from a clean checkout has not been run, and it does not
+  fit the 6.5-hour budget on the machine of run 27's rebuild. There the
+  stages took 16,161 s (4 h 29 min) from synthesis to the trim database
+  and the ECO stage 6,050 s, and the base's whole sign-off run 2 h 13 min
+  on five threads, each beside other runs. Run 26's stages had
+  taken 8,427 s to the trim database, the ECO stage 3,092 s and the ECO
+  trim stage 1,554 s, with each whole sign-off run about 1 h 9 min. Run
+  27's databases were built stage by stage from committed files in one
+  clone (`runs/27_timing_error_run.rst`). Run 24, `make signoff`
   from a fresh clone of ccd5182, reached release 1.0's final GDS with the
   same stage keys and byte-identical databases (`runs/24_clean_signoff.rst`).
 - The base's closure took five passes (runs 19 to 23). The closure
@@ -259,7 +264,7 @@ off.
   from the databases is the one that stands (0.94% on run 11's).
 - On release 1.0's RTL the mutants check caught 30 of 30 and 17 of 20;
   on this commit's RTL, whose reset handshakes and candidate window
-  changed the draw, it catches 29 of 30 and 18 of 20 (run 26's base
+  changed the draw, it catches 29 of 30 and 18 of 20 (run 27's base
   sign-off). The all draw's survivor (`ring_node.sv:210`, the ring node
   acknowledging at every ring edge) shows at no output within the
   specification's timing and is caught by the configuration crossing
