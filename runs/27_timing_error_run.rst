@@ -158,8 +158,16 @@ configuration's frozen table from that count.
 The whole sign-off run of the ECO revision (``signoff run
 signoff/coded_analyzer_eco.toml -j 8``, from 21:18) could not end before
 this record was written, so the ECO revision of this RTL is not signed
-off. The groups that had ended when this record was written had
-passed.
+off. At 21:45 the 21 groups that had ended had passed: lock, design,
+size, bench (17 of 17), structure, placement, equiv, parasitics,
+electrical (19 of 19), slack (39 of 39), antenna, corners, grid,
+coverage, crossings, frozen (6 of 6), exceptions, clocks (22 of 22),
+constrained, sdc and power (5 of 5). Its slack reports read setup
++0.044 ns at the slow corner (port 1's trace bank 4 to the far
+multiplexer's capture register, bit 43), hold +0.031 ns at the fast
+corner, and shift setup +29.24 ns. The routing, lvs, macros, ir,
+gatesim, rtl, mutants, drc and goals groups had not ended, and the run was
+stopped before it ended.
 
 6 Project Checks
 ================
@@ -173,8 +181,9 @@ as before: core clock registers 4.144 to 4.787 ns (0.643 ns against
 (against 0.10 ns). The fast corner and the shift mode passed. The base
 revision's hand-off views were built with their LEF, TopMetal2 and timing
 view checks passing. On the ECO trim database, ``make
-eco-trim-scan-shift`` passed on all ten chains. The ECO revision's
-hand-off views were being built when this record was written.
+eco-trim-scan-shift`` passed on all ten chains, and the ECO revision's
+hand-off views were built with their LEF, TopMetal2 and timing view
+checks passing.
 
 7 Checks on the RTL
 ===================
@@ -189,7 +198,8 @@ survivors. At c0a5e22, whose RTL is that of 53f8e30, ``make
 trace-compare`` (ten of twelve cases differ, each at a listed change or
 after a reset) and ``make eco-trace-compare`` (every difference a record
 word 15 value or a decision at a tie) passed again beside the rebuild,
-and a CI dry run of ``.ci/run`` with an empty HOME passed in 18 minutes.
+and a CI dry run of ``.ci/run`` with an empty HOME passed in 18 minutes
+(21 minutes at c2124bd, beside the ECO revision's sign-off run).
 
 8 Stage Keys
 ============

@@ -26,10 +26,11 @@ This commit's RTL holds five mends of defects found after release 1.0,
 the candidate window at the peak of M and the centred timing error (see
 RTL freeze). Its base revision is run 27, `make trim` of this commit's
 stage inputs (`runs/27_timing_error_run.rst`), and it is signed off: the
-whole sign-off run on its trim database at this commit's files gave
+whole sign-off run on its trim database, at the files of c0a5e22, whose
+stage inputs and base sign-off configuration this commit keeps, gave
 SIGNOFF PASS with 29 groups passed (`runs/27_signoff.txt`). Its ECO
 revision, `make eco-trim` on that database, is laid out and passes its
-count against the base, but its sign-off run has not been made, so **the
+count against the base, but no sign-off run on it has ended, so **the
 ECO revision of this RTL is not signed off**, and the block is not signed
 off on both revisions. The ECO column therefore gives run 26's ECO
 revision, signed off with the RTL of d10ea8a (`runs/26_eco_signoff.txt`),
@@ -204,9 +205,14 @@ off.
   ECO stage, none moved without a change of type, setup +0.044 ns and
   fast hold +0.016 ns on the ECO trim stage's own extraction), and `make
   eco-bench`, `make eco-trace-compare` and `make eco-decoder-depths` pass
-  on the patched RTL. Its whole sign-off run (`signoff run
-  signoff/coded_analyzer_eco.toml -j 10 --record`, about two hours on
-  this machine) has not been made, and a release waits for it.
+  on the patched RTL. Its hand-off views and `make eco-trim-scan-shift`
+  pass. A whole sign-off run on it had passed every group that had ended
+  (slack, electrical and frozen among them, setup +0.044 ns and hold
+  +0.031 ns) when this commit was made, with drc, lvs, rtl, gatesim and
+  mutants still running. It was stopped before it ended, so it gave no
+  verdict. A whole run (`signoff run signoff/coded_analyzer_eco.toml -j
+  10 --record`) takes over two hours on this machine, and a release waits
+  for it.
 - A change of `FREQ_SHIFT` within the 56 samples before a packet's phase
   sample n* makes the centre of the timing error a sum of symbols taken
   at two shifts (design review, section 7, row 8). No bench run places
@@ -281,5 +287,11 @@ off.
 - The measured size is about twice the planned 33,000 cells; the locked
   limits plan 66,000, which the synthesized count stays within (1.5 times
   is allowed).
+- In run 27's base Liberty views a few host port constraints rise from
+  the slow to the fast corner (the hold of `host_rd_addr[0]`, 0.040 ns
+  slow and 0.092 ns fast, and the holds of `host_rd_release`), and the
+  reset ports' recovery constraints are well below run 23's. The timing
+  view check compares only clock-to-output and insertion delay, and these
+  arcs have not been examined (Integration Notes, sections 5.2 and 6).
 - Bursts need at least three samples after a packet's last symbol
   (interface datasheet, section 2).
