@@ -72,9 +72,9 @@ as the first build's on the same thread counts. The rebuild's placement
 and tree stages ran beside a CI dry run, and its closure stage beside the
 two trace comparisons.
 
-The stages ran beside model runs, benches and probes of one to six
-threads. Global routing ended without overflow on 7.84 m of wire, with
-Metal2 and Metal3 at 37% of their resources, and the detailed route left
+The first build's stages ran beside model runs, benches and probes of
+one to six threads. Global routing ended without overflow on 7.84 m of
+wire, with Metal2 and Metal3 at 37% of their resources, and the detailed route left
 no violation. The closure stage's first extraction of the routed database
 read setup -0.090 ns and fast hold -0.015 ns, with 6 slew and 3
 capacitance misses.
@@ -156,18 +156,17 @@ rewired (``7_3_count.rpt``). ``make eco-trim-frozen`` wrote the sign-off
 configuration's frozen table from that count.
 
 The whole sign-off run of the ECO revision (``signoff run
-signoff/coded_analyzer_eco.toml -j 8``, from 21:18) could not end before
-this record was written, so the ECO revision of this RTL is not signed
-off. At 21:45 the 21 groups that had ended had passed: lock, design,
-size, bench (17 of 17), structure, placement, equiv, parasitics,
-electrical (19 of 19), slack (39 of 39), antenna, corners, grid,
-coverage, crossings, frozen (6 of 6), exceptions, clocks (22 of 22),
-constrained, sdc and power (5 of 5). Its slack reports read setup
+signoff/coded_analyzer_eco.toml -j 8``, from 21:18) was stopped before
+it ended, so the ECO revision of this RTL is not signed off. At 21:45
+the 21 groups that had ended had passed: lock, design, size, bench (17
+of 17), structure, placement, equiv, parasitics, electrical (19 of 19),
+slack (39 of 39), antenna, corners, grid, coverage, crossings, frozen (6
+of 6), exceptions, clocks (22 of 22), constrained, sdc and power (5 of
+5). Its slack reports read setup
 +0.044 ns at the slow corner (port 1's trace bank 4 to the far
 multiplexer's capture register, bit 43), hold +0.031 ns at the fast
 corner, and shift setup +29.24 ns. The routing, lvs, macros, ir,
-gatesim, rtl, mutants, drc and goals groups had not ended, and the run was
-stopped before it ended.
+gatesim, rtl, mutants, drc and goals groups had not ended.
 
 6 Project Checks
 ================

@@ -35,9 +35,7 @@ ECO revision of this RTL is not signed off**, and the block is not signed
 off on both revisions. The ECO column therefore gives run 26's ECO
 revision, signed off with the RTL of d10ea8a (`runs/26_eco_signoff.txt`),
 which still loses the clean packets that the centred timing error
-recovers. Run 27's ECO trim database reads setup +0.044 ns and fast hold
-+0.016 ns on its own extraction. The project's clock report stays open
-(Open items).
+recovers (Open items). The project's clock report stays open as well.
 
 | Target | Required | Base (run 27) | ECO revision (run 26, RTL of d10ea8a) | Where |
 |---|---|---|---|---|
@@ -201,11 +199,10 @@ off.
 ## Open items
 
 - The ECO revision of this RTL is not signed off. `make eco-trim` on run
-  27's trim database built it (1.37% of the base's cells changed by the
-  ECO stage, none moved without a change of type, setup +0.044 ns and
-  fast hold +0.016 ns on the ECO trim stage's own extraction), and `make
-  eco-bench`, `make eco-trace-compare` and `make eco-decoder-depths` pass
-  on the patched RTL. Its hand-off views and `make eco-trim-scan-shift`
+  27's trim database built it (1.37% of the base's cells changed, none
+  moved without a change of type), and `make eco-bench`, `make
+  eco-trace-compare` and `make eco-decoder-depths` pass on the patched
+  RTL. Its hand-off views and `make eco-trim-scan-shift`
   pass. A whole sign-off run on it had passed every group that had ended
   (slack, electrical and frozen among them, setup +0.044 ns and hold
   +0.031 ns) when this commit was made, with drc, lvs, rtl, gatesim and
