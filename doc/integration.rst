@@ -53,10 +53,9 @@ stage follows the closure stage, and on run 27's closure database it added
 42 buffers and five antenna diodes and moved no cell. The figures come from
 the base revision's views of that database, from its sign-off run at commit
 c0a5e22, which ended with SIGNOFF PASS, and from the project's checks on
-it. Section 8 gives run 23's fault comparison, and section 9 gives run
-23's ECO revision, because run 27's ECO revision is not signed off. Each
-of those sections says so, as does every other figure that is not run
-27's.
+it. Section 8 gives run 23's fault comparison, and says so, as does
+every other figure that is not run 27's. Section 9 compares the views of
+run 27's ECO revision, signed off at commit 5ac30e7, with the base's.
 
 2 Outline and layers
 ====================
@@ -462,14 +461,11 @@ clock-to-output 0.41 to 0.45 of the slow view's on the core clock, 0.39 to
 ===========
 
 The two revisions differ only as given in the following table, which
-compares the ECO revision's views of run 23's trim database with run 23's
-base. Run 27's ECO revision is laid out but not signed off, so every
-figure of this section is run 23's. The ECO adds cells
-and rewires their neighbours on the routed base database, and leaves the
-outline, pins, supply straps and clock tree as built. In run 23 every base
-cell kept its place, except five spare gates that the patch took and sized
-up and four base cells that the ECO's timing round sized up, which
-legalization moved by up to 15 um.
+compares the views of run 27's ECO revision (``make eco-trim`` on run
+27's trim database) with those of run 27's base. The ECO adds cells and
+rewires their neighbours on the routed base database, and leaves the
+outline, pins, supply straps and clock tree as built. In run 27 no base
+cell moved without a change of type.
 
 =========================  ===================================  ===========================================
 Item                       Base revision                        ECO revision
@@ -480,34 +476,42 @@ Record word 15             spare, reads zero                    bits 7:0 count t
                                                                 reported candidate, saturating at 255
 Decoder tie cells          ``sg13g2_tiehi``                     ``sg13g2_tielo`` in the same places, named
                                                                 after the RTL's instances
-Added cells                none                                 1,073 (1.19% of the base's 90,310 cells
-                                                                without fillers), with 209 removed, 15
-                                                                resized and 18 renamed, 1,315 changed in
-                                                                all (1.46%)
-Flip-flops                 12,669, on run 23's ten chains       the same 12,669, of which 18 spare
-                                                                flip-flops on core chains 3, 4, 6 and 7
-                                                                are the tie flag and count of each decoder
+Added cells                none                                 1,061 (1.11% of the base's 95,614 cells
+                                                                without fillers), with 198 removed, 33
+                                                                resized and 18 renamed, 1,310 changed in
+                                                                all (1.37%)
+Flip-flops                 13,099, on ten chains                the same 13,099, of which the 18 spare
+                                                                flip-flops beside the two decoders, nine
+                                                                each, are the tie flag and count of each
+                                                                decoder
 =========================  ===================================  ===========================================
 
-The cell counts are those of run 23's ECO stage comparison with its base
-database, in which the two tie cells count as removed and added, because
-they take new names (``u_port0.u_decoder.u_acs.u_tie_rule.u_cell`` and
-``u_port1.u_decoder.u_acs.u_tie_rule.u_cell``). The tie cells,
-flip-flops and chains are read from run 23's two logical netlists. The tie
-count is described in full in the change order's notes (Change Order: Tie
-Rule and Tie Count of State 0, section 2).
+The cell counts are those of the ECO trim stage's comparison with its
+base database (``7_3_count.rpt``), in which the two tie cells count as
+removed and added, because they take new names
+(``u_port0.u_decoder.u_acs.u_tie_rule.u_cell`` and
+``u_port1.u_decoder.u_acs.u_tie_rule.u_cell``). The tie cells and
+flip-flops are read from run 27's two logical netlists. The tie count is
+described in full in the change order's notes (Change Order: Tie Rule and
+Tie Count of State 0, section 2).
 
-In run 23 the ECO revision's LEF was byte for byte the base's. Its
-Liberty views held the same arcs as the base's, and no value at the least
-load or slew of a table differed from the base's by more than 110 ps (the
-setup of ``scan_en`` against the ring clock at the slow corner). On the
-reset ports the largest difference was 36 ps (the recovery of
-``core_rst_n`` against the core clock), and on the other ports and the
-clock pins 19 ps (the setup of ``p1_sample_i[8]``). Its core clock's
-largest insertion was 4.75 ns at the slow corner, against the base's
-4.76 ns. How far run 27's ECO revision differs from the base figures of
-sections 5 to 7 is not known until its views are built.
+Run 27's ECO revision's LEF is byte for byte the base's. Its Liberty
+views hold the same 501 arcs as the base's at each corner. At the least
+load or slew of each table, the largest differences from the base at
+each corner are those of the following table (ECO less base; the arc
+named is the slow corner's).
 
-Run 23's ECO revision was signed off at commit f9441e7 with SIGNOFF PASS,
-30 groups passed, drc and ir among them. No sign-off run of run 27's ECO
-revision has been made.
+=======================  =======================================  ==========  ==========  ==========
+Ports                    Arc                                      Slow (ps)   Typ (ps)    Fast (ps)
+=======================  =======================================  ==========  ==========  ==========
+reset ports              recovery of ``core_rst_n``, ring clock   +123        +94         +76
+test ports               setup of ``test_mode``, ring clock       +122        +94         +76
+other ports              hold of ``p1_sample_i[10]``, core clock  +11         +7          -4
+clock pins               largest insertion of the core clock      +6          +4          +3
+=======================  =======================================  ==========  ==========  ==========
+
+The core clock's largest insertion is 4.70 ns at the slow corner, against
+the base's 4.69 ns.
+
+Run 27's ECO revision is signed off: its whole sign-off run gave SIGNOFF
+PASS with 30 groups passed, drc and ir among them (release 1.1).

@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    27_timing_error_run.rst
-   Run 27: the base layout of the centred timing error
+   Run 27: both revisions of the centred timing error
    ==========================================================================
 
-==================================================
-Run 27: Base Layout of the Centred Timing Error
-==================================================
+===========================================================
+Run 27: Both Revisions of the Centred Timing Error
+===========================================================
 
 Run 27 is ``make trim`` in a clone of the project
 (``/var/cache/coded_analyzer/run27``, its ``build`` a link to an empty
@@ -16,7 +16,9 @@ the last preamble repeat (Block Specification, section 5.3). The flow's
 files are run 26's, with the trim stage of 18a6f7c. The first build was
 no longer at hand when its sign-off was to be run again, so every stage
 was built once more in a fresh clone of c0a5e22, whose stage inputs are
-those of 18a6f7c.
+those of 18a6f7c. On a new machine, both revisions were built a
+third time in a fresh clone of 5ac30e7, with the same stage keys, and the
+ECO revision was signed off there (section 5).
 
 1 Placement Attempts
 ====================
@@ -48,22 +50,22 @@ endpoint.
 2 Stage Times
 =============
 
-The stage times of both builds (``build/flow/stage_times.txt``) are
-given beside run 26's in the following table.
+The stage times of the three builds (``build/flow/stage_times.txt``)
+are given beside run 26's in the following table.
 
-==============  ==============  ==============  ==============  ==============
-Stage           Key             First (s)       Rebuild (s)     Run 26 (s)
-==============  ==============  ==============  ==============  ==============
-synthesis       676366d86902    190             257             216
-floorplan       137f81011a31    86              155             96
-placement       60a310ed81b6    957             1,326           780
-tree            f8ff5e152193    927             1,042           816
-global route    5a34f041bd8b    1,070           1,614           916
-detailed route  5e100ebf48fd    1,958           3,779           2,002
-final           c4a070a92f36    273             425             237
-closure         ae5caef14760    2,565           4,542           2,393
-trim            d4ca2a942d3b    1,536           3,021           971
-==============  ==============  ==============  ==============  ==============
+==============  ==============  ==============  ==============  ==============  ==============
+Stage           Key             First (s)       Rebuild (s)     Third (s)       Run 26 (s)
+==============  ==============  ==============  ==============  ==============  ==============
+synthesis       676366d86902    190             257             199             216
+floorplan       137f81011a31    86              155             108             96
+placement       60a310ed81b6    957             1,326           921             780
+tree            f8ff5e152193    927             1,042           706             816
+global route    5a34f041bd8b    1,070           1,614           974             916
+detailed route  5e100ebf48fd    1,958           3,779           1,636           2,002
+final           c4a070a92f36    273             425             233             237
+closure         ae5caef14760    2,565           4,542           2,110           2,393
+trim            d4ca2a942d3b    1,536           3,021           1,376           971
+==============  ==============  ==============  ==============  ==============  ==============
 
 The rebuild gave every stage the key of the first build. Its closure
 stage's first extraction and its trim database read the same slacks as
@@ -71,6 +73,14 @@ the first build's, given below. Its stages took 1.1 to 2.0 times as long
 as the first build's on the same thread counts. The rebuild's placement
 and tree stages ran beside a CI dry run, and its closure stage beside the
 two trace comparisons.
+
+The third build ran on a new machine, in a fresh clone of 5ac30e7,
+whose stage inputs are those of c0a5e22. Every stage took the key of the
+first build, and synthesis to the trim database took 8,263 s, its
+placement beside a CI dry run and its other stages alone. Its closure
+stage's first extraction and its trim database read the same slacks as
+the first build's, and its trim stage again counted 47 new cells against
+the closure database.
 
 The first build's stages ran beside model runs, benches and probes of
 one to six threads. Global routing ended without overflow on 7.84 m of
@@ -155,18 +165,41 @@ the revision counts 1,310 cells added, removed, resized or renamed
 rewired (``7_3_count.rpt``). ``make eco-trim-frozen`` wrote the sign-off
 configuration's frozen table from that count.
 
-The whole sign-off run of the ECO revision (``signoff run
-signoff/coded_analyzer_eco.toml -j 8``, from 21:18) was stopped before
-it ended, so the ECO revision of this RTL is not signed off. At 21:45
-the 21 groups that had ended had passed: lock, design, size, bench (17
-of 17), structure, placement, equiv, parasitics, electrical (19 of 19),
-slack (39 of 39), antenna, corners, grid, coverage, crossings, frozen (6
-of 6), exceptions, clocks (22 of 22), constrained, sdc and power (5 of
-5). Its slack reports read setup
-+0.044 ns at the slow corner (port 1's trace bank 4 to the far
-multiplexer's capture register, bit 43), hold +0.031 ns at the fast
-corner, and shift setup +29.24 ns. The routing, lvs, macros, ir,
-gatesim, rtl, mutants, drc and goals groups had not ended.
+The first whole sign-off run of the ECO revision (``signoff run
+signoff/coded_analyzer_eco.toml -j 8``, from 21:18) was stopped before it
+ended, with the 21 groups that had ended passed.
+
+On the third build, ``make eco-trim`` ran on the new machine, beside the
+base's hand-off views for its first six minutes: the
+ECO stage (key 2f36843b5cf0) took 2,986 s and the ECO trim stage (key
+54e887c42cfb) 1,129 s, on ten threads. Both gave the keys of the earlier
+build, the same extraction slacks (setup +0.044 ns, hold +0.189 ns slow
+and +0.016 ns fast) and the same count against the base (1,310 cells,
+1.37%, none moved, 746 untouched nets rewired). ``make eco-trim-frozen``
+wrote a frozen table identical to the committed one. After ``make
+eco-cases``, the whole sign-off run ``signoff run
+signoff/coded_analyzer_eco.toml -j 12 --record``, in the clone at
+5ac30e7, ran from 09:53 to 11:00 and gave SIGNOFF PASS with 30 groups
+passed (``27_eco_signoff.txt``); drc was the last group to end, after
+4,014 s. Its figures are given in the following table.
+
+==============================  ======================================================
+Item                            Run 27's ECO sign-off
+==============================  ======================================================
+setup, slow corner              +0.044 ns, port 1's trace bank 4 to the far
+                                multiplexer's capture register (bit 43)
+hold, fast corner               +0.031 ns, port 0's trace bank 3 address
+shift mode                      setup +29.24 ns, hold +0.031 ns
+rtl                             7 of 7 against the patched RTL; 10 of 43,833
+                                compare points rest on 20,000 random cycles
+mutants                         2 of 2 on the patched RTL, 29 of 30 and 18 of 20,
+                                the three known survivors
+frozen                          6 of 6
+static drop                     VDD 1.41 mV (0.12%), VSS 1.09 mV (0.09%)
+power                           118.71 mW
+size                            74,767 logic cells, buffers and ties aside;
+                                1.740 mm2 of cells
+==============================  ======================================================
 
 6 Project Checks
 ================
@@ -182,7 +215,10 @@ revision's hand-off views were built with their LEF, TopMetal2 and timing
 view checks passing. On the ECO trim database, ``make
 eco-trim-scan-shift`` passed on all ten chains, and the ECO revision's
 hand-off views were built with their LEF, TopMetal2 and timing view
-checks passing.
+checks passing. On the third build, both revisions' hand-off views
+were built again with the same three checks passing, and ``make
+eco-trim-scan-shift`` passed again; the project checks of the base were
+not run again there.
 
 7 Checks on the RTL
 ===================
@@ -206,5 +242,7 @@ and a CI dry run of ``.ci/run`` with an empty HOME passed in 18 minutes
 In the clone at c0a5e22, after both stages had ended, ``make -n trim``
 had nothing to do, and ``make -n eco-trim`` found nothing to do for the
 ECO synthesis, ``eco-stage`` and ``eco-trim-stage``, so every stage key of
-both revisions matches the stamp of the database that it built. The
-commit that adds this record changes no stage input.
+both revisions matches the stamp of the database that it built. In the
+clone at 5ac30e7, after the third build and the ECO sign-off run, ``make
+-n trim`` and ``make -n eco-trim`` again had nothing to do. The commit
+that adds this record changes no stage input.

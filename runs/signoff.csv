@@ -16,16 +16,16 @@ coded_analyzer,timed_endpoints,93428
 coded_analyzer,wire_length_um,6.03993e+06
 coded_analyzer_eco,bench_analysis_overhead_cycles,259
 coded_analyzer_eco,bench_sync_latency_cycles,11
-coded_analyzer_eco,cell_area_um2,1.70685e+06
+coded_analyzer_eco,cell_area_um2,1.74002e+06
 coded_analyzer_eco,core_area_um2,7.83157e+06
 coded_analyzer_eco,die_area_um2,7.95664e+06
-coded_analyzer_eco,excepted_endpoints,77784
+coded_analyzer_eco,excepted_endpoints,79482
 coded_analyzer_eco,exceptions,11
-coded_analyzer_eco,hold_slack_ns,0.059105
+coded_analyzer_eco,hold_slack_ns,0.030796
 coded_analyzer_eco,max_delays_ns,58.51
 coded_analyzer_eco,period_ns,8.51
-coded_analyzer_eco,power_mw,117.369
-coded_analyzer_eco,setup_slack_ns,0.158523
-coded_analyzer_eco,synth_cells,141129
-coded_analyzer_eco,timed_endpoints,91515
-coded_analyzer_eco,wire_length_um,5.99113e+06
+coded_analyzer_eco,power_mw,118.708
+coded_analyzer_eco,setup_slack_ns,0.04409
+coded_analyzer_eco,synth_cells,145148
+coded_analyzer_eco,timed_endpoints,93500
+coded_analyzer_eco,wire_length_um,6.12067e+06

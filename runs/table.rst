@@ -107,6 +107,9 @@ Run   RTL                    Stage reached       WNS (ns)  TNS (ns)    Hold (ns)
 27    53f8e30                trim stage, sign-   +0.037    0           +0.031     0         0       3.73 (55.3%)     synthesis to trim
                              off whole (PASS)                                                                        269.4 min, sign-off
                                                                                                                      133 min
+27e   53f8e30 with the       ECO trim stage,     +0.044    0           +0.031     \-        0       3.73             ECO 49.8 min, ECO trim
+      change order           sign-off whole                                                                          18.8 min, sign-off 67
+                             (PASS)                                                                                  min
 ====  =====================  ==================  ========  ==========  =========  ========  ======  ===============  ==========================
 
 Run 1 is recorded in ``01_first_synthesis.rst``, run 2 in
@@ -149,4 +152,4 @@ clock step of ``24_clock_extraction.rst`` on run 23's trim database and
 routed it; its slacks are the step's own extraction of the routed result
 (marked "stage"), and it was not signed off. Run 24 is ``make signoff`` from a clean
 clone (``24_clean_signoff.rst``); its stages to the final database gave
-run 19's results with the same keys, so its slacks are run 19's. Run 25 (``25_fixes_run.rst``) is the base of 42fb797's RTL; its sign-off passed the slack group, whose figures the excerpt does not give, and failed two groups that the next RTL's layout mends. Run 26 (``26_acquisition_run.rst``) is the base of d10ea8a's RTL; its slacks are from its whole sign-off, which gave SIGNOFF PASS. Run 27 (``27_timing_error_run.rst``) is the base of 53f8e30's RTL, built twice with the same stage keys; its wall time is the rebuild's, and its slacks are from its whole sign-off, which gave SIGNOFF PASS.
+run 19's results with the same keys, so its slacks are run 19's. Run 25 (``25_fixes_run.rst``) is the base of 42fb797's RTL; its sign-off passed the slack group, whose figures the excerpt does not give, and failed two groups that the next RTL's layout mends. Run 26 (``26_acquisition_run.rst``) is the base of d10ea8a's RTL; its slacks are from its whole sign-off, which gave SIGNOFF PASS. Run 27 (``27_timing_error_run.rst``) is the base of 53f8e30's RTL, built three times with the same stage keys; its wall time is the second build's, and its slacks are from its whole sign-off, which gave SIGNOFF PASS. Run 27e is its ECO revision, ``make eco-trim`` on run 27's trim database in the third build; its slacks are from its whole sign-off, which gave SIGNOFF PASS, and its global route was incremental, with no overflow figure of its own.

@@ -24,38 +24,34 @@ signoff` runs it.
 
 This commit's RTL holds five mends of defects found after release 1.0,
 the candidate window at the peak of M and the centred timing error (see
-RTL freeze). Its base revision is run 27, `make trim` of this commit's
-stage inputs (`runs/27_timing_error_run.rst`), and it is signed off: the
-whole sign-off run on its trim database, at the files of c0a5e22, whose
-stage inputs and base sign-off configuration this commit keeps, gave
-SIGNOFF PASS with 29 groups passed (`runs/27_signoff.txt`). Its ECO
-revision, `make eco-trim` on that database, is laid out and passes its
-count against the base, but no sign-off run on it has ended, so **the
-ECO revision of this RTL is not signed off**, and the block is not signed
-off on both revisions. The ECO column therefore gives run 26's ECO
-revision, signed off with the RTL of d10ea8a (`runs/26_eco_signoff.txt`),
-which still loses the clean packets that the centred timing error
-recovers (Open items). The project's clock report stays open as well.
+RTL freeze). Both of its revisions are signed off, and are release 1.1
+(see Release 1.1). The base revision is run 27, `make trim` of this
+commit's stage inputs, and its whole sign-off run gave SIGNOFF PASS with
+29 groups passed (`runs/27_signoff.txt`). The ECO revision is `make
+eco-trim` on that database, and its whole sign-off run gave SIGNOFF PASS
+with 30 groups passed (`runs/27_eco_signoff.txt`). Both are recorded in
+`runs/27_timing_error_run.rst`. The project's clock report stays open
+(Open items).
 
-| Target | Required | Base (run 27) | ECO revision (run 26, RTL of d10ea8a) | Where |
+| Target | Required | Base (run 27) | ECO revision (run 27) | Where |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup +0.037 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | setup +0.159 ns (worst: port 1's add-compare-select, path metric 31 to 1) | sign-off (slack) |
-| Hold, fast and slow corners | 0 ns | met at every corner (worst +0.031 ns, fast: port 0's trace bank 3 address) | met at every corner (worst +0.059 ns, fast) | sign-off (slack) |
+| Core clock, slow corner 1.08 V 125 C | 8.51 ns (117.5 MHz) | setup +0.037 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | setup +0.044 ns (worst: port 1's trace bank 4 to the far multiplexer's capture register) | sign-off (slack) |
+| Hold, fast and slow corners | 0 ns | met at every corner (worst +0.031 ns, fast: port 0's trace bank 3 address) | met at every corner (worst +0.031 ns, fast: port 0's trace bank 3 address) | sign-off (slack) |
 | Recovery and removal | 0 ns | pass | pass | sign-off (slack) |
-| Shift mode | 50 ns scan clock | setup +29.25 ns, hold +0.031 ns | setup +28.76 ns, hold +0.059 ns | sign-off (slack) |
+| Shift mode | 50 ns scan clock | setup +29.25 ns, hold +0.031 ns | setup +29.24 ns, hold +0.031 ns | sign-off (slack) |
 | Sync strobe after the completing sample | at most 12 cycles | 11 cycles | 11 cycles | `make bench`, sign-off (bench) |
 | Analysis of an S=8 packet with four candidates | 1,000 cycles plus 24 a byte | 581 cycles over 24 a byte at most (retries run, whose packets fail candidates before the one that passes); 259 in the workload run | the same (retries and workload runs of the ECO bench) | `make bench`, `make eco-bench` |
 | Bench runs | all pass | 17 of 17 items, twelve runs | 17 of 17 items, against the model with the change order | sign-off (bench) |
 | Bench on the synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | sign-off (gatesim) |
 | Equivalence of final and synthesized netlists | proved | proved (6 of 6) | proved (6 of 6), the spare flops under their registers' names | sign-off (equiv) |
-| Final netlist against the RTL | proved | proved (7 of 7; 10 of 43,794 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | proved against the patched RTL (7 of 7; 10 of 42,945 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | sign-off (rtl) |
+| Final netlist against the RTL | proved | proved (7 of 7; 10 of 43,794 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | proved against the patched RTL (7 of 7; 10 of 43,833 compare points rest on 20,000 random cycles, the re-encoders' restructured multipliers, as the command notes) | sign-off (rtl) |
 | Clock-domain crossings | every one listed with its scheme | 13 of 13 items pass | 13 of 13 items pass | sign-off (crossings) |
 | Coverage of lines and branches | 90% | passes (3 of 3) | passes (3 of 3) | `make bench`, sign-off (coverage) |
 | Mutants | 26 of 30, 14 of 20 control | passes (2 of 2): 29 of 30 and 18 of 20 (run 27); `ring_node.sv:210` survives the bench and is caught by the configuration crossing bench, and the two re-encoder survivors are equivalent (Verification Plan, section 4) | passes (2 of 2) on the patched RTL, the same three survivors | sign-off (mutants); `make mutant-proofs` |
 | Output trace against the cycle reference | identical | each difference is a listed change (the threshold's reset value, record word 4, the candidate window, the centred timing error in bursts, noise and preamble_noise) or follows a reset (ten of twelve cases change; ties and workload are identical) | every difference from the base is record word 15 or a decision at a tie (noise, retries, ties) | `make trace-compare`, `make eco-trace-compare` |
 | No control output unknown after reset | none | none | \- | `make four-state` |
-| Cells | about 33,000 planned; lock 66,000 | 73,786 logic cells after synthesis, buffers and ties aside (the size group passes); 1.733 mm2 of cells with the tree, repair and spares | the size group passes; 1.707 mm2 of cells | sign-off (size) |
-| ECO within 2% of the instances | 2% | \- | 1,266 cells added, removed, resized or renamed (1.35% of the base's cells), none moved without a change of type; 931 untouched nets rerouted | `make eco-trim`, `runs/26_acquisition_run.rst` |
+| Cells | about 33,000 planned; lock 66,000 | 73,786 logic cells after synthesis, buffers and ties aside (the size group passes); 1.733 mm2 of cells with the tree, repair and spares | 74,767 logic cells after synthesis, buffers and ties aside (the size group passes); 1.740 mm2 of cells | sign-off (size) |
+| ECO within 2% of the instances | 2% | \- | 1,310 cells added, removed, resized or renamed (1.37% of the base's cells), none moved without a change of type; 746 untouched nets rewired | `make eco-trim`, `runs/27_timing_error_run.rst` |
 | Frozen base under the ECO | clock tree and untouched placement kept | \- | passes (6 of 6), the frozen table of the ECO trim stage listing each exception with its reason | sign-off (frozen) |
 | Utilization over the notched core | 54% | 55.3% (3,568 x 2,230 um) | \- | `make check_floorplan_final` |
 | Global route overflow | none | none, 7.84 m of wire | \- | run 27 |
@@ -65,52 +61,48 @@ recovers (Open items). The project's clock report stays open as well.
 | Slew, capacitance and fanout | the kit's and the macros' limits | none over (19 of 19) | none over (19 of 19) | sign-off (electrical) |
 | Scan chains | all shift | all ten chains shift | all ten chains shift | `make scan-shift`, `make eco-trim-scan-shift` |
 | Spare flip-flops on clock leaves | fanout at most 8, on the chains | pass (24) | 18 of the 24 hold the new registers | `make spare_report` |
-| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 27) | pass (run 26's ECO trim) | `make handoff_views HANDOFF_REVISION=base` and `eco` |
+| Hand-off views: LEF with the notch free, no TopMetal2 shape, each timing view at its own corner | pass | pass (run 27) | pass (run 27's ECO trim) | `make handoff_views HANDOFF_REVISION=base` and `eco` |
 | LVS | clean | clean (11 of 11) | clean (11 of 11) | sign-off (lvs) |
 | Antennas | clean | none over the ratio | none over the ratio | sign-off (antenna) |
-| Static drop per rail | 3% | passes; VDD 1.41 mV (0.12%), VSS 1.09 mV (0.09%) | passes; VDD 1.19 mV, VSS 1.20 mV (0.10% each) | sign-off (ir) |
-| Power | computed | passes (5 of 5); 118.67 mW | passes (5 of 5); 117.37 mW | sign-off (power) |
+| Static drop per rail | 3% | passes; VDD 1.41 mV (0.12%), VSS 1.09 mV (0.09%) | passes; VDD 1.41 mV (0.12%), VSS 1.09 mV (0.09%) | sign-off (ir) |
+| Power | computed | passes (5 of 5); 118.67 mW | passes (5 of 5); 118.71 mW | sign-off (power) |
 | DRC | clean, no waiver | clean: the drc group passes (3 of 3); the command notes that it did not check density and that the SRAM macros are black boxes | clean: the drc group passes (3 of 3), with the same notes | sign-off (drc) |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f9441e7. Both signed databases were built from its
-files, and each passed a whole run of the sign-off command:
+Release 1.1 is commit 5ac30e7. Both signed databases of run 27 are built
+from its files, and each passed a whole run of the sign-off command:
 
 | Revision | Database | Stage runs | Sign-off run | Verdict |
-|---|---|---|---|---|---|
-| Base | run 23's trim database | run 19 to the final GDS, run 22's closure stage, run 23's trim stage | whole, `-j 5 --record` at 0cb1095, 00:16 to 02:32 | SIGNOFF PASS, 29 passed |
-| ECO | `make eco` on run 23's trim database | run 23's ECO stage, at 0cb1095 | whole, `-j 8 --record` at f9441e7, 01:47 to 03:53 | SIGNOFF PASS, 30 passed |
+|---|---|---|---|---|
+| Base | run 27's trim database | `make trim`, synthesis to the trim stage, at c0a5e22 and again at 5ac30e7 with every stage key the same | whole, `-j 5 --record` at c0a5e22 | SIGNOFF PASS, 29 passed |
+| ECO | `make eco-trim` on run 27's trim database | the ECO and ECO trim stages at 5ac30e7 | whole, `-j 12 --record` at 5ac30e7 | SIGNOFF PASS, 30 passed |
 
-Between 0cb1095 and f9441e7 only the ECO's frozen table, the reason in the
-ECO configuration and the pending rows changed. At f9441e7 every stage key
-of both revisions matches the stamp of the database that it built (`make
--n trim` and `make -n eco` have nothing to do), so the committed files are
-those stages' inputs. Later commits up to b1a59f7 add records and
-documents, and from ccd5182 the clock report reads the signed database's
-extraction. Up to b1a59f7 no stage's key changed, so `make -n trim` at
-that commit has nothing to do on release 1.0's databases. Later commits
-change the RTL, so every stage builds again (runs 26 and 27). Run 24b's
-clock step on the extraction (`flow/scripts/clock_extracted.tcl`, outside
-the build and CI) runs at b1a59f7 on run 23's trim database
-(`runs/24_clock_extraction.rst`); runs 26 and 27 do not need it.
-
-Release 1.0 has the five defects that the RTL freeze section lists, and
-the sync threshold that the candidate window replaced. No later release
-has been made: run 27's base revision is signed off, but its ECO revision
-is not. Its signed
-figures are those of `runs/23_signoff.txt` and `runs/23_eco_signoff.txt`.
+Between c0a5e22 and 5ac30e7 only documents, run records and the ECO's
+frozen table changed; `make eco-trim-frozen` writes that table from the
+ECO trim stage's count, and wrote it again unchanged on the database that
+was signed off. The base sign-off configuration is the same at both
+commits. At 5ac30e7 every stage key of both revisions matches the stamp
+of the database that it built (`make -n trim` and `make -n eco-trim`
+have nothing to do), so the committed files are those stages' inputs.
+Later commits add records and documents and change no stage input.
 
 The release was not made by one `make signoff` from a clean checkout, as
-the release target asks. The stages ran one after another over several
-sessions, and that command, at about 8.7 hours on this machine, does not
-fit its 6.5-hour budget. The project's clock report is open on both
-revisions (0.672 ns of core register spread on the extraction against
-0.30 ns, and eleven gate groups over 0.10 ns; the `clock-report` row of
-`signoff/pending`). Its other checks pass: on
-run 23's databases check_floorplan_final, scan-shift, spare_report, the
-hand-off views of both revisions and eco-scan-shift, and on the RTL of
-f9441e7 four-state, trace-compare and eco-trace-compare.
+the release target asks: the base was built and signed off on one
+machine and built again on another, where the ECO revision was built and
+signed off. The project's clock report is open (the `clock-report` row of
+`signoff/pending`). Its other checks pass: on run 27's databases
+check_floorplan_final, scan-shift, spare_report, the hand-off views of
+both revisions and eco-trim-scan-shift, and on the RTL of 53f8e30
+four-state, trace-compare and eco-trace-compare.
+
+Release 1.0 is commit f9441e7, with run 23's databases
+(`runs/23_signoff.txt`, `runs/23_eco_signoff.txt`). It has the five
+defects that the RTL freeze section lists, and the sync threshold that
+the candidate window replaced. Run 24b's clock step on the extraction
+(`flow/scripts/clock_extracted.tcl`, outside the build and CI) runs at
+b1a59f7 on run 23's trim database (`runs/24_clock_extraction.rst`); run
+27 does not need it.
 
 ## RTL freeze
 
@@ -184,7 +176,7 @@ off.
 | `make spare_report` | each spare flip-flop's clock leaf, its fanout, scan neighbours and tied inputs |
 | `make eco-dry-run` | synthesizes the change order's RTL from `eco/` and counts its cells against 2% of the base instances |
 | `make eco` | the ECO revision on the signed routed database: the patched RTL synthesized, its changed cones patched into a copy of the base database on spare cells and new cells beside them, the new registers on spare flops already on the decoders' clock leaves and chains, only the changed nets routed, then a round on the stage's extraction (a buffer at each pin over its limit, slew and capacitance repair with 10% margins, setup repair by sizing and pin swaps, hold repair, no base buffer removed and the clock tree held; `flow/scripts/eco_timing_round.tcl`) and a route of its changed nets, then the count of added, removed, resized and moved cells against 2% (`eco/README.rst`, section 5); the exchanged tie-rule cells take the RTL's instance names; `ECO_START` names another base |
-| `make eco-trim` | the ECO stage, then on its routed revision and its own extraction the base cells that the stage moved put back in their places (`flow/scripts/eco_restore.py`; hold repair legalizes its buffers over the whole design), a buffer beside each pin over its limit, the fanout and macro output buffers, and a buffer beside each slow driver of a long net on a setup path within 0.15 ns (as the base's trim stage), hold repair with the other cells locked, a route of the changed nets alone, and the count against the base with no cell moved without a change of type; sign-off, `make eco-trim-scan-shift` and the ECO hand-off views read its database; run 26's took 1,554 s on 10 threads |
+| `make eco-trim` | the ECO stage, then on its routed revision and its own extraction the base cells that the stage moved put back in their places (`flow/scripts/eco_restore.py`; hold repair legalizes its buffers over the whole design), a buffer beside each pin over its limit, the fanout and macro output buffers, and a buffer beside each slow driver of a long net on a setup path within 0.15 ns (as the base's trim stage), hold repair with the other cells locked, a route of the changed nets alone, and the count against the base with no cell moved without a change of type; sign-off, `make eco-trim-scan-shift` and the ECO hand-off views read its database; run 27's took 1,129 s on 10 threads |
 | `make eco-decoder-depths` | the patched decoder's unit bench at traceback depths 24 and 48, with the tie count compared against the bench's own reference |
 | `make eco-bench`, `make eco-gate-bench` | the bench on the patched RTL, and on an ECO netlist (`ECO_GATE_NETLIST`), against the model with the change order |
 | `make eco-trace-compare` | the output traces of both revisions over every case, each difference shown to be a record word 15 value or a decision at a tie |
@@ -198,18 +190,6 @@ off.
 
 ## Open items
 
-- The ECO revision of this RTL is not signed off. `make eco-trim` on run
-  27's trim database built it (1.37% of the base's cells changed, none
-  moved without a change of type), and `make eco-bench`, `make
-  eco-trace-compare` and `make eco-decoder-depths` pass on the patched
-  RTL. Its hand-off views and `make eco-trim-scan-shift`
-  pass. A whole sign-off run on it had passed every group that had ended
-  (slack, electrical and frozen among them, setup +0.044 ns and hold
-  +0.031 ns) when this commit was made, with drc, lvs, rtl, gatesim and
-  mutants still running. It was stopped before it ended, so it gave no
-  verdict. A whole run (`signoff run signoff/coded_analyzer_eco.toml -j
-  10 --record`) takes over two hours on this machine, and a release waits
-  for it.
 - A change of `FREQ_SHIFT` within the 56 samples before a packet's phase
   sample n* makes the centre of the timing error a sum of symbols taken
   at two shifts (design review, section 7, row 8). No bench run places
@@ -235,17 +215,17 @@ off.
   0.511 ns with every gate group within 0.10 ns, but it was not signed off
   and is not part of the flow. Sign-off's own clocks group passes on both
   revisions. The row stays in `signoff/pending`.
-- `make signoff` from a clean checkout has not been run, and it does not
-  fit the 6.5-hour budget on the machine of run 27's rebuild. There the
-  stages took 16,161 s (4 h 29 min) from synthesis to the trim database
-  and the ECO stage 6,050 s, and the base's whole sign-off run 2 h 13 min
-  on five threads, each beside other runs. Run 26's stages had
-  taken 8,427 s to the trim database, the ECO stage 3,092 s and the ECO
-  trim stage 1,554 s, with each whole sign-off run about 1 h 9 min. Run
-  27's databases were built stage by stage from committed files in one
-  clone (`runs/27_timing_error_run.rst`). Run 24, `make signoff`
-  from a fresh clone of ccd5182, reached release 1.0's final GDS with the
-  same stage keys and byte-identical databases (`runs/24_clean_signoff.rst`).
+- `make signoff` from a clean checkout has not been run. On the machine
+  of run 27's third build, synthesis to the trim database took 8,263 s,
+  the ECO and ECO trim stages 4,303 s with the ECO synthesis, and the
+  ECO revision's whole sign-off run 67 minutes on twelve threads; the
+  base's sign-off was not run there (on the machine of the second build
+  it took 2 h 13 min on five threads beside other runs), so whether the
+  command fits its 6.5-hour budget is not known. Run 27's databases were
+  built stage by stage from committed files in one clone
+  (`runs/27_timing_error_run.rst`). Run 24, `make signoff` from a fresh
+  clone of ccd5182, reached release 1.0's final GDS with the same stage
+  keys and byte-identical databases (`runs/24_clean_signoff.rst`).
 - The base's closure took five passes (runs 19 to 23). The closure
   stage's repair sizes and swaps cells, and its estimate of the nets that
   it changes ran about 0.2 ns kinder than their routes in runs 20 to 22;
